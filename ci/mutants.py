@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Planted faults: draws mutants into ci/mutants.csv and checks that each one is caught.
-
-`draw` adds rows and never rewrites existing ones. `run` applies every row to a
-fresh copy of the tracked files, runs the row's check there, and fails when a
-check passes on its mutant, when a row's line has changed, or when a check
-cannot run.
-"""
+"""Planted faults: draws rows into ci/mutants.csv and checks that each one is caught."""
 import argparse
 import csv
 import os
@@ -17,7 +11,7 @@ import sys
 import tempfile
 
 TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "mutants.csv")
-FIELDS = ["id", "file", "line", "operator", "original", "mutant", "check"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutant", "check", "seed"]
 
 # operator name, pattern, replacement
 OPERATORS = [
@@ -31,16 +25,19 @@ OPERATORS = [
     ("const-plus-one", r"(?<![\w'.])([2-9]|[1-9][0-9]+)(?![\w'.])", None),
     ("swap-ball", r'SITE "([A-Z][0-9]+)"', None),
     ("halve-frequency", r"FREQUENCY PORT \"([^\"]+)\" ([0-9]+) MHZ", None),
+    ("drop-frequency", r"^\s*FREQUENCY PORT \"[^\"]+\" [0-9.]+ MHZ;\s*$", ""),
+    ("lvds-to-lvcmos25", r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
 ]
 
-# which files each operator may touch, and which check must catch it
-# which files each operator may touch, and which check must catch it ({build} is the mutant's build folder)
+# target name, files, operators, and the check that must catch them ({build} is the mutant's build folder)
 TARGETS = [
-    ("rtl/link/*.v", ["eq-to-ne", "ne-to-eq", "and-to-or", "drop-not", "const-plus-one"],
+    ("link", "rtl/link/*.v", ["eq-to-ne", "ne-to-eq", "and-to-or", "drop-not", "const-plus-one"],
      "tb/unit/link/run.sh {build}/link"),
-    ("rtl/host/*.v", ["eq-to-ne", "ne-to-eq", "and-to-or", "drop-not"],
+    ("host", "rtl/host/*.v", ["eq-to-ne", "ne-to-eq", "and-to-or", "drop-not"],
      "tb/unit/host/run.sh {build}/host"),
-    ("constr/card.lpf", ["swap-ball", "halve-frequency"], "make pins BUILD={build}"),
+    ("pins", "constr/card.lpf", ["swap-ball", "halve-frequency"], "make pins BUILD={build}"),
+    ("clocks", "constr/card.lpf", ["halve-frequency", "drop-frequency"], "make lpf-check"),
+    ("iostandards", "constr/card.lpf", ["lvds-to-lvcmos25"], "make lpf-check"),
 ]
 
 
@@ -91,7 +88,14 @@ def draw(args):
     generator = random.Random(args.seed)
     next_id = max([int(r["id"]) for r in rows] + [0]) + 1
     taken = {(r["file"], r["line"]) for r in rows}
-    for pattern, operators, check in TARGETS:
+    names = [target[0] for target in TARGETS]
+    for name in args.target or []:
+        if name not in names:
+            print(f"mutants: no target {name} (targets: {', '.join(names)})", file=sys.stderr)
+            return 1
+    for name, pattern, operators, check in TARGETS:
+        if args.target and name not in args.target:
+            continue
         files = sorted(glob.glob(pattern))
         candidates = []
         for path in files:
@@ -104,7 +108,7 @@ def draw(args):
         for _ in range(args.per_target):
             path, number, operator, line, mutant = generator.choice(candidates)
             rows.append({"id": next_id, "file": path, "line": number, "operator": operator,
-                         "original": line, "mutant": mutant, "check": check})
+                         "original": line, "mutant": mutant, "check": check, "seed": args.seed})
             taken.add((path, str(number)))
             next_id += 1
     with open(TABLE, "w", newline="") as handle:
@@ -112,11 +116,38 @@ def draw(args):
         writer.writeheader()
         writer.writerows(rows)
     print(f"mutants: {len(rows)} rows in {TABLE}")
+    return 0
 
 
-def tracked_files():
-    output = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout
+def spacing(line):
+    return " ".join(line.split())
+
+
+def source_files():
+    # untracked files that git does not ignore come along, so a new check runs before it is committed
+    output = subprocess.run(["git", "ls-files", "--cached", "--others", "--exclude-standard"],
+                            capture_output=True, text=True, check=True).stdout
     return [line for line in output.split("\n") if line]
+
+
+def fresh_copy(build, prefix):
+    work = tempfile.mkdtemp(prefix=prefix, dir=build)
+    for path in source_files():
+        target = os.path.join(work, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        if os.path.isfile(path):
+            shutil.copy2(path, target)
+    return work
+
+
+def run_check(check, work, timeout):
+    command = check.replace("{build}", os.path.join(work, "build"))
+    try:
+        result = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True,
+                                timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return None
+    return result.returncode
 
 
 def run(args):
@@ -130,36 +161,60 @@ def run(args):
     selected = [r for r in rows if not args.only or r["id"] in args.only.split(",")]
     os.makedirs(args.build, exist_ok=True)
     failures = []
+
+    # A check that already fails on the unmutated copy (a missing tool or
+    # file, a broken test) would report every mutant as caught, so each
+    # check must pass there first.
+    broken = set()
+    for check in sorted({row["check"] for row in selected}):
+        work = fresh_copy(args.build, "clean-")
+        status = run_check(check, work, args.timeout)
+        shutil.rmtree(work)
+        passes = status == 0
+        print(f"clean copy: {'passes' if passes else 'FAILS'} '{check}'")
+        if not passes:
+            broken.add(check)
+            outcome = "timed out" if status is None else f"exit {status}"
+            failures.append(f"'{check}' fails on the unmutated copy ({outcome})")
+
     for row in selected:
-        work = tempfile.mkdtemp(prefix=f"mutant{row['id']}-", dir=args.build)
-        for path in tracked_files():
-            target = os.path.join(work, path)
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            if os.path.isfile(path):
-                shutil.copy2(path, target)
+        if row["check"] in broken:
+            failures.append(f"{row['id']}: not run, its check fails without the fault")
+            continue
+        work = fresh_copy(args.build, f"mutant{row['id']}-")
         source = os.path.join(work, row["file"])
         with open(source) as handle:
             lines = handle.read().split("\n")
-        # a line that moved keeps its row; the nearest exact copy is taken
+
+        # A line that moved or was only respaced keeps its row. The nearest
+        # copy is taken and the row's operator applied to it as it stands.
         number = int(row["line"])
-        matches = [n for n, line in enumerate(lines, start=1) if line == row["original"]]
+        original = spacing(row["original"])
+        matches = [n for n, line in enumerate(lines, start=1) if spacing(line) == original]
         if not matches:
             failures.append(f"{row['id']}: line {row['file']}:{number} is gone, redraw needed")
             shutil.rmtree(work)
             continue
         number = min(matches, key=lambda n: abs(n - number))
-        lines[number - 1] = row["mutant"]
+        mutant = mutate(lines[number - 1], row["operator"])
+        if mutant is None or spacing(mutant) != spacing(row["mutant"]):
+            failures.append(f"{row['id']}: {row['operator']} no longer gives the row's mutant "
+                            f"on {row['file']}:{number}")
+            shutil.rmtree(work)
+            continue
+        lines[number - 1] = mutant
         with open(source, "w") as handle:
             handle.write("\n".join(lines))
-        command = row["check"].replace("{build}", os.path.join(work, "build"))
-        result = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True,
-                                timeout=args.timeout)
-        caught = result.returncode != 0
+
+        status = run_check(row["check"], work, args.timeout)
+        caught = status not in (0, None)
+        verdict = "caught" if caught else "TIMED OUT" if status is None else "SURVIVED"
         print(f"mutant {row['id']} {row['file']}:{number} {row['operator']}: "
-              f"{'caught' if caught else 'SURVIVED'} by '{row['check']}'")
+              f"{verdict} by '{row['check']}'")
         if not caught:
-            failures.append(f"{row['id']}: survived")
+            failures.append(f"{row['id']}: {verdict.lower()}")
         shutil.rmtree(work)
+
     for failure in failures:
         print("mutants:", failure, file=sys.stderr)
     return 1 if failures else 0
@@ -171,14 +226,15 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--per-target", type=int, default=1)
+    draw_parser.add_argument("--target", action="append",
+                             help="draw only for this target, may be repeated (default all)")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--build", required=True)
     run_parser.add_argument("--only")
     run_parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args)
-        return 0
+        return draw(args)
     return run(args)
 
 
