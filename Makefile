@@ -10,18 +10,23 @@ IODB       ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 RTL        := $(shell grep -v '^\#' rtl/files.f)
 MODELS     := $(wildcard tb/models/*.v)
 
-.PHONY: all ci test-top-ci lint pins synth cdc pack pnr pnr-seeds pnr-ooc-merge model test-model test-units test-top fullrun coverage netlist-smoke four-state mutants release clean
+.PHONY: all ci hold-probe test-top-ci lint pins synth cdc pack pnr pnr-seeds pnr-ooc-merge model test-model test-units test-top fullrun coverage netlist-smoke four-state mutants release clean
 
 all: ci
 
 # CI: lint, model tests, unit and top-level tests, synthesis and pack
-ci: pins lint test-model test-units test-top-ci cdc pack mutants
+ci: pins lpf-check lint hold-probe test-model test-units test-top-ci cdc pack mutants
 
 pins:
 	mkdir -p $(BUILD)/pins
 	$(PYTHON) constr/pinplan.py --db $(IODB) --lpf $(BUILD)/pins/card.lpf --table $(BUILD)/pins/pins.csv
 	cmp $(BUILD)/pins/card.lpf constr/card.lpf
 	cmp $(BUILD)/pins/pins.csv constr/pins.csv
+
+# LPF against the pin and clock tables of the documents
+.PHONY: lpf-check
+lpf-check:
+	$(PYTHON) flow/lpf_check.py
 
 lint:
 	verilator --lint-only -Wall --timing -Irtl/merge --top-module card_top flow/lint.vlt $(filter-out tb/models/spi_flash.v,$(MODELS)) $(RTL)
@@ -44,9 +49,16 @@ pack: $(BUILD)/synth/card_top.json
 pnr: $(BUILD)/synth/card_top.json
 	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED) $(SPEED)
 
-# four seeds side by side, one core each
+# four seeds side by side, one core each; the committed seed is listed first
 pnr-seeds: $(BUILD)/synth/card_top.json
-	for seed in 1 2 3 4; do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $(SPEED) & done; wait
+	mkdir -p $(BUILD)/pnr
+	for seed in 1 2 3 4; do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $(SPEED) > $(BUILD)/pnr/seed$$seed.out 2>&1 & done; wait
+	$(PYTHON) flow/seeds_table.py $(BUILD)/pnr/seeds.md $(BUILD)/pnr/seed$(SEED) $(filter-out $(BUILD)/pnr/seed$(SEED),$(foreach seed,1 2 3 4,$(BUILD)/pnr/seed$(seed)))
+	$(PYTHON) flow/cdc_check.py $< --pnr $(BUILD)/pnr/seed$(SEED)/report.json
+
+# nextpnr's hold check, seen to fail on a planted crossing
+hold-probe:
+	flow/hold_probe/run.sh $(BUILD)/hold
 
 pnr-ooc-merge:
 	flow/ooc.sh merge_ooc_top "rtl/merge/*.v" 100 $(BUILD)/ooc/merge

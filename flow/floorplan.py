@@ -1,19 +1,29 @@
-# nextpnr pre-place hook: lane quadrants next to each lane's link bank
+# nextpnr pre-place hook: lane regions, link strips and the host band
 #
 # Lanes 0 and 1 have their links on the left side (banks 7 and 6), lanes 2
 # and 3 on the right (banks 2 and 3). Each lane's core logic and its run
-# buffer EBR go to the quadrant beside its link, and the host logic is left
-# free so that it settles near the RGMII bank at the top.
+# buffer EBR go to its side of the device, each link's capture, aligner,
+# framer and record FIFO to a strip beside its pins.
+#
+# FLOORPLAN=1 gives every lane its own quadrant and the host a band under
+# the RGMII bank, as planned. nextpnr 0.11 does not get that plan through
+# strict legalisation at this fill: the static placer solves without the
+# regions and then searches for each cell's region from wherever the
+# solution left it, and the heap placer did not finish its first pass. The
+# default is therefore the loose plan, in which each lane's region is its
+# side of the device in overlapping halves.
 import os
 
+MODE = os.environ.get("FLOORPLAN", "loose")
+
 QUADRANTS = {
-    "lanes[0]": (1, 1, 63, 47),
-    "lanes[1]": (1, 48, 63, 94),
-    "lanes[2]": (64, 1, 125, 47),
-    "lanes[3]": (64, 48, 125, 94),
+    "lanes[0]": (1, 1, 63, 46),
+    "lanes[1]": (1, 47, 63, 94),
+    "lanes[2]": (64, 1, 125, 46),
+    "lanes[3]": (64, 47, 125, 94),
 }
 
-# the loose plan gives each lane its side and overlapping halves of it
+# each lane its side, in overlapping halves
 LOOSE = {
     "lanes[0]": (1, 1, 70, 60),
     "lanes[1]": (1, 35, 70, 94),
@@ -21,21 +31,102 @@ LOOSE = {
     "lanes[3]": (56, 35, 125, 94),
 }
 
-if os.environ.get("FLOORPLAN", "1") == "loose":
-    QUADRANTS = LOOSE
+LINKS = {
+    "link[0]": (1, 12, 14, 46),
+    "link[1]": (1, 47, 14, 90),
+    "link[2]": (112, 12, 125, 46),
+    "link[3]": (112, 47, 125, 90),
+}
 
-if os.environ.get("FLOORPLAN", "1") != "0":
-    counts = {}
-    for key, (x0, y0, x1, y1) in QUADRANTS.items():
+HOST = {"host": (14, 1, 112, 16)}
+
+# the link's own cells inside a lane, and the capture in card_top
+LINK_PARTS = ("framer", "records", "monitor", "aligned_sync", "link_reset_sync")
+
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+
+
+def region_of(name):
+    for lane in range(4):
+        if name.startswith(f"links[{lane}]."):
+            return f"link[{lane}]"
+        prefix = f"core.lanes[{lane}]."
+        if name.startswith(prefix):
+            part = name[len(prefix):].split(".")[0]
+            if part in LINK_PARTS or part.startswith("link_reset_sync"):
+                return f"link[{lane}]"
+            return f"lanes[{lane}]"
+    if name.startswith("core.host."):
+        return "host"
+    return None
+
+
+if MODE != "0":
+    regions = dict(LOOSE if MODE == "loose" else QUADRANTS)
+    regions.update(LINKS)
+    if MODE != "loose":
+        regions.update(HOST)
+    for key, (x0, y0, x1, y1) in regions.items():
         ctx.createRectangularRegion(key, x0, y0, x1, y1)
-        counts[key] = 0
+
+    counts = {key: 0 for key in regions}
+    chains = []
     for name, cell in ctx.cells:
-        for key in QUADRANTS:
-            if ("core." + key + ".") in name or name.startswith("core." + key):
-                ctx.constrainCellToRegion(name, key)
-                counts[key] += 1
-                break
+        if cell.type not in LOGIC_TYPES:
+            continue
+        key = region_of(name)
+        if key is None:
+            if name.startswith("$nextpnr_CCU2C"):
+                chains.append((name, cell))
+            continue
+        if key in regions:
+            ctx.constrainCellToRegion(name, key)
+            counts[key] += 1
+
+    # Carry-chain cells lose their hierarchical names in packing, so each
+    # follows the region of the cells that drive it, or for the carry-in
+    # cell of a chain, which has only constant inputs, the region of the
+    # chain cell that it feeds. The binding's user lists cannot be walked
+    # safely, so the loads are found from the drivers of every LUT.
+    chain_names = set(name for name, cell in chains)
+    drivers = {name: [] for name in chain_names}
+    loads = {}
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_COMB":
+            continue
+        for port_name, port in cell.ports:
+            net = port.net
+            if net is None or net.driver.cell is None:
+                continue
+            driver = net.driver.cell.name
+            if driver == name:
+                continue
+            if name in chain_names:
+                drivers[name].append(driver)
+            if driver in chain_names:
+                loads.setdefault(driver, []).append(name)
+
+    assigned = {}
+    progress = True
+    while progress:
+        progress = False
+        for name, cell in chains:
+            if name in assigned:
+                continue
+            votes = {}
+            for other in drivers[name] + loads.get(name, []):
+                key = assigned.get(other) or region_of(other)
+                if key in regions:
+                    votes[key] = votes.get(key, 0) + 1
+            if votes:
+                assigned[name] = max(votes, key=votes.get)
+                progress = True
+    for name, key in assigned.items():
+        ctx.constrainCellToRegion(name, key)
+        counts[key] += 1
+
     for key, count in counts.items():
-        print(f"floorplan: {count} cells of {key} constrained")
+        print(f"floorplan: {count} cells in {key}")
         if count == 0:
             raise RuntimeError(f"floorplan: no cells matched {key}")
+    print(f"floorplan: {len(assigned)} of {len(chains)} carry-chain cells follow their neighbours")

@@ -8,15 +8,17 @@ json=${JSON:-build/synth/card_top.json}
 mkdir -p "$out"
 
 status=0
+date +%s > "$out/started"
 export PLACEMENT_CSV="$out/placement.csv"
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --json "$json" --lpf "${LPF:-constr/card.lpf}" \
-    --placer static --router router2 --seed "$seed" \
+    --placer "${PLACER:-static}" --router router2 --seed "$seed" \
     --pre-place flow/floorplan.py \
     --post-route flow/placement_dump.py \
     --textcfg "$out/card.config" \
     --report "$out/report.json" --detailed-timing-report \
     --log "$out/pnr.log" || status=$?
+date +%s > "$out/finished"
 
 # the report is read even after a timing failure, and the failure is kept
 python3 flow/report.py --pnr "$out/report.json" --log "$out/pnr.log" --summary "$out/summary.txt" || status=1
@@ -24,3 +26,4 @@ python3 flow/report.py --pnr "$out/report.json" --log "$out/pnr.log" --summary "
 [ "$status" -eq 0 ] || exit "$status"
 
 ecppack --compress "$out/card.config" "$out/card.bit"
+echo packed > "$out/packed"
