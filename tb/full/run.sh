@@ -1,14 +1,16 @@
 #!/bin/sh
-# Full-length Verilator runs of card_core: tb/full/run.sh [BUILD] [RUN ...]
+# Full-length Verilator runs of card_core and card_top: tb/full/run.sh [BUILD] [RUN ...]
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${1:-$ROOT/build/full}
 [ $# -gt 0 ] && shift
 case "$BUILD" in /*) ;; *) BUILD=$ROOT/$BUILD ;; esac
-RUNS=${*:-f_rate f_unequal f_latency f_minimum f_minimum_2048}
+RUNS=${*:-f_rate f_unequal f_latency f_minimum f_minimum_2048 f_clock_stop f_sender_reboot f_crc_burst f_clock_stop_pins}
 PYTHON=${PYTHON:-python3}
 JOBS=${JOBS:-1}
+BUILD_JOBS=${BUILD_JOBS:-2}
+WALL_SECONDS=${WALL_SECONDS:-3600}
 PLUSARGS=${PLUSARGS:-}
 
 mkdir -p "$BUILD/logs" "$BUILD/cases"
@@ -36,11 +38,15 @@ run_of() {
         f_latency)      echo "latency 8 - 25000 +LATENCY_US=200" ;;
         f_minimum)      echo "minimum 300 2689 18000 +RATE_FLOOR=99.9 +FULL_RATE +MERGE_BUDGET" ;;
         f_minimum_2048) echo "minimum 300 2048 15000 +RATE_FLOOR=99.9 +FULL_RATE +MERGE_BUDGET" ;;
+        f_clock_stop)   echo "failure:clock_stop 150 - 16000 +RATE_FLOOR=99.9 +FULL_RATE +POLL_US=100" ;;
+        f_sender_reboot) echo "failure:sender_reboot 150 - 16000 +RATE_FLOOR=99.9 +FULL_RATE +POLL_US=100 +REBOOT_STOP_WORDS=12500 +REBOOT_STOP_FIRST=2" ;;
+        f_crc_burst)    echo "failure:crc_burst 150 - 16000 +RATE_FLOOR=99.9 +FULL_RATE +POLL_US=100" ;;
+        f_clock_stop_pins) echo "failure:clock_stop_pins 20 - 3000 +RATE_FLOOR=99.9 +FULL_RATE +POLL_US=100" ;;
         *) echo "" ;;
     esac
 }
 
-for tool in verilator git awk "$PYTHON"; do
+for tool in verilator git awk timeout "$PYTHON"; do
     if ! command -v "$tool" > /dev/null; then
         note "FAIL fullrun: $tool not found"
         exit 1
@@ -69,19 +75,44 @@ else
         note "$changes"
     fi
 fi
-RTL=$(grep -v '^#' "$BUILD/rtl/files.f" | sed "s|^rtl/|$BUILD/rtl/|" | grep -v '/top/card_top.v$')
+RTL=$(grep -v '^#' "$BUILD/rtl/files.f" | sed "s|^rtl/|$BUILD/rtl/|")
 TB=$ROOT/tb/top
 
-start=$(now)
-if ! verilator --binary --timing -I"$BUILD/rtl/merge" -j 4 -O3 --x-assign fast --x-initial fast \
-        -Wno-fatal -Wno-lint -Wno-style --top-module tb_full -Mdir "$BUILD/obj" -o tb_full \
-        "$TB/tb_pkg.sv" "$TB/sender_engine.sv" "$TB/scoreboard.sv" "$TB/gmii_host.sv" \
-        "$ROOT/tb/full/tb_full.sv" $RTL > "$BUILD/build.log" 2>&1; then
-    tail -30 "$BUILD/build.log"
-    note "FAIL fullrun: Verilator build ($(elapsed "$start") s wall)"
-    exit 1
+# card_core runs use tb_full, runs named *_pins use tb_pins on card_top
+core_runs=no
+pin_runs=no
+for run in $RUNS; do
+    case "$run" in
+        *_pins) pin_runs=yes ;;
+        *) core_runs=yes ;;
+    esac
+done
+
+if [ $core_runs = yes ]; then
+    start=$(now)
+    if ! verilator --binary --timing -I"$BUILD/rtl/merge" -I"$ROOT/tb/full" -j "$BUILD_JOBS" -O3 --x-assign fast \
+            --x-initial fast -Wno-fatal -Wno-lint -Wno-style --top-module tb_full -Mdir "$BUILD/obj" -o tb_full \
+            "$TB/tb_pkg.sv" "$TB/sender_engine.sv" "$TB/scoreboard.sv" "$TB/gmii_host.sv" \
+            "$ROOT/tb/full/tb_full.sv" $(echo "$RTL" | grep -v '/top/card_top.v$') > "$BUILD/build.log" 2>&1; then
+        tail -30 "$BUILD/build.log"
+        note "FAIL fullrun: Verilator build of tb_full ($(elapsed "$start") s wall)"
+        exit 1
+    fi
+    note "verilator build of tb_full ($(elapsed "$start") s wall)"
 fi
-note "verilator build ($(elapsed "$start") s wall)"
+
+if [ $pin_runs = yes ]; then
+    start=$(now)
+    if ! verilator --binary --timing -I"$BUILD/rtl/merge" -I"$ROOT/tb/full" -j "$BUILD_JOBS" -O2 \
+            -Wno-fatal -Wno-lint -Wno-style --top-module tb_pins -Mdir "$BUILD/obj_pins" -o tb_pins \
+            "$TB/tb_pkg.sv" "$TB/sender_engine.sv" "$TB/link_sender.sv" "$TB/scoreboard.sv" "$TB/gmii_host.sv" \
+            "$TB/rgmii_phy.sv" "$ROOT/tb/full/tb_pins.sv" "$ROOT"/tb/models/*.v $RTL > "$BUILD/build_pins.log" 2>&1; then
+        tail -30 "$BUILD/build_pins.log"
+        note "FAIL fullrun: Verilator build of tb_pins ($(elapsed "$start") s wall)"
+        exit 1
+    fi
+    note "verilator build of tb_pins ($(elapsed "$start") s wall)"
+fi
 
 # One run: case, simulation and its lines for the summary
 run_one() {
@@ -103,19 +134,36 @@ run_one() {
     sizing=""
     [ "$size" != "-" ] && sizing="--size $size"
     start=$(now)
-    if ! (cd "$ROOT/model" && PYTHONPATH=. $PYTHON -m dagg.gen --scenario "$scenario" --seed 1 \
-            --partitions "$partitions" $sizing --out "$folder" > "$folder.log" 2>&1); then
+    case "$scenario" in
+        failure:*)
+            "$PYTHON" "$ROOT/tb/full/failure_case.py" --run "${scenario#failure:}" --partitions "$partitions" \
+                --out "$folder" > "$folder.log" 2>&1 ;;
+        *)
+            (cd "$ROOT/model" && PYTHONPATH=. $PYTHON -m dagg.gen --scenario "$scenario" --seed 1 \
+                --partitions "$partitions" $sizing --out "$folder") > "$folder.log" 2>&1 ;;
+    esac
+    if [ $? -ne 0 ]; then
         tail -5 "$folder.log" >> "$out"
         echo "FAIL $run: case generation" >> "$out"
         return 1
     fi
     echo "$run case: $(tail -1 "$folder.log") ($(elapsed "$start") s wall)" >> "$out"
 
+    # the failure cases name their failing lane and events
+    caseargs=""
+    [ -f "$folder/plusargs.txt" ] && caseargs=$(cat "$folder/plusargs.txt")
+
     log=$BUILD/logs/$run.log
     start=$(now)
-    "$BUILD/obj/tb_full" +RUN="$run" +CASE="$folder" +TIMEOUT_US="$timeout" "$@" $PLUSARGS > "$log" 2>&1
+    binary=$BUILD/obj/tb_full
+    case "$run" in *_pins) binary=$BUILD/obj_pins/tb_pins ;; esac
+    timeout "$WALL_SECONDS" "$binary" +RUN="$run" +CASE="$folder" +TIMEOUT_US="$timeout" "$@" \
+        $caseargs $PLUSARGS > "$log" 2>&1
     code=$?
     seconds=$(elapsed "$start")
+    if [ $code -eq 124 ]; then
+        echo "FAIL $run: no end after $WALL_SECONDS s wall" >> "$out"
+    fi
     grep "^lane \|^miss \|^tb: [a-z]\|^scoreboard: [0-9]" "$log" >> "$out"
     if [ $code -eq 0 ] && grep -q "^PASS $run" "$log"; then
         echo "PASS $run ($seconds s wall)" >> "$out"

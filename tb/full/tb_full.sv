@@ -7,6 +7,7 @@
 `endif
 
 module tb_full;
+    import tb_pkg::*;
 
     localparam int LANES = 4;
     localparam int STREAM_WORDS = 1 << 22;
@@ -28,6 +29,20 @@ module tb_full;
     bit    full_rate;
     bit    merge_budget;
     real   latency_bound_us;
+    int    failing_lane;
+    int    events_wanted;
+    real   recovery_bound_us;
+    int    window_partitions;
+    int    poll_us;
+    int    reboot_stop_words;
+    int    reboot_stop_first;
+
+    // Training words that a rebooting sender sends before its clock stops.
+    // The card must see lost framing first, as the model expects. The lane
+    // has to read that event out of the record FIFO before the clock loss
+    // empties it, and it can wait behind a whole block for about 1.1 us, so
+    // we give it 2 us.
+    localparam int REBOOT_STOP_LEAD = 250;
 
     // Clock offsets are in ppm of the period, and the PLL outputs share the
     // reference's. We keep time in femtoseconds because at 1 ps an offset of
@@ -89,6 +104,13 @@ module tb_full;
         .card_clk(tx_clk), .tx_data(tx_data), .tx_en(tx_en), .tx_er(tx_er)
     );
 
+    // link events per lane, seen at the sender
+    int     lane_events [0:3] = '{0, 0, 0, 0};
+    int     lane_clock_stops [0:3] = '{0, 0, 0, 0};
+    int     lane_bad_blocks [0:3] = '{0, 0, 0, 0};
+    int     lane_reboots [0:3] = '{0, 0, 0, 0};
+    longint lane_records_sent [0:3] = '{0, 0, 0, 0};
+
     int errors = 0;
 
     task automatic miss(input string text);
@@ -111,11 +133,16 @@ module tb_full;
                 real half;
                 bit valid;
                 logic [31:0] word;
+                longint records_before;
+                bit in_before;
                 wait (start);
                 half = 4.0 * (1.0 + lane_ppm[lane] * 1.0e-6);
                 forever begin
+                    records_before = engine.records_sent;
+                    in_before = engine.in_partition;
                     engine.next_word(valid, word);
                     note_credits();
+                    watch_word(valid, word, records_before, in_before);
                     if (valid) begin
                         lane_sclk[lane] = 1'b1;
                         lane_word[32 * lane +: 32] <= word;
@@ -154,6 +181,116 @@ module tb_full;
                         spare_total += spare;
                         if (spare < spare_least)
                             spare_least = spare;
+                    end
+                end
+            endtask
+
+            `include "lane_events.svh"
+
+            // sender word watch
+            int          illegal_words = 0;
+            bit          stopped = 1'b0;
+            real         stop_began = 0.0;
+            int          reboot_stop_countdown = 0;
+            bit          restart_last = 1'b1;
+            bit          in_block = 1'b0;
+            bit          header_next = 1'b0;
+            int          block_left = 0;
+            logic [31:0] block_crc;
+
+            // sender state at the previous word
+            real    last_block_seen = 0.0;
+            int     hellos_seen = 0;
+
+            task automatic watch_word(input bit valid, input logic [31:0] word, input longint records_before,
+                                      input bit in_before);
+                int last;
+                lane_records_sent[lane] = links[lane].engine.records_sent;
+
+                if (links[lane].engine.restart_flag && !restart_last) begin
+                    lane_reboots[lane]++;
+                    open_event(EVENT_REBOOT);
+                    if (reboot_stop_words > 0 && lane_reboots[lane] >= reboot_stop_first)
+                        reboot_stop_countdown = REBOOT_STOP_LEAD;
+                end
+                restart_last = links[lane].engine.restart_flag;
+
+                // clock stop of a rebooting sender
+                if (valid && reboot_stop_countdown > 0) begin
+                    reboot_stop_countdown--;
+                    if (reboot_stop_countdown == 0)
+                        links[lane].engine.clock_stop = reboot_stop_words;
+                end
+
+                if (links[lane].engine.hellos != hellos_seen) begin
+                    hellos_seen = links[lane].engine.hellos;
+                    if (hello_count < 64)
+                        hello_time[hello_count] = $realtime;
+                    hello_count++;
+                end
+
+                if (!in_before && links[lane].engine.in_partition) begin
+                    if (starts < LOG_LIMIT) begin
+                        start_time[starts] = $realtime;
+                        start_records[starts] = records_before;
+                        start_seq[starts] = links[lane].engine.current_seq;
+                    end
+                    starts++;
+                end
+                if (links[lane].engine.last_block_time != last_block_seen) begin
+                    last_block_seen = links[lane].engine.last_block_time;
+                    if (ends < LOG_LIMIT) begin
+                        end_time[ends] = last_block_seen;
+                        end_records[ends] = links[lane].engine.records_sent;
+                    end
+                    ends++;
+                end
+
+                if (!valid) begin
+                    if (!stopped) begin
+                        stopped = 1'b1;
+                        stop_began = $realtime;
+                        lane_clock_stops[lane]++;
+                        open_event(EVENT_CLOCK);
+                    end
+                    return;
+                end
+                if (stopped) begin
+                    stopped = 1'b0;
+                    last = lane_events[lane] - 1;
+                    if (last >= 0 && last < EVENT_LIMIT) begin
+                        event_reference[last] = $realtime;
+                        stop_length[last] += ($realtime - stop_began) / 1000.0;
+                    end
+                end
+
+                // block framing and CRC, outside training
+                if (links[lane].engine.training) begin
+                    in_block = 1'b0;
+                    return;
+                end
+                if (!in_block) begin
+                    if (word == SYNC_WORD) begin
+                        in_block = 1'b1;
+                        header_next = 1'b1;
+                    end else if (word != IDLE_WORD) begin
+                        illegal_words++;
+                        open_event(EVENT_FRAMING);
+                    end
+                end else if (header_next) begin
+                    header_next = 1'b0;
+                    block_left = 2 * int'(word[6:0]) + 1;
+                    block_crc = crc32_word(32'hFFFF_FFFF, word);
+                end else begin
+                    block_left--;
+                    if (block_left > 0)
+                        block_crc = crc32_word(block_crc, word);
+                    else begin
+                        in_block = 1'b0;
+                        if (word != block_crc) begin
+                            lane_bad_blocks[lane]++;
+                            open_event(EVENT_CRC);
+                        end
                     end
                 end
             endtask
@@ -326,7 +463,7 @@ module tb_full;
                 // against the targets of this run
                 if (links[lane].engine.partitions_sent == 0)
                     miss($sformatf("lane %0d: no partition sent", lane));
-                if (percent < rate_floor)
+                if (lane != failing_lane && percent < rate_floor)
                     miss($sformatf("lane %0d: rate %0.2f %% of the format maximum, floor %0.2f %%", lane, percent, rate_floor));
                 if (full_rate && links[lane].engine.first_waits + links[lane].engine.last_waits > 0)
                     miss($sformatf("lane %0d: sender waited %0d words for credits", lane, links[lane].engine.first_waits + links[lane].engine.last_waits));
@@ -357,6 +494,8 @@ module tb_full;
         return links[0].ever_active && links[1].ever_active && links[2].ever_active && links[3].ever_active;
     endfunction
 
+    `include "register_poll.svh"
+
     initial begin
         if (!$value$plusargs("RUN=%s", run_name))
             $fatal(1, "FAIL: no +RUN=name");
@@ -380,6 +519,23 @@ module tb_full;
         if (!$value$plusargs("LATENCY_US=%f", latency_bound_us))
             latency_bound_us = 200.0;
 
+        // one lane that fails, the events it must show, and the bound from an
+        // event to its first good result
+        if (!$value$plusargs("FAILING_LANE=%d", failing_lane))
+            failing_lane = -1;
+        if (!$value$plusargs("EVENTS=%d", events_wanted))
+            events_wanted = 0;
+        if (!$value$plusargs("RECOVERY_US=%f", recovery_bound_us))
+            recovery_bound_us = 370.0;
+        if (!$value$plusargs("WINDOW_PARTITIONS=%d", window_partitions))
+            window_partitions = 8;
+        if (!$value$plusargs("REBOOT_STOP_WORDS=%d", reboot_stop_words))
+            reboot_stop_words = 0;
+        if (!$value$plusargs("REBOOT_STOP_FIRST=%d", reboot_stop_first))
+            reboot_stop_first = 1;
+        if (!$value$plusargs("POLL_US=%d", poll_us))
+            poll_us = 0;
+
         lane_ppm[0] = 100.0;
         lane_ppm[1] = -150.0;
         lane_ppm[2] = 60.0;
@@ -399,6 +555,7 @@ module tb_full;
         @(posedge rx_clk) rx_reset <= 1'b0;
         #1000;
         host.configure(4'hF);
+        polling = poll_us > 0;
 
         while (!host.scoreboard.done() && $realtime < timeout_us * 1000.0) begin
             #10000;
@@ -421,11 +578,33 @@ module tb_full;
         end else
             #20000;
 
+        if (poll_us > 0)
+            final_registers();
         host.scoreboard.final_check();
         links[0].summary();
         links[1].summary();
         links[2].summary();
         links[3].summary();
+
+        // link events: only the failing lane may have them, and it must have
+        // exactly the ones that the case plants
+        case (failing_lane)
+            0: links[0].failure_summary();
+            1: links[1].failure_summary();
+            2: links[2].failure_summary();
+            3: links[3].failure_summary();
+            default: ;
+        endcase
+        for (int l = 0; l < LANES; l++) begin
+            if (l == failing_lane) begin
+                $display("lane %0d: %0d events (%0d clock stops, %0d reboots, %0d CRC-bad blocks), %0d good partitions, %0d numbers dropped",
+                         l, lane_events[l], lane_clock_stops[l], lane_reboots[l], lane_bad_blocks[l],
+                         host.scoreboard.good_by_lane[l], host.scoreboard.dropped_by_lane[l]);
+                if (lane_events[l] != events_wanted)
+                    miss($sformatf("lane %0d: %0d link events, the case plants %0d", l, lane_events[l], events_wanted));
+            end else if (lane_events[l] != 0)
+                miss($sformatf("lane %0d: %0d link events on a lane that should not fail", l, lane_events[l]));
+        end
 
         if (!senders_finished()) begin
             errors++;
