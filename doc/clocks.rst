@@ -97,41 +97,67 @@ the link domain is held in reset until the monitor has seen the clock.
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The behaviour seen at the ports is given in the specification, section
-Clock domains and resets. It comes about as follows.
+In the card the resets come in three groups. ``reset_n`` resets every
+domain. A loss of PLL lock resets the core and tx domains, and through the
+core every link domain. A stopped forwarded clock resets its own link
+domain, and that is the only reset that happens alone. The testbench
+forces each of the others alone as well (``t_resets``), and the table says
+what each does by itself, so a real reset is the sum of its rows. The
+behaviour seen at the ports is in the specification, section Clock
+domains and resets.
 
-Core alone
-  ``core_reset`` asserts every ``lane_reset`` through the link reset
-  synchronizers, so the link domains follow the core down. The core reset
-  also clears the clock monitors, so each link comes up only after its
-  monitor has counted ``PRESENT_EDGES`` divider edges again, and three
-  link clocks later. The record FIFOs clear on both sides. The
-  frame FIFOs clear on both sides as well, through the hold flops, and a
-  frame that the MAC is receiving is thrown away up to its commit.
+=========  ============================================  ================================================
+Reset      Inside the domain                             What the other domains see
+=========  ============================================  ================================================
+core       Lanes, gatherer, host interface, registers    Every link domain is held in reset through its
+           and flash controller start afresh. The        link reset synchronizer, until the core is out
+           record FIFO read sides and the frame FIFO     of reset and the link's clock monitor has
+           core sides clear, and ``phy_reset_n`` is      counted ``PRESENT_EDGES`` again. The transmit
+           low, so the PHY is reset as well.             FIFO's read side clears through ``rd_hold``,
+                                                         so the frame on the wire ends with a transmit
+                                                         error and the frames queued behind it are
+                                                         lost. The receive FIFO's write side clears
+                                                         through ``wr_hold``, so frames that arrive
+                                                         meanwhile are dropped.
+link l     IDDRX2F cells, ``link_align``,                The record FIFO's read side clears at once
+           ``link_framer`` and the record FIFO write     through ``u_wr_reset_at_rd`` and reads empty.
+           side clear, and alignment is lost. The        The lane drops a filling partition, with reason
+           link-side flops take their reset only when    5 when the clock was lost and 4 otherwise, lets
+           the clock runs, and the monitor keeps the     a merge finish and requests training. The other
+           reset asserted for ``PRESENT_EDGES`` divider  links, rx and tx carry on.
+           edges after the clock returns, so the write
+           pointers are clear long before the read side
+           leaves reset.
+rx         ``mac_rx`` and the receive FIFO write side    The receive FIFO's read side clears through
+           clear. The frame being received is dropped.   ``rd_hold``, and complete frames that it held
+                                                         are lost without an answer. A request that the
+                                                         host interface is reading at that moment is
+                                                         closed by one empty last beat and answered as
+                                                         a request cut short.
+tx         ``mac_tx``, the transmit FIFO read side and   The transmit FIFO's write side clears through
+           the TXD and TX_CTL cells clear. The frame on  ``wr_hold``. A frame that the host interface is
+           the wire is cut short.                        writing is thrown away up to its commit, and
+                                                         committed frames are lost, register answers
+                                                         among them. The host interface waits while the
+                                                         FIFO refuses writes.
+=========  ============================================  ================================================
 
-Link ``l`` alone
-  A link domain is reset on its own only when its clock stops. The clock
-  monitor drops ``present`` once ``LOST_CLOCKS`` + 1 core clocks pass
-  without a divider edge, which asserts ``lane_reset[l]``. The reset
-  reaches the record FIFO's read side through ``u_wr_reset_at_rd`` at
-  once, so the lane sees an empty FIFO. The link-side flops take their
-  reset only when the clock comes back, and the monitor keeps the reset
-  asserted for ``PRESENT_EDGES`` divider edges after that (more than 30
-  link clocks), so the write pointers are clear long before the read side
-  leaves reset.
+A request cut short by an rx reset is answered with status 2 for the
+operations that had not been read. An operation that the reset cuts in its
+middle is carried out with its missing bytes read as zero, so a write can
+land with part of its data cleared. Only a forced rx reset can do this,
+because ``reset_n`` resets the core together with the rx domain.
 
-rx or tx alone
-  The frame FIFO on that side clears. One clock later the registered copy
-  of the reset sets the hold on the core side, which then stays clear
-  until two core clocks after the copy falls. The rest of the core keeps
-  running.
-
-PLL loss of lock
-  ``core_reset`` and ``tx_reset`` assert together, and with them every
-  link reset. Their release waits for three edges of the relocked clock.
-  ``rx_reset`` stays low, but the receive FIFO's write side clears through
-  its hold flop. The lock output is also read through ``pll_sync`` for
-  the STATUS register.
+No port accepts a transfer while the logic behind it is in reset. The
+record FIFO and the two frame FIFOs read empty and refuse writes while
+either side is in reset or held. A write side also refuses writes in its
+first clock out of reset, because its free-space flags are recomputed in
+that clock. No writer has anything to write so early, since a frame starts
+with 8 bytes of preamble and a link writes only after it has aligned. The
+register bus is reached only through the receive FIFO, and the flash
+controller and the status outputs belong to the core domain, so they do
+nothing while it is in reset. The first access after any reset is answered
+normally (``t_resets`` reads ID in the first frame after each reset).
 
 Crossing structures
 -------------------
@@ -221,10 +247,47 @@ for longer than any routed delay, a reset synchronizer releases in its own
 clock, and a FIFO entry has been written for at least one source clock and
 two destination clocks before it is read.
 
+The table gives every row of the crossing table with the bound it needs and
+what the routed check measured on the whole card. The figures are from the
+netlist of commit 7b44024, placed and routed at speed grade 8 with seed 2
+and the loose floorplan (``runs/03-first-pnr.md``), and were read with
+``flow/cdc_check.py --pnr`` on that run's report. Later runs will replace
+them. The check measures the spread of the Gray bits. For the other rows
+it only confirms that every routed connection between two clocks ends on a
+crossing found in the netlist, and the reset rows quote the worst
+cross-clock path that nextpnr reported, which is an asynchronous
+assertion.
+
+======================  ======================  ==================================================
+Crossing                Routed bound            Measured at 7b44024
+======================  ======================  ==================================================
+record write pointer    skew below 13.3 ns      0.30 to 0.67 ns over the four lanes, met
+record read pointer     skew below 8.0 ns       0.72 to 1.57 ns, lane 3 worst, met
+record storage          none                    not measured
+record FIFO resets      none                    link to core at most 2.91 ns (lane 3)
+frame write count       skew below 13.3 ns      receive FIFO 0.42 ns, met
+                        (rx to core), 8.0 ns    transmit FIFO 0.26 ns, met
+                        (core to tx)
+frame read pointer      skew below 8.0 ns       receive FIFO 0.40 ns (13 bits), met
+                        (core to rx), 13.3 ns   transmit FIFO 0.42 ns (11 bits), met
+                        (tx to core)
+frame read count        skew below 8.0 ns       receive FIFO 0.27 ns, met
+                        (core to rx), 13.3 ns   transmit FIFO 0.30 ns, met
+                        (tx to core)
+frame storage           none                    not measured
+frame end ring          none                    not measured
+frame FIFO holds        none                    1.14 to 1.21 ns between core, rx and tx
+link aligned            none                    not measured
+training request        none                    not measured
+link clock presence     none                    not measured
+PLL lock                none                    not measured
+domain resets           none                    core to link 6.46 to 7.67 ns
+======================  ======================  ==================================================
+
 There is no multicycle or false path inside any clock. nextpnr takes no
-such constraint, and the two ``BLOCK`` lines in ``constr/card.lpf`` are
-accepted and ignored by its LPF reader, so every path within a domain is
-timed in one clock. The crossings do rely on a few registers holding their
+such constraint (its ``set_false_path`` does nothing), and
+``constr/card.lpf`` holds none, so every path within a domain is timed in
+one clock. The crossings do rely on a few registers holding their
 value over more than one clock of the other side:
 
 ==========================  ===========================================  =====================================
@@ -339,6 +402,6 @@ Pointer                        Bits  Skew (ns)   Bound (ns)   Result
 ``frame_fifo`` read count      5     0.11        8.0          met
 =============================  ====  ==========  ===========  ========
 
-On the whole card the routed bounds come from the first place and route,
-which ``flow/pnr.sh`` runs with ``--detailed-timing-report``. See its run
-record (``runs/03-first-pnr.md``) for the figures.
+On the whole card the check passed on the first place and route, which
+``flow/pnr.sh`` runs with ``--detailed-timing-report``, with the figures in
+the table under Routed bounds.

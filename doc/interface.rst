@@ -5,9 +5,11 @@ The card has four LVDS links on the side banks, an RGMII port to a gigabit
 PHY on the top bank and the configuration flash on the bottom bank. The
 pin plan lives in ``constr/pinplan.py``, which checks every ball against
 the Trellis database for the LFE5U-85F in CABGA381 and writes
-``constr/card.lpf`` and ``constr/pins.csv``. The port table below follows
-``constr/pins.csv``. Formats and protocol rules are in the specification
-(``doc/spec.rst``) and are referred to here by section.
+``constr/card.lpf`` and ``constr/pins.csv``. Those two files are the
+source of the port table below, and every row of it, complement balls
+included, was checked against them and against the database. Formats and
+protocol rules are in the specification (``doc/spec.rst``) and are referred
+to here by section.
 
 Pins and banks
 --------------
@@ -24,15 +26,26 @@ Bank  VCCIO   Use
 8     3.3 V   configuration flash
 ====  ======  ==========================================================
 
-Each link keeps its nine input pairs and its status pair in one bank,
-because the sender's skew budget covers one bank. An LVDS port is listed
-with its true ball first and the complement ball, taken from the same
-database, second. The forwarded
-clocks sit on PCLK true pins (PCLKT7_0, PCLKT6_0, PCLKT2_0, PCLKT3_0), the
-status outputs on A/B pairs, which are the only true LVDS outputs of the
-side banks, the reference clock on the GPLL input URC_GPLL1T_IN and
-``rgmii_rxc`` on PCLKT0_0. The flash clock leaves through USRMCLK on the
-dedicated configuration clock pin and has no entry in the LPF.
+A link brings eight data pairs and its forwarded clock in and takes one
+status pair out, so the four links use 36 input pairs and 4 output pairs.
+That is 40 pairs, exactly the limit set for the card, and no LVDS pair is
+spare. Each link keeps its nine input pairs and its status pair in one
+bank, because the sender's skew budget covers one bank and not a split.
+The other 31 ports are single-ended and sit on the top and bottom banks.
+
+We assume a pair-to-pair channel skew of at most 500 ps at the card's pins.
+This is an assumed figure, not a measured one, and the link budget below
+carries it as assumed.
+
+Every port runs at the VCCIO of its bank: 2.5 V for the LVDS pairs and the
+LVCMOS25 ports of bank 0, and 3.3 V for the LVCMOS33 ports of banks 1 and
+8. An LVDS port is listed with its true ball first and its complement ball
+second. The forwarded clocks sit on PCLK true pins (PCLKT7_0, PCLKT6_0,
+PCLKT2_0, PCLKT3_0) and the status outputs on A/B pairs, which are the
+only true LVDS outputs of the side banks. The reference clock is on the
+GPLL input URC_GPLL1T_IN and ``rgmii_rxc`` on PCLKT0_0. The flash clock
+leaves through USRMCLK on the dedicated configuration clock pin, which is
+not a PIO in the database and has no entry in the LPF.
 
 ==============  =======  ====  ========  =====  =================
 Port            Ball     Bank  Standard  Dir    Clock
@@ -113,10 +126,10 @@ flash_hold_n    W1       8     LVCMOS33  out    held high
 The LEDs show lane active in bits 3:0 and link clock present in bits 7:4.
 ``reload_n`` drives PROGRAMN. It is high until the reload key is written
 to RELOAD, goes low as the register map describes and then stays low until
-the device reconfigures.
-``phy_reset_n`` is released after the core reset ends. While the core is
-in reset every core-clock output is at its reset level, the status pairs
-are held low and ``reload_n`` is high.
+the device reconfigures. While the core is in reset every core-clock output
+is at its reset level: the status pairs are held low, ``reload_n`` is high
+and ``phy_reset_n`` is low. A core reset therefore resets the PHY as well,
+and the host link is down until the PHY has come up again.
 
 Timing budgets
 --------------
@@ -267,11 +280,11 @@ A request whose frame ends before its last operation, although its UDP
 length covers them all, is still answered. The operations that did not
 arrive are answered with status 2 (bad opcode).
 
-The card sends whole frames. When control frames (ARP replies and
-register responses) and results frames both wait, they alternate, and an
-ARP reply goes before a register response. At most one control frame
-therefore passes between two results frames. The gatherer serves the lanes
-round robin, one datagram per turn.
+The card sends whole frames. It builds control frames (ARP replies and
+register answers) one at a time in the order their requests arrived, and
+when a control frame and a results frame both wait, they alternate. At
+most one control frame therefore passes between two results frames. The
+gatherer serves the lanes round robin, one datagram per turn.
 
 Result datagrams go to DEST_MAC, DEST_IP and DEST_PORT from the card's own
 MAC, CARD_IP and UDP port 55809, and leave only while RESULT_ENABLE is set.
@@ -285,7 +298,9 @@ Registers are 32 bits at word addresses. Every access is answered on the
 third core clock after its request reaches the register bus. A read of an
 address not listed below returns zero with status 1 (bad address), and a
 write to one has no effect and returns status 1 as well. Bits not listed
-read as zero and ignore writes. A write to a read-only register has no
+read as zero and ignore writes, except in FLASH_CMD and FLASH_LEN, which
+keep all 32 bits as written and read them back. A write to a read-only
+register has no
 effect and returns status 0. A read of a write-only register returns zero
 with status 0.
 
@@ -337,7 +352,8 @@ Offset  Register              Bits     Access  Reset   Effect
 0x01    LANE_STATUS           1:0      RO              state (0 training requested, 1 active)
 0x01    LANE_STATUS           7:2      RO              epoch
 0x01    LANE_STATUS           15:8     RO              credit count
-0x01    LANE_STATUS           17:16    RO              bank 0 (0 free, 1 filling, 2 merging)
+0x01    LANE_STATUS           17:16    RO              bank 0 (0 free, 1 filling, 2 full, 3
+                                                       merging)
 0x01    LANE_STATUS           19:18    RO              bank 1, coded as bank 0
 0x01    LANE_STATUS           20       RO              aligned
 0x01    LANE_STATUS           21       RO              clock present
@@ -356,9 +372,11 @@ Offset  Register              Bits     Access  Reset   Effect
 0x12    CLOCK_LOSSES          31:0     RC      0
 ======  ====================  =======  ======  ======  ========================================
 
-RC means read, and cleared by a write of any value. STATUS and LANE_STATUS
-have no reset value of their own because they show live state.
-EXPECTED_SEQ is not valid after a core reset until the lane's first hello.
+RC means read, and cleared by a write of any value. A read never clears
+a counter. STATUS and LANE_STATUS have no reset value of their own because
+they show live state. A bank shows full (2) from the end of its partition
+until the merge tree takes it. EXPECTED_SEQ is not valid after a core reset
+until the lane's first hello.
 
 A lane with enable cleared keeps its status word at training requested,
 does not complete training and lets a merge in progress finish. Setting
@@ -382,8 +400,8 @@ are ignored and set the error bit. The fallback image lies below 0x200000.
 Those 2 MB hold an uncompressed LFE5U-85F bitstream of about 1.89 MB, and
 program and erase there are refused with the error bit unless bit 31 of
 FLASH_CMD is set. The production image starts at 0x200000. The error bit
-stays set until the next command that is accepted. Reads of FLASH_DATA are
-allowed while busy and return the buffer as it stands.
+stays set until the next command that is accepted. Read and program are
+refused with the error bit unless FLASH_LEN is 1 to 256.
 
 Counters
 --------
@@ -410,33 +428,107 @@ DATAGRAMS           descriptors of the lane that the gatherer has finished,
 CLOCK_LOSSES        times the forwarded clock was declared lost
 ==================  ==========================================================
 
-
 Where requests meet
 -------------------
+
+The register bus serves one access at a time, so two host accesses never
+meet on it. Requests meet where a host access and the card's own activity
+(lanes, flash engine, transmit path) touch one address or resource, or
+where two frames arrive at the host port. Each case below has its outcome,
+or says that the order is free.
+
+Host port and register bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register request is carried out while its answer is being sent. The
+card starts the answer frame when the request's header has been parsed,
+and an operation runs only once the answer words before it have been
+handed to the transmit FIFO. The answer's own Ethernet and IPv4 header is
+therefore fixed before any operation of its request has run.
 
 ===========================================  =================================================
 Case                                         Outcome
 ===========================================  =================================================
-Host write to a counter in the clock that    The counter is zero afterwards. The increment is
-the lane increments it                       lost.
-Host read of a counter in the clock of an    The read returns the value before the increment.
-increment
-Two register request datagrams in flight     They are served one datagram at a time in arrival
-                                             order, and each gets its response before the next
-                                             starts. Later requests wait in the receive FIFO
-                                             (4,096 bytes, 15 frames), and frames that find it
-                                             full are dropped whole.
-Operations within one request                They run in order, each finishing before the next
-                                             starts, so a read after a write to the same
-                                             address returns the written value (for a counter,
-                                             zero plus any later increments).
-Register response or ARP reply ready while   It waits for the frame on the wire to end. Then
-a results frame is being sent                the arbitration order above applies.
-ARP request during transmit                  The reply waits like a register response. Only one
-                                             reply waits at a time, and ARP requests that
-                                             arrive meanwhile are dropped.
+Several operations on one address in one     They run in order, each finishing before the next
+request                                      starts. A read after a write returns the written
+                                             value, and of several writes the last one stays.
+A frame whose UDP payload holds a second     Only the first request (its 8-byte header and N
+request behind the first                     operations) is carried out and answered. The rest
+                                             of the payload is ignored.
+Two request frames back to back              They are served one at a time in arrival order.
+                                             The second is parsed only after the first one's
+                                             answer has been handed over in full, so its
+                                             operations see every write of the first. Frames
+                                             wait in the receive FIFO (15 frames, 4,095 bytes),
+                                             and a frame that finds it full is dropped whole
+                                             and not answered.
+Two ARP requests back to back                Each gets its own reply, in arrival order. The
+                                             second waits in the receive FIFO until the first
+                                             reply has been handed over.
+Register answer or ARP reply ready while a   It waits for the frame on the wire to end. Control
+results frame is being sent                  and results frames then alternate.
+Write to CARD_MAC or CARD_IP                 The answer to the writing request still leaves
+                                             from the old address. Frames whose header is
+                                             parsed after the write are matched against the
+                                             new address, and every frame started after the
+                                             write leaves from it.
+Write to DEST_MAC, DEST_IP or DEST_PORT      A results frame uses the values that stand when
+while results are being sent                 the card starts that frame. Frames started later
+                                             use the new ones.
+RESULT_ENABLE cleared while datagrams are    A datagram that the gatherer has started is sent
+queued in the lanes                          in full, so at most one results frame follows the
+                                             answer to the clearing request. No further
+                                             datagram starts. Descriptors and results wait in
+                                             the lanes and none is lost. A lane grants no
+                                             credit while more than one of its datagrams is
+                                             unsent, so its sender soon waits. Once
+                                             RESULT_ENABLE is set again the waiting datagrams
+                                             leave in their lanes' order, with datagram
+                                             numbers running on.
 Datagrams of several lanes ready in the      The gatherer takes them in round-robin order,
 same clock                                   starting after the lane it served last.
+===========================================  =================================================
+
+Counters
+~~~~~~~~
+
+A read never clears a counter. A write clears it, and an increment in the
+clock of the write is lost. Note that a read followed by a clearing write
+is not atomic, because the two accesses are at least several clocks apart
+and the increments between them are lost as well. A host that needs exact
+totals should leave the counters running and take differences modulo
+2^32.
+
+===========================================  =================================================
+Case                                         Outcome
+===========================================  =================================================
+Read of a counter in the clock of an         The read returns the value without that
+increment                                    increment. The increment is kept and shows in the
+                                             next read.
+Write to a counter in the clock of an        The counter is zero afterwards and that increment
+increment                                    is lost. Increments in later clocks count.
+===========================================  =================================================
+
+Lanes
+~~~~~
+
+===========================================  =================================================
+Case                                         Outcome
+===========================================  =================================================
+Force training while a partition fills       The partition is dropped with reason 4 and
+                                             reported alone in one drop report. A merge in the
+                                             other bank completes and is reported as usual.
+                                             Training starts at once, and the new epoch follows
+                                             the next lock (TRAININGS and the epoch each rise
+                                             by one). A partition whose first header has not
+                                             yet left the record FIFO is discarded with the
+                                             session instead, and the hello of the new epoch
+                                             reports its number with reason 8.
+Force training while a partition merges      The merge completes and is reported. The new
+and none fills                               epoch starts with a count of one until that bank
+                                             is released.
+Force training while the lane already        The alignment restarts, and the epoch starts
+requests training                            after the new lock.
 Credit released by a merge and a bank        The count rises by two in that clock. The order of
 freed by a drop in the same clock            the final fragment and the drop report in the
                                              descriptor queue is free.
@@ -445,35 +537,64 @@ condition when the gatherer finishes a       gatherer finishes the descriptor.
 descriptor
 Block header leaving the record FIFO in the  The block is checked against the count after the
 clock that the count rises                   rise.
-Force training while a partition fills       The partition is dropped (specification, Lost and
-                                             untrusted blocks), training starts and a new epoch
-                                             follows. A merge in the other bank completes and
-                                             is reported.
-Force training while a partition merges      The merge completes and is reported. The new
-and none fills                               epoch starts with a count of one until that bank
-                                             is released.
-Force training while the lane already        The alignment restarts, and the epoch starts
-requests training                            after the new lock.
 ECC_INJECT with single and double set        The next write gets the double error only. It is
                                              read as uncorrectable, and the partition is
                                              dropped with reason 7.
-ECC_INJECT before an earlier injection of    The later write replaces the earlier one. One
-the lane was used                            codeword is corrupted.
+ECC_INJECT before an earlier injection of    The two are merged. The next write gets the
+the lane was used                            double error if either asked for it and the
+                                             single error otherwise. One codeword is corrupted.
 ECC_INJECT with no run-buffer write coming   It stays armed until the lane's next run-buffer
                                              write, in either bank.
-Flash command written while busy             Ignored, and the error bit is set.
-RELOAD while a flash operation runs          The 7,500 clocks count from the end of the
-                                             operation.
-RELOAD and the response of its request       The response leaves before PROGRAMN goes low.
-Flash command written after an accepted      Ignored, and the error bit is set.
-RELOAD
-Write to DEST_MAC, DEST_IP or DEST_PORT      A datagram uses the values as they stand when its
-while results are being sent                 header starts. Later datagrams use the new ones.
-RESULT_ENABLE cleared while a datagram is    The datagram completes. No further results
-being sent                                   datagrams start, descriptors wait in the lanes,
-                                             and the lanes stop granting credits once more
-                                             than one datagram waits.
-Write to CARD_MAC or CARD_IP                 Frames received after the write are matched
-                                             against the new address, and the response to the
-                                             writing request is sent from it.
+===========================================  =================================================
+
+Flash and reload
+~~~~~~~~~~~~~~~~
+
+The flash controller answers every access at once, also while an
+operation runs, so a flash operation never holds up the register bus.
+
+===========================================  =================================================
+Case                                         Outcome
+===========================================  =================================================
+Write to FLASH_CMD, FLASH_ADDR, FLASH_LEN    Ignored, and the error bit is set. The operation
+or FLASH_DATA while an operation runs        goes on unchanged.
+Write to FLASH_STATUS while an operation     Ignored, and the error bit is left as it is.
+runs
+Write to any register outside the flash      Carried out as usual. The error bit is left as it
+window while an operation runs               is.
+Read of a flash register while an            Allowed. FLASH_DATA returns the page buffer as it
+operation runs                               stands, which a read operation is still filling.
+RELOAD with the key while an operation runs  Accepted. The operation runs to its end, and
+                                             PROGRAMN goes low 7,500 core clocks after
+                                             FLASH_STATUS shows it no longer busy.
+RELOAD with another value, or the key a      Ignored, without the error bit.
+second time
+Flash register write after an accepted       Ignored, and the error bit is set, also once the
+RELOAD                                       operation has ended.
+RELOAD and the answer to its request         The answer leaves before PROGRAMN goes low.
+===========================================  =================================================
+
+An operation ends only when the flash's own busy bit reads clear, and the
+controller has no time-out. A flash that never clears it (for example a
+missing flash, whose MISO is pulled high) keeps FLASH_STATUS busy. Every
+later flash command is then refused, and a RELOAD written meanwhile never
+drives PROGRAMN, until a core reset clears the controller.
+
+Resets
+~~~~~~
+
+===========================================  =================================================
+Case                                         Outcome
+===========================================  =================================================
+Core reset while a lane's datagram is on     The frame ends within a few bytes with a transmit
+the wire                                     error (TX_CTL) and a bad FCS, and frames waiting
+                                             in the transmit FIFO are discarded. Nothing leaves
+                                             the card and no request is answered while the
+                                             core is in reset, and requests that arrive then
+                                             are dropped. Afterwards RESULT_ENABLE is 0, so no
+                                             datagram leaves until the host sets it again.
+                                             Each lane then sends its lane-restarted record
+                                             first, with datagram number 0. The partition whose
+                                             datagram was cut is not reported again, because
+                                             the lane-restarted record stands for it.
 ===========================================  =================================================

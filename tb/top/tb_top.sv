@@ -865,6 +865,667 @@ module tb_top;
             fail("reload_n did not stay low");
     endtask
 
+    // requests that meet on one address or resource
+
+    localparam logic [15:0] SCRATCH = 16'h0002;
+    localparam logic [15:0] CARD_IP = 16'h0012;
+    localparam logic [15:0] DEST_PORT = 16'h0017;
+    localparam logic [15:0] RESULT_ENABLE = 16'h0018;
+
+    // every register answer as it arrives, operations flattened eight to an answer
+    int          answer_count = 0;
+    logic [15:0] answer_tag [0:255];
+    int          answer_operations [0:255];
+    logic [7:0]  answer_status [0:2047];
+    logic [31:0] answer_data [0:2047];
+    real         answer_time [0:255];
+
+    int answers_base = 0;
+
+    task automatic watch_answers();
+        int seen;
+        int slot;
+        seen = host.responses;
+        answers_base = seen;
+        forever begin
+            while (host.responses == seen)
+                @(posedge host_clk);
+            seen = host.responses;
+            slot = answer_count % 256;
+            answer_tag[slot] = {host.response[2], host.response[3]};
+            answer_operations[slot] = (host.response_length - 8) / 8;
+            for (int i = 0; i < 8 && i < answer_operations[slot]; i++) begin
+                answer_status[8 * slot + i] = host.response[9 + 8 * i];
+                answer_data[8 * slot + i] = {host.response[12 + 8 * i], host.response[13 + 8 * i],
+                                             host.response[14 + 8 * i], host.response[15 + 8 * i]};
+            end
+            answer_time[slot] = $realtime;
+            answer_count++;
+        end
+    endtask
+
+    // The host's own request tasks return in the clock the answer arrives,
+    // which can be before the watcher has taken it.
+    task automatic catch_up_answers();
+        while (answer_count != host.responses - answers_base)
+            #10;
+    endtask
+
+    task automatic wait_answers(input int count, input real limit_us);
+        real limit;
+        limit = $realtime + limit_us * 1000.0;
+        while (answer_count < count && $realtime < limit)
+            #100;
+    endtask
+
+    // requests built by hand, so that a frame can carry anything
+    int payload_length = 0;
+
+    task automatic begin_request(input logic [15:0] tag, input int operations);
+        host.put16(42 + payload_length, 16'hDA67);
+        host.put16(44 + payload_length, tag);
+        host.put16(46 + payload_length, 16'(operations));
+        host.put16(48 + payload_length, 16'h0000);
+        payload_length += 8;
+    endtask
+
+    task automatic add_operation(input logic [7:0] code, input logic [15:0] address, input logic [31:0] data);
+        host.put8(42 + payload_length, code);
+        host.put8(43 + payload_length, 8'h00);
+        host.put16(44 + payload_length, address);
+        host.put32(46 + payload_length, data);
+        payload_length += 8;
+    endtask
+
+    task automatic send_request_frame();
+        host.send_udp(host.register_source_port, 16'hDA00, payload_length);
+        payload_length = 0;
+    endtask
+
+    task automatic expect_answer(input int slot, input logic [15:0] tag, input int operations, input string what);
+        if (answer_tag[slot % 256] !== tag || answer_operations[slot % 256] != operations)
+            fail($sformatf("%s: answer with tag %04x and %0d operations, expected tag %04x and %0d", what,
+                           answer_tag[slot % 256], answer_operations[slot % 256], tag, operations));
+        for (int i = 0; i < operations && i < 8; i++)
+            if (answer_status[8 * (slot % 256) + i] !== 8'd0)
+                fail($sformatf("%s: operation %0d gave status %0d", what, i, answer_status[8 * (slot % 256) + i]));
+    endtask
+
+    task automatic expect_data(input int slot, input int operation, input logic [31:0] want, input string what);
+        if (answer_data[8 * (slot % 256) + operation] !== want)
+            fail($sformatf("%s: operation %0d returned %08x, expected %08x", what, operation,
+                           answer_data[8 * (slot % 256) + operation], want));
+    endtask
+
+    // One address four times in a request, a second request behind the
+    // first in one frame, eight request frames back to back, two ARP
+    // requests back to back, and a write to CARD_IP.
+    task automatic test_host_requests();
+        int first;
+        int arp_before;
+        int errors_before;
+        logic [31:0] value;
+
+        fork
+            watch_answers();
+        join_none
+        #1;
+
+        // one address, in order
+        catch_up_answers();
+        first = answer_count;
+        begin_request(16'h7001, 5);
+        add_operation(8'd2, SCRATCH, 32'h1111_0001);
+        add_operation(8'd1, SCRATCH, 32'h0);
+        add_operation(8'd2, SCRATCH, 32'h1111_0002);
+        add_operation(8'd2, SCRATCH, 32'h1111_0003);
+        add_operation(8'd1, SCRATCH, 32'h0);
+        send_request_frame();
+        wait_answers(first + 1, 100.0);
+        if (answer_count != first + 1)
+            fail($sformatf("%0d answers to one request", answer_count - first));
+        expect_answer(first, 16'h7001, 5, "one address five times");
+        expect_data(first, 1, 32'h1111_0001, "read after a write");
+        expect_data(first, 4, 32'h1111_0003, "read after two writes");
+
+        // a second request in the same frame is not carried out
+        catch_up_answers();
+        first = answer_count;
+        begin_request(16'h7002, 2);
+        add_operation(8'd2, SCRATCH, 32'h2222_0001);
+        add_operation(8'd1, SCRATCH, 32'h0);
+        begin_request(16'h7003, 1);
+        add_operation(8'd2, SCRATCH, 32'h2222_0002);
+        send_request_frame();
+        wait_answers(first + 1, 100.0);
+        wait_us(30.0);
+        if (answer_count != first + 1)
+            fail($sformatf("%0d answers to a frame holding two requests, expected 1", answer_count - first));
+        expect_answer(first, 16'h7002, 2, "first of two requests in a frame");
+        expect_data(first, 1, 32'h2222_0001, "first of two requests in a frame");
+        check_register(SCRATCH, 32'h2222_0001, "SCRATCH after a frame holding two requests");
+
+        // eight frames back to back, each reading what the one before wrote
+        catch_up_answers();
+        first = answer_count;
+        for (int i = 0; i < 8; i++) begin
+            begin_request(16'(16'h7100 + i), 2);
+            add_operation(8'd1, SCRATCH, 32'h0);
+            add_operation(8'd2, SCRATCH, 32'h3333_0000 + i);
+            send_request_frame();
+        end
+        wait_answers(first + 8, 300.0);
+        if (answer_count != first + 8)
+            fail($sformatf("%0d answers to 8 frames back to back", answer_count - first));
+        for (int i = 0; i < 8 && first + i < answer_count; i++) begin
+            expect_answer(first + i, 16'(16'h7100 + i), 2, $sformatf("frame %0d of 8", i));
+            expect_data(first + i, 0, i == 0 ? 32'h2222_0001 : 32'h3333_0000 + i - 1, $sformatf("frame %0d of 8", i));
+        end
+
+        // two ARP requests back to back get a reply each
+        arp_before = host.arp_replies;
+        host.send_arp_request();
+        host.send_arp_request();
+        wait_us(30.0);
+        if (host.arp_replies != arp_before + 2)
+            fail($sformatf("%0d ARP replies to two requests back to back", host.arp_replies - arp_before));
+
+        wait_for_reports();
+
+        // The answer to a CARD_IP write still comes from the old address,
+        // and the host would count an answer from the new one as an error.
+        errors_before = host.errors;
+        host.write_register(CARD_IP, 32'hC0A8_0A03);
+        if (host.errors != errors_before)
+            fail("the answer to the CARD_IP write did not come from the old address");
+        host.card_ip = 32'hC0A8_0A03;
+        check_register(16'h0000, 32'hDA66_0001, "ID at the new card address");
+
+        host.card_ip = 32'hC0A8_0A02;
+        catch_up_answers();
+        first = answer_count;
+        begin_request(16'h7200, 1);
+        add_operation(8'd1, 16'h0000, 32'h0);
+        send_request_frame();
+        wait_us(30.0);
+        if (answer_count != first)
+            fail("a request to the old card address was answered");
+
+        host.card_ip = 32'hC0A8_0A03;
+        errors_before = host.errors;
+        host.write_register(CARD_IP, 32'hC0A8_0A02);
+        if (host.errors != errors_before)
+            fail("the answer to the second CARD_IP write did not come from the old address");
+        host.card_ip = 32'hC0A8_0A02;
+        host.read_register(16'h0000, value);
+        if (value !== 32'hDA66_0001)
+            fail($sformatf("ID reads %08x back at the first card address", value));
+    endtask
+
+    // RECORDS of lane 0 read and cleared while records stream in. A probe
+    // finds the reads and clears that share their clock with an increment,
+    // and adds up the increments after the latest clear.
+    int          counter_reads_met = 0;
+    int          counter_clears_met = 0;
+    bit          counter_last_clear_met = 1'b0;
+    longint      counter_since_clear = 0;
+    longint      counter_total = 0;
+    logic [31:0] counter_seen [$];
+
+    task automatic probe_records_counter();
+`ifndef LOOPBACK
+        forever begin
+            @(negedge dut.core_clk);
+            if (dut.core.lanes[0].lane.control.reg_req === 1'b1 &&
+                dut.core.lanes[0].lane.control.reg_addr === 6'h08) begin
+                if (dut.core.lanes[0].lane.control.reg_we === 1'b1) begin
+                    counter_last_clear_met = dut.core.lanes[0].lane.control.amount[0] != 16'd0;
+                    if (counter_last_clear_met)
+                        counter_clears_met++;
+                    counter_since_clear = -longint'(dut.core.lanes[0].lane.control.amount[0]);
+                end else begin
+                    counter_seen.push_back(dut.core.lanes[0].lane.control.counter[0]);
+                    if (dut.core.lanes[0].lane.control.amount[0] != 16'd0)
+                        counter_reads_met++;
+                end
+            end
+            counter_since_clear += dut.core.lanes[0].lane.control.amount[0];
+            counter_total += dut.core.lanes[0].lane.control.amount[0];
+        end
+`endif
+    endtask
+
+    task automatic test_counter_collision();
+        logic [31:0] want;
+        logic [31:0] value;
+        int requests;
+
+`ifdef LOOPBACK
+        fail("t_counter_collision probes the card's lane control");
+`endif
+        fork
+            probe_records_counter();
+        join_none
+
+        while (links[0].sender.engine.records_sent == 0 && $realtime < timeout_us * 500.0)
+            #1000;
+
+        // stop on a clear that met an increment, so the final count shows its fate
+        requests = 0;
+        while ((counter_reads_met < 8 || !counter_last_clear_met) && !senders_finished() &&
+               $realtime < timeout_us * 500.0) begin
+            host.op_count = 16;
+            for (int i = 0; i < 16; i++) begin
+                host.op_code[i] = i == 8 ? 8'd2 : 8'd1;
+                host.op_address[i] = lane_register(0, 6'h08);
+                host.op_data[i] = 32'h0;
+            end
+            host.register_request();
+            requests++;
+            for (int i = 0; i < 16; i++) begin
+                if (host.op_status[i] != 0)
+                    fail($sformatf("RECORDS operation %0d gave status %0d", i, host.op_status[i]));
+                if (i == 8)
+                    continue;
+                if (counter_seen.size() == 0) begin
+                    fail("a RECORDS read that the probe did not see");
+                    continue;
+                end
+                want = counter_seen.pop_front();
+                if (host.op_data[i] !== want)
+                    fail($sformatf("RECORDS read %0d returned %0d, the counter held %0d before that clock", i,
+                                   host.op_data[i], want));
+                if (i != 0 && i != 9 && host.op_data[i] < host.op_data[i - 1])
+                    fail($sformatf("RECORDS fell from %0d to %0d between two reads", host.op_data[i - 1],
+                                   host.op_data[i]));
+            end
+        end
+        $display("%t tb: %0d requests, %0d reads and %0d clears in the clock of an increment", $realtime,
+                 requests, counter_reads_met, counter_clears_met);
+        if (counter_reads_met == 0)
+            fail("no RECORDS read met an increment");
+        if (!counter_last_clear_met)
+            fail("no RECORDS clear met an increment");
+
+        // the increment in the clock of the last clear is lost, later ones count
+        wait_for_reports();
+        host.read_register(lane_register(0, 6'h08), value);
+        $display("%t tb: RECORDS %0d at the end, %0d increments after the last clear, %0d in all", $realtime,
+                 value, counter_since_clear, counter_total);
+        if (value != counter_since_clear)
+            fail($sformatf("RECORDS reads %0d at the end, expected the %0d increments after the clock of its clear",
+                           value, counter_since_clear));
+    endtask
+
+    // RESULT_ENABLE cleared with datagrams queued in the lanes, then set again
+    int  datagram_count = 0;
+    real datagram_time [0:4095];
+
+    task automatic watch_datagrams();
+        int seen;
+        seen = host.scoreboard.datagrams;
+        forever begin
+            while (host.scoreboard.datagrams == seen)
+                @(posedge host_clk);
+            seen = host.scoreboard.datagrams;
+            datagram_time[datagram_count % 4096] = $realtime;
+            datagram_count++;
+        end
+    endtask
+
+    int result_pause_queued = 0;
+
+    task automatic probe_queued_descriptors(input real end_time);
+`ifndef LOOPBACK
+        while ($realtime < end_time) begin
+            @(negedge dut.core_clk);
+            if (dut.core.desc_valid !== 4'h0)
+                result_pause_queued++;
+        end
+`endif
+    endtask
+
+    task automatic test_result_enable_pause();
+        int   count_before;
+        int   after_answer;
+        real  answered;
+        real  resumed;
+        logic [31:0] middle [0:3];
+        logic [31:0] late [0:3];
+
+        fork
+            watch_datagrams();
+        join_none
+
+        while (host.scoreboard.partitions_good < 12 && $realtime < timeout_us * 500.0)
+            #1000;
+        host.write_register(RESULT_ENABLE, 32'h0);
+        answered = $realtime;
+        count_before = datagram_count;
+        fork
+            probe_queued_descriptors(answered + 150000.0);
+        join_none
+        $display("%t tb: RESULT_ENABLE cleared after %0d datagrams", $realtime, count_before);
+
+        // credits stop once a lane holds more than one datagram
+        wait_us(50.0);
+        for (int l = 0; l < LANES; l++)
+            host.read_register(lane_register(l, 6'h01), middle[l]);
+        wait_us(100.0);
+        for (int l = 0; l < LANES; l++) begin
+            host.read_register(lane_register(l, 6'h01), late[l]);
+            if (late[l][15:8] !== middle[l][15:8])
+                fail($sformatf("lane %0d credit count rose from %0d to %0d with RESULT_ENABLE clear", l,
+                               middle[l][15:8], late[l][15:8]));
+        end
+
+        after_answer = 0;
+        for (int i = 0; i < datagram_count; i++)
+            if (datagram_time[i % 4096] > answered)
+                after_answer++;
+        $display("%t tb: %0d datagrams after the answer, descriptors waiting in %0d core clocks", $realtime,
+                 after_answer, result_pause_queued);
+        if (after_answer > 1)
+            fail($sformatf("%0d datagrams left after RESULT_ENABLE was cleared, at most 1 may", after_answer));
+`ifndef LOOPBACK
+        if (result_pause_queued == 0)
+            fail("no lane had a datagram queued while RESULT_ENABLE was clear");
+`endif
+
+        count_before = datagram_count;
+        host.write_register(RESULT_ENABLE, 32'h1);
+        resumed = $realtime;
+        wait_for_reports();
+        $display("%t tb: %0d datagrams after RESULT_ENABLE was set again", $realtime, datagram_count - count_before);
+        if (datagram_count == count_before)
+            fail("nothing left after RESULT_ENABLE was set again");
+    endtask
+
+    // A core reset while a results frame is on the wire past its UDP header
+    task automatic test_core_reset_in_datagram();
+        int  errors_before;
+        int  frames_before;
+        int  first;
+        real limit;
+
+        host.scoreboard.lenient = 1'b1;
+        fork
+            watch_answers();
+        join_none
+
+        while (host.scoreboard.partitions_good < 6 && $realtime < timeout_us * 500.0)
+            #1000;
+        limit = $realtime + 200000.0;
+        while (!(host.receiving && host.received_length >= 56 && {host.received[42], host.received[43]} == 16'hDA01 &&
+                 {host.received[46], host.received[47]} >= 16'd60) && $realtime < limit)
+            #2;
+        if (!host.receiving) begin
+            fail("no results frame of two or more results to cut");
+            return;
+        end
+
+        $display("%t tb: core reset in a lane %0d datagram, %0d bytes on the wire", $realtime, host.received[53],
+                 host.received_length);
+        errors_before = host.errors;
+        frames_before = host.frames_received;
+        force dut.core_reset = 1'b1;
+        excuse_in_flight();
+
+        // the frame ends at once and the host sees it as bad
+        limit = $realtime + 2000.0;
+        while (host.frames_received == frames_before && $realtime < limit)
+            #2;
+        if (host.frames_received == frames_before)
+            fail("the frame on the wire did not end within 2 us of the core reset");
+        else if (host.errors == errors_before)
+            fail("the frame cut by the core reset reached the host as a good frame");
+        else
+            // those are the cut frame's own errors, which are the outcome we want
+            host.errors = errors_before;
+
+        // nothing is answered or sent while the core is in reset
+        frames_before = host.frames_received;
+        catch_up_answers();
+        first = answer_count;
+        begin_request(16'h7300, 1);
+        add_operation(8'd1, 16'h0000, 32'h0);
+        send_request_frame();
+        wait_us(1.5);
+        @(posedge dut.core_clk);
+        release dut.core_reset;
+        wait_us(20.0);
+        if (host.frames_received != frames_before)
+            fail($sformatf("%0d frames left the card during or right after the core reset",
+                           host.frames_received - frames_before));
+        if (answer_count != first)
+            fail("a request sent during the core reset was answered");
+
+        read_id_now("core");
+        host.configure(4'hF);
+        wait_for_reports();
+        if (host.scoreboard.lane_restarts != 2 * LANES)
+            fail($sformatf("%0d lane-restarted reports, expected %0d", host.scoreboard.lane_restarts, 2 * LANES));
+    endtask
+
+    // Force training while lane 0 fills a partition and merges the one before
+    int   drop_seen_seq [0:63];
+    int   drop_seen_last [0:63];
+    int   drop_seen_reason [0:63];
+    int   drop_seen_count = 0;
+
+    task automatic watch_lane0_drops();
+        int seen;
+        seen = host.scoreboard.datagrams;
+        forever begin
+            while (host.scoreboard.datagrams == seen)
+                @(posedge host_clk);
+            seen = host.scoreboard.datagrams;
+            if (host.scoreboard.datagram[2] == 8'd2 && host.scoreboard.datagram[3] == 8'd0 && drop_seen_count < 64) begin
+                drop_seen_seq[drop_seen_count] = {host.scoreboard.datagram[6], host.scoreboard.datagram[7]};
+                drop_seen_last[drop_seen_count] = {host.scoreboard.datagram[8], host.scoreboard.datagram[9]};
+                drop_seen_reason[drop_seen_count] = host.scoreboard.datagram[13];
+                drop_seen_count++;
+            end
+        end
+    endtask
+
+    bit force_filling = 1'b0;
+    bit force_merging = 1'b0;
+    bit force_seen = 1'b0;
+
+    task automatic probe_force_pending();
+`ifndef LOOPBACK
+        forever begin
+            @(negedge dut.core_clk);
+            if (dut.core.lanes[0].lane.control.force_pending === 1'b1 && !force_seen) begin
+                force_seen = 1'b1;
+                force_filling = dut.core.lanes[0].lane.control.part == 2'd1;
+                force_merging = dut.core.lanes[0].lane.control.merge_running;
+            end
+        end
+`endif
+    endtask
+
+    task automatic test_force_training_in_partition();
+        logic [31:0] trainings_before;
+        logic [31:0] trainings_after;
+        logic [31:0] status_before;
+        logic [31:0] status_after;
+        int  target;
+        int  merging;
+        int  reason_four;
+        real active_at;
+
+        host.scoreboard.lenient = 1'b1;
+        fork
+            watch_lane0_drops();
+            probe_force_pending();
+        join_none
+
+        while (!(led[0] === 1'b1 && links[0].sender.engine.hellos > 0) && $realtime < timeout_us * 500.0)
+            #1000;
+        host.read_register(lane_register(0, 6'h0D), trainings_before);
+        host.read_register(lane_register(0, 6'h01), status_before);
+
+        while (!(links[0].sender.engine.partitions_sent >= 2 && links[0].sender.engine.in_partition) &&
+               $realtime < timeout_us * 500.0)
+            #100;
+        wait_us(3.0);
+        if (!links[0].sender.engine.in_partition) begin
+            fail("lane 0 sender not in a partition");
+            return;
+        end
+        target = links[0].sender.engine.current_seq;
+        merging = (target - 1) & 16'hFFFF;
+        $display("%t tb: force training on lane 0 in partition %0d, partition %0d %s", $realtime, target,
+                 merging, host.scoreboard.accounted[merging] ? "already reported" : "not yet reported");
+        host.write_register(lane_register(0, 6'h00), 32'h3);
+
+        wait_lane_active(0, 300.0, active_at);
+        wait_for_reports();
+
+`ifndef LOOPBACK
+        if (!force_seen || !force_filling)
+            fail("lane 0 was not filling a partition when the force training arrived");
+        if (!force_merging)
+            $display("%t tb: note that lane 0 had no merge running at the force training", $realtime);
+`endif
+        reason_four = 0;
+        for (int i = 0; i < drop_seen_count; i++) begin
+            $display("lane 0 drop report %0d to %0d, reason %0d", drop_seen_seq[i], drop_seen_last[i],
+                     drop_seen_reason[i]);
+            if (drop_seen_seq[i] == target && drop_seen_last[i] == target && drop_seen_reason[i] == 4)
+                reason_four++;
+            else
+                fail($sformatf("lane 0 drop report %0d to %0d with reason %0d, expected only %0d with reason 4",
+                               drop_seen_seq[i], drop_seen_last[i], drop_seen_reason[i], target));
+        end
+        if (reason_four != 1)
+            fail($sformatf("partition %0d reported dropped with reason 4 %0d times, expected once", target,
+                           reason_four));
+        if (!host.scoreboard.by_results[merging])
+            fail($sformatf("partition %0d, sent before the force training, has no results", merging));
+
+        host.read_register(lane_register(0, 6'h0D), trainings_after);
+        host.read_register(lane_register(0, 6'h01), status_after);
+        if (trainings_after - trainings_before != 1)
+            fail($sformatf("TRAININGS rose by %0d, expected 1", trainings_after - trainings_before));
+        if (status_after[7:2] !== 6'(status_before[7:2] + 1))
+            fail($sformatf("epoch went from %0d to %0d, expected one step", status_before[7:2], status_after[7:2]));
+        expect_carry_on(0, active_at, "force training");
+    endtask
+
+    // Register writes while a flash erase runs, then RELOAD during another erase
+    real flash_select_end = 0.0;
+
+    task automatic watch_flash_select();
+        forever begin
+            @(posedge flash_cs_n);
+            flash_select_end = $realtime;
+        end
+    endtask
+
+    task automatic test_flash_collisions();
+        logic [31:0] status;
+        int  erases;
+        real reload_sent;
+        real erase_end;
+
+        reload_watched = 1'b1;
+        erases = flash.erases;
+        fork
+            watch_flash_select();
+        join_none
+
+        // other registers answer as usual, FLASH_* writes are refused
+        start_flash(32'd3, 32'h0020_0000, 32'd256, status);
+        if (status !== 32'h1)
+            fail($sformatf("erase at 200000: FLASH_STATUS %08x right after the command", status));
+        host.op_count = 12;
+        host.op_code[0] = 8'd2;  host.op_address[0] = SCRATCH;      host.op_data[0] = 32'h5A5A_0001;
+        host.op_code[1] = 8'd1;  host.op_address[1] = SCRATCH;      host.op_data[1] = 32'h0;
+        host.op_code[2] = 8'd2;  host.op_address[2] = FLASH_STATUS; host.op_data[2] = 32'hFFFF_FFFF;
+        host.op_code[3] = 8'd1;  host.op_address[3] = FLASH_STATUS; host.op_data[3] = 32'h0;
+        host.op_code[4] = 8'd2;  host.op_address[4] = DEST_PORT;    host.op_data[4] = {16'h0, host.result_port};
+        host.op_code[5] = 8'd1;  host.op_address[5] = DEST_PORT;    host.op_data[5] = 32'h0;
+        host.op_code[6] = 8'd2;  host.op_address[6] = FLASH_LEN;    host.op_data[6] = 32'h80;
+        host.op_code[7] = 8'd1;  host.op_address[7] = FLASH_STATUS; host.op_data[7] = 32'h0;
+        host.op_code[8] = 8'd1;  host.op_address[8] = FLASH_LEN;    host.op_data[8] = 32'h0;
+        host.op_code[9] = 8'd2;  host.op_address[9] = SCRATCH;      host.op_data[9] = 32'h5A5A_0002;
+        host.op_code[10] = 8'd1; host.op_address[10] = FLASH_STATUS; host.op_data[10] = 32'h0;
+        host.op_code[11] = 8'd1; host.op_address[11] = SCRATCH;     host.op_data[11] = 32'h0;
+        host.register_request();
+        for (int i = 0; i < 12; i++)
+            if (host.op_status[i] != 0)
+                fail($sformatf("writes during an erase: operation %0d gave status %0d", i, host.op_status[i]));
+        if (host.op_data[1] !== 32'h5A5A_0001)
+            fail($sformatf("SCRATCH reads %08x during an erase", host.op_data[1]));
+        if (host.op_data[3] !== 32'h1)
+            fail($sformatf("FLASH_STATUS %08x after a write to it during an erase, expected busy alone",
+                           host.op_data[3]));
+        if (host.op_data[5] !== {16'h0, host.result_port})
+            fail($sformatf("DEST_PORT reads %08x during an erase", host.op_data[5]));
+        if (host.op_data[7] !== 32'h3)
+            fail($sformatf("FLASH_STATUS %08x after a FLASH_LEN write during an erase, expected busy and error",
+                           host.op_data[7]));
+        if (host.op_data[8] !== 32'd256)
+            fail($sformatf("FLASH_LEN reads %08x after a write during an erase, expected 00000100", host.op_data[8]));
+        if (host.op_data[10] !== 32'h3)
+            fail($sformatf("FLASH_STATUS %08x after a SCRATCH write, expected the error bit kept", host.op_data[10]));
+        if (host.op_data[11] !== 32'h5A5A_0002)
+            fail($sformatf("SCRATCH reads %08x during an erase", host.op_data[11]));
+        wait_flash("erase at 200000", status);
+        if (status !== 32'h2)
+            fail($sformatf("FLASH_STATUS %08x after the erase, expected the error bit held", status));
+        erases++;
+        if (flash.erases != erases)
+            fail($sformatf("flash saw %0d erases, expected %0d", flash.erases, erases));
+
+        // RELOAD during an erase waits for its end
+        start_flash(32'd3, 32'h0021_0000, 32'd256, status);
+        if (status !== 32'h1)
+            fail($sformatf("erase at 210000: FLASH_STATUS %08x right after the command", status));
+        wait_us(20.0);
+        host.op_count = 5;
+        host.op_code[0] = 8'd2; host.op_address[0] = RELOAD;       host.op_data[0] = RELOAD_KEY;
+        host.op_code[1] = 8'd1; host.op_address[1] = FLASH_STATUS; host.op_data[1] = 32'h0;
+        host.op_code[2] = 8'd2; host.op_address[2] = FLASH_ADDR;   host.op_data[2] = 32'h0030_0000;
+        host.op_code[3] = 8'd1; host.op_address[3] = FLASH_STATUS; host.op_data[3] = 32'h0;
+        host.op_code[4] = 8'd1; host.op_address[4] = FLASH_ADDR;   host.op_data[4] = 32'h0;
+        host.register_request();
+        reload_sent = $realtime;
+        for (int i = 0; i < 5; i++)
+            if (host.op_status[i] != 0)
+                fail($sformatf("RELOAD during an erase: operation %0d gave status %0d", i, host.op_status[i]));
+        if (host.op_data[1] !== 32'h1)
+            fail($sformatf("FLASH_STATUS %08x right after RELOAD, expected busy alone", host.op_data[1]));
+        if (host.op_data[3] !== 32'h3)
+            fail($sformatf("FLASH_STATUS %08x after a FLASH_ADDR write behind RELOAD, expected busy and error",
+                           host.op_data[3]));
+        if (host.op_data[4] !== 32'h0021_0000)
+            fail($sformatf("FLASH_ADDR reads %08x after a refused write", host.op_data[4]));
+
+        while (reload_fell_at < 0.0 && $realtime < reload_sent + 600000.0)
+            #100;
+        if (reload_fell_at < 0.0) begin
+            fail("reload_n still high 600 us after RELOAD");
+            return;
+        end
+        erase_end = flash_select_end;
+        $display("%t tb: reload_n low %0.2f us after RELOAD was answered and %0.2f us after the erase's last poll",
+                 $realtime, (reload_fell_at - reload_sent) / 1000.0, (reload_fell_at - erase_end) / 1000.0);
+        if (erase_end < reload_sent)
+            fail("no flash access after RELOAD, so the erase had ended before it");
+        if (reload_fell_at - erase_end < 100000.0 || reload_fell_at - erase_end > 100300.0)
+            fail($sformatf("reload_n low %0.2f us after the erase ended, expected 100.0 to 100.3 us",
+                           (reload_fell_at - erase_end) / 1000.0));
+        erases++;
+        if (flash.erases != erases)
+            fail($sformatf("flash saw %0d erases, expected %0d", flash.erases, erases));
+        check_flash_erased(24'h210000, "erase at 210000 with RELOAD behind it");
+        check_register(FLASH_STATUS, 32'h2, "FLASH_STATUS after the erase with RELOAD");
+    endtask
+
     function automatic bit traffic_test(input string name);
         return name == "t_smoke" || name == "t_merge_cases" || name == "t_r9" || name == "t_dense" ||
                name == "t_groups_r7" || name == "t_crc_errors" || name == "t_missed_sync" ||
@@ -904,7 +1565,20 @@ module tb_top;
             test_double_clock_stop();
         else if (test_name == "t_force_training_twice")
             test_force_training_twice();
-        else if (test_name == "t_flash") begin
+        else if (test_name == "t_host_requests")
+            test_host_requests();
+        else if (test_name == "t_counter_collision")
+            test_counter_collision();
+        else if (test_name == "t_result_enable_pause")
+            test_result_enable_pause();
+        else if (test_name == "t_core_reset_in_datagram")
+            test_core_reset_in_datagram();
+        else if (test_name == "t_force_training_in_partition")
+            test_force_training_in_partition();
+        else if (test_name == "t_flash_collisions") begin
+            test_flash_collisions();
+            wait_for_reports();
+        end else if (test_name == "t_flash") begin
             test_flash();
             wait_for_reports();
         end else if (test_name == "t_registers") begin
