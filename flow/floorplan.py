@@ -1,17 +1,17 @@
-# nextpnr pre-place hook: lane regions, link strips and the host band
+# nextpnr pre-place hook: lane regions beside each lane's link
 #
 # Lanes 0 and 1 have their links on the left side (banks 7 and 6), lanes 2
-# and 3 on the right (banks 2 and 3). Each lane's core logic and its run
-# buffer EBR go to its side of the device, each link's capture, aligner,
-# framer and record FIFO to a strip beside its pins.
+# and 3 on the right (banks 2 and 3). In the default loose plan each lane's
+# cells, its run buffer EBR among them, go to its side of the device in
+# overlapping halves.
 #
-# FLOORPLAN=1 gives every lane its own quadrant and the host a band under
-# the RGMII bank, as planned. nextpnr 0.11 does not get that plan through
-# strict legalisation at this fill: the static placer solves without the
-# regions and then searches for each cell's region from wherever the
-# solution left it, and the heap placer did not finish its first pass. The
-# default is therefore the loose plan, in which each lane's region is its
-# side of the device in overlapping halves.
+# FLOORPLAN=1 is the planned layout: every lane in its own quadrant, each
+# link's capture, aligner, framer and record FIFO in a strip beside its
+# pins, the host in a band under the RGMII bank, and carry chains in the
+# region of their neighbours. nextpnr 0.11 does not get it through strict
+# legalisation at this fill. The static placer solves without the regions
+# and then searches for each cell's region from wherever the solution left
+# it, and the heap placer did not finish its first pass.
 import os
 
 MODE = os.environ.get("FLOORPLAN", "loose")
@@ -48,6 +48,8 @@ LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 def region_of(name):
     for lane in range(4):
+        if MODE == "loose" and name.startswith(f"core.lanes[{lane}]."):
+            return f"lanes[{lane}]"
         if name.startswith(f"links[{lane}]."):
             return f"link[{lane}]"
         prefix = f"core.lanes[{lane}]."
@@ -62,9 +64,11 @@ def region_of(name):
 
 
 if MODE != "0":
+    # The loose plan constrains only the lanes, and carry chains stay free,
+    # because every tighter variant of it also stalled in legalisation.
     regions = dict(LOOSE if MODE == "loose" else QUADRANTS)
-    regions.update(LINKS)
     if MODE != "loose":
+        regions.update(LINKS)
         regions.update(HOST)
     for key, (x0, y0, x1, y1) in regions.items():
         ctx.createRectangularRegion(key, x0, y0, x1, y1)
@@ -76,7 +80,7 @@ if MODE != "0":
             continue
         key = region_of(name)
         if key is None:
-            if name.startswith("$nextpnr_CCU2C"):
+            if MODE != "loose" and name.startswith("$nextpnr_CCU2C"):
                 chains.append((name, cell))
             continue
         if key in regions:

@@ -83,7 +83,7 @@ module link_align #(
 
     // Per-pair nibble history, pattern steps and word delay
     wire [7:0]  changed;
-    wire [7:0]  in_pattern;
+    reg  [7:0]  in_pattern;
     wire [7:0]  five;
     wire [7:0]  delay_full;
     wire [31:0] word_next;
@@ -97,7 +97,6 @@ module link_align #(
             reg [2:0]  symbol_new;
             reg [2:0]  symbol_old;
             reg        step_ok;
-            reg        step_ok_last;
             reg [1:0]  word_delay;
             reg [3:0]  near_late;
             reg [3:0]  near_later;
@@ -107,14 +106,16 @@ module link_align #(
                 symbol_new   <= symbol(nibbles[4*pair +: 4]);
                 symbol_old   <= symbol_new;
                 step_ok      <= follows(symbol_old, symbol_new);
-                step_ok_last <= step_ok;
             end
 
             // Two good steps in a row only pin down three nibbles when the
             // outer two differ in bit 1, which rules out 0-F-0, F-F-F, C-0-5
-            // and F-0-F
-            assign changed[pair]    = (history[3:0] != history[35:32]);
-            assign in_pattern[pair] = step_ok && step_ok_last && (history[13] != history[5]);
+            // and F-0-F. The test is registered, so it reads each term one
+            // stage before the register that would hold it.
+            assign changed[pair] = (history[3:0] != history[35:32]);
+
+            always @(posedge sclk)
+                in_pattern[pair] <= follows(symbol_old, symbol_new) && step_ok && (history[9] != history[1]);
 
             // Delay of 0 to 3 words in two steps of a 2:1 choice. The second
             // step reads a copy two clocks old, so a change of delay takes
@@ -139,6 +140,19 @@ module link_align #(
     always @(posedge sclk)
         word <= word_next;
 
+    // Word checks, registered one word behind the word they describe
+    reg [7:0] five_seen;
+    reg       any_five_seen;
+    reg       all_five_seen;
+    reg       delay_blocked;
+
+    always @(posedge sclk) begin
+        five_seen     <= five;
+        any_five_seen <= |five;
+        all_five_seen <= &five;
+        delay_blocked <= |(five & delay_full);
+    end
+
     // Control
     reg [3:0] state;
     reg [5:0] timer;
@@ -149,6 +163,7 @@ module link_align #(
     reg [6:0] move_next;
     reg [7:0] watch_ok;
     reg [7:0] passed;
+    reg       all_passed;
     reg [3:0] attempts;
     reg [2:0] quiet;
     reg [2:0] expect_index;
@@ -193,18 +208,30 @@ module link_align #(
     end
 
     // Word delays
-    wire any_five = |five;
-    wire all_five = &five;
-    wire lead     = any_five && (quiet == 3'd4);
+    wire lead = any_five_seen && (quiet == 3'd4);
 
     always @(*) begin
         delay_clear = (state == S_LOAD);
-        delay_step  = (state == S_WORD && lead && !all_five) ? five : 8'h00;
+        delay_step  = (state == S_WORD && lead && !all_five_seen) ? five_seen : 8'h00;
     end
 
+    // Lock check, one clock behind the word. lock_checked marks a result that
+    // belongs to a word seen in S_LOCK.
     wire [3:0] expect_nibble = PATTERN[31 - 4*expect_index -: 4];
-    wire       word_good     = (word == {8{expect_nibble}});
-    wire [7:0] passed_next   = passed | (watch_ok & in_pattern);
+    reg        word_matched;
+    reg        lock_checked;
+
+    always @(posedge sclk) begin
+        word_matched <= (word == {8{expect_nibble}});
+        lock_checked <= (state == S_LOCK);
+    end
+
+    // Last tap of a sweep or centring pass, registered after each change of
+    // tap. Every use comes at least two clocks after the change.
+    reg tap_top;
+
+    always @(posedge sclk)
+        tap_top <= (tap == 7'd127);
 
     reg armed;
 
@@ -252,7 +279,7 @@ module link_align #(
             // previous tap fall in the settling time, then CHECK_WORDS of watching
             S_SWEEP: begin
                 timer <= timer + 6'd1;
-                if (swept && tap != 7'd127)
+                if (swept && !tap_top)
                     delay_move <= (timer < 6'd2) ? 8'hFF : 8'h00;
 
                 if (tally)
@@ -262,7 +289,7 @@ module link_align #(
 
                 if (swept && timer == 6'd8) begin
                     tap <= tap + 7'd1;
-                    if (tap == 7'd127) begin
+                    if (tap_top) begin
                         short_eye <= 1'b0;
                         timer     <= 6'd0;
                         state     <= S_EYES;
@@ -298,7 +325,7 @@ module link_align #(
                 if (timer[2:0] == 3'd7) begin
                     delay_move <= {(tap < centre[0]), move_next};
                     tap        <= tap + 7'd1;
-                    if (tap == 7'd127) begin
+                    if (tap_top) begin
                         passed   <= 8'h00;
                         attempts <= 4'd0;
                         timer    <= 6'd0;
@@ -307,7 +334,8 @@ module link_align #(
                 end
             end
 
-            // Bit slip: one period watched after each ALIGNWD pulse
+            // Bit slip: one period watched after each ALIGNWD pulse, then
+            // two clocks to gather the verdict of the eight pairs
             S_SLIP_SETTLE: begin
                 timer    <= timer + 6'd1;
                 watch_ok <= 8'hFF;
@@ -320,50 +348,55 @@ module link_align #(
             S_SLIP_WATCH: begin
                 timer    <= timer + 6'd1;
                 watch_ok <= watch_ok & in_pattern;
-                if (timer == 6'd7) begin
+                if (timer == 6'd8) begin
+                    passed     <= passed | watch_ok;
+                    all_passed <= &(passed | watch_ok);
+                end
+                if (timer == 6'd9) begin
                     timer    <= 6'd0;
-                    passed   <= passed_next;
                     attempts <= attempts + 4'd1;
-                    if (passed_next == 8'hFF) begin
+                    if (all_passed) begin
                         quiet <= 3'd0;
                         state <= S_WORD;
                     end else if (attempts == SLIP_PULSES) begin
                         state <= S_IDLE;
                     end else begin
-                        alignwd <= ~passed_next;
+                        alignwd <= ~passed;
                         state   <= S_SLIP_SETTLE;
                     end
                 end
             end
 
             // The pairs showing the first 5 after four words without one are
-            // held back a word, once a period, until all show it together
+            // held back a word, once a period, until all show it together.
+            // The checks describe the previous word, so the word in hand is
+            // the A after the 5 and the first one locked is the 3.
             S_WORD: begin
                 timer <= timer + 6'd1;
-                if (any_five)
+                if (any_five_seen)
                     quiet <= 3'd0;
                 else if (quiet != 3'd4)
                     quiet <= quiet + 3'd1;
 
-                if (lead && all_five) begin
-                    expect_index <= 3'd5;
+                if (lead && all_five_seen) begin
+                    expect_index <= 3'd6;
                     good_words   <= 9'd0;
                     attempts     <= 4'd0;
                     state        <= S_LOCK;
-                end else if ((lead && |(five & delay_full)) || timer == 6'd63) begin
+                end else if ((lead && delay_blocked) || timer == 6'd63) begin
                     state <= S_IDLE;
                 end
             end
 
             S_LOCK: begin
                 expect_index <= expect_index + 3'd1;
-                if (word_good) begin
+                if (lock_checked && word_matched) begin
                     good_words <= good_words + 9'd1;
                     if (good_words == LOCK_LAST[8:0]) begin
                         aligned <= 1'b1;
                         state   <= S_ALIGNED;
                     end
-                end else begin
+                end else if (lock_checked) begin
                     good_words <= 9'd0;
                     attempts   <= attempts + 4'd1;
                     if (attempts == LOCK_RETRIES)

@@ -42,12 +42,19 @@ module link_framer (
                      F_CRC     = 3'd5,
                      F_SKIP    = 3'd6;
 
+    // Parser state, with the two states that steer the CRC also kept as flags
     reg  [2:0]  state;
+    reg  [2:0]  state_next;
+    reg         at_header;
+    reg         at_record;
+
     reg         aligned_last;
     reg         block_seen;
     reg         block_open;
     reg  [31:0] key;
     reg  [7:0]  words_left;
+    reg         words_one;
+    reg         words_zero;
     reg  [4:1]  pending;
 
     // Word decode, one clock ahead of the parser
@@ -55,31 +62,82 @@ module link_framer (
     reg         word_idle;
     reg         word_sync;
     reg         count_bad;
+    reg         count_zero;
 
     always @(posedge sclk) begin
-        word_in   <= word;
-        word_idle <= (word == IDLE_WORD);
-        word_sync <= (word == SYNC_WORD);
-        count_bad <= (word[6:0] > 7'd64);
+        word_in    <= word;
+        word_idle  <= (word == IDLE_WORD);
+        word_sync  <= (word == SYNC_WORD);
+        count_bad  <= (word[6:0] > 7'd64);
+        count_zero <= (word[6:0] == 7'd0);
     end
 
-    // CRC residue. We keep the CRC register XORed with the word beside it,
-    // so each bit takes a single XOR tree and a good block leaves zero after
-    // its CRC word. Between blocks it is preloaded for a header.
-    wire        in_block = (state == F_HEADER) || (state == F_RECORD);
+    // CRC residue, the CRC register XORed with the word beside it, so a good
+    // block leaves zero after its CRC word. Between blocks it is preloaded
+    // for a header. With A the 32-bit step of the CRC, a record word gives
+    // residue(n) = A^2 residue(n-2) ^ A word(n-1) ^ word(n). The loop thus
+    // spans two registers, and the first one needs only a 16-input parity
+    // per bit, taken over each half of the residue.
     reg  [31:0] residue;
-    wire [31:0] advanced;
+    reg  [31:0] word_advanced;
+    reg  [31:0] residue_low;
+    reg  [31:0] residue_high;
+    reg  [3:0]  residue_zero;
+    wire [31:0] word_step;
+    wire [31:0] low_twice;
+    wire [31:0] high_twice;
+    wire [31:0] header_preset;
 
-    crc32_word u_crc (
-        .crc_in  (residue),
+    crc32_word u_word_step (
+        .crc_in  (word),
         .data    (32'd0),
-        .crc_out (advanced)
+        .crc_out (word_step)
     );
 
-    always @(posedge sclk)
-        residue <= word ^ (in_block ? advanced : 32'hFFFF_FFFF);
+    crc32_word #(
+        .ZERO_WORDS (1)
+    ) u_low_twice (
+        .crc_in  ({16'd0, residue[15:0]}),
+        .data    (32'd0),
+        .crc_out (low_twice)
+    );
 
-    wire crc_good = (residue == 32'd0);
+    crc32_word #(
+        .ZERO_WORDS (1)
+    ) u_high_twice (
+        .crc_in  ({residue[31:16], 16'd0}),
+        .data    (32'd0),
+        .crc_out (high_twice)
+    );
+
+    crc32_word u_header_preset (
+        .crc_in  (32'hFFFF_FFFF),
+        .data    (32'd0),
+        .crc_out (header_preset)
+    );
+
+    always @(posedge sclk) begin
+        word_advanced <= word_step;
+        residue_low   <= low_twice;
+        residue_high  <= high_twice;
+    end
+
+    wire [31:0] residue_next = word
+                             ^ (at_record ? residue_low ^ residue_high : 32'd0)
+                             ^ ((at_header || at_record) ? word_advanced : 32'd0)
+                             ^ (at_record ? 32'd0 : at_header ? header_preset : 32'hFFFF_FFFF);
+
+    // The zero test is split by byte and registered with the residue, so the
+    // verdict at the CRC word is a single gate
+    always @(posedge sclk) begin
+        residue         <= residue_next;
+        residue_zero[0] <= (residue_next[7:0] == 8'd0);
+        residue_zero[1] <= (residue_next[15:8] == 8'd0);
+        residue_zero[2] <= (residue_next[23:16] == 8'd0);
+        residue_zero[3] <= (residue_next[31:24] == 8'd0);
+    end
+
+    wire crc_good = &residue_zero;
 
     // Room, worked out a clock early. fifo_free does not yet hold the write
     // issued last clock, and we allow for one more write in this clock, so
@@ -94,6 +152,38 @@ module link_framer (
     end
 
     wire [6:0] header_count = word_in[6:0];
+
+    // Parser
+    always @(*) begin
+        state_next = state;
+        if (!aligned) begin
+            state_next = F_OFF;
+        end else begin
+            case (state)
+            F_OFF:     state_next = F_BETWEEN;
+            F_BETWEEN: if (word_sync)
+                           state_next = F_HEADER;
+                       else if (!word_idle && block_seen)
+                           state_next = F_HUNT;
+            F_HUNT:    if (word_sync)
+                           state_next = F_HEADER;
+            F_HEADER:  if (count_bad)
+                           state_next = F_HUNT;
+                       else if (!room_block)
+                           state_next = F_SKIP;
+                       else if (count_zero)
+                           state_next = F_CRC;
+                       else
+                           state_next = F_RECORD;
+            F_RECORD:  if (words_one)
+                           state_next = F_CRC;
+            F_CRC:     state_next = F_BETWEEN;
+            F_SKIP:    if (words_zero)
+                           state_next = F_BETWEEN;
+            default:   state_next = F_OFF;
+            endcase
+        end
+    end
 
     // Event raised this clock, written on the next one if there is room.
     // No block entry can be due in that clock, so the two never collide.
@@ -151,12 +241,12 @@ module link_framer (
     // FIFO entry. The key is zero outside a record, and headers and events
     // are only written outside one, so the upper half needs no multiplexer.
     always @(posedge sclk) begin
-        if (state != F_RECORD)
+        if (!at_record)
             key <= 32'd0;
         else if (!words_left[0])
             key <= word_in;
 
-        fifo_data[71:68] <= event_write ? KIND_EVENT : (state == F_HEADER) ? KIND_HEADER : KIND_RECORD;
+        fifo_data[71:68] <= event_write ? KIND_EVENT : at_header ? KIND_HEADER : KIND_RECORD;
         fifo_data[67:32] <= {4'd0, key};
         if (event_write)
             fifo_data[31:0] <= {28'd0, event_value};
@@ -164,57 +254,45 @@ module link_framer (
             fifo_data[31:0] <= word_in;
     end
 
+    // Key words land on even counts, value words on odd ones. The two flags
+    // beside the counter are its terminal counts one clock early.
     always @(posedge sclk) begin
         fifo_write    <= 1'b0;
         fifo_commit   <= 1'b0;
         fifo_rollback <= 1'b0;
         aligned_last  <= aligned;
+        state         <= reset ? F_OFF : state_next;
+        at_header     <= !reset && (state_next == F_HEADER);
+        at_record     <= !reset && (state_next == F_RECORD);
 
         if (reset) begin
-            state        <= F_OFF;
             aligned_last <= 1'b0;
             block_seen   <= 1'b0;
             block_open   <= 1'b0;
         end else if (!aligned) begin
-            state         <= F_OFF;
             fifo_rollback <= block_open;
             block_open    <= 1'b0;
         end else begin
             case (state)
-            F_OFF: begin
-                block_seen <= 1'b0;
-                state      <= F_BETWEEN;
-            end
-
-            F_BETWEEN, F_HUNT: begin
-                if (word_sync)
-                    state <= F_HEADER;
-                else if (state == F_BETWEEN && !word_idle && block_seen)
-                    state <= F_HUNT;
-            end
+            F_OFF: block_seen <= 1'b0;
 
             F_HEADER: begin
                 block_seen <= 1'b1;
                 words_left <= {header_count, 1'b0};
-                if (count_bad) begin
-                    state <= F_HUNT;
-                end else if (!room_block) begin
-                    state <= F_SKIP;
-                end else begin
+                words_one  <= 1'b0;
+                words_zero <= count_zero;
+                if (!count_bad && room_block) begin
                     block_open <= 1'b1;
                     fifo_write <= 1'b1;
-                    state      <= (header_count == 7'd0) ? F_CRC : F_RECORD;
                 end
             end
 
-            // Key words land on even counts, value words on odd ones
-            F_RECORD: begin
+            F_RECORD, F_SKIP: begin
                 words_left <= words_left - 8'd1;
-                if (words_left[0]) begin
+                words_one  <= (words_left == 8'd2);
+                words_zero <= words_one;
+                if (state == F_RECORD && words_left[0])
                     fifo_write <= 1'b1;
-                    if (words_left == 8'd1)
-                        state <= F_CRC;
-                end
             end
 
             F_CRC: begin
@@ -223,16 +301,9 @@ module link_framer (
                     fifo_commit <= 1'b1;
                 else
                     fifo_rollback <= 1'b1;
-                state <= F_BETWEEN;
             end
 
-            F_SKIP: begin
-                words_left <= words_left - 8'd1;
-                if (words_left == 8'd0)
-                    state <= F_BETWEEN;
-            end
-
-            default: state <= F_OFF;
+            default: ;
             endcase
         end
 

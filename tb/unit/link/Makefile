@@ -1,8 +1,8 @@
-# Link receive path: unit tests, lane 0 place and route, all four links together
+# Link receive path: unit tests, lane 0 place and route, all four links together, out-of-context timing
 ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/link
 
-.PHONY: all test pnr pnr-four
+.PHONY: all test pnr pnr-four ooc
 
 all: test
 
@@ -14,3 +14,6 @@ pnr:
 
 pnr-four:
 	./pnr_four.sh $(BUILD)/pnr_four
+
+ooc:
+	./ooc.sh $(BUILD)/ooc

@@ -36,6 +36,8 @@ lint="verilator --lint-only -Wall --timing --timescale 1ps/1ps"
 if $lint "$here/lint.vlt" "$rtl/link_rx.v" "$rtl/link_capture.v" "$rtl/link_align.v" "$rtl/sync_bits.v" \
         $models --top-module link_rx >"$build/lint.log" 2>&1 \
     && $lint "$rtl/link_framer.v" "$rtl/crc32_word.v" >>"$build/lint.log" 2>&1 \
+    && $lint "$here/link_ooc_top.v" "$rtl/link_align.v" "$rtl/link_framer.v" "$rtl/crc32_word.v" "$rtl/sync_bits.v" \
+        --top-module link_ooc_top >>"$build/lint.log" 2>&1 \
     && $lint "$rtl/record_fifo.v" "$rtl/reset_sync.v" "$rtl/sync_bits.v" >>"$build/lint.log" 2>&1 \
     && $lint "$rtl/clock_monitor.v" "$rtl/sync_bits.v" >>"$build/lint.log" 2>&1; then
     pass lint

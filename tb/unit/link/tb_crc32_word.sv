@@ -1,4 +1,5 @@
-// crc32_word against the CRC-32/MPEG-2 check value and a bit-serial reference
+// crc32_word against the CRC-32/MPEG-2 check value and a bit-serial reference,
+// also with a zero word folded in
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -6,6 +7,7 @@ module tb_crc32_word;
 
     reg  [31:0] crc_in, data;
     wire [31:0] crc_out;
+    wire [31:0] crc_two_words;
     integer     errors = 0;
     integer     i;
 
@@ -13,6 +15,14 @@ module tb_crc32_word;
         .crc_in  (crc_in),
         .data    (data),
         .crc_out (crc_out)
+    );
+
+    crc32_word #(
+        .ZERO_WORDS (1)
+    ) u_crc_two_words (
+        .crc_in  (crc_in),
+        .data    (data),
+        .crc_out (crc_two_words)
     );
 
     function automatic [31:0] serial(input [31:0] crc, input [31:0] value, input integer bits);
@@ -41,6 +51,10 @@ module tb_crc32_word;
             #1 if (crc_out !== serial(crc_in, data, 32)) begin
                 errors = errors + 1;
                 $display("crc %h data %h gives %h", crc_in, data, crc_out);
+            end
+            if (crc_two_words !== serial(serial(crc_in, data, 32), 32'd0, 32)) begin
+                errors = errors + 1;
+                $display("crc %h data %h and a zero word gives %h", crc_in, data, crc_two_words);
             end
         end
 

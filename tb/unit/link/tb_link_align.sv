@@ -214,9 +214,9 @@ module tb_link_align;
         release_request();
     endtask
 
-    // Sweep length and lock count, measured on the state register
+    // Sweep length, and the clean words counted by the lock check up to aligned
     integer sweep_start = 0, sweep_words = -1;
-    integer lock_start = 0, lock_words = -1, last_wrong = 0, wrong_words = 0;
+    integer clean_words = 0, lock_words = -1, wrong_words = 0;
     integer cycle = 0;
     logic   aligned_last = 1'b0;
 
@@ -227,14 +227,82 @@ module tb_link_align;
         if (dut.state == S_EYES && sweep_words < 0)
             sweep_words = cycle - sweep_start - 1;
         if (aligned && !aligned_last)
-            lock_words = cycle - ((last_wrong > lock_start) ? last_wrong : lock_start) - 1;
-        if (dut.state != S_LOCK)
-            lock_start = cycle;
-        else if (!dut.word_good) begin
-            last_wrong = cycle;
-            wrong_words = wrong_words + 1;
+            lock_words = clean_words;
+        if (dut.state != S_LOCK) begin
+            clean_words = 0;
+        end else if (dut.lock_checked) begin
+            if (dut.word_matched) begin
+                clean_words = clean_words + 1;
+            end else begin
+                clean_words = 0;
+                wrong_words = wrong_words + 1;
+            end
         end
         aligned_last <= aligned;
+    end
+
+    // Three nibbles of a pair are in the pattern when they follow each other
+    // somewhere in the training period
+    function automatic bit pattern_triple(input logic [3:0] first, input logic [3:0] second,
+                                          input logic [3:0] third);
+        integer k;
+        pattern_triple = 1'b0;
+        for (k = 0; k < 8; k = k + 1)
+            if (first == PATTERN[31 - 4*k -: 4] && second == PATTERN[31 - 4*((k + 1) % 8) -: 4]
+                    && third == PATTERN[31 - 4*((k + 2) % 8) -: 4])
+                pattern_triple = 1'b1;
+    endfunction
+
+    // The word checks are registered a clock after their word. Each must
+    // describe exactly the previous word, and a lock check must only count
+    // while the previous clock was in the lock step too. The registered
+    // pattern test of a pair must match its nibbles four to two clocks back,
+    // and the last-tap flag the tap of the clock before.
+    logic [31:0] word_before = 32'd0;
+    logic [31:0] expected_before = 32'd0;
+    logic [3:0]  state_before = 4'd0;
+    logic [6:0]  tap_before = 7'd0;
+    logic [31:0] nibbles_seen [0:3];
+    integer      history_clocks = 0;
+
+    always @(posedge sclk) begin : stage_checks
+        integer pair;
+        logic [7:0] fives;
+        logic [7:0] triples;
+        for (pair = 0; pair < 8; pair = pair + 1) begin
+            fives[pair]   = (word_before[4*pair +: 4] == 4'h5);
+            triples[pair] = pattern_triple(nibbles_seen[3][4*pair +: 4], nibbles_seen[2][4*pair +: 4],
+                                           nibbles_seen[1][4*pair +: 4]);
+        end
+        if (history_clocks >= 4 && !reset) begin
+            if (dut.in_pattern !== triples) begin
+                errors = errors + 1;
+                $display("%0t: pattern test %b, nibbles show %b", $time, dut.in_pattern, triples);
+            end
+            if (dut.tap_top !== (tap_before == 7'd127)) begin
+                errors = errors + 1;
+                $display("%0t: last-tap flag %b after tap %0d", $time, dut.tap_top, tap_before);
+            end
+            if (dut.five_seen !== fives || dut.any_five_seen !== |fives || dut.all_five_seen !== &fives) begin
+                errors = errors + 1;
+                $display("%0t: five flags %b, previous word %h", $time, dut.five_seen, word_before);
+            end
+            if (dut.lock_checked !== (state_before == S_LOCK)
+                    || (dut.lock_checked && dut.word_matched !== (word_before == expected_before))) begin
+                errors = errors + 1;
+                $display("%0t: lock check %b %b for word %h against %h", $time, dut.lock_checked,
+                         dut.word_matched, word_before, expected_before);
+            end
+        end
+        word_before     <= word;
+        expected_before <= training_word(int'(dut.expect_index));
+        state_before    <= dut.state;
+        tap_before      <= dut.tap;
+        nibbles_seen[3] <= nibbles_seen[2];
+        nibbles_seen[2] <= nibbles_seen[1];
+        nibbles_seen[1] <= nibbles_seen[0];
+        nibbles_seen[0] <= nibbles;
+        history_clocks  <= history_clocks + 1;
     end
 
     // One pair's nibble inverted for one word, a set time into the lock step

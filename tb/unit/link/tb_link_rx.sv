@@ -204,6 +204,35 @@ module tb_link_rx;
         end
     endfunction
 
+    // The framer's two-word CRC loop against a bit-serial CRC of the words
+    // that it parses, checked at every CRC word. The state flags that steer
+    // the loop must match the parser state.
+    logic [31:0] reference_crc = 32'd0;
+    integer      crc_checks = 0;
+
+    always @(posedge sclk) begin
+        if (!link_reset) begin
+            if (u_framer.at_header !== (u_framer.state == u_framer.F_HEADER)
+                    || u_framer.at_record !== (u_framer.state == u_framer.F_RECORD)) begin
+                errors = errors + 1;
+                $display("%0t: framer flags %b %b in state %0d", $time, u_framer.at_header,
+                         u_framer.at_record, u_framer.state);
+            end
+            if (u_framer.state == u_framer.F_CRC) begin
+                crc_checks = crc_checks + 1;
+                if (u_framer.crc_good !== (u_framer.word_in == reference_crc)) begin
+                    errors = errors + 1;
+                    $display("%0t: framer CRC verdict %b, word %h, reference %h", $time,
+                             u_framer.crc_good, u_framer.word_in, reference_crc);
+                end
+            end
+        end
+        if (u_framer.state == u_framer.F_HEADER)
+            reference_crc <= crc_step(32'hFFFF_FFFF, u_framer.word_in, 32);
+        else if (u_framer.state == u_framer.F_RECORD)
+            reference_crc <= crc_step(reference_crc, u_framer.word_in, 32);
+    end
+
     function automatic [71:0] event_entry(input [3:0] code);
         event_entry = {4'd2, 64'd0, code};
     endfunction
@@ -415,7 +444,11 @@ module tb_link_rx;
             $display("unknown test %s", test_name);
         end
 
-        $display("%0d entries checked", checked);
+        $display("%0d entries checked, %0d CRC verdicts checked", checked, crc_checks);
+        if (test_name != "link_train" && crc_checks == 0) begin
+            errors = errors + 1;
+            $display("no CRC verdict was checked");
+        end
         if (errors == 0 && checked + idle_words > 0)
             $display("PASS %s", test_name);
         else
