@@ -1,10 +1,11 @@
 // Lane control: banks, credits, epochs, sequence checking and reports
 //
-// We read the record FIFO one entry a clock. Records of a good partition go
-// straight to the run former, while headers and events, taken only with the
-// report slot free, drive the bank table, the credits and the expected
-// sequence number. A bank goes free when its partition's final datagram is
-// queued, and its credit is granted once at most one datagram is unsent.
+// We read the record FIFO one entry a clock through a registered entry and
+// a spare. Records of a good partition go on to the run former, while
+// headers and events, taken only with the report slot free, drive the bank
+// table and the expected sequence number. Bank releases reach the credit
+// count a clock later, and a credit is granted once at most one datagram is
+// unsent. The former's start and abort leave through registers.
 `default_nettype none
 
 module lane_ctrl #(
@@ -15,7 +16,7 @@ module lane_ctrl #(
     input  wire         reset,
 
     input  wire         fifo_valid,
-    output reg          fifo_ready,
+    output wire         fifo_ready,
     /* verilator lint_off UNUSEDSIGNAL */
     // bits 67:64 are zero in every entry
     input  wire [71:0]  fifo_data,
@@ -93,15 +94,43 @@ module lane_ctrl #(
     localparam [3:0] REASON_ECC       = 4'd7;
     localparam [3:0] REASON_UNSEEN    = 4'd8;
 
-    // FIFO entry fields
-    wire [3:0]  kind       = fifo_data[71:68];
-    wire [15:0] seq        = fifo_data[31:16];
-    wire        is_hello   = fifo_data[15];
-    wire        first      = fifo_data[14];
-    wire        last       = fifo_data[13];
-    wire [5:0]  index      = fifo_data[12:7];
-    wire [6:0]  count      = fifo_data[6:0];
-    wire [3:0]  event_code = fifo_data[3:0];
+    // input stage
+    reg         entry_valid;
+    reg  [67:0] entry;
+    reg         spare_valid;
+    reg  [67:0] spare;
+    reg         take;
+
+    wire entry_free = !entry_valid || take;
+
+    assign fifo_ready = !spare_valid;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            entry_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (entry_free) begin
+            entry_valid <= spare_valid || fifo_valid;
+            spare_valid <= 1'b0;
+        end else if (fifo_valid && !spare_valid) begin
+            spare_valid <= 1'b1;
+        end
+
+        if (entry_free)
+            entry <= spare_valid ? spare : {fifo_data[71:68], fifo_data[63:0]};
+        if (!spare_valid)
+            spare <= {fifo_data[71:68], fifo_data[63:0]};
+    end
+
+    // entry fields
+    wire [3:0]  kind       = entry[67:64];
+    wire [15:0] seq        = entry[31:16];
+    wire        is_hello   = entry[15];
+    wire        first      = entry[14];
+    wire        last       = entry[13];
+    wire [5:0]  index      = entry[12:7];
+    wire [6:0]  count      = entry[6:0];
+    wire [3:0]  event_code = entry[3:0];
 
     wire is_record = kind == 4'd0;
     wire is_header = kind == 4'd1;
@@ -147,15 +176,18 @@ module lane_ctrl #(
     initial epoch = 6'd0;
 
     // sequence arithmetic, modulo 2^16 for numbers and 2^8 for credits
-    wire [15:0] ahead       = seq - expected;
-    wire        is_ahead    = ahead != 16'd0 && !ahead[15];
-    wire        is_behind   = ahead[15];
-    wire [7:0]  k           = seq[7:0] - base;
-    wire [7:0]  first_room  = credits - k - 8'd1;
-    wire [7:0]  final_room  = credits - k - 8'd2;
-    wire        first_ok    = first_room < 8'd128;
-    wire        final_ok    = final_room < 8'd128;
-    wire [13:0] total_after = {1'b0, part_total} + {7'd0, count};
+    // The credit margins depend on registers only, so the header meets
+    // one carry chain for each room, and ~seq stands for -seq - 1.
+    wire [15:0] ahead        = seq - expected;
+    wire        is_ahead     = seq != expected && !ahead[15];
+    wire        is_behind    = ahead[15];
+    wire [7:0]  first_margin = credits + base;
+    wire [7:0]  final_margin = credits + base - 8'd1;
+    wire [7:0]  first_room   = first_margin + ~seq[7:0];
+    wire [7:0]  final_room   = final_margin + ~seq[7:0];
+    wire        first_ok     = first_room < 8'd128;
+    wire        final_ok     = final_room < 8'd128;
+    wire [13:0] total_after  = {1'b0, part_total} + {7'd0, count};
 
     wire free_bank = bank_state[0] == BANK_FREE ? 1'b0 : 1'b1;
 
@@ -172,7 +204,6 @@ module lane_ctrl #(
     wire train_cause  = !clock_present || !enable || force_pending || lost_link || hello_late;
 
     // decisions for this clock
-    reg         take;
     reg         beat;
     reg         train;
     reg         drop;
@@ -225,8 +256,8 @@ module lane_ctrl #(
 
         end else if (!active) begin
             // a finished session's entries are discarded
-            take = fifo_valid;
-            new_epoch = fifo_valid && is_event && event_code == 4'd3 &&
+            take = entry_valid;
+            new_epoch = entry_valid && is_event && event_code == 4'd3 &&
                         !train_request && !train_cause;
 
         end else if (empty_due) begin
@@ -235,7 +266,7 @@ module lane_ctrl #(
             former_empty = 1'b1;
             beat = former_ready;
 
-        end else if (fifo_valid && is_record) begin
+        end else if (entry_valid && is_record) begin
             if (part == PART_ACTIVE) begin
                 former_valid = 1'b1;
                 former_last  = block_final && block_left == 7'd1;
@@ -245,7 +276,7 @@ module lane_ctrl #(
                 take = 1'b1;
             end
 
-        end else if (fifo_valid && report_free) begin
+        end else if (entry_valid && report_free) begin
             take = 1'b1;
 
             if (is_event) begin
@@ -339,22 +370,17 @@ module lane_ctrl #(
             report1_desc    = drop_desc(part_seq, part_seq, drop_reason);
             report1_numbers = 16'd1;
         end
-
-        fifo_ready = take;
     end
 
-    assign former_data = fifo_data[63:0];
+    assign former_data = entry[63:0];
 
     // next bank table
     reg [1:0]  bank_next [0:1];
-    reg [17:0] pending_sum;
-    reg [1:0]  pending_next;
     integer    b;
 
     always @(*) begin
         for (b = 0; b < 2; b = b + 1)
             bank_next[b] = bank_state[b];
-        pending_sum = {16'd0, pending} + {17'd0, merge_reported} + {17'd0, drop} + {2'd0, skipped};
 
         if (merge_reported)
             bank_next[merge_bank] = BANK_FREE;
@@ -366,13 +392,33 @@ module lane_ctrl #(
             bank_next[part_bank] = BANK_FULL;
         if (merge_start)
             bank_next[merge_bank] = BANK_MERGING;
-
-        // Two banks never owe more than two credits. Only a sender that
-        // skips numbers it never had credit for gets here, and we cap it.
-        pending_next = pending_sum > 18'd2 ? 2'd2 : pending_sum[1:0];
     end
 
-    wire [7:0] free_next = {7'd0, bank_next[0] == BANK_FREE} + {7'd0, bank_next[1] == BANK_FREE};
+    // Releases of one clock join the pending count in the next, which keeps
+    // the header checks and the bank table out of the credit adder. Two
+    // banks never owe more than two credits. Only a sender that skips
+    // numbers it never had credit for reaches the cap.
+    reg  [1:0] released;
+    reg  [1:0] released_skipped;
+
+    always @(posedge clk) begin
+        if (reset || new_epoch) begin
+            released         <= 2'd0;
+            released_skipped <= 2'd0;
+        end else begin
+            released         <= {1'b0, merge_reported} + {1'b0, drop};
+            released_skipped <= skipped > 16'd2 ? 2'd2 : skipped[1:0];
+        end
+    end
+
+    wire [2:0] pending_sum  = {1'b0, pending} + {1'b0, released} + {1'b0, released_skipped};
+    wire [1:0] pending_next = pending_sum > 3'd2 ? 2'd2 : pending_sum[1:0];
+
+    // An epoch starts only while the lane is inactive, when nothing can be
+    // dropped, opened or closed, so the free count needs only the table and
+    // a final datagram queued in the same clock.
+    wire [7:0] free_next = {7'd0, bank_state[0] == BANK_FREE} + {7'd0, bank_state[1] == BANK_FREE} +
+                           {7'd0, merge_reported};
     // The framer counts a descriptor one clock after we hand it over, so we
     // add this clock's own pushes, or the final datagram of the bank being
     // freed would be missed.
@@ -513,11 +559,16 @@ module lane_ctrl #(
         end
     end
 
-    // former controls
-    always @(*) begin
-        former_start      = open_partition;
-        former_start_bank = free_bank;
-        former_abort      = drop;
+    // former controls, registered to keep the header checks off the former's paths
+    always @(posedge clk) begin
+        if (reset) begin
+            former_start <= 1'b0;
+            former_abort <= 1'b0;
+        end else begin
+            former_start <= open_partition;
+            former_abort <= drop;
+        end
+        former_start_bank <= free_bank;
     end
 
     // flush, then the merge once the tree is idle
@@ -627,15 +678,22 @@ module lane_ctrl #(
     end
 
     // offsets 0x08 .. 0x12
+    // Amounts and clears are registered first, so a clear still lands on the
+    // increments of its own clock.
     genvar c;
     generate
         for (c = 0; c < COUNTERS; c = c + 1) begin : counters
-            wire cleared = reg_req && reg_we && reg_addr == 6'h08 + c;
-            always @(posedge clk)
+            reg        cleared;
+            reg [15:0] step;
+
+            always @(posedge clk) begin
+                cleared <= reset || (reg_req && reg_we && reg_addr == 6'h08 + c);
+                step    <= reset ? 16'd0 : amount[c];
                 if (reset || cleared)
                     counter[c] <= 32'd0;
                 else
-                    counter[c] <= counter[c] + {16'd0, amount[c]};
+                    counter[c] <= counter[c] + {16'd0, step};
+            end
         end
     endgenerate
 

@@ -35,16 +35,19 @@ module merge2_stream #(
 
     wire take_a, take_b;
 
-    // Queue B passes an entry into an empty queue straight to its head, so
-    // the entry can win on the clock after it arrives. Run 2q+2 then starts
-    // to arrive no earlier than run 2q can move again, and each queue holds
-    // one run besides its head. Without the bypass queue A would need one
-    // entry more than a run. These depths hold only because nothing
-    // downstream ever stalls the merge, which has no ready input for that
-    // reason.
+    // Queue B shows an entry that arrives while it is empty at its head in
+    // the same clock, so the entry can win on the clock it arrives. This
+    // keeps the last pair of a partition from waiting a clock in each stage.
+    // Run 2q+2 then starts to arrive no earlier than run 2q can move again,
+    // and each queue holds one run besides its head. Without the bypass
+    // queue A would need one entry more than a run. These depths hold only
+    // because nothing downstream ever stalls the merge, which has no ready
+    // input for that reason.
     wire        a_valid, b_valid;
     wire [63:0] a_head, b_head;
     wire        a_empty, b_empty;
+    wire        b_held;
+    wire [63:0] b_held_data;
 
     // the fill level is not needed, since the queues cannot overflow
     /* verilator lint_off PINCONNECTEMPTY */
@@ -56,6 +59,8 @@ module merge2_stream #(
         .pop(take_a),
         .head_valid(a_valid),
         .head_data(a_head),
+        .held_valid(),
+        .held_data(),
         .stored(),
         .empty(a_empty)
     );
@@ -68,6 +73,8 @@ module merge2_stream #(
         .pop(take_b),
         .head_valid(b_valid),
         .head_data(b_head),
+        .held_valid(b_held),
+        .held_data(b_held_data),
         .stored(),
         .empty(b_empty)
     );
@@ -78,10 +85,24 @@ module merge2_stream #(
 
     wire a_done = a_taken[RUN_BITS] || (in_done && a_empty);
     wire b_done = b_taken[RUN_BITS] || (in_done && b_empty);
-    wire a_first = a_head <= b_head;
+    // B's head is either its register or the entry arriving now. We compare
+    // against both and pick afterwards, to keep the choice off the carry chain.
+    wire a_first_held = a_head <= b_held_data;
+    wire a_first_new  = a_head <= in_data;
+    wire a_first      = b_held ? a_first_held : a_first_new;
 
-    assign take_a = !a_done && a_valid && (b_done || (b_valid && a_first));
-    assign take_b = !b_done && b_valid && (a_done || (a_valid && !a_first));
+    // Everything but the compare is settled from registers first, so only
+    // the take itself waits for the two carry chains.
+    wire a_alone = !a_done && a_valid && b_done;
+    wire a_match = !a_done && a_valid && !b_done && b_valid;
+    wire b_alone = !b_done && b_valid && a_done;
+    wire b_match = !b_done && b_valid && !a_done && a_valid;
+
+    assign take_a = a_alone || (a_match && a_first);
+    assign take_b = b_alone || (b_match && !a_first);
+
+    // the word is a don't-care in a clock that takes nothing
+    wire pick_a = !a_done && (b_done || a_first);
 
     // start the next pair on the clock the last entry leaves
     wire a_last   = a_taken == RUN - 1;
@@ -94,8 +115,10 @@ module merge2_stream #(
             a_taken <= {(RUN_BITS + 1){1'b0}};
             b_taken <= {(RUN_BITS + 1){1'b0}};
         end else begin
-            a_taken <= a_taken + {{RUN_BITS{1'b0}}, take_a};
-            b_taken <= b_taken + {{RUN_BITS{1'b0}}, take_b};
+            if (take_a)
+                a_taken <= a_taken + 1'b1;
+            if (take_b)
+                b_taken <= b_taken + 1'b1;
         end
 
         if (clear)
@@ -103,8 +126,7 @@ module merge2_stream #(
         else
             out_valid <= take_a || take_b;
 
-        if (take_a || take_b)
-            out_data <= take_a ? a_head : b_head;
+        out_data <= pick_a ? a_head : b_head;
     end
 
 endmodule

@@ -96,6 +96,8 @@ module result_framer #(
         .pop(desc_pop),
         .head_valid(desc_valid),
         .head_data(desc),
+        .held_valid(),
+        .held_data(),
         .stored(descriptors_stored),
         .empty()
     );

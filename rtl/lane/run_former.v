@@ -1,10 +1,10 @@
 // Run former: sorts a partition into runs of 64 in the filling bank
 //
-// Records go through a streaming bitonic sorter of 16 and two streaming
-// merges (16 + 16 and 32 + 32), one record per clock, and leave as sorted
-// runs written at 64 r .. 64 r + 63. After the last record we feed padding
-// entries, which sort after every record and are never written, to push
-// the final group out of the sorter, then let the merges drain.
+// Records go through a streaming bitonic sorter of 4 and four streaming
+// merges (4 + 4 up to 32 + 32), one record per clock, and leave as sorted
+// runs written at 64 r .. 64 r + 63. After the last record we feed four
+// padding entries, which sort after every record and are never written, to
+// push the final group out of the sorter, then let the merges drain.
 `default_nettype none
 
 module run_former (
@@ -24,12 +24,12 @@ module run_former (
     input  wire        in_last,
     input  wire        in_empty,
 
-    output reg         wr_en,
+    output wire        wr_en,
     output reg         wr_bank,
     output reg  [11:0] wr_addr,
     output reg  [63:0] wr_data,
 
-    output reg         run_done,
+    output wire        run_done,
     output reg  [5:0]  run_index,
     output reg         part_done,
     output reg  [12:0] part_records,
@@ -40,10 +40,12 @@ module run_former (
     localparam FILL  = 2'd1;
     localparam FLUSH = 2'd2;
 
-    // The network sorts groups of 16 and the merges do the rest. Groups of
-    // 4 with four merges pack smaller (3,338 TRELLIS_COMB against 3,909),
-    // and SORT_LEVELS = 2 selects that split.
-    localparam SORT_LEVELS   = 4;
+    // The network sorts groups of 4 and the merges do the rest. The sorter's
+    // latency sets the flush: each compare stage adds its pair distance plus
+    // a register, so a group of 16 leaves 36 clocks after it enters against
+    // 7 for a group of 4, while a merge stage adds one clock. Groups of 4 also
+    // need about half the flip-flops (1,644 against 3,103 after synth_ecp5).
+    localparam SORT_LEVELS   = 2;
     localparam NETWORK_DELAY = (2 << SORT_LEVELS) - SORT_LEVELS - 2;
     localparam MERGES        = 6 - SORT_LEVELS;
 
@@ -156,7 +158,10 @@ module run_former (
     reg         first_done;
 
     wire sorted_real = sorted_valid && !sorted_position[13] && !sorted_data[64];
+    wire [12:0] final_position = records - 13'd1;
 
+    // Each done flag rises in the clock after the stage's last entry
+    // arrives. A short final run waits on it, so it must not lag further.
     always @(posedge clk)
         if (clear) begin
             sorted_position <= -NETWORK_DELAY;
@@ -164,7 +169,9 @@ module run_former (
         end else begin
             if (sorted_valid)
                 sorted_position <= sorted_position + 14'd1;
-            first_done <= known && !sorted_position[13] && sorted_position[12:0] >= records;
+            first_done <= known && !sorted_position[13] &&
+                          (sorted_position[12:0] >= records ||
+                           (sorted_valid && sorted_position[12:0] == final_position));
         end
 
     // merges up to runs of 64
@@ -200,7 +207,8 @@ module run_former (
                     end else begin
                         if (merge_valid[stage + 1])
                             passed <= passed + 13'd1;
-                        done <= known && passed == records;
+                        done <= known && (passed == records ||
+                                          (merge_valid[stage + 1] && passed == final_position));
                     end
 
                 assign merge_done[stage + 1] = done;
@@ -222,15 +230,25 @@ module run_former (
             written <= written + 13'd1;
 
     // write port and run reports
+    reg write_q;
+    reg run_done_q;
+
+    // The lane's start and abort arrive through a register, so the entry
+    // written in that clock may still belong to the partition being thrown
+    // away. We hold back its write and its run report, because the merge
+    // tree would queue a priming job for the run.
+    assign wr_en    = write_q && !discard;
+    assign run_done = run_done_q && !discard;
+
     always @(posedge clk) begin
         if (reset) begin
-            wr_en     <= 1'b0;
-            run_done  <= 1'b0;
-            part_done <= 1'b0;
+            write_q    <= 1'b0;
+            run_done_q <= 1'b0;
+            part_done  <= 1'b0;
         end else begin
-            wr_en     <= run_valid && !discard && !clear;
-            run_done  <= run_valid && !discard && !clear && (written[5:0] == 6'd63 || last_entry);
-            part_done <= (run_valid && last_entry) || empty_end;
+            write_q    <= run_valid && !discard && !clear;
+            run_done_q <= run_valid && !discard && !clear && (written[5:0] == 6'd63 || last_entry);
+            part_done  <= (run_valid && last_entry) || empty_end;
         end
 
         wr_bank      <= bank;

@@ -114,8 +114,6 @@ module record_fifo #(
     );
 
     // Read side
-    reg           rd_full_stage;
-    reg  [WIDTH-1:0] rd_word;
     wire [PW-1:0] wr_gray_at_rd;
     wire [PW-1:0] wr_ptr_at_rd = from_gray(wr_gray_at_rd);
 
@@ -125,33 +123,60 @@ module record_fifo #(
         .out (wr_gray_at_rd)
     );
 
-    wire rd_empty = (rd_ptr == wr_ptr_at_rd);
-    wire rd_fetch = !rd_side_reset && !rd_empty && (!rd_full_stage || rd_ready);
+    // The block RAM's own read register feeds an output register and a
+    // spare in fabric, so its 4 ns clock-to-out never leaves this unit. We
+    // fetch only when the word in flight is sure of a slot, which keeps one
+    // entry a clock with rd_ready high.
+    reg              ram_valid;
+    reg  [WIDTH-1:0] ram_word;
+    reg              out_valid;
+    reg  [WIDTH-1:0] out_word;
+    reg              spare_valid;
+    reg  [WIDTH-1:0] spare_word;
+
+    wire       rd_empty = (rd_ptr == wr_ptr_at_rd);
+    wire       rd_pop   = out_valid && rd_ready;
+    wire [1:0] held     = {1'b0, out_valid} + {1'b0, spare_valid} + {1'b0, ram_valid} - {1'b0, rd_pop};
+    wire       rd_fetch = !rd_side_reset && !rd_empty && held <= 2'd1;
+    wire       out_free = !out_valid || rd_ready;
 
     always @(posedge rd_clk) begin
         if (rd_fetch)
-            rd_word <= memory[rd_ptr[ADDR_BITS-1:0]];
+            ram_word <= memory[rd_ptr[ADDR_BITS-1:0]];
+    end
+
+    always @(posedge rd_clk) begin
+        if (out_free)
+            out_word <= spare_valid ? spare_word : ram_word;
+        if (out_free ? spare_valid : !spare_valid)
+            spare_word <= ram_word;
     end
 
     always @(posedge rd_clk) begin
         if (rd_side_reset) begin
-            rd_ptr   <= {PW{1'b0}};
-            rd_gray  <= {PW{1'b0}};
-            rd_full_stage <= 1'b0;
+            rd_ptr      <= {PW{1'b0}};
+            rd_gray     <= {PW{1'b0}};
+            ram_valid   <= 1'b0;
+            out_valid   <= 1'b0;
+            spare_valid <= 1'b0;
         end else begin
             if (rd_fetch) begin
                 rd_ptr  <= rd_ptr + 1'b1;
                 rd_gray <= to_gray(rd_ptr + 1'b1);
             end
-            if (rd_fetch)
-                rd_full_stage <= 1'b1;
-            else if (rd_ready)
-                rd_full_stage <= 1'b0;
+            ram_valid <= rd_fetch;
+
+            if (out_free) begin
+                out_valid   <= spare_valid || ram_valid;
+                spare_valid <= spare_valid && ram_valid;
+            end else if (ram_valid) begin
+                spare_valid <= 1'b1;
+            end
         end
     end
 
-    assign rd_valid = rd_full_stage && !rd_side_reset;
-    assign rd_data  = rd_word;
+    assign rd_valid = out_valid && !rd_side_reset;
+    assign rd_data  = out_word;
 
 endmodule
 

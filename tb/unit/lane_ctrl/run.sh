@@ -1,5 +1,5 @@
 #!/bin/sh
-# lane_ctrl and status_tx unit tests under Icarus and Verilator: run.sh OUTDIR
+# lane_ctrl, status_tx and record FIFO read-side tests under Icarus and Verilator: run.sh OUTDIR
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -7,12 +7,15 @@ out=${1:-$root/build/units/lane_ctrl}
 mkdir -p "$out"
 
 status=0
-for test in status_tx lane_ctrl; do
-    rtl="$root/rtl/lane/$test.v"
+for test in status_tx lane_ctrl record_fifo; do
+    case $test in
+        record_fifo) rtl="$root/rtl/link/record_fifo.v $root/rtl/link/reset_sync.v $root/rtl/link/sync_bits.v" ;;
+        *)           rtl="$root/rtl/lane/$test.v" ;;
+    esac
 
-    iverilog -g2012 -o "$out/$test.vvp" "$here/tb_$test.sv" "$rtl" || exit 1
+    iverilog -g2012 -o "$out/$test.vvp" "$here/tb_$test.sv" $rtl || exit 1
     verilator --binary --timing -j 2 -O2 -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY --top-module "tb_$test" -Mdir "$out/verilator_$test" \
-        "$here/tb_$test.sv" "$rtl" > "$out/${test}_verilator_build.log" 2>&1 ||
+        "$here/tb_$test.sv" $rtl > "$out/${test}_verilator_build.log" 2>&1 ||
         { cat "$out/${test}_verilator_build.log"; exit 1; }
 
     timeout 600 vvp -n "$out/$test.vvp" > "$out/$test.icarus.log" 2>&1

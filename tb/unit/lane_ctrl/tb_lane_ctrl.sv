@@ -122,7 +122,9 @@ module tb_lane_ctrl;
             f_state   = F_IDLE;
             f_pending = 1'b0;
         end else begin
-            if (f_state == F_FILL && dut.bank_state[f_bank] != 2'd1)
+            // The former takes a start or abort a clock after the lane
+            // decides it, and writes nothing in that clock.
+            if (f_state == F_FILL && dut.bank_state[f_bank] != 2'd1 && !former_abort && !former_start)
                 fail("former fills a bank that is not filling");
             if (former_valid && former_ready) begin
                 if (!former_empty) begin
@@ -163,6 +165,20 @@ module tb_lane_ctrl;
         end
         f_state_seen <= f_state;
     end
+
+    // The former's start and abort leave through registers and bank
+    // releases reach the credits a clock late. These hold in every clock.
+    always @(posedge clk)
+        if (!reset) begin
+            if (dut.open_partition && dut.bank_state[dut.free_bank] != 2'd0)
+                fail("partition opened on a bank that is not free");
+            if (dut.new_epoch && (dut.drop || dut.open_partition || dut.beat))
+                fail("epoch started in a clock that drops, opens or closes a partition");
+            if (former_valid && former_ready && (former_start || former_abort))
+                fail("record taken in the clock of a start or abort");
+            if (dut.open_partition && (former_start || former_abort))
+                fail("partition opened while the former takes a start or abort");
+        end
 
     // merge tree, fold and framer model: busy for the records plus priming,
     // then the final descriptor a few clocks later
@@ -331,9 +347,10 @@ module tb_lane_ctrl;
         integer n;
         begin
             n = 0;
-            while ((fifo_head != fifo_tail || merge_busy || m_report != 0 || f_state != F_IDLE || part_done ||
+            while ((fifo_head != fifo_tail || dut.entry_valid || dut.spare_valid || former_start || former_abort ||
+                    merge_busy || m_report != 0 || f_state != F_IDLE || part_done ||
                     event_valid || dut.second_valid || dut.full_waiting || dut.merge_start ||
-                    dut.merge_running || dut.empty_due) && n < 50000) begin
+                    dut.merge_running || dut.empty_due || dut.released != 2'd0) && n < 50000) begin
                 @(negedge clk);
                 n = n + 1;
             end
@@ -617,13 +634,14 @@ module tb_lane_ctrl;
             @(posedge clk) #1;
         while (train_request)
             @(posedge clk) #1;
+        // the lane reads the event a clock after the FIFO shows it
         @(negedge clk);
         release_report = 1'b1;
+        send_event(4'd3);
+        link_aligned <= 1'b1;
         @(posedge clk) #1;
         release_report = 1'b0;
         hold_report = 1'b0;
-        send_event(4'd3);
-        link_aligned <= 1'b1;
         @(negedge clk);
         if (!(merge_reported && dut.new_epoch))
             fail("final datagram and new epoch not on one clock");

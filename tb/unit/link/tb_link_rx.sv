@@ -381,9 +381,10 @@ module tb_link_rx;
             send_block(16'd7, 64, 0, 0);
             expected.push_back(event_entry(4'd4));
             wait_words_sent();
-            if (u_fifo.wr_free != 10'd56) begin
+            // the read side holds two entries, its output register and the spare
+            if (u_fifo.wr_free != 10'd57) begin
                 errors = errors + 1;
-                $display("FIFO free %0d with reading stopped, expected 56", u_fifo.wr_free);
+                $display("FIFO free %0d with reading stopped, expected 57", u_fifo.wr_free);
             end
             reading = 1'b1;
             wait_drained(20000);

@@ -4,7 +4,7 @@
 
 module tb_run_former;
 
-    localparam FLUSH_LIMIT = 112;
+    localparam FLUSH_LIMIT = 72;
     localparam MAX_RECORDS = 1 << 18;
     localparam MAX_PARTS   = 512;
 
@@ -205,6 +205,19 @@ module tb_run_former;
             parts_checked = parts_checked + 1;
         end
     endtask
+
+    // Nothing leaves in the clock of a start or abort during a fill, and no
+    // merge queue takes more than its run besides the head.
+    always @(posedge clk)
+        if (!reset) begin
+            if (dut.state == 2'd1 && (start || abort) && (wr_en || run_done))
+                fail("write or run report in the clock of a start or abort");
+            if (int'(dut.merges[0].merge.queue_a.stored) > 4 || int'(dut.merges[0].merge.queue_b.stored) > 4 ||
+                int'(dut.merges[1].merge.queue_a.stored) > 8 || int'(dut.merges[1].merge.queue_b.stored) > 8 ||
+                int'(dut.merges[2].merge.queue_a.stored) > 16 || int'(dut.merges[2].merge.queue_b.stored) > 16 ||
+                int'(dut.merges[3].merge.queue_a.stored) > 32 || int'(dut.merges[3].merge.queue_b.stored) > 32)
+                fail("merge queue beyond one run");
+        end
 
     // stimulus
     localparam PAT_RANDOM    = 0;
