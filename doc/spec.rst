@@ -685,11 +685,17 @@ From the CRC word of a partition's final block to merge start:
 =========================================  ======
 Step                                       Clocks
 =========================================  ======
-Pointer crossing and read of the block     68
-Run-former flush of the last run           60
-Priming of the last run's leaf queue       20
+Pointer crossing and read of the block     72
+Run-former flush of the last run           73
+Priming of the last run's leaf queue       5
 Target                                     150
 =========================================  ======
+
+The run former cannot finish in fewer than 64 clocks after its last
+record, because no entry of the last run has its final place until that
+record has arrived, and the run buffer takes one write a clock. The
+sorter's and merge stages' registers add 9 more. The full-length runs
+measure 71.3, 73 and 2 clocks for the three steps (147 at most).
 
 Result queue
 ~~~~~~~~~~~~

@@ -34,7 +34,7 @@ Module                  Parent          Clock         Contents
 ``lane_ctrl``           ``lane``        core          banks, credits, epochs, sequence checking,
                                                       reports, lane registers and counters
 ``status_tx``           ``lane``        core          status word, 8b/10b, one bit per core clock
-``run_former``          ``lane``        core          bitonic sorter of 16 (``bitonic16``) and two
+``run_former``          ``lane``        core          bitonic sorter of 4 (``bitonic16``) and four
                                                       streaming merge stages (``merge2_stream``)
 ``run_buffer``          ``lane``        core          two banks of 4,096 x 72, Hsiao (72,64) SECDED
 ``merge_tree``          ``lane``        core          64-leaf queue tree, one ``merge_engine`` and
@@ -82,6 +82,28 @@ write side commits its pointer after the block's CRC word and rolls it back
 on a bad CRC. A block starts only with room for 65 entries. While either
 side is in reset the FIFO reads empty and refuses writes.
 
+The block RAM's read data goes into an output register and a spare in
+fabric, so ``rd_data`` and ``rd_valid`` come straight from flip-flops. An
+entry therefore shows one clock later than the block RAM alone would give,
+and with ``rd_ready`` held high one entry still leaves every clock.
+
+``link_framer`` puts an entry on the FIFO write port two clocks after its
+word was on ``word``, and a block's commit or rollback two clocks after its
+CRC word. An event entry follows three clocks after the word that raised
+it, or later when the FIFO has no room.
+
+The framer keeps a CRC residue, the CRC register XORed with the word beside
+it, which is zero after the CRC word of a good block. With A the CRC step
+over one zero word, a record word n gives residue(n) = A\ :sup:`2`
+residue(n-2) ^ A word(n-1) ^ word(n). The loop therefore spans two words
+and passes through two registers. The first holds A\ :sup:`2` of each 16-bit
+half of the residue, a parity of at most 16 bits, and the second adds the
+two halves to the word terms. The zero test is registered by byte beside
+the residue, so the verdict at the CRC word is a single gate.
+``crc32_word`` builds each output bit as a parity over one row of the step
+matrix, and its ``ZERO_WORDS`` parameter folds further zero words into that
+matrix.
+
 Core lane units
 ---------------
 
@@ -93,19 +115,29 @@ former or read by the tree, never both.
 ``run_former``
 ~~~~~~~~~~~~~~
 
-Records pass through a streaming bitonic sorter of 16 (``bitonic16`` with
-the localparam ``SORT_LEVELS`` = 4) and two streaming merge stages
-(``merge2_stream``, runs of 16 into 32 and 32 into 64), one record a clock.
-Each merge stage keeps two queues in distributed RAM, each one run deep
-behind a registered head, and runs alternate between them. The second
-queue passes an entry that arrives while it is empty straight to its head,
-so the entry can win in the next clock. Without that bypass the first queue
-would need one entry more than a run. These depths hold only because
-nothing stalls the merge stages. They have no ready input, and
-``in_ready`` is the former's only back-pressure. It is high only while a
-partition fills, and low during the flush. After the last record the former
-feeds 26 padding entries (end flag set) through the sorter, which sort last
-and are never written.
+Records pass through a streaming bitonic sorter of 4 (``bitonic16`` with
+the localparam ``SORT_LEVELS`` = 2) and four streaming merge stages
+(``merge2_stream``, runs of 4 into 8, 8 into 16, 16 into 32 and 32 into
+64), one record a clock. Each merge stage keeps two queues in distributed
+RAM, each one run deep behind a registered head, and runs alternate between
+them. The second queue shows an entry that arrives while it is empty at its
+head in the same clock, so the entry can win at once. Without that bypass
+the first queue would need one entry more than a run. These depths hold
+only because nothing stalls the merge stages. They have no ready input,
+and ``in_ready`` is the former's only back-pressure. It is high only while
+a partition fills, and low during the flush and in a clock with ``start``
+or ``abort``. After the last record the former feeds 4 padding entries
+(end flag set) through the sorter, which sort last and are never written.
+In a clock with ``start`` or ``abort`` during a fill, ``wr_en`` and
+``run_done`` stay low.
+
+The flush, from the clock after the beat with ``in_last`` to ``part_done``,
+takes at most 72 clocks, and the unit testbench fails above that. A full
+final run cannot do better than about 66, because none of its 64 entries
+has a known address until its last record has arrived, and port A writes
+one entry a clock. The 72 clocks are those 64 writes and 8 clocks of
+pipeline: the input and write registers, the sorter of 4 and one clock in
+each merge stage.
 
 =====================================  ====  ==================================================
 Port                                   Dir   Meaning
@@ -140,9 +172,12 @@ vector. Port A (``a_en[1:0]``, ``a_we[1:0]``, ``a_addr[23:0]``,
 ``b_addr[23:0]``) only reads. Read data appears ``RB_LATENCY`` = 3 clocks
 after the request as ``a_rdata[127:0]``, ``a_corrected[1:0]`` and
 ``a_uncorrectable[1:0]``, and the same for port B, after SECDED
-correction. ``inject_single`` and ``inject_double`` flip one or two bits
-of the next codeword written. The lane counts corrected and uncorrectable
-reads from these flags for its ECC counters.
+correction. A bank that its port did not read shows zero data and flags
+on that port in the clock that a read would have come out (a write on
+port A counts as no read), so a reader that takes one bank a clock can OR
+the two halves. ``inject_single`` and ``inject_double`` flip one or two
+bits of the next codeword written. The lane counts corrected and
+uncorrectable reads from these flags for its ECC counters.
 
 ``merge_tree``
 ~~~~~~~~~~~~~~
@@ -177,13 +212,31 @@ entries on port B of its bank into that bank's set. Refill writes take the
 leaf-queue write port first, and priming words wait in an eight-entry skid
 buffer until their group of the memory is free.
 
-A taken start waits until the previous merge's engines and refills are
-quiet, and then until every priming word of its bank has been written.
+A start that finds the tree idle goes on in the next clock, and one that
+comes while the previous merge drains waits until its engines and refills
+are quiet. It then waits until every priming word of its bank has been
+written, and leaves that wait in the clock that writes the last of them.
 While it waits on its own bank, port A of that bank is idle, so priming
-reads two entries a clock, and the job of the final run stops at the run's
+reads two entries a clock. Port A reads the even slot and writes it
+straight into the leaf set, and port B reads the odd slot through the skid
+buffer. Odd and even slots lie in different groups of the memory, so the
+buffer drains beside port A. The job of the final run stops at the run's
 length. The tree then fills the inner queues level by level, the lowest
 inner level two entries per request, and the root starts to deliver. A
 start with zero records gives the end beat at once.
+
+Priming reads wait while the two lowest inner levels fill, because a
+double move then refills through port B of the merging bank. The tree
+therefore reads port B of one bank a clock, as it does port A, and ORs
+the two halves of each port's read data. The data of the end beat is not
+defined.
+
+``lane_ctrl`` raises the start two clocks after the final ``run_done``, so
+the final run primes inside the merge. From the clock that takes the start
+to the clock that moves the end beat, with ``out_ready`` high, a partition
+of n records takes n + 201 or n + 202 clocks that way (4,297 for 4,096
+records), and n + 190 to n + 193 when the final run has primed before the
+start. The specification allows n + 204.
 
 ``fold``
 ~~~~~~~~
@@ -272,6 +325,17 @@ while the link domain is held in reset is not lost. A credit is granted when a
 released bank waits and ``unsent_datagrams``, plus the descriptors pushed
 in the same clock, is at most one.
 
+The lane reads the FIFO through a registered entry and a spare, so
+``fifo_ready`` is high exactly while the spare is empty, and decisions are
+taken one clock after the FIFO shows an entry. ``former_start``,
+``former_start_bank`` and ``former_abort`` are registered, so the former
+sees them one clock after the header or event that causes them. A bank
+released by a drop or by its final datagram is free in the bank table at
+once but joins the pending credits a clock later, so its credit comes at
+the earliest in the clock after the release. The counters take their
+increments and clears through a register, so a read returns the count of
+one clock before the request.
+
 Register map
 ------------
 
@@ -311,6 +375,11 @@ packer would otherwise place both dividers of a side on CLKDIV0.
 The link arms on any training request seen since its reset and then runs
 the alignment to lock, whatever the request does afterwards. A rising edge
 of the request starts the alignment again.
+
+The word alignment and the lock in ``link_align`` act on checks of the
+previous word, registered in the clock after that word was on ``word``.
+``aligned`` therefore rises two clocks after the 512th clean training word
+has been on ``word``.
 
 ``card_core``
 
