@@ -249,18 +249,25 @@ module merge_engine #(
         end
     endgenerate
 
-    // Left is at or below right when right minus left does not borrow. Written
-    // as a subtraction it stays one carry chain, where "<=" adds an equality
-    // tree, and keeping the results stops synthesis from merging the parity
-    // multiplexers into the chains.
-    wire [65:0] diff_0 = {1'b0, word_2[64:0]} - {1'b0, word_0[64:0]};
-    wire [65:0] diff_1 = {1'b0, word_3[64:0]} - {1'b0, word_0[64:0]};
-    wire [65:0] diff_2 = {1'b0, word_2[64:0]} - {1'b0, word_1[64:0]};
+    // Left is at or below right when right minus left does not borrow. The
+    // carry goes straight to its flop, and keeping the results stops
+    // synthesis from merging the parity multiplexers into the chains. Leaf
+    // words come from block RAM with a slow clock to out, so at the leaves
+    // each compare is split in halves with a carry select.
+    wire [3:0] below;
+
+    merge_compare #(.SPLIT(LEAF)) compare_0 (.left(word_0[64:0]), .right(word_2[64:0]), .below(below[0]));
+    merge_compare #(.SPLIT(LEAF)) compare_1 (.left(word_0[64:0]), .right(word_3[64:0]), .below(below[1]));
+    merge_compare #(.SPLIT(LEAF)) compare_2 (.left(word_1[64:0]), .right(word_2[64:0]), .below(below[2]));
+
     // an ordered level never needs next against next
-    wire [65:0] diff_3 = (ORDERED != 0) ? 66'd0 : {1'b0, word_3[64:0]} - {1'b0, word_1[64:0]};
-    (* keep *)
-    wire [3:0]  below = {!diff_3[65], !diff_2[65], !diff_1[65], !diff_0[65]};
-    wire        unused_difference = ^{diff_0[64:0], diff_1[64:0], diff_2[64:0], diff_3[64:0]};
+    generate
+        if (ORDERED != 0) begin : no_next_pair
+            assign below[3] = 1'b0;
+        end else begin : next_pair
+            merge_compare #(.SPLIT(LEAF)) compare_3 (.left(word_1[64:0]), .right(word_3[64:0]), .below(below[3]));
+        end
+    endgenerate
 
     // Clearing the loop state keeps an idle engine from cycling unknowns in
     // four-state simulation, since the address it reads follows its own move.
@@ -301,37 +308,44 @@ module merge_engine #(
 
     // Every written word is one of the four read words. The parities pick
     // within each side and the move picks the side, so each bit is two LUTs
-    // and a PFUMX with the move on the fast select.
+    // and a PFUMX with the move itself on the fast select.
     wire         left_pick = c_parity[0] ^ (c_same && took_left);
     wire         right_pick = c_parity[1] ^ (c_same && !took_left);
-    wire         second_left = take_left ? c_10 : c_01;
     wire         dual = (DUAL != 0) && c_dual;
-    wire [4*W-1:0] c_words = {c_word_3, c_word_2, c_word_1, c_word_0};
+    wire [4*W-1:0] c_words = {c_word_1, c_word_0, c_word_3, c_word_2};
 
     merge_mux4 #(.W(W)) first_word (
         .data        (c_words),
-        .low_select  (left_pick),
-        .high_select (right_pick),
-        .top_select  (!take_left),
+        .low_select  (right_pick),
+        .high_select (left_pick),
+        .top_select  (take_left),
         .out         (wr_data0)
     );
 
-    // A double move only comes on an empty queue, so its first entry goes to
-    // the even bank and the odd bank takes the second.
+    // A double move only comes on an empty queue while level 5 fills. Its
+    // first entry goes to the even bank and the odd bank takes the second.
+    // No node comes twice in a row then, so the first move is the head
+    // compare and every pick of the second word comes from registers. Only a
+    // single move puts the loop's own result on the odd word.
+    wire         dual_left = c_00;
+    wire         second_left = c_00 ? c_10 : c_01;
+
     generate
         if (DUAL != 0) begin : odd_bank
-            wire odd_low = (dual && take_left) ? !c_parity[0] : left_pick;
-            wire odd_high = (dual && !take_left) ? !c_parity[1] : right_pick;
-            wire odd_top = dual ? !second_left : !take_left;
+            wire odd_left = dual ? c_parity[0] ^ dual_left : left_pick;
+            wire odd_right = dual ? c_parity[1] ^ !dual_left : right_pick;
+            wire odd_top = dual ? second_left : take_left;
 
             merge_mux4 #(.W(W)) odd_word (
                 .data        (c_words),
-                .low_select  (odd_low),
-                .high_select (odd_high),
+                .low_select  (odd_right),
+                .high_select (odd_left),
                 .top_select  (odd_top),
                 .out         (wr_data1)
             );
         end else begin : one_bank
+            wire unused_dual = ^{dual_left, second_left};
+
             assign wr_data1 = wr_data0;
         end
     endgenerate
@@ -339,9 +353,13 @@ module merge_engine #(
     wire [1:0]   left_moves = {1'b0, take_left} + {1'b0, dual && second_left};
     wire [1:0]   right_moves = {1'b0, !take_left} + {1'b0, dual && !second_left};
 
-    // The counts of the node's two children are looked up a clock early.
-    // When the previous move was on the same node they are stale, and the
-    // values that move wrote are taken instead.
+    // The counts of the node's two children are looked up with the
+    // candidates in the address stage, so each table has one read port. A
+    // move on the same node that was two clocks ahead wrote after that read,
+    // and the move just ahead writes after the next one, so both are taken
+    // from what they wrote instead.
+    reg  [BW-1:0] looked_early;
+    reg           stale_early;
     reg  [BW-1:0] looked;
     reg  [BW-1:0] wrote;
 
@@ -386,14 +404,11 @@ module merge_engine #(
     wire [1:0]    slot_new = slot + {dual, !dual};
     wire [BW-1:0] pair_new = {slot_new, right_row_next, left_row_next, right_new, left_new};
 
-    wire [GB-1:0] r_half;
     wire [GB-1:0] c_half;
     generate
         if (LEVEL >= 2) begin : halves
-            assign r_half = r_node[NB-1:1];
             assign c_half = c_node[NB-1:1];
         end else begin : no_halves
-            assign r_half = {GB{1'b0}};
             assign c_half = {GB{1'b0}};
         end
     endgenerate
@@ -412,10 +427,12 @@ module merge_engine #(
             written[{c_half, c_node[0]}] <= 1'b1;
     end
 
-    wire [BW-1:0] r_book = r_node[0] ? book_odd[r_half] : book_even[r_half];
+    wire [NB-1:0] node_next = req_pick ? req_node1 : req_node0;
 
     always @(posedge clk) begin
-        looked <= written[{r_half, r_node[0]}] ? r_book : FRESH;
+        looked_early <= req_pick ? group_odd : group_even;
+        stale_early <= c_valid && c_node == node_next;
+        looked <= stale_early ? wrote : looked_early;
         wrote <= pair_new;
     end
 
@@ -465,11 +482,11 @@ module merge_engine #(
             wire [5:0]  right_record = right_taken[5:0] + 6'd16;
 
             assign refill_valid[0] = c_valid && (take_left ? left_fetch : right_fetch);
-            assign refill_valid[1] = c_valid && dual && (second_left ? (take_left ? left_fetch_next : left_fetch)
-                                                                     : (take_left ? right_fetch : right_fetch_next));
+            assign refill_valid[1] = c_valid && dual && (second_left ? (dual_left ? left_fetch_next : left_fetch)
+                                                                     : (dual_left ? right_fetch : right_fetch_next));
             assign refill_addr0 = {first, take_left ? left_record : right_record};
-            assign refill_addr1 = {second, second_left ? (take_left ? left_record + 6'd1 : left_record)
-                                                       : (take_left ? right_record : right_record + 6'd1)};
+            assign refill_addr1 = {second, second_left ? (dual_left ? left_record + 6'd1 : left_record)
+                                                       : (dual_left ? right_record : right_record + 6'd1)};
         end else begin : inner_state
             wire unused_leaf = ^{leaf_last_run, leaf_last_length};
             always @(posedge clk)
@@ -538,6 +555,47 @@ module merge_mux4 #(
 
     assign out = top_select ? high : low;
 `endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+`default_nettype wire
+
+`default_nettype none
+
+// left <= right on the 65-bit compare word
+/* verilator lint_off DECLFILENAME */
+module merge_compare #(
+    parameter SPLIT = 0
+) (
+    input  wire [64:0] left,
+    input  wire [64:0] right,
+    (* keep *)
+    output wire        below
+);
+
+    generate
+        if (SPLIT != 0) begin : halves
+            // The two upper chains run beside the lower one, and the lower
+            // carry only picks between them. They are kept apart on purpose,
+            // since sharing them would rebuild the long chain.
+            wire [32:0] low = {1'b1, right[31:0]} - {1'b0, left[31:0]};
+            (* keep *)
+            wire [33:0] high_right = {1'b1, right[64:32]} - {1'b0, left[64:32]};
+            (* keep *)
+            wire [33:0] high_left = {1'b1, left[64:32]} - {1'b0, right[64:32]};
+            wire unused_sums = ^{low[31:0], high_right[32:0], high_left[32:0]};
+
+            // each top bit carries out when its first operand is the larger or equal
+            assign below = low[32] ? high_right[33] : !high_left[33];
+        end else begin : chain
+            // the one in the top bit turns the borrow into the carry
+            wire [65:0] difference = {1'b1, right} - {1'b0, left};
+            wire unused_difference = ^difference[64:0];
+
+            assign below = difference[65];
+        end
+    endgenerate
 
 endmodule
 /* verilator lint_on DECLFILENAME */

@@ -70,6 +70,13 @@ module merge_tree (
 
     wire        quiet;
     wire        root_request;
+    wire        prime_settled;
+
+    // a start into an idle tree goes straight on, one that finds it draining waits
+    wire        start_taken = start && !busy;
+    wire        load_bank = pending ? next_bank : start_bank;
+    wire [12:0] load_records = pending ? next_records : start_records;
+    wire [5:0]  load_last_run = pending ? next_last_run : start_runs[5:0] - 6'd1;
     wire        out_fire = out_valid && out_ready;
 
     // control
@@ -89,7 +96,7 @@ module merge_tree (
             count <= 6'd0;
         end else begin
             // a new start may come while the last merge still drains
-            if (start && !busy) begin
+            if (start_taken) begin
                 pending <= 1'b1;
                 next_bank <= start_bank;
                 next_records <= start_records;
@@ -100,19 +107,19 @@ module merge_tree (
                 IDLE, DRAIN: begin
                     if (quiet)
                         state <= IDLE;
-                    if (quiet && pending) begin
+                    if (quiet && (pending || start_taken)) begin
                         pending <= 1'b0;
                         clear <= 1'b1;
                         count <= 6'd0;
-                        merge_bank <= next_bank;
-                        records <= next_records;
-                        last_run <= next_last_run;
-                        last_length <= (next_records[5:0] == 6'd0) ? 7'd64 : {1'b0, next_records[5:0]};
-                        state <= (next_records == 13'd0) ? LAST : WAIT;
+                        merge_bank <= load_bank;
+                        records <= load_records;
+                        last_run <= load_last_run;
+                        last_length <= (load_records[5:0] == 6'd0) ? 7'd64 : {1'b0, load_records[5:0]};
+                        state <= (load_records == 13'd0) ? LAST : WAIT;
                     end
                 end
                 WAIT:
-                    if (prime_left[merge_bank] == 11'd0) begin
+                    if (prime_settled) begin
                         state <= FILL5;
                         fill <= 5'b10000;
                     end
@@ -510,6 +517,12 @@ module merge_tree (
 
     assign root_request = state == RUN && issued != records && out_count + root_flight < 4'd8;
 
+    // configured to zero, as the device starts
+    integer slot;
+    initial
+        for (slot = 0; slot < 8; slot = slot + 1)
+            out_queue[slot] = 64'd0;
+
     always @(posedge clk) begin
         if (e0_wr_valid)
             out_queue[out_write] <= {e0_wr_data0[63:32], ~e0_wr_data0[31], e0_wr_data0[30:0]};
@@ -537,7 +550,8 @@ module merge_tree (
 
     assign out_valid = (state == RUN && out_count != 4'd0) || state == LAST;
     assign out_end = state == LAST;
-    assign out_data = (state == LAST) ? 64'd0 : out_queue[out_read];
+    // the end beat carries whatever the queue shows, the fold ignores it
+    assign out_data = out_queue[out_read];
 
     always @(posedge clk) begin
         if (reset || clear) begin
@@ -560,8 +574,9 @@ module merge_tree (
     reg  [5:0]  job_run;
     reg  [3:0]  job_step;
 
+    // skid buffer room, less the priming words still in flight
     reg  [3:0]  skid_count;
-    wire [3:0]  prime_flight;
+    reg  [3:0]  prime_room;
 
     // Once the merge of its bank waits, the job of the final run stops at the
     // run's length. A short final run right behind a full one would otherwise
@@ -569,13 +584,22 @@ module merge_tree (
     wire        job_cut = job_active && state == WAIT && job_bank == merge_bank && job_run == last_run
                           && {3'd0, job_step} >= last_length;
     wire [10:0] job_rest = 11'd16 - {7'd0, job_step};
-    wire        prime_issue = job_active && !job_cut && skid_count + prime_flight < 4'd8;
+    // Priming holds off while levels 5 and 4 fill. The double moves of the
+    // level 5 fill refill through port B of the merging bank, the last of
+    // them early in the level 4 fill, and port B must read one bank a clock.
+    wire        prime_issue = job_active && !job_cut && prime_room != 4'd0 && state != FILL5 && state != FILL4;
 
     // While a merge waits for its own bank to finish priming, port A of that
-    // bank is idle, so we read two steps a clock. Those words go straight to
-    // the leaf set, because no refill can be under way before the merge.
+    // bank is idle, so we read two steps a clock. Port A takes the even slot
+    // and goes straight to the leaf set, since no refill can be under way
+    // before the merge. Port B takes the odd slot through the skid buffer.
+    // The odd words never share a leaf group with the even ones, so the
+    // buffer drains beside port A. With the parities the other way round, an
+    // odd word read before the start would block the buffer's head until
+    // every pair had landed.
     wire        prime_pair = prime_issue && state == WAIT && job_bank == merge_bank && !job_step[0];
     wire        job_take = !job_active && job_count != 3'd0;
+    wire [3:0]  prime_slot = {job_step[3:1], job_step[0] | prime_pair};
     wire        prime_write;
     wire        prime_write_bank;
     wire [11:0] paired;
@@ -623,6 +647,13 @@ module merge_tree (
         end
     end
 
+    // The merge may leave WAIT in the clock that writes its bank's last
+    // priming words, since the first leaf read comes two clocks later.
+    wire [1:0]  own_writes = {1'b0, prime_write && prime_write_bank == merge_bank}
+                           + {1'b0, paired[11] && paired[10] == merge_bank};
+    assign prime_settled = prime_left[merge_bank] == {9'd0, own_writes}
+                           && !(job_cut && job_bank == merge_bank) && !(prime_run && prime_bank == merge_bank);
+
     // run-buffer requests
     always @(posedge clk) begin
         if (reset) begin
@@ -634,47 +665,59 @@ module merge_tree (
             rb_b_en[1] <= (e5_refill_valid[1] && merge_bank) || (prime_issue && job_bank);
         end
         rb_a_addr <= e5_refill_valid[0] ? {e5_refill_addr0, e5_refill_addr0}
-                                        : {2{job_run, 2'b00, job_step | 4'd1}};
-        rb_b_addr[11:0] <= (e5_refill_valid[1] && !merge_bank) ? e5_refill_addr1 : {job_run, 2'b00, job_step};
-        rb_b_addr[23:12] <= (e5_refill_valid[1] && merge_bank) ? e5_refill_addr1 : {job_run, 2'b00, job_step};
+                                        : {2{job_run, 2'b00, job_step}};
+        rb_b_addr[11:0] <= (e5_refill_valid[1] && !merge_bank) ? e5_refill_addr1 : {job_run, 2'b00, prime_slot};
+        rb_b_addr[23:12] <= (e5_refill_valid[1] && merge_bank) ? e5_refill_addr1 : {job_run, 2'b00, prime_slot};
     end
 
     // responses, RB_LATENCY clocks behind the request registers
-    reg  [11:0] refill_a_meta [0:3];
-    reg  [11:0] refill_b_meta [0:3];
-    reg  [11:0] prime_meta [0:3];
-    reg  [11:0] pair_meta [0:3];
-    integer stage;
+    localparam RB_LATENCY = 3;
+    localparam PIPE = 12 * (RB_LATENCY + 1);
+
+    reg  [PIPE-1:0] refill_a_pipe;
+    reg  [PIPE-1:0] refill_b_pipe;
+    reg  [PIPE-1:0] prime_pipe;
+    reg  [PIPE-1:0] pair_pipe;
 
     always @(posedge clk) begin
         if (reset) begin
-            for (stage = 0; stage < 4; stage = stage + 1) begin
-                refill_a_meta[stage] <= 12'd0;
-                refill_b_meta[stage] <= 12'd0;
-                prime_meta[stage] <= 12'd0;
-                pair_meta[stage] <= 12'd0;
-            end
+            refill_a_pipe <= {PIPE{1'b0}};
+            refill_b_pipe <= {PIPE{1'b0}};
+            prime_pipe <= {PIPE{1'b0}};
+            pair_pipe <= {PIPE{1'b0}};
         end else begin
-            refill_a_meta[0] <= {e5_refill_valid[0], merge_bank, e5_refill_addr0[11:6], e5_refill_addr0[3:0]};
-            refill_b_meta[0] <= {e5_refill_valid[1], merge_bank, e5_refill_addr1[11:6], e5_refill_addr1[3:0]};
-            prime_meta[0] <= {prime_issue, job_bank, job_run, job_step};
-            pair_meta[0] <= {prime_pair, job_bank, job_run, job_step | 4'd1};
-            for (stage = 1; stage < 4; stage = stage + 1) begin
-                refill_a_meta[stage] <= refill_a_meta[stage - 1];
-                refill_b_meta[stage] <= refill_b_meta[stage - 1];
-                prime_meta[stage] <= prime_meta[stage - 1];
-                pair_meta[stage] <= pair_meta[stage - 1];
-            end
+            refill_a_pipe <= {refill_a_pipe[PIPE-13:0], e5_refill_valid[0], merge_bank,
+                              e5_refill_addr0[11:6], e5_refill_addr0[3:0]};
+            refill_b_pipe <= {refill_b_pipe[PIPE-13:0], e5_refill_valid[1], merge_bank,
+                              e5_refill_addr1[11:6], e5_refill_addr1[3:0]};
+            prime_pipe <= {prime_pipe[PIPE-13:0], prime_issue, job_bank, job_run, prime_slot};
+            pair_pipe <= {pair_pipe[PIPE-13:0], prime_pair, job_bank, job_run, job_step};
         end
     end
 
-    assign prime_flight = {3'd0, prime_meta[0][11]} + {3'd0, prime_meta[1][11]}
-                     + {3'd0, prime_meta[2][11]} + {3'd0, prime_meta[3][11]};
+    reg     refill_flight;
+    integer stage;
 
-    wire [11:0] refill_a = refill_a_meta[3];
-    wire [11:0] refill_b = refill_b_meta[3];
-    wire [11:0] primed = prime_meta[3];
-    assign paired = pair_meta[3];
+    always @* begin
+        refill_flight = 1'b0;
+        for (stage = 0; stage <= RB_LATENCY; stage = stage + 1)
+            refill_flight = refill_flight || refill_a_pipe[12 * stage + 11] || refill_b_pipe[12 * stage + 11];
+    end
+
+    wire [11:0] refill_a = refill_a_pipe[PIPE-1 -: 12];
+    wire [11:0] refill_b = refill_b_pipe[PIPE-1 -: 12];
+    wire [11:0] primed = prime_pipe[PIPE-1 -: 12];
+    assign paired = pair_pipe[PIPE-1 -: 12];
+
+    // The run buffer shows zeros for a bank that was not read, and each
+    // port reads one bank a clock, so the banks are ORed instead of
+    // multiplexed. That lets the OR share a LUT with the lane select below.
+    wire [63:0] a_data = rb_a_rdata[127:64] | rb_a_rdata[63:0];
+    wire        a_cor = |rb_a_corrected;
+    wire        a_bad = |rb_a_uncorrectable;
+    wire [63:0] b_data = rb_b_rdata[127:64] | rb_b_rdata[63:0];
+    wire        b_cor = |rb_b_corrected;
+    wire        b_bad = |rb_b_uncorrectable;
 
     // priming words wait here when a refill holds their leaf group
     reg  [76:0] skid [0:7];
@@ -684,22 +727,13 @@ module merge_tree (
 
     always @(posedge clk) begin
         if (primed[11])
-            skid[skid_write] <= {primed[10:0], primed[10] ? rb_b_corrected[1] : rb_b_corrected[0],
-                                 primed[10] ? rb_b_uncorrectable[1] : rb_b_uncorrectable[0],
-                                 primed[10] ? rb_b_rdata[127:64] : rb_b_rdata[63:0]};
+            skid[skid_write] <= {primed[10:0], b_cor, b_bad, b_data};
     end
 
     // Leaf set writes go out on two lanes. Port A brings refills and paired
     // priming reads, both of the merging bank, and port B brings the second
     // refill of a double move. Priming words from the skid buffer take the
     // second lane when it is free and their group is not being written.
-    wire [63:0] a_data = merge_bank ? rb_a_rdata[127:64] : rb_a_rdata[63:0];
-    wire        a_cor = merge_bank ? rb_a_corrected[1] : rb_a_corrected[0];
-    wire        a_bad = merge_bank ? rb_a_uncorrectable[1] : rb_a_uncorrectable[0];
-    wire [63:0] b_data = merge_bank ? rb_b_rdata[127:64] : rb_b_rdata[63:0];
-    wire        b_cor = merge_bank ? rb_b_corrected[1] : rb_b_corrected[0];
-    wire        b_bad = merge_bank ? rb_b_uncorrectable[1] : rb_b_uncorrectable[0];
-
     wire        first_valid = refill_a[11] || paired[11];
     wire [10:0] first_meta = refill_a[11] ? refill_a[10:0] : paired[10:0];
     wire [1:0]  first_group = {first_meta[4], first_meta[0]};
@@ -739,12 +773,14 @@ module merge_tree (
             skid_write <= 3'd0;
             skid_read <= 3'd0;
             skid_count <= 4'd0;
+            prime_room <= 4'd8;
         end else begin
             if (primed[11])
                 skid_write <= skid_write + 3'd1;
             if (skid_taken)
                 skid_read <= skid_read + 3'd1;
             skid_count <= skid_count + {3'd0, primed[11]} - {3'd0, skid_taken};
+            prime_room <= prime_room - {3'd0, prime_issue} + {3'd0, skid_taken};
         end
     end
 
@@ -768,8 +804,7 @@ module merge_tree (
 
     assign quiet = e0_active == 2'b00 && e1_active == 2'b00 && e2_active == 2'b00
                 && e3_active == 2'b00 && e4_active == 2'b00 && e5_active == 2'b00
-                && !refill_a_meta[0][11] && !refill_a_meta[1][11] && !refill_a_meta[2][11] && !refill_a_meta[3][11]
-                && !refill_b_meta[0][11] && !refill_b_meta[1][11] && !refill_b_meta[2][11] && !refill_b_meta[3][11]
+                && !refill_flight
                 && rb_a_en == 2'b00;
 
 endmodule

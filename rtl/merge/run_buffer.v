@@ -113,6 +113,19 @@ module run_buffer (
                 .uncorrectable (b_double)
             );
 
+            // A port that did not read this bank shows zeros, so that a
+            // reader can OR the banks together.
+            reg        a_read;
+            reg        b_read;
+            reg        a_read_code;
+            reg        b_read_code;
+            always @(posedge clk) begin
+                a_read <= a_en[bank] && !a_we[bank];
+                b_read <= b_en[bank];
+                a_read_code <= a_read;
+                b_read_code <= b_read;
+            end
+
             reg [63:0] a_out;
             reg [63:0] b_out;
             reg        a_cor;
@@ -120,12 +133,24 @@ module run_buffer (
             reg        a_bad;
             reg        b_bad;
             always @(posedge clk) begin
-                a_out <= a_fixed;
-                b_out <= b_fixed;
-                a_cor <= a_single;
-                b_cor <= b_single;
-                a_bad <= a_double;
-                b_bad <= b_double;
+                if (a_read_code) begin
+                    a_out <= a_fixed;
+                    a_cor <= a_single;
+                    a_bad <= a_double;
+                end else begin
+                    a_out <= 64'd0;
+                    a_cor <= 1'b0;
+                    a_bad <= 1'b0;
+                end
+                if (b_read_code) begin
+                    b_out <= b_fixed;
+                    b_cor <= b_single;
+                    b_bad <= b_double;
+                end else begin
+                    b_out <= 64'd0;
+                    b_cor <= 1'b0;
+                    b_bad <= 1'b0;
+                end
             end
 
             assign a_rdata[64 * bank +: 64] = a_out;

@@ -12,7 +12,7 @@ mkdir -p "$1" || exit 1
 out=$(cd "$1" && pwd)
 cd "$root" || exit 1
 
-tests="merge_sorted merge_reverse merge_equal merge_random merge_short merge_r9 merge_backpressure merge_pingpong merge_ecc"
+tests="merge_sorted merge_reverse merge_equal merge_random merge_short merge_r9 merge_backpressure merge_pingpong merge_ecc merge_card"
 sources="tb/unit/merge_tree/tb_merge_tree.sv $(ls rtl/merge/*.v)"
 status=0
 

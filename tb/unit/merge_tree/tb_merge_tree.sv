@@ -11,6 +11,9 @@ module tb_merge_tree;
     // that long after the final prime_run and the budget starts there.
     localparam PRIME_ALLOWANCE = 20;
 
+    // lane_ctrl raises merge_start two clocks after the former's final run_done
+    localparam CARD_START_DELAY = 2;
+
     localparam PATTERN_RANDOM   = 0;
     localparam PATTERN_SORTED   = 1;
     localparam PATTERN_REVERSE  = 2;
@@ -187,6 +190,7 @@ module tb_merge_tree;
     integer    bank_singles [0:1];
     integer    bank_primed_cycle [0:1];
     integer    planted_singles = 0;
+    integer    start_delay = PRIME_ALLOWANCE;
 
     initial begin
         bank_records[0] = 0;
@@ -418,6 +422,10 @@ module tb_merge_tree;
             if (|(write_select & tree_a_en))
                 fail($sformatf("tree reads port A of bank %0d while the former writes it", write_bank));
 
+            // the tree ORs the two banks of a port, so it reads one bank a clock
+            if (tree_b_en === 2'b11)
+                fail("tree reads port B of both banks in one clock");
+
             // port A is the tree's only on the bank that it is merging
             if (|(tree_a_en & ~(merge_open ? (merge_bank ? 2'b10 : 2'b01) : 2'b00)))
                 fail($sformatf("tree reads port A (rb_a_en %b) outside the merge of that bank", tree_a_en));
@@ -507,7 +515,7 @@ module tb_merge_tree;
         begin
             records = bank_records[bank];
             wait_idle(20000);
-            while (cycle - bank_primed_cycle[bank] < PRIME_ALLOWANCE)
+            while (cycle - bank_primed_cycle[bank] < start_delay)
                 tick;
             done_before = merges_done;
             check_data = !bank_double[bank];
@@ -562,11 +570,13 @@ module tb_merge_tree;
     endtask
 
     // fill, then merge, nothing overlapped
+    integer fill_gap = 0;
+
     task automatic one_partition(input integer bank, input integer records, input integer pattern,
                                  input integer key_span, input integer value_span);
         begin
             make_partition(bank, records, pattern, key_span, value_span);
-            bank_write_gap[bank] = 0;
+            bank_write_gap[bank] = fill_gap;
             fill_bank(bank);
             run_merge(bank, partitions_done);
         end
@@ -662,6 +672,20 @@ module tb_merge_tree;
         if (test_name == "merge_sorted") begin
             one_partition(0, 4096, PATTERN_SORTED, 0, 0);
             one_partition(1, 4096, PATTERN_SORTED, 64, 256);
+        end else if (test_name == "merge_card") begin
+            // the start as the lane gives it, with records at the link's rate
+            start_delay = CARD_START_DELAY;
+            fill_gap = 186;
+            one_partition(0, 4096, PATTERN_SORTED, 0, 0);
+            one_partition(1, 4096, PATTERN_REVERSE, 0, 0);
+            one_partition(0, 4096, PATTERN_EQUAL, 0, 0);
+            one_partition(1, 4096, PATTERN_RANDOM, 0, 0);
+            one_partition(0, 4096, PATTERN_RANDOM, 64, 256);
+            one_partition(1, 4033, PATTERN_RANDOM, 0, 0);
+            fill_gap = 0;
+            one_partition(0, 4096, PATTERN_SORTED, 0, 0);
+            one_partition(1, 4096, PATTERN_REVERSE, 0, 0);
+            one_partition(0, 65, PATTERN_RANDOM, 0, 0);
         end else if (test_name == "merge_reverse") begin
             one_partition(0, 4096, PATTERN_REVERSE, 0, 0);
             one_partition(1, 1000, PATTERN_REVERSE, 0, 0);

@@ -82,6 +82,13 @@ module tb_run_buffer;
             @(negedge clk);
             check(bank, addr_a, a_rdata[64 * bank +: 64], a_corrected[bank], a_uncorrectable[bank], "A");
             check(bank, addr_b, b_rdata[64 * bank +: 64], b_corrected[bank], b_uncorrectable[bank], "B");
+            // the bank that was not read shows zeros, which the merge tree relies on
+            if (a_rdata[64 * (1 - bank) +: 64] !== 64'd0 || b_rdata[64 * (1 - bank) +: 64] !== 64'd0
+                    || a_corrected[1 - bank] !== 1'b0 || a_uncorrectable[1 - bank] !== 1'b0
+                    || b_corrected[1 - bank] !== 1'b0 || b_uncorrectable[1 - bank] !== 1'b0) begin
+                errors = errors + 1;
+                $display("ERROR bank %0d not read but shows data", 1 - bank);
+            end
         end
     endtask
 
