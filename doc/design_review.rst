@@ -382,8 +382,8 @@ Changes to the architecture
      - None in hardware.
      - make fullrun f_unequal (47.50 M records/s) and f_minimum (no credit
        wait).
-   * - Merge tree of 7,667 packed LUTs a lane, against the plan's
-       4,200
+   * - Merge tree of 7,531 packed LUTs a lane (7,667 before the
+       priming and decode rework), against the plan's 4,200
      - A DPR16X4 packs as 6 LUTs, and the datapath alone needs about
        4,970. Levels 2 and 3 read each side's queue through a head port
        and a next port, so two engines need three comparators. The queue
@@ -428,12 +428,59 @@ Changes to the architecture
        production area.
    * - Run former merge stages with queues of one run and a bypass
      - Area. With these queues the run former came down from 4,812 to
-       about 3,900 packed LUTs. The sorter of 16 stays as the plan has it.
+       about 3,900 packed LUTs. The sorter of 16 stayed then, and the next
+       row replaces it.
      - The merge stages take no back-pressure, which holds because nothing
        after them stalls.
      - make test-units run_former passes. make fullrun f_rate, whose flush
        of 162 clocks against 150 (90 of them in the former) stays a listed
        miss.
+
+   * - Run former of a sorter of 4 and four merge stages, in place of a
+       sorter of 16 and two
+     - Flush. The sorter of 16 held each group for 36 clocks, so the last
+       run left the former 90 clocks after its last record, against the 60
+       that the flush allows it.
+     - 73 clocks from the last record (64 writes of the last run are the
+       floor), and the whole flush 148 against 150. 4,102 packed LUTs
+       against 3,909 before and the customer's 3,200, since the four
+       stages' queues take 160 DPR16X4.
+     - make test-units run_former (sizes 0 to 4,096, abort, R9). Worked
+       through by a reviewer who did not write it: every size from 1 to
+       4,096 at one record a clock, seven data patterns and four input
+       timings, with the largest queue fill one entry under each RAM's
+       depth, and abort at 290 offsets. make fullrun f_rate.
+   * - Lane control deciding from registered FIFO entries, with releases
+       joining the pending credits a clock later
+     - Core clock. The first place and route ran from the record FIFO's
+       block RAM through the header checks, the former's write enable,
+       the bank table and the credit adder in one clock (50.15 MHz).
+     - A credit comes at the earliest in the clock after its release, and
+       start and abort reach the former a clock later.
+     - make test-units lane_ctrl with assertions on every new register's
+       assumption. Worked through by the same reviewer: a credit late or
+       early against the credit rule, a release in the clock of an epoch
+       start, a drop and a release together, force training in and after
+       the opening clock, a counter clear with an increment. The
+       lane-pipeline model (formal/lane_pipeline.m) no longer matched lane
+       control clock by clock and was brought to the new timing.
+   * - Free count of the record FIFO from a registered read pointer
+     - Link clock. The free count, the write enable and the pointer adder
+       formed one loop (6.57 ns out of context).
+     - The free count can read one entry low for a clock.
+     - make test-units link and lane_ctrl (record FIFO test).
+
+Open weaknesses
+---------------
+
+Found by reasoning or in review, with no failing case built yet:
+
+* The credit grant does not see a non-final fragment closed in the grant
+  clock, nor a drop report waiting because the result framer is busy, so
+  a credit could go out with two or three datagrams unsent. No lane-level
+  case has been built and its effect on the 200 us bound is not known.
+* Merge of a full partition in the card after the priming fix is measured
+  only in the unit testbench with the card's start timing (4,297 clocks).
 
 Figures revised by the derivations
 ----------------------------------

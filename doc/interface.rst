@@ -521,17 +521,20 @@ Force training while a partition fills       The partition is dropped with reaso
                                              Training starts at once, and the new epoch follows
                                              the next lock (TRAININGS and the epoch each rise
                                              by one). A partition whose first header has not
-                                             yet left the record FIFO is discarded with the
-                                             session instead, and the hello of the new epoch
-                                             reports its number with reason 8.
+                                             yet been taken by lane control (up to two clocks
+                                             after it leaves the record FIFO) is discarded
+                                             with the session instead, and the hello of the
+                                             new epoch reports its number with reason 8.
 Force training while a partition merges      The merge completes and is reported. The new
 and none fills                               epoch starts with a count of one until that bank
                                              is released.
 Force training while the lane already        The alignment restarts, and the epoch starts
 requests training                            after the new lock.
-Credit released by a merge and a bank        The count rises by two in that clock. The order of
-freed by a drop in the same clock            the final fragment and the drop report in the
-                                             descriptor queue is free.
+Credit released by a merge and a bank        The credits come one a clock from the clock after
+freed by a drop in the same clock            the release, each only while at most one
+                                             descriptor is unsent. The order of the final
+                                             fragment and the drop report in the descriptor
+                                             queue is free.
 Credit release waiting on the datagram       The credit is granted within two clocks after the
 condition when the gatherer finishes a       gatherer finishes the descriptor.
 descriptor

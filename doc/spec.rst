@@ -672,8 +672,8 @@ little more. It is written at up to 62.5 M entries/s (a record every two
 words) and read at 75 M entries/s, so in normal traffic it holds only the
 block being written and the one being read. Its cost is latency. A block
 becomes visible only after its CRC word, and the core then needs up to 65
-clocks to read it, so the last record of a partition reaches the core up
-to 68 clocks (0.9 us) after the CRC word. This is part of the flush below.
+clocks to read it, so the last record of a partition reaches lane control
+up to 72 clocks (1.0 us) after the CRC word. This is part of the flush below.
 It does not affect the credit check, which happens as headers leave the
 FIFO.
 
@@ -694,8 +694,9 @@ Target                                     150
 The run former cannot finish in fewer than 64 clocks after its last
 record, because no entry of the last run has its final place until that
 record has arrived, and the run buffer takes one write a clock. The
-sorter's and merge stages' registers add 9 more. The full-length runs
-measure 71.3, 73 and 2 clocks for the three steps (147 at most).
+sorter's and merge stages' registers add 8 more, and lane control's entry
+register one. The full-length runs measure 71.3, 73 and 2 clocks for the
+three steps and 148 clocks at most (``runs/fullrun.md``).
 
 Result queue
 ~~~~~~~~~~~~

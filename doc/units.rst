@@ -333,8 +333,8 @@ sees them one clock after the header or event that causes them. A bank
 released by a drop or by its final datagram is free in the bank table at
 once but joins the pending credits a clock later, so its credit comes at
 the earliest in the clock after the release. The counters take their
-increments and clears through a register, so a read returns the count of
-one clock before the request.
+increments and clears through a register, so a read can miss the
+increments of up to two clocks before the request.
 
 Register map
 ------------
