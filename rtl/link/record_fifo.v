@@ -76,10 +76,20 @@ module record_fifo #(
     reg  [PW-1:0] published_gray;
     wire [PW-1:0] rd_gray_at_wr;
 
-    wire [PW-1:0] write_at   = wr_rollback ? committed_ptr : wr_ptr;
-    wire          write_now  = wr_en && !wr_side_reset && (wr_free != 0);
+    // The free count is worked out from a registered copy of the read
+    // pointer, one clock older than the synchronizer's output, so it can
+    // only read low. Both outcomes of the write are added up beside each
+    // other, and the write then picks one, which keeps the free count's
+    // loop to a single adder.
+    reg  [PW-1:0] free_limit;
+    reg           wr_space;
+
+    wire [PW-1:0] write_at    = wr_rollback ? committed_ptr : wr_ptr;
+    wire          write_now   = wr_en && !wr_side_reset && wr_space;
     wire [PW-1:0] wr_ptr_next = write_at + {{(PW-1){1'b0}}, write_now};
-    wire [PW-1:0] rd_ptr_at_wr = from_gray(rd_gray_at_wr);
+    wire [PW-1:0] free_kept   = free_limit - write_at;
+    wire [PW-1:0] free_taken  = free_limit + ~write_at;
+    wire [PW-1:0] free_next   = write_now ? free_taken : free_kept;
 
     always @(posedge wr_clk) begin
         if (write_now)
@@ -93,6 +103,8 @@ module record_fifo #(
             published_ptr  <= {PW{1'b0}};
             published_gray <= {PW{1'b0}};
             wr_free        <= {PW{1'b0}};
+            wr_space       <= 1'b0;
+            free_limit     <= DEPTH[PW-1:0];
         end else begin
             wr_ptr <= wr_ptr_next;
             if (wr_commit)
@@ -103,7 +115,9 @@ module record_fifo #(
                 published_gray <= to_gray(published_ptr + 1'b1);
             end
 
-            wr_free <= DEPTH[PW-1:0] - (wr_ptr_next - rd_ptr_at_wr);
+            free_limit <= from_gray(rd_gray_at_wr) + DEPTH[PW-1:0];
+            wr_free    <= free_next;
+            wr_space   <= free_next != {PW{1'b0}};
         end
     end
 
