@@ -47,12 +47,12 @@ pack: $(BUILD)/synth/card_top.json
 	$(PYTHON) flow/report.py --pack $(BUILD)/pack/report.json --log $(BUILD)/pack/pack.log
 
 pnr: $(BUILD)/synth/card_top.json
-	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED) $(SPEED)
+	JSON=$< flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED) $(SPEED)
 
 # four seeds side by side, one core each; the committed seed is listed first
 pnr-seeds: $(BUILD)/synth/card_top.json
 	mkdir -p $(BUILD)/pnr
-	for seed in 1 2 3 4; do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $(SPEED) > $(BUILD)/pnr/seed$$seed.out 2>&1 & done; wait
+	for seed in 1 2 3 4; do JSON=$< flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $(SPEED) > $(BUILD)/pnr/seed$$seed.out 2>&1 & done; wait
 	$(PYTHON) flow/seeds_table.py $(BUILD)/pnr/seeds.md $(BUILD)/pnr/seed$(SEED) $(filter-out $(BUILD)/pnr/seed$(SEED),$(foreach seed,1 2 3 4,$(BUILD)/pnr/seed$(seed)))
 	$(PYTHON) flow/cdc_check.py $< --pnr $(BUILD)/pnr/seed$(SEED)/report.json
 
