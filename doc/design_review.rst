@@ -186,8 +186,9 @@ Later cases
      - medium
      - The credit waits until at most one descriptor of the lane is
        unsent, and every descriptor counts as one.
-     - make model (formal/lane_pipeline.m), no error in 506,635 states.
-       make fullrun f_latency passes (94.7 us).
+     - make model (formal/lane_pipeline.m), no error in 2,242,537 states
+       with the pipelined lane control. make fullrun f_latency passes
+       (94.7 us).
    * - Unequal successive partitions
      - After a 4,096-record partition, a 2,048-record one waits 29.3 us
        for the credit of its final block, and the pair runs at
@@ -477,8 +478,12 @@ Found by reasoning or in review, with no failing case built yet:
 
 * The credit grant does not see a non-final fragment closed in the grant
   clock, nor a drop report waiting because the result framer is busy, so
-  a credit could go out with two or three datagrams unsent. No lane-level
-  case has been built and its effect on the 200 us bound is not known.
+  a credit could go out with two or three datagrams unsent. A copy of the
+  lane-pipeline model with that assertion added fails after 545,979 states
+  (a grant in the clock that a full fragment closes, while the lane is
+  training, so the extra credit is overwritten at the next epoch). The
+  same case with the lane active has not been built, and its effect on the
+  200 us bound is not known.
 * Merge of a full partition in the card after the priming fix is measured
   only in the unit testbench with the card's start timing (4,297 clocks).
 

@@ -914,9 +914,13 @@ Protocol models
 
 Two Murphi models check the link protocol and the lane's bank and credit
 pipeline. ``make -C formal model`` runs both with rumur, and both end
-without an error. Each model also has a broken variant, run by
-``make -C formal model-broken``, in which a new epoch gets the wrong credit
-count. The invariant "credits match free banks" catches both.
+without an error. ``make -C formal model-broken`` runs each model once for
+every fault switch in it and fails unless every run ends on a
+counterexample. Both models have a switch with which a new epoch misses
+the bank that the final datagram of the same clock frees. The lane
+pipeline has a second one, with which a release made in the first clock of
+an epoch still reaches the pending credits, although the new count already
+holds its bank.
 
 ``formal/link_protocol.m`` works at the level of messages. It holds the
 sender and its view of the status word, the link and the record FIFO, lane
@@ -928,23 +932,58 @@ that every number is accounted for exactly once and in order, that one
 partition fills and one merges at a time, that credits match free banks,
 and that the sender never runs ahead of its credits.
 
-``formal/lane_pipeline.m`` follows ``lane_ctrl`` one core clock at a time,
-with the run former's next-state rules, the merge tree and framer as
-choices at each clock, the aligned synchronizer and the clock monitor. It
-checks that the former and the tree touch only their own banks, that
-credits match free banks and that every partition leaves the lane.
+``formal/lane_pipeline.m`` follows ``lane_ctrl`` one core clock at a time.
+An entry passes from the record FIFO memory through the FIFO's output
+register and spare into the lane's own entry register and spare, and lane
+control decides only on the entry register. A clock loss empties the FIFO
+but leaves the lane's two registers as they are. The model keeps the bank
+table, the partition in progress, the expected number, the credit count,
+the pending credits, the two registers that bring releases to the pending
+count a clock later, and the report slot. Start and abort reach the run
+former a clock after their cause, and the former follows the next-state
+rules of ``run_former``, including the writes that it holds back in a
+clock with start or abort. The merge start waits for ``part_done`` and for
+the previous final datagram as in the RTL. At a new epoch the count is the
+free banks of the table plus a final datagram queued in that clock. The
+merge tree, fold and framer are choices at each clock (end beat, final
+datagram, full fragment, datagram finished), and so are the aligned
+synchronizer and the clock monitor.
 
-==================  ================================================  ==========  ======
-Model               Size                                              States      Time
-==================  ================================================  ==========  ======
-link_protocol       4 sequence numbers, 3 faults, epochs modulo 4     2,425,367   59 s
-lane_pipeline       3 partitions, 2 faults                            506,635     31 s
-==================  ================================================  ==========  ======
+The lane pipeline model checks the following:
+
+- the former writes only the bank that it fills or flushes,
+- the merge tree reads only the merging bank, from its start to the final
+  datagram,
+- the credit count, the pending credits and the releases not yet counted
+  add up to the partitions started in the epoch plus the free banks,
+- the pending credits never exceed two,
+- the sender never runs ahead of its credits,
+- a flushed partition's merge starts without waiting,
+- every partition leaves the lane.
+
+==================  ==================================================  ==========  =====
+Model               Size                                                States      Time
+==================  ==================================================  ==========  =====
+link_protocol       4 sequence numbers, 3 faults, epochs modulo 4       2,425,367   51 s
+lane_pipeline       3 partitions, 2 faults, 3 entries of FIFO memory    2,242,537   161 s
+==================  ==================================================  ==========  =====
 
 Both ran with two threads. Rumur's deadlock check is off, because an idle
 step (the status word, the gatherer) is enabled in every state. Liveness
 properties do that job instead: every number is accounted for, and every
-partition leaves the lane.
+partition leaves the lane. More than half of the lane pipeline's time
+goes into its liveness proof.
+
+The broken variants end as follows:
+
+==============================  ==========================  ========  ===========
+Variant                         Caught by                   States    Trace
+==============================  ==========================  ========  ===========
+link_protocol, ``BROKEN``       credits match free banks    14,174    25 steps
+lane_pipeline, ``BROKEN``       credits match free banks    206,332   47 steps
+lane_pipeline,                  credits match free banks    196,985   47 steps
+``BROKEN_RELEASE``
+==============================  ==========================  ========  ===========
 
 To keep the runs short the models leave things out. ``link_protocol``
 leaves out:
@@ -960,7 +999,24 @@ leaves out:
 ``lane_pipeline`` leaves out:
 
 - real blocks, since a block of at most one record stands in for 64,
-- core reset and sender reboot,
-- oversize partitions,
-- the results themselves, which are counted only,
-- the real lost-alignment timer, since 3 clocks stand in for 16.
+- core reset, sender reboot and with them the hello timer,
+- oversize partitions and the ECC drop,
+- the results themselves, which are counted only, so an end beat never
+  waits on a full result queue,
+- the lane's counters, which touch neither banks nor credits,
+- the merge tree's reads after its end beat and its priming reads,
+- the real lost-alignment timer, since 3 clocks stand in for 16,
+- the real request hold, since 6 clocks stand in for 15.
+
+Two more cuts keep the lane pipeline inside five minutes. The FIFO memory
+holds 3 entries, and a committed entry becomes readable one core clock
+after it is written. With 4 entries and two clocks the model had 3,062,822
+states and took 270 s, or 211 s with rumur's state packing off, which
+``formal/Makefile`` now sets. With the read side and the lane's entry and
+spare, an entry still takes 5 clocks in the model from commit to decision.
+The 6-clock request hold outlasts that, so a stale event 3 is always seen
+with the request high.
+
+The model also makes one timing assumption. The link aligns only when the
+record FIFO and the lane's entry register are empty, because alignment
+takes more than 53 us and a training lane discards one entry a clock.

@@ -8,7 +8,7 @@ MODELS := link_protocol lane_pipeline
 
 # Liveness properties stand in for rumur's deadlock check, because every
 # state keeps an idle step (the gatherer, the status word) enabled.
-RUMUR_FLAGS := --threads 2 --deadlock-detection off
+RUMUR_FLAGS := --threads 2 --deadlock-detection off --pack-state off
 CFLAGS      := -O2 -mcx16
 
 .PHONY: model model-broken tools
@@ -30,12 +30,17 @@ run-%: %.m
 	@grep -q 'No error found' $(BUILD)/$*.log || { echo "$*: FAIL, no verdict in the log"; exit 1; }
 	@echo "$*: PASS, $$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $(BUILD)/$*.log)"
 
-# The broken variant must end on a counterexample, not on a crash or the time limit.
+# Each BROKEN switch of a model gets a run of its own, which must end on a
+# counterexample, not on a crash or the time limit.
 broken-%: %.m
-	sed 's/^  BROKEN: false;/  BROKEN: true;/' $< > $(BUILD)/$*_broken.m
-	@grep -q '^  BROKEN: true;' $(BUILD)/$*_broken.m || { echo "$*: no BROKEN switch"; exit 1; }
-	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$*_broken.c $(BUILD)/$*_broken.m
-	$(CC) $(CFLAGS) -o $(BUILD)/$*_broken $(BUILD)/$*_broken.c -lpthread
-	@if timeout $(LIMIT) $(BUILD)/$*_broken > $(BUILD)/$*_broken.log 2>&1; then echo "$*: broken variant passed"; exit 1; fi
-	@grep -q 'error(s) found' $(BUILD)/$*_broken.log || { tail -20 $(BUILD)/$*_broken.log; echo "$*: broken variant ended without a counterexample"; exit 1; }
-	@echo "$*: broken variant caught: $$(grep -m1 -o 'Assertion failed.*\|invariant.*failed\|liveness property.*violated' $(BUILD)/$*_broken.log)"
+	@switches=$$(sed -n 's/^  \(BROKEN[A-Z_]*\): false;$$/\1/p' $<); \
+	test -n "$$switches" || { echo "$*: no BROKEN switch"; exit 1; }; \
+	for switch in $$switches; do \
+	  name=$*_$$(echo $$switch | tr A-Z a-z); \
+	  sed "s/^  $$switch: false;/  $$switch: true;/" $< > $(BUILD)/$$name.m; \
+	  $(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$$name.c $(BUILD)/$$name.m || exit 1; \
+	  $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || exit 1; \
+	  if timeout $(LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; then echo "$$name: broken variant passed"; exit 1; fi; \
+	  grep -q 'error(s) found' $(BUILD)/$$name.log || { tail -20 $(BUILD)/$$name.log; echo "$$name: ended without a counterexample"; exit 1; }; \
+	  echo "$$name: caught: $$(grep -m1 -o 'Assertion failed.*\|invariant.*failed\|liveness property.*violated' $(BUILD)/$$name.log)"; \
+	done

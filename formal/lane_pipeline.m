@@ -4,15 +4,19 @@ const
   SEQS: 3;             -- partitions the sender gives out
   FAULTS: 2;           -- CRC-bad blocks, clock losses and forced trainings
   EPOCHS: 4;
-  FIFO_DEPTH: 4;       -- entries; a block here is a header and at most one record
+  FIFO_DEPTH: 3;       -- committed entries; a block here is a header and at most one record
   QUEUE_DEPTH: 3;      -- descriptors the result framer holds
   LOST_LIMIT: 3;       -- clocks of aligned low before an active lane retrains
+  REQUEST_HOLD: 6;     -- clocks the training request stays high before it may fall
   MAX_COUNT: SEQS + 2;
   NO_EPOCH: EPOCHS;
 
-  -- Set by make model-broken: a new epoch counts the banks as they were
-  -- before this clock, missing a bank freed by the same clock's final datagram.
+  -- Set by make model-broken, one at a time. BROKEN counts the free banks
+  -- at a new epoch without the bank that the same clock's final datagram
+  -- frees. BROKEN_RELEASE lets a release of the epoch's first clock reach
+  -- the pending credits, although the epoch count already holds its bank.
   BROKEN: false;
+  BROKEN_RELEASE: false;
 
 type
   seq_t: 0 .. SEQS;
@@ -28,7 +32,7 @@ type
     last: boolean;
     index: 0 .. 1;
     records: 0 .. 1;
-    age: 0 .. 2;             -- core clock edges since the block was committed
+    age: 0 .. 1;             -- the pointer has crossed into the core
   end;
 
   lane_state: enum { L_TRAINING, L_ACTIVE };
@@ -50,12 +54,20 @@ var
   s_view_epoch: epoch_t;
   s_view_count: count_t;
 
-  -- link domain and record FIFO
+  -- link domain and record FIFO memory
   link_clock: boolean;
   aligned: boolean;
   request_seen: boolean;
   fifo: array [0 .. FIFO_DEPTH - 1] of entry_t;
   fifo_count: 0 .. FIFO_DEPTH;
+
+  -- record FIFO read side, as in record_fifo.v
+  ram_valid: boolean;
+  ram_entry: entry_t;
+  out_valid: boolean;
+  out_entry: entry_t;
+  out_spare_valid: boolean;
+  out_spare: entry_t;
 
   -- synchronizers into the core
   aligned_meta: boolean;
@@ -63,15 +75,23 @@ var
   aligned_sync: boolean;
   present: boolean;
 
+  -- lane_ctrl input stage
+  entry_valid: boolean;
+  entry: entry_t;
+  spare_valid: boolean;
+  spare: entry_t;
+
   -- lane_ctrl registers
   state: lane_state;
   request: boolean;
+  request_clocks: 0 .. REQUEST_HOLD;
   force: boolean;
   lost_clocks: 0 .. LOST_LIMIT;
   epoch: 0 .. EPOCHS - 1;
   count: count_t;
   pending: 0 .. 2;
-  started: count_t;
+  released: 0 .. 2;
+  released_skipped: 0 .. 2;
   hello: boolean;
   base: seq_t;
   expected: seq_t;
@@ -84,16 +104,23 @@ var
   block_final: boolean;
   empty_due: boolean;
   event_valid: boolean;
-  full_bank: bank_t;
+  former_start: boolean;
+  former_start_bank: bank_t;
+  former_abort: boolean;
   full_waiting: boolean;
+  full_bank: bank_t;
+  merge_start: boolean;
   merge_bank: bank_t;
+  merge_running: boolean;
+
+  -- partitions opened in this epoch, for the credit invariant only
+  started: count_t;
 
   -- run former, as in run_former.v
   f_state: former_state;
   f_bank: bank_t;
   f_pending: boolean;
   f_pending_bank: bank_t;
-  f_done: boolean;
 
   -- merge tree and result framer
   t_busy: boolean;
@@ -107,12 +134,17 @@ procedure fifo_push(kind: entry_kind; seq: seq_t; first: boolean; last: boolean;
                     index: 0 .. 1; records: 0 .. 1);
 begin
   assert fifo_count < FIFO_DEPTH "record FIFO overflow";
+  undefine fifo[fifo_count];
   fifo[fifo_count].kind := kind;
-  fifo[fifo_count].seq := seq;
-  fifo[fifo_count].first := first;
-  fifo[fifo_count].last := last;
-  fifo[fifo_count].index := index;
-  fifo[fifo_count].records := records;
+  if kind = E_HEADER | kind = E_HELLO then
+    fifo[fifo_count].seq := seq;
+    fifo[fifo_count].first := first;
+  end;
+  if kind = E_HEADER then
+    fifo[fifo_count].last := last;
+    fifo[fifo_count].index := index;
+    fifo[fifo_count].records := records;
+  end;
   fifo[fifo_count].age := 0;
   fifo_count := fifo_count + 1;
 end;
@@ -136,13 +168,6 @@ begin
   return n;
 end;
 
-function free_bank(): bank_t;
-begin
-  if bank[0] = B_FREE then return 0; end;
-  assert bank[1] = B_FREE "credit granted without a free bank";
-  return 1;
-end;
-
 -- Fault 0 is none, 1 a CRC-bad block.
 procedure send_block(seq: seq_t; first: boolean; last: boolean; index: 0 .. 1;
                      records: 0 .. 1; fault: 0 .. 1);
@@ -156,7 +181,7 @@ begin
     else
       fifo_push(E_HEADER, seq, first, last, index, records);
       if records = 1 then
-        fifo_push(E_RECORD, seq, false, false, 0, 0);
+        fifo_push(E_RECORD, 0, false, false, 0, 0);
       end;
     end;
   end;
@@ -178,18 +203,30 @@ begin
   request_seen := false;
   undefine fifo;
   fifo_count := 0;
+  ram_valid := false;
+  undefine ram_entry;
+  out_valid := false;
+  undefine out_entry;
+  out_spare_valid := false;
+  undefine out_spare;
   aligned_meta := false;
   aligned_late := false;
   aligned_sync := false;
   present := true;
+  entry_valid := false;
+  undefine entry;
+  spare_valid := false;
+  undefine spare;
   state := L_TRAINING;
   request := true;
+  request_clocks := 0;
   force := false;
   lost_clocks := 0;
   epoch := 0;
   count := 0;
   pending := 0;
-  started := 0;
+  released := 0;
+  released_skipped := 0;
   hello := false;
   undefine base;
   expected := 0;
@@ -198,18 +235,23 @@ begin
   undefine part_seq;
   undefine part_bank;
   undefine part_index;
-  block_left := 0;
-  block_final := false;
+  undefine block_left;
+  undefine block_final;
   empty_due := false;
   event_valid := false;
-  undefine full_bank;
+  former_start := false;
+  undefine former_start_bank;
+  former_abort := false;
   full_waiting := false;
+  undefine full_bank;
+  merge_start := false;
   undefine merge_bank;
+  merge_running := false;
+  started := 0;
   f_state := F_IDLE;
   undefine f_bank;
   f_pending := false;
   undefine f_pending_bank;
-  f_done := false;
   t_busy := false;
   t_fragment := false;
   final_due := false;
@@ -287,7 +329,7 @@ end;
 -- link domain
 
 rule "link sees the training request rise"
-  request & !request_seen & link_clock
+  request & !request_seen & link_clock & present
 ==>
 begin
   request_seen := true;
@@ -301,12 +343,13 @@ begin
   request_seen := false;
 end;
 
--- Alignment needs many training periods, far longer than the sender takes
--- to act on two status words.
+-- Alignment takes over 53 us, so the lane, which discards one entry a
+-- clock while it trains, has long emptied the record FIFO of the last
+-- session by then. We let the link align only on an empty path.
 rule "link aligns"
   !request & !request_seen & !aligned & link_clock & present &
   s_mode = S_TRAINING & s_view_state = L_TRAINING & s_view_epoch != NO_EPOCH &
-  fifo_count < FIFO_DEPTH
+  fifo_count = 0 & !ram_valid & !out_valid & !entry_valid
 ==>
 begin
   aligned := true;
@@ -339,10 +382,11 @@ end;
 
 -- core clock edge
 --
--- The bits of choice pick what the environment does at this edge: 0 the
--- former ends its flush, 1 the merge tree ends, 2 the framer queues the final
--- datagram, 3 the framer queues a full datagram, 4 the gatherer takes one,
--- 5 the aligned synchronizer resolves, 6 the clock monitor changes its mind.
+-- The bits of choice pick what the environment does in this clock: 0 the
+-- former raises part_done, 1 the merge tree sends its end beat, 2 the
+-- framer queues the final datagram, 3 the framer queues a full datagram,
+-- 4 the gatherer finishes one, 5 the aligned synchronizer resolves, 6 the
+-- clock monitor changes its mind.
 
 ruleset choice: 0 .. 127 do
 rule "core clock"
@@ -359,26 +403,53 @@ rule "core clock"
 var
   bit: array [0 .. 6] of boolean;
   c: 0 .. 127;
-  head: boolean;
-  kind: entry_kind;
-  in_ready: boolean;
-  start: boolean;
-  start_bank: bank_t;
-  abort: boolean;
-  beat: boolean;
-  beat_last: boolean;
-  pop: boolean;
-  report: boolean;
-  enter_training: boolean;
-  new_epoch: boolean;
-  merge_start: boolean;
+  part_done: boolean;
   merge_reported: boolean;
+  fragment_closed: boolean;
+  datagram_done: boolean;
+
+  active: boolean;
+  train_cause: boolean;
+  report_free: boolean;
+  in_ready: boolean;
+  take: boolean;
+  beat: boolean;
+  former_last: boolean;
+  train: boolean;
+  drop: boolean;
+  skip_rest: boolean;
+  open_partition: boolean;
+  next_block: boolean;
+  new_epoch: boolean;
+  take_hello: boolean;
+  report: boolean;
+  skipped: 0 .. SEQS;
+  k: count_t;
+  free_bank: bank_t;
+
+  merge_fire: boolean;
+  tree_start: boolean;
+  event_taken: boolean;
+  unsent: 0 .. QUEUE_DEPTH + 2;
+  pending_sum: 0 .. 6;
+  grant: boolean;
+  free_next: 0 .. 3;
+
+  discard: boolean;
+  restart: boolean;
   flush_end: boolean;
   want_start: boolean;
-  k: count_t;
-  b: bank_t;
-  next_pending: 0 .. 3;
-  next_count: count_t;
+  begin_fill: boolean;
+  ending: boolean;
+
+  fifo_valid: boolean;
+  fifo_ready: boolean;
+  read_pop: boolean;
+  held: 0 .. 3;
+  fetch: boolean;
+  out_free: boolean;
+  entry_free: boolean;
+  fetched: entry_t;
   next_queue: 0 .. QUEUE_DEPTH + 3;
 begin
   c := choice;
@@ -386,239 +457,293 @@ begin
     bit[i] := c % 2 = 1;
     c := c / 2;
   end;
-
-  head := fifo_count > 0 & fifo[0].age = 2;
-  if head then kind := fifo[0].kind; end;
-  in_ready := f_state = F_FILL;
-  start := false;
-  undefine start_bank;
-  abort := false;
-  beat := false;
-  beat_last := false;
-  pop := false;
-  report := false;
-  enter_training := false;
-  new_epoch := false;
+  part_done := bit[0];
   merge_reported := bit[2];
-  next_pending := pending;
+  fragment_closed := bit[3];
+  datagram_done := bit[4];
 
-  -- results side
-  if merge_reported then
-    assert bank[merge_bank] = B_MERGING "final datagram for a bank that is not merging";
-    bank[merge_bank] := B_FREE;
-    next_pending := next_pending + 1;
-    undefine merge_bank;
-  end;
+  -- decisions, all from the registers of this clock
 
-  -- training causes, only with the event slot free for the drop report
-  if !event_valid & (state = L_ACTIVE | part != P_NONE) &
-     (!present | force | lost_clocks = LOST_LIMIT) then
-    enter_training := true;
-  end;
+  active := state = L_ACTIVE;
+  train_cause := !present | force | (active & lost_clocks = LOST_LIMIT);
+  report_free := !event_valid;
+  in_ready := f_state = F_FILL & !former_start & !former_abort;
+  if bank[0] = B_FREE then free_bank := 0; else free_bank := 1; end;
 
-  if enter_training then
-    if part = P_ACTIVE then
-      abort := true;
-      report := true;
-      bank[part_bank] := B_FREE;
-      next_pending := next_pending + 1;
-    end;
-    part := P_NONE;
-    undefine part_seq;
-    undefine part_bank;
-    undefine part_index;
-    block_left := 0;
-    empty_due := false;
-    state := L_TRAINING;
-    request := true;
-    hello := false;
-    undefine base;
-    force := false;
+  take := false;
+  beat := false;
+  former_last := false;
+  train := false;
+  drop := false;
+  skip_rest := false;
+  open_partition := false;
+  next_block := false;
+  new_epoch := false;
+  take_hello := false;
+  report := false;
+  skipped := 0;
+  undefine k;
 
-  elsif state = L_TRAINING then
-    force := false;
-    if head then
-      pop := true;
-      if kind = E_ALIGNED & !request then
-        new_epoch := true;
-      end;
-    end;
+  if train_cause & (active | part != P_NONE) then
+    -- the drop may need the report slot
+    train := report_free;
+    drop := report_free & part = P_ACTIVE;
+
+  elsif force then
+    train := true;
+
+  elsif !active then
+    take := entry_valid;
+    new_epoch := entry_valid & entry.kind = E_ALIGNED & !request & !train_cause;
 
   elsif empty_due then
+    former_last := true;
     beat := in_ready;
-    beat_last := true;
-    if beat then empty_due := false; end;
 
-  elsif head & kind = E_RECORD then
+  elsif entry_valid & entry.kind = E_RECORD then
     if part = P_ACTIVE then
+      former_last := block_final & block_left = 1;
       beat := in_ready;
-      beat_last := block_final;
-      pop := beat;
+      take := in_ready;
     else
-      pop := true;
+      take := true;
     end;
-    if pop then block_left := 0; end;
 
-  elsif head & !event_valid then
-    pop := true;
-    if kind = E_ALIGNED then
-      enter_training := true;
+  elsif entry_valid & report_free then
+    take := true;
+    switch entry.kind
+    case E_CRC_BAD:
       if part = P_ACTIVE then
-        abort := true;
-        report := true;
-        bank[part_bank] := B_FREE;
-        next_pending := next_pending + 1;
-      end;
-      part := P_NONE;
-      undefine part_seq;
-      undefine part_bank;
-      undefine part_index;
-    elsif kind = E_CRC_BAD then
-      if part = P_ACTIVE then
-        abort := true;
-        report := true;
-        bank[part_bank] := B_FREE;
-        next_pending := next_pending + 1;
-        part := P_SKIPPING;
-        undefine part_bank;
-        undefine part_index;
+        drop := true;
+        skip_rest := true;
       else
-        enter_training := true;
-        part := P_NONE;
-        undefine part_seq;
+        train := true;
       end;
-    elsif kind = E_HELLO then
+    case E_ALIGNED:
+      train := true;
+      drop := part = P_ACTIVE;
+    case E_HELLO:
       assert !hello "second hello in one epoch";
-      hello := true;
-      base := fifo[0].seq;
-      if fifo[0].seq > expected then report := true; end;
-      expected := fifo[0].seq;
-    else
+      take_hello := true;
+      report := entry.seq > expected;
+    case E_HEADER:
       assert hello "data block before the hello";
-      k := fifo[0].seq - base;
-      block_left := fifo[0].records;
-      block_final := fifo[0].last;
-      if fifo[0].first then
+      k := entry.seq - base;
+      if entry.first then
         assert part != P_ACTIVE "first block while a partition is in progress";
-        assert fifo[0].seq >= expected "first block behind the expected number";
+        assert entry.seq >= expected "first block behind the expected number";
         assert count >= k + 1 "partition without credit";
-        if fifo[0].seq > expected then
+        assert !entry.last | count >= k + 2 "final block without the next credit";
+        if entry.seq > expected then
           report := true;
-          next_pending := next_pending + (fifo[0].seq - expected);
+          skipped := entry.seq - expected;
         end;
-        started := k + 1;
-        expected := fifo[0].seq + 1;
-        b := free_bank();
-        bank[b] := B_FILLING;
-        start := true;
-        start_bank := b;
-        part := P_ACTIVE;
-        part_seq := fifo[0].seq;
-        part_bank := b;
-        part_index := 0;
-      elsif part = P_ACTIVE & fifo[0].seq = part_seq then
-        assert fifo[0].index = part_index + 1 "block index gap from an honest sender";
-        part_index := fifo[0].index;
-      elsif part = P_SKIPPING & fifo[0].seq = part_seq then
-        block_left := 0;
+        open_partition := true;
+      elsif part = P_ACTIVE & entry.seq = part_seq then
+        assert count >= k + 2 "final block without the next credit";
+        assert entry.index = part_index + 1 "block index gap from an honest sender";
+        next_block := true;
+      elsif part = P_SKIPPING & entry.seq = part_seq then
+        skip_rest := !entry.last;
       else
         error "block of a partition whose first block was not seen";
       end;
-      if fifo[0].last then
-        if part = P_ACTIVE then
-          assert count >= k + 2 "final block without the next credit";
-          empty_due := fifo[0].records = 0;
-        else
-          part := P_NONE;
-          undefine part_seq;
-          block_left := 0;
-        end;
-      end;
-    end;
-    if enter_training then
-      state := L_TRAINING;
-      request := true;
-      hello := false;
-      undefine base;
+    else
+      error "record taken as a header";
     end;
   end;
-
-  -- the last beat of a partition hands its bank to the flush
-  if beat & beat_last then
-    assert !full_waiting "two partitions in the former's flush";
-    bank[part_bank] := B_FULL;
-    full_bank := part_bank;
-    part := P_NONE;
-    undefine part_seq;
-    undefine part_bank;
-    undefine part_index;
+  if drop then
+    report := true;
+  end;
+  if open_partition then
+    assert bank[free_bank] = B_FREE "credit granted without a free bank";
   end;
 
-  -- merge start on part_done, once the tree is idle
-  merge_start := false;
-  if f_done then
-    full_waiting := true;
-  end;
-  if full_waiting & !t_busy & !bit[1] then
-    assert bank[full_bank] = B_FULL "merge of a bank that is not full";
-    assert free_banks() >= 1 | bank[1 - full_bank] = B_FILLING "no bank left for the next partition";
-    merge_start := true;
-    bank[full_bank] := B_MERGING;
-    merge_bank := full_bank;
-    undefine full_bank;
-    full_waiting := false;
-  end;
-  if f_done & !merge_start then
-    assert false "merge waits for the tree";
-  end;
+  -- merge start once the flush is done and the last merge reported
+  tree_start := merge_start;
+  merge_fire := full_waiting & !t_busy & !merge_start & !merge_running;
+  assert !full_waiting | merge_fire "merge waits for the tree";
+  assert !(merge_start & t_busy) "merge start while the tree is busy";
 
-  -- credits and epoch; the framer's count lags its own pushes by a clock
-  next_count := count;
-  if next_pending > 0 & queue_count + (bit[2] ? 1 : 0) + (event_valid ? 1 : 0) <= 1 then
-    next_count := next_count + 1;
-    next_pending := next_pending - 1;
+  -- credits: releases of the last clock, grant on at most one unsent datagram
+  event_taken := event_valid & queue_count < QUEUE_DEPTH & !merge_reported & !fragment_closed;
+  unsent := queue_count + (merge_reported ? 1 : 0) + (event_taken ? 1 : 0);
+  pending_sum := pending + released + released_skipped;
+  assert pending_sum <= 2 "pending credits beyond two banks";
+  grant := pending_sum != 0 & unsent <= 1;
+  free_next := free_banks() + (merge_reported ? 1 : 0);
+  if BROKEN & merge_reported then
+    free_next := free_next - 1;
   end;
-  if new_epoch then
-    epoch := (epoch + 1) % EPOCHS;
-    state := L_ACTIVE;
-    next_count := free_banks();
-    if BROKEN & merge_reported then
-      next_count := next_count - 1;
-    end;
-    next_pending := 0;
-    started := 0;
-    hello := false;
-    lost_clocks := 0;
-  end;
-  assert next_pending <= 2 "pending credits beyond two banks";
-  pending := next_pending;
-  count := next_count;
-
-  -- training request held until the link has restarted
-  if request & request_seen & !aligned_sync then
-    request := false;
-  end;
-  if state = L_ACTIVE & !aligned_sync & lost_clocks < LOST_LIMIT then
-    lost_clocks := lost_clocks + 1;
-  elsif aligned_sync | state = L_TRAINING then
-    lost_clocks := 0;
-  end;
-
 
   -- run former, same next-state rules as run_former.v
-  flush_end := f_state = F_FLUSH & bit[0];
-  want_start := start | (f_pending & !abort);
-  f_done := flush_end;
-  if ((f_state = F_IDLE | f_state = F_FILL) & start) | (flush_end & want_start) then
+  discard := f_state = F_FILL & (former_start | former_abort);
+  restart := discard & !former_start;
+  flush_end := f_state = F_FLUSH & part_done;
+  want_start := former_start | (f_pending & !former_abort);
+  begin_fill := ((f_state = F_IDLE | f_state = F_FILL) & former_start) | (flush_end & want_start);
+  ending := beat & former_last;
+
+  -- record FIFO read side and the lane's entry and spare
+  fifo_valid := out_valid;
+  fifo_ready := !spare_valid;
+  read_pop := out_valid & fifo_ready;
+  held := (out_valid ? 1 : 0) + (out_spare_valid ? 1 : 0) + (ram_valid ? 1 : 0) - (read_pop ? 1 : 0);
+  fetch := fifo_count > 0 & held <= 1;
+  if fetch then fetch := fifo[0].age = 1; end;
+  out_free := !out_valid | fifo_ready;
+  entry_free := !entry_valid | take;
+
+  -- next bank table
+
+  if merge_reported then
+    assert bank[merge_bank] = B_MERGING "final datagram for a bank that is not merging";
+    bank[merge_bank] := B_FREE;
+  end;
+  if drop then
+    bank[part_bank] := B_FREE;
+  end;
+  if open_partition then
+    bank[free_bank] := B_FILLING;
+  end;
+  if ending then
+    bank[part_bank] := B_FULL;
+  end;
+  if merge_start then
+    assert bank[merge_bank] = B_FULL "merge of a bank that is not full";
+    bank[merge_bank] := B_MERGING;
+  end;
+
+  -- credits and epoch
+  if new_epoch then
+    count := free_next;
+    pending := 0;
+  elsif grant then
+    count := count + 1;
+    pending := pending_sum - 1;
+  else
+    pending := pending_sum;
+  end;
+  if new_epoch & !BROKEN_RELEASE then
+    released := 0;
+    released_skipped := 0;
+  else
+    released := (merge_reported ? 1 : 0) + (drop ? 1 : 0);
+    assert skipped <= 2 "more numbers skipped than banks";
+    released_skipped := skipped;
+  end;
+
+  -- training request, held until the link has restarted
+  if train | !present then
+    request := true;
+    request_clocks := 0;
+  elsif request then
+    if request_clocks < REQUEST_HOLD then
+      request_clocks := request_clocks + 1;
+    elsif request_seen & !aligned_sync then
+      request := false;
+    end;
+  end;
+  if train then
+    force := false;
+  end;
+
+  if !active | aligned_sync | train then
+    lost_clocks := 0;
+  elsif lost_clocks < LOST_LIMIT then
+    lost_clocks := lost_clocks + 1;
+  end;
+
+  -- lane state and numbers
+  if train then
+    state := L_TRAINING;
+    hello := false;
+    undefine base;
+  end;
+  if new_epoch then
+    state := L_ACTIVE;
+    epoch := (epoch + 1) % EPOCHS;
+    hello := false;
+    started := 0;
+  end;
+  if take_hello then
+    hello := true;
+    base := entry.seq;
+    expected := entry.seq;
+  end;
+  if open_partition then
+    expected := entry.seq + 1;
+    started := k + 1;
+  end;
+
+  -- flush, then the merge
+  if merge_fire then
+    merge_bank := full_bank;
+    merge_running := true;
+    full_waiting := false;
+    undefine full_bank;
+  elsif merge_reported then
+    merge_running := false;
+  end;
+  if ending then
+    full_bank := part_bank;
+  end;
+  if part_done then
+    full_waiting := true;
+  end;
+  merge_start := merge_fire;
+
+  -- partition in progress
+  if train then
+    part := P_NONE;
+    empty_due := false;
+  elsif open_partition then
+    part := P_ACTIVE;
+    part_seq := entry.seq;
+    part_bank := free_bank;
+    part_index := 0;
+    block_left := entry.records;
+    block_final := entry.last;
+    empty_due := entry.last & entry.records = 0;
+  elsif next_block then
+    part_index := entry.index;
+    block_left := entry.records;
+    block_final := entry.last;
+    empty_due := entry.last & entry.records = 0;
+  elsif drop then
+    if skip_rest then part := P_SKIPPING; else part := P_NONE; end;
+  elsif take & entry.kind = E_HEADER & part = P_SKIPPING then
+    if skip_rest then part := P_SKIPPING; else part := P_NONE; end;
+  elsif beat then
+    if !empty_due then
+      block_left := block_left - 1;
+    end;
+    if ending then
+      part := P_NONE;
+      empty_due := false;
+    end;
+  end;
+  if part = P_NONE then
+    undefine part_seq;
+  end;
+  if part != P_ACTIVE then
+    undefine part_bank;
+    undefine part_index;
+    undefine block_left;
+    undefine block_final;
+  end;
+
+  -- run former
+  if begin_fill then
     assert f_state != F_FILL "start while the former fills";
     f_state := F_FILL;
-    if start then f_bank := start_bank; else f_bank := f_pending_bank; end;
+    if former_start then f_bank := former_start_bank; else f_bank := f_pending_bank; end;
     f_pending := false;
     undefine f_pending_bank;
-  elsif f_state = F_FILL & abort then
+  elsif restart then
     f_state := F_IDLE;
     undefine f_bank;
-  elsif beat & beat_last then
+  elsif ending then
     f_state := F_FLUSH;
   elsif flush_end then
     f_state := F_IDLE;
@@ -626,35 +751,43 @@ begin
     f_pending := false;
   elsif f_state = F_FLUSH then
     f_pending := want_start;
-    if start then f_pending_bank := start_bank; end;
+    if former_start then f_pending_bank := former_start_bank; end;
     if !want_start then undefine f_pending_bank; end;
+  end;
+
+  -- start and abort reach the former a clock later
+  former_start := open_partition;
+  former_abort := drop;
+  if open_partition then
+    former_start_bank := free_bank;
+  else
+    undefine former_start_bank;
   end;
 
   -- merge tree and framer
   next_queue := queue_count;
-  if merge_start then
+  if tree_start then
     t_busy := true;
     t_fragment := false;
   elsif bit[1] then
     t_busy := false;
     final_due := true;
   end;
-  if bit[2] then
+  if merge_reported then
     final_due := false;
+    undefine merge_bank;
     next_queue := next_queue + 1;
   end;
-  if bit[3] then
+  if fragment_closed then
     t_fragment := true;
     next_queue := next_queue + 1;
   end;
-  if bit[4] then
-    next_queue := next_queue - 1;
-  end;
-
-  -- event descriptor slot, behind the framer's own datagrams
-  if event_valid & next_queue < QUEUE_DEPTH then
+  if event_taken then
     event_valid := false;
     next_queue := next_queue + 1;
+  end;
+  if datagram_done then
+    next_queue := next_queue - 1;
   end;
   if report then
     assert !event_valid "two reports in one slot";
@@ -663,13 +796,58 @@ begin
   assert next_queue <= QUEUE_DEPTH "descriptor queue overflow";
   queue_count := next_queue;
 
-  -- record FIFO read and ageing
-  if pop then
-    fifo_pop();
+  -- lane input stage
+  if entry_free then
+    entry_valid := spare_valid | fifo_valid;
+    if spare_valid then
+      entry := spare;
+    elsif fifo_valid then
+      entry := out_entry;
+    else
+      undefine entry;
+    end;
+    spare_valid := false;
+    undefine spare;
+  elsif fifo_valid & !spare_valid then
+    spare_valid := true;
+    spare := out_entry;
   end;
+
+  -- record FIFO read side
+  if fetch then
+    fetched := fifo[0];
+    undefine fetched.age;
+    fifo_pop();
+  else
+    undefine fetched;
+  end;
+  if out_free then
+    out_valid := out_spare_valid | ram_valid;
+    if out_spare_valid then
+      out_entry := out_spare;
+    elsif ram_valid then
+      out_entry := ram_entry;
+    else
+      undefine out_entry;
+    end;
+    out_spare_valid := out_spare_valid & ram_valid;
+    if out_spare_valid then
+      out_spare := ram_entry;
+    else
+      undefine out_spare;
+    end;
+  elsif ram_valid then
+    assert !out_spare_valid "record FIFO read side holds four entries";
+    out_spare_valid := true;
+    out_spare := ram_entry;
+  end;
+  ram_valid := fetch;
+  ram_entry := fetched;
+
+  -- pointer crossing
   for i: 0 .. FIFO_DEPTH - 1 do
-    if i < fifo_count & fifo[i].age < 2 then
-      fifo[i].age := fifo[i].age + 1;
+    if i < fifo_count then
+      fifo[i].age := 1;
     end;
   end;
 
@@ -682,11 +860,22 @@ begin
   else
     aligned_late := aligned_meta != aligned;
   end;
+
+  -- A stopped clock holds the link domain in reset, which empties the
+  -- record FIFO on both sides and clears the link's memory of a request.
+  -- The lane's own entry and spare are kept.
   if bit[6] then
     present := link_clock;
     if !present then
       undefine fifo;
       fifo_count := 0;
+      ram_valid := false;
+      undefine ram_entry;
+      out_valid := false;
+      undefine out_entry;
+      out_spare_valid := false;
+      undefine out_spare;
+      request_seen := false;
     end;
   end;
 end;
@@ -695,14 +884,17 @@ end;
 -- properties
 
 invariant "former writes only its own filling or flushing bank"
-  (f_state = F_FILL -> bank[f_bank] = B_FILLING) &
+  (f_state = F_FILL & !former_start & !former_abort -> bank[f_bank] = B_FILLING) &
   (f_state = F_FLUSH -> bank[f_bank] = B_FULL);
 
 invariant "merge tree reads only the merging bank"
-  t_busy -> bank[merge_bank] = B_MERGING;
+  (t_busy | final_due -> bank[merge_bank] = B_MERGING) &
+  (merge_running & !merge_start -> bank[merge_bank] = B_MERGING) &
+  (merge_start -> bank[merge_bank] = B_FULL);
 
 invariant "credits match free banks"
-  state = L_ACTIVE -> count + pending = started + free_banks();
+  state = L_ACTIVE ->
+    count + pending + released + released_skipped = started + free_banks();
 
 invariant "sender never runs ahead of the credits"
   s_mode = S_RUNNING & state = L_ACTIVE & s_last_epoch = epoch &
