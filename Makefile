@@ -10,7 +10,7 @@ IODB       ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 RTL        := $(shell grep -v '^\#' rtl/files.f)
 MODELS     := $(wildcard tb/models/*.v)
 
-.PHONY: all ci hold-probe test-top-ci lint pins synth cdc pack pnr pnr-seeds pnr-ooc-merge model test-model test-units test-top fullrun coverage netlist-smoke four-state mutants release clean
+.PHONY: all ci hold-probe unit-tables test-top-ci lint pins synth cdc pack pnr pnr-seeds pnr-ooc-merge model test-model test-units test-top fullrun coverage netlist-smoke four-state mutants release clean
 
 all: ci
 
@@ -97,7 +97,11 @@ four-state:
 mutants:
 	$(PYTHON) ci/mutants.py run --build $(BUILD)/mutants
 
-release: pins lint test-model test-units test-top model fullrun coverage four-state netlist-smoke pnr-seeds
+# per-unit area and out-of-context timing
+unit-tables:
+	$(PYTHON) flow/unit_tables.py --build $(BUILD)/unittables $(BUILD)/unittables/tables.md
+
+release: ci test-top model fullrun coverage four-state netlist-smoke unit-tables pnr-seeds
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,57 @@
+Floorplan
+=========
+
+The LFE5U-85F is a grid of 126 by 95 tiles in nextpnr's coordinates, with x
+growing to the right and y growing downwards. Its 208 block RAMs lie in four
+rows of 52 at y = 22, 46, 70 and 82, in columns from x = 4 to x = 120. The
+side banks hold the links: bank 7 (link 0) and bank 6 (link 1) on the left
+edge at x = 0, bank 2 (link 2) and bank 3 (link 3) on the right edge at
+x = 126. Each link's pins run from y = 17 to 44 (upper banks) or y = 47 to 86
+(lower banks). The RGMII bank is on the top edge between x = 13 and 65, the
+reference clock at x = 121, and the flash on the bottom edge near x = 10.
+
+Each lane is placed on the side of its link, so that its record FIFO and
+framer are close to the capture cells and its 46 block RAMs are on that
+side's half of two rows. The host logic is left free and settles under the
+RGMII bank, between the lanes' regions.
+
+Regions
+-------
+
+``flow/floorplan.py`` runs before placement and constrains cells by their
+hierarchical name. The default plan (``FLOORPLAN=loose``) is the one that the
+card is placed with:
+
+=============  ====================  ===============================
+Region         Tiles (x0, y0, x1,    Cells
+               y1)
+=============  ====================  ===============================
+lanes[0]       1, 1, 70, 60          ``core.lanes[0].*``
+lanes[1]       1, 35, 70, 94         ``core.lanes[1].*``
+lanes[2]       56, 1, 125, 60        ``core.lanes[2].*``
+lanes[3]       56, 35, 125, 94       ``core.lanes[3].*``
+=============  ====================  ===============================
+
+A lane's region takes the upper or lower two thirds of its side, and the
+regions of the two lanes on one side overlap by 26 rows. This leaves the
+placer room to trade space between lanes, which it needs because the card
+fills 93 % of the device's LUT positions when each distributed RAM write
+port is counted. The carry-in cells that nextpnr adds to every carry chain
+have no hierarchical name and are left free in this plan.
+
+``FLOORPLAN=1`` is the planned layout. Each lane gets its own quadrant
+(x 1 to 63 or 64 to 125, y 1 to 46 or 47 to 94), each link's capture,
+aligner, framer and record FIFO a strip 14 columns wide beside its pins, the
+host a band under the RGMII bank (x 14 to 112, y 1 to 16), and every carry
+chain cell the region of its neighbours. nextpnr 0.11 does not get this plan
+through its strict legalisation at the card's fill, so it is kept for a
+smaller card (``runs/08-floorplan.md``). ``FLOORPLAN=0`` places without
+regions.
+
+Placement
+---------
+
+The picture of the latest whole-card placement is kept with its run record
+in ``runs/``, with lane 0 in red (upper left), lane 1 in green (lower left),
+lane 2 in blue (upper right), lane 3 in amber (lower right), the host in
+purple and block RAMs as squares.

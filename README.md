@@ -17,6 +17,8 @@ The design is described in `doc/`:
 | `doc/interface.rst` | pins, I/O standards, external timing budgets, register map |
 | `doc/units.rst` | module hierarchy and unit port contracts |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
+| `doc/clocks.rst` | clock domains, resets, crossings and their routed bounds |
+| `doc/floorplan.rst` | device grid, regions and placement |
 
 ## Building and testing
 
@@ -24,7 +26,8 @@ The test command, which `.ci/run` calls, is
 
     make -j4 ci
 
-It checks the pin plan against the Trellis database, lints the RTL,
+It checks the pin plan against the Trellis database and the LPF against the
+documents' pin and clock tables, lints the RTL,
 runs the reference model's tests, the unit testbenches and the short
 top-level tests, synthesizes the whole card, packs it for the LFE5U-85F and
 runs the planted-fault checks. Full-size runs are separate targets, run
@@ -37,7 +40,9 @@ outside CI:
 | `make pnr` | place and route at speed grade 8 (`SEED=`, `SPEED=`), then ecppack |
 | `make pnr-seeds` | four seeds side by side |
 | `make pnr-ooc-merge` | the merge tree out of context |
-| `make release` | everything above from a clean checkout |
+| `make unit-tables` | area and out-of-context timing of every unit |
+| `make hold-probe` | the hold check on a probe design with a planted crossing (also in CI) |
+| `make release` | CI and everything above from a clean checkout |
 
 `build/` holds every product. Tools used: Yosys 0.69, nextpnr-ecp5 0.11,
 ecppack, Verilator 5.046, Icarus Verilog 13, Python 3.11 with pytest, and

@@ -164,3 +164,26 @@ machine `f_rate` took 107 to 114 s, so 300 partitions a lane is affordable.
   specification's worst case.
 - The 63-single-group partition of R7, which is not part of these runs.
 - Other seeds, and Icarus.
+
+## Figures at fc70a72
+
+`JOBS=3 tb/full/run.sh` on a `git archive` of commit fc70a72, which has the pipelined lane
+control and record FIFO, the run former of four merge stages and the merge tree's priming fix.
+All nine runs of `tb/full/run.sh` ran; eight pass and f_minimum_2048 fails on its full-rate
+floor, as before. Lane 0 is shown, and the other lanes agree within the figures below.
+
+| Run | M records/s | Merge clocks max (budget n + 204) | Flush max (150) | Least spare (us) | Credit wait before final blocks | Worst latency (us) |
+|---|---|---|---|---|---|---|
+| f_rate | 61.06 to 61.08 (all lanes) | 4,297 (4,300) | 147 | 4.74 | none | 94.0 |
+| f_unequal | 47.50 (all lanes) | 4,297 | 147 | 0.00 | 4,307 us (the 2,048 partitions' final blocks) | 102.1 |
+| f_latency | 1.84 on lane 0 | dense merges held by the result queue | 148 | | | 94.9 sparse after dense |
+| f_minimum (2,689) | 61.03 (99.95 %) | 2,891 (2,893) | 146 | 1.50 | none | 64.5 |
+| f_minimum_2048 | 59.08 (96.75 %) | 2,249 (2,252) | 147 | 0.00 | 337.6 us | 51.1 |
+
+The flush splits into 71.3 clocks to the last record out of the record FIFO, 73.0 in the run
+former and 2.0 to merge start. Against the figures at 7b44024 the merge of a full partition came
+down from 4,305 to 4,297 clocks and the flush from 162 to 147, so f_rate and f_unequal now pass
+their merge and flush checks, and the least spare before a final block rose from 4.43 to 4.74 us.
+
+The link-failure runs of `07-link-failure.md` (f_clock_stop, f_sender_reboot, f_crc_burst and
+f_clock_stop_pins) pass on the same commit.
