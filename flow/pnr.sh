@@ -12,8 +12,9 @@ date +%s > "$out/started"
 export PLACEMENT_CSV="$out/placement.csv"
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --json "$json" --lpf "${LPF:-constr/card.lpf}" \
-    --placer "${PLACER:-static}" --router router2 --seed "$seed" \
+    --placer "${PLACER:-static}" --router router2 --router2-alt-weights --seed "$seed" \
     --pre-place flow/floorplan.py \
+    --pre-route flow/placement_dump.py \
     --post-route flow/placement_dump.py \
     --textcfg "$out/card.config" \
     --report "$out/report.json" --detailed-timing-report \
