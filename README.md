@@ -71,68 +71,80 @@ rumur for the models.
 The first release is the whole card closed at speed grade 8. Every unit of the
 main path is built at full size (four lanes, 4,096-record partitions, 64-bit
 records, real pins, PLL and I/O cells) and runs end to end at the pins under
-the self-checking testbench. Figures come from the run records in `runs/`,
-each of which names the commit it ran on.
+the self-checking testbench. The card is not yet closed: it does not route at
+grade 8, and its core clock is short of 75 MHz. Figures come from the run
+records in `runs/`, each of which names the commit it ran on.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 7b44024 | met |
-| Latency of a sparse partition, 200 us | worst 102.4 us (94.7 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 7b44024 | met |
-| Merge of a full partition, 4,300 clocks | 4,305 in the card, 4,287 in the unit testbench | `runs/fullrun.md` | missed by 5 clocks |
-| Flush to merge start, 150 clocks | 162 clocks | `runs/fullrun.md` | missed |
-| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.7 %) | `runs/fullrun.md` | missed |
-| Top-level tests at the pins | 19 of 19 under Verilator, t_smoke under Icarus; t_flash added and passing after the RELOAD fix | `runs/02-top-tests.md`, 24641d9 | met |
-| Protocol models, no violation | both pass, both broken variants caught | `make model`, `doc/spec.rst` Protocol models | met |
-| CI (`.ci/run` from a clean clone, empty HOME) | passes in 19 minutes | b2b2d04 | met |
-| Planted faults caught | 3 of 3 | `runs/02-top-tests.md`, `ci/mutants.csv` | met |
-| Fit on the LFE5U-85F | 73,548 of 83,640 LUTs (87 %), 187 of 208 EBR | `runs/03-first-pnr.md`, 7b44024 | met |
-| Core clock 75 MHz at grade 8 | 50.15 MHz | `runs/03-first-pnr.md`, 7b44024, seed 2 | missed |
-| Link clocks 125 MHz at grade 8 | 97.75 to 114.92 MHz | `runs/03-first-pnr.md` | missed |
-| RGMII clocks 125 MHz at grade 8 | rx 128.80, tx 127.23 MHz | `runs/03-first-pnr.md` | met |
-| Hold at grade 8 | not reported by nextpnr-ecp5 0.11 | | not checked |
-| Routed bounds of the crossings | every Gray pointer within its bound | `runs/03-first-pnr.md` | met |
-| Bitstream packs | ecppack on the routed configuration | `runs/03-first-pnr.md` | met |
-| Line coverage 90 % | 93.5 % with t_flash | `runs/04-release-checks.md` | met |
-| Four-state run, no unknown control output after reset | passes | `runs/04-release-checks.md`, b909638 | met |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, fc70a72 | met |
+| Latency of a sparse partition, 200 us | worst 104.5 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, fc70a72 | met |
+| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, fc70a72 | met |
+| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, fc70a72 | met |
+| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.7 %) | `runs/fullrun.md`, fc70a72 | missed |
+| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass | `runs/07-link-failure.md`, `runs/fullrun.md`, fc70a72 | met |
+| Top-level tests at the pins | 26 of 26 under Verilator | `tb/top`, a3eb239 (working tree with the pipelined lane control) | met |
+| Protocol models, no violation | both pass (2,425,367 and 2,242,537 states), three broken variants caught | `make model`, 41908e5 | met |
+| CI (the README's test command from a clean clone, empty HOME) | passes in 21.5 minutes (tools already installed, so without the apt and pip steps) | 3b7b904 | met, 1.5 minutes over the 20 aimed at |
+| Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, 9dc297b | met |
+| Fit on the LFE5U-85F | 73,080 of 83,640 LUTs (87 %, 93 % with the distributed RAM write ports), 187 of 208 EBR | `runs/09-pnr-pipelined.md`, 3f8b9c5 | met |
+| Every clock meets at grade 8 on the committed seed and one of three others | no seed routed | `runs/09-pnr-pipelined.md`, 3f8b9c5 | missed |
+| Core clock 75 MHz at grade 8 | 55.51 to 65.90 MHz estimated after placement | `runs/09-pnr-pipelined.md`, 3f8b9c5 | missed |
+| Link clocks 125 MHz at grade 8 | 109.35 to 161.94 MHz estimated after placement; 162 to 259 MHz out of context | `runs/09-pnr-pipelined.md`, `runs/05-unit-tables.md` | open |
+| RGMII clocks 125 MHz at grade 8 | 148.26 to 186.22 MHz estimated after placement | `runs/09-pnr-pipelined.md` | open (not routed) |
+| Hold at grade 8 | nextpnr checks it after routing; 0 violations on the one seed that routed at 7b44024 | `runs/06-hold.md` | open (not routed) |
+| Routed bounds of the crossings | every Gray pointer within its bound at 7b44024 | `runs/03-first-pnr.md`, `doc/clocks.rst` | open (not routed since) |
+| Bitstream packs | at 7b44024 | `runs/03-first-pnr.md` | open (not routed since) |
+| Line coverage 90 % | 93.5 % with t_flash | `runs/04-release-checks.md` | met at b909638, not rerun |
+| Four-state run, no unknown control output after reset | passes | `runs/04-release-checks.md`, b909638 | met, not rerun |
 | Smoke test on the synthesized netlist | passes at 1c2ffa6, not rerun since | `runs/04-release-checks.md` | open |
+| Per-unit area and out-of-context timing | tables committed | `runs/05-unit-tables.md` | see known issues |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not built yet, with
 its reason.
 
-1. Timing is not closed at grade 8 (`runs/03-first-pnr.md`). The core clock
-   reaches 50.15 MHz against 75 MHz: the record FIFO's block RAM is read
-   without an output register and feeds, through 3.7 ns of routing, the lane
-   control's header checks, the run former's write enable, the bank table
-   and the credit adder in one clock. The link clocks reach 97.75 to 114.92
-   MHz against 125 MHz on the framer's CRC residue and block counter and the
-   aligner's attempts counter, which met 148 to 156 MHz out of context, so
-   placement spread in a card 87 % full costs most of it. Registering the
-   FIFO output, splitting the lane control's decision from its table updates
-   and pipelining those counters come next. Only one of four seeds routed;
-   the other three diverged in router2 (two without a floorplan, one with
-   the loose plan), so the release rule of the committed seed and one of
-   three others is not met.
-2. Hold is not checked: nextpnr-ecp5 0.11 reports no hold analysis.
-3. The architecture's strict lane quadrants did not get through nextpnr's
-   strict legalisation in 20 minutes at 87 % fill. The first place and route
-   uses a looser plan (each lane on its side, in overlapping halves).
-4. Merge of a full partition takes 4,305 clocks in the card against the
-   specification's 4,300. The unit testbench, which starts the merge 20
-   clocks after the last priming request, measures 4,287, so the extra
-   clocks are most likely the last run's priming landing inside `busy` when
-   the start follows at once. The full-rate runs still pass because the
-   spare before each final block (4.43 us) absorbs it.
-5. Flush to merge start takes 162 clocks against 150. The run former takes 90
-   clocks from its last record to `part_done` against the 60 that the budget
-   gives it.
-6. Equal partitions of 2,048 records do not run at full rate (59.08 M
+1. The card does not route at grade 8 (`runs/09-pnr-pipelined.md`). At
+   3f8b9c5 every seed placed, but router2 came down to between 4 and 1,706
+   overused wires and then oscillated upwards on all four seeds. The card
+   fills 93 % of the LUT positions once the two LUTs of every distributed
+   RAM write port are counted, so the routing is congested. The runs now use
+   router2's history-weighted costs. Only one seed has ever routed (seed 2
+   at 7b44024, `runs/03-first-pnr.md`), so the release rule of the committed
+   seed and one of three others is not met.
+2. The core clock is estimated at 55.51 to 65.90 MHz after placement against
+   75 MHz. Every core unit reaches 100 MHz alone, but the whole lane reaches
+   only 80 to 83 MHz out of context, on paths that cross units (the result
+   framer's descriptor queue into the lane control's credit counter, and the
+   merge tree's output into the fold), and the card loses more to spread.
+3. Area. The card packs to 73,080 LUTs against the specification's estimate
+   of about 54,000 and the customer's 44,800 (`runs/05-unit-tables.md`). The
+   merge tree is 7,531 a lane against 4,200 planned and 3,000 in the
+   customer's table, because its 398 distributed RAMs of 67-bit queue
+   entries take 2,388 positions and its engines' compares 1,780. The run
+   former is 4,102 against 3,200, since its four merge stages keep their
+   queues in 160 distributed RAMs. A tree of 16 leaves fed with runs of 256
+   would bring the merge tree to about 4,300, at the cost of about 190 more
+   flush clocks and a larger smallest full-rate partition, so it has not
+   been built.
+4. The architecture's lane quadrants do not get through nextpnr's strict
+   legalisation at this fill, nor do link strips or carry chains in regions
+   (`runs/08-floorplan.md`). The static placer solves without regions and
+   then searches for each cell's region from where the solution left it.
+   The card is placed with each lane on its side in overlapping halves.
+5. Equal partitions of 2,048 records do not run at full rate (59.08 M
    records/s, 96.7 %). The specification derives 2,689 records as the
-   smallest equal full-rate size from the plan's overheads and replaces the
-   single minimum with a condition on successive sizes; the 2,048 figure
-   stays listed as missed. A credit granted from the merge's remaining count,
-   or credits per part of a bank, would be the next step.
+   smallest equal full-rate size and replaces the single minimum with a
+   condition on successive sizes; the 2,048 figure stays listed as missed.
+   A credit granted from the merge's remaining count, or credits per part of
+   a bank, would be the next step.
+6. Hold is checked by nextpnr after routing within each clock, with the
+   global clock networks taken as ideal (`runs/06-hold.md`). `flow/report.py`
+   fails a run on any hold violation and on any clock made in logic, which
+   nextpnr 0.11.1 times with the clock-to-clock delay of the wrong sign (the
+   card has none). Skew inside the global networks and the hand-over between
+   edge clock and divided clock in the IDDRX2F cells are not checked.
 7. nextpnr 0.11 cannot place two links on one side with the plain
    ECLKSYNCB-CLKDIVF structure (its packer gives both the same divider). The
    second link of each side feeds its CLKDIVF from the bank's second
@@ -142,15 +154,26 @@ its reason.
 8. The tap size of DELAYF (25 ps), one bit of slip per ALIGNWD pulse and the
    IDDRX1F/ODDRX1F pairing are assumed figures in the primitive models; the
    full Lattice technical note could not be read here.
-9. The merge tree packs to 7,667 LUTs per lane against the architecture's
-   4,200, because a TRELLIS_DPR16X4 packs as 6 LUTs and its datapath alone
-   needs about 4,970; the run former to about 3,900 against the requirements'
-   3,200. The card still fits at 87 %.
-10. t_double_clock_stop ends in a segmentation fault of Icarus (vvp) after
-    about 16 s, with the current and the earlier RTL; it passes under
-    Verilator, and CI runs Icarus on t_smoke only.
-11. The smoke test on the synthesized netlist takes about 35 minutes to build
+9. t_double_clock_stop ends in a segmentation fault of Icarus (vvp) after
+   about 16 s; it passes under Verilator, and CI runs Icarus on t_smoke only.
+10. The smoke test on the synthesized netlist takes about 35 minutes to build
     under Verilator, so it is a release target; it was last run at 1c2ffa6.
-12. Full-rate traffic after a reset or a link event has not been run; the
-    top-level tests use short partitions after each event. The full-length
-    runs use a stand-in for the link capture and have no register traffic.
+    Coverage and the four-state run were last run at b909638.
+11. The credit grant does not see a non-final fragment closed in the grant
+    clock, nor a drop report waiting on a busy result framer, so a credit
+    can go out with two datagrams unsent. A copy of the lane-pipeline model
+    with that assertion fails (`doc/design_review.rst`, Open weaknesses). Its
+    effect on the 200 us bound has not been measured.
+12. The run former's share of the flush is 73 clocks against the 60 first
+    budgeted, because the last run's 64 writes cannot start before its last
+    record; the flush as a whole meets 150 (`doc/spec.rst`, Flush).
+13. Found while writing the interface document and not changed: the flash
+    controller has no time-out, so a flash that never clears busy holds
+    FLASH_STATUS busy and RELOAD waits until a core reset; a receive-only
+    reset can let an operation cut in its middle run with its missing bytes
+    as zero; a core reset also resets the PHY; a transmit reset loses
+    register answers as well as result frames; reading and then clearing a
+    counter loses the increments in between.
+14. The full-length runs drive `card_core` through a stand-in for the link
+    capture and alignment. Only `f_clock_stop_pins` runs the real capture,
+    for 20 partitions a lane, as long as the simulator allows.
