@@ -471,21 +471,26 @@ Changes to the architecture
      - The free count can read one entry low for a clock.
      - make test-units link and lane_ctrl (record FIFO test).
 
+   * - Credit granted only with no datagram unsent, or one and nothing
+       offered in that clock
+     - The grant did not see a non-final fragment closed in the grant
+       clock, nor a report waiting on a busy result framer, so a credit
+       could go out with two datagrams unsent. A copy of the lane-pipeline
+       model with that assertion failed after 545,979 states.
+     - A credit can come a clock later while a result is offered.
+     - make test-units lane_ctrl, whose new check fails a credit raised
+       with more than one datagram unsent counting the clock's pushes, with
+       random fragment closes and a fragment closed every clock. The old
+       rule planted back is caught. make fullrun f_rate, f_latency and
+       f_unequal pass.
+
 Open weaknesses
 ---------------
 
-Found by reasoning or in review, with no failing case built yet:
-
-* The credit grant does not see a non-final fragment closed in the grant
-  clock, nor a drop report waiting because the result framer is busy, so
-  a credit could go out with two or three datagrams unsent. A copy of the
-  lane-pipeline model with that assertion added fails after 545,979 states
-  (a grant in the clock that a full fragment closes, while the lane is
-  training, so the extra credit is overwritten at the next epoch). The
-  same case with the lane active has not been built, and its effect on the
-  200 us bound is not known.
-* Merge of a full partition in the card after the priming fix is measured
-  only in the unit testbench with the card's start timing (4,297 clocks).
+* The lane-pipeline model (formal/lane_pipeline.m) still grants by the
+  earlier rule, which counted unsent datagrams and the clock's final
+  datagram but not a result or report offered in that clock. It passes,
+  but it no longer checks the grant that lane control now makes.
 
 Figures revised by the derivations
 ----------------------------------

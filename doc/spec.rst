@@ -303,9 +303,10 @@ an epoch, so a block that finds its credit in place by then is accepted.
 
 The count rises by one for every bank released, whether its partition was
 merged or dropped, once the datagram condition holds. Releases that wait
-for the condition are all granted together when it holds. The condition
-counts the descriptors queued in the same clock as the grant, so the
-final datagram of the bank being released is never missed.
+for the condition are granted one a clock while it holds. A credit is
+granted when no datagram is unsent, or when one is and the lane offers
+neither a result nor a report in that clock, so a fragment or report
+queued in the clock of the grant is never missed.
 
 The datagram condition counts descriptors, not results. Every descriptor
 that the lane has pushed and the gatherer has not finished counts as one

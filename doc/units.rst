@@ -244,7 +244,13 @@ start. The specification allows n + 204.
 Input is the merge stream (``in_valid``, ``in_ready``, ``in_end``,
 ``in_data[63:0]``) plus ``drop`` and ``drop_status[3:0]``. Once ``drop`` is
 seen the fold sends no further results and its end beat carries
-``drop_status``. The output is ``res_valid``, ``res_ready``,
+``drop_status``. A beat enters an input register, with a spare behind it,
+before any compare, and ``drop`` and ``drop_status`` are sampled with the
+beat and travel with it. ``in_ready`` is high exactly while the spare is
+empty, so the merge tree's output meets only a flip-flop in the fold, and a
+record is still taken every clock while the framer takes the results. A
+result therefore leaves two clocks after the beat that closes its group
+was taken. The output is ``res_valid``, ``res_ready``,
 ``res_key[31:0]``, ``res_count[15:0]``, ``res_sum[63:0]`` and an end beat
 ``res_end`` with ``end_records[12:0]``, ``end_results[12:0]`` and
 ``end_status[3:0]``.
@@ -269,6 +275,13 @@ Port                               Dir   Meaning
                                    in
 ``unsent_datagrams[5:0]``          out   descriptors pushed and not yet finished
 =================================  ====  ==================================================
+
+``res_ready`` and ``event_ready`` come from two registered room flags, one
+for the result queue and one for the descriptor queue. Each flag counts the
+push of its own clock but not the pop, so after a pop the room shows a
+clock late and never early. With the gatherer stopped the framer still
+takes exactly 512 results, or 33 descriptors (32 in distributed RAM and the
+head register).
 
 Every ``FRAGMENT`` (90) results of a partition close a fragment, and the
 end beat closes the last one with the totals and status. A results
@@ -304,6 +317,8 @@ Port                                           Dir   Meaning
 ``merge_drop``, ``merge_drop_status[3:0]``     out   to the fold, ``merge_ecc_error`` with reason 7
 ``merge_reported``, ``merge_status[3:0]``      in    the framer took the end beat, and its status
 ``unsent_datagrams[5:0]``                      in    from the framer, for the credit rule
+``result_offered``                             in    the fold offers a beat to the framer
+                                                     (``res_valid``), for the credit rule
 ``result_taken``, ``datagram_taken``           in    gatherer handshakes, for the counters
 ``ecc_corrected_reads[2:0]``,                  in    run-buffer reads in this clock with a
 ``ecc_uncorrectable_reads[2:0]``                     corrected or uncorrectable word
@@ -322,8 +337,14 @@ clocks, 50 us, from going active to the hello). ``train_request`` rises on
 any cause of training and whenever the link clock is absent, and stays high for at least 15 core clocks with the
 link clock present, then until ``link_aligned`` is low, so a request made
 while the link domain is held in reset is not lost. A credit is granted when a
-released bank waits and ``unsent_datagrams``, plus the descriptors pushed
-in the same clock, is at most one.
+released bank waits and either ``unsent_datagrams`` is zero, or it is one
+and neither ``result_offered`` nor ``event_valid`` is high. The framer
+pushes at most one descriptor a clock, and only in a clock where one of
+the two is high, so a descriptor pushed in the clock of the grant is always
+counted, whether it is a final fragment, a full fragment or a report. We
+look at the offers rather than the framer's ready signals to keep the
+framer's logic off the credit path. A credit held back by an offer that
+was not taken comes a clock later.
 
 The lane reads the FIFO through a registered entry and a spare, so
 ``fifo_ready`` is high exactly while the spare is empty, and decisions are

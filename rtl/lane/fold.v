@@ -4,8 +4,9 @@
 // to its twin and a key change closes a group. We keep the open group's
 // key, last value, distinct count and 64-bit sum, and emit the group when
 // the next key arrives or at the end beat, followed by an end beat with the
-// partition's totals. Results go through a two-entry output queue, so a
-// record is taken every clock unless the framer holds the queue full.
+// partition's totals. Beats enter through a register and a spare, and
+// results leave through a two-entry queue, so a record is taken every clock
+// unless the framer holds the queue full.
 `default_nettype none
 
 module fold (
@@ -52,23 +53,64 @@ module fold (
     reg [89:0] queue_head;
     reg [89:0] queue_next;
 
+    // Input register and spare. The merge tree's output queue is placed far
+    // from here, so its beat and the drop flag beside it are registered
+    // before any compare, and in_ready comes from the spare alone.
+    reg        beat_valid;
+    reg        beat_end;
+    reg [63:0] beat_data;
+    reg        beat_drop;
+    reg [3:0]  beat_status;
+    reg        spare_valid;
+    reg        spare_end;
+    reg [63:0] spare_data;
+    reg        spare_drop;
+    reg [3:0]  spare_status;
+
     // The end entry goes out while the next partition's first beat comes in,
     // so a partition costs no extra clock.
-    assign in_ready = queued != 2'd2;
+    wire take      = beat_valid && queued != 2'd2;
+    wire beat_free = !beat_valid || take;
 
-    wire take = in_valid && in_ready;
-    wire [31:0] key   = in_data[63:32];
-    wire [31:0] value = in_data[31:0];
+    assign in_ready = !spare_valid;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            beat_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (beat_free) begin
+            beat_valid  <= spare_valid || in_valid;
+            spare_valid <= 1'b0;
+        end else if (in_valid && !spare_valid) begin
+            spare_valid <= 1'b1;
+        end
+
+        if (beat_free) begin
+            beat_end    <= spare_valid ? spare_end : in_end;
+            beat_data   <= spare_valid ? spare_data : in_data;
+            beat_drop   <= spare_valid ? spare_drop : drop;
+            beat_status <= spare_valid ? spare_status : drop_status;
+        end
+        if (!spare_valid) begin
+            spare_end    <= in_end;
+            spare_data   <= in_data;
+            spare_drop   <= drop;
+            spare_status <= drop_status;
+        end
+    end
+
+    wire [31:0] key   = beat_data[63:32];
+    wire [31:0] value = beat_data[31:0];
 
     wire same_key  = open && key == group_key;
     wire duplicate = same_key && value == group_last;
 
-    // Drop is held for the rest of a partition. We sample it only while a
-    // beat is offered, so a flag left over from the last partition does no
-    // harm, and ignore our own latch while the last end entry waits.
-    wire suppress = (dropped && !closing) || drop;
+    // Drop is held for the rest of a partition. We sample it only with a
+    // beat, so a flag left over from the last partition does no harm, and
+    // ignore our own latch while the last end entry waits.
+    wire suppress = (dropped && !closing) || beat_drop;
 
-    wire emit_group = take && open && !suppress && (in_end || !same_key);
+    wire emit_group = take && open && !suppress && (beat_end || !same_key);
     wire emit_end   = closing && queued != 2'd2;
     wire push       = emit_group || emit_end;
 
@@ -93,13 +135,13 @@ module fold (
                 results <= 13'd0;
             end
 
-            if (in_valid && drop)
+            if (beat_valid && beat_drop)
                 dropped <= 1'b1;
 
-            if (take && in_end) begin
+            if (take && beat_end) begin
                 open           <= 1'b0;
                 closing        <= 1'b1;
-                closing_status <= suppress ? drop_status : 4'd0;
+                closing_status <= suppress ? beat_status : 4'd0;
             end else if (take) begin
                 records <= (emit_end ? 13'd0 : records) + 13'd1;
                 open    <= 1'b1;
@@ -109,7 +151,7 @@ module fold (
                 results <= results + 13'd1;
         end
 
-        if (take && !in_end) begin
+        if (take && !beat_end) begin
             if (!same_key) begin
                 group_key   <= key;
                 group_last  <= value;

@@ -179,6 +179,7 @@ module lane #(
         .merge_reported(merge_reported),
         .merge_status(end_status),
         .unsent_datagrams(unsent_datagrams),
+        .result_offered(res_valid),
         .result_taken(data_valid && data_ready),
         .datagram_taken(desc_valid && desc_ready),
         .ecc_corrected_reads(ecc_corrected_reads),

@@ -52,6 +52,7 @@ module lane_ctrl #(
     input  wire [3:0]   merge_status,
 
     input  wire [5:0]   unsent_datagrams,
+    input  wire         result_offered,
     input  wire         result_taken,
     input  wire         datagram_taken,
     input  wire [2:0]   ecc_corrected_reads,
@@ -154,7 +155,7 @@ module lane_ctrl #(
     reg  [1:0]  part;
     reg  [15:0] part_seq;
     reg         part_bank;
-    reg  [5:0]  part_index;
+    reg  [5:0]  next_index;
     reg  [12:0] part_total;
     reg  [6:0]  block_left;
     reg         block_final;
@@ -176,18 +177,23 @@ module lane_ctrl #(
     initial epoch = 6'd0;
 
     // sequence arithmetic, modulo 2^16 for numbers and 2^8 for credits
-    // The credit margins depend on registers only, so the header meets
-    // one carry chain for each room, and ~seq stands for -seq - 1.
+    // The credit margins are registered from the next count and base (see
+    // below), so a header meets one carry chain for each room, and ~seq
+    // stands for -seq - 1.
+    reg  [7:0]  first_margin;
+    reg  [7:0]  final_margin;
     wire [15:0] ahead        = seq - expected;
     wire        is_ahead     = seq != expected && !ahead[15];
     wire        is_behind    = ahead[15];
-    wire [7:0]  first_margin = credits + base;
-    wire [7:0]  final_margin = credits + base - 8'd1;
     wire [7:0]  first_room   = first_margin + ~seq[7:0];
     wire [7:0]  final_room   = final_margin + ~seq[7:0];
     wire        first_ok     = first_room < 8'd128;
     wire        final_ok     = final_room < 8'd128;
-    wire [13:0] total_after  = {1'b0, part_total} + {7'd0, count};
+    wire [12:0] total_after  = part_total + {6'd0, count};
+    // Every block before the one checked held 64 records, so the partition
+    // grows past 4,096 exactly when it already holds 4,096 and the block is
+    // not empty. This keeps the total's adder out of the header checks.
+    wire        oversize     = part_total[12] && count != 7'd0;
 
     wire free_bank = bank_state[0] == BANK_FREE ? 1'b0 : 1'b1;
 
@@ -343,11 +349,11 @@ module lane_ctrl #(
                     drop        = 1'b1;
                     drop_reason = REASON_CREDIT;
                     train       = 1'b1;
-                end else if (index != part_index + 6'd1 || (!last && count != 7'd64)) begin
+                end else if (index != next_index || (!last && count != 7'd64)) begin
                     drop        = 1'b1;
                     drop_reason = REASON_GAP;
                     skip_rest   = !last;
-                end else if (total_after > 14'd4096) begin
+                end else if (oversize) begin
                     drop        = 1'b1;
                     drop_reason = REASON_OVERSIZE;
                     skip_rest   = !last;
@@ -419,12 +425,28 @@ module lane_ctrl #(
     // a final datagram queued in the same clock.
     wire [7:0] free_next = {7'd0, bank_state[0] == BANK_FREE} + {7'd0, bank_state[1] == BANK_FREE} +
                            {7'd0, merge_reported};
-    // The framer counts a descriptor one clock after we hand it over, so we
-    // add this clock's own pushes, or the final datagram of the bank being
-    // freed would be missed.
-    wire [7:0] unsent_now = {2'd0, unsent_datagrams} + {7'd0, merge_reported} +
-                            {7'd0, event_valid && event_ready};
-    wire       grant      = pending_next != 2'd0 && unsent_now <= 8'd1;
+    // The framer counts a descriptor a clock after it is pushed, and it pushes
+    // at most one a clock. With one datagram unsent we therefore grant only
+    // in a clock where neither a fold beat nor a report is offered, since
+    // either could push a descriptor now. Using the offers instead of the
+    // framer's ready keeps the framer's logic off the credit path, and a
+    // credit held back this way comes a clock later.
+    wire       unsent_ok  = unsent_datagrams == 6'd0 ||
+                            (unsent_datagrams == 6'd1 && !result_offered && !event_valid);
+    wire       waiting    = pending != 2'd0 || released != 2'd0 || released_skipped != 2'd0;
+    wire       grant      = waiting && unsent_ok;
+
+    wire [7:0] credits_next = new_epoch ? free_next : credits + {7'd0, grant};
+    wire [7:0] base_next    = take_hello ? seq[7:0] : base;
+
+    always @(posedge clk)
+        if (reset) begin
+            first_margin <= 8'd0;
+            final_margin <= 8'hFF;
+        end else begin
+            first_margin <= credits_next + base_next;
+            final_margin <= credits_next + base_next - 8'd1;
+        end
 
     // lane state, banks and credits
     always @(posedge clk) begin
@@ -447,7 +469,7 @@ module lane_ctrl #(
             part           <= PART_NONE;
             part_seq       <= 16'd0;
             part_bank      <= 1'b0;
-            part_index     <= 6'd0;
+            next_index     <= 6'd1;
             part_total     <= 13'd0;
             block_left     <= 7'd0;
             block_final    <= 1'b0;
@@ -499,20 +521,18 @@ module lane_ctrl #(
             end
 
             // credits, counted afresh from the next bank table at an epoch
-            if (new_epoch) begin
-                credits <= free_next;
+            credits <= credits_next;
+            if (new_epoch)
                 pending <= 2'd0;
-            end else if (grant) begin
-                credits <= credits + 8'd1;
+            else if (grant)
                 pending <= pending_next - 2'd1;
-            end else begin
+            else
                 pending <= pending_next;
-            end
 
             // numbers
+            base <= base_next;
             if (take_hello) begin
                 hello_seen     <= 1'b1;
-                base           <= seq[7:0];
                 expected       <= seq;
                 expected_valid <= 1'b1;
             end
@@ -528,14 +548,14 @@ module lane_ctrl #(
                 part        <= PART_ACTIVE;
                 part_seq    <= seq;
                 part_bank   <= free_bank;
-                part_index  <= 6'd0;
+                next_index  <= 6'd1;
                 part_total  <= {6'd0, count};
                 block_left  <= count;
                 block_final <= last;
                 empty_due   <= last && count == 7'd0;
             end else if (next_block) begin
-                part_index  <= index;
-                part_total  <= total_after[12:0];
+                next_index  <= index + 6'd1;
+                part_total  <= total_after;
                 block_left  <= count;
                 block_final <= last;
                 empty_due   <= last && count == 7'd0;

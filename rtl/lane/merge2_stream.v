@@ -104,11 +104,13 @@ module merge2_stream #(
     // the word is a don't-care in a clock that takes nothing
     wire pick_a = !a_done && (b_done || a_first);
 
-    // start the next pair on the clock the last entry leaves
+    // Start the next pair on the clock the last entry leaves. Only one queue
+    // can still be taking then, and it takes without a compare, so we build
+    // the pair end from the alone terms and keep it off the carry chains.
     wire a_last   = a_taken == RUN - 1;
     wire b_last   = b_taken == RUN - 1;
-    wire pair_end = (a_taken[RUN_BITS] || (a_last && take_a)) &&
-                    (b_taken[RUN_BITS] || (b_last && take_b));
+    wire pair_end = (a_taken[RUN_BITS] && (b_taken[RUN_BITS] || (b_last && b_alone))) ||
+                    (b_taken[RUN_BITS] && a_last && a_alone);
 
     always @(posedge clk) begin
         if (clear || pair_end) begin

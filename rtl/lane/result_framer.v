@@ -46,15 +46,18 @@ module result_framer #(
     // fragments
     reg [6:0] fragment_count;
     reg [5:0] fragment_index;
+    reg       fragment_full;
 
-    wire fragment_full = fragment_count == FRAGMENT - 1;
-    wire closes        = res_end || fragment_full;
+    wire closes = res_end || fragment_full;
 
+    // Both room flags are registered, so res_ready and event_ready, which
+    // lane_ctrl and the fold act on in the same clock, come from flops. A
+    // flag is set from the level after this clock's push and ignores this
+    // clock's pop, so room shows a clock late after a pop but never early.
     wire [5:0] descriptors_stored;
-    wire       descriptor_room = descriptors_stored != 6'd32;
-
+    reg        descriptor_room;
     reg  [9:0] queued;
-    wire       queue_room = queued != 10'd512;
+    reg        queue_room;
 
     assign res_ready   = queue_room && (!closes || descriptor_room);
     assign event_ready = descriptor_room && !(res_valid && closes);
@@ -63,6 +66,16 @@ module result_framer #(
     wire store       = take_result && !res_end;
     wire close       = take_result && closes;
     wire take_event  = event_valid && event_ready;
+    wire pushed      = close || take_event;
+
+    always @(posedge clk)
+        if (reset) begin
+            descriptor_room <= 1'b0;
+            queue_room      <= 1'b0;
+        end else begin
+            descriptor_room <= descriptors_stored < 6'd31 || (descriptors_stored == 6'd31 && !pushed);
+            queue_room      <= queued < 10'd511 || (queued == 10'd511 && !store);
+        end
 
     wire [6:0] close_count = res_end ? fragment_count : FRAGMENT[6:0];
 
@@ -70,15 +83,19 @@ module result_framer #(
                                 res_end ? end_status : 4'd0, part_seq, fragment_index,
                                 res_end ? end_records : 13'd0, res_end ? end_results : 13'd0};
 
+    // fragment_full is set once FRAGMENT - 1 results of the fragment are stored
     always @(posedge clk)
         if (reset) begin
             fragment_count <= 7'd0;
             fragment_index <= 6'd0;
+            fragment_full  <= 1'b0;
         end else if (close) begin
             fragment_count <= 7'd0;
             fragment_index <= res_end ? 6'd0 : fragment_index + 6'd1;
+            fragment_full  <= 1'b0;
         end else if (store) begin
             fragment_count <= fragment_count + 7'd1;
+            fragment_full  <= fragment_count == FRAGMENT - 2;
         end
 
     // descriptor queue, deep enough for the results queue's five full
@@ -91,7 +108,7 @@ module result_framer #(
     lut_fifo #(.WIDTH(64), .DEPTH(32), .ADDR(5)) descriptors (
         .clk(clk),
         .clear(reset),
-        .push(close || take_event),
+        .push(pushed),
         .push_data(close ? results_desc : event_desc),
         .pop(desc_pop),
         .head_valid(desc_valid),
@@ -175,7 +192,6 @@ module result_framer #(
                                 (desc_results == 7'd0 || (desc_results == 7'd1 && first_result));
 
     wire [1:0] finished = {1'b0, earlier_done} + {1'b0, desc_done};
-    wire       pushed   = close || take_event;
 
     always @(posedge clk) begin
         if (reset) begin

@@ -46,6 +46,8 @@ module tb_lane_ctrl;
     reg  [3:0]  merge_status = 4'd0;
 
     reg  [5:0]  unsent = 6'd0;
+    reg         result_offered = 1'b0;
+    reg         fragment_push = 1'b0;
     reg         result_taken = 1'b0;
     reg         datagram_taken = 1'b0;
 
@@ -75,7 +77,8 @@ module tb_lane_ctrl;
         .merge_runs(merge_runs), .merge_busy(merge_busy), .merge_ecc_error(merge_ecc_error),
         .merge_seq(merge_seq), .merge_drop(merge_drop), .merge_drop_status(merge_drop_status),
         .merge_reported(merge_reported), .merge_status(merge_status),
-        .unsent_datagrams(unsent), .result_taken(result_taken), .datagram_taken(datagram_taken),
+        .unsent_datagrams(unsent), .result_offered(result_offered),
+        .result_taken(result_taken), .datagram_taken(datagram_taken),
         .ecc_corrected_reads(3'd0), .ecc_uncorrectable_reads(3'd0),
         .event_valid(event_valid), .event_ready(event_ready), .event_desc(event_desc),
         .link_state(link_state), .epoch(epoch), .credits(credits), .lane_active(lane_active),
@@ -180,6 +183,21 @@ module tb_lane_ctrl;
                 fail("partition opened while the former takes a start or abort");
         end
 
+    // The oversize check leans on every earlier block of a partition holding
+    // 64 records. Wherever a later block of the partition in progress is
+    // checked, it must agree with the sum it stands for.
+    integer oversize_checks = 0;
+
+    always @(posedge clk)
+        if (!reset && dut.take && dut.is_header && !dut.is_hello && !dut.first &&
+            dut.part == 2'd1 && dut.seq == dut.part_seq) begin
+            oversize_checks = oversize_checks + 1;
+            if (dut.oversize !== ({1'b0, dut.part_total} + {7'd0, dut.count} > 14'd4096))
+                fail("oversize check disagrees with the partition total");
+            if (dut.part_total[5:0] != 6'd0)
+                fail("a later block follows a block of fewer than 64 records");
+        end
+
     // merge tree, fold and framer model: busy for the records plus priming,
     // then the final descriptor a few clocks later
     reg        m_busy = 1'b0;
@@ -191,8 +209,29 @@ module tb_lane_ctrl;
     integer    results_reported = 0;
     reg [15:0] reported_seq [0:255];
 
+    // With fragments on, the fold offers results at random while the tree
+    // is busy, and some of them close a 90-result fragment.
+    // In lockstep a fragment closes in every busy clock and the gatherer
+    // finishes whatever was pushed, so the unsent count stays where it is.
+    reg        fragments = 1'b0;
+    reg        lockstep = 1'b0;
+    integer    fragments_pushed = 0;
+
     always @(posedge clk) begin
         merge_reported <= 1'b0;
+        fragment_push  <= 1'b0;
+        result_offered <= 1'b0;
+        if (lockstep && m_busy && !reset) begin
+            result_offered <= 1'b1;
+            fragment_push  <= 1'b1;
+            fragments_pushed = fragments_pushed + 1;
+        end else if (fragments && m_busy && !reset && $urandom % 3 == 0) begin
+            result_offered <= 1'b1;
+            if ($urandom % 30 == 0) begin
+                fragment_push <= 1'b1;
+                fragments_pushed = fragments_pushed + 1;
+            end
+        end
         if (reset) begin
             m_busy = 1'b0;
             m_left     = 0;
@@ -217,6 +256,7 @@ module tb_lane_ctrl;
             end else if (m_report == 1 && (!hold_report || release_report)) begin
                 m_report = 0;
                 merge_reported <= 1'b1;
+                result_offered <= 1'b1;
                 merge_status   <= merge_ecc_error ? 4'd7 : 4'd0;
                 reported_seq[results_reported % 256] = merge_seq;
                 results_reported = results_reported + 1;
@@ -242,14 +282,40 @@ module tb_lane_ctrl;
                 events = events + 1;
             end
             gather_wait = gather_wait + 1;
-            if (unsent != 0 && gather_wait >= 20 && !gather_hold) begin
+            if (lockstep && unsent != 0) begin
+                datagram_taken <= (event_valid && event_ready) || merge_reported || fragment_push;
+            end else if (unsent != 0 && gather_wait >= 20 && !gather_hold) begin
                 gather_wait = 0;
                 datagram_taken <= 1'b1;
-                unsent <= unsent + (event_valid && event_ready) + merge_reported - 6'd1;
+                unsent <= unsent + (event_valid && event_ready) + merge_reported + fragment_push - 6'd1;
             end else begin
-                unsent <= unsent + (event_valid && event_ready) + merge_reported;
+                unsent <= unsent + (event_valid && event_ready) + merge_reported + fragment_push;
             end
         end
+    end
+
+    // The credit rule: a credit rises only while at most one datagram is
+    // unsent, counting the descriptors pushed in the clock of the grant.
+    reg       over_before = 1'b0;
+    reg [5:0] unsent_before_grant = 6'd0;
+    reg       epoch_before_clock = 1'b0;
+    reg [7:0] credits_before = 8'd0;
+    integer   grants_checked = 0;
+    integer   grants_with_one = 0;
+
+    always @(negedge clk) begin
+        if (!reset && credits != credits_before && !epoch_before_clock) begin
+            grants_checked = grants_checked + 1;
+            if (over_before)
+                fail("credit granted with more than one datagram unsent");
+        end
+        if (!reset && credits != credits_before && !epoch_before_clock && !over_before &&
+            unsent_before_grant == 6'd1)
+            grants_with_one = grants_with_one + 1;
+        over_before = unsent + (event_valid && event_ready) + merge_reported + fragment_push > 1;
+        unsent_before_grant = unsent;
+        epoch_before_clock = dut.new_epoch;
+        credits_before = credits;
     end
 
     // link model: the request restarts the link, which drops aligned
@@ -355,6 +421,17 @@ module tb_lane_ctrl;
                 n = n + 1;
             end
             clocks(40);
+        end
+    endtask
+
+    task automatic wait_gatherer();
+        integer n;
+        begin
+            n = 0;
+            while ((merge_busy || m_report != 0 || unsent != 0) && n < 50000) begin
+                @(negedge clk);
+                n = n + 1;
+            end
         end
     endtask
 
@@ -706,9 +783,64 @@ module tb_lane_ctrl;
         expect_value("LANE_STATUS", value,
                      {10'd0, 1'b1, 1'b1, 4'd0, 8'd5, epoch, 2'd1});
 
+        // Fragments close while the tree merges, and a waiting credit meets
+        // them once the gatherer runs again.
+        fragments = 1'b1;
+        partition(16'd903, 3, 300);
+        partition(16'd904, 4, 1000);
+        partition(16'd905, 5, 64);
+        partition(16'd906, 6, 2000);
+        wait_gatherer();
+        expect_idle(8'd9);
+        gather_hold = 1'b1;
+        partition(16'd907, 7, 500);
+        fork
+            partition(16'd908, 8, 700);
+            begin
+                clocks(3000);
+                gather_hold = 1'b0;
+            end
+        join
+        wait_gatherer();
+        expect_idle(8'd11);
+        fragments = 1'b0;
+        expect_no_more_events();
+
+        // A bank is dropped while another merge pushes a fragment every
+        // clock with one datagram unsent. Its credit waits for the merge.
+        gather_hold = 1'b1;
+        partition(16'd909, 9, 5);
+        wait_credits(12);
+        expect_value("unsent datagrams before the lockstep merge", unsent, 1);
+        lockstep = 1'b1;
+        partition(16'd910, 10, 3000);
+        i = 0;
+        while (!merge_busy && i < 20000) begin
+            @(posedge clk) #1;
+            i = i + 1;
+        end
+        clocks(20);
+        block(16'd911, 1'b1, 1'b0, 6'd0, 7'd64);
+        send_event(4'd1);
+        while (merge_busy)
+            @(posedge clk) #1;
+        expect_value("credits while fragments close every clock", credits, 12);
+        clocks(20);
+        lockstep = 1'b0;
+        gather_hold = 1'b0;
+        wait_gatherer();
+        expect_idle(8'd14);
+        expect_event(4'd2, 4'd1, 16'd911, 16'd911);
+        expect_no_more_events();
+        if (fragments_pushed == 0)
+            fail("no fragment descriptor was pushed");
+        if (grants_with_one == 0)
+            fail("no credit was granted with one datagram unsent");
+
         if (failures != 0)
             $fatal(1, "FAIL lane_ctrl: %0d failures", failures);
-        $display("PASS lane_ctrl: %0d reports checked, %0d partitions merged", checked, results_reported);
+        $display("PASS lane_ctrl: %0d reports checked, %0d partitions merged, %0d credits checked (%0d with one datagram unsent), %0d oversize checks",
+                 checked, results_reported, grants_checked, grants_with_one, oversize_checks);
         $finish;
     end
 

@@ -109,6 +109,23 @@ module tb_result_framer;
                 max_unsent = model_unsent;
         end
 
+    // Room flags are registered and must never let a queue overflow, and
+    // lane_ctrl grants credits on the rule that a descriptor is pushed only
+    // in a clock where a result or an event is offered.
+    integer most_stored = 0;
+
+    always @(posedge clk)
+        if (!reset) begin
+            if (dut.pushed && dut.descriptors_stored == 6'd32)
+                fail("descriptor pushed into a full descriptor queue");
+            if (dut.store && dut.queued == 10'd512)
+                fail("result stored into a full result queue");
+            if (dut.pushed && !res_valid && !event_valid)
+                fail("descriptor pushed with neither a result nor an event offered");
+            if (int'(dut.descriptors_stored) > most_stored)
+                most_stored = int'(dut.descriptors_stored);
+        end
+
     // gatherer
     integer take_percent = 100;
     integer eager = 0;
@@ -362,6 +379,18 @@ module tb_result_framer;
                 join
             end
 
+            "framer_descriptors_full": begin
+                // with the gatherer stopped, events fill the descriptor queue
+                // and its head register, 33 in all
+                hold_gatherer = 1;
+                event_percent = 1000;
+                repeat (300) @(negedge clk);
+                if (events_sent != 33)
+                    fail($sformatf("descriptor queue took %0d events, expected 33", events_sent));
+                event_percent = 0;
+                hold_gatherer = 0;
+            end
+
             "framer_rate": begin
                 // one result a clock in, with the gatherer always ready
                 count_stalls = 1;
@@ -383,8 +412,8 @@ module tb_result_framer;
             fail($sformatf("output left over, %0d results open", remaining));
         if (unsent_datagrams != 0)
             fail($sformatf("unsent_datagrams %0d at the end", unsent_datagrams));
-        $display("%0s: %0d results, %0d descriptors, %0d events, at most %0d unsent, %0d stalls, %0d errors",
-                 test_name, results_checked, descs_checked, events_checked, max_unsent, stalls, errors);
+        $display("%0s: %0d results, %0d descriptors, %0d events, at most %0d unsent, %0d stored, %0d stalls, %0d errors",
+                 test_name, results_checked, descs_checked, events_checked, max_unsent, most_stored, stalls, errors);
         if (errors == 0)
             $display("PASS %0s", test_name);
         else
