@@ -51,7 +51,8 @@ regions.
 Placement
 ---------
 
-The picture of the latest whole-card placement is kept with its run record
-in ``runs/``, with lane 0 in red (upper left), lane 1 in green (lower left),
-lane 2 in blue (upper right), lane 3 in amber (lower right), the host in
-purple and block RAMs as squares.
+``runs/09-pnr-pipelined.png`` shows the placement of seed 2 at 3f8b9c5,
+with lane 0 in red (upper left), lane 1 in green (lower left), lane 2 in
+blue (upper right), lane 3 in amber (lower right), the host in purple and
+block RAMs as squares. Each lane fills its side, the two lanes of a side
+meet about half way down, and the host settles under the RGMII bank.

@@ -114,10 +114,12 @@ its reason.
    at 7b44024, `runs/03-first-pnr.md`), so the release rule of the committed
    seed and one of three others is not met.
 2. The core clock is estimated at 55.51 to 65.90 MHz after placement against
-   75 MHz. Every core unit reaches 100 MHz alone, but the whole lane reaches
-   only 80 to 83 MHz out of context, on paths that cross units (the result
-   framer's descriptor queue into the lane control's credit counter, and the
-   merge tree's output into the fold), and the card loses more to spread.
+   75 MHz (3f8b9c5). Every core unit reaches 100 MHz alone. The whole lane
+   reached only 80 to 83 MHz out of context on paths between units; with
+   those registered (8b0a541) it reaches 95.91 and 97.11 MHz, limited inside
+   lane control's training decision and the run former's first merge-stage
+   compare loop, and the card loses more to spread and congestion. The
+   lane changes of 8b0a541 have not been placed in the whole card yet.
 3. Area. The card packs to 73,080 LUTs against the specification's estimate
    of about 54,000 and the customer's 44,800 (`runs/05-unit-tables.md`). The
    merge tree is 7,531 a lane against 4,200 planned and 3,000 in the
@@ -159,21 +161,16 @@ its reason.
 10. The smoke test on the synthesized netlist takes about 35 minutes to build
     under Verilator, so it is a release target; it was last run at 1c2ffa6.
     Coverage and the four-state run were last run at b909638.
-11. The credit grant does not see a non-final fragment closed in the grant
-    clock, nor a drop report waiting on a busy result framer, so a credit
-    can go out with two datagrams unsent. A copy of the lane-pipeline model
-    with that assertion fails (`doc/design_review.rst`, Open weaknesses). Its
-    effect on the 200 us bound has not been measured.
-12. The run former's share of the flush is 73 clocks against the 60 first
+11. The run former's share of the flush is 73 clocks against the 60 first
     budgeted, because the last run's 64 writes cannot start before its last
     record; the flush as a whole meets 150 (`doc/spec.rst`, Flush).
-13. Found while writing the interface document and not changed: the flash
+12. Found while writing the interface document and not changed: the flash
     controller has no time-out, so a flash that never clears busy holds
     FLASH_STATUS busy and RELOAD waits until a core reset; a receive-only
     reset can let an operation cut in its middle run with its missing bytes
     as zero; a core reset also resets the PHY; a transmit reset loses
     register answers as well as result frames; reading and then clearing a
     counter loses the increments in between.
-14. The full-length runs drive `card_core` through a stand-in for the link
+13. The full-length runs drive `card_core` through a stand-in for the link
     capture and alignment. Only `f_clock_stop_pins` runs the real capture,
     for 20 partitions a lane, as long as the simulator allows.

@@ -18,6 +18,11 @@ the machine. No allow-fail or allow-unconstrained option.
 Each TRELLIS_RAMW also takes the two LUTs of its slice ("RAMW LUTs: 4,862/20,910" in the log),
 so the card holds 77,942 of 83,640 LUT positions (93 %).
 
+The placement of seed 2 is in `09-pnr-pipelined.png` (lane 0 red, lane 1 green, lane 2 blue,
+lane 3 amber, host purple, block RAMs as squares). Each lane fills its side of the device, and
+the host settles under the RGMII bank in the top middle. The picture was drawn from the second
+attempt below, whose placement is the same as the first's, since only the router changed.
+
 ## First attempt: default router2 weights
 
 All four seeds got through placement (two of four did at 7b44024), in about 33 minutes each
