@@ -77,13 +77,13 @@ records in `runs/`, each of which names the commit it ran on.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, fc70a72 | met |
-| Latency of a sparse partition, 200 us | worst 104.5 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, fc70a72 | met |
-| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, fc70a72 | met |
-| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, fc70a72 | met |
-| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.7 %) | `runs/fullrun.md`, fc70a72 | missed |
-| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass | `runs/07-link-failure.md`, `runs/fullrun.md`, fc70a72 | met |
-| Top-level tests at the pins | 26 of 26 under Verilator | `tb/top`, a3eb239 (working tree with the pipelined lane control) | met |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 8b0a541 | met |
+| Latency of a sparse partition, 200 us | worst 107.9 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 8b0a541 | met |
+| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 8b0a541 | met |
+| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 8b0a541 | met |
+| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.7 %) | `runs/fullrun.md`, 8b0a541 | missed |
+| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 8b0a541 | met |
+| Top-level tests at the pins | 26 of 26 under Verilator | `tb/top` on the RTL of 8b0a541 | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,242,537 states), three broken variants caught | `make model`, 41908e5 | met |
 | CI (the README's test command from a clean clone, empty HOME) | passes in 21.5 minutes (tools already installed, so without the apt and pip steps) | 3b7b904 | met, 1.5 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, 9dc297b | met |

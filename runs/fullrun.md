@@ -187,3 +187,14 @@ their merge and flush checks, and the least spare before a final block rose from
 
 The link-failure runs of `07-link-failure.md` (f_clock_stop, f_sender_reboot, f_crc_burst and
 f_clock_stop_pins) pass on the same commit.
+
+## Figures at 8b0a541
+
+The same nine runs on a clone of commit 8b0a541, which adds the registered paths between the
+lane's units and the new credit grant, give the same rates and budgets: f_rate 61.06 to 61.08 M
+records/s with no credit wait, merge 4,297 clocks, flush 147 (148 in f_latency), f_unequal 47.50
+M records/s, f_minimum 99.95 %, and f_minimum_2048 failing at 96.75 % as before. The worst
+latency of a sparse partition over all runs is 107.9 us (a busy lane in a link-failure run), and
+94.9 us for the sparse partitions behind dense ones in f_latency. In the link-failure runs the
+failing lane was active again 62.3 to 65.5 us after the clock's return or the event, and its
+first good result came 193.8 to 210.1 us after it. Eight runs pass and f_minimum_2048 fails.
