@@ -186,8 +186,8 @@ Later cases
      - medium
      - The credit waits until at most one descriptor of the lane is
        unsent, and every descriptor counts as one.
-     - make model (formal/lane_pipeline.m), no error in 2,242,537 states
-       with the pipelined lane control. make fullrun f_latency passes
+     - make model (formal/lane_pipeline.m), no error in 2,248,838 states
+       with the pipelined lane control and its grant rule. make fullrun f_latency passes
        (94.7 us).
    * - Unequal successive partitions
      - After a 4,096-record partition, a 2,048-record one waits 29.3 us
@@ -481,16 +481,10 @@ Changes to the architecture
      - make test-units lane_ctrl, whose new check fails a credit raised
        with more than one datagram unsent counting the clock's pushes, with
        random fragment closes and a fragment closed every clock. The old
-       rule planted back is caught. make fullrun f_rate, f_latency and
-       f_unequal pass.
-
-Open weaknesses
----------------
-
-* The lane-pipeline model (formal/lane_pipeline.m) still grants by the
-  earlier rule, which counted unsent datagrams and the clock's final
-  datagram but not a result or report offered in that clock. It passes,
-  but it no longer checks the grant that lane control now makes.
+       rule planted back is caught. make model, in which the old rule
+       (BROKEN_GRANT) fails the assertion "credit granted with two
+       datagrams unsent". make fullrun f_rate, f_latency and f_unequal
+       pass.
 
 Figures revised by the derivations
 ----------------------------------

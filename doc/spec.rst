@@ -919,9 +919,11 @@ without an error. ``make -C formal model-broken`` runs each model once for
 every fault switch in it and fails unless every run ends on a
 counterexample. Both models have a switch with which a new epoch misses
 the bank that the final datagram of the same clock frees. The lane
-pipeline has a second one, with which a release made in the first clock of
-an epoch still reaches the pending credits, although the new count already
-holds its bank.
+pipeline has two more. With ``BROKEN_RELEASE`` a release made in the first
+clock of an epoch still reaches the pending credits, although the new count
+already holds its bank. ``BROKEN_GRANT`` brings back the earlier grant
+rule, which added the clock's final datagram and taken report to the unsent
+count but missed a full fragment closed in the clock of the grant.
 
 ``formal/link_protocol.m`` works at the level of messages. It holds the
 sender and its view of the status word, the link and the record FIFO, lane
@@ -950,6 +952,16 @@ merge tree, fold and framer are choices at each clock (end beat, final
 datagram, full fragment, datagram finished), and so are the aligned
 synchronizer and the clock monitor.
 
+While a merge runs, from the tree's start to its final datagram, one more
+choice says whether the fold offers a result or its end beat in that clock
+(``result_offered``, the fold's ``res_valid``). The framer queues a results
+datagram only from an offered beat, but it need not take an offer. The
+grant then follows ``lane_ctrl`` exactly. A credit is granted when a
+release waits and either no datagram is unsent, or one is and neither
+``result_offered`` nor ``event_valid`` is high. The unsent count is the
+framer's registered ``unsent_datagrams``, which shows a push one clock
+later.
+
 The lane pipeline model checks the following:
 
 - the former writes only the bank that it fills or flushes,
@@ -958,6 +970,8 @@ The lane pipeline model checks the following:
 - the credit count, the pending credits and the releases not yet counted
   add up to the partitions started in the epoch plus the free banks,
 - the pending credits never exceed two,
+- no credit is granted while more than one datagram is unsent, counting
+  the descriptors pushed in the clock of the grant,
 - the sender never runs ahead of its credits,
 - a flushed partition's merge starts without waiting,
 - every partition leaves the lane.
@@ -965,26 +979,43 @@ The lane pipeline model checks the following:
 ==================  ==================================================  ==========  =====
 Model               Size                                                States      Time
 ==================  ==================================================  ==========  =====
-link_protocol       4 sequence numbers, 3 faults, epochs modulo 4       2,425,367   51 s
-lane_pipeline       3 partitions, 2 faults, 3 entries of FIFO memory    2,242,537   161 s
+link_protocol       4 sequence numbers, 3 faults, epochs modulo 4       2,425,367   47 s
+lane_pipeline       3 partitions, 2 faults, 3 entries of FIFO memory    2,248,838   227 s
 ==================  ==================================================  ==========  =====
 
 Both ran with two threads. Rumur's deadlock check is off, because an idle
 step (the status word, the gatherer) is enabled in every state. Liveness
 properties do that job instead: every number is accounted for, and every
-partition leaves the lane. More than half of the lane pipeline's time
-goes into its liveness proof.
+partition leaves the lane. The lane pipeline explores its states in about
+80 s and spends the rest on its liveness proof. With the earlier grant
+rule and no offer choice the model had 2,242,537 states and fired
+9,529,162 rules, so the choice costs few states but about 17 % more rules.
 
-The broken variants end as follows:
+The broken variants end as follows. With two threads the state count and
+the trace differ from run to run, so the figures below are one run's.
+The trace column counts the rules fired after the start state.
 
-==============================  ==========================  ========  ===========
-Variant                         Caught by                   States    Trace
-==============================  ==========================  ========  ===========
-link_protocol, ``BROKEN``       credits match free banks    14,174    25 steps
-lane_pipeline, ``BROKEN``       credits match free banks    206,332   47 steps
-lane_pipeline,                  credits match free banks    196,985   47 steps
-``BROKEN_RELEASE``
-==============================  ==========================  ========  ===========
+==================================  =========================================  ========  ======
+Variant                             Caught by                                  States    Trace
+==================================  =========================================  ========  ======
+link_protocol, ``BROKEN``           credits match free banks                   14,559    22
+lane_pipeline, ``BROKEN``           credits match free banks                   286,629   69
+lane_pipeline, ``BROKEN_RELEASE``   credits match free banks                   247,048   67
+lane_pipeline, ``BROKEN_GRANT``     credit granted with two datagrams unsent   263,253   50
+==================================  =========================================  ========  ======
+
+The ``BROKEN_GRANT`` traces of two runs began differently but ended in the
+same case, the one that the grant rule of ``lane_ctrl`` closes. One
+datagram of the lane (a drop report in one run, a final datagram in the
+other) is still unsent when a clock loss drops the partition filling. Its
+drop report waits in the slot while the merge of the previous partition
+starts. In the next clock the gatherer finishes the unsent datagram, the
+drop report is pushed and the release reaches the pending credits, so one
+datagram is still unsent. In the clock after that the framer closes a full
+fragment of the merging partition (the model counts fragments, not
+results). The earlier rule saw one unsent datagram and granted, and the
+fragment made it two. The rule of ``lane_ctrl`` holds the credit back,
+because the fold offers the beat that closes the fragment.
 
 To keep the runs short the models leave things out. ``link_protocol``
 leaves out:
@@ -1004,6 +1035,14 @@ leaves out:
 - oversize partitions and the ECC drop,
 - the results themselves, which are counted only, so an end beat never
   waits on a full result queue,
+- more than one full fragment per merge, and a descriptor queue deeper
+  than 3,
+- the fold's valid and ready handshake, since its offer is chosen afresh
+  in every clock of a merge, which covers every sequence of offers that
+  the fold can make,
+- the framer's registered room flags, since a descriptor may be queued as
+  soon as the queue has room, which allows every push that the late flags
+  allow,
 - the lane's counters, which touch neither banks nor credits,
 - the merge tree's reads after its end beat and its priming reads,
 - the real lost-alignment timer, since 3 clocks stand in for 16,

@@ -42,5 +42,6 @@ broken-%: %.m
 	  $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || exit 1; \
 	  if timeout $(LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; then echo "$$name: broken variant passed"; exit 1; fi; \
 	  grep -q 'error(s) found' $(BUILD)/$$name.log || { tail -20 $(BUILD)/$$name.log; echo "$$name: ended without a counterexample"; exit 1; }; \
-	  echo "$$name: caught: $$(grep -m1 -o 'Assertion failed.*\|invariant.*failed\|liveness property.*violated' $(BUILD)/$$name.log)"; \
+	  echo "$$name: caught: $$(grep -m1 -o 'Assertion failed.*\|invariant.*failed\|liveness property.*violated' $(BUILD)/$$name.log | \
+	    sed 's/^Assertion failed: [^ ]*: \(.*\)$$/assertion "\1" failed/')"; \
 	done

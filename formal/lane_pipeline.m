@@ -15,8 +15,12 @@ const
   -- at a new epoch without the bank that the same clock's final datagram
   -- frees. BROKEN_RELEASE lets a release of the epoch's first clock reach
   -- the pending credits, although the epoch count already holds its bank.
+  -- BROKEN_GRANT brings back the earlier grant rule, which added only the
+  -- clock's final datagram and taken report to the unsent count and so
+  -- missed a full fragment closed in the clock of the grant.
   BROKEN: false;
   BROKEN_RELEASE: false;
+  BROKEN_GRANT: false;
 
 type
   seq_t: 0 .. SEQS;
@@ -386,9 +390,12 @@ end;
 -- former raises part_done, 1 the merge tree sends its end beat, 2 the
 -- framer queues the final datagram, 3 the framer queues a full datagram,
 -- 4 the gatherer finishes one, 5 the aligned synchronizer resolves, 6 the
--- clock monitor changes its mind.
+-- clock monitor changes its mind. With result_offered the fold shows a
+-- result or its end beat (res_valid) while a merge runs. The framer queues
+-- a results datagram only from an offered beat, but it need not take one.
 
 ruleset choice: 0 .. 127 do
+ruleset result_offered: boolean do
 rule "core clock"
   -- choices that cannot happen in this state would repeat the all-zero one
   !(choice % 2 = 1 & f_state != F_FLUSH) &
@@ -398,7 +405,9 @@ rule "core clock"
   !(choice / 4 % 2 = 1 & choice / 8 % 2 = 1) &
   !(choice / 16 % 2 = 1 & queue_count = 0) &
   !(choice / 32 % 2 = 1 & (aligned_meta = aligned | aligned_late)) &
-  !(choice / 64 % 2 = 1 & present = link_clock)
+  !(choice / 64 % 2 = 1 & present = link_clock) &
+  !(result_offered & !(t_busy | final_due)) &
+  !((choice / 4 % 2 = 1 | choice / 8 % 2 = 1) & !result_offered)
 ==>
 var
   bit: array [0 .. 6] of boolean;
@@ -430,7 +439,7 @@ var
   merge_fire: boolean;
   tree_start: boolean;
   event_taken: boolean;
-  unsent: 0 .. QUEUE_DEPTH + 2;
+  pushed: 0 .. 3;
   pending_sum: 0 .. 6;
   grant: boolean;
   free_next: 0 .. 3;
@@ -565,12 +574,23 @@ begin
   assert !full_waiting | merge_fire "merge waits for the tree";
   assert !(merge_start & t_busy) "merge start while the tree is busy";
 
-  -- credits: releases of the last clock, grant on at most one unsent datagram
+  -- credits from the releases of the last clock
   event_taken := event_valid & queue_count < QUEUE_DEPTH & !merge_reported & !fragment_closed;
-  unsent := queue_count + (merge_reported ? 1 : 0) + (event_taken ? 1 : 0);
+  pushed := (merge_reported ? 1 : 0) + (fragment_closed ? 1 : 0) + (event_taken ? 1 : 0);
   pending_sum := pending + released + released_skipped;
   assert pending_sum <= 2 "pending credits beyond two banks";
-  grant := pending_sum != 0 & unsent <= 1;
+
+  -- queue_count stands for the framer's registered unsent_datagrams, which
+  -- does not show a push of this clock yet. With one datagram unsent we
+  -- therefore grant only while neither the fold nor the report slot offers.
+  if BROKEN_GRANT then
+    grant := pending_sum != 0 &
+             queue_count + (merge_reported ? 1 : 0) + (event_taken ? 1 : 0) <= 1;
+  else
+    grant := pending_sum != 0 &
+             (queue_count = 0 | (queue_count = 1 & !result_offered & !event_valid));
+  end;
+  assert !grant | queue_count + pushed <= 1 "credit granted with two datagrams unsent";
   free_next := free_banks() + (merge_reported ? 1 : 0);
   if BROKEN & merge_reported then
     free_next := free_next - 1;
@@ -878,6 +898,7 @@ begin
       request_seen := false;
     end;
   end;
+end;
 end;
 end;
 
