@@ -84,7 +84,7 @@ records in `runs/`, each of which names the commit it ran on.
 | Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.7 %) | `runs/fullrun.md`, 8b0a541 | missed |
 | A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 8b0a541 | met |
 | Top-level tests at the pins | 26 of 26 under Verilator | `tb/top` on the RTL of 8b0a541 | met |
-| Protocol models, no violation | both pass (2,425,367 and 2,242,537 states), three broken variants caught | `make model`, 41908e5 | met |
+| Protocol models, no violation | both pass (2,425,367 and 2,248,838 states), four broken variants caught | `make model`, e972884 | met |
 | CI (the README's test command from a clean clone, empty HOME) | passes in 21.5 minutes (tools already installed, so without the apt and pip steps) | 3b7b904 | met, 1.5 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, 9dc297b | met |
 | Fit on the LFE5U-85F | 73,080 of 83,640 LUTs (87 %, 93 % with the distributed RAM write ports), 187 of 208 EBR | `runs/09-pnr-pipelined.md`, 3f8b9c5 | met |
