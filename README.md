@@ -85,9 +85,9 @@ records in `runs/`, each of which names the commit it ran on.
 | A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 8b0a541 | met |
 | Top-level tests at the pins | 26 of 26 under Verilator | `tb/top` on the RTL of 8b0a541 | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,248,838 states), four broken variants caught | `make model`, e972884 | met |
-| CI (the README's test command from a clean clone, empty HOME) | passes in 21.5 minutes (tools already installed, so without the apt and pip steps) | 3b7b904 | met, 1.5 minutes over the 20 aimed at |
+| CI (the README's test command from a clean clone, empty HOME) | passes in 21.5 minutes (tools already installed, so without the apt and pip steps) | 79eed6b | met, 1.5 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, 9dc297b | met |
-| Fit on the LFE5U-85F | 73,080 of 83,640 LUTs (87 %, 93 % with the distributed RAM write ports), 187 of 208 EBR | `runs/09-pnr-pipelined.md`, 3f8b9c5 | met |
+| Fit on the LFE5U-85F | 73,465 of 83,640 LUTs (88 %, 94 % with the distributed RAM write ports), 187 of 208 EBR | `runs/05-unit-tables.md`, 8b0a541 | met |
 | Every clock meets at grade 8 on the committed seed and one of three others | no seed routed | `runs/09-pnr-pipelined.md`, 3f8b9c5 | missed |
 | Core clock 75 MHz at grade 8 | 55.51 to 65.90 MHz estimated after placement | `runs/09-pnr-pipelined.md`, 3f8b9c5 | missed |
 | Link clocks 125 MHz at grade 8 | 109.35 to 161.94 MHz estimated after placement; 162 to 259 MHz out of context | `runs/09-pnr-pipelined.md`, `runs/05-unit-tables.md` | open |
@@ -98,7 +98,7 @@ records in `runs/`, each of which names the commit it ran on.
 | Line coverage 90 % | 93.5 % with t_flash | `runs/04-release-checks.md` | met at b909638, not rerun |
 | Four-state run, no unknown control output after reset | passes | `runs/04-release-checks.md`, b909638 | met, not rerun |
 | Smoke test on the synthesized netlist | passes at 1c2ffa6, not rerun since | `runs/04-release-checks.md` | open |
-| Per-unit area and out-of-context timing | tables committed | `runs/05-unit-tables.md` | see known issues |
+| Per-unit area and out-of-context timing, a third above each clock | every unit alone meets 100 MHz (core) or 167 MHz (host); the link receiver 162 to 176 MHz against 167; the whole lane 95.91 and 97.11 MHz | `runs/05-unit-tables.md`, 8b0a541 | open |
 
 ## Known issues
 
@@ -120,12 +120,12 @@ its reason.
    lane control's training decision and the run former's first merge-stage
    compare loop, and the card loses more to spread and congestion. The
    lane changes of 8b0a541 have not been placed in the whole card yet.
-3. Area. The card packs to 73,080 LUTs against the specification's estimate
-   of about 54,000 and the customer's 44,800 (`runs/05-unit-tables.md`). The
+3. Area. The card packs to 73,465 LUTs at 8b0a541 against the specification's
+   estimate of about 54,000 and the customer's 44,800 (`runs/05-unit-tables.md`). The
    merge tree is 7,531 a lane against 4,200 planned and 3,000 in the
    customer's table, because its 398 distributed RAMs of 67-bit queue
    entries take 2,388 positions and its engines' compares 1,780. The run
-   former is 4,102 against 3,200, since its four merge stages keep their
+   former is 4,097 against 3,200, since its four merge stages keep their
    queues in 160 distributed RAMs. A tree of 16 leaves fed with runs of 256
    would bring the merge tree to about 4,300, at the cost of about 190 more
    flush clocks and a larger smallest full-rate partition, so it has not
