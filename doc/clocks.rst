@@ -284,6 +284,14 @@ PLL lock                none                    not measured
 domain resets           none                    core to link 6.46 to 7.67 ns
 ======================  ======================  ==================================================
 
+nextpnr checks hold after routing on every path within a clock and
+between clocks it finds related, and lists a path only when it violates.
+It takes the global clock networks as having no delay, and it times a
+clock made in logic with the clock-to-clock delay of the wrong sign, which
+is one more reason that no clock of the card is made in logic.
+``flow/report.py`` fails a run on any hold violation and on any clock made
+in logic (``runs/06-hold.md``).
+
 There is no multicycle or false path inside any clock. nextpnr takes no
 such constraint (its ``set_false_path`` does nothing), and
 ``constr/card.lpf`` holds none, so every path within a domain is timed in

@@ -471,6 +471,15 @@ Changes to the architecture
      - The free count can read one entry low for a clock.
      - make test-units link and lane_ctrl (record FIFO test).
 
+   * - Lanes placed on their side in overlapping halves, in place of one
+       quadrant each with the link logic at the edge
+     - The planned quadrants, and every tighter variant tried, stall in
+       nextpnr's strict legalisation at the card's fill
+       (``runs/08-floorplan.md``).
+     - The two lanes of a side share 26 rows, and the link logic and the
+       host are placed freely.
+     - ``runs/03-first-pnr.md`` and ``runs/09-pnr-pipelined.md``: every
+       seed placed at 3f8b9c5.
    * - Credit granted only with no datagram unsent, or one and nothing
        offered in that clock
      - The grant did not see a non-final fragment closed in the grant

@@ -42,7 +42,9 @@ reduced (`01-first-pack.md`).
 | rgmii_rxc | 128.80 MHz | 125 MHz | met |
 | tx_clk | 127.23 MHz | 125 MHz | met |
 
-nextpnr-ecp5 0.11 reports no hold analysis, so hold is not checked by this run.
+nextpnr listed no hold violation on this run. (This record first said that nextpnr-ecp5 0.11
+reports no hold analysis; it does check hold after routing and lists only violating paths, as
+`06-hold.md` shows.)
 
 The core path starts at the record FIFO's block RAM output, which is read without a register
 (4.26 ns clock to out), crosses 3.7 ns of routing to the lane control, and goes through the
