@@ -71,8 +71,8 @@ rumur for the models.
 The first release is the whole card closed at speed grade 8. Every unit of the
 main path is built at full size (four lanes, 4,096-record partitions, 64-bit
 records, real pins, PLL and I/O cells) and runs end to end at the pins under
-the self-checking testbench. The card is not yet closed: it does not route at
-grade 8, and its core clock is short of 75 MHz. Figures come from the run
+the self-checking testbench. The card is not yet closed at grade 8: three of
+four seeds route, with the core clock at 53.75 to 71.14 MHz against 75 MHz. Figures come from the run
 records in `runs/`, each of which names the commit it ran on.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
@@ -88,13 +88,13 @@ records in `runs/`, each of which names the commit it ran on.
 | CI (the README's test command from a clean clone, empty HOME) | passes in 21.5 minutes (tools already installed, so without the apt and pip steps) | 79eed6b | met, 1.5 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, 9dc297b | met |
 | Fit on the LFE5U-85F | 73,465 of 83,640 LUTs (88 %, 94 % with the distributed RAM write ports), 187 of 208 EBR | `runs/05-unit-tables.md`, 8b0a541 | met |
-| Every clock meets at grade 8 on the committed seed and one of three others | no seed routed | `runs/09-pnr-pipelined.md`, 3f8b9c5 | missed |
-| Core clock 75 MHz at grade 8 | 55.51 to 65.90 MHz estimated after placement | `runs/09-pnr-pipelined.md`, 3f8b9c5 | missed |
-| Link clocks 125 MHz at grade 8 | 109.35 to 161.94 MHz estimated after placement; 162 to 259 MHz out of context | `runs/09-pnr-pipelined.md`, `runs/05-unit-tables.md` | open |
-| RGMII clocks 125 MHz at grade 8 | 148.26 to 186.22 MHz estimated after placement | `runs/09-pnr-pipelined.md` | open (not routed) |
-| Hold at grade 8 | nextpnr checks it after routing; 0 violations on the one seed that routed at 7b44024 | `runs/06-hold.md` | open (not routed) |
-| Routed bounds of the crossings | every Gray pointer within its bound at 7b44024 | `runs/03-first-pnr.md`, `doc/clocks.rst` | open (not routed since) |
-| Bitstream packs | at 7b44024 | `runs/03-first-pnr.md` | open (not routed since) |
+| Every clock meets at grade 8 on the committed seed and one of three others | seeds 1 to 3 routed, none meets every clock; seed 4 not routed | `runs/09-pnr-pipelined.md`, 3f8b9c5 | missed |
+| Core clock 75 MHz at grade 8 | 53.75, 71.14 and 63.55 MHz on seeds 1 to 3 | `runs/09-pnr-pipelined.md`, 3f8b9c5 | missed |
+| Link clocks 125 MHz at grade 8 | all four met on seed 2 (127.44 to 138.33 MHz); one lane at 116.93 to 116.95 MHz on seeds 1 and 3 | `runs/09-pnr-pipelined.md`, 3f8b9c5 | missed |
+| RGMII clocks 125 MHz at grade 8 | rx 133.55 to 139.35, tx 147.32 to 167.06 MHz on seeds 1 to 3 | `runs/09-pnr-pipelined.md`, 3f8b9c5 | met |
+| Hold at grade 8 | 0 violations on seeds 1 to 3 (nextpnr's check after routing, global clocks ideal) | `runs/09-pnr-pipelined.md`, `runs/06-hold.md`, 3f8b9c5 | met on the routed seeds |
+| Routed bounds of the crossings | every Gray pointer's skew at most 0.83 ns against 8 or 13.3 ns on seeds 1 to 3 | `runs/09-pnr-pipelined.md`, 3f8b9c5 | met |
+| Bitstream packs | ecppack on the three routed configurations, packed by hand since `flow/pnr.sh` stops on the timing failure | `runs/09-pnr-pipelined.md`, 3f8b9c5 | met |
 | Line coverage 90 % | 93.5 % with t_flash | `runs/04-release-checks.md` | met at b909638, not rerun |
 | Four-state run, no unknown control output after reset | passes | `runs/04-release-checks.md`, b909638 | met, not rerun |
 | Smoke test on the synthesized netlist | passes at 1c2ffa6, not rerun since | `runs/04-release-checks.md` | open |
@@ -105,21 +105,23 @@ records in `runs/`, each of which names the commit it ran on.
 Each item is a missed target, a failing test or a part not built yet, with
 its reason.
 
-1. The card does not route at grade 8 (`runs/09-pnr-pipelined.md`). At
-   3f8b9c5 every seed placed, but router2 came down to between 4 and 1,706
-   overused wires and then oscillated upwards on all four seeds. The card
-   fills 93 % of the LUT positions once the two LUTs of every distributed
-   RAM write port are counted, so the routing is congested. The runs now use
-   router2's history-weighted costs. Only one seed has ever routed (seed 2
-   at 7b44024, `runs/03-first-pnr.md`), so the release rule of the committed
-   seed and one of three others is not met.
-2. The core clock is estimated at 55.51 to 65.90 MHz after placement against
-   75 MHz (3f8b9c5). Every core unit reaches 100 MHz alone. The whole lane
-   reached only 80 to 83 MHz out of context on paths between units; with
-   those registered (8b0a541) it reaches 95.91 and 97.11 MHz, limited inside
-   lane control's training decision and the run former's first merge-stage
-   compare loop, and the card loses more to spread and congestion. The
-   lane changes of 8b0a541 have not been placed in the whole card yet.
+1. Timing is not closed at grade 8 (`runs/09-pnr-pipelined.md`). At 3f8b9c5,
+   with router2's history-weighted costs, seeds 1 to 3 routed and seed 4
+   did not finish in time. Seed 2 meets every clock but the core clock
+   (71.14 MHz against 75). Seeds 1 and 3 miss the core clock on the core
+   reset's fanout across the device (53.75 and 63.55 MHz) and one link
+   clock each on the record FIFO's free count (116.9 MHz). With the default
+   router2 weights no seed routed: the overuse oscillated on all four. The
+   card fills 93 % of the LUT positions, counting the two LUTs of every
+   distributed RAM write port, so routing takes 70 to 75 minutes a seed.
+2. The core clock is short on the paths named above. Every core unit
+   reaches 100 MHz alone. The fixes made after that netlist, the registered
+   free count of the record FIFO (84761a2) and the registered paths between
+   the lane's units (8b0a541, whole lane 96 to 97 MHz out of context
+   against 80 to 83), have not been placed in the whole card yet, and the
+   core reset still needs a registered copy in each lane. The whole lane
+   is still under 100 MHz out of context, limited inside lane control's
+   training decision and the run former's first merge-stage compare loop.
 3. Area. The card packs to 73,465 LUTs at 8b0a541 against the specification's
    estimate of about 54,000 and the customer's 44,800 (`runs/05-unit-tables.md`). The
    merge tree is 7,531 a lane against 4,200 planned and 3,000 in the

@@ -62,3 +62,56 @@ PathFinder's history cost is meant to damp, and router2 has a setting for it
 (`--router2-alt-weights`, which keeps the present-congestion weight fixed and lets the history
 term do the work). `flow/pnr.sh` now uses it, and writes the placement before routing so that a
 run that does not route still has its picture.
+
+## Second attempt: router2 with history weights
+
+The same netlist and placements, routed with `--router2-alt-weights` (`make pnr-seeds` with the
+`flow/pnr.sh` of 6ca44b1). Seeds 1 to 3 routed; the overuse still rose and fell, but its peaks
+shrank, and each seed reached zero after 933 to 1,182 iterations. Seed 4 of this run was stopped
+by mistake during its placement and restarted an hour late, and it was still routing at landing
+(819 overused wires at iteration 316), so it is reported as not routed. `flow/seeds_table.py`:
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75 | 53.75 | 71.14 | 63.55 | not routed |
+| lane_sclk[0] | 125 | 136.99 | 138.33 | 140.37 | not routed |
+| lane_sclk[1] | 125 | 138.95 | 136.61 | 135.81 | not routed |
+| lane_sclk[2] | 125 | 127.78 | 127.44 | 116.93 | not routed |
+| lane_sclk[3] | 125 | 116.95 | 135.94 | 139.12 | not routed |
+| rgmii_rxc | 125 | 133.55 | 134.52 | 139.35 | not routed |
+| tx_clk | 125 | 160.85 | 167.06 | 147.32 | not routed |
+| hold violations | 0 | 0 | 0 | 0 | |
+| router2 iterations | | 933 | 979 | 1,182 | 316 |
+| router2 time, s | | 4,262 | 4,334 | 4,531 | |
+| wall time, min | | 101 | 100 | 106 | |
+
+`flow/pnr.sh` stops before ecppack when timing fails, so the three routed configurations were
+packed by hand afterwards (`ecppack --compress`, 1,802,333 to 1,810,417 bytes), and
+`flow/cdc_check.py --pnr` passes on all three: every Gray pointer's skew is at most 0.83 ns
+against its bound of 8 or 13.3 ns. nextpnr listed no hold violation on any of them.
+
+No seed meets every clock. Seed 2 misses only the core clock, by 5 %. Its core path runs from
+lane control's entry register through the sequence and header checks, the drop decision and the
+bank table into the result framer's report take (14.06 ns, 10.98 ns of it routing):
+
+```
+clk-to-q  0.40  0.40 Source core.lanes[3].lane.control.entry_TRELLIS_FF_Q_3.Q
+ routing  2.60  3.00 Net core.lanes[3].lane.former_data[3] (90,75) -> ...
+   setup  0.00 14.06 Source core.lanes[3].lane.control.event_desc_TRELLIS_FF_Q_9.CE
+```
+
+On seeds 1 and 3 the core path starts at the core reset flop, whose synchronous reset reaches
+every lane across the device (18.60 and 15.73 ns into the result framer's counters). The link
+clocks miss only on seeds 1 and 3, each on one lane, on the record FIFO's free count (7.83 to
+8.55 ns):
+
+```
+core.lanes[2].records.wr_free_TRELLIS_FF_Q_2 -> core.lanes[2].records.wr_free_TRELLIS_FF_Q_9  8.55 ns
+```
+
+This netlist predates two fixes of the same paths: the record FIFO's free count from a
+registered read pointer (84761a2, link receiver 162 to 176 MHz out of context against 152 to 160)
+and the registered paths between the lane's units (8b0a541, whole lane 96 to 97 MHz out of
+context against 80 to 83). Neither has been placed in the whole card yet. The next run should
+carry both, and a registered copy of the core reset in each lane, whose fanout limits seeds 1
+and 3.
