@@ -82,6 +82,14 @@ Reset              Clock          Cause                                 Resets
                                   of link ``l`` reporting no clock      ``link_framer``, record FIFO write side
 =================  =============  ====================================  ============================================
 
+Each lane takes ``core_reset`` through a copy of its own
+(``lane_core_reset`` in ``card_core``), which asserts with it and
+releases one core clock later. Its only purpose is timing: the release
+then leaves a flop beside the lane, where a single ``core_reset`` flop had
+to reach all four lanes across the device in one clock. The lane and its
+record FIFO's read side use the copy; everything else in the core domain
+uses ``core_reset``.
+
 Each FIFO also carries the reset of one side over to the other, so both
 sides clear together and the reading side shows nothing until both are out
 of reset. The record FIFO does this with two more ``reset_sync`` chains
