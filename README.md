@@ -118,8 +118,8 @@ its reason.
    reaches 100 MHz alone. The fixes made after that netlist, the registered
    free count of the record FIFO (84761a2) and the registered paths between
    the lane's units (8b0a541, whole lane 96 to 97 MHz out of context
-   against 80 to 83), and a copy of the core reset in each lane (the commit
-   after 06df182) have not been placed in the whole card yet. The whole lane
+   against 80 to 83), and a copy of the core reset in each lane (1fff56e)
+   have not been placed in the whole card yet. The whole lane
    is still under 100 MHz out of context, limited inside lane control's
    training decision and the run former's first merge-stage compare loop.
 3. Area. The card packs to 73,465 LUTs at 8b0a541 against the specification's
