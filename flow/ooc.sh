@@ -8,7 +8,7 @@ out=$4
 seeds=${5:-"1 2 3"}
 mkdir -p "$out"
 
-yosys -q -l "$out/yosys.log" -p "read_verilog -DSYNTHESIS $files; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -q -o $out/stat.txt stat"
+yosys -q -l "$out/yosys.log" -p "read_verilog -DSYNTHESIS $files; hierarchy -top $top; proc; setattr -set keep 1 w:* a:keep %i %ci1 w:* %d; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -q -o $out/stat.txt stat"
 
 for seed in $seeds; do
     nextpnr-ecp5 --85k --package CABGA381 --speed "${SPEED:-8}" --out-of-context \

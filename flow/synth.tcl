@@ -19,6 +19,13 @@ foreach file $files {
     read_verilog -DSYNTHESIS -DBUILD_ID=$build_id $file
 }
 
+# A register declared with keep is a deliberate copy. Its flops get the
+# attribute too, since opt_merge would otherwise fold copies with the same
+# inputs back into one.
+hierarchy -top $top
+proc
+setattr -set keep 1 w:* a:keep %i %ci1 w:* %d
+
 synth_ecp5 -top $top -nowidelut -json $out/$top.json
 tee -q -o $out/$top.stat.txt stat
 check -assert

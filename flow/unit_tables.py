@@ -179,6 +179,9 @@ def synthesize(unit, folder, source, build_id, timeout):
         lines.append(f"setundef -undriven -zero {unit.top}")
 
     lines += [
+        f"hierarchy -top {unit.top}",
+        "proc",
+        "setattr -set keep 1 w:* a:keep %i %ci1 w:* %d",
         f"synth_ecp5 -top {unit.top} -nowidelut -json {folder}/{unit.top}.json",
         f"tee -q -o {folder}/stat.txt stat",
         "check -assert",

@@ -97,7 +97,8 @@ module lane_ctrl #(
 
     // input stage
     reg         entry_valid;
-    reg  [67:0] entry;
+    (* keep *) reg [35:0] entry;
+    (* keep *) reg [63:0] entry_data;
     reg         spare_valid;
     reg  [67:0] spare;
     reg         take;
@@ -117,14 +118,16 @@ module lane_ctrl #(
             spare_valid <= 1'b1;
         end
 
-        if (entry_free)
-            entry <= spare_valid ? spare : {fifo_data[71:68], fifo_data[63:0]};
+        if (entry_free) begin
+            entry      <= spare_valid ? {spare[67:64], spare[31:0]} : {fifo_data[71:68], fifo_data[31:0]};
+            entry_data <= spare_valid ? spare[63:0] : fifo_data[63:0];
+        end
         if (!spare_valid)
             spare <= {fifo_data[71:68], fifo_data[63:0]};
     end
 
     // entry fields
-    wire [3:0]  kind       = entry[67:64];
+    wire [3:0]  kind       = entry[35:32];
     wire [15:0] seq        = entry[31:16];
     wire        is_hello   = entry[15];
     wire        first      = entry[14];
@@ -143,7 +146,9 @@ module lane_ctrl #(
     reg         force_pending;
     reg         enable_last;
     reg  [4:0]  lost_clocks;
+    reg         lost_full;
     reg  [11:0] hello_clocks;
+    reg         hello_full;
     reg  [1:0]  pending;
     reg         hello_seen;
     reg  [7:0]  base;
@@ -171,6 +176,13 @@ module lane_ctrl #(
     // second report of a header that reports twice
     reg         second_valid;
     reg  [63:0] second_desc;
+
+    // reports of the last decision, on their way to the report slot
+    reg         staged_valid;
+    reg         staged_first;
+    reg         staged_second;
+    reg  [63:0] staged_first_desc;
+    reg  [63:0] staged_second_desc;
 
     // The epoch survives a core reset, so a sender can never see an old
     // number come back. Its power-up value comes from the configuration.
@@ -203,10 +215,10 @@ module lane_ctrl #(
 
     // training causes
     wire enable       = lane_control[0];
-    wire report_free  = !event_valid && !second_valid;
-    wire lost_link    = active && lost_clocks == LOST_LIMIT[4:0];
+    wire report_free  = !event_valid && !second_valid && !staged_valid;
+    wire lost_link    = active && lost_full;
     // a sender that rebooted just after we turned active never saw a request
-    wire hello_late   = active && !hello_seen && hello_clocks == HELLO_LIMIT[11:0];
+    wire hello_late   = active && !hello_seen && hello_full;
     wire train_cause  = !clock_present || !enable || force_pending || lost_link || hello_late;
 
     // decisions for this clock
@@ -378,7 +390,9 @@ module lane_ctrl #(
         end
     end
 
-    assign former_data = entry[63:0];
+    // The former reads its own copy of the entry, so the entry register can
+    // sit by the header checks while the copy sits by the former.
+    assign former_data = entry_data;
 
     // next bank table
     reg [1:0]  bank_next [0:1];
@@ -432,7 +446,7 @@ module lane_ctrl #(
     // framer's ready keeps the framer's logic off the credit path, and a
     // credit held back this way comes a clock later.
     wire       unsent_ok  = unsent_datagrams == 6'd0 ||
-                            (unsent_datagrams == 6'd1 && !result_offered && !event_valid);
+                            (unsent_datagrams == 6'd1 && !result_offered && !event_valid && !staged_valid);
     wire       waiting    = pending != 2'd0 || released != 2'd0 || released_skipped != 2'd0;
     wire       grant      = waiting && unsent_ok;
 
@@ -457,7 +471,9 @@ module lane_ctrl #(
             force_pending  <= 1'b0;
             enable_last    <= 1'b1;
             lost_clocks    <= 5'd0;
+            lost_full      <= 1'b0;
             hello_clocks   <= 12'd0;
+            hello_full     <= 1'b0;
             credits        <= 8'd0;
             pending        <= 2'd0;
             hello_seen     <= 1'b0;
@@ -500,15 +516,23 @@ module lane_ctrl #(
                     train_request <= 1'b0;
             end
 
-            if (!active || link_aligned || train)
+            // The full flags are set with the count's last step, which keeps
+            // the counts' compares out of the training decision.
+            if (!active || link_aligned || train) begin
                 lost_clocks <= 5'd0;
-            else if (lost_clocks != LOST_LIMIT[4:0])
+                lost_full   <= 1'b0;
+            end else if (lost_clocks != LOST_LIMIT[4:0]) begin
                 lost_clocks <= lost_clocks + 5'd1;
+                lost_full   <= lost_clocks == LOST_LIMIT[4:0] - 5'd1;
+            end
 
-            if (!active || hello_seen || train)
+            if (!active || hello_seen || train) begin
                 hello_clocks <= 12'd0;
-            else if (hello_clocks != HELLO_LIMIT[11:0])
+                hello_full   <= 1'b0;
+            end else if (hello_clocks != HELLO_LIMIT[11:0]) begin
                 hello_clocks <= hello_clocks + 12'd1;
+                hello_full   <= hello_clocks == HELLO_LIMIT[11:0] - 12'd1;
+            end
 
             if (train) begin
                 active     <= 1'b0;
@@ -646,27 +670,39 @@ module lane_ctrl #(
     assign merge_drop_status = REASON_ECC;
 
     // reports, the lane-restarted record first after a reset
+    // A decision's reports wait a clock in the staged registers before they
+    // reach the report slot, so the header checks drive only their data
+    // inputs and never the slot's enables. A report is decided only while the
+    // slot and the staged registers are empty, so the two never meet.
+    always @(posedge clk) begin
+        if (reset) begin
+            staged_valid  <= 1'b0;
+            staged_first  <= 1'b0;
+            staged_second <= 1'b0;
+        end else begin
+            staged_valid  <= report1 || report2;
+            staged_first  <= report1;
+            staged_second <= report2;
+        end
+        staged_first_desc  <= report1_desc;
+        staged_second_desc <= report2_desc;
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             event_valid  <= 1'b1;
             event_desc   <= {TYPE_RESTARTED, 60'd0};
             second_valid <= 1'b0;
             second_desc  <= 64'd0;
-        end else begin
-            if (event_valid && event_ready) begin
-                event_valid  <= second_valid;
-                event_desc   <= second_desc;
-                second_valid <= 1'b0;
-            end
-            if (report1 && report2) begin
-                event_valid  <= 1'b1;
-                event_desc   <= report1_desc;
-                second_valid <= 1'b1;
-                second_desc  <= report2_desc;
-            end else if (report1 || report2) begin
-                event_valid <= 1'b1;
-                event_desc  <= report1 ? report1_desc : report2_desc;
-            end
+        end else if (staged_valid) begin
+            event_valid  <= 1'b1;
+            event_desc   <= staged_first ? staged_first_desc : staged_second_desc;
+            second_valid <= staged_first && staged_second;
+            second_desc  <= staged_second_desc;
+        end else if (event_valid && event_ready) begin
+            event_valid  <= second_valid;
+            event_desc   <= second_desc;
+            second_valid <= 1'b0;
         end
     end
 

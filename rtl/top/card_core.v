@@ -67,7 +67,7 @@ module card_core (
             // The core reset reaches the lanes through a copy in each lane, so
             // that its release leaves a nearby flop instead of one flop that
             // fans out across the device. It is still asserted at once.
-            reg lane_core_reset;
+            (* keep *) reg lane_core_reset;
 
             always @(posedge core_clk or posedge core_reset)
                 if (core_reset)
