@@ -23,7 +23,7 @@ foreach file $files {
 # attribute too, since opt_merge would otherwise fold copies with the same
 # inputs back into one.
 hierarchy -top $top
-proc
+yosys proc
 setattr -set keep 1 w:* a:keep %i %ci1 w:* %d
 
 synth_ecp5 -top $top -nowidelut -json $out/$top.json

@@ -21,6 +21,7 @@ const
   BROKEN: false;
   BROKEN_RELEASE: false;
   BROKEN_GRANT: false;
+  BROKEN_STAGE: false;
 
 type
   seq_t: 0 .. SEQS;
@@ -107,6 +108,7 @@ var
   block_left: 0 .. 1;
   block_final: boolean;
   empty_due: boolean;
+  staged_valid: boolean;
   event_valid: boolean;
   former_start: boolean;
   former_start_bank: bank_t;
@@ -242,6 +244,7 @@ begin
   undefine block_left;
   undefine block_final;
   empty_due := false;
+  staged_valid := false;
   event_valid := false;
   former_start := false;
   undefine former_start_bank;
@@ -475,7 +478,7 @@ begin
 
   active := state = L_ACTIVE;
   train_cause := !present | force | (active & lost_clocks = LOST_LIMIT);
-  report_free := !event_valid;
+  report_free := !event_valid & !staged_valid;
   in_ready := f_state = F_FILL & !former_start & !former_abort;
   if bank[0] = B_FREE then free_bank := 0; else free_bank := 1; end;
 
@@ -582,13 +585,18 @@ begin
 
   -- queue_count stands for the framer's registered unsent_datagrams, which
   -- does not show a push of this clock yet. With one datagram unsent we
-  -- therefore grant only while neither the fold nor the report slot offers.
+  -- therefore grant only while neither the fold nor the report slot offers,
+  -- and lane_ctrl also waits for a staged report.
   if BROKEN_GRANT then
     grant := pending_sum != 0 &
              queue_count + (merge_reported ? 1 : 0) + (event_taken ? 1 : 0) <= 1;
-  else
+  elsif BROKEN_STAGE then
     grant := pending_sum != 0 &
              (queue_count = 0 | (queue_count = 1 & !result_offered & !event_valid));
+  else
+    grant := pending_sum != 0 &
+             (queue_count = 0 |
+              (queue_count = 1 & !result_offered & !event_valid & !staged_valid));
   end;
   assert !grant | queue_count + pushed <= 1 "credit granted with two datagrams unsent";
   free_next := free_banks() + (merge_reported ? 1 : 0);
@@ -802,6 +810,8 @@ begin
     t_fragment := true;
     next_queue := next_queue + 1;
   end;
+  assert !(staged_valid & event_valid) "staged report meets a full slot";
+  assert !(report & (staged_valid | event_valid)) "two reports in one slot";
   if event_taken then
     event_valid := false;
     next_queue := next_queue + 1;
@@ -809,10 +819,12 @@ begin
   if datagram_done then
     next_queue := next_queue - 1;
   end;
-  if report then
-    assert !event_valid "two reports in one slot";
+
+  -- report stage, then the slot a clock later
+  if staged_valid then
     event_valid := true;
   end;
+  staged_valid := report;
   assert next_queue <= QUEUE_DEPTH "descriptor queue overflow";
   queue_count := next_queue;
 

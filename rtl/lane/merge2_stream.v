@@ -46,8 +46,6 @@ module merge2_stream #(
     wire        a_valid, b_valid;
     wire [63:0] a_head, b_head;
     wire        a_empty, b_empty;
-    wire        b_held;
-    wire [63:0] b_held_data;
 
     // the fill level is not needed, since the queues cannot overflow
     /* verilator lint_off PINCONNECTEMPTY */
@@ -73,8 +71,8 @@ module merge2_stream #(
         .pop(take_b),
         .head_valid(b_valid),
         .head_data(b_head),
-        .held_valid(b_held),
-        .held_data(b_held_data),
+        .held_valid(),
+        .held_data(),
         .stored(),
         .empty(b_empty)
     );
@@ -85,14 +83,13 @@ module merge2_stream #(
 
     wire a_done = a_taken[RUN_BITS] || (in_done && a_empty);
     wire b_done = b_taken[RUN_BITS] || (in_done && b_empty);
-    // B's head is either its register or the entry arriving now. We compare
-    // against both and pick afterwards, to keep the choice off the carry chain.
-    wire a_first_held = a_head <= b_held_data;
-    wire a_first_new  = a_head <= in_data;
-    wire a_first      = b_held ? a_first_held : a_first_new;
+    // B's head is either its register or the entry arriving now, and both
+    // come from flip-flops. We pick it before the compare, so one carry
+    // chain is left and its result meets a single gate before the enables.
+    wire a_first = a_head <= b_head;
 
     // Everything but the compare is settled from registers first, so only
-    // the take itself waits for the two carry chains.
+    // the take itself waits for the carry chain.
     wire a_alone = !a_done && a_valid && b_done;
     wire a_match = !a_done && a_valid && !b_done && b_valid;
     wire b_alone = !b_done && b_valid && a_done;
@@ -106,7 +103,7 @@ module merge2_stream #(
 
     // Start the next pair on the clock the last entry leaves. Only one queue
     // can still be taking then, and it takes without a compare, so we build
-    // the pair end from the alone terms and keep it off the carry chains.
+    // the pair end from the alone terms and keep it off the carry chain.
     wire a_last   = a_taken == RUN - 1;
     wire b_last   = b_taken == RUN - 1;
     wire pair_end = (a_taken[RUN_BITS] && (b_taken[RUN_BITS] || (b_last && b_alone))) ||

@@ -64,7 +64,10 @@ module tb_lane_ctrl;
     reg  [5:0]  reg_addr = 6'd0;
     wire [31:0] reg_rdata;
 
-    lane_ctrl #(.LOST_LIMIT(16)) dut (
+    localparam LOST_LIMIT  = 16;
+    localparam HELLO_LIMIT = 3750;
+
+    lane_ctrl #(.LOST_LIMIT(LOST_LIMIT), .HELLO_LIMIT(HELLO_LIMIT)) dut (
         .clk(clk), .reset(reset),
         .fifo_valid(fifo_valid), .fifo_ready(fifo_ready), .fifo_data(fifo_data),
         .link_aligned(link_aligned), .clock_present(clock_present),
@@ -182,6 +185,49 @@ module tb_lane_ctrl;
             if (dut.open_partition && (former_start || former_abort))
                 fail("partition opened while the former takes a start or abort");
         end
+
+    // staged reports and time-out flags
+    integer staged_clocks = 0;
+    integer staged_pairs = 0;
+    integer lost_full_clocks = 0;
+    integer hello_full_clocks = 0;
+
+    always @(posedge clk)
+        if (!reset) begin
+            if (dut.staged_valid && (dut.event_valid || dut.second_valid))
+                fail("staged report meets an occupied report slot");
+            if (dut.lost_full !== (dut.lost_clocks == LOST_LIMIT))
+                fail("lost_full disagrees with lost_clocks");
+            if (dut.hello_full !== (dut.hello_clocks == HELLO_LIMIT))
+                fail("hello_full disagrees with hello_clocks");
+
+            if (dut.staged_valid)
+                staged_clocks = staged_clocks + 1;
+            if (dut.staged_valid && dut.staged_first && dut.staged_second)
+                staged_pairs = staged_pairs + 1;
+            if (dut.lost_full)
+                lost_full_clocks = lost_full_clocks + 1;
+            if (dut.hello_full)
+                hello_full_clocks = hello_full_clocks + 1;
+        end
+
+    // length of the last active period in clocks
+    integer active_run = 0;
+    integer last_active_run = 0;
+
+    always @(posedge clk)
+        if (lane_active) begin
+            active_run = active_run + 1;
+        end else if (active_run != 0) begin
+            last_active_run = active_run;
+            active_run = 0;
+        end
+
+    // The gatherer stalls the report slot at random while this is set.
+    reg event_stalls = 1'b0;
+
+    always @(posedge clk)
+        event_ready <= !event_stalls || $urandom % 4 == 0;
 
     // The oversize check leans on every earlier block of a partition holding
     // 64 records. Wherever a later block of the partition in progress is
@@ -415,7 +461,7 @@ module tb_lane_ctrl;
             n = 0;
             while ((fifo_head != fifo_tail || dut.entry_valid || dut.spare_valid || former_start || former_abort ||
                     merge_busy || m_report != 0 || f_state != F_IDLE || part_done ||
-                    event_valid || dut.second_valid || dut.full_waiting || dut.merge_start ||
+                    event_valid || dut.second_valid || dut.staged_valid || dut.full_waiting || dut.merge_start ||
                     dut.merge_running || dut.empty_due || dut.released != 2'd0) && n < 50000) begin
                 @(negedge clk);
                 n = n + 1;
@@ -837,10 +883,83 @@ module tb_lane_ctrl;
         if (grants_with_one == 0)
             fail("no credit was granted with one datagram unsent");
 
+        // aligned low one clock short of the limit, then for the limit
+        @(negedge clk);
+        link_aligned = 1'b0;
+        repeat (LOST_LIMIT - 1)
+            @(negedge clk);
+        link_aligned = 1'b1;
+        clocks(40);
+        expect_value("state after aligned low one clock short", link_state, 1);
+        expect_value("request after aligned low one clock short", train_request, 0);
+        @(negedge clk);
+        link_aligned = 1'b0;
+        i = 0;
+        while (lane_active && i < 100) begin
+            @(posedge clk) #1;
+            i = i + 1;
+        end
+        // the lane leaves active in the clock after the last low sample
+        expect_value("clocks from aligned low to training", i, LOST_LIMIT + 1);
+        expect_value("request after the lost-link time-out", train_request, 1);
+
+        // a hello just in time, then none at all
+        align();
+        clocks(HELLO_LIMIT - 20);
+        hello(16'd912, 1'b0);
+        clocks(100);
+        expect_value("state after a late hello", link_state, 1);
+        lane_control[1] = 1'b1;
+        clocks(1);
+        lane_control[1] = 1'b0;
+        clocks(10);
+        align();
+        i = 0;
+        while (lane_active && i < HELLO_LIMIT + 100) begin
+            @(posedge clk) #1;
+            i = i + 1;
+        end
+        clocks(1);
+        expect_value("clocks active without a hello", last_active_run, HELLO_LIMIT + 1);
+        expect_value("request after the hello time-out", train_request, 1);
+        expect_no_more_events();
+
+        // Reports of neighbouring entries, and two reports of one header,
+        // while the gatherer stalls the slot.
+        event_stalls = 1'b1;
+        align();
+        hello(16'd915, 1'b0);
+        block(16'd916, 1'b1, 1'b0, 6'd0, 7'd64);
+        wait_credits(3);
+        block(16'd916, 1'b0, 1'b1, 6'd1, 7'd5);
+        expect_idle(8'd4);
+        expect_event(4'd2, 4'd8, 16'd912, 16'd914);
+        expect_event(4'd2, 4'd8, 16'd915, 16'd915);
+        expect_value("result number", reported_seq[(results_reported - 1) % 256], 916);
+
+        block(16'd918, 1'b1, 1'b1, 6'd0, 7'd1);
+        drain();
+        expect_value("state after a final block without credit", link_state, 0);
+        expect_event(4'd2, 4'd8, 16'd917, 16'd917);
+        expect_event(4'd2, 4'd6, 16'd918, 16'd918);
+        align();
+        hello(16'd919, 1'b0);
+        expect_idle(8'd2);
+        event_stalls = 1'b0;
+        expect_no_more_events();
+
+        // the checks above must have seen their cases
+        if (staged_pairs == 0)
+            fail("no header staged two reports");
+        if (lost_full_clocks == 0 || hello_full_clocks == 0)
+            fail("a time-out flag was never set");
+
         if (failures != 0)
             $fatal(1, "FAIL lane_ctrl: %0d failures", failures);
         $display("PASS lane_ctrl: %0d reports checked, %0d partitions merged, %0d credits checked (%0d with one datagram unsent), %0d oversize checks",
                  checked, results_reported, grants_checked, grants_with_one, oversize_checks);
+        $display("  %0d clocks with a staged report (%0d with two), %0d with lost_full, %0d with hello_full",
+                 staged_clocks, staged_pairs, lost_full_clocks, hello_full_clocks);
         $finish;
     end
 
