@@ -305,8 +305,8 @@ The count rises by one for every bank released, whether its partition was
 merged or dropped, once the datagram condition holds. Releases that wait
 for the condition are granted one a clock while it holds. A credit is
 granted when no datagram is unsent, or when one is and the lane offers
-neither a result nor a report in that clock, so a fragment or report
-queued in the clock of the grant is never missed.
+neither a result nor a report in that clock and has no report staged, so a
+fragment or report queued in the clock of the grant is never missed.
 
 The datagram condition counts descriptors, not results. Every descriptor
 that the lane has pushed and the gatherer has not finished counts as one
@@ -917,13 +917,18 @@ Two Murphi models check the link protocol and the lane's bank and credit
 pipeline. ``make -C formal model`` runs both with rumur, and both end
 without an error. ``make -C formal model-broken`` runs each model once for
 every fault switch in it and fails unless every run ends on a
-counterexample. Both models have a switch with which a new epoch misses
-the bank that the final datagram of the same clock frees. The lane
-pipeline has two more. With ``BROKEN_RELEASE`` a release made in the first
-clock of an epoch still reaches the pending credits, although the new count
-already holds its bank. ``BROKEN_GRANT`` brings back the earlier grant
-rule, which added the clock's final datagram and taken report to the unsent
-count but missed a full fragment closed in the clock of the grant.
+counterexample, except for the switches listed as holding, whose runs must
+end without an error. Both models have a switch with which a new epoch
+misses the bank that the final datagram of the same clock frees. The lane
+pipeline has three more. With ``BROKEN_RELEASE`` a release made in the
+first clock of an epoch still reaches the pending credits, although the new
+count already holds its bank. ``BROKEN_GRANT`` brings back the earlier
+grant rule, which added the clock's final datagram and taken report to the
+unsent count but missed a full fragment closed in the clock of the grant.
+``BROKEN_STAGE`` grants without looking at a staged report, and it holds.
+A staged report is pushed no earlier than the next clock, and there
+``event_valid`` already holds a grant back, so the staged term of the
+grant rule is conservative only.
 
 ``formal/link_protocol.m`` works at the level of messages. It holds the
 sender and its view of the status word, the link and the record FIFO, lane
@@ -942,7 +947,7 @@ control decides only on the entry register. A clock loss empties the FIFO
 but leaves the lane's two registers as they are. The model keeps the bank
 table, the partition in progress, the expected number, the credit count,
 the pending credits, the two registers that bring releases to the pending
-count a clock later, and the report slot. Start and abort reach the run
+count a clock later, the staged reports and the report slot. Start and abort reach the run
 former a clock after their cause, and the former follows the next-state
 rules of ``run_former``, including the writes that it holds back in a
 clock with start or abort. The merge start waits for ``part_done`` and for
@@ -957,8 +962,8 @@ choice says whether the fold offers a result or its end beat in that clock
 (``result_offered``, the fold's ``res_valid``). The framer queues a results
 datagram only from an offered beat, but it need not take an offer. The
 grant then follows ``lane_ctrl`` exactly. A credit is granted when a
-release waits and either no datagram is unsent, or one is and neither
-``result_offered`` nor ``event_valid`` is high. The unsent count is the
+release waits and either no datagram is unsent, or one is, neither
+``result_offered`` nor ``event_valid`` is high and no report is staged. The unsent count is the
 framer's registered ``unsent_datagrams``, which shows a push one clock
 later.
 
@@ -980,14 +985,15 @@ The lane pipeline model checks the following:
 Model               Size                                                States      Time
 ==================  ==================================================  ==========  =====
 link_protocol       4 sequence numbers, 3 faults, epochs modulo 4       2,425,367   47 s
-lane_pipeline       3 partitions, 2 faults, 3 entries of FIFO memory    2,248,838   227 s
+lane_pipeline       3 partitions, 2 faults, 3 entries of FIFO memory    2,276,882   250 s
 ==================  ==================================================  ==========  =====
 
 Both ran with two threads. Rumur's deadlock check is off, because an idle
 step (the status word, the gatherer) is enabled in every state. Liveness
 properties do that job instead: every number is accounted for, and every
 partition leaves the lane. The lane pipeline explores its states in about
-80 s and spends the rest on its liveness proof. With the earlier grant
+90 s and spends the rest on its liveness proof. The staged reports added
+about 1.2 % to its states (2,248,838 without them). With the earlier grant
 rule and no offer choice the model had 2,242,537 states and fired
 9,529,162 rules, so the choice costs few states but about 17 % more rules.
 
@@ -1002,6 +1008,7 @@ link_protocol, ``BROKEN``           credits match free banks                   1
 lane_pipeline, ``BROKEN``           credits match free banks                   286,629   69
 lane_pipeline, ``BROKEN_RELEASE``   credits match free banks                   247,048   67
 lane_pipeline, ``BROKEN_GRANT``     credit granted with two datagrams unsent   263,253   50
+lane_pipeline, ``BROKEN_STAGE``     none, the run ends without an error        2,248,537
 ==================================  =========================================  ========  ======
 
 The ``BROKEN_GRANT`` traces of two runs began differently but ended in the

@@ -337,8 +337,9 @@ clocks, 50 us, from going active to the hello). ``train_request`` rises on
 any cause of training and whenever the link clock is absent, and stays high for at least 15 core clocks with the
 link clock present, then until ``link_aligned`` is low, so a request made
 while the link domain is held in reset is not lost. A credit is granted when a
-released bank waits and either ``unsent_datagrams`` is zero, or it is one
-and neither ``result_offered`` nor ``event_valid`` is high. The framer
+released bank waits and either ``unsent_datagrams`` is zero, or it is one,
+neither ``result_offered`` nor ``event_valid`` is high and no report is
+staged. The framer
 pushes at most one descriptor a clock, and only in a clock where one of
 the two is high, so a descriptor pushed in the clock of the grant is always
 counted, whether it is a final fragment, a full fragment or a report. We
@@ -350,7 +351,13 @@ The lane reads the FIFO through a registered entry and a spare, so
 ``fifo_ready`` is high exactly while the spare is empty, and decisions are
 taken one clock after the FIFO shows an entry. ``former_start``,
 ``former_start_bank`` and ``former_abort`` are registered, so the former
-sees them one clock after the header or event that causes them. A bank
+sees them one clock after the header or event that causes them. The
+reports of a decision wait one clock in staged registers and reach
+``event_valid`` in the clock after that, so the framer sees a report two
+clocks after the entry that causes it. A decision that may report waits
+while a report is staged or in the slot. The lost-clock and hello limits
+are kept as flags set with their count's last step, so the training
+decision reads no counter. A bank
 released by a drop or by its final datagram is free in the bank table at
 once but joins the pending credits a clock later, so its credit comes at
 the earliest in the clock after the release. The counters take their

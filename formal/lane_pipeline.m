@@ -18,6 +18,11 @@ const
   -- BROKEN_GRANT brings back the earlier grant rule, which added only the
   -- clock's final datagram and taken report to the unsent count and so
   -- missed a full fragment closed in the clock of the grant.
+  -- BROKEN_STAGE leaves !staged_valid out of the grant, and no property
+  -- catches it. A staged report is pushed no earlier than the next clock,
+  -- when event_valid already holds the grant back, so a grant beside a
+  -- staged report never shares a clock with its push. The term is only
+  -- conservative, and the Makefile lists this switch under HOLDS.
   BROKEN: false;
   BROKEN_RELEASE: false;
   BROKEN_GRANT: false;
@@ -477,6 +482,7 @@ begin
   -- decisions, all from the registers of this clock
 
   active := state = L_ACTIVE;
+  -- lane_ctrl keeps this compare in lost_full, set with the count's last step
   train_cause := !present | force | (active & lost_clocks = LOST_LIMIT);
   report_free := !event_valid & !staged_valid;
   in_ready := f_state = F_FILL & !former_start & !former_abort;
