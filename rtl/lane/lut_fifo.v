@@ -57,12 +57,9 @@ module lut_fifo #(
         if (push)
             memory[write_pointer[ADDR-1:0]] <= push_data;
 
-    // An advance with no stored entry can only be a direct load, so the
-    // data select comes from the pointers alone and the pop reaches only
-    // the enables.
     always @(posedge clk) begin
         if (advance)
-            held_data <= (BYPASS != 0 && none) ? push_data : memory[read_pointer[ADDR-1:0]];
+            held_data <= direct ? push_data : memory[read_pointer[ADDR-1:0]];
 
         if (clear) begin
             write_pointer <= {(ADDR + 1){1'b0}};

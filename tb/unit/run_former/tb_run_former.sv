@@ -208,14 +208,21 @@ module tb_run_former;
 
     // Nothing leaves in the clock of a start or abort during a fill, and no
     // merge queue takes more than its run besides the head.
+    wire [2:0] stored_0a = dut.merges[0].merge.write_a - dut.merges[0].merge.read_a;
+    wire [2:0] stored_0b = dut.merges[0].merge.write_b - dut.merges[0].merge.read_b;
+    wire [3:0] stored_1a = dut.merges[1].merge.write_a - dut.merges[1].merge.read_a;
+    wire [3:0] stored_1b = dut.merges[1].merge.write_b - dut.merges[1].merge.read_b;
+    wire [4:0] stored_2a = dut.merges[2].merge.write_a - dut.merges[2].merge.read_a;
+    wire [4:0] stored_2b = dut.merges[2].merge.write_b - dut.merges[2].merge.read_b;
+    wire [5:0] stored_3a = dut.merges[3].merge.write_a - dut.merges[3].merge.read_a;
+    wire [5:0] stored_3b = dut.merges[3].merge.write_b - dut.merges[3].merge.read_b;
+
     always @(posedge clk)
         if (!reset) begin
             if (dut.state == 2'd1 && (start || abort) && (wr_en || run_done))
                 fail("write or run report in the clock of a start or abort");
-            if (int'(dut.merges[0].merge.queue_a.stored) > 4 || int'(dut.merges[0].merge.queue_b.stored) > 4 ||
-                int'(dut.merges[1].merge.queue_a.stored) > 8 || int'(dut.merges[1].merge.queue_b.stored) > 8 ||
-                int'(dut.merges[2].merge.queue_a.stored) > 16 || int'(dut.merges[2].merge.queue_b.stored) > 16 ||
-                int'(dut.merges[3].merge.queue_a.stored) > 32 || int'(dut.merges[3].merge.queue_b.stored) > 32)
+            if (stored_0a > 4 || stored_0b > 4 || stored_1a > 8 || stored_1b > 8 ||
+                stored_2a > 16 || stored_2b > 16 || stored_3a > 32 || stored_3b > 32)
                 fail("merge queue beyond one run");
         end
 
