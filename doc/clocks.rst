@@ -82,13 +82,11 @@ Reset              Clock          Cause                                 Resets
                                   of link ``l`` reporting no clock      ``link_framer``, record FIFO write side
 =================  =============  ====================================  ============================================
 
-Each lane takes ``core_reset`` through a copy of its own
-(``lane_core_reset`` in ``card_core``), which asserts with it and
-releases one core clock later. Its only purpose is timing: the release
-then leaves a flop beside the lane, where a single ``core_reset`` flop had
-to reach all four lanes across the device in one clock. The lane and its
-record FIFO's read side use the copy; everything else in the core domain
-uses ``core_reset``.
+Every lane takes ``core_reset`` from the one flop that makes it, so its
+release must reach all four lanes across the device in one core clock.
+A copy of the reset in each lane was tried for that path and withdrawn
+after all four seeds of the run that carried it stalled in nextpnr's
+strict legalisation (``runs/10-pnr-staged.md``).
 
 Each FIFO also carries the reset of one side over to the other, so both
 sides clear together and the reading side shows nothing until both are out

@@ -66,7 +66,7 @@ timeout_us=$3
 # parallel and each compiler run within memory.
 TB=$ROOT/tb/top
 start=$(date +%s)
-if ! verilator --binary --timing -O3 --threads "$THREADS" -j "$THREADS" --output-groups 16 -DNO_INCLUDES \
+if ! verilator --binary --timing -O3 --threads "$THREADS" -j "$THREADS" --output-groups 16 -DNO_INCLUDES -DNETLIST \
         -Wno-fatal -Wno-lint -Wno-style --top-module tb_top -Mdir "$BUILD/obj" -o tb_top \
         "$TB/tb_pkg.sv" "$TB/sender_engine.sv" "$TB/link_sender.sv" "$TB/scoreboard.sv" \
         "$TB/gmii_host.sv" "$TB/rgmii_phy.sv" "$TB/card_standin.sv" "$TB/tb_top.sv" \

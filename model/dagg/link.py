@@ -158,7 +158,7 @@ OP_PARTITION = 6
 BLOCK_FIRST = 1
 BLOCK_LAST = 2
 
-FAULT_KINDS = ("crc", "header", "sync", "framing", "clock", "gap", "restart")
+FAULT_KINDS = ("crc", "header", "sync", "framing", "clock", "gap", "restart", "short")
 
 # Idle words ahead of a block 0 that loses its clock (2 us at 8 ns a word).
 CLOCK_STOP_LEAD_WORDS = 250
@@ -195,6 +195,17 @@ def partition_entries(partition, settle_words=2000):
         words = list(words)
         hold = False
         split = None
+
+        # A short block keeps its place but sends fewer than 64 records, so
+        # the card must drop the partition at that header.
+        short = [f for f in here if f[0] == "short"]
+        if short:
+            count = short[0][2]
+            if index == len(blocks) - 1 or not 0 <= count < RECORDS_PER_BLOCK:
+                raise ValueError(f"short fault {short[0]!r} needs a block before the last and 0 to 63 records")
+            start = index * RECORDS_PER_BLOCK
+            words = data_block(seq, index, index == 0, False, records[start:start + count])
+
         for fault in here:
             kind = fault[0]
             if kind == "crc":

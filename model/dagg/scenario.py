@@ -184,7 +184,7 @@ class Scenario:
 
     DEFAULT_PARTITIONS = {
         "smoke": 10, "merge_cases": 10, "r9": 8, "dense": 2, "groups_r7": 2,
-        "crc_errors": 12, "missed_sync": 10, "link_loss": 8, "sender_restart": 8,
+        "crc_errors": 12, "short_first": 10, "missed_sync": 10, "link_loss": 8, "sender_restart": 8,
         "oversize": 4, "faults": 24, "rate": 8, "unequal": 8, "latency": 8, "minimum": 8,
         "reboot_active": 6, "double_clock": 8, "force_training": 6,
     }
@@ -305,6 +305,8 @@ def _fault_plan(scenario, rng, faults, size_range=(260, 450)):
                  "before": -1, "after": blocks}[fault[1]]
         if kind == "clock":
             plan.append(("random", size, ((kind, where, 60, CLOCK_STOP_WORDS),)))
+        elif kind == "short":
+            plan.append(("random", size, ((kind, where, rng.randint(0, 63)),)))
         else:
             plan.append(("random", size, ((kind, where),)))
     return plan
@@ -315,6 +317,13 @@ def _plan_crc_errors(scenario, lane, rng):
               ("header", "first"), ("header", "middle"), ("gap", "middle")]
     faults = faults[lane % len(faults):] + faults[:lane % len(faults)]
     return _fault_plan(scenario, rng, faults)
+
+
+def _plan_short_first(scenario, lane, rng):
+    # A first block of fewer than 64 records that is not the last is dropped
+    # before it takes a bank, and the clean partition after it needs the
+    # credit that the drop gives back.
+    return _fault_plan(scenario, rng, [("short", "first")])
 
 
 def _plan_missed_sync(scenario, lane, rng):
@@ -411,6 +420,7 @@ SCENARIOS = {
     "dense": _plan_dense,
     "groups_r7": _plan_groups_r7,
     "crc_errors": _plan_crc_errors,
+    "short_first": _plan_short_first,
     "missed_sync": _plan_missed_sync,
     "link_loss": _plan_link_loss,
     "sender_restart": _plan_sender_restart,
@@ -448,6 +458,8 @@ def partition_outcome(partition):
         if kind == "gap":
             # a vanished first block leaves the next block with no partition in progress
             return REASON_NO_HEADER if block == 0 else REASON_INDEX_GAP
+        if kind == "short":
+            return REASON_INDEX_GAP
         if kind == "restart" and 0 <= block < blocks - 1:
             return REASON_FRAMING
     if len_records(partition) > MAX_RECORDS:

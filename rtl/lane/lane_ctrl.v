@@ -238,6 +238,7 @@ module lane_ctrl #(
     reg  [63:0] report2_desc;
     reg  [15:0] report2_numbers;
     reg  [15:0] skipped;
+    reg         refund;
 
     always @(*) begin
         take            = 1'b0;
@@ -257,6 +258,7 @@ module lane_ctrl #(
         report2_desc    = 64'd0;
         report2_numbers = 16'd0;
         skipped         = 16'd0;
+        refund          = 1'b0;
 
         former_valid = 1'b0;
         former_last  = 1'b0;
@@ -347,10 +349,13 @@ module lane_ctrl #(
                         report2_numbers = 16'd1;
                         train           = 1'b1;
                     end else if (!last && count != 7'd64) begin
+                        // dropped before it takes a bank, so its credit
+                        // returns as if the bank had been released
                         report2         = 1'b1;
                         report2_desc    = drop_desc(seq, seq, REASON_GAP);
                         report2_numbers = 16'd1;
                         skip_rest       = 1'b1;
+                        refund          = 1'b1;
                     end else begin
                         open_partition = 1'b1;
                     end
@@ -426,7 +431,7 @@ module lane_ctrl #(
             released         <= 2'd0;
             released_skipped <= 2'd0;
         end else begin
-            released         <= {1'b0, merge_reported} + {1'b0, drop};
+            released         <= {1'b0, merge_reported} + {1'b0, drop || refund};
             released_skipped <= skipped > 16'd2 ? 2'd2 : skipped[1:0];
         end
     end
@@ -517,8 +522,10 @@ module lane_ctrl #(
             end
 
             // The full flags are set with the count's last step, which keeps
-            // the counts' compares out of the training decision.
-            if (!active || link_aligned || train) begin
+            // the counts' compares out of the training decision. A training
+            // clears both counts a clock later through active, which the
+            // time-outs wait for anyway, so the decision reaches neither.
+            if (!active || link_aligned) begin
                 lost_clocks <= 5'd0;
                 lost_full   <= 1'b0;
             end else if (lost_clocks != LOST_LIMIT[4:0]) begin
@@ -526,7 +533,7 @@ module lane_ctrl #(
                 lost_full   <= lost_clocks == LOST_LIMIT[4:0] - 5'd1;
             end
 
-            if (!active || hello_seen || train) begin
+            if (!active || hello_seen) begin
                 hello_clocks <= 12'd0;
                 hello_full   <= 1'b0;
             end else if (hello_clocks != HELLO_LIMIT[11:0]) begin

@@ -64,17 +64,6 @@ module card_core (
         for (index = 0; index < 4; index = index + 1) begin : lanes
             wire sclk = lane_sclk[index];
 
-            // The core reset reaches the lanes through a copy in each lane, so
-            // that its release leaves a nearby flop instead of one flop that
-            // fans out across the device. It is still asserted at once.
-            (* keep *) reg lane_core_reset;
-
-            always @(posedge core_clk or posedge core_reset)
-                if (core_reset)
-                    lane_core_reset <= 1'b1;
-                else
-                    lane_core_reset <= 1'b0;
-
             // link clock presence, and the link domain held in reset without it
             wire present;
 
@@ -126,7 +115,7 @@ module card_core (
                 .wr_rollback(fifo_rollback),
                 .wr_free(fifo_free),
                 .rd_clk(core_clk),
-                .rd_reset(lane_core_reset),
+                .rd_reset(core_reset),
                 .rd_valid(fifo_valid),
                 .rd_ready(fifo_ready),
                 .rd_data(fifo_data)
@@ -137,7 +126,7 @@ module card_core (
 
             lane #(.LANE(index)) lane (
                 .clk(core_clk),
-                .rst(lane_core_reset),
+                .rst(core_reset),
                 .fifo_valid(fifo_valid),
                 .fifo_ready(fifo_ready),
                 .fifo_data(fifo_data),

@@ -11,7 +11,7 @@ SIM=${SIM:-both}
 ICARUS_TESTS=${ICARUS_TESTS:-t_smoke t_registers}
 PYTHON=${PYTHON:-python3}
 
-ALL_TESTS="t_smoke t_merge_cases t_r9 t_dense t_groups_r7 t_crc_errors t_missed_sync t_link_loss t_sender_restart t_resets t_registers t_core_reset_before_hello t_reboot_after_active t_double_clock_stop t_force_training_twice t_flash t_host_requests t_counter_collision t_result_enable_pause t_core_reset_in_datagram t_force_training_in_partition t_flash_collisions"
+ALL_TESTS="t_smoke t_merge_cases t_r9 t_dense t_groups_r7 t_crc_errors t_short_first_block t_missed_sync t_link_loss t_sender_restart t_resets t_registers t_core_reset_before_hello t_reboot_after_active t_double_clock_stop t_force_training_twice t_flash t_host_requests t_counter_collision t_result_enable_pause t_core_reset_in_datagram t_force_training_in_partition t_flash_collisions"
 TESTS=${*:-tb_models tb_loopback $ALL_TESTS}
 
 TB=$ROOT/tb/top
@@ -74,6 +74,7 @@ scenario_of() {
         t_dense) echo "dense 1 1500" ;;
         t_groups_r7) echo "groups_r7 2 800" ;;
         t_crc_errors) echo "crc_errors 12 800" ;;
+        t_short_first_block) echo "short_first 10 800" ;;
         t_missed_sync) echo "missed_sync 10 800" ;;
         t_link_loss) echo "link_loss 8 800" ;;
         t_sender_restart) echo "sender_restart 8 800" ;;

@@ -56,6 +56,14 @@ module tb_top;
     pullup (mdio);
     pullup (flash_miso);
 
+    // Internal probes exist only in the RTL of the card, not in the card's
+    // stand-in nor in the synthesized netlist.
+`ifndef LOOPBACK
+`ifndef NETLIST
+`define PROBES
+`endif
+`endif
+
 `ifdef LOOPBACK
     card_standin dut (
 `else
@@ -1073,7 +1081,7 @@ module tb_top;
     logic [31:0] counter_seen [$];
 
     task automatic probe_records_counter();
-`ifndef LOOPBACK
+`ifdef PROBES
         forever begin
             @(negedge dut.core_clk);
             if (dut.core.lanes[0].lane.control.reg_req === 1'b1 &&
@@ -1176,7 +1184,7 @@ module tb_top;
     int result_pause_queued = 0;
 
     task automatic probe_queued_descriptors(input real end_time);
-`ifndef LOOPBACK
+`ifdef PROBES
         while ($realtime < end_time) begin
             @(negedge dut.core_clk);
             if (dut.core.desc_valid !== 4'h0)
@@ -1227,7 +1235,7 @@ module tb_top;
                  after_answer, result_pause_queued);
         if (after_answer > 1)
             fail($sformatf("%0d datagrams left after RESULT_ENABLE was cleared, at most 1 may", after_answer));
-`ifndef LOOPBACK
+`ifdef PROBES
         if (result_pause_queued == 0)
             fail("no lane had a datagram queued while RESULT_ENABLE was clear");
 `endif
@@ -1334,7 +1342,7 @@ module tb_top;
     bit force_seen = 1'b0;
 
     task automatic probe_force_pending();
-`ifndef LOOPBACK
+`ifdef PROBES
         forever begin
             @(negedge dut.core_clk);
             if (dut.core.lanes[0].lane.control.force_pending === 1'b1 && !force_seen) begin
@@ -1384,7 +1392,7 @@ module tb_top;
         wait_lane_active(0, 300.0, active_at);
         wait_for_reports();
 
-`ifndef LOOPBACK
+`ifdef PROBES
         if (!force_seen || !force_filling)
             fail("lane 0 was not filling a partition when the force training arrived");
         if (!force_merging)
@@ -1526,6 +1534,30 @@ module tb_top;
         check_register(FLASH_STATUS, 32'h2, "FLASH_STATUS after the erase with RELOAD");
     endtask
 
+    // Partitions dropped at their first header give their credits back, so
+    // every sender ends two credits ahead of the partitions it started, still
+    // in the epoch of its first hello.
+    task automatic check_sender_credits(input int l, input int credits, input int started, input int hellos,
+                                        input int trainings);
+        $display("lane %0d: credit count %0d after %0d partitions in the epoch", l, credits, started);
+        if (hellos != 1 || trainings != 0)
+            fail($sformatf("lane %0d trained again (%0d hellos, %0d trainings)", l, hellos, trainings));
+        if (credits != ((started + 2) & 8'hFF))
+            fail($sformatf("lane %0d ends with credit count %0d, expected %0d", l, credits, (started + 2) & 8'hFF));
+    endtask
+
+    task automatic test_short_first_block();
+        wait_for_reports();
+        check_sender_credits(0, links[0].sender.engine.credits, links[0].sender.engine.started,
+                             links[0].sender.engine.hellos, links[0].sender.engine.trainings);
+        check_sender_credits(1, links[1].sender.engine.credits, links[1].sender.engine.started,
+                             links[1].sender.engine.hellos, links[1].sender.engine.trainings);
+        check_sender_credits(2, links[2].sender.engine.credits, links[2].sender.engine.started,
+                             links[2].sender.engine.hellos, links[2].sender.engine.trainings);
+        check_sender_credits(3, links[3].sender.engine.credits, links[3].sender.engine.started,
+                             links[3].sender.engine.hellos, links[3].sender.engine.trainings);
+    endtask
+
     function automatic bit traffic_test(input string name);
         return name == "t_smoke" || name == "t_merge_cases" || name == "t_r9" || name == "t_dense" ||
                name == "t_groups_r7" || name == "t_crc_errors" || name == "t_missed_sync" ||
@@ -1575,6 +1607,8 @@ module tb_top;
             test_core_reset_in_datagram();
         else if (test_name == "t_force_training_in_partition")
             test_force_training_in_partition();
+        else if (test_name == "t_short_first_block")
+            test_short_first_block();
         else if (test_name == "t_flash_collisions") begin
             test_flash_collisions();
             wait_for_reports();

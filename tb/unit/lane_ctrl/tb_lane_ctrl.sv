@@ -571,7 +571,55 @@ module tb_lane_ctrl;
         end
     endtask
 
+    // force training and start an epoch whose hello carries the given number
+    task automatic fresh_epoch(input [15:0] next);
+        begin
+            lane_control[1] = 1'b1;
+            clocks(1);
+            lane_control[1] = 1'b0;
+            clocks(10);
+            align();
+            hello(next, 1'b0);
+            clocks(5);
+            expect_value("credits at a fresh epoch", credits, 2);
+        end
+    endtask
+
+    // A partition dropped at its first header returns its credit like a
+    // released bank. Counted from the FIFO that takes three clocks (entry
+    // register, pending count, grant), and a skipped number released beside
+    // it is granted a clock later. We allow twice that.
+    localparam REFUND_CLOCKS = 8;
+    integer    refund_clocks = 0;
+
+    task automatic expect_refund(input [7:0] wanted);
+        integer n;
+        begin
+            n = 0;
+            while (credits != wanted && n < REFUND_CLOCKS) begin
+                @(posedge clk) #1;
+                n = n + 1;
+            end
+            if (credits != wanted) begin
+                $display("  credits %0d after %0d clocks, wanted %0d", credits, n, wanted);
+                fail("credit of a dropped first block not returned");
+            end
+            if (n > refund_clocks)
+                refund_clocks = n;
+        end
+    endtask
+
+    // former starts, so a dropped first block is seen to open nothing
+    integer starts_seen = 0;
+
+    always @(posedge clk)
+        if (former_start)
+            starts_seen = starts_seen + 1;
+
     reg [31:0] value;
+    reg [31:0] drops_before;
+    integer    records_before;
+    integer    starts_before;
     reg [5:0]  epoch_before;
     integer    results_before;
     integer    i;
@@ -948,6 +996,84 @@ module tb_lane_ctrl;
         event_stalls = 1'b0;
         expect_no_more_events();
 
+        // A first block that is not the last and holds fewer than 64 records
+        // is dropped before it takes a bank. Its number is reported alone
+        // and its credit comes back, so the count runs two ahead of the
+        // partitions started, as before the block.
+        partition(16'd919, 0, 10);
+        expect_idle(8'd3);
+        read_register(6'h0A, drops_before);
+        records_before = records_seen;
+        starts_before = starts_seen;
+        block(16'd920, 1'b1, 1'b0, 6'd0, 7'd5);
+        expect_refund(8'd4);
+        block(16'd920, 1'b0, 1'b1, 6'd1, 7'd3);
+        expect_idle(8'd4);
+        expect_value("state after a short first block", link_state, 1);
+        expect_event(4'd2, 4'd2, 16'd920, 16'd920);
+        expect_no_more_events();
+        expect_value("records taken from a short first block", records_seen, records_before);
+        expect_value("former starts for a short first block", starts_seen, starts_before);
+        read_register(6'h0A, value);
+        expect_value("DROPS for a short first block", value - drops_before, 1);
+
+        results_before = results_reported;
+        partition(16'd921, 2, 70);
+        expect_idle(8'd5);
+        expect_value("results after a short first block", results_reported, results_before + 1);
+        expect_value("result number", reported_seq[(results_reported - 1) % 256], 921);
+        expect_no_more_events();
+
+        // The same header one number ahead. The skipped number and the
+        // dropped block each return a credit.
+        fresh_epoch(16'd922);
+        read_register(6'h0A, drops_before);
+        records_before = records_seen;
+        starts_before = starts_seen;
+        block(16'd923, 1'b1, 1'b0, 6'd0, 7'd63);
+        expect_refund(8'd4);
+        block(16'd923, 1'b0, 1'b0, 6'd1, 7'd64);
+        block(16'd923, 1'b0, 1'b1, 6'd2, 7'd20);
+        expect_idle(8'd4);
+        expect_value("state after a short first block ahead", link_state, 1);
+        expect_event(4'd2, 4'd8, 16'd922, 16'd922);
+        expect_event(4'd2, 4'd2, 16'd923, 16'd923);
+        expect_no_more_events();
+        expect_value("records taken from a short first block ahead", records_seen, records_before);
+        expect_value("former starts for a short first block ahead", starts_seen, starts_before);
+        read_register(6'h0A, value);
+        expect_value("DROPS for a short first block ahead", value - drops_before, 2);
+
+        results_before = results_reported;
+        partition(16'd924, 2, 64);
+        expect_idle(8'd5);
+        expect_value("results after a short first block ahead", results_reported, results_before + 1);
+        expect_value("result number", reported_seq[(results_reported - 1) % 256], 924);
+        expect_no_more_events();
+
+        // An empty first block with one datagram already unsent. Its report
+        // makes two, so the credit waits for the gatherer like any other.
+        fresh_epoch(16'd925);
+        wait_gatherer();
+        gather_hold = 1'b1;
+        partition(16'd925, 0, 10);
+        expect_idle(8'd3);
+        block(16'd926, 1'b1, 1'b0, 6'd0, 7'd0);
+        block(16'd926, 1'b0, 1'b1, 6'd1, 7'd0);
+        drain();
+        expect_value("unsent datagrams behind a short first block", unsent, 2);
+        expect_value("credits while its report is unsent", credits, 3);
+        gather_hold = 1'b0;
+        wait_gatherer();
+        expect_idle(8'd4);
+        expect_event(4'd2, 4'd2, 16'd926, 16'd926);
+        expect_no_more_events();
+
+        partition(16'd927, 2, 100);
+        expect_idle(8'd5);
+        expect_value("result number", reported_seq[(results_reported - 1) % 256], 927);
+        expect_no_more_events();
+
         // the checks above must have seen their cases
         if (staged_pairs == 0)
             fail("no header staged two reports");
@@ -960,6 +1086,7 @@ module tb_lane_ctrl;
                  checked, results_reported, grants_checked, grants_with_one, oversize_checks);
         $display("  %0d clocks with a staged report (%0d with two), %0d with lost_full, %0d with hello_full",
                  staged_clocks, staged_pairs, lost_full_clocks, hello_full_clocks);
+        $display("  credit of a dropped first block back within %0d clocks", refund_clocks);
         $finish;
     end
 
