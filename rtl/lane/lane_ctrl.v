@@ -455,16 +455,34 @@ module lane_ctrl #(
     wire       waiting    = pending != 2'd0 || released != 2'd0 || released_skipped != 2'd0;
     wire       grant      = waiting && unsent_ok;
 
-    wire [7:0] credits_next = new_epoch ? free_next : credits + {7'd0, grant};
+    wire [7:0] credits_up   = credits + 8'd1;
+    wire [7:0] credits_next = new_epoch ? free_next : grant ? credits_up : credits;
     wire [7:0] base_next    = take_hello ? seq[7:0] : base;
+
+    // The margins are summed for every outcome of the clock, and the grant
+    // and the hello only pick one, so neither reaches an adder. An epoch
+    // never meets a hello, and it sets the count outright.
+    wire [7:0] kept_low    = credits + base - 8'd1;
+    wire [7:0] kept        = credits + base;
+    wire [7:0] kept_high   = credits + base + 8'd1;
+    wire [7:0] hello_low   = credits + seq[7:0] - 8'd1;
+    wire [7:0] hello       = credits + seq[7:0];
+    wire [7:0] hello_high  = credits + seq[7:0] + 8'd1;
+    wire [7:0] epoch_first = free_next + base;
 
     always @(posedge clk)
         if (reset) begin
             first_margin <= 8'd0;
             final_margin <= 8'hFF;
+        end else if (new_epoch) begin
+            first_margin <= epoch_first;
+            final_margin <= epoch_first - 8'd1;
+        end else if (take_hello) begin
+            first_margin <= grant ? hello_high : hello;
+            final_margin <= grant ? hello : hello_low;
         end else begin
-            first_margin <= credits_next + base_next;
-            final_margin <= credits_next + base_next - 8'd1;
+            first_margin <= grant ? kept_high : kept;
+            final_margin <= grant ? kept : kept_low;
         end
 
     // lane state, banks and credits
