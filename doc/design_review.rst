@@ -344,6 +344,31 @@ Later cases
      - make test-top, whose scoreboard checks the totals of every results
        fragment and the flags of every report. Every test but
        t_double_clock_stop passes.
+   * - Short first block
+     - A first block that is not the last and holds fewer than 64 records
+       is dropped with reason 2 before it takes a bank. No bank is
+       released, so its credit never came back and the lane stalled
+       until the next training.
+     - high
+     - The credit returns a clock after the drop, as for a released bank,
+       under the same datagram condition.
+     - make test-units lane_ctrl, three cases (a short block, one ahead
+       of the expected number, one behind an unsent datagram), and make
+       test-top t_short_first_block. Both fail on the RTL before the fix
+       and pass after it.
+   * - Deliberate register copies
+     - Yosys's opt_merge folds registers with the same inputs into one. The
+       four copies of the core reset meant for the lanes came out of
+       synthesis as one flop, so the change had no effect on the placed
+       card.
+     - medium
+     - A register declared with ``keep`` gives its flops the attribute
+       in every synthesis script, which keeps each copy. The reset copies
+       were then withdrawn, because all four seeds carrying them stalled
+       in strict legalisation (``runs/10-pnr-staged.md``).
+     - The netlist of each run is counted in ``runs/10-pnr-staged.md``:
+       one reset flop at 7a0df2a, four at 4d02649, the lane-control entry
+       and its copy apart.
 
 Changes to the architecture
 ---------------------------
@@ -494,6 +519,37 @@ Changes to the architecture
        (BROKEN_GRANT) fails the assertion "credit granted with two
        datagrams unsent". make fullrun f_rate, f_latency and f_unequal
        pass.
+   * - Reports staged a clock before the report slot
+     - The header checks drove the enables of the report slot, the
+       longest core path of the best routed seed at 3f8b9c5 (entry,
+       sequence checks, drop, bank table, report take, 14.06 ns).
+     - A report reaches the framer a clock later, and a decision that may
+       report waits one clock more behind a report. A grant also waits for
+       a staged report, which the lane-pipeline model shows is not needed
+       (``BROKEN_STAGE`` holds), so that term only delays a credit.
+     - make test-units lane_ctrl, with checks that a staged report never
+       meets a full slot and that the time-out flags equal their counts'
+       compares, each seen to fail on a planted fault. make test-top (26
+       tests) and six full-length runs at 77d7564. make model. The cases
+       were worked through after the change was built, not before.
+   * - Credit margins summed for every outcome
+     - The fold's offer reached the credit grant, then the count's adder
+       and the margins' adder in one clock (10.39 ns in the whole lane
+       out of context).
+     - About 24 more carry cells a lane.
+     - Yosys equivalence of lane control's next-state functions with the
+       version before (``equiv_simple``, ``equiv_induct``), a planted
+       fault caught, and make test-units lane_ctrl.
+   * - Run former merge stage with its own queues and one compare
+     - The stage compared its A head with B's held entry and with the
+       arriving entry, and each compare of the form ``<=`` came out as a
+       carry chain plus a 64-bit equality tree, four or five LUT levels
+       before the 64 enables of the queue heads.
+     - None. 649 fewer packed LUTs a lane.
+     - A comparison with the earlier module on every clock, 2,000,000
+       clocks for each stage width, no mismatch, outside the repository;
+       make test-units run_former with the new merge-stage test; make
+       fullrun f_rate and f_unequal.
 
 Figures revised by the derivations
 ----------------------------------

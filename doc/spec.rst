@@ -1003,15 +1003,15 @@ The broken variants end as follows. With two threads the state count and
 the trace differ from run to run, so the figures below are one run's.
 The trace column counts the rules fired after the start state.
 
-==================================  =========================================  ========  ======
-Variant                             Caught by                                  States    Trace
-==================================  =========================================  ========  ======
-link_protocol, ``BROKEN``           credits match free banks                   14,559    22
-lane_pipeline, ``BROKEN``           credits match free banks                   286,629   69
-lane_pipeline, ``BROKEN_RELEASE``   credits match free banks                   247,048   67
-lane_pipeline, ``BROKEN_GRANT``     credit granted with two datagrams unsent   263,253   50
+==================================  =========================================  =========  ======
+Variant                             Caught by                                  States     Trace
+==================================  =========================================  =========  ======
+link_protocol, ``BROKEN``           credits match free banks                   14,559     22
+lane_pipeline, ``BROKEN``           credits match free banks                   286,629    69
+lane_pipeline, ``BROKEN_RELEASE``   credits match free banks                   247,048    67
+lane_pipeline, ``BROKEN_GRANT``     credit granted with two datagrams unsent   263,253    50
 lane_pipeline, ``BROKEN_STAGE``     none, the run ends without an error        2,248,537
-==================================  =========================================  ========  ======
+==================================  =========================================  =========  ======
 
 The ``BROKEN_GRANT`` traces of two runs began differently but ended in the
 same case, the one that the grant rule of ``lane_ctrl`` closes. One
