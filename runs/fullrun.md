@@ -198,3 +198,26 @@ latency of a sparse partition over all runs is 107.9 us (a busy lane in a link-f
 94.9 us for the sparse partitions behind dense ones in f_latency. In the link-failure runs the
 failing lane was active again 62.3 to 65.5 us after the clock's return or the event, and its
 first good result came 193.8 to 210.1 us after it. Eight runs pass and f_minimum_2048 fails.
+
+## Figures at 39490b4
+
+The nine runs on a clone of commit 39490b4 (`REVISION=39490b4 JOBS=3 tb/full/run.sh`, 9 min 47 s
+wall with other work on the machine), which adds the staged reports of lane control, the run
+former's merge stage with its own queues and the credit of a short first block, give:
+
+| Run | Result | M records/s a lane | Merge max | Flush max | Credit wait | Worst sparse latency |
+|---|---|---|---|---|---|---|
+| f_rate | pass | 61.06 to 61.08 | 4,297 | 147 | none | 94.1 us |
+| f_unequal | pass | 47.50 | 4,297 | 147 | before the final blocks of the 2,048-record partitions | 102.1 us |
+| f_latency | pass | dense lanes 2.35, lane 0 1.84 | | 148 | dense lanes only | 94.9 us behind a dense partition |
+| f_minimum | pass | 61.03 to 61.05 (99.95 %) | 2,891 | 146 | none | 64.5 us |
+| f_minimum_2048 | fail, listed | 59.08 (96.73 to 96.75 %) | 2,249 | 147 | 337.6 to 340.2 us in 300 partitions | 51.1 us |
+| f_clock_stop | pass | other lanes 100 % | 4,297 | 147 | none | 104.5 us |
+| f_sender_reboot | pass | other lanes 100 % | 4,297 | 147 | none | 105.0 us |
+| f_crc_burst | pass | other lanes 100 % | 4,297 | 147 | none | 107.9 us |
+| f_clock_stop_pins | pass | other lanes 100 % | | | none | |
+
+In the link-failure runs the failing lane was active again 62.3 to 65.5 us after each event and
+ran at full rate afterwards, and its first good result came 193.8 to 210.1 us after the event
+(206.4 us at the pins). The scoreboard found no error in any run. `run.sh` exits with 1 because
+f_minimum_2048 fails.
