@@ -30,3 +30,27 @@ with the Yosys cell models where Yosys installs them and `tb/models/ecp5_dp16kd.
 RAM. It passed at 1c2ffa6: building took about 35 minutes and the run 58 s (30 s for the RTL).
 A netlist with one transmit-CRC lookup table inverted failed with 66 errors. It has not been run
 on a later commit.
+
+## Rerun at 4d02649
+
+The three checks ran again in a clean clone of 4d02649 (`make coverage`, `make four-state`,
+`make netlist-smoke`), beside two place-and-route runs:
+
+| Check | Result |
+|---|---|
+| Line coverage | 94.0 %, 2,389 of 2,541 lines, against the minimum of 90 % |
+| Four-state run | passes, and the planted X is caught |
+| Netlist smoke test | did not compile, then passes with the testbench of 39490b4 |
+
+The netlist smoke test had not compiled since a3eb239, whose collision tests read lane control's
+internal signals (`dut.core.lanes[0].lane.control`), which the flattened netlist does not have.
+Verilator stopped with 49 errors of the form:
+
+```
+%Error: tb/top/tb_top.sv:1342:42: Can't find definition of 'lanes' in dotted scope/variable: 'dut.lanes'
+```
+
+The testbench now reads those probes only when it simulates the RTL (`PROBES`, undefined for the
+card stand-in and for the netlist, which `flow/netlist_smoke.sh` builds with `-DNETLIST`). With
+`tb/top/tb_top.sv` and `flow/netlist_smoke.sh` of 39490b4 on the netlist of 4d02649, the build took
+3,382 s and t_smoke passed in 51 s. The netlist of a later commit has not been run.
