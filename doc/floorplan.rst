@@ -48,10 +48,19 @@ through its strict legalisation at the card's fill, so it is kept for a
 smaller card (``runs/08-floorplan.md``). ``FLOORPLAN=0`` places without
 regions.
 
+The loose plan does not get through on every seed either. Strict
+legalisation stalled on all four seeds at 4d02649, on one of four at
+39490b4 and on three of four at 8ca3fd5 (``runs/10-pnr-staged.md``). The
+first cell of each carry chain has no region while the rest of the chain
+has one, and the analytic placer, which honours the regions, gives up on
+exactly such a cell. Without regions the card legalises but needs 28 %
+more wire after annealing.
+
 Placement
 ---------
 
-``runs/09-pnr-pipelined.png`` shows the placement of seed 2 at 3f8b9c5,
+``runs/10-pnr-staged.png`` shows the placement of seed 3 at 39490b4, and
+``runs/09-pnr-pipelined.png`` that of seed 2 at 3f8b9c5,
 with lane 0 in red (upper left), lane 1 in green (lower left), lane 2 in
 blue (upper right), lane 3 in amber (lower right), the host in purple and
 block RAMs as squares. Each lane fills its side, the two lanes of a side

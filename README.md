@@ -71,72 +71,80 @@ rumur for the models.
 The first release is the whole card closed at speed grade 8. Every unit of the
 main path is built at full size (four lanes, 4,096-record partitions, 64-bit
 records, real pins, PLL and I/O cells) and runs end to end at the pins under
-the self-checking testbench. The card is not yet closed at grade 8: three of
-four seeds route, with the core clock at 53.75 to 71.14 MHz against 75 MHz. Figures come from the run
-records in `runs/`, each of which names the commit it ran on.
+the self-checking testbench. The card is not yet closed at grade 8: at
+39490b4 two of four seeds place and route, and the core clock reaches 52.51
+and 66.24 MHz against 75 MHz. Figures come from the run records in `runs/`,
+each of which names the commit it ran on.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 8b0a541 | met |
-| Latency of a sparse partition, 200 us | worst 107.9 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 8b0a541 | met |
-| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 8b0a541 | met |
-| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 8b0a541 | met |
-| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.7 %) | `runs/fullrun.md`, 8b0a541 | missed |
-| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 8b0a541 | met |
-| Top-level tests at the pins | 26 of 26 under Verilator | `tb/top` on the RTL of 8b0a541 | met |
-| Protocol models, no violation | both pass (2,425,367 and 2,248,838 states), four broken variants caught | `make model`, e972884 | met |
-| CI (the README's test command from a clean clone, empty HOME) | passes in 21.5 minutes (tools already installed, so without the apt and pip steps) | 79eed6b | met, 1.5 minutes over the 20 aimed at |
-| Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, 9dc297b | met |
-| Fit on the LFE5U-85F | 73,465 of 83,640 LUTs (88 %, 94 % with the distributed RAM write ports), 187 of 208 EBR | `runs/05-unit-tables.md`, 8b0a541 | met |
-| Every clock meets at grade 8 on the committed seed and one of three others | seeds 1 to 3 routed, none meets every clock; seed 4 not routed | `runs/09-pnr-pipelined.md`, 3f8b9c5 | missed |
-| Core clock 75 MHz at grade 8 | 53.75, 71.14 and 63.55 MHz on seeds 1 to 3 | `runs/09-pnr-pipelined.md`, 3f8b9c5 | missed |
-| Link clocks 125 MHz at grade 8 | all four met on seed 2 (127.44 to 138.33 MHz); one lane at 116.93 to 116.95 MHz on seeds 1 and 3 | `runs/09-pnr-pipelined.md`, 3f8b9c5 | missed |
-| RGMII clocks 125 MHz at grade 8 | rx 133.55 to 139.35, tx 147.32 to 167.06 MHz on seeds 1 to 3 | `runs/09-pnr-pipelined.md`, 3f8b9c5 | met |
-| Hold at grade 8 | 0 violations on seeds 1 to 3 (nextpnr's check after routing, global clocks ideal) | `runs/09-pnr-pipelined.md`, `runs/06-hold.md`, 3f8b9c5 | met on the routed seeds |
-| Routed bounds of the crossings | every Gray pointer's skew at most 0.83 ns against 8 or 13.3 ns on seeds 1 to 3 | `runs/09-pnr-pipelined.md`, 3f8b9c5 | met |
-| Bitstream packs | ecppack on the three routed configurations, packed by hand since `flow/pnr.sh` stops on the timing failure | `runs/09-pnr-pipelined.md`, 3f8b9c5 | met |
-| Line coverage 90 % | 93.5 % with t_flash | `runs/04-release-checks.md` | met at b909638, not rerun |
-| Four-state run, no unknown control output after reset | passes | `runs/04-release-checks.md`, b909638 | met, not rerun |
-| Smoke test on the synthesized netlist | passes at 1c2ffa6, not rerun since | `runs/04-release-checks.md` | open |
-| Per-unit area and out-of-context timing, a third above each clock | every unit alone meets 100 MHz (core) or 167 MHz (host); the link receiver 162 to 176 MHz against 167; the whole lane 95.91 and 97.11 MHz | `runs/05-unit-tables.md`, 8b0a541 | open |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 39490b4 | met |
+| Latency of a sparse partition, 200 us | worst 107.9 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 39490b4 | met |
+| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 39490b4 | met |
+| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 39490b4 | met |
+| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 39490b4 | missed |
+| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 39490b4 | met |
+| Top-level tests at the pins | 27 of 27 under Verilator, t_smoke and t_short_first_block under Icarus | `tb/top` on 39490b4 | met |
+| Unit tests | 9 of 9 units | `tb/unit/run_all.sh` on 39490b4 | met |
+| Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
+| CI (the README's test command from a clean clone, empty HOME) | passes in 28.2 minutes (apt and pip steps included, with two place-and-route runs on the machine) | `.ci/run` on 9dc03ec | met, 8 minutes over the 20 aimed at |
+| Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, 9dc03ec | met |
+| Fit on the LFE5U-85F | 71,095 of 83,640 LUTs (85 %, 91 % with the distributed RAM write ports), 187 of 208 EBR | `runs/10-pnr-staged.md`, 39490b4 | met |
+| Every clock meets at grade 8 on the committed seed and one of three others | seeds 1 and 3 routed, none meets every clock; seeds 2 and 4 did not place | `runs/10-pnr-staged.md`, 39490b4 | missed |
+| Core clock 75 MHz at grade 8 | 52.51 and 66.24 MHz on seeds 1 and 3 (71.14 MHz best at 3f8b9c5) | `runs/10-pnr-staged.md`, 39490b4 | missed |
+| Link clocks 125 MHz at grade 8 | all four met on seed 3 (125.64 to 150.13 MHz); lane 1 at 112.78 MHz on seed 1 | `runs/10-pnr-staged.md`, 39490b4 | met on seed 3 |
+| RGMII clocks 125 MHz at grade 8 | rx 135.69 and 136.43, tx 124.60 and 129.02 MHz on seeds 1 and 3 | `runs/10-pnr-staged.md`, 39490b4 | met on seed 3 |
+| Hold at grade 8 | 0 violations on seeds 1 and 3 (nextpnr's check after routing, global clocks ideal) | `runs/10-pnr-staged.md`, `runs/06-hold.md`, 39490b4 | met on the routed seeds |
+| Routed bounds of the crossings | every Gray pointer's skew at most 0.80 ns against 8 or 13.3 ns on seeds 1 and 3 | `runs/10-pnr-staged.md`, 39490b4 | met |
+| Bitstream packs | ecppack on both routed configurations, packed by hand since `flow/pnr.sh` stops on the timing failure | `runs/10-pnr-staged.md`, 39490b4 | met |
+| Line coverage 90 % | 94.0 % | `runs/04-release-checks.md`, 4d02649 | met |
+| Four-state run, no unknown control output after reset | passes | `runs/04-release-checks.md`, 4d02649 | met |
+| Smoke test on the synthesized netlist | passes on the netlist of 4d02649 with the testbench of 39490b4 | `runs/04-release-checks.md` | met, not on the last netlist |
+| Per-unit area and out-of-context timing, a third above each clock | every unit alone meets 100 MHz (core) or 167 MHz (host); the link receiver 162 to 176 MHz against 167; run former 119.98 to 124.56 MHz; lane control 118.51 to 129.77 MHz; the whole lane 88.34 and 81.08 MHz | `runs/05-unit-tables.md` (8b0a541), `runs/10-pnr-staged.md` (290bcbf, 8ca3fd5) | open |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not built yet, with
 its reason.
 
-1. Timing is not closed at grade 8 (`runs/09-pnr-pipelined.md`). At 3f8b9c5,
-   with router2's history-weighted costs, seeds 1 to 3 routed and seed 4
-   did not finish in time. Seed 2 meets every clock but the core clock
-   (71.14 MHz against 75). Seeds 1 and 3 miss the core clock on the core
-   reset's fanout across the device (53.75 and 63.55 MHz) and one link
-   clock each on the record FIFO's free count (116.9 MHz). With the default
-   router2 weights no seed routed: the overuse oscillated on all four. The
-   card fills 93 % of the LUT positions, counting the two LUTs of every
-   distributed RAM write port, so routing takes 70 to 75 minutes a seed.
-2. The core clock is short on the paths named above. Every core unit
-   reaches 100 MHz alone. The fixes made after that netlist, the registered
-   free count of the record FIFO (84761a2) and the registered paths between
-   the lane's units (8b0a541, whole lane 96 to 97 MHz out of context
-   against 80 to 83), and a copy of the core reset in each lane (1fff56e)
-   have not been placed in the whole card yet. The whole lane
-   is still under 100 MHz out of context, limited inside lane control's
-   training decision and the run former's first merge-stage compare loop.
-3. Area. The card packs to 73,465 LUTs at 8b0a541 against the specification's
-   estimate of about 54,000 and the customer's 44,800 (`runs/05-unit-tables.md`). The
-   merge tree is 7,531 a lane against 4,200 planned and 3,000 in the
-   customer's table, because its 398 distributed RAMs of 67-bit queue
-   entries take 2,388 positions and its engines' compares 1,780. The run
-   former is 4,097 against 3,200, since its four merge stages keep their
-   queues in 160 distributed RAMs. A tree of 16 leaves fed with runs of 256
-   would bring the merge tree to about 4,300, at the cost of about 190 more
-   flush clocks and a larger smallest full-rate partition, so it has not
-   been built.
-4. The architecture's lane quadrants do not get through nextpnr's strict
-   legalisation at this fill, nor do link strips or carry chains in regions
-   (`runs/08-floorplan.md`). The static placer solves without regions and
-   then searches for each cell's region from where the solution left it.
-   The card is placed with each lane on its side in overlapping halves.
+1. Timing is not closed at grade 8 (`runs/10-pnr-staged.md`). At 39490b4
+   seeds 1 and 3 placed and routed. Seed 3 meets every clock but the core
+   clock (66.24 MHz against 75), seed 1 misses the core clock (52.51 MHz),
+   lane 1's link clock (112.78 MHz) and tx_clk (124.60 MHz). Seed 2 stalled
+   in nextpnr's strict legalisation and seed 4 in the static placer's solve,
+   so both were stopped. At 8ca3fd5 three seeds of four stalled in strict
+   legalisation. The best core clock so far is 71.14 MHz at 3f8b9c5
+   (`runs/09-pnr-pipelined.md`).
+2. The core clock is short on one path on both routed seeds: from the core
+   reset through the transmit FIFO's clear and free space and the
+   gatherer's `advance` into every lane's result framer, 15.10 and 19.04 ns,
+   three quarters of it routing. A registered handshake between the
+   gatherer and the result framers is the planned fix and is not built.
+   Out of context the whole lane reaches 88.34 and 81.08 MHz at 8ca3fd5,
+   limited by the run buffer's SECDED flags and the merge tree's leaf read
+   address, which need a change of the merge timing that has not been
+   reviewed. Lane control (118.51 to 129.77 MHz) and the run former (119.98
+   to 124.56 MHz) are no longer the limit.
+3. Area. The card packs to 71,095 LUTs at 39490b4 against the
+   specification's estimate of about 54,000 and the customer's 44,800
+   (`runs/10-pnr-staged.md`, `runs/05-unit-tables.md`). The merge tree is
+   7,531 a lane against 4,200 planned and 3,000 in the customer's table,
+   because its 398 distributed RAMs of 67-bit queue entries take 2,388
+   positions and its engines' compares 1,780. The run former is 3,448
+   against 3,200 at 290bcbf. A tree of 16 leaves fed with runs of 256 would
+   bring the merge tree to about 4,300, at the cost of about 190 more flush
+   clocks and a larger smallest full-rate partition, so it has not been
+   built.
+4. Placement does not get through on every seed. The architecture's lane
+   quadrants, link strips and carry chains in regions stall in nextpnr's
+   strict legalisation at this fill (`runs/08-floorplan.md`), and the loose
+   plan in use stalls there too on some seeds: all four at 4d02649, one at
+   39490b4 and three at 8ca3fd5. The analytic placer fails at once on the
+   first cell of a carry chain, which has no region of its own while the
+   rest of its chain has one. Without a floorplan the card legalises but
+   needs 28 % more wire. The static placer's solve also failed to converge
+   on one seed of 39490b4 and on one seed in three of the whole lane out of
+   context, with the block RAM overlap held at 17 to 18 %.
 5. Equal partitions of 2,048 records do not run at full rate (59.08 M
    records/s, 96.7 %). The specification derives 2,689 records as the
    smallest equal full-rate size and replaces the single minimum with a
@@ -160,9 +168,10 @@ its reason.
    full Lattice technical note could not be read here.
 9. t_double_clock_stop ends in a segmentation fault of Icarus (vvp) after
    about 16 s; it passes under Verilator, and CI runs Icarus on t_smoke only.
-10. The smoke test on the synthesized netlist takes about 35 minutes to build
-    under Verilator, so it is a release target; it was last run at 1c2ffa6.
-    Coverage and the four-state run were last run at b909638.
+10. The smoke test on the synthesized netlist takes about an hour to build
+    under Verilator, so it is a release target. It was last run on the
+    netlist of 4d02649, and coverage and the four-state run at 4d02649
+    (`runs/04-release-checks.md`).
 11. The run former's share of the flush is 73 clocks against the 60 first
     budgeted, because the last run's 64 writes cannot start before its last
     record; the flush as a whole meets 150 (`doc/spec.rst`, Flush).
@@ -176,3 +185,9 @@ its reason.
 13. The full-length runs drive `card_core` through a stand-in for the link
     capture and alignment. Only `f_clock_stop_pins` runs the real capture,
     for 20 partitions a lane, as long as the simulator allows.
+14. CI took 28.2 minutes at 9dc03ec against the 20 aimed at, with the apt
+    and pip steps and two place-and-route runs on the same machine.
+15. The staged reports of lane control were built first and their cases
+    worked through afterwards, where a change of the lane pipeline should
+    have its cases worked through before it is built
+    (`doc/design_review.rst`).
