@@ -540,6 +540,14 @@ Changes to the architecture
      - Yosys equivalence of lane control's next-state functions with the
        version before (``equiv_simple``, ``equiv_induct``), a planted
        fault caught, and make test-units lane_ctrl.
+   * - Transmit frame FIFO written through a register and a spare
+     - The FIFO's clear, which includes the core reset, and its free space
+       reached the host interface, the gatherer and every lane's result
+       framer in one clock (15.10 and 19.04 ns on the two routed seeds at
+       39490b4).
+     - Two 17-bit registers, and a word takes one clock more to the FIFO.
+     - make test-units host, make test-top and the full-length runs
+       (``runs/10-pnr-staged.md``). Not yet placed in the whole card.
    * - Run former merge stage with its own queues and one compare
      - The stage compared its A head with B's held entry and with the
        arriving entry, and each compare of the form ``<=`` came out as a

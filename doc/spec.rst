@@ -304,8 +304,10 @@ an epoch, so a block that finds its credit in place by then is accepted.
 The count rises by one for every bank released, whether its partition was
 merged or dropped, once the datagram condition holds. A partition dropped
 at its first header before it takes a bank (a first block that is not the
-last and holds fewer than 64 records) returns its credit in the same way. Releases that wait
-for the condition are granted one a clock while it holds. A credit is
+last and holds fewer than 64 records) returns its credit in the same way,
+and so does every number that a first header skips ahead of the expected
+one, at most two for one header. Releases that wait for the condition are
+granted one a clock while it holds. A credit is
 granted when no datagram is unsent, or when one is and the lane offers
 neither a result nor a report in that clock and has no report staged, so a
 fragment or report queued in the clock of the grant is never missed.

@@ -467,6 +467,11 @@ descriptors pushed and not yet taken (``unsent_datagrams``) for the credit
 rule, counting a descriptor as sent when the gatherer takes its last
 result, or takes it, for a descriptor without results.
 
+The gatherer takes a result only in a clock where ``host_if`` can pass a
+word on. ``host_top`` writes the transmit frame FIFO through a register and
+a spare, so that the ready seen by ``host_if`` comes from a flop and the
+FIFO's clear and free space stay out of the lanes' result handshake.
+
 A descriptor is 64 bits:
 
 =======  ============================================================

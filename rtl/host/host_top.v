@@ -93,13 +93,42 @@ module host_top (
     wire [15:0] tx_pop_data;
     wire        tx_pop_last;
 
+    // The frame FIFO's ready depends on its clear and its free space, and
+    // through the host interface it would reach the gatherer and every
+    // lane's result framer in the same clock. A register and a spare in
+    // front of it give the host interface a ready from a flop.
+    reg         fifo_in_valid;
+    reg  [16:0] fifo_in;
+    reg         fifo_spare_valid;
+    reg  [16:0] fifo_spare;
+    wire        fifo_in_ready;
+
+    assign tx_ready = !fifo_spare_valid;
+
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            fifo_in_valid    <= 1'b0;
+            fifo_spare_valid <= 1'b0;
+        end else if (!fifo_in_valid || fifo_in_ready) begin
+            fifo_in_valid    <= fifo_spare_valid || tx_valid;
+            fifo_spare_valid <= 1'b0;
+        end else if (tx_valid && !fifo_spare_valid) begin
+            fifo_spare_valid <= 1'b1;
+        end
+
+        if (!fifo_in_valid || fifo_in_ready)
+            fifo_in <= fifo_spare_valid ? fifo_spare : {tx_last, tx_word};
+        if (!fifo_spare_valid)
+            fifo_spare <= {tx_last, tx_word};
+    end
+
     frame_fifo #(.WIDTH(16), .DEPTH_LOG2(10), .FRAMES_LOG2(4)) transmit_fifo (
         .wr_clk(core_clk),
         .wr_reset(core_reset),
-        .wr_valid(tx_valid),
-        .wr_ready(tx_ready),
-        .wr_data(tx_word),
-        .wr_commit(tx_valid && tx_ready && tx_last),
+        .wr_valid(fifo_in_valid),
+        .wr_ready(fifo_in_ready),
+        .wr_data(fifo_in[15:0]),
+        .wr_commit(fifo_in_valid && fifo_in_ready && fifo_in[16]),
         .wr_drop(1'b0),
         .rd_clk(tx_clk),
         .rd_reset(tx_reset),

@@ -121,9 +121,14 @@ clk-to-q  0.40  0.40 core.core_reset_TRELLIS_FF_Q.Q
 
 Seed 1 has the same path at 19.04 ns, with 5.66 ns of it in the core reset's net. The gatherer
 answers every lane in the clock that the transmit FIFO shows room, so its handshake crosses the
-device. A registered handshake between the gatherer and the result framers, with a two-entry
-buffer on the framer side to keep one result a clock, and a registered clear in the transmit
-FIFO, would cut it. Neither is built. The link clocks miss only on seed 1, lane 1, on the record
+device. After this run `host_top` writes the transmit frame FIFO through a register
+and a spare, so the host interface's ready comes from a flop and the FIFO's clear and free space
+leave the path. On seed 3 that part took 5.08 ns from the core reset to the gatherer's `advance`
+(10.64 ns on seed 1), and the rest, from `advance` through the lanes' result framers, 10.02 ns
+(8.40 ns on seed 1). A registered handshake
+between the gatherer and the result framers, with a two-entry buffer on the framer side to keep
+one result a clock, would cut that. It is not built, and the transmit change has not been placed
+in the whole card. The link clocks miss only on seed 1, lane 1, on the record
 FIFO's write side (`framer.fifo_rollback` to `records.wr_space`, 8.87 ns), and tx_clk on seed 1
 by 0.4 MHz from the transmit FIFO's read reset.
 
