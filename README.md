@@ -84,7 +84,7 @@ each of which names the commit it ran on.
 | Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 39490b4 | met |
 | Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 39490b4 | missed |
 | A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 39490b4 | met |
-| Top-level tests at the pins | 27 of 27 under Verilator, t_smoke and t_short_first_block under Icarus | `tb/top` on 39490b4 | met |
+| Top-level tests at the pins | 27 of 27 under Verilator, t_smoke and t_short_first_block under Icarus; 27 of 27 under Verilator again at a39687e | `tb/top` on 39490b4 and a39687e | met |
 | Unit tests | 9 of 9 units | `tb/unit/run_all.sh` on 39490b4 | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
 | CI (the README's test command from a clean clone, empty HOME) | passes in 28.2 minutes (apt and pip steps included, with two place-and-route runs on the machine) | `.ci/run` on 9dc03ec | met, 8 minutes over the 20 aimed at |
@@ -118,8 +118,11 @@ its reason.
 2. The core clock is short on one path on both routed seeds: from the core
    reset through the transmit FIFO's clear and free space and the
    gatherer's `advance` into every lane's result framer, 15.10 and 19.04 ns,
-   three quarters of it routing. A registered handshake between the
-   gatherer and the result framers is the planned fix and is not built.
+   three quarters of it routing. Since a39687e the transmit FIFO is written
+   through a register, which takes the core reset and the FIFO out of it
+   (not yet placed). The rest, from the gatherer's `advance` into the result
+   framers, 8.40 and 10.02 ns on the two seeds, needs a registered handshake
+   between the gatherer and the result framers, which is not built.
    Out of context the whole lane reaches 88.34 and 81.08 MHz at 8ca3fd5,
    limited by the run buffer's SECDED flags and the merge tree's leaf read
    address, which need a change of the merge timing that has not been
