@@ -221,3 +221,10 @@ In the link-failure runs the failing lane was active again 62.3 to 65.5 us after
 ran at full rate afterwards, and its first good result came 193.8 to 210.1 us after the event
 (206.4 us at the pins). The scoreboard found no error in any run. `run.sh` exits with 1 because
 f_minimum_2048 fails.
+
+At a39687e, which writes the transmit frame FIFO through a register and a spare, the eight
+passing runs were repeated on a clone with that change before it was committed (`JOBS=3
+tb/full/run.sh`, without `REVISION`). They pass with the same figures: 61.06 to 61.08 M records/s
+with no credit wait, merge 4,297, flush 148 at most, 94.9 us behind a dense partition, 107.9 us
+worst, and the first good result 193.8 to 210.1 us after a link failure. f_minimum_2048 was not
+repeated.
