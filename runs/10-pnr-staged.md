@@ -36,10 +36,10 @@ Placement-only runs (`--no-route`) of the same flow then compared netlists and o
 | Run | Netlist | Floorplan | Seed | Strict legalisation |
 |---|---|---|---|---|
 | p1 | 4d02649 | none (`FLOORPLAN=0`) | 1 | passed; HPWL 592,469 after annealing |
-| p2 | 4d02649 | loose, reset copies left free | 1 | stalled, stopped after 18 min |
+| p2 | 4d02649 | loose, reset copies left free | 1 | stalled, stopped after 15 min |
 | p3 | 3f8b9c5 | loose | 2 | passed, as in `09-pnr-pipelined.md` |
 | p4 | 4d02649 synthesized without the `keep` step | loose | 1 | passed; HPWL 462,789 after annealing |
-| p5 | 4d02649 | loose | 5 | stalled, stopped after 18 min |
+| p5 | 4d02649 | loose | 5 | stalled, stopped after 15 min |
 
 p4 differs from the stalled runs only in the copies that synthesis folds: the four reset flops
 become one again, and the entry copy becomes one register. p2 shows that the reset flops' own
@@ -71,14 +71,15 @@ ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_1033$CCU2_COMB0' 
 ```
 
 With `--placer-heap-cell-placement-timeout 200000` the placer still reported 10,000 attempts and
-failed the same way. The static placer's legaliser has no such limit, which fits its stalls:
-it keeps searching for a free column of slices for a long carry chain inside a lane's region at
-85 % fill. Carry chains that follow their neighbours' region stalled as well
-(`08-floorplan.md`), so this is the next thing to take apart.
+failed the same way. The static placer's strict legaliser searches without such a limit, so the
+same search for room for a long carry chain inside a lane's region at 85 % fill would explain
+its stalls, though its log does not name the cell it is working on. Carry chains that follow
+their neighbours' region stalled as well (`08-floorplan.md`), so this is the next thing to take
+apart.
 
 ## Results of 39490b4
 
-`flow/seeds_table.py`, with the committed seed first:
+From `flow/seeds_table.py`, with the annealing times added from the logs:
 
 | Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
@@ -121,16 +122,17 @@ clk-to-q  0.40  0.40 core.core_reset_TRELLIS_FF_Q.Q
 
 Seed 1 has the same path at 19.04 ns, with 5.66 ns of it in the core reset's net. The gatherer
 answers every lane in the clock that the transmit FIFO shows room, so its handshake crosses the
-device. After this run `host_top` writes the transmit frame FIFO through a register
-and a spare, so the host interface's ready comes from a flop and the FIFO's clear and free space
-leave the path. On seed 3 that part took 5.08 ns from the core reset to the gatherer's `advance`
-(10.64 ns on seed 1), and the rest, from `advance` through the lanes' result framers, 10.02 ns
-(8.40 ns on seed 1). A registered handshake
-between the gatherer and the result framers, with a two-entry buffer on the framer side to keep
-one result a clock, would cut that. It is not built, and the transmit change has not been placed
-in the whole card. The link clocks miss only on seed 1, lane 1, on the record
-FIFO's write side (`framer.fifo_rollback` to `records.wr_space`, 8.87 ns), and tx_clk on seed 1
-by 0.4 MHz from the transmit FIFO's read reset.
+device. After this run `host_top` writes the transmit frame FIFO through a register and a
+spare, so the host interface's ready comes from a flop and the FIFO's clear and free space leave
+the path. On seed 3 that part took 5.08 ns from the core reset to the gatherer's `advance` (10.64
+ns on seed 1), and the rest, from `advance` through the lanes' result framers, 10.02 ns (8.40 ns
+on seed 1). A registered handshake between the gatherer and the result framers, with a two-entry
+buffer on the framer side to keep one result a clock, would cut that. It is not built, and the
+transmit change has not been placed in the whole card.
+
+The link clocks miss only on seed 1, lane 1, on the record FIFO's write side
+(`framer.fifo_rollback` to `records.wr_space`, 8.87 ns), and tx_clk on seed 1 by 0.4 MHz from the
+transmit FIFO's read reset.
 
 ## Seed 3 of 8ca3fd5
 
@@ -148,10 +150,10 @@ against 61.85 MHz for seed 3 of 39490b4) and was still routing when this record 
 
 The run former alone reaches 119.98 to 124.56 MHz at 290bcbf. The whole lane is limited by the
 run buffer's SECDED flags (`buffer.banks[0].a_code` to `a_bad`, 11.32 ns) and by the merge tree's
-fifth engine choosing its leaf read address from the fourth engine's decision (12.33 ns). Alone the
-run buffer reaches 132 MHz and the merge tree 104 MHz (`05-unit-tables.md`). Both paths carry data that must arrive with its flags or
-its address in the same clock, so they need a change of the merge timing, which has not been
-reviewed.
+fifth engine choosing its leaf read address from the fourth engine's decision (12.33 ns). Alone
+the run buffer reaches 132 MHz and the merge tree 104 MHz (`05-unit-tables.md`). Both paths carry
+data that must arrive with its flags or its address in the same clock, so they need a change of
+the merge timing, which has not been reviewed.
 
 ## Not done or not checked
 
