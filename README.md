@@ -87,8 +87,8 @@ each of which names the commit it ran on.
 | Top-level tests at the pins | 27 of 27 under Verilator, t_smoke and t_short_first_block under Icarus; 27 of 27 under Verilator again at a39687e | `tb/top` on 39490b4 and a39687e | met |
 | Unit tests | 9 of 9 units | `tb/unit/run_all.sh` on 39490b4 | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
-| CI (the README's test command from a clean clone, empty HOME) | passes in 28.2 minutes (apt and pip steps included, with two place-and-route runs on the machine) | `.ci/run` on 9dc03ec | met, 8 minutes over the 20 aimed at |
-| Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, 9dc03ec | met |
+| CI (the README's test command from a clean clone, empty HOME) | passes in 22.4 minutes (apt and pip steps included, with a place-and-route run on the machine) | `.ci/run` on a39687e | met, 2.4 minutes over the 20 aimed at |
+| Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, a39687e | met |
 | Fit on the LFE5U-85F | 71,095 of 83,640 LUTs (85 %, 91 % with the distributed RAM write ports), 187 of 208 EBR | `runs/10-pnr-staged.md`, 39490b4 | met |
 | Every clock meets at grade 8 on the committed seed and one of three others | seeds 1 and 3 routed, none meets every clock; seeds 2 and 4 did not place | `runs/10-pnr-staged.md`, 39490b4 | missed |
 | Core clock 75 MHz at grade 8 | 52.51 and 66.24 MHz on seeds 1 and 3 (71.14 MHz best at 3f8b9c5) | `runs/10-pnr-staged.md`, 39490b4 | missed |
@@ -188,8 +188,9 @@ its reason.
 13. The full-length runs drive `card_core` through a stand-in for the link
     capture and alignment. Only `f_clock_stop_pins` runs the real capture,
     for 20 partitions a lane, as long as the simulator allows.
-14. CI took 28.2 minutes at 9dc03ec against the 20 aimed at, with the apt
-    and pip steps and two place-and-route runs on the same machine.
+14. CI took 22.4 minutes at a39687e against the 20 aimed at, with the apt
+    and pip steps and a place-and-route run on the same machine (28.2
+    minutes at 9dc03ec with two).
 15. The staged reports of lane control were built first and their cases
     worked through afterwards, where a change of the lane pipeline should
     have its cases worked through before it is built
