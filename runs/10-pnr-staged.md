@@ -58,7 +58,7 @@ annealing (p1 against p4), so the loose plan stays.
 |---|---|---|
 | 1 | routed | stalled in strict legalisation, stopped after 11 min |
 | 2 | stalled in strict legalisation, stopped after 20 min | stalled in strict legalisation, stopped after 11 min |
-| 3 | routed | see below |
+| 3 | routed | placed, not routed in time (below) |
 | 4 | the static solve did not converge (block RAM overlap held at 17.1 % to iteration 2,580, where other seeds finish near 800), stopped after 32 min | stalled in strict legalisation, stopped after 11 min |
 
 Seeds 1, 2 and 4 of 8ca3fd5 were then placed with nextpnr's analytic placer (`PLACER=heap
@@ -137,7 +137,10 @@ transmit FIFO's read reset.
 ## Seed 3 of 8ca3fd5
 
 Seed 3 placed (simulated annealing 1,302 s, core clock estimated at 56.84 MHz after placement,
-against 61.85 MHz for seed 3 of 39490b4) and was still routing when this record was written.
+against 61.85 MHz for seed 3 of 39490b4). Router2 had not converged when this record was
+written, 2 h 48 min after the seed started: its overuse fell to 43 wires at iteration 1,416 and
+rose again, and stood at 71 wires at iteration 1,636. Seeds 1 and 3 of 39490b4 converged after
+807 and 826 iterations.
 
 ## Out of context at 8ca3fd5
 
