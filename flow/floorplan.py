@@ -2,16 +2,17 @@
 #
 # Lanes 0 and 1 have their links on the left side (banks 7 and 6), lanes 2
 # and 3 on the right (banks 2 and 3). In the default loose plan each lane's
-# cells, its run buffer EBR among them, go to its side of the device in
-# overlapping halves.
+# logic LUTs and block RAMs go to its side of the device in overlapping
+# halves. FLOORPLAN=1 is the planned layout: every lane in its own quadrant,
+# each link's capture, aligner, framer and record FIFO in a strip beside its
+# pins and the host in a band under the RGMII bank. FLOORPLAN=blocks places
+# only the block RAMs, and FLOORPLAN=0 none.
 #
-# FLOORPLAN=1 is the planned layout: every lane in its own quadrant, each
-# link's capture, aligner, framer and record FIFO in a strip beside its
-# pins, the host in a band under the RGMII bank, and carry chains in the
-# region of their neighbours. nextpnr 0.11 does not get it through strict
-# legalisation at this fill. The static placer solves without the regions
-# and then searches for each cell's region from wherever the solution left
-# it, and the heap placer did not finish its first pass.
+# Carry chains, distributed RAMs and flip-flops stay out of every region
+# (FLOORPLAN_CLUSTERS=1 and FLOORPLAN_FF=1 put them back). nextpnr's strict
+# legaliser never rips up a placed chain or RAM, and it searches without
+# limit for a spot inside the region, so with them in the regions it
+# stalled at our fill.
 import os
 
 MODE = os.environ.get("FLOORPLAN", "loose")
@@ -45,10 +46,16 @@ LINK_PARTS = ("framer", "records", "monitor", "aligned_sync", "link_reset_sync")
 
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
+if os.environ.get("FLOORPLAN_FF", "0") != "1":
+    LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD")
+CLUSTERS_FREE = os.environ.get("FLOORPLAN_CLUSTERS", "0") != "1"
+if MODE == "blocks":
+    LOGIC_TYPES = ("TRELLIS_RAMW", "DP16KD")
+
 
 def region_of(name):
     for lane in range(4):
-        if MODE == "loose" and name.startswith(f"core.lanes[{lane}]."):
+        if MODE in ("loose", "blocks") and name.startswith(f"core.lanes[{lane}]."):
             return f"lanes[{lane}]"
         if name.startswith(f"links[{lane}]."):
             return f"link[{lane}]"
@@ -64,10 +71,8 @@ def region_of(name):
 
 
 if MODE != "0":
-    # The loose plan constrains only the lanes, and carry chains stay free,
-    # because every tighter variant of it also stalled in legalisation.
-    regions = dict(LOOSE if MODE == "loose" else QUADRANTS)
-    if MODE != "loose":
+    regions = dict(LOOSE if MODE in ("loose", "blocks") else QUADRANTS)
+    if MODE not in ("loose", "blocks"):
         regions.update(LINKS)
         regions.update(HOST)
     for key, (x0, y0, x1, y1) in regions.items():
@@ -78,9 +83,11 @@ if MODE != "0":
     for name, cell in ctx.cells:
         if cell.type not in LOGIC_TYPES:
             continue
+        if CLUSTERS_FREE and (cell.type == "TRELLIS_RAMW" or "MODE" in cell.params):
+            continue
         key = region_of(name)
         if key is None:
-            if MODE != "loose" and name.startswith("$nextpnr_CCU2C"):
+            if MODE not in ("loose", "blocks") and name.startswith("$nextpnr_CCU2C"):
                 chains.append((name, cell))
             continue
         if key in regions:
