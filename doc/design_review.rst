@@ -558,6 +558,30 @@ Changes to the architecture
        clocks for each stage width, no mismatch, outside the repository;
        make test-units run_former with the new merge-stage test; make
        fullrun f_rate and f_unequal.
+   * - Result handshake registered on the gatherer's side, with a
+       descriptor slot and a result slot for each lane
+     - The gatherer's ``advance`` reached every lane's descriptor pop,
+       result fetch, unsent count and counters in one clock, 8.40 and
+       10.02 ns of the 15.10 and 19.04 ns core paths on the two routed
+       seeds at 39490b4.
+     - 796 flops and 107 LUTs in the gatherer (``flow/ooc.sh``), fewer in
+       each lane. A descriptor reaches the gatherer a clock later from
+       idle, and a waiting credit rises up to three clocks after the last
+       take instead of two. The unsent count stays at least the number of
+       the lane's own datagrams not finished, which is what the latency
+       bound uses.
+     - The cases were worked through on the proposal before it was
+       built: order and duplication of words, descriptors without
+       results, a push, a take and the done pulse in one clock, a dense
+       partition's 90 and 46-result fragments, RESULT_ENABLE cleared and
+       set, four dense lanes and two lanes back to back at the host port
+       (no clock added), and f_latency (at most about 0.7 us more). The
+       findings were wording in ``doc/interface.rst`` and
+       ``doc/units.rst`` (three clocks for a waiting credit, the slots
+       under RESULT_ENABLE, the DATAGRAMS counter counting done pulses)
+       and a probe in ``t_result_enable_pause``. make test-units host,
+       result_framer and lane_ctrl with checks of the slots and pulses,
+       make test-top and make fullrun.
 
 Figures revised by the derivations
 ----------------------------------

@@ -422,7 +422,8 @@ FRAMING_LOSSES      losses of framing (event 2)
 TRAININGS           completed trainings (event 3), one for each epoch
 ECC_CORRECTED       run-buffer reads with a corrected error
 ECC_UNCORRECTABLE   run-buffer reads with an uncorrectable error
-RESULTS             results that the gatherer has taken from the lane
+RESULTS             results of the lane that the gatherer has taken into a
+                    datagram
 DATAGRAMS           descriptors of the lane that the gatherer has finished,
                     of every type
 CLOCK_LOSSES        times the forwarded clock was declared lost
@@ -479,7 +480,8 @@ RESULT_ENABLE cleared while datagrams are    A datagram that the gatherer has st
 queued in the lanes                          in full, so at most one results frame follows the
                                              answer to the clearing request. No further
                                              datagram starts. Descriptors and results wait in
-                                             the lanes and none is lost. A lane grants no
+                                             the lanes, and at most one of each per lane in the
+                                             gatherer's slots, and none is lost. A lane grants no
                                              credit while more than one of its datagrams is
                                              unsent, so its sender soon waits. Once
                                              RESULT_ENABLE is set again the waiting datagrams
@@ -535,9 +537,10 @@ freed by a drop in the same clock            the release, each only while at mos
                                              descriptor is unsent. The order of the final
                                              fragment and the drop report in the descriptor
                                              queue is free.
-Credit release waiting on the datagram       The credit is granted within two clocks after the
-condition when the gatherer finishes a       gatherer finishes the descriptor.
-descriptor
+Credit release waiting on the datagram       The lane's credit count rises at most three clocks
+condition when the gatherer finishes a       after the gatherer takes the last result of the
+descriptor                                   descriptor, or the descriptor itself when it has
+                                             none.
 Block header leaving the record FIFO in the  The block is checked against the count after the
 clock that the count rises                   rise.
 ECC_INJECT with single and double set        The next write gets the double error only. It is

@@ -317,7 +317,9 @@ that the lane has pushed and the gatherer has not finished counts as one
 unsent datagram, whatever it holds: a full fragment, a short or empty final
 fragment, a drop report, a sender-restart or a lane-restarted record. A
 results descriptor is finished when the gatherer takes its last result,
-and any other descriptor when the gatherer takes it. We count this way
+and any other descriptor when the gatherer takes it. The gatherer reports
+that with a registered pulse, so the lane's count falls two clocks after
+the take. We count this way
 because each queued descriptor costs one round-robin turn on the host port,
 however small it is, and the latency budget allows one earlier datagram per
 lane.

@@ -273,7 +273,8 @@ Port                               Dir   Meaning
 ``event_desc[63:0]``               out   descriptors from ``lane_ctrl``
 ``desc_*``, ``data_*``             out,  the streams to the gatherer
                                    in
-``unsent_datagrams[5:0]``          out   descriptors pushed and not yet finished
+``datagram_done``                  in    the gatherer's pulse for a finished descriptor
+``unsent_datagrams[5:0]``          out   descriptors pushed and not yet done
 =================================  ====  ==================================================
 
 ``res_ready`` and ``event_ready`` come from two registered room flags, one
@@ -281,7 +282,7 @@ for the result queue and one for the descriptor queue. Each flag counts the
 push of its own clock but not the pop, so after a pop the room shows a
 clock late and never early. With the gatherer stopped the framer still
 takes exactly 512 results, or 33 descriptors (32 in distributed RAM and the
-head register).
+head register), and the lane one more of each into the gatherer's slots.
 
 Every ``FRAGMENT`` (90) results of a partition close a fragment, and the
 end beat closes the last one with the totals and status. A results
@@ -319,7 +320,8 @@ Port                                           Dir   Meaning
 ``unsent_datagrams[5:0]``                      in    from the framer, for the credit rule
 ``result_offered``                             in    the fold offers a beat to the framer
                                                      (``res_valid``), for the credit rule
-``result_taken``, ``datagram_taken``           in    gatherer handshakes, for the counters
+``result_taken``, ``datagram_taken``           in    the gatherer's ``result_sent`` and
+                                                     ``datagram_done`` pulses, for the counters
 ``ecc_corrected_reads[2:0]``,                  in    run-buffer reads in this clock with a
 ``ecc_uncorrectable_reads[2:0]``                     corrected or uncorrectable word
 ``event_valid``, ``event_ready``,              out,  report descriptors to the framer
@@ -462,13 +464,38 @@ desc[63:0]``) and results (``data_valid, data_ready, data[127:0]``). A
 result is ``{key[31:0], count[15:0], 16'h0, sum[63:0]}``, the byte order of
 the datagram. A results descriptor is pushed only once all its results are
 in the result queue. The gatherer takes a descriptor, then exactly the
-number of results that it states, and sends the datagram. The lane counts
-descriptors pushed and not yet taken (``unsent_datagrams``) for the credit
-rule, counting a descriptor as sent when the gatherer takes its last
-result, or takes it, for a descriptor without results.
+number of results that it states, and sends the datagram.
 
-The gatherer takes a result only in a clock where ``host_if`` can pass a
-word on. ``host_top`` writes the transmit frame FIFO through a register and
+The lanes sit across the device from the gatherer, so both handshakes are
+registered on the gatherer's side. The gatherer holds one descriptor slot
+and one result slot for each lane, and its round robin, header and result
+words read the slots. ``desc_ready`` and ``data_ready`` are flops, low in
+reset and in the clock after it, and then high exactly when the slot will
+be empty in the next clock. A word moves
+into the slot in every clock with both ``valid`` and ``ready`` high. A slot
+emptied in clock n is filled again at the end of clock n + 1 at the
+earliest, which never holds up a turn, since the gatherer takes a result
+every eight clocks and a descriptor at most once in ten.
+
+The gatherer answers each lane with two registered pulses, each one clock
+after the event it reports:
+
+=====================  ============================================================
+Signal                 Pulse one clock after the gatherer
+=====================  ============================================================
+``result_sent``        takes a result from the lane's slot
+``datagram_done``      takes a descriptor without results, or the last result of a
+                       results descriptor
+=====================  ============================================================
+
+The lane counts descriptors pushed and not yet done (``unsent_datagrams``)
+for the credit rule, from the push until ``datagram_done``. A descriptor
+in the gatherer's slot still counts, so the count is never lower than the
+number of datagrams that the host port has not finished taking from the
+lane. The lane's RESULTS and DATAGRAMS counters count the two pulses.
+
+The gatherer takes a result from its slot only in a clock where ``host_if``
+can pass a word on. ``host_top`` writes the transmit frame FIFO through a register and
 a spare, so that the ready seen by ``host_if`` comes from a flop and the
 FIFO's clear and free space stay out of the lanes' result handshake.
 

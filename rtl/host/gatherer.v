@@ -6,6 +6,9 @@
 // lane number and our own datagram number for that lane, then exactly the
 // results it states, as 16-bit words towards host_if. A new turn starts only
 // while result_enable is set, and a datagram once started always finishes.
+// Each lane's descriptor and result land in a slot of ours first, and both
+// readies and the pulses back to the lane are registered, because the lanes
+// sit across the device from us.
 module gatherer (
     input  wire         clk,
     input  wire         reset,
@@ -17,6 +20,8 @@ module gatherer (
     input  wire [3:0]   data_valid,
     output reg  [3:0]   data_ready,
     input  wire [511:0] data,
+    output reg  [3:0]   result_sent,
+    output reg  [3:0]   datagram_done,
 
     output reg          out_valid,
     input  wire         out_ready,
@@ -40,6 +45,45 @@ module gatherer (
 
     wire advance = !out_valid || out_ready;
 
+    // lane slots
+    reg  [3:0]   desc_held;
+    reg  [255:0] desc_slot;
+    reg  [3:0]   data_held;
+    reg  [511:0] data_slot;
+    reg  [3:0]   desc_pop;
+    reg  [3:0]   data_pop;
+
+    wire [3:0] desc_push = desc_valid & desc_ready;
+    wire [3:0] data_push = data_valid & data_ready;
+    wire [3:0] desc_kept = (desc_held & ~desc_pop) | desc_push;
+    wire [3:0] data_kept = (data_held & ~data_pop) | data_push;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            desc_held  <= 4'd0;
+            data_held  <= 4'd0;
+            desc_ready <= 4'd0;
+            data_ready <= 4'd0;
+        end else begin
+            desc_held  <= desc_kept;
+            data_held  <= data_kept;
+            desc_ready <= ~desc_kept;
+            data_ready <= ~data_kept;
+        end
+    end
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : slots
+            always @(posedge clk) begin
+                if (desc_push[slot])
+                    desc_slot[64 * slot +: 64] <= desc[64 * slot +: 64];
+                if (data_push[slot])
+                    data_slot[128 * slot +: 128] <= data[128 * slot +: 128];
+            end
+        end
+    endgenerate
+
     // round robin from the lane after the last one served
     reg [1:0] pick;
     reg [1:0] candidate;
@@ -51,7 +95,7 @@ module gatherer (
         found = 1'b0;
         for (k = 3; k >= 0; k = k - 1) begin
             candidate = lane + 2'd1 + k[1:0];
-            if (desc_valid[candidate]) begin
+            if (desc_held[candidate]) begin
                 pick = candidate;
                 found = 1'b1;
             end
@@ -60,8 +104,8 @@ module gatherer (
 
     wire start = state == S_IDLE && advance && result_enable && found;
 
-    wire [63:0]  picked = desc[64 * pick +: 64];
-    wire [127:0] result = data[128 * lane +: 128];
+    wire [63:0]  picked = desc_slot[64 * pick +: 64];
+    wire [127:0] result = data_slot[128 * lane +: 128];
 
     // header words
     wire [3:0] kind = descriptor[63:60];
@@ -82,13 +126,31 @@ module gatherer (
             default: header_word = 16'd0;
         endcase
 
+    wire take_result = state == S_RESULTS && advance && word == 4'd0 && data_held[lane];
+
     always @(*) begin
-        desc_ready = 4'd0;
-        data_ready = 4'd0;
+        desc_pop = 4'd0;
+        data_pop = 4'd0;
         if (start)
-            desc_ready[pick] = 1'b1;
-        if (state == S_RESULTS && advance && word == 4'd0)
-            data_ready[lane] = data_valid[lane];
+            desc_pop[pick] = 1'b1;
+        if (take_result)
+            data_pop[lane] = 1'b1;
+    end
+
+    // A datagram is done when its descriptor is taken without results, or
+    // when its last result is taken. The lane counts it unsent until then.
+    always @(posedge clk) begin
+        if (reset) begin
+            result_sent   <= 4'd0;
+            datagram_done <= 4'd0;
+        end else begin
+            result_sent   <= data_pop;
+            datagram_done <= 4'd0;
+            if (start && picked[58:52] == 7'd0)
+                datagram_done[pick] <= 1'b1;
+            if (take_result && results_left == 7'd1)
+                datagram_done[lane] <= 1'b1;
+        end
     end
 
     integer i;
@@ -138,9 +200,9 @@ module gatherer (
 
                 default:
                     if (word == 4'd0) begin
-                        out_valid <= data_valid[lane];
+                        out_valid <= data_held[lane];
                         out_last <= 1'b0;
-                        if (data_valid[lane]) begin
+                        if (data_held[lane]) begin
                             out_data <= result[127:112];
                             rest <= result[111:0];
                             word <= 4'd1;

@@ -25,6 +25,8 @@ module host_top (
     input  wire [3:0]   data_valid,
     output wire [3:0]   data_ready,
     input  wire [511:0] data,
+    output wire [3:0]   result_sent,
+    output wire [3:0]   datagram_done,
 
     output wire [3:0]   reg_req,
     output wire         reg_we,
@@ -238,6 +240,8 @@ module host_top (
         .data_valid(data_valid),
         .data_ready(data_ready),
         .data(data),
+        .result_sent(result_sent),
+        .datagram_done(datagram_done),
         .out_valid(result_valid),
         .out_ready(result_ready),
         .out_data(result_data),

@@ -38,6 +38,8 @@ module lane #(
     output wire         data_valid,
     input  wire         data_ready,
     output wire [127:0] data,
+    input  wire         result_sent,
+    input  wire         datagram_done,
 
     output wire         lane_active
 );
@@ -180,8 +182,8 @@ module lane #(
         .merge_status(end_status),
         .unsent_datagrams(unsent_datagrams),
         .result_offered(res_valid),
-        .result_taken(data_valid && data_ready),
-        .datagram_taken(desc_valid && desc_ready),
+        .result_taken(result_sent),
+        .datagram_taken(datagram_done),
         .ecc_corrected_reads(ecc_corrected_reads),
         .ecc_uncorrectable_reads(ecc_uncorrectable_reads),
         .event_valid(event_valid),
@@ -328,6 +330,7 @@ module lane #(
         .data_valid(data_valid),
         .data_ready(data_ready),
         .data(data),
+        .datagram_done(datagram_done),
         .unsent_datagrams(unsent_datagrams)
     );
 

@@ -6,7 +6,7 @@
 // one with the totals and status, each by pushing a descriptor once its
 // results are all queued. Event descriptors from lane_ctrl join the same
 // descriptor queue between datagrams, and we count descriptors until the
-// gatherer has taken them and all their results.
+// gatherer reports them done.
 `default_nettype none
 
 module result_framer #(
@@ -37,6 +37,7 @@ module result_framer #(
     output wire         data_valid,
     input  wire         data_ready,
     output reg  [127:0] data,
+    input  wire         datagram_done,
 
     output reg  [5:0]   unsent_datagrams
 );
@@ -178,34 +179,14 @@ module result_framer #(
 
     assign data_valid = buffered != 2'd0;
 
-    // Unsent datagrams. A descriptor counts until the gatherer takes it,
-    // or its last result if it has any. A result taken on the same clock
-    // as a descriptor belongs to the earlier one while that still waits.
-    reg  [6:0] remaining;
-
-    wire       earlier_open   = remaining != 7'd0;
-    wire       earlier_result = take_data && earlier_open;
-    wire       earlier_done   = earlier_result && remaining == 7'd1;
-    wire       first_result   = take_data && !earlier_open;
-    wire [6:0] desc_results   = desc[58:52];
-    wire       desc_done      = desc_pop &&
-                                (desc_results == 7'd0 || (desc_results == 7'd1 && first_result));
-
-    wire [1:0] finished = {1'b0, earlier_done} + {1'b0, desc_done};
-
-    always @(posedge clk) begin
-        if (reset) begin
-            remaining        <= 7'd0;
+    // A descriptor counts as unsent from its push until the gatherer's
+    // registered done pulse, which comes a clock after it takes the
+    // descriptor without results, or its last result.
+    always @(posedge clk)
+        if (reset)
             unsent_datagrams <= 6'd0;
-        end else begin
-            if (desc_pop)
-                remaining <= desc_results - {6'd0, first_result};
-            else if (earlier_result)
-                remaining <= remaining - 7'd1;
-
-            unsent_datagrams <= unsent_datagrams + {5'd0, pushed} - {4'd0, finished};
-        end
-    end
+        else
+            unsent_datagrams <= unsent_datagrams + {5'd0, pushed} - {5'd0, datagram_done};
 
 endmodule
 

@@ -44,6 +44,8 @@ module card_core (
     wire [255:0] desc;
     wire [3:0]   data_valid;
     wire [3:0]   data_ready;
+    wire [3:0]   result_sent;
+    wire [3:0]   datagram_done;
     wire [511:0] data;
 
     // register bus towards the lanes
@@ -148,6 +150,8 @@ module card_core (
                 .data_valid(data_valid[index]),
                 .data_ready(data_ready[index]),
                 .data(data[128 * index +: 128]),
+                .result_sent(result_sent[index]),
+                .datagram_done(datagram_done[index]),
                 .lane_active(lane_active[index])
             );
         end
@@ -175,6 +179,8 @@ module card_core (
         .data_valid(data_valid),
         .data_ready(data_ready),
         .data(data),
+        .result_sent(result_sent),
+        .datagram_done(datagram_done),
         .reg_req(reg_req),
         .reg_we(reg_we),
         .reg_addr(reg_addr),

@@ -1187,7 +1187,8 @@ module tb_top;
 `ifdef PROBES
         while ($realtime < end_time) begin
             @(negedge dut.core_clk);
-            if (dut.core.desc_valid !== 4'h0)
+            // a lane's next descriptor waits in its queue or in the gatherer's slot
+            if ((dut.core.desc_valid | dut.core.host.gather.desc_held) !== 4'h0)
                 result_pause_queued++;
         end
 `endif

@@ -1,15 +1,16 @@
 #!/bin/sh
-# Host-side unit tests under Icarus: run.sh BUILD_DIR [TEST...]
+# Host-side unit tests under Icarus: run.sh BUILD_DIR [TEST...], with HOST_RTL to test sources from another folder
 set -u
 out=${1:-build/host/units}
 shift 2>/dev/null || true
 mkdir -p "$out"
 
-rtl="rtl/host/host_top.v rtl/host/mac_rx.v rtl/host/mac_tx.v rtl/host/frame_fifo.v rtl/host/host_if.v
-     rtl/host/gatherer.v rtl/host/reg_bank.v rtl/host/flash_ctrl.v"
+host=${HOST_RTL:-rtl/host}
+rtl="$host/host_top.v $host/mac_rx.v $host/mac_tx.v $host/frame_fifo.v $host/host_if.v
+     $host/gatherer.v $host/reg_bank.v $host/flash_ctrl.v"
 models="tb/models/ecp5_iddrx1f.v tb/models/ecp5_oddrx1f.v"
 
-host_tests="host_arp host_registers host_bad_fcs host_filter host_gatherer host_back_to_back host_resets"
+host_tests="host_arp host_registers host_bad_fcs host_filter host_gatherer host_back_to_back host_resets host_gatherer_stall"
 flash_tests="flash_read flash_status flash_program flash_erase flash_protect flash_busy flash_reload"
 rgmii_tests="rgmii_loop"
 tests=${*:-"$host_tests $flash_tests $rgmii_tests"}
@@ -25,7 +26,7 @@ build() {
 }
 
 build tb_host "tb/unit/host/tb_host.sv $rtl"
-build tb_flash "tb/unit/host/tb_flash.sv tb/unit/host/flash_model.sv rtl/host/flash_ctrl.v"
+build tb_flash "tb/unit/host/tb_flash.sv tb/unit/host/flash_model.sv $host/flash_ctrl.v"
 build tb_rgmii "tb/unit/host/tb_rgmii.sv rtl/host/rgmii_io.v $models"
 
 for test in $tests; do

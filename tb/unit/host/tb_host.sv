@@ -30,6 +30,8 @@ module tb_host;
     reg  [3:0]   data_valid;
     wire [3:0]   data_ready;
     reg  [511:0] data;
+    wire [3:0]   result_sent;
+    wire [3:0]   datagram_done;
 
     wire [3:0]   reg_req;
     wire         reg_we;
@@ -64,6 +66,8 @@ module tb_host;
         .data_valid(data_valid),
         .data_ready(data_ready),
         .data(data),
+        .result_sent(result_sent),
+        .datagram_done(datagram_done),
         .reg_req(reg_req),
         .reg_we(reg_we),
         .reg_addr(reg_addr),
@@ -500,13 +504,161 @@ module tb_host;
         for (n_lane = 0; n_lane < 4; n_lane = n_lane + 1) begin
             desc_valid[n_lane] <= lane_desc_next[n_lane] < lane_desc_count[n_lane];
             desc[64 * n_lane +: 64] <= lane_descs[n_lane][lane_desc_next[n_lane] % QUEUE];
-            // a stalled result stays valid once offered
-            if (!(data_valid[n_lane] && !data_ready[n_lane]))
+            // A stalled result stays valid once offered. The lanes share the
+            // core reset, so an offer ends there.
+            if (core_reset)
+                data_valid[n_lane] <= 1'b0;
+            else if (!(data_valid[n_lane] && !data_ready[n_lane]))
                 data_valid[n_lane] <= lane_result_next[n_lane] < lane_result_count[n_lane] &&
                                  ($urandom % 100) >= data_stall_percent;
             data[128 * n_lane +: 128] <= lane_results[n_lane][lane_result_next[n_lane] % RESULTS];
         end
     end
+
+    // Gatherer slots, rebuilt from what the lane sees. A slot fills on a
+    // push and empties on the gatherer's take, which result_sent reports a
+    // clock later for a result and the rise of desc_ready for a descriptor.
+    // A ready must be high exactly while its slot is empty, and
+    // datagram_done must come in the clock after the take of a descriptor
+    // without results or of the last result of a results descriptor. The
+    // indices follow the lane model's numbering.
+    integer     desc_pushed [0:3];
+    integer     results_pushed [0:3];
+    reg [3:0]   desc_held_model;
+    reg [3:0]   data_held_model;
+    reg [3:0]   desc_push_before;
+    reg [3:0]   data_push_before;
+    integer     slot_index [0:3];
+    integer     open_index [0:3];
+    integer     open_left [0:3];
+    integer     datagrams_done [0:3];
+    integer     results_taken [0:3];
+    integer     desc_takes = 0;
+    integer     result_takes = 0;
+    integer     done_pulses = 0;
+    integer     sent_pulses = 0;
+    reg         reset_before = 1'b1;
+    reg [63:0]  slot_desc;
+    reg         done_wanted;
+    reg         desc_take;
+    integer     s_lane;
+
+    initial
+        for (s_lane = 0; s_lane < 4; s_lane = s_lane + 1) begin
+            desc_pushed[s_lane] = 0;
+            results_pushed[s_lane] = 0;
+            slot_index[s_lane] = 0;
+            open_index[s_lane] = 0;
+            open_left[s_lane] = 0;
+            datagrams_done[s_lane] = 0;
+            results_taken[s_lane] = 0;
+        end
+
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            desc_held_model = 4'd0;
+            data_held_model = 4'd0;
+            desc_push_before = 4'd0;
+            data_push_before = 4'd0;
+        end else begin
+            for (s_lane = 0; s_lane < 4; s_lane = s_lane + 1) begin
+                // a reset drops whatever the lane had offered
+                if (reset_before) begin
+                    desc_pushed[s_lane] = lane_desc_next[s_lane];
+                    results_pushed[s_lane] = lane_result_next[s_lane];
+                    datagrams_done[s_lane] = lane_desc_next[s_lane];
+                    results_taken[s_lane] = lane_result_next[s_lane];
+                    open_left[s_lane] = 0;
+                end
+                if (result_sent[s_lane])
+                    sent_pulses = sent_pulses + 1;
+                if (datagram_done[s_lane])
+                    done_pulses = done_pulses + 1;
+                done_wanted = 1'b0;
+
+                // descriptor slot
+                desc_take = desc_held_model[s_lane] && desc_ready[s_lane];
+                if (desc_take) begin
+                    desc_takes = desc_takes + 1;
+                    slot_desc = lane_descs[s_lane][slot_index[s_lane] % QUEUE];
+                    if (open_left[s_lane] != 0)
+                        fail("descriptor taken with results of the previous one still due");
+                    if (slot_desc[58:52] == 7'd0) begin
+                        done_wanted = 1'b1;
+                        datagrams_done[s_lane] = slot_index[s_lane] + 1;
+                    end else begin
+                        open_index[s_lane] = slot_index[s_lane];
+                        open_left[s_lane] = slot_desc[58:52];
+                    end
+                end
+                desc_held_model[s_lane] = (desc_held_model[s_lane] && !desc_take) || desc_push_before[s_lane];
+                if (!reset_before) begin
+                    if (desc_ready[s_lane] && desc_held_model[s_lane])
+                        fail("desc_ready high in the clock after a push");
+                    if (!desc_ready[s_lane] && !desc_held_model[s_lane])
+                        fail("desc_ready low with the descriptor slot empty");
+                end
+
+                // result slot
+                if (result_sent[s_lane]) begin
+                    result_takes = result_takes + 1;
+                    if (!data_held_model[s_lane])
+                        fail("result_sent without a result in the slot a clock before");
+                    if (open_left[s_lane] == 0) begin
+                        fail("result taken with no results descriptor open");
+                    end else begin
+                        results_taken[s_lane] = results_taken[s_lane] + 1;
+                        open_left[s_lane] = open_left[s_lane] - 1;
+                        if (open_left[s_lane] == 0) begin
+                            if (done_wanted)
+                                fail("two datagrams of one lane finished in one clock");
+                            done_wanted = 1'b1;
+                            datagrams_done[s_lane] = open_index[s_lane] + 1;
+                        end
+                    end
+                end
+                data_held_model[s_lane] = (data_held_model[s_lane] && !result_sent[s_lane]) ||
+                                          data_push_before[s_lane];
+                if (!reset_before) begin
+                    if (data_ready[s_lane] && data_held_model[s_lane])
+                        fail("data_ready high while the result slot is full");
+                    if (!data_ready[s_lane] && !data_held_model[s_lane])
+                        fail("data_ready low with the result slot empty");
+                end
+
+                if (datagram_done[s_lane] && !done_wanted)
+                    fail("datagram_done with no datagram finished a clock before");
+                if (!datagram_done[s_lane] && done_wanted)
+                    fail("datagram_done missing a clock after a datagram finished");
+
+                // pushes of this clock fill the slots for the next
+                desc_push_before[s_lane] = desc_valid[s_lane] && desc_ready[s_lane];
+                data_push_before[s_lane] = data_valid[s_lane] && data_ready[s_lane];
+                if (desc_push_before[s_lane]) begin
+                    slot_index[s_lane] = desc_pushed[s_lane];
+                    desc_pushed[s_lane] = desc_pushed[s_lane] + 1;
+                end
+                if (data_push_before[s_lane])
+                    results_pushed[s_lane] = results_pushed[s_lane] + 1;
+            end
+        end
+        reset_before = core_reset;
+    end
+
+    // every descriptor and result offered has been finished, and nothing
+    // waits in a slot
+    task check_slots_empty;
+        integer lane;
+        begin
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                expect_equal(datagrams_done[lane], lane_desc_count[lane], "descriptors finished by datagram_done");
+                expect_equal(results_taken[lane], lane_result_count[lane], "results reported by result_sent");
+                expect_equal(desc_pushed[lane], lane_desc_count[lane], "descriptors pushed");
+                expect_equal(results_pushed[lane], lane_result_count[lane], "results pushed");
+                expect_equal({desc_held_model[lane], data_held_model[lane]}, 2'b00, "slots left full");
+            end
+        end
+    endtask
 
     // descriptor fields in the lane's packing
     function [63:0] make_desc(input [3:0] kind, input last, input [6:0] count, input [3:0] status,
@@ -568,6 +720,11 @@ module tb_host;
                 expect_equal({in32(f, 70 + 16 * i), in32(f, 74 + 16 * i)}, r[63:0], "result low half");
                 checked_result[lane] = checked_result[lane] + 1;
             end
+            checks = checks + 1;
+            if (datagrams_done[lane] <= checked_desc[lane])
+                fail("datagram on the wire before its datagram_done");
+            if (results_taken[lane] < checked_result[lane])
+                fail("datagram on the wire before result_sent for each of its results");
             checked_desc[lane] = checked_desc[lane] + 1;
             datagram_number[lane] = datagram_number[lane] + 1;
         end
@@ -796,10 +953,15 @@ module tb_host;
             queue_datagram(3, make_desc(4'd4, 1'b0, 7'd0, 4'd0, 16'd0, 16'd0, 13'd0, 13'd0));
             queue_datagram(3, make_desc(4'd1, 1'b1, 7'd1, 4'd0, 16'h0400, 16'd0, 13'd64, 13'd1));
 
-            // nothing leaves while RESULT_ENABLE is clear
+            // Nothing leaves while RESULT_ENABLE is clear. Each lane's first
+            // descriptor and result still move into the gatherer's slots.
             configure_results(1'b0);
             expect_silence(20);
-            expect_equal(lane_desc_next[0], 0, "descriptors taken while disabled");
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                expect_equal(lane_desc_next[lane], 1, "descriptors in the slot while disabled");
+                expect_equal(lane_result_next[lane], lane == 2 ? 0 : 1, "results in the slot while disabled");
+            end
+            expect_equal(done_pulses + sent_pulses, 0, "pulses while disabled");
 
             configure_results(1'b1);
             check_results_in_order(10);
@@ -811,6 +973,125 @@ module tb_host;
             check_results_in_order(4);
             expect_silence(20);
             data_stall_percent = 0;
+        end
+    endtask
+
+    // one result datagram in round-robin order
+    task check_result_frame(input integer f);
+        integer lane;
+        begin
+            lane = next_lane(last_lane);
+            if (in16(f, 36) != SINK_PORT || lane < 0) begin
+                fail("expected a result datagram");
+            end else begin
+                expect_equal(in_byte(f, 45), lane, "round robin lane");
+                check_datagram(f, lane);
+                last_lane = lane;
+            end
+        end
+    endtask
+
+    // write RESULT_ENABLE while results flow, checking them until the reply
+    task set_enable(input enable, input [15:0] tag);
+        reg seen;
+        begin
+            operation(0, 8'd2, 16'h0018, {31'd0, enable}, 2'd0, {31'd0, enable});
+            build_request(CARD_MAC, CARD_IP, 16'hDA00, tag, 1);
+            send_frame(1'b0);
+            seen = 1'b0;
+            while (!seen) begin
+                next_frame(400);
+                if (frame < 0) begin
+                    seen = 1'b1;
+                end else if (in16(frame, 36) == HOST_PORT) begin
+                    in_taken = in_taken - 1;
+                    check_reply(tag, 1);
+                    seen = 1'b1;
+                end else begin
+                    check_result_frame(frame);
+                end
+            end
+        end
+    endtask
+
+    // With the gatherer stopped the lanes hold valid high on full slots for
+    // thousands of clocks. The slots must take no further word, and every
+    // descriptor and result must still leave exactly once and in order.
+    task hold_stopped(input integer hold_clocks);
+        integer lane;
+        integer takes_before;
+        integer pushes_before;
+        integer pushes;
+        begin
+            // let a datagram already started finish
+            repeat (2000) @(posedge core_clk);
+            takes_before = desc_takes + result_takes;
+            pushes_before = 0;
+            for (lane = 0; lane < 4; lane = lane + 1)
+                pushes_before = pushes_before + lane_desc_next[lane] + lane_result_next[lane];
+            repeat (hold_clocks) @(posedge core_clk);
+            expect_equal(desc_takes + result_takes - takes_before, 0, "gatherer takes while stopped");
+            pushes = 0;
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                pushes = pushes + lane_desc_next[lane] + lane_result_next[lane];
+                if (lane_desc_next[lane] < lane_desc_count[lane]) begin
+                    expect_equal({desc_valid[lane], desc_ready[lane], desc_held_model[lane]}, 3'b101,
+                                 "descriptor valid, ready and slot while stopped");
+                end
+                if (lane_result_next[lane] < lane_result_count[lane] && data_valid[lane])
+                    expect_equal({data_ready[lane], data_held_model[lane]}, 2'b01,
+                                 "result ready and slot while stopped");
+            end
+            expect_equal(pushes - pushes_before, 0, "lane words pushed while stopped");
+            while (in_taken < in_count) begin
+                next_frame(1);
+                check_result_frame(frame);
+            end
+            $display("stopped for %0d clocks after %0d datagrams and %0d results", hold_clocks,
+                     desc_takes, result_takes);
+        end
+    endtask
+
+    task test_gatherer_stall;
+        integer lane;
+        integer n;
+        integer left;
+        begin
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                datagram_number[lane] = 0;
+                checked_desc[lane] = 0;
+                checked_result[lane] = 0;
+            end
+            data_stall_percent = 20;
+            configure_results(1'b0);
+            for (n = 0; n < 6; n = n + 1) begin
+                queue_datagram(0, make_desc(4'd1, n == 5, n == 5 ? 7'd7 : 7'd90, 4'd0, 16'h0A00, n, 13'd900, 13'd457));
+                queue_datagram(1, make_desc(4'd1, 1'b1, n[0] ? 7'd1 : 7'd0, 4'd0, 16'h0B00 + n, 16'd0, 13'd1, {12'd0, n[0]}));
+                queue_datagram(2, n[0] ? make_desc(4'd1, 1'b1, 7'd45, 4'd0, 16'h0C00 + n, 16'd0, 13'd50, 13'd45)
+                                       : make_desc(4'd2, 1'b0, 7'd0, 4'd1, 16'h0C00 + n, 16'h0C00 + n, 13'd0, 13'd0));
+                queue_datagram(3, make_desc(4'd1, n == 5, 7'd17 * n[1:0], 4'd0, 16'h0D00, n, 13'd200, 13'd102));
+            end
+
+            // stopped from the start, so the slots fill once and stay full
+            hold_stopped(3000);
+
+            // cleared and set again twice while datagrams flow
+            for (n = 0; n < 2; n = n + 1) begin
+                set_enable(1'b1, 16'h5700 + 2 * n);
+                repeat (1500 + 300 * n) @(posedge core_clk);
+                set_enable(1'b0, 16'h5701 + 2 * n);
+                hold_stopped(2500 + 1000 * n);
+            end
+
+            set_enable(1'b1, 16'h5710);
+            left = 0;
+            for (lane = 0; lane < 4; lane = lane + 1)
+                left = left + lane_desc_count[lane] - checked_desc[lane];
+            check_results_in_order(left);
+            expect_silence(20);
+            data_stall_percent = 0;
+            $display("%0d datagrams and %0d results taken, %0d datagram_done and %0d result_sent pulses",
+                     desc_takes, result_takes, done_pulses, sent_pulses);
         end
     endtask
 
@@ -1053,6 +1334,8 @@ module tb_host;
         if (test_name == "host_gatherer" || test_name == "host_all") test_gatherer;
         if (test_name == "host_back_to_back" || test_name == "host_all") test_back_to_back;
         if (test_name == "host_resets" || test_name == "host_all") test_resets;
+        if (test_name == "host_gatherer_stall" || test_name == "host_all") test_gatherer_stall;
+        check_slots_empty;
 
         if (checks == 0)
             fail("no checks ran");

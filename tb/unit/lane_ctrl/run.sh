@@ -1,16 +1,17 @@
 #!/bin/sh
-# lane_ctrl, status_tx and record FIFO read-side tests under Icarus and Verilator: run.sh OUTDIR
+# lane_ctrl, status_tx and record FIFO read-side tests under Icarus and Verilator: run.sh OUTDIR, with LANE_RTL to test lane sources from another folder
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${1:-$root/build/units/lane_ctrl}
 mkdir -p "$out"
+lane=${LANE_RTL:-$root/rtl/lane}
 
 status=0
 for test in status_tx lane_ctrl record_fifo; do
     case $test in
         record_fifo) rtl="$root/rtl/link/record_fifo.v $root/rtl/link/reset_sync.v $root/rtl/link/sync_bits.v" ;;
-        *)           rtl="$root/rtl/lane/$test.v" ;;
+        *)           rtl="$lane/$test.v" ;;
     esac
 
     iverilog -g2012 -o "$out/$test.vvp" "$here/tb_$test.sv" $rtl || exit 1

@@ -49,7 +49,7 @@ module tb_lane_ctrl;
     reg         result_offered = 1'b0;
     reg         fragment_push = 1'b0;
     reg         result_taken = 1'b0;
-    reg         datagram_taken = 1'b0;
+    wire        datagram_taken;
 
     wire        event_valid;
     reg         event_ready = 1'b1;
@@ -311,34 +311,86 @@ module tb_lane_ctrl;
         merge_busy <= m_busy;
     end
 
-    // descriptor queue and gatherer: one descriptor taken every 20 clocks
+    // Descriptor queue and gatherer. The gatherer finishes a datagram at
+    // most once in 20 clocks. Its result_sent pulses come one a clock for up
+    // to three results, the last beside datagram_done, and the framer model
+    // counts a done pulse at the edge that ends its clock.
     integer events = 0;
     reg [63:0] event_log [0:255];
     integer gather_wait = 0;
     reg     gather_hold = 1'b0;
+    reg     serving = 1'b0;
+    integer serve_left = 0;
+    reg     done_pulse = 1'b0;
+    integer result_pulses = 0;
+    integer datagram_pulses = 0;
+
+    wire [5:0] pushes_now = {5'd0, event_valid && event_ready} + {5'd0, merge_reported} +
+                            {5'd0, fragment_push};
+
+    // In lockstep the gatherer finishes a datagram in every clock that
+    // pushes one, faster than the real gatherer could, so that the unsent
+    // count stays put while fragments close.
+    wire lockstep_done = lockstep && unsent != 6'd0 && !done_pulse && pushes_now != 6'd0;
+
+    assign datagram_taken = done_pulse || lockstep_done;
 
     always @(posedge clk) begin
-        datagram_taken <= 1'b0;
+        done_pulse   <= 1'b0;
+        result_taken <= 1'b0;
         if (reset) begin
             unsent <= 6'd0;
             gather_wait = 0;
+            serving = 1'b0;
+            result_pulses = 0;
+            datagram_pulses = 0;
         end else begin
+            if (result_taken)
+                result_pulses = result_pulses + 1;
+            if (datagram_taken)
+                datagram_pulses = datagram_pulses + 1;
             if (event_valid && event_ready) begin
                 event_log[events % 256] = event_desc;
                 events = events + 1;
             end
             gather_wait = gather_wait + 1;
-            if (lockstep && unsent != 0) begin
-                datagram_taken <= (event_valid && event_ready) || merge_reported || fragment_push;
-            end else if (unsent != 0 && gather_wait >= 20 && !gather_hold) begin
-                gather_wait = 0;
-                datagram_taken <= 1'b1;
-                unsent <= unsent + (event_valid && event_ready) + merge_reported + fragment_push - 6'd1;
-            end else begin
-                unsent <= unsent + (event_valid && event_ready) + merge_reported + fragment_push;
+            if (!serving && !lockstep && unsent > {5'd0, done_pulse} && gather_wait >= 20 && !gather_hold) begin
+                serving = 1'b1;
+                serve_left = $urandom % 4;
             end
+            if (serving) begin
+                if (serve_left != 0) begin
+                    result_taken <= 1'b1;
+                    serve_left = serve_left - 1;
+                end
+                if (serve_left == 0) begin
+                    done_pulse <= 1'b1;
+                    serving = 1'b0;
+                    gather_wait = 0;
+                end
+            end
+            unsent <= unsent + pushes_now - {5'd0, datagram_taken};
         end
     end
+
+    // RESULTS and DATAGRAMS against the pulses given since the last reset
+    // or clear, once the gatherer is quiet
+    task automatic check_gatherer_counters();
+        reg [31:0] value;
+        integer n;
+        begin
+            n = 0;
+            while ((unsent != 0 || serving || done_pulse || result_taken) && n < 50000) begin
+                @(negedge clk);
+                n = n + 1;
+            end
+            clocks(4);
+            read_register(6'h10, value);
+            expect_value("RESULTS", value, result_pulses);
+            read_register(6'h11, value);
+            expect_value("DATAGRAMS", value, datagram_pulses);
+        end
+    endtask
 
     // The credit rule: a credit rises only while at most one datagram is
     // unsent, counting the descriptors pushed in the clock of the grant.
@@ -660,6 +712,20 @@ module tb_lane_ctrl;
         read_register(6'h02, value);
         expect_value("EXPECTED_SEQ", value, 32'h1_0068);
 
+        // RESULTS and DATAGRAMS count the gatherer's pulses, and a write
+        // clears them
+        check_gatherer_counters();
+        if (datagram_pulses < 5)
+            fail("fewer datagrams finished than pushed");
+        write_register(6'h10);
+        write_register(6'h11);
+        result_pulses = 0;
+        datagram_pulses = 0;
+        read_register(6'h10, value);
+        expect_value("RESULTS after clear", value, 0);
+        read_register(6'h11, value);
+        expect_value("DATAGRAMS after clear", value, 0);
+
         // counter cleared by a write, and a write with an increment leaves zero
         write_register(6'h08);
         read_register(6'h08, value);
@@ -856,6 +922,7 @@ module tb_lane_ctrl;
         read_register(6'h02, value);
         expect_value("EXPECTED_SEQ after the first hello", value, 32'h1_0385);
         expect_no_more_events();
+        check_gatherer_counters();
 
         // With two datagrams unsent the freed bank's credit waits
         gather_hold = 1'b1;
@@ -899,6 +966,7 @@ module tb_lane_ctrl;
         expect_idle(8'd11);
         fragments = 1'b0;
         expect_no_more_events();
+        check_gatherer_counters();
 
         // A bank is dropped while another merge pushes a fragment every
         // clock with one datagram unsent. Its credit waits for the merge.
@@ -926,6 +994,7 @@ module tb_lane_ctrl;
         expect_idle(8'd14);
         expect_event(4'd2, 4'd1, 16'd911, 16'd911);
         expect_no_more_events();
+        check_gatherer_counters();
         if (fragments_pushed == 0)
             fail("no fragment descriptor was pushed");
         if (grants_with_one == 0)
@@ -1074,6 +1143,10 @@ module tb_lane_ctrl;
         expect_value("result number", reported_seq[(results_reported - 1) % 256], 927);
         expect_no_more_events();
 
+        check_gatherer_counters();
+        if (result_pulses == 0)
+            fail("no result_sent pulse was given");
+
         // the checks above must have seen their cases
         if (staged_pairs == 0)
             fail("no header staged two reports");
@@ -1087,6 +1160,7 @@ module tb_lane_ctrl;
         $display("  %0d clocks with a staged report (%0d with two), %0d with lost_full, %0d with hello_full",
                  staged_clocks, staged_pairs, lost_full_clocks, hello_full_clocks);
         $display("  credit of a dropped first block back within %0d clocks", refund_clocks);
+        $display("  %0d result_sent and %0d datagram_done pulses since the core reset", result_pulses, datagram_pulses);
         $finish;
     end
 

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 lane=${LANE_RTL:-$root/rtl/lane}
 rtl="$lane/result_framer.v $lane/lut_fifo.v"
-tests="framer_sizes framer_random framer_events framer_overlap framer_full framer_descriptors_full framer_rate"
+tests="framer_sizes framer_random framer_events framer_overlap framer_full framer_descriptors_full framer_rate framer_slots"
 
 iverilog -g2012 -o "$out/tb.vvp" "$here/tb_result_framer.sv" $rtl || exit 1
 verilator --binary --timing -j 2 -O2 --top-module tb_result_framer -Mdir "$out/verilator" \

@@ -31,6 +31,7 @@ module tb_result_framer;
     wire         data_valid;
     reg          data_ready = 1'b0;
     wire [127:0] data;
+    reg          datagram_done = 1'b0;
     wire [5:0]   unsent_datagrams;
 
     result_framer dut (
@@ -55,6 +56,7 @@ module tb_result_framer;
         .data_valid(data_valid),
         .data_ready(data_ready),
         .data(data),
+        .datagram_done(datagram_done),
         .unsent_datagrams(unsent_datagrams)
     );
 
@@ -96,7 +98,8 @@ module tb_result_framer;
     integer     events_sent = 0;
     integer     events_checked = 0;
 
-    // datagrams pushed less datagrams finished, for unsent_datagrams
+    // Datagrams pushed less done pulses. A pulse is counted at the edge
+    // that ends its clock, as the framer counts it.
     integer     model_unsent = 0;
     integer     results_claimed = 0;
     integer     max_unsent = 0;
@@ -126,23 +129,64 @@ module tb_result_framer;
                 most_stored = int'(dut.descriptors_stored);
         end
 
-    // gatherer
+    // done pulse, one clock after the take that finishes a datagram
+    reg     done_due = 1'b0;
+    integer done_pulses = 0;
+
+    always @(posedge clk) begin
+        if (datagram_done) begin
+            done_pulses = done_pulses + 1;
+            model_unsent = model_unsent - 1;
+            if (model_unsent < 0)
+                fail("datagram_done with no datagram pushed");
+        end
+        datagram_done <= done_due && !reset;
+        done_due = 1'b0;
+    end
+
+    task automatic finish_datagram;
+        begin
+            if (done_due)
+                fail("gatherer model finishes two datagrams in one clock");
+            done_due = 1'b1;
+        end
+    endtask
+
+    // Gatherer. By default it takes a descriptor and then its results
+    // straight from the framer. With slotted set it works like the real
+    // gatherer instead: one descriptor slot and one result slot, each
+    // refilled whenever empty, so results move ahead of their descriptor,
+    // and the datagram is finished from the slots.
     integer take_percent = 100;
     integer eager = 0;
+    integer slotted = 0;
     integer remaining = 0;
     integer hold_gatherer = 0;
     reg     took_desc, took_data, desc_first;
     integer count_field;
 
+    reg     desc_slot_full = 1'b0;
+    reg     data_slot_full = 1'b0;
+    reg     desc_was_full, data_was_full;
+    integer desc_slot_count = 0;
+
     always @(negedge clk) begin
+        desc_was_full = desc_slot_full;
+        data_was_full = data_slot_full;
         if (hold_gatherer != 0 || reset) begin
             desc_ready = 1'b0;
             data_ready = 1'b0;
+        end else if (slotted != 0) begin
+            desc_ready = !desc_slot_full;
+            data_ready = !data_slot_full;
         end else if (eager != 0) begin
-            // takes the next descriptor with the last result of the current
-            // one, or with its own first result
+            // Takes the next descriptor with the last result of the current
+            // one, or with its own first result. A descriptor without
+            // results waits a clock after a last result, because that
+            // would finish two datagrams in one clock.
             data_ready = remaining >= 1 && (random32(0) % 100) < take_percent;
-            desc_ready = (remaining == 0 || (remaining == 1 && data_ready && data_valid)) &&
+            desc_ready = (remaining == 0 ||
+                          (remaining == 1 && data_ready && data_valid && desc_valid && desc[58:52] != 7'd0)) &&
                          (random32(0) % 100) < take_percent;
             if (remaining == 0 && desc_ready && desc_valid && desc[58:52] != 7'd0)
                 data_ready = (random32(0) % 100) < take_percent;
@@ -153,19 +197,60 @@ module tb_result_framer;
         #1;
         took_desc = desc_valid && desc_ready;
         took_data = data_valid && data_ready;
-        desc_first = took_data && remaining == 0;
 
-        if (took_data && !took_desc && remaining == 0)
-            fail("result taken with no descriptor open");
+        if (slotted != 0) begin
+            if (took_data) begin
+                check_result();
+                data_slot_full = 1'b1;
+            end
+            if (took_desc) begin
+                check_descriptor();
+                desc_slot_count = count_field;
+                desc_slot_full = 1'b1;
+            end
 
-        if (took_data && remaining != 0) begin
-            check_result();
-            remaining = remaining - 1;
-            if (remaining == 0)
-                model_unsent = model_unsent - 1;
+            // one take from the slots a clock, as the real gatherer
+            if (hold_gatherer == 0 && (random32(0) % 100) < take_percent) begin
+                if (remaining == 0 && desc_was_full) begin
+                    desc_slot_full = 1'b0;
+                    remaining = desc_slot_count;
+                    if (remaining == 0)
+                        finish_datagram();
+                end else if (remaining != 0 && data_was_full) begin
+                    data_slot_full = 1'b0;
+                    remaining = remaining - 1;
+                    if (remaining == 0)
+                        finish_datagram();
+                end
+            end
+        end else begin
+            desc_first = took_data && remaining == 0;
+
+            if (took_data && !took_desc && remaining == 0)
+                fail("result taken with no descriptor open");
+
+            if (took_data && remaining != 0) begin
+                check_result();
+                remaining = remaining - 1;
+                if (remaining == 0)
+                    finish_datagram();
+            end
+
+            if (took_desc) begin
+                check_descriptor();
+                remaining = count_field;
+                if (desc_first) begin
+                    check_result();
+                    remaining = remaining - 1;
+                end
+                if (remaining == 0)
+                    finish_datagram();
+            end
         end
+    end
 
-        if (took_desc) begin
+    task automatic check_descriptor;
+        begin
             count_field = {25'd0, desc[58:52]};
             if (desc[63:60] == 4'd1) begin
                 if (descs_checked >= descs_expected)
@@ -185,16 +270,8 @@ module tb_result_framer;
             if (results_claimed > results_sent)
                 fail($sformatf("descriptor for %0d results with only %0d queued", count_field,
                                results_sent - (results_claimed - count_field)));
-
-            remaining = count_field;
-            if (desc_first) begin
-                check_result();
-                remaining = remaining - 1;
-            end
-            if (remaining == 0)
-                model_unsent = model_unsent - 1;
         end
-    end
+    endtask
 
     task automatic check_result;
         begin
@@ -299,7 +376,8 @@ module tb_result_framer;
         begin
             guard = 0;
             while ((descs_checked < descs_expected || results_checked < results_sent ||
-                    events_checked < events_sent || event_valid) && guard < 200000) begin
+                    events_checked < events_sent || event_valid || remaining != 0 ||
+                    desc_slot_full || data_slot_full || done_due || datagram_done) && guard < 200000) begin
                 @(negedge clk);
                 guard = guard + 1;
             end
@@ -307,6 +385,8 @@ module tb_result_framer;
                 fail($sformatf("left over: %0d descriptors, %0d results, %0d events",
                                descs_expected - descs_checked, results_sent - results_checked,
                                events_sent - events_checked));
+            if (remaining != 0 || desc_slot_full || data_slot_full)
+                fail($sformatf("gatherer model stuck with %0d results open", remaining));
         end
     endtask
 
@@ -402,6 +482,18 @@ module tb_result_framer;
                     fail($sformatf("%0d clocks with a result refused", stalls));
             end
 
+            "framer_slots": begin
+                // a gatherer with its own slots takes results ahead of their
+                // descriptor, and finishes datagrams well after the take
+                slotted = 1;
+                event_percent = 20;
+                for (k = 0; k < 40; k = k + 1) begin
+                    valid_percent = 30 + random32(0) % 71;
+                    take_percent = (k < 8) ? 100 : 10 + random32(0) % 91;
+                    send_partition((k % 4 == 0) ? random32(0) % 3 : random32(0) % 400, random32(0) % 9);
+                end
+            end
+
             default: fail({"unknown test ", test_name});
         endcase
 
@@ -412,6 +504,8 @@ module tb_result_framer;
             fail($sformatf("output left over, %0d results open", remaining));
         if (unsent_datagrams != 0)
             fail($sformatf("unsent_datagrams %0d at the end", unsent_datagrams));
+        if (done_pulses != descs_checked + events_checked)
+            fail($sformatf("%0d done pulses for %0d descriptors", done_pulses, descs_checked + events_checked));
         $display("%0s: %0d results, %0d descriptors, %0d events, at most %0d unsent, %0d stored, %0d stalls, %0d errors",
                  test_name, results_checked, descs_checked, events_checked, max_unsent, most_stored, stalls, errors);
         if (errors == 0)
