@@ -364,7 +364,9 @@ released by a drop or by its final datagram is free in the bank table at
 once but joins the pending credits a clock later, so its credit comes at
 the earliest in the clock after the release. The counters take their
 increments and clears through a register, so a read can miss the
-increments of up to two clocks before the request.
+increments of up to two clocks before the request. DROPS sums its terms a
+clock later than the others and delays its clear by the same clock, so it
+can miss up to three.
 
 Register map
 ------------

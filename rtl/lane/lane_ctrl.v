@@ -742,12 +742,24 @@ module lane_ctrl #(
     reg         present_last;
     reg         reported_good;
 
+    // The drop count adds up to three terms, which come late from the
+    // decision. They are registered apart and summed a clock later, and the
+    // clear of that counter waits a clock more to match.
+    reg  [15:0] drops_first;
+    reg  [15:0] drops_second;
+    reg         drops_final;
+
+    always @(posedge clk) begin
+        drops_first  <= reset ? 16'd0 : report1_numbers;
+        drops_second <= reset ? 16'd0 : report2_numbers;
+        drops_final  <= !reset && merge_reported && merge_status != 4'd0;
+    end
+
     always @(*) begin
         reported_good = merge_reported && merge_status == 4'd0;
         amount[0]  = {15'd0, beat && !empty_due};
         amount[1]  = {15'd0, reported_good};
-        amount[2]  = report1_numbers + report2_numbers +
-                     {15'd0, merge_reported && merge_status != 4'd0};
+        amount[2]  = drops_first + drops_second + {15'd0, drops_final};
         amount[3]  = {15'd0, take && is_event && event_code == 4'd1};
         amount[4]  = {15'd0, take && is_event && event_code == 4'd2};
         amount[5]  = {15'd0, new_epoch};
@@ -764,11 +776,14 @@ module lane_ctrl #(
     genvar c;
     generate
         for (c = 0; c < COUNTERS; c = c + 1) begin : counters
+            reg        clear_write;
             reg        cleared;
             reg [15:0] step;
+            wire       clear_now = reset || (reg_req && reg_we && reg_addr == 6'h08 + c);
 
             always @(posedge clk) begin
-                cleared <= reset || (reg_req && reg_we && reg_addr == 6'h08 + c);
+                clear_write <= clear_now;
+                cleared <= (c == 2) ? reset || clear_write : clear_now;
                 step    <= reset ? 16'd0 : amount[c];
                 if (reset || cleared)
                     counter[c] <= 32'd0;
