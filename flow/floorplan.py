@@ -39,7 +39,8 @@ LINKS = {
     "link[3]": (112, 47, 125, 90),
 }
 
-HOST = {"host": (14, 1, 112, 16)}
+# down to the first block RAM row (y = 22), which holds the frame FIFOs
+HOST = {"host": (14, 1, 112, 22)}
 
 # the link's own cells inside a lane, and the capture in card_top
 LINK_PARTS = ("framer", "records", "monitor", "aligned_sync", "link_reset_sync")
