@@ -235,8 +235,8 @@ defined.
 the final run primes inside the merge. From the clock that takes the start
 to the clock that moves the end beat, with ``out_ready`` high, a partition
 of n records takes n + 201 or n + 202 clocks that way (4,297 for 4,096
-records), and n + 190 to n + 193 when the final run has primed before the
-start. The specification allows n + 204.
+records), and n + 190 to n + 195 when the final run has primed before the
+start (4,286 to 4,291 in the unit tests). The specification allows n + 204.
 
 ``fold``
 ~~~~~~~~

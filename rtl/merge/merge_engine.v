@@ -14,7 +14,8 @@ module merge_engine #(
     parameter ORDERED = 0,
     parameter W     = 67,
     parameter NB    = (LEVEL > 0) ? LEVEL : 1,
-    parameter AW    = NB + PW - 1 + ORDERED
+    parameter AW    = NB + PW - 1 + ORDERED,
+    parameter GB    = (LEVEL >= 2) ? LEVEL - 1 : 1
 ) (
     input  wire            clk,
     input  wire            clear,
@@ -27,6 +28,7 @@ module merge_engine #(
     input  wire [NB-1:0]   req_node1,
     input  wire            req_pick,
     input  wire            req_dual,
+    input  wire [GB-1:0]   next_group,
 
     output wire [4*AW-1:0] rd_addr_next,
     output reg  [4*AW-1:0] rd_addr,
@@ -50,9 +52,7 @@ module merge_engine #(
     output wire [1:0]      active
 );
 
-    // node pair index width, and the width of a count of records taken, which
-    // at the leaves counts a whole run
-    localparam GB = (LEVEL >= 2) ? LEVEL - 1 : 1;
+    // width of a count of records taken, which at the leaves counts a whole run
     localparam HW = LEAF ? 8 : PW;
 
     localparam [PW-2:0] ONE_R = 1;
@@ -74,13 +74,11 @@ module merge_engine #(
     reg  [NB-1:0]  c_node;
     reg            c_dual;
     reg            c_same;
-    reg  [3:0]     c_below;
     reg  [1:0]     c_parity;
     reg  [W-1:0]   c_word_0;
     reg  [W-1:0]   c_word_1;
     reg  [W-1:0]   c_word_2;
     reg  [W-1:0]   c_word_3;
-    reg            took_left;
 
     reg  [6:0]     final_left;
 
@@ -108,9 +106,10 @@ module merge_engine #(
     reg  [BW-1:0] book_even [0:BOOK-1];
     reg  [BW-1:0] book_odd  [0:BOOK-1];
     reg  [ND-1:0] written;
+    reg  [1:0]    written_ahead;
 
-    wire [BW-1:0] group_even = written[{group, 1'b0}] ? book_even[group] : FRESH;
-    wire [BW-1:0] group_odd = written[{group, 1'b1}] ? book_odd[group] : FRESH;
+    wire [BW-1:0] group_even = written_ahead[0] ? book_even[group] : FRESH;
+    wire [BW-1:0] group_odd = written_ahead[1] ? book_odd[group] : FRESH;
     wire [4*HW-1:0] group_heads = {group_odd[2*HW-1:0], group_even[2*HW-1:0]};
     wire [4*(PW-1)-1:0] group_incs = {group_odd[2*HW +: 2*(PW-1)], group_even[2*HW +: 2*(PW-1)]};
     wire unused_group_tails = ^{group_odd[BW-1:BW-2], group_even[BW-1:BW-2]};
@@ -216,7 +215,15 @@ module merge_engine #(
         end
     endfunction
 
-    assign rd_addr_next = cand_addr[choice * 4 * AW +: 4 * AW];
+    // the parent's pick comes from the level above and is the later select
+    merge_mux4 #(.W(4 * AW)) address_select (
+        .data        ({cand_addr[2 * 4 * AW +: 4 * AW], cand_addr[3 * 4 * AW +: 4 * AW],
+                       cand_addr[0 +: 4 * AW], cand_addr[4 * AW +: 4 * AW]}),
+        .low_select  (take_left),
+        .high_select (take_left),
+        .top_select  (req_pick),
+        .out         (rd_addr_next)
+    );
 
     always @(posedge clk) begin
         rd_addr <= rd_addr_next;
@@ -250,35 +257,44 @@ module merge_engine #(
     endgenerate
 
     // Left is at or below right when right minus left does not borrow. The
-    // carry goes straight to its flop, and keeping the results stops
-    // synthesis from merging the parity multiplexers into the chains. Leaf
-    // words come from block RAM with a slow clock to out, so at the leaves
-    // each compare is split in halves with a carry select.
-    wire [3:0] below;
+    // carries go straight to their flops, and keeping them stops synthesis
+    // from merging the parity multiplexers into the chains. Leaf words come
+    // from block RAM with a slow clock to out, so at the leaves each compare
+    // is split in halves and the carry select waits for the move stage.
+    localparam CW = (LEAF != 0) ? 3 : 1;
 
-    merge_compare #(.SPLIT(LEAF)) compare_0 (.left(word_0[64:0]), .right(word_2[64:0]), .below(below[0]));
-    merge_compare #(.SPLIT(LEAF)) compare_1 (.left(word_0[64:0]), .right(word_3[64:0]), .below(below[1]));
-    merge_compare #(.SPLIT(LEAF)) compare_2 (.left(word_1[64:0]), .right(word_2[64:0]), .below(below[2]));
+    // carries that select not below, {high_left, high_right, low} when split
+    localparam [2:0] CLEARED = 3'b100;
+    localparam [CW-1:0] NOT_BELOW = CLEARED[CW-1:0];
+
+    wire [4*CW-1:0] carries;
+
+    merge_compare #(.SPLIT(LEAF)) compare_0 (.left(word_0[64:0]), .right(word_2[64:0]), .carries(carries[0 +: CW]));
+    merge_compare #(.SPLIT(LEAF)) compare_1 (.left(word_0[64:0]), .right(word_3[64:0]), .carries(carries[CW +: CW]));
+    merge_compare #(.SPLIT(LEAF)) compare_2 (.left(word_1[64:0]), .right(word_2[64:0]), .carries(carries[2 * CW +: CW]));
 
     // an ordered level never needs next against next
     generate
         if (ORDERED != 0) begin : no_next_pair
-            assign below[3] = 1'b0;
+            assign carries[3 * CW +: CW] = NOT_BELOW;
         end else begin : next_pair
-            merge_compare #(.SPLIT(LEAF)) compare_3 (.left(word_1[64:0]), .right(word_3[64:0]), .below(below[3]));
+            merge_compare #(.SPLIT(LEAF)) compare_3 (.left(word_1[64:0]), .right(word_3[64:0]), .carries(carries[3 * CW +: CW]));
         end
     endgenerate
 
     // Clearing the loop state keeps an idle engine from cycling unknowns in
     // four-state simulation, since the address it reads follows its own move.
+    reg  [4*CW-1:0] c_carries;
+    wire            same_next = c_valid && (c_node == r_node);
+
     always @(posedge clk) begin
         if (clear) begin
             c_same <= 1'b0;
-            c_below <= 4'b0000;
+            c_carries <= {4{NOT_BELOW}};
             c_parity <= 2'b00;
         end else begin
-            c_same <= c_valid && (c_node == r_node);
-            c_below <= below;
+            c_same <= same_next;
+            c_carries <= carries;
             c_parity <= r_parity;
         end
     end
@@ -293,24 +309,84 @@ module merge_engine #(
         c_word_3 <= word_3;
     end
 
-    // Move stage. The parity picks the results only after the register, so
-    // the chains end straight in flops, and the move after a move on the same
-    // node is one multiplexer on the loop.
-    wire c_00 = c_below[{c_parity[0], c_parity[1]}];
-    wire c_10 = c_below[{~c_parity[0], c_parity[1]}];
-    wire c_01 = c_below[{c_parity[0], ~c_parity[1]}];
-    wire after_left = c_same ? c_10 : c_00;
-    wire after_right = c_same ? c_01 : c_00;
-    assign take_left = took_left ? after_left : after_right;
+    // carry select of the split compares
+    wire [3:0] c_below;
+    genvar pair_index;
+    generate
+        for (pair_index = 0; pair_index < 4; pair_index = pair_index + 1) begin : selects
+            wire [CW-1:0] carry = c_carries[pair_index * CW +: CW];
 
-    always @(posedge clk)
-        took_left <= !clear && take_left;
+            if (LEAF != 0) begin : split
+                assign c_below[pair_index] = carry[0] ? carry[1] : !carry[2];
+            end else begin : whole
+                assign c_below[pair_index] = carry[0];
+            end
+        end
+    endgenerate
+
+    // Move stage. Each side's parity, flipped when the move just before took
+    // from that side of the same node, is registered as a pick, so the move
+    // is one multiplexer of the compare results after the flops. The move
+    // drives well over a hundred loads, so the picks and that multiplexer
+    // are kept in four copies, each with its own share of the loads. The
+    // copies load the same values on every clock.
+    localparam COPIES = 4;
+    localparam FOR_ADDRESS = 0;
+    localparam FOR_POP = 1;
+    localparam FOR_WRITE = 2;
+    localparam FOR_COUNTS = 3;
+
+    wire [COPIES-1:0] move_left;
+    wire [COPIES-1:0] pick_left;
+    wire [COPIES-1:0] pick_right;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin : copies
+            (* keep *)
+            reg  left_pick;
+            (* keep *)
+            reg  right_pick;
+            wire decided;
+            wire take = (copy == FOR_POP) ? !decided : decided;
+
+            // the pop copy comes out inverted for its one load, pop_right
+            merge_mux4 #(.W(1), .INVERT(copy == FOR_POP ? 1 : 0)) decide (
+                .data        (c_below),
+                .low_select  (right_pick),
+                .high_select (right_pick),
+                .top_select  (left_pick),
+                .out         (decided)
+            );
+
+            always @(posedge clk) begin
+                if (clear) begin
+                    left_pick <= 1'b0;
+                    right_pick <= 1'b0;
+                end else begin
+                    left_pick <= r_parity[0] ^ (same_next && take);
+                    right_pick <= r_parity[1] ^ (same_next && !take);
+                end
+            end
+
+            assign move_left[copy] = take;
+            assign pick_left[copy] = left_pick;
+            assign pick_right[copy] = right_pick;
+        end
+    endgenerate
+
+    assign take_left = move_left[FOR_ADDRESS];
+
+    wire         write_left = move_left[FOR_WRITE];
+    wire         book_left = move_left[FOR_COUNTS];
+    wire         unused_picks = ^{pick_left[FOR_ADDRESS], pick_right[FOR_ADDRESS], pick_left[FOR_POP], pick_right[FOR_POP],
+                                  pick_left[FOR_COUNTS], pick_right[FOR_COUNTS]};
 
     // Every written word is one of the four read words. The parities pick
     // within each side and the move picks the side, so each bit is two LUTs
     // and a PFUMX with the move itself on the fast select.
-    wire         left_pick = c_parity[0] ^ (c_same && took_left);
-    wire         right_pick = c_parity[1] ^ (c_same && !took_left);
+    wire         left_pick = pick_left[FOR_WRITE];
+    wire         right_pick = pick_right[FOR_WRITE];
     wire         dual = (DUAL != 0) && c_dual;
     wire [4*W-1:0] c_words = {c_word_1, c_word_0, c_word_3, c_word_2};
 
@@ -318,7 +394,7 @@ module merge_engine #(
         .data        (c_words),
         .low_select  (right_pick),
         .high_select (left_pick),
-        .top_select  (take_left),
+        .top_select  (write_left),
         .out         (wr_data0)
     );
 
@@ -327,14 +403,17 @@ module merge_engine #(
     // No node comes twice in a row then, so the first move is the head
     // compare and every pick of the second word comes from registers. Only a
     // single move puts the loop's own result on the odd word.
-    wire         dual_left = c_00;
-    wire         second_left = c_00 ? c_10 : c_01;
+    wire c_00 = c_below[{c_parity[0], c_parity[1]}];
+    wire c_10 = c_below[{~c_parity[0], c_parity[1]}];
+    wire c_01 = c_below[{c_parity[0], ~c_parity[1]}];
+    wire dual_left = c_00;
+    wire second_left = c_00 ? c_10 : c_01;
 
     generate
         if (DUAL != 0) begin : odd_bank
             wire odd_left = dual ? c_parity[0] ^ dual_left : left_pick;
             wire odd_right = dual ? c_parity[1] ^ !dual_left : right_pick;
-            wire odd_top = dual ? second_left : take_left;
+            wire odd_top = dual ? second_left : write_left;
 
             merge_mux4 #(.W(W)) odd_word (
                 .data        (c_words),
@@ -350,8 +429,8 @@ module merge_engine #(
         end
     endgenerate
 
-    wire [1:0]   left_moves = {1'b0, take_left} + {1'b0, dual && second_left};
-    wire [1:0]   right_moves = {1'b0, !take_left} + {1'b0, dual && !second_left};
+    wire [1:0]   left_moves = {1'b0, book_left} + {1'b0, dual && second_left};
+    wire [1:0]   right_moves = {1'b0, !book_left} + {1'b0, dual && !second_left};
 
     // The counts of the node's two children are looked up with the
     // candidates in the address stage, so each table has one read port. A
@@ -427,6 +506,16 @@ module merge_engine #(
             written[{c_half, c_node[0]}] <= 1'b1;
     end
 
+    // The written bits of the next pair are read a clock early from the
+    // group the tree loads next, with this clock's own write and clear
+    // applied, so they are what the vector will hold then.
+    wire write_next = c_valid && c_half == next_group;
+
+    always @(posedge clk) begin
+        written_ahead[0] <= !clear && (written[{next_group, 1'b0}] || (write_next && !c_node[0]));
+        written_ahead[1] <= !clear && (written[{next_group, 1'b1}] || (write_next && c_node[0]));
+    end
+
     wire [NB-1:0] node_next = req_pick ? req_node1 : req_node0;
 
     always @(posedge clk) begin
@@ -443,7 +532,7 @@ module merge_engine #(
 
     assign pop_valid = c_valid;
     assign next_node = r_node;
-    assign pop_right = !take_left;
+    assign pop_right = !move_left[FOR_POP];
 
     assign active = {c_valid, r_valid};
 
@@ -454,7 +543,7 @@ module merge_engine #(
             assign right_new = right_taken[6] ? right_taken : right_sum;
 
             // the first move frees slot k of its run, which takes record k+16
-            wire [NB:0] first = {c_node, !take_left};
+            wire [NB:0] first = {c_node, !book_left};
             wire [NB:0] second = {c_node, !second_left};
             wire        left_full = is_full({c_node, 1'b0}, leaf_last_run);
             wire        right_full = is_full({c_node, 1'b1}, leaf_last_run);
@@ -481,10 +570,10 @@ module merge_engine #(
             wire [5:0]  left_record = left_taken[5:0] + 6'd16;
             wire [5:0]  right_record = right_taken[5:0] + 6'd16;
 
-            assign refill_valid[0] = c_valid && (take_left ? left_fetch : right_fetch);
+            assign refill_valid[0] = c_valid && (book_left ? left_fetch : right_fetch);
             assign refill_valid[1] = c_valid && dual && (second_left ? (dual_left ? left_fetch_next : left_fetch)
                                                                      : (dual_left ? right_fetch : right_fetch_next));
-            assign refill_addr0 = {first, take_left ? left_record : right_record};
+            assign refill_addr0 = {first, book_left ? left_record : right_record};
             assign refill_addr1 = {second, second_left ? (dual_left ? left_record + 6'd1 : left_record)
                                                        : (dual_left ? right_record : right_record + 6'd1)};
         end else begin : inner_state
@@ -528,7 +617,8 @@ endmodule
 // it lives in the engine's file so that the card's file list stays as it is
 /* verilator lint_off DECLFILENAME */
 module merge_mux4 #(
-    parameter W = 1
+    parameter W = 1,
+    parameter INVERT = 0
 ) (
     input  wire [4*W-1:0] data,
     input  wire           low_select,
@@ -538,14 +628,16 @@ module merge_mux4 #(
 );
 
 `ifdef SYNTHESIS
+    localparam [15:0] TABLE = (INVERT != 0) ? 16'h3535 : 16'hCACA;
+
     genvar i;
     generate
         for (i = 0; i < W; i = i + 1) begin : bits
             wire low;
             wire high;
 
-            LUT4 #(.INIT(16'hCACA)) low_lut (.A(data[i]), .B(data[W + i]), .C(low_select), .D(1'b0), .Z(low));
-            LUT4 #(.INIT(16'hCACA)) high_lut (.A(data[2 * W + i]), .B(data[3 * W + i]), .C(high_select), .D(1'b0), .Z(high));
+            LUT4 #(.INIT(TABLE)) low_lut (.A(data[i]), .B(data[W + i]), .C(low_select), .D(1'b0), .Z(low));
+            LUT4 #(.INIT(TABLE)) high_lut (.A(data[2 * W + i]), .B(data[3 * W + i]), .C(high_select), .D(1'b0), .Z(high));
             PFUMX halves (.ALUT(high), .BLUT(low), .C0(top_select), .Z(out[i]));
         end
     endgenerate
@@ -553,7 +645,7 @@ module merge_mux4 #(
     wire [W-1:0] low = low_select ? data[W +: W] : data[0 +: W];
     wire [W-1:0] high = high_select ? data[3 * W +: W] : data[2 * W +: W];
 
-    assign out = top_select ? high : low;
+    assign out = (top_select ? high : low) ^ {W{INVERT != 0}};
 `endif
 
 endmodule
@@ -563,15 +655,15 @@ endmodule
 
 `default_nettype none
 
-// left <= right on the 65-bit compare word
+// left <= right on the 65-bit compare word, as one carry or three
 /* verilator lint_off DECLFILENAME */
 module merge_compare #(
     parameter SPLIT = 0
 ) (
-    input  wire [64:0] left,
-    input  wire [64:0] right,
+    input  wire [64:0]        left,
+    input  wire [64:0]        right,
     (* keep *)
-    output wire        below
+    output wire [2*SPLIT:0]   carries
 );
 
     generate
@@ -586,14 +678,16 @@ module merge_compare #(
             wire [33:0] high_left = {1'b1, left[64:32]} - {1'b0, right[64:32]};
             wire unused_sums = ^{low[31:0], high_right[32:0], high_left[32:0]};
 
-            // each top bit carries out when its first operand is the larger or equal
-            assign below = low[32] ? high_right[33] : !high_left[33];
+            // Each top bit carries out when its first operand is the larger or
+            // equal. Left is below when low[32] ? high_right[33] : !high_left[33],
+            // which the engine works out after its register.
+            assign carries = {high_left[33], high_right[33], low[32]};
         end else begin : chain
             // the one in the top bit turns the borrow into the carry
             wire [65:0] difference = {1'b1, right} - {1'b0, left};
             wire unused_difference = ^difference[64:0];
 
-            assign below = difference[65];
+            assign carries = difference[65];
         end
     endgenerate
 

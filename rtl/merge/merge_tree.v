@@ -267,13 +267,19 @@ module merge_tree (
     reg  [1:0] base3;
     reg  [0:0] base2;
 
+    // the engines also take the next base, for their lookahead
+    wire [3:0] base5_next = fill[5] ? count[4:1] : e4_next_node;
+    wire [2:0] base4_next = fill[4] ? count[3:1] : e3_next_node;
+    wire [1:0] base3_next = fill[3] ? count[2:1] : e2_next_node;
+    wire [0:0] base2_next = fill[2] ? count[1:1] : e1_next_node;
+
     always @(posedge clk) begin
         fill_q <= reset ? 5'b00000 : fill;
         prime_pick <= count[0];
-        base5 <= fill[5] ? count[4:1] : e4_next_node;
-        base4 <= fill[4] ? count[3:1] : e3_next_node;
-        base3 <= fill[3] ? count[2:1] : e2_next_node;
-        base2 <= fill[2] ? count[1:1] : e1_next_node;
+        base5 <= base5_next;
+        base4 <= base4_next;
+        base3 <= base3_next;
+        base2 <= base2_next;
     end
 
     merge_engine #(.LEVEL(5), .PW(4), .LEAF(1), .DUAL(1), .W(W)) engine5 (
@@ -286,6 +292,7 @@ module merge_tree (
         .req_node1        ({base5, 1'b1}),
         .req_pick         (fill_q[5] ? prime_pick : e4_pop_right),
         .req_dual         (fill_q[5]),
+        .next_group       (base5_next),
         .rd_addr_next     (e5_addr_next),
         .rd_addr          (e5_addr_unused),
         .rd_data          (e5_data),
@@ -326,6 +333,7 @@ module merge_tree (
         .req_node1        ({base4, 1'b1}),
         .req_pick         (fill_q[4] ? prime_pick : e3_pop_right),
         .req_dual         (1'b0),
+        .next_group       (base4_next),
         .rd_addr_next     (),
         .rd_addr          (e4_addr),
         .rd_data          (e4_data),
@@ -366,6 +374,7 @@ module merge_tree (
         .req_node1        ({base3, 1'b1}),
         .req_pick         (fill_q[3] ? prime_pick : e2_pop_right),
         .req_dual         (1'b0),
+        .next_group       (base3_next),
         .rd_addr_next     (),
         .rd_addr          (e3_addr),
         .rd_data          (e3_data),
@@ -406,6 +415,7 @@ module merge_tree (
         .req_node1        ({base2, 1'b1}),
         .req_pick         (fill_q[2] ? prime_pick : e1_pop_right),
         .req_dual         (1'b0),
+        .next_group       (base2_next),
         .rd_addr_next     (),
         .rd_addr          (e2_addr),
         .rd_data          (e2_data),
@@ -446,6 +456,7 @@ module merge_tree (
         .req_node1        (1'b1),
         .req_pick         (fill_q[1] ? prime_pick : e0_pop_right),
         .req_dual         (1'b0),
+        .next_group       (1'b0),
         .rd_addr_next     (),
         .rd_addr          (e1_addr),
         .rd_data          (e1_data),
@@ -486,6 +497,7 @@ module merge_tree (
         .req_node1        (1'b1),
         .req_pick         (1'b0),
         .req_dual         (1'b0),
+        .next_group       (1'b0),
         .rd_addr_next     (),
         .rd_addr          (e0_addr),
         .rd_data          (e0_data),
