@@ -23,7 +23,8 @@ module secded_dec (
     generate
         for (row = 0; row < 8; row = row + 1) begin : trees
             localparam [63:0] MASK = secded_row(row[2:0]);
-            wire [26:0] bits;
+            // 27 taps and a zero for the last LUT's spare input
+            wire [27:0] bits;
             wire [6:0]  first;
             wire [1:0]  second;
 
@@ -32,11 +33,12 @@ module secded_dec (
                 assign bits[index] = code[set_bit(MASK, index)];
             end
             assign bits[26] = code[64 + row];
+            assign bits[27] = 1'b0;
 
             for (group = 0; group < 7; group = group + 1) begin : firsts
                 LUT4 #(.INIT(16'h6996)) parity (
                     .A(bits[4 * group]), .B(bits[4 * group + 1]), .C(bits[4 * group + 2]),
-                    .D((group < 6) ? bits[4 * group + 3] : 1'b0), .Z(first[group]));
+                    .D(bits[4 * group + 3]), .Z(first[group]));
             end
 
             LUT4 #(.INIT(16'h6996)) low (.A(first[0]), .B(first[1]), .C(first[2]), .D(first[3]), .Z(second[0]));
