@@ -82,11 +82,17 @@ Reset              Clock          Cause                                 Resets
                                   of link ``l`` reporting no clock      ``link_framer``, record FIFO write side
 =================  =============  ====================================  ============================================
 
-Every lane takes ``core_reset`` from the one flop that makes it, so its
-release must reach all four lanes across the device in one core clock.
-A copy of the reset in each lane was tried for that path and withdrawn
-after all four seeds of the run that carried it stalled in nextpnr's
-strict legalisation (``runs/10-pnr-staged.md``).
+Each lane registers its own copy of ``core_reset`` and resets its units
+from that copy, so the long route from the reset flop to a lane ends in
+one flop, and a lane enters and leaves reset one core clock after the
+host. Every signal between the host and a lane is a level or comes from a
+flop that is low in reset, so neither side acts on the other in that
+clock. The record FIFO's read side and the clock monitor take
+``core_reset`` itself. An earlier attempt at these copies was withdrawn
+after all four seeds of its run stalled in strict legalisation
+(``runs/10-pnr-staged.md``), a stall since traced to the legaliser's
+handling of carry chains and distributed RAMs in regions
+(``runs/11-pnr-slots.md``).
 
 Each FIFO also carries the reset of one side over to the other, so both
 sides clear together and the reading side shows nothing until both are out

@@ -322,7 +322,8 @@ Later cases
        refusals, the frame arbitration, the receive sizes, the flash clock
        and the reload level.
      - low
-     - Every access is answered on the third clock. Writes to read-only
+     - Every access is answered on a fixed clock after the request (the
+       fifth since the lanes register the bus, ``doc/interface.rst``). Writes to read-only
        and reads of write-only registers answer done, and a bad address
        reads 0. Requests with a wrong magic, N outside 1 to 64, a short UDP
        length, a bad IPv4 header checksum, a fragment or an IHL other than
@@ -582,6 +583,58 @@ Changes to the architecture
        and a probe in ``t_result_enable_pause``. make test-units host,
        result_framer and lane_ctrl with checks of the slots and pulses,
        make test-top and make fullrun.
+   * - Merge engine moves decided from registered picks, in four kept
+       copies, with the leaf carries registered, the written bits looked
+       up a clock early and a flat SECDED decoder for synthesis
+     - Out of context at 87837c7 the merge tree reached 110.19 to 114.14
+       MHz and the whole lane 85.99 to 97.20 MHz, limited by the move
+       decision of level 4 reaching the leaf block RAM address through the
+       parent pick and the candidate addresses (9.08 ns, three quarters
+       routing), the leaf compare's carry select (8.80 ns) and the run
+       buffer's SECDED flags (7.58 ns).
+     - 294 LUT4s and 95 flip-flops a lane, most of them in the address
+       select, which is built as LUT4 pairs and a PFUMX at every level.
+       No clock is added on any path, and the merge of a full partition
+       still takes 4,297 clocks in the card.
+     - The cases were worked through on the proposal before it was built,
+       each compared with the previous engine register by register under
+       random stimulus and in the unit testbench (363,593 clocks, no
+       mismatch): moves on the same node in a row, alternating and after
+       an idle clock, a clear in the middle of a move, the dual move, the
+       clear value of the carries, the order of the address select, and
+       the early written bits with a write to the same pair in that clock,
+       a clear and the first fill after it. No finding changed the
+       behaviour. The findings were a resource estimate that was low, two
+       cases that no repository test reached (a clear in the middle of a
+       move, which only a core reset during a merge causes, and the
+       same-pair write at levels 3 to 5, which the fill order rules out),
+       the LUT forms that no simulation ran, which ``tb/unit/merge_engine`` now covers against
+       the previous engine, and the equivalence proof of the decoder, which
+       must read the behavioural side without ``SYNTHESIS``. make
+       test-units merge_tree (the merge clock counts of all 20 runs are
+       unchanged), run_buffer and merge_engine, make test-top and make
+       fullrun.
+   * - Each lane registers its own copy of the core reset and of the
+       register bus, and ``reg_bank`` registers the lanes' answers
+     - On the two routed seeds at 87837c7 the core clock was limited by
+       the register address reaching a lane's read multiplexer through a
+       decode that synthesis shared with the flash controller (16.79 ns,
+       15.14 ns of it routing) and by the core reset reaching the merge
+       tree's clear (17.49 ns, 16.62 ns routing).
+     - 12 flops a lane and 128 in ``reg_bank``. A register access is
+       answered on the fifth clock instead of the third, and a lane enters
+       and leaves reset a clock after the host.
+     - Cases worked through while it was built, without a separate
+       review: a read and a clear of one
+       counter in the same request stream (the lane sees both a clock later
+       and in the same order), flash reads (their data is taken on the same
+       clock as before and delayed with the answer), reset entry and
+       release (every signal between host and lane is a level or a flop low
+       in reset, so the extra clock is not seen), and the four copies kept
+       apart in synthesis. make test-units host (the lane model answers two
+       clocks after the strobe), t_registers, t_counter_collision,
+       t_resets, t_smoke and t_flash_collisions, then make test-top and
+       make fullrun.
 
 Figures revised by the derivations
 ----------------------------------

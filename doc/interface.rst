@@ -295,7 +295,7 @@ Register map
 ------------
 
 Registers are 32 bits at word addresses. Every access is answered on the
-third core clock after its request reaches the register bus. A read of an
+fifth core clock after its request reaches the register bus. A read of an
 address not listed below returns zero with status 1 (bad address), and a
 write to one has no effect and returns status 1 as well. Bits not listed
 read as zero and ignore writes, except in FLASH_CMD and FLASH_LEN, which

@@ -452,8 +452,10 @@ The register bus is single master in the core domain. The master
 ``bus_status[1:0]`` (0 done, 1 bad address). ``reg_bank`` decodes the
 global registers and forwards lane offsets to lane ``l`` as
 ``reg_req[l]``, ``reg_we``, ``reg_addr[5:0]``, ``reg_wdata[31:0]``. The
-lane answers with ``reg_rdata[31:0]`` valid exactly one clock after
-``reg_req``. Undefined lane offsets are answered as bad addresses by
+lane registers the request on its side of the device and answers with
+``reg_rdata[31:0]`` valid exactly two clocks after ``reg_req``, and
+``reg_bank`` registers all four answers before it picks one, so every
+access is answered on the fifth clock after ``bus_req``. Undefined lane offsets are answered as bad addresses by
 ``reg_bank``. Each lane takes ``lane_control[1:0]`` as bit 0 enable
 (level) and bit 1 force training (one-clock pulse) from ``reg_bank``, and
 ``inject_single`` and ``inject_double`` pulses from ECC_INJECT.

@@ -5,9 +5,12 @@
 `define BUILD_ID 32'h00000000
 `endif
 
-// Every access is answered on the third clock after bus_req. The request is
-// decoded and registered first, so the lane and flash strobes leave a flop,
-// their read data comes back one clock later, and we register the answer.
+// Every access is answered on the fifth clock after bus_req. The request is
+// decoded and registered first, so the lane and flash strobes leave a flop.
+// Flash data comes back one clock later. A lane registers the request on
+// its side of the device and answers two clocks after the strobe, and we
+// register every lane's answer before the answer multiplexer, so the long
+// routes between host and lanes run from flop to flop.
 // Lane offsets are forwarded except LANE_CONTROL, which lives here.
 module reg_bank (
     input  wire         clk,
@@ -118,12 +121,25 @@ module reg_bank (
     reg [31:0] data1;
     reg        bad1;
 
-    // second clock: lane or flash data arrives
+    // second clock: flash data arrives
     reg        stage2;
     reg [1:0]  source2;
     reg [1:0]  lane2;
     reg [31:0] data2;
     reg        bad2;
+
+    // third and fourth clocks: lane data arrives and is registered
+    reg         stage3;
+    reg         stage4;
+    reg         from_lane3;
+    reg         from_lane4;
+    reg [1:0]   lane3;
+    reg [1:0]   lane4;
+    reg [31:0]  data3;
+    reg [31:0]  data4;
+    reg         bad3;
+    reg         bad4;
+    reg [127:0] lane_data;
 
     integer l;
 
@@ -139,7 +155,9 @@ module reg_bank (
 
         stage1 <= bus_req;
         stage2 <= stage1;
-        bus_ack <= stage2;
+        stage3 <= stage2;
+        stage4 <= stage3;
+        bus_ack <= stage4;
 
         if (bus_req) begin
             reg_we <= bus_we;
@@ -167,9 +185,19 @@ module reg_bank (
         data2 <= data1;
         bad2 <= bad1;
 
-        bus_rdata <= source2 == FROM_LANE ? reg_rdata[32 * lane2 +: 32] :
-                     source2 == FROM_FLASH ? flash_rdata : data2;
-        bus_status <= bad2 ? 2'd1 : 2'd0;
+        from_lane3 <= source2 == FROM_LANE;
+        lane3 <= lane2;
+        data3 <= source2 == FROM_FLASH ? flash_rdata : data2;
+        bad3 <= bad2;
+
+        from_lane4 <= from_lane3;
+        lane4 <= lane3;
+        data4 <= data3;
+        bad4 <= bad3;
+        lane_data <= reg_rdata;
+
+        bus_rdata <= from_lane4 ? lane_data[32 * lane4 +: 32] : data4;
+        bus_status <= bad4 ? 2'd1 : 2'd0;
 
         if (write)
             case (bus_addr)
@@ -214,6 +242,8 @@ module reg_bank (
             inject_double <= 4'd0;
             stage1 <= 1'b0;
             stage2 <= 1'b0;
+            stage3 <= 1'b0;
+            stage4 <= 1'b0;
             bus_ack <= 1'b0;
         end
     end

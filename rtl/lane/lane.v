@@ -44,6 +44,25 @@ module lane #(
     output wire         lane_active
 );
 
+    // The core reset and the register bus arrive from the host across the
+    // device, so the lane registers its own copies. They are kept, since
+    // synthesis would otherwise merge the four lanes' copies into one.
+    (* keep *)
+    reg         reset;
+    (* keep *)
+    reg         bus_req;
+    (* keep *)
+    reg         bus_we;
+    (* keep *)
+    reg  [5:0]  bus_addr;
+
+    always @(posedge clk) begin
+        reset <= rst;
+        bus_req <= reg_req;
+        bus_we <= reg_we;
+        bus_addr <= reg_addr;
+    end
+
     // control to the former
     wire        former_start;
     wire        former_start_bank;
@@ -121,7 +140,7 @@ module lane #(
     reg  [1:0] b_read_delay [0:2];
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (reset) begin
             a_read_delay[0] <= 2'd0;
             a_read_delay[1] <= 2'd0;
             a_read_delay[2] <= 2'd0;
@@ -150,7 +169,7 @@ module lane #(
 
     lane_ctrl control (
         .clk(clk),
-        .reset(rst),
+        .reset(reset),
         .fifo_valid(fifo_valid),
         .fifo_ready(fifo_ready),
         .fifo_data(fifo_data),
@@ -193,15 +212,15 @@ module lane #(
         .epoch(epoch),
         .credits(credits),
         .lane_active(lane_active),
-        .reg_req(reg_req),
-        .reg_we(reg_we),
-        .reg_addr(reg_addr),
+        .reg_req(bus_req),
+        .reg_we(bus_we),
+        .reg_addr(bus_addr),
         .reg_rdata(reg_rdata)
     );
 
     status_tx status (
         .clk(clk),
-        .reset(rst),
+        .reset(reset),
         .state(link_state),
         .epoch(epoch),
         .credits(credits),
@@ -210,7 +229,7 @@ module lane #(
 
     run_former former (
         .clk(clk),
-        .reset(rst),
+        .reset(reset),
         .start(former_start),
         .start_bank(former_start_bank),
         .abort(former_abort),
@@ -239,7 +258,7 @@ module lane #(
 
     run_buffer buffer (
         .clk(clk),
-        .reset(rst),
+        .reset(reset),
         .a_en(rb_a_en),
         .a_we(write_en),
         .a_addr(rb_a_addr),
@@ -258,7 +277,7 @@ module lane #(
 
     merge_tree tree (
         .clk(clk),
-        .reset(rst),
+        .reset(reset),
         .start(merge_start),
         .start_bank(merge_bank),
         .start_records(merge_records),
@@ -290,7 +309,7 @@ module lane #(
 
     fold duplicate_drop (
         .clk(clk),
-        .reset(rst),
+        .reset(reset),
         .in_valid(tree_valid),
         .in_ready(tree_ready),
         .in_end(tree_end),
@@ -310,7 +329,7 @@ module lane #(
 
     result_framer framer (
         .clk(clk),
-        .reset(rst),
+        .reset(reset),
         .res_valid(res_valid),
         .res_ready(res_ready),
         .res_end(res_end),

@@ -38,6 +38,7 @@ module tb_host;
     wire [5:0]   reg_addr;
     wire [31:0]  reg_wdata;
     reg  [127:0] reg_rdata;
+    reg  [127:0] lane_answer;
     wire [7:0]   lane_control;
     wire [3:0]   inject_single;
     wire [3:0]   inject_double;
@@ -457,7 +458,9 @@ module tb_host;
 
     always @(posedge core_clk)
         for (m = 0; m < 4; m = m + 1) begin
-            reg_rdata[32 * m +: 32] <= reg_req[m] ? lane_value(m, reg_addr) : 32'hXXXXXXXX;
+            // a lane registers the request, then answers a clock later
+            lane_answer[32 * m +: 32] <= reg_req[m] ? lane_value(m, reg_addr) : 32'hXXXXXXXX;
+            reg_rdata[32 * m +: 32] <= lane_answer[32 * m +: 32];
             if (reg_req[m]) begin
                 if (reg_we) begin
                     lane_writes[m] = lane_writes[m] + 1;
