@@ -19,8 +19,18 @@ Regions
 -------
 
 ``flow/floorplan.py`` runs before placement and constrains cells by their
-hierarchical name. The default plan (``FLOORPLAN=loose``) is the one that the
-card is placed with:
+hierarchical name. Only logic LUTs and block RAMs are constrained. Carry
+chains, distributed RAMs and flip-flops are left free, because nextpnr's
+strict legaliser places every chain and distributed RAM as a cluster, never
+moves one again once it is placed, and searches without limit for a tile
+inside the cluster's region. With those cells in the regions it stalled on
+most seeds at the card's fill (``runs/11-pnr-slots.md``). A free cluster
+still settles near its neighbours, since the solver pulls it there before
+legalisation. ``FLOORPLAN_CLUSTERS=1`` and ``FLOORPLAN_FF=1`` put the
+clusters and the flip-flops back into the regions.
+
+The default plan (``FLOORPLAN=loose``) is the one that the card is placed
+with:
 
 =============  ====================  ===============================
 Region         Tiles (x0, y0, x1,    Cells
@@ -36,25 +46,21 @@ A lane's region takes the upper or lower two thirds of its side, and the
 regions of the two lanes on one side overlap by 26 rows. This leaves the
 placer room to trade space between lanes, which it needs because the card
 fills 93 % of the device's LUT positions when each distributed RAM write
-port is counted. The carry-in cells that nextpnr adds to every carry chain
-have no hierarchical name and are left free in this plan.
+port is counted.
 
 ``FLOORPLAN=1`` is the planned layout. Each lane gets its own quadrant
 (x 1 to 63 or 64 to 125, y 1 to 46 or 47 to 94), each link's capture,
-aligner, framer and record FIFO a strip 14 columns wide beside its pins, the
-host a band under the RGMII bank (x 14 to 112, y 1 to 16), and every carry
-chain cell the region of its neighbours. nextpnr 0.11 does not get this plan
-through its strict legalisation at the card's fill, so it is kept for a
-smaller card (``runs/08-floorplan.md``). ``FLOORPLAN=0`` places without
-regions.
+aligner, framer and record FIFO a strip 14 columns wide beside its pins, and
+the host a band under the RGMII bank (x 14 to 112, y 1 to 22). The band
+reaches the first block RAM row at y = 22, since the host's frame FIFOs are
+block RAMs and a band without a block RAM site stalls the legaliser's block
+RAM step. ``FLOORPLAN=blocks`` constrains only the block RAMs, and
+``FLOORPLAN=0`` places without regions.
 
-The loose plan does not get through on every seed either. Strict
-legalisation stalled on all four seeds at 4d02649, on one of four at
-39490b4 and on three of four at 8ca3fd5 (``runs/10-pnr-staged.md``). The
-first cell of each carry chain has no region while the rest of the chain
-has one, and the analytic placer, which honours the regions, gives up on
-exactly such a cell. Without regions the card legalises but needs 28 %
-more wire after annealing.
+Strict legalisation can still stall on a seed with either plan, and it did
+so without regions as well, so the card's fill (91 % of the LUT positions)
+is near what this legaliser handles. The seeds of each run and their
+outcome are in the run records.
 
 Placement
 ---------
