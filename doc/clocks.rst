@@ -164,7 +164,8 @@ No port accepts a transfer while the logic behind it is in reset. The
 record FIFO and the two frame FIFOs read empty and refuse writes while
 either side is in reset or held. A write side also refuses writes in its
 first clock out of reset, because its free-space flags are recomputed in
-that clock. No writer has anything to write so early, since a frame starts
+that clock, and the record FIFO in its first two, because its space flag
+follows the free count a clock later. No writer has anything to write so early, since a frame starts
 with 8 bytes of preamble and a link writes only after it has aligned. The
 register bus is reached only through the receive FIFO, and the flash
 controller and the status outputs belong to the core domain, so they do

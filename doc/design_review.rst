@@ -496,6 +496,19 @@ Changes to the architecture
        formed one loop (6.57 ns out of context).
      - The free count can read one entry low for a clock.
      - make test-units link and lane_ctrl (record FIFO test).
+   * - Space flag of the record FIFO from the registered free count less
+       the write in progress
+     - Link clock. The framer's rollback reached the space flag through
+       the write address, the free-count adder and a ten-input compare
+       (8.20 and 8.55 ns on two lanes of the routed seeds at 87837c7,
+       against 8 ns).
+     - Space freed by the read side or a rollback reaches the flag a clock
+       later, and the FIFO takes no write in its first two clocks out of
+       reset. The framer reserves room for a whole block, or for an event
+       word, from the same free count less the write in progress, so the
+       flag never refuses a write that the framer makes.
+     - make test-units link, lane_ctrl (record FIFO test) and cdc, the
+       link receiver out of context, make test-top and make fullrun.
 
    * - Lanes placed on their side in overlapping halves, in place of one
        quadrant each with the link logic at the edge

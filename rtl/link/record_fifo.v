@@ -10,8 +10,9 @@
 `default_nettype none
 
 module record_fifo #(
-    parameter ADDR_BITS = 9,
-    parameter WIDTH     = 72
+    parameter ADDR_BITS   = 9,
+    parameter WIDTH       = 72,
+    parameter CHECK_SPACE = 1
 ) (
     // write side, link clock
     input  wire                 wr_clk,
@@ -80,7 +81,10 @@ module record_fifo #(
     // pointer, one clock older than the synchronizer's output, so it can
     // only read low. Both outcomes of the write are added up beside each
     // other, and the write then picks one, which keeps the free count's
-    // loop to a single adder.
+    // loop to a single adder. The space flag comes from the registered
+    // count less this clock's write, which reads low by whatever the read
+    // side or a rollback freed in this clock, and keeps the adder out of
+    // the flag's path.
     reg  [PW-1:0] free_limit;
     reg           wr_space;
 
@@ -117,9 +121,17 @@ module record_fifo #(
 
             free_limit <= from_gray(rd_gray_at_wr) + DEPTH[PW-1:0];
             wr_free    <= free_next;
-            wr_space   <= free_next != {PW{1'b0}};
+            wr_space   <= (wr_free[PW-1:1] != {(PW-1){1'b0}}) || (wr_free[0] && !write_now);
         end
     end
+
+`ifndef SYNTHESIS
+    // The framer reserves room before it writes, so in the card a refused
+    // write is a fault. A test that writes at random turns the check off.
+    always @(posedge wr_clk)
+        if (CHECK_SPACE != 0 && wr_en && !wr_side_reset && !wr_space)
+            $fatal(1, "record_fifo: write refused for lack of space");
+`endif
 
     sync_bits #(.WIDTH(PW)) u_rd_gray_sync (
         .clk (wr_clk),
