@@ -65,9 +65,9 @@ outcome are in the run records.
 Placement
 ---------
 
-``runs/10-pnr-staged.png`` shows the placement of seed 3 at 39490b4, and
-``runs/09-pnr-pipelined.png`` that of seed 2 at 3f8b9c5,
-with lane 0 in red (upper left), lane 1 in green (lower left), lane 2 in
+``runs/11-pnr-slots.png`` shows the placement of seed 3 at 87837c7, with
+only logic LUTs and block RAMs in the regions, and
+``runs/10-pnr-staged.png`` that of seed 3 at 39490b4, with lane 0 in red (upper left), lane 1 in green (lower left), lane 2 in
 blue (upper right), lane 3 in amber (lower right), the host in purple and
 block RAMs as squares. Each lane fills its side, the two lanes of a side
 meet about half way down, and the host settles under the RGMII bank.

@@ -72,82 +72,81 @@ The first release is the whole card closed at speed grade 8. Every unit of the
 main path is built at full size (four lanes, 4,096-record partitions, 64-bit
 records, real pins, PLL and I/O cells) and runs end to end at the pins under
 the self-checking testbench. The card is not yet closed at grade 8: at
-39490b4 two of four seeds place and route, and the core clock reaches 52.51
-and 66.24 MHz against 75 MHz. Figures come from the run records in `runs/`,
-each of which names the commit it ran on.
+87837c7 two of four seeds place and route, and the core clock reaches 59.56
+and 57.19 MHz against 75 MHz. The two paths that limit it are taken out at
+ee13023 and 6e37278, which have not been placed yet. Figures come from the
+run records in `runs/`, each of which names the commit it ran on.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 39490b4 | met |
-| Latency of a sparse partition, 200 us | worst 107.9 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 39490b4 | met |
-| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 39490b4 | met |
-| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 39490b4 | met |
-| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 39490b4 | missed |
-| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 39490b4 | met |
-| Top-level tests at the pins | 27 of 27 under Verilator, t_smoke and t_short_first_block under Icarus; 27 of 27 under Verilator again at a39687e | `tb/top` on 39490b4 and a39687e | met |
-| Unit tests | 9 of 9 units | `tb/unit/run_all.sh` on 39490b4 | met |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 39490b4; again at 87837c7 | met |
+| Latency of a sparse partition, 200 us | worst 107.9 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 39490b4; 94.9 us again at 87837c7 | met |
+| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 39490b4; again at 87837c7 | met |
+| Flush to merge start, 150 clocks | 148 clocks at most (147 at 87837c7) | `runs/fullrun.md`, 39490b4 | met |
+| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 39490b4; fails again at 87837c7 | missed |
+| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 39490b4; pass again at 87837c7 | met |
+| Top-level tests at the pins | 27 of 27 under Verilator, and the Icarus set, at 87837c7 | `tb/top` on 87837c7 | met |
+| Unit tests | 9 of 9 units at dcaa4a0; `merge_engine` added at 7d0f78c | `tb/unit/run_all.sh` | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
-| CI (the README's test command from a clean clone, empty HOME) | passes in 22.4 minutes (apt and pip steps included, with a place-and-route run on the machine) | `.ci/run` on a39687e | met, 2.4 minutes over the 20 aimed at |
+| CI (the README's test command from a clean clone, empty HOME) | passes in 21.8 minutes (apt and pip steps included, with six place-and-route runs on the machine) | `.ci/run` on 87837c7 | met, 1.8 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, a39687e | met |
-| Fit on the LFE5U-85F | 71,095 of 83,640 LUTs (85 %, 91 % with the distributed RAM write ports), 187 of 208 EBR | `runs/10-pnr-staged.md`, 39490b4 | met |
-| Every clock meets at grade 8 on the committed seed and one of three others | seeds 1 and 3 routed, none meets every clock; seeds 2 and 4 did not place | `runs/10-pnr-staged.md`, 39490b4 | missed |
-| Core clock 75 MHz at grade 8 | 52.51 and 66.24 MHz on seeds 1 and 3 (71.14 MHz best at 3f8b9c5) | `runs/10-pnr-staged.md`, 39490b4 | missed |
-| Link clocks 125 MHz at grade 8 | all four met on seed 3 (125.64 to 150.13 MHz); lane 1 at 112.78 MHz on seed 1 | `runs/10-pnr-staged.md`, 39490b4 | met on seed 3 |
-| RGMII clocks 125 MHz at grade 8 | rx 135.69 and 136.43, tx 124.60 and 129.02 MHz on seeds 1 and 3 | `runs/10-pnr-staged.md`, 39490b4 | met on seed 3 |
-| Hold at grade 8 | 0 violations on seeds 1 and 3 (nextpnr's check after routing, global clocks ideal) | `runs/10-pnr-staged.md`, `runs/06-hold.md`, 39490b4 | met on the routed seeds |
-| Routed bounds of the crossings | every Gray pointer's skew at most 0.80 ns against 8 or 13.3 ns on seeds 1 and 3 | `runs/10-pnr-staged.md`, 39490b4 | met |
-| Bitstream packs | ecppack on both routed configurations, packed by hand since `flow/pnr.sh` stops on the timing failure | `runs/10-pnr-staged.md`, 39490b4 | met |
+| Fit on the LFE5U-85F | 71,556 of 83,640 LUTs (86 %), 2,431 distributed RAM write ports, 187 of 208 EBR | `runs/11-pnr-slots.md`, 87837c7 | met |
+| Every clock meets at grade 8 on the committed seed and one of three others | seeds 3 and 4 routed, none meets every clock; seed 1 stalled in legalisation and seed 2 in annealing | `runs/11-pnr-slots.md`, 87837c7 | missed |
+| Core clock 75 MHz at grade 8 | 59.56 and 57.19 MHz on seeds 3 and 4 (71.14 MHz best at 3f8b9c5) | `runs/11-pnr-slots.md`, 87837c7 | missed |
+| Link clocks 125 MHz at grade 8 | three of four met on each routed seed; lane 0 at 121.91 MHz on seed 3, lane 2 at 116.99 MHz on seed 4 | `runs/11-pnr-slots.md`, 87837c7 | missed |
+| RGMII clocks 125 MHz at grade 8 | rx 142.90 and 133.94, tx 137.84 and 156.84 MHz on seeds 3 and 4 | `runs/11-pnr-slots.md`, 87837c7 | met |
+| Hold at grade 8 | 0 violations on seeds 3 and 4 (nextpnr's check after routing, global clocks ideal) | `runs/11-pnr-slots.md`, `runs/06-hold.md`, 87837c7 | met on the routed seeds |
+| Routed bounds of the crossings | every Gray pointer's skew at most 0.81 ns against 8 or 13.3 ns on seeds 3 and 4 | `runs/11-pnr-slots.md`, 87837c7 | met |
+| Bitstream packs | ecppack on seed 3's configuration, by hand since `flow/pnr.sh` stops on the timing failure | `runs/11-pnr-slots.md`, 87837c7 | met |
 | Line coverage 90 % | 94.0 % | `runs/04-release-checks.md`, 4d02649 | met |
 | Four-state run, no unknown control output after reset | passes | `runs/04-release-checks.md`, 4d02649 | met |
 | Smoke test on the synthesized netlist | passes on the netlist of 4d02649 with the testbench of 39490b4 | `runs/04-release-checks.md` | met, not on the last netlist |
-| Per-unit area and out-of-context timing, a third above each clock | every unit alone meets 100 MHz (core) or 167 MHz (host); the link receiver 162 to 176 MHz against 167; run former 119.98 to 124.56 MHz; lane control 118.51 to 129.77 MHz; the whole lane 88.34 and 81.08 MHz | `runs/05-unit-tables.md` (8b0a541), `runs/10-pnr-staged.md` (290bcbf, 8ca3fd5) | open |
+| Per-unit area and out-of-context timing, a third above each clock | merge tree 124.49 to 128.65 MHz and run buffer 154.97 to 155.62 MHz on the sources of dcaa4a0; link receiver 174.31 and 188.43 MHz at 6e37278; the whole lane 104.99 and 96.12 MHz on two seeds of dcaa4a0, the third not placed; the full tables in `runs/05-unit-tables.md` are from 8b0a541 | `flow/ooc.sh`, commit messages of dcaa4a0 and 6e37278 | open |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not built yet, with
 its reason.
 
-1. Timing is not closed at grade 8 (`runs/10-pnr-staged.md`). At 39490b4
-   seeds 1 and 3 placed and routed. Seed 3 meets every clock but the core
-   clock (66.24 MHz against 75), seed 1 misses the core clock (52.51 MHz),
-   lane 1's link clock (112.78 MHz) and tx_clk (124.60 MHz). Seed 2 stalled
-   in nextpnr's strict legalisation and seed 4 in the static placer's solve,
-   so both were stopped. At 8ca3fd5 three seeds of four stalled in strict
-   legalisation. The best core clock so far is 71.14 MHz at 3f8b9c5
-   (`runs/09-pnr-pipelined.md`).
-2. The core clock is short on one path on both routed seeds: from the core
-   reset through the transmit FIFO's clear and free space and the
-   gatherer's `advance` into every lane's result framer, 15.10 and 19.04 ns,
-   three quarters of it routing. Since a39687e the transmit FIFO is written
-   through a register, which takes the core reset and the FIFO out of it
-   (not yet placed). The rest, from the gatherer's `advance` into the result
-   framers, 8.40 and 10.02 ns on the two seeds, needs a registered handshake
-   between the gatherer and the result framers, which is not built.
-   Out of context the whole lane reaches 88.34 and 81.08 MHz at 8ca3fd5,
-   limited by the run buffer's SECDED flags and the merge tree's leaf read
-   address, which need a change of the merge timing that has not been
-   reviewed. Lane control (118.51 to 129.77 MHz) and the run former (119.98
-   to 124.56 MHz) are no longer the limit.
-3. Area. The card packs to 71,095 LUTs at 39490b4 against the
+1. Timing is not closed at grade 8 (`runs/11-pnr-slots.md`). At 87837c7
+   seeds 3 and 4 placed and routed. Both miss the core clock (59.56 and
+   57.19 MHz against 75) and one link clock each (lane 0 at 121.91 MHz,
+   lane 2 at 116.99 MHz), and meet the RGMII clocks and hold. The best core
+   clock so far is 71.14 MHz at 3f8b9c5 (`runs/09-pnr-pipelined.md`).
+2. The core clock at 87837c7 was limited by routes from the host across
+   the device into a lane with logic behind them: the register address
+   through a decode shared with the flash controller into a lane's read
+   multiplexer (16.79 ns, 15.14 ns of it routing) and the core reset into a
+   merge tree's clear (17.49 ns). At ee13023 each lane registers its own
+   copies of the reset and the register bus, and the host registers the
+   lanes' answers, so both routes now end in a flop. The link clocks were
+   limited by the record FIFO's space flag (8.20 and 8.55 ns against 8),
+   which at 6e37278 no longer passes through the free-count adder. Neither
+   change has been placed and routed in the whole card yet. Out of context
+   the whole lane reaches 104.99 and 96.12 MHz on the sources of dcaa4a0,
+   limited by the fold, and a third seed did not place.
+3. Area. The card packs to 71,556 LUTs at 87837c7 against the
    specification's estimate of about 54,000 and the customer's 44,800
-   (`runs/10-pnr-staged.md`, `runs/05-unit-tables.md`). The merge tree is
-   7,531 a lane against 4,200 planned and 3,000 in the customer's table,
-   because its 398 distributed RAMs of 67-bit queue entries take 2,388
-   positions and its engines' compares 1,780. The run former is 3,448
-   against 3,200 at 290bcbf. A tree of 16 leaves fed with runs of 256 would
-   bring the merge tree to about 4,300, at the cost of about 190 more flush
+   (`runs/11-pnr-slots.md`, `runs/05-unit-tables.md`). The merge tree is
+   about 7,500 a lane against 4,200 planned and 3,000 in the customer's
+   table, because its 398 distributed RAMs of 67-bit queue entries take
+   2,388 positions and its engines' compares 1,780, and the timing change
+   of dcaa4a0 adds 294 LUT4s a lane. The run former is 3,448 against
+   3,200 at 290bcbf. A tree of 16 leaves fed with runs of 256 would bring
+   the merge tree to about 4,300, at the cost of about 190 more flush
    clocks and a larger smallest full-rate partition, so it has not been
-   built.
-4. Placement does not get through on every seed. The architecture's lane
-   quadrants, link strips and carry chains in regions stall in nextpnr's
-   strict legalisation at this fill (`runs/08-floorplan.md`), and the loose
-   plan in use stalls there too on some seeds: all four at 4d02649, one at
-   39490b4 and three at 8ca3fd5. The analytic placer fails at once on the
-   first cell of a carry chain, which has no region of its own while the
-   rest of its chain has one. Without a floorplan the card legalises but
-   needs 28 % more wire. The static placer's solve also failed to converge
-   on one seed of 39490b4 and on one seed in three of the whole lane out of
-   context, with the block RAM overlap held at 17 to 18 %.
+   built. Router2 needs 1,400 to 1,600 iterations and about 100 minutes at
+   this fill.
+4. Placement does not get through on every seed. With carry chains,
+   distributed RAMs and flip-flops out of the regions, three of four seeds
+   of 87837c7 legalised, and the fourth stalled in strict legalisation, as
+   did one of four at dcaa4a0. One seed of 87837c7 stopped printing in
+   annealing and was stopped after 44 minutes. A run without regions
+   stalled too, so the card's fill is near what the static placer's
+   legaliser handles. nextpnr's analytic placer gets through but leaves
+   router2 about four times as many overused wires, and the planned
+   quadrants legalise but did not finish routing within 148 minutes
+   (`runs/11-pnr-slots.md`).
 5. Equal partitions of 2,048 records do not run at full rate (59.08 M
    records/s, 96.7 %). The specification derives 2,689 records as the
    smallest equal full-rate size and replaces the single minimum with a
@@ -188,10 +187,20 @@ its reason.
 13. The full-length runs drive `card_core` through a stand-in for the link
     capture and alignment. Only `f_clock_stop_pins` runs the real capture,
     for 20 partitions a lane, as long as the simulator allows.
-14. CI took 22.4 minutes at a39687e against the 20 aimed at, with the apt
-    and pip steps and a place-and-route run on the same machine (28.2
-    minutes at 9dc03ec with two).
+14. CI took 21.8 minutes at 87837c7 against the 20 aimed at, with the apt
+    and pip steps and six place-and-route runs on the same machine (22.4
+    minutes at a39687e with one).
 15. The staged reports of lane control were built first and their cases
     worked through afterwards, where a change of the lane pipeline should
     have its cases worked through before it is built
     (`doc/design_review.rst`).
+16. No test fills the record FIFO to its last entries, since the framer
+    reserves room for whole blocks, so the space flag of 6e37278 is shown
+    never to refuse a framer's write only by the simulation check in the
+    FIFO (`CHECK_SPACE`) on the traffic of the tests and by the argument in
+    `doc/design_review.rst`.
+17. The merge engine's LUT-level address select is built at every tree
+    level, where only the leaf level needs it for timing, which costs about
+    140 LUT4s a lane more than needed. The SECDED decoder's LUT-level flags
+    depend on a fixed split of syndrome bits that only the equivalence
+    check in `tb/unit/merge_engine` would catch if the code changed.
