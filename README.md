@@ -101,7 +101,7 @@ run records in `runs/`, each of which names the commit it ran on.
 | Line coverage 90 % | 94.0 % | `runs/04-release-checks.md`, 4d02649 | met |
 | Four-state run, no unknown control output after reset | passes | `runs/04-release-checks.md`, 4d02649 | met |
 | Smoke test on the synthesized netlist | passes on the netlist of 4d02649 with the testbench of 39490b4 | `runs/04-release-checks.md` | met, not on the last netlist |
-| Per-unit area and out-of-context timing, a third above each clock | merge tree 124.49 to 128.65 MHz and run buffer 154.97 to 155.62 MHz on the sources of dcaa4a0; link receiver 174.31 and 188.43 MHz at 6e37278; the whole lane 104.99 and 96.12 MHz on two seeds of dcaa4a0, the third not placed; the full tables in `runs/05-unit-tables.md` are from 8b0a541 | `flow/ooc.sh`, commit messages of dcaa4a0 and 6e37278 | open |
+| Per-unit area and out-of-context timing, a third above each clock | merge tree 124.49 to 128.65 MHz and run buffer 154.97 to 155.62 MHz on the sources of dcaa4a0; link receiver 174.31 and 188.43 MHz at 6e37278; the whole lane 104.99 and 96.12 MHz on two seeds of dcaa4a0, the third not placed; the full tables in `runs/05-unit-tables.md` are from 8b0a541 | `runs/12-pnr-host-copies.md` (`flow/ooc.sh`) | open |
 
 ## Known issues
 
