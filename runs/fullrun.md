@@ -228,3 +228,29 @@ tb/full/run.sh`, without `REVISION`). They pass with the same figures: 61.06 to 
 with no credit wait, merge 4,297, flush 148 at most, 94.9 us behind a dense partition, 107.9 us
 worst, and the first good result 193.8 to 210.1 us after a link failure. f_minimum_2048 was not
 repeated.
+
+## Figures at 87837c7 and 6e37278
+
+The nine runs on clones of 87837c7 (gatherer slots, DROPS terms registered) and of 6e37278 (the
+merge engine change, the lanes' copies of the reset and register bus, and the record FIFO's space
+flag), `JOBS=2` and `JOBS=3 tb/full/run.sh`, with place-and-route runs on the machine. Both give
+the figures of 39490b4 in every run but the link-failure latencies, which are 1.5 us longer at
+6e37278:
+
+| Run | Result | M records/s a lane | Merge max | Flush max | Credit wait | Worst sparse latency, 87837c7 / 6e37278 |
+|---|---|---|---|---|---|---|
+| f_rate | pass | 61.06 to 61.08 | 4,297 | 147 | none | 94.1 / 94.1 us |
+| f_unequal | pass | 47.50 | 4,297 | 147 | before the final blocks of the 2,048-record partitions | 102.2 / 102.2 us |
+| f_latency | pass | dense lanes 2.35, lane 0 1.84 | | 148 | dense lanes only | 94.9 / 94.9 us behind a dense partition |
+| f_minimum | pass | 61.03 to 61.05 (99.95 %) | 2,891 | 146 | none | 64.5 / 64.5 us |
+| f_minimum_2048 | fail, listed | 59.08 (96.73 to 96.75 %) | 2,249 | 147 | 337.6 to 340.2 us | 51.1 / 51.1 us |
+| f_clock_stop | pass | other lanes 100 % | 4,297 | 147 | none | 104.5 / 106.0 us |
+| f_sender_reboot | pass | other lanes 100 % | 4,297 | 147 | none | 105.1 / 106.8 us |
+| f_crc_burst | pass | other lanes 100 % | 4,297 | 147 | none | 107.9 / 109.4 us |
+| f_clock_stop_pins | pass | other lanes 100 % | | | none | |
+
+The first good result after a link failure came 193.8 to 210.1 us after the event on both
+commits (206.4 us at the pins). The link-failure runs poll the counters throughout, and at
+6e37278 a register access is answered two clocks later, which moves the results frames behind the
+register answers; the 1.5 us was not traced further. The scoreboard found no error in any passing
+run, and `run.sh` exits with 1 because f_minimum_2048 fails.
