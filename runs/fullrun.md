@@ -250,7 +250,6 @@ the figures of 39490b4 in every run but the link-failure latencies, which are 1.
 | f_clock_stop_pins | pass | other lanes 100 % | | | none | |
 
 The first good result after a link failure came 193.8 to 210.1 us after the event on both
-commits (206.4 us at the pins). The link-failure runs poll the counters throughout, and at
-6e37278 a register access is answered two clocks later, which moves the results frames behind the
-register answers; the 1.5 us was not traced further. The scoreboard found no error in any passing
+commits (206.4 us at the pins). Only the link-failure runs poll the counters, and at 6e37278 a
+register access is answered two clocks later, but the 1.5 us was not traced to a cause. The scoreboard found no error in any passing
 run, and `run.sh` exits with 1 because f_minimum_2048 fails.
