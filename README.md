@@ -79,14 +79,14 @@ run records in `runs/`, each of which names the commit it ran on.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 39490b4; again at 87837c7 | met |
-| Latency of a sparse partition, 200 us | worst 107.9 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 39490b4; 94.9 us again at 87837c7 | met |
-| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 39490b4; again at 87837c7 | met |
-| Flush to merge start, 150 clocks | 148 clocks at most (147 at 87837c7) | `runs/fullrun.md`, 39490b4 | met |
-| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 39490b4; fails again at 87837c7 | missed |
-| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 39490b4; pass again at 87837c7 | met |
-| Top-level tests at the pins | 27 of 27 under Verilator, and the Icarus set, at 87837c7 | `tb/top` on 87837c7 | met |
-| Unit tests | 9 of 9 units at dcaa4a0; `merge_engine` added at 7d0f78c | `tb/unit/run_all.sh` | met |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 6e37278 | met |
+| Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 6e37278 | met |
+| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 6e37278 | met |
+| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 6e37278 | met |
+| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 6e37278 | missed |
+| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 6e37278 | met |
+| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `tb/top` on 6e37278 | met |
+| Unit tests | 10 of 10 units | `tb/unit/run_all.sh` on 6e37278 (merge_tree run again alone after an interrupted run) | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
 | CI (the README's test command from a clean clone, empty HOME) | passes in 21.8 minutes (apt and pip steps included, with six place-and-route runs on the machine) | `.ci/run` on 87837c7 | met, 1.8 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, a39687e | met |
