@@ -648,6 +648,29 @@ Changes to the architecture
        clocks after the strobe), t_registers, t_counter_collision,
        t_resets, t_smoke and t_flash_collisions, then make test-top and
        make fullrun.
+   * - Fold result queue loading its empty slots on every clock, and the
+       group key and last value loading on every record
+     - Out of context the whole lane was limited by the fold on one seed
+       of dcaa4a0 (96.12 MHz) and one of 4b8ec02 (90.06 MHz), from the
+       beat's key through the 32-bit key compare and the push into the
+       enables of the 180 payload flops of the result queue (10.40 ns).
+     - None. The fold alone drops from 694 to 425 LUT4s with the same 478
+       flops. The key, count, sum and end fields change on idle clocks,
+       which no reader sees, since every reader also needs ``res_valid``.
+     - The cases were worked through on the proposal before it was
+       merged, by comparison with the previous fold on every clock under
+       random stimulus (3.2 million clocks under Icarus, 28 million under
+       Verilator, no difference while a result is offered or in the
+       control outputs): a new key, a duplicate pair, an end beat with and
+       without an open group, a drop in mid-partition and the held drop
+       flag, the end entry leaving while the next first beat is taken,
+       long stalls with the queue and spare full, every push and pop at
+       each depth, and resets in mid-traffic. Every reader of the payload
+       in the framer and lane control was traced. The findings were the
+       missing comparison test, now in ``tb/unit/fold`` against the
+       previous fold, a ``res_end`` that can turn unknown in simulation
+       between offers in the old and the new fold alike (listed), and
+       wording. make test-units fold, make test-top and make fullrun.
 
 Figures revised by the derivations
 ----------------------------------

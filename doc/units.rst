@@ -253,7 +253,9 @@ result therefore leaves two clocks after the beat that closes its group
 was taken. The output is ``res_valid``, ``res_ready``,
 ``res_key[31:0]``, ``res_count[15:0]``, ``res_sum[63:0]`` and an end beat
 ``res_end`` with ``end_records[12:0]``, ``end_results[12:0]`` and
-``end_status[3:0]``.
+``end_status[3:0]``. The key, count, sum and end fields hold meaning only
+while ``res_valid`` is high, and change on idle clocks, since an empty
+queue slot loads the next entry on every clock.
 
 ``result_framer``
 ~~~~~~~~~~~~~~~~~

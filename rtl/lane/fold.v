@@ -102,6 +102,8 @@ module fold (
     wire [31:0] key   = beat_data[63:32];
     wire [31:0] value = beat_data[31:0];
 
+    wire [43:0] value_wide = {{12{value[31]}}, value};
+
     wire same_key  = open && key == group_key;
     wire duplicate = same_key && value == group_last;
 
@@ -151,17 +153,16 @@ module fold (
                 results <= results + 13'd1;
         end
 
+        // Key and last value load on every record with no compare. Within a
+        // group the key does not change, and a duplicate brings the same value.
         if (take && !beat_end) begin
-            if (!same_key) begin
-                group_key   <= key;
-                group_last  <= value;
-                group_count <= 13'd1;
-                group_sum   <= {{12{value[31]}}, value};
-            end else if (!duplicate) begin
-                group_last  <= value;
-                group_count <= group_count + 13'd1;
-                group_sum   <= group_sum + {{12{value[31]}}, value};
-            end
+            group_key  <= key;
+            group_last <= value;
+        end
+
+        if (take && !beat_end && !duplicate) begin
+            group_count <= same_key ? group_count + 13'd1 : 13'd1;
+            group_sum   <= same_key ? group_sum + value_wide : value_wide;
         end
     end
 
@@ -177,26 +178,29 @@ module fold (
             endcase
         end
 
+        // An empty slot loads the entry whether or not it is pushed, which
+        // keeps push off the enables of 178 payload bits.
+        if (queued == 2'd0 || pop)
+            queue_head[88:0] <= queued == 2'd2 ? queue_next[88:0] : entry[88:0];
+        if (queued == 2'd1 && !pop)
+            queue_next[88:0] <= entry[88:0];
+
+        // End flags still change only on a push or pop, so res_end is what
+        // it was before on every clock, offered or not.
         case ({push, pop})
             2'b10: begin
                 if (queued == 2'd0)
-                    queue_head <= entry;
+                    queue_head[89] <= entry[89];
                 else
-                    queue_next <= entry;
+                    queue_next[89] <= entry[89];
             end
-            2'b01: queue_head <= queue_next;
-            2'b11: begin
-                if (queued == 2'd1) begin
-                    queue_head <= entry;
-                end else begin
-                    queue_head <= queue_next;
-                    queue_next <= entry;
-                end
-            end
+            2'b01: queue_head[89] <= queue_next[89];
+            2'b11: queue_head[89] <= queued == 2'd1 ? entry[89] : queue_next[89];
             default: ;
         endcase
 
-        // keeps res_end known out of reset
+        // res_end known out of reset; a pop from a one-entry queue copies the
+        // unreset queue_next[89], unknown in simulation until a push there
         if (reset)
             queue_head[89] <= 1'b0;
     end

@@ -21,4 +21,15 @@ for test in $tests; do
     "$out/verilator/Vtb_fold" +TEST=$test > "$out/$test.verilator.log" 2>&1
     grep -q "^PASS $test" "$out/$test.verilator.log" && echo "verilator $test pass" || { echo "verilator $test FAIL"; status=1; }
 done
+# clock-by-clock comparison with the cycle reference
+if iverilog -g2012 -o "$out/compare.vvp" "$here/tb_fold_compare.sv" "$here/fold_ref.v" $rtl > "$out/compare_build.log" 2>&1; then
+    for seed in 23 101; do
+        vvp -n "$out/compare.vvp" +SEED=$seed +CLOCKS=400000 > "$out/compare_$seed.log" 2>&1
+        grep -q "^PASS compare seed $seed" "$out/compare_$seed.log" && echo "icarus    compare seed $seed pass" ||
+            { echo "icarus    compare seed $seed FAIL"; status=1; }
+    done
+else
+    echo "icarus    compare does not build, see $out/compare_build.log"
+    status=1
+fi
 exit $status

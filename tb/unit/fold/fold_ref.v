@@ -1,0 +1,215 @@
+// Cycle reference for fold: the fold before its queue payload was loaded without push
+//
+// Records arrive sorted on {key, value}, so a duplicate pair is always next
+// to its twin and a key change closes a group. We keep the open group's
+// key, last value, distinct count and 64-bit sum, and emit the group when
+// the next key arrives or at the end beat, followed by an end beat with the
+// partition's totals. Beats enter through a register and a spare, and
+// results leave through a two-entry queue, so a record is taken every clock
+// unless the framer holds the queue full.
+`default_nettype none
+
+module fold_ref (
+    input  wire        clk,
+    input  wire        reset,
+
+    input  wire        in_valid,
+    output wire        in_ready,
+    input  wire        in_end,
+    input  wire [63:0] in_data,
+
+    input  wire        drop,
+    input  wire [3:0]  drop_status,
+
+    output wire        res_valid,
+    input  wire        res_ready,
+    output wire        res_end,
+    output wire [31:0] res_key,
+    output wire [15:0] res_count,
+    output wire [63:0] res_sum,
+    output wire [12:0] end_records,
+    output wire [12:0] end_results,
+    output wire [3:0]  end_status
+);
+
+    // open group
+    reg        open;
+    reg [31:0] group_key;
+    reg [31:0] group_last;
+    // A partition holds at most 4,096 records, so the count needs 13 bits
+    // and the sum of distinct values stays within 44 bits signed.
+    reg [12:0] group_count;
+    reg [43:0] group_sum;
+
+    // partition totals
+    reg [12:0] records;
+    reg [12:0] results;
+    reg        dropped;
+    reg        closing;
+    reg [3:0]  closing_status;
+
+    // output queue, entries are {end, key, count, sum}
+    reg [1:0]  queued;
+    reg [89:0] queue_head;
+    reg [89:0] queue_next;
+
+    // Input register and spare. The merge tree's output queue is placed far
+    // from here, so its beat and the drop flag beside it are registered
+    // before any compare, and in_ready comes from the spare alone.
+    reg        beat_valid;
+    reg        beat_end;
+    reg [63:0] beat_data;
+    reg        beat_drop;
+    reg [3:0]  beat_status;
+    reg        spare_valid;
+    reg        spare_end;
+    reg [63:0] spare_data;
+    reg        spare_drop;
+    reg [3:0]  spare_status;
+
+    // The end entry goes out while the next partition's first beat comes in,
+    // so a partition costs no extra clock.
+    wire take      = beat_valid && queued != 2'd2;
+    wire beat_free = !beat_valid || take;
+
+    assign in_ready = !spare_valid;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            beat_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (beat_free) begin
+            beat_valid  <= spare_valid || in_valid;
+            spare_valid <= 1'b0;
+        end else if (in_valid && !spare_valid) begin
+            spare_valid <= 1'b1;
+        end
+
+        if (beat_free) begin
+            beat_end    <= spare_valid ? spare_end : in_end;
+            beat_data   <= spare_valid ? spare_data : in_data;
+            beat_drop   <= spare_valid ? spare_drop : drop;
+            beat_status <= spare_valid ? spare_status : drop_status;
+        end
+        if (!spare_valid) begin
+            spare_end    <= in_end;
+            spare_data   <= in_data;
+            spare_drop   <= drop;
+            spare_status <= drop_status;
+        end
+    end
+
+    wire [31:0] key   = beat_data[63:32];
+    wire [31:0] value = beat_data[31:0];
+
+    wire same_key  = open && key == group_key;
+    wire duplicate = same_key && value == group_last;
+
+    // Drop is held for the rest of a partition. We sample it only with a
+    // beat, so a flag left over from the last partition does no harm, and
+    // ignore our own latch while the last end entry waits.
+    wire suppress = (dropped && !closing) || beat_drop;
+
+    wire emit_group = take && open && !suppress && (beat_end || !same_key);
+    wire emit_end   = closing && queued != 2'd2;
+    wire push       = emit_group || emit_end;
+
+    wire [89:0] group_entry = {1'b0, group_key, group_count, group_sum};
+    wire [89:0] end_entry   = {1'b1, 32'd0, 13'd0, 14'd0, closing_status, results, records};
+    wire [89:0] entry       = emit_end ? end_entry : group_entry;
+
+    wire pop = res_valid && res_ready;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            open     <= 1'b0;
+            records  <= 13'd0;
+            results  <= 13'd0;
+            dropped  <= 1'b0;
+            closing  <= 1'b0;
+        end else begin
+            if (emit_end) begin
+                closing <= 1'b0;
+                dropped <= 1'b0;
+                records <= 13'd0;
+                results <= 13'd0;
+            end
+
+            if (beat_valid && beat_drop)
+                dropped <= 1'b1;
+
+            if (take && beat_end) begin
+                open           <= 1'b0;
+                closing        <= 1'b1;
+                closing_status <= suppress ? beat_status : 4'd0;
+            end else if (take) begin
+                records <= (emit_end ? 13'd0 : records) + 13'd1;
+                open    <= 1'b1;
+            end
+
+            if (emit_group)
+                results <= results + 13'd1;
+        end
+
+        if (take && !beat_end) begin
+            if (!same_key) begin
+                group_key   <= key;
+                group_last  <= value;
+                group_count <= 13'd1;
+                group_sum   <= {{12{value[31]}}, value};
+            end else if (!duplicate) begin
+                group_last  <= value;
+                group_count <= group_count + 13'd1;
+                group_sum   <= group_sum + {{12{value[31]}}, value};
+            end
+        end
+    end
+
+    // output queue
+    always @(posedge clk) begin
+        if (reset) begin
+            queued <= 2'd0;
+        end else begin
+            case ({push, pop})
+                2'b10: queued <= queued + 2'd1;
+                2'b01: queued <= queued - 2'd1;
+                default: ;
+            endcase
+        end
+
+        case ({push, pop})
+            2'b10: begin
+                if (queued == 2'd0)
+                    queue_head <= entry;
+                else
+                    queue_next <= entry;
+            end
+            2'b01: queue_head <= queue_next;
+            2'b11: begin
+                if (queued == 2'd1) begin
+                    queue_head <= entry;
+                end else begin
+                    queue_head <= queue_next;
+                    queue_next <= entry;
+                end
+            end
+            default: ;
+        endcase
+
+        // keeps res_end known out of reset
+        if (reset)
+            queue_head[89] <= 1'b0;
+    end
+
+    assign res_valid   = queued != 2'd0;
+    assign res_end     = queue_head[89];
+    assign res_key     = queue_head[88:57];
+    assign res_count   = {3'd0, queue_head[56:44]};
+    assign res_sum     = {{20{queue_head[43]}}, queue_head[43:0]};
+    assign end_records = queue_head[12:0];
+    assign end_results = queue_head[25:13];
+    assign end_status  = queue_head[29:26];
+
+endmodule
+
+`default_nettype wire

@@ -204,3 +204,11 @@ its reason.
     140 LUT4s a lane more than needed. The SECDED decoder's LUT-level flags
     depend on a fixed split of syndrome bits that only the equivalence
     check in `tb/unit/merge_engine` would catch if the code changed.
+18. In simulation the fold's `res_end` can turn unknown between offers
+    after a pop from a one-entry queue, because `queue_next[89]` has no
+    reset. Every reader also needs `res_valid`, so nothing takes the value,
+    and the four-state run does not see it because it sends no link
+    traffic. Out of context the whole lane still misses 100 MHz on some
+    seeds, through lane control's FIFO entry (82.62 MHz on one seed) and
+    the run former (99.64 MHz), and two seeds of the lane did not place
+    (`runs/12-pnr-host-copies.md`).

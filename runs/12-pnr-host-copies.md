@@ -14,6 +14,8 @@ nextpnr's achieved clock after routing, in MHz.
 | merge tree (`merge_ooc_top`) | 110.19, 114.14, 113.61 (87837c7) | 128.65, 124.49, 125.60 | priming counters (7.77 ns), leaf block RAM through the compare carries (7.96 to 8.03 ns) |
 | run buffer | 139.28, 131.96, 136.72 (87837c7) | 155.62, 155.35, 154.97 | `b_code` to `b_bad` (6.43 ns) |
 | whole lane | 85.99, 97.20, 92.21 (87837c7) | not placed, 104.99, 96.12 | fold: `group_key` or `open` through the key compare into the result queue's enables (9.52 and 10.40 ns) |
+| whole lane, fold change (seeds 2 and 3) | 82.62, 90.06 (4b8ec02) | stalled in legalisation, 99.64 | run former: `merges[3].merge.held_b` to `read_a` (10.04 ns) |
+| fold alone (seeds 2 and 3) | 149.25, 157.51 (4b8ec02) | 171.73, 179.12 | |
 | link receiver, sclk | 165.15, 179.53 (ee13023, seeds 1 and 2) | 174.31, 188.43 (6e37278) | aligner timer (5.74 ns) |
 
 Before the change the merge tree was limited by level 4's move reaching the leaf block RAM
@@ -24,7 +26,13 @@ limited by the record FIFO's space flag (6.06 and 5.57 ns). The merge engine cha
 LUT4s and 95 flip-flops a lane (`yosys stat`, 8,047 to 8,341 LUT4s and 7,164 to 7,259 flip-flops
 for the whole lane), and the run buffer is 32 LUT4s smaller.
 
-The whole lane on seed 1 after the change did not place: the static placer's solve held the
+Before the fold change the whole lane on seed 2 of 4b8ec02 was limited by lane control's FIFO
+entry into the LSR of `train_request` (82.62 MHz), which the fold change does not touch, and seed
+2 of the lane with the fold change stalled in legalisation with the block RAM overlap held at
+18.2 %. The fold change takes the fold from 694 to 425 LUT4s and the whole lane from 8,312 to
+8,166, with the same flip-flops.
+
+The whole lane on seed 1 after the merge change did not place: the static placer's solve held the
 block RAM overlap at 18.2 % for about 9,500 iterations (28 minutes, where the other seeds took
 about 550) and was stopped. The lane on seed 1 before the change placed.
 
