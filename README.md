@@ -73,8 +73,9 @@ main path is built at full size (four lanes, 4,096-record partitions, 64-bit
 records, real pins, PLL and I/O cells) and runs end to end at the pins under
 the self-checking testbench. The card is not yet closed at grade 8: at
 87837c7 two of four seeds place and route, and the core clock reaches 59.56
-and 57.19 MHz against 75 MHz. The two paths that limit it are taken out at
-ee13023 and 6e37278, which have not been placed yet. Figures come from the
+and 57.19 MHz against 75 MHz. The paths that limit it and the link clocks
+are taken out at ee13023 and 6e37278, and the fold's at 2958bf2, none of
+which has been routed in the whole card yet. Figures come from the
 run records in `runs/`, each of which names the commit it ran on.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
@@ -124,7 +125,8 @@ its reason.
    which at 6e37278 no longer passes through the free-count adder. Neither
    change has been placed and routed in the whole card yet. Out of context
    the whole lane reaches 104.99 and 96.12 MHz on the sources of dcaa4a0,
-   limited by the fold, and a third seed did not place.
+   limited by the fold, and a third seed did not place. The fold's path is
+   taken out at 2958bf2 (item 18).
 3. Area. The card packs to 71,556 LUTs at 87837c7 against the
    specification's estimate of about 54,000 and the customer's 44,800
    (`runs/11-pnr-slots.md`, `runs/05-unit-tables.md`). The merge tree is
