@@ -89,7 +89,7 @@ run records in `runs/`, each of which names the commit it ran on.
 | Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `tb/top` on 6e37278 | met |
 | Unit tests | 10 of 10 units | `tb/unit/run_all.sh` on 6e37278 (merge_tree run again alone after an interrupted run) | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
-| CI (the README's test command from a clean clone, empty HOME) | passes in 27.4 minutes at 9bedd4b (apt and pip steps included, with three place-and-route runs and the top-level suite on the machine); 21.8 minutes at 87837c7 | `.ci/run` on 9bedd4b and 87837c7 | met, 7.4 minutes over the 20 aimed at |
+| CI (the README's test command from a clean clone, empty HOME) | passes in 27.4 minutes at 9bedd4b (apt and pip steps included, with three place-and-route runs and other simulations on the machine); 21.8 minutes at 87837c7 | `.ci/run` on 9bedd4b and 87837c7 | met, 7.4 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, a39687e | met |
 | Fit on the LFE5U-85F | 71,556 of 83,640 LUTs (86 %), 2,431 distributed RAM write ports, 187 of 208 EBR | `runs/11-pnr-slots.md`, 87837c7 | met |
 | Every clock meets at grade 8 on the committed seed and one of three others | seeds 3 and 4 routed, none meets every clock; seed 1 stalled in legalisation and seed 2 in annealing | `runs/11-pnr-slots.md`, 87837c7 | missed |
@@ -190,7 +190,7 @@ its reason.
     capture and alignment. Only `f_clock_stop_pins` runs the real capture,
     for 20 partitions a lane, as long as the simulator allows.
 14. CI took 27.4 minutes at 9bedd4b against the 20 aimed at, with the apt
-    and pip steps, three place-and-route runs and the top-level suite on
+    and pip steps, three place-and-route runs and other simulations on
     the same machine (21.8 minutes at 87837c7 with six place-and-route
     runs). The merge engine testbench added at 7d0f78c takes about two and
     a half minutes of it.
