@@ -648,13 +648,13 @@ Changes to the architecture
        clocks after the strobe), t_registers, t_counter_collision,
        t_resets, t_smoke and t_flash_collisions, then make test-top and
        make fullrun.
-   * - Fold result queue loading its empty slots on every clock, and the
-       group key and last value loading on every record
+   * - Fold result queue loading its empty slots on every clock
      - Out of context the whole lane was limited by the fold on one seed
-       of dcaa4a0 (96.12 MHz) and one of 4b8ec02 (90.06 MHz), from the
-       beat's key through the 32-bit key compare and the push into the
-       enables of the 180 payload flops of the result queue (10.40 ns).
-     - None. The fold alone drops from 694 to 425 LUT4s with the same 478
+       of dcaa4a0 (96.12 MHz) and two of 4b8ec02 (102.75 and 90.06 MHz),
+       from the beat's key through the 32-bit key compare and the push
+       into the enables of the 180 payload flops of the result queue
+       (10.40 ns).
+     - None. The fold alone drops from 694 to 429 LUT4s with the same 478
        flops. The key, count, sum and end fields change on idle clocks,
        which no reader sees, since every reader also needs ``res_valid``.
      - The cases were worked through on the proposal before it was
@@ -670,7 +670,11 @@ Changes to the architecture
        missing comparison test, now in ``tb/unit/fold`` against the
        previous fold, a ``res_end`` that can turn unknown in simulation
        between offers in the old and the new fold alike (listed), and
-       wording. make test-units fold, make test-top and make fullrun.
+       wording. The proposal also loaded the group key and last value on
+       every record, and was reviewed so, but with that half the whole
+       lane out of context stalled in placement on three seeds of four,
+       so only the queue half was built. make test-units fold, make
+       test-top and make fullrun.
 
 Figures revised by the derivations
 ----------------------------------

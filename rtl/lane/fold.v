@@ -102,8 +102,6 @@ module fold (
     wire [31:0] key   = beat_data[63:32];
     wire [31:0] value = beat_data[31:0];
 
-    wire [43:0] value_wide = {{12{value[31]}}, value};
-
     wire same_key  = open && key == group_key;
     wire duplicate = same_key && value == group_last;
 
@@ -153,16 +151,17 @@ module fold (
                 results <= results + 13'd1;
         end
 
-        // Key and last value load on every record with no compare. Within a
-        // group the key does not change, and a duplicate brings the same value.
         if (take && !beat_end) begin
-            group_key  <= key;
-            group_last <= value;
-        end
-
-        if (take && !beat_end && !duplicate) begin
-            group_count <= same_key ? group_count + 13'd1 : 13'd1;
-            group_sum   <= same_key ? group_sum + value_wide : value_wide;
+            if (!same_key) begin
+                group_key   <= key;
+                group_last  <= value;
+                group_count <= 13'd1;
+                group_sum   <= {{12{value[31]}}, value};
+            end else if (!duplicate) begin
+                group_last  <= value;
+                group_count <= group_count + 13'd1;
+                group_sum   <= group_sum + {{12{value[31]}}, value};
+            end
         end
     end
 

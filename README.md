@@ -212,7 +212,9 @@ its reason.
     after a pop from a one-entry queue, because `queue_next[89]` has no
     reset. Every reader also needs `res_valid`, so nothing takes the value,
     and the four-state run does not see it because it sends no link
-    traffic. Out of context the whole lane still misses 100 MHz on some
-    seeds, through lane control's FIFO entry (82.62 MHz on one seed) and
-    the run former (99.64 MHz), and two seeds of the lane did not place
-    (`runs/12-pnr-host-copies.md`).
+    traffic. Out of context the whole lane still misses 100 MHz on three
+    seeds of four (88.70 to 94.11 MHz), through lane control's FIFO entry
+    and the merge tree's skid into its fill (`runs/12-pnr-host-copies.md`).
+    A small change of the netlist can make the static placer's solve hold
+    the block RAM overlap at 18 % and never converge, as it did for a first
+    form of the fold change on three seeds of the lane.

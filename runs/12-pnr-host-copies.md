@@ -14,8 +14,8 @@ nextpnr's achieved clock after routing, in MHz.
 | merge tree (`merge_ooc_top`) | 110.19, 114.14, 113.61 (87837c7) | 128.65, 124.49, 125.60 | priming counters (7.77 ns), leaf block RAM through the compare carries (7.96 to 8.03 ns) |
 | run buffer | 139.28, 131.96, 136.72 (87837c7) | 155.62, 155.35, 154.97 | `b_code` to `b_bad` (6.43 ns) |
 | whole lane | 85.99, 97.20, 92.21 (87837c7) | not placed, 104.99, 96.12 | fold: `group_key` or `open` through the key compare into the result queue's enables (9.52 and 10.40 ns) |
-| whole lane, fold change (seeds 2 and 3) | 82.62, 90.06 (4b8ec02) | stalled in legalisation, 99.64 | run former: `merges[3].merge.held_b` to `read_a` (10.04 ns) |
-| fold alone (seeds 2 and 3) | 149.25, 157.51 (4b8ec02) | 171.73, 179.12 | |
+| whole lane, fold change (seeds 1 to 4) | 102.75, 82.62, 90.06, 95.11 (4b8ec02) | 102.47, 94.11, 88.70, 91.87 | lane control's FIFO entry on seeds 1, 2 and 4, the merge tree's skid into its fill on seed 3 |
+| fold alone (seeds 2 and 3) | 149.25, 157.51 (4b8ec02) | 171.94, 159.21 | |
 | link receiver, sclk | 165.15, 179.53 (ee13023, seeds 1 and 2) | 174.31, 188.43 (6e37278) | aligner timer (5.74 ns) |
 
 Before the change the merge tree was limited by level 4's move reaching the leaf block RAM
@@ -26,11 +26,14 @@ limited by the record FIFO's space flag (6.06 and 5.57 ns). The merge engine cha
 LUT4s and 95 flip-flops a lane (`yosys stat`, 8,047 to 8,341 LUT4s and 7,164 to 7,259 flip-flops
 for the whole lane), and the run buffer is 32 LUT4s smaller.
 
-Before the fold change the whole lane on seed 2 of 4b8ec02 was limited by lane control's FIFO
-entry into the LSR of `train_request` (82.62 MHz), which the fold change does not touch, and seed
-2 of the lane with the fold change stalled in legalisation with the block RAM overlap held at
-18.2 %. The fold change takes the fold from 694 to 425 LUT4s and the whole lane from 8,312 to
-8,166, with the same flip-flops.
+Before the fold change the whole lane of 4b8ec02 was limited by the fold on seeds 1 and 3 and by
+lane control's FIFO entry (into the LSR of `train_request` on seed 2) on seeds 2 and 4. After it
+no seed ends in the fold, but the lane misses 100 MHz on three seeds of four through lane control
+and the merge tree, and seeds 3 and 4 came out 1.4 and 3.2 MHz lower on paths in those units. A
+first form of the change, which also loaded the group key and last value on every record, reached
+99.64 MHz on seed 3, but the static placer's solve held the block RAM overlap at 18.2 % on seeds
+1, 2 and 4 and was stopped; each half alone placed seed 2. Only the queue half was kept. It takes
+the fold from 694 to 429 LUT4s and the whole lane from 8,312 to 8,142, with the same flip-flops.
 
 The whole lane on seed 1 after the merge change did not place: the static placer's solve held the
 block RAM overlap at 18.2 % for about 9,500 iterations (28 minutes, where the other seeds took
