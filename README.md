@@ -80,14 +80,14 @@ run records in `runs/`, each of which names the commit it ran on.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 6e37278 | met |
-| Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 6e37278 | met |
-| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 6e37278 | met |
-| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 6e37278 | met |
-| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 6e37278 | missed |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 6e37278 and 77c928d | met |
+| Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 6e37278 and 77c928d | met |
+| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 6e37278 and 77c928d | met |
+| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 6e37278 and 77c928d | met |
+| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 6e37278 and 77c928d | missed |
 | A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 6e37278 | met |
-| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `tb/top` on 6e37278 | met |
-| Unit tests | 10 of 10 units | `tb/unit/run_all.sh` on 6e37278 (merge_tree run again alone after an interrupted run) | met |
+| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `tb/top` on 6e37278 and 77c928d | met |
+| Unit tests | 10 of 10 units | `tb/unit/run_all.sh` on 77c928d | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
 | CI (the README's test command from a clean clone, empty HOME) | passes in 27.4 minutes at 9bedd4b (apt and pip steps included, with three place-and-route runs and other simulations on the machine); 21.8 minutes at 87837c7 | `.ci/run` on 9bedd4b and 87837c7 | met, 7.4 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, a39687e | met |

@@ -65,3 +65,14 @@ could not wait for all eight seeds. The estimates after annealing, in MHz (the r
 
 The seeds of dcaa4a0 were stopped at 14:35 to give the seeds of ee13023, which carry the same
 merge change, the machine.
+
+The three seeds of ee13023 were still routing when this record was written, two hours and forty
+minutes after they started: seed 1 at router2 iteration 1,364 with 153 wires overused, seed 3 at
+735 with 836, seed 4 at 1,055 with 563. The seeds of 87837c7 finished after 1,406 and 1,590
+iterations on a less loaded machine. So no routed figure of the core clock with the lanes' reset
+and register bus copies exists yet, and the estimates above (62.29 to 75.13 MHz) are what there
+is. None of the seeds above carries the record FIFO change of 6e37278 or the fold change of
+77c928d.
+
+Not run on these netlists: the crossing check on a routed result, ecppack, the whole-lane tables
+of `make unit-tables` and the smoke test on the netlist.

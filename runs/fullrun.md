@@ -253,3 +253,7 @@ The first good result after a link failure came 193.8 to 210.1 us after the even
 commits (206.4 us at the pins). Only the link-failure runs poll the counters, and at 6e37278 a
 register access is answered two clocks later, but the 1.5 us was not traced to a cause. The scoreboard found no error in any passing
 run, and `run.sh` exits with 1 because f_minimum_2048 fails.
+
+At 77c928d, which adds the fold's result queue change, the nine runs (`JOBS=3 tb/full/run.sh` on
+a clone) give the figures of 6e37278 in every column of the table above, and f_minimum_2048 fails
+as listed.
