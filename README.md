@@ -74,7 +74,7 @@ records, real pins, PLL and I/O cells) and runs end to end at the pins under
 the self-checking testbench. The card is not yet closed at grade 8: at
 87837c7 two of four seeds place and route, and the core clock reaches 59.56
 and 57.19 MHz against 75 MHz. The paths that limit it and the link clocks
-are taken out at ee13023 and 6e37278, and the fold's at 2958bf2, none of
+are taken out at ee13023 and 6e37278, and the fold's at 77c928d, none of
 which has been routed in the whole card yet. Figures come from the
 run records in `runs/`, each of which names the commit it ran on.
 
@@ -102,7 +102,7 @@ run records in `runs/`, each of which names the commit it ran on.
 | Line coverage 90 % | 94.0 % | `runs/04-release-checks.md`, 4d02649 | met |
 | Four-state run, no unknown control output after reset | passes | `runs/04-release-checks.md`, 4d02649 | met |
 | Smoke test on the synthesized netlist | passes on the netlist of 4d02649 with the testbench of 39490b4 | `runs/04-release-checks.md` | met, not on the last netlist |
-| Per-unit area and out-of-context timing, a third above each clock | merge tree 124.49 to 128.65 MHz and run buffer 154.97 to 155.62 MHz on the sources of dcaa4a0; link receiver 174.31 and 188.43 MHz at 6e37278; the whole lane 104.99 and 96.12 MHz on two seeds of dcaa4a0, the third not placed; the full tables in `runs/05-unit-tables.md` are from 8b0a541 | `runs/12-pnr-host-copies.md` (`flow/ooc.sh`) | open |
+| Per-unit area and out-of-context timing, a third above each clock | merge tree 124.49 to 128.65 MHz and run buffer 154.97 to 155.62 MHz on the sources of dcaa4a0; link receiver 174.31 and 188.43 MHz at 6e37278; the whole lane 102.47, 94.11, 88.70 and 91.87 MHz on four seeds with the fold change (104.99 and 96.12 MHz on two seeds of dcaa4a0); the full tables in `runs/05-unit-tables.md` are from 8b0a541 | `runs/12-pnr-host-copies.md` (`flow/ooc.sh`) | open |
 
 ## Known issues
 
@@ -126,7 +126,7 @@ its reason.
    change has been placed and routed in the whole card yet. Out of context
    the whole lane reaches 104.99 and 96.12 MHz on the sources of dcaa4a0,
    limited by the fold, and a third seed did not place. The fold's path is
-   taken out at 2958bf2 (item 18).
+   taken out at 77c928d (item 18).
 3. Area. The card packs to 71,556 LUTs at 87837c7 against the
    specification's estimate of about 54,000 and the customer's 44,800
    (`runs/11-pnr-slots.md`, `runs/05-unit-tables.md`). The merge tree is
