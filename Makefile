@@ -15,7 +15,7 @@ MODELS     := $(wildcard tb/models/*.v)
 all: ci
 
 # CI: lint, model tests, unit and top-level tests, synthesis and pack
-ci: pins lpf-check lint hold-probe test-model test-units test-top-ci cdc pack mutants
+ci: pins lpf-check lint equiv-lane-ctrl hold-probe test-model test-units test-top-ci cdc pack mutants
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -27,6 +27,11 @@ pins:
 .PHONY: lpf-check
 lpf-check:
 	$(PYTHON) flow/lpf_check.py
+
+# lane control against its form before the precomputed entry flags
+.PHONY: equiv-lane-ctrl
+equiv-lane-ctrl:
+	formal/lane_ctrl_equiv.sh $(BUILD)/formal/lane_ctrl_equiv
 
 lint:
 	verilator --lint-only -Wall --timing -Irtl/merge --top-module card_top flow/lint.vlt $(filter-out tb/models/spi_flash.v,$(MODELS)) $(RTL)

@@ -1,5 +1,7 @@
 #!/bin/sh
 # Place, route and pack the whole card: pnr.sh OUTDIR SEED SPEED
+# NEXTPNR_EXTRA adds options for a probe run (for example --router2-heatmap PREFIX);
+# release runs leave it empty.
 set -eu
 out=$1
 seed=$2
@@ -18,7 +20,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --post-route flow/placement_dump.py \
     --textcfg "$out/card.config" \
     --report "$out/report.json" --detailed-timing-report \
-    --log "$out/pnr.log" || status=$?
+    --log "$out/pnr.log" ${NEXTPNR_EXTRA:-} || status=$?
 date +%s > "$out/finished"
 
 # the report is read even after a timing failure, and the failure is kept

@@ -1,0 +1,35 @@
+#!/bin/sh
+# lane_ctrl proved equal to formal/lane_ctrl_previous.v at its ports: formal/lane_ctrl_equiv.sh [OUTDIR] [GATE]
+set -eu
+out=${1:-build/formal/lane_ctrl_equiv}
+gate=${2:-rtl/lane/lane_ctrl.v}
+mkdir -p "$out"
+command -v yosys > /dev/null || { echo "lane_ctrl equivalence: FAIL, yosys not found"; exit 1; }
+
+# Signals are matched by name, and the new flags have no partner in the old
+# module. Each flag is loaded on every clock from matched signals, so two
+# steps pin it down. Note that the induction shows that the two cannot part
+# once they agree for two clocks, not that they agree out of reset.
+start=$(date +%s)
+yosys -q -l "$out/equiv.log" -p "
+    read_verilog -DSYNTHESIS formal/lane_ctrl_previous.v
+    rename lane_ctrl gold
+    read_verilog -DSYNTHESIS $gate
+    rename lane_ctrl gate
+    proc
+    memory
+    opt_clean
+    equiv_make gold gate equiv
+    hierarchy -top equiv
+    equiv_simple -seq 2
+    equiv_induct -seq 2
+    equiv_status -assert
+" > /dev/null 2>&1 || {
+    grep 'Unproven\|ERROR' "$out/equiv.log" 2> /dev/null | tail -20
+    echo "lane_ctrl equivalence: FAIL ($out/equiv.log)"
+    exit 1
+}
+
+summary=$(grep -o 'Of those cells [0-9]* are proven and 0 are unproven' "$out/equiv.log" | tail -1)
+test -n "$summary" || { echo "lane_ctrl equivalence: FAIL, no verdict in $out/equiv.log"; exit 1; }
+echo "lane_ctrl equivalence: PASS, ${summary#Of those cells } in $(($(date +%s) - start)) s"

@@ -1,0 +1,828 @@
+// lane_ctrl as it was before its entry flags were precomputed, kept as the reference for formal/lane_ctrl_equiv.sh
+// Lane control: banks, credits, epochs, sequence checking and reports
+//
+// We read the record FIFO one entry a clock through a registered entry and
+// a spare. Records of a good partition go on to the run former, while
+// headers and events, taken only with the report slot free, drive the bank
+// table and the expected sequence number. Bank releases reach the credit
+// count a clock later, and a credit is granted once at most one datagram is
+// unsent. The former's start and abort leave through registers.
+`default_nettype none
+
+module lane_ctrl #(
+    parameter LOST_LIMIT = 16,
+    parameter HELLO_LIMIT = 3750
+) (
+    input  wire         clk,
+    input  wire         reset,
+
+    input  wire         fifo_valid,
+    output wire         fifo_ready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // bits 67:64 are zero in every entry
+    input  wire [71:0]  fifo_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    input  wire         link_aligned,
+    input  wire         clock_present,
+    output reg          train_request,
+    input  wire [1:0]   lane_control,
+
+    output reg          former_start,
+    output reg          former_start_bank,
+    output reg          former_abort,
+    output reg          former_valid,
+    input  wire         former_ready,
+    output wire [63:0]  former_data,
+    output reg          former_last,
+    output reg          former_empty,
+    input  wire         part_done,
+    input  wire [12:0]  part_records,
+    input  wire [6:0]   part_runs,
+
+    output reg          merge_start,
+    output reg          merge_bank,
+    output reg  [12:0]  merge_records,
+    output reg  [6:0]   merge_runs,
+    input  wire         merge_busy,
+    input  wire         merge_ecc_error,
+    output reg  [15:0]  merge_seq,
+    output wire         merge_drop,
+    output wire [3:0]   merge_drop_status,
+    input  wire         merge_reported,
+    input  wire [3:0]   merge_status,
+
+    input  wire [5:0]   unsent_datagrams,
+    input  wire         result_offered,
+    input  wire         result_taken,
+    input  wire         datagram_taken,
+    input  wire [2:0]   ecc_corrected_reads,
+    input  wire [2:0]   ecc_uncorrectable_reads,
+
+    output reg          event_valid,
+    input  wire         event_ready,
+    output reg  [63:0]  event_desc,
+
+    output wire [1:0]   link_state,
+    output reg  [5:0]   epoch,
+    output reg  [7:0]   credits,
+    output wire         lane_active,
+
+    input  wire         reg_req,
+    input  wire         reg_we,
+    input  wire [5:0]   reg_addr,
+    output reg  [31:0]  reg_rdata
+);
+
+    localparam [1:0] BANK_FREE    = 2'd0;
+    localparam [1:0] BANK_FILLING = 2'd1;
+    localparam [1:0] BANK_FULL    = 2'd2;
+    localparam [1:0] BANK_MERGING = 2'd3;
+
+    localparam [1:0] PART_NONE     = 2'd0;
+    localparam [1:0] PART_ACTIVE   = 2'd1;
+    localparam [1:0] PART_SKIPPING = 2'd2;
+
+    localparam [3:0] TYPE_DROP      = 4'd2;
+    localparam [3:0] TYPE_RESTART   = 4'd3;
+    localparam [3:0] TYPE_RESTARTED = 4'd4;
+
+    localparam [3:0] REASON_CRC       = 4'd1;
+    localparam [3:0] REASON_GAP       = 4'd2;
+    localparam [3:0] REASON_OVERSIZE  = 4'd3;
+    localparam [3:0] REASON_FRAMING   = 4'd4;
+    localparam [3:0] REASON_CLOCK     = 4'd5;
+    localparam [3:0] REASON_CREDIT    = 4'd6;
+    localparam [3:0] REASON_ECC       = 4'd7;
+    localparam [3:0] REASON_UNSEEN    = 4'd8;
+
+    // input stage
+    reg         entry_valid;
+    (* keep *) reg [35:0] entry;
+    (* keep *) reg [63:0] entry_data;
+    reg         spare_valid;
+    reg  [67:0] spare;
+    reg         take;
+
+    wire entry_free = !entry_valid || take;
+
+    assign fifo_ready = !spare_valid;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            entry_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (entry_free) begin
+            entry_valid <= spare_valid || fifo_valid;
+            spare_valid <= 1'b0;
+        end else if (fifo_valid && !spare_valid) begin
+            spare_valid <= 1'b1;
+        end
+
+        if (entry_free) begin
+            entry      <= spare_valid ? {spare[67:64], spare[31:0]} : {fifo_data[71:68], fifo_data[31:0]};
+            entry_data <= spare_valid ? spare[63:0] : fifo_data[63:0];
+        end
+        if (!spare_valid)
+            spare <= {fifo_data[71:68], fifo_data[63:0]};
+    end
+
+    // entry fields
+    wire [3:0]  kind       = entry[35:32];
+    wire [15:0] seq        = entry[31:16];
+    wire        is_hello   = entry[15];
+    wire        first      = entry[14];
+    wire        last       = entry[13];
+    wire [5:0]  index      = entry[12:7];
+    wire [6:0]  count      = entry[6:0];
+    wire [3:0]  event_code = entry[3:0];
+
+    wire is_record = kind == 4'd0;
+    wire is_header = kind == 4'd1;
+    wire is_event  = kind == 4'd2;
+
+    // lane state
+    reg         active;
+    reg  [3:0]  request_clocks;
+    reg         force_pending;
+    reg         enable_last;
+    reg  [4:0]  lost_clocks;
+    reg         lost_full;
+    reg  [11:0] hello_clocks;
+    reg         hello_full;
+    reg  [1:0]  pending;
+    reg         hello_seen;
+    reg  [7:0]  base;
+    reg  [15:0] expected;
+    reg         expected_valid;
+    reg  [1:0]  bank_state [0:1];
+
+    // partition in progress
+    reg  [1:0]  part;
+    reg  [15:0] part_seq;
+    reg         part_bank;
+    reg  [5:0]  next_index;
+    reg  [12:0] part_total;
+    reg  [6:0]  block_left;
+    reg         block_final;
+    reg         empty_due;
+
+    // flush and merge
+    reg         full_waiting;
+    reg         full_bank;
+    reg  [12:0] full_records;
+    reg  [6:0]  full_runs;
+    reg         merge_running;
+
+    // second report of a header that reports twice
+    reg         second_valid;
+    reg  [63:0] second_desc;
+
+    // reports of the last decision, on their way to the report slot
+    reg         staged_valid;
+    reg         staged_first;
+    reg         staged_second;
+    reg  [63:0] staged_first_desc;
+    reg  [63:0] staged_second_desc;
+
+    // The epoch survives a core reset, so a sender can never see an old
+    // number come back. Its power-up value comes from the configuration.
+    initial epoch = 6'd0;
+
+    // sequence arithmetic, modulo 2^16 for numbers and 2^8 for credits
+    // The credit margins are registered from the next count and base (see
+    // below), so a header meets one carry chain for each room, and ~seq
+    // stands for -seq - 1.
+    reg  [7:0]  first_margin;
+    reg  [7:0]  final_margin;
+    wire [15:0] ahead        = seq - expected;
+    wire        is_ahead     = seq != expected && !ahead[15];
+    wire        is_behind    = ahead[15];
+    wire [7:0]  first_room   = first_margin + ~seq[7:0];
+    wire [7:0]  final_room   = final_margin + ~seq[7:0];
+    wire        first_ok     = first_room < 8'd128;
+    wire        final_ok     = final_room < 8'd128;
+    wire [12:0] total_after  = part_total + {6'd0, count};
+    // Every block before the one checked held 64 records, so the partition
+    // grows past 4,096 exactly when it already holds 4,096 and the block is
+    // not empty. This keeps the total's adder out of the header checks.
+    wire        oversize     = part_total[12] && count != 7'd0;
+
+    wire free_bank = bank_state[0] == BANK_FREE ? 1'b0 : 1'b1;
+
+    function [63:0] drop_desc(input [15:0] low, input [15:0] high, input [3:0] reason);
+        drop_desc = {TYPE_DROP, 1'b0, 7'd0, reason, low, high, 16'd0};
+    endfunction
+
+    // training causes
+    wire enable       = lane_control[0];
+    wire report_free  = !event_valid && !second_valid && !staged_valid;
+    wire lost_link    = active && lost_full;
+    // a sender that rebooted just after we turned active never saw a request
+    wire hello_late   = active && !hello_seen && hello_full;
+    wire train_cause  = !clock_present || !enable || force_pending || lost_link || hello_late;
+
+    // decisions for this clock
+    reg         beat;
+    reg         train;
+    reg         drop;
+    reg  [3:0]  drop_reason;
+    reg         skip_rest;
+    reg         open_partition;
+    reg         next_block;
+    reg         new_epoch;
+    reg         take_hello;
+    reg         report1;
+    reg  [63:0] report1_desc;
+    reg  [15:0] report1_numbers;
+    reg         report2;
+    reg  [63:0] report2_desc;
+    reg  [15:0] report2_numbers;
+    reg  [15:0] skipped;
+    reg         refund;
+
+    always @(*) begin
+        take            = 1'b0;
+        beat            = 1'b0;
+        train           = 1'b0;
+        drop            = 1'b0;
+        drop_reason     = REASON_FRAMING;
+        skip_rest       = 1'b0;
+        open_partition  = 1'b0;
+        next_block      = 1'b0;
+        new_epoch       = 1'b0;
+        take_hello      = 1'b0;
+        report1         = 1'b0;
+        report1_desc    = 64'd0;
+        report1_numbers = 16'd0;
+        report2         = 1'b0;
+        report2_desc    = 64'd0;
+        report2_numbers = 16'd0;
+        skipped         = 16'd0;
+        refund          = 1'b0;
+
+        former_valid = 1'b0;
+        former_last  = 1'b0;
+        former_empty = 1'b0;
+
+        if (train_cause && (active || part != PART_NONE)) begin
+            // wait for the report slot, the drop may need it
+            train       = report_free;
+            drop        = report_free && part == PART_ACTIVE;
+            drop_reason = clock_present ? REASON_FRAMING : REASON_CLOCK;
+
+        end else if (force_pending) begin
+            // a forced training while already training restarts the alignment
+            train = 1'b1;
+
+        end else if (!active) begin
+            // a finished session's entries are discarded
+            take = entry_valid;
+            new_epoch = entry_valid && is_event && event_code == 4'd3 &&
+                        !train_request && !train_cause;
+
+        end else if (empty_due) begin
+            former_valid = 1'b1;
+            former_last  = 1'b1;
+            former_empty = 1'b1;
+            beat = former_ready;
+
+        end else if (entry_valid && is_record) begin
+            if (part == PART_ACTIVE) begin
+                former_valid = 1'b1;
+                former_last  = block_final && block_left == 7'd1;
+                beat = former_ready;
+                take = former_ready;
+            end else begin
+                take = 1'b1;
+            end
+
+        end else if (entry_valid && report_free) begin
+            take = 1'b1;
+
+            if (is_event) begin
+                if ((event_code == 4'd1 || event_code == 4'd4) && part == PART_ACTIVE) begin
+                    drop        = 1'b1;
+                    drop_reason = REASON_CRC;
+                    skip_rest   = 1'b1;
+                end else begin
+                    // Lost framing, an unasked alignment, or a bad block we
+                    // cannot place: the hello after training settles numbers.
+                    train = 1'b1;
+                    drop  = part == PART_ACTIVE;
+                end
+
+            end else if (is_header && is_hello) begin
+                if (hello_seen) begin
+                    train = 1'b1;
+                    drop  = part == PART_ACTIVE;
+                end else begin
+                    take_hello = 1'b1;
+                    if (expected_valid && first) begin
+                        report1         = 1'b1;
+                        report1_desc    = {TYPE_RESTART, 1'b0, 7'd0, 4'd0, expected - 16'd1, seq, 16'd0};
+                    end else if (expected_valid && is_ahead) begin
+                        report1         = 1'b1;
+                        report1_desc    = drop_desc(expected, seq - 16'd1, REASON_UNSEEN);
+                        report1_numbers = ahead;
+                    end
+                end
+
+            end else if (is_header && !hello_seen) begin
+                train = 1'b1;
+
+            end else if (is_header && first) begin
+                if (part == PART_ACTIVE || is_behind) begin
+                    train = 1'b1;
+                    drop  = part == PART_ACTIVE;
+                    drop_reason = REASON_GAP;
+                end else begin
+                    if (is_ahead) begin
+                        report1         = 1'b1;
+                        report1_desc    = drop_desc(expected, seq - 16'd1, REASON_UNSEEN);
+                        report1_numbers = ahead;
+                        skipped         = ahead;
+                    end
+                    if (!first_ok || (last && !final_ok)) begin
+                        // a partition without its credit ends the epoch
+                        report2         = 1'b1;
+                        report2_desc    = drop_desc(seq, seq, REASON_CREDIT);
+                        report2_numbers = 16'd1;
+                        train           = 1'b1;
+                    end else if (!last && count != 7'd64) begin
+                        // dropped before it takes a bank, so its credit
+                        // returns as if the bank had been released
+                        report2         = 1'b1;
+                        report2_desc    = drop_desc(seq, seq, REASON_GAP);
+                        report2_numbers = 16'd1;
+                        skip_rest       = 1'b1;
+                        refund          = 1'b1;
+                    end else begin
+                        open_partition = 1'b1;
+                    end
+                end
+
+            end else if (is_header && part == PART_ACTIVE && seq == part_seq) begin
+                if (last && !final_ok) begin
+                    drop        = 1'b1;
+                    drop_reason = REASON_CREDIT;
+                    train       = 1'b1;
+                end else if (index != next_index || (!last && count != 7'd64)) begin
+                    drop        = 1'b1;
+                    drop_reason = REASON_GAP;
+                    skip_rest   = !last;
+                end else if (oversize) begin
+                    drop        = 1'b1;
+                    drop_reason = REASON_OVERSIZE;
+                    skip_rest   = !last;
+                end else begin
+                    next_block = 1'b1;
+                end
+
+            end else if (is_header && part == PART_SKIPPING && seq == part_seq) begin
+                skip_rest = !last;
+
+            end else begin
+                train = 1'b1;
+                drop  = part == PART_ACTIVE;
+                drop_reason = REASON_GAP;
+            end
+        end
+
+        if (drop) begin
+            report1         = 1'b1;
+            report1_desc    = drop_desc(part_seq, part_seq, drop_reason);
+            report1_numbers = 16'd1;
+        end
+    end
+
+    // The former reads its own copy of the entry, so the entry register can
+    // sit by the header checks while the copy sits by the former.
+    assign former_data = entry_data;
+
+    // next bank table
+    reg [1:0]  bank_next [0:1];
+    integer    b;
+
+    always @(*) begin
+        for (b = 0; b < 2; b = b + 1)
+            bank_next[b] = bank_state[b];
+
+        if (merge_reported)
+            bank_next[merge_bank] = BANK_FREE;
+        if (drop)
+            bank_next[part_bank] = BANK_FREE;
+        if (open_partition)
+            bank_next[free_bank] = BANK_FILLING;
+        if (beat && (empty_due || former_last))
+            bank_next[part_bank] = BANK_FULL;
+        if (merge_start)
+            bank_next[merge_bank] = BANK_MERGING;
+    end
+
+    // Releases of one clock join the pending count in the next, which keeps
+    // the header checks and the bank table out of the credit adder. Two
+    // banks never owe more than two credits. Only a sender that skips
+    // numbers it never had credit for reaches the cap.
+    reg  [1:0] released;
+    reg  [1:0] released_skipped;
+
+    always @(posedge clk) begin
+        if (reset || new_epoch) begin
+            released         <= 2'd0;
+            released_skipped <= 2'd0;
+        end else begin
+            released         <= {1'b0, merge_reported} + {1'b0, drop || refund};
+            released_skipped <= skipped > 16'd2 ? 2'd2 : skipped[1:0];
+        end
+    end
+
+    wire [2:0] pending_sum  = {1'b0, pending} + {1'b0, released} + {1'b0, released_skipped};
+    wire [1:0] pending_next = pending_sum > 3'd2 ? 2'd2 : pending_sum[1:0];
+
+    // An epoch starts only while the lane is inactive, when nothing can be
+    // dropped, opened or closed, so the free count needs only the table and
+    // a final datagram queued in the same clock.
+    wire [7:0] free_next = {7'd0, bank_state[0] == BANK_FREE} + {7'd0, bank_state[1] == BANK_FREE} +
+                           {7'd0, merge_reported};
+    // The framer counts a descriptor a clock after it is pushed, and it pushes
+    // at most one a clock. With one datagram unsent we therefore grant only
+    // in a clock where neither a fold beat nor a report is offered, since
+    // either could push a descriptor now. Using the offers instead of the
+    // framer's ready keeps the framer's logic off the credit path, and a
+    // credit held back this way comes a clock later.
+    wire       unsent_ok  = unsent_datagrams == 6'd0 ||
+                            (unsent_datagrams == 6'd1 && !result_offered && !event_valid && !staged_valid);
+    wire       waiting    = pending != 2'd0 || released != 2'd0 || released_skipped != 2'd0;
+    wire       grant      = waiting && unsent_ok;
+
+    wire [7:0] credits_up   = credits + 8'd1;
+    wire [7:0] credits_next = new_epoch ? free_next : grant ? credits_up : credits;
+    wire [7:0] base_next    = take_hello ? seq[7:0] : base;
+
+    // The margins are summed for every outcome of the clock, and the grant
+    // and the hello only pick one, so neither reaches an adder. An epoch
+    // never meets a hello, and it sets the count outright.
+    wire [7:0] kept_low    = credits + base - 8'd1;
+    wire [7:0] kept        = credits + base;
+    wire [7:0] kept_high   = credits + base + 8'd1;
+    wire [7:0] hello_low   = credits + seq[7:0] - 8'd1;
+    wire [7:0] hello       = credits + seq[7:0];
+    wire [7:0] hello_high  = credits + seq[7:0] + 8'd1;
+    wire [7:0] epoch_first = free_next + base;
+
+    always @(posedge clk)
+        if (reset) begin
+            first_margin <= 8'd0;
+            final_margin <= 8'hFF;
+        end else if (new_epoch) begin
+            first_margin <= epoch_first;
+            final_margin <= epoch_first - 8'd1;
+        end else if (take_hello) begin
+            first_margin <= grant ? hello_high : hello;
+            final_margin <= grant ? hello : hello_low;
+        end else begin
+            first_margin <= grant ? kept_high : kept;
+            final_margin <= grant ? kept : kept_low;
+        end
+
+    // lane state, banks and credits
+    always @(posedge clk) begin
+        if (reset) begin
+            active         <= 1'b0;
+            train_request  <= 1'b1;
+            request_clocks <= 4'd0;
+            force_pending  <= 1'b0;
+            enable_last    <= 1'b1;
+            lost_clocks    <= 5'd0;
+            lost_full      <= 1'b0;
+            hello_clocks   <= 12'd0;
+            hello_full     <= 1'b0;
+            credits        <= 8'd0;
+            pending        <= 2'd0;
+            hello_seen     <= 1'b0;
+            base           <= 8'd0;
+            expected       <= 16'd0;
+            expected_valid <= 1'b0;
+            bank_state[0]  <= BANK_FREE;
+            bank_state[1]  <= BANK_FREE;
+            part           <= PART_NONE;
+            part_seq       <= 16'd0;
+            part_bank      <= 1'b0;
+            next_index     <= 6'd1;
+            part_total     <= 13'd0;
+            block_left     <= 7'd0;
+            block_final    <= 1'b0;
+            empty_due      <= 1'b0;
+        end else begin
+            bank_state[0] <= bank_next[0];
+            bank_state[1] <= bank_next[1];
+
+            // force training, and a fresh alignment when the lane is enabled again
+            enable_last <= enable;
+            if (lane_control[1] || (enable && !enable_last))
+                force_pending <= 1'b1;
+            else if (train)
+                force_pending <= 1'b0;
+
+            // The request stays up while the link clock is absent and for 15
+            // clocks after it returns, which covers the link domain's reset
+            // release and its synchronizer. We raise it on every stop, in
+            // training too, because that reset clears the link's memory of an
+            // earlier request. It falls once the link shows it has restarted.
+            if (train || !clock_present) begin
+                train_request  <= 1'b1;
+                request_clocks <= 4'd0;
+            end else if (train_request) begin
+                if (request_clocks != 4'd15)
+                    request_clocks <= request_clocks + 4'd1;
+                else if (!link_aligned)
+                    train_request <= 1'b0;
+            end
+
+            // The full flags are set with the count's last step, which keeps
+            // the counts' compares out of the training decision. A training
+            // clears both counts a clock later through active, which the
+            // time-outs wait for anyway, so the decision reaches neither.
+            if (!active || link_aligned) begin
+                lost_clocks <= 5'd0;
+                lost_full   <= 1'b0;
+            end else if (lost_clocks != LOST_LIMIT[4:0]) begin
+                lost_clocks <= lost_clocks + 5'd1;
+                lost_full   <= lost_clocks == LOST_LIMIT[4:0] - 5'd1;
+            end
+
+            if (!active || hello_seen) begin
+                hello_clocks <= 12'd0;
+                hello_full   <= 1'b0;
+            end else if (hello_clocks != HELLO_LIMIT[11:0]) begin
+                hello_clocks <= hello_clocks + 12'd1;
+                hello_full   <= hello_clocks == HELLO_LIMIT[11:0] - 12'd1;
+            end
+
+            if (train) begin
+                active     <= 1'b0;
+                hello_seen <= 1'b0;
+            end
+            if (new_epoch) begin
+                active     <= 1'b1;
+                epoch      <= epoch + 6'd1;
+                hello_seen <= 1'b0;
+            end
+
+            // credits, counted afresh from the next bank table at an epoch
+            credits <= credits_next;
+            if (new_epoch)
+                pending <= 2'd0;
+            else if (grant)
+                pending <= pending_next - 2'd1;
+            else
+                pending <= pending_next;
+
+            // numbers
+            base <= base_next;
+            if (take_hello) begin
+                hello_seen     <= 1'b1;
+                expected       <= seq;
+                expected_valid <= 1'b1;
+            end
+            if (open_partition || report2)
+                expected <= seq + 16'd1;
+
+            // partition in progress
+            if (train) begin
+                part       <= PART_NONE;
+                empty_due  <= 1'b0;
+                block_left <= 7'd0;
+            end else if (open_partition) begin
+                part        <= PART_ACTIVE;
+                part_seq    <= seq;
+                part_bank   <= free_bank;
+                next_index  <= 6'd1;
+                part_total  <= {6'd0, count};
+                block_left  <= count;
+                block_final <= last;
+                empty_due   <= last && count == 7'd0;
+            end else if (next_block) begin
+                next_index  <= index + 6'd1;
+                part_total  <= total_after;
+                block_left  <= count;
+                block_final <= last;
+                empty_due   <= last && count == 7'd0;
+            end else if (report2) begin
+                part      <= skip_rest ? PART_SKIPPING : PART_NONE;
+                part_seq  <= seq;
+            end else if (drop) begin
+                part <= skip_rest ? PART_SKIPPING : PART_NONE;
+            end else if (is_header && take && part == PART_SKIPPING) begin
+                part <= skip_rest ? PART_SKIPPING : PART_NONE;
+            end else if (beat) begin
+                if (!empty_due)
+                    block_left <= block_left - 7'd1;
+                if (empty_due || former_last) begin
+                    part      <= PART_NONE;
+                    empty_due <= 1'b0;
+                end
+            end else if (take && is_record) begin
+                block_left <= block_left - 7'd1;
+            end
+        end
+    end
+
+    // former controls, registered to keep the header checks off the former's paths
+    always @(posedge clk) begin
+        if (reset) begin
+            former_start <= 1'b0;
+            former_abort <= 1'b0;
+        end else begin
+            former_start <= open_partition;
+            former_abort <= drop;
+        end
+        former_start_bank <= free_bank;
+    end
+
+    // flush, then the merge once the tree is idle
+    always @(posedge clk) begin
+        if (reset) begin
+            full_waiting  <= 1'b0;
+            full_bank     <= 1'b0;
+            full_records  <= 13'd0;
+            full_runs     <= 7'd0;
+            merge_start   <= 1'b0;
+            merge_bank    <= 1'b0;
+            merge_records <= 13'd0;
+            merge_runs    <= 7'd0;
+            merge_running <= 1'b0;
+        end else begin
+            merge_start <= 1'b0;
+
+            if (beat && (empty_due || former_last))
+                full_bank <= part_bank;
+
+            if (part_done) begin
+                full_waiting <= 1'b1;
+                full_records <= part_records;
+                full_runs    <= part_runs;
+            end
+
+            if (full_waiting && !merge_busy && !merge_start && !merge_running) begin
+                full_waiting  <= 1'b0;
+                merge_start   <= 1'b1;
+                merge_bank    <= full_bank;
+                merge_records <= full_records;
+                merge_runs    <= full_runs;
+                merge_running <= 1'b1;
+            end else if (merge_reported) begin
+                merge_running <= 1'b0;
+            end
+        end
+    end
+
+    // merge_seq follows the flushing partition into the merge
+    reg [15:0] flush_seq;
+    always @(posedge clk) begin
+        if (reset) begin
+            flush_seq <= 16'd0;
+            merge_seq <= 16'd0;
+        end else begin
+            if (beat && (empty_due || former_last))
+                flush_seq <= part_seq;
+            if (full_waiting && !merge_busy && !merge_start && !merge_running)
+                merge_seq <= flush_seq;
+        end
+    end
+
+    assign merge_drop        = merge_ecc_error;
+    assign merge_drop_status = REASON_ECC;
+
+    // reports, the lane-restarted record first after a reset
+    // A decision's reports wait a clock in the staged registers before they
+    // reach the report slot, so the header checks drive only their data
+    // inputs and never the slot's enables. A report is decided only while the
+    // slot and the staged registers are empty, so the two never meet.
+    always @(posedge clk) begin
+        if (reset) begin
+            staged_valid  <= 1'b0;
+            staged_first  <= 1'b0;
+            staged_second <= 1'b0;
+        end else begin
+            staged_valid  <= report1 || report2;
+            staged_first  <= report1;
+            staged_second <= report2;
+        end
+        staged_first_desc  <= report1_desc;
+        staged_second_desc <= report2_desc;
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            event_valid  <= 1'b1;
+            event_desc   <= {TYPE_RESTARTED, 60'd0};
+            second_valid <= 1'b0;
+            second_desc  <= 64'd0;
+        end else if (staged_valid) begin
+            event_valid  <= 1'b1;
+            event_desc   <= staged_first ? staged_first_desc : staged_second_desc;
+            second_valid <= staged_first && staged_second;
+            second_desc  <= staged_second_desc;
+        end else if (event_valid && event_ready) begin
+            event_valid  <= second_valid;
+            event_desc   <= second_desc;
+            second_valid <= 1'b0;
+        end
+    end
+
+    assign link_state  = {1'b0, active};
+    assign lane_active = active;
+
+    // counters
+    localparam COUNTERS = 11;
+
+    reg  [31:0] counter [0:COUNTERS - 1];
+    reg  [15:0] amount  [0:COUNTERS - 1];
+    reg         present_last;
+    reg         reported_good;
+
+    // The drop count adds up to three terms, which come late from the
+    // decision. They are registered apart and summed a clock later, and the
+    // clear of that counter waits a clock more to match.
+    reg  [15:0] drops_first;
+    reg  [15:0] drops_second;
+    reg         drops_final;
+
+    always @(posedge clk) begin
+        drops_first  <= reset ? 16'd0 : report1_numbers;
+        drops_second <= reset ? 16'd0 : report2_numbers;
+        drops_final  <= !reset && merge_reported && merge_status != 4'd0;
+    end
+
+    always @(*) begin
+        reported_good = merge_reported && merge_status == 4'd0;
+        amount[0]  = {15'd0, beat && !empty_due};
+        amount[1]  = {15'd0, reported_good};
+        amount[2]  = drops_first + drops_second + {15'd0, drops_final};
+        amount[3]  = {15'd0, take && is_event && event_code == 4'd1};
+        amount[4]  = {15'd0, take && is_event && event_code == 4'd2};
+        amount[5]  = {15'd0, new_epoch};
+        amount[6]  = {13'd0, ecc_corrected_reads};
+        amount[7]  = {13'd0, ecc_uncorrectable_reads};
+        amount[8]  = {15'd0, result_taken};
+        amount[9]  = {15'd0, datagram_taken};
+        amount[10] = {15'd0, present_last && !clock_present};
+    end
+
+    // offsets 0x08 .. 0x12
+    // Amounts and clears are registered first, so a clear still lands on the
+    // increments of its own clock.
+    genvar c;
+    generate
+        for (c = 0; c < COUNTERS; c = c + 1) begin : counters
+            reg        clear_write;
+            reg        cleared;
+            reg [15:0] step;
+            wire       clear_now = reset || (reg_req && reg_we && reg_addr == 6'h08 + c);
+
+            always @(posedge clk) begin
+                clear_write <= clear_now;
+                cleared <= (c == 2) ? reset || clear_write : clear_now;
+                step    <= reset ? 16'd0 : amount[c];
+                if (reset || cleared)
+                    counter[c] <= 32'd0;
+                else
+                    counter[c] <= counter[c] + {16'd0, step};
+            end
+        end
+    endgenerate
+
+    always @(posedge clk)
+        present_last <= reset ? 1'b1 : clock_present;
+
+    // register reads, one clock after the request
+    wire [31:0] lane_status = {10'd0, clock_present, link_aligned,
+                               bank_state[1], bank_state[0], credits, epoch, link_state};
+
+    always @(posedge clk) begin
+        reg_rdata <= 32'd0;
+        if (reg_req && !reg_we) begin
+            case (reg_addr)
+                6'h01: reg_rdata <= lane_status;
+                6'h02: reg_rdata <= {15'd0, expected_valid, expected};
+                6'h08: reg_rdata <= counter[0];
+                6'h09: reg_rdata <= counter[1];
+                6'h0A: reg_rdata <= counter[2];
+                6'h0B: reg_rdata <= counter[3];
+                6'h0C: reg_rdata <= counter[4];
+                6'h0D: reg_rdata <= counter[5];
+                6'h0E: reg_rdata <= counter[6];
+                6'h0F: reg_rdata <= counter[7];
+                6'h10: reg_rdata <= counter[8];
+                6'h11: reg_rdata <= counter[9];
+                6'h12: reg_rdata <= counter[10];
+                default: reg_rdata <= 32'd0;
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire
