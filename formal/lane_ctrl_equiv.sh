@@ -6,9 +6,9 @@ gate=${2:-rtl/lane/lane_ctrl.v}
 mkdir -p "$out"
 command -v yosys > /dev/null || { echo "lane_ctrl equivalence: FAIL, yosys not found"; exit 1; }
 
-# Signals are matched by name, and the new flags have no partner in the old
-# module. Each flag is loaded on every clock from matched signals, so two
-# steps pin it down. Note that the induction shows that the two cannot part
+# Signals are matched by name, and the new flags and the copies of
+# entry_valid have no partner in the old module. Each is loaded on every
+# clock from matched signals, so a window of three steps pins it down. Note that the induction shows that the two cannot part
 # once they agree for two clocks, not that they agree out of reset.
 start=$(date +%s)
 yosys -q -l "$out/equiv.log" -p "
@@ -21,8 +21,8 @@ yosys -q -l "$out/equiv.log" -p "
     opt_clean
     equiv_make gold gate equiv
     hierarchy -top equiv
-    equiv_simple -seq 2
-    equiv_induct -seq 2
+    equiv_simple -seq 3
+    equiv_induct -seq 3
     equiv_status -assert
 " > /dev/null 2>&1 || {
     grep 'Unproven\|ERROR' "$out/equiv.log" 2> /dev/null | tail -20

@@ -107,6 +107,27 @@ module lane_ctrl #(
 
     wire entry_free = !entry_valid || take;
 
+    // The load enable reaches about 120 flops, so the entry with its flags
+    // and each half of the former's copy get their own enable, each from its
+    // own kept copy of entry_valid so that synthesis cannot merge them. A
+    // copy is loaded on every clock, and it holds one exactly when
+    // entry_valid is held.
+    (* keep *) reg entry_valid_fields;
+    (* keep *) reg entry_valid_low;
+    (* keep *) reg entry_valid_high;
+
+    wire entry_valid_next = !reset && (!entry_free || spare_valid || fifo_valid);
+
+    always @(posedge clk) begin
+        entry_valid_fields <= entry_valid_next;
+        entry_valid_low    <= entry_valid_next;
+        entry_valid_high   <= entry_valid_next;
+    end
+
+    wire entry_load      = !entry_valid_fields || take;
+    wire entry_load_low  = !entry_valid_low || take;
+    wire entry_load_high = !entry_valid_high || take;
+
     assign fifo_ready = !spare_valid;
 
     wire [35:0] source = spare_valid ? {spare[67:64], spare[31:0]} : {fifo_data[71:68], fifo_data[31:0]};
@@ -122,10 +143,12 @@ module lane_ctrl #(
             spare_valid <= 1'b1;
         end
 
-        if (entry_free) begin
-            entry      <= source;
-            entry_data <= spare_valid ? spare[63:0] : fifo_data[63:0];
-        end
+        if (entry_load)
+            entry <= source;
+        if (entry_load_low)
+            entry_data[31:0] <= spare_valid ? spare[31:0] : fifo_data[31:0];
+        if (entry_load_high)
+            entry_data[63:32] <= spare_valid ? spare[63:32] : fifo_data[63:32];
         if (!spare_valid)
             spare <= {fifo_data[71:68], fifo_data[63:0]};
     end
@@ -177,7 +200,7 @@ module lane_ctrl #(
     always @(posedge clk)
         {is_record, is_header, is_event, hello_header, full_block, empty_block, empty_final,
          crc_event, framing_event, aligned_event, bad_block} <=
-            entry_free ? decode(source[35:32], source[15], source[13], source[6:0]) : decode(kind, is_hello, last, count);
+            entry_load ? decode(source[35:32], source[15], source[13], source[6:0]) : decode(kind, is_hello, last, count);
 
     // lane state
     reg         active;
@@ -545,24 +568,24 @@ module lane_ctrl #(
     always @(posedge clk) begin
         // partition number
         if (reset)
-            same_part <= entry_free ? source_seq == 16'd0 : seq == 16'd0;
+            same_part <= entry_load ? source_seq == 16'd0 : seq == 16'd0;
         else if (!train && (open_partition || report2))
             same_part <= source_seq == seq;
         else
-            same_part <= entry_free ? source_seq == part_seq : seq == part_seq;
+            same_part <= entry_load ? source_seq == part_seq : seq == part_seq;
 
         // block index
         if (reset || (!train && open_partition))
-            index_gap <= entry_free ? source_index != 6'd1 : index != 6'd1;
+            index_gap <= entry_load ? source_index != 6'd1 : index != 6'd1;
         else if (!train && next_block)
             index_gap <= source_index != index + 6'd1;
         else
-            index_gap <= entry_free ? source_index != next_index : index != next_index;
+            index_gap <= entry_load ? source_index != next_index : index != next_index;
 
         // expected number
         if (reset) begin
-            is_ahead  <= entry_free ? ahead_of(source_seq) : ahead_of(seq);
-            is_behind <= entry_free ? source_seq[15] : seq[15];
+            is_ahead  <= entry_load ? ahead_of(source_seq) : ahead_of(seq);
+            is_behind <= entry_load ? source_seq[15] : seq[15];
         end else if (open_partition || report2) begin
             is_ahead  <= ahead_of(source_stride);
             is_behind <= source_stride[15];
@@ -570,21 +593,21 @@ module lane_ctrl #(
             is_ahead  <= ahead_of(source_step);
             is_behind <= source_step[15];
         end else begin
-            is_ahead  <= entry_free ? ahead_of(source_ahead) : ahead_of(ahead);
-            is_behind <= entry_free ? source_ahead[15] : ahead[15];
+            is_ahead  <= entry_load ? ahead_of(source_ahead) : ahead_of(ahead);
+            is_behind <= entry_load ? source_ahead[15] : ahead[15];
         end
 
         // credit rooms, from a margin of zero out of reset
         if (reset) begin
-            first_ok <= entry_free ? reset_source[1] : reset_entry[1];
-            final_ok <= entry_free ? reset_source[0] : reset_entry[0];
+            first_ok <= entry_load ? reset_source[1] : reset_entry[1];
+            final_ok <= entry_load ? reset_source[0] : reset_entry[0];
         end else if (new_epoch) begin
             first_ok <= merge_reported ? epoch_source[2] : epoch_source[1];
             final_ok <= merge_reported ? epoch_source[1] : epoch_source[0];
         end else if (take_hello) begin
             first_ok <= grant ? hello_source[2] : hello_source[1];
             final_ok <= grant ? hello_source[1] : hello_source[0];
-        end else if (entry_free) begin
+        end else if (entry_load) begin
             first_ok <= grant ? kept_source[2] : kept_source[1];
             final_ok <= grant ? kept_source[1] : kept_source[0];
         end else begin
