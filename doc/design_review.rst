@@ -675,6 +675,39 @@ Changes to the architecture
        lane out of context stalled in placement on three seeds of four,
        so only the queue half was built. make test-units fold, make
        test-top and make fullrun.
+   * - Lane control's entry decodes and header checks registered a
+       clock early
+     - Out of context the whole lane missed 100 MHz on one seed of three
+       at 16b842e (98.31 MHz), and its worst path on every seed ran from
+       the entry register through the kind decode and the 16-bit number
+       compares into the decision and on to the bank table, the staged
+       reports and the block count (9.7 to 10.2 ns, ten to twelve LUT
+       levels).
+     - 111 LUT4s and one flop more a lane. The behaviour at the ports is
+       unchanged on every clock.
+     - Each flag is loaded on every clock from the next entry and the
+       next state, with the decision's outcomes picking among the
+       candidates in the last LUT, so it always equals its compare of the
+       present entry and state. Yosys ``equiv_induct`` proves the module
+       equal at its ports to the one before (``make equiv-lane-ctrl``,
+       1,885 cells, in CI), and a planted index fault is caught. The
+       induction covers every trace on which the two agree for two
+       clocks, not the clocks straight out of reset, which the unit and
+       top-level tests cover. A proof of equality stands in for a review
+       of cases, since no behaviour changes. make test-units, make
+       test-top and make fullrun.
+   * - Lane control's entry load enable in four copies
+     - On the one routed seed of 16b842e the core clock's worst path ran
+       from lane 3's entry through the decision into the entry's load
+       enable, which reached about 120 flops (13.95 ns, 6.22 ns of it on
+       that net).
+     - Three flops and about 20 LUT4s a lane.
+     - Each copy of the enable comes from its own kept copy of
+       ``entry_valid``, loaded on every clock from the same next value, so
+       synthesis cannot merge them. ``make equiv-lane-ctrl`` proves the
+       module equal at its ports with a window of three steps, and a copy
+       planted a clock late is caught. Lane control's unit tests and eight
+       top-level tests. Not yet placed in the card.
 
 Figures revised by the derivations
 ----------------------------------

@@ -27,7 +27,8 @@ The test command, which `.ci/run` calls, is
     make -j4 ci
 
 It checks the pin plan against the Trellis database and the LPF against the
-documents' pin and clock tables, lints the RTL,
+documents' pin and clock tables, lints the RTL, proves lane control equal
+to its form before the precomputed entry flags (Yosys `equiv_induct`),
 runs the reference model's tests, the unit testbenches and the short
 top-level tests, synthesizes the whole card, packs it for the LFE5U-85F and
 runs the planted-fault checks. Full-size runs are separate targets, run
@@ -59,7 +60,7 @@ rumur for the models.
 | `rtl/top` | `card_top` (pins, PLL, capture) and `card_core` |
 | `constr` | pin plan generator, LPF and pin table |
 | `flow` | synthesis, place and route, floorplan, report checks |
-| `formal` | Murphi models of the link protocol and the lane pipeline |
+| `formal` | Murphi models of the link protocol and the lane pipeline, lane control's equivalence proof |
 | `model` | Python reference model and its tests |
 | `tb` | primitive models, unit testbenches, top-level testbench, full-length harness |
 | `tests/cases` | generated test cases |
@@ -72,61 +73,61 @@ The first release is the whole card closed at speed grade 8. Every unit of the
 main path is built at full size (four lanes, 4,096-record partitions, 64-bit
 records, real pins, PLL and I/O cells) and runs end to end at the pins under
 the self-checking testbench. The card is not yet closed at grade 8: at
-87837c7 two of four seeds place and route, and the core clock reaches 59.56
-and 57.19 MHz against 75 MHz. The paths that limit it and the link clocks
-are taken out at ee13023 and 6e37278, and the fold's at 77c928d, none of
-which has been routed in the whole card yet. Figures come from the
-run records in `runs/`, each of which names the commit it ran on.
+16b842e seed 4 meets every clock but the core clock (71.68 MHz against
+75 MHz), with hold met, and the path that limits it is changed at 1c6cfa7
+and again at 5dbf63a, neither of which has finished routing in the whole
+card. Figures come from the run records in `runs/`, each of which
+names the commit it ran on.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 6e37278 and 77c928d | met |
-| Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 6e37278 and 77c928d | met |
-| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 6e37278 and 77c928d | met |
-| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 6e37278 and 77c928d | met |
-| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 6e37278 and 77c928d | missed |
-| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 6e37278 | met |
-| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `tb/top` on 6e37278 and 77c928d | met |
-| Unit tests | 10 of 10 units | `tb/unit/run_all.sh` on 77c928d | met |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 77c928d and 1c6cfa7 | met |
+| Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 77c928d and 1c6cfa7 | met |
+| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 77c928d and 1c6cfa7 | met |
+| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 77c928d and 1c6cfa7 | met |
+| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 77c928d and 1c6cfa7 | missed |
+| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 1c6cfa7 | met |
+| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` on 1c6cfa7 | met |
+| Unit tests | 10 of 10 units | `make test-units` on 1c6cfa7 | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
 | CI (the README's test command from a clean clone, empty HOME) | passes in 27.4 minutes at 9bedd4b (apt and pip steps included, with three place-and-route runs and other simulations on the machine); 21.8 minutes at 87837c7 | `.ci/run` on 9bedd4b and 87837c7 | met, 7.4 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, a39687e | met |
-| Fit on the LFE5U-85F | 71,556 of 83,640 LUTs (86 %), 2,431 distributed RAM write ports, 187 of 208 EBR | `runs/11-pnr-slots.md`, 87837c7 | met |
-| Every clock meets at grade 8 on the committed seed and one of three others | seeds 3 and 4 routed, none meets every clock; seed 1 stalled in legalisation and seed 2 in annealing | `runs/11-pnr-slots.md`, 87837c7 | missed |
-| Core clock 75 MHz at grade 8 | 59.56 and 57.19 MHz on seeds 3 and 4 (71.14 MHz best at 3f8b9c5) | `runs/11-pnr-slots.md`, 87837c7 | missed |
-| Link clocks 125 MHz at grade 8 | three of four met on each routed seed; lane 0 at 121.91 MHz on seed 3, lane 2 at 116.99 MHz on seed 4 | `runs/11-pnr-slots.md`, 87837c7 | missed |
-| RGMII clocks 125 MHz at grade 8 | rx 142.90 and 133.94, tx 137.84 and 156.84 MHz on seeds 3 and 4 | `runs/11-pnr-slots.md`, 87837c7 | met |
-| Hold at grade 8 | 0 violations on seeds 3 and 4 (nextpnr's check after routing, global clocks ideal) | `runs/11-pnr-slots.md`, `runs/06-hold.md`, 87837c7 | met on the routed seeds |
-| Routed bounds of the crossings | every Gray pointer's skew at most 0.81 ns against 8 or 13.3 ns on seeds 3 and 4 | `runs/11-pnr-slots.md`, 87837c7 | met |
-| Bitstream packs | ecppack on seed 3's configuration, by hand since `flow/pnr.sh` stops on the timing failure | `runs/11-pnr-slots.md`, 87837c7 | met |
-| Line coverage 90 % | 94.0 % | `runs/04-release-checks.md`, 4d02649 | met |
-| Four-state run, no unknown control output after reset | passes | `runs/04-release-checks.md`, 4d02649 | met |
-| Smoke test on the synthesized netlist | passes on the netlist of 4d02649 with the testbench of 39490b4 | `runs/04-release-checks.md` | met, not on the last netlist |
-| Per-unit area and out-of-context timing, a third above each clock | merge tree 124.49 to 128.65 MHz and run buffer 154.97 to 155.62 MHz on the sources of dcaa4a0; link receiver 174.31 and 188.43 MHz at 6e37278; the whole lane 102.47, 94.11, 88.70 and 91.87 MHz on four seeds with the fold change (104.99 and 96.12 MHz on two seeds of dcaa4a0); the full tables in `runs/05-unit-tables.md` are from 8b0a541 | `runs/12-pnr-host-copies.md` (`flow/ooc.sh`) | open |
+| Fit on the LFE5U-85F | 72,293 of 83,640 LUTs (86 %) at 1c6cfa7 (71,927 at 16b842e), 2,431 distributed RAM write ports, 187 of 208 EBR | `runs/13-pnr-entry-flags.md` | met |
+| Every clock meets at grade 8 on the committed seed and one of three others | at 16b842e seed 4 meets all but the core clock; seed 1 stalled in strict legalisation, seed 3 was still routing at landing, seeds 2 and 5 were stopped for machine time; the four seeds of 1c6cfa7 placed and were routing at landing | `runs/13-pnr-entry-flags.md` | missed |
+| Core clock 75 MHz at grade 8 | 71.68 MHz on seed 4 of 16b842e (59.56 and 57.19 MHz at 87837c7) | `runs/13-pnr-entry-flags.md`, 16b842e | missed |
+| Link clocks 125 MHz at grade 8 | 128.65, 134.44, 136.89 and 139.88 MHz on seed 4 of 16b842e | `runs/13-pnr-entry-flags.md`, 16b842e | met on the routed seed |
+| RGMII clocks 125 MHz at grade 8 | rx 133.96, tx 135.04 MHz on seed 4 of 16b842e | `runs/13-pnr-entry-flags.md`, 16b842e | met |
+| Hold at grade 8 | 0 violations on seed 4 of 16b842e (nextpnr's check after routing, global clocks ideal) | `runs/13-pnr-entry-flags.md`, `runs/06-hold.md`, 16b842e | met on the routed seed |
+| Routed bounds of the crossings | every Gray pointer's skew at most 0.93 ns against 8 or 13.3 ns on seed 4 of 16b842e | `runs/13-pnr-entry-flags.md`, 16b842e | met |
+| Bitstream packs | ecppack on seed 4's configuration of 16b842e, by hand since `flow/pnr.sh` stops on the timing failure | `runs/13-pnr-entry-flags.md`, 16b842e | met |
+| Line coverage 90 % | 94.7 % | `runs/04-release-checks.md`, 1c6cfa7 | met |
+| Four-state run, no unknown control output after reset | passes | `runs/04-release-checks.md`, 1c6cfa7 | met |
+| Smoke test on the synthesized netlist | passes on the netlist of 1c6cfa7 | `runs/04-release-checks.md`, 1c6cfa7 | met |
+| Per-unit area and out-of-context timing, a third above each clock | the whole lane 107.87, 105.13, 102.40 and 108.68 MHz on four seeds at 1c6cfa7, and 101.74, 91.53, 96.45 and 108.20 MHz with the entry's load enables of 5dbf63a, limited then by the merge tree's skid buffer into its fill state; merge tree 124.49 to 128.65 MHz and run buffer 154.97 to 155.62 MHz on the sources of dcaa4a0; link receiver 174.31 and 188.43 MHz at 6e37278; the full tables in `runs/05-unit-tables.md` are from 8b0a541 | `runs/13-pnr-entry-flags.md`, `runs/12-pnr-host-copies.md` (`flow/ooc.sh`) | open |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not built yet, with
 its reason.
 
-1. Timing is not closed at grade 8 (`runs/11-pnr-slots.md`). At 87837c7
-   seeds 3 and 4 placed and routed. Both miss the core clock (59.56 and
-   57.19 MHz against 75) and one link clock each (lane 0 at 121.91 MHz,
-   lane 2 at 116.99 MHz), and meet the RGMII clocks and hold. The best core
-   clock so far is 71.14 MHz at 3f8b9c5 (`runs/09-pnr-pipelined.md`).
-2. The core clock at 87837c7 was limited by routes from the host across
-   the device into a lane with logic behind them: the register address
-   through a decode shared with the flash controller into a lane's read
-   multiplexer (16.79 ns, 15.14 ns of it routing) and the core reset into a
-   merge tree's clear (17.49 ns). At ee13023 each lane registers its own
-   copies of the reset and the register bus, and the host registers the
-   lanes' answers, so both routes now end in a flop. The link clocks were
-   limited by the record FIFO's space flag (8.20 and 8.55 ns against 8),
-   which at 6e37278 no longer passes through the free-count adder. Neither
-   change has been placed and routed in the whole card yet. Out of context
-   the whole lane reaches 104.99 and 96.12 MHz on the sources of dcaa4a0,
-   limited by the fold, and a third seed did not place. The fold's path is
-   taken out at 77c928d (item 18).
+1. Timing is not closed at grade 8 (`runs/13-pnr-entry-flags.md`). At
+   16b842e seed 4 placed and routed and meets every clock but the core clock
+   (71.68 MHz against 75), with hold met. The four seeds of 1c6cfa7 placed
+   and had not finished routing at landing, and 5dbf63a has not been
+   placed in the card.
+2. The core clock of 16b842e's seed 4 is limited inside lane 3's control:
+   from the entry's kind through the decode and the decision into the
+   entry's load enable, which reaches about 120 flops (13.95 ns, 6.22 ns of
+   it on that one net). At 1c6cfa7 the entry's decodes and header checks are
+   registered a clock early, and at 5dbf63a the load enable has
+   three more copies, each from its own copy of `entry_valid`. Both are
+   proven equal at lane control's ports to the previous form
+   (`make equiv-lane-ctrl`). Out of context the whole lane then misses
+   100 MHz on two seeds of four through the merge tree's skid buffer into
+   its fill state (10.93 ns), the next path to take out, which needs a
+   change of the merge tree's priming with its cases worked through first.
+   The link clocks' earlier limit (the record FIFO's space flag) is gone
+   since 6e37278, and the routed seed meets all four.
 3. Area. The card packs to 71,556 LUTs at 87837c7 against the
    specification's estimate of about 54,000 and the customer's 44,800
    (`runs/11-pnr-slots.md`, `runs/05-unit-tables.md`). The merge tree is
@@ -137,18 +138,19 @@ its reason.
    3,200 at 290bcbf. A tree of 16 leaves fed with runs of 256 would bring
    the merge tree to about 4,300, at the cost of about 190 more flush
    clocks and a larger smallest full-rate partition, so it has not been
-   built. Router2 needs 1,400 to 1,600 iterations and about 100 minutes at
-   this fill.
-4. Placement does not get through on every seed. With carry chains,
-   distributed RAMs and flip-flops out of the regions, three of four seeds
-   of 87837c7 legalised, and the fourth stalled in strict legalisation, as
-   did one of four at dcaa4a0. One seed of 87837c7 stopped printing in
-   annealing and was stopped after 44 minutes. A run without regions
-   stalled too, so the card's fill is near what the static placer's
-   legaliser handles. nextpnr's analytic placer gets through but leaves
-   router2 about four times as many overused wires, and the planned
-   quadrants legalise but did not finish routing within 148 minutes
-   (`runs/11-pnr-slots.md`).
+   built. The card is 71,927 LUTs at 16b842e and 72,293 at 1c6cfa7.
+4. Placement does not get through on every seed. One seed of five at
+   16b842e stalled in strict legalisation, as did one of four at 87837c7 and
+   at dcaa4a0, and the static placer's solve of the whole lane out of
+   context did not converge on one seed of four. In the static placer's
+   source the block RAMs are legalised only once their overlap in the solve
+   is under 15 %, against a fill of 187 of 208 here, and the strict
+   legaliser has no limit on the draws for one cell, so a cell that fits
+   nowhere would loop without an error (`runs/13-pnr-entry-flags.md`). nextpnr's analytic
+   placer gets through but leaves router2 about four times as many overused
+   wires, and the planned quadrants legalise but route worse
+   (`runs/11-pnr-slots.md`). Router2 needs 1,700 or more iterations and
+   about three hours beside other work on the machine.
 5. Equal partitions of 2,048 records do not run at full rate (59.08 M
    records/s, 96.7 %). The specification derives 2,689 records as the
    smallest equal full-rate size and replaces the single minimum with a
@@ -173,9 +175,9 @@ its reason.
 9. t_double_clock_stop ends in a segmentation fault of Icarus (vvp) after
    about 16 s; it passes under Verilator, and CI runs Icarus on t_smoke only.
 10. The smoke test on the synthesized netlist takes about an hour to build
-    under Verilator, so it is a release target. It was last run on the
-    netlist of 4d02649, and coverage and the four-state run at 4d02649
-    (`runs/04-release-checks.md`).
+    under Verilator, so it is a release target. It, coverage and the
+    four-state run were last run at 1c6cfa7 (`runs/04-release-checks.md`),
+    not at 5dbf63a.
 11. The run former's share of the flush is 73 clocks against the 60 first
     budgeted, because the last run's 64 writes cannot start before its last
     record; the flush as a whole meets 150 (`doc/spec.rst`, Flush).
@@ -212,9 +214,21 @@ its reason.
     after a pop from a one-entry queue, because `queue_next[89]` has no
     reset. Every reader also needs `res_valid`, so nothing takes the value,
     and the four-state run does not see it because it sends no link
-    traffic. Out of context the whole lane still misses 100 MHz on three
-    seeds of four (88.70 to 94.11 MHz), through lane control's FIFO entry
-    and the merge tree's skid into its fill (`runs/12-pnr-host-copies.md`).
-    A small change of the netlist can make the static placer's solve hold
-    the block RAM overlap at 18 % and never converge, as it did for a first
-    form of the fold change on three seeds of the lane.
+    traffic. A small change of the netlist can make the static placer's
+    solve hold the block RAM overlap at 18 % and never converge, as it did
+    for a first form of the fold change on three seeds of the lane.
+19. Found while changing lane control and not changed: the decrement of
+    `block_left` on a record taken outside a partition is never read before
+    the next partition reloads it, yet it puts the decision on that
+    register's enable; `free_bank` picks bank 1 whenever bank 0 is not free
+    without looking at bank 1, which relies on the credit count being right;
+    a first block's index is not checked. The equivalence proof covers
+    every trace on which the old and new lane control agree for three
+    clocks, not the clocks straight out of reset, which the tests cover.
+20. Router2's long tail comes from the merge trees. With its congestion
+    maps on one seed of 16b842e, the overused wires after 500 iterations
+    belong mostly to the merge trees, one lane's run buffer and run former,
+    inside the lanes' regions, and the nets with the most are the trees'
+    selects and addresses that drive their distributed-RAM queues
+    (`runs/13-pnr-entry-flags.md`). The area restructuring of item 3 is
+    also the way to a shorter route.

@@ -54,3 +54,13 @@ The testbench now reads those probes only when it simulates the RTL (`PROBES`, u
 card stand-in and for the netlist, which `flow/netlist_smoke.sh` builds with `-DNETLIST`). With
 `tb/top/tb_top.sv` and `flow/netlist_smoke.sh` of 39490b4 on the netlist of 4d02649, the build took
 3,382 s and t_smoke passed in 51 s. The netlist of a later commit has not been run.
+
+## Rerun at 1c6cfa7
+
+The three checks ran in clean clones of 1c6cfa7, beside place-and-route runs and the other tests:
+
+| Check | Command | Result |
+|---|---|---|
+| Line coverage | `JOBS=2 make coverage` | 94.7 %, 2,555 of 2,697 lines, against the minimum of 90 % |
+| Four-state run | `make four-state` | passes, and the planted X is caught |
+| Netlist smoke test | `make netlist-smoke` on the netlist of `make synth` | passes: the Verilator build took 3,927 s and t_smoke 56 s |

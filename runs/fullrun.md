@@ -257,3 +257,9 @@ run, and `run.sh` exits with 1 because f_minimum_2048 fails.
 At 77c928d, which adds the fold's result queue change, the nine runs (`JOBS=3 tb/full/run.sh` on
 a clone) give the figures of 6e37278 in every column of the table above, and f_minimum_2048 fails
 as listed.
+
+At 1c6cfa7, which registers lane control's entry decodes and header checks a clock early and is
+proven equal at lane control's ports to the previous commit, the nine runs (`JOBS=3 make fullrun`
+on a clone) again give the figures of 6e37278 in every column: full rate on every lane of
+f_rate, merge 4,297 clocks at most, flush 148, worst sparse latency 109.4 us, first good result
+193.8 to 210.1 us after a link failure, and f_minimum_2048 fails as listed (96.73 to 96.75 %).
