@@ -90,7 +90,7 @@ names the commit it ran on.
 | Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` on 1c6cfa7 | met |
 | Unit tests | 10 of 10 units | `make test-units` on 1c6cfa7 | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
-| CI (the README's test command from a clean clone, empty HOME) | passes in 27.4 minutes at 9bedd4b (apt and pip steps included, with three place-and-route runs and other simulations on the machine); 21.8 minutes at 87837c7 | `.ci/run` on 9bedd4b and 87837c7 | met, 7.4 minutes over the 20 aimed at |
+| CI (the README's test command from a clean clone, empty HOME) | passes in 27.8 minutes at 5dbf63a (apt and pip steps included, with five place-and-route runs and a helper unit's out-of-context runs on the machine); 27.4 minutes at 9bedd4b | `.ci/run` on 5dbf63a | met, 7.8 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, a39687e | met |
 | Fit on the LFE5U-85F | 72,293 of 83,640 LUTs (86 %) at 1c6cfa7 (71,927 at 16b842e), 2,431 distributed RAM write ports, 187 of 208 EBR | `runs/13-pnr-entry-flags.md` | met |
 | Every clock meets at grade 8 on the committed seed and one of three others | at 16b842e seed 4 meets all but the core clock; seed 1 stalled in strict legalisation, seed 3 was still routing at landing, seeds 2 and 5 were stopped for machine time; the four seeds of 1c6cfa7 placed and were routing at landing | `runs/13-pnr-entry-flags.md` | missed |
@@ -191,11 +191,11 @@ its reason.
 13. The full-length runs drive `card_core` through a stand-in for the link
     capture and alignment. Only `f_clock_stop_pins` runs the real capture,
     for 20 partitions a lane, as long as the simulator allows.
-14. CI took 27.4 minutes at 9bedd4b against the 20 aimed at, with the apt
-    and pip steps, three place-and-route runs and other simulations on
-    the same machine (21.8 minutes at 87837c7 with six place-and-route
-    runs). The merge engine testbench added at 7d0f78c takes about two and
-    a half minutes of it.
+14. CI took 27.8 minutes at 5dbf63a against the 20 aimed at, with the apt
+    and pip steps and five place-and-route runs and other work on the same
+    machine (27.4 minutes at 9bedd4b, 21.8 minutes at 87837c7). The merge
+    engine testbench added at 7d0f78c takes about two and a half minutes of
+    it, and lane control's equivalence proof about half a minute.
 15. The staged reports of lane control were built first and their cases
     worked through afterwards, where a change of the lane pipeline should
     have its cases worked through before it is built
