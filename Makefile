@@ -15,7 +15,7 @@ MODELS     := $(wildcard tb/models/*.v)
 all: ci
 
 # CI: lint, model tests, unit and top-level tests, synthesis and pack
-ci: pins lpf-check lint equiv-lane-ctrl hold-probe test-model test-units test-top-ci cdc pack mutants
+ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-tree hold-probe test-model test-units test-top-ci cdc pack mutants
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -32,6 +32,11 @@ lpf-check:
 .PHONY: equiv-lane-ctrl
 equiv-lane-ctrl:
 	formal/lane_ctrl_equiv.sh $(BUILD)/formal/lane_ctrl_equiv
+
+# merge tree against its form before the skid head's flops
+.PHONY: equiv-merge-tree
+equiv-merge-tree:
+	formal/merge_tree_equiv.sh $(BUILD)/formal/merge_tree_equiv
 
 lint:
 	verilator --lint-only -Wall --timing -Irtl/merge --top-module card_top flow/lint.vlt $(filter-out tb/models/spi_flash.v,$(MODELS)) $(RTL)
