@@ -735,9 +735,13 @@ module merge_tree (
     reg  [76:0] skid [0:7];
     reg  [2:0]  skid_write;
     reg  [2:0]  skid_read;
-    wire [76:0] skid_head = skid[skid_read];
     wire [2:0]  skid_after = reset ? 3'd0 : skid_read + 3'd1;
+    // the head's bank and group come from the flops below, the slot behind
+    // it gives only those
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [76:0] skid_head = skid[skid_read];
     wire [76:0] skid_behind = skid[skid_after];
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
         if (primed[11])
