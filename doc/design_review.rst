@@ -708,6 +708,24 @@ Changes to the architecture
        module equal at its ports with a window of three steps, and a copy
        planted a clock late is caught. Lane control's unit tests and eight
        top-level tests. Not yet placed in the card.
+   * - Merge tree's skid buffer head held in flops
+     - Out of context the whole lane of 5dbf63a missed 100 MHz on two
+       seeds of four through the skid buffer's RAM read, the take of a
+       priming word, the bank's count of priming words and the tree's
+       fill state (10.93 and 10.37 ns).
+     - Three flops, 21 LUT4s and two distributed RAMs (a second read
+       port for the slot behind the head) a lane.
+     - The flops follow the bank and leaf group of the entry under the
+       read pointer on every clock, through reset, from the word written
+       there in the same clock or from the second read port. Yosys
+       ``equiv_induct`` proves the tree equal at its ports to the one
+       before (``make equiv-merge-tree``, 4,921 cells, in CI), with the
+       engines and RAMs as paired black boxes, and faults planted in the
+       written-slot case and in the group bits are caught. Both trees run
+       side by side in seven of the unit testbench's tests with no port
+       difference on any clock. As for lane control, a proof of equality
+       stands in for a review of cases, and no separate review was made.
+       make test-units, make test-top and make fullrun.
 
 Figures revised by the derivations
 ----------------------------------

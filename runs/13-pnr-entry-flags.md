@@ -133,10 +133,40 @@ of its priming words through `prime_write` into its fill state (10.93, 10.37 and
 lane is 20 LUT4s and 3 flops larger. Lane control's unit tests and eight top-level tests pass
 on it.
 
+## The merge tree's skid buffer, 6d045bb
+
+With lane control's paths shortened, the skid buffer of the merge tree's priming words ends the
+lane's worst path on seeds 2 to 4 of 5dbf63a: the read pointer, the distributed RAM's read of the
+head word's bank and leaf group, the take (`skid_taken`, against the port A write's group), the
+bank's count of priming words in flight (`prime_left`, `prime_settled`) and the tree's fill and
+state registers. At ab2909b (lint waiver at 6d045bb) three flops follow the head's bank and
+group on every clock, from the word written into that slot in the same clock or from a second
+read port on the slot behind. `make equiv-merge-tree` proves the tree equal at its ports to the
+one before (4,921 cells, 30 to 43 s, the engines and RAMs as paired black boxes), and a fault in
+the written-slot case (10 cells unproven) and swapped group bits (6) are caught. Both trees ran
+side by side in seven tests of `tb/unit/merge_tree` with no port difference on any clock (the
+written-slot fault gives 3,748). The lane is 21 LUT4s, 3 flops and 2 DPR16X4 larger.
+
+| Unit, seed | 5dbf63a | 6d045bb sources | Worst path after |
+|---|---|---|---|
+| merge tree alone (`merge_ooc_top`), 1 | 128.65 (dcaa4a0) | 130.21 | leaf RAM into engine 5 (7.68 ns) |
+| merge tree alone, 2 | 124.49 (dcaa4a0) | 121.32 | inside engine 5 (8.24 ns) |
+| merge tree alone, 3 | 125.60 (dcaa4a0) | 121.58 | `refill_a_pipe` through the take and `prime_settled` into `fill` (8.23 ns) |
+| whole lane, 1 | 101.74 | 111.45 | status word (8.97 ns) |
+| whole lane, 2 | 91.53 | 109.79 | lane control (9.11 ns) |
+| whole lane, 3 | 96.45 | not placed: the static solve held the RAM overlap at 18.2 % past 10,000 iterations, stopped after 30 min | |
+| whole lane, 4 | 108.20 | 106.18 | lane control (9.42 ns) |
+
+The tree alone was never limited by this path, and its figures move by a few MHz either way.
+What is left of the path goes through the take and the 11-bit `prime_settled` compare (eight
+LUT levels, no RAM read).
+
 ## Not run or not finished
 
-Seed 3 of 16b842e was still routing when this record was written (router2 iteration 2,147, 239 wires overused, at 20:50), seeds 2 and 5 were stopped at router2
-iterations 927 and 763 (547 and 997 wires overused) to give the seeds of 1c6cfa7 the machine.
-The seeds of 1c6cfa7 were routing at that time, at iterations 359, 299, 395 and 408 with 1,204, 1,757, 1,139 and 1,205 wires overused (seeds 1 to 4), about an hour after routing began. 5dbf63a has not been placed in the
-card. The out-of-context figures are one sample each, and the spread between small changes
-(98 to 109 MHz for the same lane control) is as large as the effect of the change.
+Seed 3 of 16b842e did not converge: router2's overuse fell to 78 wires at iteration 1,426 and
+then swung between about 130 and 380 (199 at iteration 2,800), and the seed was stopped at
+iteration 2,826 after about three hours and forty minutes of routing. Seeds 2 and 5 were
+stopped at router2 iterations 927 and 763 (547 and 997 wires overused) to give the seeds of
+1c6cfa7 the machine. LSTATE 5dbf63a and 6d045bb have not been placed in the card. The
+out-of-context figures are one sample each, and the spread between small changes (98 to
+109 MHz for the same lane control) is as large as the effect of a change.
