@@ -82,19 +82,19 @@ names the commit it ran on.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 77c928d and 1c6cfa7 | met |
-| Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 77c928d and 1c6cfa7 | met |
-| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 77c928d and 1c6cfa7 | met |
-| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 77c928d and 1c6cfa7 | met |
-| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 77c928d and 1c6cfa7 | missed |
-| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 1c6cfa7 | met |
-| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` on 1c6cfa7 | met |
-| Unit tests | 10 of 10 units | `make test-units` on 1c6cfa7 | met |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 1c6cfa7 and 6d045bb | met |
+| Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 1c6cfa7 and 6d045bb | met |
+| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 1c6cfa7 and 6d045bb | met |
+| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 1c6cfa7 and 6d045bb | met |
+| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 1c6cfa7 and 6d045bb | missed |
+| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 1c6cfa7 and 6d045bb | met |
+| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` on 1c6cfa7 and 6d045bb | met |
+| Unit tests | 10 of 10 units | `make test-units` on 1c6cfa7, and in CI on 6d045bb | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
-| CI (the README's test command from a clean clone, empty HOME) | passes in 27.8 minutes at 5dbf63a (apt and pip steps included, with five place-and-route runs and a helper unit's out-of-context runs on the machine); 27.4 minutes at 9bedd4b | `.ci/run` on 5dbf63a | met, 7.8 minutes over the 20 aimed at |
+| CI (the README's test command from a clean clone, empty HOME) | passes in 28.4 minutes at 6d045bb and 27.8 minutes at 5dbf63a (apt and pip steps included, with four or five place-and-route runs and other simulations on the machine) | `.ci/run` on 6d045bb and 5dbf63a | met, 8.4 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, a39687e | met |
 | Fit on the LFE5U-85F | 72,293 of 83,640 LUTs (86 %) at 1c6cfa7 (71,927 at 16b842e), 2,431 distributed RAM write ports, 187 of 208 EBR | `runs/13-pnr-entry-flags.md` | met |
-| Every clock meets at grade 8 on the committed seed and one of three others | at 16b842e seed 4 meets all but the core clock; seed 1 stalled in strict legalisation, seed 3 did not converge in router2 and was stopped after 2,826 iterations, seeds 2 and 5 were stopped for machine time; the four seeds of 1c6cfa7 placed and were routing at landing | `runs/13-pnr-entry-flags.md` | missed |
+| Every clock meets at grade 8 on the committed seed and one of three others | at 16b842e seed 4 meets all but the core clock; seed 1 stalled in strict legalisation, seed 3 did not converge in router2 and was stopped after 2,826 iterations, seeds 2 and 5 were stopped for machine time; the four seeds of 1c6cfa7 placed and had not finished routing at landing (router2 iterations 1,194 to 1,969, 342 to 735 wires overused) | `runs/13-pnr-entry-flags.md` | missed |
 | Core clock 75 MHz at grade 8 | 71.68 MHz on seed 4 of 16b842e (59.56 and 57.19 MHz at 87837c7) | `runs/13-pnr-entry-flags.md`, 16b842e | missed |
 | Link clocks 125 MHz at grade 8 | 128.65, 134.44, 136.89 and 139.88 MHz on seed 4 of 16b842e | `runs/13-pnr-entry-flags.md`, 16b842e | met on the routed seed |
 | RGMII clocks 125 MHz at grade 8 | rx 133.96, tx 135.04 MHz on seed 4 of 16b842e | `runs/13-pnr-entry-flags.md`, 16b842e | met |
@@ -195,11 +195,11 @@ its reason.
 13. The full-length runs drive `card_core` through a stand-in for the link
     capture and alignment. Only `f_clock_stop_pins` runs the real capture,
     for 20 partitions a lane, as long as the simulator allows.
-14. CI took 27.8 minutes at 5dbf63a against the 20 aimed at, with the apt
-    and pip steps and five place-and-route runs and other work on the same
-    machine (27.4 minutes at 9bedd4b, 21.8 minutes at 87837c7). The merge
+14. CI took 28.4 minutes at 6d045bb against the 20 aimed at, with the apt
+    and pip steps and four place-and-route runs and other work on the same
+    machine (27.8 minutes at 5dbf63a, 21.8 minutes at 87837c7). The merge
     engine testbench added at 7d0f78c takes about two and a half minutes of
-    it, and lane control's equivalence proof about half a minute.
+    it, and the two equivalence proofs about half a minute each.
 15. The staged reports of lane control were built first and their cases
     worked through afterwards, where a change of the lane pipeline should
     have its cases worked through before it is built

@@ -167,6 +167,9 @@ Seed 3 of 16b842e did not converge: router2's overuse fell to 78 wires at iterat
 then swung between about 130 and 380 (199 at iteration 2,800), and the seed was stopped at
 iteration 2,826 after about three hours and forty minutes of routing. Seeds 2 and 5 were
 stopped at router2 iterations 927 and 763 (547 and 997 wires overused) to give the seeds of
-1c6cfa7 the machine. LSTATE 5dbf63a and 6d045bb have not been placed in the card. The
+1c6cfa7 the machine. The four seeds of 1c6cfa7 had not finished routing when this record was
+written, about two hours and forty minutes into routing: router2 iterations 1,291, 1,194, 1,414
+and 1,969 with 600, 616, 735 and 342 wires overused (seeds 1 to 4); seed 4's overuse had come
+down to 106 at iteration 1,692 and risen again. 5dbf63a and 6d045bb have not been placed in the card. The
 out-of-context figures are one sample each, and the spread between small changes (98 to
 109 MHz for the same lane control) is as large as the effect of a change.

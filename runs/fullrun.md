@@ -263,3 +263,8 @@ proven equal at lane control's ports to the previous commit, the nine runs (`JOB
 on a clone) again give the figures of 6e37278 in every column: full rate on every lane of
 f_rate, merge 4,297 clocks at most, flush 148, worst sparse latency 109.4 us, first good result
 193.8 to 210.1 us after a link failure, and f_minimum_2048 fails as listed (96.73 to 96.75 %).
+
+At 6d045bb, which adds lane control's four load enables (5dbf63a) and the merge tree's skid head
+in flops, both proven equal at their modules' ports to the forms before, the nine runs
+(`JOBS=3 make fullrun` on a clone) give the same figures again, and f_minimum_2048 fails as
+listed.
