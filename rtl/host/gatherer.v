@@ -41,6 +41,7 @@ module gatherer (
     reg [3:0]   word;
     reg [6:0]   results_left;
     reg [111:0] rest;
+    (* mem2reg *)
     reg [15:0]  datagrams [0:3];
 
     wire advance = !out_valid || out_ready;
@@ -84,27 +85,47 @@ module gatherer (
         end
     endgenerate
 
-    // round robin from the lane after the last one served
-    reg [1:0] pick;
-    reg [1:0] candidate;
-    reg       found;
-    integer   k;
-
-    always @(*) begin
-        pick = lane;
-        found = 1'b0;
-        for (k = 3; k >= 0; k = k - 1) begin
-            candidate = lane + 2'd1 + k[1:0];
-            if (desc_held[candidate]) begin
-                pick = candidate;
-                found = 1'b1;
+    // round robin from the lane after the last one served, {found, lane}
+    function [2:0] round_robin(input [3:0] held, input [1:0] last);
+        integer k;
+        reg [1:0] candidate;
+        begin
+            round_robin = {1'b0, last};
+            for (k = 3; k >= 0; k = k - 1) begin
+                candidate = last + 2'd1 + k[1:0];
+                if (held[candidate])
+                    round_robin = {1'b1, candidate};
             end
         end
+    endfunction
+
+    // We choose the next lane a clock early, from the slots as they will be.
+    // The choice is only used in S_IDLE, and no descriptor is taken on the
+    // clock before one in S_IDLE, so the pops and the new lane can be left out.
+    // Note that this puts desc_valid through the round robin into the flops.
+    wire [2:0] choice = round_robin(desc_held | desc_push, lane);
+
+    (* keep *) reg [1:0] next_lane;
+    reg                  next_found;
+
+    always @(posedge clk) begin
+        {next_found, next_lane} <= choice;
+        if (reset)
+            next_found <= 1'b0;
     end
 
-    wire start = state == S_IDLE && advance && result_enable && found;
+    // The descriptor select has about 130 loads, so it gets its own kept
+    // copy of next_lane. The count for the length, results_left and
+    // datagram_done is selected by the other copy.
+    (* keep *) reg [1:0] next_lane_desc;
 
-    wire [63:0]  picked = desc_slot[64 * pick +: 64];
+    always @(posedge clk)
+        next_lane_desc <= choice[1:0];
+
+    wire start = state == S_IDLE && advance && result_enable && next_found;
+
+    wire [63:0]  next_desc = desc_slot[64 * next_lane_desc +: 64];
+    wire [6:0]   next_count = desc_slot[64 * next_lane + 52 +: 7];
     wire [127:0] result = data_slot[128 * lane +: 128];
 
     // header words
@@ -132,7 +153,7 @@ module gatherer (
         desc_pop = 4'd0;
         data_pop = 4'd0;
         if (start)
-            desc_pop[pick] = 1'b1;
+            desc_pop[next_lane] = 1'b1;
         if (take_result)
             data_pop[lane] = 1'b1;
     end
@@ -146,14 +167,22 @@ module gatherer (
         end else begin
             result_sent   <= data_pop;
             datagram_done <= 4'd0;
-            if (start && picked[58:52] == 7'd0)
-                datagram_done[pick] <= 1'b1;
+            if (start && next_count == 7'd0)
+                datagram_done[next_lane] <= 1'b1;
             if (take_result && results_left == 7'd1)
                 datagram_done[lane] <= 1'b1;
         end
     end
 
+    // datagram number per lane
     integer i;
+
+    always @(posedge clk)
+        for (i = 0; i < 4; i = i + 1)
+            if (reset)
+                datagrams[i] <= 16'd0;
+            else if (start && next_lane == i[1:0])
+                datagrams[i] <= datagrams[i] + 1'b1;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -168,8 +197,6 @@ module gatherer (
             out_data <= 16'd0;
             out_last <= 1'b0;
             out_length <= 12'd0;
-            for (i = 0; i < 4; i = i + 1)
-                datagrams[i] <= 16'd0;
         end else if (advance) begin
             case (state)
                 S_IDLE: begin
@@ -177,12 +204,11 @@ module gatherer (
                     out_last <= 1'b0;
                     if (start) begin
                         state <= S_HEADER;
-                        lane <= pick;
-                        descriptor <= picked;
-                        number <= datagrams[pick];
-                        datagrams[pick] <= datagrams[pick] + 1'b1;
-                        results_left <= picked[58:52];
-                        out_length <= 12'd20 + {1'b0, picked[58:52], 4'd0};
+                        lane <= next_lane;
+                        descriptor <= next_desc;
+                        number <= datagrams[next_lane];
+                        results_left <= next_count;
+                        out_length <= 12'd20 + {1'b0, next_count, 4'd0};
                         word <= 4'd0;
                     end
                 end

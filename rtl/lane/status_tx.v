@@ -132,7 +132,21 @@ module status_tx (
         endcase
     end
 
-    wire [10:0] next_code = encode(next_data, rd);
+    // The coder is too deep for one clock, so we code the next character
+    // ahead for both disparities and let rd pick one at the load. Its byte
+    // changes only at a load and loads are ten clocks apart, so the codes,
+    // two clocks behind the byte, are current at every data load.
+    reg [7:0]  load_data;
+    reg [10:0] code_negative;
+    reg [10:0] code_positive;
+
+    always @(posedge clk) begin
+        load_data     <= next_data;
+        code_negative <= encode(load_data, 1'b0);
+        code_positive <= encode(load_data, 1'b1);
+    end
+
+    wire [10:0] load_code = rd ? code_positive : code_negative;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -157,8 +171,8 @@ module status_tx (
                 word_credits <= credits;
                 word_crc     <= crc_now;
             end else begin
-                shift <= next_code[9:0];
-                rd    <= next_code[10];
+                shift <= load_code[9:0];
+                rd    <= load_code[10];
             end
         end
     end
