@@ -15,7 +15,7 @@ MODELS     := $(wildcard tb/models/*.v)
 all: ci
 
 # CI: lint, model tests, unit and top-level tests, synthesis and pack
-ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-tree hold-probe test-model test-units test-top-ci cdc pack mutants
+ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-tree equiv-merge-engine equiv-gatherer equiv-status-tx equiv-run-former hold-probe test-model test-units test-top-ci cdc pack mutants
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -28,15 +28,35 @@ pins:
 lpf-check:
 	$(PYTHON) flow/lpf_check.py
 
-# lane control against its form before the precomputed entry flags
+# lane control against its form before the held training causes and credit flags
 .PHONY: equiv-lane-ctrl
 equiv-lane-ctrl:
 	formal/lane_ctrl_equiv.sh $(BUILD)/formal/lane_ctrl_equiv
 
-# merge tree against its form before the skid head's flops
+# merge tree against its form before the split priming compare
 .PHONY: equiv-merge-tree
 equiv-merge-tree:
 	formal/merge_tree_equiv.sh $(BUILD)/formal/merge_tree_equiv
+
+# merge engine against its form before the written words were sliced
+.PHONY: equiv-merge-engine
+equiv-merge-engine:
+	formal/merge_engine_equiv.sh $(BUILD)/formal/merge_engine_equiv
+
+# gatherer against its form before the early lane choice
+.PHONY: equiv-gatherer
+equiv-gatherer:
+	formal/gatherer_equiv.sh $(BUILD)/formal/gatherer_equiv
+
+# status sender against its form before the codes made ahead
+.PHONY: equiv-status-tx
+equiv-status-tx:
+	formal/status_tx_equiv.sh $(BUILD)/formal/status_tx_equiv
+
+# run former and its merge stages against their form before the count flags
+.PHONY: equiv-run-former
+equiv-run-former:
+	formal/run_former_equiv.sh $(BUILD)/formal/run_former_equiv
 
 lint:
 	verilator --lint-only -Wall --timing -Irtl/merge --top-module card_top flow/lint.vlt $(filter-out tb/models/spi_flash.v,$(MODELS)) $(RTL)
