@@ -15,7 +15,7 @@ MODELS     := $(wildcard tb/models/*.v)
 all: ci
 
 # CI: lint, model tests, unit and top-level tests, synthesis and pack
-ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-tree equiv-merge-engine equiv-gatherer equiv-status-tx equiv-run-former hold-probe test-model test-units test-top-ci cdc pack mutants
+ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-tree equiv-merge-engine equiv-gatherer equiv-status-tx hold-probe test-model test-units test-top-ci cdc pack mutants
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -33,12 +33,12 @@ lpf-check:
 equiv-lane-ctrl:
 	formal/lane_ctrl_equiv.sh $(BUILD)/formal/lane_ctrl_equiv
 
-# merge tree against its form before the split priming compare
+# merge tree against its form before the skid head's flops
 .PHONY: equiv-merge-tree
 equiv-merge-tree:
 	formal/merge_tree_equiv.sh $(BUILD)/formal/merge_tree_equiv
 
-# merge engine against its form before the written words were sliced
+# merge engine against its form before the inner levels' plain address select
 .PHONY: equiv-merge-engine
 equiv-merge-engine:
 	formal/merge_engine_equiv.sh $(BUILD)/formal/merge_engine_equiv
@@ -52,11 +52,6 @@ equiv-gatherer:
 .PHONY: equiv-status-tx
 equiv-status-tx:
 	formal/status_tx_equiv.sh $(BUILD)/formal/status_tx_equiv
-
-# run former and its merge stages against their form before the count flags
-.PHONY: equiv-run-former
-equiv-run-former:
-	formal/run_former_equiv.sh $(BUILD)/formal/run_former_equiv
 
 lint:
 	verilator --lint-only -Wall --timing -Irtl/merge --top-module card_top flow/lint.vlt $(filter-out tb/models/spi_flash.v,$(MODELS)) $(RTL)

@@ -11,14 +11,9 @@ test -f "$cells" || { echo "merge_engine equivalence: FAIL, no $cells"; exit 1; 
 
 # Both engines are read with SYNTHESIS, so the LUT4 and PFUMX instances are
 # proved through the ECP5 cell models, and once more without it at the
-# leaf level for the behavioural form that Verilator runs.
-#
-# The write slices' pick flops have no partner and load through their own
-# move, so matching outputs for a few clocks does not pin them down. We add
-# each one's equality with the write copy that it duplicates, and that is
-# proved along with the rest. As for the other proofs, the induction shows
-# that the two cannot part once they agree for three clocks, not that they
-# agree out of reset.
+# leaf level for the behavioural form that Verilator runs. As for the other
+# proofs, the induction shows that the two cannot part once they agree for
+# three clocks, not that they agree out of reset.
 prove() {
     name=$1
     form=$2
@@ -52,14 +47,6 @@ prove() {
         opt_clean
         equiv_make gold gate equiv
         hierarchy -top equiv
-        cd equiv
-        equiv_add copies[2].left_pick_gold slices[1].own.slice_left_pick_gate
-        equiv_add copies[2].right_pick_gold slices[1].own.slice_right_pick_gate
-        equiv_add copies[2].left_pick_gold slices[2].own.slice_left_pick_gate
-        equiv_add copies[2].right_pick_gold slices[2].own.slice_right_pick_gate
-        equiv_add copies[2].left_pick_gold slices[3].own.slice_left_pick_gate
-        equiv_add copies[2].right_pick_gold slices[3].own.slice_right_pick_gate
-        cd ..
         equiv_struct
         equiv_simple -seq 3
         equiv_induct -seq 3

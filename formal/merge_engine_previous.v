@@ -1,4 +1,4 @@
-// merge_engine and its helper modules as they were before the written words were built in slices, kept as the reference for formal/merge_engine_equiv.sh
+// merge_engine and its helper modules as they were before the inner levels' plain address select, kept as the reference for formal/merge_engine_equiv.sh
 `default_nettype none
 
 // One compare engine serves every node of a tree level. For the requested

@@ -7,9 +7,10 @@ mkdir -p "$out"
 command -v yosys > /dev/null || { echo "merge_tree equivalence: FAIL, yosys not found"; exit 1; }
 
 # The engines and the RAMs are black boxes, which equiv_make pairs by
-# instance, and the skid buffer becomes flops matched by name. As for lane
-# control, the induction shows that the two cannot part once they agree for
-# three clocks, not that they agree out of reset.
+# instance, and the skid buffer becomes flops matched by name. The new head
+# flops have no partner and are loaded on every clock from matched signals.
+# As for lane control, the induction shows that the two cannot part once
+# they agree for three clocks, not that they agree out of reset.
 start=$(date +%s)
 yosys -q -l "$out/equiv.log" -p "
     read_verilog -DSYNTHESIS formal/merge_tree_previous.v

@@ -1,4 +1,4 @@
-// merge_tree as it was before the priming count's compare was split by the number of writes, kept as the reference for formal/merge_tree_equiv.sh
+// merge_tree as it was before the skid head's bits were kept in flops, kept as the reference for formal/merge_tree_equiv.sh
 `default_nettype none
 
 // Merges the sorted runs of one run-buffer bank through a 64-leaf tree of
@@ -736,25 +736,12 @@ module merge_tree (
     reg  [76:0] skid [0:7];
     reg  [2:0]  skid_write;
     reg  [2:0]  skid_read;
-    wire [2:0]  skid_after = reset ? 3'd0 : skid_read + 3'd1;
-    // the head's bank and group come from the flops below, the slot behind
-    // it gives only those
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [76:0] skid_head = skid[skid_read];
-    wire [76:0] skid_behind = skid[skid_after];
-    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
         if (primed[11])
             skid[skid_write] <= {primed[10:0], b_cor, b_bad, b_data};
     end
-
-    // The head's bank and leaf group are kept in flops as well, so the take
-    // below does not wait for a RAM read. The flops follow the entry under
-    // the read pointer on every clock, empty or not and through reset, and a
-    // word written there in the same clock is taken from the write side.
-    reg         head_bank;
-    reg  [1:0]  head_group;
 
     // Leaf set writes go out on two lanes. Port A brings refills and paired
     // priming reads, both of the merging bank, and port B brings the second
@@ -767,11 +754,11 @@ module merge_tree (
     wire [65:0] first_word = {a_cor, a_bad, a_data};
 
     wire        skid_valid = skid_count != 4'd0;
-    wire [1:0]  skid_group = head_group;
+    wire [1:0]  skid_group = {skid_head[70], skid_head[66]};
     wire        second_valid = refill_b[11] || (skid_valid && !(first_valid && first_group == skid_group));
     wire [1:0]  second_group = refill_b[11] ? {refill_b[4], refill_b[0]} : skid_group;
     wire [8:0]  second_addr = refill_b[11] ? {refill_b[10:5], refill_b[3:1]}
-                                           : {head_bank, skid_head[75:71], skid_head[69:67]};
+                                           : {skid_head[76], skid_head[75:71], skid_head[69:67]};
     wire [65:0] second_word = refill_b[11] ? {b_cor, b_bad, b_data} : skid_head[65:0];
     wire        skid_taken = skid_valid && !refill_b[11] && !(first_valid && first_group == skid_group);
 
@@ -792,18 +779,7 @@ module merge_tree (
     end
 
     assign prime_write = skid_taken;
-    assign prime_write_bank = head_bank;
-
-    // head flops
-    wire        head_moves = reset || skid_taken;
-    wire        head_written = primed[11] && skid_write == (head_moves ? skid_after : skid_read);
-
-    always @(posedge clk) begin
-        if (head_written)
-            {head_bank, head_group} <= {primed[10], primed[4], primed[0]};
-        else if (head_moves)
-            {head_bank, head_group} <= {skid_behind[76], skid_behind[70], skid_behind[66]};
-    end
+    assign prime_write_bank = skid_head[76];
 
     always @(posedge clk) begin
         if (reset) begin

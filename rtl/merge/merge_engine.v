@@ -215,15 +215,27 @@ module merge_engine #(
         end
     endfunction
 
-    // the parent's pick comes from the level above and is the later select
-    merge_mux4 #(.W(4 * AW)) address_select (
-        .data        ({cand_addr[2 * 4 * AW +: 4 * AW], cand_addr[3 * 4 * AW +: 4 * AW],
-                       cand_addr[0 +: 4 * AW], cand_addr[4 * AW +: 4 * AW]}),
-        .low_select  (take_left),
-        .high_select (take_left),
-        .top_select  (req_pick),
-        .out         (rd_addr_next)
-    );
+    // The parent's pick comes from the level above and is the later select.
+    // Only the leaf engine's addresses go to block RAM with its slow set-up,
+    // so only there is the select built from cells, and the inner levels
+    // leave it to synthesis, which merges it with the candidates.
+    generate
+        if (LEAF != 0) begin : cell_address
+            merge_mux4 #(.W(4 * AW)) address_select (
+                .data        ({cand_addr[2 * 4 * AW +: 4 * AW], cand_addr[3 * 4 * AW +: 4 * AW],
+                               cand_addr[0 +: 4 * AW], cand_addr[4 * AW +: 4 * AW]}),
+                .low_select  (take_left),
+                .high_select (take_left),
+                .top_select  (req_pick),
+                .out         (rd_addr_next)
+            );
+        end else begin : plain_address
+            wire [4*AW-1:0] left_pair = take_left ? cand_addr[0 +: 4 * AW] : cand_addr[4 * AW +: 4 * AW];
+            wire [4*AW-1:0] right_pair = take_left ? cand_addr[2 * 4 * AW +: 4 * AW] : cand_addr[3 * 4 * AW +: 4 * AW];
+
+            assign rd_addr_next = req_pick ? right_pair : left_pair;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         rd_addr <= rd_addr_next;
@@ -377,11 +389,26 @@ module merge_engine #(
 
     assign take_left = move_left[FOR_ADDRESS];
 
+    wire         write_left = move_left[FOR_WRITE];
     wire         book_left = move_left[FOR_COUNTS];
     wire         unused_picks = ^{pick_left[FOR_ADDRESS], pick_right[FOR_ADDRESS], pick_left[FOR_POP], pick_right[FOR_POP],
                                   pick_left[FOR_COUNTS], pick_right[FOR_COUNTS]};
 
+    // Every written word is one of the four read words. The parities pick
+    // within each side and the move picks the side, so each bit is two LUTs
+    // and a PFUMX with the move itself on the fast select.
+    wire         left_pick = pick_left[FOR_WRITE];
+    wire         right_pick = pick_right[FOR_WRITE];
     wire         dual = (DUAL != 0) && c_dual;
+    wire [4*W-1:0] c_words = {c_word_1, c_word_0, c_word_3, c_word_2};
+
+    merge_mux4 #(.W(W)) first_word (
+        .data        (c_words),
+        .low_select  (right_pick),
+        .high_select (left_pick),
+        .top_select  (write_left),
+        .out         (wr_data0)
+    );
 
     // A double move only comes on an empty queue while level 5 fills. Its
     // first entry goes to the even bank and the odd bank takes the second.
@@ -394,160 +421,23 @@ module merge_engine #(
     wire dual_left = c_00;
     wire second_left = c_00 ? c_10 : c_01;
 
-    // Every written word is one of the four read words. The parities pick
-    // within each side and the move picks the side, so each bit is two LUTs
-    // and a PFUMX with the move itself on the fast select. The words are
-    // built in four slices, and each slice has its own picks, move and
-    // carry selects, so that no select drives more than 17 bits. Slice 0
-    // uses the write copy above, and the copies load the same values on
-    // every clock.
-    localparam SLICES = 4;
-    localparam SLICE_W = (W + SLICES - 1) / SLICES;
-
-    wire [4*W-1:0] c_words = {c_word_1, c_word_0, c_word_3, c_word_2};
-
-    genvar part;
-    genvar compared;
     generate
-        for (part = 0; part < SLICES; part = part + 1) begin : slices
-            localparam LOW = part * SLICE_W;
-            localparam SIZE = (W - LOW < SLICE_W) ? W - LOW : SLICE_W;
+        if (DUAL != 0) begin : odd_bank
+            wire odd_left = dual ? c_parity[0] ^ dual_left : left_pick;
+            wire odd_right = dual ? c_parity[1] ^ !dual_left : right_pick;
+            wire odd_top = dual ? second_left : write_left;
 
-            wire       left_pick;
-            wire       right_pick;
-            wire       write_left;
-            wire [3:0] below;
-
-            if (part == 0) begin : shared
-                assign left_pick = pick_left[FOR_WRITE];
-                assign right_pick = pick_right[FOR_WRITE];
-                assign write_left = move_left[FOR_WRITE];
-                assign below = c_below;
-            end else begin : own
-                (* keep *)
-                reg  slice_left_pick;
-                (* keep *)
-                reg  slice_right_pick;
-
-                for (compared = 0; compared < 4; compared = compared + 1) begin : carry_selects
-                    wire [CW-1:0] carry = c_carries[compared * CW +: CW];
-
-                    if (LEAF != 0) begin : split
-`ifdef SYNTHESIS
-                        (* keep *)
-                        LUT4 #(.INIT(16'hC5C5)) select (.A(carry[2]), .B(carry[1]), .C(carry[0]), .D(1'b0), .Z(below[compared]));
-`else
-                        assign below[compared] = carry[0] ? carry[1] : !carry[2];
-`endif
-                    end else begin : whole
-                        assign below[compared] = carry[0];
-                    end
-                end
-
-                merge_mux4 decide (
-                    .data        (below),
-                    .low_select  (slice_right_pick),
-                    .high_select (slice_right_pick),
-                    .top_select  (slice_left_pick),
-                    .out         (write_left)
-                );
-
-                always @(posedge clk) begin
-                    if (clear) begin
-                        slice_left_pick <= 1'b0;
-                        slice_right_pick <= 1'b0;
-                    end else begin
-                        slice_left_pick <= r_parity[0] ^ (same_next && write_left);
-                        slice_right_pick <= r_parity[1] ^ (same_next && !write_left);
-                    end
-                end
-
-                assign left_pick = slice_left_pick;
-                assign right_pick = slice_right_pick;
-            end
-
-            wire [4*SIZE-1:0] words = {c_words[3 * W + LOW +: SIZE], c_words[2 * W + LOW +: SIZE],
-                                       c_words[W + LOW +: SIZE], c_words[LOW +: SIZE]};
-
-            merge_mux4 #(.W(SIZE)) first_word (
-                .data        (words),
-                .low_select  (right_pick),
-                .high_select (left_pick),
-                .top_select  (write_left),
-                .out         (wr_data0[LOW +: SIZE])
+            merge_mux4 #(.W(W)) odd_word (
+                .data        (c_words),
+                .low_select  (odd_right),
+                .high_select (odd_left),
+                .top_select  (odd_top),
+                .out         (wr_data1)
             );
+        end else begin : one_bank
+            wire unused_dual = ^{dual_left, second_left};
 
-            if (DUAL != 0) begin : odd_bank
-                // On a double move the odd word's picks are c_parity ^ {c_00, !c_00},
-                // and its move is the compare that those picks select, as on a
-                // single move. The flops below hold which case and parity
-                // apply, so each pick is one LUT and a PFUMX after the carry
-                // selects.
-                (* keep *)
-                reg  left_top;
-                (* keep *)
-                reg  right_top;
-                (* keep *)
-                reg  left_low;
-                (* keep *)
-                reg  right_low;
-
-                always @(posedge clk) begin
-                    if (clear) begin
-                        left_top <= 1'b0;
-                        right_top <= 1'b0;
-                        left_low <= 1'b0;
-                        right_low <= 1'b0;
-                    end else begin
-                        left_top <= r_dual && r_parity[0];
-                        right_top <= r_dual && r_parity[1];
-                        left_low <= r_dual ? r_parity[1] : r_parity[0] ^ (same_next && write_left);
-                        right_low <= r_dual ? r_parity[0] : r_parity[1] ^ (same_next && !write_left);
-                    end
-                end
-
-                wire odd_left;
-                wire odd_right;
-                wire odd_top;
-
-                merge_pick_mux #(.INVERT_LOW(0), .INVERT_HIGH(1)) odd_left_select (
-                    .data        (below),
-                    .dual        (dual),
-                    .low_select  (left_low),
-                    .high_select (c_parity[1]),
-                    .top_select  (left_top),
-                    .out         (odd_left)
-                );
-
-                merge_pick_mux #(.INVERT_LOW(1), .INVERT_HIGH(0)) odd_right_select (
-                    .data        ({below[3], below[1], below[2], below[0]}),
-                    .dual        (dual),
-                    .low_select  (right_low),
-                    .high_select (c_parity[0]),
-                    .top_select  (right_top),
-                    .out         (odd_right)
-                );
-
-                merge_mux4 odd_select (
-                    .data        (below),
-                    .low_select  (odd_right),
-                    .high_select (odd_right),
-                    .top_select  (odd_left),
-                    .out         (odd_top)
-                );
-
-                merge_mux4 #(.W(SIZE)) odd_word (
-                    .data        (words),
-                    .low_select  (odd_right),
-                    .high_select (odd_left),
-                    .top_select  (odd_top),
-                    .out         (wr_data1[LOW +: SIZE])
-                );
-            end else begin : one_bank
-                wire unused_dual = ^{below, dual_left};
-
-                assign wr_data1[LOW +: SIZE] = wr_data0[LOW +: SIZE];
-            end
+            assign wr_data1 = wr_data0;
         end
     endgenerate
 
@@ -812,46 +702,6 @@ module merge_compare #(
             assign carries = difference[65];
         end
     endgenerate
-
-endmodule
-/* verilator lint_on DECLFILENAME */
-
-`default_nettype wire
-
-`default_nettype none
-
-// Pick select of the odd word: the low half passes low_select through unless
-// dual is set, and each half may invert its data.
-/* verilator lint_off DECLFILENAME */
-module merge_pick_mux #(
-    parameter INVERT_LOW = 0,
-    parameter INVERT_HIGH = 0
-) (
-    input  wire [3:0] data,
-    input  wire       dual,
-    input  wire       low_select,
-    input  wire       high_select,
-    input  wire       top_select,
-    output wire       out
-);
-
-`ifdef SYNTHESIS
-    // tables of D ? (C ? B : A) ^ INVERT_LOW : C and (C ? B : A) ^ INVERT_HIGH
-    localparam [15:0] LOW_TABLE = (INVERT_LOW != 0) ? 16'h35F0 : 16'hCAF0;
-    localparam [15:0] HIGH_TABLE = (INVERT_HIGH != 0) ? 16'h3535 : 16'hCACA;
-
-    wire low;
-    wire high;
-
-    LUT4 #(.INIT(LOW_TABLE)) low_lut (.A(data[0]), .B(data[1]), .C(low_select), .D(dual), .Z(low));
-    LUT4 #(.INIT(HIGH_TABLE)) high_lut (.A(data[2]), .B(data[3]), .C(high_select), .D(1'b0), .Z(high));
-    PFUMX halves (.ALUT(high), .BLUT(low), .C0(top_select), .Z(out));
-`else
-    wire low = dual ? (low_select ? data[1] : data[0]) ^ (INVERT_LOW != 0) : low_select;
-    wire high = (high_select ? data[3] : data[2]) ^ (INVERT_HIGH != 0);
-
-    assign out = top_select ? high : low;
-`endif
 
 endmodule
 /* verilator lint_on DECLFILENAME */

@@ -663,16 +663,7 @@ module merge_tree (
     // priming words, since the first leaf read comes two clocks later.
     wire [1:0]  own_writes = {1'b0, prime_write && prime_write_bank == merge_bank}
                            + {1'b0, paired[11] && paired[10] == merge_bank};
-    wire [10:0] own_left = prime_left[merge_bank];
-
-    // The count is compared with each possible number of writes before the
-    // take is known, which then only picks one of the results.
-    wire        left_zero = own_left == 11'd0;
-    wire        left_one = own_left == 11'd1;
-    wire        left_two = own_left == 11'd2;
-
-    assign prime_settled = ((own_writes == 2'd0 && left_zero) || (own_writes == 2'd1 && left_one)
-                            || (own_writes == 2'd2 && left_two))
+    assign prime_settled = prime_left[merge_bank] == {9'd0, own_writes}
                            && !(job_cut && job_bank == merge_bank) && !(prime_run && prime_bank == merge_bank);
 
     // run-buffer requests
