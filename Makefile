@@ -1,7 +1,7 @@
 # smithville-dagg build and test targets
 
 BUILD      ?= build
-SEED       ?= 1
+SEED       ?= 2
 SPEED      ?= 8
 PYTHON     ?= python3
 BUILD_ID   := 32'h$(shell git rev-parse --short=8 HEAD 2>/dev/null || echo 00000000)
@@ -43,15 +43,17 @@ equiv-merge-tree:
 equiv-merge-engine:
 	formal/merge_engine_equiv.sh $(BUILD)/formal/merge_engine_equiv
 
-# gatherer against its form before the early lane choice
+# gatherer against its form before the early lane choice; the chosen lane
+# agrees with the old pick only when idle, so the two go unmatched
 .PHONY: equiv-gatherer
 equiv-gatherer:
-	formal/gatherer_equiv.sh $(BUILD)/formal/gatherer_equiv
+	formal/module_equiv.sh gatherer rtl/host/gatherer.v 3 $(BUILD)/formal/gatherer_equiv
 
-# status sender against its form before the codes made ahead
+# status sender against its form before the codes made ahead; they reach a
+# load two clocks after the byte, hence the window of four
 .PHONY: equiv-status-tx
 equiv-status-tx:
-	formal/status_tx_equiv.sh $(BUILD)/formal/status_tx_equiv
+	formal/module_equiv.sh status_tx rtl/lane/status_tx.v 4 $(BUILD)/formal/status_tx_equiv
 
 lint:
 	verilator --lint-only -Wall --timing -Irtl/merge --top-module card_top flow/lint.vlt $(filter-out tb/models/spi_flash.v,$(MODELS)) $(RTL)

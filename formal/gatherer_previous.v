@@ -1,4 +1,4 @@
-// gatherer as it was before the retiming, kept as the reference for formal/gatherer_equiv.sh
+// gatherer as it was before the retiming, kept as the reference for formal/module_equiv.sh
 // Result gatherer: one datagram payload per turn from the four lanes
 `default_nettype none
 

@@ -1,4 +1,4 @@
-// status_tx as it was before the retiming, kept as the reference for formal/status_tx_equiv.sh
+// status_tx as it was before the retiming, kept as the reference for formal/module_equiv.sh
 // Status word serializer: five 8b/10b characters, one bit per core clock
 `default_nettype none
 
