@@ -726,6 +726,137 @@ Changes to the architecture
        difference on any clock. As for lane control, a proof of equality
        stands in for a review of cases, and no separate review was made.
        make test-units, make test-top and make fullrun.
+   * - Lane control's training causes, report slot and credit rooms from
+       next values
+     - On the routed seed of 16b842e the next core-clock register inputs
+       after the entry's load enable were lane control's bank table
+       (12.55 ns of 13.33), the staged reports' counter reset (11.89 ns)
+       and the partition registers' enables. Alone at 4aa9aca
+       the unit reached 121.58 and 118.71 MHz, limited by the training
+       cause and the credit margins' adders ahead of the decision.
+     - About 15 LUT4s, 32 carry cells and four flops a lane.
+     - The causes kept in lane state (a forced training, a lost link, a
+       late hello) are one flag, and the free report slot and the owed
+       credit are flags, each loaded on every clock from next values. Each
+       credit flag is the top bit of one sum with the grant as the
+       adder's carry. ``make equiv-lane-ctrl`` proves the module equal at
+       its ports (1,686 cells), and faults planted in the held cause and
+       the owed-credit flag are caught. Alone 140.49 and 148.30 MHz. As
+       for the changes above, a proof of equality stands in for a review of
+       cases. make test-units, make test-top and make fullrun passed at
+       f2e699c. Taken out again at 3ec73bf: with it the card packed to
+       72,540 LUT positions even with the plain address select below, and
+       no seed of three left strict legalisation.
+   * - Merge engine's written words in four slices
+     - On the routed seed of 16b842e, 166 write-data inputs of level 5's
+       distributed-RAM queues arrived at 12.53 ns, after a chain of
+       selects (carry select, parity pick, move) each driving the 67 bits
+       of a word, and for the second word of a double move a further
+       chain through the head compare.
+     - About 105 LUT4s and 52 flops a tree.
+     - Each 17-bit slice of a written word has its own kept pick flops,
+       move multiplexer and carry selects, and the odd word's selects are
+       loaded a clock early from registered values. ``make
+       equiv-merge-engine`` proves every level at the tree's parameters
+       equal to the engine before (12,062 cells), with each slice's pick
+       flops proven equal to the copy they duplicate, and faults planted
+       in a pick and in a LUT table are caught. The engine testbench's
+       lockstep runs compare with the reference on every clock. The
+       priming compare of the tree is split by the number of writes, proven
+       by ``make equiv-merge-tree``. make test-units, make test-top and
+       make fullrun passed at f2e699c. Taken out again at 2096bfb, because
+       the card then packed past 88 % of its LUT positions and no seed left
+       the static placer's strict legalisation (``runs/14-pnr-legalisation.md``).
+   * - Run former's count flags and head register copies
+     - On the routed seed of 16b842e the run former's merge stages' head
+       enables and read pointers arrived at 11.4 to 11.6 ns, and the
+       record count's compares sat on the accept and flush paths. Alone
+       119.98 and 124.56 MHz.
+     - About 73 LUT4s and 53 flops a lane.
+     - Full, empty and last-position flags are loaded on every clock from
+       the count's next value, and each quarter of the two head registers
+       has its own kept copies of the held flags. ``make equiv-run-former``
+       proves each merge stage at four run lengths and the whole former
+       equal to the previous form (19,046 cells), and faults planted in the
+       full flag and in one copy are caught. Alone 122.94 and 128.47 MHz.
+       make test-units, make test-top and make fullrun passed at f2e699c.
+       Taken out again at 2096bfb with the merge engine's slices, for the
+       same placement stall.
+   * - Inner merge levels' read address select left to synthesis
+     - The card's LUT positions past about 87 % stop nextpnr's static
+       placer in strict legalisation, and lane control's retiming adds
+       about 470 (``runs/14-pnr-legalisation.md``). The address select was
+       built from LUT4 and PFUMX cells at every level, where only the leaf
+       engine, whose addresses go to block RAM, needs that form.
+     - Saves about 450 LUT positions on the card, measured as the
+       difference between netlists with and without it.
+     - ``make equiv-merge-engine`` proves every level equal to the cell
+       form through the ECP5 cell models (17,340 cells), and a swapped pair
+       in the plain select is caught. make test-units, make test-top and
+       make fullrun.
+   * - Gatherer's lane choice a clock early, status sender's codes ahead
+     - On the routed seed of 16b842e the gatherer's datagram length and
+       counters arrived at 11.8 and 11.5 ns. Out of context the whole lane
+       was limited on one seed by the status sender's 8b/10b coder
+       (8.97 ns, twelve LUT levels).
+     - About 51 LUT positions in the gatherer, 8 LUT4s and 36 flops a
+       status sender.
+     - The gatherer chooses the next lane a clock early from the slots
+       as they will be, which it only uses when idle, and each lane's
+       counter counts in place. The status sender codes its next character
+       for both disparities two clocks ahead of the load, which comes ten
+       clocks after the last one. ``make equiv-gatherer`` and ``make
+       equiv-status-tx`` prove both equal at their ports (1,265 and 58
+       cells), with planted faults caught. Alone the gatherer reaches
+       200.40 MHz and the status sender 213.13 MHz or more. make test-units,
+       make test-top and make fullrun.
+
+Proposals reviewed and not built
+--------------------------------
+
+The merge tree is about 7,700 LUT positions a lane at f2e699c against 4,200
+planned, and its queues' fan-out holds most of router2's overused wires. A
+study of its area at f2e699c weighed three restructurings, and a review
+that traced the cases below through each one followed before any was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Proposal
+     - Saving and budgets, as derived
+     - Review, by case
+     - Outcome
+   * - A: engines 2 and 1 read one entry a side and keep the other pair
+       in held registers
+     - About 300 LUT positions a lane (1,200 on the card). Merge, flush,
+       smallest full-rate size and latency unchanged.
+     - Traced with 0, 1, 16, 17, 127 to 129, 2,048, 4,095 and 4,096 records,
+       the priming fills, back-to-back and sparse-after-dense partitions and
+       ECC flags in the held words. Works, provided the held registers keep
+       bits 64 to 66, the engine tests gain the held-register cases, and
+       ``make equiv-merge-engine`` is replaced by a lockstep check, since
+       the engine's behaviour at its ports changes.
+     - To be built after those changes.
+   * - B: level 5's queues in block RAM
+     - About 700 LUT positions a lane, 16 more EBR (203 of 208, 211 with
+       the min/max result queue).
+     - Not traced, since it fails the block RAM count with min/max.
+     - Rejected.
+   * - C2: 32 leaves of 128-record runs, the lowest level moved into the
+       run former, the merge started while the final run is written
+     - About 1,450 LUT positions a lane, 8 fewer EBR. The study derived a
+       flush of 103 clocks and a smallest full-rate size of 2,177.
+     - The flush misses 150 clocks for about half of all final-run
+       lengths (129 and 2,177 records give about 212, 64 and 2,240 about
+       165), because a short final run waits behind the previous run's
+       128 writes or for its last record. With two leaf groups a partition
+       whose even runs hold all the small keys keeps one group refilling for
+       about 1,792 clocks, the four-deep priming job queue overwrites a
+       job, and the other bank's merge never starts. The smallest full-rate
+       size would be about 2,369, not 2,177.
+     - Not to be built as proposed. A new form needs a flush bounded over
+       every final length and a priming path bounded in the worst case.
 
 Figures revised by the derivations
 ----------------------------------

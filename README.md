@@ -27,9 +27,9 @@ The test command, which `.ci/run` calls, is
     make -j4 ci
 
 It checks the pin plan against the Trellis database and the LPF against the
-documents' pin and clock tables, lints the RTL, proves lane control and
-the merge tree equal to their forms before their latest timing changes
-(Yosys `equiv_induct`),
+documents' pin and clock tables, lints the RTL, proves lane control, the
+merge tree, the merge engine, the gatherer and the status sender equal to
+their forms before their latest timing changes (Yosys `equiv_induct`),
 runs the reference model's tests, the unit testbenches and the short
 top-level tests, synthesizes the whole card, packs it for the LFE5U-85F and
 runs the planted-fault checks. Full-size runs are separate targets, run
@@ -73,88 +73,97 @@ rumur for the models.
 The first release is the whole card closed at speed grade 8. Every unit of the
 main path is built at full size (four lanes, 4,096-record partitions, 64-bit
 records, real pins, PLL and I/O cells) and runs end to end at the pins under
-the self-checking testbench. The card is not yet closed at grade 8: at
-16b842e seed 4 meets every clock but the core clock (71.68 MHz against
-75 MHz), with hold met. The path that limits it is changed at 1c6cfa7 and
-5dbf63a, and the next one in the lane at 6d045bb; none of the three has
-finished routing in the whole card. Figures come from the run records in `runs/`, each of which
-names the commit it ran on.
+the self-checking testbench. The card is not yet closed at grade 8. On seed 5
+of 4aa9aca every clock meets but the RGMII receive clock (120.63 MHz against
+125, through the receive FIFO's decode of the read pointer's Gray code), the
+core clock at 79.37 MHz against 75, with hold met. Seed 2 routed with the
+core clock at 65.72 MHz, and the committed seed and seed 3 had not finished
+routing at landing. The current commit differs from 4aa9aca by retimings of
+the gatherer and the status sender and a plain address select in the inner
+merge levels, each proven equal at its ports. It places on seeds 2 and 3 of three (the
+committed seed is now 2) and had not been routed at landing. Figures come from the run
+records in `runs/`, each of which names the commit it ran on.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, 1c6cfa7 and 6d045bb | met |
-| Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, 1c6cfa7 and 6d045bb | met |
-| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, 1c6cfa7 and 6d045bb | met |
-| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, 1c6cfa7 and 6d045bb | met |
-| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, 1c6cfa7 and 6d045bb | missed |
-| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, 1c6cfa7 and 6d045bb | met |
-| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` on 1c6cfa7 and 6d045bb | met |
-| Unit tests | 10 of 10 units | `make test-units` on 1c6cfa7, and in CI on 6d045bb | met |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, f2e699c and 3ec73bf | met |
+| Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, f2e699c and 3ec73bf | met |
+| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, f2e699c and 3ec73bf | met |
+| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, f2e699c and 3ec73bf | met |
+| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, f2e699c and 3ec73bf | missed |
+| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, f2e699c and 3ec73bf | met |
+| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` on f2e699c and 3ec73bf | met |
+| Unit tests | 10 of 10 units | `make test-units` on f2e699c and 3ec73bf, and in CI on 3ec73bf | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
-| CI (the README's test command from a clean clone, empty HOME) | passes in 28.4 minutes at 6d045bb and 27.8 minutes at 5dbf63a (apt and pip steps included, with four or five place-and-route runs and other simulations on the machine) | `.ci/run` on 6d045bb and 5dbf63a | met, 8.4 minutes over the 20 aimed at |
+| CI (the README's test command from a clean clone, empty HOME) | passes in 23.3 minutes at 3ec73bf (apt and pip steps included, with place-and-route runs and other simulations on the machine), 28.4 minutes at 6d045bb | `.ci/run` on 3ec73bf | met, 3.3 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, a39687e | met |
-| Fit on the LFE5U-85F | 72,293 of 83,640 LUTs (86 %) at 1c6cfa7 (71,927 at 16b842e), 2,431 distributed RAM write ports, 187 of 208 EBR | `runs/13-pnr-entry-flags.md` | met |
-| Every clock meets at grade 8 on the committed seed and one of three others | at 16b842e seed 4 meets all but the core clock; seed 1 stalled in strict legalisation, seed 3 did not converge in router2 and was stopped after 2,826 iterations, seeds 2 and 5 were stopped for machine time; the four seeds of 1c6cfa7 placed and had not finished routing at landing (router2 iterations 1,194 to 1,969, 342 to 735 wires overused) | `runs/13-pnr-entry-flags.md` | missed |
-| Core clock 75 MHz at grade 8 | 71.68 MHz on seed 4 of 16b842e (59.56 and 57.19 MHz at 87837c7) | `runs/13-pnr-entry-flags.md`, 16b842e | missed |
-| Link clocks 125 MHz at grade 8 | 128.65, 134.44, 136.89 and 139.88 MHz on seed 4 of 16b842e | `runs/13-pnr-entry-flags.md`, 16b842e | met on the routed seed |
-| RGMII clocks 125 MHz at grade 8 | rx 133.96, tx 135.04 MHz on seed 4 of 16b842e | `runs/13-pnr-entry-flags.md`, 16b842e | met |
-| Hold at grade 8 | 0 violations on seed 4 of 16b842e (nextpnr's check after routing, global clocks ideal) | `runs/13-pnr-entry-flags.md`, `runs/06-hold.md`, 16b842e | met on the routed seed |
-| Routed bounds of the crossings | every Gray pointer's skew at most 0.93 ns against 8 or 13.3 ns on seed 4 of 16b842e | `runs/13-pnr-entry-flags.md`, 16b842e | met |
-| Bitstream packs | ecppack on seed 4's configuration of 16b842e, by hand since `flow/pnr.sh` stops on the timing failure | `runs/13-pnr-entry-flags.md`, 16b842e | met |
+| Fit on the LFE5U-85F | 72,364 of 83,640 LUT positions (86.5 %) at 4aa9aca, 71,998 (86.1 %) at 3ec73bf, 2,439 distributed RAM write ports, 187 of 208 EBR; at more than about 87 % the static placer stops in strict legalisation | `runs/14-pnr-legalisation.md` | met, at the placer's limit |
+| Every clock meets at grade 8 on the committed seed and one of three others | seed 5 of 4aa9aca meets every clock but the RGMII receive clock; seed 2 of 4aa9aca misses the core clock (65.72 MHz), seeds 1 and 3 had not converged in router2 at landing (3,180 and 2,433 iterations, about 400 wires overused) and seed 4 stopped in strict legalisation; seeds 2 and 3 of 3ec73bf placed and were routing at landing, and seed 1 did not place; the retimings of f2e699c never left strict legalisation (`runs/14-pnr-legalisation.md`) | `runs/14-pnr-legalisation.md`, 4aa9aca | missed |
+| Core clock 75 MHz at grade 8 | 79.37 MHz on seed 5 of 4aa9aca (71.68 MHz on seed 4 of 16b842e) | `runs/14-pnr-legalisation.md`, 4aa9aca | met on one seed |
+| Link clocks 125 MHz at grade 8 | 148.39, 164.64, 130.09 and 143.49 MHz on seed 5 of 4aa9aca | `runs/14-pnr-legalisation.md`, 4aa9aca | met on the routed seed |
+| RGMII clocks 125 MHz at grade 8 | rx 120.63, tx 148.94 MHz on seed 5 of 4aa9aca (rx 133.96 and tx 135.04 on seed 4 of 16b842e) | `runs/14-pnr-legalisation.md`, 4aa9aca | rx missed |
+| Hold at grade 8 | 0 violations on seed 5 of 4aa9aca (nextpnr's check after routing, global clocks ideal) | `runs/14-pnr-legalisation.md`, `runs/06-hold.md`, 4aa9aca | met on the routed seed |
+| Routed bounds of the crossings | every Gray pointer's skew at most 0.98 ns against 8 or 13.3 ns on seed 5 of 4aa9aca | `runs/14-pnr-legalisation.md`, 4aa9aca | met |
+| Bitstream packs | ecppack on seed 5's configuration of 4aa9aca, by hand since `flow/pnr.sh` stops on the timing failure | `runs/14-pnr-legalisation.md`, 4aa9aca | met |
 | Line coverage 90 % | 94.7 % | `runs/04-release-checks.md`, 1c6cfa7 | met |
-| Four-state run, no unknown control output after reset | passes | `runs/04-release-checks.md`, 1c6cfa7 | met |
+| Four-state run, no unknown control output after reset | passes | `flow/four_state.sh` on f2e699c and 3ec73bf, `runs/04-release-checks.md` | met |
 | Smoke test on the synthesized netlist | passes on the netlist of 1c6cfa7 | `runs/04-release-checks.md`, 1c6cfa7 | met |
-| Per-unit area and out-of-context timing, a third above each clock | the whole lane 111.45, 109.79 and 106.18 MHz on seeds 1, 2 and 4 at 6d045bb (seed 3 did not place), after 107.87, 105.13, 102.40 and 108.68 MHz at 1c6cfa7 and 101.74, 91.53, 96.45 and 108.20 MHz at 5dbf63a; merge tree alone 130.21, 121.32 and 121.58 MHz at 6d045bb; run buffer 154.97 to 155.62 MHz on the sources of dcaa4a0; link receiver 174.31 and 188.43 MHz at 6e37278; the full tables in `runs/05-unit-tables.md` are from 8b0a541 | `runs/13-pnr-entry-flags.md`, `runs/12-pnr-host-copies.md` (`flow/ooc.sh`) | met on the seeds that placed; the full tables not rerun |
+| Per-unit area and out-of-context timing, a third above each clock | alone at 135 MHz, seeds 1 and 2: lane control 121.58 and 118.71 MHz at 4aa9aca (140.49 and 148.30 with the retiming taken out at 3ec73bf), gatherer 207.81 and 200.40 MHz and status sender 213.13 and 228.73 MHz at f2e699c, merge tree 124.61 and 129.95 MHz at 4aa9aca, run former 119.98 and 124.56 MHz at 4aa9aca; the whole lane at 100 MHz on seed 1 gave 111.45 MHz at 6d045bb and 100.79 and 74.86 MHz in two runs of the same sources at 4aa9aca; run buffer 154.97 to 155.62 MHz on the sources of dcaa4a0; link receiver 174.31 and 188.43 MHz at 6e37278; the full tables in `runs/05-unit-tables.md` are from 8b0a541 | `runs/14-pnr-legalisation.md`, `runs/13-pnr-entry-flags.md` (`flow/ooc.sh`) | met alone; the whole lane not on every seed; the full tables not rerun |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not built yet, with
 its reason.
 
-1. Timing is not closed at grade 8 (`runs/13-pnr-entry-flags.md`). At
-   16b842e seed 4 placed and routed and meets every clock but the core clock
-   (71.68 MHz against 75), with hold met. The four seeds of 1c6cfa7 placed
-   and had not finished routing at landing, and 5dbf63a and 6d045bb have
-   not been placed in the card.
-2. The core clock of 16b842e's seed 4 is limited inside lane 3's control:
-   from the entry's kind through the decode and the decision into the
-   entry's load enable, which reaches about 120 flops (13.95 ns, 6.22 ns of
-   it on that one net). At 1c6cfa7 the entry's decodes and header checks are
-   registered a clock early, and at 5dbf63a the load enable has
-   three more copies, each from its own copy of `entry_valid`. Both are
-   proven equal at lane control's ports to the previous form
-   (`make equiv-lane-ctrl`). Out of context the whole lane then missed
-   100 MHz on two seeds of four through the merge tree's skid buffer into
-   its fill state (10.93 ns). At 6d045bb the skid buffer's head bits are
-   held in flops, proven equal at the tree's ports (`make
-   equiv-merge-tree`), and the lane reaches 106.18 to 111.45 MHz on the
-   three seeds that placed. None of the three changes has been routed in
-   the card.
-   The link clocks' earlier limit (the record FIFO's space flag) is gone
-   since 6e37278, and the routed seed meets all four.
-3. Area. The card packs to 71,556 LUTs at 87837c7 against the
+1. Timing is not closed at grade 8 (`runs/14-pnr-legalisation.md`). Seed 5
+   of 4aa9aca meets every clock but the RGMII receive clock, 120.63 MHz
+   against 125: the receive FIFO decodes the synchronized Gray code of the
+   read pointer into binary as a chain of twelve XORs, one LUT level a bit
+   (8.29 ns), where a decode of each bit from the Gray bits above it would
+   take two or three levels. The same path met 133.96 MHz on the routed seed
+   of 16b842e, so it shows only on some placements. Seed 2 of 4aa9aca
+   routed with the core clock at 65.72 MHz, through lane 3's run former
+   spread over its region (12.14 ns of routing on a 15.22 ns path); seeds 1
+   and 3 had not converged in router2 at landing, and seed 4 stopped in
+   strict legalisation.
+2. The core clock meets on seed 5 of 4aa9aca at 79.37 MHz, with 12.60 ns of
+   its 13.33 ns used by the gatherer's datagram length and lane control's
+   partition number, block count and bank table next. The gatherer's
+   retiming at 1c965b5, kept at 3ec73bf, takes its path off. Retimings of
+   lane control (941c0dc), the merge engine (3c36cbc) and the run former
+   (56037d8), each proven equal at its ports and passing every test at
+   f2e699c, were taken out again because the card no longer placed (item 4).
+   They wait for the area of item 3.
+3. Area. The card packs to 72,364 LUT positions at 4aa9aca against the
    specification's estimate of about 54,000 and the customer's 44,800
-   (`runs/11-pnr-slots.md`, `runs/05-unit-tables.md`). The merge tree is
-   about 7,500 a lane against 4,200 planned and 3,000 in the customer's
-   table, because its 398 distributed RAMs of 67-bit queue entries take
-   2,388 positions and its engines' compares 1,780, and the timing change
-   of dcaa4a0 adds 294 LUT4s a lane. The run former is 3,448 against
-   3,200 at 290bcbf. A tree of 16 leaves fed with runs of 256 would bring
-   the merge tree to about 4,300, at the cost of about 190 more flush
-   clocks and a larger smallest full-rate partition, so it has not been
-   built. The card is 71,927 LUTs at 16b842e and 72,293 at 1c6cfa7.
-4. Placement does not get through on every seed. One seed of five at
-   16b842e stalled in strict legalisation, as did one of four at 87837c7 and
-   at dcaa4a0, and the static placer's solve of the whole lane out of
-   context did not converge on one seed of four. In the static placer's
-   source the block RAMs are legalised only once their overlap in the solve
-   is under 15 %, against a fill of 187 of 208 here, and the strict
-   legaliser has no limit on the draws for one cell, so a cell that fits
-   nowhere would loop without an error (`runs/13-pnr-entry-flags.md`). nextpnr's analytic
-   placer gets through but leaves router2 about four times as many overused
-   wires, and the planned quadrants legalise but route worse
-   (`runs/11-pnr-slots.md`). Router2 needs 1,700 or more iterations and
-   about three hours beside other work on the machine.
+   (`runs/14-pnr-legalisation.md`, `runs/05-unit-tables.md`). The merge tree
+   is about 7,700 a lane against 4,200 planned and 3,000 in the customer's
+   table: its inner queues and their read multiplexers take about 2,600
+   positions, the engines' compares about 1,600 and the rest of the engines
+   about 2,500. The run former is 3,448 against 3,200 at 290bcbf. Of three
+   restructurings weighed for the merge tree and worked through by case
+   before any was built (`doc/design_review.rst`, Proposals reviewed and not
+   built), only the smallest holds every budget: single reads at two inner
+   levels, about 300 positions a lane. Moving level 5's queues into block
+   RAM fails the block RAM count with min/max, and 32 leaves of 128-record
+   runs miss the 150-clock flush for about half of all final-run lengths
+   and can lose a priming job. A tree of 16 leaves fed with runs of 256
+   would also miss the flush, by about 190 clocks. Nothing has been built,
+   so the card stays at the placer's limit of item 4.
+4. Placement. Above about 87 % of the LUT positions nextpnr's static placer
+   does not leave strict legalisation: 4aa9aca (72,364 positions) and the
+   same with the gatherer's and status sender's retimings (72,519) got
+   through, while every netlist from 72,800 up stayed there on every seed
+   tried, 12 to 85 minutes against a few minutes (`runs/14-pnr-legalisation.md`).
+   In the static placer's source the search for one cell's site has no limit
+   of its own, so a cell with no legal site loops without an error. Below the
+   limit a seed can still stop there (seed 4 of 4aa9aca, seed 1 of 16b842e).
+   The analytic placer legalises the larger netlists but leaves router2 about
+   four times as many overused wires (`runs/11-pnr-slots.md`). 3ec73bf
+   (71,998 positions) sits just under the limit, and its seed 1 stops in the
+   other known way, with the block RAMs' overlap held at 17 %. Router2 needs 1,700 to 2,700
+   iterations and about three hours beside other work on the machine (2,637
+   iterations and 2 h 44 min for seed 5 of 4aa9aca).
 5. Equal partitions of 2,048 records do not run at full rate (59.08 M
    records/s, 96.7 %). The specification derives 2,689 records as the
    smallest equal full-rate size and replaces the single minimum with a
@@ -179,9 +188,9 @@ its reason.
 9. t_double_clock_stop ends in a segmentation fault of Icarus (vvp) after
    about 16 s; it passes under Verilator, and CI runs Icarus on t_smoke only.
 10. The smoke test on the synthesized netlist takes about an hour to build
-    under Verilator, so it is a release target. It, coverage and the
-    four-state run were last run at 1c6cfa7 (`runs/04-release-checks.md`),
-    not at 5dbf63a or 6d045bb.
+    under Verilator, so it is a release target. It and coverage were last
+    run at 1c6cfa7 (`runs/04-release-checks.md`), not since; the four-state
+    run passes at f2e699c and 3ec73bf.
 11. The run former's share of the flush is 73 clocks against the 60 first
     budgeted, because the last run's 64 writes cannot start before its last
     record; the flush as a whole meets 150 (`doc/spec.rst`, Flush).
@@ -195,29 +204,30 @@ its reason.
 13. The full-length runs drive `card_core` through a stand-in for the link
     capture and alignment. Only `f_clock_stop_pins` runs the real capture,
     for 20 partitions a lane, as long as the simulator allows.
-14. CI took 28.4 minutes at 6d045bb against the 20 aimed at, with the apt
-    and pip steps and four place-and-route runs and other work on the same
-    machine (27.8 minutes at 5dbf63a, 21.8 minutes at 87837c7). The merge
-    engine testbench added at 7d0f78c takes about two and a half minutes of
-    it, and the two equivalence proofs about half a minute each.
+14. CI took 23.3 minutes at 3ec73bf against the 20 aimed at, with the apt and
+    pip steps and place-and-route runs and other simulations on the same
+    machine (28.4 minutes at 6d045bb, 21.8 minutes at 87837c7). The merge
+    engine testbench takes about two and a half minutes of it, and the five
+    equivalence proofs about two and a half minutes between them.
 15. The staged reports of lane control were built first and their cases
     worked through afterwards, where a change of the lane pipeline should
     have its cases worked through before it is built
     (`doc/design_review.rst`). The timing changes of lane control at
-    1c6cfa7 and 5dbf63a and of the merge tree at 6d045bb had no review of
-    cases at all. They keep every port's behaviour on every clock, which
-    the Yosys equivalence proofs show from any state in which the old and
-    new forms have agreed for three clocks, and the tests show from reset.
+    1c6cfa7 and 5dbf63a, of the merge tree at 6d045bb and of the gatherer,
+    the status sender and the merge engine's address select at 1c965b5 and
+    2096bfb had no review of cases. They keep every port's behaviour on
+    every clock, which the Yosys equivalence proofs show from any state in
+    which the old and new forms have agreed for three clocks, and the tests
+    show from reset.
 16. No test fills the record FIFO to its last entries, since the framer
     reserves room for whole blocks, so the space flag of 6e37278 is shown
     never to refuse a framer's write only by the simulation check in the
     FIFO (`CHECK_SPACE`) on the traffic of the tests and by the argument in
     `doc/design_review.rst`.
-17. The merge engine's LUT-level address select is built at every tree
-    level, where only the leaf level needs it for timing, which costs about
-    140 LUT4s a lane more than needed. The SECDED decoder's LUT-level flags
-    depend on a fixed split of syndrome bits that only the equivalence
-    check in `tb/unit/merge_engine` would catch if the code changed.
+17. The SECDED decoder's LUT-level flags depend on a fixed split of
+    syndrome bits that only the equivalence check in `tb/unit/merge_engine`
+    would catch if the code changed. (The address select, built from cells
+    at every level until 2096bfb, is now so only at the leaf level.)
 18. In simulation the fold's `res_end` can turn unknown between offers
     after a pop from a one-entry queue, because `queue_next[89]` has no
     reset. Every reader also needs `res_valid`, so nothing takes the value,
@@ -240,3 +250,8 @@ its reason.
     selects and addresses that drive their distributed-RAM queues
     (`runs/13-pnr-entry-flags.md`). The area restructuring of item 3 is
     also the way to a shorter route.
+21. Out of context the whole lane does not give one figure for one seed:
+    the same sources (6d045bb, 4aa9aca) and seed gave 111.45, 100.79 and
+    74.86 MHz in three runs, and the static placer's solve did not converge
+    on seed 2 in three runs of this session. Whole-lane figures are
+    therefore quoted per run, and the units are compared alone.

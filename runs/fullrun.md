@@ -268,3 +268,11 @@ At 6d045bb, which adds lane control's four load enables (5dbf63a) and the merge 
 in flops, both proven equal at their modules' ports to the forms before, the nine runs
 (`JOBS=3 make fullrun` on a clone) give the same figures again, and f_minimum_2048 fails as
 listed.
+
+At f2e699c, which adds the retimings of lane control, the merge engine, the run former, the
+gatherer and the status sender, each proven equal at its module's ports, the nine runs
+(`make fullrun` on a clone) give the same figures in every column, including the first good
+result 193.8 to 210.1 us after a link failure, and f_minimum_2048 fails as listed (96.73 to
+96.75 %). At 3ec73bf, which keeps only the gatherer's and status sender's retimings and adds the
+merge engine's plain inner address select, every figure line of the nine runs' summary is the
+same as at f2e699c, and f_minimum_2048 fails as listed.
