@@ -95,7 +95,7 @@ records in `runs/`, each of which names the commit it ran on.
 | Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` on f2e699c and 3ec73bf | met |
 | Unit tests | 10 of 10 units | `make test-units` on f2e699c and 3ec73bf, and in CI on 3ec73bf | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
-| CI (the README's test command from a clean clone, empty HOME) | passes in 23.3 minutes at 3ec73bf (apt and pip steps included, with place-and-route runs and other simulations on the machine), 28.4 minutes at 6d045bb | `.ci/run` on 3ec73bf | met, 3.3 minutes over the 20 aimed at |
+| CI (the README's test command from a clean clone, empty HOME) | passes in 23.3 minutes at c4370ca and at 3ec73bf (apt and pip steps included, with place-and-route runs and other simulations on the machine), 28.4 minutes at 6d045bb | `.ci/run` on c4370ca and 3ec73bf | met, 3.3 minutes over the 20 aimed at |
 | Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, a39687e | met |
 | Fit on the LFE5U-85F | 72,364 of 83,640 LUT positions (86.5 %) at 4aa9aca, 71,998 (86.1 %) at 3ec73bf, 2,439 distributed RAM write ports, 187 of 208 EBR; at more than about 87 % the static placer stops in strict legalisation | `runs/14-pnr-legalisation.md` | met, at the placer's limit |
 | Every clock meets at grade 8 on the committed seed and one of three others | seed 5 of 4aa9aca meets every clock but the RGMII receive clock; seed 2 of 4aa9aca misses the core clock (65.72 MHz), seeds 1 and 3 had not converged in router2 at landing (3,180 and 2,433 iterations, about 400 wires overused) and seed 4 stopped in strict legalisation; seeds 2 and 3 of 3ec73bf placed and were routing at landing, and seed 1 did not place; the retimings of f2e699c never left strict legalisation (`runs/14-pnr-legalisation.md`) | `runs/14-pnr-legalisation.md`, 4aa9aca | missed |
@@ -153,16 +153,18 @@ its reason.
 4. Placement. Above about 87 % of the LUT positions nextpnr's static placer
    does not leave strict legalisation: 4aa9aca (72,364 positions) and the
    same with the gatherer's and status sender's retimings (72,519) got
-   through, while every netlist from 72,800 up stayed there on every seed
-   tried, 12 to 85 minutes against a few minutes (`runs/14-pnr-legalisation.md`).
+   through, while 2096bfb (72,540) and every netlist from 72,800 up stayed
+   there on every seed tried, for 12 to 81 minutes against a few minutes
+   (`runs/14-pnr-legalisation.md`). So the limit is near 87 % but not a
+   plain count.
    In the static placer's source the search for one cell's site has no limit
    of its own, so a cell with no legal site loops without an error. Below the
    limit a seed can still stop there (seed 4 of 4aa9aca, seed 1 of 16b842e).
-   The analytic placer legalises the larger netlists but leaves router2 about
+   The analytic placer legalised f2e699c (73,710) but leaves router2 about
    four times as many overused wires (`runs/11-pnr-slots.md`). 3ec73bf
    (71,998 positions) sits just under the limit, and its seed 1 stops in the
-   other known way, with the block RAMs' overlap held at 17 %. Router2 needs 1,700 to 2,700
-   iterations and about three hours beside other work on the machine (2,637
+   other known way, with the block RAMs' overlap held at 17 %. Router2
+   needs 1,700 to 2,700 iterations and about three hours beside other work on the machine (2,637
    iterations and 2 h 44 min for seed 5 of 4aa9aca).
 5. Equal partitions of 2,048 records do not run at full rate (59.08 M
    records/s, 96.7 %). The specification derives 2,689 records as the
@@ -204,7 +206,7 @@ its reason.
 13. The full-length runs drive `card_core` through a stand-in for the link
     capture and alignment. Only `f_clock_stop_pins` runs the real capture,
     for 20 partitions a lane, as long as the simulator allows.
-14. CI took 23.3 minutes at 3ec73bf against the 20 aimed at, with the apt and
+14. CI took 23.3 minutes at c4370ca and 3ec73bf against the 20 aimed at, with the apt and
     pip steps and place-and-route runs and other simulations on the same
     machine (28.4 minutes at 6d045bb, 21.8 minutes at 87837c7). The merge
     engine testbench takes about two and a half minutes of it, and the five
