@@ -15,7 +15,7 @@ MODELS     := $(wildcard tb/models/*.v)
 all: ci
 
 # CI: lint, model tests, unit and top-level tests, synthesis and pack
-ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-tree equiv-merge-engine equiv-gatherer equiv-status-tx hold-probe test-model test-units test-top-ci cdc pack mutants
+ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-tree equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo hold-probe test-model test-units test-top-ci cdc pack mutants
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -54,6 +54,12 @@ equiv-gatherer:
 .PHONY: equiv-status-tx
 equiv-status-tx:
 	formal/module_equiv.sh status_tx rtl/lane/status_tx.v 4 $(BUILD)/formal/status_tx_equiv
+
+# frame FIFO against its form before the per-bit Gray decode; asynchronous
+# presets are taken as synchronous on both sides (async2sync)
+.PHONY: equiv-frame-fifo
+equiv-frame-fifo:
+	formal/module_equiv.sh frame_fifo rtl/host/frame_fifo.v 1 $(BUILD)/formal/frame_fifo_equiv
 
 lint:
 	verilator --lint-only -Wall --timing -Irtl/merge --top-module card_top flow/lint.vlt $(filter-out tb/models/spi_flash.v,$(MODELS)) $(RTL)

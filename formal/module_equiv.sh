@@ -22,6 +22,7 @@ yosys -q -l "$out/equiv.log" -p "
     rename $module gate
     proc
     memory
+    async2sync
     opt_clean
     equiv_make gold gate equiv
     hierarchy -top equiv

@@ -36,21 +36,22 @@ module frame_fifo #(
     localparam PW = DEPTH_LOG2 + 1;
     localparam FW = FRAMES_LOG2 + 1;
 
+    // Each binary bit is the XOR of the Gray bits at and above it, taken
+    // straight from the Gray bits rather than from the binary bit above, so
+    // that no bit waits for the one above it (two LUT levels, not a chain).
     function [PW-1:0] pointer_from_gray(input [PW-1:0] gray);
         integer i;
         begin
-            pointer_from_gray[PW-1] = gray[PW-1];
-            for (i = PW - 2; i >= 0; i = i - 1)
-                pointer_from_gray[i] = pointer_from_gray[i + 1] ^ gray[i];
+            for (i = 0; i < PW; i = i + 1)
+                pointer_from_gray[i] = ^(gray >> i);
         end
     endfunction
 
     function [FW-1:0] count_from_gray(input [FW-1:0] gray);
         integer i;
         begin
-            count_from_gray[FW-1] = gray[FW-1];
-            for (i = FW - 2; i >= 0; i = i - 1)
-                count_from_gray[i] = count_from_gray[i + 1] ^ gray[i];
+            for (i = 0; i < FW; i = i + 1)
+                count_from_gray[i] = ^(gray >> i);
         end
     endfunction
 
