@@ -134,7 +134,8 @@ mutants:
 unit-tables:
 	$(PYTHON) flow/unit_tables.py --build $(BUILD)/unittables $(BUILD)/unittables/tables.md
 
-release: ci test-top model fullrun coverage four-state netlist-smoke unit-tables pnr-seeds
+# place and route is listed first, since it takes about three hours
+release: pnr-seeds ci test-top model fullrun coverage four-state netlist-smoke unit-tables
 
 clean:
 	rm -rf $(BUILD)/*
