@@ -134,8 +134,13 @@ mutants:
 unit-tables:
 	$(PYTHON) flow/unit_tables.py --build $(BUILD)/unittables $(BUILD)/unittables/tables.md
 
-# place and route is listed first, since it takes about three hours
-release: pnr-seeds ci test-top model fullrun coverage four-state netlist-smoke unit-tables
+# Place and route takes about three hours, so the netlist is made first and
+# the seeds take the first job slot; as a plain prerequisite list make gave
+# every simulation a slot ahead of them. Every check runs (-k) and any failure
+# fails the release.
+release:
+	$(MAKE) synth
+	$(MAKE) -k pnr-seeds ci test-top model fullrun coverage four-state netlist-smoke unit-tables
 
 clean:
 	rm -rf $(BUILD)/*
