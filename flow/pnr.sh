@@ -20,7 +20,22 @@ nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --post-route flow/placement_dump.py \
     --textcfg "$out/card.config" \
     --report "$out/report.json" --detailed-timing-report \
-    --log "$out/pnr.log" ${NEXTPNR_EXTRA:-} || status=$?
+    --log "$out/pnr.log" ${NEXTPNR_EXTRA:-} &
+nextpnr=$!
+
+# The static placer's strict legaliser has no limit of its own and can search
+# for hours. A run whose log has ended on it for LEGALISE_LIMIT seconds is
+# stopped and recorded as stalled.
+limit=${LEGALISE_LIMIT:-2400}
+while kill -0 "$nextpnr" 2> /dev/null; do
+    sleep 30
+    if [ -f "$out/pnr.log" ] && tail -n 1 "$out/pnr.log" | grep -q "Strict legalising" \
+            && [ $(($(date +%s) - $(stat -c %Y "$out/pnr.log"))) -gt "$limit" ]; then
+        echo "stalled in strict legalisation for more than $limit s" > "$out/stalled"
+        kill "$nextpnr"
+    fi
+done
+wait "$nextpnr" || status=$?
 date +%s > "$out/finished"
 
 # the report is read even after a timing failure, and the failure is kept

@@ -70,6 +70,8 @@ def seed_row(folder):
         row["state"] = "met"
     elif row["routed"]:
         row["state"] = "missed"
+    elif os.path.exists(os.path.join(folder, "stalled")):
+        row["state"] = "stalled in strict legalisation"
     return row
 
 
