@@ -5,7 +5,9 @@
 // compare every pairing that the next move can need, and the last stage only
 // picks one of those results by what the engine did on the previous clock.
 // That keeps the compare out of the one loop, so a node can win on
-// consecutive clocks.
+// consecutive clocks. The ordered levels read one word a side and keep the
+// heads in registers, so a request for the node just ahead reads the
+// entries behind its heads and the move decides which of them it keeps.
 module merge_engine #(
     parameter LEVEL = 0,
     parameter PW    = 2,
@@ -61,8 +63,8 @@ module merge_engine #(
     localparam [HW-1:0] ONE_H = 1;
     localparam [HW-1:0] TWO_H = 2;
 
-    // child reads: left even, left odd, right even, right odd (head and next of
-    // each side on an ordered level)
+    // child reads: left even, left odd, right even, right odd (one word a side
+    // on an ordered level, in the even places)
 
     reg            r_valid;
     reg  [NB-1:0]  r_node;
@@ -75,10 +77,6 @@ module merge_engine #(
     reg            c_dual;
     reg            c_same;
     reg  [1:0]     c_parity;
-    reg  [W-1:0]   c_word_0;
-    reg  [W-1:0]   c_word_1;
-    reg  [W-1:0]   c_word_2;
-    reg  [W-1:0]   c_word_3;
 
     reg  [6:0]     final_left;
 
@@ -131,6 +129,7 @@ module merge_engine #(
     reg  [1:0]      stay_ends;
     reg  [1:0]      moved_ends;
     reg             same_node;
+    reg             behind;
     reg  [2*AW+2:0] stay;
     reg  [2*AW+2:0] moved;
     reg  [2*AW+2:0] chosen;
@@ -142,6 +141,7 @@ module merge_engine #(
         for (j = 0; j < 2; j = j + 1) begin
             node = (j == 1) ? req_node1 : req_node0;
             same_node = c_valid && (c_node == node);
+            behind = (ORDERED != 0) && r_valid && (r_node == node);
             for (s = 0; s < 2; s = s + 1) begin
                 taken = group_heads[(2 * j + s) * HW +: TW];
                 taken_wide = 7'd0;
@@ -158,8 +158,8 @@ module merge_engine #(
                     stay_ends = 2'b11;
                     moved_ends = 2'b11;
                 end
-                stay = child_reads(node, taken[PW-1:0], group_incs[(2 * j + s) * (PW - 1) +: PW - 1], 1'b0, stay_ends);
-                moved = child_reads(node, taken[PW-1:0], group_incs[(2 * j + s) * (PW - 1) +: PW - 1], 1'b1, moved_ends);
+                stay = child_reads(node, taken[PW-1:0], group_incs[(2 * j + s) * (PW - 1) +: PW - 1], 1'b0, behind, stay_ends);
+                moved = child_reads(node, taken[PW-1:0], group_incs[(2 * j + s) * (PW - 1) +: PW - 1], 1'b1, behind, moved_ends);
                 // outcome 0: the last stage takes the left child, 1: the right
                 for (outcome = 0; outcome < 2; outcome = outcome + 1) begin
                     chosen = (same_node && outcome == s) ? moved : stay;
@@ -175,9 +175,10 @@ module merge_engine #(
 
     // Reads of one child as {odd end, even end, head parity, odd address, even
     // address}. The row after the head row is kept with each count, so an
-    // address is one multiplexer away from the table. An ordered queue has a
-    // head port and a next port instead of parity banks, so its head parity
-    // is always even and we address whole slots.
+    // address is one multiplexer away from the table. An ordered queue is
+    // read once a side, with whole slots, at the head or at the entry behind
+    // it when the node is the one just ahead. Its head parity is always even
+    // and its odd address is zero.
     localparam RW = AW - NB;
 
     function [2*AW+2:0] child_reads;
@@ -185,6 +186,7 @@ module merge_engine #(
         input [PW-1:0] taken_count;
         input [PW-2:0] row_next;
         input          step;
+        input          after_head;
         input [1:0]    ends_now;
         // each instance uses one of the two address styles and leaves bits of the other
         /* verilator lint_off UNUSEDSIGNAL */
@@ -203,15 +205,16 @@ module merge_engine #(
             next_slot = head_slot + ONE_S;
             if (ORDERED != 0) begin
                 head_odd = 1'b0;
-                even_row = head_slot[RW-1:0];
-                odd_row = next_slot[RW-1:0];
+                even_row = after_head ? next_slot[RW-1:0] : head_slot[RW-1:0];
+                odd_row = {RW{1'b0}};
+                child_reads = {ends_now, head_odd, {NB{1'b0}}, odd_row, node_index, even_row};
             end else begin
                 head_odd = taken_count[0] ^ step;
                 even_row = even_wide[RW-1:0];
                 odd_row = odd_wide[RW-1:0];
+                child_reads = {head_odd ? {ends_now[0], ends_now[1]} : ends_now, head_odd,
+                               node_index, odd_row, node_index, even_row};
             end
-            child_reads = {head_odd ? {ends_now[0], ends_now[1]} : ends_now, head_odd,
-                           node_index, odd_row, node_index, even_row};
         end
     endfunction
 
@@ -237,10 +240,12 @@ module merge_engine #(
         end
     endgenerate
 
+    wire [NB-1:0] node_next = req_pick ? req_node1 : req_node0;
+
     always @(posedge clk) begin
         rd_addr <= rd_addr_next;
         r_valid <= req_valid && !clear;
-        r_node <= req_pick ? req_node1 : req_node0;
+        r_node <= node_next;
         r_dual <= req_dual;
         r_parity <= cand_parity[choice * 2 +: 2];
         r_end <= (LEAF != 0) ? cand_end[choice * 4 +: 4] : 4'b0000;
@@ -281,9 +286,18 @@ module merge_engine #(
 
     wire [4*CW-1:0] carries;
 
+    // On an ordered level the second compare takes the held left head
+    // against the fresh right word and the third the fresh left word
+    // against the held right head, the pairs after a move on the same node
+    // took the right or the left side.
+    wire [64:0] left_1;
+    wire [64:0] right_1;
+    wire [64:0] left_2;
+    wire [64:0] right_2;
+
     merge_compare #(.SPLIT(LEAF)) compare_0 (.left(word_0[64:0]), .right(word_2[64:0]), .carries(carries[0 +: CW]));
-    merge_compare #(.SPLIT(LEAF)) compare_1 (.left(word_0[64:0]), .right(word_3[64:0]), .carries(carries[CW +: CW]));
-    merge_compare #(.SPLIT(LEAF)) compare_2 (.left(word_1[64:0]), .right(word_2[64:0]), .carries(carries[2 * CW +: CW]));
+    merge_compare #(.SPLIT(LEAF)) compare_1 (.left(left_1), .right(right_1), .carries(carries[CW +: CW]));
+    merge_compare #(.SPLIT(LEAF)) compare_2 (.left(left_2), .right(right_2), .carries(carries[2 * CW +: CW]));
 
     // an ordered level never needs next against next
     generate
@@ -315,10 +329,6 @@ module merge_engine #(
         c_valid <= r_valid && !clear;
         c_node <= r_node;
         c_dual <= r_dual;
-        c_word_0 <= word_0;
-        c_word_1 <= word_1;
-        c_word_2 <= word_2;
-        c_word_3 <= word_3;
     end
 
     // carry select of the split compares
@@ -341,12 +351,15 @@ module merge_engine #(
     // is one multiplexer of the compare results after the flops. The move
     // drives well over a hundred loads, so the picks and that multiplexer
     // are kept in four copies, each with its own share of the loads. The
-    // copies load the same values on every clock.
-    localparam COPIES = 4;
+    // copies load the same values on every clock. An ordered level has two
+    // more, one for the enables of each head register.
+    localparam COPIES = (ORDERED != 0) ? 6 : 4;
     localparam FOR_ADDRESS = 0;
     localparam FOR_POP = 1;
     localparam FOR_WRITE = 2;
     localparam FOR_COUNTS = 3;
+    localparam FOR_LEFT_HEAD = 4;
+    localparam FOR_RIGHT_HEAD = 5;
 
     wire [COPIES-1:0] move_left;
     wire [COPIES-1:0] pick_left;
@@ -394,21 +407,9 @@ module merge_engine #(
     wire         unused_picks = ^{pick_left[FOR_ADDRESS], pick_right[FOR_ADDRESS], pick_left[FOR_POP], pick_right[FOR_POP],
                                   pick_left[FOR_COUNTS], pick_right[FOR_COUNTS]};
 
-    // Every written word is one of the four read words. The parities pick
-    // within each side and the move picks the side, so each bit is two LUTs
-    // and a PFUMX with the move itself on the fast select.
     wire         left_pick = pick_left[FOR_WRITE];
     wire         right_pick = pick_right[FOR_WRITE];
     wire         dual = (DUAL != 0) && c_dual;
-    wire [4*W-1:0] c_words = {c_word_1, c_word_0, c_word_3, c_word_2};
-
-    merge_mux4 #(.W(W)) first_word (
-        .data        (c_words),
-        .low_select  (right_pick),
-        .high_select (left_pick),
-        .top_select  (write_left),
-        .out         (wr_data0)
-    );
 
     // A double move only comes on an empty queue while level 5 fills. Its
     // first entry goes to the even bank and the odd bank takes the second.
@@ -422,22 +423,83 @@ module merge_engine #(
     wire second_left = c_00 ? c_10 : c_01;
 
     generate
-        if (DUAL != 0) begin : odd_bank
-            wire odd_left = dual ? c_parity[0] ^ dual_left : left_pick;
-            wire odd_right = dual ? c_parity[1] ^ !dual_left : right_pick;
-            wire odd_top = dual ? second_left : write_left;
+        if (ORDERED != 0) begin : held_heads
+            // The heads of the node in the move stage. A request for another
+            // node loads both fresh words, and one right behind the same node
+            // keeps the head on the side that the move did not take. The
+            // same-node test is registered a clock early, so that each enable
+            // is one LUT after its copy of the move.
+            reg          r_same;
+            reg  [W-1:0] head_left;
+            reg  [W-1:0] head_right;
 
-            merge_mux4 #(.W(W)) odd_word (
-                .data        (c_words),
-                .low_select  (odd_right),
-                .high_select (odd_left),
-                .top_select  (odd_top),
-                .out         (wr_data1)
-            );
-        end else begin : one_bank
-            wire unused_dual = ^{dual_left, second_left};
+            always @(posedge clk) begin
+                r_same <= r_valid && !clear && (r_node == node_next);
+                if (!r_same || move_left[FOR_LEFT_HEAD])
+                    head_left <= word_0;
+                if (!r_same || !move_left[FOR_RIGHT_HEAD])
+                    head_right <= word_2;
+            end
 
+            assign left_1 = head_left[64:0];
+            assign right_1 = word_2[64:0];
+            assign left_2 = word_0[64:0];
+            assign right_2 = head_right[64:0];
+
+            assign wr_data0 = write_left ? head_left : head_right;
             assign wr_data1 = wr_data0;
+
+            wire unused_ordered = ^{word_1, word_3, left_pick, right_pick, dual_left, second_left,
+                                    pick_left[FOR_LEFT_HEAD], pick_right[FOR_LEFT_HEAD],
+                                    pick_left[FOR_RIGHT_HEAD], pick_right[FOR_RIGHT_HEAD]};
+        end else begin : read_words
+            reg  [W-1:0] c_word_0;
+            reg  [W-1:0] c_word_1;
+            reg  [W-1:0] c_word_2;
+            reg  [W-1:0] c_word_3;
+
+            always @(posedge clk) begin
+                c_word_0 <= word_0;
+                c_word_1 <= word_1;
+                c_word_2 <= word_2;
+                c_word_3 <= word_3;
+            end
+
+            assign left_1 = word_0[64:0];
+            assign right_1 = word_3[64:0];
+            assign left_2 = word_1[64:0];
+            assign right_2 = word_2[64:0];
+
+            // Every written word is one of the four read words. The parities
+            // pick within each side and the move picks the side, so each bit
+            // is two LUTs and a PFUMX with the move itself on the fast select.
+            wire [4*W-1:0] c_words = {c_word_1, c_word_0, c_word_3, c_word_2};
+
+            merge_mux4 #(.W(W)) first_word (
+                .data        (c_words),
+                .low_select  (right_pick),
+                .high_select (left_pick),
+                .top_select  (write_left),
+                .out         (wr_data0)
+            );
+
+            if (DUAL != 0) begin : odd_bank
+                wire odd_left = dual ? c_parity[0] ^ dual_left : left_pick;
+                wire odd_right = dual ? c_parity[1] ^ !dual_left : right_pick;
+                wire odd_top = dual ? second_left : write_left;
+
+                merge_mux4 #(.W(W)) odd_word (
+                    .data        (c_words),
+                    .low_select  (odd_right),
+                    .high_select (odd_left),
+                    .top_select  (odd_top),
+                    .out         (wr_data1)
+                );
+            end else begin : one_bank
+                wire unused_dual = ^{dual_left, second_left};
+
+                assign wr_data1 = wr_data0;
+            end
         end
     endgenerate
 
@@ -527,8 +589,6 @@ module merge_engine #(
         written_ahead[0] <= !clear && (written[{next_group, 1'b0}] || (write_next && !c_node[0]));
         written_ahead[1] <= !clear && (written[{next_group, 1'b1}] || (write_next && c_node[0]));
     end
-
-    wire [NB-1:0] node_next = req_pick ? req_node1 : req_node0;
 
     always @(posedge clk) begin
         looked_early <= req_pick ? group_odd : group_even;

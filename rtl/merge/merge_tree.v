@@ -393,6 +393,10 @@ module merge_tree (
         .active           (e3_active)
     );
 
+    // Engines 2 and 1 hold their heads and read one word a side, so the
+    // queues' next ports are left unread and synthesis drops their copy.
+    wire [4*W-1:0] q3_data;
+
     merge_queue_ram #(.QB(2), .NBW(3), .ORDERED(1), .W(W)) queues3 (
         .clk      (clk),
         .wr_valid (e3_wr_valid),
@@ -402,8 +406,10 @@ module merge_tree (
         .wr_data0 (e3_wr_data0),
         .wr_data1 (e3_wr_data1),
         .rd_addr  (e2_addr),
-        .rd_data  (e2_data)
+        .rd_data  (q3_data)
     );
+
+    assign e2_data = {{W{1'b0}}, q3_data[2 * W +: W], {W{1'b0}}, q3_data[0 +: W]};
 
     merge_engine #(.LEVEL(2), .ORDERED(1), .W(W)) engine2 (
         .clk              (clk),
@@ -434,6 +440,8 @@ module merge_tree (
         .active           (e2_active)
     );
 
+    wire [4*W-1:0] q2_data;
+
     merge_queue_ram #(.QB(1), .NBW(2), .ORDERED(1), .W(W)) queues2 (
         .clk      (clk),
         .wr_valid (e2_wr_valid),
@@ -443,8 +451,12 @@ module merge_tree (
         .wr_data0 (e2_wr_data0),
         .wr_data1 (e2_wr_data1),
         .rd_addr  (e1_addr),
-        .rd_data  (e1_data)
+        .rd_data  (q2_data)
     );
+
+    assign e1_data = {{W{1'b0}}, q2_data[2 * W +: W], {W{1'b0}}, q2_data[0 +: W]};
+
+    wire unused_next_ports = ^{q3_data[3 * W +: W], q3_data[W +: W], q2_data[3 * W +: W], q2_data[W +: W]};
 
     merge_engine #(.LEVEL(1), .ORDERED(1), .W(W)) engine1 (
         .clk              (clk),

@@ -1,4 +1,4 @@
-// merge_tree as it was before the skid head's bits were kept in flops, kept as the reference for formal/merge_tree_equiv.sh
+// Cycle reference for merge_tree, the file of commit defea69 with its merge modules renamed to *_ref
 `default_nettype none
 
 // Merges the sorted runs of one run-buffer bank through a 64-leaf tree of
@@ -6,7 +6,7 @@
 // bank's port B while it fills. At start we fill the 62 inner queues level by
 // level, and then the root takes one record a clock while every move refills
 // the queue it emptied, at the leaves by a run-buffer read.
-module merge_tree (
+module merge_tree_ref (
     input  wire         clk,
     input  wire         reset,
 
@@ -283,7 +283,7 @@ module merge_tree (
         base2 <= base2_next;
     end
 
-    merge_engine #(.LEVEL(5), .PW(4), .LEAF(1), .DUAL(1), .W(W)) engine5 (
+    merge_engine_ref #(.LEVEL(5), .PW(4), .LEAF(1), .DUAL(1), .W(W)) engine5 (
         .clk              (clk),
         .clear            (clear || reset),
         .leaf_last_run    (last_run),
@@ -312,7 +312,7 @@ module merge_tree (
         .active           (e5_active)
     );
 
-    merge_queue_ram #(.QB(4), .NBW(5), .W(W)) queues5 (
+    merge_queue_ram_ref #(.QB(4), .NBW(5), .W(W)) queues5 (
         .clk      (clk),
         .wr_valid (e5_wr_valid),
         .wr_dual  (e5_wr_dual),
@@ -324,7 +324,7 @@ module merge_tree (
         .rd_data  (e4_data)
     );
 
-    merge_engine #(.LEVEL(4), .W(W)) engine4 (
+    merge_engine_ref #(.LEVEL(4), .W(W)) engine4 (
         .clk              (clk),
         .clear            (clear || reset),
         .leaf_last_run    (6'd0),
@@ -353,7 +353,7 @@ module merge_tree (
         .active           (e4_active)
     );
 
-    merge_queue_ram #(.QB(3), .NBW(4), .W(W)) queues4 (
+    merge_queue_ram_ref #(.QB(3), .NBW(4), .W(W)) queues4 (
         .clk      (clk),
         .wr_valid (e4_wr_valid),
         .wr_dual  (e4_wr_dual),
@@ -365,7 +365,7 @@ module merge_tree (
         .rd_data  (e3_data)
     );
 
-    merge_engine #(.LEVEL(3), .W(W)) engine3 (
+    merge_engine_ref #(.LEVEL(3), .W(W)) engine3 (
         .clk              (clk),
         .clear            (clear || reset),
         .leaf_last_run    (6'd0),
@@ -394,7 +394,7 @@ module merge_tree (
         .active           (e3_active)
     );
 
-    merge_queue_ram #(.QB(2), .NBW(3), .ORDERED(1), .W(W)) queues3 (
+    merge_queue_ram_ref #(.QB(2), .NBW(3), .ORDERED(1), .W(W)) queues3 (
         .clk      (clk),
         .wr_valid (e3_wr_valid),
         .wr_dual  (e3_wr_dual),
@@ -406,7 +406,7 @@ module merge_tree (
         .rd_data  (e2_data)
     );
 
-    merge_engine #(.LEVEL(2), .ORDERED(1), .W(W)) engine2 (
+    merge_engine_ref #(.LEVEL(2), .ORDERED(1), .W(W)) engine2 (
         .clk              (clk),
         .clear            (clear || reset),
         .leaf_last_run    (6'd0),
@@ -435,7 +435,7 @@ module merge_tree (
         .active           (e2_active)
     );
 
-    merge_queue_ram #(.QB(1), .NBW(2), .ORDERED(1), .W(W)) queues2 (
+    merge_queue_ram_ref #(.QB(1), .NBW(2), .ORDERED(1), .W(W)) queues2 (
         .clk      (clk),
         .wr_valid (e2_wr_valid),
         .wr_dual  (e2_wr_dual),
@@ -447,7 +447,7 @@ module merge_tree (
         .rd_data  (e1_data)
     );
 
-    merge_engine #(.LEVEL(1), .ORDERED(1), .W(W)) engine1 (
+    merge_engine_ref #(.LEVEL(1), .ORDERED(1), .W(W)) engine1 (
         .clk              (clk),
         .clear            (clear || reset),
         .leaf_last_run    (6'd0),
@@ -476,7 +476,7 @@ module merge_tree (
         .active           (e1_active)
     );
 
-    merge_queue_ram #(.QB(1), .NBW(1), .W(W)) queues1 (
+    merge_queue_ram_ref #(.QB(1), .NBW(1), .W(W)) queues1 (
         .clk      (clk),
         .wr_valid (e1_wr_valid),
         .wr_dual  (e1_wr_dual),
@@ -488,7 +488,7 @@ module merge_tree (
         .rd_data  (e0_data)
     );
 
-    merge_engine #(.LEVEL(0), .W(W)) engine0 (
+    merge_engine_ref #(.LEVEL(0), .W(W)) engine0 (
         .clk              (clk),
         .clear            (clear || reset),
         .leaf_last_run    (6'd0),
@@ -736,12 +736,25 @@ module merge_tree (
     reg  [76:0] skid [0:7];
     reg  [2:0]  skid_write;
     reg  [2:0]  skid_read;
+    wire [2:0]  skid_after = reset ? 3'd0 : skid_read + 3'd1;
+    // the head's bank and group come from the flops below, the slot behind
+    // it gives only those
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [76:0] skid_head = skid[skid_read];
+    wire [76:0] skid_behind = skid[skid_after];
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
         if (primed[11])
             skid[skid_write] <= {primed[10:0], b_cor, b_bad, b_data};
     end
+
+    // The head's bank and leaf group are kept in flops as well, so the take
+    // below does not wait for a RAM read. The flops follow the entry under
+    // the read pointer on every clock, empty or not and through reset, and a
+    // word written there in the same clock is taken from the write side.
+    reg         head_bank;
+    reg  [1:0]  head_group;
 
     // Leaf set writes go out on two lanes. Port A brings refills and paired
     // priming reads, both of the merging bank, and port B brings the second
@@ -754,11 +767,11 @@ module merge_tree (
     wire [65:0] first_word = {a_cor, a_bad, a_data};
 
     wire        skid_valid = skid_count != 4'd0;
-    wire [1:0]  skid_group = {skid_head[70], skid_head[66]};
+    wire [1:0]  skid_group = head_group;
     wire        second_valid = refill_b[11] || (skid_valid && !(first_valid && first_group == skid_group));
     wire [1:0]  second_group = refill_b[11] ? {refill_b[4], refill_b[0]} : skid_group;
     wire [8:0]  second_addr = refill_b[11] ? {refill_b[10:5], refill_b[3:1]}
-                                           : {skid_head[76], skid_head[75:71], skid_head[69:67]};
+                                           : {head_bank, skid_head[75:71], skid_head[69:67]};
     wire [65:0] second_word = refill_b[11] ? {b_cor, b_bad, b_data} : skid_head[65:0];
     wire        skid_taken = skid_valid && !refill_b[11] && !(first_valid && first_group == skid_group);
 
@@ -779,7 +792,18 @@ module merge_tree (
     end
 
     assign prime_write = skid_taken;
-    assign prime_write_bank = skid_head[76];
+    assign prime_write_bank = head_bank;
+
+    // head flops
+    wire        head_moves = reset || skid_taken;
+    wire        head_written = primed[11] && skid_write == (head_moves ? skid_after : skid_read);
+
+    always @(posedge clk) begin
+        if (head_written)
+            {head_bank, head_group} <= {primed[10], primed[4], primed[0]};
+        else if (head_moves)
+            {head_bank, head_group} <= {skid_behind[76], skid_behind[70], skid_behind[66]};
+    end
 
     always @(posedge clk) begin
         if (reset) begin
@@ -801,7 +825,7 @@ module merge_tree (
     wire [35:0]  leaf_rd_addr = {merge_bank, e5_addr_next[31:24], merge_bank, e5_addr_next[23:16],
                                  merge_bank, e5_addr_next[15:8], merge_bank, e5_addr_next[7:0]};
 
-    merge_leaf_ram leaves (
+    merge_leaf_ram_ref leaves (
         .clk     (clk),
         .wr_en   (leaf_wr_en),
         .wr_addr (leaf_wr_addr),

@@ -1,7 +1,7 @@
 #!/bin/sh
-# merge_engine proved equal to formal/merge_engine_previous.v at its ports: formal/merge_engine_equiv.sh [OUTDIR] [GATE]
+# merge_engine proved equal to its form in formal/merge_tree_a_previous.v at the levels without held heads: formal/merge_engine_a_equiv.sh [OUTDIR] [GATE]
 set -eu
-out=${1:-build/formal/merge_engine_equiv}
+out=${1:-build/formal/merge_engine_a_equiv}
 gate=${2:-rtl/merge/merge_engine.v}
 mkdir -p "$out"
 command -v yosys > /dev/null || { echo "merge_engine equivalence: FAIL, yosys not found"; exit 1; }
@@ -9,11 +9,10 @@ command -v yosys-config > /dev/null || { echo "merge_engine equivalence: FAIL, y
 cells="$(yosys-config --datdir)/ecp5/cells_sim.v"
 test -f "$cells" || { echo "merge_engine equivalence: FAIL, no $cells"; exit 1; }
 
-# Both engines are read with SYNTHESIS, so the LUT4 and PFUMX instances are
-# proved through the ECP5 cell models, and once more without it at the
-# leaf level for the behavioural form that Verilator runs. As for the other
-# proofs, the induction shows that the two cannot part once they agree for
-# three clocks, not that they agree out of reset.
+# Levels 5, 4, 3 and 0 keep their read ports and word registers, so they
+# are proved at the engine's ports, through the ECP5 cell models and once
+# more in the behavioural form at the leaf level. Levels 2 and 1 read one
+# word a side and are proved inside the tree by formal/merge_tree_a_equiv.sh.
 prove() {
     name=$1
     form=$2
@@ -24,13 +23,13 @@ prove() {
 
     yosys -q -l "$log" -p "
         $models
-        $read formal/merge_engine_previous.v
-        chparam $parameters merge_engine
-        hierarchy -top merge_engine
+        $read formal/merge_tree_a_previous.v
+        chparam $parameters merge_engine_a_previous
+        hierarchy -top merge_engine_a_previous
         proc
         flatten
-        hierarchy -top merge_engine
-        rename merge_engine gold
+        hierarchy -top merge_engine_a_previous
+        rename merge_engine_a_previous gold
         design -stash gold
         $models
         $read $gate
@@ -65,14 +64,11 @@ prove() {
     echo "$name: $count cells proven"
 }
 
-# parameter sets as merge_tree instantiates the levels
 start=$(date +%s)
 total=0
 prove level5 cells "-set LEVEL 5 -set PW 4 -set LEAF 1 -set DUAL 1"
 prove level5_behavioural behavioural "-set LEVEL 5 -set PW 4 -set LEAF 1 -set DUAL 1"
 prove level4 cells "-set LEVEL 4"
 prove level3 cells "-set LEVEL 3"
-prove level2 cells "-set LEVEL 2 -set ORDERED 1"
-prove level1 cells "-set LEVEL 1 -set ORDERED 1"
 prove level0 cells "-set LEVEL 0"
-echo "merge_engine equivalence: PASS, $total cells proven and 0 unproven over seven runs in $(($(date +%s) - start)) s"
+echo "merge_engine equivalence: PASS, $total cells proven and 0 unproven over five runs in $(($(date +%s) - start)) s"

@@ -1,4 +1,4 @@
-// merge_engine and its helper modules as they were before the inner levels' plain address select, kept as the reference for formal/merge_engine_equiv.sh
+// Cycle reference for merge_engine, the file of commit defea69 with its merge modules renamed to *_ref
 `default_nettype none
 
 // One compare engine serves every node of a tree level. For the requested
@@ -7,7 +7,7 @@
 // picks one of those results by what the engine did on the previous clock.
 // That keeps the compare out of the one loop, so a node can win on
 // consecutive clocks.
-module merge_engine #(
+module merge_engine_ref #(
     parameter LEVEL = 0,
     parameter PW    = 2,
     parameter LEAF  = 0,
@@ -216,15 +216,27 @@ module merge_engine #(
         end
     endfunction
 
-    // the parent's pick comes from the level above and is the later select
-    merge_mux4 #(.W(4 * AW)) address_select (
-        .data        ({cand_addr[2 * 4 * AW +: 4 * AW], cand_addr[3 * 4 * AW +: 4 * AW],
-                       cand_addr[0 +: 4 * AW], cand_addr[4 * AW +: 4 * AW]}),
-        .low_select  (take_left),
-        .high_select (take_left),
-        .top_select  (req_pick),
-        .out         (rd_addr_next)
-    );
+    // The parent's pick comes from the level above and is the later select.
+    // Only the leaf engine's addresses go to block RAM with its slow set-up,
+    // so only there is the select built from cells, and the inner levels
+    // leave it to synthesis, which merges it with the candidates.
+    generate
+        if (LEAF != 0) begin : cell_address
+            merge_mux4_ref #(.W(4 * AW)) address_select (
+                .data        ({cand_addr[2 * 4 * AW +: 4 * AW], cand_addr[3 * 4 * AW +: 4 * AW],
+                               cand_addr[0 +: 4 * AW], cand_addr[4 * AW +: 4 * AW]}),
+                .low_select  (take_left),
+                .high_select (take_left),
+                .top_select  (req_pick),
+                .out         (rd_addr_next)
+            );
+        end else begin : plain_address
+            wire [4*AW-1:0] left_pair = take_left ? cand_addr[0 +: 4 * AW] : cand_addr[4 * AW +: 4 * AW];
+            wire [4*AW-1:0] right_pair = take_left ? cand_addr[2 * 4 * AW +: 4 * AW] : cand_addr[3 * 4 * AW +: 4 * AW];
+
+            assign rd_addr_next = req_pick ? right_pair : left_pair;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         rd_addr <= rd_addr_next;
@@ -270,16 +282,16 @@ module merge_engine #(
 
     wire [4*CW-1:0] carries;
 
-    merge_compare #(.SPLIT(LEAF)) compare_0 (.left(word_0[64:0]), .right(word_2[64:0]), .carries(carries[0 +: CW]));
-    merge_compare #(.SPLIT(LEAF)) compare_1 (.left(word_0[64:0]), .right(word_3[64:0]), .carries(carries[CW +: CW]));
-    merge_compare #(.SPLIT(LEAF)) compare_2 (.left(word_1[64:0]), .right(word_2[64:0]), .carries(carries[2 * CW +: CW]));
+    merge_compare_ref #(.SPLIT(LEAF)) compare_0 (.left(word_0[64:0]), .right(word_2[64:0]), .carries(carries[0 +: CW]));
+    merge_compare_ref #(.SPLIT(LEAF)) compare_1 (.left(word_0[64:0]), .right(word_3[64:0]), .carries(carries[CW +: CW]));
+    merge_compare_ref #(.SPLIT(LEAF)) compare_2 (.left(word_1[64:0]), .right(word_2[64:0]), .carries(carries[2 * CW +: CW]));
 
     // an ordered level never needs next against next
     generate
         if (ORDERED != 0) begin : no_next_pair
             assign carries[3 * CW +: CW] = NOT_BELOW;
         end else begin : next_pair
-            merge_compare #(.SPLIT(LEAF)) compare_3 (.left(word_1[64:0]), .right(word_3[64:0]), .carries(carries[3 * CW +: CW]));
+            merge_compare_ref #(.SPLIT(LEAF)) compare_3 (.left(word_1[64:0]), .right(word_3[64:0]), .carries(carries[3 * CW +: CW]));
         end
     endgenerate
 
@@ -352,7 +364,7 @@ module merge_engine #(
             wire take = (copy == FOR_POP) ? !decided : decided;
 
             // the pop copy comes out inverted for its one load, pop_right
-            merge_mux4 #(.W(1), .INVERT(copy == FOR_POP ? 1 : 0)) decide (
+            merge_mux4_ref #(.W(1), .INVERT(copy == FOR_POP ? 1 : 0)) decide (
                 .data        (c_below),
                 .low_select  (right_pick),
                 .high_select (right_pick),
@@ -391,7 +403,7 @@ module merge_engine #(
     wire         dual = (DUAL != 0) && c_dual;
     wire [4*W-1:0] c_words = {c_word_1, c_word_0, c_word_3, c_word_2};
 
-    merge_mux4 #(.W(W)) first_word (
+    merge_mux4_ref #(.W(W)) first_word (
         .data        (c_words),
         .low_select  (right_pick),
         .high_select (left_pick),
@@ -416,7 +428,7 @@ module merge_engine #(
             wire odd_right = dual ? c_parity[1] ^ !dual_left : right_pick;
             wire odd_top = dual ? second_left : write_left;
 
-            merge_mux4 #(.W(W)) odd_word (
+            merge_mux4_ref #(.W(W)) odd_word (
                 .data        (c_words),
                 .low_select  (odd_right),
                 .high_select (odd_left),
@@ -617,7 +629,7 @@ endmodule
 // the -nowidelut mapping spends three LUT4s on it.
 // it lives in the engine's file so that the card's file list stays as it is
 /* verilator lint_off DECLFILENAME */
-module merge_mux4 #(
+module merge_mux4_ref #(
     parameter W = 1,
     parameter INVERT = 0
 ) (
@@ -658,7 +670,7 @@ endmodule
 
 // left <= right on the 65-bit compare word, as one carry or three
 /* verilator lint_off DECLFILENAME */
-module merge_compare #(
+module merge_compare_ref #(
     parameter SPLIT = 0
 ) (
     input  wire [64:0]        left,
