@@ -28,7 +28,7 @@ pins:
 lpf-check:
 	$(PYTHON) flow/lpf_check.py
 
-# lane control against its form before the precomputed entry flags
+# lane control against its form before the held training causes and credit flags
 .PHONY: equiv-lane-ctrl
 equiv-lane-ctrl:
 	formal/lane_ctrl_equiv.sh $(BUILD)/formal/lane_ctrl_equiv

@@ -6,10 +6,13 @@ gate=${2:-rtl/lane/lane_ctrl.v}
 mkdir -p "$out"
 command -v yosys > /dev/null || { echo "lane_ctrl equivalence: FAIL, yosys not found"; exit 1; }
 
-# Signals are matched by name, and the new flags and the copies of
-# entry_valid have no partner in the old module. Each is loaded on every
-# clock from matched signals, so a window of three steps pins it down. Note that the induction shows that the two cannot part
-# once they agree for two clocks, not that they agree out of reset.
+# Signals are matched by name. The new flags held_cause, last_ok,
+# header_first and short_block have no partner in the old module, nor have
+# final_ok and full_block in the new one, while report_free and waiting are
+# matched with the old wires they replace. Each flag is loaded on every
+# clock from matched signals, so a window of three steps pins it down. Note
+# that the induction shows that the two cannot part once they agree for two
+# clocks, not that they agree out of reset.
 start=$(date +%s)
 yosys -q -l "$out/equiv.log" -p "
     read_verilog -DSYNTHESIS formal/lane_ctrl_previous.v
@@ -21,6 +24,7 @@ yosys -q -l "$out/equiv.log" -p "
     opt_clean
     equiv_make gold gate equiv
     hierarchy -top equiv
+    equiv_struct
     equiv_simple -seq 3
     equiv_induct -seq 3
     equiv_status -assert

@@ -1,12 +1,14 @@
-// lane_ctrl as it was before its entry flags were precomputed, kept as the reference for formal/lane_ctrl_equiv.sh
+// lane_ctrl before the retiming of its decision, kept for the equivalence proof in formal/lane_ctrl_equiv.sh
 // Lane control: banks, credits, epochs, sequence checking and reports
 //
 // We read the record FIFO one entry a clock through a registered entry and
-// a spare. Records of a good partition go on to the run former, while
-// headers and events, taken only with the report slot free, drive the bank
-// table and the expected sequence number. Bank releases reach the credit
-// count a clock later, and a credit is granted once at most one datagram is
-// unsent. The former's start and abort leave through registers.
+// a spare, and register the entry's decodes and its compares with the lane
+// state beside it, so each flag equals its compare of the present entry and
+// state on every clock. Records of a good partition go on to the run former,
+// while headers and events, taken only with the report slot free, drive the
+// bank table and the expected sequence number. Bank releases reach the
+// credit count a clock later, and a credit is granted once at most one
+// datagram is unsent. The former's start and abort leave through registers.
 `default_nettype none
 
 module lane_ctrl #(
@@ -106,7 +108,30 @@ module lane_ctrl #(
 
     wire entry_free = !entry_valid || take;
 
+    // The load enable reaches about 120 flops, so the entry with its flags
+    // and each half of the former's copy get their own enable, each from its
+    // own kept copy of entry_valid so that synthesis cannot merge them. A
+    // copy is loaded on every clock, and it holds one exactly when
+    // entry_valid is held.
+    (* keep *) reg entry_valid_fields;
+    (* keep *) reg entry_valid_low;
+    (* keep *) reg entry_valid_high;
+
+    wire entry_valid_next = !reset && (!entry_free || spare_valid || fifo_valid);
+
+    always @(posedge clk) begin
+        entry_valid_fields <= entry_valid_next;
+        entry_valid_low    <= entry_valid_next;
+        entry_valid_high   <= entry_valid_next;
+    end
+
+    wire entry_load      = !entry_valid_fields || take;
+    wire entry_load_low  = !entry_valid_low || take;
+    wire entry_load_high = !entry_valid_high || take;
+
     assign fifo_ready = !spare_valid;
+
+    wire [35:0] source = spare_valid ? {spare[67:64], spare[31:0]} : {fifo_data[71:68], fifo_data[31:0]};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -119,10 +144,12 @@ module lane_ctrl #(
             spare_valid <= 1'b1;
         end
 
-        if (entry_free) begin
-            entry      <= spare_valid ? {spare[67:64], spare[31:0]} : {fifo_data[71:68], fifo_data[31:0]};
-            entry_data <= spare_valid ? spare[63:0] : fifo_data[63:0];
-        end
+        if (entry_load)
+            entry <= source;
+        if (entry_load_low)
+            entry_data[31:0] <= spare_valid ? spare[31:0] : fifo_data[31:0];
+        if (entry_load_high)
+            entry_data[63:32] <= spare_valid ? spare[63:32] : fifo_data[63:32];
         if (!spare_valid)
             spare <= {fifo_data[71:68], fifo_data[63:0]};
     end
@@ -135,11 +162,46 @@ module lane_ctrl #(
     wire        last       = entry[13];
     wire [5:0]  index      = entry[12:7];
     wire [6:0]  count      = entry[6:0];
-    wire [3:0]  event_code = entry[3:0];
 
-    wire is_record = kind == 4'd0;
-    wire is_header = kind == 4'd1;
-    wire is_event  = kind == 4'd2;
+    // fields of the next entry
+    wire [15:0] source_seq   = source[31:16];
+    wire [5:0]  source_index = source[12:7];
+
+    // entry decodes, taken every clock from the entry held next
+    function [10:0] decode(input [3:0] entry_kind, input hello_bit, input closing, input [6:0] size);
+        reg [3:0] code;
+        begin
+            code   = size[3:0];
+            decode = {entry_kind == 4'd0,
+                      entry_kind == 4'd1,
+                      entry_kind == 4'd2,
+                      entry_kind == 4'd1 && hello_bit,
+                      size == 7'd64,
+                      size == 7'd0,
+                      closing && size == 7'd0,
+                      entry_kind == 4'd2 && code == 4'd1,
+                      entry_kind == 4'd2 && code == 4'd2,
+                      entry_kind == 4'd2 && code == 4'd3,
+                      code == 4'd1 || code == 4'd4};
+        end
+    endfunction
+
+    reg is_record;
+    reg is_header;
+    reg is_event;
+    reg hello_header;
+    reg full_block;
+    reg empty_block;
+    reg empty_final;
+    reg crc_event;
+    reg framing_event;
+    reg aligned_event;
+    reg bad_block;
+
+    always @(posedge clk)
+        {is_record, is_header, is_event, hello_header, full_block, empty_block, empty_final,
+         crc_event, framing_event, aligned_event, bad_block} <=
+            entry_load ? decode(source[35:32], source[15], source[13], source[6:0]) : decode(kind, is_hello, last, count);
 
     // lane state
     reg         active;
@@ -190,23 +252,21 @@ module lane_ctrl #(
     initial epoch = 6'd0;
 
     // sequence arithmetic, modulo 2^16 for numbers and 2^8 for credits
-    // The credit margins are registered from the next count and base (see
-    // below), so a header meets one carry chain for each room, and ~seq
-    // stands for -seq - 1.
-    reg  [7:0]  first_margin;
-    reg  [7:0]  final_margin;
+    // The header checks are flags set a clock early (see below). A credit
+    // room is a margin plus ~seq, where ~seq stands for -seq - 1, and the
+    // credit is there while the room is below 128.
+    reg         same_part;
+    reg         index_gap;
+    reg         is_ahead;
+    reg         is_behind;
+    reg         first_ok;
+    reg         final_ok;
     wire [15:0] ahead        = seq - expected;
-    wire        is_ahead     = seq != expected && !ahead[15];
-    wire        is_behind    = ahead[15];
-    wire [7:0]  first_room   = first_margin + ~seq[7:0];
-    wire [7:0]  final_room   = final_margin + ~seq[7:0];
-    wire        first_ok     = first_room < 8'd128;
-    wire        final_ok     = final_room < 8'd128;
     wire [12:0] total_after  = part_total + {6'd0, count};
     // Every block before the one checked held 64 records, so the partition
     // grows past 4,096 exactly when it already holds 4,096 and the block is
     // not empty. This keeps the total's adder out of the header checks.
-    wire        oversize     = part_total[12] && count != 7'd0;
+    wire        oversize     = part_total[12] && !empty_block;
 
     wire free_bank = bank_state[0] == BANK_FREE ? 1'b0 : 1'b1;
 
@@ -238,7 +298,7 @@ module lane_ctrl #(
     reg         report2;
     reg  [63:0] report2_desc;
     reg  [15:0] report2_numbers;
-    reg  [15:0] skipped;
+    reg         numbers_skipped;
     reg         refund;
 
     always @(*) begin
@@ -258,7 +318,7 @@ module lane_ctrl #(
         report2         = 1'b0;
         report2_desc    = 64'd0;
         report2_numbers = 16'd0;
-        skipped         = 16'd0;
+        numbers_skipped = 1'b0;
         refund          = 1'b0;
 
         former_valid = 1'b0;
@@ -278,8 +338,7 @@ module lane_ctrl #(
         end else if (!active) begin
             // a finished session's entries are discarded
             take = entry_valid;
-            new_epoch = entry_valid && is_event && event_code == 4'd3 &&
-                        !train_request && !train_cause;
+            new_epoch = entry_valid && aligned_event && !train_request && !train_cause;
 
         end else if (empty_due) begin
             former_valid = 1'b1;
@@ -301,7 +360,7 @@ module lane_ctrl #(
             take = 1'b1;
 
             if (is_event) begin
-                if ((event_code == 4'd1 || event_code == 4'd4) && part == PART_ACTIVE) begin
+                if (bad_block && part == PART_ACTIVE) begin
                     drop        = 1'b1;
                     drop_reason = REASON_CRC;
                     skip_rest   = 1'b1;
@@ -312,7 +371,7 @@ module lane_ctrl #(
                     drop  = part == PART_ACTIVE;
                 end
 
-            end else if (is_header && is_hello) begin
+            end else if (hello_header) begin
                 if (hello_seen) begin
                     train = 1'b1;
                     drop  = part == PART_ACTIVE;
@@ -341,7 +400,7 @@ module lane_ctrl #(
                         report1         = 1'b1;
                         report1_desc    = drop_desc(expected, seq - 16'd1, REASON_UNSEEN);
                         report1_numbers = ahead;
-                        skipped         = ahead;
+                        numbers_skipped = 1'b1;
                     end
                     if (!first_ok || (last && !final_ok)) begin
                         // a partition without its credit ends the epoch
@@ -349,7 +408,7 @@ module lane_ctrl #(
                         report2_desc    = drop_desc(seq, seq, REASON_CREDIT);
                         report2_numbers = 16'd1;
                         train           = 1'b1;
-                    end else if (!last && count != 7'd64) begin
+                    end else if (!last && !full_block) begin
                         // dropped before it takes a bank, so its credit
                         // returns as if the bank had been released
                         report2         = 1'b1;
@@ -362,12 +421,12 @@ module lane_ctrl #(
                     end
                 end
 
-            end else if (is_header && part == PART_ACTIVE && seq == part_seq) begin
+            end else if (is_header && part == PART_ACTIVE && same_part) begin
                 if (last && !final_ok) begin
                     drop        = 1'b1;
                     drop_reason = REASON_CREDIT;
                     train       = 1'b1;
-                end else if (index != next_index || (!last && count != 7'd64)) begin
+                end else if (index_gap || (!last && !full_block)) begin
                     drop        = 1'b1;
                     drop_reason = REASON_GAP;
                     skip_rest   = !last;
@@ -379,7 +438,7 @@ module lane_ctrl #(
                     next_block = 1'b1;
                 end
 
-            end else if (is_header && part == PART_SKIPPING && seq == part_seq) begin
+            end else if (is_header && part == PART_SKIPPING && same_part) begin
                 skip_rest = !last;
 
             end else begin
@@ -423,9 +482,11 @@ module lane_ctrl #(
     // Releases of one clock join the pending count in the next, which keeps
     // the header checks and the bank table out of the credit adder. Two
     // banks never owe more than two credits. Only a sender that skips
-    // numbers it never had credit for reaches the cap.
+    // numbers it never had credit for reaches the cap, which is taken before
+    // the decision picks it to keep the compare off the decision's paths.
     reg  [1:0] released;
     reg  [1:0] released_skipped;
+    wire [1:0] ahead_capped = ahead > 16'd2 ? 2'd2 : ahead[1:0];
 
     always @(posedge clk) begin
         if (reset || new_epoch) begin
@@ -433,7 +494,7 @@ module lane_ctrl #(
             released_skipped <= 2'd0;
         end else begin
             released         <= {1'b0, merge_reported} + {1'b0, drop || refund};
-            released_skipped <= skipped > 16'd2 ? 2'd2 : skipped[1:0];
+            released_skipped <= numbers_skipped ? ahead_capped : 2'd0;
         end
     end
 
@@ -443,8 +504,8 @@ module lane_ctrl #(
     // An epoch starts only while the lane is inactive, when nothing can be
     // dropped, opened or closed, so the free count needs only the table and
     // a final datagram queued in the same clock.
-    wire [7:0] free_next = {7'd0, bank_state[0] == BANK_FREE} + {7'd0, bank_state[1] == BANK_FREE} +
-                           {7'd0, merge_reported};
+    wire [7:0] free_banks = {7'd0, bank_state[0] == BANK_FREE} + {7'd0, bank_state[1] == BANK_FREE};
+    wire [7:0] free_next  = free_banks + {7'd0, merge_reported};
     // The framer counts a descriptor a clock after it is pushed, and it pushes
     // at most one a clock. With one datagram unsent we therefore grant only
     // in a clock where neither a fold beat nor a report is offered, since
@@ -460,31 +521,101 @@ module lane_ctrl #(
     wire [7:0] credits_next = new_epoch ? free_next : grant ? credits_up : credits;
     wire [7:0] base_next    = take_hello ? seq[7:0] : base;
 
-    // The margins are summed for every outcome of the clock, and the grant
-    // and the hello only pick one, so neither reaches an adder. An epoch
-    // never meets a hello, and it sets the count outright.
-    wire [7:0] kept_low    = credits + base - 8'd1;
-    wire [7:0] kept        = credits + base;
-    wire [7:0] kept_high   = credits + base + 8'd1;
-    wire [7:0] hello_low   = credits + seq[7:0] - 8'd1;
-    wire [7:0] hello       = credits + seq[7:0];
-    wire [7:0] hello_high  = credits + seq[7:0] + 8'd1;
-    wire [7:0] epoch_first = free_next + base;
+    // A margin, the first number past the credits, is summed for every
+    // outcome of the clock, and the grant and the hello only pick a result,
+    // so neither reaches an adder. The final block's margin is one less. An
+    // epoch never meets a hello, and it sets the count outright. The epoch's
+    // margin leaves out a bank freed in the same clock, whose report comes
+    // late from the framer and picks a result in the same way.
+    wire [7:0] kept         = credits + base;
+    wire [7:0] hello        = credits + seq[7:0];
+    wire [7:0] epoch_margin = free_banks + base;
 
-    always @(posedge clk)
-        if (reset) begin
-            first_margin <= 8'd0;
-            final_margin <= 8'hFF;
-        end else if (new_epoch) begin
-            first_margin <= epoch_first;
-            final_margin <= epoch_first - 8'd1;
-        end else if (take_hello) begin
-            first_margin <= grant ? hello_high : hello;
-            final_margin <= grant ? hello : hello_low;
-        end else begin
-            first_margin <= grant ? kept_high : kept;
-            final_margin <= grant ? kept : kept_low;
+    // Header checks of the next clock. Each is taken for every pair of a next
+    // entry (loaded or kept) and a next state value, and this clock's
+    // decision only picks one, so the compares start from flip-flops. The
+    // branches follow the state updates below, reset included, which keeps
+    // every flag equal to its compare on every clock.
+    function ahead_of(input [15:0] distance);
+        ahead_of = distance != 16'd0 && !distance[15];
+    endfunction
+
+    wire [15:0] source_step   = source_seq - seq;
+    wire [15:0] source_stride = source_seq + ~seq;
+    wire [15:0] source_ahead  = source_seq - expected;
+
+    // Adding one to a room flips its top bit only when the low seven bits
+    // are all ones, and taking one away only when they are all zeros, so one
+    // adder checks a margin and its neighbours (bits 2, 1 and 0 for the
+    // margin plus one, itself and minus one).
+    function [2:0] rooms_ok(input [7:0] margin, input [7:0] number);
+        reg [7:0] room;
+        begin
+            room     = margin + ~number;
+            rooms_ok = {room[7] == &room[6:0], !room[7], room[7] == ~|room[6:0]};
         end
+    endfunction
+
+    // no grant out of reset
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [2:0]  reset_source  = rooms_ok(8'd0, source_seq[7:0]);
+    wire [2:0]  reset_entry   = rooms_ok(8'd0, seq[7:0]);
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [2:0]  epoch_source  = rooms_ok(epoch_margin, source_seq[7:0]);
+    wire [2:0]  hello_source  = rooms_ok(hello, source_seq[7:0]);
+    wire [2:0]  kept_source   = rooms_ok(kept, source_seq[7:0]);
+    wire [2:0]  kept_entry    = rooms_ok(kept, seq[7:0]);
+
+    always @(posedge clk) begin
+        // partition number
+        if (reset)
+            same_part <= entry_load ? source_seq == 16'd0 : seq == 16'd0;
+        else if (!train && (open_partition || report2))
+            same_part <= source_seq == seq;
+        else
+            same_part <= entry_load ? source_seq == part_seq : seq == part_seq;
+
+        // block index
+        if (reset || (!train && open_partition))
+            index_gap <= entry_load ? source_index != 6'd1 : index != 6'd1;
+        else if (!train && next_block)
+            index_gap <= source_index != index + 6'd1;
+        else
+            index_gap <= entry_load ? source_index != next_index : index != next_index;
+
+        // expected number
+        if (reset) begin
+            is_ahead  <= entry_load ? ahead_of(source_seq) : ahead_of(seq);
+            is_behind <= entry_load ? source_seq[15] : seq[15];
+        end else if (open_partition || report2) begin
+            is_ahead  <= ahead_of(source_stride);
+            is_behind <= source_stride[15];
+        end else if (take_hello) begin
+            is_ahead  <= ahead_of(source_step);
+            is_behind <= source_step[15];
+        end else begin
+            is_ahead  <= entry_load ? ahead_of(source_ahead) : ahead_of(ahead);
+            is_behind <= entry_load ? source_ahead[15] : ahead[15];
+        end
+
+        // credit rooms, from a margin of zero out of reset
+        if (reset) begin
+            first_ok <= entry_load ? reset_source[1] : reset_entry[1];
+            final_ok <= entry_load ? reset_source[0] : reset_entry[0];
+        end else if (new_epoch) begin
+            first_ok <= merge_reported ? epoch_source[2] : epoch_source[1];
+            final_ok <= merge_reported ? epoch_source[1] : epoch_source[0];
+        end else if (take_hello) begin
+            first_ok <= grant ? hello_source[2] : hello_source[1];
+            final_ok <= grant ? hello_source[1] : hello_source[0];
+        end else if (entry_load) begin
+            first_ok <= grant ? kept_source[2] : kept_source[1];
+            final_ok <= grant ? kept_source[1] : kept_source[0];
+        end else begin
+            first_ok <= grant ? kept_entry[2] : kept_entry[1];
+            final_ok <= grant ? kept_entry[1] : kept_entry[0];
+        end
+    end
 
     // lane state, banks and credits
     always @(posedge clk) begin
@@ -602,13 +733,13 @@ module lane_ctrl #(
                 part_total  <= {6'd0, count};
                 block_left  <= count;
                 block_final <= last;
-                empty_due   <= last && count == 7'd0;
+                empty_due   <= empty_final;
             end else if (next_block) begin
                 next_index  <= index + 6'd1;
                 part_total  <= total_after;
                 block_left  <= count;
                 block_final <= last;
-                empty_due   <= last && count == 7'd0;
+                empty_due   <= empty_final;
             end else if (report2) begin
                 part      <= skip_rest ? PART_SKIPPING : PART_NONE;
                 part_seq  <= seq;
@@ -761,8 +892,8 @@ module lane_ctrl #(
         amount[0]  = {15'd0, beat && !empty_due};
         amount[1]  = {15'd0, reported_good};
         amount[2]  = drops_first + drops_second + {15'd0, drops_final};
-        amount[3]  = {15'd0, take && is_event && event_code == 4'd1};
-        amount[4]  = {15'd0, take && is_event && event_code == 4'd2};
+        amount[3]  = {15'd0, take && crc_event};
+        amount[4]  = {15'd0, take && framing_event};
         amount[5]  = {15'd0, new_epoch};
         amount[6]  = {13'd0, ecc_corrected_reads};
         amount[7]  = {13'd0, ecc_uncorrectable_reads};

@@ -165,9 +165,10 @@ module lane_ctrl #(
     // fields of the next entry
     wire [15:0] source_seq   = source[31:16];
     wire [5:0]  source_index = source[12:7];
+    wire        source_last  = source[13];
 
     // entry decodes, taken every clock from the entry held next
-    function [10:0] decode(input [3:0] entry_kind, input hello_bit, input closing, input [6:0] size);
+    function [11:0] decode(input [3:0] entry_kind, input hello_bit, input opening, input closing, input [6:0] size);
         reg [3:0] code;
         begin
             code   = size[3:0];
@@ -175,7 +176,8 @@ module lane_ctrl #(
                       entry_kind == 4'd1,
                       entry_kind == 4'd2,
                       entry_kind == 4'd1 && hello_bit,
-                      size == 7'd64,
+                      entry_kind == 4'd1 && !hello_bit && opening,
+                      !closing && size != 7'd64,
                       size == 7'd0,
                       closing && size == 7'd0,
                       entry_kind == 4'd2 && code == 4'd1,
@@ -189,7 +191,8 @@ module lane_ctrl #(
     reg is_header;
     reg is_event;
     reg hello_header;
-    reg full_block;
+    reg header_first;
+    reg short_block;
     reg empty_block;
     reg empty_final;
     reg crc_event;
@@ -198,9 +201,10 @@ module lane_ctrl #(
     reg bad_block;
 
     always @(posedge clk)
-        {is_record, is_header, is_event, hello_header, full_block, empty_block, empty_final,
+        {is_record, is_header, is_event, hello_header, header_first, short_block, empty_block, empty_final,
          crc_event, framing_event, aligned_event, bad_block} <=
-            entry_load ? decode(source[35:32], source[15], source[13], source[6:0]) : decode(kind, is_hello, last, count);
+            entry_load ? decode(source[35:32], source[15], source[14], source[13], source[6:0]) :
+                         decode(kind, is_hello, first, last, count);
 
     // lane state
     reg         active;
@@ -259,7 +263,7 @@ module lane_ctrl #(
     reg         is_ahead;
     reg         is_behind;
     reg         first_ok;
-    reg         final_ok;
+    reg         last_ok;
     wire [15:0] ahead        = seq - expected;
     wire [12:0] total_after  = part_total + {6'd0, count};
     // Every block before the one checked held 64 records, so the partition
@@ -274,12 +278,13 @@ module lane_ctrl #(
     endfunction
 
     // training causes
+    // The causes held in lane state and the free report slot are flags
+    // taken from next values, so the decision sees one flop for each instead
+    // of the terms behind it.
     wire enable       = lane_control[0];
-    wire report_free  = !event_valid && !second_valid && !staged_valid;
-    wire lost_link    = active && lost_full;
-    // a sender that rebooted just after we turned active never saw a request
-    wire hello_late   = active && !hello_seen && hello_full;
-    wire train_cause  = !clock_present || !enable || force_pending || lost_link || hello_late;
+    reg  report_free;
+    reg  held_cause;
+    wire train_cause  = !clock_present || !enable || held_cause;
 
     // decisions for this clock
     reg         beat;
@@ -389,7 +394,7 @@ module lane_ctrl #(
             end else if (is_header && !hello_seen) begin
                 train = 1'b1;
 
-            end else if (is_header && first) begin
+            end else if (header_first) begin
                 if (part == PART_ACTIVE || is_behind) begin
                     train = 1'b1;
                     drop  = part == PART_ACTIVE;
@@ -401,13 +406,13 @@ module lane_ctrl #(
                         report1_numbers = ahead;
                         numbers_skipped = 1'b1;
                     end
-                    if (!first_ok || (last && !final_ok)) begin
+                    if (!first_ok || !last_ok) begin
                         // a partition without its credit ends the epoch
                         report2         = 1'b1;
                         report2_desc    = drop_desc(seq, seq, REASON_CREDIT);
                         report2_numbers = 16'd1;
                         train           = 1'b1;
-                    end else if (!last && !full_block) begin
+                    end else if (short_block) begin
                         // dropped before it takes a bank, so its credit
                         // returns as if the bank had been released
                         report2         = 1'b1;
@@ -421,11 +426,11 @@ module lane_ctrl #(
                 end
 
             end else if (is_header && part == PART_ACTIVE && same_part) begin
-                if (last && !final_ok) begin
+                if (!last_ok) begin
                     drop        = 1'b1;
                     drop_reason = REASON_CREDIT;
                     train       = 1'b1;
-                end else if (index_gap || (!last && !full_block)) begin
+                end else if (index_gap || short_block) begin
                     drop        = 1'b1;
                     drop_reason = REASON_GAP;
                     skip_rest   = !last;
@@ -513,19 +518,27 @@ module lane_ctrl #(
     // credit held back this way comes a clock later.
     wire       unsent_ok  = unsent_datagrams == 6'd0 ||
                             (unsent_datagrams == 6'd1 && !result_offered && !event_valid && !staged_valid);
-    wire       waiting    = pending != 2'd0 || released != 2'd0 || released_skipped != 2'd0;
+    reg        waiting;
     wire       grant      = waiting && unsent_ok;
+
+    // Whether a credit is owed is taken from next values, so the grant waits
+    // only on the unsent count.
+    always @(posedge clk)
+        waiting <= !reset && !new_epoch &&
+                   (merge_reported || drop || refund || (numbers_skipped && ahead_capped != 2'd0) ||
+                    (grant ? pending_next > 2'd1 : pending_next != 2'd0));
 
     wire [7:0] credits_up   = credits + 8'd1;
     wire [7:0] credits_next = new_epoch ? free_next : grant ? credits_up : credits;
     wire [7:0] base_next    = take_hello ? seq[7:0] : base;
 
     // A margin, the first number past the credits, is summed for every
-    // outcome of the clock, and the grant and the hello only pick a result,
-    // so neither reaches an adder. The final block's margin is one less. An
-    // epoch never meets a hello, and it sets the count outright. The epoch's
-    // margin leaves out a bank freed in the same clock, whose report comes
-    // late from the framer and picks a result in the same way.
+    // outcome of the clock, and the hello only picks a result. The grant
+    // enters a room as the adder's carry, so each credit flag is the top bit
+    // of one sum. The final block's margin is one less. An epoch never meets
+    // a hello, and it sets the count outright. The epoch's margin leaves out
+    // a bank freed in the same clock, whose report comes late from the
+    // framer and enters as the carry in the same way.
     wire [7:0] kept         = credits + base;
     wire [7:0] hello        = credits + seq[7:0];
     wire [7:0] epoch_margin = free_banks + base;
@@ -535,84 +548,86 @@ module lane_ctrl #(
     // decision only picks one, so the compares start from flip-flops. The
     // branches follow the state updates below, reset included, which keeps
     // every flag equal to its compare on every clock.
-    function ahead_of(input [15:0] distance);
-        ahead_of = distance != 16'd0 && !distance[15];
+
+    // A number is ahead when its distance is nonzero and below 2^15. The
+    // nonzero test compares the operands directly, so it runs beside the
+    // subtraction, and only the distance's sign is read.
+    function ahead_of(input differs, input backward);
+        ahead_of = differs && !backward;
     endfunction
 
+    wire [15:0] seq_up        = seq + 16'd1;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] source_step   = source_seq - seq;
     wire [15:0] source_stride = source_seq + ~seq;
     wire [15:0] source_ahead  = source_seq - expected;
 
-    // Adding one to a room flips its top bit only when the low seven bits
-    // are all ones, and taking one away only when they are all zeros, so one
-    // adder checks a margin and its neighbours (bits 2, 1 and 0 for the
-    // margin plus one, itself and minus one).
-    function [2:0] rooms_ok(input [7:0] margin, input [7:0] number);
+    function room_ok(input [7:0] margin, input [7:0] number, input carry);
         reg [7:0] room;
         begin
-            room     = margin + ~number;
-            rooms_ok = {room[7] == &room[6:0], !room[7], room[7] == ~|room[6:0]};
+            room    = margin + ~number + {7'd0, carry};
+            room_ok = !room[7];
         end
     endfunction
-
-    // no grant out of reset
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [2:0]  reset_source  = rooms_ok(8'd0, source_seq[7:0]);
-    wire [2:0]  reset_entry   = rooms_ok(8'd0, seq[7:0]);
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [2:0]  epoch_source  = rooms_ok(epoch_margin, source_seq[7:0]);
-    wire [2:0]  hello_source  = rooms_ok(hello, source_seq[7:0]);
-    wire [2:0]  kept_source   = rooms_ok(kept, source_seq[7:0]);
-    wire [2:0]  kept_entry    = rooms_ok(kept, seq[7:0]);
+
+    wire [7:0] kept_less  = kept - 8'd1;
+    wire [7:0] hello_less = hello - 8'd1;
+    wire [7:0] epoch_less = epoch_margin - 8'd1;
 
     always @(posedge clk) begin
         // partition number
         if (reset)
             same_part <= entry_load ? source_seq == 16'd0 : seq == 16'd0;
-        else if (!train && (open_partition || report2))
+        // an opening or a refund never comes with a training
+        else if (open_partition || refund)
             same_part <= source_seq == seq;
         else
             same_part <= entry_load ? source_seq == part_seq : seq == part_seq;
 
         // block index
-        if (reset || (!train && open_partition))
+        if (reset || open_partition)
             index_gap <= entry_load ? source_index != 6'd1 : index != 6'd1;
-        else if (!train && next_block)
+        else if (next_block)
             index_gap <= source_index != index + 6'd1;
         else
             index_gap <= entry_load ? source_index != next_index : index != next_index;
 
         // expected number
         if (reset) begin
-            is_ahead  <= entry_load ? ahead_of(source_seq) : ahead_of(seq);
+            is_ahead  <= entry_load ? ahead_of(source_seq != 16'd0, source_seq[15]) : ahead_of(seq != 16'd0, seq[15]);
             is_behind <= entry_load ? source_seq[15] : seq[15];
         end else if (open_partition || report2) begin
-            is_ahead  <= ahead_of(source_stride);
+            is_ahead  <= ahead_of(source_seq != seq_up, source_stride[15]);
             is_behind <= source_stride[15];
         end else if (take_hello) begin
-            is_ahead  <= ahead_of(source_step);
+            is_ahead  <= ahead_of(source_seq != seq, source_step[15]);
             is_behind <= source_step[15];
         end else begin
-            is_ahead  <= entry_load ? ahead_of(source_ahead) : ahead_of(ahead);
+            is_ahead  <= entry_load ? ahead_of(source_seq != expected, source_ahead[15]) :
+                                      ahead_of(seq != expected, ahead[15]);
             is_behind <= entry_load ? source_ahead[15] : ahead[15];
         end
 
         // credit rooms, from a margin of zero out of reset
+        // last_ok holds the final block's room with the entry's last bit
+        // folded in, so the decision reads one flag for the pair.
         if (reset) begin
-            first_ok <= entry_load ? reset_source[1] : reset_entry[1];
-            final_ok <= entry_load ? reset_source[0] : reset_entry[0];
+            first_ok <= room_ok(8'd0, entry_load ? source_seq[7:0] : seq[7:0], 1'b0);
+            last_ok  <= entry_load ? !source_last || room_ok(8'hFF, source_seq[7:0], 1'b0) :
+                                     !last || room_ok(8'hFF, seq[7:0], 1'b0);
         end else if (new_epoch) begin
-            first_ok <= merge_reported ? epoch_source[2] : epoch_source[1];
-            final_ok <= merge_reported ? epoch_source[1] : epoch_source[0];
+            first_ok <= room_ok(epoch_margin, source_seq[7:0], merge_reported);
+            last_ok  <= !source_last || room_ok(epoch_less, source_seq[7:0], merge_reported);
         end else if (take_hello) begin
-            first_ok <= grant ? hello_source[2] : hello_source[1];
-            final_ok <= grant ? hello_source[1] : hello_source[0];
+            first_ok <= room_ok(hello, source_seq[7:0], grant);
+            last_ok  <= !source_last || room_ok(hello_less, source_seq[7:0], grant);
         end else if (entry_load) begin
-            first_ok <= grant ? kept_source[2] : kept_source[1];
-            final_ok <= grant ? kept_source[1] : kept_source[0];
+            first_ok <= room_ok(kept, source_seq[7:0], grant);
+            last_ok  <= !source_last || room_ok(kept_less, source_seq[7:0], grant);
         end else begin
-            first_ok <= grant ? kept_entry[2] : kept_entry[1];
-            final_ok <= grant ? kept_entry[1] : kept_entry[0];
+            first_ok <= room_ok(kept, seq[7:0], grant);
+            last_ok  <= !last || room_ok(kept_less, seq[7:0], grant);
         end
     end
 
@@ -757,6 +772,23 @@ module lane_ctrl #(
                 block_left <= block_left - 7'd1;
             end
         end
+    end
+
+    // held causes and the report slot, from next values
+    wire force_next      = lane_control[1] || (enable && !enable_last) || (force_pending && !train);
+    wire active_next     = new_epoch || (active && !train);
+    wire hello_seen_next = take_hello || (hello_seen && !train && !new_epoch);
+    wire lost_full_next  = active && !link_aligned &&
+                           (lost_clocks != LOST_LIMIT[4:0] ? lost_clocks == LOST_LIMIT[4:0] - 5'd1 : lost_full);
+    wire hello_full_next = active && !hello_seen &&
+                           (hello_clocks != HELLO_LIMIT[11:0] ? hello_clocks == HELLO_LIMIT[11:0] - 12'd1 : hello_full);
+
+    always @(posedge clk) begin
+        // a sender that rebooted just after we turned active never saw a request
+        held_cause  <= !reset && (force_next || (active_next && lost_full_next) ||
+                                  (active_next && !hello_seen_next && hello_full_next));
+        report_free <= !reset && !report1 && !report2 && !staged_valid && !second_valid &&
+                       (!event_valid || event_ready);
     end
 
     // former controls, registered to keep the header checks off the former's paths
