@@ -15,7 +15,7 @@ MODELS     := $(wildcard tb/models/*.v)
 all: ci
 
 # CI: lint, model tests, unit and top-level tests, synthesis and pack
-ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo hold-probe test-model test-units test-top-ci cdc pack mutants
+ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo equiv-run-former hold-probe test-model test-units test-top-ci cdc pack mutants
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -57,6 +57,11 @@ equiv-gatherer:
 .PHONY: equiv-status-tx
 equiv-status-tx:
 	formal/module_equiv.sh status_tx rtl/lane/status_tx.v 4 $(BUILD)/formal/status_tx_equiv
+
+# run former and its merge stages against their form before the count flags
+.PHONY: equiv-run-former
+equiv-run-former:
+	formal/run_former_equiv.sh $(BUILD)/formal/run_former_equiv
 
 # frame FIFO against its form before the per-bit Gray decode; asynchronous
 # presets are taken as synchronous on both sides (async2sync)

@@ -68,7 +68,7 @@ module merge2_stream #(
 
     wire        a_valid = held_a;
     wire        b_valid = held_b || fall_b;
-    wire [63:0] b_first = held_b ? head_b : in_data;
+    wire [63:0] b_first;
 
     // merge decision
     reg [RUN_BITS:0] a_taken, b_taken;
@@ -107,19 +107,45 @@ module merge2_stream #(
     // can only be the arriving entry, so the data select needs no compare.
     wire consumed_b = fall_b && take_b;
 
-    always @(posedge clk) begin
-        if (advance_a)
-            head_a <= memory_a[read_a[RUN_BITS-1:0]];
-        if (advance_b)
-            head_b <= none_b ? in_data : memory_b[read_b[RUN_BITS-1:0]];
+    // The compare's result loads 128 head flops. Each quarter of the heads
+    // has its own copies of held_a and held_b, loaded from the flags' next
+    // values on every clock, so that its B select and its load enables are
+    // built from flops of its own and are not merged back into one net.
+    wire held_a_next = !clear && (advance_a || (held_a && !take_a));
+    wire held_b_next = !clear && ((advance_b && !consumed_b) || (held_b && !take_b));
 
+    wire [63:0] stored_a = memory_a[read_a[RUN_BITS-1:0]];
+    wire [63:0] stored_b = none_b ? in_data : memory_b[read_b[RUN_BITS-1:0]];
+
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : parts
+            (* keep *) reg held_a_copy;
+            (* keep *) reg held_b_copy;
+
+            wire load_a = !none_a && (!held_a_copy || a_alone || (contest && a_first));
+            wire load_b = fill_b && (!held_b_copy || b_alone || (contest && !a_first));
+
+            always @(posedge clk) begin
+                held_a_copy <= held_a_next;
+                held_b_copy <= held_b_next;
+
+                if (load_a)
+                    head_a[16 * part +: 16] <= stored_a[16 * part +: 16];
+                if (load_b)
+                    head_b[16 * part +: 16] <= stored_b[16 * part +: 16];
+            end
+
+            assign b_first[16 * part +: 16] = held_b_copy ? head_b[16 * part +: 16] : in_data[16 * part +: 16];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
         if (clear) begin
             write_a <= {(RUN_BITS + 1){1'b0}};
             read_a  <= {(RUN_BITS + 1){1'b0}};
             write_b <= {(RUN_BITS + 1){1'b0}};
             read_b  <= {(RUN_BITS + 1){1'b0}};
-            held_a  <= 1'b0;
-            held_b  <= 1'b0;
         end else begin
             if (push_a)
                 write_a <= write_a + 1'b1;
@@ -129,17 +155,10 @@ module merge2_stream #(
                 read_a <= read_a + 1'b1;
             if (advance_b)
                 read_b <= read_b + 1'b1;
-
-            if (advance_a)
-                held_a <= 1'b1;
-            else if (take_a)
-                held_a <= 1'b0;
-
-            if (advance_b && !consumed_b)
-                held_b <= 1'b1;
-            else if (take_b)
-                held_b <= 1'b0;
         end
+
+        held_a <= held_a_next;
+        held_b <= held_b_next;
     end
 
     // Start the next pair on the clock the last entry leaves. Only one queue
