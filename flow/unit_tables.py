@@ -165,7 +165,7 @@ def synthesize(unit, folder, source, build_id, timeout):
     # nets it read become outputs, so the logic around it is neither pruned nor
     # counted twice.
     if unit.cut:
-        lines.append(f"hierarchy -top {unit.top}")
+        lines += [f"hierarchy -top {unit.top}", "proc"]
         for cell in unit.cut:
             where = f"{unit.top}/c:{cell}"
             lines += [

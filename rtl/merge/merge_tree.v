@@ -577,13 +577,20 @@ module merge_tree (
     // the end beat carries whatever the queue shows, the fold ignores it
     assign out_data = out_queue[out_read];
 
+    // An empty partition goes to its end beat in the clock that raises
+    // clear, so the flag is also cleared as the merge begins. Otherwise the
+    // end beat would carry the previous partition's uncorrectable error.
+    wire merge_begins = (state == IDLE || state == DRAIN) && quiet && (pending || start_taken);
+
     always @(posedge clk) begin
         if (reset || clear) begin
             ecc_error <= 1'b0;
             ecc_corrected <= 1'b0;
         end else begin
             ecc_corrected <= e0_wr_valid && e0_wr_data0[66];
-            if (e0_wr_valid && e0_wr_data0[65])
+            if (merge_begins)
+                ecc_error <= 1'b0;
+            else if (e0_wr_valid && e0_wr_data0[65])
                 ecc_error <= 1'b1;
         end
     end

@@ -1,4 +1,4 @@
-// Cycle reference for merge_tree, the file of commit defea69 with its merge modules renamed to *_ref
+// Cycle reference for merge_tree, the file of commit defea69 with its merge modules renamed to *_ref and the empty partition's ecc_error cleared as its merge begins
 `default_nettype none
 
 // Merges the sorted runs of one run-buffer bank through a 64-leaf tree of
@@ -572,7 +572,9 @@ module merge_tree_ref (
             ecc_corrected <= 1'b0;
         end else begin
             ecc_corrected <= e0_wr_valid && e0_wr_data0[66];
-            if (e0_wr_valid && e0_wr_data0[65])
+            if ((state == IDLE || state == DRAIN) && quiet && (pending || start_taken))
+                ecc_error <= 1'b0;
+            else if (e0_wr_valid && e0_wr_data0[65])
                 ecc_error <= 1'b1;
         end
     end
