@@ -744,9 +744,10 @@ Changes to the architecture
        the owed-credit flag are caught. Alone 140.49 and 148.30 MHz. As
        for the changes above, a proof of equality stands in for a review of
        cases. make test-units, make test-top and make fullrun passed at
-       f2e699c. Taken out again at 3ec73bf: with it the card packed to
-       72,540 LUT positions even with the plain address select below, and
-       no seed of three left strict legalisation.
+       f2e699c. Taken out at 3ec73bf, since with it the card packed to
+       72,540 LUT positions even with the plain address select below and
+       no seed of three left strict legalisation, and built again at
+       931c6e8 once the merge engines' held heads below had paid for it.
    * - Merge engine's written words in four slices
      - On the routed seed of 16b842e, 166 write-data inputs of level 5's
        distributed-RAM queues arrived at 12.53 ns, after a chain of
@@ -780,8 +781,8 @@ Changes to the architecture
        equal to the previous form (19,046 cells), and faults planted in the
        full flag and in one copy are caught. Alone 122.94 and 128.47 MHz.
        make test-units, make test-top and make fullrun passed at f2e699c.
-       Taken out again at 2096bfb with the merge engine's slices, for the
-       same placement stall.
+       Taken out at 2096bfb with the merge engine's slices, for the same
+       placement stall, and built again at 93a564d after the held heads.
    * - Inner merge levels' read address select left to synthesis
      - The card's LUT positions past about 87 % stop nextpnr's static
        placer in strict legalisation, and lane control's retiming adds
@@ -810,9 +811,46 @@ Changes to the architecture
        cells), with planted faults caught. Alone the gatherer reaches
        200.40 MHz and the status sender 213.13 MHz or more. make test-units,
        make test-top and make fullrun.
+   * - Merge engines 2 and 1 read one entry a side and hold their heads
+     - The card packed to 86 % of its LUT positions, at the limit past
+       which the static placer stops in strict legalisation, and the
+       retimings of lane control and the run former needed about 860
+       more. Levels 3 and 2 kept a second copy of every queue for the
+       entry behind the head.
+     - Saves 2,129 LUT positions, 272 DPR16X4 and 1,056 flops on the card
+       (72,054 to 69,925 COMB), more than the 1,200 positions estimated,
+       because the head registers replace the compare stage's word
+       registers and the written word comes from them.
+     - Proposal A below, worked through by case before it was built, with
+       the review's changes: held registers of 67 bits, engine tests for
+       same-node runs of one to four clocks with alternating winners, a
+       node back two clocks later and held words with bits 64 to 66 set,
+       and a lockstep check in place of the engine proof at levels 2 and 1.
+       ``tb/unit/merge_tree_lockstep`` runs the tree beside the tree of
+       defea69 and finds every port equal on every clock over 6,132,183
+       clocks and 1,252 partitions (sizes 0 to 4,096, streaks of 2,048
+       moves on one node, resets in every state), and catches three planted
+       engine faults. ``make equiv-merge-engine`` proves levels 5, 4, 3 and
+       0 unchanged (7,615 cells). The tree-level induction does not close,
+       because the two forms write different words into the level-1 queue
+       on clocks without a write. The merge tree alone at 100 MHz reaches
+       123.35 and 130.01 MHz (121.95 and 117.87 before), with the move's
+       path into the head registers' enables at 3.8 to 4.4 ns. make
+       test-units and make test-top.
+   * - Empty partition's ECC flag
+     - The lockstep testbench's scoreboard: a partition of 0 records merged
+       right after one with an uncorrectable error ended with
+       ``ecc_error`` still set, because the tree goes to its end beat in
+       the clock that raises ``clear``. The fold takes the flag as its drop
+       input, so the empty partition would be reported with status 7
+       instead of 0.
+     - None.
+     - The flag is cleared as the merge begins. The scoreboard passes on
+       the short run (1,184 merges checked), and the merge tree's unit
+       tests pass in both simulators.
 
-Proposals reviewed and not built
---------------------------------
+Proposals reviewed
+------------------
 
 The merge tree is about 7,700 LUT positions a lane at f2e699c against 4,200
 planned, and its queues' fan-out holds most of router2's overused wires. A
@@ -837,7 +875,8 @@ that traced the cases below through each one followed before any was built.
        bits 64 to 66, the engine tests gain the held-register cases, and
        ``make equiv-merge-engine`` is replaced by a lockstep check, since
        the engine's behaviour at its ports changes.
-     - To be built after those changes.
+     - Built at 1fd6fb5 with those changes (Changes to the architecture,
+       held heads).
    * - B: level 5's queues in block RAM
      - About 700 LUT positions a lane, 16 more EBR (203 of 208, 211 with
        the min/max result queue).

@@ -1,6 +1,6 @@
 `default_nettype none
 
-// Output queues of one tree level, in parity banks or with head and next ports
+// Output queues of one tree level, in parity banks or whole by side
 module merge_queue_ram #(
     parameter QB  = 1,
     parameter NBW = 1,
@@ -39,9 +39,9 @@ module merge_queue_ram #(
     // starts on an even slot, so both its entries share one row and the odd
     // bank takes the second word.
     //
-    // An ordered level keeps each side whole and reads it through a head
-    // port and a next port, which costs the same RAM while a side fits one
-    // 16-deep block and saves the reader a comparator.
+    // An ordered level keeps each side whole. Engines 2 and 1 read it once
+    // a side and hold the heads themselves, so the tree leaves the second
+    // read port of each side unconnected and synthesis drops its copy.
     genvar b;
     generate
         if (ORDERED != 0) begin : ordered
