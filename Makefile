@@ -145,8 +145,10 @@ unit-tables:
 # Place and route takes about three hours, so the netlist is made first and
 # the seeds take the first job slot; as a plain prerequisite list make gave
 # every simulation a slot ahead of them. Every check runs (-k) and any failure
-# fails the release.
+# fails the release. A new machine lacks rumur and pytest, so the packages
+# are installed first, as in CI.
 release:
+	flow/setup.sh
 	$(MAKE) synth
 	$(MAKE) -k pnr-seeds ci test-top model fullrun coverage four-state netlist-smoke unit-tables
 
