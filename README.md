@@ -73,41 +73,40 @@ rumur for the models.
 The first release is the whole card closed at speed grade 8. Every unit of the
 main path is built at full size (four lanes, 4,096-record partitions, 64-bit
 records, real pins, PLL and I/O cells) and runs end to end at the pins under
-the self-checking testbench. The card is not yet closed at grade 8. On seed 5
-of 4aa9aca every clock meets but the RGMII receive clock (120.63 MHz against
-125, through the receive FIFO's decode of the read pointer's Gray code), the
-core clock at 79.37 MHz against 75, with hold met. Seed 2 routed with the
-core clock at 65.72 MHz, and the committed seed and seed 3 had not finished
-routing at landing. The current commit differs from 4aa9aca by retimings of
-the gatherer and the status sender and a plain address select in the inner
-merge levels, each proven equal at its ports. It places on seeds 2 and 3 of three (the
-committed seed is now 2) and had not been routed at landing. Figures come from the run
-records in `runs/`, each of which names the commit it ran on.
+the self-checking testbench. The card is not yet closed at grade 8 on the
+committed seed. `make release` ran from clean clones of 158a6cf and 5a5eff8,
+which have the same RTL (`runs/15-release-seeds.md`). Two of seven routed
+seeds met every clock with hold met (seed 1 of 158a6cf, seed 3 of 5a5eff8),
+and the committed seed 2 missed in both runs, once on lane 3's link clock
+(118.09 MHz, the link reset's long net into the aligner) and once on the core
+clock (69.70 MHz). Figures come from the run records in `runs/`, each of which
+names the commit it ran on. The current commit adds only documents and run
+records to 5a5eff8.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`, f2e699c and 3ec73bf | met |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`; `make fullrun` in the release runs of 158a6cf and 5a5eff8 | met |
 | Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, f2e699c and 3ec73bf | met |
-| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, f2e699c and 3ec73bf | met |
+| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, release runs of 158a6cf and 5a5eff8 | met |
 | Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, f2e699c and 3ec73bf | met |
 | Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, f2e699c and 3ec73bf | missed |
 | A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, f2e699c and 3ec73bf | met |
-| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` on f2e699c and 3ec73bf | met |
-| Unit tests | 10 of 10 units | `make test-units` on f2e699c and 3ec73bf, and in CI on 3ec73bf | met |
-| Protocol models, no violation | both pass (2,425,367 and 2,276,882 states), four broken variants caught and the one that must hold holds | `make model`, `make -C formal model-broken` on 39490b4 | met |
+| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` in the release runs of 158a6cf and 5a5eff8 | met |
+| Unit tests | 10 of 10 units | `make ci` in the release run of 5a5eff8 | met |
+| Protocol models, no violation | both pass (2,425,367 and 2,276,882 states) | `make model` in the release run of 5a5eff8 | met |
 | CI (the README's test command from a clean clone, empty HOME) | passes in 23.3 minutes at c4370ca and at 3ec73bf (apt and pip steps included, with place-and-route runs and other simulations on the machine), 28.4 minutes at 6d045bb | `.ci/run` on c4370ca and 3ec73bf | met, 3.3 minutes over the 20 aimed at |
-| Planted faults caught, one in constraints | 5 of 5, two of them in the LPF | `ci/mutants.csv`, a39687e | met |
-| Fit on the LFE5U-85F | 72,364 of 83,640 LUT positions (86.5 %) at 4aa9aca, 71,998 (86.1 %) at 3ec73bf, 2,439 distributed RAM write ports, 187 of 208 EBR; at more than about 87 % the static placer stops in strict legalisation | `runs/14-pnr-legalisation.md` | met, at the placer's limit |
-| Every clock meets at grade 8 on the committed seed and one of three others | seed 5 of 4aa9aca meets every clock but the RGMII receive clock; seed 2 of 4aa9aca misses the core clock (65.72 MHz), seeds 1 and 3 had not converged in router2 at landing (3,180 and 2,433 iterations, about 400 wires overused) and seed 4 stopped in strict legalisation; seeds 2 and 3 of 3ec73bf placed and were routing at landing, and seed 1 did not place; the retimings of f2e699c never left strict legalisation (`runs/14-pnr-legalisation.md`) | `runs/14-pnr-legalisation.md`, 4aa9aca | missed |
-| Core clock 75 MHz at grade 8 | 79.37 MHz on seed 5 of 4aa9aca (71.68 MHz on seed 4 of 16b842e) | `runs/14-pnr-legalisation.md`, 4aa9aca | met on one seed |
-| Link clocks 125 MHz at grade 8 | 148.39, 164.64, 130.09 and 143.49 MHz on seed 5 of 4aa9aca | `runs/14-pnr-legalisation.md`, 4aa9aca | met on the routed seed |
-| RGMII clocks 125 MHz at grade 8 | rx 120.63, tx 148.94 MHz on seed 5 of 4aa9aca (rx 133.96 and tx 135.04 on seed 4 of 16b842e) | `runs/14-pnr-legalisation.md`, 4aa9aca | rx missed |
-| Hold at grade 8 | 0 violations on seed 5 of 4aa9aca (nextpnr's check after routing, global clocks ideal) | `runs/14-pnr-legalisation.md`, `runs/06-hold.md`, 4aa9aca | met on the routed seed |
-| Routed bounds of the crossings | every Gray pointer's skew at most 0.98 ns against 8 or 13.3 ns on seed 5 of 4aa9aca | `runs/14-pnr-legalisation.md`, 4aa9aca | met |
-| Bitstream packs | ecppack on seed 5's configuration of 4aa9aca, by hand since `flow/pnr.sh` stops on the timing failure | `runs/14-pnr-legalisation.md`, 4aa9aca | met |
-| Line coverage 90 % | 94.7 % | `runs/04-release-checks.md`, 1c6cfa7 | met |
-| Four-state run, no unknown control output after reset | passes | `flow/four_state.sh` on f2e699c and 3ec73bf, `runs/04-release-checks.md` | met |
-| Smoke test on the synthesized netlist | passes on the netlist of 1c6cfa7 | `runs/04-release-checks.md`, 1c6cfa7 | met |
+| Planted faults caught, one in constraints | 5 of 5, three of them in the LPF | `ci/mutants.csv`, release runs of 158a6cf and 5a5eff8 | met |
+| Fit on the LFE5U-85F | 70,725 of 83,640 LUT positions (84.6 %), 37,032 FF, 2,167 distributed RAM write ports, 187 of 208 EBR at 158a6cf; every seed of both release runs left strict legalisation | `runs/15-release-seeds.md` | met |
+| Every clock meets at grade 8 on the committed seed and one of three others | 158a6cf: seed 1 meets every clock, seeds 2, 3 and 4 miss a link clock (113.91 to 121.30 MHz); 5a5eff8: seed 3 meets every clock, seed 2 misses the core clock (69.70 MHz), seed 1 the tx clock (121.91 MHz), seed 4 was routing at landing | `runs/15-release-seeds.md` | missed on the committed seed |
+| Core clock 75 MHz at grade 8 | 83.65 to 86.42 MHz on the four seeds of 158a6cf; 87.97 and 91.59 MHz on seeds 1 and 3 of 5a5eff8, 69.70 on seed 2 | `runs/15-release-seeds.md` | met on six seeds of seven |
+| Link clocks 125 MHz at grade 8 | every link clock met on seed 1 of 158a6cf (133.00 to 143.29 MHz) and on seeds 1 to 3 of 5a5eff8; seeds 2, 3 and 4 of 158a6cf miss one or two (113.91 to 121.30) | `runs/15-release-seeds.md` | met on four seeds of seven |
+| RGMII clocks 125 MHz at grade 8 | rx 149.45 to 172.24 MHz on every seed; tx 141.14 to 183.18 MHz, and 121.91 on seed 1 of 5a5eff8 | `runs/15-release-seeds.md` | met on six seeds of seven |
+| Hold at grade 8 | 0 violations on all seven routed seeds (the check of nextpnr after routing, global clocks ideal) | `runs/15-release-seeds.md`, `runs/06-hold.md` | met |
+| Routed bounds of the crossings | Gray pointer skew at most 0.98 ns against 8 or 13.3 ns on seed 5 of 4aa9aca; the crossing check passes on the netlists of 158a6cf and 5a5eff8 | `runs/14-pnr-legalisation.md`, `runs/15-release-seeds.md` | met on 4aa9aca, routed bound not rerun |
+| Bitstream packs | ecppack on seed 1 of 158a6cf and seed 3 of 5a5eff8 (`flow/pnr.sh`) | `runs/15-release-seeds.md` | met |
+| Line coverage 90 % | 94.8 % | `make coverage` in the release runs of 158a6cf and 5a5eff8 | met |
+| Four-state run, no unknown control output after reset | passes, planted X caught | `make four-state` in the release runs of 158a6cf and 5a5eff8 | met |
+| Smoke test on the synthesized netlist | passes (t_smoke, 35 and 37 s) | `make netlist-smoke` in the release runs of 158a6cf and 5a5eff8 | met |
 | Per-unit area and out-of-context timing, a third above each clock | alone at 135 MHz, seeds 1 and 2: lane control 121.58 and 118.71 MHz at 4aa9aca (140.49 and 148.30 with the retiming taken out at 3ec73bf), gatherer 207.81 and 200.40 MHz and status sender 213.13 and 228.73 MHz at f2e699c, merge tree 124.61 and 129.95 MHz at 4aa9aca, run former 119.98 and 124.56 MHz at 4aa9aca; the whole lane at 100 MHz on seed 1 gave 111.45 MHz at 6d045bb and 100.79 and 74.86 MHz in two runs of the same sources at 4aa9aca; run buffer 154.97 to 155.62 MHz on the sources of dcaa4a0; link receiver 174.31 and 188.43 MHz at 6e37278; the full tables in `runs/05-unit-tables.md` are from 8b0a541 | `runs/14-pnr-legalisation.md`, `runs/13-pnr-entry-flags.md` (`flow/ooc.sh`) | met alone; the whole lane not on every seed; the full tables not rerun |
 
 ## Known issues
@@ -115,57 +114,40 @@ records in `runs/`, each of which names the commit it ran on.
 Each item is a missed target, a failing test or a part not built yet, with
 its reason.
 
-1. Timing is not closed at grade 8 (`runs/14-pnr-legalisation.md`). Seed 5
-   of 4aa9aca meets every clock but the RGMII receive clock, 120.63 MHz
-   against 125: the receive FIFO decodes the synchronized Gray code of the
-   read pointer into binary as a chain of twelve XORs, one LUT level a bit
-   (8.29 ns), where a decode of each bit from the Gray bits above it would
-   take two or three levels. The same path met 133.96 MHz on the routed seed
-   of 16b842e, so it shows only on some placements. Seed 2 of 4aa9aca
-   routed with the core clock at 65.72 MHz, through lane 3's run former
-   spread over its region (12.14 ns of routing on a 15.22 ns path); seeds 1
-   and 3 had not converged in router2 at landing, and seed 4 stopped in
-   strict legalisation.
-2. The core clock meets on seed 5 of 4aa9aca at 79.37 MHz, with 12.60 ns of
-   its 13.33 ns used by the gatherer's datagram length and lane control's
-   partition number, block count and bank table next. The gatherer's
-   retiming at 1c965b5, kept at 3ec73bf, takes its path off. Retimings of
-   lane control (941c0dc), the merge engine (3c36cbc) and the run former
-   (56037d8), each proven equal at its ports and passing every test at
-   f2e699c, were taken out again because the card no longer placed (item 4).
-   They wait for the area of item 3.
-3. Area. The card packs to 72,364 LUT positions at 4aa9aca against the
-   specification's estimate of about 54,000 and the customer's 44,800
-   (`runs/14-pnr-legalisation.md`, `runs/05-unit-tables.md`). The merge tree
-   is about 7,700 a lane against 4,200 planned and 3,000 in the customer's
-   table: its inner queues and their read multiplexers take about 2,600
-   positions, the engines' compares about 1,600 and the rest of the engines
-   about 2,500. The run former is 3,448 against 3,200 at 290bcbf. Of three
-   restructurings weighed for the merge tree and worked through by case
-   before any was built (`doc/design_review.rst`, Proposals reviewed and not
-   built), only the smallest holds every budget: single reads at two inner
-   levels, about 300 positions a lane. Moving level 5's queues into block
-   RAM fails the block RAM count with min/max, and 32 leaves of 128-record
-   runs miss the 150-clock flush for about half of all final-run lengths
-   and can lose a priming job. A tree of 16 leaves fed with runs of 256
-   would also miss the flush, by about 190 clocks. Nothing has been built,
-   so the card stays at the placer's limit of item 4.
+1. Timing is not closed at grade 8 on the committed seed
+   (`runs/15-release-seeds.md`). Of seven routed seeds of one netlist
+   (158a6cf and 5a5eff8), seed 1 of 158a6cf and seed 3 of 5a5eff8 meet every
+   clock, and seed 2 misses in both runs. Three of the five misses are the
+   link reset into the aligner: one `reset_sync` stage in `card_core` serves
+   the framer and record FIFO in the lane's region and the aligner beside the
+   pins, 22 columns away (4.20 ns of net on an 8.47 ns path). A copy of the
+   last stage for the aligner is the next change; it is not built. The same
+   seed of the same netlist gave different results in the two runs, which
+   was not traced, so one release run does not fix a seed's outcome.
+2. The core clock meets on six of seven seeds (83.65 to 91.59 MHz). Seed 2
+   of 5a5eff8 ends in lane 3's merge tree, `job_step` into the `job_active`
+   enable, 14.35 ns with 11.90 ns of routing. The retimings of lane control
+   and the run former, taken out at 3ec73bf and 2096bfb for area, are built
+   again (931c6e8, 93a564d). The merge engine's written words in slices were
+   ported onto the held heads in a scratch clone and not committed, since no
+   seed ends in them (`runs/15-release-seeds.md`).
+3. Area. The card packs to 70,725 LUT positions at 158a6cf against the
+   specification's estimate of about 54,000 and the customer's 44,800. The
+   held heads of merge engines 2 and 1 (1fd6fb5, `doc/design_review.rst`)
+   took the level-3 and level-2 queues' second copies off (72,054 to 69,925
+   COMB at that commit, 2,439 to 2,167 distributed RAM write ports). The
+   merge tree is still about 8,300 positions a lane against 3,000 in the
+   customer's table. The tree's equivalence proof against the form before
+   the held heads does not close (`make equiv-merge-tree`, 1,177 cells
+   unproven at depth 3, since the two forms write different words into a
+   queue on clocks without a write), so it is not in CI; the lockstep
+   testbench compares every port on every clock instead (55,155,792 clocks
+   and 10,935 partitions without a mismatch).
 4. Placement. Above about 87 % of the LUT positions nextpnr's static placer
-   does not leave strict legalisation: 4aa9aca (72,364 positions) and the
-   same with the gatherer's and status sender's retimings (72,519) got
-   through, while 2096bfb (72,540) and every netlist from 72,800 up stayed
-   there on every seed tried, for 12 to 81 minutes against a few minutes
-   (`runs/14-pnr-legalisation.md`). So the limit is near 87 % but not a
-   plain count.
-   In the static placer's source the search for one cell's site has no limit
-   of its own, so a cell with no legal site loops without an error. Below the
-   limit a seed can still stop there (seed 4 of 4aa9aca, seed 1 of 16b842e).
-   The analytic placer legalised f2e699c (73,710) but leaves router2 about
-   four times as many overused wires (`runs/11-pnr-slots.md`). 3ec73bf
-   (71,998 positions) sits just under the limit, and its seed 1 stops in the
-   other known way, with the block RAMs' overlap held at 17 %. Router2
-   needs 1,700 to 2,700 iterations and about three hours beside other work on the machine (2,637
-   iterations and 2 h 44 min for seed 5 of 4aa9aca).
+   does not leave strict legalisation (`runs/14-pnr-legalisation.md`).
+   `flow/pnr.sh` stops a seed that has stayed there for 40 minutes and marks
+   it stalled. At 84.6 % every seed of both release runs left it within
+   minutes, and router2 needed 1,165 to 4,568 iterations (62 to 192 minutes).
 5. Equal partitions of 2,048 records do not run at full rate (59.08 M
    records/s, 96.7 %). The specification derives 2,689 records as the
    smallest equal full-rate size and replaces the single minimum with a
