@@ -94,6 +94,17 @@ after all four seeds of its run stalled in strict legalisation
 handling of carry chains and distributed RAMs in regions
 (``runs/11-pnr-slots.md``).
 
+The link reset's synchronizer repeats its last flop (``reset_sync`` with
+``COPIES`` of 2): both copies load the same second stage, so they are set
+together and released on the same link clock edge. One copy resets the
+framer and the record FIFO's write side in the lane's region, the other
+leaves ``card_core`` as ``lane_reset[l]`` for the capture and aligner
+beside the link's pins. With one flop for both, the net between the two
+places was 4.20 ns of an 8.47 ns path into the aligner, which missed the
+link clock on seed 2 of 158a6cf (``runs/15-release-seeds.md``). A
+simulation check in ``reset_sync`` stops a run in which two copies differ;
+``tb/unit/link`` shows it stop on a copy forced apart.
+
 Each FIFO also carries the reset of one side over to the other, so both
 sides clear together and the reading side shows nothing until both are out
 of reset. The record FIFO does this with two more ``reset_sync`` chains

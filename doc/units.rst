@@ -54,7 +54,8 @@ Module                  Parent          Clock         Contents
 ======================  ==============  ============  ============================================
 
 The shared helpers are ``sync_bits`` (two-flop level synchronizer),
-``reset_sync``, ``crc32_word``, ``lut_fifo`` (first-word-fall-through FIFO
+``reset_sync`` (three-flop reset synchronizer, its last flop repeated
+``COPIES`` times), ``crc32_word``, ``lut_fifo`` (first-word-fall-through FIFO
 in distributed RAM), ``secded_enc`` and ``secded_dec``.
 ``rtl/merge/merge_ooc_top.v`` wires a run buffer to a merge tree for
 out-of-context timing and is not part of the card.
@@ -425,7 +426,10 @@ Port                             Dir   Meaning
 ``lane_sclk[3:0]``               in    link word clocks
 ``lane_reset[3:0]``              out   link-domain resets, asserted while the core
                                        is in reset or the lane's clock is absent,
-                                       released synchronously to each ``sclk``
+                                       released synchronously to each ``sclk``;
+                                       a copy of the flop that resets the
+                                       lane's framer and record FIFO, released
+                                       on the same edge
 ``lane_word[127:0]``             in    32 bits per lane, lane 0 in 31:0
 ``lane_aligned[3:0]``            in    per lane, in its link domain
 ``lane_train_request[3:0]``      out   core-domain level

@@ -80,10 +80,14 @@ module card_core (
             );
             assign clock_present[index] = present;
 
-            reset_sync link_reset_sync (
+            // two copies of the last stage: one for the framer and record
+            // FIFO here, one for the capture and aligner beside the pins
+            wire link_reset;
+
+            reset_sync #(.COPIES(2)) link_reset_sync (
                 .clk(sclk),
                 .reset_in(core_reset | ~present),
-                .reset_out(lane_reset[index])
+                .reset_out({lane_reset[index], link_reset})
             );
 
             // framing, CRC and the record FIFO into the core
@@ -98,7 +102,7 @@ module card_core (
 
             link_framer framer (
                 .sclk(sclk),
-                .reset(lane_reset[index]),
+                .reset(link_reset),
                 .aligned(lane_aligned[index]),
                 .word(lane_word[32 * index +: 32]),
                 .fifo_write(fifo_write),
@@ -110,7 +114,7 @@ module card_core (
 
             record_fifo records (
                 .wr_clk(sclk),
-                .wr_reset(lane_reset[index]),
+                .wr_reset(link_reset),
                 .wr_en(fifo_write),
                 .wr_data(fifo_write_data),
                 .wr_commit(fifo_commit),

@@ -53,12 +53,27 @@ iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o "$icarus/t
     && iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o "$icarus/tb_link_align.vvp" \
         -s tb_link_align "$here/tb_link_align.sv" "$rtl/link_align.v" "$rtl/sync_bits.v" >>"$icarus/compile.log" 2>&1 \
     && iverilog -g2012 -Wall -Wno-timescale -o "$icarus/tb_crc32_word.vvp" -s tb_crc32_word \
-        "$here/tb_crc32_word.sv" "$rtl/crc32_word.v" >>"$icarus/compile.log" 2>&1
+        "$here/tb_crc32_word.sv" "$rtl/crc32_word.v" >>"$icarus/compile.log" 2>&1 \
+    && iverilog -g2012 -Wall -Wno-timescale -o "$icarus/tb_reset_sync.vvp" -s tb_reset_sync \
+        "$here/tb_reset_sync.sv" "$rtl/reset_sync.v" >>"$icarus/compile.log" 2>&1
 if [ $? -ne 0 ]; then
     fail "icarus compile" "see $icarus/compile.log"
 else
     timeout 60 vvp -n "$icarus/tb_crc32_word.vvp" >"$icarus/crc_check.log" 2>&1
     check_log crc_check "$icarus/crc_check.log" $?
+
+    timeout 60 vvp -n "$icarus/tb_reset_sync.vvp" >"$icarus/reset_sync.log" 2>&1
+    check_log reset_sync "$icarus/reset_sync.log" $?
+
+    # planted: one copy of the last stage forced apart, which the
+    # synchronizer's own check must stop with its message
+    timeout 60 vvp -n "$icarus/tb_reset_sync.vvp" +PLANT >"$icarus/reset_sync_planted.log" 2>&1
+    status=$?
+    if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && grep -q "copies of the last stage differ" "$icarus/reset_sync_planted.log"; then
+        pass "reset_sync planted copy difference caught"
+    else
+        fail "reset_sync planted copy difference caught" "exit $status, see $icarus/reset_sync_planted.log"
+    fi
 
     for seed in 1 2; do
         timeout 600 vvp -n "$icarus/tb_link_align.vvp" +SEED=$seed >"$icarus/link_align_$seed.log" 2>&1
@@ -79,13 +94,14 @@ fi
 
 # Verilator
 mkdir -p "$build/verilator"
-for bench in link_align crc32_word; do
+for bench in link_align crc32_word reset_sync; do
     case $bench in
         link_align) sources="$here/tb_link_align.sv $rtl/link_align.v $rtl/sync_bits.v" name=link_align ;;
         crc32_word) sources="$here/tb_crc32_word.sv $rtl/crc32_word.v" name=crc_check ;;
+        reset_sync) sources="$here/tb_reset_sync.sv $rtl/reset_sync.v" name=reset_sync ;;
     esac
     # shellcheck disable=SC2086
-    if verilator --binary --timing -j 2 --top-module "tb_$bench" -Mdir "$build/verilator/$bench" \
+    if verilator --binary --timing -Wno-ZERODLY -j 2 --top-module "tb_$bench" -Mdir "$build/verilator/$bench" \
             -o "tb_$bench" $sources >"$build/verilator_$bench.log" 2>&1; then
         timeout 300 "$build/verilator/$bench/tb_$bench" +SEED=3 >"$build/verilator_${bench}_run.log" 2>&1
         check_log "$name" "$build/verilator_${bench}_run.log" $? "$name (verilator)"
