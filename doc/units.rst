@@ -305,6 +305,9 @@ Port                                           Dir   Meaning
 ``fifo_data[71:0]``                            out
 ``link_aligned``                               in    the link's ``aligned``, synchronized
 ``clock_present``                              in    from the link's ``clock_monitor``
+                                                     (``present_lane``, a second flop
+                                                     loaded as ``present``, so that it
+                                                     sits beside lane control)
 ``train_request``                              out   level to ``link_align``
 ``lane_control[1:0]``                          in    enable (level) and force training (pulse)
 ``former_start``, ``former_start_bank``,       out   run former control

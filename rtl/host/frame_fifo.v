@@ -113,9 +113,15 @@ module frame_fifo #(
 
     assign wr_ready = !wr_clear && (discard || (data_space && ring_space));
 
-    wire          write = wr_valid && wr_ready && !discard;
-    wire [PW-1:0] wr_next = wr_pointer + {{(PW-1){1'b0}}, write};
-    wire          commit = wr_commit && ring_space && !wr_clear && !discard && (frame_open || write);
+    // The register updates below are overridden by the clear, so they take
+    // the write and commit terms without it (the _open forms), which keeps
+    // the other side's reset off the pointer's adder. The memories take the
+    // full terms.
+    wire          write_open = wr_valid && !discard && data_space && ring_space;
+    wire          write = write_open && !wr_clear;
+    wire [PW-1:0] wr_next_open = wr_pointer + {{(PW-1){1'b0}}, write_open};
+    wire          commit_open = wr_commit && ring_space && !discard && (frame_open || write_open);
+    wire          commit = commit_open && !wr_clear;
 
     always @(posedge wr_clk)
         if (write)
@@ -123,7 +129,7 @@ module frame_fifo #(
 
     always @(posedge wr_clk)
         if (commit)
-            frame_ends[wr_frames[FRAMES_LOG2-1:0]] <= wr_next;
+            frame_ends[wr_frames[FRAMES_LOG2-1:0]] <= wr_next_open;
 
     always @(posedge wr_clk) begin
         rd_pointer_seen <= pointer_from_gray(rd_pointer_gray_seen);
@@ -155,17 +161,17 @@ module frame_fifo #(
                 discard <= 1'b0;
 
             // A commit that finds the ring full drops the frame instead.
-            if (commit) begin
-                wr_pointer <= wr_next;
-                wr_frame_start <= wr_next;
+            if (commit_open) begin
+                wr_pointer <= wr_next_open;
+                wr_frame_start <= wr_next_open;
                 wr_frames <= wr_frames + 1'b1;
                 frame_open <= 1'b0;
             end else if (wr_drop || wr_commit) begin
                 wr_pointer <= wr_frame_start;
                 frame_open <= 1'b0;
             end else begin
-                wr_pointer <= wr_next;
-                if (write)
+                wr_pointer <= wr_next_open;
+                if (write_open)
                     frame_open <= 1'b1;
             end
             wr_frames_gray <= wr_frames ^ (wr_frames >> 1);

@@ -15,9 +15,20 @@ module clock_monitor #(
     input  wire link_clk,
     input  wire core_clk,
     input  wire core_reset,
-    output reg  present,
+    output wire present,
+    output wire present_lane,
     output reg  lost
 );
+
+    // present_lane is a second flop loaded exactly as present, for lane
+    // control far from the pins; present serves the link reset, the LED and
+    // the host. Both flops are kept, since synthesis merges equal flops
+    // (flow/synth.tcl).
+    (* keep *) reg present_flop;
+    (* keep *) reg present_copy;
+
+    assign present = present_flop;
+    assign present_lane = present_copy;
 
     // Link-side divider
     // No reset here on purpose: the link domain is held in reset until the
@@ -53,22 +64,33 @@ module clock_monitor #(
         if (core_reset) begin
             quiet_clocks <= 5'd0;
             edge_run     <= 5'd0;
-            present      <= 1'b0;
+            present_flop <= 1'b0;
+            present_copy <= 1'b0;
         end else if (edge_seen) begin
             quiet_clocks <= 5'd0;
             if (edge_run != PRESENT_EDGES[4:0])
                 edge_run <= edge_run + 5'd1;
-            else
-                present <= 1'b1;
+            else begin
+                present_flop <= 1'b1;
+                present_copy <= 1'b1;
+            end
         end else if (quiet_clocks != LOST_CLOCKS[4:0]) begin
             quiet_clocks <= quiet_clocks + 5'd1;
         end else begin
             edge_run <= 5'd0;
-            if (present)
+            if (present_flop)
                 lost <= 1'b1;
-            present <= 1'b0;
+            present_flop <= 1'b0;
+            present_copy <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    // the two flops must never differ
+    always @(posedge core_clk)
+        if (present_copy !== present_flop)
+            $fatal(1, "clock_monitor: present and its copy differ");
+`endif
 
 endmodule
 

@@ -66,14 +66,17 @@ module card_core (
         for (index = 0; index < 4; index = index + 1) begin : lanes
             wire sclk = lane_sclk[index];
 
-            // link clock presence, and the link domain held in reset without it
+            // link clock presence, and the link domain held in reset without
+            // it; lane control takes its own copy of the flag
             wire present;
+            wire present_lane;
 
             clock_monitor monitor (
                 .link_clk(sclk),
                 .core_clk(core_clk),
                 .core_reset(core_reset),
                 .present(present),
+                .present_lane(present_lane),
                 /* verilator lint_off PINCONNECTEMPTY */
                 .lost()
                 /* verilator lint_on PINCONNECTEMPTY */
@@ -137,7 +140,7 @@ module card_core (
                 .fifo_ready(fifo_ready),
                 .fifo_data(fifo_data),
                 .link_aligned(aligned_core),
-                .clock_present(present),
+                .clock_present(present_lane),
                 .train_request(lane_train_request[index]),
                 .status_bit(lane_status[index]),
                 .lane_control(lane_control[2 * index +: 2]),

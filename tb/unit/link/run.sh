@@ -55,7 +55,9 @@ iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o "$icarus/t
     && iverilog -g2012 -Wall -Wno-timescale -o "$icarus/tb_crc32_word.vvp" -s tb_crc32_word \
         "$here/tb_crc32_word.sv" "$rtl/crc32_word.v" >>"$icarus/compile.log" 2>&1 \
     && iverilog -g2012 -Wall -Wno-timescale -o "$icarus/tb_reset_sync.vvp" -s tb_reset_sync \
-        "$here/tb_reset_sync.sv" "$rtl/reset_sync.v" >>"$icarus/compile.log" 2>&1
+        "$here/tb_reset_sync.sv" "$rtl/reset_sync.v" >>"$icarus/compile.log" 2>&1 \
+    && iverilog -g2012 -Wall -Wno-timescale -o "$icarus/tb_clock_monitor.vvp" -s tb_clock_monitor \
+        "$here/tb_clock_monitor.sv" "$rtl/clock_monitor.v" "$rtl/sync_bits.v" >>"$icarus/compile.log" 2>&1
 if [ $? -ne 0 ]; then
     fail "icarus compile" "see $icarus/compile.log"
 else
@@ -65,15 +67,24 @@ else
     timeout 60 vvp -n "$icarus/tb_reset_sync.vvp" >"$icarus/reset_sync.log" 2>&1
     check_log reset_sync "$icarus/reset_sync.log" $?
 
-    # planted: one copy of the last stage forced apart, which the
-    # synchronizer's own check must stop with its message
-    timeout 60 vvp -n "$icarus/tb_reset_sync.vvp" +PLANT >"$icarus/reset_sync_planted.log" 2>&1
-    status=$?
-    if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && grep -q "copies of the last stage differ" "$icarus/reset_sync_planted.log"; then
-        pass "reset_sync planted copy difference caught"
-    else
-        fail "reset_sync planted copy difference caught" "exit $status, see $icarus/reset_sync_planted.log"
-    fi
+    timeout 60 vvp -n "$icarus/tb_clock_monitor.vvp" >"$icarus/clock_monitor.log" 2>&1
+    check_log clock_monitor "$icarus/clock_monitor.log" $?
+
+    # planted: a copy of a flop forced apart, which the module's own check
+    # must stop with its message
+    for bench in reset_sync clock_monitor; do
+        case $bench in
+            reset_sync) message="copies of the last stage differ" ;;
+            clock_monitor) message="present and its copy differ" ;;
+        esac
+        timeout 60 vvp -n "$icarus/tb_$bench.vvp" +PLANT >"$icarus/${bench}_planted.log" 2>&1
+        status=$?
+        if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && grep -q "$message" "$icarus/${bench}_planted.log"; then
+            pass "$bench planted copy difference caught"
+        else
+            fail "$bench planted copy difference caught" "exit $status, see $icarus/${bench}_planted.log"
+        fi
+    done
 
     for seed in 1 2; do
         timeout 600 vvp -n "$icarus/tb_link_align.vvp" +SEED=$seed >"$icarus/link_align_$seed.log" 2>&1
@@ -94,11 +105,12 @@ fi
 
 # Verilator
 mkdir -p "$build/verilator"
-for bench in link_align crc32_word reset_sync; do
+for bench in link_align crc32_word reset_sync clock_monitor; do
     case $bench in
         link_align) sources="$here/tb_link_align.sv $rtl/link_align.v $rtl/sync_bits.v" name=link_align ;;
         crc32_word) sources="$here/tb_crc32_word.sv $rtl/crc32_word.v" name=crc_check ;;
         reset_sync) sources="$here/tb_reset_sync.sv $rtl/reset_sync.v" name=reset_sync ;;
+        clock_monitor) sources="$here/tb_clock_monitor.sv $rtl/clock_monitor.v $rtl/sync_bits.v" name=clock_monitor ;;
     esac
     # shellcheck disable=SC2086
     if verilator --binary --timing -Wno-ZERODLY -j 2 --top-module "tb_$bench" -Mdir "$build/verilator/$bench" \
