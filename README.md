@@ -28,11 +28,14 @@ The test command, which `.ci/run` calls, is
 
 It checks the pin plan against the Trellis database and the LPF against the
 documents' pin and clock tables, lints the RTL, proves lane control, the
-merge tree, the merge engine, the gatherer and the status sender equal to
-their forms before their latest timing changes (Yosys `equiv_induct`),
-runs the reference model's tests, the unit testbenches and the short
-top-level tests, synthesizes the whole card, packs it for the LFE5U-85F and
-runs the planted-fault checks. Full-size runs are separate targets, run
+merge engine's levels 5, 4, 3 and 0, the run former, the gatherer, the
+status sender and the frame FIFO equal to their forms before their latest
+timing changes (Yosys `equiv_induct`), runs nextpnr's hold check on a probe
+with a planted violation, runs the reference model's tests, the unit
+testbenches and the short top-level tests, synthesizes the whole card, runs
+the crossing check on its netlist, packs it for the LFE5U-85F and runs the
+planted-fault checks. The merge tree's own proof (`make equiv-merge-tree`)
+does not close and is not in CI (known issue 3). Full-size runs are separate targets, run
 outside CI:
 
 | Target | What it runs |
@@ -61,7 +64,7 @@ rumur for the models.
 | `rtl/top` | `card_top` (pins, PLL, capture) and `card_core` |
 | `constr` | pin plan generator, LPF and pin table |
 | `flow` | synthesis, place and route, floorplan, report checks |
-| `formal` | Murphi models of the link protocol and the lane pipeline, equivalence proofs of lane control and the merge tree |
+| `formal` | Murphi models of the link protocol and the lane pipeline, equivalence proofs of the retimed units |
 | `model` | Python reference model and its tests |
 | `tb` | primitive models, unit testbenches, top-level testbench, full-length harness |
 | `tests/cases` | generated test cases |
@@ -74,40 +77,42 @@ The first release is the whole card closed at speed grade 8. Every unit of the
 main path is built at full size (four lanes, 4,096-record partitions, 64-bit
 records, real pins, PLL and I/O cells) and runs end to end at the pins under
 the self-checking testbench. The card is not yet closed at grade 8 on the
-committed seed. `make release` ran from clean clones of 158a6cf and 5a5eff8,
-which have the same RTL (`runs/15-release-seeds.md`). Two of seven routed
-seeds met every clock with hold met (seed 1 of 158a6cf, seed 3 of 5a5eff8),
-and the committed seed 2 missed in both runs, once on lane 3's link clock
-(118.09 MHz, the link reset's long net into the aligner) and once on the core
-clock (69.70 MHz). Figures come from the run records in `runs/`, each of which
-names the commit it ran on. The current commit adds only documents and run
-records to 5a5eff8.
+committed seed. `make release` ran from a clean clone of 54784e7, which gives
+the aligner its own copy of the link reset (`runs/16-release-link-reset.md`).
+Every link clock met on every routed seed. Seed 4 met every clock with hold
+met, and the committed seed 2 missed the core clock (72.94 MHz) and the RGMII
+receive clock (121.30 MHz). 6c8dbc3 changes the paths behind the receive-clock
+miss and one core-clock path, and its release run is described in the same
+record. Figures come from the run records in `runs/`, each of which names the
+commit it ran on. A seed's result belongs to one commit, since the commit's
+hash is synthesized into the build-ID register. The current commit adds only
+documents and run records to 6c8dbc3.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`; `make fullrun` in the release runs of 158a6cf and 5a5eff8 | met |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`; `make fullrun` in the release runs of 158a6cf, 5a5eff8 and 54784e7 | met |
 | Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, f2e699c and 3ec73bf | met |
-| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, release runs of 158a6cf and 5a5eff8 | met |
+| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, release runs of 158a6cf, 5a5eff8 and 54784e7 | met |
 | Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, f2e699c and 3ec73bf | met |
 | Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, f2e699c and 3ec73bf | missed |
 | A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, f2e699c and 3ec73bf | met |
-| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` in the release runs of 158a6cf and 5a5eff8 | met |
-| Unit tests | 10 of 10 units | `make ci` in the release run of 5a5eff8 | met |
-| Protocol models, no violation | both pass (2,425,367 and 2,276,882 states) | `make model` in the release run of 5a5eff8 | met |
-| CI (the README's test command from a clean clone, empty HOME) | passes in 23.3 minutes at c4370ca and at 3ec73bf (apt and pip steps included, with place-and-route runs and other simulations on the machine), 28.4 minutes at 6d045bb | `.ci/run` on c4370ca and 3ec73bf | met, 3.3 minutes over the 20 aimed at |
-| Planted faults caught, one in constraints | 5 of 5, three of them in the LPF | `ci/mutants.csv`, release runs of 158a6cf and 5a5eff8 | met |
-| Fit on the LFE5U-85F | 70,725 of 83,640 LUT positions (84.6 %), 37,032 FF, 2,167 distributed RAM write ports, 187 of 208 EBR at 158a6cf; every seed of both release runs left strict legalisation | `runs/15-release-seeds.md` | met |
-| Every clock meets at grade 8 on the committed seed and one of three others | 158a6cf: seed 1 meets every clock, seeds 2, 3 and 4 miss a link clock (113.91 to 121.30 MHz); 5a5eff8: seed 3 meets every clock, seed 2 misses the core clock (69.70 MHz), seed 1 the tx clock (121.91 MHz), seed 4 was routing at landing | `runs/15-release-seeds.md` | missed on the committed seed |
-| Core clock 75 MHz at grade 8 | 83.65 to 86.42 MHz on the four seeds of 158a6cf; 87.97 and 91.59 MHz on seeds 1 and 3 of 5a5eff8, 69.70 on seed 2 | `runs/15-release-seeds.md` | met on six seeds of seven |
-| Link clocks 125 MHz at grade 8 | every link clock met on seed 1 of 158a6cf (133.00 to 143.29 MHz) and on seeds 1 to 3 of 5a5eff8; seeds 2, 3 and 4 of 158a6cf miss one or two (113.91 to 121.30) | `runs/15-release-seeds.md` | met on four seeds of seven |
-| RGMII clocks 125 MHz at grade 8 | rx 149.45 to 172.24 MHz on every seed; tx 141.14 to 183.18 MHz, and 121.91 on seed 1 of 5a5eff8 | `runs/15-release-seeds.md` | met on six seeds of seven |
-| Hold at grade 8 | 0 violations on all seven routed seeds (the check of nextpnr after routing, global clocks ideal) | `runs/15-release-seeds.md`, `runs/06-hold.md` | met |
-| Routed bounds of the crossings | Gray pointer skew at most 0.98 ns against 8 or 13.3 ns on seed 5 of 4aa9aca; the crossing check passes on the netlists of 158a6cf and 5a5eff8 | `runs/14-pnr-legalisation.md`, `runs/15-release-seeds.md` | met on 4aa9aca, routed bound not rerun |
-| Bitstream packs | ecppack on seed 1 of 158a6cf and seed 3 of 5a5eff8 (`flow/pnr.sh`) | `runs/15-release-seeds.md` | met |
-| Line coverage 90 % | 94.8 % | `make coverage` in the release runs of 158a6cf and 5a5eff8 | met |
-| Four-state run, no unknown control output after reset | passes, planted X caught | `make four-state` in the release runs of 158a6cf and 5a5eff8 | met |
-| Smoke test on the synthesized netlist | passes (t_smoke, 35 and 37 s) | `make netlist-smoke` in the release runs of 158a6cf and 5a5eff8 | met |
-| Per-unit area and out-of-context timing, a third above each clock | alone at 135 MHz, seeds 1 and 2: lane control 121.58 and 118.71 MHz at 4aa9aca (140.49 and 148.30 with the retiming taken out at 3ec73bf), gatherer 207.81 and 200.40 MHz and status sender 213.13 and 228.73 MHz at f2e699c, merge tree 124.61 and 129.95 MHz at 4aa9aca, run former 119.98 and 124.56 MHz at 4aa9aca; the whole lane at 100 MHz on seed 1 gave 111.45 MHz at 6d045bb and 100.79 and 74.86 MHz in two runs of the same sources at 4aa9aca; run buffer 154.97 to 155.62 MHz on the sources of dcaa4a0; link receiver 174.31 and 188.43 MHz at 6e37278; the full tables in `runs/05-unit-tables.md` are from 8b0a541 | `runs/14-pnr-legalisation.md`, `runs/13-pnr-entry-flags.md` (`flow/ooc.sh`) | met alone; the whole lane not on every seed; the full tables not rerun |
+| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` in the release run of 54784e7 | met |
+| Unit tests | 11 of 11 unit folders | `make ci` in the release run of 54784e7 | met |
+| Protocol models, no violation | both pass (2,425,367 and 2,276,882 states) | `make model` in the release run of 54784e7 | met |
+| CI (the README's test command from a clean clone, empty HOME) | passes in 15.3 minutes (919 s) at 54784e7, apt and pip steps included, with the release run of the same commit on the machine; 5 of 5 planted faults caught | `.ci/run` on a clean clone of 54784e7 (`runs/16-release-link-reset.md`) | met |
+| Planted faults caught, one in constraints | 5 of 5, three of them in the LPF | `ci/mutants.csv`, release run of 54784e7 | met |
+| Fit on the LFE5U-85F | 70,699 of 83,640 LUT positions (84.5 %), 37,036 FF, 2,167 distributed RAM write ports, 187 of 208 EBR at 54784e7; every seed left strict legalisation | `runs/16-release-link-reset.md` | met |
+| Every clock meets at grade 8 on the committed seed and one of three others | 54784e7: seed 4 meets every clock; seed 2 misses the core clock (72.94 MHz) and rgmii_rxc (121.30 MHz), seed 1 rgmii_rxc (109.99 MHz); see the record for seed 3 and for 6c8dbc3 | `runs/16-release-link-reset.md` | missed on the committed seed |
+| Core clock 75 MHz at grade 8 | 77.57 and 76.50 MHz on seeds 1 and 4 of 54784e7, 72.94 on seed 2; 83.65 to 91.59 MHz on six of seven seeds of 158a6cf and 5a5eff8 | `runs/16-release-link-reset.md`, `runs/15-release-seeds.md` | met on two of three routed seeds of 54784e7 |
+| Link clocks 125 MHz at grade 8 | 129.57 to 168.49 MHz on every routed seed of 54784e7; before the link reset's copy three of seven seeds missed one | `runs/16-release-link-reset.md` | met on every routed seed of 54784e7 |
+| RGMII clocks 125 MHz at grade 8 | tx 152.35 to 184.33 MHz; rx 146.74 MHz on seed 4 of 54784e7, 109.99 and 121.30 on seeds 1 and 2 (the receive FIFO's write pointer, changed at 6c8dbc3) | `runs/16-release-link-reset.md` | tx met; rx missed on two seeds |
+| Hold at grade 8 | 0 violations on every routed seed of 54784e7, 158a6cf and 5a5eff8 (the check of nextpnr after routing, global clocks ideal) | `runs/16-release-link-reset.md`, `runs/15-release-seeds.md`, `runs/06-hold.md` | met |
+| Routed bounds of the crossings | Gray pointer skew at most 0.98 ns against 8 or 13.3 ns on seed 5 of 4aa9aca; the crossing check passes on the netlist of 54784e7 | `runs/14-pnr-legalisation.md`, `runs/16-release-link-reset.md` | met on 4aa9aca, routed bound not rerun |
+| Bitstream packs | ecppack on seed 4 of 54784e7 (`flow/pnr.sh`) | `runs/16-release-link-reset.md` | met |
+| Line coverage 90 % | 94.8 % | `make coverage` in the release run of 54784e7 | met |
+| Four-state run, no unknown control output after reset | passes, planted X caught | `make four-state` in the release run of 54784e7 | met |
+| Smoke test on the synthesized netlist | passes (t_smoke, 44 s) | `make netlist-smoke` in the release run of 54784e7 | met |
+| Per-unit area and out-of-context timing, a third above each clock | every unit alone above its target on its worst of three seeds (merge tree 105.25, run former 122.94, lane control 133.87, link receiver 189.54 MHz at sclk), except the MAC's tx clock, 166.67 MHz on one seed of three against 167; the whole lane 117.16 and 106.51 MHz on seeds 1 and 3, seed 2 timed out | `runs/16-unit-tables.md` (generated by `make unit-tables` in the release run of 54784e7) | met alone but for one tx seed; the whole lane not on every seed |
 
 ## Known issues
 
@@ -115,22 +120,28 @@ Each item is a missed target, a failing test or a part not built yet, with
 its reason.
 
 1. Timing is not closed at grade 8 on the committed seed
-   (`runs/15-release-seeds.md`). Of seven routed seeds of one netlist
-   (158a6cf and 5a5eff8), seed 1 of 158a6cf and seed 3 of 5a5eff8 meet every
-   clock, and seed 2 misses in both runs. Three of the five misses are the
-   link reset into the aligner: one `reset_sync` stage in `card_core` serves
-   the framer and record FIFO in the lane's region and the aligner beside the
-   pins, 22 columns away (4.20 ns of net on an 8.47 ns path). A copy of the
-   last stage for the aligner is the next change; it is not built. The same
-   seed of the same netlist gave different results in the two runs, which
-   was not traced, so one release run does not fix a seed's outcome.
-2. The core clock meets on six of seven seeds (83.65 to 91.59 MHz). Seed 2
-   of 5a5eff8 ends in lane 3's merge tree, `job_step` into the `job_active`
-   enable, 14.35 ns with 11.90 ns of routing. The retimings of lane control
-   and the run former, taken out at 3ec73bf and 2096bfb for area, are built
-   again (931c6e8, 93a564d). The merge engine's written words in slices were
-   ported onto the held heads in a scratch clone and not committed, since no
-   seed ends in them (`runs/15-release-seeds.md`).
+   (`runs/16-release-link-reset.md`). At 54784e7 seed 4 meets every clock,
+   and the committed seed 2 misses the core clock (72.94 MHz) and the RGMII
+   receive clock (121.30 MHz). The aligner's own copy of the link reset
+   (54784e7) took out the misses of three of the seven seeds in
+   `runs/15-release-seeds.md`, and every link clock met on every routed seed.
+   The receive-clock misses of seeds 1 and 2 are the receive FIFO's write
+   pointer reached from `rx_reset` through eight LUTs. 6c8dbc3 takes the
+   reset off that adder, proven equal at the ports. The results of its
+   release run are in the same record. A seed's result holds for one commit
+   only: `BUILD_ID`, the commit's hash, is synthesized into register 0x0001,
+   so two commits with the same RTL give different netlists (40,486 and
+   40,526 LUT4 for 158a6cf and 5a5eff8) and different placements.
+2. The core clock has little margin at 54784e7: 77.57, 72.94 and 76.50 MHz
+   on seeds 1, 2 and 4, against 83.65 to 91.59 on six of seven seeds of
+   158a6cf and 5a5eff8. Each of the three paths is mostly routing (10.6 to
+   12.1 ns of 12.9 to 13.7 ns). Seed 1's path starts at the clock monitor
+   beside the pins; at 6c8dbc3 lane control has its own copy of that flop.
+   Seed 4's path starts at lane 0's registered core reset. Seed 2's path
+   starts at engine 4's `r_node`, the read address of the level-5 queue:
+   each of its bits drives 136 distributed-RAM read addresses, and one bit
+   also drives 270 LUTs. Splitting that register into copies per group of
+   banks is the next change. It is not built.
 3. Area. The card packs to 70,725 LUT positions at 158a6cf against the
    specification's estimate of about 54,000 and the customer's 44,800. The
    held heads of merge engines 2 and 1 (1fd6fb5, `doc/design_review.rst`)
@@ -171,10 +182,9 @@ its reason.
    full Lattice technical note could not be read here.
 9. t_double_clock_stop ends in a segmentation fault of Icarus (vvp) after
    about 16 s; it passes under Verilator, and CI runs Icarus on t_smoke only.
-10. The smoke test on the synthesized netlist takes about an hour to build
-    under Verilator, so it is a release target. It and coverage were last
-    run at 1c6cfa7 (`runs/04-release-checks.md`), not since; the four-state
-    run passes at f2e699c and 3ec73bf.
+10. The smoke test on the synthesized netlist takes about 24 minutes to
+    build under Verilator (1,428 s at 158a6cf), so it runs in `make release`
+    and not in CI. It and coverage pass in the release run of 54784e7.
 11. The run former's share of the flush is 73 clocks against the 60 first
     budgeted, because the last run's 64 writes cannot start before its last
     record; the flush as a whole meets 150 (`doc/spec.rst`, Flush).
@@ -188,11 +198,10 @@ its reason.
 13. The full-length runs drive `card_core` through a stand-in for the link
     capture and alignment. Only `f_clock_stop_pins` runs the real capture,
     for 20 partitions a lane, as long as the simulator allows.
-14. CI took 23.3 minutes at c4370ca and 3ec73bf against the 20 aimed at, with the apt and
-    pip steps and place-and-route runs and other simulations on the same
-    machine (28.4 minutes at 6d045bb, 21.8 minutes at 87837c7). The merge
-    engine testbench takes about two and a half minutes of it, and the five
-    equivalence proofs about two and a half minutes between them.
+14. CI's wall time depends on the machine's load. It took 15.3 minutes at
+    54784e7 beside a release run (`runs/16-release-link-reset.md`), but
+    23.3 minutes at c4370ca and 3ec73bf and 28.4 minutes at 6d045bb beside
+    place-and-route runs, over the 20 aimed at.
 15. The staged reports of lane control were built first and their cases
     worked through afterwards, where a change of the lane pipeline should
     have its cases worked through before it is built
@@ -236,6 +245,8 @@ its reason.
     also the way to a shorter route.
 21. Out of context the whole lane does not give one figure for one seed:
     the same sources (6d045bb, 4aa9aca) and seed gave 111.45, 100.79 and
-    74.86 MHz in three runs, and the static placer's solve did not converge
-    on seed 2 in three runs of this session. Whole-lane figures are
-    therefore quoted per run, and the units are compared alone.
+    74.86 MHz in three runs, and the static placer's solve does not converge
+    on seed 2: it timed out after 1,800 s in the unit tables of the release
+    runs of 158a6cf, 5a5eff8 and 54784e7 (`runs/16-unit-tables.md`), so
+    `make unit-tables` and with it `make release` fail. Whole-lane figures
+    are therefore quoted per run, and the units are compared alone.
