@@ -273,39 +273,42 @@ two destination clocks before it is read.
 
 The table gives every row of the crossing table with the bound it needs and
 what the routed check measured on the whole card. The figures are from the
-netlist of commit 7b44024, placed and routed at speed grade 8 with seed 2
-and the loose floorplan (``runs/03-first-pnr.md``), and were read with
-``flow/cdc_check.py --pnr`` on that run's report. Later runs will replace
-them. The check measures the spread of the Gray bits. For the other rows
-it only confirms that every routed connection between two clocks ends on a
-crossing found in the netlist, and the reset rows quote the worst
-cross-clock path that nextpnr reported, which is an asynchronous
-assertion.
+netlist of commit 6c8dbc3, placed and routed at speed grade 8 with seed 2,
+the committed seed, and the loose floorplan in its release run
+(``runs/16-release-link-reset.md``), and were read with
+``flow/cdc_check.py --pnr`` on that seed's report. The check measures the
+spread of the Gray bits. For the other rows it only confirms that every
+routed connection between two clocks ends on a crossing found in the
+netlist, and the reset rows quote the worst cross-clock path that nextpnr
+reported, which is an asynchronous assertion. The first figures, at
+7b44024 (``runs/03-first-pnr.md``), were of the same size.
 
 ======================  ======================  ==================================================
-Crossing                Routed bound            Measured at 7b44024
+Crossing                Routed bound            Measured at 6c8dbc3, seed 2
 ======================  ======================  ==================================================
-record write pointer    skew below 13.3 ns      0.30 to 0.67 ns over the four lanes, met
-record read pointer     skew below 8.0 ns       0.72 to 1.57 ns, lane 3 worst, met
+record write pointer    skew below 13.3 ns      0.30 to 0.48 ns over the four lanes, met
+record read pointer     skew below 8.0 ns       0.15 to 0.89 ns, lane 0 worst, met
 record storage          none                    not measured
-record FIFO resets      none                    link to core at most 2.91 ns (lane 3)
-frame write count       skew below 13.3 ns      receive FIFO 0.42 ns, met
-                        (rx to core), 8.0 ns    transmit FIFO 0.26 ns, met
+record FIFO resets      none                    core to link 5.47 to 8.58 ns (lanes 0, 2, 3), link
+                                                to core at most 2.38 ns (lane 1)
+frame write count       skew below 13.3 ns      receive FIFO 0.25 ns, met
+                        (rx to core), 8.0 ns    transmit FIFO 0.28 ns, met
                         (core to tx)
-frame read pointer      skew below 8.0 ns       receive FIFO 0.40 ns (13 bits), met
-                        (core to rx), 13.3 ns   transmit FIFO 0.42 ns (11 bits), met
+frame read pointer      skew below 8.0 ns       receive FIFO 0.66 ns (13 bits), met
+                        (core to rx), 13.3 ns   transmit FIFO 0.39 ns (11 bits), met
                         (tx to core)
-frame read count        skew below 8.0 ns       receive FIFO 0.27 ns, met
-                        (core to rx), 13.3 ns   transmit FIFO 0.30 ns, met
+frame read count        skew below 8.0 ns       receive FIFO 0.32 ns, met
+                        (core to rx), 13.3 ns   transmit FIFO 0.28 ns, met
                         (tx to core)
 frame storage           none                    not measured
 frame end ring          none                    not measured
-frame FIFO holds        none                    1.14 to 1.21 ns between core, rx and tx
+frame FIFO holds        none                    1.13 to 1.83 ns between core, rx and tx
 link aligned            none                    not measured
 training request        none                    not measured
 link clock presence     none                    not measured
 PLL lock                none                    not measured
-domain resets           none                    core to link 6.46 to 7.67 ns
+domain resets           none                    core to link 7.31 ns (lane 1; nextpnr lists one
+                                                path for each pair of clocks)
 ======================  ======================  ==================================================
 
 nextpnr checks hold after routing on every path within a clock and

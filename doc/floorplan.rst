@@ -65,7 +65,9 @@ outcome are in the run records.
 Placement
 ---------
 
-``runs/11-pnr-slots.png`` shows the placement of seed 3 at 87837c7, with
+``runs/16-release-link-reset.png`` shows the placement of seed 2, the
+committed seed, at 6c8dbc3 in the loose plan, which met every clock at
+speed grade 8. ``runs/11-pnr-slots.png`` shows the placement of seed 3 at 87837c7, with
 only logic LUTs and block RAMs in the regions, and
 ``runs/10-pnr-staged.png`` that of seed 3 at 39490b4, with lane 0 in red (upper left), lane 1 in green (lower left), lane 2 in
 blue (upper right), lane 3 in amber (lower right), the host in purple and

@@ -76,72 +76,68 @@ rumur for the models.
 The first release is the whole card closed at speed grade 8. Every unit of the
 main path is built at full size (four lanes, 4,096-record partitions, 64-bit
 records, real pins, PLL and I/O cells) and runs end to end at the pins under
-the self-checking testbench. The card is not yet closed at grade 8 on the
-committed seed. `make release` ran from a clean clone of 54784e7, which gives
-the aligner its own copy of the link reset (`runs/16-release-link-reset.md`).
-Every link clock met on every routed seed. Seed 4 met every clock with hold
-met, and the committed seed 2 missed the core clock (72.94 MHz) and the RGMII
-receive clock (121.30 MHz). 6c8dbc3 changes the paths behind the receive-clock
-miss and one core-clock path, and its release run is described in the same
-record. Figures come from the run records in `runs/`, each of which names the
-commit it ran on. A seed's result belongs to one commit, since the commit's
-hash is synthesized into the build-ID register. The current commit adds only
-documents and run records to 6c8dbc3.
+the self-checking testbench. At 6c8dbc3 the card meets every clock at speed
+grade 8, setup and hold, on the committed seed 2 and on seeds 1 and 4, in
+`make release` run from a clean clone (`runs/16-release-link-reset.md`).
+Seed 3 was still routing when this was written. The release's other checks pass, except two that are listed
+below: equal partitions of 2,048 records do not run at full rate (known
+issue 5), and the whole lane out of context times out on one seed (known
+issue 21). Area is above the specification's estimate (known issue 3).
+Release 1.0 is the image of 6c8dbc3, seed 2. The figures come from the run
+records in `runs/`, each of which names the commit it ran on. A seed's result
+belongs to one commit, because the commit's hash is synthesized into the
+build-ID register. The current commit adds only documents and run records to
+6c8dbc3.
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`; `make fullrun` in the release runs of 158a6cf, 5a5eff8 and 54784e7 | met |
-| Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, f2e699c and 3ec73bf | met |
-| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, release runs of 158a6cf, 5a5eff8 and 54784e7 | met |
-| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, f2e699c and 3ec73bf | met |
-| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, f2e699c and 3ec73bf | missed |
-| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, f2e699c and 3ec73bf | met |
-| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` in the release run of 54784e7 | met |
-| Unit tests | 11 of 11 unit folders | `make ci` in the release run of 54784e7 | met |
-| Protocol models, no violation | both pass (2,425,367 and 2,276,882 states) | `make model` in the release run of 54784e7 | met |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `runs/fullrun.md`; `make fullrun` in the release runs of 54784e7 and 6c8dbc3 | met |
+| Latency of a sparse partition, 200 us | worst 109.4 us (94.9 us sparse after dense, other lanes dense) | `runs/fullrun.md`, release runs of 54784e7 and 6c8dbc3 | met |
+| Merge of a full partition, 4,300 clocks | 4,297 in the card | `runs/fullrun.md`, release runs of 54784e7 and 6c8dbc3 | met |
+| Flush to merge start, 150 clocks | 148 clocks at most | `runs/fullrun.md`, release runs of 54784e7 and 6c8dbc3 | met |
+| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 59.08 M records/s (96.73 to 96.75 %) | `runs/fullrun.md`, release runs of 54784e7 and 6c8dbc3 | missed |
+| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst on one lane with three lanes at full rate and register polling; all pass, first good result 193.8 to 210.1 us after the event | `runs/07-link-failure.md`, `runs/fullrun.md`, release runs of 54784e7 and 6c8dbc3 | met |
+| Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` in the release run of 6c8dbc3 | met |
+| Unit tests | 11 of 11 unit folders | `make ci` in the release run of 6c8dbc3 | met |
+| Protocol models, no violation | both pass (2,425,367 and 2,276,882 states) | `make model` in the release run of 6c8dbc3 | met |
 | CI (the README's test command from a clean clone, empty HOME) | passes in 15.3 minutes (919 s) at 54784e7, apt and pip steps included, with the release run of the same commit on the machine; 5 of 5 planted faults caught | `.ci/run` on a clean clone of 54784e7 (`runs/16-release-link-reset.md`) | met |
-| Planted faults caught, one in constraints | 5 of 5, three of them in the LPF | `ci/mutants.csv`, release run of 54784e7 | met |
-| Fit on the LFE5U-85F | 70,699 of 83,640 LUT positions (84.5 %), 37,036 FF, 2,167 distributed RAM write ports, 187 of 208 EBR at 54784e7; every seed left strict legalisation | `runs/16-release-link-reset.md` | met |
-| Every clock meets at grade 8 on the committed seed and one of three others | 54784e7: seed 4 meets every clock; seed 2 misses the core clock (72.94 MHz) and rgmii_rxc (121.30 MHz), seed 1 rgmii_rxc (109.99 MHz); see the record for seed 3 and for 6c8dbc3 | `runs/16-release-link-reset.md` | missed on the committed seed |
-| Core clock 75 MHz at grade 8 | 77.57 and 76.50 MHz on seeds 1 and 4 of 54784e7, 72.94 on seed 2; 83.65 to 91.59 MHz on six of seven seeds of 158a6cf and 5a5eff8 | `runs/16-release-link-reset.md`, `runs/15-release-seeds.md` | met on two of three routed seeds of 54784e7 |
-| Link clocks 125 MHz at grade 8 | 129.57 to 168.49 MHz on every routed seed of 54784e7; before the link reset's copy three of seven seeds missed one | `runs/16-release-link-reset.md` | met on every routed seed of 54784e7 |
-| RGMII clocks 125 MHz at grade 8 | tx 152.35 to 184.33 MHz; rx 146.74 MHz on seed 4 of 54784e7, 109.99 and 121.30 on seeds 1 and 2 (the receive FIFO's write pointer, changed at 6c8dbc3) | `runs/16-release-link-reset.md` | tx met; rx missed on two seeds |
-| Hold at grade 8 | 0 violations on every routed seed of 54784e7, 158a6cf and 5a5eff8 (the check of nextpnr after routing, global clocks ideal) | `runs/16-release-link-reset.md`, `runs/15-release-seeds.md`, `runs/06-hold.md` | met |
-| Routed bounds of the crossings | Gray pointer skew at most 0.98 ns against 8 or 13.3 ns on seed 5 of 4aa9aca; the crossing check passes on the netlist of 54784e7 | `runs/14-pnr-legalisation.md`, `runs/16-release-link-reset.md` | met on 4aa9aca, routed bound not rerun |
-| Bitstream packs | ecppack on seed 4 of 54784e7 (`flow/pnr.sh`) | `runs/16-release-link-reset.md` | met |
-| Line coverage 90 % | 94.8 % | `make coverage` in the release run of 54784e7 | met |
-| Four-state run, no unknown control output after reset | passes, planted X caught | `make four-state` in the release run of 54784e7 | met |
-| Smoke test on the synthesized netlist | passes (t_smoke, 44 s) | `make netlist-smoke` in the release run of 54784e7 | met |
-| Per-unit area and out-of-context timing, a third above each clock | every unit alone above its target on its worst of three seeds (merge tree 105.25, run former 122.94, lane control 133.87, link receiver 189.54 MHz at sclk), except the MAC's tx clock, 166.67 MHz on one seed of three against 167; the whole lane 117.16 and 106.51 MHz on seeds 1 and 3, seed 2 timed out | `runs/16-unit-tables.md` (generated by `make unit-tables` in the release run of 54784e7) | met alone but for one tx seed; the whole lane not on every seed |
+| Planted faults caught, one in constraints | 5 of 5, three of them in the LPF | `ci/mutants.csv`, release run of 6c8dbc3 | met |
+| Fit on the LFE5U-85F | 70,722 of 83,640 LUT positions (84.6 %), 37,040 FF, 2,167 distributed RAM write ports, 187 of 208 EBR at 6c8dbc3; every seed left strict legalisation | `runs/16-release-link-reset.md` | met |
+| Every clock meets at grade 8 on the committed seed and one of three others | 6c8dbc3: seeds 2 (committed), 1 and 4 meet every clock; seed 3 was still routing | `runs/16-release-link-reset.md` | met |
+| Core clock 75 MHz at grade 8 | 78.27 MHz on the committed seed, 75.71 and 85.38 on seeds 1 and 4 of 6c8dbc3 | `runs/16-release-link-reset.md` | met, with 0.13 ns of slack on seed 1 |
+| Link clocks 125 MHz at grade 8 | 127.10 to 158.03 MHz on seeds 1, 2 and 4 of 6c8dbc3; 128.11 on lane 3 of the committed seed | `runs/16-release-link-reset.md` | met |
+| RGMII clocks 125 MHz at grade 8 | rx 130.23 to 194.67 MHz, tx 143.76 to 172.09 MHz on seeds 1, 2 and 4 of 6c8dbc3 | `runs/16-release-link-reset.md` | met |
+| Hold at grade 8 | 0 violations on every routed seed of 6c8dbc3 and 54784e7 (the check of nextpnr after routing, global clocks ideal) | `runs/16-release-link-reset.md`, `runs/06-hold.md` | met |
+| Routed bounds of the crossings | Gray pointer skew at most 0.89 ns against 8 or 13.3 ns on the committed seed of 6c8dbc3 | `runs/16-release-link-reset.md`, `doc/clocks.rst` | met |
+| Bitstream packs | ecppack on seeds 1, 2 and 4 of 6c8dbc3 (`flow/pnr.sh`) | `runs/16-release-link-reset.md` | met |
+| Line coverage 90 % | 94.9 % | `make coverage` in the release run of 6c8dbc3 | met |
+| Four-state run, no unknown control output after reset | passes, planted X caught | `make four-state` in the release run of 6c8dbc3 | met |
+| Smoke test on the synthesized netlist | passes (t_smoke, 28 s) | `make netlist-smoke` in the release run of 6c8dbc3 | met |
+| Per-unit area and out-of-context timing, a third above each clock | every unit alone above its target on each of three seeds (worst: merge tree 105.25, run former 122.94, lane control 133.87 MHz against 100; MAC tx 187.83 against 167); the whole lane 117.16 and 106.51 MHz on seeds 1 and 3, seed 2 timed out | `runs/16-unit-tables.md` (generated by `make unit-tables` in the release run of 6c8dbc3) | met alone; the whole lane not on every seed |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not built yet, with
 its reason.
 
-1. Timing is not closed at grade 8 on the committed seed
-   (`runs/16-release-link-reset.md`). At 54784e7 seed 4 meets every clock,
-   and the committed seed 2 misses the core clock (72.94 MHz) and the RGMII
-   receive clock (121.30 MHz). The aligner's own copy of the link reset
-   (54784e7) took out the misses of three of the seven seeds in
-   `runs/15-release-seeds.md`, and every link clock met on every routed seed.
-   The receive-clock misses of seeds 1 and 2 are the receive FIFO's write
-   pointer reached from `rx_reset` through eight LUTs. 6c8dbc3 takes the
-   reset off that adder, proven equal at the ports. The results of its
-   release run are in the same record. A seed's result holds for one commit
-   only: `BUILD_ID`, the commit's hash, is synthesized into register 0x0001,
+1. Timing at grade 8 is met at 6c8dbc3 with little margin
+   (`runs/16-release-link-reset.md`): 0.13 ns of slack on the core clock of
+   seed 1 and 0.19 ns on lane 3's link clock of the committed seed. The
+   three core-clock paths all start at `core_reset`, whose flop sits near
+   the PLL: an 8.45 to 9.60 ns net crosses the device to lane 3's record
+   FIFO read side, which takes `core_reset` itself. One copy of the core
+   reset's last flop for each lane is the next change, as the link reset's
+   copy (54784e7) was for the link clocks. It is not built. The grade 7
+   release will need that margin and more. Closure is shown for 6c8dbc3
+   only. `BUILD_ID`, the commit's hash, is synthesized into register 0x0001,
    so two commits with the same RTL give different netlists (40,486 and
-   40,526 LUT4 for 158a6cf and 5a5eff8) and different placements.
-2. The core clock has little margin at 54784e7: 77.57, 72.94 and 76.50 MHz
-   on seeds 1, 2 and 4, against 83.65 to 91.59 on six of seven seeds of
-   158a6cf and 5a5eff8. Each of the three paths is mostly routing (10.6 to
-   12.1 ns of 12.9 to 13.7 ns). Seed 1's path starts at the clock monitor
-   beside the pins; at 6c8dbc3 lane control has its own copy of that flop.
-   Seed 4's path starts at lane 0's registered core reset. Seed 2's path
-   starts at engine 4's `r_node`, the read address of the level-5 queue:
-   each of its bits drives 136 distributed-RAM read addresses, and one bit
-   also drives 270 LUTs. Splitting that register into copies per group of
-   banks is the next change. It is not built.
+   40,526 LUT4 for 158a6cf and 5a5eff8) and different placements. Any later
+   image must be placed and routed again.
+2. Engine 4's `r_node` is the read address of the level-5 queue. Each of its
+   bits drives 136 distributed-RAM read addresses, and one bit also drives
+   270 LUTs. On seed 2 of 54784e7 it missed the core clock (72.94 MHz, a
+   7.09 ns net). Splitting the register into copies per group of banks
+   would remove that risk. It is not built.
 3. Area. The card packs to 70,725 LUT positions at 158a6cf against the
    specification's estimate of about 54,000 and the customer's 44,800. The
    held heads of merge engines 2 and 1 (1fd6fb5, `doc/design_review.rst`)

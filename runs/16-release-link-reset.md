@@ -73,13 +73,73 @@ The misses:
 6c8dbc3 takes out the first three. The fourth is the read address of the level-5 queue's
 distributed RAM, a register that drives every bank of that queue; known issue 20 names the same
 kind of net as router2's longest tail. Seed 4's core path (lane 0's registered reset into lane
-control, 13.07 ns with 12.14 ns of routing) met with 0.34 ns to spare.
+control, 13.07 ns with 12.14 ns of routing) met with 0.26 ns to spare.
 
 ## Seeds of 6c8dbc3
 
-The release run of 6c8dbc3 was routing its four seeds when this record was written
-(about 1,000 router2 iterations each at 19:35 UTC). Its other checks are in its log, and `make
-fullrun` fails on f_minimum_2048 as listed.
+Utilization: 70,722 TRELLIS_COMB of 83,640 (84.6 %), 37,040 FF, 2,167 TRELLIS_RAMW, 187 of 208
+DP16KD. Clocks in MHz:
+
+| Clock | Target | seed 2 (committed) | seed 1 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75 | 78.27 | 75.71 |  | 85.38 |
+| lane_sclk[0] | 125 | 151.93 | 136.18 |  | 127.10 |
+| lane_sclk[1] | 125 | 130.45 | 136.72 |  | 144.91 |
+| lane_sclk[2] | 125 | 128.65 | 131.29 |  | 142.88 |
+| lane_sclk[3] | 125 | 128.11 | 158.03 |  | 152.79 |
+| rgmii_rxc | 125 | 194.67 | 130.23 |  | 178.67 |
+| tx_clk | 125 | 143.76 | 154.70 |  | 172.09 |
+| hold violations | 0 | 0 | 0 |  | 0 |
+| router2 iterations | | 1,393 | 1,313 |  | 1,395 |
+| wall time, min | | 71 | 64 |  | 68 |
+| result | | **met**, bitstream packed | **met**, bitstream packed | routing (2,350 iterations at 20:16) | **met**, bitstream packed |
+
+The committed seed and two of the three others meet every clock, setup and hold. The margins are
+small on some clocks: the core clock has 0.13 ns of slack on seed 1 (75.71 MHz), and lane 3 has
+0.19 ns on seed 2 (128.11 MHz).
+
+All three core paths start at `core_reset`, the core reset synchronizer's flop near the PLL.
+From there an 8.45 to 9.60 ns net crosses the device to lane 3's record FIFO, whose read side
+takes `core_reset` itself (`doc/clocks.rst`, Resets):
+
+    seed 2, 12.78 ns (1.19 logic, 11.59 routing)
+      core_reset_sync.chain_copy[0].last (52,9) -> 9.60 ns -> lanes[3].records rd_fetch
+      -> records.memory.0.0 CEB
+    seed 1, 13.21 ns, the same start (40,13) -> 9.44 ns -> lanes[3] lane control entry_valid_high
+    seed 4, 11.71 ns, the same start (67,6) -> 8.45 ns -> lanes[3].records.memory.0.1 CEB
+
+So the reset now bounds the core clock, as the link reset bounded the link clocks before
+54784e7. One copy of the core reset's last flop for each lane's record FIFO read side and clock
+monitor is the next change. It is not built. The links' longest paths are the aligner's reset
+from its own copy (6.58 to 7.87 ns, beside the pins). The receive clock's longest path is
+7.68 ns, against 9.09 ns before 6c8dbc3.
+
+The crossing check on the routed result (`flow/cdc_check.py build/synth/card_top.json --pnr
+build/pnr/seed2/report.json`, run by hand on seed 2 while seed 3 routed; `make pnr-seeds` runs
+it after all four seeds) passes: Gray bus skew at most 0.89 ns (lane 0's record read pointer)
+against bounds of 8 and 13.33 ns, latest arrival 1.60 ns.
+
+## Other release checks at 6c8dbc3
+
+| Check | Result |
+|---|---|
+| `make ci`: pins, LPF check, lint, six equivalence proofs (frame FIFO 33,210 cells), hold probe, model tests, 11 unit benches, short top-level tests, crossing check, pack, planted faults | passed; 5 of 5 planted faults caught |
+| Model tests (pytest) | 284 passed |
+| `make model` | both pass, 2,425,367 and 2,276,882 states |
+| Top-level suite (`make test-top`) | 31 of 31 |
+| `make fullrun` | 8 pass, f_minimum_2048 fails as listed; every figure line as in `fullrun.md` |
+| Line coverage | 94.9 % |
+| Four-state run | passes, planted X caught |
+| Netlist smoke test | passes (t_smoke on the netlist, 28 s) |
+| Unit tables (`16-unit-tables.md`, generated at 6c8dbc3) | 13 of 14 units, every one above its out-of-context target on each of three seeds; the whole lane timed out on seed 2 after 1,800 s |
+| Bitstream packed | seeds 1, 2 and 4 |
+
+`make release` at 6c8dbc3 fails on f_minimum_2048 (known issue 5) and on the whole lane's
+out-of-context run (known issue 21). Every other check passes. The release started at 18:32 UTC.
+It had not ended when this was written, since seed 3 was still routing.
+
+The picture `16-release-link-reset.png` is the placement of seed 2 of 6c8dbc3, the committed
+seed.
 
 ## Other release checks at 54784e7
 
@@ -101,5 +161,3 @@ the whole lane's out-of-context run (known issue 21).
 
 CI (`.ci/run` in another clean clone of 54784e7, `env -i HOME=<empty folder>`) passed in 919 s
 (15.3 minutes), apt and pip steps included, with the release run on the machine.
-
-The picture `16-release-link-reset.png` is the placement of seed 4 of 54784e7.

@@ -279,8 +279,9 @@ same as at f2e699c, and f_minimum_2048 fails as listed.
 
 In the release runs of 158a6cf and 5a5eff8 (`15-release-seeds.md`), which hold the held heads of
 merge engines 2 and 1, the empty partition's ECC flag fix and the retimings of lane control and
-the run former, and in the release run of 54784e7 (`16-release-link-reset.md`), which adds the
-link reset's second copy, `make fullrun` on a clean clone gives the figures of 6e37278 in every
+the run former, and in the release runs of 54784e7 and 6c8dbc3 (`16-release-link-reset.md`), which add the
+link reset's second copy, the frame FIFO's write-side change and the clock monitor's copy, `make
+fullrun` on a clean clone gives the figures of 6e37278 in every
 column: 61.06 to 61.08 M records/s on every lane of f_rate with no credit wait, merge 4,297
 clocks, flush 148 at most, worst sparse latency 109.4 us, first good result 193.8 to 210.1 us
 after a link failure (206.4 us at the pins), 8 runs pass, and f_minimum_2048 fails as listed
