@@ -77,9 +77,9 @@ The first release is the whole card closed at speed grade 8. Every unit of the
 main path is built at full size (four lanes, 4,096-record partitions, 64-bit
 records, real pins, PLL and I/O cells) and runs end to end at the pins under
 the self-checking testbench. At 6c8dbc3 the card meets every clock at speed
-grade 8, setup and hold, on the committed seed 2 and on seeds 1 and 4, in
-`make release` run from a clean clone (`runs/16-release-link-reset.md`).
-Seed 3 was still routing when this was written. The release's other checks pass, except two that are listed
+grade 8, setup and hold, on all four seeds, the committed seed 2 among them,
+in `make release` run from a clean clone (`runs/16-release-link-reset.md`).
+The release's other checks pass, except two that are listed
 below: equal partitions of 2,048 records do not run at full rate (known
 issue 5), and the whole lane out of context times out on one seed (known
 issue 21). Area is above the specification's estimate (known issue 3).
@@ -103,13 +103,13 @@ build-ID register. The current commit adds only documents and run records to
 | CI (the README's test command from a clean clone, empty HOME) | passes in 15.3 minutes (919 s) at 54784e7, apt and pip steps included, with the release run of the same commit on the machine; 5 of 5 planted faults caught | `.ci/run` on a clean clone of 54784e7 (`runs/16-release-link-reset.md`) | met |
 | Planted faults caught, one in constraints | 5 of 5, three of them in the LPF | `ci/mutants.csv`, release run of 6c8dbc3 | met |
 | Fit on the LFE5U-85F | 70,722 of 83,640 LUT positions (84.6 %), 37,040 FF, 2,167 distributed RAM write ports, 187 of 208 EBR at 6c8dbc3; every seed left strict legalisation | `runs/16-release-link-reset.md` | met |
-| Every clock meets at grade 8 on the committed seed and one of three others | 6c8dbc3: seeds 2 (committed), 1 and 4 meet every clock; seed 3 was still routing | `runs/16-release-link-reset.md` | met |
-| Core clock 75 MHz at grade 8 | 78.27 MHz on the committed seed, 75.71 and 85.38 on seeds 1 and 4 of 6c8dbc3 | `runs/16-release-link-reset.md` | met, with 0.13 ns of slack on seed 1 |
-| Link clocks 125 MHz at grade 8 | 127.10 to 158.03 MHz on seeds 1, 2 and 4 of 6c8dbc3; 128.11 on lane 3 of the committed seed | `runs/16-release-link-reset.md` | met |
-| RGMII clocks 125 MHz at grade 8 | rx 130.23 to 194.67 MHz, tx 143.76 to 172.09 MHz on seeds 1, 2 and 4 of 6c8dbc3 | `runs/16-release-link-reset.md` | met |
+| Every clock meets at grade 8 on the committed seed and one of three others | 6c8dbc3: all four seeds meet every clock, seed 2 (committed) among them | `runs/16-release-link-reset.md` | met |
+| Core clock 75 MHz at grade 8 | 78.27 MHz on the committed seed; 75.71, 85.76 and 85.38 on seeds 1, 3 and 4 of 6c8dbc3 | `runs/16-release-link-reset.md` | met, with 0.13 ns of slack on seed 1 |
+| Link clocks 125 MHz at grade 8 | 125.03 to 167.39 MHz on the four seeds of 6c8dbc3; 128.11 on lane 3 of the committed seed, 125.03 on lane 2 of seed 3 | `runs/16-release-link-reset.md` | met, with 0.002 ns of slack on seed 3 |
+| RGMII clocks 125 MHz at grade 8 | rx 130.23 to 194.67 MHz, tx 142.57 to 172.09 MHz on the four seeds of 6c8dbc3 | `runs/16-release-link-reset.md` | met |
 | Hold at grade 8 | 0 violations on every routed seed of 6c8dbc3 and 54784e7 (the check of nextpnr after routing, global clocks ideal) | `runs/16-release-link-reset.md`, `runs/06-hold.md` | met |
 | Routed bounds of the crossings | Gray pointer skew at most 0.89 ns against 8 or 13.3 ns on the committed seed of 6c8dbc3 | `runs/16-release-link-reset.md`, `doc/clocks.rst` | met |
-| Bitstream packs | ecppack on seeds 1, 2 and 4 of 6c8dbc3 (`flow/pnr.sh`) | `runs/16-release-link-reset.md` | met |
+| Bitstream packs | ecppack on the four seeds of 6c8dbc3 (`flow/pnr.sh`) | `runs/16-release-link-reset.md` | met |
 | Line coverage 90 % | 94.9 % | `make coverage` in the release run of 6c8dbc3 | met |
 | Four-state run, no unknown control output after reset | passes, planted X caught | `make four-state` in the release run of 6c8dbc3 | met |
 | Smoke test on the synthesized netlist | passes (t_smoke, 28 s) | `make netlist-smoke` in the release run of 6c8dbc3 | met |
@@ -121,8 +121,9 @@ Each item is a missed target, a failing test or a part not built yet, with
 its reason.
 
 1. Timing at grade 8 is met at 6c8dbc3 with little margin
-   (`runs/16-release-link-reset.md`): 0.13 ns of slack on the core clock of
-   seed 1 and 0.19 ns on lane 3's link clock of the committed seed. The
+   (`runs/16-release-link-reset.md`): 0.002 ns of slack on lane 2's link
+   clock of seed 3 (the framer's `room_entry` into `fifo_commit`), 0.13 ns
+   on the core clock of seed 1 and 0.19 ns on lane 3 of the committed seed. The
    three core-clock paths all start at `core_reset`, whose flop sits near
    the PLL: an 8.45 to 9.60 ns net crosses the device to lane 3's record
    FIFO read side, which takes `core_reset` itself. One copy of the core

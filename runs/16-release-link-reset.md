@@ -82,23 +82,25 @@ DP16KD. Clocks in MHz:
 
 | Clock | Target | seed 2 (committed) | seed 1 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| core_clk | 75 | 78.27 | 75.71 |  | 85.38 |
-| lane_sclk[0] | 125 | 151.93 | 136.18 |  | 127.10 |
-| lane_sclk[1] | 125 | 130.45 | 136.72 |  | 144.91 |
-| lane_sclk[2] | 125 | 128.65 | 131.29 |  | 142.88 |
-| lane_sclk[3] | 125 | 128.11 | 158.03 |  | 152.79 |
-| rgmii_rxc | 125 | 194.67 | 130.23 |  | 178.67 |
-| tx_clk | 125 | 143.76 | 154.70 |  | 172.09 |
-| hold violations | 0 | 0 | 0 |  | 0 |
-| router2 iterations | | 1,393 | 1,313 |  | 1,395 |
-| wall time, min | | 71 | 64 |  | 68 |
-| result | | **met**, bitstream packed | **met**, bitstream packed | routing (2,350 iterations at 20:16) | **met**, bitstream packed |
+| core_clk | 75 | 78.27 | 75.71 | 85.76 | 85.38 |
+| lane_sclk[0] | 125 | 151.93 | 136.18 | 167.39 | 127.10 |
+| lane_sclk[1] | 125 | 130.45 | 136.72 | 144.22 | 144.91 |
+| lane_sclk[2] | 125 | 128.65 | 131.29 | 125.03 | 142.88 |
+| lane_sclk[3] | 125 | 128.11 | 158.03 | 132.42 | 152.79 |
+| rgmii_rxc | 125 | 194.67 | 130.23 | 164.42 | 178.67 |
+| tx_clk | 125 | 143.76 | 154.70 | 142.57 | 172.09 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| router2 iterations | | 1,393 | 1,313 | 2,772 | 1,395 |
+| wall time, min | | 71 | 64 | 113 | 68 |
+| result | | **met**, bitstream packed | **met**, bitstream packed | **met**, bitstream packed | **met**, bitstream packed |
 
-The committed seed and two of the three others meet every clock, setup and hold. The margins are
-small on some clocks: the core clock has 0.13 ns of slack on seed 1 (75.71 MHz), and lane 3 has
-0.19 ns on seed 2 (128.11 MHz).
+All four seeds meet every clock, setup and hold, and every bitstream packed (`seeds.md` of
+`make pnr-seeds`, whose table this is). The margins are small on some clocks. Lane 2 of seed 3
+meets with 0.002 ns to spare (125.03 MHz, its framer's `room_entry` into `fifo_commit`, 8.00 ns in
+nine steps). The core clock of seed 1 has 0.13 ns (75.71 MHz), and lane 3 of seed 2 has 0.19 ns
+(128.11 MHz).
 
-All three core paths start at `core_reset`, the core reset synchronizer's flop near the PLL.
+The core paths of seeds 1, 2 and 4 start at `core_reset`, the core reset synchronizer's flop near the PLL.
 From there an 8.45 to 9.60 ns net crosses the device to lane 3's record FIFO, whose read side
 takes `core_reset` itself (`doc/clocks.rst`, Resets):
 
@@ -108,15 +110,18 @@ takes `core_reset` itself (`doc/clocks.rst`, Resets):
     seed 1, 13.21 ns, the same start (40,13) -> 9.44 ns -> lanes[3] lane control entry_valid_high
     seed 4, 11.71 ns, the same start (67,6) -> 8.45 ns -> lanes[3].records.memory.0.1 CEB
 
-So the reset now bounds the core clock, as the link reset bounded the link clocks before
-54784e7. One copy of the core reset's last flop for each lane's record FIFO read side and clock
-monitor is the next change. It is not built. The links' longest paths are the aligner's reset
-from its own copy (6.58 to 7.87 ns, beside the pins). The receive clock's longest path is
+Seed 3's core path (85.76 MHz) runs through lane 0's run former, from merge stage 3's `write_a`
+to its `head_a` enable, 11.66 ns with 10.19 ns of routing.
+
+So on three seeds of four the core reset bounds the core clock, as the link reset bounded the
+link clocks before 54784e7. The next change is one copy of the core reset's last flop for each
+lane's record FIFO read side and clock monitor. It is not built. On seeds 1, 2 and 4, lane 0's
+longest path is the aligner's reset from its own copy (6.58 to 7.87 ns, beside the pins). The receive clock's longest path is
 7.68 ns, against 9.09 ns before 6c8dbc3.
 
-The crossing check on the routed result (`flow/cdc_check.py build/synth/card_top.json --pnr
-build/pnr/seed2/report.json`, run by hand on seed 2 while seed 3 routed; `make pnr-seeds` runs
-it after all four seeds) passes: Gray bus skew at most 0.89 ns (lane 0's record read pointer)
+The crossing check on the committed seed's routed result (`flow/cdc_check.py
+build/synth/card_top.json --pnr build/pnr/seed2/report.json`, which `make pnr-seeds` runs after
+the four seeds) passes: Gray bus skew at most 0.89 ns (lane 0's record read pointer)
 against bounds of 8 and 13.33 ns, latest arrival 1.60 ns.
 
 ## Other release checks at 6c8dbc3
@@ -132,11 +137,11 @@ against bounds of 8 and 13.33 ns, latest arrival 1.60 ns.
 | Four-state run | passes, planted X caught |
 | Netlist smoke test | passes (t_smoke on the netlist, 28 s) |
 | Unit tables (`16-unit-tables.md`, generated at 6c8dbc3) | 13 of 14 units, every one above its out-of-context target on each of three seeds; the whole lane timed out on seed 2 after 1,800 s |
-| Bitstream packed | seeds 1, 2 and 4 |
+| Bitstream packed | all four seeds |
 
 `make release` at 6c8dbc3 fails on f_minimum_2048 (known issue 5) and on the whole lane's
-out-of-context run (known issue 21). Every other check passes. The release started at 18:32 UTC.
-It had not ended when this was written, since seed 3 was still routing.
+out-of-context run (known issue 21). Every other check passes. The release started at 18:32 UTC
+and ended after 7,108 s (118.5 minutes), seed 3 being the last.
 
 The picture `16-release-link-reset.png` is the placement of seed 2 of 6c8dbc3, the committed
 seed.
