@@ -848,6 +848,24 @@ Changes to the architecture
      - The flag is cleared as the merge begins. The scoreboard passes on
        the short run (1,184 merges checked), and the merge tree's unit
        tests pass in both simulators.
+   * - Copies of far-reaching flops: the link reset's last flop (one for
+       the framer and record FIFO, one for the capture and aligner), the
+       clock monitor's ``present`` flop (one for lane control); and the
+       frame FIFO's write side without the clear in its pointer's adder
+     - The routed seeds of ``runs/15-release-seeds.md`` and of 54784e7:
+       the link reset crossed 22 columns into the aligner (three seeds of
+       seven missed a link clock), the monitor's flag crossed the device
+       into lane control, and ``rx_reset`` ran through eight LUTs into the
+       receive FIFO's pointer (rgmii_rxc at 109.99 and 121.30 MHz).
+     - 8 flops; no clock of behaviour changes, since each copy loads the
+       same stage as its original, and the FIFO's clear still overrides
+       every register it overrode.
+     - A simulation check in ``reset_sync`` and in ``clock_monitor`` stops
+       a run in which two copies differ, seen to stop on a copy forced
+       apart (``tb/unit/link``). ``make equiv-frame-fifo`` proves the FIFO
+       equal at its ports (33,210 cells). The top-level suite, make fullrun
+       and the crossing check pass at 6c8dbc3, and all four seeds of its
+       release run meet every clock (``runs/16-release-link-reset.md``).
 
 Proposals reviewed
 ------------------

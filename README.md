@@ -79,8 +79,7 @@ records, real pins, PLL and I/O cells) and runs end to end at the pins under
 the self-checking testbench. At 6c8dbc3 the card meets every clock at speed
 grade 8, setup and hold, on all four seeds, the committed seed 2 among them,
 in `make release` run from a clean clone (`runs/16-release-link-reset.md`).
-The release's other checks pass, except two that are listed
-below: equal partitions of 2,048 records do not run at full rate (known
+The release's other checks pass, except two that are listed below: equal partitions of 2,048 records do not run at full rate (known
 issue 5), and the whole lane out of context times out on one seed (known
 issue 21). Area is above the specification's estimate (known issue 3).
 Release 1.0 is the image of 6c8dbc3, seed 2. The figures come from the run
@@ -123,9 +122,9 @@ its reason.
 1. Timing at grade 8 is met at 6c8dbc3 with little margin
    (`runs/16-release-link-reset.md`): 0.002 ns of slack on lane 2's link
    clock of seed 3 (the framer's `room_entry` into `fifo_commit`), 0.13 ns
-   on the core clock of seed 1 and 0.19 ns on lane 3 of the committed seed. The
-   three core-clock paths all start at `core_reset`, whose flop sits near
-   the PLL: an 8.45 to 9.60 ns net crosses the device to lane 3's record
+   on the core clock of seed 1 and 0.19 ns on lane 3 of the committed seed.
+   The core-clock paths of seeds 1, 2 and 4 start at `core_reset`, whose
+   flop sits near the PLL: an 8.45 to 9.60 ns net crosses the device to lane 3's record
    FIFO read side, which takes `core_reset` itself. One copy of the core
    reset's last flop for each lane is the next change, as the link reset's
    copy (54784e7) was for the link clocks. It is not built. The grade 7
@@ -139,7 +138,7 @@ its reason.
    270 LUTs. On seed 2 of 54784e7 it missed the core clock (72.94 MHz, a
    7.09 ns net). Splitting the register into copies per group of banks
    would remove that risk. It is not built.
-3. Area. The card packs to 70,725 LUT positions at 158a6cf against the
+3. Area. The card packs to 70,722 LUT positions at 6c8dbc3 against the
    specification's estimate of about 54,000 and the customer's 44,800. The
    held heads of merge engines 2 and 1 (1fd6fb5, `doc/design_review.rst`)
    took the level-3 and level-2 queues' second copies off (72,054 to 69,925
@@ -154,8 +153,10 @@ its reason.
 4. Placement. Above about 87 % of the LUT positions nextpnr's static placer
    does not leave strict legalisation (`runs/14-pnr-legalisation.md`).
    `flow/pnr.sh` stops a seed that has stayed there for 40 minutes and marks
-   it stalled. At 84.6 % every seed of both release runs left it within
-   minutes, and router2 needed 1,165 to 4,568 iterations (62 to 192 minutes).
+   it stalled. At 84.6 % every seed of the release runs of 158a6cf to
+   6c8dbc3 left it within minutes, and router2 needed 695 to 4,568
+   iterations (52 to 192 minutes); at 6c8dbc3, 1,313 to 2,772 (64 to 113
+   minutes).
 5. Equal partitions of 2,048 records do not run at full rate (59.08 M
    records/s, 96.7 %). The specification derives 2,689 records as the
    smallest equal full-rate size and replaces the single minimum with a
@@ -181,7 +182,7 @@ its reason.
    about 16 s; it passes under Verilator, and CI runs Icarus on t_smoke only.
 10. The smoke test on the synthesized netlist takes about 24 minutes to
     build under Verilator (1,428 s at 158a6cf), so it runs in `make release`
-    and not in CI. It and coverage pass in the release run of 54784e7.
+    and not in CI. It and coverage pass in the release runs of 54784e7 and 6c8dbc3.
 11. The run former's share of the flush is 73 clocks against the 60 first
     budgeted, because the last run's 64 writes cannot start before its last
     record; the flush as a whole meets 150 (`doc/spec.rst`, Flush).
@@ -244,6 +245,6 @@ its reason.
     the same sources (6d045bb, 4aa9aca) and seed gave 111.45, 100.79 and
     74.86 MHz in three runs, and the static placer's solve does not converge
     on seed 2: it timed out after 1,800 s in the unit tables of the release
-    runs of 158a6cf, 5a5eff8 and 54784e7 (`runs/16-unit-tables.md`), so
+    runs of 158a6cf, 5a5eff8, 54784e7 and 6c8dbc3 (`runs/16-unit-tables.md`), so
     `make unit-tables` and with it `make release` fail. Whole-lane figures
     are therefore quoted per run, and the units are compared alone.
