@@ -51,7 +51,7 @@ TRELLIS_RAMW, 187 of 208 DP16KD. `make pnr-seeds` inside the release; clocks in 
 | hold violations | 0 | 0 | 0 |  | 0 |
 | router2 iterations | | 2,185 | 695 |  | 2,314 |
 | wall time, min | | 111 | 52 |  | 100 |
-| result | | missed | missed | routing (1,500 iterations at 19:30) | **met**, bitstream packed |
+| result | | missed | missed | stopped by hand at 2,486 iterations after 240 minutes, 365 wires still overused | **met**, bitstream packed |
 
 Every link clock met on every routed seed. Before this change, three of seven seeds missed a link
 clock through the aligner's reset. The aligner's reset path is now the longest path in lane 0 to
