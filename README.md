@@ -99,7 +99,7 @@ build-ID register. The current commit adds only documents and run records to
 | Top-level tests at the pins | 31 of 31: 27 under Verilator, and tb_models, tb_loopback, t_smoke and t_registers under Icarus | `make test-top` in the release run of 6c8dbc3 | met |
 | Unit tests | 11 of 11 unit folders | `make ci` in the release run of 6c8dbc3 | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states) | `make model` in the release run of 6c8dbc3 | met |
-| CI (the README's test command from a clean clone, empty HOME) | passes in 15.3 minutes (919 s) at 54784e7, apt and pip steps included, with the release run of the same commit on the machine; 5 of 5 planted faults caught | `.ci/run` on a clean clone of 54784e7 (`runs/16-release-link-reset.md`) | met |
+| CI (the README's test command from a clean clone, empty HOME) | passes in 14.4 minutes (861 s) at c563173 (6c8dbc3 plus documents) on an otherwise idle machine, and in 15.3 minutes at 54784e7 beside a release run, apt and pip steps included; 5 of 5 planted faults caught | `.ci/run` on clean clones (`runs/16-release-link-reset.md`) | met |
 | Planted faults caught, one in constraints | 5 of 5, three of them in the LPF | `ci/mutants.csv`, release run of 6c8dbc3 | met |
 | Fit on the LFE5U-85F | 70,722 of 83,640 LUT positions (84.6 %), 37,040 FF, 2,167 distributed RAM write ports, 187 of 208 EBR at 6c8dbc3; every seed left strict legalisation | `runs/16-release-link-reset.md` | met |
 | Every clock meets at grade 8 on the committed seed and one of three others | 6c8dbc3: all four seeds meet every clock, seed 2 (committed) among them | `runs/16-release-link-reset.md` | met |
@@ -196,8 +196,9 @@ its reason.
 13. The full-length runs drive `card_core` through a stand-in for the link
     capture and alignment. Only `f_clock_stop_pins` runs the real capture,
     for 20 partitions a lane, as long as the simulator allows.
-14. CI's wall time depends on the machine's load. It took 15.3 minutes at
-    54784e7 beside a release run (`runs/16-release-link-reset.md`), but
+14. CI's wall time depends on the machine's load. It took 14.4 minutes at
+    c563173 on an idle machine and 15.3 minutes at 54784e7 beside a release
+    run (`runs/16-release-link-reset.md`), but
     23.3 minutes at c4370ca and 3ec73bf and 28.4 minutes at 6d045bb beside
     place-and-route runs, over the 20 aimed at.
 15. The staged reports of lane control were built first and their cases

@@ -165,4 +165,6 @@ seed.
 the whole lane's out-of-context run (known issue 21).
 
 CI (`.ci/run` in another clean clone of 54784e7, `env -i HOME=<empty folder>`) passed in 919 s
-(15.3 minutes), apt and pip steps included, with the release run on the machine.
+(15.3 minutes), apt and pip steps included, with the release run on the machine. At c563173,
+which adds only documents and run records to 6c8dbc3, it passed in 861 s (14.4 minutes) in the
+same way, with no other run on the machine.
