@@ -4,7 +4,6 @@ BUILD      ?= build
 SEED       ?= 2
 SPEED      ?= 8
 PYTHON     ?= python3
-BUILD_ID   := 32'h$(shell git rev-parse --short=8 HEAD 2>/dev/null || echo 00000000)
 IODB       ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 
 RTL        := $(shell grep -v '^\#' rtl/files.f)
@@ -74,9 +73,9 @@ lint:
 
 synth: $(BUILD)/synth/card_top.json
 
-$(BUILD)/synth/card_top.json: $(RTL) rtl/files.f flow/synth.tcl
+$(BUILD)/synth/card_top.json: $(RTL) rtl/files.f flow/synth.tcl flow/build_id.sh constr/card.lpf flow/floorplan.py flow/pnr.sh
 	mkdir -p $(BUILD)/synth
-	TOP=card_top OUT=$(BUILD)/synth BUILD_ID="$(BUILD_ID)" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	id=$$(flow/build_id.sh) && TOP=card_top OUT=$(BUILD)/synth BUILD_ID="32'h$$id" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
 cdc: $(BUILD)/synth/card_top.json
 	$(PYTHON) flow/cdc_check.py $<

@@ -87,12 +87,14 @@ from that copy, so the long route from the reset flop to a lane ends in
 one flop, and a lane enters and leaves reset one core clock after the
 host. Every signal between the host and a lane is a level or comes from a
 flop that is low in reset, so neither side acts on the other in that
-clock. The record FIFO's read side and the clock monitor take
-``core_reset`` itself. An earlier attempt at these copies was withdrawn
-after all four seeds of its run stalled in strict legalisation
-(``runs/10-pnr-staged.md``), a stall since traced to the legaliser's
-handling of carry chains and distributed RAMs in regions
-(``runs/11-pnr-slots.md``).
+clock. The core reset's synchronizer repeats its last flop five times
+(``reset_sync`` with ``COPIES`` of 5), one copy for the host and one for each
+lane, and all five are released on the same edge. A lane's copy resets its
+record FIFO's read side, its clock monitor and its link reset synchronizer,
+and the lane registers it once more. With one flop for all of them, an 8.45
+to 9.60 ns net crossed the device from the flop near the PLL to lane 3's
+record FIFO and started the core clock's longest path on three of the four
+seeds of 6c8dbc3 (``runs/16-release-link-reset.md``).
 
 The link reset's synchronizer repeats its last flop (``reset_sync`` with
 ``COPIES`` of 2): both copies load the same second stage, so they are set

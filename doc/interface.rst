@@ -310,7 +310,7 @@ Global registers:
 Address         Register              Bits     Access  Reset         Effect
 ==============  ====================  =======  ======  ============  ===================================
 0x0000          ID                    31:0     RO      0xDA660001    card identifier
-0x0001          BUILD                 31:0     RO      build value   build identifier from the flow
+0x0001          BUILD                 31:0     RO      build value   digest of the image's sources
 0x0002          SCRATCH               31:0     RW      0             no effect
 0x0003          STATUS                0        RO                    PLL locked
 0x0003          STATUS                7:4      RO                    link clock present, one bit a lane
@@ -340,6 +340,12 @@ Address         Register              Bits     Access  Reset         Effect
 0x0080-0x00BF   FLASH_DATA[0..63]     31:0     RW                    256-byte page buffer, byte 0 of
                                                                      each word in 31:24
 ==============  ====================  =======  ======  ============  ===================================
+
+BUILD holds the first 32 bits of a SHA-256 digest over the files that make
+the image: ``rtl/files.f``, the RTL files that it lists, ``flow/synth.tcl``,
+``constr/card.lpf``, ``flow/floorplan.py`` and ``flow/pnr.sh``
+(``flow/build_id.sh``). Two checkouts whose image sources are equal give the
+same value and the same netlist, however their documents differ.
 
 Lane registers, at 0x0100 + 0x40 x lane:
 

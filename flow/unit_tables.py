@@ -435,11 +435,12 @@ def main():
     start = time.time()
     try:
         head = git("rev-parse", "--short", "HEAD")
-        build_id = "32'h" + git("rev-parse", "--short=8", "HEAD")
+        build_id = "32'h" + subprocess.run([os.path.join(ROOT, "flow/build_id.sh")], check=True,
+                                           capture_output=True, text=True).stdout.strip()
         changed = [line[3:] for line in git("status", "--porcelain", "--", *SOURCES).splitlines()]
         options.source = os.path.join(options.build, "source")
         digest = snapshot(options.source)
-    except (Failure, OSError) as error:
+    except (Failure, OSError, subprocess.CalledProcessError) as error:
         print(f"unit_tables: {error}", file=sys.stderr)
         return 1
 

@@ -33,7 +33,7 @@ module merge_engine #(
     input  wire [GB-1:0]   next_group,
 
     output wire [4*AW-1:0] rd_addr_next,
-    output reg  [4*AW-1:0] rd_addr,
+    output wire [4*AW-1:0] rd_addr,
     input  wire [4*W-1:0]  rd_data,
 
     output wire            wr_valid,
@@ -242,8 +242,40 @@ module merge_engine #(
 
     wire [NB-1:0] node_next = req_pick ? req_node1 : req_node0;
 
+    // Each bank's read address is a kept register of its own. The node bits
+    // are equal in all four, and merged into one flop they drove every
+    // distributed-RAM bank of the queue below from one place.
+    genvar bank;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : read_address
+            if (LEAF == 0 && (ORDERED == 0 || bank[0] == 1'b0)) begin : kept
+                (* keep *)
+                reg [AW-1:0] address;
+
+                always @(posedge clk)
+                    address <= rd_addr_next[bank * AW +: AW];
+
+                assign rd_addr[bank * AW +: AW] = address;
+
+`ifndef SYNTHESIS
+                // a copy's node must never leave the read stage's node
+                always @(posedge clk)
+                    if (address[AW-1:RW] !== r_node)
+                        $fatal(1, "merge_engine: read address copy %0d holds node %0d, not %0d",
+                               bank, address[AW-1:RW], r_node);
+`endif
+            end else begin : plain
+                reg [AW-1:0] address;
+
+                always @(posedge clk)
+                    address <= rd_addr_next[bank * AW +: AW];
+
+                assign rd_addr[bank * AW +: AW] = address;
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        rd_addr <= rd_addr_next;
         r_valid <= req_valid && !clear;
         r_node <= node_next;
         r_dual <= req_dual;

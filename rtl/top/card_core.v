@@ -4,6 +4,7 @@
 module card_core (
     input  wire         core_clk,
     input  wire         core_reset,
+    input  wire [3:0]   core_reset_lane,
     input  wire         pll_locked,
 
     input  wire [3:0]   lane_sclk,
@@ -66,6 +67,9 @@ module card_core (
         for (index = 0; index < 4; index = index + 1) begin : lanes
             wire sclk = lane_sclk[index];
 
+            // the lane's copy of the core reset, released with core_reset
+            wire core_reset_copy = core_reset_lane[index];
+
             // link clock presence, and the link domain held in reset without
             // it; lane control takes its own copy of the flag
             wire present;
@@ -74,7 +78,7 @@ module card_core (
             clock_monitor monitor (
                 .link_clk(sclk),
                 .core_clk(core_clk),
-                .core_reset(core_reset),
+                .core_reset(core_reset_copy),
                 .present(present),
                 .present_lane(present_lane),
                 /* verilator lint_off PINCONNECTEMPTY */
@@ -89,7 +93,7 @@ module card_core (
 
             reset_sync #(.COPIES(2)) link_reset_sync (
                 .clk(sclk),
-                .reset_in(core_reset | ~present),
+                .reset_in(core_reset_copy | ~present),
                 .reset_out({lane_reset[index], link_reset})
             );
 
@@ -124,7 +128,7 @@ module card_core (
                 .wr_rollback(fifo_rollback),
                 .wr_free(fifo_free),
                 .rd_clk(core_clk),
-                .rd_reset(core_reset),
+                .rd_reset(core_reset_copy),
                 .rd_valid(fifo_valid),
                 .rd_ready(fifo_ready),
                 .rd_data(fifo_data)
@@ -135,7 +139,7 @@ module card_core (
 
             lane #(.LANE(index)) lane (
                 .clk(core_clk),
-                .rst(core_reset),
+                .rst(core_reset_copy),
                 .fifo_valid(fifo_valid),
                 .fifo_ready(fifo_ready),
                 .fifo_data(fifo_data),

@@ -87,11 +87,18 @@ module card_top (
     // resets of the PLL and RGMII domains
     wire board_reset = ~reset_n;
     wire core_reset;
+    wire [3:0] core_reset_lane;
     wire tx_reset;
     wire rx_reset;
     wire rx_clk;
 
-    reset_sync core_reset_sync (.clk(core_clk), .reset_in(board_reset | ~pll_locked), .reset_out(core_reset));
+    // one copy of the core reset's last stage for the host and one for each lane
+    reset_sync #(.COPIES(5)) core_reset_sync (
+        .clk(core_clk),
+        .reset_in(board_reset | ~pll_locked),
+        .reset_out({core_reset_lane, core_reset})
+    );
+
     reset_sync tx_reset_sync (.clk(tx_clk), .reset_in(board_reset | ~pll_locked), .reset_out(tx_reset));
     reset_sync rx_reset_sync (.clk(rx_clk), .reset_in(board_reset), .reset_out(rx_reset));
 
@@ -167,6 +174,7 @@ module card_top (
     card_core core (
         .core_clk(core_clk),
         .core_reset(core_reset),
+        .core_reset_lane(core_reset_lane),
         .pll_locked(pll_locked),
         .lane_sclk(lane_sclk),
         .lane_reset(lane_reset),

@@ -89,7 +89,7 @@ module tb_full;
     wire  [7:0]   led;
 
     card_core dut (
-        .core_clk(core_clk), .core_reset(core_reset), .pll_locked(1'b1),
+        .core_clk(core_clk), .core_reset(core_reset), .core_reset_lane({4{core_reset}}), .pll_locked(1'b1),
         .lane_sclk(lane_sclk), .lane_reset(lane_reset), .lane_word(lane_word),
         .lane_aligned(lane_aligned), .lane_train_request(lane_train_request), .lane_status(lane_status),
         .rx_clk(rx_clk), .rx_reset(rx_reset), .rx_data(rx_data), .rx_dv(rx_dv), .rx_er(rx_er),

@@ -327,10 +327,12 @@ module tb_top;
         // core domain
         $display("%t tb: core reset", $realtime);
         force dut.core_reset = 1'b1;
+        force dut.core_reset_lane = 4'hf;
         excuse_in_flight();
         wait_us(2.0);
         @(posedge dut.core_clk);
         release dut.core_reset;
+        release dut.core_reset_lane;
         read_id_now("core");
         host.configure(4'hF);
         host.read_register(16'h0002, value);
@@ -420,10 +422,12 @@ module tb_top;
 
         $display("%t tb: lane %0d active, core reset before its hello", $realtime, target);
         force dut.core_reset = 1'b1;
+        force dut.core_reset_lane = 4'hf;
         excuse_in_flight();
         wait_us(2.0);
         @(posedge dut.core_clk);
         release dut.core_reset;
+        release dut.core_reset_lane;
         reset_end = $realtime;
         read_id_now("core");
         host.configure(4'hF);
@@ -1278,6 +1282,7 @@ module tb_top;
         errors_before = host.errors;
         frames_before = host.frames_received;
         force dut.core_reset = 1'b1;
+        force dut.core_reset_lane = 4'hf;
         excuse_in_flight();
 
         // the frame ends at once and the host sees it as bad
@@ -1302,6 +1307,7 @@ module tb_top;
         wait_us(1.5);
         @(posedge dut.core_clk);
         release dut.core_reset;
+        release dut.core_reset_lane;
         wait_us(20.0);
         if (host.frames_received != frames_before)
             fail($sformatf("%0d frames left the card during or right after the core reset",
