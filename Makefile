@@ -14,7 +14,7 @@ MODELS     := $(wildcard tb/models/*.v)
 all: ci
 
 # CI: lint, model tests, unit and top-level tests, synthesis and pack
-ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo equiv-run-former hold-probe test-model test-units test-top-ci cdc pack mutants
+ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo equiv-run-former equiv-link-framer hold-probe test-model test-units test-top-ci cdc pack mutants
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -62,11 +62,19 @@ equiv-status-tx:
 equiv-run-former:
 	formal/run_former_equiv.sh $(BUILD)/formal/run_former_equiv
 
-# frame FIFO against its form before the per-bit Gray decode; asynchronous
-# presets are taken as synchronous on both sides (async2sync)
+# frame FIFO and both MACs against their forms before the reader's compares
+# and the MAC's flags were worked out a clock ahead; asynchronous presets are
+# taken as synchronous on both sides (async2sync)
 .PHONY: equiv-frame-fifo
 equiv-frame-fifo:
-	formal/module_equiv.sh frame_fifo rtl/host/frame_fifo.v 1 $(BUILD)/formal/frame_fifo_equiv
+	formal/module_equiv.sh frame_fifo rtl/host/frame_fifo.v 3 $(BUILD)/formal/frame_fifo_equiv
+	formal/module_equiv.sh mac_tx rtl/host/mac_tx.v 1 $(BUILD)/formal/mac_tx_equiv
+	formal/module_equiv.sh mac_rx rtl/host/mac_rx.v 2 $(BUILD)/formal/mac_rx_equiv
+
+# link framer against its form before the event and CRC-state flags
+.PHONY: equiv-link-framer
+equiv-link-framer:
+	SUBMODULES=rtl/link/crc32_word.v formal/module_equiv.sh link_framer rtl/link/link_framer.v 2 $(BUILD)/formal/link_framer_equiv
 
 lint:
 	verilator --lint-only -Wall --timing -Irtl/merge --top-module card_top flow/lint.vlt $(filter-out tb/models/spi_flash.v,$(MODELS)) $(RTL)

@@ -205,8 +205,13 @@ Memory read released by a pointer
   clocks after the write, so the read data is stable when it is sampled.
   The record and frame FIFO data sit in DP16KD blocks whose read register
   is in the read clock. The frame FIFO's ring of frame ends is small and
-  is read combinationally, so its destination is the ``frame_end``
-  register.
+  is read combinationally, so its destinations are the ``frame_end``
+  register and the ``first_end`` flag. ``first_end`` compares the ring's
+  next frame end with the read pointer on every clock, and its value is
+  used only in the clock after a frame starts, when the entry it sampled
+  has crossed. In other clocks it may sample an entry being written and is
+  ignored. The transmit FIFO's storage is a DP16KD with its output register
+  on (``ebr.memory_block``), read in ``tx_clk``.
 
 Level synchronizer
   A single bit that changes seldom (``aligned``, ``train_request``, PLL
@@ -252,7 +257,9 @@ frame write count       gray        frame_fifo       ``wr_frames_gray*``        
 frame read pointer      gray        frame_fifo       ``rd_pointer_gray*``                 ``rd_pointer_gray_meta*``                 core_clk, tx_clk  rx_clk, core_clk
 frame read count        gray        frame_fifo       ``rd_frames_gray*``                  ``rd_frames_gray_meta*``                  core_clk, tx_clk  rx_clk, core_clk
 frame storage           memory      frame_fifo       ``memory``                           ``memory``                                rx_clk, core_clk  core_clk, tx_clk
+                                                     ``ebr.memory_block``                 ``ebr.memory_block``                      core_clk          tx_clk
 frame end ring          memory      frame_fifo       ``frame_ends*``                      ``frame_end*``                            rx_clk, core_clk  core_clk, tx_clk
+                                                     ``frame_ends*``                      ``first_end``                             rx_clk, core_clk  core_clk, tx_clk
 frame FIFO holds        reset       frame_fifo       ``rd_reset_copy``                    ``wr_hold*``                              core_clk, tx_clk  rx_clk, core_clk
                                                      ``wr_reset_copy``                    ``rd_hold*``                              rx_clk, core_clk  core_clk, tx_clk
 link aligned            level       card_core        ``lane_aligned*``                    ``lanes*.aligned_sync.meta*``             link_sclk[l]      core_clk

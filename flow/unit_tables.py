@@ -20,7 +20,7 @@ LINK = 167.0
 
 class Unit:
     def __init__(self, name, title, top, clocks, budget=None, spec_ebr=None,
-                 files=(), cut=(), lpf=None, whole_card=False):
+                 files=(), cut=(), lpf=None, whole_card=False, placer="static"):
         self.name = name
         self.title = title
         self.top = top
@@ -31,6 +31,7 @@ class Unit:
         self.cut = list(cut)
         self.lpf = lpf
         self.whole_card = whole_card
+        self.placer = placer
         self.area = None
         self.timing = {}
         self.errors = []
@@ -52,7 +53,11 @@ def card_units():
         Unit("lane_ctrl", "Lane control", "lane_ctrl", {"clk": CORE}),
         Unit("result_framer", "Result framer", "result_framer", {"clk": CORE}, spec_ebr=4),
         Unit("status_tx", "Status word", "status_tx", {"clk": CORE}),
-        Unit("lane", "Whole lane", "lane", {"clk": CORE}, budget=(8400, 35), spec_ebr=44),
+        # The static placer's solve leaves 8 of the lane's 44 block RAMs
+        # overlapping (18.2 %) on some seeds and never ends, so the lane is
+        # placed with the analytic placer.
+        Unit("lane", "Whole lane", "lane", {"clk": CORE}, budget=(8400, 35), spec_ebr=44,
+             placer="heap"),
         Unit("gatherer", "Gatherer", "gatherer", {"clk": CORE}),
         Unit("host", "MAC, UDP and register bus (host_top less gatherer and flash)", "host_top",
              {"core_clk": CORE, "rx_clk": LINK, "tx_clk": LINK}, budget=(2600, 3),
@@ -251,7 +256,7 @@ def place_and_route(unit, folder, seed, speed, timeout):
             handle.write(f"ctx.addClock({net!r}, {target})\n")
     log = f"{folder}/pnr{seed}.log"
     command = device(speed) + ["--out-of-context", "--json", f"{folder}/{unit.top}.json",
-                               "--pre-pack", clocks, "--placer", "static", "--router", "router1",
+                               "--pre-pack", clocks, "--placer", unit.placer, "--router", "router1",
                                "--seed", str(seed), "--log", log,
                                "--report", f"{folder}/report{seed}.json"]
     status = run(command, f"{folder}/pnr{seed}", timeout, folder)

@@ -1,4 +1,4 @@
-// frame_fifo as it was before the per-bit Gray decode, kept as the reference for formal/module_equiv.sh
+// frame_fifo as it was before the reader's compares were worked out a clock ahead, kept as the reference for formal/module_equiv.sh
 // Asynchronous frame FIFO
 `default_nettype none
 
@@ -37,21 +37,22 @@ module frame_fifo #(
     localparam PW = DEPTH_LOG2 + 1;
     localparam FW = FRAMES_LOG2 + 1;
 
+    // Each binary bit is the XOR of the Gray bits at and above it, taken
+    // straight from the Gray bits rather than from the binary bit above, so
+    // that no bit waits for the one above it (two LUT levels, not a chain).
     function [PW-1:0] pointer_from_gray(input [PW-1:0] gray);
         integer i;
         begin
-            pointer_from_gray[PW-1] = gray[PW-1];
-            for (i = PW - 2; i >= 0; i = i - 1)
-                pointer_from_gray[i] = pointer_from_gray[i + 1] ^ gray[i];
+            for (i = 0; i < PW; i = i + 1)
+                pointer_from_gray[i] = ^(gray >> i);
         end
     endfunction
 
     function [FW-1:0] count_from_gray(input [FW-1:0] gray);
         integer i;
         begin
-            count_from_gray[FW-1] = gray[FW-1];
-            for (i = FW - 2; i >= 0; i = i - 1)
-                count_from_gray[i] = count_from_gray[i + 1] ^ gray[i];
+            for (i = 0; i < FW; i = i + 1)
+                count_from_gray[i] = ^(gray >> i);
         end
     endfunction
 
@@ -113,9 +114,15 @@ module frame_fifo #(
 
     assign wr_ready = !wr_clear && (discard || (data_space && ring_space));
 
-    wire          write = wr_valid && wr_ready && !discard;
-    wire [PW-1:0] wr_next = wr_pointer + {{(PW-1){1'b0}}, write};
-    wire          commit = wr_commit && ring_space && !wr_clear && !discard && (frame_open || write);
+    // The register updates below are overridden by the clear, so they take
+    // the write and commit terms without it (the _open forms), which keeps
+    // the other side's reset off the pointer's adder. The memories take the
+    // full terms.
+    wire          write_open = wr_valid && !discard && data_space && ring_space;
+    wire          write = write_open && !wr_clear;
+    wire [PW-1:0] wr_next_open = wr_pointer + {{(PW-1){1'b0}}, write_open};
+    wire          commit_open = wr_commit && ring_space && !discard && (frame_open || write_open);
+    wire          commit = commit_open && !wr_clear;
 
     always @(posedge wr_clk)
         if (write)
@@ -123,7 +130,7 @@ module frame_fifo #(
 
     always @(posedge wr_clk)
         if (commit)
-            frame_ends[wr_frames[FRAMES_LOG2-1:0]] <= wr_next;
+            frame_ends[wr_frames[FRAMES_LOG2-1:0]] <= wr_next_open;
 
     always @(posedge wr_clk) begin
         rd_pointer_seen <= pointer_from_gray(rd_pointer_gray_seen);
@@ -155,17 +162,17 @@ module frame_fifo #(
                 discard <= 1'b0;
 
             // A commit that finds the ring full drops the frame instead.
-            if (commit) begin
-                wr_pointer <= wr_next;
-                wr_frame_start <= wr_next;
+            if (commit_open) begin
+                wr_pointer <= wr_next_open;
+                wr_frame_start <= wr_next_open;
                 wr_frames <= wr_frames + 1'b1;
                 frame_open <= 1'b0;
             end else if (wr_drop || wr_commit) begin
                 wr_pointer <= wr_frame_start;
                 frame_open <= 1'b0;
             end else begin
-                wr_pointer <= wr_next;
-                if (write)
+                wr_pointer <= wr_next_open;
+                if (write_open)
                     frame_open <= 1'b1;
             end
             wr_frames_gray <= wr_frames ^ (wr_frames >> 1);

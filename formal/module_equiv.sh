@@ -1,5 +1,6 @@
 #!/bin/sh
 # One module proved equal to formal/MODULE_previous.v at its ports: formal/module_equiv.sh MODULE SOURCE SEQ [OUTDIR] [GATE]
+# SUBMODULES names the files of modules that both forms instantiate; they are flattened in.
 set -eu
 module=$1
 source=$2
@@ -14,13 +15,23 @@ test -f "formal/${module}_previous.v" || { echo "$module equivalence: FAIL, no f
 # loaded on every clock from matched signals, so that a window of SEQ steps
 # pins them down. The induction shows that the two forms cannot part once
 # they agree for SEQ clocks, not that they agree out of reset.
+read_submodules=""
+flatten=""
+for file in ${SUBMODULES:-}; do
+    test -f "$file" || { echo "$module equivalence: FAIL, no $file"; exit 1; }
+    read_submodules="$read_submodules read_verilog -DSYNTHESIS $file;"
+    flatten=flatten
+done
+
 start=$(date +%s)
 yosys -q -l "$out/equiv.log" -p "
+    $read_submodules
     read_verilog -DSYNTHESIS formal/${module}_previous.v
     rename $module gold
     read_verilog -DSYNTHESIS $gate
     rename $module gate
     proc
+    $flatten
     memory
     async2sync
     opt_clean

@@ -124,7 +124,7 @@ module host_top (
             fifo_spare <= {tx_last, tx_word};
     end
 
-    frame_fifo #(.WIDTH(16), .DEPTH_LOG2(10), .FRAMES_LOG2(4)) transmit_fifo (
+    frame_fifo #(.WIDTH(16), .DEPTH_LOG2(10), .FRAMES_LOG2(4), .OUTPUT_REGISTER(1)) transmit_fifo (
         .wr_clk(core_clk),
         .wr_reset(core_reset),
         .wr_valid(fifo_in_valid),

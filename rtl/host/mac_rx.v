@@ -42,9 +42,17 @@ module mac_rx (
     reg [31:0] delay;
     reg [10:0] count;
     reg        bad;
+    reg        past_header;
+    reg        too_long;
+    reg        length_ok;
 
     wire overflow = fifo_valid && !fifo_ready;
-    wire length_ok = count >= 11'd64 && count <= 11'd1518;
+
+    // The length compares are kept as flags for the count that the next
+    // clock will hold, so no count compare sits in front of the drop and
+    // push decisions. Each flag is loaded on every clock from the count and
+    // never from itself.
+    wire counting = rx_dv && count != 11'h7FF;
 
     always @(posedge clk) begin
         fifo_valid <= 1'b0;
@@ -57,8 +65,25 @@ module mac_rx (
             delay <= 32'd0;
             count <= 11'd0;
             bad <= 1'b0;
+            past_header <= 1'b0;
+            too_long <= 1'b0;
+            length_ok <= 1'b0;
             fifo_data <= 8'd0;
         end else begin
+            if (state != S_DATA) begin
+                past_header <= 1'b0;
+                too_long <= 1'b0;
+                length_ok <= 1'b0;
+            end else if (counting) begin
+                past_header <= count >= 11'd3;
+                too_long <= count >= 11'd1518;
+                length_ok <= count >= 11'd63 && count <= 11'd1517;
+            end else begin
+                past_header <= count >= 11'd4;
+                too_long <= count > 11'd1518;
+                length_ok <= count >= 11'd64 && count <= 11'd1518;
+            end
+
             case (state)
                 S_IDLE, S_PREAMBLE:
                     if (!rx_dv)
@@ -80,9 +105,9 @@ module mac_rx (
                             count <= count + 1'b1;
 
                         // stop writing once the frame is lost anyway
-                        if (rx_er || overflow || count > 11'd1518)
+                        if (rx_er || overflow || too_long)
                             bad <= 1'b1;
-                        else if (count >= 11'd4 && !bad) begin
+                        else if (past_header && !bad) begin
                             fifo_valid <= 1'b1;
                             fifo_data <= delay[31:24];
                         end

@@ -45,12 +45,19 @@ module mac_tx (
     reg [15:0] word;
     reg        word_last;
 
+    reg        take_word;
+
     // The block RAM's clock-to-out leaves no room for the CRC behind it, so
     // the word is taken into a register one word ahead and each byte enters
     // the CRC one clock after it goes out.
     wire [31:0] crc_now = crc_pending ? crc_byte(crc, tx_data) : crc;
-    wire        take_word = (state == S_PREAMBLE && step == 4'd7) ||
-                            (state == S_DATA && low_byte && !word_last);
+
+    // The FIFO's ready comes from a flop, loaded a clock early. A word is
+    // taken in the clock that sends the SFD and in each clock that sends a
+    // low byte with a word still to come, so the clock before is step 6 of
+    // the preamble or the high byte of a word that is not the last.
+    wire        take_next = (state == S_PREAMBLE && step == 4'd6) ||
+                            (state == S_DATA && !low_byte && !word_last);
 
     assign fifo_ready = take_word;
 
@@ -67,7 +74,9 @@ module mac_tx (
             tx_data <= 8'd0;
             tx_en <= 1'b0;
             tx_er <= 1'b0;
+            take_word <= 1'b0;
         end else begin
+            take_word <= take_next;
             crc <= crc_now;
             crc_pending <= 1'b0;
             tx_er <= take_word && !fifo_valid;

@@ -47,6 +47,7 @@ module link_framer (
     reg  [2:0]  state_next;
     reg         at_header;
     reg         at_record;
+    reg         at_crc;
 
     reg         aligned_last;
     reg         block_seen;
@@ -56,6 +57,8 @@ module link_framer (
     reg         words_one;
     reg         words_zero;
     reg  [4:1]  pending;
+    reg  [4:1]  pending_next;
+    reg         pending_any;
 
     // Word decode, one clock ahead of the parser
     reg  [31:0] word_in;
@@ -144,7 +147,7 @@ module link_framer (
     // the figure can be one entry low but never high.
     reg  room_entry;
     reg  room_space;
-    wire room_block = room_space && (pending == 4'd0);
+    wire room_block = room_space && !pending_any;
 
     always @(posedge sclk) begin
         room_entry <= (fifo_free >= 10'd2 + {9'd0, fifo_write});
@@ -189,6 +192,7 @@ module link_framer (
     // No block entry can be due in that clock, so the two never collide.
     reg [3:0] event_code;
     reg [3:0] event_held;
+    reg       held_any;
 
     always @(*) begin
         event_code = 4'd0;
@@ -223,20 +227,12 @@ module link_framer (
             pending_code = EVENT_FULL;
     end
 
-    // Events go in between blocks only, each committed on its own
-    reg       event_write;
-    reg [3:0] event_value;
-
-    always @(*) begin
-        event_write = 1'b0;
-        event_value = event_held;
-        if (event_held != 4'd0) begin
-            event_write = room_entry;
-        end else if (pending != 4'd0 && room_entry && !block_open) begin
-            event_write = 1'b1;
-            event_value = pending_code;
-        end
-    end
+    // Events go in between blocks only, each committed on its own. The
+    // flags held_any and pending_any stand for event_held and pending being
+    // nonzero, registered beside them, so the write decision is one gate
+    // after room_entry on the link clock's longest path.
+    wire       event_write = room_entry && (held_any || (pending_any && !block_open));
+    wire [3:0] event_entry = held_any ? event_held : pending_code;
 
     // FIFO entry. The key is zero outside a record, and headers and events
     // are only written outside one, so the upper half needs no multiplexer.
@@ -249,7 +245,7 @@ module link_framer (
         fifo_data[71:68] <= event_write ? KIND_EVENT : at_header ? KIND_HEADER : KIND_RECORD;
         fifo_data[67:32] <= {4'd0, key};
         if (event_write)
-            fifo_data[31:0] <= {28'd0, event_value};
+            fifo_data[31:0] <= {28'd0, event_entry};
         else
             fifo_data[31:0] <= word_in;
     end
@@ -264,6 +260,7 @@ module link_framer (
         state         <= reset ? F_OFF : state_next;
         at_header     <= !reset && (state_next == F_HEADER);
         at_record     <= !reset && (state_next == F_RECORD);
+        at_crc        <= !reset && (state_next == F_CRC);
 
         if (reset) begin
             aligned_last <= 1'b0;
@@ -295,16 +292,16 @@ module link_framer (
                     fifo_write <= 1'b1;
             end
 
-            F_CRC: begin
+            default: ;
+            endcase
+
+            if (at_crc) begin
                 block_open <= 1'b0;
                 if (crc_good)
                     fifo_commit <= 1'b1;
                 else
                     fifo_rollback <= 1'b1;
             end
-
-            default: ;
-            endcase
         end
 
         if (!reset && event_write) begin
@@ -313,16 +310,31 @@ module link_framer (
         end
     end
 
-    always @(posedge sclk) begin
-        event_held <= reset ? 4'd0 : event_code;
-
+    always @(*) begin
+        pending_next = pending;
         if (reset)
-            pending <= 4'd0;
-        else if (event_held != 4'd0 && !room_entry)
-            pending[event_held] <= 1'b1;
-        else if (event_held == 4'd0 && event_write)
-            pending[pending_code] <= 1'b0;
+            pending_next = 4'd0;
+        else if (held_any && !room_entry)
+            pending_next[event_held] = 1'b1;
+        else if (!held_any && event_write)
+            pending_next[pending_code] = 1'b0;
     end
+
+    always @(posedge sclk) begin
+        event_held  <= reset ? 4'd0 : event_code;
+        held_any    <= !reset && (event_code != 4'd0);
+        pending     <= pending_next;
+        pending_any <= (pending_next != 4'd0);
+    end
+
+`ifndef SYNTHESIS
+    // the flags must never leave the registers that they stand for
+    always @(posedge sclk)
+        if (held_any !== (event_held != 4'd0) || pending_any !== (pending != 4'd0)
+                || at_crc !== (state == F_CRC))
+            $fatal(1, "link_framer: a flag left its register (held %b %h, pending %b %h, crc %b %0d)",
+                   held_any, event_held, pending_any, pending, at_crc, state);
+`endif
 
 endmodule
 

@@ -1,4 +1,4 @@
-// Behavioural DP16KD for netlist simulation: every port width, NOREG outputs only, no GSR or cascading
+// Behavioural DP16KD for netlist simulation: every port width, NOREG and OUTREG outputs, no GSR or cascading
 `default_nettype none
 `timescale 1ns / 1ps
 // verilator lint_off DECLFILENAME
@@ -110,9 +110,7 @@ module DP16KD #(
 );
 
     // verilator lint_off UNUSEDSIGNAL
-    // OCEA and OCEB only act on the output registers, which are not modelled,
-    // and each helper below looks at part of its argument
-    wire unused = OCEA & OCEB;
+    // each helper below looks at part of its argument
 
     localparam [20479:0] INITIAL = {
         INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
@@ -135,8 +133,8 @@ module DP16KD #(
     initial begin
         for (i = 0; i < 2048; i = i + 1)
             memory[i] = INITIAL[(i / 2) * 20 + (i % 2) * 9 +: 9];
-        if (!legal_width(DATA_WIDTH_A) || !legal_width(DATA_WIDTH_B) || REGMODE_A != "NOREG" ||
-            REGMODE_B != "NOREG") begin
+        if (!legal_width(DATA_WIDTH_A) || !legal_width(DATA_WIDTH_B) ||
+            (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG")) begin
             $display("DP16KD model: widths %0d/%0d with %0s/%0s are not modelled", DATA_WIDTH_A, DATA_WIDTH_B,
                      REGMODE_A, REGMODE_B);
             $finish;
@@ -294,9 +292,34 @@ module DP16KD #(
             end
         end
 
+    // Output registers (OUTREG) load the array latch under OCE, and RST
+    // clears them (with OCE in SYNC mode, at once in ASYNC mode).
+    reg [35:0] register_a;
+    reg [35:0] register_b;
+
+    initial begin
+        register_a = 36'd0;
+        register_b = 36'd0;
+    end
+
+    always @(posedge clock_a or posedge async_reset_a)
+        if (async_reset_a)
+            register_a <= 36'd0;
+        else if (OCEA)
+            register_a <= RSTA ? 36'd0 : read_a;
+
+    always @(posedge clock_b or posedge async_reset_b)
+        if (async_reset_b)
+            register_b <= 36'd0;
+        else if (OCEB)
+            register_b <= RSTB ? 36'd0 : read_b;
+
+    wire [35:0] out_a = REGMODE_A == "OUTREG" ? register_a : read_a;
+    wire [35:0] out_b = REGMODE_B == "OUTREG" ? register_b : read_b;
+
     // A 36-bit read port drives both sets of output pins.
-    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? read_b[17:0] : read_a[17:0];
-    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = DATA_WIDTH_B == 36 ? read_b[35:18] : read_b[17:0];
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? out_b[17:0] : out_a[17:0];
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = DATA_WIDTH_B == 36 ? out_b[35:18] : out_b[17:0];
 
 endmodule
 

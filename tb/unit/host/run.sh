@@ -1,5 +1,5 @@
 #!/bin/sh
-# Host-side unit tests under Icarus: run.sh BUILD_DIR [TEST...], with HOST_RTL to test sources from another folder
+# Host-side unit tests under Icarus: run.sh BUILD_DIR [TEST...], with HOST_RTL and HOST_MODELS to test sources and primitive models from other folders
 set -u
 out=${1:-build/host/units}
 shift 2>/dev/null || true
@@ -8,17 +8,20 @@ mkdir -p "$out"
 host=${HOST_RTL:-rtl/host}
 rtl="$host/host_top.v $host/mac_rx.v $host/mac_tx.v $host/frame_fifo.v $host/host_if.v
      $host/gatherer.v $host/reg_bank.v $host/flash_ctrl.v"
-models="tb/models/ecp5_iddrx1f.v tb/models/ecp5_oddrx1f.v"
+primitives=${HOST_MODELS:-tb/models}
+models="$primitives/ecp5_iddrx1f.v $primitives/ecp5_oddrx1f.v"
 
 host_tests="host_arp host_registers host_bad_fcs host_filter host_gatherer host_back_to_back host_resets host_gatherer_stall"
 flash_tests="flash_read flash_status flash_program flash_erase flash_protect flash_busy flash_reload"
 rgmii_tests="rgmii_loop"
-tests=${*:-"$host_tests $flash_tests $rgmii_tests"}
+fifo_tests="fifo_lockstep fifo_lockstep_cell"
+tests=${*:-"$host_tests $flash_tests $rgmii_tests $fifo_tests"}
 
 status=0
 
+# build NAME "SOURCES" [TOP [FLAGS]]
 build() {
-    iverilog -g2012 -Wall -Wno-timescale -o "$out/$1.vvp" -s "$1" $2 > "$out/$1.build.log" 2>&1 || {
+    iverilog -g2012 -Wall -Wno-timescale ${4:-} -o "$out/$1.vvp" -s "${3:-$1}" $2 > "$out/$1.build.log" 2>&1 || {
         echo "FAIL $1: does not compile, see $out/$1.build.log"
         status=1
         return 1
@@ -29,11 +32,20 @@ build tb_host "tb/unit/host/tb_host.sv $rtl"
 build tb_flash "tb/unit/host/tb_flash.sv tb/unit/host/flash_model.sv $host/flash_ctrl.v"
 build tb_rgmii "tb/unit/host/tb_rgmii.sv rtl/host/rgmii_io.v $models"
 
+# The frame FIFO runs beside its previous form, once as simulated and once as
+# synthesized, where the transmit FIFO is a DP16KD with its output register.
+sed 's/^module frame_fifo /module frame_fifo_previous /' formal/frame_fifo_previous.v > "$out/frame_fifo_previous.v"
+lockstep="tb/unit/host/tb_fifo_lockstep.sv $host/frame_fifo.v $out/frame_fifo_previous.v"
+build tb_fifo_lockstep "$lockstep"
+build tb_fifo_lockstep_cell "$lockstep $primitives/ecp5_dp16kd.v" tb_fifo_lockstep -DSYNTHESIS
+
 for test in $tests; do
     case $test in
         host_*) bench=tb_host ;;
         flash_*) bench=tb_flash ;;
         rgmii_*) bench=tb_rgmii ;;
+        fifo_lockstep) bench=tb_fifo_lockstep ;;
+        fifo_lockstep_cell) bench=tb_fifo_lockstep_cell ;;
         *) echo "FAIL $test: unknown test"; status=1; continue ;;
     esac
     log="$out/$test.log"
