@@ -14,7 +14,7 @@ MODELS     := $(wildcard tb/models/*.v)
 all: ci
 
 # CI: lint, model tests, unit and top-level tests, synthesis and pack
-ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo equiv-run-former equiv-link-framer hold-probe test-model test-units test-top-ci cdc pack mutants
+ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo equiv-run-former equiv-link-framer equiv-link-align hold-probe test-model test-units test-top-ci cdc pack mutants
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -75,6 +75,11 @@ equiv-frame-fifo:
 .PHONY: equiv-link-framer
 equiv-link-framer:
 	SUBMODULES=rtl/link/crc32_word.v formal/module_equiv.sh link_framer rtl/link/link_framer.v 2 $(BUILD)/formal/link_framer_equiv
+
+# link aligner against its form before the word checks were taken from the word's inputs
+.PHONY: equiv-link-align
+equiv-link-align:
+	SUBMODULES=rtl/link/sync_bits.v formal/module_equiv.sh link_align rtl/link/link_align.v 3 $(BUILD)/formal/link_align_equiv
 
 lint:
 	verilator --lint-only -Wall --timing -Irtl/merge --top-module card_top flow/lint.vlt $(filter-out tb/models/spi_flash.v,$(MODELS)) $(RTL)

@@ -84,11 +84,13 @@ module link_align #(
     // Per-pair nibble history, pattern steps and word delay
     wire [7:0]  changed;
     reg  [7:0]  in_pattern;
-    wire [7:0]  five;
+    reg  [7:0]  five;
+    reg  [7:0]  nibble_matched;
     wire [7:0]  delay_full;
     wire [31:0] word_next;
     reg  [7:0]  delay_step;
     reg         delay_clear;
+    wire [3:0]  next_nibble;
 
     genvar pair;
     generate
@@ -132,8 +134,15 @@ module link_align #(
             end
 
             assign word_next[4*pair +: 4] = word_delay[1] ? near_later : near;
-            assign five[pair]             = (word[4*pair +: 4] == 4'h5);
             assign delay_full[pair]       = (word_delay == 2'd3);
+
+            // Checks of the word taken from its own inputs, so that they are
+            // ready with the word itself and the word register drives only
+            // the port
+            always @(posedge sclk) begin
+                five[pair]           <= (word_next[4*pair +: 4] == 4'h5);
+                nibble_matched[pair] <= (word_next[4*pair +: 4] == next_nibble);
+            end
         end
     endgenerate
 
@@ -216,13 +225,18 @@ module link_align #(
     end
 
     // Lock check, one clock behind the word. lock_checked marks a result that
-    // belongs to a word seen in S_LOCK.
-    wire [3:0] expect_nibble = PATTERN[31 - 4*expect_index -: 4];
-    reg        word_matched;
+    // belongs to a word seen in S_LOCK. The nibbles are compared as the word
+    // is loaded, against the index that the next clock will hold in S_LOCK
+    // (the entry value 6 elsewhere), so matched describes the same word as
+    // the full compare did.
+    wire [2:0] next_index = (state == S_LOCK) ? expect_index + 3'd1 : 3'd6;
+    reg        matched;
     reg        lock_checked;
 
+    assign next_nibble = PATTERN[31 - 4*next_index -: 4];
+
     always @(posedge sclk) begin
-        word_matched <= (word == {8{expect_nibble}});
+        matched      <= &nibble_matched;
         lock_checked <= (state == S_LOCK);
     end
 
@@ -232,6 +246,11 @@ module link_align #(
 
     always @(posedge sclk)
         tap_top <= (tap == 7'd127);
+
+    // The reset comes from the lane's synchronizer some way off. The restart
+    // term is kept as its own net, so that it joins each enable and clear in
+    // the last LUT instead of being folded into the state decode.
+    (* keep *) wire restart = reset || train_rise;
 
     reg armed;
 
@@ -244,7 +263,7 @@ module link_align #(
     always @(posedge sclk) begin
         alignwd <= 8'h00;
 
-        if (reset || train_rise) begin
+        if (restart) begin
             state       <= S_IDLE;
             aligned     <= 1'b0;
             delay_loadn <= 8'h00;
@@ -390,7 +409,7 @@ module link_align #(
 
             S_LOCK: begin
                 expect_index <= expect_index + 3'd1;
-                if (lock_checked && word_matched) begin
+                if (lock_checked && matched) begin
                     good_words <= good_words + 9'd1;
                     if (good_words == LOCK_LAST[8:0]) begin
                         aligned <= 1'b1;
@@ -410,6 +429,26 @@ module link_align #(
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    // Reference compare of the whole word, which the unit testbench reads too
+    wire [3:0] expect_nibble = PATTERN[31 - 4*expect_index -: 4];
+    reg        word_matched;
+
+    always @(posedge sclk)
+        word_matched <= (word == {8{expect_nibble}});
+
+    // the early checks must describe the word in the register
+    integer nibble;
+
+    always @(posedge sclk) begin
+        for (nibble = 0; nibble < 8; nibble = nibble + 1)
+            if (five[nibble] !== (word[4*nibble +: 4] == 4'h5))
+                $fatal(1, "link_align: five flag %b for word %h", five, word);
+        if (lock_checked && matched !== word_matched)
+            $fatal(1, "link_align: lock match %b, whole-word compare %b", matched, word_matched);
+    end
+`endif
 
 endmodule
 

@@ -51,7 +51,8 @@ mkdir -p "$icarus"
 iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o "$icarus/tb_link_rx.vvp" -s tb_link_rx \
     "$here/tb_link_rx.sv" "$rtl"/*.v $models >"$icarus/compile.log" 2>&1 \
     && iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o "$icarus/tb_link_align.vvp" \
-        -s tb_link_align "$here/tb_link_align.sv" "$rtl/link_align.v" "$rtl/sync_bits.v" >>"$icarus/compile.log" 2>&1 \
+        -s tb_link_align -s tb_link_align_plant "$here/tb_link_align.sv" "$here/tb_link_align_plant.sv" \
+        "$rtl/link_align.v" "$rtl/sync_bits.v" >>"$icarus/compile.log" 2>&1 \
     && iverilog -g2012 -Wall -Wno-timescale -o "$icarus/tb_crc32_word.vvp" -s tb_crc32_word \
         "$here/tb_crc32_word.sv" "$rtl/crc32_word.v" >>"$icarus/compile.log" 2>&1 \
     && iverilog -g2012 -Wall -Wno-timescale -o "$icarus/tb_reset_sync.vvp" -s tb_reset_sync \
@@ -83,6 +84,21 @@ else
             pass "$bench planted copy difference caught"
         else
             fail "$bench planted copy difference caught" "exit $status, see $icarus/${bench}_planted.log"
+        fi
+    done
+
+    # planted: the aligner's early word checks forced apart from the word
+    for fault in match five; do
+        case $fault in
+            match) message="lock match" ;;
+            five) message="five flag" ;;
+        esac
+        timeout 600 vvp -n "$icarus/tb_link_align.vvp" +SEED=1 +PLANT=$fault >"$icarus/link_align_planted_$fault.log" 2>&1
+        status=$?
+        if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && grep -q "link_align: $message" "$icarus/link_align_planted_$fault.log"; then
+            pass "link_align planted $fault fault caught"
+        else
+            fail "link_align planted $fault fault caught" "exit $status, see $icarus/link_align_planted_$fault.log"
         fi
     done
 
