@@ -425,6 +425,8 @@ has been on ``word``.
 Port                             Dir   Meaning
 ===============================  ====  ===========================================
 ``core_clk, core_reset``         in    75 MHz core clock and its synchronized reset
+``core_reset_lane[3:0]``         in    copies of ``core_reset``, one a lane, released
+                                       on the same edge
 ``pll_locked``                   in    for the STATUS register
 ``lane_sclk[3:0]``               in    link word clocks
 ``lane_reset[3:0]``              out   link-domain resets, asserted while the core
