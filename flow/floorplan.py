@@ -6,7 +6,9 @@
 # halves. FLOORPLAN=1 is the planned layout: every lane in its own quadrant,
 # each link's capture, aligner, framer and record FIFO in a strip beside its
 # pins and the host in a band under the RGMII bank. FLOORPLAN=blocks places
-# only the block RAMs, and FLOORPLAN=0 none.
+# only the block RAMs, and FLOORPLAN=0 none. The loose plan also keeps each
+# link's capture and aligner in the strip beside its pins, with the copy of
+# the link reset that resets them (FLOORPLAN_PINS=0 frees them).
 #
 # Carry chains, distributed RAMs and flip-flops stay out of every region
 # (FLOORPLAN_CLUSTERS=1 and FLOORPLAN_FF=1 put them back). nextpnr's strict
@@ -16,6 +18,7 @@
 import os
 
 MODE = os.environ.get("FLOORPLAN", "loose")
+PINS = os.environ.get("FLOORPLAN_PINS", "1") == "1"
 
 QUADRANTS = {
     "lanes[0]": (1, 1, 63, 46),
@@ -54,6 +57,15 @@ if MODE == "blocks":
     LOGIC_TYPES = ("TRELLIS_RAMW", "DP16KD")
 
 
+# the aligner's copy of the link reset, a flop that the placer left beside
+# the lane's logic, up to 4.46 ns from the aligner
+def aligner_reset_region(name):
+    for lane in range(4):
+        if name.startswith(f"core.lanes[{lane}].link_reset_sync.chain_copy[1].last"):
+            return f"link[{lane}]"
+    return None
+
+
 def region_of(name):
     for lane in range(4):
         if MODE in ("loose", "blocks") and name.startswith(f"core.lanes[{lane}]."):
@@ -76,12 +88,18 @@ if MODE != "0":
     if MODE not in ("loose", "blocks"):
         regions.update(LINKS)
         regions.update(HOST)
+    elif PINS:
+        regions.update(LINKS)
     for key, (x0, y0, x1, y1) in regions.items():
         ctx.createRectangularRegion(key, x0, y0, x1, y1)
 
     counts = {key: 0 for key in regions}
     chains = []
     for name, cell in ctx.cells:
+        if PINS and cell.type == "TRELLIS_FF" and aligner_reset_region(name):
+            ctx.constrainCellToRegion(name, aligner_reset_region(name))
+            counts[aligner_reset_region(name)] += 1
+            continue
         if cell.type not in LOGIC_TYPES:
             continue
         if CLUSTERS_FREE and (cell.type == "TRELLIS_RAMW" or "MODE" in cell.params):
