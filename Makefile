@@ -152,7 +152,7 @@ mutants:
 
 # per-unit area and out-of-context timing
 unit-tables:
-	$(PYTHON) flow/unit_tables.py --build $(BUILD)/unittables $(BUILD)/unittables/tables.md
+	$(PYTHON) flow/unit_tables.py --speed $(SPEED) --build $(BUILD)/unittables $(BUILD)/unittables/tables.md
 
 # Place and route takes about three hours, so the netlist is made first and
 # the seeds take the first job slot; as a plain prerequisite list make gave

@@ -866,6 +866,51 @@ Changes to the architecture
        equal at its ports (33,210 cells). The top-level suite, make fullrun
        and the crossing check pass at 6c8dbc3, and all four seeds of its
        release run meet every clock (``runs/16-release-link-reset.md``).
+   * - Copies for grade 7: the core reset's last flop (one for the host,
+       one for each lane's record FIFO read side, clock monitor and link
+       reset), and each merge engine's read address (one kept register per
+       queue bank)
+     - The grade 8 release run of 6c8dbc3: an 8.45 to 9.60 ns net from the
+       core reset flop near the PLL to lane 3's record FIFO started the core
+       clock's longest path on three seeds, and on seed 2 of 54784e7 engine
+       4's node register, merged by synthesis with the read address of all
+       four level-5 queue banks (136 LUT RAM read ports, 270 LUTs), missed
+       the core clock with a 7.09 ns net (``runs/16-release-link-reset.md``).
+     - 101 flops on the card; no clock of behaviour changes, since every
+       copy loads the same input as its original.
+     - The check in ``reset_sync`` stops a run in which copies differ;
+       ``merge_engine`` stops a run in which a bank's address copy leaves
+       the read stage's node, seen to stop on a planted copy. ``make
+       equiv-merge-engine`` (7,615 cells), the merge and link unit tests,
+       the crossing check (29 reset endpoints) and the core-reset top-level
+       tests pass at cc192bc.
+   * - Flags worked out a clock ahead for grade 7: the framer's event write
+       (``held_any``, ``pending_any``, ``at_crc``), the aligner's per-pair
+       word checks taken from the word's inputs, the transmit FIFO's
+       pointer increments, frame-end compare (``first_end``) and Gray frame
+       count, ``mac_tx``'s FIFO ready and ``mac_rx``'s length flags; the
+       transmit FIFO's DP16KD with its output register on
+     - The grade 7 run of 6c8dbc3 (``runs/17-grade7-baseline.md``) and the
+       unit tables at grade 7: the framer's ``pending`` to ``fifo_write``
+       (7.59 ns) and the aligner's word compare (8.07 ns) missed the link
+       clocks; alone, the host unit reached tx_clk 151.81 to 165.02 MHz
+       against 167, limited by the block RAM's 5.05 ns clock-to-output and
+       the read pointer's adder into the frame compare.
+     - About 180 flops. Every port keeps its behaviour on every clock. The
+       flag ``first_end`` samples the frame end ring on every clock and is
+       used only in the clock after a frame starts, when its entry has
+       crossed, so it is listed as a memory crossing.
+     - Equivalence with the previous forms at the ports: ``make
+       equiv-link-framer`` (639 cells), ``make equiv-link-align`` (880),
+       ``make equiv-frame-fifo`` (frame FIFO 33,207, mac_tx 107, mac_rx
+       91), each seen to fail on a planted fault. The proofs take both
+       clocks of the FIFO as one, so ``tb/unit/host`` also runs both FIFO
+       forms in lockstep on random traffic, behavioural and with the
+       DP16KD model. Simulation checks in the framer and aligner stop a run
+       whose flags leave the registers they stand for, seen to stop on
+       planted faults. The link unit tests pass with the framer's
+       ``pending_any`` corrupted for the CRC-bad event, since they never
+       fill the record FIFO, so only the proof covers that flag.
 
 Proposals reviewed
 ------------------

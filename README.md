@@ -29,8 +29,9 @@ The test command, which `.ci/run` calls, is
 It checks the pin plan against the Trellis database and the LPF against the
 documents' pin and clock tables, lints the RTL, proves lane control, the
 merge engine's levels 5, 4, 3 and 0, the run former, the gatherer, the
-status sender and the frame FIFO equal to their forms before their latest
-timing changes (Yosys `equiv_induct`), runs nextpnr's hold check on a probe
+status sender, the frame FIFO, both MACs, the link framer and the link
+aligner equal to their forms before their latest timing changes (Yosys
+`equiv_induct`), runs nextpnr's hold check on a probe
 with a planted violation, runs the reference model's tests, the unit
 testbenches and the short top-level tests, synthesizes the whole card, runs
 the crossing check on its netlist, packs it for the LFE5U-85F and runs the
@@ -42,7 +43,7 @@ outside CI:
 |---|---|
 | `make model` | the two Murphi models under `formal/` (rumur) |
 | `make fullrun` | full-length Verilator runs of back-to-back full partitions on four lanes |
-| `make pnr` | place and route at speed grade 8 (`SEED=`, `SPEED=`), then ecppack |
+| `make pnr` | place and route at speed grade 8 (`SEED=`, `SPEED=7` for grade 7), then ecppack |
 | `make pnr-seeds` | four seeds side by side |
 | `make pnr-ooc-merge` | the merge tree out of context |
 | `make unit-tables` | area and out-of-context timing of every unit |
