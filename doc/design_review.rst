@@ -960,6 +960,178 @@ that traced the cases below through each one followed before any was built.
      - Not to be built as proposed. A new form needs a flush bounded over
        every final length and a priming path bounded in the worst case.
 
+A second study at 6c8dbc3 (``runs/17-area-study.md``) derived eleven
+restructurings, P1 to P11, to bring the card from 70,722 LUT positions
+toward the specification's figure of about 54,000 and leave the placer room
+at grade 7. None was built. Each was traced by case with the targets as
+they stand, and the savings, block RAM counts and budgets were recomputed
+from the study's own arithmetic, which holds wherever the table does not
+say otherwise. Logic levels come from synthesizing ``lane_ctrl`` and the
+leaf engine alone with Yosys 0.69 in both forms, a carry chain counted as
+one level. Nothing was simulated, placed or routed for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 36 20
+
+   * - Proposal
+     - Saving and budgets, as derived
+     - Review, by case
+     - Outcome
+   * - P1: one SECDED decoder a port, the bank selected ahead of the code
+       register
+     - 1,456 LUT positions on the card (364 a lane, measured) and 272
+       flops a lane. No budget moves.
+     - Port A reads only the merging bank, because the former's writes to
+       the other bank need no decoder. Port B reads one bank a clock,
+       because priming holds off while levels 5 and 4 fill, the only time a
+       double move refills on port B. Traced with a refill on port A and a
+       priming read of the other bank on port B in one clock, the paired
+       priming reads of one bank on both ports, and a corrected word on one
+       port meeting an uncorrectable one on the other. Each port keeps its
+       own flags, so the ECC counters see at most two reads a clock. The
+       bank select adds a LUT level before the code register, not timed.
+     - Fit to build, with the simulation check that no port reads both
+       banks in one clock.
+   * - P2: descriptor queue of 16
+     - 672 on the card (168 a lane, measured). No budget moves.
+     - The 512-result queue holds at most five full 90-result fragments,
+       and the credit rule allows one earlier final fragment besides the
+       merging partition's own, so seven results descriptors. With min/max
+       a fragment holds 64 results and the worst is eight full fragments
+       and the two finals, ten rather than seven. Both fit the 16 entries
+       and the head register. Reports beyond that wait in lane control's
+       slot while the gatherer is stopped, as they do now at 33.
+     - Fit to build. ``t_result_enable_pause`` must fill the queue to 17,
+       and the min/max tests must reach ten.
+   * - P3: compares with a constant built in LUTs
+     - 408 on the card (measured, not packed). No budget moves.
+     - The logic is unchanged. In ``lane_ctrl`` alone the deepest flop
+       input stays at 9 levels, while the inputs at 8 or more grow from 4
+       to 61, since the 16-bit ``ahead > 2`` takes the held-cause and
+       report flags from 7 to 8 levels. The leaf engine stays at 8 levels,
+       also with P7.
+     - Fit to build, if the grade 7 run shows no new core path through
+       lane control.
+   * - P4: result queue word of 89 bits
+     - 308 on the card and one DP16KD a lane. EBR 186 of 208 (194 with
+       min/max), 183 and 191 in use.
+     - Key (32), count (13 bits for 1 to 4,096) and sum (44 bits, since
+       4,096 distinct values lie between -2\ :sup:`43` + 8,386,560 and
+       2\ :sup:`43` - 8,390,656) give 89 bits, three blocks of 36, and 153
+       with min/max, five. The framer widens on read, so the datagram is
+       unchanged. Note that a 22-byte min/max word of 176 bits already
+       needs only five blocks, so with min/max the block is saved only
+       against the six in the specification's table.
+     - Fit to build.
+   * - P5: flash page with one read port
+     - 307 on the card (measured). No budget moves.
+     - ``doc/interface.rst`` (Flash and reload) has a read of FLASH_DATA
+       while an operation runs return the page buffer as it stands. With
+       the port addressed by the engine while busy, a program at byte 40
+       answers a read of FLASH_DATA[0] with page word 10. The busy test of
+       ``tb_flash`` reads word 0 during an erase, which passes whenever the
+       engine's address rests at 0.
+     - Fit only with that interface row rewritten and a test that reads a
+       word other than the engine's during a program.
+   * - P6: held heads at engine 0
+     - 868 on the card and 673 flops a lane (measured). Budgets
+       unchanged.
+     - The root serves a single node, so every request follows a write
+       to the same node and the forwarding path works on every clock.
+       Traced with alternating winners on every clock, root stalls of one
+       to four clocks from ``out_ready``, and held words with bit 65 set,
+       which the root turns into ``ecc_error``. The level-1 queues of four
+       stay enough, since the fill still takes 3 clocks.
+     - Fit with the conditions of A: 67-bit held registers, A's engine
+       tests run at level 0 with stalls, and the lockstep run against the
+       tree before it.
+   * - P7: adders of 8 bits or fewer built in LUTs
+     - 1,600 on the card beyond P3 (measured, not packed), partly the
+       same counters as P8 and P11.
+     - In ``lane_ctrl`` alone the credit checks (``first_ok``,
+       ``last_ok``), ``held_cause`` and ``is_behind`` reach 10 levels
+       (from 7, and 9 for ``is_behind``), and the inputs at 8 or more grow
+       from 4 to 111, because the 8-bit credit sums and their margin
+       become LUT adders. Lane control's retiming shortened exactly these
+       paths. The leaf engine stays at 8 levels and its pick flops go from
+       4 to 5.
+     - Not fit as an option for the whole card. Fit with ``lane_ctrl``
+       exempted, once that smaller saving is measured and placed at
+       grade 7.
+   * - P8: lane counters in a LUT RAM, updated in turn
+     - 808 on the card (202 a lane, measured). No budget moves.
+     - ``doc/interface.rst`` (Counters) has a read return the count
+       before its own clock, and a write zero the counter and lose only
+       the increment of its own clock. With one record a clock, a clear of
+       RECORDS at clock t that lands at its turn at t + 9 either drops the
+       nine increments after the write or keeps those pending before it,
+       and a read in between returns the value from before the clear.
+       ``t_counter_collision`` checks both rules and would fail. The 6-bit
+       pending counts hold the fastest counter (ECC, two a clock, 20 in a
+       turn).
+     - Fit with changes: a write zeroes the pending count in its own
+       clock and marks the counter, whose next turn then writes the
+       pending count alone, and a read adds the pending count through the
+       shared adder. Otherwise the counter rules change and need their own
+       review.
+   * - P9: inner queues primed while the tree is idle, no double moves,
+       level 5 in block RAM
+     - About 4,288 on the card (T10, split compares, and 250 for the
+       scheduler, estimated). Merge n + 45, smallest equal full-rate size
+       1,985, spare 473 clocks, 4,096 and 2,048 alternating at
+       48.1 M records/s. EBR 199 in use, 207 with min/max.
+     - The study's third case, a merge that starts with no idle time
+       behind a dense partition, cannot occur. A final block needs credit
+       k + 2, which needs every earlier partition's bank released, so the
+       tree idles for at least a turnaround (100 clocks) and the flush
+       before any start. The worst merge is then about n + 177, with an
+       empty final block, within n + 204. Partitions of 0 and 1 records
+       have only the final path (n + 41), and 2,048 and 2,689 meet the
+       full-rate condition. While the next partition fills, port A of its
+       bank is the former's write port, so pre-priming refills must use
+       port B, which the study leaves out. The EBR count fits only with P4
+       and the host's line of the specification set to the 3 blocks in
+       use. A lane then takes 51 of its quadrant's 52 with min/max, and
+       the host's third block lies in a lower quadrant.
+     - Fit with named changes: refills on port B of the filling bank
+       during pre-priming, P4 built first, the host's line at 3, and the
+       lane pipeline model extended to pre-priming. The scheduler must be
+       built and timed before its area is counted.
+   * - P10: level 5 with bits 35 to 0 in block RAM
+     - 1,192 on the card (T11 and split compares). Budgets unchanged.
+       16 more DP16KD.
+     - Each of the four level-5 parity banks keeps one write and one read
+       a clock, so one 512 x 36 block each and double moves stay. Without
+       P4 the card uses 203 blocks and 211 with min/max, above 208. Engine
+       4's low compare chain starts at a block RAM output (5.05 ns clock to
+       output at grade 7), as the leaf engine's does, not timed.
+     - Fit only with P4 and the host's line at 3, as for P9. It takes the
+       same 16 blocks as P9 for about a quarter of the saving, so only one
+       of the two can be built.
+   * - P11: C2 with a bounded flush and priming path
+     - About 6,376 on the card (part estimated) and 8 fewer DP16KD. Flush
+       at most 142 clocks with the start after 8 entries, merge n + 137,
+       smallest equal full-rate size 2,369, spare 381 clocks.
+     - Two cases break it. The flush table needs run r-1's 16 priming
+       reads done before the final run's first 8 entries land, but jobs
+       are queued at ``run_done``, after the fifth stage's 128 writes. With
+       129 records (a final run of 1) the start then waits about
+       9 + 128 + 16 + 5 clocks after run r-1's last record, a flush of
+       about 230. And the final run's entries 8 to 15 reach its leaf
+       through the side's write port, which refills take first. With
+       3,905 records, the even runs holding the smallest keys and the
+       final run 30 (65 records) the smallest of all, the even side is
+       refilled on every clock from the level-4 fill on, entries 8 to 15
+       wait in the skid buffer, and the final leaf's entry 8 is read before
+       it is written. The job queue of 32 holds, since a side blocked for
+       1,792 clocks gathers six jobs, and the merge and full-rate figures
+       recompute as stated.
+     - Not fit as derived. A new form needs each run's priming job issued
+       once its first 16 entries are written, and a write-port rule that
+       lands the final run's early entries before they are read, with the
+       refill slack of the leaf queues checked again.
+
 Figures revised by the derivations
 ----------------------------------
 
