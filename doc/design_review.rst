@@ -911,6 +911,32 @@ Changes to the architecture
        planted faults. The link unit tests pass with the framer's
        ``pending_any`` corrupted for the CRC-bad event, since they never
        fill the record FIFO, so only the proof covers that flag.
+   * - Run-buffer request register beside the block RAM rows
+       (``RB_LATENCY`` 4), every request, write and injection strobe
+       through it
+     - The grade 7 run of 6c8dbc3, seed 2: the core clock's worst path
+       (14.75 ns, 13.25 of routing) ran from the tree's ``merge_bank``
+       through priming logic that the placer had put beside the run
+       buffer's request registers at the block RAM rows and back to the
+       tree's state (``runs/17-grade7-baseline.md``).
+     - One clock on every run-buffer read: the refill loop is 9 clocks
+       and needs 10 of the leaf queue's 16 entries, and a full partition
+       merges in 4,298 clocks against 4,300. Reads and writes pass the same
+       register, so their order at the memory is kept, and a run's priming
+       read leaves the tree at least 3 clocks after its last write.
+     - A simulation check stops a run in which port B reads the word that
+       port A writes in the same clock, seen to stop on a planted
+       collision. ``tb/unit/merge_tree_lockstep`` now compares the ordered
+       stream of records, end beats and ECC flags with the previous tree
+       on the previous run buffer (1,952,821 and 16,478,689 beats, none
+       differing; three planted engine faults caught), since the clocks
+       differ. Sorted and reverse-sorted partitions merge without a stall
+       once primed. ``tb/unit/run_buffer`` checks four clocks and an
+       injection strobe in a write's clock. make fullrun passes as before
+       but ``f_minimum_2048`` (merge 4,298, flush 148 at most). The top
+       level has no ECC test, so the lane's ECC counts with the new delay
+       were checked only by a probe run that injected a single-bit error
+       every 53 clocks.
 
 Proposals reviewed
 ------------------

@@ -643,23 +643,25 @@ Leaf queues
 
 A leaf that wins every clock, as with sorted input, needs its refills to
 keep up. The refill loop, from the pop to the refilled entry being
-readable, is 8 clocks:
+readable, is 9 clocks:
 
 =========================================  ======
 Step                                       Clocks
 =========================================  ======
 Fill request and run pointer               1
 Port select and address                    1
-Run-buffer read with SECDED (RB_LATENCY)   3
+Request register beside the block RAMs     1
+Run-buffer read with SECDED                3
 Bank multiplexer                           1
 Queue write                                1
 Write to read turnaround                   1
 =========================================  ======
 
-Eight pops happen before the first refill is readable, and the engine also
-reads the entry behind the head, so a queue needs at least 9 entries. The
-16 entries leave 7 for extra pipeline stages in the
-grade 7 release. Refill writes take the leaf-queue write port ahead of
+Nine pops happen before the first refill is readable, and the engine also
+reads the entry behind the head, so a queue needs at least 10 entries. The
+request register, which keeps the tree's request logic apart from the
+block RAM rows at grade 7, took one of the 7 spare entries of the 16, and 6
+are left. Refill writes take the leaf-queue write port ahead of
 priming writes, which wait in the skid buffer, so priming never lengthens
 this loop.
 

@@ -170,8 +170,9 @@ partition, so the write address never wraps.
 Both banks share one set of ports, bank 1 in the upper half of each
 vector. Port A (``a_en[1:0]``, ``a_we[1:0]``, ``a_addr[23:0]``,
 ``a_wdata[127:0]``) reads or writes, and port B (``b_en[1:0]``,
-``b_addr[23:0]``) only reads. Read data appears ``RB_LATENCY`` = 3 clocks
-after the request as ``a_rdata[127:0]``, ``a_corrected[1:0]`` and
+``b_addr[23:0]``) only reads. Every request and write passes a register
+beside the block RAM rows first, so read data appears ``RB_LATENCY`` = 4
+clocks after the request as ``a_rdata[127:0]``, ``a_corrected[1:0]`` and
 ``a_uncorrectable[1:0]``, and the same for port B, after SECDED
 correction. A bank that its port did not read shows zero data and flags
 on that port in the clock that a read would have come out (a write on
@@ -235,9 +236,10 @@ defined.
 ``lane_ctrl`` raises the start two clocks after the final ``run_done``, so
 the final run primes inside the merge. From the clock that takes the start
 to the clock that moves the end beat, with ``out_ready`` high, a partition
-of n records takes n + 201 or n + 202 clocks that way (4,297 for 4,096
-records), and n + 190 to n + 195 when the final run has primed before the
-start (4,286 to 4,291 in the unit tests). The specification allows n + 204.
+of n records takes n + 202 or n + 203 clocks that way (4,298 for 4,096
+records), and n + 191 to n + 195 when the final run has primed before the
+start (4,287 in the unit tests' sorted and reverse-sorted partitions). The
+specification allows n + 204.
 
 ``fold``
 ~~~~~~~~

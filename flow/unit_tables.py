@@ -47,15 +47,15 @@ def card_units():
              files=["flow/ooc/link_receiver_ooc_top.v"]),
         Unit("run_former", "Run former", "run_former", {"clk": CORE}, budget=(3200, 1)),
         Unit("run_buffer", "Run buffer with SECDED", "run_buffer", {"clk": CORE},
-             budget=(1300, 32), spec_ebr=32),
+             budget=(1300, 32), spec_ebr=32, placer="heap"),
         Unit("merge_tree", "Merge tree", "merge_tree", {"clk": CORE}, budget=(3000, 1), spec_ebr=8),
         Unit("fold", "Fold", "fold", {"clk": CORE}, budget=(900, 1)),
         Unit("lane_ctrl", "Lane control", "lane_ctrl", {"clk": CORE}),
         Unit("result_framer", "Result framer", "result_framer", {"clk": CORE}, spec_ebr=4),
         Unit("status_tx", "Status word", "status_tx", {"clk": CORE}),
-        # The static placer's solve leaves 8 of the lane's 44 block RAMs
-        # overlapping (18.2 %) on some seeds and never ends, so the lane is
-        # placed with the analytic placer.
+        # The static placer's solve leaves some block RAMs of the lane and of
+        # the run buffer overlapping on some seeds and never ends, so those
+        # two are placed with the analytic placer.
         Unit("lane", "Whole lane", "lane", {"clk": CORE}, budget=(8400, 35), spec_ebr=44,
              placer="heap"),
         Unit("gatherer", "Gatherer", "gatherer", {"clk": CORE}),

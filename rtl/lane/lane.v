@@ -134,33 +134,37 @@ module lane #(
     // The framer queues the final descriptor on the clock it takes the end beat.
     wire merge_reported = res_valid && res_ready && res_end;
 
-    // ECC counts from the run buffer, three clocks behind each read request
+    // ECC counts from the run buffer, four clocks behind each read request
     wire [1:0] a_read = tree_a_en;
-    reg  [1:0] a_read_delay [0:2];
-    reg  [1:0] b_read_delay [0:2];
+    reg  [1:0] a_read_delay [0:3];
+    reg  [1:0] b_read_delay [0:3];
 
     always @(posedge clk) begin
         if (reset) begin
             a_read_delay[0] <= 2'd0;
             a_read_delay[1] <= 2'd0;
             a_read_delay[2] <= 2'd0;
+            a_read_delay[3] <= 2'd0;
             b_read_delay[0] <= 2'd0;
             b_read_delay[1] <= 2'd0;
             b_read_delay[2] <= 2'd0;
+            b_read_delay[3] <= 2'd0;
         end else begin
             a_read_delay[0] <= a_read;
             a_read_delay[1] <= a_read_delay[0];
             a_read_delay[2] <= a_read_delay[1];
+            a_read_delay[3] <= a_read_delay[2];
             b_read_delay[0] <= tree_b_en;
             b_read_delay[1] <= b_read_delay[0];
             b_read_delay[2] <= b_read_delay[1];
+            b_read_delay[3] <= b_read_delay[2];
         end
     end
 
-    wire [1:0] a_corrected_read     = a_read_delay[2] & rb_a_corrected;
-    wire [1:0] b_corrected_read     = b_read_delay[2] & rb_b_corrected;
-    wire [1:0] a_uncorrectable_read = a_read_delay[2] & rb_a_uncorrectable;
-    wire [1:0] b_uncorrectable_read = b_read_delay[2] & rb_b_uncorrectable;
+    wire [1:0] a_corrected_read     = a_read_delay[3] & rb_a_corrected;
+    wire [1:0] b_corrected_read     = b_read_delay[3] & rb_b_corrected;
+    wire [1:0] a_uncorrectable_read = a_read_delay[3] & rb_a_uncorrectable;
+    wire [1:0] b_uncorrectable_read = b_read_delay[3] & rb_b_uncorrectable;
 
     wire [2:0] ecc_corrected_reads = {2'd0, a_corrected_read[0]} + {2'd0, a_corrected_read[1]} +
                                      {2'd0, b_corrected_read[0]} + {2'd0, b_corrected_read[1]};

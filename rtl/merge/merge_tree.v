@@ -702,7 +702,7 @@ module merge_tree (
     end
 
     // responses, RB_LATENCY clocks behind the request registers
-    localparam RB_LATENCY = 3;
+    localparam RB_LATENCY = 4;
     localparam PIPE = 12 * (RB_LATENCY + 1);
 
     reg  [PIPE-1:0] refill_a_pipe;

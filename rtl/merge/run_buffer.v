@@ -1,10 +1,13 @@
 `default_nettype none
 
 // Two banks of 4,096 x 72 run memory behind a Hsiao SECDED code. Port A of
-// each bank reads or writes and port B only reads. A read comes out three
-// clocks after its request: the block RAM, a register after the bank's
-// address-block multiplexer, and the corrected word.
-module run_buffer (
+// each bank reads or writes and port B only reads. A read comes out four
+// clocks after its request: a request register beside the block RAM rows,
+// the block RAM, a register after the bank's address-block multiplexer, and
+// the corrected word. REQUEST_STAGE 0 leaves out the request register.
+module run_buffer #(
+    parameter REQUEST_STAGE = 1
+) (
     input  wire         clk,
     input  wire         reset,
 
@@ -26,21 +29,83 @@ module run_buffer (
     input  wire         inject_double
 );
 
+    // request stage
+    wire [1:0]   a_en_q;
+    wire [1:0]   a_we_q;
+    wire [23:0]  a_addr_q;
+    wire [127:0] a_wdata_q;
+    wire [1:0]   b_en_q;
+    wire [23:0]  b_addr_q;
+    wire         inject_single_q;
+    wire         inject_double_q;
+
+    // The injection strobes go through the stage as well, so a strobe
+    // still marks exactly the first write requested after it.
+    generate
+        if (REQUEST_STAGE != 0) begin : request_stage
+            reg [1:0]   a_en_r;
+            reg [1:0]   a_we_r;
+            reg [23:0]  a_addr_r;
+            reg [127:0] a_wdata_r;
+            reg [1:0]   b_en_r;
+            reg [23:0]  b_addr_r;
+            reg         inject_single_r;
+            reg         inject_double_r;
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    a_en_r <= 2'b00;
+                    a_we_r <= 2'b00;
+                    b_en_r <= 2'b00;
+                    inject_single_r <= 1'b0;
+                    inject_double_r <= 1'b0;
+                end else begin
+                    a_en_r <= a_en;
+                    a_we_r <= a_we;
+                    b_en_r <= b_en;
+                    inject_single_r <= inject_single;
+                    inject_double_r <= inject_double;
+                end
+                a_addr_r <= a_addr;
+                a_wdata_r <= a_wdata;
+                b_addr_r <= b_addr;
+            end
+
+            assign a_en_q = a_en_r;
+            assign a_we_q = a_we_r;
+            assign a_addr_q = a_addr_r;
+            assign a_wdata_q = a_wdata_r;
+            assign b_en_q = b_en_r;
+            assign b_addr_q = b_addr_r;
+            assign inject_single_q = inject_single_r;
+            assign inject_double_q = inject_double_r;
+        end else begin : request_direct
+            assign a_en_q = a_en;
+            assign a_we_q = a_we;
+            assign a_addr_q = a_addr;
+            assign a_wdata_q = a_wdata;
+            assign b_en_q = b_en;
+            assign b_addr_q = b_addr;
+            assign inject_single_q = inject_single;
+            assign inject_double_q = inject_double;
+        end
+    endgenerate
+
     // error injection
     reg single_pending;
     reg double_pending;
-    wire any_write = |(a_en & a_we);
+    wire any_write = |(a_en_q & a_we_q);
 
     always @(posedge clk) begin
         if (reset) begin
             single_pending <= 1'b0;
             double_pending <= 1'b0;
         end else if (any_write) begin
-            single_pending <= inject_single;
-            double_pending <= inject_double;
+            single_pending <= inject_single_q;
+            double_pending <= inject_double_q;
         end else begin
-            single_pending <= single_pending | inject_single;
-            double_pending <= double_pending | inject_double;
+            single_pending <= single_pending | inject_single_q;
+            double_pending <= double_pending | inject_double_q;
         end
     end
 
@@ -49,7 +114,7 @@ module run_buffer (
     genvar bank;
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : banks
-            wire [63:0] wdata = a_wdata[64 * bank +: 64];
+            wire [63:0] wdata = a_wdata_q[64 * bank +: 64];
             wire [7:0]  check;
 
             secded_enc encode (
@@ -57,8 +122,9 @@ module run_buffer (
                 .check (check)
             );
 
-            // A word is never read in the clock that writes it, so the
-            // collision logic Yosys would add for read-first ports is not wanted.
+            // A word is never read in the clock that writes it, which the
+            // simulation check below stops on, so the collision logic Yosys
+            // would add for read-first ports is not wanted.
             (* no_rw_check *)
             reg [71:0] memory [0:4095];
 
@@ -72,17 +138,26 @@ module run_buffer (
             reg [71:0] b_word;
 
             always @(posedge clk) begin
-                if (a_en[bank]) begin
-                    if (a_we[bank])
-                        memory[a_addr[12 * bank +: 12]] <= {check, wdata} ^ flip;
-                    a_word <= memory[a_addr[12 * bank +: 12]];
+                if (a_en_q[bank]) begin
+                    if (a_we_q[bank])
+                        memory[a_addr_q[12 * bank +: 12]] <= {check, wdata} ^ flip;
+                    a_word <= memory[a_addr_q[12 * bank +: 12]];
                 end
             end
 
             always @(posedge clk) begin
-                if (b_en[bank])
-                    b_word <= memory[b_addr[12 * bank +: 12]];
+                if (b_en_q[bank])
+                    b_word <= memory[b_addr_q[12 * bank +: 12]];
             end
+
+`ifndef SYNTHESIS
+            always @(posedge clk) begin
+                if (!reset && a_en_q[bank] && a_we_q[bank] && b_en_q[bank]
+                        && a_addr_q[12 * bank +: 12] == b_addr_q[12 * bank +: 12])
+                    $fatal(1, "run_buffer: bank %0d word %0d read on port B in the clock that writes it",
+                           bank, a_addr_q[12 * bank +: 12]);
+            end
+`endif
 
             // after the address-block multiplexer
             reg [71:0] a_code;
@@ -120,8 +195,8 @@ module run_buffer (
             reg        a_read_code;
             reg        b_read_code;
             always @(posedge clk) begin
-                a_read <= a_en[bank] && !a_we[bank];
-                b_read <= b_en[bank];
+                a_read <= a_en_q[bank] && !a_we_q[bank];
+                b_read <= b_en_q[bank];
                 a_read_code <= a_read;
                 b_read_code <= b_read;
             end

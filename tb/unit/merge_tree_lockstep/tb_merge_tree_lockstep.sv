@@ -1,4 +1,4 @@
-// merge_tree beside merge_tree_ref, each with its own run buffer, compared at every port on every clock
+// merge_tree beside merge_tree_ref, each with its own run buffer, output streams compared beat by beat
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -98,7 +98,9 @@ module tb_merge_tree_lockstep;
     wire         ref_ecc_error;
     wire         ref_ecc_corrected;
 
-    run_buffer ref_buffer (
+    run_buffer #(
+        .REQUEST_STAGE (0)
+    ) ref_buffer (
         .clk             (clk),
         .reset           (reset),
         .a_en            (write_select | ref_rb_a_en),
@@ -241,35 +243,76 @@ module tb_merge_tree_lockstep;
         end
     endtask
 
-    // lockstep compare
-    task automatic compare(input string port, input [63:0] ref_value, input [63:0] dut_value);
+    // Output streams. Each tree's beats are queued as they move and the two
+    // queues are compared in order, because the tree under test reads the
+    // run buffer a clock later and may move a beat later than the reference.
+    // An end beat carries ecc_error and the number of ecc_corrected pulses
+    // since the one before.
+    reg  [64:0] ref_stream [$];
+    reg  [64:0] dut_stream [$];
+    integer     ref_pulses = 0;
+    integer     dut_pulses = 0;
+    integer     beats_compared = 0;
+    integer     beats_dropped = 0;
+
+    function automatic [64:0] stream_beat(input end_beat, input [63:0] data, input ecc_error, input integer pulses);
         begin
-            if (ref_value !== dut_value) begin
-                differ = 1'b1;
-                mismatches = mismatches + 1;
-                if (mismatches <= REPORT_LIMIT)
-                    $display("ERROR clock %0d: %s is %0h in merge_tree_ref and %0h in merge_tree (%s, partition %0d)",
-                             clock, port, ref_value, dut_value, scenario, label);
-            end
+            if (end_beat)
+                stream_beat = {1'b1, ecc_error, 31'd0, 32'(pulses)};
+            else
+                stream_beat = {1'b0, data};
         end
-    endtask
+    endfunction
+
+    function automatic string beat_text(input [64:0] beat);
+        begin
+            if (beat[64])
+                beat_text = $sformatf("end beat (ecc_error %b, %0d corrected)", beat[63], beat[31:0]);
+            else
+                beat_text = $sformatf("record %0h", beat[63:0]);
+        end
+    endfunction
 
     always @(negedge clk) begin
         differ = 1'b0;
-        compare("rb_a_en", {62'd0, ref_rb_a_en}, {62'd0, dut_rb_a_en});
-        compare("rb_a_addr", {40'd0, ref_rb_a_addr}, {40'd0, dut_rb_a_addr});
-        compare("rb_b_en", {62'd0, ref_rb_b_en}, {62'd0, dut_rb_b_en});
-        compare("rb_b_addr", {40'd0, ref_rb_b_addr}, {40'd0, dut_rb_b_addr});
-        compare("out_valid", {63'd0, ref_out_valid}, {63'd0, dut_out_valid});
-        compare("out_end", {63'd0, ref_out_end}, {63'd0, dut_out_end});
-        compare("out_data", ref_out_data, dut_out_data);
-        compare("busy", {63'd0, ref_busy}, {63'd0, dut_busy});
-        compare("ecc_error", {63'd0, ref_ecc_error}, {63'd0, dut_ecc_error});
-        compare("ecc_corrected", {63'd0, ref_ecc_corrected}, {63'd0, dut_ecc_corrected});
+        if (reset) begin
+            beats_dropped = beats_dropped + ref_stream.size() + dut_stream.size();
+            ref_stream.delete();
+            dut_stream.delete();
+            ref_pulses = 0;
+            dut_pulses = 0;
+        end else begin
+            if (ref_ecc_corrected)
+                ref_pulses = ref_pulses + 1;
+            if (dut_ecc_corrected)
+                dut_pulses = dut_pulses + 1;
+            if (ref_out_valid && out_ready) begin
+                ref_stream.push_back(stream_beat(ref_out_end, ref_out_data, ref_ecc_error, ref_pulses));
+                if (ref_out_end)
+                    ref_pulses = 0;
+            end
+            if (dut_out_valid && out_ready) begin
+                dut_stream.push_back(stream_beat(dut_out_end, dut_out_data, dut_ecc_error, dut_pulses));
+                if (dut_out_end)
+                    dut_pulses = 0;
+            end
+            while (ref_stream.size() > 0 && dut_stream.size() > 0) begin
+                if (ref_stream[0] !== dut_stream[0]) begin
+                    differ = 1'b1;
+                    mismatches = mismatches + 1;
+                    if (mismatches <= REPORT_LIMIT)
+                        $display("ERROR clock %0d: beat %0d is %s in merge_tree_ref and %s in merge_tree (%s, partition %0d)",
+                                 clock, beats_compared, beat_text(ref_stream[0]), beat_text(dut_stream[0]), scenario, label);
+                end
+                beats_compared = beats_compared + 1;
+                void'(ref_stream.pop_front());
+                void'(dut_stream.pop_front());
+            end
+        end
         if (differ) begin
             mismatch_clocks = mismatch_clocks + 1;
             if (mismatch_clocks == MISMATCH_LIMIT) begin
-                $display("FAIL lockstep: stopped after %0d clocks with a mismatch, %0d port mismatches, first clocks above",
+                $display("FAIL lockstep: stopped after %0d clocks with a mismatch, %0d beat mismatches, first beats above",
                          mismatch_clocks, mismatches);
                 $finish;
             end
@@ -757,6 +800,10 @@ module tb_merge_tree_lockstep;
             fail($sformatf("tree reads port A (rb_a_en %b) of a bank that the former writes", ref_rb_a_en));
         if (ref_rb_b_en == 2'b11)
             fail("tree reads port B of both banks in one clock");
+        if (|(write_select & dut_rb_a_en))
+            fail($sformatf("tree under test reads port A (rb_a_en %b) of a bank that the former writes", dut_rb_a_en));
+        if (dut_rb_b_en == 2'b11)
+            fail("tree under test reads port B of both banks in one clock");
 
         if (reset) begin
             if (!reset_before)
@@ -950,7 +997,8 @@ module tb_merge_tree_lockstep;
         integer waited;
         begin
             waited = 0;
-            while ((ref_busy !== 1'b0 || reset || clock < bank_primed[bank] + delay) && waited < WAIT_LIMIT) begin
+            while ((ref_busy !== 1'b0 || dut_busy !== 1'b0 || reset || clock < bank_primed[bank] + delay)
+                   && waited < WAIT_LIMIT) begin
                 tick;
                 waited = waited + 1;
             end
@@ -975,6 +1023,15 @@ module tb_merge_tree_lockstep;
             end
             if (merges_ended == ended_before)
                 fail($sformatf("no end beat within %0d clocks, %0d records out", WAIT_LIMIT, received));
+
+            // the tree under test may move its end beat later
+            waited = 0;
+            while (dut_busy !== 1'b0 && !reset && waited < WAIT_LIMIT) begin
+                tick;
+                waited = waited + 1;
+            end
+            if (waited >= WAIT_LIMIT)
+                fail("the tree under test gives no end beat");
         end
     endtask
 
@@ -1440,15 +1497,19 @@ module tb_merge_tree_lockstep;
 
         repeat (100) tick;
         scenario = "end";
-        if (ref_out_valid !== 1'b0)
+        if (ref_out_valid !== 1'b0 || dut_out_valid !== 1'b0)
             fail("output valid after the last end beat");
+        if (ref_stream.size() != 0 || dut_stream.size() != 0)
+            fail($sformatf("%0d beats of merge_tree_ref and %0d of merge_tree left unmatched",
+                           ref_stream.size(), dut_stream.size()));
         report_coverage;
-        $display("TOTAL clocks=%0d partitions=%0d checked=%0d aborted=%0d mismatches=%0d", clock, partitions,
-                 merges_checked, merges_aborted, mismatches);
-        if (mismatches == 0)
-            $display("PASS lockstep: %0d clocks, %0d partitions, every port equal on every clock", clock, partitions);
+        $display("TOTAL clocks=%0d partitions=%0d checked=%0d aborted=%0d beats=%0d dropped=%0d mismatches=%0d",
+                 clock, partitions, merges_checked, merges_aborted, beats_compared, beats_dropped, mismatches);
+        if (mismatches == 0 && beats_compared > 0)
+            $display("PASS lockstep: %0d clocks, %0d partitions, %0d output beats equal in order", clock, partitions,
+                     beats_compared);
         else
-            $display("FAIL lockstep: %0d port mismatches", mismatches);
+            $display("FAIL lockstep: %0d of %0d output beats differ", mismatches, beats_compared);
         if (coverage_misses == 0)
             $display("PASS coverage: every count reached");
         else

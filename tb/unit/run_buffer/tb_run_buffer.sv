@@ -67,7 +67,7 @@ module tb_run_buffer;
         end
     endtask
 
-    // read both ports of one bank in the same clock and check them three clocks later
+    // read both ports of one bank in the same clock and check them four clocks later
     task automatic read_check(input integer bank, input integer addr_a, input integer addr_b);
         begin
             @(negedge clk);
@@ -78,6 +78,7 @@ module tb_run_buffer;
             @(negedge clk);
             a_en = 2'b00;
             b_en = 2'b00;
+            @(negedge clk);
             @(negedge clk);
             @(negedge clk);
             check(bank, addr_a, a_rdata[64 * bank +: 64], a_corrected[bank], a_uncorrectable[bank], "A");
@@ -166,6 +167,30 @@ module tb_run_buffer;
         read_check(1, 100, 101);
         read_check(1, 101, 100);
         read_check(0, 7, 7);
+
+        // a strobe in the clock of a write marks the write after it
+        @(negedge clk);
+        a_en = 2'b01;
+        a_we = 2'b01;
+        a_addr[11:0] = 12'd20;
+        a_wdata[63:0] = 64'h1111_2222_3333_4444;
+        model[0][20] = 64'h1111_2222_3333_4444;
+        inject_single = 1'b1;
+        @(negedge clk);
+        inject_single = 1'b0;
+        a_addr[11:0] = 12'd21;
+        a_wdata[63:0] = 64'h5555_6666_7777_8888;
+        model[0][21] = 64'h5555_6666_7777_8888;
+        damage[0][21] = 2'd1;
+        @(negedge clk);
+        a_addr[11:0] = 12'd22;
+        a_wdata[63:0] = 64'h9999_AAAA_BBBB_CCCC;
+        model[0][22] = 64'h9999_AAAA_BBBB_CCCC;
+        @(negedge clk);
+        a_en = 2'b00;
+        a_we = 2'b00;
+        read_check(0, 20, 21);
+        read_check(0, 22, 21);
 
         // every single flip is corrected and every double flip is flagged, on a codec of our own
         for (step = 0; step < 72; step = step + 1) begin
