@@ -1,12 +1,13 @@
 // Result framer: the lane's result queue, descriptor queue and datagram cuts
 //
-// Results from the fold go into a queue of 512 in four block RAMs side by
-// side (512 x 36 each, 128 of the 144 bits used), one a clock. Every 90th
-// result of a partition closes a fragment, and the end beat closes the last
-// one with the totals and status, each by pushing a descriptor once its
-// results are all queued. Event descriptors from lane_ctrl join the same
-// descriptor queue between datagrams, and we count descriptors until the
-// gatherer reports them done.
+// Results from the fold go into a queue of 512 in three block RAMs side by
+// side (512 x 36 each, 89 of the 108 bits used), one a clock. We keep 13
+// bits of the count and 44 of the sum and widen them again on the way out.
+// Every 90th result of a partition closes a fragment, and the end beat
+// closes the last one with the totals and status, each by pushing a
+// descriptor once its results are all queued. Event descriptors from
+// lane_ctrl join the same descriptor queue between datagrams, and we count
+// descriptors until the gatherer reports them done.
 `default_nettype none
 
 module result_framer #(
@@ -55,7 +56,7 @@ module result_framer #(
     // lane_ctrl and the fold act on in the same clock, come from flops. A
     // flag is set from the level after this clock's push and ignores this
     // clock's pop, so room shows a clock late after a pop but never early.
-    wire [5:0] descriptors_stored;
+    wire [4:0] descriptors_stored;
     reg        descriptor_room;
     reg  [9:0] queued;
     reg        queue_room;
@@ -74,7 +75,7 @@ module result_framer #(
             descriptor_room <= 1'b0;
             queue_room      <= 1'b0;
         end else begin
-            descriptor_room <= descriptors_stored < 6'd31 || (descriptors_stored == 6'd31 && !pushed);
+            descriptor_room <= descriptors_stored < 5'd15 || (descriptors_stored == 5'd15 && !pushed);
             queue_room      <= queued < 10'd511 || (queued == 10'd511 && !store);
         end
 
@@ -106,7 +107,7 @@ module result_framer #(
 
     // the stored count gives the room, so the empty flag stays open
     /* verilator lint_off PINCONNECTEMPTY */
-    lut_fifo #(.WIDTH(64), .DEPTH(32), .ADDR(5)) descriptors (
+    lut_fifo #(.WIDTH(64), .DEPTH(16), .ADDR(4)) descriptors (
         .clk(clk),
         .clear(reset),
         .push(pushed),
@@ -122,14 +123,14 @@ module result_framer #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     // result queue
-    reg [127:0] queue [0:511];
+    reg [88:0]  queue [0:511];
     reg [8:0]   write_pointer;
     reg [8:0]   read_pointer;
     reg [9:0]   unread;
     reg         fetching;
-    reg [127:0] fetched;
+    reg [88:0]  fetched;
     reg [1:0]   buffered;
-    reg [127:0] data_next;
+    reg [88:0]  data_next;
 
     wire take_data = data_valid && data_ready;
 
@@ -139,7 +140,21 @@ module result_framer #(
 
     always @(posedge clk)
         if (store)
-            queue[write_pointer] <= {res_key, res_count, 16'd0, res_sum};
+            queue[write_pointer] <= {res_key, res_count[12:0], res_sum[43:0]};
+
+`ifndef SYNTHESIS
+    // A count above 4,096 or a sum outside 44 bits would be cut short in the
+    // queue without a trace, so we stop the run instead.
+    always @(posedge clk)
+        if (!reset && store && (res_count[15:13] != 3'd0 || res_sum[63:43] != {21{res_sum[43]}}))
+            $fatal(1, "result_framer: count %0d or sum %0d does not fit the queue word", res_count,
+                   $signed(res_sum));
+`endif
+
+    // record as sent, count widened and sum sign-extended
+    function [127:0] widen(input [88:0] word);
+        widen = {word[88:57], 3'd0, word[56:44], 16'd0, {20{word[43]}}, word[43:0]};
+    endfunction
 
     always @(posedge clk)
         if (fetch)
@@ -166,12 +181,12 @@ module result_framer #(
 
         // two-entry output buffer behind the block RAM
         if (take_data) begin
-            data <= (buffered == 2'd2) ? data_next : fetched;
+            data <= widen((buffered == 2'd2) ? data_next : fetched);
             if (buffered == 2'd2 && fetching)
                 data_next <= fetched;
         end else if (fetching) begin
             if (buffered == 2'd0)
-                data <= fetched;
+                data <= widen(fetched);
             else
                 data_next <= fetched;
         end

@@ -21,4 +21,13 @@ for test in $tests; do
     "$out/verilator/Vtb_result_framer" +TEST=$test > "$out/$test.verilator.log" 2>&1
     grep -q "^PASS $test" "$out/$test.verilator.log" && echo "verilator $test pass" || { echo "verilator $test FAIL"; status=1; }
 done
+# a result wider than the queue word must stop the run
+for test in framer_count_overflow framer_sum_overflow; do
+    vvp -n "$out/tb.vvp" +TEST=$test > "$out/$test.icarus.log" 2>&1
+    grep -q "does not fit the queue word" "$out/$test.icarus.log" && ! grep -q "^PASS" "$out/$test.icarus.log" \
+        && echo "icarus    $test stopped" || { echo "icarus    $test FAIL, not stopped"; status=1; }
+    "$out/verilator/Vtb_result_framer" +TEST=$test > "$out/$test.verilator.log" 2>&1
+    grep -q "does not fit the queue word" "$out/$test.verilator.log" && ! grep -q "^PASS" "$out/$test.verilator.log" \
+        && echo "verilator $test stopped" || { echo "verilator $test FAIL, not stopped"; status=1; }
+done
 exit $status

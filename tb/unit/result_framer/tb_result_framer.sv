@@ -119,7 +119,7 @@ module tb_result_framer;
 
     always @(posedge clk)
         if (!reset) begin
-            if (dut.pushed && dut.descriptors_stored == 6'd32)
+            if (dut.pushed && dut.descriptors_stored == 5'd16)
                 fail("descriptor pushed into a full descriptor queue");
             if (dut.store && dut.queued == 10'd512)
                 fail("result stored into a full result queue");
@@ -335,6 +335,33 @@ module tb_result_framer;
         end
     endtask
 
+    // A sum of at most 4,096 distinct 32-bit values lies in [-2^43, 2^43),
+    // and one result in eight takes an end of that range or of the count.
+    integer overflow = 0;
+
+    task automatic draw_result;
+        reg [31:0] pick;
+        reg [63:0] wide;
+        begin
+            pick = random32(0);
+            res_key = random32(0);
+            res_count = 1 + random32(0) % 4096;
+            wide = {random32(0), random32(0)};
+            res_sum = {{20{wide[43]}}, wide[43:0]};
+            case (pick[2:0])
+                3'd0: res_sum = {{21{1'b1}}, 43'd0};
+                3'd1: res_sum = {{21{1'b0}}, {43{1'b1}}};
+                3'd2: res_count = 16'd4096;
+                3'd3: res_count = 16'd1;
+                default: ;
+            endcase
+            if (overflow == 1)
+                res_count = 16'd8192;
+            else if (overflow == 2)
+                res_sum = 64'd1 << 43;
+        end
+    endtask
+
     task automatic send_partition(input integer results, input [3:0] status);
         integer k, fragment, in_fragment;
         reg [12:0] records;
@@ -344,9 +371,7 @@ module tb_result_framer;
             fragment = 0;
             in_fragment = 0;
             for (k = 0; k < results; k = k + 1) begin
-                res_key = random32(0);
-                res_count = 1 + random32(0) % 4096;
-                res_sum = {random32(0), random32(0)};
+                draw_result();
                 want_result[results_sent % MAX] = {res_key, res_count, 16'd0, res_sum};
                 results_sent = results_sent + 1;
                 send_beat(1'b0);
@@ -461,12 +486,12 @@ module tb_result_framer;
 
             "framer_descriptors_full": begin
                 // with the gatherer stopped, events fill the descriptor queue
-                // and its head register, 33 in all
+                // and its head register, 17 in all
                 hold_gatherer = 1;
                 event_percent = 1000;
                 repeat (300) @(negedge clk);
-                if (events_sent != 33)
-                    fail($sformatf("descriptor queue took %0d events, expected 33", events_sent));
+                if (events_sent != 17)
+                    fail($sformatf("descriptor queue took %0d events, expected 17", events_sent));
                 event_percent = 0;
                 hold_gatherer = 0;
             end
@@ -492,6 +517,20 @@ module tb_result_framer;
                     take_percent = (k < 8) ? 100 : 10 + random32(0) % 91;
                     send_partition((k % 4 == 0) ? random32(0) % 3 : random32(0) % 400, random32(0) % 9);
                 end
+            end
+
+            // The framer must stop the run on a count or sum wider than its
+            // queue word, so these two never reach PASS.
+            "framer_count_overflow": begin
+                send_partition(20, 4'd0);
+                overflow = 1;
+                send_partition(3, 4'd0);
+            end
+
+            "framer_sum_overflow": begin
+                send_partition(20, 4'd0);
+                overflow = 2;
+                send_partition(3, 4'd0);
             end
 
             default: fail({"unknown test ", test_name});
