@@ -1029,7 +1029,10 @@ one level. Nothing was simulated, placed or routed for this review.
        and the head register. Reports beyond that wait in lane control's
        slot while the gatherer is stopped, as they do now at 33.
      - Fit to build. ``t_result_enable_pause`` must fill the queue to 17,
-       and the min/max tests must reach ten.
+       and the min/max tests must reach ten. Built at 27543fc. The unit
+       test fills it to 17, but ``t_result_enable_pause`` holds at most one
+       descriptor a lane, since lane control stops the credits, so the
+       top-level case is still open.
    * - P3: compares with a constant built in LUTs
      - 408 on the card (measured, not packed). No budget moves.
      - The logic is unchanged. In ``lane_ctrl`` alone the deepest flop
@@ -1049,7 +1052,9 @@ one level. Nothing was simulated, placed or routed for this review.
        unchanged. Note that a 22-byte min/max word of 176 bits already
        needs only five blocks, so with min/max the block is saved only
        against the six in the specification's table.
-     - Fit to build.
+     - Fit to build. Built at 27543fc (980 positions and one DP16KD a lane
+       with P2), with a check that stops a run whose count or sum does not
+       fit, and unit tests that expect it to stop.
    * - P5: flash page with one read port
      - 307 on the card (measured). No budget moves.
      - ``doc/interface.rst`` (Flash and reload) has a read of FLASH_DATA

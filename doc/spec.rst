@@ -895,7 +895,7 @@ Link alignment                         at most 100 us
 Line coverage of the RTL               at least 90 % from the top-level
                                        testbench
 LUTs                                   about 54,000 of 83,640 (65 %)
-EBR                                    190 of 208, 198 with min/max
+EBR                                    186 of 208, 194 with min/max
 =====================================  ========================================
 
 The block RAM count follows from the units:
@@ -905,15 +905,21 @@ Unit                                   EBR        With min/max
 =====================================  =========  ==============
 Run buffer, two banks                  32         32
 Leaf queues, two sets                  8          8
-Result queue                           4          6
+Result queue                           3          5
 Record FIFO                            2          2
-One lane                               46         48
-Four lanes                             184        192
+One lane                               45         47
+Four lanes                             180        188
 Gatherer, MAC and boot                 6          6
-Card                                   190        198
+Card                                   186        194
 =====================================  =========  ==============
 
-Each floorplan quadrant holds 52 EBR for its lane's 46 (48 with min/max).
+The result queue keeps 89 bits a result (key 32, count 13 for 1 to 4,096,
+sum 44, since 4,096 distinct 32-bit values sum within -2\ :sup:`43` to
+2\ :sup:`43`), three blocks of 512 x 36, and 153 bits with min/max, five.
+The framer widens the count and sign-extends the sum as it reads, so the
+result record is unchanged.
+
+Each floorplan quadrant holds 52 EBR for its lane's 45 (47 with min/max).
 The customer's estimate was about 44,800 LUTs and 150 EBR. The queue tree,
 the wider result queue and the block-committing record FIFO account for
 the difference, and the review table records why each was needed.
