@@ -310,14 +310,19 @@ module link_framer (
         end
     end
 
+    // The event codes as one-hot masks, since an indexed write into
+    // pending[4:1] cost an adder on the link clock's longest path
+    wire [4:1] held_bit = {event_held == 4'd4, event_held == 4'd3, event_held == 4'd2, event_held == 4'd1};
+    wire [4:1] oldest_bit = pending[3] ? 4'b0100 : pending[2] ? 4'b0010 : pending[1] ? 4'b0001 : 4'b1000;
+
     always @(*) begin
         pending_next = pending;
         if (reset)
             pending_next = 4'd0;
         else if (held_any && !room_entry)
-            pending_next[event_held] = 1'b1;
+            pending_next = pending | held_bit;
         else if (!held_any && event_write)
-            pending_next[pending_code] = 1'b0;
+            pending_next = pending & ~oldest_bit;
     end
 
     always @(posedge sclk) begin
