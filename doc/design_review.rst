@@ -1018,7 +1018,12 @@ one level. Nothing was simulated, placed or routed for this review.
        own flags, so the ECC counters see at most two reads a clock. The
        bank select adds a LUT level before the code register, not timed.
      - Fit to build, with the simulation check that no port reads both
-       banks in one clock.
+       banks in one clock. Built at the commit after 2c5c1ed with that
+       check (seen to stop on both ports); 332 COMB and 278 flops fewer a
+       lane. Alone at grade 7 the run buffer fell from about 124 to 101.12
+       to 104.61 MHz: the block RAM's 5.05 ns clock-to-output and up to
+       3.46 ns of routing from the other bank now meet in the port's
+       multiplexer.
    * - P2: descriptor queue of 16
      - 672 on the card (168 a lane, measured). No budget moves.
      - The 512-result queue holds at most five full 90-result fragments,

@@ -167,17 +167,18 @@ partition, so the write address never wraps.
 ``run_buffer``
 ~~~~~~~~~~~~~~
 
-Both banks share one set of ports, bank 1 in the upper half of each
-vector. Port A (``a_en[1:0]``, ``a_we[1:0]``, ``a_addr[23:0]``,
+Both banks share one set of request ports, bank 1 in the upper half of
+each vector. Port A (``a_en[1:0]``, ``a_we[1:0]``, ``a_addr[23:0]``,
 ``a_wdata[127:0]``) reads or writes, and port B (``b_en[1:0]``,
 ``b_addr[23:0]``) only reads. Every request and write passes a register
 beside the block RAM rows first, so read data appears ``RB_LATENCY`` = 4
-clocks after the request as ``a_rdata[127:0]``, ``a_corrected[1:0]`` and
-``a_uncorrectable[1:0]``, and the same for port B, after SECDED
-correction. A bank that its port did not read shows zero data and flags
-on that port in the clock that a read would have come out (a write on
-port A counts as no read), so a reader that takes one bank a clock can OR
-the two halves. ``inject_single`` and ``inject_double`` flip one or two
+clocks after the request as ``a_rdata[63:0]``, ``a_corrected`` and
+``a_uncorrectable``, and the same for port B, after SECDED correction.
+Each port reads at most one bank a clock (a write on port A counts as no
+read), so the bank is selected ahead of the port's code register and each
+port has one decoder. A simulation check stops a run in which a port
+reads both banks in one clock. A port that did not read shows zero data
+and flags in the clock that a read would have come out. ``inject_single`` and ``inject_double`` flip one or two
 bits of the next codeword written. The lane counts corrected and
 uncorrectable reads from these flags for its ECC counters.
 
@@ -194,9 +195,9 @@ Port                                       Dir   Meaning
 ``prime_index[5:0]``                             ``run_done``, ``wr_bank`` and ``run_index``)
 ``rb_a_en[1:0]``, ``rb_a_addr[23:0]``      out   run-buffer reads on port A, bank 1 in the
                                                  upper half
-``rb_a_rdata[127:0]``,                     in    port A responses, ``RB_LATENCY`` later
-``rb_a_corrected[1:0]``,
-``rb_a_uncorrectable[1:0]``
+``rb_a_rdata[63:0]``,                      in    port A response, ``RB_LATENCY`` later
+``rb_a_corrected``,
+``rb_a_uncorrectable``
 ``rb_b_*``                                 both  the same for port B
 ``out_valid``, ``out_ready``,              out,  ``start_records`` records in sort order, then
 ``out_end``, ``out_data[63:0]``            in    one beat with ``out_end`` set and no record

@@ -99,12 +99,12 @@ module lane #(
     wire [23:0]  tree_a_addr;
     wire [1:0]   tree_b_en;
     wire [23:0]  tree_b_addr;
-    wire [127:0] rb_a_rdata;
-    wire [1:0]   rb_a_corrected;
-    wire [1:0]   rb_a_uncorrectable;
-    wire [127:0] rb_b_rdata;
-    wire [1:0]   rb_b_corrected;
-    wire [1:0]   rb_b_uncorrectable;
+    wire [63:0]  rb_a_rdata;
+    wire         rb_a_corrected;
+    wire         rb_a_uncorrectable;
+    wire [63:0]  rb_b_rdata;
+    wire         rb_b_corrected;
+    wire         rb_b_uncorrectable;
 
     wire        tree_valid;
     wire        tree_ready;
@@ -135,41 +135,26 @@ module lane #(
     wire merge_reported = res_valid && res_ready && res_end;
 
     // ECC counts from the run buffer, four clocks behind each read request
-    wire [1:0] a_read = tree_a_en;
-    reg  [1:0] a_read_delay [0:3];
-    reg  [1:0] b_read_delay [0:3];
+    reg [3:0] a_read_delay;
+    reg [3:0] b_read_delay;
 
     always @(posedge clk) begin
         if (reset) begin
-            a_read_delay[0] <= 2'd0;
-            a_read_delay[1] <= 2'd0;
-            a_read_delay[2] <= 2'd0;
-            a_read_delay[3] <= 2'd0;
-            b_read_delay[0] <= 2'd0;
-            b_read_delay[1] <= 2'd0;
-            b_read_delay[2] <= 2'd0;
-            b_read_delay[3] <= 2'd0;
+            a_read_delay <= 4'd0;
+            b_read_delay <= 4'd0;
         end else begin
-            a_read_delay[0] <= a_read;
-            a_read_delay[1] <= a_read_delay[0];
-            a_read_delay[2] <= a_read_delay[1];
-            a_read_delay[3] <= a_read_delay[2];
-            b_read_delay[0] <= tree_b_en;
-            b_read_delay[1] <= b_read_delay[0];
-            b_read_delay[2] <= b_read_delay[1];
-            b_read_delay[3] <= b_read_delay[2];
+            a_read_delay <= {a_read_delay[2:0], |tree_a_en};
+            b_read_delay <= {b_read_delay[2:0], |tree_b_en};
         end
     end
 
-    wire [1:0] a_corrected_read     = a_read_delay[3] & rb_a_corrected;
-    wire [1:0] b_corrected_read     = b_read_delay[3] & rb_b_corrected;
-    wire [1:0] a_uncorrectable_read = a_read_delay[3] & rb_a_uncorrectable;
-    wire [1:0] b_uncorrectable_read = b_read_delay[3] & rb_b_uncorrectable;
+    wire a_corrected_read     = a_read_delay[3] && rb_a_corrected;
+    wire b_corrected_read     = b_read_delay[3] && rb_b_corrected;
+    wire a_uncorrectable_read = a_read_delay[3] && rb_a_uncorrectable;
+    wire b_uncorrectable_read = b_read_delay[3] && rb_b_uncorrectable;
 
-    wire [2:0] ecc_corrected_reads = {2'd0, a_corrected_read[0]} + {2'd0, a_corrected_read[1]} +
-                                     {2'd0, b_corrected_read[0]} + {2'd0, b_corrected_read[1]};
-    wire [2:0] ecc_uncorrectable_reads = {2'd0, a_uncorrectable_read[0]} + {2'd0, a_uncorrectable_read[1]} +
-                                         {2'd0, b_uncorrectable_read[0]} + {2'd0, b_uncorrectable_read[1]};
+    wire [2:0] ecc_corrected_reads = {2'd0, a_corrected_read} + {2'd0, b_corrected_read};
+    wire [2:0] ecc_uncorrectable_reads = {2'd0, a_uncorrectable_read} + {2'd0, b_uncorrectable_read};
 
     lane_ctrl control (
         .clk(clk),

@@ -33,12 +33,12 @@ module merge_ooc_top (
     wire [23:0]  tree_a_addr;
     wire [1:0]   tree_b_en;
     wire [23:0]  tree_b_addr;
-    wire [127:0] a_rdata;
-    wire [1:0]   a_corrected;
-    wire [1:0]   a_uncorrectable;
-    wire [127:0] b_rdata;
-    wire [1:0]   b_corrected;
-    wire [1:0]   b_uncorrectable;
+    wire [63:0]  a_rdata;
+    wire         a_corrected;
+    wire         a_uncorrectable;
+    wire [63:0]  b_rdata;
+    wire         b_corrected;
+    wire         b_uncorrectable;
 
     // port A writes the filling bank and reads the merging one
     wire [1:0]   write_select = write_en ? (write_bank ? 2'b10 : 2'b01) : 2'b00;

@@ -20,14 +20,14 @@ module merge_tree (
 
     output reg  [1:0]   rb_a_en,
     output reg  [23:0]  rb_a_addr,
-    input  wire [127:0] rb_a_rdata,
-    input  wire [1:0]   rb_a_corrected,
-    input  wire [1:0]   rb_a_uncorrectable,
+    input  wire [63:0]  rb_a_rdata,
+    input  wire         rb_a_corrected,
+    input  wire         rb_a_uncorrectable,
     output reg  [1:0]   rb_b_en,
     output reg  [23:0]  rb_b_addr,
-    input  wire [127:0] rb_b_rdata,
-    input  wire [1:0]   rb_b_corrected,
-    input  wire [1:0]   rb_b_uncorrectable,
+    input  wire [63:0]  rb_b_rdata,
+    input  wire         rb_b_corrected,
+    input  wire         rb_b_uncorrectable,
 
     output wire         out_valid,
     input  wire         out_ready,
@@ -740,16 +740,6 @@ module merge_tree (
     wire [11:0] primed = prime_pipe[PIPE-1 -: 12];
     assign paired = pair_pipe[PIPE-1 -: 12];
 
-    // The run buffer shows zeros for a bank that was not read, and each
-    // port reads one bank a clock, so the banks are ORed instead of
-    // multiplexed. That lets the OR share a LUT with the lane select below.
-    wire [63:0] a_data = rb_a_rdata[127:64] | rb_a_rdata[63:0];
-    wire        a_cor = |rb_a_corrected;
-    wire        a_bad = |rb_a_uncorrectable;
-    wire [63:0] b_data = rb_b_rdata[127:64] | rb_b_rdata[63:0];
-    wire        b_cor = |rb_b_corrected;
-    wire        b_bad = |rb_b_uncorrectable;
-
     // priming words wait here when a refill holds their leaf group
     reg  [76:0] skid [0:7];
     reg  [2:0]  skid_write;
@@ -764,7 +754,7 @@ module merge_tree (
 
     always @(posedge clk) begin
         if (primed[11])
-            skid[skid_write] <= {primed[10:0], b_cor, b_bad, b_data};
+            skid[skid_write] <= {primed[10:0], rb_b_corrected, rb_b_uncorrectable, rb_b_rdata};
     end
 
     // The head's bank and leaf group are kept in flops as well, so the take
@@ -782,7 +772,7 @@ module merge_tree (
     wire [10:0] first_meta = refill_a[11] ? refill_a[10:0] : paired[10:0];
     wire [1:0]  first_group = {first_meta[4], first_meta[0]};
     wire [8:0]  first_addr = {first_meta[10:5], first_meta[3:1]};
-    wire [65:0] first_word = {a_cor, a_bad, a_data};
+    wire [65:0] first_word = {rb_a_corrected, rb_a_uncorrectable, rb_a_rdata};
 
     wire        skid_valid = skid_count != 4'd0;
     wire [1:0]  skid_group = head_group;
@@ -790,7 +780,7 @@ module merge_tree (
     wire [1:0]  second_group = refill_b[11] ? {refill_b[4], refill_b[0]} : skid_group;
     wire [8:0]  second_addr = refill_b[11] ? {refill_b[10:5], refill_b[3:1]}
                                            : {head_bank, skid_head[75:71], skid_head[69:67]};
-    wire [65:0] second_word = refill_b[11] ? {b_cor, b_bad, b_data} : skid_head[65:0];
+    wire [65:0] second_word = refill_b[11] ? {rb_b_corrected, rb_b_uncorrectable, rb_b_rdata} : skid_head[65:0];
     wire        skid_taken = skid_valid && !refill_b[11] && !(first_valid && first_group == skid_group);
 
     reg  [3:0]   leaf_wr_en;

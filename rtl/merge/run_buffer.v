@@ -1,10 +1,12 @@
 `default_nettype none
 
 // Two banks of 4,096 x 72 run memory behind a Hsiao SECDED code. Port A of
-// each bank reads or writes and port B only reads. A read comes out four
-// clocks after its request: a request register beside the block RAM rows,
-// the block RAM, a register after the bank's address-block multiplexer, and
-// the corrected word. REQUEST_STAGE 0 leaves out the request register.
+// each bank reads or writes and port B only reads. Each port reads one bank
+// a clock, so the bank is chosen with the address block ahead of the code
+// register and each port has one decoder. A read comes out four clocks after
+// its request: a request register beside the block RAM rows, the block RAM,
+// the code register and the corrected word. REQUEST_STAGE 0 leaves out the
+// request register.
 module run_buffer #(
     parameter REQUEST_STAGE = 1
 ) (
@@ -15,15 +17,15 @@ module run_buffer #(
     input  wire [1:0]   a_we,
     input  wire [23:0]  a_addr,
     input  wire [127:0] a_wdata,
-    output wire [127:0] a_rdata,
-    output wire [1:0]   a_corrected,
-    output wire [1:0]   a_uncorrectable,
+    output reg  [63:0]  a_rdata,
+    output reg          a_corrected,
+    output reg          a_uncorrectable,
 
     input  wire [1:0]   b_en,
     input  wire [23:0]  b_addr,
-    output wire [127:0] b_rdata,
-    output wire [1:0]   b_corrected,
-    output wire [1:0]   b_uncorrectable,
+    output reg  [63:0]  b_rdata,
+    output reg          b_corrected,
+    output reg          b_uncorrectable,
 
     input  wire         inject_single,
     input  wire         inject_double
@@ -111,6 +113,10 @@ module run_buffer #(
 
     wire [71:0] flip = double_pending ? 72'h3 : single_pending ? 72'h1 : 72'h0;
 
+    wire [1:0] a_read = a_en_q & ~a_we_q;
+    wire [143:0] a_words;
+    wire [143:0] b_words;
+
     genvar bank;
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : banks
@@ -150,6 +156,9 @@ module run_buffer #(
                     b_word <= memory[b_addr_q[12 * bank +: 12]];
             end
 
+            assign a_words[72 * bank +: 72] = a_word;
+            assign b_words[72 * bank +: 72] = b_word;
+
 `ifndef SYNTHESIS
             always @(posedge clk) begin
                 if (!reset && a_en_q[bank] && a_we_q[bank] && b_en_q[bank]
@@ -158,84 +167,89 @@ module run_buffer #(
                            bank, a_addr_q[12 * bank +: 12]);
             end
 `endif
-
-            // after the address-block multiplexer
-            reg [71:0] a_code;
-            reg [71:0] b_code;
-            always @(posedge clk) begin
-                a_code <= a_word;
-                b_code <= b_word;
-            end
-
-            wire [63:0] a_fixed;
-            wire [63:0] b_fixed;
-            wire        a_single;
-            wire        b_single;
-            wire        a_double;
-            wire        b_double;
-
-            secded_dec decode_a (
-                .code          (a_code),
-                .data          (a_fixed),
-                .corrected     (a_single),
-                .uncorrectable (a_double)
-            );
-
-            secded_dec decode_b (
-                .code          (b_code),
-                .data          (b_fixed),
-                .corrected     (b_single),
-                .uncorrectable (b_double)
-            );
-
-            // A port that did not read this bank shows zeros, so that a
-            // reader can OR the banks together.
-            reg        a_read;
-            reg        b_read;
-            reg        a_read_code;
-            reg        b_read_code;
-            always @(posedge clk) begin
-                a_read <= a_en_q[bank] && !a_we_q[bank];
-                b_read <= b_en_q[bank];
-                a_read_code <= a_read;
-                b_read_code <= b_read;
-            end
-
-            reg [63:0] a_out;
-            reg [63:0] b_out;
-            reg        a_cor;
-            reg        b_cor;
-            reg        a_bad;
-            reg        b_bad;
-            always @(posedge clk) begin
-                if (a_read_code) begin
-                    a_out <= a_fixed;
-                    a_cor <= a_single;
-                    a_bad <= a_double;
-                end else begin
-                    a_out <= 64'd0;
-                    a_cor <= 1'b0;
-                    a_bad <= 1'b0;
-                end
-                if (b_read_code) begin
-                    b_out <= b_fixed;
-                    b_cor <= b_single;
-                    b_bad <= b_double;
-                end else begin
-                    b_out <= 64'd0;
-                    b_cor <= 1'b0;
-                    b_bad <= 1'b0;
-                end
-            end
-
-            assign a_rdata[64 * bank +: 64] = a_out;
-            assign b_rdata[64 * bank +: 64] = b_out;
-            assign a_corrected[bank] = a_cor;
-            assign b_corrected[bank] = b_cor;
-            assign a_uncorrectable[bank] = a_bad;
-            assign b_uncorrectable[bank] = b_bad;
         end
     endgenerate
+
+    // The decoders below serve both banks, so a port that read both banks
+    // in one clock would lose one word. The tree never does, and this stops
+    // a simulation that does.
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!reset && a_read == 2'b11)
+            $fatal(1, "run_buffer: port A reads both banks in one clock (words %0d and %0d)",
+                   a_addr_q[11:0], a_addr_q[23:12]);
+        if (!reset && b_en_q == 2'b11)
+            $fatal(1, "run_buffer: port B reads both banks in one clock (words %0d and %0d)",
+                   b_addr_q[11:0], b_addr_q[23:12]);
+    end
+`endif
+
+    // bank of each port's read
+    reg a_bank;
+    reg b_bank;
+    reg a_read_word;
+    reg b_read_word;
+    always @(posedge clk) begin
+        a_bank <= a_read[1];
+        b_bank <= b_en_q[1];
+        a_read_word <= |a_read;
+        b_read_word <= |b_en_q;
+    end
+
+    // bank select with the address-block multiplexer
+    reg [71:0] a_code;
+    reg [71:0] b_code;
+    reg        a_read_code;
+    reg        b_read_code;
+    always @(posedge clk) begin
+        a_code <= a_bank ? a_words[143:72] : a_words[71:0];
+        b_code <= b_bank ? b_words[143:72] : b_words[71:0];
+        a_read_code <= a_read_word;
+        b_read_code <= b_read_word;
+    end
+
+    wire [63:0] a_fixed;
+    wire [63:0] b_fixed;
+    wire        a_single;
+    wire        b_single;
+    wire        a_double;
+    wire        b_double;
+
+    secded_dec decode_a (
+        .code          (a_code),
+        .data          (a_fixed),
+        .corrected     (a_single),
+        .uncorrectable (a_double)
+    );
+
+    secded_dec decode_b (
+        .code          (b_code),
+        .data          (b_fixed),
+        .corrected     (b_single),
+        .uncorrectable (b_double)
+    );
+
+    // a port that read nothing shows zeros
+    always @(posedge clk) begin
+        if (a_read_code) begin
+            a_rdata <= a_fixed;
+            a_corrected <= a_single;
+            a_uncorrectable <= a_double;
+        end else begin
+            a_rdata <= 64'd0;
+            a_corrected <= 1'b0;
+            a_uncorrectable <= 1'b0;
+        end
+        if (b_read_code) begin
+            b_rdata <= b_fixed;
+            b_corrected <= b_single;
+            b_uncorrectable <= b_double;
+        end else begin
+            b_rdata <= 64'd0;
+            b_corrected <= 1'b0;
+            b_uncorrectable <= 1'b0;
+        end
+    end
 
 endmodule
 

@@ -56,12 +56,12 @@ module tb_merge_tree;
     wire [23:0]  tree_a_addr;
     wire [1:0]   tree_b_en;
     wire [23:0]  tree_b_addr;
-    wire [127:0] a_rdata;
-    wire [1:0]   a_corrected;
-    wire [1:0]   a_uncorrectable;
-    wire [127:0] b_rdata;
-    wire [1:0]   b_corrected;
-    wire [1:0]   b_uncorrectable;
+    wire [63:0]  a_rdata;
+    wire         a_corrected;
+    wire         a_uncorrectable;
+    wire [63:0]  b_rdata;
+    wire         b_corrected;
+    wire         b_uncorrectable;
 
     // port A belongs to the former on the filling bank and to the tree on the merging bank
     wire [1:0]   write_select = write_en ? (write_bank ? 2'b10 : 2'b01) : 2'b00;

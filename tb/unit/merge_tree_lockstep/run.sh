@@ -20,7 +20,8 @@ fi
 cd "$root" || exit 1
 
 bench=tb/unit/merge_tree_lockstep
-references="$bench/merge_tree_ref.v $bench/merge_engine_ref.v $bench/merge_queue_ram_ref.v $bench/merge_leaf_ram_ref.v"
+references="$bench/merge_tree_ref.v $bench/merge_engine_ref.v $bench/merge_queue_ram_ref.v $bench/merge_leaf_ram_ref.v
+    $bench/run_buffer_ref.v"
 
 sources="$engine $(ls rtl/merge/*.v | grep -v '^rtl/merge/merge_engine\.v$')"
 

@@ -98,7 +98,7 @@ module tb_merge_tree_lockstep;
     wire         ref_ecc_error;
     wire         ref_ecc_corrected;
 
-    run_buffer #(
+    run_buffer_ref #(
         .REQUEST_STAGE (0)
     ) ref_buffer (
         .clk             (clk),
@@ -154,12 +154,12 @@ module tb_merge_tree_lockstep;
     wire [23:0]  dut_rb_a_addr;
     wire [1:0]   dut_rb_b_en;
     wire [23:0]  dut_rb_b_addr;
-    wire [127:0] dut_a_rdata;
-    wire [1:0]   dut_a_corrected;
-    wire [1:0]   dut_a_uncorrectable;
-    wire [127:0] dut_b_rdata;
-    wire [1:0]   dut_b_corrected;
-    wire [1:0]   dut_b_uncorrectable;
+    wire [63:0]  dut_a_rdata;
+    wire         dut_a_corrected;
+    wire         dut_a_uncorrectable;
+    wire [63:0]  dut_b_rdata;
+    wire         dut_b_corrected;
+    wire         dut_b_uncorrectable;
     wire         dut_out_valid;
     wire         dut_out_end;
     wire [63:0]  dut_out_data;

@@ -36,4 +36,22 @@ else
     status=1
 fi
 
+# A port that reads both banks in one clock must stop the run.
+for port in A B; do
+    for sim in icarus verilator; do
+        if [ $sim = icarus ]; then
+            timeout 600 vvp -n "$out/icarus.vvp" +BOTH_BANKS_$port > "$out/$sim.both_$port.log" 2>&1
+        else
+            timeout 600 "$out/verilator/tb_run_buffer" +BOTH_BANKS_$port > "$out/$sim.both_$port.log" 2>&1
+        fi
+        if grep -q "port $port reads both banks in one clock" "$out/$sim.both_$port.log" \
+                && ! grep -q "^PASS\|run went on" "$out/$sim.both_$port.log"; then
+            printf "%-9s run_buffer_both_banks_%s pass (stopped)\n" $sim $port
+        else
+            printf "%-9s run_buffer_both_banks_%s FAIL: the run did not stop, see %s\n" $sim $port "$out/$sim.both_$port.log"
+            status=1
+        fi
+    done
+done
+
 exit $status

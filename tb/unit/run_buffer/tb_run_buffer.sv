@@ -17,12 +17,12 @@ module tb_run_buffer;
     reg          inject_single = 1'b0;
     reg          inject_double = 1'b0;
 
-    wire [127:0] a_rdata;
-    wire [1:0]   a_corrected;
-    wire [1:0]   a_uncorrectable;
-    wire [127:0] b_rdata;
-    wire [1:0]   b_corrected;
-    wire [1:0]   b_uncorrectable;
+    wire [63:0]  a_rdata;
+    wire         a_corrected;
+    wire         a_uncorrectable;
+    wire [63:0]  b_rdata;
+    wire         b_corrected;
+    wire         b_uncorrectable;
 
     run_buffer dut (
         .clk             (clk),
@@ -67,28 +67,35 @@ module tb_run_buffer;
         end
     endtask
 
-    // read both ports of one bank in the same clock and check them four clocks later
-    task automatic read_check(input integer bank, input integer addr_a, input integer addr_b);
+    // read port A of bank_a and port B of bank_b in the same clock and check them four clocks later
+    task automatic read_check(input integer bank_a, input integer addr_a, input integer bank_b, input integer addr_b);
         begin
             @(negedge clk);
-            a_en[bank] = 1'b1;
-            a_addr[12 * bank +: 12] = addr_a[11:0];
-            b_en[bank] = 1'b1;
-            b_addr[12 * bank +: 12] = addr_b[11:0];
+            a_en[bank_a] = 1'b1;
+            a_addr[12 * bank_a +: 12] = addr_a[11:0];
+            b_en[bank_b] = 1'b1;
+            b_addr[12 * bank_b +: 12] = addr_b[11:0];
             @(negedge clk);
             a_en = 2'b00;
             b_en = 2'b00;
             @(negedge clk);
             @(negedge clk);
             @(negedge clk);
-            check(bank, addr_a, a_rdata[64 * bank +: 64], a_corrected[bank], a_uncorrectable[bank], "A");
-            check(bank, addr_b, b_rdata[64 * bank +: 64], b_corrected[bank], b_uncorrectable[bank], "B");
-            // the bank that was not read shows zeros, which the merge tree relies on
-            if (a_rdata[64 * (1 - bank) +: 64] !== 64'd0 || b_rdata[64 * (1 - bank) +: 64] !== 64'd0
-                    || a_corrected[1 - bank] !== 1'b0 || a_uncorrectable[1 - bank] !== 1'b0
-                    || b_corrected[1 - bank] !== 1'b0 || b_uncorrectable[1 - bank] !== 1'b0) begin
+            check(bank_a, addr_a, a_rdata, a_corrected, a_uncorrectable, "A");
+            check(bank_b, addr_b, b_rdata, b_corrected, b_uncorrectable, "B");
+            @(negedge clk);
+            idle_check();
+        end
+    endtask
+
+    // a port that read nothing shows zeros
+    task automatic idle_check;
+        begin
+            if (a_rdata !== 64'd0 || a_corrected !== 1'b0 || a_uncorrectable !== 1'b0
+                    || b_rdata !== 64'd0 || b_corrected !== 1'b0 || b_uncorrectable !== 1'b0) begin
                 errors = errors + 1;
-                $display("ERROR bank %0d not read but shows data", 1 - bank);
+                $display("ERROR no read but port A shows %h %b%b, port B %h %b%b", a_rdata, a_corrected,
+                         a_uncorrectable, b_rdata, b_corrected, b_uncorrectable);
             end
         end
     endtask
@@ -148,7 +155,61 @@ module tb_run_buffer;
                 write_word(bank, addr, pattern(bank, addr));
         for (bank = 0; bank < 2; bank = bank + 1)
             for (addr = 0; addr < 4096; addr = addr + 61)
-                read_check(bank, addr, 4087 - addr);
+                read_check(bank, addr, bank, 4087 - addr);
+
+        // each port on its own bank, both ways round
+        for (addr = 0; addr < 4096; addr = addr + 183) begin
+            read_check(0, addr, 1, 4087 - addr);
+            read_check(1, addr, 0, 4087 - addr);
+        end
+
+        // Port A writes one bank and reads the other in one clock, as the
+        // former and the tree do, and reads back on the next clock.
+        for (step = 0; step < 4; step = step + 1) begin
+            bank = step % 2;
+            addr = 1000 + 3 * step;
+            @(negedge clk);
+            a_en = 2'b11;
+            a_we = 2'b00;
+            a_we[bank] = 1'b1;
+            a_addr[12 * bank +: 12] = addr[11:0];
+            a_wdata[64 * bank +: 64] = pattern(bank, addr) ^ 64'hFFFF;
+            model[bank][addr] = pattern(bank, addr) ^ 64'hFFFF;
+            a_addr[12 * (1 - bank) +: 12] = 12'd610;
+            b_en = 2'b00;
+            b_en[bank] = 1'b1;
+            b_addr[12 * bank +: 12] = 12'd61;
+            @(negedge clk);
+            a_en = 2'b00;
+            a_we = 2'b00;
+            b_en = 2'b00;
+            @(negedge clk);
+            @(negedge clk);
+            @(negedge clk);
+            check(1 - bank, 610, a_rdata, a_corrected, a_uncorrectable, "A");
+            check(bank, 61, b_rdata, b_corrected, b_uncorrectable, "B");
+            read_check(bank, addr, 1 - bank, 4087 - 610);
+        end
+
+        // planted reads of both banks in one clock, which must stop the run
+        if ($test$plusargs("BOTH_BANKS_A")) begin
+            @(negedge clk);
+            a_en = 2'b11;
+            @(negedge clk);
+            a_en = 2'b00;
+            repeat (4) @(negedge clk);
+            $display("ERROR port A read both banks and the run went on");
+            errors = errors + 1;
+        end
+        if ($test$plusargs("BOTH_BANKS_B")) begin
+            @(negedge clk);
+            b_en = 2'b11;
+            @(negedge clk);
+            b_en = 2'b00;
+            repeat (4) @(negedge clk);
+            $display("ERROR port B read both banks and the run went on");
+            errors = errors + 1;
+        end
 
         // one flipped bit is corrected, two are flagged
         @(negedge clk);
@@ -164,9 +225,11 @@ module tb_run_buffer;
         inject_double = 1'b0;
         write_word(0, 7, 64'hFFFF_FFFF_7FFF_FFFF);
         damage[0][7] = 2'd2;
-        read_check(1, 100, 101);
-        read_check(1, 101, 100);
-        read_check(0, 7, 7);
+        read_check(1, 100, 1, 101);
+        read_check(1, 101, 1, 100);
+        read_check(0, 7, 0, 7);
+        read_check(1, 100, 0, 7);
+        read_check(0, 7, 1, 100);
 
         // a strobe in the clock of a write marks the write after it
         @(negedge clk);
@@ -189,8 +252,8 @@ module tb_run_buffer;
         @(negedge clk);
         a_en = 2'b00;
         a_we = 2'b00;
-        read_check(0, 20, 21);
-        read_check(0, 22, 21);
+        read_check(0, 20, 0, 21);
+        read_check(0, 22, 0, 21);
 
         // every single flip is corrected and every double flip is flagged, on a codec of our own
         for (step = 0; step < 72; step = step + 1) begin
