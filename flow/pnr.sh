@@ -25,13 +25,22 @@ nextpnr=$!
 
 # The static placer's strict legaliser has no limit of its own and can search
 # for hours. A run whose log has ended on it for LEGALISE_LIMIT seconds is
-# stopped and recorded as stalled.
+# stopped and recorded as stalled. Its solve can also hold some block RAMs
+# overlapping without end, so a run that has not reached the legaliser
+# SOLVE_LIMIT seconds after its start is stopped too.
 limit=${LEGALISE_LIMIT:-2400}
+solve_limit=${SOLVE_LIMIT:-2700}
+started=$(cat "$out/started")
 while kill -0 "$nextpnr" 2> /dev/null; do
     sleep 30
-    if [ -f "$out/pnr.log" ] && tail -n 1 "$out/pnr.log" | grep -q "Strict legalising" \
+    [ -f "$out/pnr.log" ] || continue
+    if tail -n 1 "$out/pnr.log" | grep -q "Strict legalising" \
             && [ $(($(date +%s) - $(stat -c %Y "$out/pnr.log"))) -gt "$limit" ]; then
         echo "stalled in strict legalisation for more than $limit s" > "$out/stalled"
+        kill "$nextpnr"
+    elif [ "${PLACER:-static}" = static ] && ! grep -q "Strict legalising" "$out/pnr.log" \
+            && [ $(($(date +%s) - started)) -gt "$solve_limit" ]; then
+        echo "stalled in the placer's solve for more than $solve_limit s ($(grep "overlap" "$out/pnr.log" | tail -n 1))" > "$out/stalled"
         kill "$nextpnr"
     fi
 done
