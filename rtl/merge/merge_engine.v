@@ -257,8 +257,10 @@ module merge_engine #(
 
                 assign rd_addr[bank * AW +: AW] = address;
 
-`ifndef SYNTHESIS
-                // a copy's node must never leave the read stage's node
+`ifndef YOSYS
+                // A copy's node must never leave the read stage's node. The
+                // equivalence proof reads this file without SYNTHESIS, so the
+                // check is kept from every Yosys read.
                 always @(posedge clk)
                     if (address[AW-1:RW] !== r_node)
                         $fatal(1, "merge_engine: read address copy %0d holds node %0d, not %0d",
