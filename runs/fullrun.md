@@ -286,3 +286,12 @@ column: 61.06 to 61.08 M records/s on every lane of f_rate with no credit wait, 
 clocks, flush 148 at most, worst sparse latency 109.4 us, first good result 193.8 to 210.1 us
 after a link failure (206.4 us at the pins), 8 runs pass, and f_minimum_2048 fails as listed
 (96.75 %).
+
+At 5fadb1f, which adds the grade 7 changes (the run buffer's request register, RB_LATENCY 4, one
+SECDED decoder a port, the 89-bit result queue and 16-deep descriptor queue, and the retimed
+framer, aligner and host side), `make fullrun` on a clean clone passes 8 of 9 runs. f_rate gives
+61.06 to 61.08 M records/s on every lane with no credit wait, f_unequal 47.50. Every full merge
+takes 4,298 clocks (one more than before, for the request register), 2 under n + 204, and the
+least spare before final blocks is 4.70 us (4.74 before). The flush is 147 clocks at most (146 in
+f_latency). The worst sparse latency is 109.4 us, and the first good result comes 193.8 to 210.2
+us after a link failure (206.4 us at the pins). f_minimum_2048 fails as listed (96.73 to 96.75 %).
