@@ -42,6 +42,14 @@ lanes[2]       56, 1, 125, 60        ``core.lanes[2].*``
 lanes[3]       56, 35, 125, 94       ``core.lanes[3].*``
 =============  ====================  ===============================
 
+The loose plan also keeps each link's capture and aligner (``links[l].*``,
+logic LUTs only) and the link reset's copy that resets them in the link's
+strip beside its pins (the ``link[l]`` rectangles of the planned layout
+below); ``FLOORPLAN_PINS=0`` frees them. At grade 7 the placer had left
+that flop beside the lane's logic, 2.6 to 4.6 ns of net from the aligner
+(``runs/17-grade7-baseline.md``). The strip is 43 rows tall, so the flop can
+still land 30 rows from the aligner's flops (``runs/18-grade7-attempts.md``).
+
 A lane's region takes the upper or lower two thirds of its side, and the
 regions of the two lanes on one side overlap by 26 rows. This leaves the
 placer room to trade space between lanes, which it needs because the card
@@ -67,7 +75,8 @@ Placement
 
 ``runs/16-release-link-reset.png`` shows the placement of seed 2, the
 committed seed, at 6c8dbc3 in the loose plan, which met every clock at
-speed grade 8. ``runs/11-pnr-slots.png`` shows the placement of seed 3 at 87837c7, with
+speed grade 8. ``runs/18-grade7-attempts.png`` shows seed 2 of 734bcfd at
+grade 7, with the aligners in their strips. ``runs/11-pnr-slots.png`` shows the placement of seed 3 at 87837c7, with
 only logic LUTs and block RAMs in the regions, and
 ``runs/10-pnr-staged.png`` that of seed 3 at 39490b4, with lane 0 in red (upper left), lane 1 in green (lower left), lane 2 in
 blue (upper right), lane 3 in amber (lower right), the host in purple and
