@@ -136,9 +136,9 @@ the same netlist (5aaefef and cadd56d, both MD5 9ae68245...).
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Core clock 75 MHz at grade 7 | best 73.19 MHz (seed 3 of 5aaefef); baseline of release 1.0 66.34 to 72.57 | `runs/17-grade7-baseline.md`, `runs/18-grade7-attempts.md` | missed |
-| Link clocks 125 MHz at grade 7 | no seed meets all four; baseline 103.68 to 131.79 | same | missed |
-| RGMII clocks 125 MHz at grade 7 | met on every routed seed of every attempt (rx 133.62 to 161.11, tx 138.45 to 170.59 MHz) | same | met |
+| Core clock 75 MHz at grade 7 | best 73.19 MHz (seed 3 of 5aaefef); 71.66 on seed 3 of 51cb140; baseline of release 1.0 66.34 to 72.57 | `runs/17-grade7-baseline.md`, `runs/18-grade7-attempts.md` | missed |
+| Link clocks 125 MHz at grade 7 | no seed meets all four; two of four on seed 3 of 51cb140 (118.98 to 141.58); baseline 103.68 to 131.79 | same | missed |
+| RGMII clocks 125 MHz at grade 7 | met on every routed seed of every attempt (rx 133.62 to 178.57, tx 138.45 to 170.59 MHz) | same | met |
 | Hold at grade 7 | 0 violations on every routed seed | same | met |
 | Every unit alone a third above its clock at grade 7 | every unit on each of three seeds at 5fadb1f (worst: run buffer 101.12, merge tree 101.69, run former 108.33 MHz against 100; link receiver 171.64, MAC rx 176.83, tx 175.32 against 167); the whole lane 85.19 to 97.16 against 100 | `runs/18-unit-tables-grade7.md` (baseline `runs/17-unit-tables-grade7.md`) | met alone; the whole lane missed |
 | Merge 4,300 and flush 150 clocks, with the grade 7 pipeline | 4,298 and 147 | `runs/fullrun.md` at 5fadb1f | met |

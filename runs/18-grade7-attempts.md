@@ -92,7 +92,23 @@ both commits went on to legalise. The cause was not found. `flow/pnr.sh` now sto
 that has not reached the legaliser 45 minutes after its start (8bd35eb, seen to stop a run with a
 60-second limit), and the stalled seeds of 51cb140 were placed again with `PLACER=heap`.
 
-Seed 3 (static) and seeds 1, 2 and 4 (analytic) were still routing when this record was written.
+Seed 3, static placer: core_clk 71.66, lane_sclk[0] to [3] 118.98, 135.32, 141.58 and 120.19,
+rgmii_rxc 178.57, tx_clk 148.63, hold 0; 1,923 router2 iterations, 86 minutes. Utilization
+68,473 TRELLIS_COMB (81.9 %), 36,265 FF, 2,103 TRELLIS_RAMW, 183 DP16KD, 2,249 positions and 4
+block RAMs fewer than release 1.0.
+
+    seed 3, core_clk, 13.96 ns (2.48 logic, 11.47 routing, 9 nets)
+      host bus_addr (63,18) -> register decode shared with lane 3's ECC inject decode, placed at
+      (48,23) -> 4.50 ns -> host registers data1 LSR (39,11)
+    seed 3, lane_sclk[0], 8.40 ns: aligner timer -> ring enable -> centre CE (9 nets)
+    seed 3, lane_sclk[3], 8.32 ns: aligner timer -> tap LSR
+    seed 3, lane_sclk[1], 7.39 ns: lane 1's framer reset copy (15,61) -> 3.46 ns -> record FIFO (44,72)
+
+The aligner's own timer and ring enables now limit the link clocks that miss, as out of context
+(`runs/18-unit-tables-grade7.md`, 171.64 MHz at worst there), and the framer's decode no longer
+appears. The core path again runs through logic shared by two far-apart consumers.
+
+Seeds 1, 2 and 4 (analytic placer) ANALYTIC_STATUS
 
 ## What failed or went unchecked
 
