@@ -112,8 +112,7 @@ Seeds 1, 2 and 4, placed again with the analytic placer, were still routing when
 written, at 504 to 672 router2 iterations with 1,244 to 2,133 wires overused after about 90
 minutes, well behind the static seed, whose overuse was under 500 by iteration 370. Their
 placer's estimates were core_clk 64.59, 67.74 and 70.37 and tx_clk 91.16 to 92.96, against 66.71
-and 122.26 for the static seed 3: the analytic placer put the transmit FIFO's block RAM far from
-the MAC.
+and 122.26 for the static seed 3. The cause of the low tx_clk estimates was not looked into.
 
 ## What failed or went unchecked
 
