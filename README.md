@@ -144,6 +144,7 @@ the same netlist (5aaefef and cadd56d, both MD5 9ae68245...).
 | Merge 4,300 and flush 150 clocks, with the grade 7 pipeline | 4,298 and 147 | `runs/fullrun.md` at 5fadb1f | met |
 | Full link rate, latency, f_unequal, link failures | unchanged from release 1.0 (61.06 to 61.08 M records/s, 109.4 us, 47.50 M records/s, 193.8 to 210.2 us) | `runs/fullrun.md` at 5fadb1f | met |
 | Area, about 54,000 LUT positions | 68,426 at 5fadb1f (70,722 at 6c8dbc3); study of eleven proposals, P1, P2 and P4 built | `runs/18-unit-tables-grade7.md`, `runs/17-area-study.md` | missed |
+| Four-state run and smoke test on the synthesized netlist | both pass (the netlist run with the DP16KD model's output register) | `make four-state` and `make netlist-smoke` on a clean clone of e4a2a5d | met |
 | Block RAM within 208 with min/max | 183 in use at 5fadb1f; budget 186 (194 with min/max) | `doc/spec.rst` | met |
 
 ## Known issues

@@ -34,8 +34,8 @@ link clocks 103.68 to 131.79, RGMII met, no seed met every clock.
 | bitstream packed | | no | no | no | no |
 | result | | missed | failed | missed | failed |
 
-Seeds 1 and 4 were still routing when this table was made (1,647 and 2,588 iterations, 447 and
-525 wires overused).
+Seeds 1 and 4 were stopped by hand at the end of the session, still routing after about 3 hours
+40 minutes: 2,219 and 3,948 router2 iterations with 933 and 579 wires overused.
 
 Utilization 70,854 TRELLIS_COMB (84.7 %), 37,269 FF, 2,167 TRELLIS_RAMW, 187 DP16KD.
 
@@ -108,9 +108,9 @@ The aligner's own timer and ring enables now limit the link clocks that miss, as
 (`runs/18-unit-tables-grade7.md`, 171.64 MHz at worst there), and the framer's decode no longer
 appears. The core path again runs through logic shared by two far-apart consumers.
 
-Seeds 1, 2 and 4, placed again with the analytic placer, were still routing when this record was
-written, at 504 to 672 router2 iterations with 1,244 to 2,133 wires overused after about 90
-minutes, well behind the static seed, whose overuse was under 500 by iteration 370. Their
+Seeds 1, 2 and 4, placed again with the analytic placer, were stopped by hand at the end of the
+session after about 2 hours 15 minutes, at 711 to 994 router2 iterations with 1,176 to 1,684
+wires overused, well behind the static seed, whose overuse was under 500 by iteration 370. Their
 placer's estimates were core_clk 64.59, 67.74 and 70.37 and tx_clk 91.16 to 92.96, against 66.71
 and 122.26 for the static seed 3. The cause of the low tx_clk estimates was not looked into.
 
