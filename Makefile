@@ -167,7 +167,7 @@ unit-tables:
 # flow/release_summary.py judges them against flow/release_misses.txt. Its
 # verdict is the release's. Without a netlist the checks are not started,
 # because each would build it again at the same time as the others.
-RELEASE_CHECKS := pnr-seeds ci test-top model fullrun coverage four-state netlist-smoke unit-tables cdc-routed
+RELEASE_CHECKS := pnr-seeds ci test-top model fullrun coverage four-state netlist-smoke unit-tables cdc-routed flash-image
 RELEASE_RUNS   := $(addprefix release-run-,synth $(RELEASE_CHECKS))
 .PHONY: release-setup release-checks cdc-routed release-summary-test $(RELEASE_RUNS)
 
@@ -186,6 +186,7 @@ release-setup:
 release-checks: $(addprefix release-run-,$(RELEASE_CHECKS))
 
 release-run-cdc-routed: release-run-pnr-seeds
+release-run-flash-image: release-run-pnr-seeds
 
 $(RELEASE_RUNS): release-run-%:
 	status=0; $(MAKE) -k $* > $(BUILD)/release/$*.log 2>&1 || status=$$?; echo $$status > $(BUILD)/release/$*.status

@@ -32,7 +32,13 @@ four-state     its PASS and FAIL lines                     every line is PASS
 netlist-smoke  its PASS line                               t_smoke passes on the netlist
 unit-tables    ``unittables/tables.md``                    every unit meets its out-of-context clock on
                                                            every seed and nothing failed
+flash-image    its ``flash image check`` line              ``make flash-image`` builds the flash file
+                                                           from the committed seed's routed result and
+                                                           its layout check passes
 =============  ==========================================  ==============================================
+
+``flash-image`` waits for ``pnr-seeds``, whose committed seed's
+configuration it packs (``doc/flash_image.rst``).
 
 ``cdc-routed`` runs the routed crossing check that ``pnr-seeds`` also runs.
 It is a check of its own because make stops ``pnr-seeds`` when the seed rule
@@ -77,11 +83,12 @@ always fails. Top-level tests keep their own list,
 is a miss with the reason given in that file.
 
 The seed rule of the requirements is the committed seed and at least one
-of the three others. Today no seed meets every clock at grade 7, so the
-list accepts any count (``>= 0 seeds``) at that grade and gives a bound for
-each clock. The clock bounds are the lowest figures of any routed seed in
-``runs/18-grade7-attempts.md``. A seed that does not route (stalled or
-stopped) has no figure and fails.
+of the three others. At grade 7 seeds 1 (committed) and 4 of 4cc44a6 meet
+every clock, so the list has no line for the rule and a release in which it
+fails, fails. Seeds 2 and 3 missed by a few picoseconds on link clocks and
+0.7 ns on ``tx_clk``, so the list gives a bound for each of those clocks, the
+lowest figure of any routed seed in ``runs/19-grade7-ram-sites.md``. A seed
+that does not route (stalled or stopped) has no figure and fails.
 
 A release always fails in these cases:
 
@@ -110,5 +117,6 @@ read.
 
 ``make release-summary-test`` runs the summary on made-up release folders
 (all passing, a miss within and beyond its bound, unlisted failures, a miss
-that now passes, missing, stale and unparsable files) and on the committed
+that now passes, missing, stale and unparsable files, a flash image on a
+wrong address and one without a verdict) and on the committed
 list. It takes a few seconds.

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(ROOT, "flow"))
 import unit_tables  # noqa: E402
 
 CHECKS = ["setup", "synth", "pnr-seeds", "cdc-routed", "ci", "test-top", "model", "fullrun",
-          "coverage", "four-state", "netlist-smoke", "unit-tables"]
+          "coverage", "four-state", "netlist-smoke", "unit-tables", "flash-image"]
 
 BOUND = re.compile(r"^(>=|<=)\s*(-?\d+(?:\.\d+)?)\s*(\S*)$")
 
@@ -153,6 +153,17 @@ def cdc_routed(release, check):
     log = release.log(check.name)
     met = re.search(r"^cdc_check: pass$", log, re.M) is not None
     check.items.append(Item("routed crossings", met=met, note="cdc_check: pass" if met else "no pass line"))
+
+
+def flash_image(release, check):
+    log = release.log(check.name)
+    if not re.search(r"^flash image check: (pass|FAIL)$", log, re.M):
+        raise Problem("no flash image check verdict line in the log")
+    for line in re.findall(r"^FAIL: (.*)$", log, re.M):
+        check.items.append(Item("flash layout", note=line, met=False))
+    met = re.search(r"^flash image check: pass$", log, re.M) is not None
+    check.items.append(Item("flash image", met=met,
+                            note="layout matches the register map's areas" if met else "check failed"))
 
 
 def model(release, check):
@@ -446,6 +457,7 @@ READERS = {
     "four-state": four_state,
     "netlist-smoke": netlist_smoke,
     "unit-tables": unit_table,
+    "flash-image": flash_image,
 }
 
 

@@ -11,7 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 SUMMARY = os.path.join(ROOT, "flow/release_summary.py")
 
 CHECKS = ["setup", "synth", "pnr-seeds", "cdc-routed", "ci", "test-top", "model", "fullrun",
-          "coverage", "four-state", "netlist-smoke", "unit-tables"]
+          "coverage", "four-state", "netlist-smoke", "unit-tables", "flash-image"]
 CLOCKS = {"core_clk": 75, "lane_sclk[0]": 125, "lane_sclk[1]": 125, "lane_sclk[2]": 125,
           "lane_sclk[3]": 125, "rgmii_rxc": 125, "tx_clk": 125}
 SEEDS = ["2", "1", "3", "4"]
@@ -37,6 +37,7 @@ class Fake:
         self.full = {run: [] for run in RUNS}
         self.full_extra_errors = {}
         self.tests = {"t_smoke verilator": "PASS", "t_smoke icarus": "PASS"}
+        self.flash_log = "build/flash/card_flash.bin: 4,194,304 bytes\nflash image check: pass"
 
     def build(self):
         if os.path.exists(self.folder):
@@ -88,6 +89,7 @@ class Fake:
             "four-state": "PASS four-state: no unknown output or handshake from reset to the last result datagram (9 s)",
             "netlist-smoke": "PASS netlist-smoke: t_smoke on the netlist (28 s wall)",
             "coverage": "build: 100 s wall\nPASS t_smoke (18 s wall)",
+            "flash-image": self.flash_log,
         }
         for check in CHECKS:
             write(os.path.join(release, check + ".log"), logs.get(check, "") + "\n")
@@ -270,6 +272,18 @@ def main():
     fake.speed = 7
     expect("figures of another speed grade", fake, "", 1, {"unit-tables": "FAIL", "pnr-seeds": "FAIL"},
            [r"^\| unit-tables \| 0 \| FAIL \| .*speed grade 8, not 7"])
+
+    fake = Fake(os.path.join(base, "flash"), 7)
+    fake.flash_log = "FAIL: production area: image starts at 0x100000, not 0x200000\nflash image check: FAIL"
+    fake.status["flash-image"] = 2
+    expect("flash image on a wrong address", fake.build(), "", 1, {"flash-image": "FAIL"},
+           [r"^\| flash-image \| flash layout \| .*0x100000"])
+
+    fake = Fake(os.path.join(base, "noflash"), 7)
+    fake.flash_log = "ecppack: command not found"
+    fake.status["flash-image"] = 2
+    expect("flash image without a verdict line", fake.build(), "", 1, {"flash-image": "FAIL"},
+           [r"^\| flash-image \| 2 \| FAIL \| no flash image check verdict line"])
 
     fake = Fake(os.path.join(base, "unparsed"), 7).build()
     write(os.path.join(fake.folder, "coverage/report.txt"), "total  n/a\n")
