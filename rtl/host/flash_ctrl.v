@@ -143,6 +143,7 @@ module flash_ctrl #(
     reg        bit_high;
     reg [3:0]  tick;
     reg        shifting;
+    reg        miso_due;
     reg        write_in_progress;
     reg        reload_armed;
     reg [12:0] reload_wait;
@@ -161,6 +162,14 @@ module flash_ctrl #(
     wire timed_out = timer[TIMER_BITS];
 
     wire half_done = tick == HALF_PERIOD - 1;
+
+`ifndef SYNTHESIS
+    // MISO lands in shift a clock after the rising edge, before the next edge
+    initial
+        if (HALF_PERIOD < 2)
+            $fatal(1, "flash_ctrl: HALF_PERIOD %0d, at least 2 is needed", HALF_PERIOD);
+`endif
+
     wire needs_enable = operation == OP_PROGRAM || operation == OP_ERASE;
 
     task start_byte(input [7:0] value);
@@ -195,6 +204,7 @@ module flash_ctrl #(
             flash_cs_n <= 1'b1;
             flash_mosi <= 1'b0;
             shifting <= 1'b0;
+            miso_due <= 1'b0;
             tick <= 4'd0;
             index <= 9'd0;
             count <= 9'd0;
@@ -264,15 +274,22 @@ module flash_ctrl #(
                 end
             end
 
-            // bit engine: MOSI changes on the falling edge, MISO is taken
-            // in the clock that raises SCK
+            // bit engine: MOSI changes on the falling edge, and MISO is
+            // taken one clock after the clock that raises SCK. The route out
+            // to USRMCLK and back from MISO takes about 20 ns at grade 7, too
+            // much of the 26.7 ns half period, and the flash holds its bit
+            // until the next falling edge reaches it.
+            miso_due <= shifting && half_done && !bit_high;
+            if (miso_due)
+                shift[0] <= flash_miso;
+
             if (shifting) begin
                 tick <= half_done ? 4'd0 : tick + 1'b1;
                 if (half_done) begin
                     bit_high <= !bit_high;
                     flash_clk <= !bit_high;
                     if (!bit_high) begin
-                        shift <= {shift[6:0], flash_miso};
+                        shift <= {shift[6:0], 1'b0};
                     end else begin
                         flash_mosi <= shift[7];
                         bit_count <= bit_count + 1'b1;

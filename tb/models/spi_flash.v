@@ -18,6 +18,9 @@ module spi_flash #(
     parameter integer SIZE_BYTES = 2097152,
     parameter real PROGRAM_TIME_NS = 20000.0,
     parameter real ERASE_TIME_NS = 200000.0,
+    // clock to MISO valid, seen from the card's SCK flop when the routes are
+    // folded in; zero drives MISO on the falling edge itself
+    parameter real OUTPUT_DELAY_NS = 0.0,
     parameter INIT_FILE = ""
 ) (
     input  wire sck,
@@ -60,6 +63,7 @@ module spi_flash #(
     reg        command_ignored;
     reg        drive;
     reg        miso_bit;
+    reg        miso_late;
 
     integer i;
 
@@ -77,6 +81,7 @@ module spi_flash #(
         busy_time = 0.0;
         drive = 1'b0;
         miso_bit = 1'b0;
+        miso_late = 1'b0;
         bit_count = 0;
         data_bytes = 0;
         command = 8'h00;
@@ -202,7 +207,10 @@ module spi_flash #(
         write_enable = 1'b0;
     end
 
-    assign miso = (!cs_n && drive) ? miso_bit : 1'bz;
+    always @(miso_bit)
+        miso_late <= #(OUTPUT_DELAY_NS) miso_bit;
+
+    assign miso = (!cs_n && drive) ? (OUTPUT_DELAY_NS > 0.0 ? miso_late : miso_bit) : 1'bz;
 
 endmodule
 

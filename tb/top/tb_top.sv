@@ -92,8 +92,11 @@ module tb_top;
     assign flash_clk = dut.flash_clock.CCLK;
 
     // Four megabytes, so the production area from 0x200000 has its own cells
-    // instead of folding back onto the fallback image.
-    spi_flash #(.SIZE_BYTES(1 << 22)) flash (
+    // instead of folding back onto the fallback image. MISO turns 30 ns after
+    // the card's SCK flop falls: the routed paths to USRMCLK and back from
+    // MISO at grade 7 with the assumed USRMCLK, board and flash figures
+    // (doc/interface.rst, Flash read), more than the half period of 26.7 ns.
+    spi_flash #(.SIZE_BYTES(1 << 22), .OUTPUT_DELAY_NS(30.0)) flash (
         .sck(flash_clk), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso),
         .wp_n(flash_wp_n), .hold_n(flash_hold_n)
     );
