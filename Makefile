@@ -159,6 +159,12 @@ mutants:
 unit-tables:
 	$(PYTHON) flow/unit_tables.py --speed $(SPEED) --build $(BUILD)/unittables $(BUILD)/unittables/tables.md
 
+# external timing budgets of doc/interface.rst from the committed seed's routed
+# report; PNR8 names a routed folder at grade 8 for the second column
+.PHONY: io-budget
+io-budget:
+	$(PYTHON) flow/io_budget.py --check --speed $(SPEED) --pnr $(BUILD)/pnr/seed$(SEED) $(if $(PNR8),--compare-speed 8 --compare-pnr $(PNR8) --compare-flash-sample-delay 0)
+
 # Place and route takes about three hours, so the netlist is made first and
 # the seeds take the first job slot; as a plain prerequisite list make gave
 # every simulation a slot ahead of them. A new machine lacks rumur and pytest,
@@ -167,7 +173,7 @@ unit-tables:
 # flow/release_summary.py judges them against flow/release_misses.txt. Its
 # verdict is the release's. Without a netlist the checks are not started,
 # because each would build it again at the same time as the others.
-RELEASE_CHECKS := pnr-seeds ci test-top model fullrun coverage four-state netlist-smoke unit-tables cdc-routed flash-image
+RELEASE_CHECKS := pnr-seeds ci test-top model fullrun coverage four-state netlist-smoke unit-tables cdc-routed flash-image io-budget
 RELEASE_RUNS   := $(addprefix release-run-,synth $(RELEASE_CHECKS))
 .PHONY: release-setup release-checks cdc-routed release-summary-test $(RELEASE_RUNS)
 
@@ -187,6 +193,7 @@ release-checks: $(addprefix release-run-,$(RELEASE_CHECKS))
 
 release-run-cdc-routed: release-run-pnr-seeds
 release-run-flash-image: release-run-pnr-seeds
+release-run-io-budget: release-run-pnr-seeds
 
 $(RELEASE_RUNS): release-run-%:
 	status=0; $(MAKE) -k $* > $(BUILD)/release/$*.log 2>&1 || status=$$?; echo $$status > $(BUILD)/release/$*.status

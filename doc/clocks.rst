@@ -96,6 +96,16 @@ to 9.60 ns net crossed the device from the flop near the PLL to lane 3's
 record FIFO and started the core clock's longest path on three of the four
 seeds of 6c8dbc3 (``runs/16-release-link-reset.md``).
 
+Below those copies the core reset fans out as a small tree of kept flops,
+so no reset net has to reach across a region. The host's copy loads five
+flops, one each for the registers, the host interface, the gatherer, the
+flash controller and the transmit side, and each lane's copy loads one
+flop in the lane. Every flop of the tree is one stage, so the host and the
+lanes still leave reset on the same core clock. With the host's copy on
+one net, 10.18 ns of a core path at grade 7 was that net (seed 2 of
+5aaefef). A simulation check in the host stops a run in which two flops of
+the tree differ.
+
 The link reset's synchronizer repeats its last flop (``reset_sync`` with
 ``COPIES`` of 2): both copies load the same second stage, so they are set
 together and released on the same link clock edge. One copy resets the
@@ -286,43 +296,50 @@ two destination clocks before it is read.
 
 The table gives every row of the crossing table with the bound it needs and
 what the routed check measured on the whole card. The figures are from the
-netlist of commit 6c8dbc3, placed and routed at speed grade 8 with seed 2,
-the committed seed, and the loose floorplan in its release run
-(``runs/16-release-link-reset.md``), and were read with
-``flow/cdc_check.py --pnr`` on that seed's report. The check measures the
-spread of the Gray bits. For the other rows it only confirms that every
-routed connection between two clocks ends on a crossing found in the
-netlist, and the reset rows quote the worst cross-clock path that nextpnr
-reported, which is an asynchronous assertion. The first figures, at
-7b44024 (``runs/03-first-pnr.md``), were of the same size.
+netlist of commit 4cc44a6, placed and routed at speed grade 7 with seed 1,
+the committed seed, with every block RAM on its site
+(``runs/19-grade7-ram-sites.md``), and were read with ``flow/cdc_check.py
+--pnr`` on that seed's report. The check measures the spread of the Gray
+bits. For the other rows it only confirms that every routed connection
+between two clocks ends on a crossing found in the netlist, and the reset
+rows quote the worst cross-clock path that nextpnr reported, which is an
+asynchronous assertion. The grade 8 figures of release 1.0 (6c8dbc3, seed
+2) are given beside them.
 
-======================  ======================  ==================================================
-Crossing                Routed bound            Measured at 6c8dbc3, seed 2
-======================  ======================  ==================================================
-record write pointer    skew below 13.3 ns      0.30 to 0.48 ns over the four lanes, met
-record read pointer     skew below 8.0 ns       0.15 to 0.89 ns, lane 0 worst, met
-record storage          none                    not measured
-record FIFO resets      none                    core to link 5.47 to 8.58 ns (lanes 0, 2, 3), link
-                                                to core at most 2.38 ns (lane 1)
-frame write count       skew below 13.3 ns      receive FIFO 0.25 ns, met
-                        (rx to core), 8.0 ns    transmit FIFO 0.28 ns, met
+======================  ======================  ======================================  ===============================
+Crossing                Routed bound            Grade 7, 4cc44a6 seed 1                 Grade 8, 6c8dbc3 seed 2
+======================  ======================  ======================================  ===============================
+record write pointer    skew below 13.3 ns      0.31 to 0.72 ns over the four lanes,    0.30 to 0.48 ns, met
+                                                lane 0 worst, met
+record read pointer     skew below 8.0 ns       0.34 to 0.90 ns, lane 0 worst, met      0.15 to 0.89 ns, met
+record storage          none                    not measured                            not measured
+record FIFO resets      none                    link to core at most 2.19 ns (lane 2)   core to link 5.47 to 8.58 ns,
+                                                                                        link to core at most 2.38 ns
+frame write count       skew below 13.3 ns      receive FIFO 0.35 ns, met               0.25 ns, met
+                        (rx to core), 8.0 ns    transmit FIFO 0.34 ns, met              0.28 ns, met
                         (core to tx)
-frame read pointer      skew below 8.0 ns       receive FIFO 0.66 ns (13 bits), met
-                        (core to rx), 13.3 ns   transmit FIFO 0.39 ns (11 bits), met
+frame read pointer      skew below 8.0 ns       receive FIFO 0.35 ns (13 bits), met     0.66 ns, met
+                        (core to rx), 13.3 ns   transmit FIFO 0.81 ns (11 bits), met    0.39 ns, met
                         (tx to core)
-frame read count        skew below 8.0 ns       receive FIFO 0.32 ns, met
-                        (core to rx), 13.3 ns   transmit FIFO 0.28 ns, met
+frame read count        skew below 8.0 ns       receive FIFO 0.35 ns, met               0.32 ns, met
+                        (core to rx), 13.3 ns   transmit FIFO 0.39 ns, met              0.28 ns, met
                         (tx to core)
-frame storage           none                    not measured
-frame end ring          none                    not measured
-frame FIFO holds        none                    1.13 to 1.83 ns between core, rx and tx
-link aligned            none                    not measured
-training request        none                    not measured
-link clock presence     none                    not measured
-PLL lock                none                    not measured
-domain resets           none                    core to link 7.31 ns (lane 1; nextpnr lists one
-                                                path for each pair of clocks)
-======================  ======================  ==================================================
+frame storage           none                    not measured                            not measured
+frame end ring          none                    not measured                            not measured
+frame FIFO holds        none                    1.36 to 1.41 ns between core, rx and    1.13 to 1.83 ns
+                                                tx
+link aligned            none                    1.93 ns (lane 0), reported only         not measured
+training request        none                    not measured                            not measured
+link clock presence     none                    not measured                            not measured
+PLL lock                none                    not measured                            not measured
+domain resets           none                    core to link 2.40 to 2.77 ns (the       core to link 7.31 ns
+                                                lanes' link reset copies)
+======================  ======================  ======================================  ===============================
+
+The core-to-link reset paths are shorter than at grade 8 because each lane
+now has its own copy of the core reset's last flop, placed near the lane.
+The check passes on seed 4 of 4cc44a6 as well, with Gray skew at most
+0.81 ns.
 
 nextpnr checks hold after routing on every path within a clock and
 between clocks it finds related, and lists a path only when it violates.

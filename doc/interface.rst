@@ -134,95 +134,199 @@ and the host link is down until the PHY has come up again.
 Timing budgets
 --------------
 
+The budgets are worked out for the speed grade 7 part, which the card is
+closed at, with release 1.0's grade 8 beside it. Device figures come from
+the Trellis timing database of each grade (``cells.json``), and the Source
+column names the cell type and entry of each one. The database gives three
+corner figures per entry. We take the largest for a delay, a setup or a
+hold, and the smallest only where the spread between two paths is needed.
+Routed figures come from nextpnr's report of the committed result (seed 1
+of 4cc44a6 at grade 7, and seed 2 of 6c8dbc3 at grade 8, which is release
+1.0's netlist). They are arrival times from the launching clock edge, with
+the flop's clock-to-out included. nextpnr times neither the pins nor the
+clock networks, so it gives no figure from a pin to its I/O cell or for the
+insertion delay of a clock. Such figures are assumed or left unknown, as
+are all figures of the PHY, the flash, the board and the nodes. The tables
+are printed by ``flow/io_budget.py`` (``make io-budget``, with ``PNR8``
+naming release 1.0's routed folder for the grade 8 column), which needs a
+routed result and so is not part of CI.
+
 Link inputs
 ~~~~~~~~~~~
 
-=====================================  =====================  ================
-Item                                   Figure                 Source
-=====================================  =====================  ================
-Unit interval                          2.0 ns                 500 Mb/s
-Pair-to-pair skew at the card's pins   at most 500 ps         assumed
-DELAYF range                           128 taps, 3.2 ns       tap size assumed
-Centring resolution                    1 tap, about 25 ps     alignment
-Smallest eye accepted                  8 taps, about 200 ps   alignment
-Whole-word deskew per pair             0 to 3 words           alignment
-=====================================  =====================  ================
+=========================================  =======  =======  ==========================================
+Item (ns)                                  Grade 7  Grade 8  Source
+=========================================  =======  =======  ==========================================
+Unit interval                              2.000    2.000    500 Mb/s
+Pair-to-pair skew at the card's pins       0.500    0.500    assumed, node and board
+DELAYF tap                                 0.025    0.025    assumed, not in the database
+DELAYF reach, 128 taps                     3.200    3.200    128 x tap
+Reach needed, one interval and the skew    2.500    2.500
+DELAYF output to IDDRX2F input, each pair  0.600    0.600    routed, INDD to DI of the 32 pairs
+IDDRX2F setup                              0.365    0.284    IOLOGIC:MODE=IDDRX2F, SetupHold DI at ECLK
+IDDRX2F hold                               0.055    0.098    same entry
+Margin of the reach                        0.700    0.700    reach less reach needed
+Margin each side after training            0.765    0.784    (interval - setup - hold) / 2 - 1 tap
+=========================================  =======  =======  ==========================================
 
-Every pair is centred on its own against the forwarded clock, so the
-static skew between clock and data and between pairs is calibrated out.
-Only what changes after training (jitter and drift) eats into the eye. The
-128 taps reach about 3.2 ns, more than one unit interval plus the assumed
-skew (2.5 ns), so the centre of every eye is within reach. Skew of a whole
-bit or more is taken out by the nibble and word steps of the alignment
-(specification, Link alignment).
+Every pair is centred on its own against the forwarded clock by its
+DELAYF, so the static skew between clock and data and between pairs is
+calibrated out. That includes the edge clock's path from the PCLK pin to
+each IDDRX2F, which the report does not give. The DELAYF output reaches the
+IDDRX2F in the same time on every pair, so the I/O cells add no skew of
+their own. After training, the IDDRX2F's setup and hold window and one tap
+of centring error are all that the card takes from the unit interval, and
+the rest is left for jitter and drift. The window is wider at grade 7
+(0.420 ns against 0.382 ns), so grade 7 keeps 19 ps less on each side.
+
+The database has no DELAYF entry at any grade, so the tap stays assumed.
+The reach needs a tap above 19.5 ps (2.5 ns over 128 taps). A pair whose
+stable run is shorter than 8 taps (about 200 ps) fails alignment, and skew
+of whole bits or words (up to 3 words) is taken out by the nibble and word
+steps of the alignment (specification, Link alignment). On links 1 and 3
+the IDDRX2F cells take ECLK and SCLK from two edge-clock trees. The
+database gives that handover a setup and hold of zero at every grade, and
+the skew between the trees is assumed small (``doc/clocks.rst``).
 
 Status outputs
 ~~~~~~~~~~~~~~
 
-Each status pair sends one bit per core clock (13.3 ns) from a core-clock
-register. No clock goes with it. The sender recovers the bit timing from
-the transitions, which 8b/10b guarantees at least every five bits, and
-finds the words by their comma (specification, Status word). Skew and
-jitter at the output are small beside the bit time.
+==================================  ==============  ==============  ===========================================
+Item (ns)                           Grade 7         Grade 8         Source
+==================================  ==============  ==============  ===========================================
+Bit time, one core clock            13.333          13.333          75 MHz
+Flop to output cell, lanes 0 to 3   1.950 to 5.233  1.351 to 2.087  routed, status_out Q to PIO I
+LVDS output cell                    1.013           0.959           PIO:IOTYPE=LVDS, PADDO to PAD
+Clock to pin, lanes 0 to 3          2.963 to 6.246  2.310 to 3.046
+Spread of an edge at the pin        0.083           0.068           routed smallest to largest, and output cell
+Margin each side of the bit centre  6.584           6.599           half a bit less the spread
+==================================  ==============  ==============  ===========================================
+
+Each status pair sends one bit per core clock from a fabric flop
+(``status_out`` in ``card_top``), and no clock goes with it. The node
+recovers the bit timing from the transitions, which 8b/10b guarantees at
+least every five bits, and finds the words by their comma (specification,
+Status word). A fixed delay from clock to pin only moves the whole bit, so
+the budget counts how far an edge can move, which is the spread between
+the smallest and largest corner figures of the route and the output cell.
+What is left of half a bit is for the node's clock recovery, which the
+node must budget itself.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
 
+========================================  ==============  ==============  ======================================
+Item (ns)                                 Grade 7         Grade 8         Source
+========================================  ==============  ==============  ======================================
+Data interval, DDR at 125 MHz             4.000           4.000
+Clock shift from the PLL                  2.000           2.000           tx_clk90
+ODDRX1F clock to output, TXC and data     0.861 to 0.865  0.739 to 0.743  IOLOGIC:MODE=ODDRX1F, CLK to IOLDO
+LVCMOS25 output cell, TXC and data        1.841 to 1.844  1.736 to 1.766  PIO:IOTYPE=LVCMOS25, PADDO to PAD
+Cell spread between TXC and data          0.007           0.034           both entries, largest less smallest
+Skew of tx_clk and tx_clk90 at the cells  0.500           0.500           assumed, not in the database or report
+PHY setup and hold                        1.000           1.000           assumed, PHY
+Setup margin                              0.493           0.466           shift - skew - spread - PHY
+Hold margin                               0.493           0.466           interval - shift - skew - spread - PHY
+========================================  ==============  ==============  ======================================
+
 TXD and TX_CTL leave ODDRX1F cells on ``tx_clk`` and TXC leaves an
 ODDRX1F on ``tx_clk90``, so the clock edge comes 2 ns after each data
-change, in the middle of the 4 ns data interval.
-
-=========================================  ==========  =================
-Item                                       Figure      Source
-=========================================  ==========  =================
-Data interval (DDR at 125 MHz)             4.0 ns
-Clock shift from the PLL                   2.0 ns      tx_clk90
-Skew between TXC and data at the pins      0.5 ns      assumed
-PHY setup and hold                         1.0 ns      assumed, PHY
-Margin on each side                        0.5 ns      2.0 - 0.5 - 1.0
-=========================================  ==========  =================
-
-The PHY's own transmit clock delay must be off (a board setting, assumed).
+change, in the middle of the 4 ns data interval. TXC and the data use the
+same cell types, so their delays cancel except for the spread between
+corners. The report does not give the two clock networks into bank 0, and
+the database has no figure for the PLL's phase error or duty cycle, so the
+0.5 ns skew of the two clocks at the cells is assumed and covers all of
+these. Grade 8 keeps 27 ps less than grade 7 because its LVCMOS25 output
+entry spreads wider. The top bank's cells are SIOLOGIC sites, for which the
+database has no entries of their own, so the IOLOGIC entries are used. The
+LPF sets SLEWRATE=FAST on these outputs, and the database has no separate
+figure for it. The PHY's own transmit clock delay must be off (a board
+setting, assumed).
 
 RGMII receive
 ~~~~~~~~~~~~~
 
+============================================  =========  =========  =========================================
+Item (ns)                                     Grade 7    Grade 8    Source
+============================================  =========  =========  =========================================
+Data interval                                 4.000      4.000
+Clock delay in the PHY                        2.000      2.000      assumed, board setting
+PHY output skew, each side                    0.500      0.500      assumed, PHY
+Data valid before RXC at the pins             1.500      1.500      delay - skew
+Data valid after RXC at the pins              1.500      1.500      interval - delay - skew
+LVCMOS25 input cell spread, RXC and data      0.083      0.050      PIO:IOTYPE=LVCMOS25, PAD to PADDI
+IDDRX1F setup                                 0.353      0.305      IOLOGIC:MODE=IDDRX1F, SetupHold DI at CLK
+IDDRX1F hold                                  0.215      0.197      same entry
+Clock network, RXC input cell to IDDRX1F (t)  unknown    unknown    not in the database or report
+Setup margin                                  1.064 + t  1.145 + t  before - spread - setup + t
+Hold margin                                   1.202 - t  1.253 - t  after - spread - hold - t
+============================================  =========  =========  =========================================
+
 The PHY delays RXC by about 2 ns with its internal receive delay, a board
 setting that we assume, so RXC arrives in the middle of the data interval.
-RXD and RX_CTL are captured in IDDRX1F cells on ``rgmii_rxc``, which
-enters on a PCLK pin and is not delayed further.
-
-=========================================  ==========  =================
-Item                                       Figure      Source
-=========================================  ==========  =================
-Data interval                              4.0 ns
-Clock delay in the PHY                     2.0 ns      assumed, board
-PHY output skew                            0.5 ns      assumed, PHY
-Window left for the card's setup and hold  1.0 ns      2.0 - 0.5 - 0.5
-=========================================  ==========  =================
-
-The card's input setup and hold for this capture have not been checked
-against the device data sheet.
+RXD and RX_CTL go from their input cells straight into IDDRX1F cells.
+These are clocked by RXC from PCLKT0_0 through the primary clock network,
+without a delay cell. The delay of that network from RXC's input cell to
+the IDDRX1F clock (t) is in neither the database nor the report, because
+nextpnr starts the clock at the pin. It adds to the setup margin and takes
+from the hold margin, so the receive margin is unknown at both grades. At
+grade 7, hold fails if t exceeds 1.20 ns (1.25 ns at grade 8). The
+receive side is not budgeted until t is known.
 
 Flash
 ~~~~~
 
 The flash runs single-bit SPI, mode 0, with SCK at the core clock divided
-by 4 (18.75 MHz). The card samples MISO at the rising SCK edge, half a
-period after the falling edge that launched it, which leaves 26.7 ns.
+by 4 (18.75 MHz). SCK leaves through USRMCLK on the configuration clock
+pin. ``flash_ctrl`` lowers SCK and changes MOSI on one core clock edge,
+raises SCK half a period (26.7 ns) later and samples MISO one core clock
+after that, 40.0 ns after the falling edge. A read must therefore bring
+SCK's falling edge out to the flash and its data back to the shift register
+within 40.0 ns, and the flash must hold its bit until the next falling edge
+reaches it, 53.3 ns after the last. A write only needs MOSI to arrive a
+flash setup time before SCK's rising edge. Here the board delays of SCK and
+MOSI are taken as equal, and the USRMCLK cell, which has no entry in the
+database, as anything from 0 to 3 ns. The first table budgets the read and
+the second the write.
 
-=========================================  ==========  =================
-Item                                       Figure      Source
-=========================================  ==========  =================
-Half period of SCK                         26.7 ns     divider 4
-USRMCLK path to the clock pin              3 ns        assumed
-Flash clock to data valid                  6 ns        assumed, flash
-Board, both ways                           1 ns        assumed
-Margin                                     16.7 ns
-=========================================  ==========  =================
+===========================  =======  =======  ===========================================
+Item (ns)                    Grade 7  Grade 8  Source
+===========================  =======  =======  ===========================================
+Half period of SCK           26.667   26.667   divider 4
+flash_clk flop to USRMCLK    10.428   5.693    routed, clock-to-out included
+USRMCLK and clock pin        3.000    3.000    assumed, not in the database
+Board, both ways             1.000    1.000    assumed
+Flash clock to data valid    6.000    6.000    assumed, flash
+MISO input cell              1.055    0.970    PIO:IOTYPE=LVCMOS33, PAD to PADDI
+MISO input cell to its flop  10.135   6.829    routed, input to shift flop, setup included
+Margin                       -4.951   3.175    half period less the rest
+===========================  =======  =======  ===========================================
 
-A divider of 2 would leave only 3.3 ns, so the divider of 4 leaves room
-for a slower flash than the one assumed.
+==============================  ================  ==============  =================================
+Item (ns)                       Grade 7           Grade 8         Source
+==============================  ================  ==============  =================================
+Half period of SCK              26.667            26.667          divider 4
+flash_clk flop to USRMCLK       10.347 to 10.428  5.627 to 5.693  routed, clock-to-out included
+USRMCLK and clock pin           0 to 3.000        0 to 3.000      assumed, not in the database
+flash_mosi flop to output cell  9.181 to 9.262    5.692 to 5.758  routed, clock-to-out included
+LVCMOS33 output cell            1.903 to 2.433    1.819 to 2.193  PIO:IOTYPE=LVCMOS33, PADDO to PAD
+Flash setup and hold            5.000, 5.000      5.000, 5.000    assumed, flash
+Setup margin                    20.319            19.343          fastest SCK, slowest MOSI
+Hold margin                     19.323            20.485          slowest SCK, fastest MOSI
+==============================  ================  ==============  =================================
+
+The flash controller is placed near the top of the device while USRMCLK
+and the flash pins are at the bottom, so at grade 7 the route to USRMCLK
+and the route back from MISO both grow to about 10 ns. Release 1.0 sampled
+MISO on the clock that raised SCK, 26.7 ns after the falling edge, which
+at grade 7 misses by 4.95 ns with the figures above and by 0.95 ns even
+with the USRMCLK cell and the board taken as zero (seed 1 of 4cc44a6). The
+path starts at an input pin, so nextpnr reports it as an unconstrained
+path (``<async>``) and none of its checks fails on it. ``make release``
+therefore runs ``make io-budget``, which fails on any negative margin of
+these tables, and the top-level testbench's flash model turns MISO 30 ns
+after the card's SCK flop falls, which the sample of release 1.0 misses.
+The write keeps more than 19 ns on either side at both grades.
 
 Reference clock and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

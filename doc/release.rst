@@ -35,10 +35,16 @@ unit-tables    ``unittables/tables.md``                    every unit meets its 
 flash-image    its ``flash image check`` line              ``make flash-image`` builds the flash file
                                                            from the committed seed's routed result and
                                                            its layout check passes
+io-budget      its ``io_budget:`` margin lines             every margin of the external timing budgets
+                                                           (``doc/interface.rst``) on the committed
+                                                           seed's routed result is positive
 =============  ==========================================  ==============================================
 
 ``flash-image`` waits for ``pnr-seeds``, whose committed seed's
-configuration it packs (``doc/flash_image.rst``).
+configuration it packs (``doc/flash_image.rst``). So does ``io-budget``,
+which reads the committed seed's routed report. A margin that depends on a
+delay that neither the database nor the report gives (``- t`` in the
+tables) cannot be judged and fails unless it is listed.
 
 ``cdc-routed`` runs the routed crossing check that ``pnr-seeds`` also runs.
 It is a check of its own because make stops ``pnr-seeds`` when the seed rule
@@ -72,6 +78,8 @@ pnr-seeds      a clock (``core_clk``, ``lane_sclk[0]``)     MHz of every seed th
 pnr-seeds      ``seeds meeting every clock``                seeds that meet every clock
 fullrun        run and target (``f_minimum_2048 rate``)     from the run's ``miss`` lines
 unit-tables    unit name and clock (``lane clk``)           worst MHz over the seeds
+io-budget      budget and margin (``RGMII receive hold      ns, the margin or the bound on
+               margin``)                                    the unknown delay
 =============  ===========================================  ==============================
 
 A fullrun target is one of ``rate`` (%), ``credit wait`` (us, the lane's
@@ -118,5 +126,6 @@ read.
 ``make release-summary-test`` runs the summary on made-up release folders
 (all passing, a miss within and beyond its bound, unlisted failures, a miss
 that now passes, missing, stale and unparsable files, a flash image on a
-wrong address and one without a verdict) and on the committed
+wrong address and one without a verdict, a negative and an unknown I/O
+margin) and on the committed
 list. It takes a few seconds.

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(ROOT, "flow"))
 import unit_tables  # noqa: E402
 
 CHECKS = ["setup", "synth", "pnr-seeds", "cdc-routed", "ci", "test-top", "model", "fullrun",
-          "coverage", "four-state", "netlist-smoke", "unit-tables", "flash-image"]
+          "coverage", "four-state", "netlist-smoke", "unit-tables", "flash-image", "io-budget"]
 
 BOUND = re.compile(r"^(>=|<=)\s*(-?\d+(?:\.\d+)?)\s*(\S*)$")
 
@@ -164,6 +164,26 @@ def flash_image(release, check):
     met = re.search(r"^flash image check: pass$", log, re.M) is not None
     check.items.append(Item("flash image", met=met,
                             note="layout matches the register map's areas" if met else "check failed"))
+
+
+def io_budget(release, check):
+    log = release.log(check.name)
+    count = re.search(r"^io_budget: (\d+) margins at grade (\d+), (\d+) negative$", log, re.M)
+    if not count:
+        raise Problem("no io_budget count line in the log")
+    if int(count.group(2)) != release.speed:
+        check.problems.append(f"the budgets are of speed grade {count.group(2)}, not {release.speed}")
+    lines = re.findall(r"^io_budget: (margin|unknown) \| (.+?) \| (-?[\d.]+) ns(.*)$", log, re.M)
+    if len(lines) != int(count.group(1)):
+        check.problems.append(f"{len(lines)} margin lines, the count line says {count.group(1)}")
+    for kind, name, figure, rest in lines:
+        if kind == "margin":
+            check.items.append(Item(name, figure=float(figure), unit="ns", target=">= 0 ns",
+                                    met=float(figure) >= 0))
+        else:
+            check.items.append(Item(name, figure=float(figure), unit="ns", target="clock network delay known",
+                                    note=rest.strip(" ,")))
+    check.explained = int(count.group(3)) > 0
 
 
 def model(release, check):
@@ -458,6 +478,7 @@ READERS = {
     "netlist-smoke": netlist_smoke,
     "unit-tables": unit_table,
     "flash-image": flash_image,
+    "io-budget": io_budget,
 }
 
 

@@ -11,10 +11,15 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 SUMMARY = os.path.join(ROOT, "flow/release_summary.py")
 
 CHECKS = ["setup", "synth", "pnr-seeds", "cdc-routed", "ci", "test-top", "model", "fullrun",
-          "coverage", "four-state", "netlist-smoke", "unit-tables", "flash-image"]
+          "coverage", "four-state", "netlist-smoke", "unit-tables", "flash-image", "io-budget"]
 CLOCKS = {"core_clk": 75, "lane_sclk[0]": 125, "lane_sclk[1]": 125, "lane_sclk[2]": 125,
           "lane_sclk[3]": 125, "rgmii_rxc": 125, "tx_clk": 125}
 SEEDS = ["2", "1", "3", "4"]
+
+IO_LOG = ("io_budget: margin | Flash read setup margin | 8.382 ns met\n"
+          "io_budget: margin | RGMII transmit hold margin | 0.493 ns met\n"
+          "io_budget: 2 margins at grade {speed}, 0 negative")
+IO_UNKNOWN = "io_budget: unknown | RGMII receive hold margin | 1.202 ns, met while t <= 1.202 ns"
 
 with open(os.path.join(ROOT, "tb/full/run.sh")) as handle:
     RUNS = re.search(r"^RUNS=\$\{\*:-(.+)\}$", handle.read(), re.M).group(1).split()
@@ -38,6 +43,7 @@ class Fake:
         self.full_extra_errors = {}
         self.tests = {"t_smoke verilator": "PASS", "t_smoke icarus": "PASS"}
         self.flash_log = "build/flash/card_flash.bin: 4,194,304 bytes\nflash image check: pass"
+        self.io_log = IO_LOG.format(speed=speed)
 
     def build(self):
         if os.path.exists(self.folder):
@@ -90,6 +96,7 @@ class Fake:
             "netlist-smoke": "PASS netlist-smoke: t_smoke on the netlist (28 s wall)",
             "coverage": "build: 100 s wall\nPASS t_smoke (18 s wall)",
             "flash-image": self.flash_log,
+            "io-budget": self.io_log,
         }
         for check in CHECKS:
             write(os.path.join(release, check + ".log"), logs.get(check, "") + "\n")
@@ -270,7 +277,8 @@ def main():
 
     fake = Fake(os.path.join(base, "grade"), 8).build()
     fake.speed = 7
-    expect("figures of another speed grade", fake, "", 1, {"unit-tables": "FAIL", "pnr-seeds": "FAIL"},
+    expect("figures of another speed grade", fake, "", 1,
+           {"unit-tables": "FAIL", "pnr-seeds": "FAIL", "io-budget": "FAIL"},
            [r"^\| unit-tables \| 0 \| FAIL \| .*speed grade 8, not 7"])
 
     fake = Fake(os.path.join(base, "flash"), 7)
@@ -285,6 +293,23 @@ def main():
     expect("flash image without a verdict line", fake.build(), "", 1, {"flash-image": "FAIL"},
            [r"^\| flash-image \| 2 \| FAIL \| no flash image check verdict line"])
 
+    fake = Fake(os.path.join(base, "ionegative"), 7)
+    fake.io_log = fake.io_log.replace("8.382 ns met", "-4.951 ns missed").replace("0 negative", "1 negative")
+    fake.status["io-budget"] = 1
+    expect("negative I/O margin", fake.build(), "", 1, {"io-budget": "FAIL"},
+           [r"^\| io-budget \| Flash read setup margin \| -4.951 ns .* FAIL"])
+
+    fake = Fake(os.path.join(base, "iounknown"), 7)
+    fake.io_log = fake.io_log.replace("2 margins", "3 margins") + "\n" + IO_UNKNOWN
+    RX = "io-budget | RGMII receive hold margin | 7 | >= 1.2 ns | receive clock network delay unknown\n"
+    expect("unknown I/O margin listed", fake.build(), RX, 0, {"io-budget": "MISS"})
+    expect("unknown I/O margin not listed", fake, "", 1, {"io-budget": "FAIL"})
+
+    fake = Fake(os.path.join(base, "iocount"), 7)
+    fake.io_log = IO_UNKNOWN
+    expect("I/O budget without its count line", fake.build(), RX, 1, {"io-budget": "FAIL"},
+           [r"^\| io-budget \| 0 \| FAIL \| no io_budget count line"])
+
     fake = Fake(os.path.join(base, "unparsed"), 7).build()
     write(os.path.join(fake.folder, "coverage/report.txt"), "total  n/a\n")
     expect("figure that does not parse", fake, "", 1, {"coverage": "FAIL"},
@@ -293,7 +318,7 @@ def main():
     # the committed list, on a release in which every check passes, names only misses that now pass
     with open(os.path.join(ROOT, "flow/release_misses.txt")) as handle:
         committed = handle.read()
-    for speed, verdicts in ((7, {"pnr-seeds": "FAIL", "fullrun": "FAIL", "unit-tables": "FAIL"}),
+    for speed, verdicts in ((7, {"pnr-seeds": "FAIL", "fullrun": "FAIL", "unit-tables": "FAIL", "io-budget": "FAIL"}),
                             (8, {"fullrun": "FAIL"})):
         fake = Fake(os.path.join(base, f"committed{speed}"), speed).build()
         expect(f"committed list at grade {speed} on a clean release", fake, committed, 1, verdicts,

@@ -350,3 +350,10 @@ its reason.
     follows the primitive's documented ports as read here (load under OCE,
     clear by RST); it has not been compared with the vendor's simulation
     model, which is not available here.
+27. The RGMII receive budget at the pins cannot be closed from the data
+    here: the delay of the clock network from RXC's input cell to the
+    IDDRX1F cells is in neither the Trellis timing database nor nextpnr's
+    report, and at grade 7 hold holds only while it is at most 1.202 ns
+    (`doc/interface.rst`, RGMII receive; `make io-budget`). The PHY's
+    receive delay, output skew and the other PHY, board, flash and node
+    figures of the budgets are assumed, as is the DELAYF tap (item 8).
