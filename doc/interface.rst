@@ -33,6 +33,11 @@ spare. Each link keeps its nine input pairs and its status pair in one
 bank, because the sender's skew budget covers one bank and not a split.
 The other 31 ports are single-ended and sit on the top and bottom banks.
 
+The pin and bank plan of release 2.0 at speed grade 7 is that of release
+1.0 at grade 8. ``constr/`` is unchanged since 6c8dbc3, the package and
+the Trellis database do not depend on the speed grade, and ``make pins``
+and ``make lpf-check`` pass in CI and in the release runs.
+
 We assume a pair-to-pair channel skew of at most 500 ps at the card's pins.
 This is an assumed figure, not a measured one, and the link budget below
 carries it as assumed.
@@ -140,16 +145,17 @@ the Trellis timing database of each grade (``cells.json``), and the Source
 column names the cell type and entry of each one. The database gives three
 corner figures per entry. We take the largest for a delay, a setup or a
 hold, and the smallest only where the spread between two paths is needed.
-Routed figures come from nextpnr's report of the committed result (seed 1
-of 4cc44a6 at grade 7, and seed 2 of 6c8dbc3 at grade 8, which is release
-1.0's netlist). They are arrival times from the launching clock edge, with
+Routed figures come from nextpnr's report of each release's committed
+result (seed 1 of 4cc44a6 at grade 7, release 2.0, in its release run from
+25cfd2d, and seed 2 of 6c8dbc3 at grade 8, release 1.0). They are arrival times from the launching clock edge, with
 the flop's clock-to-out included. nextpnr times neither the pins nor the
 clock networks, so it gives no figure from a pin to its I/O cell or for the
 insertion delay of a clock. Such figures are assumed or left unknown, as
 are all figures of the PHY, the flash, the board and the nodes. The tables
 are printed by ``flow/io_budget.py`` (``make io-budget``, with ``PNR8``
-naming release 1.0's routed folder for the grade 8 column), which needs a
-routed result and so is not part of CI.
+naming release 1.0's routed folder for the grade 8 column, and
+``--flash-sample-delay 0`` for the released images), which needs a routed
+result and so runs in ``make release`` and not in CI.
 
 Link inputs
 ~~~~~~~~~~~
@@ -287,20 +293,24 @@ reaches it, 53.3 ns after the last. A write only needs MOSI to arrive a
 flash setup time before SCK's rising edge. Here the board delays of SCK and
 MOSI are taken as equal, and the USRMCLK cell, which has no entry in the
 database, as anything from 0 to 3 ns. The first table budgets the read and
-the second the write.
+the second the write, both for the released images, which sampled MISO on
+the clock that raised SCK, 26.7 ns after the falling edge.
 
-===========================  =======  =======  ===========================================
-Item (ns)                    Grade 7  Grade 8  Source
-===========================  =======  =======  ===========================================
-Half period of SCK           26.667   26.667   divider 4
-flash_clk flop to USRMCLK    10.428   5.693    routed, clock-to-out included
-USRMCLK and clock pin        3.000    3.000    assumed, not in the database
-Board, both ways             1.000    1.000    assumed
-Flash clock to data valid    6.000    6.000    assumed, flash
-MISO input cell              1.055    0.970    PIO:IOTYPE=LVCMOS33, PAD to PADDI
-MISO input cell to its flop  10.135   6.829    routed, input to shift flop, setup included
-Margin                       -4.951   3.175    half period less the rest
-===========================  =======  =======  ===========================================
+===============================  =======  =======  ==========================================================
+Item (ns)                        Grade 7  Grade 8  Source
+===============================  =======  =======  ==========================================================
+Half period of SCK               26.667   26.667   divider 4
+Falling SCK flop to MISO sample  26.667   26.667   half period and the core clocks of the netlist
+flash_clk flop to USRMCLK        10.428   5.693    routed, clock-to-out included
+USRMCLK and clock pin            3.000    3.000    assumed, not in the database
+Board, both ways                 1.000    1.000    assumed
+Flash clock to data valid        6.000    6.000    assumed, flash
+Flash output hold                0.000    0.000    assumed, flash
+MISO input cell                  1.055    0.970    PIO:IOTYPE=LVCMOS33, PAD to PADDI
+MISO input cell to its flop      10.135   6.829    routed, input to shift flop, setup included
+Setup margin                     -4.951   3.175    sample less the slowest loop
+Hold margin                      37.970   33.215   next falling edge, fastest loop, routes in the fabric as 0
+===============================  =======  =======  ==========================================================
 
 ==============================  ================  ==============  =================================
 Item (ns)                       Grade 7           Grade 8         Source
@@ -317,16 +327,17 @@ Hold margin                     19.323            20.485          slowest SCK, f
 
 The flash controller is placed near the top of the device while USRMCLK
 and the flash pins are at the bottom, so at grade 7 the route to USRMCLK
-and the route back from MISO both grow to about 10 ns. Release 1.0 sampled
-MISO on the clock that raised SCK, 26.7 ns after the falling edge, which
-at grade 7 misses by 4.95 ns with the figures above and by 0.95 ns even
-with the USRMCLK cell and the board taken as zero (seed 1 of 4cc44a6). The
-path starts at an input pin, so nextpnr reports it as an unconstrained
-path (``<async>``) and none of its checks fails on it. ``make release``
-therefore runs ``make io-budget``, which fails on any negative margin of
-these tables, and the top-level testbench's flash model turns MISO 30 ns
-after the card's SCK flop falls, which the sample of release 1.0 misses.
-The write keeps more than 19 ns on either side at both grades.
+and the route back from MISO both grow to about 10 ns. With the sample of
+the released images the grade 7 read misses by 4.95 ns, and by 0.95 ns
+even with the USRMCLK cell and the board taken as zero. The path starts at
+an input pin, so nextpnr reports it as an unconstrained path
+(``<async>``) and none of its checks fails on it. The sample a core clock
+later, in ``flash_ctrl`` since bbd7901, gives 8.38 ns of setup and 24.64 ns
+of hold on the same routes (``make io-budget`` with ``--flash-sample-delay
+1``), and the check in ``make release`` fails on any negative margin of
+these tables. The top-level testbench's flash model turns MISO 30 ns after
+the card's SCK flop falls, which the former sample misses. The write keeps
+more than 19 ns on either side at both grades.
 
 Reference clock and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

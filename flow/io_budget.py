@@ -327,6 +327,8 @@ def main():
     parser.add_argument("--pnr", required=True, help="folder of the routed result (report.json)")
     parser.add_argument("--compare-speed", type=int, help="speed grade of a second column")
     parser.add_argument("--compare-pnr", help="folder of the routed result at that grade")
+    parser.add_argument("--flash-sample-delay", type=int, default=FLASH_SAMPLE_DELAY,
+                        help="core clocks from SCK's rise to the MISO sample in the routed netlist")
     parser.add_argument("--compare-flash-sample-delay", type=int, default=FLASH_SAMPLE_DELAY,
                         help="core clocks from SCK's rise to the MISO sample in that netlist (0 before release 2.0)")
     parser.add_argument("--database", default=DATABASE, help="Trellis ECP5 timing folder")
@@ -336,7 +338,7 @@ def main():
     try:
         if (args.compare_speed is None) != (args.compare_pnr is None):
             raise BudgetError("--compare-speed and --compare-pnr go together")
-        grades = [Grade(args.speed, args.pnr, args.database)]
+        grades = [Grade(args.speed, args.pnr, args.database, args.flash_sample_delay)]
         if args.compare_pnr:
             grades.append(Grade(args.compare_speed, args.compare_pnr, args.database,
                                 args.compare_flash_sample_delay))

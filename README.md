@@ -52,6 +52,7 @@ outside CI:
 | `make unit-tables` | area and out-of-context timing of every unit |
 | `make hold-probe` | the hold check on a probe design with a planted crossing (also in CI) |
 | `make flash-image` | the configuration flash file from the committed seed's result, and its check |
+| `make io-budget` | the external timing budgets from the committed seed's routed report, failing on a negative margin |
 | `make release` | CI and everything above from a clean checkout, judged against `flow/release_misses.txt` |
 
 `build/` holds every product. Tools used: Yosys 0.69, nextpnr-ecp5 0.11,
@@ -78,41 +79,70 @@ rumur for the models.
 
 ## Status
 
-The first release is the whole card closed at speed grade 8. Every unit of the
-main path is built at full size (four lanes, 4,096-record partitions, 64-bit
-records, real pins, PLL and I/O cells) and runs end to end at the pins under
-the self-checking testbench. Release 1.0 is the image of 6c8dbc3, seed 2: at
-that commit the card meets every clock at speed grade 8, setup and hold, on
-all four seeds, in `make release` run from a clean clone
-(`runs/16-release-link-reset.md`). Its other checks pass, except that equal
-partitions of 2,048 records do not run at full rate (known issue 5). The
-first table gives release 1.0's figures, all of 6c8dbc3. Later commits have
-not been placed and routed at grade 8.
+The first release is the whole card closed at speed grade 8, the second
+the same card, pinout, clocks, rates and latency closed at speed grade 7.
+Every unit of the main path is built at full size (four lanes,
+4,096-record partitions, 64-bit records, real pins, PLL and I/O cells) and
+runs end to end at the pins under the self-checking testbench.
 
-At speed grade 7 the card meets every clock, setup and hold, on seeds 1 and
-4 of 4cc44a6 (`runs/19-grade7-ram-sites.md`), and seed 1 is now the committed
-seed. Seeds 2 and 3 miss by 0.01 to 0.07 ns on link clocks and by 0.7 ns on
-tx_clk, and the two seeds that meet have 0.004 and 0.017 ns of slack on
-their tightest link clock (known issue 22). The baseline, release 1.0's
-netlist at grade 7, reached a core clock of 66.34 to 72.57 MHz
-(`runs/17-grade7-baseline.md`). What closed it: copies of far-reaching flops,
-retimed flags in the link and host domains, the run buffer's request
-register and the first area cuts (`runs/18-grade7-attempts.md`), then the
-aligner's enables registered a clock ahead in copies, a reset tree and
-registered writes in the host, every block RAM bound to a site, which ends
-the static placer's stalls, routing with timing-driven rip-up and the
-host's frame FIFOs beside their RGMII pins. The image at HEAD is that of
-4cc44a6 (build ID 1948bdf1): the commits after it change only tests and
-documents. Release 2.0 itself, the release run at grade 7 from a clean
-checkout, has not been made. The full-length runs keep every figure of
-release 1.0 but the merge, one clock longer for the request register and
-within its 4,300.
+Release 2.0 is the image of 4cc44a6, seed 1, released from 25cfd2d, whose
+netlist is the same (MD5 b4611248..., build ID 1948bdf1). `make release
+SPEED=7` on a clean clone of 25cfd2d passed in 96 minutes with three
+listed misses (`runs/20-release-2.0.md`): seeds 1 (committed) and 4 meet
+every clock, setup and hold, seeds 2 and 3 miss by 0.01 to 0.07 ns on link
+clocks and 0.7 ns on tx_clk, equal partitions of 2,048 records do not run
+at full rate, and the whole lane alone misses 100 MHz out of context. The
+two seeds that meet have 0.017 and 0.004 ns of slack on their tightest
+link clock (known issue 22). The first table gives release 2.0's figures.
+
+The external timing budgets at grade 7 (`doc/interface.rst`, `make
+io-budget`) were worked out after that run, on its committed seed. They
+found that release 2.0 reads the configuration flash too early: the flash
+read misses by 4.95 ns at grade 7 (known issue 28). The flash controller
+of bbd7901 samples MISO a core clock later, which gives 8.38 ns on the
+same routes, and `make release` now fails on any negative budget margin.
+The netlist of bbd7901 (8849586 with the check) was being placed and
+routed from a clean clone at landing and has no closed seed yet.
+
+Release 1.0 is the image of 6c8dbc3, seed 2, closed at speed grade 8 on
+all four seeds in `make release` from a clean clone
+(`runs/16-release-link-reset.md`). Its figures are in the second table.
+Later commits have not been placed and routed at grade 8.
 
 Each figure names the run record in `runs/` that made it, and each record
-names its commit. A seed's result belongs to one netlist. Since cc192bc the
-build-ID register holds a digest of the image's sources (`flow/build_id.sh`)
-instead of the commit hash, so commits that differ only in documents give
-the same netlist (5aaefef and cadd56d, both MD5 9ae68245...).
+names its commit. A seed's result belongs to one netlist. The build-ID
+register holds a digest of the image's sources (`flow/build_id.sh`), so
+commits that differ only in documents give the same netlist.
+
+### Release 2.0, speed grade 7
+
+| Target (from `doc/spec.rst`) | Figure | Source | State |
+|---|---|---|---|
+| Every clock meets at grade 7 on the committed seed and one of three others | seeds 1 (committed) and 4 meet every clock, setup and hold; seeds 2 and 3 miss | release run of 25cfd2d, `runs/20-release-2.0.md` | met, with 0.017 and 0.004 ns of slack |
+| Core clock 75 MHz | 80.86 MHz on the committed seed; 76.02, 76.65 and 77.80 on seeds 2, 3 and 4 (release 1.0's netlist at grade 7: 66.34 to 72.57) | release run of 25cfd2d, `runs/17-grade7-baseline.md` | met on every seed |
+| Link clocks 125 MHz | 125.27 to 147.25 MHz on the committed seed, 125.06 to 134.32 on seed 4; 124.78 on lane 0 of seed 2, 124.08 and 124.24 on lanes 1 and 3 of seed 3 | release run of 25cfd2d | met on seeds 1 and 4 |
+| RGMII clocks 125 MHz | rx 158.00 to 165.95 MHz on every seed, tx 136.61 to 152.14 on seeds 1, 2 and 4, tx 119.45 on seed 3 | release run of 25cfd2d | met on seeds 1, 2 and 4 |
+| Hold | 0 violations on every seed (nextpnr after routing, global clocks ideal) | release run of 25cfd2d | met |
+| Routed bounds of the crossings | Gray pointer skew at most 0.90 ns against 8 or 13.3 ns on the committed seed | release run of 25cfd2d, `doc/clocks.rst` | met |
+| External timing budgets | link inputs 0.765 ns each side after training, status outputs 6.58 ns, RGMII transmit 0.49 ns, flash write 19.3 ns; flash read -4.95 ns; RGMII receive hold 1.202 ns less an unknown clock-network delay | `make io-budget` on the committed seed of 25cfd2d, `doc/interface.rst` | flash read missed (known issue 28), RGMII receive open (known issue 27) |
+| Full link rate, 61.07 M records/s a lane, full partitions | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `make fullrun` in the release run of 25cfd2d | met |
+| Latency of a sparse partition, 200 us | worst 109.4 us | release run of 25cfd2d | met |
+| Merge of a full partition, 4,300 clocks | 4,298 | release run of 25cfd2d | met |
+| Flush to merge start, 150 clocks | 147 clocks at most (148 in f_latency) | release run of 25cfd2d | met |
+| Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 96.73 to 96.75 % | release run of 25cfd2d | missed (known issue 5) |
+| A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst with three lanes at full rate and register polling; first good result 193.8 to 210.1 us after the event | release run of 25cfd2d | met |
+| Top-level tests at the pins | 35 of 35 (Verilator on every test, Icarus on tb_models, tb_loopback, t_smoke and t_registers) | `make test-top` in the release run of 25cfd2d | met |
+| CI and unit tests | `make ci` passes in the release run; `.ci/run` on a clean clone of 25cfd2d with an empty HOME passes in 791 s beside the release run | release run of 25cfd2d | met |
+| Protocol models, no violation | both pass (2,425,367 and 2,276,882 states) | `make model` in the release run of 25cfd2d | met |
+| Line coverage 90 % | 95.2 % | `make coverage` in the release run of 25cfd2d | met |
+| Four-state run, no unknown control output after reset | passes with one partition a lane to its datagram, both planted unknowns caught | `make four-state` in the release run of 25cfd2d | met |
+| Smoke test on the synthesized netlist | passes | `make netlist-smoke` in the release run of 25cfd2d | met |
+| Every unit alone a third above its clock | every unit on each of three seeds (worst: run buffer 101.12, merge tree 101.69 MHz against 100; link receiver 172.32, MAC tx 184.40 against 167); the whole lane 91.70 to 98.37 against 100 | `make unit-tables` in the release run of 25cfd2d, `runs/19-unit-tables-grade7.md` | met alone; the whole lane missed (known issue 22) |
+| Fit on the LFE5U-85F | 69,102 of 83,640 LUT positions (82.6 %), 36,591 FF, 2,103 distributed RAM write ports, 183 of 208 EBR | release run of 25cfd2d | met |
+| Area, about 54,000 LUT positions | 69,102 (70,722 at release 1.0); P1, P2 and P4 of the study built | `runs/17-area-study.md` | missed (known issue 3) |
+| Block RAM within 208 with min/max | 183 in use; budget 186 (194 with min/max) | `doc/spec.rst` | met |
+| Pin and bank plan as release 1.0 | `constr/` unchanged since 6c8dbc3; `make pins` and `make lpf-check` pass | release run of 25cfd2d | met |
+| Bitstream and flash file | ecppack on seeds 1 and 4; `make flash-image` builds the 4 MB file (both images 1,757,680 bytes, jump page) and its check passes | release run of 25cfd2d, `doc/flash_image.rst` | built; power-up loads the fallback (known issue 18), boot untested without a board |
 
 ### Release 1.0, speed grade 8
 
@@ -141,29 +171,6 @@ the same netlist (5aaefef and cadd56d, both MD5 9ae68245...).
 | Four-state run, no unknown control output after reset | passes, planted X caught | `make four-state` in the release run of 6c8dbc3 | met |
 | Smoke test on the synthesized netlist | passes (t_smoke, 28 s) | `make netlist-smoke` in the release run of 6c8dbc3 | met |
 | Per-unit area and out-of-context timing, a third above each clock | every unit alone above its target on each of three seeds (worst: merge tree 105.25, run former 122.94, lane control 133.87 MHz against 100; MAC tx 187.83 against 167); the whole lane 117.16 and 106.51 MHz on seeds 1 and 3, seed 2 timed out | `runs/16-unit-tables.md` (generated by `make unit-tables` in the release run of 6c8dbc3) | met alone; the whole lane not on every seed |
-
-
-### Speed grade 7
-
-| Target | Figure | Source | State |
-|---|---|---|---|
-| Every clock meets at grade 7 on the committed seed and one of three others | seeds 1 (committed) and 4 of 4cc44a6 meet every clock, setup and hold; seeds 2 and 3 miss | `runs/19-grade7-ram-sites.md` | met, with 0.004 and 0.017 ns of slack |
-| Core clock 75 MHz at grade 7 | 80.86 MHz on the committed seed; 76.02, 76.65 and 77.80 on seeds 2, 3 and 4 of 4cc44a6 (baseline 66.34 to 72.57) | `runs/19-grade7-ram-sites.md`, `runs/17-grade7-baseline.md` | met on every seed |
-| Link clocks 125 MHz at grade 7 | 125.27 to 147.25 MHz on the committed seed, 125.06 to 134.32 on seed 4; 124.78 on lane 0 of seed 2, 124.08 and 124.24 on lanes 1 and 3 of seed 3 | `runs/19-grade7-ram-sites.md` | met on seeds 1 and 4 |
-| RGMII clocks 125 MHz at grade 7 | rx 158.00 to 165.95, tx 136.61 to 152.14 MHz on seeds 1, 2 and 4; tx 119.45 on seed 3 | `runs/19-grade7-ram-sites.md` | met on seeds 1, 2 and 4 |
-| Hold at grade 7 | 0 violations on every routed seed | `runs/19-grade7-ram-sites.md` | met |
-| Routed bounds of the crossings | Gray pointer skew at most 0.90 ns on the committed seed of 4cc44a6 (0.81 on seed 4) | `runs/19-grade7-ram-sites.md` | met |
-| Bitstream packs | ecppack on seeds 1 and 4 of 4cc44a6 | `runs/19-grade7-ram-sites.md` | met |
-| Every unit alone a third above its clock at grade 7 | every unit on each of three seeds at 81cbeec, the sources of 4cc44a6 (worst: run buffer 101.12, merge tree 101.69, run former 108.33 MHz against 100; link receiver 172.32, MAC rx 197.98, tx 184.40 against 167); the whole lane 91.70 to 98.37 against 100 | `runs/19-unit-tables-grade7.md` (5fadb1f: `runs/18-unit-tables-grade7.md`) | met alone; the whole lane missed |
-| Merge 4,300 and flush 150 clocks, with the grade 7 pipeline | 4,298 and 147 (148 in f_latency) | `runs/fullrun.md` at 2539cdf, the RTL of 4cc44a6 | met |
-| Full link rate, latency, f_unequal, link failures | unchanged from release 1.0 (61.06 to 61.08 M records/s, 109.4 us, 47.50 M records/s, 193.8 to 210.1 us) | `runs/fullrun.md` at 2539cdf | met |
-| CI | passes on a clean clone of 81cbeec (the image of 4cc44a6) in 845 s, and of 2539cdf in 766 s | `.ci/run` on clean clones | met |
-| Top-level tests at the pins | 35 of 35 (Verilator on every test, Icarus on tb_models, tb_loopback, t_smoke and t_registers), 29.5 minutes | `make test-top` on a clean clone of 17d6c3b (the image of 4cc44a6) | met |
-| Area, about 54,000 LUT positions | 69,102 at 4cc44a6 (70,722 at 6c8dbc3); study of eleven proposals, P1, P2 and P4 built | `runs/19-grade7-ram-sites.md`, `runs/17-area-study.md` | missed |
-| Four-state run with traffic, no unknown control output | passes with one partition a lane to its datagram, both planted unknowns caught | `make four-state` at c09c8d9 | met |
-| Smoke test on the synthesized netlist | passes (the netlist with the DP16KD model's output register) | `make netlist-smoke` on clean clones of e4a2a5d and a88f0db (the image of 4cc44a6, 1,779 s) | met |
-| Block RAM within 208 with min/max | 183 in use; budget 186 (194 with min/max) | `doc/spec.rst` | met |
-| Flash image | `make flash-image` on release 1.0's result passes its check; power-up loads the fallback (known issue 18) | `doc/flash_image.rst` | built, boot untested |
 
 ## Known issues
 
@@ -357,3 +364,15 @@ its reason.
     (`doc/interface.rst`, RGMII receive; `make io-budget`). The PHY's
     receive delay, output skew and the other PHY, board, flash and node
     figures of the budgets are assumed, as is the DELAYF tap (item 8).
+28. Release 2.0 samples the flash's MISO 26.7 ns after SCK's falling edge,
+    and at grade 7 its routes from the `flash_clk` flop to USRMCLK (10.43 ns)
+    and back from MISO (10.14 ns) leave that read 4.95 ns short with the
+    assumed USRMCLK, board and flash figures, and 0.95 ns short without
+    them (`make io-budget` on the committed seed of 25cfd2d). Page reads and
+    the busy poll of program and erase can therefore take the previous
+    bit on a board. nextpnr reports the path as unconstrained, so no check
+    failed on it until `make io-budget` joined the release. bbd7901 samples
+    a core clock later (setup 8.38 ns and hold 24.64 ns on the same routes,
+    t_flash fails with the old sample against a flash model 30 ns slow and
+    passes with the new), but its netlist has no closed seed at grade 7
+    yet.
