@@ -101,8 +101,12 @@ found that release 2.0 reads the configuration flash too early: the flash
 read misses by 4.95 ns at grade 7 (known issue 28). The flash controller
 of bbd7901 samples MISO a core clock later, which gives 8.38 ns on the
 same routes, and `make release` now fails on any negative budget margin.
-The netlist of bbd7901 (8849586 with the check) was being placed and
-routed from a clean clone at landing and has no closed seed yet.
+The release run of 8849586 (bbd7901 with the check) had no verdict at
+landing: its other checks pass as before, seed 2 routed and misses the
+core clock by 0.03 ns and lane 3 by 0.13 ns (flash read 13.47 ns of
+setup there), and the committed seed and the others had not converged in
+router2 (`runs/20-release-2.0.md`). The image at HEAD is therefore not
+closed at grade 7, and release 2.0 remains that of 4cc44a6.
 
 Release 1.0 is the image of 6c8dbc3, seed 2, closed at speed grade 8 on
 all four seeds in `make release` from a clean clone
@@ -132,7 +136,7 @@ commits that differ only in documents give the same netlist.
 | Smallest full-rate equal partition, at most 2,048 records | 2,689 derived; 2,048 runs at 96.73 to 96.75 % | release run of 25cfd2d | missed (known issue 5) |
 | A failing link does not stall the other lanes, resynchronizes and reports every drop | clock stop, sender reboot and CRC burst with three lanes at full rate and register polling; first good result 193.8 to 210.1 us after the event | release run of 25cfd2d | met |
 | Top-level tests at the pins | 35 of 35 (Verilator on every test, Icarus on tb_models, tb_loopback, t_smoke and t_registers) | `make test-top` in the release run of 25cfd2d | met |
-| CI and unit tests | `make ci` passes in the release run; `.ci/run` on a clean clone of 25cfd2d with an empty HOME passes in 791 s beside the release run | release run of 25cfd2d | met |
+| CI and unit tests | `make ci` passes in the release run; `.ci/run` on clean clones with an empty HOME passes at 25cfd2d in 791 s and at fb7cdb9 in 943 s, beside release runs | release run of 25cfd2d | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states) | `make model` in the release run of 25cfd2d | met |
 | Line coverage 90 % | 95.2 % | `make coverage` in the release run of 25cfd2d | met |
 | Four-state run, no unknown control output after reset | passes with one partition a lane to its datagram, both planted unknowns caught | `make four-state` in the release run of 25cfd2d | met |
@@ -375,4 +379,8 @@ its reason.
     a core clock later (setup 8.38 ns and hold 24.64 ns on the same routes,
     t_flash fails with the old sample against a flash model 30 ns slow and
     passes with the new), but its netlist has no closed seed at grade 7
-    yet.
+    yet. On seed 2 of 8849586, the only one routed at landing, the read
+    keeps 13.47 ns, and the core clock misses by 0.03 ns on the flash
+    controller's range check of a FLASH_CMD write (`length` to `busy`,
+    4.21 ns across 32 columns) and lane 3 by 0.13 ns on the record FIFO's
+    decode of the read pointer into its free limit.

@@ -10,7 +10,8 @@ grade 7, and the fix (bbd7901) was in place and route at landing.
 `make -j6 release SPEED=7` on a clean clone of 25cfd2d passed in 96 minutes (5,761 s wall):
 10 checks pass and 3 miss as listed. The netlist is the one of 4cc44a6 (MD5 b4611248...), and
 every seed reproduced its figures of `19-grade7-ram-sites.md` to the last digit. CI (`.ci/run`
-with an empty HOME, on another clean clone, beside the release run) passed in 791 s.
+with an empty HOME, on another clean clone, beside the release run) passed in 791 s, and on a
+clean clone of fb7cdb9 (the fix and this record's first form) in 943 s.
 
 | Check | Figure | Target | Verdict |
 |---|---|---|---|
@@ -104,8 +105,19 @@ The placements' estimates before routing (MHz, lanes 3 to 0, tx, rx, core):
 | 6 | 136.05 | 152.77 | 159.69 | 136.39 | 152.77 | 136.48 | 69.30 |
 
 (4cc44a6's seeds estimated 65.07 to 67.74 MHz on the core clock before routing to 76.02 to
-80.86 after.) Router2 had not converged on any seed about 95 minutes in: iterations 1,091 to
-2,363 with 193 to 970 wires overused, where 4cc44a6's seeds had finished in 1,059 to 2,974.
+80.86 after.) Seed 2 routed after 4,269 router2 iterations and misses two clocks, the others had
+not converged at landing (seed 4 at 4,434 iterations with 8 wires overused, seeds 1, 3, 5 and 6
+at 1,432 to 2,544 with 353 to 748), so the release of 8849586 has no verdict and the committed
+seed does not route in time:
+
+    seed 2 of 8849586: core_clk 74.84 (missed), lane_sclk[0..3] 128.50 / 136.57 / 138.26 / 122.93
+    (lane 3 missed), rgmii_rxc 146.39, tx_clk 149.32 MHz, hold 0
+    core_clk, 13.36 ns: core.host.flash.length[29] (74,3) -> 4.21 ns -> busy (39,2), FLASH_CMD's range check
+    lane_sclk[3], 8.14 ns: records.u_rd_gray_sync.stable[8] -> rd_gray_at_wr -> free_limit, 10 nets
+
+On that seed the flash read keeps 13.47 ns of setup and 19.94 ns of hold, and every other margin
+of `make io-budget` is as on 4cc44a6. The flash controller's range check on a FLASH_CMD write and
+the record FIFO's decode of the read pointer into its free limit are the two paths to take next.
 
 ## What failed or went unchecked
 
