@@ -5,7 +5,8 @@ The card receives four independent record streams, one from each storage
 node, over source-synchronous LVDS links. For every partition that a node
 sends, the card sorts the records, merges the sorted runs, drops duplicate
 (key, value) pairs and returns one result per group (key, distinct count,
-distinct sum) to the host through an RGMII gigabit port. The same port
+distinct sum, smallest and largest distinct value) to the host through an
+RGMII gigabit port. The same port
 carries all control. The device is an LFE5U-85F in the CABGA381 package.
 
 Records and sort order
@@ -22,24 +23,33 @@ values of a group ascend in signed order.
 Result record
 -------------
 
-A result is 16 bytes, sent big-endian:
+A result is 22 bytes, sent big-endian:
 
 ======  =====  ==================================================
 Bytes   Bits   Field
 ======  =====  ==================================================
 0-3     32     key
 4-5     16     distinct count (1 to 4,096)
-6-7     16     reserved, sent as zero
-8-15    64     distinct sum, two's complement
+6-13    64     distinct sum, two's complement
+14-17   32     minimum distinct value, two's complement
+18-21   32     maximum distinct value, two's complement
 ======  =====  ==================================================
 
 The distinct sum of at most 4,096 signed 32-bit values lies within
 [-2^43, 2^43), so the 64-bit sum never overflows. The count needs 13 bits.
 
-The min/max change replaces the reserved field and appends the two values,
-giving a 22-byte result: key (4), count (2), sum (8), minimum (4),
-maximum (4). The minimum and maximum are the first and last distinct values
-of the group in the sort order above.
+The minimum and maximum follow the signed order of SQL INTEGER values, so
+-2^31 is the smallest value and 2^31 - 1 the largest. Because a group's
+values ascend in that order (see above), the minimum is the group's first
+distinct value and the maximum its last. A group of one distinct value,
+however many duplicates it had, has the minimum equal to the maximum, and
+then the sum equals that value too. For example, the records (7, 5),
+(7, -3), (7, 5) and (7, 2^31 - 1) give key 7, count 3, sum 2^31 + 1,
+minimum -3 and maximum 2^31 - 1.
+
+Releases 1.0 to 2.1 sent a 16-byte result of key, count, two reserved zero
+bytes and sum. The datagram header and the ID register say which of the
+two a card sends (see Result datagrams).
 
 Link word format
 ----------------
@@ -324,9 +334,9 @@ because each queued descriptor costs one round-robin turn on the host port,
 however small it is, and the latency budget allows one earlier datagram per
 lane.
 
-For example, a dense partition ends its merge with fragments of 90 and 46
+For example, a dense partition ends its merge with fragments of 64 and 46
 results still queued. The bank is released at once, but the credit waits
-until the gatherer has finished the 90-result fragment. It is granted with
+until the gatherer has finished the 64-result fragment. It is granted with
 the 46-result fragment still queued.
 
 Sequence numbers and drop reports
@@ -436,16 +446,44 @@ Bytes   Field
 10-11   result count in this datagram
 12      flags: bit 0 last fragment of the partition
 13      status (final fragment) or drop reason (drop report)
-14-15   reserved, zero
+14      format: 2 (22-byte results)
+15      reserved, zero
 16-17   total records of the partition (final fragment)
 18-19   total results of the partition (final fragment)
 ======  ===========================================================
 
-A results datagram carries at most 90 results (64 with min/max). Its
-fragments are numbered from zero, and the last is flagged and carries the
-totals and status, even when it holds no results. The totals are zero in
-every other fragment. Drop reports, sender-restart and lane-restarted
-records carry zero flags and zero totals.
+A results datagram carries at most 64 results, each of 22 bytes, right
+after the header. Its fragments are numbered from zero, and the last is
+flagged and carries the totals and status, even when it holds no results.
+The totals are zero in every other fragment. A fragment that holds 64
+results is closed by the partition's next result, which starts the next
+fragment, or by the end of the partition, which makes it the final
+fragment. A partition of 64 groups therefore leaves in one datagram, one
+of 128 groups in two, and one of 4,096 groups in 64 with fragment indices 0
+to 63.
+
+Every datagram that the card sends, of any type, has 2 in byte 14, and the
+ID register reads ``32'hDA66_0002``. Releases 1.0 to 2.1 sent 0 in byte 14,
+16-byte results and at most 90 of them a datagram, and their ID register
+read ``32'hDA66_0001``. A host should check byte 14 and take the result
+size from it (22 bytes for format 2, 16 bytes for 0) rather than from the
+UDP length alone.
+
+The other datagrams are a header alone (20 bytes of UDP payload):
+
+==================  ========================================================
+Type                Content besides magic, type, lane, number and format
+==================  ========================================================
+1, final fragment   sequence number, fragment index, result count 0, flags
+with no results     1, status, total records and total results; sent when a
+                    partition ends exactly after a full fragment, and for a
+                    partition with no good records
+2, drop report      first and last dropped number, reason in byte 13,
+                    count, flags and totals zero
+3, sender restart   last accounted and new next number, everything else
+                    zero
+4, lane restarted   bytes 6 to 13 and 15 to 19 zero
+==================  ========================================================
 
 Status and drop reasons:
 
@@ -467,14 +505,14 @@ Result size and datagram capacity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A count never exceeds 4,096, so 16 bits are enough, and the short count
-keeps the min/max result at 22 bytes. A frame with a 1,500-byte IPv4 packet
+keeps the result at 22 bytes. A frame with a 1,500-byte IPv4 packet
 carries at most 1,472 bytes of UDP payload. That holds the 20-byte header
-and 90 results of 16 bytes (1,460 bytes), or 64 results of 22 bytes (1,428
-bytes). We stop at 64 min/max results, although 66 would fit, because a
-full sparse partition has at most 64 groups and so always leaves in exactly
-one datagram, with or without min/max. With a 32-bit count the min/max
-result would be 24 bytes, a datagram would hold 60, and every full sparse
-partition would need two.
+and 66 results of 22 bytes (1,472 bytes). We stop at 64 results (1,428
+bytes), because a full sparse partition has at most 64 groups and so
+leaves in exactly one datagram, together with the rule that a full
+fragment is closed by the next result rather than by its own last one.
+With a 32-bit count the result would be 24 bytes, a datagram would hold
+60, and every full sparse partition would need two.
 
 The lane-restarted record carries zero in bytes 6 to 11, since the card
 keeps no sequence numbers across a core reset.
@@ -596,17 +634,17 @@ Back-to-back tiny           Each final block needs the previous merge done,
 partitions                  so a lane completes one partition of 0 or 1
                             records every 7.3 us and one of 64 records every
                             9.1 us (about 7 M records/s). Their final
-                            fragments are 86 to 102 bytes on the wire, about
-                            56 MB/s for four lanes, within the port.
-Dense partition             4,096 results leave in 46 datagrams (45 of 90
-(one result per record)     and one of 46). The merge stalls on the result
-                            queue and runs at the pace of the port. Alone on
-                            the port it takes 556 us (765 us with min/max),
-                            about 7.4 M records/s, and its sender waits for
+                            fragments are 86 to 108 bytes on the wire, about
+                            59 MB/s for four lanes, within the port.
+Dense partition             4,096 results leave in 64 datagrams of 64, the
+(one result per record)     last of them the final fragment. The merge
+                            stalls on the result queue and runs at the pace
+                            of the port. Alone on the port it takes 765 us,
+                            about 5.4 M records/s, and its sender waits for
                             credits. The other lanes keep their turns.
 All four lanes dense        The port is shared four ways, a dense partition
-                            takes 2.2 ms and each lane runs at about
-                            1.8 M records/s. No latency bound applies.
+                            takes 3.1 ms and each lane runs at about
+                            1.3 M records/s. No latency bound applies.
 ==========================  ==============================================
 
 Sizes and margins
@@ -714,10 +752,18 @@ The result queue holds 512 results and takes one a clock. In sparse
 traffic it holds at most the 64 results of the partition being merged,
 which can arrive one a clock (63 single-record groups at the start of a
 partition), plus the one earlier datagram that the credit rule allows
-(at most 90). That is 154 entries, so a sparse merge never stalls on the
-queue. A descriptor is pushed only when all its results are queued, so the
-queue must hold at least one full datagram. Dense partitions fill the
-queue and stall their merge, as intended.
+(at most 64). That is 128 entries, so a sparse merge never stalls on the
+queue. A descriptor is pushed only when all its results are queued, and a
+full fragment only when the next result comes, so the queue must hold at
+least 65 results. Dense partitions fill the queue and stall their merge,
+as intended.
+
+A queue word keeps 153 bits: key 32, count 13 (1 to 4,096), sum 44 (4,096
+distinct 32-bit values sum within -2\ :sup:`43` to 2\ :sup:`43`), minimum
+32 and maximum 32. That takes five blocks of 512 x 36 side by side (180
+bits). The framer widens the count and sign-extends the sum as it reads,
+so the result record is unchanged. Releases up to 2.1 kept 89 bits in three
+blocks.
 
 Host port bandwidth
 ~~~~~~~~~~~~~~~~~~~
@@ -726,23 +772,21 @@ Every datagram costs 86 bytes on the wire besides its results: the 20-byte
 header, 8 bytes of UDP, 20 of IPv4, 14 of Ethernet header, 4 of FCS, 8 of
 preamble and 12 of inter-frame gap. At 1 Gb/s a byte takes 8 ns.
 
-==============================  ========  ==========  =======
+==============================  ========  ==========  ========
 Datagram                        Payload   Wire bytes  Time
-==============================  ========  ==========  =======
-90 results of 16 bytes          1,460     1,526       12.2 us
-64 results of 16 bytes          1,044     1,110       8.9 us
-64 results of 22 bytes          1,428     1,494       12.0 us
-1 result of 16 bytes            36        102         0.8 us
-No results, or a report         20        86          0.7 us
-Register response, 64 ops       520       586         4.7 us
-ARP reply (minimum frame)       28        84          0.7 us
-==============================  ========  ==========  =======
+==============================  ========  ==========  ========
+64 results                      1,428     1,494       11.95 us
+1 result                        42        108         0.86 us
+No results, or a report         20        86          0.69 us
+Register response, 64 ops       520       586         4.69 us
+ARP reply (minimum frame)       28        84          0.67 us
+==============================  ========  ==========  ========
 
 At full rate each lane completes 61.07 M / 4,096 = 14,909 partitions a
 second. A sparse partition has at most 64 groups and sends one datagram,
-so four lanes put 4 x 14,909 x 1,110 bytes = 66.2 MB/s on the wire, 53 % of
-the port's 125 MB/s, of which 61.1 MB/s are results. With min/max the
-datagram is 1,494 bytes and the load 89.1 MB/s, 71 % of the port.
+so four lanes put 4 x 14,909 x 1,494 bytes = 89.1 MB/s on the wire, 71 % of
+the port's 125 MB/s, of which 84.0 MB/s are results. With the 16-byte
+results of releases up to 2.1 the load was 66.2 MB/s.
 
 Credit turnaround
 ~~~~~~~~~~~~~~~~~
@@ -827,33 +871,35 @@ A sparse partition's results must leave the host port within 200 us of
 its last record arriving. We measure from the last record at the pins to
 the last bit of the partition's final datagram on the RGMII pins. The
 worst cases put the three other lanes in dense traffic, so that each of
-them has a 90-result datagram waiting at every turn, and give the host
+them has a 64-result datagram waiting at every turn, and give the host
 port a register response of 64 operations before every results frame.
 
 The lane's own earlier datagram matters too. The credit rule allows at
-most one when the partition's final block is sent. After a dense
-partition it can still be waiting when the new partition is ready, and
-then it needs a whole round before ours gets one.
+most one when the partition's final block is sent. It can have just missed
+its turn when the new partition's last record arrives, and then it needs a
+whole round before ours gets one: three other lanes' datagrams, four
+register responses and itself, 3 x 11.95 + 4 x 4.69 + 11.95 = 66.56 us.
 
 ===========================================  =========  =========  =========
 Step (us)                                    Sparse     Sparse 64  Sparse
                                              after      after      after
                                              sparse     dense      dense
 ===========================================  =========  =========  =========
-Flush, merge and fold                        59.5       5.8        59.5
-Lane's earlier datagram gone, at most        60.0       67.6       67.6
-Start of the lane's turn (later of the two)  60.0       67.6       67.6
-Three other lanes' datagrams                 36.6       36.6       36.6
-Own datagram                                 8.9        0.8        8.9
-Four register responses                      18.8       18.8       18.8
-Transmit pipeline                            0.5        0.5        0.5
-Total                                        124.8      124.3      132.3
+Flush, merge and fold                        59.48      5.84       59.48
+Lane's earlier datagram gone, at most        66.56      66.56      66.56
+Start of the lane's turn (later of the two)  66.56      66.56      66.56
+Three other lanes' datagrams                 35.86      35.86      35.86
+Own datagram                                 11.95      0.86       11.95
+Four register responses                      18.75      18.75      18.75
+Transmit pipeline                            0.50       0.50       0.50
+Total                                        133.62     122.53     133.62
 ===========================================  =========  =========  =========
 
 The sparse partitions have 4,096 records unless marked 64. Without
-register traffic the worst case is 105.5 us. With min/max every results
-datagram takes 12.0 us and the worst case becomes 133.6 us. The transmit
-pipeline (transmit FIFO and MAC) is a target of this budget.
+register traffic the worst case is 96.1 us. The transmit pipeline
+(transmit FIFO and MAC) is a target of this budget. Releases up to 2.1,
+with 16-byte results and 90 a datagram, derived 124.8, 124.3 and 132.3 us
+for the three columns.
 
 A dense partition's results take as long as the port needs, but they
 cannot delay a sparse partition on another lane by more than one datagram
@@ -887,40 +933,38 @@ Spare per full partition               positive, derived 314 core clocks
                                        (4.2 us)
 Smallest equal full-rate partition     at most 2,048 records, derived 2,689
                                        with the present overheads (not met)
-Latency of a sparse partition          at most 200 us, derived 132.3 us
-                                       (133.6 us with min/max)
-Host port at full rate                 derived 66.2 MB/s of 125 MB/s
-                                       (89.1 MB/s with min/max)
+Latency of a sparse partition          at most 200 us, derived 133.6 us
+Host port at full rate                 derived 89.1 MB/s of 125 MB/s
 Link alignment                         at most 100 us
 Line coverage of the RTL               at least 90 % from the top-level
                                        testbench
 LUTs                                   about 54,000 of 83,640 (65 %)
-EBR                                    186 of 208, 194 with min/max
+EBR                                    191 of 208
 =====================================  ========================================
 
 The block RAM count follows from the units:
 
-=====================================  =========  ==============
-Unit                                   EBR        With min/max
-=====================================  =========  ==============
-Run buffer, two banks                  32         32
-Leaf queues, two sets                  8          8
-Result queue                           3          5
-Record FIFO                            2          2
-One lane                               45         47
-Four lanes                             180        188
-Gatherer, MAC and boot                 6          6
-Card                                   186        194
-=====================================  =========  ==============
+=====================================  ===============  =============
+Unit                                   Up to 2.1        With min/max
+=====================================  ===============  =============
+Run buffer, two banks                  32               32
+Leaf queues, two sets                  8                8
+Result queue                           3                5
+Record FIFO                            2                2
+One lane                               45               47
+Four lanes                             180              188
+Host receive and transmit FIFOs        3                3
+Card                                   183              191
+=====================================  ===============  =============
 
-The result queue keeps 89 bits a result (key 32, count 13 for 1 to 4,096,
-sum 44, since 4,096 distinct 32-bit values sum within -2\ :sup:`43` to
-2\ :sup:`43`), three blocks of 512 x 36, and 153 bits with min/max, five.
-The framer widens the count and sign-extends the sum as it reads, so the
-result record is unchanged.
+The plan had 6 blocks for the gatherer, MAC and boot, which gave 186 and
+194. As built the gatherer and the boot logic use none, and the host's
+frame FIFOs take 3 (runs/22-release-2.1.md counts 183 DP16KD on the card).
 
-Each floorplan quadrant holds 52 EBR for its lane's 45 (47 with min/max).
-The customer's estimate was about 44,800 LUTs and 150 EBR. The queue tree,
+Each floorplan quadrant holds 52 EBR, two half rows of 26, for its lane's
+47. The host's three blocks sit in the upper left quadrant beside the
+RGMII pins (``flow/ram_sites.csv``), which then holds 50 of its 52. The
+customer's estimate was about 44,800 LUTs and 150 EBR. The queue tree,
 the wider result queue and the block-committing record FIFO account for
 the difference, and the review table records why each was needed.
 
