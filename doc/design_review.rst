@@ -1398,6 +1398,200 @@ one level. Nothing was simulated, placed or routed for this review.
        lands the final run's early entries before they are read, with the
        refill slack of the leaf queues checked again.
 
+Minimum and maximum in the result
+---------------------------------
+
+We reviewed the min/max result against the specification of d75fd48
+(``doc/spec.rst`` and ``doc/interface.rst``) and against the RTL of that
+commit as the change will alter it: the fold, the result framer, the lane
+and ``card_core`` wiring, the gatherer, the register bank and the host's
+length. None of the change is built yet, so every row names a test still to
+be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The table of header-only datagrams (Result datagrams) sends a final
+       fragment without results "when a partition ends exactly after a
+       full fragment". The paragraph above it closes a full fragment by
+       the end of the partition, which makes that fragment the final one.
+       A partition of 64 groups therefore leaves as one datagram of 64
+       results flagged last, and one of 4,096 single-record groups as 64
+       datagrams with indices 0 to 63. A scoreboard written from the table
+       waits for a 65th, empty datagram with index 64, which the 6-bit
+       index of the descriptor could not even carry. The table also leaves
+       out the other empty final, a merge dropped before its first result
+       (an uncorrectable word in the first record read, status 7).
+     - low
+     - In the type 1 row, "sent when a partition ends exactly after a
+       full fragment, and for a partition with no good records" should
+       read "sent for a partition of 0 records and for a partition whose
+       merge is dropped before its first result".
+     - make test-top t_minmax_fragments (to be written): 63, 64, 65, 128
+       and 4,096 groups give 1, 1, 2, 2 and 64 datagrams, the last one
+       flagged, indices from 0 and none empty, and an ECC drop at the first
+       record gives one empty final with status 7.
+   * - M2
+     - Result datagrams says that every datagram the card sends, of any
+       type, has 2 in byte 14, and ``doc/interface.rst`` (Host protocol at
+       the port) says every datagram has it. A register answer is a
+       datagram too, and its byte 14 is bits 15:8 of the first operation's
+       data. The answer to a read of ID carries DA 66 00 02 in bytes 12 to
+       15, so its byte 14 is 0.
+     - low
+     - Both sentences should say every datagram from UDP port 55809
+       (types 1 to 4).
+     - make test-top t_minmax_format (to be written): byte 14 is 2 and
+       byte 15 is 0 in results, drop reports, sender-restart and
+       lane-restarted records, and register answers are left out of the
+       check.
+   * - M3
+     - The register map gives ID bits 15:0 as the datagram format, and
+       Result datagrams says that releases up to 2.1 read 0xDA660001 and
+       sent format 0. On a release 2.1 card bits 15:0 read 1, a format that
+       is defined nowhere, so a host that picks the result size from the ID
+       as the register map invites has no rule for those cards.
+     - low
+     - The ID row should read "card identifier, 0xDA660002 for format 2
+       and 0xDA660001 for format 0 (releases up to 2.1)", and "the format
+       that ID bits 15:0 also give" should go from ``doc/interface.rst``.
+     - make test-top t_registers expecting ID 0xDA660002 (to be written), and
+       the host model taking the result size from byte 14 alone.
+   * - M4
+     - Targets says that each floorplan quadrant holds 52 EBR, two half
+       rows of 26, and that the upper left quadrant holds 50 of its 52 with
+       the host's three (``flow/ram_sites.csv``). In nextpnr-ecp5 0.11's
+       database each of the four block RAM rows has 27 DP16KD sites at
+       x = 4 to 62 and 25 at x = 64 to 120. With the quadrants of
+       ``doc/floorplan.rst`` (x 1 to 63 and 64 to 125) the left quadrants
+       therefore hold 54 and the right ones 50. The committed site file
+       also puts 53 blocks in the upper left quadrant (host 3, lane 0 45,
+       lane 1 4, lane 2 1) and 48 in the upper right. Extended in place
+       with two more result queue blocks a lane, the upper left would need
+       55 of 54 and the upper right 50 of 50.
+     - low
+     - The paragraph should read "The left quadrants (x 1 to 63) hold 54
+       EBR and the right ones 50. With each lane's 47 in its own quadrant
+       the upper left holds 50 of 54 with the host's three, the lower left
+       47 of 54 and each right quadrant 47 of 50. ``flow/ram_sites.csv``
+       is written again from a routed run of the min/max netlist." The
+       right quadrants keep 3 spare blocks, not 5.
+     - make pnr on the min/max netlist with a new ``flow/ram_sites.csv``,
+       and a check of DP16KD per quadrant against 54 and 50 (to be
+       written).
+   * - M5
+     - Host port bandwidth derives 89.1 MB/s from 4,096-record partitions,
+       and Targets gives it as the host port at full rate. A smaller sparse
+       partition has at most n/64 groups but still pays the 86 bytes of
+       one datagram. Equal partitions of 2,433 records meet the full-rate
+       condition. Each has 38 groups and 39 blocks (4,983 link words,
+       39.86 us) and sends 38 x 22 + 86 = 922 bytes, so four lanes put
+       4 x 922 B / 39.86 us = 92.5 MB/s on the wire, 74 % of the port.
+       Over every size from 64 to 4,096 records the highest is 92.7 MB/s
+       at 2,369, which misses full rate by 2 clocks a partition.
+     - low
+     - Host port bandwidth and Targets should give the worst case, at
+       most 92.7 MB/s of 125 MB/s (74 %), with 89.1 MB/s as the figure for
+       4,096 records. Nothing else uses the figure, and the port keeps
+       32 MB/s in hand.
+     - make fullrun f_port_load (to be written): four lanes of equal
+       2,433-record partitions of 38 groups, measuring the bytes on the
+       RGMII pins and any credit wait.
+
+The other cases show no fault. We ran the present fold alone under Icarus
+on cases 1 to 4 and 7, with the minimum taken by the testbench at each
+group's first beat, and every result matched. A planted group with
+descending values was caught, since its last value was then not the
+maximum. That testbench is not part of the repository. The quadrant
+counts, the fragments of cases 5 and 6 and the transmit FIFO's occupancy
+were worked out with small scripts, each seen to fail on a planted input (a
+site file extended in place, a fragment closed by its own 64th result, a FIFO one
+word short of a frame).
+
+- A group of one record opens on its key, so the minimum, maximum and sum
+  are its value and the count is 1. The record (7, 5) alone leaves in one
+  datagram of 108 bytes on the wire.
+- A group of 4,096 copies of (9, -2\ :sup:`31`) gives count 1, sum,
+  minimum and maximum -2\ :sup:`31`, and totals of 4,096 records and one
+  result, because a duplicate never reloads the kept values.
+- With the XOR, -2\ :sup:`31` sorts as 0x0000_0000 and 2\ :sup:`31` - 1
+  as 0xFFFF_FFFF, so a group under key 0xFFFF_FFFF runs from -2\ :sup:`31`
+  to 2\ :sup:`31` - 1, still ahead of every padding entry, and gives sum
+  -1. The merge tree undoes the XOR at its root, so the fold sends both
+  values as two's complement.
+- One key over 64 runs of 64 gives count 4,096 in the queue's 13 bits and
+  a sum between -2\ :sup:`43` + 8,386,560 and 2\ :sup:`43` - 8,390,656 in
+  its 44 bits, with the first and last distinct values as the extremes.
+- A partition of 4,096 single-record groups sends 64 fragments with
+  indices 0 to 63. The 6-bit index is enough only because the end beat
+  closes the 64th fragment. The 512-result queue holds at most eight closed
+  fragments, so at most ten of the 16 descriptors are used (eight full
+  fragments and two finals), and the unsent count reaches at most 18 in its
+  6 bits. The deferred close needs 65 queue entries.
+- The fragment's full flag must be set from the store of its 64th result,
+  so that a 65th result or the end beat in the next clock sees it. The
+  result that closes a full fragment is then counted as the first of the
+  next one, with the count at 1 rather than 0. Partitions of 64, 65 and 128
+  groups then give 1, 2 and 2 datagrams.
+- A drop that reaches the fold while a group is open suppresses that group
+  and any group that the flagged beat would close. The final fragment
+  carries the results already queued, 64 of them when the fragment was full,
+  with status 7, and min/max adds nothing here.
+- An rx reset empties the receive FIFO and leaves the results alone. A tx
+  reset cuts the frame on the wire and empties the transmit FIFO, whose
+  writer discards the rest of the open frame up to its commit. The gatherer
+  still finishes its datagram, so ``datagram_done`` lowers the lanes' unsent
+  counts, and the lost datagrams show as gaps in their numbers.
+- A lane is reset only with the core, and its copy of the reset leaves
+  with the host's. The fold's group and two-entry queue, the framer's
+  pointers, fragment state and unsent count and the gatherer all clear
+  together, and the lane-restarted record stands for what was lost. The
+  new minimum register is read only while a group is open, so it needs no
+  reset.
+- The deferred close pushes a full fragment only on a beat that the fold
+  offers (the next result or the end beat), which the grant rule already
+  watches through ``res_valid``. A grant with one datagram unsent therefore
+  never meets that push, and a bank is still released only with its final
+  descriptor, so at most one datagram of that partition is unsent at its
+  grant.
+- The gatherer can put 0x0200 in header word 7 (bytes 14 and 15) for every
+  type, since no type uses those bytes for anything else.
+
+Recomputed figures:
+
+- Block RAM: 32 + 8 + 5 + 2 = 47 a lane, 4 x 47 + 3 = 191 of 208. By
+  quadrant, the upper left holds 47 + 3 = 50 of 54, the lower left 47 of 54,
+  and each right quadrant 47 of 50. The committed site file has 53, 48, 42
+  and 40 of the 183 in the upper left, upper right, lower left and lower
+  right.
+- Capacity: 1,500 - 20 - 8 = 1,472 bytes of UDP payload hold
+  20 + 66 x 22 = 1,472, and 64 results take 1,428. The IPv4 packet is
+  1,456 bytes, the frame 1,470 bytes and 1,474 with its FCS, and
+  1,494 bytes (11.95 us) on the wire. The gatherer's 12-bit length holds
+  20 + 22 x 64 = 1,428. The transmit FIFO is one DP16KD of 1,024 x 16
+  (2,048 bytes), of which 1,023 entries (2,046 bytes) and 15 frames are
+  usable. A 64-result frame is 735 words and a 64-operation register answer
+  281, so both fit at once (1,016). With full results frames and answers
+  alternating, as in the latency's worst case, the FIFO is written at
+  150 MB/s and read at 125 MB/s, so each frame is committed before the one
+  on the wire ends and the wire never waits.
+- Host port: 4 x 14,909 x 1,494 B = 89.1 MB/s (71 %) with 4,096-record
+  partitions, 84.0 MB/s of it results, and at most 92.7 MB/s (M5).
+- Latency: the lane's earlier datagram is gone after
+  3 x 11.95 + 4 x 4.69 + 11.95 = 66.56 us, and the partition's own datagram
+  ends 35.86 + 11.95 + 18.75 + 0.50 us later, 133.62 us in all and 66.4 us
+  inside 200 us. A 64-record partition after a dense one gives 122.53 us,
+  and without register traffic the worst case is 96.1 us. The flush, merge
+  and fold steps (59.48 and 5.84 us) are the specification's, since the
+  change adds no clock to them.
+
 Figures revised by the derivations
 ----------------------------------
 

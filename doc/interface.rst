@@ -467,9 +467,9 @@ most one control frame therefore passes between two results frames. The
 gatherer serves the lanes round robin, one datagram per turn.
 
 Every result is 22 bytes and carries the group's minimum and maximum
-distinct value, and every datagram has 2 in header byte 14, the format
-that ID bits 15:0 also give. Releases up to 2.1 sent 16-byte results, 0 in
-byte 14 and an ID of ``32'hDA66_0001``.
+distinct value, and every datagram from UDP port 55809 has 2 (result
+format 2) in header byte 14. Releases up to 2.1 sent 16-byte results and
+0 in byte 14 (format 0), and their ID read ``32'hDA66_0001``.
 
 Result datagrams go to DEST_MAC, DEST_IP and DEST_PORT from the card's own
 MAC, CARD_IP and UDP port 55809, and leave only while RESULT_ENABLE is set.
@@ -494,7 +494,7 @@ Global registers:
 ==============  ====================  =======  ======  ============  ===================================
 Address         Register              Bits     Access  Reset         Effect
 ==============  ====================  =======  ======  ============  ===================================
-0x0000          ID                    31:0     RO      0xDA660002    card identifier, bits 15:0 the datagram format
+0x0000          ID                    31:0     RO      0xDA660002    card identifier, 0xDA660002 for result format 2
 0x0001          BUILD                 31:0     RO      build value   digest of the image's sources
 0x0002          SCRATCH               31:0     RW      0             no effect
 0x0003          STATUS                0        RO                    PLL locked

@@ -462,8 +462,9 @@ fragment. A partition of 64 groups therefore leaves in one datagram, one
 of 128 groups in two, and one of 4,096 groups in 64 with fragment indices 0
 to 63.
 
-Every datagram that the card sends, of any type, has 2 in byte 14, and the
-ID register reads ``32'hDA66_0002``. Releases 1.0 to 2.1 sent 0 in byte 14,
+Every datagram from UDP port 55809 (types 1 to 4) has 2 in byte 14, and
+the ID register reads ``32'hDA66_0002``. Register answers have their own
+format (see Host port). Releases 1.0 to 2.1 sent 0 in byte 14,
 16-byte results and at most 90 of them a datagram, and their ID register
 read ``32'hDA66_0001``. A host should check byte 14 and take the result
 size from it (22 bytes for format 2, 16 bytes for 0) rather than from the
@@ -475,9 +476,9 @@ The other datagrams are a header alone (20 bytes of UDP payload):
 Type                Content besides magic, type, lane, number and format
 ==================  ========================================================
 1, final fragment   sequence number, fragment index, result count 0, flags
-with no results     1, status, total records and total results; sent when a
-                    partition ends exactly after a full fragment, and for a
-                    partition with no good records
+with no results     1, status, total records and total results; sent for a
+                    partition of 0 records and for a partition whose merge
+                    is dropped before its first result
 2, drop report      first and last dropped number, reason in byte 13,
                     count, flags and totals zero
 3, sender restart   last accounted and new next number, everything else
@@ -788,6 +789,15 @@ so four lanes put 4 x 14,909 x 1,494 bytes = 89.1 MB/s on the wire, 71 % of
 the port's 125 MB/s, of which 84.0 MB/s are results. With the 16-byte
 results of releases up to 2.1 the load was 66.2 MB/s.
 
+Smaller sparse partitions load the port more, because each still pays the
+86 bytes of its datagram. A partition of n records has at most n / 64
+groups, so at 61.07 M records/s a lane the four lanes put at most
+244.3 M x (86 + 22 x floor(n / 64)) / n bytes a second on the wire. With
+the present overheads the worst size at full rate (see Full-rate
+condition) is 2,369 records, 92.8 MB/s by this bound and 92.7 MB/s when its
+short final block is counted in link words. At 2,048 records, the target's
+smallest full-rate size, it is 94.2 MB/s (75 %).
+
 Credit turnaround
 ~~~~~~~~~~~~~~~~~
 
@@ -934,7 +944,8 @@ Spare per full partition               positive, derived 314 core clocks
 Smallest equal full-rate partition     at most 2,048 records, derived 2,689
                                        with the present overheads (not met)
 Latency of a sparse partition          at most 200 us, derived 133.6 us
-Host port at full rate                 derived 89.1 MB/s of 125 MB/s
+Host port at full rate                 derived 89.1 MB/s of 125 MB/s at
+                                       4,096 records, at most 94.2 MB/s
 Link alignment                         at most 100 us
 Line coverage of the RTL               at least 90 % from the top-level
                                        testbench
@@ -961,9 +972,13 @@ The plan had 6 blocks for the gatherer, MAC and boot, which gave 186 and
 194. As built the gatherer and the boot logic use none, and the host's
 frame FIFOs take 3 (runs/22-release-2.1.md counts 183 DP16KD on the card).
 
-Each floorplan quadrant holds 52 EBR, two half rows of 26, for its lane's
-47. The host's three blocks sit in the upper left quadrant beside the
-RGMII pins (``flow/ram_sites.csv``), which then holds 50 of its 52. The
+Each block RAM row has 27 sites at x = 4 to 62 and 25 at x = 64 to 120,
+so the left floorplan quadrants (x 1 to 63) hold 54 EBR and the right ones
+50. With each lane's 47 in its own quadrant the upper left holds 50 of 54
+with the host's three, the lower left 47 of 54 and each right quadrant 47
+of 50. ``flow/ram_sites.csv`` is written again from a routed run of the
+min/max netlist, since the sites in use before it put 53 blocks in the
+upper left quadrant and 48 in the upper right. The
 customer's estimate was about 44,800 LUTs and 150 EBR. The queue tree,
 the wider result queue and the block-committing record FIFO account for
 the difference, and the review table records why each was needed.
