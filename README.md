@@ -99,8 +99,9 @@ clean clone of 13a421c ran in 74 minutes, reproduced every seed, and every
 check passed or missed as listed, but its verdict failed because four
 misses listed for release 2.0's seeds now pass and must leave the list.
 7cadd19 removes them, and the same build judged with its list passes. A
-release run of 7cadd19 from a clean clone was started before landing; its
-result is not in this record. The first
+clean clone of 55fddc0, with that list and the same image sources, then
+ran `make release SPEED=7` in 75 minutes to a PASS verdict (10 checks pass,
+4 miss as listed, 0 fail) with the same netlist and figures. The first
 table gives release 2.1's figures.
 
 Release 2.0 is the image of 4cc44a6, seed 1, released from 25cfd2d, whose

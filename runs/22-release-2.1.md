@@ -132,8 +132,21 @@ Release PASS: 10 checks pass, 4 miss as listed, 0 fail.
 | flash-image | production at 0, golden at 0x200000, jump page, marker 0 and 1; check passes | pass | met |
 | io-budget | 13 margins, none negative; receive window 0.211 to 1.877 ns of d | no negative margin | met, window listed |
 
-`make -j6 release SPEED=7` on a clean clone of 7cadd19 was started before this record landed; its result
-is not part of it.
+## Release run of 55fddc0
+
+`make -j6 release SPEED=7` on a clean clone of 55fddc0, which carries 7cadd19's list of misses and the
+same image sources, ran in 75 minutes (23:28 to 00:44 by the machine's clock) on a fresh machine. The
+netlist was the same (MD5 f86f332a...), every seed reproduced the figures above to the digit, and the
+verdict is
+
+```
+Release PASS: 10 checks pass, 4 miss as listed, 0 fail.
+```
+
+with the same four listed misses (seed 3's core clock, f_minimum_2048 at 96.73 to 96.75 % with
+337.6 to 340.2 us of credit wait a lane, the whole lane out of context and the receive window).
+Release 2.1 therefore has a clean release run of its own commit's list. A run of 7cadd19 itself was
+started at the previous landing and stopped with that session; it gave no result.
 
 ## Not checked
 
