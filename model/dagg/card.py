@@ -12,7 +12,7 @@ import random
 from . import link
 from .datagram import (REASON_CLOCK, REASON_CRC, REASON_FRAMING, REASON_INDEX_GAP,
                        REASON_NO_CREDIT, REASON_NO_HEADER, REASON_OVERSIZE, STATUS_GOOD)
-from .records import MAX_RECORDS, aggregate, aggregate_minmax
+from .records import MAX_RECORDS, aggregate
 from .status import StatusReceiver, status_word
 
 # A sender leaves training only after it has seen the request in two status
@@ -32,9 +32,8 @@ def _ahead(seq, expected):
 
 class LaneModel:
 
-    def __init__(self, seed=0, minmax=False):
+    def __init__(self, seed=0):
         self.rng = random.Random(seed)
-        self.minmax = minmax
         self.reports = [("lane_restarted", {})]
         self.state = link.STATE_TRAINING
         self.epoch = self.rng.randrange(64)
@@ -248,8 +247,7 @@ class LaneModel:
             return
         bank, part = self.merging
         self.merging = None
-        reduce = aggregate_minmax if self.minmax else aggregate
-        self._report("results", seq=part["seq"], results=reduce(part["records"]),
+        self._report("results", seq=part["seq"], results=aggregate(part["records"]),
                      status=STATUS_GOOD, total_records=len(part["records"]))
         self.banks[bank] = "free"
         self.credits += 1
@@ -258,12 +256,12 @@ class LaneModel:
         self.reports.append((kind, fields))
 
 
-def closed_loop(partitions, max_words=None, seed=0, minmax=False, sender_options=None):
+def closed_loop(partitions, max_words=None, seed=0, sender_options=None):
     """Run a Sender against a LaneModel through the status pair until the
     sender has nothing left and the lane is idle. Returns (reports, lane, sender).
     """
     sender = link.Sender(partitions, **(sender_options or {}))
-    lane = LaneModel(seed, minmax)
+    lane = LaneModel(seed)
     receiver = StatusReceiver()
     total = sum(len(p[1]) if not hasattr(p, "size") else p.size for p in partitions)
     if max_words is None:

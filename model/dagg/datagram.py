@@ -4,7 +4,7 @@ from collections import namedtuple
 import binascii
 import struct
 
-from .records import pack_result, pack_result_minmax, unpack_result, unpack_result_minmax
+from .records import RESULT_BYTES, pack_result, unpack_result
 
 MAGIC = 0xDA66
 REGISTER_MAGIC = 0xDA67
@@ -18,10 +18,9 @@ TYPE_LANE_RESTARTED = 4
 
 FLAG_LAST = 0x01
 
-RESULTS_PER_DATAGRAM = 90
-RESULTS_PER_DATAGRAM_MINMAX = 64
-RESULT_BYTES = 16
-RESULT_BYTES_MINMAX = 22
+# header byte 14, the same in every datagram of the card
+FORMAT = 2
+RESULTS_PER_DATAGRAM = 64
 
 STATUS_GOOD = 0
 REASON_CRC = 1
@@ -49,38 +48,50 @@ REASON_NAMES = {
 # and for a sender restart the last accounted and the new next number.
 DatagramHeader = namedtuple(
     "DatagramHeader",
-    "magic type lane number seq fragment count flags status reserved total_records total_results",
-    defaults=(MAGIC, TYPE_RESULTS, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0),
+    "magic type lane number seq fragment count flags status format reserved total_records total_results",
+    defaults=(MAGIC, TYPE_RESULTS, 0, 0, 0, 0, 0, 0, 0, FORMAT, 0, 0, 0),
 )
 
-_HEADER = struct.Struct(">HBBHHHHBBHHH")
+_HEADER = struct.Struct(">HBBHHHHBBBBHH")
 
 
 def pack_header(h):
     return _HEADER.pack(h.magic, h.type, h.lane, h.number & 0xFFFF, h.seq & 0xFFFF,
-                        h.fragment & 0xFFFF, h.count, h.flags, h.status, h.reserved,
+                        h.fragment & 0xFFFF, h.count, h.flags, h.status, h.format, h.reserved,
                         h.total_records, h.total_results)
 
 
-def parse(data, minmax=False):
+def parse(data):
+    """Header and results of one datagram. Anything but format 2 is refused."""
     if len(data) < _HEADER.size:
         raise ValueError(f"datagram of {len(data)} bytes is shorter than its header")
     h = DatagramHeader(*_HEADER.unpack_from(data))
     if h.magic != MAGIC:
         raise ValueError(f"bad magic {h.magic:#06x}")
-    size = RESULT_BYTES_MINMAX if minmax else RESULT_BYTES
-    unpack = unpack_result_minmax if minmax else unpack_result
+    if h.format != FORMAT or h.reserved:
+        raise ValueError(f"format byte {h.format}, reserved byte {h.reserved}")
+    if h.count > RESULTS_PER_DATAGRAM:
+        raise ValueError(f"{h.count} results in one datagram, at most {RESULTS_PER_DATAGRAM}")
     body = data[_HEADER.size:]
-    if len(body) != h.count * size:
-        raise ValueError(f"{h.count} results need {h.count * size} bytes, got {len(body)}")
-    results = [unpack(body[i:i + size]) for i in range(0, len(body), size)]
+    if len(body) != h.count * RESULT_BYTES:
+        raise ValueError(f"{h.count} results need {h.count * RESULT_BYTES} bytes, got {len(body)}")
+    results = [unpack_result(body[i:i + RESULT_BYTES]) for i in range(0, len(body), RESULT_BYTES)]
     return h, results
 
 
-def results_datagrams(lane, seq, results, status, total_records, first_number, minmax=False):
-    per = RESULTS_PER_DATAGRAM_MINMAX if minmax else RESULTS_PER_DATAGRAM
-    pack = pack_result_minmax if minmax else pack_result
-    chunks = [results[i:i + per] for i in range(0, len(results), per)] or [[]]
+def fragments(results):
+    """A partition's results cut into datagrams.
+
+    A full fragment is closed only by the partition's next result or by its
+    end, so a partition that ends right after a full fragment sends no empty
+    final fragment behind it. Only a partition without results has one.
+    """
+    per = RESULTS_PER_DATAGRAM
+    return [results[i:i + per] for i in range(0, len(results), per)] or [[]]
+
+
+def results_datagrams(lane, seq, results, status, total_records, first_number):
+    chunks = fragments(results)
     datagrams = []
     for fragment, chunk in enumerate(chunks):
         last = fragment == len(chunks) - 1
@@ -91,7 +102,7 @@ def results_datagrams(lane, seq, results, status, total_records, first_number, m
             total_records=total_records if last else 0,
             total_results=len(results) if last else 0,
         )
-        datagrams.append(pack_header(h) + b"".join(pack(r) for r in chunk))
+        datagrams.append(pack_header(h) + b"".join(pack_result(r) for r in chunk))
     return datagrams
 
 

@@ -16,7 +16,6 @@ def main(argv=None):
     parser.add_argument("--partitions", type=int, help="partitions per lane")
     parser.add_argument("--size", type=int, help="records per partition where the scenario takes a size")
     parser.add_argument("--first-seq", type=lambda s: int(s, 0), help="first sequence number of every lane")
-    parser.add_argument("--minmax", action="store_true", help="results with minimum and maximum")
     parser.add_argument("--jobs", type=int, default=2, help="worker processes, one lane each at a time")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
@@ -24,8 +23,7 @@ def main(argv=None):
     if not 1 <= args.lanes <= 4:
         parser.error("--lanes must be 1 to 4")
     start = time.monotonic()
-    scenario = Scenario(args.scenario, args.seed, args.lanes, args.partitions, args.size,
-                        args.minmax, args.first_seq)
+    scenario = Scenario(args.scenario, args.seed, args.lanes, args.partitions, args.size, args.first_seq)
     command = "python3 -m dagg.gen " + " ".join(shlex.quote(a) for a in (argv if argv is not None else sys.argv[1:]))
     for line in write_case(scenario, args.out, command, args.jobs):
         print(line)

@@ -1,15 +1,15 @@
 """Records, the lane sort order and the golden per-partition results."""
 
 from collections import namedtuple
-from itertools import groupby
-from operator import itemgetter
 import struct
 
-Result = namedtuple("Result", "key count sum")
-ResultMinMax = namedtuple("ResultMinMax", "key count sum minimum maximum")
+Result = namedtuple("Result", "key count sum minimum maximum")
 
 SIGN = 0x80000000
 MAX_RECORDS = 4096
+RESULT_BYTES = 22
+
+_RESULT = struct.Struct(">IHqii")
 
 
 def compare_word(key, value, end=False):
@@ -20,15 +20,11 @@ def sort_records(records):
     return sorted(records, key=lambda r: compare_word(r[0], r[1]))
 
 
-def _groups(records):
-    for key, group in groupby(sorted(set(records)), itemgetter(0)):
-        yield key, [value for _, value in group]
-
-
 def aggregate(records):
     # With the key unsigned and the value signed, plain tuple order is the
-    # compare-word order. Sorting before dropping duplicates is quickest for the
-    # already sorted inputs of the rate cases.
+    # compare-word order, so a group's first distinct value is its minimum and
+    # its last the maximum. Sorting before dropping duplicates is quickest for
+    # the already sorted inputs of the rate cases.
     results = []
     key = None
     previous = None
@@ -39,37 +35,23 @@ def aggregate(records):
         k, v = record
         if k != key:
             if key is not None:
-                results.append(Result(key, count, total))
-            key, count, total = k, 0, 0
+                results.append(Result(key, count, total, minimum, last_value))
+            key, count, total, minimum = k, 0, 0, v
         count += 1
         total += v
+        last_value = v
     if key is not None:
-        results.append(Result(key, count, total))
+        results.append(Result(key, count, total, minimum, last_value))
     return results
 
 
-def aggregate_minmax(records):
-    # Values of a group come out ascending, so the ends are the minimum and maximum.
-    return [ResultMinMax(key, len(values), sum(values), values[0], values[-1])
-            for key, values in _groups(records)]
-
-
 def pack_result(r):
-    return struct.pack(">IHHq", r.key, r.count, 0, r.sum)
-
-
-def pack_result_minmax(r):
-    return struct.pack(">IHqii", r.key, r.count, r.sum, r.minimum, r.maximum)
+    return _RESULT.pack(r.key, r.count, r.sum, r.minimum, r.maximum)
 
 
 def unpack_result(data):
-    key, count, _, total = struct.unpack(">IHHq", data)
-    return Result(key, count, total)
-
-
-def unpack_result_minmax(data):
-    return ResultMinMax(*struct.unpack(">IHqii", data))
+    return Result(*_RESULT.unpack(data))
 
 
 def result_word(r):
-    return int.from_bytes(pack_result_minmax(r) if isinstance(r, ResultMinMax) else pack_result(r), "big")
+    return int.from_bytes(pack_result(r), "big")

@@ -9,10 +9,9 @@ from . import link
 from .datagram import (REASON_CLOCK, REASON_CRC, REASON_FRAMING, REASON_INDEX_GAP,
                        REASON_NO_HEADER, REASON_OVERSIZE, STATUS_GOOD,
                        TYPE_DROP, TYPE_LANE_RESTARTED, TYPE_RESULTS, TYPE_SENDER_RESTART,
-                       RESULTS_PER_DATAGRAM, RESULTS_PER_DATAGRAM_MINMAX,
-                       drop_datagram, lane_restarted_datagram, restart_datagram,
+                       drop_datagram, fragments, lane_restarted_datagram, restart_datagram,
                        results_datagrams)
-from .records import MAX_RECORDS, aggregate, aggregate_minmax, result_word
+from .records import MAX_RECORDS, RESULT_BYTES, aggregate, result_word
 
 FULL = MAX_RECORDS
 GROUP = 64
@@ -124,6 +123,77 @@ def kind_groups_r7(rng, n):
     return records
 
 
+INT_MIN = -(1 << 31)
+INT_MAX = (1 << 31) - 1
+
+
+def _extreme_group(rng, pattern):
+    # Each pattern puts a group's ends where an unsigned compare would order
+    # them otherwise, or repeats an end, or spans the whole signed range.
+    others = [_signed(_random_word(rng)) for _ in range(rng.randint(1, 12))]
+    if pattern == 0:
+        values = [INT_MIN, INT_MAX] + others
+    elif pattern == 1:
+        values = [INT_MIN, -1, 0, 1] + [v & INT_MAX for v in others]
+    elif pattern == 2:
+        values = [INT_MAX, -1, 0] + [-(v & INT_MAX) - 1 for v in others]
+    elif pattern == 3:
+        values = [INT_MIN] * rng.randint(2, 4) + [INT_MAX] * rng.randint(2, 4)
+    elif pattern == 4:
+        values = [-1, 0, 1, INT_MIN + 1, INT_MAX - 1]
+    else:
+        values = [INT_MIN, INT_MAX, INT_MIN, INT_MAX] + others + others[:2]
+    return values
+
+
+def kind_minmax_extremes(rng, n):
+    records = []
+    pattern = 0
+    while len(records) < n:
+        key = rng.choice([0, 0xFFFFFFFF]) if rng.random() < 0.1 else _random_word(rng)
+        records += [(key, v) for v in _extreme_group(rng, pattern % 6)]
+        pattern += 1
+    # Every partition keeps its first group, which holds both extremes.
+    records = records[:n]
+    rng.shuffle(records)
+    return records
+
+
+SINGLE_VALUES = (INT_MIN, INT_MAX, -1, 0, 1)
+
+
+def kind_minmax_single(rng, n):
+    # groups of one record, and groups whose records are all one pair
+    records = []
+    while len(records) < n:
+        key = _random_word(rng)
+        value = rng.choice(SINGLE_VALUES) if rng.random() < 0.4 else _signed(_random_word(rng))
+        copies = 1 if rng.random() < 0.5 else rng.randint(2, 12)
+        records += [(key, value)] * copies
+    records = records[:n]
+    rng.shuffle(records)
+    return records
+
+
+def _kind_groups(groups):
+    # exactly this many keys, each with at least one of the n records
+    def kind(rng, n):
+        if n < groups:
+            raise ValueError(f"{n} records cannot make {groups} groups")
+        keys = rng.sample(range(1 << 32), groups)
+        owners = list(range(groups)) + [rng.randrange(groups) for _ in range(n - groups)]
+        records = [(keys[owner], rng.choice(SINGLE_VALUES) if rng.random() < 0.1 else _signed(_random_word(rng)))
+                   for owner in owners]
+        rng.shuffle(records)
+        return records
+    return kind
+
+
+def kind_port_load(rng, n):
+    # as many groups as a sparse partition of n records may have
+    return _kind_groups(max(1, n // GROUP))(rng, n)
+
+
 def link_sorted(records):
     return sorted(records)
 
@@ -139,7 +209,12 @@ KINDS = {
     "r9_max": kind_r9_max,
     "r9_zero": kind_r9_zero,
     "groups_r7": kind_groups_r7,
+    "minmax_extremes": kind_minmax_extremes,
+    "minmax_single": kind_minmax_single,
+    "port_load": kind_port_load,
 }
+for _groups in (63, 64, 65, 127, 128, 129):
+    KINDS[f"groups_{_groups}"] = _kind_groups(_groups)
 
 
 class PartitionSpec:
@@ -187,16 +262,15 @@ class Scenario:
         "crc_errors": 12, "short_first": 10, "missed_sync": 10, "link_loss": 8, "sender_restart": 8,
         "oversize": 4, "faults": 24, "rate": 8, "unequal": 8, "latency": 8, "minimum": 8,
         "reboot_active": 6, "double_clock": 8, "force_training": 6,
+        "minmax_extremes": 6, "minmax_single": 8, "fragment_boundary": 6,
     }
 
-    def __init__(self, name, seed=1, lanes=4, partitions=None, size=None, minmax=False,
-                 first_seq=None):
+    def __init__(self, name, seed=1, lanes=4, partitions=None, size=None, first_seq=None):
         if name not in SCENARIOS:
             raise ValueError(f"unknown scenario {name!r}, known: {', '.join(sorted(SCENARIOS))}")
         self.name = name
         self.seed = seed
         self.first_seq = first_seq
-        self.minmax = minmax
         self.size = size
         self.count = partitions if partitions is not None else self.DEFAULT_PARTITIONS.get(name, 8)
         self.lanes = []
@@ -282,6 +356,30 @@ def _plan_dense(scenario, lane, rng):
 
 def _plan_groups_r7(scenario, lane, rng):
     return [("groups_r7", _sized(scenario, FULL), ()) for _ in range(scenario.count)]
+
+
+def _plan_minmax_extremes(scenario, lane, rng):
+    return [("minmax_extremes", _sized(scenario, rng.randint(20, 300)), ()) for _ in range(scenario.count)]
+
+
+def _plan_minmax_single(scenario, lane, rng):
+    # A partition of one record and one of a single pair repeated come
+    # first, then mixes of both kinds of group.
+    plan = [("minmax_single", 1, ()), ("equal", 2 + 63 * (lane % 2), ())]
+    plan += [("minmax_single", _sized(scenario, rng.randint(20, 300)), ()) for _ in range(scenario.count - 2)]
+    return plan[:scenario.count]
+
+
+# groups and records of the fragment boundary partitions
+BOUNDARY_PARTITIONS = [(64, 64), (65, 65), (128, 128), (64, 300), (65, 200), (128, 500),
+                       (63, 63), (127, 200), (129, 129)]
+
+
+def _plan_fragment_boundary(scenario, lane, rng):
+    start = 2 * lane % len(BOUNDARY_PARTITIONS)
+    order = BOUNDARY_PARTITIONS[start:] + BOUNDARY_PARTITIONS[:start]
+    return [(f"groups_{groups}", records, ()) for groups, records in
+            (_cycle(order, i) for i in range(scenario.count))]
 
 
 def _fault_plan(scenario, rng, faults, size_range=(260, 450)):
@@ -434,8 +532,11 @@ SCENARIOS = {
     "reboot_active": _plan_reboot_active,
     "double_clock": _plan_double_clock,
     "force_training": _plan_force_training,
+    "minmax_extremes": _plan_minmax_extremes,
+    "minmax_single": _plan_minmax_single,
+    "fragment_boundary": _plan_fragment_boundary,
 }
-for _kind in ("random", "sorted", "reverse", "equal", "sparse"):
+for _kind in ("random", "sorted", "reverse", "equal", "sparse", "port_load"):
     SCENARIOS[_kind] = _plan_single(_kind)
 SCENARIOS["dense_only"] = _plan_single("dense")
 
@@ -478,7 +579,7 @@ def _restart_after(partition):
     return None
 
 
-def lane_expected(partitions, minmax=False, records_of=None):
+def lane_expected(partitions, records_of=None):
     """Reports of one lane in accounting order, after a core reset.
 
     Link-side reports (drops and restarts) can overtake the results of earlier
@@ -486,7 +587,6 @@ def lane_expected(partitions, minmax=False, records_of=None):
     """
     items = [("lane_restarted", {})]
     expected = None
-    reduce = aggregate_minmax if minmax else aggregate
 
     for partition in partitions:
         seq = partition.seq
@@ -501,7 +601,7 @@ def lane_expected(partitions, minmax=False, records_of=None):
         reason = partition_outcome(partition)
         if reason is None:
             records = records_of(partition) if records_of else partition.records
-            items.append(("results", {"seq": seq, "results": reduce(records), "status": STATUS_GOOD,
+            items.append(("results", {"seq": seq, "results": aggregate(records), "status": STATUS_GOOD,
                                       "total_records": len(records)}))
         else:
             items.append(("drop", {"first": seq, "last": seq, "reason": reason}))
@@ -515,14 +615,14 @@ def lane_expected(partitions, minmax=False, records_of=None):
 
 
 def expected(scenario):
-    return [lane_expected(partitions, scenario.minmax) for partitions in scenario.lanes]
+    return [lane_expected(partitions) for partitions in scenario.lanes]
 
 
-def item_datagrams(lane, item, number, minmax=False):
+def item_datagrams(lane, item, number):
     kind, fields = item
     if kind == "results":
         return results_datagrams(lane, fields["seq"], fields["results"], fields["status"],
-                                 fields["total_records"], number, minmax)
+                                 fields["total_records"], number)
     if kind == "drop":
         return [drop_datagram(lane, number, fields["first"], fields["last"], fields["reason"])]
     if kind == "restart":
@@ -537,18 +637,17 @@ def expected_datagrams(scenario):
     for lane, items in enumerate(expected(scenario)):
         datagrams = []
         for item in items:
-            datagrams += item_datagrams(lane, item, len(datagrams), scenario.minmax)
+            datagrams += item_datagrams(lane, item, len(datagrams))
         lanes.append(datagrams)
     return lanes
 
 
-def descriptors(item, minmax=False):
+def descriptors(item):
     """Descriptor words and result words of one report, in the lane-to-gatherer layout."""
     kind, fields = item
     if kind == "results":
-        per = RESULTS_PER_DATAGRAM_MINMAX if minmax else RESULTS_PER_DATAGRAM
         results = fields["results"]
-        chunks = [results[i:i + per] for i in range(0, len(results), per)] or [[]]
+        chunks = fragments(results)
         out = []
         for fragment, chunk in enumerate(chunks):
             last = fragment == len(chunks) - 1
@@ -620,7 +719,7 @@ def write_case(scenario, folder, command=None, jobs=1):
     if jobs > 1 and len(scenario.lanes) > 1:
         import multiprocessing
         recipe = (scenario.name, scenario.seed, len(scenario.lanes), scenario.count,
-                  scenario.size, scenario.minmax, scenario.first_seq)
+                  scenario.size, scenario.first_seq)
         with multiprocessing.get_context("fork").Pool(min(jobs, len(scenario.lanes))) as pool:
             summary = pool.starmap(_write_lane_from_recipe, [(recipe, lane, folder, banner) for lane in lanes])
     else:
@@ -629,7 +728,7 @@ def write_case(scenario, folder, command=None, jobs=1):
     with open(os.path.join(folder, "case.txt"), "w") as info:
         info.write(banner[3:])
         info.write(f"scenario {scenario.name}, seed {scenario.seed}, {len(scenario.lanes)} lanes, "
-                   f"min/max {'on' if scenario.minmax else 'off'}\n")
+                   f"results of {RESULT_BYTES} bytes\n")
         for line in summary:
             info.write(line + "\n")
     return summary
@@ -641,7 +740,7 @@ def _write_lane_from_recipe(recipe, lane, folder, banner):
 
 def _write_lane(scenario, lane, folder, banner=""):
     partitions = scenario.lanes[lane]
-    result_digits = 44 if scenario.minmax else 32
+    result_digits = 2 * RESULT_BYTES
     records_cache = {}
 
     def records_of(partition):
@@ -676,12 +775,12 @@ def _write_lane(scenario, lane, folder, banner=""):
                 records_cache[id(partition)] = records
         stream.write(f"{link.OP_END << 28:08x}\n")
 
-    items = lane_expected(partitions, scenario.minmax, records_of)
+    items = lane_expected(partitions, records_of)
     counts = {"results": 0, "drops": 0, "datagrams": 0, "restarts": 0}
     with open(os.path.join(folder, f"lane{lane}_expect.hex"), "w") as expect:
         expect.write(banner)
         for item in items:
-            for word, results in descriptors(item, scenario.minmax):
+            for word, results in descriptors(item):
                 counts["datagrams"] += 1
                 expect.write(f"{word:016x}\n")
                 expect.write("".join(f"{r:0{result_digits}x}\n" for r in results))

@@ -5,7 +5,7 @@ import pytest
 import dagg
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-BUILD = os.path.join(REPOSITORY, "build", "pytest")
+BUILD = os.environ.get("DAGG_TEST_BUILD", os.path.join(REPOSITORY, "build", "pytest"))
 
 
 def pytest_configure(config):

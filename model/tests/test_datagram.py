@@ -9,7 +9,7 @@ from dagg.datagram import (DatagramHeader, arp_reply, arp_request, drop_datagram
                            lane_restarted_datagram, pack_header, parse, parse_frame,
                            parse_register_response, register_request, register_response,
                            restart_datagram, results_datagrams, udp_frame)
-from dagg.records import Result, ResultMinMax
+from dagg.records import Result
 
 CARD_MAC = bytes.fromhex("02000000da66")
 HOST_MAC = bytes.fromhex("001122334455")
@@ -22,25 +22,19 @@ def u16(data, offset):
     return int.from_bytes(data[offset:offset + 2], "big")
 
 
-def results(count, seed=0, minmax=False):
+def results(count, seed=0):
     rng = random.Random(seed)
     out = []
     for i in range(count):
         key, total = rng.getrandbits(32), rng.randint(-(1 << 43), (1 << 43) - 1)
-        if minmax:
-            low, high = sorted(rng.randint(-(1 << 31), (1 << 31) - 1) for _ in range(2))
-            out.append(ResultMinMax(key, 1 + i % 4096, total, low, high))
-        else:
-            out.append(Result(key, 1 + i % 4096, total))
+        low, high = sorted(rng.randint(-(1 << 31), (1 << 31) - 1) for _ in range(2))
+        out.append(Result(key, 1 + i % 4096, total, low, high))
     return out
 
 
 def result_bytes_reference(r):
-    body = r.key.to_bytes(4, "big") + r.count.to_bytes(2, "big")
-    if isinstance(r, ResultMinMax):
-        return body + r.sum.to_bytes(8, "big", signed=True) + r.minimum.to_bytes(4, "big", signed=True) \
-            + r.maximum.to_bytes(4, "big", signed=True)
-    return body + bytes(2) + r.sum.to_bytes(8, "big", signed=True)
+    return (r.key.to_bytes(4, "big") + r.count.to_bytes(2, "big") + r.sum.to_bytes(8, "big", signed=True)
+            + r.minimum.to_bytes(4, "big", signed=True) + r.maximum.to_bytes(4, "big", signed=True))
 
 
 def fcs_reference(data):
@@ -70,14 +64,21 @@ def header_fields(payload):
 
 def test_every_header_field_at_its_offset():
     head = DatagramHeader(magic=0xDA66, type=4, lane=3, number=0x0506, seq=0x0708, fragment=0x090A,
-                          count=0x0B0C, flags=0x0D, status=0x0E, reserved=0x0F10,
+                          count=0x0B0C, flags=0x0D, status=0x0E, format=0x0F, reserved=0x10,
                           total_records=0x1112, total_results=0x1314)
-    assert pack_header(head) == bytes.fromhex("da66 04 03 0506 0708 090a 0b0c 0d 0e 0f10 1112 1314")
+    assert pack_header(head) == bytes.fromhex("da66 04 03 0506 0708 090a 0b0c 0d 0e 0f 10 1112 1314")
+
+
+def test_format_byte_is_2_in_every_type():
+    payloads = [results_datagrams(0, 1, results(2), 0, 2, 0)[0], results_datagrams(0, 1, [], 0, 0, 0)[0],
+                drop_datagram(1, 2, 3, 4, 1), restart_datagram(2, 3, 4, 5), lane_restarted_datagram(3, 0)]
+    assert [payload[2] for payload in payloads] == [1, 1, 2, 3, 4]
+    assert {(payload[14], payload[15]) for payload in payloads} == {(2, 0)}
 
 
 def test_results_header_by_offset():
     [payload] = results_datagrams(2, 0xBEEF, results(3), 0, 0x0ABC, 0x1234)
-    assert len(payload) == 20 + 3 * 16
+    assert len(payload) == 20 + 3 * 22
     assert u16(payload, 0) == 0xDA66
     assert (payload[2], payload[3]) == (1, 2)
     assert u16(payload, 4) == 0x1234
@@ -85,16 +86,13 @@ def test_results_header_by_offset():
     assert u16(payload, 8) == 0
     assert u16(payload, 10) == 3
     assert (payload[12], payload[13]) == (1, 0)
-    assert u16(payload, 14) == 0
+    assert (payload[14], payload[15]) == (2, 0)
     assert (u16(payload, 16), u16(payload, 18)) == (0x0ABC, 3)
 
 
 def test_results_body_is_packed_results():
     entries = results(5, seed=1)
     [payload] = results_datagrams(0, 1, entries, 0, 100, 0)
-    assert payload[20:] == b"".join(result_bytes_reference(r) for r in entries)
-    entries = results(5, seed=2, minmax=True)
-    [payload] = results_datagrams(0, 1, entries, 0, 100, 0, minmax=True)
     assert payload[20:] == b"".join(result_bytes_reference(r) for r in entries)
 
 
@@ -106,42 +104,52 @@ def fragment_fields(payloads):
 
 def test_empty_partition_gives_a_flagged_final_fragment():
     [payload] = results_datagrams(1, 0x0042, [], 0, 0, 9)
-    assert payload == bytes.fromhex("da66 01 01 0009 0042 0000 0000 01 00 0000 0000 0000")
+    assert payload == bytes.fromhex("da66 01 01 0009 0042 0000 0000 01 00 02 00 0000 0000")
 
 
-def test_90_results_fit_one_datagram():
-    [payload] = results_datagrams(0, 5, results(90), 0, 4096, 0)
-    assert len(payload) == 1460
-    assert (u16(payload, 10), payload[12] & 1, u16(payload, 18)) == (90, 1, 90)
+def test_64_results_fit_one_datagram():
+    [payload] = results_datagrams(0, 5, results(64), 0, 4096, 0)
+    assert len(payload) == 20 + 64 * 22 == 1428
+    assert (u16(payload, 8), u16(payload, 10), payload[12] & 1, u16(payload, 18)) == (0, 64, 1, 64)
+    assert (u16(payload, 16), payload[13]) == (4096, 0)
 
 
-def test_91_results_need_two_datagrams():
-    payloads = results_datagrams(0, 5, results(91), 0, 400, 7)
-    assert fragment_fields(payloads) == [(7, 0, 90, 0), (8, 1, 1, 1)]
-    assert (u16(payloads[1], 16), u16(payloads[1], 18)) == (400, 91)
+def test_65_results_need_two_datagrams():
+    payloads = results_datagrams(0, 5, results(65), 0, 400, 7)
+    assert fragment_fields(payloads) == [(7, 0, 64, 0), (8, 1, 1, 1)]
+    assert (u16(payloads[0], 16), u16(payloads[0], 18)) == (0, 0)
+    assert (u16(payloads[1], 16), u16(payloads[1], 18)) == (400, 65)
 
 
-def test_dense_partition_leaves_in_46_datagrams():
+def test_128_results_end_on_a_full_final_fragment():
+    payloads = results_datagrams(1, 5, results(128), 0, 300, 0)
+    assert fragment_fields(payloads) == [(0, 0, 64, 0), (1, 1, 64, 1)]
+    assert (u16(payloads[1], 16), u16(payloads[1], 18)) == (300, 128)
+
+
+@pytest.mark.parametrize("count", [0, 1, 63, 64, 65, 127, 128, 129, 4095, 4096])
+def test_fragment_count_and_sizes(count):
+    payloads = results_datagrams(0, 5, results(count), 0, 4096, 0)
+    full, rest = divmod(count, 64)
+    sizes = [64] * full + ([rest] if rest else [])
+    assert [u16(payload, 10) for payload in payloads] == (sizes or [0])
+    assert [u16(payload, 8) for payload in payloads] == list(range(len(payloads)))
+    assert [payload[12] & 1 for payload in payloads] == [0] * (len(payloads) - 1) + [1]
+    assert max(len(payload) for payload in payloads) <= UDP_PAYLOAD_LIMIT
+
+
+def test_dense_partition_leaves_in_64_datagrams():
     entries = results(4096, seed=3)
     payloads = results_datagrams(3, 0x7777, entries, 0, 4096, 0xFFF0)
-    assert len(payloads) == 46
-    assert [u16(payload, 10) for payload in payloads] == [90] * 45 + [46]
-    assert [u16(payload, 4) for payload in payloads] == [(0xFFF0 + i) & 0xFFFF for i in range(46)]
-    assert [u16(payload, 8) for payload in payloads] == list(range(46))
-    assert [payload[12] & 1 for payload in payloads] == [0] * 45 + [1]
+    assert len(payloads) == 64
+    assert [u16(payload, 10) for payload in payloads] == [64] * 64
+    assert [u16(payload, 4) for payload in payloads] == [(0xFFF0 + i) & 0xFFFF for i in range(64)]
+    assert [u16(payload, 8) for payload in payloads] == list(range(64))
+    assert [payload[12] & 1 for payload in payloads] == [0] * 63 + [1]
     assert {u16(payload, 6) for payload in payloads} == {0x7777}
     assert (u16(payloads[-1], 16), u16(payloads[-1], 18), payloads[-1][13]) == (4096, 4096, 0)
     body = b"".join(payload[20:] for payload in payloads)
     assert body == b"".join(result_bytes_reference(r) for r in entries)
-    assert max(len(payload) for payload in payloads) <= UDP_PAYLOAD_LIMIT
-
-
-def test_minmax_datagram_holds_64_results():
-    [payload] = results_datagrams(0, 5, results(64, minmax=True), 0, 4096, 0, minmax=True)
-    assert len(payload) == 20 + 64 * 22 == 1428
-    payloads = results_datagrams(0, 5, results(65, minmax=True), 0, 4096, 0, minmax=True)
-    assert [u16(payload, 10) for payload in payloads] == [64, 1]
-    assert max(len(payload) for payload in payloads) <= UDP_PAYLOAD_LIMIT
 
 
 def test_datagram_number_wraps():
@@ -196,6 +204,20 @@ def test_parse_round_trip_and_refusals():
         parse(payload[:-1])
 
 
+@pytest.mark.parametrize("offset, value", [(14, 0), (14, 1), (15, 1)])
+def test_parse_refuses_another_format(offset, value):
+    [payload] = results_datagrams(0, 9, results(2), 0, 2, 1)
+    with pytest.raises(ValueError):
+        parse(payload[:offset] + bytes([value]) + payload[offset + 1:])
+
+
+def test_parse_refuses_more_than_64_results():
+    [payload] = results_datagrams(0, 9, results(64), 0, 64, 1)
+    body = payload[20:] + payload[20:42]
+    with pytest.raises(ValueError):
+        parse(payload[:10] + (65).to_bytes(2, "big") + payload[12:20] + body)
+
+
 # register requests
 
 def test_register_request_bytes():
@@ -212,10 +234,10 @@ def test_register_request_carries_1_to_64_operations():
 
 
 def test_register_response_bytes_and_parse():
-    ops = [(1, 0, 0x0000, 0xDA660001), (2, 0, 0x0002, 0x5A5A5A5A), (1, 1, 0x0005, 0), (7, 2, 0x0003, 0)]
+    ops = [(1, 0, 0x0000, 0xDA660002), (2, 0, 0x0002, 0x5A5A5A5A), (1, 1, 0x0005, 0), (7, 2, 0x0003, 0)]
     response = register_response(0xBEEF, ops)
     assert response == bytes.fromhex(
-        "da67 beef 0004 0000" "01 00 0000 da660001" "02 00 0002 5a5a5a5a"
+        "da67 beef 0004 0000" "01 00 0000 da660002" "02 00 0002 5a5a5a5a"
         "01 01 0005 00000000" "07 02 0003 00000000")
     assert parse_register_response(response) == (0xBEEF, ops)
 
@@ -284,10 +306,8 @@ def test_udp_frame_layout():
 
 
 @pytest.mark.parametrize("payload, wire", [
-    (20 + 90 * 16, 1526),
-    (20 + 64 * 16, 1110),
     (20 + 64 * 22, 1494),
-    (20 + 16, 102),
+    (20 + 22, 108),
     (20, 86),
     (8 + 64 * 8, 586),
 ])
@@ -295,6 +315,16 @@ def test_wire_bytes_per_datagram(payload, wire):
     frame = udp_frame(HOST_MAC, CARD_MAC, CARD_IP, HOST_IP, 0xDA01, 0x4000, bytes(payload))
     inter_frame_gap = 12
     assert len(gmii_bytes(frame)) + inter_frame_gap == wire
+
+
+def test_host_port_load_at_full_rate():
+    # four lanes, each a partition of at most 64 groups in one datagram
+    partitions_per_second = 125e6 * 128 / 131 / 2 / 4096
+    frame = udp_frame(HOST_MAC, CARD_MAC, CARD_IP, HOST_IP, 0xDA01, 0x4000, bytes(20 + 64 * 22))
+    wire = len(gmii_bytes(frame)) + 12
+    assert round(partitions_per_second) == 14909
+    assert round(4 * partitions_per_second * wire / 1e5) / 10 == 89.1
+    assert round(4 * partitions_per_second * 64 * 22 / 1e5) / 10 == 84.0
 
 
 def test_preamble():

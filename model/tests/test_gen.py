@@ -89,12 +89,10 @@ def distinct_groups(records):
     return sorted(groups.items())
 
 
-def result_line(key, values, minmax):
+def result_line(key, values):
     total = sum(values) & ((1 << 64) - 1)
-    if minmax:
-        low, high = min(values) & 0xFFFFFFFF, max(values) & 0xFFFFFFFF
-        return key << 144 | len(values) << 128 | total << 64 | low << 32 | high
-    return key << 96 | len(values) << 80 | total
+    low, high = min(values) & 0xFFFFFFFF, max(values) & 0xFFFFFFFF
+    return key << 144 | len(values) << 128 | total << 64 | low << 32 | high
 
 
 def check_blocks(entries, partitions, crc32_reference):
@@ -121,15 +119,15 @@ def check_blocks(entries, partitions, crc32_reference):
         assert len(sent[seq]) == max(1, (len(records) + 63) // 64)
 
 
-def check_results(descriptors, partitions, minmax):
-    limit = 64 if minmax else 90
+def check_results(descriptors, partitions):
     by_seq = dict(partitions)
     assert descriptors[0] == (4 << 60, [])
     collected = {}
     for word, body in descriptors[1:]:
         assert word >> 60 == 1
         seq, fragment, last = word >> 32 & 0xFFFF, word >> 26 & 0x3F, word >> 59 & 1
-        assert 0 < len(body) <= limit or (last and not body)
+        assert 0 < len(body) <= 64 or (last and not body)
+        assert last or len(body) == 64
         fragments = collected.setdefault(seq, [])
         assert fragment == len(fragments) & 0x3F
         fragments.append(body)
@@ -138,30 +136,77 @@ def check_results(descriptors, partitions, minmax):
             groups = distinct_groups(records)
             assert word >> 48 & 0xF == 0
             assert (word >> 13 & 0x1FFF, word & 0x1FFF) == (len(records) & 0x1FFF, len(groups) & 0x1FFF)
+            assert len(fragments) == max(1, -(-len(groups) // 64))
             assert [line for part in fragments for line in part] == \
-                [result_line(key, values, minmax) for key, values in groups]
+                [result_line(key, values) for key, values in groups]
     assert sorted(collected) == sorted(by_seq)
 
 
-@pytest.mark.parametrize("minmax", [False, True])
-def test_smoke_case_matches_the_formats(model_dir, build_dir, crc32_reference, minmax):
-    folder = os.path.join(build_dir, "smoke_minmax" if minmax else "smoke")
-    generate(model_dir, folder, "--scenario", "smoke", "--seed", "4", *(["--minmax"] if minmax else []))
+def test_smoke_case_matches_the_formats(model_dir, build_dir, crc32_reference):
+    folder = os.path.join(build_dir, "smoke")
+    generate(model_dir, folder, "--scenario", "smoke", "--seed", "4")
     for lane in range(4):
         partitions = read_partitions(os.path.join(folder, f"lane{lane}_partitions.hex"))
         assert {len(records) for _, records in partitions[:4]} == {0, 1, 64, 65}
         check_blocks(read_stream(os.path.join(folder, f"lane{lane}_stream.hex")), partitions, crc32_reference)
-        descriptors = read_expect(os.path.join(folder, f"lane{lane}_expect.hex"), 176 if minmax else 128)
-        check_results(descriptors, partitions, minmax)
+        descriptors = read_expect(os.path.join(folder, f"lane{lane}_expect.hex"), 176)
+        check_results(descriptors, partitions)
 
 
-def test_dense_case_splits_into_90_result_datagrams(model_dir, build_dir):
+def test_dense_case_splits_into_64_result_datagrams(model_dir, build_dir):
     folder = os.path.join(build_dir, "dense")
     generate(model_dir, folder, "--scenario", "dense", "--seed", "2", "--lanes", "1", "--partitions", "1")
     partitions = read_partitions(os.path.join(folder, "lane0_partitions.hex"))
-    descriptors = read_expect(os.path.join(folder, "lane0_expect.hex"), 128)
-    assert [word >> 52 & 0x7F for word, _ in descriptors[1:]] == [90] * 45 + [46]
-    check_results(descriptors, partitions, False)
+    descriptors = read_expect(os.path.join(folder, "lane0_expect.hex"), 176)
+    assert [word >> 52 & 0x7F for word, _ in descriptors[1:]] == [64] * 64
+    assert [word >> 26 & 0x3F for word, _ in descriptors[1:]] == list(range(64))
+    assert [word >> 59 & 1 for word, _ in descriptors[1:]] == [0] * 63 + [1]
+    check_results(descriptors, partitions)
+
+
+def test_fragment_boundary_case(model_dir, build_dir):
+    folder = os.path.join(build_dir, "fragment_boundary")
+    generate(model_dir, folder, "--scenario", "fragment_boundary", "--seed", "1")
+    for lane in range(4):
+        partitions = read_partitions(os.path.join(folder, f"lane{lane}_partitions.hex"))
+        descriptors = read_expect(os.path.join(folder, f"lane{lane}_expect.hex"), 176)
+        check_results(descriptors, partitions)
+        groups = [len(distinct_groups(records)) for _, records in partitions]
+        assert {64, 65, 128} <= set(groups)
+        datagrams = {}
+        for word, _ in descriptors[1:]:
+            datagrams.setdefault(word >> 32 & 0xFFFF, []).append(word >> 52 & 0x7F)
+        by_groups = {64: [64], 65: [64, 1], 128: [64, 64], 63: [63], 127: [64, 63], 129: [64, 64, 1]}
+        for (seq, _), count in zip(partitions, groups):
+            assert datagrams[seq] == by_groups[count]
+
+
+def test_port_load_case_has_the_groups_of_a_sparse_partition(model_dir, build_dir):
+    folder = os.path.join(build_dir, "port_load")
+    generate(model_dir, folder, "--scenario", "port_load", "--seed", "1", "--partitions", "2", "--size", "2433")
+    for lane in range(4):
+        partitions = read_partitions(os.path.join(folder, f"lane{lane}_partitions.hex"))
+        assert [(len(records), len(distinct_groups(records))) for _, records in partitions] == [(2433, 38)] * 2
+        check_results(read_expect(os.path.join(folder, f"lane{lane}_expect.hex"), 176), partitions)
+
+
+@pytest.mark.parametrize("scenario", ["minmax_extremes", "minmax_single"])
+def test_minmax_cases(model_dir, build_dir, scenario):
+    folder = os.path.join(build_dir, scenario)
+    generate(model_dir, folder, "--scenario", scenario, "--seed", "1")
+    extremes = 0
+    for lane in range(4):
+        partitions = read_partitions(os.path.join(folder, f"lane{lane}_partitions.hex"))
+        descriptors = read_expect(os.path.join(folder, f"lane{lane}_expect.hex"), 176)
+        check_results(descriptors, partitions)
+        for _, body in descriptors:
+            for line in body:
+                low, high = line >> 32 & 0xFFFFFFFF, line & 0xFFFFFFFF
+                count = line >> 128 & 0xFFFF
+                extremes += (low, high) == (0x80000000, 0x7FFFFFFF) and count > 2
+                if scenario == "minmax_single":
+                    assert count == 1 and low == high == line >> 64 & 0xFFFFFFFF
+    assert extremes >= 4 if scenario == "minmax_extremes" else extremes == 0
 
 
 def test_fault_case_reports_every_number_once(model_dir, build_dir):
@@ -169,7 +214,7 @@ def test_fault_case_reports_every_number_once(model_dir, build_dir):
     generate(model_dir, folder, "--scenario", "crc_errors", "--seed", "3")
     for lane in range(4):
         partitions = read_partitions(os.path.join(folder, f"lane{lane}_partitions.hex"))
-        descriptors = read_expect(os.path.join(folder, f"lane{lane}_expect.hex"), 128)
+        descriptors = read_expect(os.path.join(folder, f"lane{lane}_expect.hex"), 176)
         numbers = []
         for word, _ in descriptors:
             kind = word >> 60
@@ -193,7 +238,7 @@ def test_full_length_case_within_60_seconds(model_dir, build_dir, crc32_referenc
     for lane in range(4):
         assert (f"lane {lane}: 300 partitions, 1228800 records, {words_per_lane} stream words"
                 in output)
-    descriptors = read_expect(os.path.join(folder, "lane0_expect.hex"), 128)
+    descriptors = read_expect(os.path.join(folder, "lane0_expect.hex"), 176)
     finals = [word for word, _ in descriptors if word >> 60 == 1 and word >> 59 & 1]
     assert len(finals) == 300
     assert {word >> 13 & 0x1FFF for word in finals} == {4096 & 0x1FFF}

@@ -22,7 +22,7 @@ def reference_results(records):
     groups = {}
     for key, value in records:
         groups.setdefault(key, set()).add(value)
-    return [(key, len(values), sum(values)) for key, values in sorted(groups.items())]
+    return [(key, len(values), sum(values), min(values), max(values)) for key, values in sorted(groups.items())]
 
 
 def accounted(items):

@@ -6,7 +6,7 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${1:-$ROOT/build/full}
 [ $# -gt 0 ] && shift
 case "$BUILD" in /*) ;; *) BUILD=$ROOT/$BUILD ;; esac
-RUNS=${*:-f_rate f_unequal f_latency f_minimum f_minimum_2048 f_clock_stop f_sender_reboot f_crc_burst f_clock_stop_pins}
+RUNS=${*:-f_rate f_unequal f_latency f_minimum f_minimum_2048 f_port_load f_clock_stop f_sender_reboot f_crc_burst f_clock_stop_pins}
 PYTHON=${PYTHON:-python3}
 JOBS=${JOBS:-1}
 BUILD_JOBS=${BUILD_JOBS:-2}
@@ -35,9 +35,10 @@ run_of() {
     case "$1" in
         f_rate)         echo "rate 300 - 25000 +RATE_FLOOR=99.9 +FULL_RATE +MERGE_BUDGET" ;;
         f_unequal)      echo "unequal 300 - 25000 +RATE_FLOOR=77.4 +MERGE_BUDGET" ;;
-        f_latency)      echo "latency 8 - 25000 +LATENCY_US=200" ;;
+        f_latency)      echo "latency 8 - 30000 +LATENCY_US=200" ;;
         f_minimum)      echo "minimum 300 2689 18000 +RATE_FLOOR=99.9 +FULL_RATE +MERGE_BUDGET" ;;
         f_minimum_2048) echo "minimum 300 2048 15000 +RATE_FLOOR=99.9 +FULL_RATE +MERGE_BUDGET" ;;
+        f_port_load)    echo "port_load 300 2433 15000" ;;
         f_clock_stop)   echo "failure:clock_stop 150 - 16000 +RATE_FLOOR=99.9 +FULL_RATE +POLL_US=100" ;;
         f_sender_reboot) echo "failure:sender_reboot 150 - 16000 +RATE_FLOOR=99.9 +FULL_RATE +POLL_US=100 +REBOOT_STOP_WORDS=12500 +REBOOT_STOP_FIRST=2" ;;
         f_crc_burst)    echo "failure:crc_burst 150 - 16000 +RATE_FLOOR=99.9 +FULL_RATE +POLL_US=100" ;;

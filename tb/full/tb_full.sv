@@ -20,6 +20,12 @@ module tb_full;
     localparam int MERGE_OVERHEAD = 204;
     localparam int FLUSH_CLOCKS = 150;
 
+    // Host port at full rate and the latency of a sparse partition as the
+    // specification derives them, printed beside the measured figures
+    localparam real PORT_DERIVED_MBPS = 89.1;
+    localparam real LATENCY_DERIVED_US = 133.6;
+    localparam real LATENCY_QUIET_US = 107.8;
+
     string run_name;
     string case_folder;
     int    timeout_us;
@@ -103,6 +109,72 @@ module tb_full;
         .host_clk(rx_clk), .rx_data(rx_data), .rx_dv(rx_dv), .rx_er(rx_er),
         .card_clk(tx_clk), .tx_data(tx_data), .tx_en(tx_en), .tx_er(tx_er)
     );
+
+    // Host port load: bytes on the transmit pins (preamble to FCS) and
+    // frames, sampled whenever another results datagram has reached the
+    // scoreboard. The window runs from the first results datagram to the
+    // last, so the bring-up and the drain are left out.
+    longint port_bytes = 0;
+    longint port_frames = 0;
+    bit     port_in_frame = 1'b0;
+    int     port_results_seen = 0;
+    int     port_first_datagrams = 0;
+    int     port_last_datagrams = 0;
+    longint port_first_bytes = 0;
+    longint port_last_bytes = 0;
+    longint port_first_frames = 0;
+    longint port_last_frames = 0;
+    int     port_first_results = 0;
+    int     port_last_results = 0;
+    real    port_first_time = 0.0;
+    real    port_last_time = 0.0;
+
+    always @(posedge tx_clk) begin : port_load
+        int datagrams;
+        if (tx_en) begin
+            port_bytes++;
+            if (!port_in_frame)
+                port_frames++;
+        end
+        port_in_frame = tx_en;
+        datagrams = host.scoreboard.results_datagrams[0] + host.scoreboard.results_datagrams[1] +
+                    host.scoreboard.results_datagrams[2] + host.scoreboard.results_datagrams[3];
+        if (datagrams != port_results_seen) begin
+            if (port_results_seen == 0) begin
+                port_first_time = $realtime;
+                port_first_bytes = port_bytes;
+                port_first_frames = port_frames;
+                port_first_datagrams = datagrams;
+                port_first_results = host.scoreboard.results;
+            end
+            port_results_seen = datagrams;
+            port_last_time = $realtime;
+            port_last_bytes = port_bytes;
+            port_last_frames = port_frames;
+            port_last_datagrams = datagrams;
+            port_last_results = host.scoreboard.results;
+        end
+    end
+
+    task automatic port_summary();
+        real seconds;
+        real pins;
+        real wire_rate;
+        real datagram_rate;
+        seconds = (port_last_time - port_first_time) * 1.0e-9;
+        if (seconds <= 0.0) begin
+            miss("host port: fewer than two results datagrams, no rate measured");
+            return;
+        end
+        pins = (port_last_bytes - port_first_bytes) / seconds;
+        wire_rate = (port_last_bytes - port_first_bytes + 12 * (port_last_frames - port_first_frames)) / seconds;
+        datagram_rate = (port_last_datagrams - port_first_datagrams) / seconds;
+        $display("tb: host port %0.2f MB/s on the transmit pins, %0.2f MB/s with the inter-frame gap, derived %0.1f MB/s at full rate with 64 results a partition",
+                 pins / 1.0e6, wire_rate / 1.0e6, PORT_DERIVED_MBPS);
+        $display("tb: host port %0.0f results datagrams/s, %0.2f MB/s of results, %0d results datagrams and %0d frames in %0.1f us",
+                 datagram_rate, 22.0 * (port_last_results - port_first_results) / seconds / 1.0e6,
+                 port_last_datagrams - port_first_datagrams, port_last_frames - port_first_frames, seconds * 1.0e6);
+    endtask
 
     // link events per lane, seen at the sender
     int     lane_events [0:3] = '{0, 0, 0, 0};
@@ -398,6 +470,8 @@ module tb_full;
                 end
 
             bit ever_active = 1'b0;
+            real latency_worst = 0.0;
+            int  latency_sparse = 0;
 
             always @(posedge core_clk)
                 if (led[lane])
@@ -457,6 +531,8 @@ module tb_full;
                     end
                 $display("lane %0d: latency %0d sparse partitions, mean %0.1f us, worst %0.1f us; %0d dense, worst %0.1f us",
                          lane, sparse, sparse > 0 ? sparse_total / sparse : 0.0, sparse_worst, dense, dense_worst);
+                latency_worst = sparse_worst;
+                latency_sparse = sparse;
                 $display("lane %0d: %0d alignments, %0d hellos, %0d trainings, status words %0d good, %0d bad",
                          lane, alignments, links[lane].engine.hellos, links[lane].engine.trainings, links[lane].engine.words_good, links[lane].engine.words_bad);
 
@@ -476,6 +552,19 @@ module tb_full;
             endtask
         end
     endgenerate
+
+    task automatic latency_summary();
+        real worst;
+        int  sparse;
+        worst = links[0].latency_worst;
+        if (links[1].latency_worst > worst) worst = links[1].latency_worst;
+        if (links[2].latency_worst > worst) worst = links[2].latency_worst;
+        if (links[3].latency_worst > worst) worst = links[3].latency_worst;
+        sparse = links[0].latency_sparse + links[1].latency_sparse + links[2].latency_sparse + links[3].latency_sparse;
+        if (sparse > 0)
+            $display("tb: sparse partition latency worst %0.1f us over %0d partitions, derived %0.1f us (%0.1f us without register answers), bound %0.1f us",
+                     worst, sparse, LATENCY_DERIVED_US, LATENCY_QUIET_US, latency_bound_us);
+    endtask
 
     task automatic load_case();
         links[0].engine.load({case_folder, "/lane0_stream.hex"});
@@ -585,6 +674,8 @@ module tb_full;
         links[1].summary();
         links[2].summary();
         links[3].summary();
+        port_summary();
+        latency_summary();
 
         // link events: only the failing lane may have them, and it must have
         // exactly the ones that the case plants

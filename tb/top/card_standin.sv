@@ -3,7 +3,8 @@
 // It trains and frames every link at the pins, grants credits a little after
 // each partition's final block, answers ARP and register requests, and sends
 // the reference model's expected datagrams for the partitions it received.
-// With +PLANT_FAULT one result byte is flipped, which the scoreboard must see.
+// With +PLANT_FAULT it plants one fault in its datagrams, which the
+// scoreboard must see.
 `default_nettype none
 `timescale 1ns / 1ps
 
@@ -75,7 +76,9 @@ module card_standin (
 
     scoreboard #(.LANES(LANES)) expect_store ();
 
-    bit planted;
+    // +PLANT_FAULT or +PLANT_FAULT=maximum, minimum, format, split or merge
+    string plant;
+    bit plant_done = 1'b0;
     bit loaded = 1'b0;
     int link_errors = 0;
     int partitions_done [0:LANES-1];
@@ -86,7 +89,9 @@ module card_standin (
 
     initial begin
         string folder;
-        planted = $test$plusargs("PLANT_FAULT");
+        plant = "";
+        if (!$value$plusargs("PLANT_FAULT=%s", plant) && $test$plusargs("PLANT_FAULT"))
+            plant = "maximum";
         for (int l = 0; l < LANES; l++) begin
             partitions_done[l] = 0;
             datagrams_sent[l] = 0;
@@ -305,7 +310,7 @@ module card_standin (
             return;
         end
         case (address)
-            16'h0000: if (opcode == 1) data = 32'hDA66_0001;
+            16'h0000: if (opcode == 1) data = CARD_ID;
             16'h0002: if (opcode == 1) data = scratch; else scratch = data;
             16'h0014: if (opcode == 1) data = {16'h0, dest_mac[47:32]}; else dest_mac[47:32] = data[15:0];
             16'h0015: if (opcode == 1) data = dest_mac[31:0]; else dest_mac[31:0] = data;
@@ -441,7 +446,9 @@ module card_standin (
 
     always @(posedge core_clk) begin : gatherer
         int at;
+        int next_at;
         logic [63:0] descriptor;
+        logic [63:0] next;
         if (loaded && result_enable && tx_lengths.size() < 2) begin
             for (int l = 0; l < LANES; l++) begin
                 if (link_sent[l] < expect_store.link_total[l]) begin
@@ -459,7 +466,21 @@ module card_standin (
                                  done_seq[l * 256 + done_head[l] % 256], descriptor[47:32]);
                     end
                     result_sent[l]++;
-                    send_datagram(l, at);
+                    next = 64'h0;
+                    if (result_sent[l] < expect_store.result_total[l]) begin
+                        next_at = l * expect_store.EXPECT_WORDS +
+                                  expect_store.result_queue[l * expect_store.EXPECT_WORDS + result_sent[l]];
+                        next = expect_store.expected[next_at][63:0];
+                    end
+                    if (plant == "merge" && !plant_done && !descriptor[59] && descriptor[58:52] == 7'd64 &&
+                        next[59] && next[58:52] == 7'd1 && next[47:32] == descriptor[47:32]) begin
+                        // 65 results in one datagram
+                        plant_done = 1'b1;
+                        result_sent[l]++;
+                        send_merged(l, at, next_at);
+                        descriptor = next;
+                    end else
+                        send_datagram(l, at);
                     if (descriptor[59]) begin
                         done_head[l]++;
                         partitions_done[l]++;
@@ -469,32 +490,83 @@ module card_standin (
         end
     end
 
-    task automatic send_datagram(input int l, input int at);
-        logic [63:0] d;
-        int count;
-        d = expect_store.expected[at][63:0];
-        count = d[63:60] == 4'd1 ? int'(d[58:52]) : 0;
+    // datagram header, format 2
+    task automatic put_header(input int l, input logic [63:0] d, input int count, input bit last,
+                              input logic [15:0] fragment);
+        bit results;
+        results = d[63:60] == 4'd1;
         start_udp(dest_mac, dest_ip, 16'hDA01, dest_port);
         put16(42, 16'hDA66);
         put8(44, {4'h0, d[63:60]});
         put8(45, 8'(l));
         put16(46, 16'(number[l]));
         put16(48, d[47:32]);
-        put16(50, d[63:60] == 4'd1 ? {10'h0, d[31:26]} : d[31:16]);
+        put16(50, results ? fragment : d[31:16]);
         put16(52, 16'(count));
-        put8(54, d[63:60] == 4'd1 ? {7'h0, d[59]} : 8'h0);
-        put8(55, {4'h0, d[51:48]});
-        put16(56, 16'h0);
-        put16(58, d[59] ? {3'h0, d[25:13]} : 16'h0);
-        put16(60, d[59] ? {3'h0, d[12:0]} : 16'h0);
+        put8(54, results ? {7'h0, last} : 8'h0);
+        put8(55, results && !last ? 8'h0 : {4'h0, d[51:48]});
+        put8(56, 8'd2);
+        put8(57, 8'd0);
+        put16(58, results && last ? {3'h0, d[25:13]} : 16'h0);
+        put16(60, results && last ? {3'h0, d[12:0]} : 16'h0);
+    endtask
+
+    task automatic put_result(input int slot, input int at);
+        for (int b = 0; b < 22; b++)
+            tx_frame[62 + 22 * slot + b] = expect_store.expected[at][175 - 8 * b -: 8];
+    endtask
+
+    task automatic send_datagram(input int l, input int at);
+        logic [63:0] d;
+        int count;
+        bit last;
+        logic [15:0] fragment;
+        d = expect_store.expected[at][63:0];
+        count = d[63:60] == 4'd1 ? int'(d[58:52]) : 0;
+        last = d[59];
+        fragment = {10'h0, d[31:26]};
+
+        // A full final fragment closed on its own last result, followed by an
+        // empty final one, as a framer without the deferred close would send.
+        if (plant == "split" && !plant_done && d[63:60] == 4'd1 && last && count == 64) begin
+            plant_done = 1'b1;
+            put_header(l, d, count, 1'b0, fragment);
+            for (int i = 0; i < count; i++)
+                put_result(i, at + 1 + i);
+            send_frame(l, count);
+            put_header(l, d, 0, 1'b1, fragment + 16'd1);
+            send_frame(l, 0);
+            return;
+        end
+
+        put_header(l, d, count, last, fragment);
         for (int i = 0; i < count; i++)
-            for (int b = 0; b < 16; b++)
-                tx_frame[62 + 16 * i + b] = expect_store.expected[at + 1 + i][127 - 8 * b -: 8];
-        if (planted && l == 1 && number[l] == 3 && count > 0)
-            tx_frame[62 + 16 * (count - 1) + 15] ^= 8'h04;
+            put_result(i, at + 1 + i);
+        if (!plant_done && l == 1 && number[l] >= 3 && count > 0 && (plant == "maximum" || plant == "minimum")) begin
+            plant_done = 1'b1;
+            tx_frame[62 + 22 * (count - 1) + (plant == "maximum" ? 21 : 17)] ^= 8'h04;
+        end
+        if (!plant_done && plant == "format" && d[63:60] == 4'd4 && l == 2) begin
+            plant_done = 1'b1;
+            tx_frame[56] = 8'd0;
+        end
+        send_frame(l, count);
+    endtask
+
+    task automatic send_merged(input int l, input int at, input int next_at);
+        logic [63:0] next;
+        next = expect_store.expected[next_at][63:0];
+        put_header(l, next, 65, 1'b1, {10'h0, next[31:26]} - 16'd1);
+        for (int i = 0; i < 64; i++)
+            put_result(i, at + 1 + i);
+        put_result(64, next_at + 1);
+        send_frame(l, 65);
+    endtask
+
+    task automatic send_frame(input int l, input int count);
         number[l]++;
         datagrams_sent[l]++;
-        finish_udp(20 + 16 * count);
+        finish_udp(20 + 22 * count);
     endtask
 
 endmodule

@@ -234,12 +234,16 @@ module four_state;
     // PLANT_TRAFFIC_X puts back the unknown that an unreset end flag of the
     // fold's second queue slot held after reset. It stays hidden until a
     // partition leaves a one-entry queue, so only traffic can show it.
+    // The end flag is the slot's top bit, whatever the width of the result.
+    // Icarus resolves the width only at run time.
     task automatic plant_traffic_x();
-        $display("%t four_state: planting x on the fold's queue_next[89] in every lane", $realtime);
-        dut.core.lanes[0].lane.duplicate_drop.queue_next[89] = 1'bx;
-        dut.core.lanes[1].lane.duplicate_drop.queue_next[89] = 1'bx;
-        dut.core.lanes[2].lane.duplicate_drop.queue_next[89] = 1'bx;
-        dut.core.lanes[3].lane.duplicate_drop.queue_next[89] = 1'bx;
+        int end_flag;
+        end_flag = $bits(dut.core.lanes[0].lane.duplicate_drop.queue_next) - 1;
+        $display("%t four_state: planting x on the fold's queue_next[%0d] in every lane", $realtime, end_flag);
+        dut.core.lanes[0].lane.duplicate_drop.queue_next[end_flag] = 1'bx;
+        dut.core.lanes[1].lane.duplicate_drop.queue_next[end_flag] = 1'bx;
+        dut.core.lanes[2].lane.duplicate_drop.queue_next[end_flag] = 1'bx;
+        dut.core.lanes[3].lane.duplicate_drop.queue_next[end_flag] = 1'bx;
     endtask
 
     // main

@@ -4,8 +4,7 @@
 
 module gmii_host #(
     parameter int LANES = 4,
-    parameter int EXPECT_WORDS = 1 << 16,
-    parameter bit MINMAX = 0
+    parameter int EXPECT_WORDS = 1 << 16
 ) (
     input  wire        host_clk,
     output logic [7:0] rx_data,
@@ -18,7 +17,7 @@ module gmii_host #(
 );
     import tb_pkg::*;
 
-    scoreboard #(.LANES(LANES), .EXPECT_WORDS(EXPECT_WORDS), .MINMAX(MINMAX)) scoreboard ();
+    scoreboard #(.LANES(LANES), .EXPECT_WORDS(EXPECT_WORDS)) scoreboard ();
 
     // addresses
     logic [47:0] host_mac = 48'h02_00_00_00_00_01;

@@ -11,7 +11,7 @@ SIM=${SIM:-both}
 ICARUS_TESTS=${ICARUS_TESTS:-t_smoke t_registers}
 PYTHON=${PYTHON:-python3}
 
-ALL_TESTS="t_smoke t_merge_cases t_r9 t_dense t_groups_r7 t_crc_errors t_short_first_block t_missed_sync t_link_loss t_sender_restart t_resets t_registers t_core_reset_before_hello t_reboot_after_active t_double_clock_stop t_force_training_twice t_flash t_host_requests t_counter_collision t_result_enable_pause t_core_reset_in_datagram t_force_training_in_partition t_flash_collisions t_flash_stuck t_flash_cut t_counter_restart t_ecc_inject t_ecc_short_runs"
+ALL_TESTS="t_smoke t_merge_cases t_r9 t_dense t_groups_r7 t_minmax_extremes t_minmax_single t_fragment_boundary t_crc_errors t_short_first_block t_missed_sync t_link_loss t_sender_restart t_resets t_registers t_core_reset_before_hello t_reboot_after_active t_double_clock_stop t_force_training_twice t_flash t_host_requests t_counter_collision t_result_enable_pause t_core_reset_in_datagram t_force_training_in_partition t_flash_collisions t_flash_stuck t_flash_cut t_counter_restart t_ecc_inject t_ecc_short_runs"
 TESTS=${*:-tb_models tb_loopback $ALL_TESTS}
 
 TB=$ROOT/tb/top
@@ -73,6 +73,9 @@ scenario_of() {
         t_r9) echo "r9 8 400" ;;
         t_dense) echo "dense 1 1500" ;;
         t_groups_r7) echo "groups_r7 2 800" ;;
+        t_minmax_extremes) echo "minmax_extremes 6 500" ;;
+        t_minmax_single) echo "minmax_single 8 500" ;;
+        t_fragment_boundary) echo "fragment_boundary 6 700" ;;
         t_crc_errors) echo "crc_errors 12 800" ;;
         t_short_first_block) echo "short_first 10 800" ;;
         t_missed_sync) echo "missed_sync 10 800" ;;
@@ -145,7 +148,8 @@ rtl_sources() {
 }
 
 run_one() {
-    # run_one NAME SIMULATOR EXPECT COMMAND...
+    # run_one NAME SIMULATOR EXPECT COMMAND..., EXPECT pass, fail or
+    # fail=PATTERN for a failure whose log must hold PATTERN
     name=$1
     sim=$2
     expect=$3
@@ -159,6 +163,8 @@ run_one() {
     if [ "$expect" = pass ] && [ $code -eq 0 ] && grep -q "^PASS" "$log"; then
         result "$name" "$sim" PASS "$seconds"
     elif [ "$expect" = fail ] && [ $code -ne 0 ] && grep -q "FAIL" "$log"; then
+        result "$name" "$sim" PASS "$seconds"
+    elif [ "${expect%%=*}" = fail ] && [ $code -ne 0 ] && grep -q "FAIL" "$log" && grep -q "${expect#fail=}" "$log"; then
         result "$name" "$sim" PASS "$seconds"
     else
         result "$name" "$sim" FAIL "$seconds"
@@ -201,21 +207,35 @@ for test in $TESTS; do
         ;;
 
     tb_loopback)
-        # The stand-in must pass the smoke case, and fail it once a result
-        # byte is planted wrong
-        if ! folder=$(make_case t_smoke); then
+        # The stand-in must pass the smoke and fragment boundary cases, and
+        # fail them for the reason planted: a wrong maximum or minimum, a
+        # wrong format byte, a full final fragment followed by an empty one,
+        # and 65 results in one datagram
+        if ! folder=$(make_case t_smoke) || ! boundary=$(make_case t_fragment_boundary); then
             result tb_loopback case FAIL 0
             continue
         fi
-        set -- $folder
+        set -- $folder $boundary
         if want_sim verilator; then
             if build_verilator "$BUILD/loopback" -DLOOPBACK $TB_SOURCES $MODELS; then
                 run_one tb_loopback verilator pass "$BUILD/loopback/obj/tb_top" +TEST=t_smoke +CASE="$1" \
                     +TIMEOUT_US="$2"
-                run_one tb_loopback_planted verilator fail "$BUILD/loopback/obj/tb_top" +TEST=t_smoke \
-                    +CASE="$1" +TIMEOUT_US="$2" +PLANT_FAULT
+                run_one tb_loopback_planted verilator "fail=has maximum" "$BUILD/loopback/obj/tb_top" \
+                    +TEST=t_smoke +CASE="$1" +TIMEOUT_US="$2" +PLANT_FAULT
+                run_one tb_loopback_planted_minimum verilator "fail=has minimum" "$BUILD/loopback/obj/tb_top" \
+                    +TEST=t_smoke +CASE="$1" +TIMEOUT_US="$2" +PLANT_FAULT=minimum
+                run_one tb_loopback_planted_format verilator "fail=has format byte 0" "$BUILD/loopback/obj/tb_top" \
+                    +TEST=t_smoke +CASE="$1" +TIMEOUT_US="$2" +PLANT_FAULT=format
                 run_one tb_loopback_registers verilator pass "$BUILD/loopback/obj/tb_top" +TEST=t_registers \
                     +CASE="$1" +TIMEOUT_US="$2"
+                run_one tb_loopback_boundary verilator pass "$BUILD/loopback/obj/tb_top" +TEST=t_fragment_boundary \
+                    +CASE="$3" +TIMEOUT_US="$4"
+                run_one tb_loopback_planted_split verilator "fail=results in 2 datagrams, expected 1" \
+                    "$BUILD/loopback/obj/tb_top" +TEST=t_fragment_boundary +CASE="$3" +TIMEOUT_US="$4" \
+                    +PLANT_FAULT=split
+                run_one tb_loopback_planted_merge verilator "fail=holds 65 results, at most 64" \
+                    "$BUILD/loopback/obj/tb_top" +TEST=t_fragment_boundary +CASE="$3" +TIMEOUT_US="$4" \
+                    +PLANT_FAULT=merge
             else
                 result tb_loopback verilator FAIL 0
                 tail -20 "$BUILD/loopback/build.log"

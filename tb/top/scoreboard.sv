@@ -4,12 +4,13 @@
 
 module scoreboard #(
     parameter int LANES = 4,
-    parameter int EXPECT_WORDS = 1 << 16,
-    parameter bit MINMAX = 0
+    parameter int EXPECT_WORDS = 1 << 16
 ) ();
 
-    localparam int RESULT_BYTES = MINMAX ? 22 : 16;
-    localparam int RESULT_BITS = 8 * RESULT_BYTES;
+    // format 2: 22-byte results, at most 64 a datagram
+    localparam int FORMAT = 2;
+    localparam int RESULT_BYTES = 22;
+    localparam int RESULTS_PER_DATAGRAM = 64;
     localparam int MAX_DATAGRAM = 1500;
 
     // expected reports, one region of EXPECT_WORDS per lane
@@ -41,6 +42,15 @@ module scoreboard #(
     int fragment_results [0:LANES-1];
 
     logic [7:0] datagram [0:MAX_DATAGRAM-1];
+
+    // Fragments of the partition that each lane is sending. A partition's
+    // datagram count and fragment sizes are checked against the rule of 64
+    // with the deferred close, apart from the model's expectation.
+    int fragments_open [0:LANES-1];
+    int fragment_seq [0:LANES-1];
+    int partition_datagrams [0:LANES*65536-1];
+    int partition_results [0:LANES*65536-1];
+    int results_datagrams [0:LANES-1];
 
     int errors = 0;
     int datagrams = 0;
@@ -82,6 +92,9 @@ module scoreboard #(
             good_by_lane[lane] = 0;
             dropped_by_lane[lane] = 0;
             fragment_results[lane] = 0;
+            fragments_open[lane] = 0;
+            fragment_seq[lane] = -1;
+            results_datagrams[lane] = 0;
             result_next[lane] = 0;
             link_next[lane] = 0;
             next_number[lane] = 0;
@@ -130,6 +143,64 @@ module scoreboard #(
     function automatic int field16(input int at);
         return {datagram[at], datagram[at + 1]};
     endfunction
+
+    // Fragments run 0, 1, 2 within a partition, every one but the last holds
+    // exactly 64 results, and the last closes a partition of n results in
+    // max(1, ceil(n / 64)) datagrams. A reset may cut a partition short, so
+    // the lenient mode checks only the fragment sizes.
+    task automatic check_fragment(input int lane, input int seq, input int fragment, input int count,
+                                  input bit last);
+        int total;
+        int want;
+        if (!last && count != RESULTS_PER_DATAGRAM)
+            error($sformatf("lane %0d: partition %0d fragment %0d holds %0d results and is not the last", lane, seq,
+                            fragment, count));
+        if (lenient)
+            return;
+        if (fragment == 0 || seq != fragment_seq[lane]) begin
+            if (fragments_open[lane] != 0)
+                error($sformatf("lane %0d: partition %0d left after %0d fragments without its final one", lane,
+                                fragment_seq[lane], fragments_open[lane]));
+            fragments_open[lane] = 0;
+            fragment_seq[lane] = seq;
+        end
+        if (fragment != fragments_open[lane])
+            error($sformatf("lane %0d: partition %0d fragment index %0d, expected %0d", lane, seq, fragment,
+                            fragments_open[lane]));
+        fragments_open[lane]++;
+        if (last) begin
+            total = field16(18);
+            want = total == 0 ? 1 : (total + RESULTS_PER_DATAGRAM - 1) / RESULTS_PER_DATAGRAM;
+            if (fragments_open[lane] != want)
+                error($sformatf("lane %0d: partition %0d of %0d results in %0d datagrams, expected %0d", lane, seq,
+                                total, fragments_open[lane], want));
+            partition_datagrams[lane * 65536 + seq] = fragments_open[lane];
+            partition_results[lane * 65536 + seq] = total;
+            fragments_open[lane] = 0;
+        end
+    endtask
+
+    // Every result on its own: a count of 1 to 4,096, the minimum at most the
+    // maximum in signed order, and one distinct value giving the same sum,
+    // minimum and maximum.
+    task automatic check_result_fields(input int lane, input int seq, input int index, input logic [175:0] result);
+        logic [15:0] count;
+        logic [63:0] total;
+        logic signed [31:0] minimum;
+        logic signed [31:0] maximum;
+        count = result[143:128];
+        total = result[127:64];
+        minimum = result[63:32];
+        maximum = result[31:0];
+        if (count == 0 || count > 4096)
+            error($sformatf("lane %0d: partition %0d result %0d has count %0d", lane, seq, index, count));
+        if (minimum > maximum)
+            error($sformatf("lane %0d: partition %0d result %0d has minimum %0d above maximum %0d", lane, seq, index,
+                            minimum, maximum));
+        if (count == 1 && (minimum != maximum || total != {{32{minimum[31]}}, minimum}))
+            error($sformatf("lane %0d: partition %0d result %0d of one value has sum %0d, minimum %0d, maximum %0d",
+                            lane, seq, index, $signed(total), minimum, maximum));
+    endtask
 
     function automatic bit done();
         int lane;
@@ -236,12 +307,19 @@ module scoreboard #(
                             datagram[0], datagram[1], type_code, lane));
             return;
         end
+        if (datagram[14] != FORMAT || datagram[15] != 0)
+            error($sformatf("lane %0d: datagram %0d of type %0d has format byte %0d and byte 15 %0d, expected %0d and 0",
+                            lane, number, type_code, datagram[14], datagram[15], FORMAT));
+        if (count > RESULTS_PER_DATAGRAM)
+            error($sformatf("lane %0d: datagram %0d holds %0d results, at most %0d", lane, number, count,
+                            RESULTS_PER_DATAGRAM));
         if (length != 20 + count * RESULT_BYTES) begin
-            error($sformatf("lane %0d: %0d results in %0d bytes", lane, count, length));
+            error($sformatf("lane %0d: %0d results in %0d bytes, %0d bytes a result", lane, count, length,
+                            RESULT_BYTES));
             return;
         end
-        if (field16(14) != 0 || (type_code != 1 && (count != 0 || datagram[12] != 0))) begin
-            error($sformatf("lane %0d: reserved or flag bits set in datagram %0d", lane, number));
+        if (type_code != 1 && (count != 0 || datagram[12] != 0)) begin
+            error($sformatf("lane %0d: count or flags set in report datagram %0d", lane, number));
         end
 
         // datagram numbers run on from zero after a core reset
@@ -252,6 +330,8 @@ module scoreboard #(
         next_number[lane] = (number + 1) & 16'hFFFF;
 
         if (type_code == 1) begin
+            results_datagrams[lane]++;
+            check_fragment(lane, field16(6), field16(8), count, last);
             next_result(lane, field16(6), found, at);
             if (!found) begin
                 error($sformatf("lane %0d: results of partition %0d not expected here", lane, field16(6)));
@@ -275,10 +355,21 @@ module scoreboard #(
                 result = 176'h0;
                 for (int b = 0; b < RESULT_BYTES; b++)
                     result = {result[167:0], datagram[20 + i * RESULT_BYTES + b]};
-                want_result = expected[at + 1 + i] & ((176'h1 << RESULT_BITS) - 1);
-                if (result != want_result)
-                    error($sformatf("lane %0d: partition %0d fragment %0d result %0d is %0h, expected %0h",
-                                    lane, field16(6), field16(8), i, result, want_result));
+                want_result = expected[at + 1 + i];
+                check_result_fields(lane, field16(6), i, result);
+                if (result[175:64] != want_result[175:64])
+                    error($sformatf("lane %0d: partition %0d fragment %0d result %0d is key %08x count %0d sum %0d, expected %08x %0d %0d",
+                                    lane, field16(6), field16(8), i, result[175:144], result[143:128],
+                                    $signed(result[127:64]), want_result[175:144], want_result[143:128],
+                                    $signed(want_result[127:64])));
+                if (result[63:32] != want_result[63:32])
+                    error($sformatf("lane %0d: partition %0d fragment %0d result %0d key %08x has minimum %0d, expected %0d",
+                                    lane, field16(6), field16(8), i, result[175:144], $signed(result[63:32]),
+                                    $signed(want_result[63:32])));
+                if (result[31:0] != want_result[31:0])
+                    error($sformatf("lane %0d: partition %0d fragment %0d result %0d key %08x has maximum %0d, expected %0d",
+                                    lane, field16(6), field16(8), i, result[175:144], $signed(result[31:0]),
+                                    $signed(want_result[31:0])));
             end
             results += count;
             fragment_results[lane] += count;

@@ -28,7 +28,6 @@ class ShortRuns(Scenario):
         self.name = "short_runs"
         self.seed = seed
         self.first_seq = None
-        self.minmax = False
         self.size = None
         self.count = len(PLANS[0])
         self.lanes = []

@@ -7,6 +7,9 @@ package tb_pkg;
     localparam logic [31:0] IDLE_WORD = 32'hC5C5_C5C5;
     localparam logic [31:0] SYNC_WORD = 32'h1DF7_A0B3;
 
+    // ID register, bits 15:0 the datagram format
+    localparam logic [31:0] CARD_ID = 32'hDA66_0002;
+
     localparam int STATE_TRAINING = 0;
     localparam int STATE_ACTIVE = 1;
 

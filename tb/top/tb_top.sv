@@ -235,7 +235,7 @@ module tb_top;
         logic [31:0] value;
         int lane_base;
 
-        check_register(16'h0000, 32'hDA66_0001, "ID");
+        check_register(16'h0000, CARD_ID, "ID");
         host.write_register(16'h0002, 32'hA5C3_0F96);
         check_register(16'h0002, 32'hA5C3_0F96, "SCRATCH");
 
@@ -246,7 +246,7 @@ module tb_top;
         host.op_code[2] = 8'd7; host.op_address[2] = 16'h0002; host.op_data[2] = 0;
         host.op_code[3] = 8'd1; host.op_address[3] = 16'h0002; host.op_data[3] = 0;
         host.register_request();
-        if (host.op_status[0] != 0 || host.op_data[0] != 32'hDA66_0001)
+        if (host.op_status[0] != 0 || host.op_data[0] != CARD_ID)
             fail("ID read beside bad operations");
         if (host.op_status[1] != 1)
             fail($sformatf("undefined lane offset gave status %0d", host.op_status[1]));
@@ -297,7 +297,7 @@ module tb_top;
     task automatic read_id_now(input string after);
         logic [31:0] value;
         host.read_register(16'h0000, value);
-        if (value !== 32'hDA66_0001)
+        if (value !== CARD_ID)
             fail($sformatf("ID read right after the %s reset gave %08x", after, value));
     endtask
 
@@ -1091,7 +1091,7 @@ module tb_top;
         if (host.errors != errors_before)
             fail("the answer to the CARD_IP write did not come from the old address");
         host.card_ip = 32'hC0A8_0A03;
-        check_register(16'h0000, 32'hDA66_0001, "ID at the new card address");
+        check_register(16'h0000, CARD_ID, "ID at the new card address");
 
         host.card_ip = 32'hC0A8_0A02;
         catch_up_answers();
@@ -1110,7 +1110,7 @@ module tb_top;
             fail("the answer to the second CARD_IP write did not come from the old address");
         host.card_ip = 32'hC0A8_0A02;
         host.read_register(16'h0000, value);
-        if (value !== 32'hDA66_0001)
+        if (value !== CARD_ID)
             fail($sformatf("ID reads %08x back at the first card address", value));
     endtask
 
@@ -2314,8 +2314,53 @@ module tb_top;
     function automatic bit traffic_test(input string name);
         return name == "t_smoke" || name == "t_merge_cases" || name == "t_r9" || name == "t_dense" ||
                name == "t_groups_r7" || name == "t_crc_errors" || name == "t_missed_sync" ||
-               name == "t_link_loss" || name == "t_sender_restart";
+               name == "t_link_loss" || name == "t_sender_restart" || name == "t_minmax_extremes" ||
+               name == "t_minmax_single" || name == "t_fragment_boundary";
     endfunction
+
+    // Partitions of exactly this many results must each have left in this
+    // many datagrams, and the case must hold at least one on every lane in
+    // lanes (a bit mask).
+    task automatic check_partition_datagrams(input int count, input int want, input logic [3:0] lanes);
+        int found;
+        int index;
+        for (int l = 0; l < LANES; l++) begin
+            found = 0;
+            for (int seq = 0; seq < 65536; seq++) begin
+                index = l * 65536 + seq;
+                if (!host.scoreboard.by_results[index] || host.scoreboard.partition_results[index] != count)
+                    continue;
+                found++;
+                if (host.scoreboard.partition_datagrams[index] != want)
+                    fail($sformatf("lane %0d: partition %0d of %0d results left in %0d datagrams, expected %0d", l,
+                                   seq, count, host.scoreboard.partition_datagrams[index], want));
+            end
+            if (lanes[l] && found == 0)
+                fail($sformatf("lane %0d: no partition of %0d results arrived", l, count));
+            else if (found > 0)
+                $display("lane %0d: %0d partitions of %0d results, %0d datagrams each expected", l, found, count,
+                         want);
+        end
+    endtask
+
+    task automatic test_traffic();
+        check_register(16'h0000, CARD_ID, "ID");
+        wait_for_reports();
+        if (test_name == "t_fragment_boundary") begin
+            check_partition_datagrams(64, 1, 4'hF);
+            check_partition_datagrams(65, 2, 4'hF);
+            check_partition_datagrams(128, 2, 4'hF);
+            check_partition_datagrams(63, 1, 4'hE);
+            check_partition_datagrams(127, 2, 4'hE);
+            check_partition_datagrams(129, 3, 4'hC);
+        end
+        if (test_name == "t_dense") begin
+            check_partition_datagrams(4096, 64, 4'h1);
+            check_partition_datagrams(64, 1, 4'hE);
+            if (host.scoreboard.results_datagrams[0] != 64)
+                fail($sformatf("lane 0: %0d results datagrams, expected 64", host.scoreboard.results_datagrams[0]));
+        end
+    endtask
 
     // main
     initial begin
@@ -2384,7 +2429,7 @@ module tb_top;
             wait_for_reports();
             test_registers();
         end else if (traffic_test(test_name))
-            wait_for_reports();
+            test_traffic();
         else
             $fatal(1, "FAIL %s: unknown test", test_name);
 

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 lane=${LANE_RTL:-$root/rtl/lane}
 rtl="$lane/fold.v"
-tests="fold_random fold_sizes fold_extremes fold_rate fold_backpressure fold_drop"
+tests="fold_random fold_sizes fold_extremes fold_rate fold_backpressure fold_drop fold_minmax"
 
 iverilog -g2012 -o "$out/tb.vvp" "$here/tb_fold.sv" $rtl || exit 1
 verilator --binary --timing -j 2 -O2 --top-module tb_fold -Mdir "$out/verilator" \

@@ -25,6 +25,8 @@ module tb_fold;
     wire [31:0] res_key;
     wire [15:0] res_count;
     wire [63:0] res_sum;
+    wire [31:0] res_min;
+    wire [31:0] res_max;
     wire [12:0] end_records;
     wire [12:0] end_results;
     wire [3:0]  end_status;
@@ -44,6 +46,8 @@ module tb_fold;
         .res_key(res_key),
         .res_count(res_count),
         .res_sum(res_sum),
+        .res_min(res_min),
+        .res_max(res_max),
         .end_records(end_records),
         .end_results(end_results),
         .end_status(end_status)
@@ -76,29 +80,32 @@ module tb_fold;
         end
     endfunction
 
-    // expected output, one entry per beat: {end, key, count, sum} as in the
-    // result, or {end, status, results, records} for an end beat
-    reg [112:0] expected [0:MAX_EXPECTED-1];
+    // expected output, one entry per beat: {end, key, count, sum, minimum,
+    // maximum} as in the result, or {end, status, results, records} for an
+    // end beat
+    reg [176:0] expected [0:MAX_EXPECTED-1];
     integer     expected_written = 0;
     integer     expected_read = 0;
 
-    task automatic expect_result(input [31:0] key, input [15:0] count, input [63:0] sum);
+    task automatic expect_result(input [31:0] key, input [15:0] count, input [63:0] sum, input [31:0] minimum,
+                                 input [31:0] maximum);
         begin
-            expected[expected_written % MAX_EXPECTED] = {1'b0, key, count, sum};
+            expected[expected_written % MAX_EXPECTED] = {1'b0, key, count, sum, minimum, maximum};
             expected_written = expected_written + 1;
         end
     endtask
 
     task automatic expect_end(input [12:0] records, input [12:0] results, input [3:0] status);
         begin
-            expected[expected_written % MAX_EXPECTED] = {1'b1, 66'd0, 16'd0, status, results, records};
+            expected[expected_written % MAX_EXPECTED] = {1'b1, 146'd0, status, results, records};
             expected_written = expected_written + 1;
         end
     endtask
 
     // result side
     integer ready_percent = 100;
-    reg [112:0] want;
+    integer minmax_checked = 0;
+    reg [176:0] want;
 
     always @(negedge clk) begin
         res_ready = (random32(0) % 100) < ready_percent;
@@ -109,15 +116,23 @@ module tb_fold;
             end else begin
                 want = expected[expected_read % MAX_EXPECTED];
                 expected_read = expected_read + 1;
-                if (res_end !== want[112])
-                    fail($sformatf("beat %0d: res_end %b, expected %b", expected_read - 1, res_end, want[112]));
-                else if (want[112]) begin
+                if (res_end !== want[176])
+                    fail($sformatf("beat %0d: res_end %b, expected %b", expected_read - 1, res_end, want[176]));
+                else if (want[176]) begin
                     if (end_records !== want[12:0] || end_results !== want[25:13] || end_status !== want[29:26])
                         fail($sformatf("end beat: records %0d results %0d status %0d, expected %0d %0d %0d",
                                        end_records, end_results, end_status, want[12:0], want[25:13], want[29:26]));
-                end else if ({res_key, res_count, res_sum} !== want[111:0]) begin
-                    fail($sformatf("result %0d: %h %0d %h, expected %h %0d %h", expected_read - 1,
-                                   res_key, res_count, res_sum, want[111:80], want[79:64], want[63:0]));
+                end else begin
+                    if ({res_key, res_count, res_sum} !== want[175:64])
+                        fail($sformatf("result %0d: %h %0d %h, expected %h %0d %h", expected_read - 1,
+                                       res_key, res_count, res_sum, want[175:144], want[143:128], want[127:64]));
+                    if (res_min !== want[63:32])
+                        fail($sformatf("result %0d key %h: res_min %0d, expected %0d", expected_read - 1, res_key,
+                                       $signed(res_min), $signed(want[63:32])));
+                    if (res_max !== want[31:0])
+                        fail($sformatf("result %0d key %h: res_max %0d, expected %0d", expected_read - 1, res_key,
+                                       $signed(res_max), $signed(want[31:0])));
+                    minmax_checked = minmax_checked + 1;
                 end
                 checked = checked + 1;
             end
@@ -132,6 +147,8 @@ module tb_fold;
     localparam MODE_TOP    = 4;
     localparam MODE_BOTTOM = 5;
     localparam MODE_R9     = 6;
+    localparam MODE_SAME   = 7;
+    localparam MODE_EXTREMES = 8;
 
     reg [63:0] records [0:4095];
     integer    valid_percent = 100;
@@ -154,11 +171,14 @@ module tb_fold;
                     case (mode)
                         MODE_SINGLE: left = 1;
                         MODE_ONE, MODE_TOP, MODE_BOTTOM, MODE_R9: left = n;
-                        MODE_DUPS: left = 1 + random32(0) % 50;
+                        MODE_DUPS, MODE_SAME: left = 1 + random32(0) % 50;
                         default: left = 1 + random32(0) % 20;
                     endcase
+                    if (mode == MODE_SAME && random32(0) % 4 == 0)
+                        value = (random32(0) % 2) ? 32'h8000_0000 : 32'h7FFF_FFFF;
                 end else begin
-                    step = (mode == MODE_DUPS) ? ((random32(0) % 5 == 0) ? 32'd1 : 32'd0) : random32(0) % 3;
+                    step = (mode == MODE_DUPS) ? ((random32(0) % 5 == 0) ? 32'd1 : 32'd0) :
+                           (mode == MODE_SAME) ? 32'd0 : random32(0) % 3;
                     if ($signed(value + step) < $signed(value))
                         step = 32'd0;
                     value = value + step;
@@ -176,38 +196,71 @@ module tb_fold;
         end
     endtask
 
-    // reference: results closed by records before drop_at are sent
+    // Groups of values that run from -2^31 to 2^31 - 1, both ends repeated
+    // at times, with other values between them in signed order.
+    task automatic make_extremes(input integer n);
+        integer k, left, size;
+        reg [31:0] key, value;
+        begin
+            key = random32(0) % 1000;
+            left = 0;
+            size = 0;
+            for (k = 0; k < n; k = k + 1) begin
+                if (left == 0) begin
+                    key = key + 1 + random32(0) % 5;
+                    size = 2 + random32(0) % 20;
+                    left = size;
+                    value = 32'h8000_0000;
+                end else if (left == 1 || (left == 2 && random32(0) % 3 == 0)) begin
+                    value = 32'h7FFF_FFFF;
+                end else if (!(value == 32'h8000_0000 && random32(0) % 3 == 0)) begin
+                    value = value + 32'd1 + random32(0) % (32'hFFFF_FFFF / size);
+                end
+                records[k] = {key, value};
+                left = left - 1;
+            end
+        end
+    endtask
+
+    // reference: results closed by records before drop_at are sent, with
+    // the minimum and maximum taken in signed order
     task automatic expect_partition(input integer n, input integer drop_at);
         integer k, sent;
-        reg [31:0] key, last;
+        reg [31:0] key, last, minimum, maximum;
         reg [15:0] count;
         reg [63:0] sum;
         reg        open;
         begin
             open = 1'b0;
             sent = 0;
-            key = 0; last = 0; count = 0; sum = 0;
+            key = 0; last = 0; count = 0; sum = 0; minimum = 0; maximum = 0;
             for (k = 0; k < n; k = k + 1) begin
                 if (open && records[k][63:32] == key) begin
                     if (records[k][31:0] != last) begin
                         count = count + 1;
                         sum = sum + {{32{records[k][31]}}, records[k][31:0]};
                         last = records[k][31:0];
+                        if ($signed(last) < $signed(minimum))
+                            minimum = last;
+                        if ($signed(last) > $signed(maximum))
+                            maximum = last;
                     end
                 end else begin
                     if (open && k < drop_at) begin
-                        expect_result(key, count, sum);
+                        expect_result(key, count, sum, minimum, maximum);
                         sent = sent + 1;
                     end
                     open = 1'b1;
                     key = records[k][63:32];
                     last = records[k][31:0];
+                    minimum = last;
+                    maximum = last;
                     count = 1;
                     sum = {{32{records[k][31]}}, records[k][31:0]};
                 end
             end
             if (open && n < drop_at) begin
-                expect_result(key, count, sum);
+                expect_result(key, count, sum, minimum, maximum);
                 sent = sent + 1;
             end
             expect_end(n[12:0], sent[12:0], drop_at <= n ? drop_status : 4'd0);
@@ -330,6 +383,38 @@ module tb_fold;
                 end
             end
 
+            "fold_minmax": begin
+                // a partition of one record, 4,096 groups of one, one group
+                // of 4,096 records, groups of one value repeated, and groups
+                // that hold both -2^31 and 2^31 - 1
+                run(1, MODE_SINGLE, NO_DROP);
+                run(4096, MODE_SINGLE, NO_DROP);
+                run(4096, MODE_ONE, NO_DROP);
+                run(4096, MODE_SAME, NO_DROP);
+                run(2, MODE_SAME, NO_DROP);
+                make_extremes(4096);
+                send_partition(4096, NO_DROP);
+                make_extremes(2);
+                send_partition(2, NO_DROP);
+                run(4096, MODE_TOP, NO_DROP);
+                run(4096, MODE_BOTTOM, NO_DROP);
+                ready_percent = 40;
+                valid_percent = 70;
+                make_extremes(3000);
+                send_partition(3000, NO_DROP);
+                run(1500, MODE_SAME, NO_DROP);
+                // a drop inside an open group: the groups closed before it
+                // keep their minimum and maximum, the open one is not sent
+                make_extremes(2000);
+                send_partition(2000, 1001);
+                run(4096, MODE_ONE, 2048);
+                run(300, MODE_SAME, 150);
+                ready_percent = 100;
+                valid_percent = 100;
+                make_extremes(500);
+                send_partition(500, NO_DROP);
+            end
+
             "fold_drop": begin
                 // drop raised in mid-partition, at the first record and on the end beat
                 run(3000, MODE_SINGLE, 1234);
@@ -352,7 +437,10 @@ module tb_fold;
         repeat (10) @(negedge clk);
         if (res_valid)
             fail("output left over");
-        $display("%0s: %0d beats checked, %0d stalls, %0d errors", test_name, checked, stalls, errors);
+        if (test_name == "fold_minmax" && minmax_checked < 5000)
+            fail($sformatf("only %0d results checked", minmax_checked));
+        $display("%0s: %0d beats checked, %0d results with minimum and maximum, %0d stalls, %0d errors", test_name,
+                 checked, minmax_checked, stalls, errors);
         if (errors == 0)
             $display("PASS %0s", test_name);
         else

@@ -29,7 +29,7 @@ module tb_host;
     reg  [255:0] desc;
     reg  [3:0]   data_valid;
     wire [3:0]   data_ready;
-    reg  [511:0] data;
+    reg  [703:0] data;
     wire [3:0]   result_sent;
     wire [3:0]   datagram_done;
 
@@ -108,6 +108,7 @@ module tb_host;
     endtask
 
     localparam [47:0] CARD_MAC = 48'h0200_0000_DA66;
+    localparam [31:0] CARD_ID = 32'hDA66_0002;
     localparam [31:0] CARD_IP = 32'hC0A8_0A02;
     localparam [47:0] HOST_MAC = 48'h0A1B_2C3D_4E5F;
     localparam [31:0] HOST_IP = 32'hC0A8_0A01;
@@ -528,7 +529,7 @@ module tb_host;
     reg [63:0]  lane_descs [0:3][0:QUEUE - 1];
     integer     lane_desc_count [0:3];
     integer     lane_desc_next [0:3];
-    reg [127:0] lane_results [0:3][0:RESULTS - 1];
+    reg [175:0] lane_results [0:3][0:RESULTS - 1];
     integer     lane_result_count [0:3];
     integer     lane_result_next [0:3];
     integer     data_stall_percent = 0;
@@ -558,7 +559,7 @@ module tb_host;
             else if (!(data_valid[n_lane] && !data_ready[n_lane]))
                 data_valid[n_lane] <= lane_result_next[n_lane] < lane_result_count[n_lane] &&
                                  ($urandom % 100) >= data_stall_percent;
-            data[128 * n_lane +: 128] <= lane_results[n_lane][lane_result_next[n_lane] % RESULTS];
+            data[176 * n_lane +: 176] <= lane_results[n_lane][lane_result_next[n_lane] % RESULTS];
         end
     end
 
@@ -692,6 +693,31 @@ module tb_host;
         reset_before = host_reset;
     end
 
+    // The gatherer's words: ten of header, with the format in word 7, then
+    // eleven for each result, and the length that it gives the host side.
+    integer     gather_words = 0;
+    integer     gather_datagrams = 0;
+    reg [15:0]  gather_header [0:9];
+
+    always @(posedge core_clk)
+        if (host_reset) begin
+            gather_words = 0;
+        end else if (dut.gather.out_valid && dut.gather.out_ready) begin
+            if (gather_words < 10)
+                gather_header[gather_words] = dut.gather.out_data;
+            gather_words = gather_words + 1;
+            if (dut.gather.out_last) begin
+                if (gather_words != 10 + 11 * gather_header[5])
+                    fail("gatherer words do not make 10 of header and 11 a result");
+                if (gather_header[7] !== 16'h0200)
+                    fail("gatherer header word 7 is not 16'h0200");
+                if (dut.gather.out_length !== 20 + 22 * gather_header[5])
+                    fail("gatherer length is not 20 bytes and 22 a result");
+                gather_datagrams = gather_datagrams + 1;
+                gather_words = 0;
+            end
+        end
+
     // every descriptor and result offered has been finished, and nothing
     // waits in a slot
     task check_slots_empty;
@@ -729,7 +755,7 @@ module tb_host;
             lane_descs[lane][lane_desc_count[lane] % QUEUE] = descriptor;
             for (i = 0; i < descriptor[58:52]; i = i + 1) begin
                 lane_results[lane][lane_result_count[lane] % RESULTS] =
-                    {$urandom, $urandom, $urandom, $urandom};
+                    {$urandom, $urandom, $urandom, $urandom, $urandom, 16'h0} >> 16;
                 lane_result_count[lane] = lane_result_count[lane] + 1;
             end
             lane_desc_count[lane] = lane_desc_count[lane] + 1;
@@ -744,11 +770,11 @@ module tb_host;
         reg [63:0] d;
         integer i;
         integer count;
-        reg [127:0] r;
+        reg [175:0] r;
         begin
             d = lane_descs[lane][checked_desc[lane] % QUEUE];
             count = d[58:52];
-            check_ip(f, SINK_MAC, SINK_IP, 16'hDA01, SINK_PORT, 20 + 16 * count);
+            check_ip(f, SINK_MAC, SINK_IP, 16'hDA01, SINK_PORT, 20 + 22 * count);
             expect_equal(in16(f, 42), 16'hDA66, "datagram magic");
             expect_equal(in_byte(f, 44), d[63:60], "datagram type");
             expect_equal(in_byte(f, 45), lane, "datagram lane");
@@ -758,13 +784,16 @@ module tb_host;
             expect_equal(in16(f, 52), count, "datagram result count");
             expect_equal(in_byte(f, 54), {7'd0, d[59]}, "datagram flags");
             expect_equal(in_byte(f, 55), {4'd0, d[51:48]}, "datagram status");
-            expect_equal(in16(f, 56), 16'd0, "datagram reserved");
+            expect_equal(in_byte(f, 56), 8'd2, "datagram format byte");
+            expect_equal(in_byte(f, 57), 8'd0, "datagram byte 15");
             expect_equal(in16(f, 58), d[63:60] == 4'd1 && d[59] ? {3'd0, d[25:13]} : 16'd0, "datagram total records");
             expect_equal(in16(f, 60), d[63:60] == 4'd1 && d[59] ? {3'd0, d[12:0]} : 16'd0, "datagram total results");
             for (i = 0; i < count; i = i + 1) begin
                 r = lane_results[lane][checked_result[lane] % RESULTS];
-                expect_equal({in32(f, 62 + 16 * i), in32(f, 66 + 16 * i)}, r[127:64], "result high half");
-                expect_equal({in32(f, 70 + 16 * i), in32(f, 74 + 16 * i)}, r[63:0], "result low half");
+                expect_equal({in32(f, 62 + 22 * i), in16(f, 66 + 22 * i)}, r[175:128], "result key and count");
+                expect_equal({in32(f, 68 + 22 * i), in32(f, 72 + 22 * i)}, r[127:64], "result sum");
+                expect_equal(in32(f, 76 + 22 * i), r[63:32], "result minimum");
+                expect_equal(in32(f, 80 + 22 * i), r[31:0], "result maximum");
                 checked_result[lane] = checked_result[lane] + 1;
             end
             checks = checks + 1;
@@ -874,7 +903,7 @@ module tb_host;
         integer i;
         begin
             before_writes = lane_writes[2];
-            operation(0, 8'd1, 16'h0000, 32'd0, 2'd0, 32'hDA660001);
+            operation(0, 8'd1, 16'h0000, 32'd0, 2'd0, CARD_ID);
             operation(1, 8'd2, 16'h0002, 32'h1234_5678, 2'd0, 32'h1234_5678);
             operation(2, 8'd1, 16'h0002, 32'd0, 2'd0, 32'h1234_5678);
             operation(3, 8'd1, 16'h0013, 32'd0, 2'd1, 32'd0);
@@ -986,9 +1015,9 @@ module tb_host;
             end
             data_stall_percent = 30;
             // lane 0: two full fragments and a short final one
-            queue_datagram(0, make_desc(4'd1, 1'b0, 7'd90, 4'd0, 16'h0100, 16'd0, 13'd0, 13'd0));
-            queue_datagram(0, make_desc(4'd1, 1'b0, 7'd90, 4'd0, 16'h0100, 16'd1, 13'd0, 13'd0));
-            queue_datagram(0, make_desc(4'd1, 1'b1, 7'd3, 4'd0, 16'h0100, 16'd2, 13'd4096, 13'd183));
+            queue_datagram(0, make_desc(4'd1, 1'b0, 7'd64, 4'd0, 16'h0100, 16'd0, 13'd0, 13'd0));
+            queue_datagram(0, make_desc(4'd1, 1'b0, 7'd64, 4'd0, 16'h0100, 16'd1, 13'd0, 13'd0));
+            queue_datagram(0, make_desc(4'd1, 1'b1, 7'd3, 4'd0, 16'h0100, 16'd2, 13'd4096, 13'd131));
             // lane 1: zero-result final datagrams, one good and one dropped in the merge
             queue_datagram(1, make_desc(4'd1, 1'b1, 7'd0, 4'd0, 16'h0200, 16'd0, 13'd0, 13'd0));
             queue_datagram(1, make_desc(4'd1, 1'b1, 7'd0, 4'd7, 16'h0201, 16'd0, 13'd1000, 13'd0));
@@ -1020,6 +1049,7 @@ module tb_host;
             check_results_in_order(4);
             expect_silence(20);
             data_stall_percent = 0;
+            expect_equal(gather_datagrams, 14, "datagrams counted at the gatherer's output");
         end
     endtask
 
@@ -1112,7 +1142,7 @@ module tb_host;
             data_stall_percent = 20;
             configure_results(1'b0);
             for (n = 0; n < 6; n = n + 1) begin
-                queue_datagram(0, make_desc(4'd1, n == 5, n == 5 ? 7'd7 : 7'd90, 4'd0, 16'h0A00, n, 13'd900, 13'd457));
+                queue_datagram(0, make_desc(4'd1, n == 5, n == 5 ? 7'd7 : 7'd64, 4'd0, 16'h0A00, n, 13'd900, 13'd327));
                 queue_datagram(1, make_desc(4'd1, 1'b1, n[0] ? 7'd1 : 7'd0, 4'd0, 16'h0B00 + n, 16'd0, 13'd1, {12'd0, n[0]}));
                 queue_datagram(2, n[0] ? make_desc(4'd1, 1'b1, 7'd45, 4'd0, 16'h0C00 + n, 16'd0, 13'd50, 13'd45)
                                        : make_desc(4'd2, 1'b0, 7'd0, 4'd1, 16'h0C00 + n, 16'h0C00 + n, 13'd0, 13'd0));
@@ -1160,12 +1190,12 @@ module tb_host;
             first = in_count;
             for (n = 0; n < 6; n = n + 1)
                 for (lane = 0; lane < 4; lane = lane + 1)
-                    queue_datagram(lane, make_desc(4'd1, n == 5, 7'd90, 4'd0, 16'h0600 + lane, n, 13'd540, 13'd540));
+                    queue_datagram(lane, make_desc(4'd1, n == 5, 7'd64, 4'd0, 16'h0600 + lane, n, 13'd384, 13'd384));
 
             // wait for a few frames, then ask for a register
             while (in_count < first + 3)
                 @(posedge tx_clk);
-            operation(0, 8'd1, 16'h0000, 32'd0, 2'd0, 32'hDA660001);
+            operation(0, 8'd1, 16'h0000, 32'd0, 2'd0, CARD_ID);
             build_request(CARD_MAC, CARD_IP, 16'hDA00, 16'h0B2B, 1);
             send_frame(1'b0);
             sent_at = in_count;
@@ -1252,7 +1282,7 @@ module tb_host;
             // receive reset while the core is still reading a long request:
             // the operations cut off are answered as bad opcodes
             for (i = 0; i < 64; i = i + 1)
-                operation(i, 8'd1, 16'h0000, i, 2'd0, 32'hDA660001);
+                operation(i, 8'd1, 16'h0000, i, 2'd0, CARD_ID);
             build_request(CARD_MAC, CARD_IP, 16'hDA00, 16'hA003, 64);
             send_frame(1'b0);
             repeat (120) @(posedge core_clk);
@@ -1274,14 +1304,14 @@ module tb_host;
                 // not carried out, so it echoes its own data instead of the ID
                 if (in_byte(frame, 51 + 8 * (got - 1)) == 8'd2) begin
                     checks = checks + 1;
-                    if (in32(frame, 54 + 8 * (got - 1)) == 32'hDA660001)
+                    if (in32(frame, 54 + 8 * (got - 1)) == CARD_ID)
                         fail("an operation cut in its middle was carried out");
                     operation(got - 1, 8'd1, 16'h0000, in32(frame, 54 + 8 * (got - 1)), 2'd2,
                               in32(frame, 54 + 8 * (got - 1)));
                 end
                 check_reply(16'hA003, 64);
             end
-            operation(0, 8'd1, 16'h0000, 32'd0, 2'd0, 32'hDA660001);
+            operation(0, 8'd1, 16'h0000, 32'd0, 2'd0, CARD_ID);
             build_request(CARD_MAC, CARD_IP, 16'hDA00, 16'hA004, 1);
             send_frame(1'b0);
             check_reply(16'hA004, 1);
@@ -1296,7 +1326,7 @@ module tb_host;
             configure_results(1'b1);
             base = lane_desc_count[0];
             for (i = 0; i < 8; i = i + 1)
-                queue_datagram(0, make_desc(4'd1, i == 7, 7'd90, 4'd0, 16'h0700, i, 13'd720, 13'd720));
+                queue_datagram(0, make_desc(4'd1, i == 7, 7'd64, 4'd0, 16'h0700, i, 13'd512, 13'd512));
             while (in_count < in_taken + 2)
                 @(posedge tx_clk);
             repeat (300) @(posedge tx_clk);
@@ -1315,7 +1345,7 @@ module tb_host;
                 last_number = i;
                 // line the checker up with the datagram that arrived
                 checked_desc[0] = base + i;
-                checked_result[0] = lane_result_count[0] - 90 * (8 - i);
+                checked_result[0] = lane_result_count[0] - 64 * (8 - i);
                 datagram_number[0] = i;
                 check_datagram(frame, 0);
                 got = got + 1;
@@ -1331,7 +1361,7 @@ module tb_host;
 
             // core reset in mid-traffic clears the registers and counters
             for (i = 0; i < 4; i = i + 1)
-                queue_datagram(1, make_desc(4'd1, i == 3, 7'd90, 4'd0, 16'h0800, i, 13'd360, 13'd360));
+                queue_datagram(1, make_desc(4'd1, i == 3, 7'd64, 4'd0, 16'h0800, i, 13'd256, 13'd256));
             repeat (3000) @(posedge core_clk);
             cut_allowed = cut_frames + 1;
             @(posedge core_clk) core_reset <= 1'b1;
@@ -1373,7 +1403,7 @@ module tb_host;
         desc_valid = 4'd0;
         data_valid = 4'd0;
         desc = 256'd0;
-        data = 512'd0;
+        data = 704'd0;
         if (!$value$plusargs("TEST=%s", test_name))
             test_name = "host_all";
 

@@ -7,6 +7,7 @@
 module tb_result_framer;
 
     localparam MAX = 1 << 16;
+    localparam FRAGMENT = 64;
 
     reg clk = 1'b0;
     reg reset = 1'b1;
@@ -18,6 +19,8 @@ module tb_result_framer;
     reg  [31:0]  res_key = 32'd0;
     reg  [15:0]  res_count = 16'd0;
     reg  [63:0]  res_sum = 64'd0;
+    reg  [31:0]  res_min = 32'd0;
+    reg  [31:0]  res_max = 32'd0;
     reg  [12:0]  end_records = 13'd0;
     reg  [12:0]  end_results = 13'd0;
     reg  [3:0]   end_status = 4'd0;
@@ -30,7 +33,7 @@ module tb_result_framer;
     wire [63:0]  desc;
     wire         data_valid;
     reg          data_ready = 1'b0;
-    wire [127:0] data;
+    wire [175:0] data;
     reg          datagram_done = 1'b0;
     wire [5:0]   unsent_datagrams;
 
@@ -43,6 +46,8 @@ module tb_result_framer;
         .res_key(res_key),
         .res_count(res_count),
         .res_sum(res_sum),
+        .res_min(res_min),
+        .res_max(res_max),
         .end_records(end_records),
         .end_results(end_results),
         .end_status(end_status),
@@ -85,8 +90,8 @@ module tb_result_framer;
         end
     endfunction
 
-    // expected streams
-    reg [127:0] want_result [0:MAX-1];
+    // expected streams, a result as sent: key, count, sum, minimum, maximum
+    reg [175:0] want_result [0:MAX-1];
     integer     results_sent = 0;
     integer     results_checked = 0;
 
@@ -274,12 +279,21 @@ module tb_result_framer;
     endtask
 
     task automatic check_result;
+        reg [175:0] want;
         begin
+            want = want_result[results_checked % MAX];
             if (results_checked >= results_sent)
                 fail("result not expected");
-            else if (data !== want_result[results_checked % MAX])
-                fail($sformatf("result %0d: %h, expected %h", results_checked, data,
-                               want_result[results_checked % MAX]));
+            else begin
+                if (data[175:64] !== want[175:64])
+                    fail($sformatf("result %0d: key %h count %0d sum %h, expected %h %0d %h", results_checked,
+                                   data[175:144], data[143:128], data[127:64], want[175:144], want[143:128],
+                                   want[127:64]));
+                if (data[63:32] !== want[63:32])
+                    fail($sformatf("result %0d: minimum %h, expected %h", results_checked, data[63:32], want[63:32]));
+                if (data[31:0] !== want[31:0])
+                    fail($sformatf("result %0d: maximum %h, expected %h", results_checked, data[31:0], want[31:0]));
+            end
             results_checked = results_checked + 1;
         end
     endtask
@@ -348,11 +362,20 @@ module tb_result_framer;
             res_count = 1 + random32(0) % 4096;
             wide = {random32(0), random32(0)};
             res_sum = {{20{wide[43]}}, wide[43:0]};
+            res_min = random32(0);
+            res_max = random32(0);
             case (pick[2:0])
                 3'd0: res_sum = {{21{1'b1}}, 43'd0};
                 3'd1: res_sum = {{21{1'b0}}, {43{1'b1}}};
                 3'd2: res_count = 16'd4096;
                 3'd3: res_count = 16'd1;
+                default: ;
+            endcase
+            case (pick[5:3])
+                3'd0: res_min = 32'h8000_0000;
+                3'd1: res_max = 32'h7FFF_FFFF;
+                3'd2: {res_min, res_max} = {32'h8000_0000, 32'h7FFF_FFFF};
+                3'd3: res_max = res_min;
                 default: ;
             endcase
             if (overflow == 1)
@@ -362,9 +385,14 @@ module tb_result_framer;
         end
     endtask
 
+    // A full fragment of 64 is closed by the partition's next result, in the
+    // clock that takes it, or by the end beat, which makes it the final one.
+    integer fragments_last = 0;
+
     task automatic send_partition(input integer results, input [3:0] status);
         integer k, fragment, in_fragment;
         reg [12:0] records;
+        reg closing;
         begin
             part_seq = random32(0);
             records = results + random32(0) % (4097 - results);
@@ -372,18 +400,21 @@ module tb_result_framer;
             in_fragment = 0;
             for (k = 0; k < results; k = k + 1) begin
                 draw_result();
-                want_result[results_sent % MAX] = {res_key, res_count, 16'd0, res_sum};
+                want_result[results_sent % MAX] = {res_key, res_count, res_sum, res_min, res_max};
                 results_sent = results_sent + 1;
-                send_beat(1'b0);
-                in_fragment = in_fragment + 1;
-                if (in_fragment == 90) begin
-                    want_desc[descs_expected] = {4'd1, 1'b0, 7'd90, 4'd0, part_seq, fragment[5:0], 26'd0};
+                closing = in_fragment == FRAGMENT;
+                if (closing) begin
+                    want_desc[descs_expected] = {4'd1, 1'b0, 7'd64, 4'd0, part_seq, fragment[5:0], 26'd0};
                     descs_expected = descs_expected + 1;
-                    model_unsent = model_unsent + 1;
                     fragment = fragment + 1;
                     in_fragment = 0;
                 end
+                send_beat(1'b0);
+                if (closing)
+                    model_unsent = model_unsent + 1;
+                in_fragment = in_fragment + 1;
             end
+            fragments_last = fragment + 1;
             end_records = records;
             end_results = results;
             end_status = status;
@@ -393,6 +424,15 @@ module tb_result_framer;
             descs_expected = descs_expected + 1;
             send_beat(1'b1);
             model_unsent = model_unsent + 1;
+        end
+    endtask
+
+    // fragments of the partition just sent, counted from the descriptors
+    // expected, which follow the rule above
+    task automatic expect_fragments(input integer count);
+        begin
+            if (fragments_last != count)
+                fail($sformatf("partition sent in %0d fragments, expected %0d", fragments_last, count));
         end
     endtask
 
@@ -428,15 +468,29 @@ module tb_result_framer;
 
         case (test_name)
             "framer_sizes": begin
+                // 64 results leave in one fragment, 65 in two, 128 in two,
+                // 4,096 in 64 with indices 0 to 63, and no results in a
+                // final fragment of its own
                 send_partition(0, 4'd0);
                 send_partition(1, 4'd0);
-                send_partition(89, 4'd0);
-                send_partition(90, 4'd0);
-                send_partition(91, 4'd7);
-                send_partition(180, 4'd0);
-                send_partition(181, 4'd0);
+                send_partition(63, 4'd0);
+                send_partition(64, 4'd0);
+                expect_fragments(1);
+                send_partition(65, 4'd7);
+                expect_fragments(2);
+                send_partition(127, 4'd0);
+                send_partition(128, 4'd0);
+                expect_fragments(2);
+                send_partition(129, 4'd0);
+                expect_fragments(3);
+                send_partition(64, 4'd7);
+                expect_fragments(1);
                 send_partition(4096, 4'd0);
+                expect_fragments(64);
                 send_partition(0, 4'd7);
+                expect_fragments(1);
+                send_partition(4095, 4'd0);
+                expect_fragments(64);
             end
 
             "framer_random": begin
@@ -466,7 +520,7 @@ module tb_result_framer;
                 eager = 1;
                 for (k = 0; k < 30; k = k + 1) begin
                     take_percent = (k < 10) ? 100 : 60 + random32(0) % 41;
-                    send_partition((k % 3 == 0) ? 1 : ((k % 3 == 1) ? 91 : random32(0) % 4), 4'd0);
+                    send_partition((k % 3 == 0) ? 1 : ((k % 3 == 1) ? 65 + (k % 2) * 63 : random32(0) % 4), 4'd0);
                 end
             end
 
