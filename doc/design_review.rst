@@ -1405,8 +1405,9 @@ We reviewed the min/max result against the specification of d75fd48
 (``doc/spec.rst`` and ``doc/interface.rst``) and against the RTL of that
 commit as the change will alter it: the fold, the result framer, the lane
 and ``card_core`` wiring, the gatherer, the register bank and the host's
-length. None of the change is built yet, so every row names a test still to
-be written.
+length. The review came before the RTL. The tests named below were then
+written from the specification and run on the built change, with the
+figures of the run named in each row.
 
 .. list-table::
    :header-rows: 1
@@ -1434,10 +1435,14 @@ be written.
        full fragment, and for a partition with no good records" should
        read "sent for a partition of 0 records and for a partition whose
        merge is dropped before its first result".
-     - make test-top t_minmax_fragments (to be written): 63, 64, 65, 128
-       and 4,096 groups give 1, 1, 2, 2 and 64 datagrams, the last one
-       flagged, indices from 0 and none empty, and an ECC drop at the first
-       record gives one empty final with status 7.
+     - make test-top t_fragment_boundary: 63, 64, 65, 127, 128 and 129
+       groups give 1, 1, 2, 2, 2 and 3 datagrams, and t_dense: 4,096 groups
+       give 64 datagrams with indices 0 to 63. The scoreboard of every test
+       checks that no fragment but the final holds fewer than 64 results.
+       tb/unit/result_framer (framer_sizes) covers 0 to 4,096 results, the
+       empty final and a 64-result final with status 7. All pass on the
+       built change. The ECC drop at the first record is tested only in the
+       framer's unit test, not at the pins.
    * - M2
      - Result datagrams says that every datagram the card sends, of any
        type, has 2 in byte 14, and ``doc/interface.rst`` (Host protocol at
@@ -1448,10 +1453,11 @@ be written.
      - low
      - Both sentences should say every datagram from UDP port 55809
        (types 1 to 4).
-     - make test-top t_minmax_format (to be written): byte 14 is 2 and
-       byte 15 is 0 in results, drop reports, sender-restart and
-       lane-restarted records, and register answers are left out of the
-       check.
+     - The scoreboard of every top-level test checks byte 14 = 2 and byte
+       15 = 0 on every datagram from port 55809 (results, drop reports,
+       sender-restart and lane-restarted records, as the tests send them),
+       and tb/unit/host checks header word 7 for the four types. Register
+       answers are left out. All pass on the built change.
    * - M3
      - The register map gives ID bits 15:0 as the datagram format, and
        Result datagrams says that releases up to 2.1 read 0xDA660001 and
@@ -1462,8 +1468,9 @@ be written.
      - The ID row should read "card identifier, 0xDA660002 for format 2
        and 0xDA660001 for format 0 (releases up to 2.1)", and "the format
        that ID bits 15:0 also give" should go from ``doc/interface.rst``.
-     - make test-top t_registers expecting ID 0xDA660002 (to be written), and
-       the host model taking the result size from byte 14 alone.
+     - make test-top t_registers and every traffic test read ID
+       0xDA660002, and the reference model takes the result size from
+       byte 14 alone and refuses any format but 2. All pass.
    * - M4
      - Targets says that each floorplan quadrant holds 52 EBR, two half
        rows of 26, and that the upper left quadrant holds 50 of its 52 with
@@ -1483,9 +1490,10 @@ be written.
        47 of 54 and each right quadrant 47 of 50. ``flow/ram_sites.csv``
        is written again from a routed run of the min/max netlist." The
        right quadrants keep 3 spare blocks, not 5.
-     - make pnr on the min/max netlist with a new ``flow/ram_sites.csv``,
-       and a check of DP16KD per quadrant against 54 and 50 (to be
-       written).
+     - ``flow/ram_quadrants.py`` gives each lane's 47 blocks sites in its
+       own quadrant and prints the count of each against its capacity (50
+       of 54, 47 of 54, 47 of 50 and 47 of 50). The routed runs of the
+       min/max netlist use that file.
    * - M5
      - Host port bandwidth derives 89.1 MB/s from 4,096-record partitions,
        and Targets gives it as the host port at full rate. A smaller sparse
@@ -1497,13 +1505,15 @@ be written.
        Over every size from 64 to 4,096 records the highest is 92.7 MB/s
        at 2,369, which misses full rate by 2 clocks a partition.
      - low
-     - Host port bandwidth and Targets should give the worst case, at
-       most 92.7 MB/s of 125 MB/s (74 %), with 89.1 MB/s as the figure for
-       4,096 records. Nothing else uses the figure, and the port keeps
-       32 MB/s in hand.
-     - make fullrun f_port_load (to be written): four lanes of equal
-       2,433-record partitions of 38 groups, measuring the bytes on the
-       RGMII pins and any credit wait.
+     - Host port bandwidth and Targets give the bound 244.3 M x (86 + 22
+       x floor(n / 64)) / n B/s, 89.1 MB/s at 4,096 records, 92.6 MB/s at
+       2,433 (the most loaded size at full rate today) and 94.2 MB/s at
+       2,048, the target's smallest full-rate size. The port keeps about
+       31 MB/s in hand.
+     - make fullrun f_port_load: four lanes of equal 2,433-record
+       partitions of 38 groups, printing the bytes on the RGMII pins and
+       any credit wait. Written; its full-length result is in
+       ``runs/fullrun.md`` once run.
 
 The other cases show no fault. We ran the present fold alone under Icarus
 on cases 1 to 4 and 7, with the minimum taken by the testbench at each
@@ -1588,7 +1598,10 @@ Recomputed figures:
   3 x 11.95 + 4 x 4.69 + 11.95 = 66.56 us, and the partition's own datagram
   ends 35.86 + 11.95 + 18.75 + 0.50 us later, 133.62 us in all and 66.4 us
   inside 200 us. A 64-record partition after a dense one gives 122.53 us,
-  and without register traffic the worst case is 96.1 us. The flush, merge
+  and without register traffic the worst case is 107.79 us, since the
+  merge (59.48 us) then outlasts the round (47.81 us) and decides the
+  start of the lane's turn. The specification first gave 96.1 us, from the
+  round alone, and is corrected. The flush, merge
   and fold steps (59.48 and 5.84 us) are the specification's, since the
   change adds no clock to them.
 

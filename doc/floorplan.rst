@@ -11,7 +11,7 @@ x = 126. Each link's pins run from y = 17 to 44 (upper banks) or y = 47 to 86
 reference clock at x = 121, and the flash on the bottom edge near x = 10.
 
 Each lane is placed on the side of its link, so that its record FIFO and
-framer are close to the capture cells and its 46 block RAMs are on that
+framer are close to the capture cells and its 47 block RAMs are on that
 side's half of two rows. The host logic is left free and settles under the
 RGMII bank, between the lanes' regions.
 
@@ -91,6 +91,20 @@ the receive MAC sat 40 columns from its pins and the host interface's
 paths set the core clock (``runs/19-grade7-ram-sites.md``). A netlist whose
 block RAMs differ from the file's stops the placement, and the file must
 then be written again from a routed run of the new netlist.
+
+The min/max result added two result queue blocks a lane, eight in all,
+and the sites in use had no room for them near their lanes, since they put
+53 blocks in the upper left quadrant. ``flow/ram_quadrants.py`` takes the
+old file and the netlist's block RAMs, keeps every block that lies in its
+lane's quadrant, moves a memory with no block in its quadrant whole into
+the tightest run of free sites in one row of it, and puts every other
+moved or new block on the free site nearest its memory's other blocks. It
+moved 11 blocks (lane 1's and lane 3's result queues among them) and
+placed the 8 new ones, and the quadrants then hold 50 of 54 (upper left,
+with the host's three), 47 of 54, 47 of 50 and 47 of 50. Leaving the new
+blocks to the placer inside their lane regions
+(``FLOORPLAN_RAM_UNLISTED=region``) could not work, because the regions of
+lanes 0 and 2 had three free sites between them for four blocks.
 
 =============  =====================================================
 Setting        Block RAMs

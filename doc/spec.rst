@@ -793,10 +793,12 @@ Smaller sparse partitions load the port more, because each still pays the
 86 bytes of its datagram. A partition of n records has at most n / 64
 groups, so at 61.07 M records/s a lane the four lanes put at most
 244.3 M x (86 + 22 x floor(n / 64)) / n bytes a second on the wire. With
-the present overheads the worst size at full rate (see Full-rate
-condition) is 2,369 records, 92.8 MB/s by this bound and 92.7 MB/s when its
-short final block is counted in link words. At 2,048 records, the target's
-smallest full-rate size, it is 94.2 MB/s (75 %).
+the present overheads the smallest equal size that runs at full rate (see
+Full-rate condition) and loads the port most is 2,433 records with 38
+groups, 92.6 MB/s by this bound (``make fullrun`` case f_port_load). The
+bound is highest at 2,369 records (92.8 MB/s), which misses full rate by
+3 clocks a partition. At 2,048 records, the target's smallest full-rate
+size, it is 94.2 MB/s (75 %).
 
 Credit turnaround
 ~~~~~~~~~~~~~~~~~
@@ -906,7 +908,9 @@ Total                                        133.62     122.53     133.62
 ===========================================  =========  =========  =========
 
 The sparse partitions have 4,096 records unless marked 64. Without
-register traffic the worst case is 96.1 us. The transmit pipeline
+register traffic a round takes 47.81 us, so the merge (59.48 us) decides
+the start of the lane's turn, and the worst case is 59.48 + 35.86 + 11.95
++ 0.50 = 107.79 us. The transmit pipeline
 (transmit FIFO and MAC) is a target of this budget. Releases up to 2.1,
 with 16-byte results and 90 a datagram, derived 124.8, 124.3 and 132.3 us
 for the three columns.

@@ -40,7 +40,8 @@ Module                  Parent          Clock         Contents
 ``merge_tree``          ``lane``        core          64-leaf queue tree, one ``merge_engine`` and
                                                       one ``merge_queue_ram`` per level, both leaf
                                                       sets in ``merge_leaf_ram``
-``fold``                ``lane``        core          duplicate drop, count and sum per key
+``fold``                ``lane``        core          duplicate drop, count, sum, minimum and
+                                                      maximum per key
 ``result_framer``       ``lane``        core          result queue, descriptor queue, datagram cuts
 ``host_top``            ``card_core``   core, rx, tx  host side
 ``mac_rx``, ``mac_tx``  ``host_top``    rx, tx        preamble, FCS, padding, inter-frame gap
@@ -264,29 +265,43 @@ empty, so the merge tree's output meets only a flip-flop in the fold, and a
 record is still taken every clock while the framer takes the results. A
 result therefore leaves two clocks after the beat that closes its group
 was taken. The output is ``res_valid``, ``res_ready``,
-``res_key[31:0]``, ``res_count[15:0]``, ``res_sum[63:0]`` and an end beat
-``res_end`` with ``end_records[12:0]``, ``end_results[12:0]`` and
-``end_status[3:0]``. The key, count, sum and end fields hold meaning only
-while ``res_valid`` is high, and change on idle clocks, since an empty
-queue slot loads the next entry on every clock.
+``res_key[31:0]``, ``res_count[15:0]``, ``res_sum[63:0]``,
+``res_min[31:0]``, ``res_max[31:0]`` and an end beat ``res_end`` with
+``end_records[12:0]``, ``end_results[12:0]`` and ``end_status[3:0]``. The
+key, count, sum, minimum, maximum and end fields hold meaning only while
+``res_valid`` is high, and change on idle clocks, since an empty queue slot
+loads the next entry on every clock. The end beat carries zero key,
+minimum and maximum.
+
+The merge tree delivers a group's values in ascending signed order, so the
+minimum is the value that opens the group and the maximum is the last
+distinct value, which the fold keeps anyway for the duplicate compare. Only
+the first value needs a register of its own. It is loaded with the key and,
+like the key, has no reset, since it is read only while a group is open. A
+group of one distinct value gives the same minimum and maximum, whatever
+its number of duplicates.
 
 ``result_framer``
 ~~~~~~~~~~~~~~~~~
 
-The framer holds the lane's result queue, 512 results in four DP16KD side
-by side used as 512 x 36 (128 of the 144 bits), one write and one read a
-clock, and a descriptor queue of 32 in distributed RAM. There is no
-separate result queue unit.
+The framer holds the lane's result queue, 512 results in five DP16KD side
+by side used as 512 x 36, one write and one read a clock, and a descriptor
+queue of 16 in distributed RAM behind a head register. There is no
+separate result queue unit. A queue word is 153 of the 180 bits: key 32,
+count 13, sum 44, minimum 32 and maximum 32. The framer widens the count to
+16 bits and sign-extends the sum to 64 as it reads, so ``data[175:0]`` is
+the result as sent.
 
 =================================  ====  ==================================================
 Port                               Dir   Meaning
 =================================  ====  ==================================================
-``res_*``, ``end_*``               in    the fold stream
+``res_*``, ``end_*``               in    the fold stream, ``res_min`` and ``res_max``
+                                         included
 ``part_seq[15:0]``                 in    sequence number of the merging partition, stable
                                          from merge start to the end beat
 ``event_valid``, ``event_ready``,  in,   drop, sender-restart and lane-restarted
 ``event_desc[63:0]``               out   descriptors from ``lane_ctrl``
-``desc_*``, ``data_*``             out,  the streams to the gatherer
+``desc_*``, ``data_*``             out,  the streams to the gatherer, ``data[175:0]``
                                    in
 ``datagram_done``                  in    the gatherer's pulse for a finished descriptor
 ``unsent_datagrams[5:0]``          out   descriptors pushed and not yet done
@@ -296,16 +311,28 @@ Port                               Dir   Meaning
 for the result queue and one for the descriptor queue. Each flag counts the
 push of its own clock but not the pop, so after a pop the room shows a
 clock late and never early. With the gatherer stopped the framer still
-takes exactly 512 results, or 33 descriptors (32 in distributed RAM and the
+takes exactly 512 results, or 17 descriptors (16 in distributed RAM and the
 head register), and the lane one more of each into the gatherer's slots.
 
-Every ``FRAGMENT`` (90) results of a partition close a fragment, and the
-end beat closes the last one with the totals and status. A results
-descriptor is pushed in the clock that its 90th result or the end beat is
-taken, so it never overtakes its results. Event
-descriptors join the same queue between datagrams in arrival order, and
-one that meets a closing results descriptor in the same clock waits a
-clock.
+A fragment holds at most ``FRAGMENT`` (64) results. Once its 64th result is
+stored the fragment is full, and it stays open until the partition's next
+beat. A further result closes it and is stored as the first result of the
+next fragment, and the end beat closes it as the final fragment with the
+totals and status. The results descriptor is pushed in the clock that
+takes the closing beat, so it never overtakes its results, and a final
+fragment without results is sent only for a partition with no results at
+all. Partitions of 64, 65 and 128 groups therefore leave in 1, 2 and 2
+datagrams, and one of 4,096 groups in 64 with fragment indices 0 to 63,
+which the 6-bit index just holds. Event descriptors join the same queue
+between datagrams in arrival order, and one that meets a closing results
+descriptor in the same clock waits a clock.
+
+Because a full fragment waits for one more result, the result queue must
+hold at least 65 entries. Its 512 hold at most eight closed fragments, so
+at most ten descriptors wait for results (eight full and two finals) and
+the rest of the 17 is left for reports. ``unsent_datagrams`` counts at
+most 19 (the 17, the gatherer's slot and the datagram on its way), well
+inside its six bits.
 
 ``lane_ctrl``
 ~~~~~~~~~~~~~
@@ -538,9 +565,14 @@ Lane to gatherer
 ----------------
 
 Each lane presents two streams: descriptors (``desc_valid, desc_ready,
-desc[63:0]``) and results (``data_valid, data_ready, data[127:0]``). A
-result is ``{key[31:0], count[15:0], 16'h0, sum[63:0]}``, the byte order of
-the datagram. A results descriptor is pushed only once all its results are
+desc[63:0]``) and results (``data_valid, data_ready, data[175:0]``). A
+result is ``{key[31:0], count[15:0], sum[63:0], minimum[31:0],
+maximum[31:0]}``, the byte order of the datagram, and ``card_core`` carries
+lane ``l`` in bits ``176l + 175`` to ``176l``. The gatherer sends it as
+eleven 16-bit words, most significant first, and gives every datagram
+22 bytes a result in its length (20 + 22 x count bytes of UDP payload). It
+puts ``16'h0200`` (result format 2) in header bytes 14 and 15 of every
+type. A results descriptor is pushed only once all its results are
 in the result queue. The gatherer takes a descriptor, then exactly the
 number of results that it states, and sends the datagram.
 
@@ -553,7 +585,7 @@ be empty in the next clock. A word moves
 into the slot in every clock with both ``valid`` and ``ready`` high. A slot
 emptied in clock n is filled again at the end of clock n + 1 at the
 earliest, which never holds up a turn, since the gatherer takes a result
-every eight clocks and a descriptor at most once in ten.
+every eleven clocks and a descriptor at most once in ten.
 
 The gatherer answers each lane with two registered pulses, each one clock
 after the event it reports:

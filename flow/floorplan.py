@@ -24,6 +24,10 @@ MODE = os.environ.get("FLOORPLAN", "loose")
 # region) or "sites" (every one on the site in flow/ram_sites.csv)
 RAM = os.environ.get("FLOORPLAN_RAM", "sites")
 RAM_SITES = os.environ.get("FLOORPLAN_RAM_SITES", "flow/ram_sites.csv")
+# A block RAM that the sites file does not name stops the run, unless
+# FLOORPLAN_RAM_UNLISTED=region, which leaves it to the placer inside its
+# lane's region. That run's placement then gives the new sites file.
+RAM_UNLISTED = os.environ.get("FLOORPLAN_RAM_UNLISTED", "error")
 PINS = os.environ.get("FLOORPLAN_PINS", "1") == "1"
 
 QUADRANTS = {
@@ -96,6 +100,15 @@ def region_of(name):
     return None
 
 
+site_of = {}
+if RAM == "sites":
+    with open(RAM_SITES) as handle:
+        for line in handle:
+            if line.startswith("#"):
+                continue
+            name, x, y = line.rstrip("\n").rsplit(",", 2)
+            site_of[name] = (int(x), int(y))
+
 if MODE != "0":
     regions = dict(LOOSE if MODE in ("loose", "blocks") else QUADRANTS)
     if MODE not in ("loose", "blocks"):
@@ -120,7 +133,7 @@ if MODE != "0":
         if CLUSTERS_FREE and (cell.type == "TRELLIS_RAMW" or "MODE" in cell.params):
             continue
         key = region_of(name)
-        if cell.type == "DP16KD" and RAM == "sites":
+        if cell.type == "DP16KD" and RAM == "sites" and (name in site_of or RAM_UNLISTED != "region"):
             continue
         if cell.type == "DP16KD" and key is not None and key.startswith("lanes["):
             if RAM == "free":
@@ -188,13 +201,6 @@ if MODE != "0":
 # overlapping without end, so with "sites" every block RAM is bound to the
 # site that a converged placement gave it, and the placer moves none.
 if RAM == "sites":
-    site_of = {}
-    with open(RAM_SITES) as handle:
-        for line in handle:
-            if line.startswith("#"):
-                continue
-            name, x, y = line.rstrip("\n").rsplit(",", 2)
-            site_of[name] = (int(x), int(y))
     bels = {}
     for bel in ctx.getBels():
         if ctx.getBelType(bel) == "DP16KD":
@@ -207,6 +213,9 @@ if RAM == "sites":
         if cell.type != "DP16KD":
             continue
         if name not in site_of:
+            if RAM_UNLISTED == "region" and region_of(name):
+                print(f"floorplan: block RAM {name} left to the placer in {region_of(name)}")
+                continue
             raise RuntimeError(f"floorplan: block RAM {name} has no site in {RAM_SITES}")
         cell.setAttr("BEL", bels[site_of[name]])
         bound += 1

@@ -1,4 +1,4 @@
-// gatherer as it was before the retiming, kept as the reference for formal/module_equiv.sh
+// gatherer as it was before the retiming, brought to the 22-byte result, kept as the reference for formal/module_equiv.sh
 // Result gatherer: one datagram payload per turn from the four lanes
 `default_nettype none
 
@@ -20,7 +20,7 @@ module gatherer (
     input  wire [255:0] desc,
     input  wire [3:0]   data_valid,
     output reg  [3:0]   data_ready,
-    input  wire [511:0] data,
+    input  wire [703:0] data,
     output reg  [3:0]   result_sent,
     output reg  [3:0]   datagram_done,
 
@@ -41,7 +41,7 @@ module gatherer (
     reg [15:0]  number;
     reg [3:0]   word;
     reg [6:0]   results_left;
-    reg [111:0] rest;
+    reg [159:0] rest;
     reg [15:0]  datagrams [0:3];
 
     wire advance = !out_valid || out_ready;
@@ -50,7 +50,7 @@ module gatherer (
     reg  [3:0]   desc_held;
     reg  [255:0] desc_slot;
     reg  [3:0]   data_held;
-    reg  [511:0] data_slot;
+    reg  [703:0] data_slot;
     reg  [3:0]   desc_pop;
     reg  [3:0]   data_pop;
 
@@ -80,7 +80,7 @@ module gatherer (
                 if (desc_push[slot])
                     desc_slot[64 * slot +: 64] <= desc[64 * slot +: 64];
                 if (data_push[slot])
-                    data_slot[128 * slot +: 128] <= data[128 * slot +: 128];
+                    data_slot[176 * slot +: 176] <= data[176 * slot +: 176];
             end
         end
     endgenerate
@@ -106,7 +106,7 @@ module gatherer (
     wire start = state == S_IDLE && advance && result_enable && found;
 
     wire [63:0]  picked = desc_slot[64 * pick +: 64];
-    wire [127:0] result = data_slot[128 * lane +: 128];
+    wire [175:0] result = data_slot[176 * lane +: 176];
 
     // header words
     wire [3:0] kind = descriptor[63:60];
@@ -122,6 +122,7 @@ module gatherer (
             4'd4: header_word = kind == 4'd1 ? {10'd0, descriptor[31:26]} : descriptor[31:16];
             4'd5: header_word = {9'd0, descriptor[58:52]};
             4'd6: header_word = {7'd0, descriptor[59], 4'd0, descriptor[51:48]};
+            4'd7: header_word = 16'h0200;
             4'd8: header_word = final_results ? {3'd0, descriptor[25:13]} : 16'd0;
             4'd9: header_word = final_results ? {3'd0, descriptor[12:0]} : 16'd0;
             default: header_word = 16'd0;
@@ -164,7 +165,7 @@ module gatherer (
             number <= 16'd0;
             word <= 4'd0;
             results_left <= 7'd0;
-            rest <= 112'd0;
+            rest <= 160'd0;
             out_valid <= 1'b0;
             out_data <= 16'd0;
             out_last <= 1'b0;
@@ -183,7 +184,7 @@ module gatherer (
                         number <= datagrams[pick];
                         datagrams[pick] <= datagrams[pick] + 1'b1;
                         results_left <= picked[58:52];
-                        out_length <= 12'd20 + {1'b0, picked[58:52], 4'd0};
+                        out_length <= 12'd20 + 12'd22 * {5'd0, picked[58:52]};
                         word <= 4'd0;
                     end
                 end
@@ -204,17 +205,17 @@ module gatherer (
                         out_valid <= data_held[lane];
                         out_last <= 1'b0;
                         if (data_held[lane]) begin
-                            out_data <= result[127:112];
-                            rest <= result[111:0];
+                            out_data <= result[175:160];
+                            rest <= result[159:0];
                             word <= 4'd1;
                         end
                     end else begin
                         out_valid <= 1'b1;
-                        out_data <= rest[111:96];
-                        rest <= {rest[95:0], 16'd0};
-                        out_last <= word == 4'd7 && results_left == 7'd1;
+                        out_data <= rest[159:144];
+                        rest <= {rest[143:0], 16'd0};
+                        out_last <= word == 4'd10 && results_left == 7'd1;
                         word <= word + 1'b1;
-                        if (word == 4'd7) begin
+                        if (word == 4'd10) begin
                             word <= 4'd0;
                             results_left <= results_left - 1'b1;
                             if (results_left == 7'd1)

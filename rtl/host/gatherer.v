@@ -4,8 +4,9 @@
 // We serve the lanes round robin, one datagram per turn. A turn takes the
 // lane's descriptor, sends the 20-byte datagram header built from it, the
 // lane number and our own datagram number for that lane, then exactly the
-// results it states, as 16-bit words towards host_if. A new turn starts only
-// while result_enable is set, and a datagram once started always finishes.
+// results it states, each as eleven 16-bit words, towards host_if. A new
+// turn starts only while result_enable is set, and a datagram once started
+// always finishes.
 // Each lane's descriptor and result land in a slot of ours first, and both
 // readies and the pulses back to the lane are registered, because the lanes
 // sit across the device from us.
@@ -19,7 +20,7 @@ module gatherer (
     input  wire [255:0] desc,
     input  wire [3:0]   data_valid,
     output reg  [3:0]   data_ready,
-    input  wire [511:0] data,
+    input  wire [703:0] data,
     output reg  [3:0]   result_sent,
     output reg  [3:0]   datagram_done,
 
@@ -40,7 +41,7 @@ module gatherer (
     reg [15:0]  number;
     reg [3:0]   word;
     reg [6:0]   results_left;
-    reg [111:0] rest;
+    reg [159:0] rest;
     (* mem2reg *)
     reg [15:0]  datagrams [0:3];
 
@@ -50,7 +51,7 @@ module gatherer (
     reg  [3:0]   desc_held;
     reg  [255:0] desc_slot;
     reg  [3:0]   data_held;
-    reg  [511:0] data_slot;
+    reg  [703:0] data_slot;
     reg  [3:0]   desc_pop;
     reg  [3:0]   data_pop;
 
@@ -80,7 +81,7 @@ module gatherer (
                 if (desc_push[slot])
                     desc_slot[64 * slot +: 64] <= desc[64 * slot +: 64];
                 if (data_push[slot])
-                    data_slot[128 * slot +: 128] <= data[128 * slot +: 128];
+                    data_slot[176 * slot +: 176] <= data[176 * slot +: 176];
             end
         end
     endgenerate
@@ -126,7 +127,7 @@ module gatherer (
 
     wire [63:0]  next_desc = desc_slot[64 * next_lane_desc +: 64];
     wire [6:0]   next_count = desc_slot[64 * next_lane + 52 +: 7];
-    wire [127:0] result = data_slot[128 * lane +: 128];
+    wire [175:0] result = data_slot[176 * lane +: 176];
 
     // header words
     wire [3:0] kind = descriptor[63:60];
@@ -142,6 +143,7 @@ module gatherer (
             4'd4: header_word = kind == 4'd1 ? {10'd0, descriptor[31:26]} : descriptor[31:16];
             4'd5: header_word = {9'd0, descriptor[58:52]};
             4'd6: header_word = {7'd0, descriptor[59], 4'd0, descriptor[51:48]};
+            4'd7: header_word = 16'h0200;  // result format 2 in byte 14, byte 15 reserved
             4'd8: header_word = final_results ? {3'd0, descriptor[25:13]} : 16'd0;
             4'd9: header_word = final_results ? {3'd0, descriptor[12:0]} : 16'd0;
             default: header_word = 16'd0;
@@ -192,7 +194,7 @@ module gatherer (
             number <= 16'd0;
             word <= 4'd0;
             results_left <= 7'd0;
-            rest <= 112'd0;
+            rest <= 160'd0;
             out_valid <= 1'b0;
             out_data <= 16'd0;
             out_last <= 1'b0;
@@ -208,7 +210,8 @@ module gatherer (
                         descriptor <= next_desc;
                         number <= datagrams[next_lane];
                         results_left <= next_count;
-                        out_length <= 12'd20 + {1'b0, next_count, 4'd0};
+                        out_length <= 12'd20 + {1'b0, next_count, 4'd0} + {3'd0, next_count, 2'd0} +
+                                      {4'd0, next_count, 1'b0};
                         word <= 4'd0;
                     end
                 end
@@ -229,17 +232,17 @@ module gatherer (
                         out_valid <= data_held[lane];
                         out_last <= 1'b0;
                         if (data_held[lane]) begin
-                            out_data <= result[127:112];
-                            rest <= result[111:0];
+                            out_data <= result[175:160];
+                            rest <= result[159:0];
                             word <= 4'd1;
                         end
                     end else begin
                         out_valid <= 1'b1;
-                        out_data <= rest[111:96];
-                        rest <= {rest[95:0], 16'd0};
-                        out_last <= word == 4'd7 && results_left == 7'd1;
+                        out_data <= rest[159:144];
+                        rest <= {rest[143:0], 16'd0};
+                        out_last <= word == 4'd10 && results_left == 7'd1;
                         word <= word + 1'b1;
-                        if (word == 4'd7) begin
+                        if (word == 4'd10) begin
                             word <= 4'd0;
                             results_left <= results_left - 1'b1;
                             if (results_left == 7'd1)

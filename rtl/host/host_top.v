@@ -24,7 +24,7 @@ module host_top (
     input  wire [255:0] desc,
     input  wire [3:0]   data_valid,
     output wire [3:0]   data_ready,
-    input  wire [511:0] data,
+    input  wire [703:0] data,
     output wire [3:0]   result_sent,
     output wire [3:0]   datagram_done,
 

@@ -134,7 +134,7 @@ module reg_bank (
         local_hit = 1'b1;
         local_data = 32'd0;
         case (bus_addr)
-            16'h0000: local_data = 32'hDA660001;
+            16'h0000: local_data = 32'hDA660002;
             16'h0001: local_data = `BUILD_ID;
             16'h0002: local_data = scratch;
             16'h0003: local_data = {19'd0, golden_image, lane_active, clock_present, 3'd0, pll_sync[1]};

@@ -1,10 +1,11 @@
 // Duplicate drop and fold: one result per key from the sorted merge output
 //
 // Records arrive sorted on {key, value}, so a duplicate pair is always next
-// to its twin and a key change closes a group. We keep the open group's
-// key, last value, distinct count and 64-bit sum, and emit the group when
-// the next key arrives or at the end beat, followed by an end beat with the
-// partition's totals. Beats enter through a register and a spare, and
+// to its twin, a key change closes a group and a group's values ascend in
+// signed order. We keep the open group's key, first and last value (its
+// minimum and maximum), distinct count and 64-bit sum, and emit the group
+// when the next key arrives or at the end beat, followed by an end beat with
+// the partition's totals. Beats enter through a register and a spare, and
 // results leave through a two-entry queue, so a record is taken every clock
 // unless the framer holds the queue full.
 `default_nettype none
@@ -27,6 +28,8 @@ module fold (
     output wire [31:0] res_key,
     output wire [15:0] res_count,
     output wire [63:0] res_sum,
+    output wire [31:0] res_min,
+    output wire [31:0] res_max,
     output wire [12:0] end_records,
     output wire [12:0] end_results,
     output wire [3:0]  end_status
@@ -35,6 +38,7 @@ module fold (
     // open group
     reg        open;
     reg [31:0] group_key;
+    reg [31:0] group_first;
     reg [31:0] group_last;
     // A partition holds at most 4,096 records, so the count needs 13 bits
     // and the sum of distinct values stays within 44 bits signed.
@@ -48,10 +52,10 @@ module fold (
     reg        closing;
     reg [3:0]  closing_status;
 
-    // output queue, entries are {end, key, count, sum}
-    reg [1:0]  queued;
-    reg [89:0] queue_head;
-    reg [89:0] queue_next;
+    // output queue, entries are {end, key, count, sum, minimum, maximum}
+    reg [1:0]   queued;
+    reg [153:0] queue_head;
+    reg [153:0] queue_next;
 
     // Input register and spare. The merge tree's output queue is placed far
     // from here, so its beat and the drop flag beside it are registered
@@ -114,9 +118,9 @@ module fold (
     wire emit_end   = closing && queued != 2'd2;
     wire push       = emit_group || emit_end;
 
-    wire [89:0] group_entry = {1'b0, group_key, group_count, group_sum};
-    wire [89:0] end_entry   = {1'b1, 32'd0, 13'd0, 14'd0, closing_status, results, records};
-    wire [89:0] entry       = emit_end ? end_entry : group_entry;
+    wire [153:0] group_entry = {1'b0, group_key, group_count, group_sum, group_first, group_last};
+    wire [153:0] end_entry   = {1'b1, 32'd0, 13'd0, 14'd0, closing_status, results, records, 64'd0};
+    wire [153:0] entry       = emit_end ? end_entry : group_entry;
 
     wire pop = res_valid && res_ready;
 
@@ -154,6 +158,7 @@ module fold (
         if (take && !beat_end) begin
             if (!same_key) begin
                 group_key   <= key;
+                group_first <= value;
                 group_last  <= value;
                 group_count <= 13'd1;
                 group_sum   <= {{12{value[31]}}, value};
@@ -178,43 +183,45 @@ module fold (
         end
 
         // An empty slot loads the entry whether or not it is pushed, which
-        // keeps push off the enables of 178 payload bits.
+        // keeps push off the enables of 306 payload bits.
         if (queued == 2'd0 || pop)
-            queue_head[88:0] <= queued == 2'd2 ? queue_next[88:0] : entry[88:0];
+            queue_head[152:0] <= queued == 2'd2 ? queue_next[152:0] : entry[152:0];
         if (queued == 2'd1 && !pop)
-            queue_next[88:0] <= entry[88:0];
+            queue_next[152:0] <= entry[152:0];
 
         // End flags still change only on a push or pop, so res_end is what
         // it was before on every clock, offered or not.
         case ({push, pop})
             2'b10: begin
                 if (queued == 2'd0)
-                    queue_head[89] <= entry[89];
+                    queue_head[153] <= entry[153];
                 else
-                    queue_next[89] <= entry[89];
+                    queue_next[153] <= entry[153];
             end
-            2'b01: queue_head[89] <= queue_next[89];
-            2'b11: queue_head[89] <= queued == 2'd1 ? entry[89] : queue_next[89];
+            2'b01: queue_head[153] <= queue_next[153];
+            2'b11: queue_head[153] <= queued == 2'd1 ? entry[153] : queue_next[153];
             default: ;
         endcase
 
         // Both end flags are reset, not only the head's. A pop from a
-        // one-entry queue copies queue_next[89] into the head, so without
+        // one-entry queue copies queue_next[153] into the head, so without
         // its reset res_end would be unknown between offers.
         if (reset) begin
-            queue_head[89] <= 1'b0;
-            queue_next[89] <= 1'b0;
+            queue_head[153] <= 1'b0;
+            queue_next[153] <= 1'b0;
         end
     end
 
     assign res_valid   = queued != 2'd0;
-    assign res_end     = queue_head[89];
-    assign res_key     = queue_head[88:57];
-    assign res_count   = {3'd0, queue_head[56:44]};
-    assign res_sum     = {{20{queue_head[43]}}, queue_head[43:0]};
-    assign end_records = queue_head[12:0];
-    assign end_results = queue_head[25:13];
-    assign end_status  = queue_head[29:26];
+    assign res_end     = queue_head[153];
+    assign res_key     = queue_head[152:121];
+    assign res_count   = {3'd0, queue_head[120:108]};
+    assign res_sum     = {{20{queue_head[107]}}, queue_head[107:64]};
+    assign res_min     = queue_head[63:32];
+    assign res_max     = queue_head[31:0];
+    assign end_records = queue_head[76:64];
+    assign end_results = queue_head[89:77];
+    assign end_status  = queue_head[93:90];
 
 endmodule
 

@@ -37,7 +37,7 @@ module lane #(
     output wire [63:0]  desc,
     output wire         data_valid,
     input  wire         data_ready,
-    output wire [127:0] data,
+    output wire [175:0] data,
     input  wire         result_sent,
     input  wire         datagram_done,
 
@@ -118,6 +118,8 @@ module lane #(
     wire [31:0] res_key;
     wire [15:0] res_count;
     wire [63:0] res_sum;
+    wire [31:0] res_min;
+    wire [31:0] res_max;
     wire [12:0] end_records;
     wire [12:0] end_results;
     wire [3:0]  end_status;
@@ -311,6 +313,8 @@ module lane #(
         .res_key(res_key),
         .res_count(res_count),
         .res_sum(res_sum),
+        .res_min(res_min),
+        .res_max(res_max),
         .end_records(end_records),
         .end_results(end_results),
         .end_status(end_status)
@@ -325,6 +329,8 @@ module lane #(
         .res_key(res_key),
         .res_count(res_count),
         .res_sum(res_sum),
+        .res_min(res_min),
+        .res_max(res_max),
         .end_records(end_records),
         .end_results(end_results),
         .end_status(end_status),

@@ -1,17 +1,18 @@
 // Result framer: the lane's result queue, descriptor queue and datagram cuts
 //
-// Results from the fold go into a queue of 512 in three block RAMs side by
-// side (512 x 36 each, 89 of the 108 bits used), one a clock. We keep 13
+// Results from the fold go into a queue of 512 in five block RAMs side by
+// side (512 x 36 each, 153 of the 180 bits used), one a clock. We keep 13
 // bits of the count and 44 of the sum and widen them again on the way out.
-// Every 90th result of a partition closes a fragment, and the end beat
-// closes the last one with the totals and status, each by pushing a
-// descriptor once its results are all queued. Event descriptors from
-// lane_ctrl join the same descriptor queue between datagrams, and we count
-// descriptors until the gatherer reports them done.
+// A fragment of 64 results is closed by the partition's next result, which
+// opens the next fragment, or by the end beat, which closes the last one
+// with the totals and status, so a descriptor is pushed once its results are
+// all queued. Event descriptors from lane_ctrl join the same descriptor
+// queue between datagrams, and we count descriptors until the gatherer
+// reports them done.
 `default_nettype none
 
 module result_framer #(
-    parameter FRAGMENT = 90
+    parameter FRAGMENT = 64
 ) (
     input  wire         clk,
     input  wire         reset,
@@ -22,6 +23,8 @@ module result_framer #(
     input  wire [31:0]  res_key,
     input  wire [15:0]  res_count,
     input  wire [63:0]  res_sum,
+    input  wire [31:0]  res_min,
+    input  wire [31:0]  res_max,
     input  wire [12:0]  end_records,
     input  wire [12:0]  end_results,
     input  wire [3:0]   end_status,
@@ -37,7 +40,7 @@ module result_framer #(
 
     output wire         data_valid,
     input  wire         data_ready,
-    output reg  [127:0] data,
+    output reg  [175:0] data,
     input  wire         datagram_done,
 
     output reg  [5:0]   unsent_datagrams
@@ -79,28 +82,31 @@ module result_framer #(
             queue_room      <= queued < 10'd511 || (queued == 10'd511 && !store);
         end
 
-    wire [6:0] close_count = res_end ? fragment_count : FRAGMENT[6:0];
-
-    wire [63:0] results_desc = {TYPE_RESULTS, res_end, close_count,
+    // The count needs no select, since a full fragment holds FRAGMENT results
+    // whichever beat closes it.
+    wire [63:0] results_desc = {TYPE_RESULTS, res_end, fragment_count,
                                 res_end ? end_status : 4'd0, part_seq, fragment_index,
                                 res_end ? end_records : 13'd0, res_end ? end_results : 13'd0};
 
-    // fragment_full is set once FRAGMENT - 1 results of the fragment are stored
+    // A full fragment stays open until the next beat, so that a partition of
+    // exactly FRAGMENT results leaves in one datagram and no final fragment
+    // is sent empty after a full one. The result that closes a fragment is
+    // stored as the first of the next.
     always @(posedge clk)
         if (reset) begin
             fragment_count <= 7'd0;
             fragment_index <= 6'd0;
             fragment_full  <= 1'b0;
         end else if (close) begin
-            fragment_count <= 7'd0;
+            fragment_count <= {6'd0, !res_end};
             fragment_index <= res_end ? 6'd0 : fragment_index + 6'd1;
-            fragment_full  <= 1'b0;
+            fragment_full  <= !res_end && FRAGMENT == 1;
         end else if (store) begin
             fragment_count <= fragment_count + 7'd1;
-            fragment_full  <= fragment_count == FRAGMENT - 2;
+            fragment_full  <= fragment_count == FRAGMENT - 1;
         end
 
-    // descriptor queue, deep enough for the results queue's five full
+    // descriptor queue, deep enough for the results queue's eight full
     // fragments and final descriptors of two partitions, with room for
     // event reports on top
     wire        desc_pop = desc_valid && desc_ready;
@@ -123,14 +129,14 @@ module result_framer #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     // result queue
-    reg [88:0]  queue [0:511];
+    reg [152:0] queue [0:511];
     reg [8:0]   write_pointer;
     reg [8:0]   read_pointer;
     reg [9:0]   unread;
     reg         fetching;
-    reg [88:0]  fetched;
+    reg [152:0] fetched;
     reg [1:0]   buffered;
-    reg [88:0]  data_next;
+    reg [152:0] data_next;
 
     wire take_data = data_valid && data_ready;
 
@@ -140,7 +146,7 @@ module result_framer #(
 
     always @(posedge clk)
         if (store)
-            queue[write_pointer] <= {res_key, res_count[12:0], res_sum[43:0]};
+            queue[write_pointer] <= {res_key, res_count[12:0], res_sum[43:0], res_min, res_max};
 
 `ifndef SYNTHESIS
     // A count above 4,096 or a sum outside 44 bits would be cut short in the
@@ -152,8 +158,8 @@ module result_framer #(
 `endif
 
     // record as sent, count widened and sum sign-extended
-    function [127:0] widen(input [88:0] word);
-        widen = {word[88:57], 3'd0, word[56:44], 16'd0, {20{word[43]}}, word[43:0]};
+    function [175:0] widen(input [152:0] word);
+        widen = {word[152:121], 3'd0, word[120:108], {20{word[107]}}, word[107:0]};
     endfunction
 
     always @(posedge clk)

@@ -47,7 +47,7 @@ module card_core (
     wire [3:0]   data_ready;
     wire [3:0]   result_sent;
     wire [3:0]   datagram_done;
-    wire [511:0] data;
+    wire [703:0] data;
 
     // register bus towards the lanes
     wire [3:0]   reg_req;
@@ -176,7 +176,7 @@ module card_core (
                 .desc(desc[64 * index +: 64]),
                 .data_valid(data_valid[index]),
                 .data_ready(data_ready[index]),
-                .data(data[128 * index +: 128]),
+                .data(data[176 * index +: 176]),
                 .result_sent(result_sent[index]),
                 .datagram_done(datagram_done[index]),
                 .lane_active(lane_active[index])
