@@ -1605,6 +1605,294 @@ Recomputed figures:
   and fold steps (59.48 and 5.84 us) are the specification's, since the
   change adds no clock to them.
 
+Inner queues primed ahead
+-------------------------
+
+We reviewed priming ahead of the inner queues as built for review, before
+it was committed. That covers the draft of the specification's sections on
+the merge of a full partition, priming ahead, the full-rate condition and
+the protocol models, and the RTL of ``merge_tree``, ``merge_engine`` and
+``lane`` with the new model ``formal/merge_priming.m``, all against the
+committed specification and the P9 row of Proposals reviewed. The change
+leaves out P9's level 5 in block RAM. We ran its unit tests, its lockstep
+testbench and its model, added cases of our own to the ``merge_tree`` unit
+testbench under Verilator 5.046, ran the run former alone under Icarus 13,
+and synthesized and placed ``merge_ooc_top`` at grade 7 with the commands
+of ``flow/ooc.sh``. Our cases are not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The tree takes the bank of ``fill_abort`` from ``prime_bank``,
+       which ``lane.v`` wires to the former's ``wr_bank``. Lane control
+       opens the next partition B in the other bank while the former still
+       flushes partition A, and the former holds B's start until the flush
+       ends. A clock loss, a forced training or a cleared enable then drops
+       B, and the abort withdraws the held start while ``wr_bank`` still
+       names A's bank. The run former alone shows this. A start of bank 1
+       during the flush of 129 records in bank 0, and an abort two clocks
+       later, give the abort with ``wr_bank`` 0, and the former goes on
+       writing bank 0. The tree reads that abort as a drop of A and clears
+       ``prepared``, so A's start clears the node state, and the fill
+       states read leaf queues from which pre-priming has already taken
+       records. In the unit testbench a 2,048-record partition primed
+       ahead (26 nodes claimed), then ``fill_start`` of bank 1 and
+       ``fill_abort`` with ``prime_bank`` 0, then its final run and the
+       start two clocks later, merged in 2,197 clocks with 820 records out
+       of place and no ECC flag. With ``prime_bank`` 1, or with no abort,
+       it merged correctly in 2,078 clocks.
+     - high
+     - The tree keeps the bank of the latest ``fill_start`` and applies
+       ``fill_abort`` to that bank, because lane control only drops the
+       partition that it opened last. The ``fill_abort`` row of
+       ``doc/units.rst`` then names that bank instead of ``prime_bank``.
+     - (to be written) a ``merge_drop`` case with the abort as the former
+       presents it during the flush before it, and a top-level test with a
+       clock loss in a partition's flush just after the next partition's
+       first header. The priming model needs the former's held start to
+       find it (Q7).
+   * - Q2
+     - Icarus 13 does not elaborate ``merge_tree.v``, because
+       ``chain_on`` and ``chain_done`` (line 570) and ``early`` (line 1193)
+       are used before they are declared. ``tb/unit/merge_tree/run.sh``
+       therefore fails every test under Icarus, and the same file stops the
+       Icarus builds of ``make test-top-ci`` (t_smoke) and
+       ``make four-state``. The change's figures come from Verilator alone,
+       which accepts the order.
+     - high
+     - Declare the three signals before their first use.
+     - make test-units and make test-top-ci, both in make ci, and make
+       four-state at a release.
+   * - Q3
+     - The draft gives n + 30 clocks for a partition primed ahead, and says
+       that a node made complete by the last full run waits at most for
+       that run's 16 leaf words. When the final run is short and its index
+       L is even and at least 2, run L-1 lies in a level-5 node off the
+       final path. It reports only a few clocks before the final run, and
+       the start two clocks after the final run finds its leaf words still
+       landing. That node and its ancestors off the path (five for L = 32)
+       are then filled one order at a time after the start, ahead of the
+       chain. Written at the link's rate while the tree idled and started
+       two clocks after the final run, as in ``merge_sizes``, partitions of
+       2,049 to 2,064 records took n + 85 to n + 87, 1,025 and 3,073
+       n + 76, 2,080 n + 54 and n + 55 in two runs, 1,793 to 1,810
+       n + 52 to n + 54, and 129,
+       1,665 to 1,676 and 1,921 to 1,940 n + 40 to n + 43, against the
+       draft's target of n + 40. The target size of 2,048 records is not
+       affected (L = 31), and every equal size from 1,921 up still meets
+       the full-rate condition (2,049 keeps 41.7 clocks).
+     - medium
+     - Either fill the off-path ancestors of run L-1 as a second chain
+       beside the final path, or give the merge as n + 30 for an odd L or
+       a full final run and as the measured worst otherwise, and set the
+       target from the worst final length before the change lands.
+       ``doc/units.rst`` gives n + 30 for every partition primed ahead and
+       needs the same correction.
+     - (to be written) ``merge_sizes`` with 129, 1,025, 1,665, 1,921,
+       2,049, 2,080 and 3,073 records, whose n + 40 budget each of them
+       misses today.
+   * - Q4
+     - Full-rate condition in the draft. Equal 2,048-record partitions keep
+       78.6 x 31 - 2,415.5 = 21.1 clocks, not 21.5, equal 4,096-record
+       ones 488.3, not 488.5, and the target allows 388.6 clocks of fixed
+       overhead. With the merge measured in Q3 the row for 1,921 records
+       needs 2,301.5 clocks, not 2,288.5. The sentence that smaller sizes
+       pass "(1,857 to 1,911, 1,793 to 1,833, 1,729 to 1,754 and 1,665 to
+       1,676)" fails for 1,665 to 1,676, which took n + 40 to n + 43 and
+       miss by 1.9 to 11.9 clocks, and for 1,833, which took n + 33 and
+       misses by 2.7. The alternation of 4,096 and 2,048 records moves
+       6,144 records every 127.63 us, 48.1 M records/s and not 48.2.
+     - low
+     - The table should read 21.1 and 488.3 clocks and 2,301.5 for 1,921
+       records. The sentence should name 1,857 to 1,911, 1,793 to 1,832
+       and 1,729 to 1,754, and note that 1,754, 1,832 and 1,911 passed by
+       less than a clock in our run, so other data can tip them. The
+       alternation gives 48.1 M records/s (78.8 %).
+     - The arithmetic below, with the merge clocks of our cases. make
+       fullrun f_minimum_2048 decides the target size at full length and
+       was not run for the change.
+   * - Q5
+     - The draft's latency paragraph says that flush, merge and fold shrink
+       from 59.5 to 57.2 us while the lane's turn still waits for its
+       earlier datagram (60.0 and 67.6 us). Those are release 2.1's figures.
+       The committed table has 59.48 us, and the earlier datagram gone
+       after 66.56 us in all three columns. The paragraph also leaves the
+       worst case without register traffic at 107.79 us, which the merge
+       decided.
+     - low
+     - Flush, merge and fold become 150 + 4,126 + 11 = 4,287 clocks
+       (57.16 us). The lane's turn still starts at 66.56 us, so the totals
+       stay 133.62, 122.53 and 133.62 us. Without register traffic the
+       worst case falls to 57.16 + 35.86 + 11.95 + 0.50 = 105.47 us, and
+       Latency should say so.
+     - The arithmetic below. make fullrun f_latency measures the latency
+       at full length and was not run for the change.
+   * - Q6
+     - The draft's table of what a start finds lists "Previous merge still
+       draining" with no idle time and n + 196. In a lane this start cannot
+       occur. Partition k+1's final block needs the credit of partition k's
+       merge, so its start follows k's end beat by at least two status
+       words and the final run's flush, as the P9 row already found. The
+       table's unit figures also come from an earlier RTL. On the change as
+       built ``merge_early_start`` gave 4,292, 4,285, 4,291, 4,289, 4,265,
+       4,217, 4,169, 4,102 and 4,102 clocks, so n + 169 at 100 clocks and
+       n + 73 at 200, not n + 166 and n + 70.
+     - low
+     - The row should say that only the unit tests start a merge while
+       the tree drains, and the figures, also in the ``merge_tree``
+       README and ``doc/units.rst``, should be those of the RTL that is
+       committed.
+     - ``merge_early_start``, which passes its budget of n + 204 (4,292 at
+       most).
+   * - Q7
+     - The P9 row made extending the lane pipeline model to pre-priming a
+       condition. ``formal/lane_pipeline.m`` is unchanged and still leaves
+       out the tree's priming reads. The new model drives the tree from a
+       former of its own, which opens a partition only when idle and drops
+       it with the bank that it fills, so the former's start held behind a
+       flush, and the abort's bank as ``lane.v`` presents it, are in
+       neither model. Q1 lies in that gap. The draft also says that the
+       model holds the next partition's final record "as the credit rule
+       does", but it holds it only while a full partition waits for its
+       start, not until that partition's merge ends.
+     - medium
+     - Give the priming model the former's held start and abort as
+       ``run_former`` has them, with the tree taking the abort's bank as
+       ``lane.v`` gives it, or carry the tree's node-state owner into the
+       lane pipeline model, and keep the counterexample as a test. The
+       sentence should say that the model's rule is looser than the credit
+       rule, which only adds interleavings.
+     - (to be written) make model with that former. Our run of the model
+       as built passed with 1,070,274 states in 144 s.
+   * - Q8
+     - The leaf engine's loop, the card's critical path at grade 7, gained
+       logic. ``leaf_load`` joins the clear in the load of ``final_left``,
+       and in our synthesis of ``merge_ooc_top`` (Yosys 0.69) the deepest
+       path from ``c_carries`` to ``final_left`` grew from 8 to 9 LUT
+       levels. Placed out of context at grade 7 against 100 MHz, the change
+       reached 98.40, 99.24 and 104.45 MHz on seeds 1 to 3, where the
+       committed tree reached 105.98 and 109.11 MHz on seeds 1 and 3. Seed
+       2's worst path runs from ``engine5.c_carries`` to
+       ``engine5.final_left``, and seed 1's from ``engine1.r_valid``
+       through the scheduler's hold-back to ``order_count``. The tree also
+       grew by 1,320 LUT positions and 323 flops a lane (9,300 against
+       7,980 positions placed), about 5,280 positions on the card, with no
+       block RAM level to offset them.
+     - medium
+     - Load ``final_left`` from one registered signal that the tree raises
+       for a clear or a load, so that the engine keeps its earlier form,
+       and register the scheduler's hold-back terms taken from the engines.
+       The area then needs weighing against known issues 3 and 4 before the
+       change lands.
+     - make pnr-ooc-merge on three seeds, and the card's runs at grade 7.
+
+The other cases show no fault. Each line gives the case and what settled
+it.
+
+- Full rate with equal 4,096-record partitions. The tree idles 904.4 clocks
+  before each start, all 57 nodes off the final path (228 fills) are
+  filled in that time, and the merge takes n + 30 (4,126 in
+  ``merge_sizes`` and ``merge_card``).
+- Equal 2,048-record partitions at full rate. The tree idles 437.2 clocks,
+  all 26 nodes off the path (104 fills) are filled, and the merge takes
+  2,078 clocks, which leaves 21.1 clocks of the full-rate condition (Q4).
+  Equal 1,920-record partitions miss by 8.1 clocks and 1,921-record ones
+  pass with 56.5 to spare.
+- A final block that waited for its credit. Starts 64 to 124 clocks after
+  the end beat took 4,289 clocks up to 96 and 4,265 falling to 4,241 from
+  100, so the choice at 40 nodes left never made a merge longer than the
+  fill states. No merge of the unit tests with ``out_ready`` high took
+  more than 4,292 clocks (n + 196).
+- Partitions of 0, 1, 63, 64 and 65 records. The empty one gives its end
+  beat in the clock after the start and leaves the node state alone, and
+  the others took 23, 82, 94 and 96 clocks as ``merge_sizes``,
+  ``merge_short`` and ``merge_card`` start them. A partition of full runs
+  loads its final run as full with the run above it empty, and run 63
+  keeps the count that pre-priming left.
+- A drop while the partition fills, by CRC error, clock loss, oversize or a
+  new epoch, reaches the tree as ``fill_abort`` with the right bank
+  whenever the former is filling, and ``merge_drop`` passes with the next
+  partition in the same bank. A drop of the merging partition by its ECC
+  error leaves the tree to run to its end beat. Q1 is the exception.
+- Port B of the filling bank. Refills read only runs of complete nodes,
+  which are full and whose 16 words have landed, so they never read the
+  run being written or a word not yet written. A priming read never shares
+  a clock with a refill on port B, and a paired read never shares its
+  issue clock with an early refill, so the two return lanes never meet in
+  one leaf group. The refill loop stays 9 clocks within 16 entries,
+  because port B has port A's stages and its refills go ahead of the skid
+  buffer.
+- ECC. Our case read records 17 and 18 of run 0 by port-B refills while
+  the tree idled primed ahead. A single-bit error gave one
+  ``ecc_corrected`` pulse and a double-bit error gave ``ecc_error`` at the
+  end beat, and with the flags of port-B refills dropped in a copy of the
+  tree the case failed on both. Pre-priming reads each word once, so the
+  lane's counters see each flag once, except under Q1.
+- A core reset, and the first start after it. Every register of the node
+  state, the scheduler and the chain is reset or reloads from reset values
+  within two clocks, and the next start finds ``prepared`` low and fills
+  afresh. Our lockstep run (1,263 partitions, 1,937,825 beats equal) reset
+  the tree 7 times after pre-priming had taken records and wrote that bank
+  again, as the lane does, but its coverage does not count a reset in
+  FINISH.
+- The models. Besides Q7, the new model leaves out the levels between the
+  leaf engine and the root, the leaf queues' timing, the skid buffer, the
+  ECC flags and equal keys. Q1 and Q3 fall in gaps that no test covers,
+  and the ECC flags of port-B refills only in our case above.
+- Latency, credits and alternation. The worst latency stays 133.62 us
+  (Q5). ``lane_ctrl`` is unchanged, a bank is still released only when the
+  framer takes its end beat, and pre-priming reads only the other bank, so
+  the credit is still granted only once the bank's merge is done. The
+  alternation of 4,096 and 2,048 records gives 48.1 M records/s (Q4).
+
+Recomputed figures:
+
+- Full rate, 4,096 records. A fill takes 64 x 78.6 = 5,030.4 clocks. The
+  merge before ends 150 + 4,126 = 4,276 clocks into it and the start comes
+  at 5,030.4 + 150 = 5,180.4, so the tree idles 904.4 clocks. Run r
+  reports about (r + 1) x 78.6 + 145 clocks into the fill, so runs 0 to 51
+  have reported when the tree goes idle (49 nodes, 196 fills), and the
+  last node off the path (level 5, runs 60 and 61) is complete about
+  5,040 clocks in. A burst has at most 62 x 4 = 248 fills, in which the
+  former reports at most four runs at one write a clock, and the job queue
+  of four with the job in hand holds them while priming reads wait.
+- Full rate, 2,048 records. A fill takes 32 x 78.6 = 2,515.2 clocks, the
+  merge before ends 150 + 2,078 = 2,228 clocks in and the start comes at
+  2,665.2, so the tree idles 437.2 clocks. Runs 0 to 25 have reported by
+  then (23 nodes), and the last node off the path (level 5, runs 28 and
+  29) is complete about 2,525 clocks in.
+- Full-rate condition. 150 + 2,078 + 187.5 = 2,415.5 against
+  78.6 x 31 = 2,436.6, 21.1 clocks (0.28 us) spare, and
+  150 + 4,126 + 187.5 = 4,463.5 against 78.6 x 63 = 4,951.8, 488.3 clocks
+  (6.51 us). For 1,920 records 150 + 1,950 + 187.5 = 2,287.5 against
+  78.6 x 29 = 2,279.4 misses by 8.1, and for 1,921 records
+  150 + 1,964 + 187.5 = 2,301.5 against 78.6 x 30 = 2,358 passes.
+- Alternation. The 2,048-record partition's final block waits
+  4,463.5 - 2,436.6 = 2,026.9 clocks (27.03 us), so a pair takes
+  5,030.4 + 2,515.2 + 2,026.9 = 9,572.5 clocks (127.63 us), and
+  6,144 / 127.63 us = 48.1 M records/s, 78.8 % of 61.07.
+- Latency. 150 + 4,126 + 11 = 4,287 clocks (57.16 us) against the earlier
+  datagram's 66.56 us, so 66.56 + 35.86 + 11.95 + 18.75 + 0.50 =
+  133.62 us as before, and 105.47 us without register traffic.
+- Area. ``merge_ooc_top`` synthesizes to 5,446 LUT4, 852 CCU2C and 3,514
+  flops against 4,138, 848 and 3,191 for the committed tree, and places in
+  9,300 LUT positions against 7,980. Four lanes add 5,280 positions and
+  1,292 flops, which would take the 66,667 positions of release 2.1 to
+  71,947 (86.0 %) before the min/max change's own growth.
+- Timing. In our synthesis the path from ``c_carries`` to ``final_left``
+  has 9 LUT levels against 8. The leaf RAM's address from the move stage's
+  node measured 7 against 6, although the engine's address logic did not
+  change. Out of context at grade 7 the change reached 98.40, 99.24 and
+  104.45 MHz against 100, and the committed tree 105.98 and 109.11 on
+  seeds 1 and 3 (seed 2 not run).
+
 Figures revised by the derivations
 ----------------------------------
 
