@@ -1490,10 +1490,12 @@ figures of the run named in each row.
        47 of 54 and each right quadrant 47 of 50. ``flow/ram_sites.csv``
        is written again from a routed run of the min/max netlist." The
        right quadrants keep 3 spare blocks, not 5.
-     - ``flow/ram_quadrants.py`` gives each lane's 47 blocks sites in its
-       own quadrant and prints the count of each against its capacity (50
-       of 54, 47 of 54, 47 of 50 and 47 of 50). The routed runs of the
-       min/max netlist use that file.
+     - ``flow/ram_quadrants.py`` prints each quadrant's count against its
+       capacity. With each lane's 47 in its own quadrant (50 of 54, 47 of
+       54, 47 of 50 and 47 of 50) router2 did not converge, since lanes 1
+       and 3 lost their result queues to the corners. The sites in use
+       keep the result queues near the gatherer and hold 53, 45, 50 and 43
+       (``runs/23-minmax-grade7.md``).
    * - M5
      - Host port bandwidth derives 89.1 MB/s from 4,096-record partitions,
        and Targets gives it as the host port at full rate. A smaller sparse

@@ -92,19 +92,25 @@ paths set the core clock (``runs/19-grade7-ram-sites.md``). A netlist whose
 block RAMs differ from the file's stops the placement, and the file must
 then be written again from a routed run of the new netlist.
 
-The min/max result added two result queue blocks a lane, eight in all,
-and the sites in use had no room for them near their lanes, since they put
-53 blocks in the upper left quadrant. ``flow/ram_quadrants.py`` takes the
-old file and the netlist's block RAMs, keeps every block that lies in its
-lane's quadrant, moves a memory with no block in its quadrant whole into
-the tightest run of free sites in one row of it, and puts every other
-moved or new block on the free site nearest its memory's other blocks. It
-moved 11 blocks (lane 1's and lane 3's result queues among them) and
-placed the 8 new ones, and the quadrants then hold 50 of 54 (upper left,
-with the host's three), 47 of 54, 47 of 50 and 47 of 50. Leaving the new
-blocks to the placer inside their lane regions
-(``FLOORPLAN_RAM_UNLISTED=region``) could not work, because the regions of
-lanes 0 and 2 had three free sites between them for four blocks.
+The min/max result added two result queue blocks a lane, eight in all.
+``flow/ram_quadrants.py`` writes the file for such a netlist: it keeps every
+listed block, moves the blocks named on its command line, and puts each new
+block on the free site nearest its memory's other blocks. The sites in use
+come from it with eleven names given. Lane 0's two new blocks take
+(51, 46) and (55, 46) beside its other three at x = 49 to 58, which lane 1's
+two run-buffer blocks give up by moving to (58, 70) and (64, 70) and one of
+lane 0's own by moving to (37, 46). Lane 1's new blocks go to (60, 70) and
+(62, 70) below its other three, lane 2's to (69, 46) and (100, 46), and lane
+3's to (69, 70) and (75, 70). Every result queue then stays within about 30
+columns of the device's middle, where the gatherer is placed. With the
+``--quadrants`` rule instead, which puts each lane's 47 blocks in its own
+quadrant, lanes 1 and 3 lost their result queues to the corners (x = 4 to
+13 on row 82 and x = 107 to 116 on row 70), 60 to 80 tiles from the
+gatherer, and router2 still had 1,690 to 3,138 overused wires after 453 to
+665 iterations (``runs/23-minmax-grade7.md``). Leaving the new blocks to
+the placer inside their lane regions (``FLOORPLAN_RAM_UNLISTED=region``)
+cannot work here, because the regions of lanes 0 and 2 had three free
+sites between them for four blocks.
 
 =============  =====================================================
 Setting        Block RAMs

@@ -978,11 +978,11 @@ frame FIFOs take 3 (runs/22-release-2.1.md counts 183 DP16KD on the card).
 
 Each block RAM row has 27 sites at x = 4 to 62 and 25 at x = 64 to 120,
 so the left floorplan quadrants (x 1 to 63) hold 54 EBR and the right ones
-50. With each lane's 47 in its own quadrant the upper left holds 50 of 54
-with the host's three, the lower left 47 of 54 and each right quadrant 47
-of 50. ``flow/ram_sites.csv`` is written again from a routed run of the
-min/max netlist, since the sites in use before it put 53 blocks in the
-upper left quadrant and 48 in the upper right. The
+50. Each lane's 47 would fit its own quadrant, with the upper left holding
+50 of 54 with the host's three. The sites in use keep every result queue
+near the device's middle instead, where the gatherer is placed, and hold
+53 of 54 (upper left), 45 of 54, 50 of 50 and 43 of 50
+(``doc/floorplan.rst``, Block RAM sites). The
 customer's estimate was about 44,800 LUTs and 150 EBR. The queue tree,
 the wider result queue and the block-committing record FIFO account for
 the difference, and the review table records why each was needed.
