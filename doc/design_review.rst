@@ -1492,7 +1492,7 @@ figures of the run named in each row.
        right quadrants keep 3 spare blocks, not 5.
      - ``flow/ram_quadrants.py`` prints each quadrant's count against its
        capacity. With each lane's 47 in its own quadrant (50 of 54, 47 of
-       54, 47 of 50 and 47 of 50) router2 did not converge, since lanes 1
+       54, 47 of 50 and 47 of 50) router2 had not converged when stopped after 75 minutes, since lanes 1
        and 3 lost their result queues to the corners. The sites in use
        keep the result queues near the gatherer and hold 53, 45, 50 and 43
        (``runs/23-minmax-grade7.md``).

@@ -7,7 +7,9 @@ group key, 32-bit signed value) over a source-synchronous LVDS link of eight
 pairs and a forwarded clock at 500 Mb/s. For every partition the card sorts
 the records into runs, merges the runs, drops duplicate (key, value) pairs
 and returns per group the key, the distinct count and the 64-bit distinct
-sum through one RGMII gigabit port, which also carries all control.
+sum, and since the min/max change also the group's smallest and largest
+distinct value, through one RGMII gigabit port, which also carries all
+control.
 
 The design is described in `doc/`:
 
@@ -85,6 +87,23 @@ Every unit of the main path is built at full size (four lanes,
 4,096-record partitions, 64-bit records, real pins, PLL and I/O cells) and
 runs end to end at the pins under the self-checking testbench.
 
+The min/max change (release 3.0 in progress) is built and tested but not
+released. Every result is now 22 bytes with the group's signed minimum and
+maximum (result format 2, `doc/spec.rst`), checked against the reference
+model at the RGMII pins in every top-level test and full-length run. The
+review of the change by case is in `doc/design_review.rst` (rows M1 to M5,
+all in the specification text). It packs to 67,827 LUT positions (81.1 %)
+and 191 of 208 block RAMs. On four seeds at grade 7 every seed meets the
+core clock (76.68 to 77.92 MHz), the receive clock and hold, but every seed
+misses tx_clk (107.41 to 124.12 MHz) on the host's transmit side, which the
+wider lane buses spread out (known issue 29), so it is not closed
+(`runs/23-minmax-grade7.md` and the table "Min/max change" below). Equal
+2,048-record partitions still do not run at full rate on main (known issue
+5): the inner queues primed ahead, which reach 100 % in the full-length
+runs, were built for review on the branch `priming-ahead` and reviewed
+(`doc/design_review.rst`, Inner queues primed ahead), and the review's
+faults keep them out of main.
+
 Release 2.1 is the image of c371509, seed 2, released from 13a421c, whose
 netlist is the same (MD5 f86f332a..., build ID 75727523). It reads the
 configuration flash a core clock after SCK rises, boots the production
@@ -129,6 +148,28 @@ Each figure names the run record in `runs/` that made it, and each record
 names its commit. A seed's result belongs to one netlist. The build-ID
 register holds a digest of the image's sources (`flow/build_id.sh`), so
 commits that differ only in documents give the same netlist.
+
+### Min/max change at 0cee6f3, speed grade 7 (not released)
+
+| Target (from `doc/spec.rst`) | Figure | Source | State |
+|---|---|---|---|
+| Every clock meets at grade 7 on the committed seed and one of three others | no seed meets every clock; every seed misses tx_clk | seeds of 0cee6f3's netlist, `runs/23-minmax-grade7.md` | missed (known issue 29) |
+| Core clock 75 MHz | 77.92 MHz on the committed seed 2; 77.29, 76.68 and 77.27 on seeds 1, 3 and 4 | `runs/23-minmax-grade7.md` | met on every seed |
+| Link clocks 125 MHz | 126.10 to 143.39 MHz on the committed seed; seed 1's lane 3 at 124.63 | `runs/23-minmax-grade7.md` | met on three seeds of four |
+| RGMII clocks 125 MHz | rx 147.51 to 159.87 MHz; tx 122.44 on the committed seed, 107.41 to 124.12 on the others | `runs/23-minmax-grade7.md` | rx met; tx missed (known issue 29) |
+| Hold | 0 violations on every seed | `runs/23-minmax-grade7.md` | met |
+| Router2 converges on every seed | 1,500 to 2,774 iterations, 51 to 99 minutes | `runs/23-minmax-grade7.md` | met |
+| Routed bounds of the crossings | Gray skew at most 0.99 ns on the committed seed | `make cdc-routed` | met |
+| External timing budgets, no negative margin | 13 margins, none negative on seeds 1 and 2 (flash read 9.89 ns setup on seed 2) | `make io-budget` | met |
+| Every result carries its group's minimum and maximum | checked against the reference model in every top-level test and full-length run | `make test-top`, `make fullrun` | met |
+| Full link rate, 61.07 M records/s a lane | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `make fullrun` at 3cdc643, `runs/fullrun.md` | met |
+| Latency of a sparse partition, 200 us (derived 133.6 us) | worst 128.1 us (with counter polling), 105.9 us in f_rate | `make fullrun` | met |
+| Host port at full rate (derived 89.1 MB/s at 4,096 records, 92.6 MB/s at 2,433) | 92.59 MB/s at 2,433 records (f_port_load), 68.51 MB/s in f_rate (about 48 groups a partition) | `make fullrun` | as derived |
+| Merge of a full partition, 4,300 clocks; flush, 150 | 4,298; 147 (148 in f_latency) | `make fullrun` | met |
+| Smallest full-rate equal partition, at most 2,048 records | 96.73 to 96.75 % on main; 100.00 % on the branch `priming-ahead` | `make fullrun` | missed on main (known issue 5) |
+| Line coverage 90 % | 95.4 % (2,903 of 3,044 lines) | `make coverage` before 3cdc643 | met |
+| CI | `.ci/run` on a clean clone of 0cee6f3 with an empty HOME passes in 1,166 s | `.ci/run` | met |
+| Fit | 67,827 of 83,640 LUT positions (81.1 %), 37,720 FF, 191 of 208 EBR | `runs/23-minmax-grade7.md` | met |
 
 ### Release 2.1, speed grade 7
 
@@ -244,7 +285,8 @@ its reason.
    top edge between the RGMII receive and transmit cells (x 48 to 92).
    Taking the host interface's own reset out of those enables was tried
    and dropped, because synthesis had already removed it there.
-3. Area. The card packs to 66,667 LUT positions at c371509 (69,102 at
+3. Area. The card packs to 67,827 LUT positions with min/max at 0cee6f3
+   and 66,667 at c371509 (69,102 at
    release 2.0, 70,722 at release 1.0) against the specification's estimate
    of about 54,000 and the customer's 44,800. The study at 6c8dbc3
    (`runs/17-area-study.md`) placed every position and derived eleven
@@ -268,12 +310,27 @@ its reason.
    minutes). At 79.7 % (c371509) every seed converged
    in 874 to 1,069 iterations (38 to 45 minutes), where at 82.6 % five of
    six seeds of 8849586 had not converged after about 2.5 hours.
-5. Equal partitions of 2,048 records do not run at full rate (59.08 M
-   records/s, 96.7 %). The specification derives 2,689 records as the
-   smallest equal full-rate size and replaces the single minimum with a
-   condition on successive sizes; the 2,048 figure stays listed as missed.
-   A credit granted from the merge's remaining count, or credits per part of
-   a bank, would be the next step.
+5. Equal partitions of 2,048 records do not run at full rate on main
+   (59.08 M records/s, 96.73 to 96.75 % at 3cdc643, `runs/fullrun.md`).
+   The specification derives 2,689 records as the smallest equal
+   full-rate size with the present overheads. The inner queues primed
+   ahead (P9 without level 5 in block RAM) cut a primed merge to n + 30
+   clocks and the fixed overhead from 542 to 367.5 clocks. They are built
+   on the branch `priming-ahead` (232e19f), where `f_minimum_2048` and
+   `f_rate` pass at 100.00 % on all four lanes (merge 2,078 and 4,126
+   clocks) and the new model `formal/merge_priming.m` passes (1,089,332
+   states). They are not merged, because the review by case found a drop
+   during the former's flush that corrupts the next merge (Q1), RTL that
+   Icarus cannot elaborate (Q2), merges of up to n + 87 for short final
+   runs (Q3) and 1,325 LUT positions a lane more with a LUT level added to
+   the leaf engine's loop (Q8); the merge tree alone met 100 MHz at grade 7
+   on two seeds of five (103.68 and 109.65 MHz), the others not placing;
+   and `t_resets` fails there, since a results frame is then on the wire
+   when the test resets the transmit side. A credit from the merge's
+   remaining count was weighed and not chosen: to save the 154 clocks it
+   must be granted about 100 records before the merge ends, and a dense
+   partition's last 100 records can make two more datagrams, which breaks
+   the one-earlier-datagram rule that the latency budget rests on.
 6. Hold is checked by nextpnr after routing within each clock, with the
    global clock networks taken as ideal (`runs/06-hold.md`). `flow/report.py`
    fails a run on any hold violation and on any clock made in logic, which
@@ -370,8 +427,12 @@ its reason.
     converged placement (`flow/ram_sites.csv`, the default since f8c55c6)
     every seed reaches the legaliser in about 595 steps
     (`runs/19-grade7-ram-sites.md`). How the solver holds them was not
-    found. The sites must be written again (`flow/ram_sites.py`) when the
-    block RAMs of the netlist change, or the placement stops.
+    found. The sites must be written again (`flow/ram_sites.py` from a
+    routed placement, or `flow/ram_quadrants.py` for new blocks) when the
+    block RAMs of the netlist change, or the placement stops. The min/max
+    change's eight new blocks were given sites by `flow/ram_quadrants.py`
+    with eleven blocks named by hand, after the rule of one quadrant a
+    lane left router2 unconverged (`runs/23-minmax-grade7.md`).
     `flow/unit_tables.py` still places the whole lane and the run buffer
     alone with the analytic placer.
 22. Speed grade 7 is met on three seeds of four at c371509. The meeting
@@ -389,7 +450,9 @@ its reason.
     not built. Lane control's enable was not changed. Any netlist change
     gives a new placement, so a later change must be placed and routed on
     four seeds again. The whole lane alone misses 100 MHz out of context
-    (89.29 to 100.33 MHz at c371509, 91.70 to 98.37 at release 2.0).
+    (82.05 to 96.17 MHz on six seeds at 3cdc643 with min/max, 89.21 to
+    100.33 at c371509, 91.70 to 98.37 at release 2.0), and with min/max
+    every worst path ends at the fold's group-register load enable.
 23. The ECC counters' rule that a corrupted word is counted once rests on
     the former writing every partition upwards from word 0, since the run
     buffer clears the flags of a read above a bank's last write. The rule
@@ -438,3 +501,14 @@ its reason.
     keeps 10.91 ns of setup and 22.35 ns of hold on its committed seed. The
     USRMCLK delay and the flash's figures are assumed, since the database
     does not give the first and the flash part is not named.
+29. The min/max netlist (0cee6f3) misses tx_clk on every seed at grade 7
+    (107.41 to 124.12 MHz, `runs/23-minmax-grade7.md`), although no
+    transmit-side RTL changed. The worst paths are the transmit FIFO's start
+    decision (compare, increment and select into its read frame count) and
+    the transmit MAC's CRC, all routing, with the host's transmit logic
+    spread up to 36 rows from its pins; the host has no region in the loose
+    floorplan, and the 176-bit lane buses to the gatherer pull it towards
+    the lanes. Not yet built: a region for the host's transmit side beside
+    the RGMII transmit pins, and the FIFO's increment taken out of its start
+    decision. The release of the min/max change waits for that and for item
+    5.

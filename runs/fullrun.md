@@ -303,3 +303,36 @@ rule, `JOBS=3 tb/full/run.sh` on a clean clone (282 s wall) passes 8 of 9 runs w
 flush 147 at most (148 in f_latency), worst sparse latency 109.4 us, first good result 193.8 to
 210.1 us after a link failure (206.4 us at the pins), and f_minimum_2048 fails as listed (96.73 to
 96.75 %).
+
+## Figures at 3cdc643 (min/max result)
+
+3cdc643 sends 22-byte results with each group's minimum and maximum, 64 a datagram, and the
+scoreboard checks both against the reference model on every result. It adds `f_port_load` (four
+lanes of equal 2,433-record partitions of 38 groups, the most loaded size that runs at full rate
+today) and prints the host port's rate and the worst sparse latency beside their derived figures.
+`JOBS=4 make fullrun` on a clean clone took 5.7 minutes and passes 9 of 10 runs; f_minimum_2048
+fails as listed.
+
+| Run | Result | M records/s a lane | Merge max | Flush max | Host port with gap (MB/s) | Worst sparse latency |
+|---|---|---|---|---|---|---|
+| f_rate | pass | 61.06 to 61.08, no credit wait | 4,298 | 147 | 68.51 | 105.9 us |
+| f_unequal | pass | 47.50 | 4,298 | 147 | 70.81 | 117.0 us |
+| f_latency | pass | dense lanes only | | 148 | 125.00 | 98.8 us behind a dense partition |
+| f_minimum | pass | 61.03 to 61.05 (99.95 %), no credit wait | 2,892 | 146 | 71.31 | 72.3 us |
+| f_minimum_2048 | fail, listed | 59.08 (96.73 to 96.75 %), 337.6 to 340.2 us of credit wait | 2,250 | 147 | 71.55 | 57.1 us |
+| f_port_load | pass | 61.03 to 61.04 (99.94 %), no credit wait | 2,636 | 146 | 92.59 | 72.7 us |
+| f_clock_stop | pass | other lanes 100 % | | | 67.05 | 117.3 us |
+| f_sender_reboot | pass | other lanes 100 % | | | 72.60 | 128.1 us |
+| f_crc_burst | pass | other lanes 100 % | | | 73.00 | 123.7 us |
+| f_clock_stop_pins | pass | | | | | |
+
+The port load of f_port_load, 92.59 MB/s with the inter-frame gap, matches the specification's
+bound of 92.6 MB/s for that size (Host port bandwidth). f_rate's partitions average about 48 groups,
+so it loads the port with 68.5 MB/s against the 89.1 MB/s derived for 64 groups a partition. The
+latencies grew by 11.8 us (f_rate) to 21.3 us (f_sender_reboot) against 2539cdf, since every
+results datagram is up to 30 % longer on the wire; the worst, 128.1 us in a link-failure run
+that polls the counters, is within the derived 133.6 us and the 200 us bound. f_latency has no
+register answers, and its 98.8 us compares with the 107.8 us derived without them. The first good
+result after a link failure comes 195.1 to 215.8 us after the event (212.0 us at the pins), against
+193.8 to 210.1 us before, for the same reason. A full merge still takes 4,298 clocks, so the fold
+and framer added no clock to the merge.
