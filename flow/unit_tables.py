@@ -51,12 +51,12 @@ def card_units():
         Unit("merge_tree", "Merge tree", "merge_tree", {"clk": CORE}, budget=(3000, 1), spec_ebr=8),
         Unit("fold", "Fold", "fold", {"clk": CORE}, budget=(900, 1)),
         Unit("lane_ctrl", "Lane control", "lane_ctrl", {"clk": CORE}),
-        Unit("result_framer", "Result framer", "result_framer", {"clk": CORE}, spec_ebr=4),
+        Unit("result_framer", "Result framer", "result_framer", {"clk": CORE}, spec_ebr=5),
         Unit("status_tx", "Status word", "status_tx", {"clk": CORE}),
         # The static placer's solve leaves some block RAMs of the lane and of
         # the run buffer overlapping on some seeds and never ends, so those
         # two are placed with the analytic placer.
-        Unit("lane", "Whole lane", "lane", {"clk": CORE}, budget=(8400, 35), spec_ebr=44,
+        Unit("lane", "Whole lane", "lane", {"clk": CORE}, budget=(8400, 35), spec_ebr=45,
              placer="heap"),
         Unit("gatherer", "Gatherer", "gatherer", {"clk": CORE}),
         Unit("host", "MAC, UDP and register bus (host_top less gatherer and flash)", "host_top",
@@ -67,7 +67,7 @@ def card_units():
              dict([("core_clk", CORE), ("rx_clk", LINK), ("tx_clk", LINK)]
                   + [("lane_sclk[%d]" % lane, LINK) for lane in range(4)]),
              whole_card=True),
-        Unit("card_top", "card_top", "card_top", {}, budget=(44800, 150), spec_ebr=190,
+        Unit("card_top", "card_top", "card_top", {}, budget=(44800, 150), spec_ebr=191,
              lpf="constr/card.lpf", whole_card=True),
     ]
 
