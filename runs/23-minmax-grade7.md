@@ -146,6 +146,11 @@ and amber, the host in purple, block RAMs as squares).
   gatherer and register bank were each caught.
 - `make fullrun` on a clean clone of 3cdc643: 9 of 10 runs pass, f_minimum_2048 fails as listed
   (`runs/fullrun.md`).
+- `make test-top` on a clean clone of c8ba63f was still running when this record was written: its
+  first 27 entries passed and none failed (the models, the eight loopback checks, `t_smoke` under
+  both simulators, `t_merge_cases`, `t_r9`, `t_dense` with its 64 datagrams of 64, `t_groups_r7`,
+  the three min/max tests, `t_crc_errors`, `t_short_first_block`, `t_missed_sync`, `t_link_loss`,
+  `t_sender_restart`, `t_resets` and `t_registers`); the rest have no result here.
 - `flow/ram_quadrants.py` stops on a listed block that the netlist lacks and on a quadrant with no
   free site (both tried on made-up inputs).
 
