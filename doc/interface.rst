@@ -448,12 +448,15 @@ of 4,096 bytes that holds at most 15 frames, and a frame that finds it
 full is dropped whole. The following are dropped without an answer:
 
 - frames with a bad FCS, and frames shorter or longer than the above,
+- frames during which RX_ER is asserted,
 - frames for another MAC or IPv4 address,
 - IPv4 packets with a bad header checksum, fragments, and headers whose
   length (IHL) is not 5,
 - UDP packets to any port but 55808,
 - register requests whose magic is wrong, whose operation count N is 0 or
   above 64, or whose UDP length is below 16 + 8N bytes.
+
+The preamble length and the inter-frame gap are not checked.
 
 A request whose frame ends before its last operation, although its UDP
 length covers them all, is still answered. The operations that did not
@@ -520,7 +523,7 @@ Address         Register              Bits     Access  Reset         Effect
 0x0042          FLASH_STATUS          0        RO      0             busy
 0x0042          FLASH_STATUS          1        RO      0             error
 0x0042          FLASH_STATUS          2        RO      0             page buffer stale, program refused
-0x0043          FLASH_LEN             8:0      RW      0             bytes to read or program, 1 to 256
+0x0043          FLASH_LEN             31:0     RW      0             bytes to read or program, 1 to 256
 0x0044          RELOAD                31:0     WO                    0x52454C44 drives PROGRAMN low
                                                                      7,500 core clocks (100 us) later
                                                                      and holds it low
@@ -578,8 +581,9 @@ RC means read, and cleared by a write of any value. A read at 0x08 to
 0x12 never clears a counter. RR is the same counter 0x20 higher, read and
 restarted in one access: the answer holds every increment up to the read,
 and the counter goes on from the increments that the answer does not hold,
-so reading a counter this way at any rate loses no count. A clear by a
-write loses the increments since the last read.
+so reading a counter this way at any rate loses no count. A write to an RR
+address has no effect and returns status 0. A clear by a write loses the
+increments since the last read.
 
 STATUS and LANE_STATUS have no reset value of their own because they show
 live state. A bank shows full (2) from the end of its partition
@@ -593,18 +597,22 @@ has the same effect for one training.
 
 Flash commands (FLASH_CMD bits 7:0):
 
-====  =========================================================
-Code  Operation
-====  =========================================================
-1     read FLASH_LEN bytes at FLASH_ADDR into the page buffer
-2     program the page buffer at FLASH_ADDR
-3     erase the 64 KB sector at FLASH_ADDR
-4     read the flash status register into FLASH_DATA[0]
-====  =========================================================
+====  ============================================================  =============
+Code  Operation                                                     SPI commands
+====  ============================================================  =============
+1     read FLASH_LEN bytes at FLASH_ADDR into the page buffer       03h
+2     program the page buffer at FLASH_ADDR                         06h, 02h, 05h
+3     erase the 64 KB sector at FLASH_ADDR                          06h, D8h, 05h
+4     read the flash status register into byte 0 of the page        05h
+      buffer (FLASH_DATA[0] bits 31:24), the other bytes unchanged
+====  ============================================================  =============
 
-Program and erase issue the write enable first and poll the flash busy
-bit. Writes to FLASH_CMD, FLASH_ADDR, FLASH_LEN and FLASH_DATA while busy
-are ignored and set the error bit. The production image lies below
+The SPI opcodes are 03h read, 02h page program, D8h sector erase, 05h read
+status and 06h write enable, sent in mode 0 with a three-byte address.
+Program and erase issue the write enable first and poll the flash busy bit
+with read status. A code other than 1 to 4 is refused with the error bit,
+and nothing reaches the flash. Writes to FLASH_CMD, FLASH_ADDR, FLASH_LEN
+and FLASH_DATA while busy are ignored and set the error bit. The production image lies below
 0x200000, and the host erases and programs it there. Those 2 MB hold a
 compressed LFE5U-85F bitstream (1,801,178 bytes for release 1.0;
 uncompressed it is 2,361,191 bytes and does not fit). The golden image
@@ -615,7 +623,8 @@ the jump page of ``doc/flash_image.rst``. A RELOAD loads the image at
 address 0, as a power-up does, and the golden image when that one fails to
 load. The error bit
 stays set until the next command that is accepted. Read and program are
-refused with the error bit unless FLASH_LEN is 1 to 256.
+refused with the error bit unless FLASH_LEN is 1 to 256, judged on all 32
+bits (0x204 is refused).
 
 Counters
 --------
@@ -632,7 +641,9 @@ DROPS               partition numbers reported dropped, so a range of five
                     adds five and a final fragment with a nonzero status adds
                     one
 CRC_ERRORS          CRC-bad blocks (event 1)
-FRAMING_LOSSES      losses of framing (event 2)
+FRAMING_LOSSES      losses of framing (event 2), each counted once, because
+                    after the first illegal word the framer hunts for the
+                    next sync word
 TRAININGS           completed trainings (event 3), one for each epoch
 ECC_CORRECTED       run-buffer reads with a corrected error, words at or
                     below the bank's last write only
@@ -825,9 +836,10 @@ Resets
 ===========================================  =================================================
 Case                                         Outcome
 ===========================================  =================================================
-Core reset while a lane's datagram is on     The frame ends within a few bytes with a transmit
-the wire                                     error (TX_CTL) and a bad FCS, and frames waiting
-                                             in the transmit FIFO are discarded. Nothing leaves
+Core reset while a lane's datagram is on     The transmit reset that comes with every core
+the wire                                     reset cuts the frame short (the host sees a bad
+                                             FCS), and frames waiting in the transmit FIFO
+                                             are discarded. Nothing leaves
                                              the card and no request is answered while the
                                              core is in reset, and requests that arrive then
                                              are dropped. Afterwards RESULT_ENABLE is 0, so no

@@ -128,7 +128,9 @@ allows is 125 MHz x 128 / 131 / 2 = 61.07 M records/s, and a full
 partition of 4,096 records takes at least 64 x 131 / 125 MHz = 67.07 us.
 
 Between blocks, only idle and sync words are legal once the first block of
-a link session has been seen. Any other word there is a loss of framing.
+a link session has been seen. Any other word there is a loss of framing. A
+sync word always starts a block, so a sync word that no block follows ends
+as a CRC-bad block.
 
 Hello block
 ~~~~~~~~~~~
@@ -233,7 +235,9 @@ The core watches every forwarded clock through a divided copy with an
 edge every 16 ns. The clock counts as lost after 9 core clocks (120 ns)
 without an edge, and the core then holds that link domain in reset. It
 counts as present again after a run of 16 edges, each within that time,
-which takes about 0.3 us.
+which takes about 0.3 us. A stop that leaves the divided copy an edge
+within the 120 ns (any stop shorter than about 100 ns) is no loss. The
+words that it spoils show as a CRC error or lost framing.
 
 The lane acts on every fall of clock presence, also when the clock comes
 back quickly or falls again soon after it returned. Each fall counts once
@@ -275,12 +279,15 @@ Credits and epochs
 
 An epoch starts each time the card completes training on a link. At its
 start the card drops any partition that was filling, frees its bank and
-sets the credit count to the number of free banks (one or two). Partitions
-of an epoch are numbered k = 0, 1, 2 and so on in the order that the sender
-starts them. The sender may send the first block of partition k once the
-count is at least k + 1 and its final block once the count is at least
-k + 2. The card increments the count when a bank has been merged and freed
-and the lane has at most one result datagram queued and not yet sent.
+sets the credit count to the number of free banks (one or two). A
+partition's index k is its sequence number less the number in the epoch's
+hello, so k runs 0, 1, 2 and so on while the sender skips no number. The
+sender may send the first block of partition k once the count is at least
+k + 1 and its final block once the count is at least k + 2. A sender that
+skips a number sends at least two blocks in its next partition, because the
+card returns the skipped number's credit only when it sees that partition's
+first header. The card increments the count when a bank has been merged and
+freed and the lane has at most one result datagram queued and not yet sent.
 
 A first block that arrives with a count below k + 1, or a final block that
 arrives with a count below k + 2, is a protocol error: the card drops the
@@ -414,12 +421,17 @@ never becomes a silent gap. A rebooted node is caught the same way, because
 it starts by sending the training pattern, and its hello then carries the
 restart bit.
 
-Two more cases are handled as follows. A CRC-good first block while
-another partition is in progress means that the earlier partition lost its
-last block. The earlier one, unless already dropped, is dropped with
-reason 2, and the new one starts. A CRC-good block that is not a first
-block, with no partition in progress and not belonging to the partition
-just dropped, is discarded and the lane requests training.
+Two more cases are handled as follows. A CRC-good first block while another
+partition is in progress means that the earlier partition lost its last
+block, which only a sender fault does without any event. The earlier one,
+unless already dropped, is dropped with reason 2, and the new one starts.
+Its credit is checked against the count as it stands before that drop, so a
+first block sent on the lost partition's credit is a protocol error (reason
+6). A one-block partition sent after such a loss waits for good, since its
+final block needs the lost partition's credit, which the card returns only
+when that first header drops the lost partition. A CRC-good block that is
+not a first block, with no partition in progress and not belonging to the
+partition just dropped, is discarded and the lane requests training.
 
 Force training, clearing enable in LANE_CONTROL and an event 3 that the
 lane did not ask for drop a partition that is filling with reason 4. A
@@ -455,6 +467,8 @@ Bytes   Field
 A results datagram carries at most 64 results, each of 22 bytes, right
 after the header. Its fragments are numbered from zero, and the last is
 flagged and carries the totals and status, even when it holds no results.
+When the status is not 0, total records still counts every record of the
+partition and total results counts the results already sent.
 The totals are zero in every other fragment. A fragment that holds 64
 results is closed by the partition's next result, which starts the next
 fragment, or by the end of the partition, which makes it the final
@@ -526,7 +540,8 @@ without fragmentation and without UDP checksums (sent as zero, ignored on
 receive). Result datagrams leave from UDP port 55809 (``16'hDA01``) to the
 destination address, MAC and port set in the registers. Register requests
 arrive on UDP port 55808 (``16'hDA00``) and each is answered by one
-datagram to its source address and port, in the order received.
+datagram from UDP port 55808 to its source address and port, in the order
+received.
 
 Register request and response payload, big-endian:
 
@@ -581,10 +596,11 @@ core           Every lane starts afresh. Partitions that were filling or
                Registers and counters take their reset values, so
                RESULT_ENABLE is 0 and the destination is cleared. The
                status outputs are held low. Afterwards each lane requests
-               training with an epoch one above the last one it used (the
-               epoch counters are set only at configuration), sends one
-               lane-restarted record, and takes its first hello's number
-               as the expected number. Datagram numbers restart from 0.
+               training while its status word shows the last epoch that
+               it used, and starts its next epoch one above it (the epoch
+               counters are set only at configuration). It sends one
+               lane-restarted record and takes its first hello's number as
+               the expected number. Datagram numbers restart from 0.
 link *l*       Alignment is lost and the record FIFO is emptied, including
                a block not yet committed. A partition filling from that
                link is dropped, with reason 5 when the clock was lost and
@@ -632,11 +648,13 @@ Case                        Behaviour
                             when that header is read, its bank is freed, and
                             its remaining blocks are discarded.
 Back-to-back tiny           Each final block needs the previous merge done,
-partitions                  so a lane completes one partition of 0 or 1
-                            records every 7.3 us and one of 64 records every
-                            9.1 us (about 7 M records/s). Their final
-                            fragments are 86 to 108 bytes on the wire, about
-                            59 MB/s for four lanes, within the port.
+partitions                  so a lane completes at least one partition of 0
+                            or 1 records every 7.3 us and at least one of 64
+                            records every 9.1 us (at least 7 M records/s).
+                            Their final fragments are 86 to 108 bytes on the
+                            wire, about 59 MB/s for four lanes at those
+                            bounds. Faster lanes are held to the port's pace
+                            by the credit rule on unsent datagrams.
 Dense partition             4,096 results leave in 64 datagrams of 64, the
 (one result per record)     last of them the final fragment. The merge
                             stalls on the result queue and runs at the pace
@@ -818,6 +836,23 @@ Total, at most                                    2.5 us
 The total is 187.5 clocks. With a count change right at a word boundary it
 is 1.83 us.
 
+Clock tolerance
+~~~~~~~~~~~~~~~
+
+The margins are derived for ref_clk, every forwarded clock and RXC each
+within +/-100 ppm of nominal, as for Ethernet. A sender's record rate
+scales with its own forwarded clock, so the format's 61.07 M records/s
+becomes 61.08 M records/s for a sender 100 ppm fast, and the host port's
+load follows the senders. Every figure in core clocks, and the port's byte
+time, scales with ref_clk instead. The tightest case is a fast sender
+against a slow reference, 200 ppm apart. Its fill of a full partition is
+then one core clock shorter (4,952 x 200 ppm), which leaves 313 clocks
+spare and moves the smallest full-rate sizes by at most one record. The
+record FIFO still drains faster than it fills (74.99 against 62.51 M
+entries/s), and the port carries at most 94.2 MB/s of 124.99 MB/s. The
+host's frame FIFOs pass only whole frames, so their depths do not depend
+on the tolerance.
+
 Full-rate condition
 -------------------
 
@@ -951,6 +986,8 @@ Latency of a sparse partition          at most 200 us, derived 133.6 us
 Host port at full rate                 derived 89.1 MB/s of 125 MB/s at
                                        4,096 records, at most 94.2 MB/s
 Link alignment                         at most 100 us
+Clock tolerance                        ref_clk, forwarded clocks and RXC
+                                       each within +/-100 ppm
 Line coverage of the RTL               at least 90 % from the top-level
                                        testbench
 LUTs                                   about 54,000 of 83,640 (65 %)
