@@ -139,7 +139,7 @@ test-top:
 	tb/top/run.sh $(BUILD)/top
 
 # short top-level tests for CI: Verilator on a subset, Icarus on the smoke test
-TOP_CI_TESTS ?= t_smoke t_registers t_r9 t_crc_errors t_resets t_counter_restart t_flash_cut t_ecc_inject t_ecc_short_runs t_minmax_extremes t_fragment_boundary
+TOP_CI_TESTS ?= t_smoke t_registers t_r9 t_crc_errors t_resets t_counter_restart t_flash_cut t_ecc_inject t_ecc_short_runs t_minmax_extremes t_fragment_boundary t_rxc_stop_reset t_lost_last_block
 test-top-ci:
 	SIM=verilator tb/top/run.sh $(BUILD)/top-ci $(TOP_CI_TESTS)
 	SIM=icarus ICARUS_TESTS=t_smoke tb/top/run.sh $(BUILD)/top-ci-icarus t_smoke

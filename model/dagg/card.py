@@ -178,17 +178,22 @@ class LaneModel:
                    for i in range(0, len(words), 2)]
 
         if header["first"]:
+            # The credit that the earlier partition's drop releases comes a
+            # clock after this header at the earliest, so the check takes
+            # the count from before the drop.
+            credits = self.credits
             if self.partition is not None:
                 self._drop_in_progress(REASON_INDEX_GAP)
             self.absorbing = None
             if self.expected is not None and _ahead(seq, self.expected):
                 self._report("drop", first=self.expected, last=(seq - 1) & 0xFFFF, reason=REASON_NO_HEADER)
             self.expected = (seq + 1) & 0xFFFF
-            if not link.credit_at_least(self.credits, self.started + 1):
+            if not link.credit_at_least(credits, self.started + 1):
                 self._report("drop", first=seq, last=seq, reason=REASON_NO_CREDIT)
                 self._request_training()
                 return
             self.banks[self.banks.index("free")] = "filling"
+            self.started += 1
             self.partition = {"seq": seq, "next_index": 0, "records": []}
 
         if self.absorbing is not None:
@@ -210,11 +215,10 @@ class LaneModel:
             self._drop_in_progress(REASON_OVERSIZE, header["last"])
             return
         if header["last"]:
-            if not link.credit_at_least(self.credits, self.started + 2):
+            if not link.credit_at_least(self.credits, self.started + 1):
                 self._drop_in_progress(REASON_NO_CREDIT)
                 self._request_training()
                 return
-            self.started += 1
             bank = self.banks.index("filling")
             self.banks[bank] = "full"
             self.merge_queue.append((bank, part))

@@ -154,11 +154,14 @@ OP_CLOCK = 3
 OP_HOLD = 4
 OP_RESTART = 5
 OP_PARTITION = 6
+OP_LOST = 7
+OP_EARLY = 8
 
 BLOCK_FIRST = 1
 BLOCK_LAST = 2
 
-FAULT_KINDS = ("crc", "header", "sync", "framing", "clock", "gap", "restart", "short")
+FAULT_KINDS = ("crc", "header", "sync", "framing", "clock", "gap", "restart", "short", "lost", "early",
+               "wait")
 
 # Idle words ahead of a block 0 that loses its clock (2 us at 8 ns a word).
 CLOCK_STOP_LEAD_WORDS = 250
@@ -170,7 +173,7 @@ def fault_forces_training(fault):
     kind, block = fault[0], fault[1]
     if kind in ("crc", "header"):
         return block == 0
-    return kind in ("sync", "framing", "clock")
+    return kind in ("sync", "framing", "clock", "early")
 
 
 def partition_entries(partition, settle_words=2000):
@@ -187,6 +190,9 @@ def partition_entries(partition, settle_words=2000):
     restart_before = [f for f in by_block.get(-1, []) if f[0] == "restart"]
     if restart_before:
         entries.append((OP_RESTART, seq, None))
+    for fault in by_block.get(-1, []):
+        if fault[0] == "wait":
+            entries.append((OP_HOLD, fault[2], None))
     entries.append((OP_PARTITION, seq, None))
 
     for index, words in enumerate(blocks):
@@ -222,6 +228,19 @@ def partition_entries(partition, settle_words=2000):
             hold = hold or (kind != "framing" and fault_forces_training(fault))
         if any(f[0] == "gap" for f in here):
             continue
+
+        # The blocks from a lost one on never leave, yet the sender has
+        # started the partition and counts it, so the next one is k + 1.
+        lost = [f for f in here if f[0] == "lost"]
+        if lost:
+            if index == 0:
+                raise ValueError(f"lost fault {lost[0]!r} needs a block after the first")
+            entries.append((OP_LOST, 0, None))
+            if len(lost[0]) > 2 and lost[0][2]:
+                entries.append((OP_HOLD, lost[0][2], None))
+            return entries
+        if any(f[0] == "early" for f in here):
+            entries.append((OP_EARLY, 0, None))
 
         if split:
             # The stop must fall before the CRC word, so that no word of the
@@ -294,7 +313,10 @@ class Sender:
         self.idle_left = 0
         self.word_time = 0
 
+        self.early = False
         self.sent_partitions = []
+        self.lost_partitions = []
+        self.uncredited = 0
         self.abandoned = []
         self.hellos = []
 
@@ -454,10 +476,13 @@ class Sender:
                 if self.idle_left:
                     self.idle_left -= 1
                     return IDLE
-                if arg & BLOCK_FIRST and not credit_at_least(self.credits, self.started + 1):
+                first_short = arg & BLOCK_FIRST and not credit_at_least(self.credits, self.started + 1)
+                last_short = arg & BLOCK_LAST and not credit_at_least(self.credits, self.started + 2)
+                if (first_short or last_short) and not self.early:
                     return IDLE
-                if arg & BLOCK_LAST and not credit_at_least(self.credits, self.started + 2):
-                    return IDLE
+                if first_short or last_short:
+                    self.uncredited += 1
+                self.early = False
                 self.entries.popleft()
                 if arg & BLOCK_FIRST:
                     self.in_partition = True
@@ -479,6 +504,14 @@ class Sender:
             if op == OP_HOLD:
                 self.hold = arg - 1
                 return IDLE
+            if op == OP_LOST:
+                self.lost_partitions.append(self.current_seq)
+                self.started += 1
+                self.in_partition = False
+                continue
+            if op == OP_EARLY:
+                self.early = True
+                continue
             if op == OP_RESTART:
                 self._reboot(arg)
                 word = TRAINING[self.phase]

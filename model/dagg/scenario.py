@@ -7,7 +7,7 @@ import sys
 
 from . import link
 from .datagram import (REASON_CLOCK, REASON_CRC, REASON_FRAMING, REASON_INDEX_GAP,
-                       REASON_NO_HEADER, REASON_OVERSIZE, STATUS_GOOD,
+                       REASON_NO_CREDIT, REASON_NO_HEADER, REASON_OVERSIZE, STATUS_GOOD,
                        TYPE_DROP, TYPE_LANE_RESTARTED, TYPE_RESULTS, TYPE_SENDER_RESTART,
                        drop_datagram, fragments, lane_restarted_datagram, restart_datagram,
                        results_datagrams)
@@ -25,6 +25,11 @@ CLOCK_STOP_WORDS = 1000
 # Long enough for the clock monitor to declare the clock lost (120 ns), short
 # enough that the testbench can add a second stop right behind it.
 SHORT_CLOCK_STOP_WORDS = 40
+
+# 20 us between a partition that lost its final block and the next one, and
+# 200 us before the sparse lane of latency_registers starts
+LOST_HOLD_WORDS = 2500
+LATENCY_START_WORDS = 25000
 
 
 # record kinds
@@ -213,7 +218,7 @@ KINDS = {
     "minmax_single": kind_minmax_single,
     "port_load": kind_port_load,
 }
-for _groups in (63, 64, 65, 127, 128, 129):
+for _groups in (60, 63, 64, 65, 127, 128, 129):
     KINDS[f"groups_{_groups}"] = _kind_groups(_groups)
 
 
@@ -262,7 +267,8 @@ class Scenario:
         "crc_errors": 12, "short_first": 10, "missed_sync": 10, "link_loss": 8, "sender_restart": 8,
         "oversize": 4, "faults": 24, "rate": 8, "unequal": 8, "latency": 8, "minimum": 8,
         "reboot_active": 6, "double_clock": 8, "force_training": 6,
-        "minmax_extremes": 6, "minmax_single": 8, "fragment_boundary": 6,
+        "minmax_extremes": 6, "minmax_single": 8, "fragment_boundary": 6, "lost_last": 5,
+        "latency_registers": 40,
     }
 
     def __init__(self, name, seed=1, lanes=4, partitions=None, size=None, first_seq=None):
@@ -480,6 +486,33 @@ def _plan_latency(scenario, lane, rng):
             for i in range(scenario.count)]
 
 
+def _plan_latency_registers(scenario, lane, rng):
+    # Lane 0 starts its sparse partitions 200 us after its hello, once the
+    # dense lanes have datagrams queued, and one dense partition a lane lasts
+    # about 4.3 ms on the port, longer than 50 sparse partitions take.
+    if lane:
+        dense = max(1, -(-scenario.count // 50))
+        return [("dense", FULL, ()) for _ in range(dense)]
+    plan = [("groups_60", FULL, ()) for _ in range(scenario.count)]
+    if plan:
+        plan[0] = ("groups_60", FULL, (("wait", -1, LATENCY_START_WORDS),))
+    return plan
+
+
+def _plan_lost_last(scenario, lane, rng):
+    # Even lanes lose the final block of their second partition and start the
+    # third 20 us later at its own credit. Odd lanes lose it while a full
+    # partition still merges, and send the next first block a credit early.
+    # The plans are fixed, whatever the partition count.
+    if lane % 2 == 0:
+        plan = [("random", 60, ()), ("random", 192, (("lost", 2, LOST_HOLD_WORDS),)),
+                ("random", 100, ()), ("random", 30, ())]
+    else:
+        plan = [("random", FULL, ()), ("random", 192, (("lost", 2),)),
+                ("random", 100, (("early", 0),)), ("random", 30, ()), ("random", 100, ())]
+    return plan
+
+
 def _plan_reboot_active(scenario, lane, rng):
     # Even lanes reboot right after their first hello, before any partition.
     plan = [("random", _sized(scenario, rng.randint(100, 400)), ()) for _ in range(scenario.count)]
@@ -527,6 +560,8 @@ SCENARIOS = {
     "rate": _plan_rate,
     "unequal": _plan_unequal,
     "latency": _plan_latency,
+    "latency_registers": _plan_latency_registers,
+    "lost_last": _plan_lost_last,
     "minimum": _plan_minimum,
     "short": _plan_short,
     "reboot_active": _plan_reboot_active,
@@ -559,8 +594,10 @@ def partition_outcome(partition):
         if kind == "gap":
             # a vanished first block leaves the next block with no partition in progress
             return REASON_NO_HEADER if block == 0 else REASON_INDEX_GAP
-        if kind == "short":
+        if kind in ("short", "lost"):
             return REASON_INDEX_GAP
+        if kind == "early":
+            return REASON_NO_CREDIT
         if kind == "restart" and 0 <= block < blocks - 1:
             return REASON_FRAMING
     if len_records(partition) > MAX_RECORDS:
@@ -693,6 +730,8 @@ def _stream_lines(entries):
             words.append(op << 28 | (arg or 0) & 0xFFFF)
         elif op == link.OP_PARTITION:
             words.append(op << 28 | arg)
+        elif op in (link.OP_LOST, link.OP_EARLY):
+            words.append(op << 28)
     return words
 
 

@@ -279,3 +279,41 @@ def test_bad_block_with_nothing_in_progress_requests_training():
     send(lane, block, idle=10)
     assert lane.state == link.STATE_TRAINING
     assert lane.reports == [("lane_restarted", {})]
+
+
+# a first block behind a partition that lost its final block
+
+def lost_last_lane(early):
+    if early:
+        return [Partition(0x3000, records_of(4096, 1)), Partition(0x3001, records_of(192, 2), (("lost", 2),)),
+                Partition(0x3002, records_of(100, 3), (("early", 0),)), Partition(0x3003, records_of(30, 4)),
+                Partition(0x3004, records_of(100, 5))]
+    return [Partition(0x3000, records_of(60, 1)), Partition(0x3001, records_of(192, 2), (("lost", 2, 2500),)),
+            Partition(0x3002, records_of(100, 3)), Partition(0x3003, records_of(30, 4))]
+
+
+def test_next_first_block_at_its_credit_starts_after_a_lost_final_block():
+    partitions = lost_last_lane(early=False)
+    reports, lane, sender = card.closed_loop(partitions)
+    assert dict(accounted(reports)) == {0x3000: 0, 0x3001: 2, 0x3002: 0, 0x3003: 0}
+    assert reports == lane_expected(partitions)
+    assert lane.counters["trainings"] == 1 and len(sender.hellos) == 1
+    assert sender.lost_partitions == [0x3001] and sender.uncredited == 0
+
+
+def test_first_block_a_credit_early_behind_a_lost_final_block_is_a_protocol_error():
+    # The drop of 0x3001 frees its bank, but its credit comes after the
+    # header of 0x3002 has been checked against the count of two.
+    partitions = lost_last_lane(early=True)
+    reports, lane, sender = card.closed_loop(partitions)
+    assert sender.uncredited == 1
+    assert dict(accounted(reports)) == {0x3000: 0, 0x3001: 2, 0x3002: 6, 0x3003: 0, 0x3004: 0}
+    assert sorted(accounted(reports)) == sorted(accounted(lane_expected(partitions)))
+    assert lane.counters["trainings"] == 2 and len(sender.hellos) == 2
+
+
+def test_lost_last_scenario_agrees_with_the_closed_loop():
+    scenario = Scenario("lost_last", seed=1, lanes=2)
+    for partitions, items in zip(scenario.lanes, expected(scenario)):
+        reports = card.closed_loop(partitions)[0]
+        assert sorted(accounted(reports)) == sorted(accounted(items))

@@ -6,7 +6,7 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${1:-$ROOT/build/full}
 [ $# -gt 0 ] && shift
 case "$BUILD" in /*) ;; *) BUILD=$ROOT/$BUILD ;; esac
-RUNS=${*:-f_rate f_unequal f_latency f_minimum f_minimum_2048 f_port_load f_clock_stop f_sender_reboot f_crc_burst f_clock_stop_pins}
+RUNS=${*:-f_rate f_unequal f_latency f_latency_registers f_minimum f_minimum_2048 f_port_load f_clock_stop f_sender_reboot f_crc_burst f_clock_stop_pins}
 PYTHON=${PYTHON:-python3}
 JOBS=${JOBS:-1}
 BUILD_JOBS=${BUILD_JOBS:-2}
@@ -36,6 +36,7 @@ run_of() {
         f_rate)         echo "rate 300 - 25000 +RATE_FLOOR=99.9 +FULL_RATE +MERGE_BUDGET" ;;
         f_unequal)      echo "unequal 300 - 25000 +RATE_FLOOR=77.4 +MERGE_BUDGET" ;;
         f_latency)      echo "latency 8 - 30000 +LATENCY_US=200" ;;
+        f_latency_registers) echo "latency_registers 40 - 12000 +LATENCY_US=200 +REGISTER_LOAD=3" ;;
         f_minimum)      echo "minimum 300 2689 18000 +RATE_FLOOR=99.9 +FULL_RATE +MERGE_BUDGET" ;;
         f_minimum_2048) echo "minimum 300 2048 15000 +RATE_FLOOR=99.9 +FULL_RATE +MERGE_BUDGET" ;;
         f_port_load)    echo "port_load 300 2433 15000" ;;

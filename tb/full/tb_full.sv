@@ -584,6 +584,85 @@ module tb_full;
     endfunction
 
     `include "register_poll.svh"
+    `include "register_load.svh"
+
+    // Round and idle time of the port while lane 0's results leave: the
+    // interval between lane 1's results datagrams, and the gaps between
+    // frames beyond the 12-byte inter-frame gap.
+    real round_last = 0.0;
+    real round_total = 0.0;
+    real round_longest = 0.0;
+    int  rounds = 0;
+    int  round_seen = 0;
+    real gap_total = 0.0;
+    real gap_longest = 0.0;
+    real gap_from = 0.0;
+    real window_from = 0.0;
+    real window_to = 0.0;
+    int  window_frames = 0;
+    int  window_answers_from = 0;
+    int  window_answers_to = 0;
+    int  window_results_from = 0;
+    int  window_results_to = 0;
+    bit  window_frame = 1'b0;
+    real frame_ended = 0.0;
+
+    function automatic bit in_window();
+        return host.scoreboard.result_next[0] >= 1 && host.scoreboard.result_next[0] < host.scoreboard.result_total[0];
+    endfunction
+
+    always @(posedge tx_clk) begin : port_window
+        real gap;
+        if (tx_en && !window_frame) begin
+            if (in_window() && frame_ended > window_from) begin
+                gap = $realtime - frame_ended - 96.0;
+                gap_total += gap > 0.0 ? gap : 0.0;
+                if (gap > gap_longest)
+                    gap_longest = gap;
+                window_frames++;
+            end
+        end else if (!tx_en && window_frame)
+            frame_ended = $realtime;
+        window_frame = tx_en;
+
+        if (in_window()) begin
+            if (window_from == 0.0) begin
+                window_from = $realtime;
+                window_answers_from = host.responses;
+                window_results_from = host.scoreboard.results_datagrams[1] + host.scoreboard.results_datagrams[2] +
+                                      host.scoreboard.results_datagrams[3] + host.scoreboard.results_datagrams[0];
+                round_seen = host.scoreboard.results_datagrams[1];
+                round_last = $realtime;
+            end
+            window_to = $realtime;
+            window_answers_to = host.responses;
+            window_results_to = host.scoreboard.results_datagrams[1] + host.scoreboard.results_datagrams[2] +
+                                host.scoreboard.results_datagrams[3] + host.scoreboard.results_datagrams[0];
+            if (host.scoreboard.results_datagrams[1] != round_seen) begin
+                round_seen = host.scoreboard.results_datagrams[1];
+                rounds++;
+                round_total += $realtime - round_last;
+                if ($realtime - round_last > round_longest)
+                    round_longest = $realtime - round_last;
+                round_last = $realtime;
+            end
+        end
+    end
+
+    task automatic window_summary();
+        real span;
+        span = window_to - window_from;
+        if (span <= 0.0 || rounds == 0) begin
+            miss("port window: lane 0 sent fewer than two results datagrams, or lane 1 none among them");
+            return;
+        end
+        $display("tb: port window of %0.1f us while lane 0's results leave: %0d results frames, %0d register answers",
+                 span / 1000.0, window_results_to - window_results_from, window_answers_to - window_answers_from);
+        $display("tb: round %0.2f us mean, %0.2f us longest over %0d turns of lane 1, derived 66.56 us with register answers",
+                 round_total / rounds / 1000.0, round_longest / 1000.0, rounds);
+        $display("tb: port idle %0.2f us beyond the inter-frame gap (%0.2f %% of the window), longest %0.0f ns, over %0d frames",
+                 gap_total / 1000.0, 100.0 * gap_total / span, gap_longest, window_frames);
+    endtask
 
     initial begin
         if (!$value$plusargs("RUN=%s", run_name))
@@ -624,6 +703,8 @@ module tb_full;
             reboot_stop_first = 1;
         if (!$value$plusargs("POLL_US=%d", poll_us))
             poll_us = 0;
+        if (!$value$plusargs("REGISTER_LOAD=%d", load_outstanding))
+            load_outstanding = 0;
 
         lane_ppm[0] = 100.0;
         lane_ppm[1] = -150.0;
@@ -645,6 +726,7 @@ module tb_full;
         #1000;
         host.configure(4'hF);
         polling = poll_us > 0;
+        loading = load_outstanding > 0;
 
         while (!host.scoreboard.done() && $realtime < timeout_us * 1000.0) begin
             #10000;
@@ -669,6 +751,10 @@ module tb_full;
 
         if (poll_us > 0)
             final_registers();
+        if (load_outstanding > 0) begin
+            final_load();
+            window_summary();
+        end
         host.scoreboard.final_check();
         links[0].summary();
         links[1].summary();

@@ -23,10 +23,14 @@ module rgmii_phy (
 
     // The PHY delays its receive clock by 2 ns, a quarter period, so the
     // card sees every RXC edge in the middle of its nibble.
+    // A PHY in reset or without link may stop RXC, which the testbench
+    // sets with rxc_stopped. RXC then holds its level.
     real clock_delay = 2.0;
+    bit  rxc_stopped = 1'b0;
 
     always @(host_clk)
-        rgmii_rxc <= #(clock_delay) host_clk;
+        if (!rxc_stopped)
+            rgmii_rxc <= #(clock_delay) host_clk;
 
     logic [7:0] byte_out;
     logic       dv_out;

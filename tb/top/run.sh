@@ -11,7 +11,7 @@ SIM=${SIM:-both}
 ICARUS_TESTS=${ICARUS_TESTS:-t_smoke t_registers}
 PYTHON=${PYTHON:-python3}
 
-ALL_TESTS="t_smoke t_merge_cases t_r9 t_dense t_groups_r7 t_minmax_extremes t_minmax_single t_fragment_boundary t_crc_errors t_short_first_block t_missed_sync t_link_loss t_sender_restart t_resets t_registers t_core_reset_before_hello t_reboot_after_active t_double_clock_stop t_force_training_twice t_flash t_host_requests t_counter_collision t_result_enable_pause t_core_reset_in_datagram t_force_training_in_partition t_flash_collisions t_flash_stuck t_flash_cut t_counter_restart t_ecc_inject t_ecc_short_runs"
+ALL_TESTS="t_smoke t_merge_cases t_r9 t_dense t_groups_r7 t_minmax_extremes t_minmax_single t_fragment_boundary t_crc_errors t_short_first_block t_missed_sync t_link_loss t_sender_restart t_resets t_registers t_core_reset_before_hello t_reboot_after_active t_double_clock_stop t_force_training_twice t_flash t_host_requests t_counter_collision t_result_enable_pause t_core_reset_in_datagram t_force_training_in_partition t_flash_collisions t_flash_stuck t_flash_cut t_counter_restart t_ecc_inject t_ecc_short_runs t_rxc_stop_reset t_lost_last_block"
 TESTS=${*:-tb_models tb_loopback $ALL_TESTS}
 
 TB=$ROOT/tb/top
@@ -97,6 +97,8 @@ scenario_of() {
         t_flash_cut) echo "smoke 10 2500" ;;
         t_ecc_inject) echo "minimum 10 1000" ;;
         t_ecc_short_runs) echo "short_runs 11 600" ;;
+        t_rxc_stop_reset) echo "smoke 10 600" ;;
+        t_lost_last_block) echo "lost_last 5 600" ;;
         *) echo "" ;;
     esac
 }

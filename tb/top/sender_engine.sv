@@ -16,6 +16,8 @@ module sender_engine #(
     localparam int OP_HOLD = 4;
     localparam int OP_RESTART = 5;
     localparam int OP_PARTITION = 6;
+    localparam int OP_LOST = 7;
+    localparam int OP_EARLY = 8;
 
     localparam int BLOCK_FIRST = 1;
     localparam int BLOCK_LAST = 2;
@@ -43,12 +45,15 @@ module sender_engine #(
     int          hold;
     int          idle_left;
     int          gap;
+    bit          early;
 
     // counts for the reports
     longint word_times;
     longint first_waits;
     longint last_waits;
     int     partitions_sent;
+    int     lost_finals;
+    int     uncredited;
     int     abandoned;
     int     hellos;
     int     trainings;
@@ -109,6 +114,8 @@ module sender_engine #(
         first_waits = 0;
         last_waits = 0;
         partitions_sent = 0;
+        lost_finals = 0;
+        uncredited = 0;
         abandoned = 0;
         hellos = 0;
         trainings = 0;
@@ -137,12 +144,14 @@ module sender_engine #(
         clock_stop = 0;
         hold = 0;
         idle_left = 0;
+        early = 1'b0;
     endtask
 
     // Stream loading. An entry is a control word with the opcode in 31:28,
     // then for a block the first and last flags in 27:26 and the word count
     // in 25:0, for raw words the count in 27:0, for a clock stop or hold the
-    // word count, and for a partition or a restart a sequence number.
+    // word count, and for a partition or a restart a sequence number. A lost
+    // final block (op 7) and an early block (op 8) are the control word alone.
     task automatic load(input string path);
         int i;
         int op;
@@ -159,7 +168,7 @@ module sender_engine #(
             if (i >= STREAM_WORDS)
                 $fatal(1, "lane %0d: %s has no end marker within %0d words", LANE, path, STREAM_WORDS);
             op = int'(stream[i][31:28]);
-            if (op > OP_PARTITION)
+            if (op > OP_EARLY)
                 $fatal(1, "lane %0d: %s word %0d is not an entry: %08x", LANE, path, i, stream[i]);
             if (op == OP_END)
                 break;
@@ -360,15 +369,24 @@ module sender_engine #(
                         return;
                     end
                     if ((flags & BLOCK_FIRST) != 0 && !credit_at_least(credits, started + 1)) begin
-                        first_waits++;
-                        word = IDLE_WORD;
-                        return;
+                        if (!early) begin
+                            first_waits++;
+                            word = IDLE_WORD;
+                            return;
+                        end
+                        uncredited++;
+                    end else if ((flags & BLOCK_LAST) != 0 && !credit_at_least(credits, started + 2)) begin
+                        if (!early) begin
+                            last_waits++;
+                            word = IDLE_WORD;
+                            return;
+                        end
+                        uncredited++;
                     end
-                    if ((flags & BLOCK_LAST) != 0 && !credit_at_least(credits, started + 2)) begin
-                        last_waits++;
-                        word = IDLE_WORD;
-                        return;
-                    end
+                    if (early)
+                        $display("%t lane %0d: block of partition %0d sent at count %0d, partition %0d of the epoch",
+                                 $realtime, LANE, current_seq, credits, started);
+                    early = 1'b0;
                     if ((flags & BLOCK_FIRST) != 0) begin
                         in_partition = 1'b1;
                         announced = 1'b0;
@@ -406,6 +424,20 @@ module sender_engine #(
                     valid = 1'b0;
                     word = 32'h0;
                     return;
+                end
+
+                // The final block never leaves, but the partition counts as
+                // started, so the next one is partition k + 1 of the epoch.
+                OP_LOST: begin
+                    lost_finals++;
+                    started++;
+                    in_partition = 1'b0;
+                    pos++;
+                end
+
+                OP_EARLY: begin
+                    early = 1'b1;
+                    pos++;
                 end
 
                 OP_HOLD: begin

@@ -1884,6 +1884,170 @@ module tb_top;
                              links[3].sender.engine.hellos, links[3].sender.engine.trainings);
     endtask
 
+    // A first block behind a partition that lost its final block. Even lanes
+    // send it at its own credit and must carry on without training, odd lanes
+    // send it a credit early while a full partition merges.
+    function automatic int sender_lost_finals(input int l);
+        case (l)
+            0: return links[0].sender.engine.lost_finals;
+            1: return links[1].sender.engine.lost_finals;
+            2: return links[2].sender.engine.lost_finals;
+            default: return links[3].sender.engine.lost_finals;
+        endcase
+    endfunction
+
+    function automatic int sender_uncredited(input int l);
+        case (l)
+            0: return links[0].sender.engine.uncredited;
+            1: return links[1].sender.engine.uncredited;
+            2: return links[2].sender.engine.uncredited;
+            default: return links[3].sender.engine.uncredited;
+        endcase
+    endfunction
+
+    function automatic int sender_trainings(input int l);
+        case (l)
+            0: return links[0].sender.engine.trainings;
+            1: return links[1].sender.engine.trainings;
+            2: return links[2].sender.engine.trainings;
+            default: return links[3].sender.engine.trainings;
+        endcase
+    endfunction
+
+    task automatic test_lost_last_block();
+        logic [31:0] records;
+        logic [31:0] trainings;
+        bit          early;
+
+        check_register(16'h0000, CARD_ID, "ID");
+        wait_for_reports();
+        for (int l = 0; l < LANES; l++) begin
+            early = l % 2 == 1;
+            host.read_register(lane_register(l, 6'h08), records);
+            host.read_register(lane_register(l, 6'h0D), trainings);
+            $display("lane %0d: RECORDS %0d, TRAININGS %0d, %0d hellos, %0d final blocks lost, %0d blocks without credit",
+                     l, records, trainings, sender_hellos(l), sender_lost_finals(l), sender_uncredited(l));
+            if (sender_lost_finals(l) != 1)
+                fail($sformatf("lane %0d: the sender lost %0d final blocks, the case plants 1", l, sender_lost_finals(l)));
+            if (sender_uncredited(l) != (early ? 1 : 0))
+                fail($sformatf("lane %0d: %0d blocks went without their credit, the case plants %0d", l,
+                               sender_uncredited(l), early ? 1 : 0));
+            if (early) begin
+                if (sender_hellos(l) != 2 || trainings != 2)
+                    fail($sformatf("lane %0d: %0d hellos and TRAININGS %0d, expected one retraining", l,
+                                   sender_hellos(l), trainings));
+            end else begin
+                if (sender_hellos(l) != 1 || sender_trainings(l) != 0 || trainings != 1)
+                    fail($sformatf("lane %0d trained again (%0d hellos, TRAININGS %0d)", l, sender_hellos(l),
+                                   trainings));
+                if (records != 32'd318)
+                    fail($sformatf("lane %0d: RECORDS reads %0d, expected 60 + 128 + 100 + 30 = 318", l, records));
+            end
+        end
+    endtask
+
+    // RXC stops across a reset. The requests that the receive FIFO took
+    // before the reset must not be carried out or answered after it. With
+    // pll_loss the core alone is reset, by stopping the reference until the
+    // PLL loses lock, and the PHY stops RXC once phy_reset_n falls.
+    localparam logic [31:0] SCRATCH_MARK = 32'h5CA7_C4ED;
+
+    task automatic rxc_stop_round(input int round, input bit pll_loss);
+        int  responses_before;
+        int  frames_before;
+        int  reset_ns;
+        int  stop_ns;
+        real limit;
+        logic [31:0] value;
+
+        reset_ns = $urandom_range(3000, 1000);
+        stop_ns = $urandom_range(15000, 5000);
+
+        host.write_register(SCRATCH, SCRATCH_MARK);
+        check_register(16'h0000, CARD_ID, "ID before the reset");
+        host.write_register(DEST_PORT, 32'h1234);
+        wait_us(1.0);
+        responses_before = host.responses;
+        frames_before = host.frames_received;
+
+        excuse_in_flight();
+        if (pll_loss) begin
+            ref_running = 1'b0;
+            limit = $realtime + 2000.0;
+            while (phy_reset_n !== 1'b0 && $realtime < limit)
+                #10;
+            if (phy_reset_n !== 1'b0)
+                fail("phy_reset_n did not fall within 2 us of the reference stopping");
+            @(posedge host_clk);
+            #1 phy.rxc_stopped = 1'b1;
+            #(reset_ns);
+            ref_running = 1'b1;
+            limit = $realtime + 20000.0;
+            while (phy_reset_n !== 1'b1 && $realtime < limit)
+                #10;
+            if (phy_reset_n !== 1'b1)
+                fail("phy_reset_n did not rise within 20 us of the reference returning");
+        end else begin
+            @(posedge host_clk);
+            #1 phy.rxc_stopped = 1'b1;
+            wait_us(0.5);
+            reset_n = 1'b0;
+            #(reset_ns);
+            reset_n = 1'b1;
+        end
+        #(stop_ns);
+        @(posedge host_clk);
+        #1 phy.rxc_stopped = 1'b0;
+        wait_us(20.0);
+
+        $display("%t tb: round %0d, %s for %0.1f us, RXC back %0.1f us after; %0d answers and %0d frames since",
+                 $realtime, round, pll_loss ? "reference stopped" : "reset_n low", reset_ns / 1000.0,
+                 stop_ns / 1000.0, host.responses - responses_before, host.frames_received - frames_before);
+        if (host.responses != responses_before)
+            fail($sformatf("round %0d: %0d register answers left the card after the reset", round,
+                           host.responses - responses_before));
+        else if (host.frames_received != frames_before)
+            fail($sformatf("round %0d: %0d frames left the card after the reset", round,
+                           host.frames_received - frames_before));
+
+        // a fresh request after the reset
+        host.op_count = 2;
+        host.op_code[0] = 8'd1; host.op_address[0] = SCRATCH; host.op_data[0] = 32'h0;
+        host.op_code[1] = 8'd1; host.op_address[1] = DEST_PORT; host.op_data[1] = 32'h0;
+        responses_before = host.responses;
+        host.register_request();
+        if (host.responses == responses_before)
+            fail($sformatf("round %0d: no answer to a request after the reset", round));
+        else if (host.op_status[0] != 0 || host.op_status[1] != 0)
+            fail($sformatf("round %0d: reads after the reset gave status %0d and %0d", round, host.op_status[0],
+                           host.op_status[1]));
+        else begin
+            $display("%t tb: round %0d, SCRATCH %08x and DEST_PORT %08x after the reset", $realtime, round,
+                     host.op_data[0], host.op_data[1]);
+            if (host.op_data[0] != 32'h0 || host.op_data[1] != 32'h0)
+                fail($sformatf("round %0d: SCRATCH %08x and DEST_PORT %08x after the reset, expected 0 and 0", round,
+                               host.op_data[0], host.op_data[1]));
+        end
+    endtask
+
+    task automatic test_rxc_stop_reset();
+        real limit;
+
+        // the lane-restarted reports must be out before DEST_PORT moves
+        limit = $realtime + 20000.0;
+        while (host.scoreboard.lane_restarts < LANES && $realtime < limit)
+            #100;
+        host.scoreboard.lenient = 1'b1;
+
+        for (int round = 1; round <= 6; round++)
+            rxc_stop_round(round, round % 2 == 0);
+
+        read_id_now("last");
+        host.configure(4'hF);
+        wait_for_reports();
+        check_register(16'h0000, CARD_ID, "ID after the traffic");
+    endtask
+
     // ECC injection while every lane carries traffic
     localparam logic [15:0] ECC_INJECT = 16'h0020;
     localparam logic [31:0] INJECT_SINGLE = 32'h10;
@@ -2409,6 +2573,10 @@ module tb_top;
             test_force_training_in_partition();
         else if (test_name == "t_short_first_block")
             test_short_first_block();
+        else if (test_name == "t_lost_last_block")
+            test_lost_last_block();
+        else if (test_name == "t_rxc_stop_reset")
+            test_rxc_stop_reset();
         else if (test_name == "t_ecc_inject")
             test_ecc_inject();
         else if (test_name == "t_ecc_short_runs")
