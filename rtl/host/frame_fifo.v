@@ -6,9 +6,11 @@
 // FCS). The data pointer crosses as Gray code for the free space, and each
 // committed frame leaves its end pointer in a small ring whose Gray-coded
 // count tells the reader that a whole frame is ready. A reset on either side
-// clears both sides. A frame cut by the other side's reset is finished off
-// on our side: the writer's remaining words are thrown away up to its
-// commit, and with CLOSE_ON_CLEAR the reader gets one empty last beat.
+// clears both sides, also while the other side's clock is stopped, and
+// neither side leaves its clear before the other has cleared. A frame cut
+// by the other side's reset is finished off on our side: the writer's
+// remaining words are thrown away up to its commit, and with CLOSE_ON_CLEAR
+// the reader gets one empty last beat.
 module frame_fifo #(
     parameter WIDTH = 8,
     parameter DEPTH_LOG2 = 12,
@@ -62,35 +64,46 @@ module frame_fifo #(
     reg [WIDTH-1:0] memory [0:DEPTH-1];
     reg [PW-1:0]    frame_ends [0:FRAMES-1];
 
-    // Each side's clear is its own reset or the other side's. The other
-    // side's reset arrives as a registered copy on a preset, so our side
-    // clears in the same clock as theirs and sees none of their pointers
-    // jump. It is released after two of our own clocks.
-    reg       wr_reset_copy;
-    reg       rd_reset_copy;
+    // clear handshake
+    // The other side's reset sets our hold at once, because its clock may be
+    // stopped, and the hold ends two of our clocks after that reset. Our own
+    // reset sets the other side's hold and through it our ack hold, which
+    // ends two clocks after the other side's hold, once that side has taken
+    // its clear and its pointers are no longer stale. The ack hold covers our
+    // own reset as well, which keeps each clear an OR of two flops.
     reg [1:0] wr_hold;
     reg [1:0] rd_hold;
+    reg [1:0] wr_hold_ack;
+    reg [1:0] rd_hold_ack;
+    wire      wr_held = wr_hold[1];
+    wire      rd_held = rd_hold[1];
 
-    always @(posedge wr_clk)
-        wr_reset_copy <= wr_reset;
-
-    always @(posedge rd_clk)
-        rd_reset_copy <= rd_reset;
-
-    always @(posedge wr_clk or posedge rd_reset_copy)
-        if (rd_reset_copy)
+    always @(posedge wr_clk or posedge rd_reset)
+        if (rd_reset)
             wr_hold <= 2'b11;
         else
             wr_hold <= {wr_hold[0], 1'b0};
 
-    always @(posedge rd_clk or posedge wr_reset_copy)
-        if (wr_reset_copy)
+    always @(posedge rd_clk or posedge wr_reset)
+        if (wr_reset)
             rd_hold <= 2'b11;
         else
             rd_hold <= {rd_hold[0], 1'b0};
 
-    wire wr_clear = wr_reset | wr_hold[1];
-    wire rd_clear = rd_reset | rd_hold[1];
+    always @(posedge wr_clk or posedge rd_held)
+        if (rd_held)
+            wr_hold_ack <= 2'b11;
+        else
+            wr_hold_ack <= {wr_hold_ack[0], 1'b0};
+
+    always @(posedge rd_clk or posedge wr_held)
+        if (wr_held)
+            rd_hold_ack <= 2'b11;
+        else
+            rd_hold_ack <= {rd_hold_ack[0], 1'b0};
+
+    wire wr_clear = wr_hold[1] | wr_hold_ack[1];
+    wire rd_clear = rd_hold[1] | rd_hold_ack[1];
 
     reg [PW-1:0] rd_pointer_gray;
     reg [FW-1:0] rd_frames_gray;
