@@ -240,12 +240,16 @@ module lane_ctrl_previous_counters #(
     reg  [6:0]  full_runs;
     reg         merge_running;
 
-    // second report of a header that reports twice
+    // later reports of a decision that reports more than once
     reg         second_valid;
     reg  [63:0] second_desc;
+    reg         third_valid;
+    reg  [63:0] third_desc;
 
     // reports of the last decision, on their way to the report slot
     reg         staged_valid;
+    reg         staged_drop;
+    reg  [63:0] staged_drop_desc;
     reg         staged_first;
     reg         staged_second;
     reg  [63:0] staged_first_desc;
@@ -406,10 +410,13 @@ module lane_ctrl_previous_counters #(
                 train = 1'b1;
 
             end else if (header_first) begin
-                if (part == PART_ACTIVE || is_behind) begin
+                // A partition still in progress lost its last block. It is
+                // dropped in the same decision that checks the new header,
+                // because its credit reaches the count only a clock later.
+                drop        = part == PART_ACTIVE;
+                drop_reason = REASON_GAP;
+                if (is_behind) begin
                     train = 1'b1;
-                    drop  = part == PART_ACTIVE;
-                    drop_reason = REASON_GAP;
                 end else begin
                     if (is_ahead) begin
                         report1         = 1'b1;
@@ -462,12 +469,6 @@ module lane_ctrl_previous_counters #(
                 drop_reason = REASON_GAP;
             end
         end
-
-        if (drop) begin
-            report1         = 1'b1;
-            report1_desc    = drop_desc(part_seq, part_seq, drop_reason);
-            report1_numbers = 16'd1;
-        end
     end
 
     // The former reads its own copy of the entry, so the entry register can
@@ -508,7 +509,7 @@ module lane_ctrl_previous_counters #(
             released         <= 2'd0;
             released_skipped <= 2'd0;
         end else begin
-            released         <= {1'b0, merge_reported} + {1'b0, drop || refund};
+            released         <= {1'b0, merge_reported} + {1'b0, drop} + {1'b0, refund};
             released_skipped <= numbers_skipped ? ahead_capped : 2'd0;
         end
     end
@@ -798,7 +799,7 @@ module lane_ctrl_previous_counters #(
         // a sender that rebooted just after we turned active never saw a request
         held_cause  <= !reset && (force_next || (active_next && lost_full_next) ||
                                   (active_next && !hello_seen_next && hello_full_next));
-        report_free <= !reset && !report1 && !report2 && !staged_valid && !second_valid &&
+        report_free <= !reset && !drop && !report1 && !report2 && !staged_valid && !second_valid && !third_valid &&
                        (!event_valid || event_ready);
     end
 
@@ -876,13 +877,16 @@ module lane_ctrl_previous_counters #(
     always @(posedge clk) begin
         if (reset) begin
             staged_valid  <= 1'b0;
+            staged_drop   <= 1'b0;
             staged_first  <= 1'b0;
             staged_second <= 1'b0;
         end else begin
-            staged_valid  <= report1 || report2;
+            staged_valid  <= drop || report1 || report2;
+            staged_drop   <= drop;
             staged_first  <= report1;
             staged_second <= report2;
         end
+        staged_drop_desc   <= drop_desc(part_seq, part_seq, drop_reason);
         staged_first_desc  <= report1_desc;
         staged_second_desc <= report2_desc;
     end
@@ -893,15 +897,21 @@ module lane_ctrl_previous_counters #(
             event_desc   <= {TYPE_RESTARTED, 60'd0};
             second_valid <= 1'b0;
             second_desc  <= 64'd0;
+            third_valid  <= 1'b0;
+            third_desc   <= 64'd0;
         end else if (staged_valid) begin
             event_valid  <= 1'b1;
-            event_desc   <= staged_first ? staged_first_desc : staged_second_desc;
-            second_valid <= staged_first && staged_second;
-            second_desc  <= staged_second_desc;
+            event_desc   <= staged_drop ? staged_drop_desc : staged_first ? staged_first_desc : staged_second_desc;
+            second_valid <= staged_drop ? staged_first || staged_second : staged_first && staged_second;
+            second_desc  <= staged_drop && staged_first ? staged_first_desc : staged_second_desc;
+            third_valid  <= staged_drop && staged_first && staged_second;
+            third_desc   <= staged_second_desc;
         end else if (event_valid && event_ready) begin
             event_valid  <= second_valid;
             event_desc   <= second_desc;
-            second_valid <= 1'b0;
+            second_valid <= third_valid;
+            second_desc  <= third_desc;
+            third_valid  <= 1'b0;
         end
     end
 
@@ -927,7 +937,7 @@ module lane_ctrl_previous_counters #(
 
     always @(posedge clk) begin
         drops_first  <= reset ? 16'd0 : report1_numbers;
-        drops_second <= reset ? 16'd0 : report2_numbers;
+        drops_second <= reset ? 16'd0 : report2_numbers + {15'd0, drop};
         drops_final  <= !reset && merge_reported && merge_status != 4'd0;
     end
 

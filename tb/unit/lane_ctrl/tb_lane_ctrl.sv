@@ -1185,6 +1185,71 @@ module tb_lane_ctrl;
         expect_value("result number", reported_seq[(results_reported - 1) % 256], 927);
         expect_no_more_events();
 
+        // A first block while a partition is filling means that the earlier
+        // one lost its last block. It is dropped with reason 2, and the new
+        // one is checked against the count before that drop's credit.
+        fresh_epoch(16'd928);
+        write_register(6'h08);
+        results_before = results_reported;
+        partition(16'd928, 0, 60);
+        expect_idle(8'd3);
+        block(16'd929, 1'b1, 1'b0, 6'd0, 7'd64);
+        block(16'd929, 1'b0, 1'b0, 6'd1, 7'd64);
+        clocks(1500);
+        expect_value("credits before the next first block", credits, 3);
+        block(16'd930, 1'b1, 1'b0, 6'd0, 7'd64);
+        wait_credits(4);
+        block(16'd930, 1'b0, 1'b1, 6'd1, 7'd36);
+        partition(16'd931, 3, 30);
+        expect_idle(8'd6);
+        expect_value("state after a partition without its last block", link_state, 1);
+        expect_event(4'd2, 4'd2, 16'd929, 16'd929);
+        expect_no_more_events();
+        expect_value("results after a partition without its last block", results_reported, results_before + 3);
+        expect_value("result number", reported_seq[(results_reported - 2) % 256], 930);
+        expect_value("result number", reported_seq[(results_reported - 1) % 256], 931);
+        read_register(6'h08, value);
+        expect_value("RECORDS after a partition without its last block", value, 318);
+
+        // The same with the next first block sent one credit short while a
+        // full partition merges. It is dropped for its credit, and the lane
+        // trains.
+        fresh_epoch(16'd932);
+        partition(16'd932, 0, 4096);
+        block(16'd933, 1'b1, 1'b0, 6'd0, 7'd64);
+        clocks(20);
+        expect_value("credits while the full partition merges", credits, 2);
+        block(16'd934, 1'b1, 1'b0, 6'd0, 7'd64);
+        drain();
+        expect_value("state after a first block one credit short", link_state, 0);
+        expect_event(4'd2, 4'd2, 16'd933, 16'd933);
+        expect_event(4'd2, 4'd6, 16'd934, 16'd934);
+        align();
+        hello(16'd935, 1'b0);
+        expect_idle(8'd2);
+        expect_value("result number", reported_seq[(results_reported - 1) % 256], 932);
+        expect_no_more_events();
+
+        // A first block that also skips a number reports three times: the
+        // partition cut short, the skipped number and the block itself,
+        // which can never have its credit here, so the lane trains.
+        event_stalls = 1'b1;
+        partition(16'd935, 0, 10);
+        expect_idle(8'd3);
+        block(16'd936, 1'b1, 1'b0, 6'd0, 7'd64);
+        clocks(20);
+        block(16'd938, 1'b1, 1'b1, 6'd0, 7'd8);
+        drain();
+        expect_value("state after three reports of one header", link_state, 0);
+        expect_event(4'd2, 4'd2, 16'd936, 16'd936);
+        expect_event(4'd2, 4'd8, 16'd937, 16'd937);
+        expect_event(4'd2, 4'd6, 16'd938, 16'd938);
+        event_stalls = 1'b0;
+        align();
+        hello(16'd939, 1'b0);
+        expect_idle(8'd2);
+        expect_no_more_events();
+
         check_gatherer_counters();
         if (result_pulses == 0)
             fail("no result_sent pulse was given");
