@@ -28,6 +28,7 @@ rtl/host/frame_fifo.v
 rtl/host/mac_rx.v
 rtl/host/mac_tx.v
 rtl/host/rgmii_io.v
+rtl/host/control_buffer.v
 rtl/host/host_if.v
 rtl/host/gatherer.v
 rtl/host/reg_bank.v

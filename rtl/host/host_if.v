@@ -1,12 +1,14 @@
 // Host interface: ARP, IPv4/UDP, register requests and frame arbitration
 `default_nettype none
 
-// The receive side parses one frame at a time from the receive FIFO. An ARP
-// request for our address leaves an ARP reply pending, and a register
-// request is carried out one bus operation at a time while its reply is
-// built word by word. The transmit side writes whole frames into the
-// transmit FIFO, taking a pending control frame and a result datagram in
-// turn when both wait, so neither can starve the other and no frame is cut.
+// The receive side parses one frame at a time from the receive FIFO. A
+// register request runs its bus operations in order, one at a time, while the
+// next operation's bytes are read, and its answer is built in the control
+// buffer together with the addresses that its header needs. An ARP request
+// for our address leaves a reply there as well. The transmit side writes whole
+// frames into the transmit FIFO and starts a control frame only once it is
+// whole in the buffer, taking a control frame and a result datagram in turn
+// when both wait, so neither can starve the other and no frame is cut.
 module host_if (
     input  wire        clk,
     input  wire        reset,
@@ -53,12 +55,9 @@ module host_if (
 
     localparam [2:0] R_HEADER = 3'd0;
     localparam [2:0] R_DRAIN = 3'd1;
-    localparam [2:0] R_ARP = 3'd2;
-    localparam [2:0] R_REPLY = 3'd3;
+    localparam [2:0] R_ROOM = 3'd2;
+    localparam [2:0] R_ENTRY = 3'd3;
     localparam [2:0] R_OPERATION = 3'd4;
-    localparam [2:0] R_BUS = 3'd5;
-    localparam [2:0] R_WAIT = 3'd6;
-    localparam [2:0] R_ANSWER = 3'd7;
 
     reg [2:0]  rx_state;
     reg [5:0]  position;
@@ -71,8 +70,6 @@ module host_if (
     reg [15:0] ethertype;
     reg [47:0] peer_mac;
     reg        arp_fields;
-    reg [47:0] arp_sender_mac;
-    reg [31:0] arp_sender_ip;
     reg        ip_fields;
     reg [15:0] ip_sum;
     reg [31:0] peer_ip;
@@ -80,25 +77,43 @@ module host_if (
     reg [15:0] udp_length;
     reg [15:0] tag;
     reg [15:0] operations;
+    reg [3:0]  entry_step;
 
+    // operation reader
     reg [2:0]  step;
-    reg [15:0] operations_left;
+    reg [6:0]  operations_left;
     reg [63:0] operation;
     reg        operation_cut;
+    reg        next_full;
+    reg        next_cut;
+
+    // bus access
+    reg        executing;
+    reg        skipping;
+    reg [4:0]  skip_delay;
+    reg [7:0]  bus_opcode;
+
+    // answer words
+    reg        answer_busy;
+    reg [1:0]  answer_step;
+    reg [6:0]  answers_left;
+    reg [7:0]  answer_opcode;
+    reg [15:0] answer_addr;
     reg [7:0]  answer_status;
     reg [31:0] answer_data;
 
-    // control words towards the transmit side
-    reg        ctrl_request;
-    reg        ctrl_valid;
-    reg [15:0] ctrl_word;
-    reg        ctrl_last;
-    wire       ctrl_take;
-    wire       ctrl_done;
-    wire       ctrl_free = !ctrl_valid || ctrl_take;
+    // control buffer towards the transmit side
+    wire        ctrl_ready;
+    wire        ctrl_take;
+    wire        ctrl_read;
+    wire [15:0] ctrl_word;
+
+    // The reader takes the next operation's first byte in the clock that the
+    // bus side takes the one before, so a byte a clock keeps flowing.
+    wire reader_go = !next_full || !executing;
 
     assign rx_ready = rx_state == R_HEADER || (rx_state == R_DRAIN && !frame_done) ||
-                      (rx_state == R_OPERATION && !frame_done);
+                      (rx_state == R_OPERATION && !frame_done && reader_go);
 
     wire        take = rx_valid && rx_ready;
     wire [63:0] seen = {window[55:0], rx_data};
@@ -116,46 +131,111 @@ module host_if (
     wire [31:0] operation_data = operation[31:0];
     wire        opcode_known = opcode == 8'd1 || opcode == 8'd2;
     wire        operation_byte = frame_done || rx_valid;
+    wire        start_operation = next_full && !executing;
+    wire        carry_out = opcode_known && !next_cut;
+    wire        bus_done = executing && (bus_ack || skip_delay[4]);
 
-    reg [15:0] reply_word;
+    // Entry words: kind and count, destination MAC, IPv4 address and port,
+    // then our own MAC and IPv4 address as they stand when the request is
+    // parsed, then the answer's 8-byte header. An ARP reply ends after the
+    // addresses, and for ARP peer_mac and peer_ip hold the sender named in
+    // the ARP fields.
+    wire        entry_last = reply_arp ? entry_step == 4'd11 : entry_step == 4'd15;
+    wire [8:0]  entry_words = reply_arp ? 9'd12 : {operations[6:0], 2'd0} + 9'd16;
+
+    reg [15:0] entry_word;
 
     always @(*)
-        case (step[1:0])
-            2'd0: reply_word = REQUEST_MAGIC;
-            2'd1: reply_word = tag;
-            2'd2: reply_word = operations;
-            default: reply_word = 16'd0;
+        case (entry_step)
+            4'd0: entry_word = {reply_arp, 8'd0, operations[6:0]};
+            4'd1: entry_word = peer_mac[47:32];
+            4'd2: entry_word = peer_mac[31:16];
+            4'd3: entry_word = peer_mac[15:0];
+            4'd4: entry_word = peer_ip[31:16];
+            4'd5: entry_word = peer_ip[15:0];
+            4'd6: entry_word = peer_port;
+            4'd7: entry_word = card_mac[47:32];
+            4'd8: entry_word = card_mac[31:16];
+            4'd9: entry_word = card_mac[15:0];
+            4'd10: entry_word = card_ip[31:16];
+            4'd11: entry_word = card_ip[15:0];
+            4'd12: entry_word = REQUEST_MAGIC;
+            4'd13: entry_word = tag;
+            4'd14: entry_word = operations;
+            default: entry_word = 16'd0;
         endcase
 
     reg [15:0] answer_word;
 
     always @(*)
-        case (step[1:0])
-            2'd0: answer_word = {opcode, answer_status};
-            2'd1: answer_word = operation_addr;
+        case (answer_step)
+            2'd0: answer_word = {answer_opcode, answer_status};
+            2'd1: answer_word = answer_addr;
             2'd2: answer_word = answer_data[31:16];
             default: answer_word = answer_data[15:0];
         endcase
 
+    wire        buffer_room;
+    wire        buffer_write = rx_state == R_ENTRY || answer_busy;
+    wire [15:0] buffer_data = answer_busy ? answer_word : entry_word;
+    wire        buffer_commit = (rx_state == R_ENTRY && reply_arp && entry_last) ||
+                                (answer_busy && answer_step == 2'd3 && answers_left == 7'd1);
+
     always @(posedge clk) begin
         bus_req <= 1'b0;
         request_cut <= 1'b0;
-        if (ctrl_take)
-            ctrl_valid <= 1'b0;
-        if (ctrl_done)
-            ctrl_request <= 1'b0;
 
         if (reset) begin
             rx_state <= R_HEADER;
             position <= 6'd0;
             frame_done <= 1'b0;
             reply_arp <= 1'b0;
-            ctrl_request <= 1'b0;
-            ctrl_valid <= 1'b0;
-            ctrl_last <= 1'b0;
+            next_full <= 1'b0;
+            executing <= 1'b0;
+            skip_delay <= 5'd0;
+            answer_busy <= 1'b0;
+            answers_left <= 7'd0;
             bus_we <= 1'b0;
             request_cut <= 1'b0;
         end else begin
+            // bus access of the next operation, strictly after the one before
+            skip_delay <= {skip_delay[3:0], start_operation && !carry_out};
+            if (start_operation) begin
+                next_full <= 1'b0;
+                executing <= 1'b1;
+                skipping <= !carry_out;
+                bus_opcode <= opcode;
+                bus_we <= opcode == 8'd2;
+                bus_addr <= operation_addr;
+                bus_wdata <= operation_data;
+                if (carry_out)
+                    bus_req <= 1'b1;
+                else
+                    request_cut <= next_cut;
+            end
+
+            // An operation cut short or with an unknown opcode is answered
+            // with status 2 and no bus access. It still waits five clocks, as
+            // long as a bus access, so its answer words never overlap those
+            // of the operation before.
+            if (bus_done) begin
+                executing <= 1'b0;
+                answer_busy <= 1'b1;
+                answer_step <= 2'd0;
+                answer_opcode <= bus_opcode;
+                answer_addr <= bus_addr;
+                answer_status <= skipping ? 8'd2 : {6'd0, bus_status};
+                answer_data <= !skipping && bus_opcode == 8'd1 ? bus_rdata : bus_wdata;
+            end
+
+            if (answer_busy) begin
+                answer_step <= answer_step + 1'b1;
+                if (answer_step == 2'd3) begin
+                    answer_busy <= 1'b0;
+                    answers_left <= answers_left - 1'b1;
+                end
+            end
+
             case (rx_state)
                 R_HEADER:
                     if (take) begin
@@ -176,9 +256,9 @@ module host_if (
                                     ip_fields <= 1'b0;
                             end
                             6'd23: if (rx_data != 8'd17) ip_fields <= 1'b0;
-                            6'd27: arp_sender_mac <= seen[47:0];
+                            6'd27: if (ethertype == ETHERTYPE_ARP) peer_mac <= seen[47:0];
                             6'd29: peer_ip <= seen[31:0];
-                            6'd31: arp_sender_ip <= seen[31:0];
+                            6'd31: if (ethertype == ETHERTYPE_ARP) peer_ip <= seen[31:0];
                             6'd33: if (seen[31:0] != card_ip) ip_fields <= 1'b0;
                             6'd35: peer_port <= seen[15:0];
                             6'd37: if (seen[15:0] != REQUEST_PORT) ip_fields <= 1'b0;
@@ -205,14 +285,14 @@ module host_if (
                             frame_done <= rx_last;
                             rx_state <= R_DRAIN;
                         end else if (position == 6'd49) begin
+                            reply_arp <= 1'b0;
                             frame_done <= rx_last;
                             if (request_good) begin
-                                operations_left <= operations;
-                                step <= 3'd0;
-                                ctrl_request <= 1'b1;
-                                rx_state <= R_REPLY;
+                                operations_left <= operations[6:0];
+                                answers_left <= operations[6:0];
+                                entry_step <= 4'd0;
+                                rx_state <= R_ROOM;
                             end else begin
-                                reply_arp <= 1'b0;
                                 rx_state <= R_DRAIN;
                             end
                         end else if (rx_last) begin
@@ -220,15 +300,16 @@ module host_if (
                         end
                     end
 
-                // wait for the frame's end and for the last control frame
-                // to be handed over before starting on the next frame
+                // Wait for the frame's end and for the last answer to be
+                // whole in the buffer before starting on the next frame, so
+                // that its operations see every write of this one.
                 R_DRAIN: begin
                     if (take && rx_last)
                         frame_done <= 1'b1;
-                    if (frame_done && !ctrl_request) begin
+                    if (frame_done && answers_left == 7'd0) begin
                         if (reply_arp) begin
-                            ctrl_request <= 1'b1;
-                            rx_state <= R_ARP;
+                            entry_step <= 4'd0;
+                            rx_state <= R_ROOM;
                         end else begin
                             frame_done <= 1'b0;
                             position <= 6'd0;
@@ -237,26 +318,27 @@ module host_if (
                     end
                 end
 
-                R_ARP:
-                    if (ctrl_done) begin
-                        reply_arp <= 1'b0;
-                        frame_done <= 1'b0;
-                        position <= 6'd0;
-                        rx_state <= R_HEADER;
-                    end
+                // room for the whole entry, or the request waits in the
+                // receive FIFO
+                R_ROOM:
+                    if (buffer_room)
+                        rx_state <= R_ENTRY;
 
-                R_REPLY:
-                    if (ctrl_free) begin
-                        ctrl_valid <= 1'b1;
-                        ctrl_word <= reply_word;
-                        ctrl_last <= 1'b0;
-                        step <= step + 1'b1;
-                        if (step == 3'd3) begin
+                R_ENTRY: begin
+                    entry_step <= entry_step + 1'b1;
+                    if (entry_last) begin
+                        if (reply_arp) begin
+                            reply_arp <= 1'b0;
+                            frame_done <= 1'b0;
+                            position <= 6'd0;
+                            rx_state <= R_HEADER;
+                        end else begin
                             step <= 3'd0;
                             operation_cut <= 1'b0;
                             rx_state <= R_OPERATION;
                         end
                     end
+                end
 
                 // A request cut short reads its missing bytes as zero. An
                 // operation that lost any byte is answered with status 2 and
@@ -264,61 +346,24 @@ module host_if (
                 // ready in every clock, so a missing byte before the frame's
                 // end means an rx reset is clearing the FIFO, and the empty
                 // last beat that follows must not count as the byte.
-                R_OPERATION: begin
-                    if (!frame_done && !rx_valid)
-                        operation_cut <= 1'b1;
-                    if (operation_byte) begin
-                        operation <= {operation[55:0], frame_done ? 8'd0 : rx_data};
-                        if (frame_done)
-                            operation_cut <= 1'b1;
-                        if (take && rx_last)
-                            frame_done <= 1'b1;
-                        step <= step + 1'b1;
-                        if (step == 3'd7) begin
-                            step <= 3'd0;
-                            rx_state <= R_BUS;
-                        end
-                    end
-                end
-
-                R_BUS: begin
-                    bus_we <= opcode == 8'd2;
-                    bus_addr <= operation_addr;
-                    bus_wdata <= operation_data;
-                    answer_data <= operation_data;
-                    if (opcode_known && !operation_cut) begin
-                        bus_req <= 1'b1;
-                        rx_state <= R_WAIT;
-                    end else begin
-                        answer_status <= 8'd2;
-                        request_cut <= operation_cut;
-                        rx_state <= R_ANSWER;
-                    end
-                end
-
-                R_WAIT:
-                    if (bus_ack) begin
-                        answer_status <= {6'd0, bus_status};
-                        if (opcode == 8'd1)
-                            answer_data <= bus_rdata;
-                        rx_state <= R_ANSWER;
-                    end
-
                 default:
-                    if (ctrl_free) begin
-                        ctrl_valid <= 1'b1;
-                        ctrl_word <= answer_word;
-                        ctrl_last <= step == 3'd3 && operations_left == 16'd1;
-                        step <= step + 1'b1;
-                        if (step == 3'd3) begin
-                            step <= 3'd0;
-                            operations_left <= operations_left - 1'b1;
-                            if (operations_left == 16'd1) begin
-                                reply_arp <= 1'b0;
-                                rx_state <= R_DRAIN;
-                            end else begin
+                    if (reader_go) begin
+                        if (!frame_done && !rx_valid)
+                            operation_cut <= 1'b1;
+                        if (operation_byte) begin
+                            operation <= {operation[55:0], frame_done ? 8'd0 : rx_data};
+                            if (frame_done)
+                                operation_cut <= 1'b1;
+                            if (take && rx_last)
+                                frame_done <= 1'b1;
+                            step <= step + 1'b1;
+                            if (step == 3'd7) begin
+                                next_full <= 1'b1;
+                                next_cut <= operation_cut || frame_done;
                                 operation_cut <= 1'b0;
-                                rx_state <= R_OPERATION;
+                                operations_left <= operations_left - 1'b1;
+                                if (operations_left == 7'd1)
+                                    rx_state <= R_DRAIN;
                             end
                         end
                     end
@@ -326,21 +371,40 @@ module host_if (
         end
     end
 
+    control_buffer buffer (
+        .clk(clk),
+        .reset(reset),
+        .reserve(rx_state == R_ROOM),
+        .need(entry_words),
+        .room(buffer_room),
+        .write(buffer_write),
+        .write_data(buffer_data),
+        .commit(buffer_commit),
+        .ready(ctrl_ready),
+        .take(ctrl_take),
+        .read(ctrl_read),
+        .read_data(ctrl_word)
+    );
+
     // transmit side
 
-    localparam [1:0] T_IDLE = 2'd0;
-    localparam [1:0] T_SUM = 2'd1;
-    localparam [1:0] T_HEADER = 2'd2;
-    localparam [1:0] T_PAYLOAD = 2'd3;
+    localparam [2:0] T_IDLE = 3'd0;
+    localparam [2:0] T_LOAD = 3'd1;
+    localparam [2:0] T_SUM = 3'd2;
+    localparam [2:0] T_HEADER = 3'd3;
+    localparam [2:0] T_PAYLOAD = 3'd4;
 
     localparam [1:0] KIND_ARP = 2'd0;
     localparam [1:0] KIND_REPLY = 2'd1;
     localparam [1:0] KIND_RESULTS = 2'd2;
 
-    reg [1:0]  tx_state;
+    reg [2:0]  tx_state;
     reg [1:0]  kind;
     reg        favour_ctrl;
     reg [4:0]  index;
+    reg [3:0]  load_step;
+    reg [6:0]  entry_count;
+    reg [8:0]  words_left;
     reg [1:0]  sum_step;
 
     reg [47:0] source_mac;
@@ -359,17 +423,17 @@ module host_if (
     reg [15:0] checksum;
 
     wire tx_free = !tx_valid || tx_ready;
-    wire grant_ctrl = ctrl_request && (favour_ctrl || !result_valid);
+    wire grant_ctrl = ctrl_ready && (favour_ctrl || !result_valid);
     wire grant_results = result_valid && !grant_ctrl;
 
-    // payload bytes of a reply: 8 bytes of header and 8 per operation
-    wire [15:0] reply_bytes = {operations[12:0], 3'd0} + 16'd8;
-    wire [15:0] payload_bytes = grant_ctrl ? reply_bytes : {4'd0, result_length};
-
-    assign ctrl_take = tx_state == T_PAYLOAD && kind == KIND_REPLY && tx_free;
+    // An entry is read a word a clock: its twelve words of kind and
+    // addresses while loading, then for an answer the first payload word,
+    // which waits in the buffer's output until the header is out, and one
+    // more for every payload word sent but the last.
+    assign ctrl_take = tx_state == T_IDLE && grant_ctrl;
+    assign ctrl_read = (tx_state == T_LOAD && (load_step != 4'd12 || kind == KIND_REPLY)) ||
+                       (tx_state == T_PAYLOAD && kind == KIND_REPLY && tx_free && words_left != 9'd1);
     assign result_ready = tx_state == T_PAYLOAD && kind == KIND_RESULTS && tx_free;
-    assign ctrl_done = (tx_state == T_HEADER && kind == KIND_ARP && tx_free && index == 5'd20) ||
-                       (ctrl_take && ctrl_valid && ctrl_last);
 
     reg [15:0] header_word;
 
@@ -425,6 +489,7 @@ module host_if (
             kind <= KIND_ARP;
             favour_ctrl <= 1'b0;
             index <= 5'd0;
+            load_step <= 4'd0;
             sum_step <= 2'd0;
             ip_id <= 16'd0;
             tx_valid <= 1'b0;
@@ -437,24 +502,13 @@ module host_if (
                         tx_valid <= 1'b0;
                     source_mac <= card_mac;
                     source_ip <= card_ip;
-                    ip_length <= payload_bytes + 16'd28;
-                    udp_total <= payload_bytes + 16'd8;
+                    ip_length <= {4'd0, result_length} + 16'd28;
+                    udp_total <= {4'd0, result_length} + 16'd8;
                     index <= 5'd0;
+                    load_step <= 4'd0;
                     sum_step <= 2'd0;
                     if (grant_ctrl) begin
-                        if (rx_state == R_ARP) begin
-                            kind <= KIND_ARP;
-                            target_mac <= arp_sender_mac;
-                            target_ip <= arp_sender_ip;
-                            tx_state <= T_HEADER;
-                        end else begin
-                            kind <= KIND_REPLY;
-                            target_mac <= peer_mac;
-                            target_ip <= peer_ip;
-                            source_port <= REQUEST_PORT;
-                            target_port <= peer_port;
-                            tx_state <= T_SUM;
-                        end
+                        tx_state <= T_LOAD;
                     end else if (grant_results) begin
                         kind <= KIND_RESULTS;
                         target_mac <= dest_mac;
@@ -463,6 +517,30 @@ module host_if (
                         target_port <= dest_port;
                         tx_state <= T_SUM;
                     end
+                end
+
+                // entry words, a clock behind their reads
+                T_LOAD: begin
+                    if (tx_free)
+                        tx_valid <= 1'b0;
+                    load_step <= load_step + 1'b1;
+                    if (load_step == 4'd1) begin
+                        kind <= ctrl_word[15] ? KIND_ARP : KIND_REPLY;
+                        entry_count <= ctrl_word[6:0];
+                        source_port <= REQUEST_PORT;
+                    end else if (load_step != 4'd0) begin
+                        {target_mac, target_ip, target_port, source_mac, source_ip} <=
+                            {target_mac[31:0], target_ip, target_port, source_mac, source_ip, ctrl_word};
+                    end
+
+                    // lengths a clock later, away from the block RAM's output
+                    if (load_step == 4'd2) begin
+                        ip_length <= {6'd0, entry_count, 3'd0} + 16'd36;
+                        udp_total <= {6'd0, entry_count, 3'd0} + 16'd16;
+                        words_left <= {entry_count, 2'd0} + 9'd4;
+                    end
+                    if (load_step == 4'd12)
+                        tx_state <= kind == KIND_ARP ? T_HEADER : T_SUM;
                 end
 
                 // header checksum in four short steps
@@ -504,15 +582,16 @@ module host_if (
                 default:
                     if (tx_free) begin
                         if (kind == KIND_REPLY) begin
-                            tx_valid <= ctrl_valid;
+                            tx_valid <= 1'b1;
                             tx_data <= ctrl_word;
-                            tx_last <= ctrl_last;
+                            tx_last <= words_left == 9'd1;
+                            words_left <= words_left - 1'b1;
                         end else begin
                             tx_valid <= result_valid;
                             tx_data <= result_data;
                             tx_last <= result_last;
                         end
-                        if (kind == KIND_REPLY ? ctrl_valid && ctrl_last : result_valid && result_last) begin
+                        if (kind == KIND_REPLY ? words_left == 9'd1 : result_valid && result_last) begin
                             favour_ctrl <= kind == KIND_RESULTS;
                             ip_id <= ip_id + 1'b1;
                             tx_state <= T_IDLE;

@@ -6,18 +6,19 @@ shift 2>/dev/null || true
 mkdir -p "$out"
 
 host=${HOST_RTL:-rtl/host}
-rtl="$host/host_top.v $host/mac_rx.v $host/mac_tx.v $host/frame_fifo.v $host/host_if.v
+rtl="$host/host_top.v $host/mac_rx.v $host/mac_tx.v $host/frame_fifo.v $host/control_buffer.v $host/host_if.v
      $host/gatherer.v $host/reg_bank.v $host/flash_ctrl.v"
 primitives=${HOST_MODELS:-tb/models}
 models="$primitives/ecp5_iddrx1f.v $primitives/ecp5_oddrx1f.v $primitives/ecp5_delayg.v"
 
 host_tests="host_arp host_registers host_bad_fcs host_filter host_gatherer host_back_to_back host_resets host_gatherer_stall"
+load_tests="host_load"
 flash_tests="flash_read flash_status flash_program flash_erase flash_protect flash_busy flash_reload
              flash_timeout_program flash_timeout_erase flash_timeout_edges flash_timeout_reload
              flash_timeout_transfer flash_transfer_time flash_stale_page"
 rgmii_tests="rgmii_loop"
 fifo_tests="fifo_lockstep fifo_lockstep_cell fifo_stop_write fifo_stop_read"
-tests=${*:-"$host_tests $flash_tests $rgmii_tests $fifo_tests"}
+tests=${*:-"$host_tests $load_tests $flash_tests $rgmii_tests $fifo_tests"}
 
 status=0
 
@@ -31,6 +32,7 @@ build() {
 }
 
 build tb_host "tb/unit/host/tb_host.sv $rtl"
+build tb_host_load "tb/unit/host/tb_host_load.sv $rtl"
 build tb_flash "tb/unit/host/tb_flash.sv tb/unit/host/flash_model.sv $host/flash_ctrl.v"
 build tb_flash_short "tb/unit/host/tb_flash.sv tb/unit/host/flash_model.sv $host/flash_ctrl.v" tb_flash -DSHORT_TRANSFER
 build tb_rgmii "tb/unit/host/tb_rgmii.sv rtl/host/rgmii_io.v $models"
@@ -45,6 +47,7 @@ build tb_fifo_clock_stop "tb/unit/host/tb_fifo_clock_stop.sv $host/frame_fifo.v 
 
 for test in $tests; do
     case $test in
+        host_load) bench=tb_host_load ;;
         host_*) bench=tb_host ;;
         flash_timeout_transfer) bench=tb_flash_short ;;
         flash_*) bench=tb_flash ;;

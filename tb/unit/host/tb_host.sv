@@ -847,7 +847,13 @@ module tb_host;
     // ------------------------------------------------------------------
     // common steps
 
+    // An answer is pending only once it is whole, so datagrams that the
+    // enable lets through can leave ahead of it. They are checked here and
+    // counted in results_before_reply.
+    integer results_before_reply;
+
     task configure_results(input enable);
+        reg seen;
         begin
             operation(0, 8'd2, 16'h0014, {16'd0, SINK_MAC[47:32]}, 2'd0, {16'd0, SINK_MAC[47:32]});
             operation(1, 8'd2, 16'h0015, SINK_MAC[31:0], 2'd0, SINK_MAC[31:0]);
@@ -856,7 +862,21 @@ module tb_host;
             operation(4, 8'd2, 16'h0018, {31'd0, enable}, 2'd0, {31'd0, enable});
             build_request(CARD_MAC, CARD_IP, 16'hDA00, 16'h0C0F, 5);
             send_frame(1'b0);
-            check_reply(16'h0C0F, 5);
+            results_before_reply = 0;
+            seen = 1'b0;
+            while (!seen) begin
+                next_frame(200);
+                if (frame < 0) begin
+                    seen = 1'b1;
+                end else if (!enable || in16(frame, 36) == HOST_PORT) begin
+                    in_taken = in_taken - 1;
+                    check_reply(16'h0C0F, 5);
+                    seen = 1'b1;
+                end else begin
+                    check_result_frame(frame);
+                    results_before_reply = results_before_reply + 1;
+                end
+            end
         end
     endtask
 
@@ -1040,7 +1060,7 @@ module tb_host;
             expect_equal(done_pulses + sent_pulses, 0, "pulses while disabled");
 
             configure_results(1'b1);
-            check_results_in_order(10);
+            check_results_in_order(10 - results_before_reply);
 
             // more once the first are done, including the datagram counter
             // running on from where it was
