@@ -151,7 +151,8 @@ module frame_fifo #(
         data_space <= data_used < DEPTH[PW-1:0] - 1'b1;
         ring_space <= ring_used < FRAMES[FW-1:0] - 1'b1;
         if (wr_clear) begin
-            discard <= !wr_reset && (discard || frame_open);
+            // a commit or drop inside the clear ends the cut frame there
+            discard <= !wr_reset && !wr_commit && !wr_drop && (discard || frame_open);
             data_space <= 1'b0;
             ring_space <= 1'b0;
             frame_open <= 1'b0;

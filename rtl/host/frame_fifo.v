@@ -176,7 +176,8 @@ module frame_fifo #(
         data_space <= data_below;
         ring_space <= ring_below;
         if (wr_clear) begin
-            discard <= !wr_reset && (discard || frame_open);
+            // a commit or drop inside the clear ends the cut frame there
+            discard <= !wr_reset && !wr_commit && !wr_drop && (discard || frame_open);
             data_space <= 1'b0;
             ring_space <= 1'b0;
             frame_open <= 1'b0;

@@ -17,7 +17,7 @@ flash_tests="flash_read flash_status flash_program flash_erase flash_protect fla
              flash_timeout_program flash_timeout_erase flash_timeout_edges flash_timeout_reload
              flash_timeout_transfer flash_transfer_time flash_stale_page"
 rgmii_tests="rgmii_loop"
-fifo_tests="fifo_lockstep fifo_lockstep_cell fifo_stop_write fifo_stop_read"
+fifo_tests="fifo_lockstep fifo_lockstep_cell fifo_stop_write fifo_stop_read fifo_cut_frame"
 tests=${*:-"$host_tests $load_tests $flash_tests $rgmii_tests $fifo_tests"}
 
 status=0
@@ -44,6 +44,7 @@ lockstep="tb/unit/host/tb_fifo_lockstep.sv $host/frame_fifo.v $out/frame_fifo_pr
 build tb_fifo_lockstep "$lockstep"
 build tb_fifo_lockstep_cell "$lockstep $primitives/ecp5_dp16kd.v" tb_fifo_lockstep -DSYNTHESIS
 build tb_fifo_clock_stop "tb/unit/host/tb_fifo_clock_stop.sv $host/frame_fifo.v rtl/link/reset_sync.v"
+build tb_fifo_cut_frame "tb/unit/host/tb_fifo_cut_frame.sv $host/frame_fifo.v"
 
 for test in $tests; do
     case $test in
@@ -55,6 +56,7 @@ for test in $tests; do
         fifo_lockstep) bench=tb_fifo_lockstep ;;
         fifo_lockstep_cell) bench=tb_fifo_lockstep_cell ;;
         fifo_stop_*) bench=tb_fifo_clock_stop ;;
+        fifo_cut_frame) bench=tb_fifo_cut_frame ;;
         *) echo "FAIL $test: unknown test"; status=1; continue ;;
     esac
     log="$out/$test.log"
