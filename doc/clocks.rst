@@ -120,9 +120,16 @@ simulation check in ``reset_sync`` stops a run in which two copies differ;
 Each FIFO also carries the reset of one side over to the other, so both
 sides clear together and the reading side shows nothing until both are out
 of reset. The record FIFO does this with two more ``reset_sync`` chains
-(``u_rd_reset_at_wr`` and ``u_wr_reset_at_rd``). The frame FIFO registers
-each side's reset once in its own clock and uses that copy to set a two-flop
-hold (``wr_hold``, ``rd_hold``) on the other side asynchronously.
+(``u_rd_reset_at_wr`` and ``u_wr_reset_at_rd``). The frame FIFO cannot
+wait for the other side's clock, which may be stopped (RXC while the PHY is
+in reset, tx_clk with the PLL). Each side's reset sets a two-flop hold on
+the other side (``wr_hold``, ``rd_hold``) straight from the reset flop, and
+that hold ends two of the other side's clocks after the reset. Through that
+hold the reset also sets its own side's ack hold (``wr_hold_ack``,
+``rd_hold_ack``), which ends two clocks after the other side's hold, once
+that side has cleared. Neither side therefore reads the other's pointers or
+frame count before they have been cleared, in any order of resets and
+clock stops.
 
 A few flops have no reset on purpose. The synchronizer stages need none,
 because they fill with the source value within two clocks. The clock
@@ -189,11 +196,14 @@ resets the core together with the rx domain.
 
 No port accepts a transfer while the logic behind it is in reset. The
 record FIFO and the two frame FIFOs read empty and refuse writes while
-either side is in reset or held. A write side also refuses writes in its
-first clock out of reset, because its free-space flags are recomputed in
-that clock, and the record FIFO in its first two, because its space flag
-follows the free count a clock later. No writer has anything to write so early, since a frame starts
-with 8 bytes of preamble and a link writes only after it has aligned. The
+either side is in reset or held. The record FIFO also refuses writes in its
+first two clocks out of reset, because its space flag follows the free
+count a clock later, and a link writes only after it has aligned. A frame
+FIFO's write side refuses writes until its ack hold ends, at most 3 clocks
+of the other side and 4 of its own after its reset, and in its first clock
+after that, because its free-space flags are recomputed then. The receive
+FIFO can therefore drop a frame whose preamble starts as its reset ends,
+which the card does not see, because ``reset_n`` resets the PHY as well. The
 register bus is reached only through the receive FIFO, and the flash
 controller and the status outputs belong to the core domain, so they do
 nothing while it is in reset. The first access after any reset is answered
@@ -274,8 +284,10 @@ frame storage           memory      frame_fifo       ``memory``                 
                                                      ``ebr.memory_block``                 ``ebr.memory_block``                      core_clk          tx_clk
 frame end ring          memory      frame_fifo       ``frame_ends*``                      ``frame_end*``                            rx_clk, core_clk  core_clk, tx_clk
                                                      ``frame_ends*``                      ``first_end``                             rx_clk, core_clk  core_clk, tx_clk
-frame FIFO holds        reset       frame_fifo       ``rd_reset_copy``                    ``wr_hold*``                              core_clk, tx_clk  rx_clk, core_clk
-                                                     ``wr_reset_copy``                    ``rd_hold*``                              rx_clk, core_clk  core_clk, tx_clk
+frame FIFO holds        reset       frame_fifo       ``rd_reset``                         ``wr_hold*``                              core_clk, tx_clk  rx_clk, core_clk
+                                                     ``wr_reset``                         ``rd_hold*``                              rx_clk, core_clk  core_clk, tx_clk
+                                                     ``rd_hold*``                         ``wr_hold_ack*``                          core_clk, tx_clk  rx_clk, core_clk
+                                                     ``wr_hold*``                         ``rd_hold_ack*``                          rx_clk, core_clk  core_clk, tx_clk
 link aligned            level       card_core        ``lane_aligned*``                    ``lanes*.aligned_sync.meta*``             link_sclk[l]      core_clk
 training request        level       link_align       ``train_request``                    ``u_train_sync.meta*``                    core_clk          link_sclk[l]
 link clock presence     toggle      clock_monitor    ``divider*``                         ``u_toggle_sync.meta*``                   link_sclk[l]      core_clk
@@ -439,12 +451,12 @@ crossing that it found is in the table and has its row's structure.
 =====================  ==============================================  ========
 Netlist                Crossings found                                 Result
 =====================  ==============================================  ========
-``card_top``           124 pointer and count bits, 11 block RAMs, 24   pass
-                       ring bits, 13 level and toggle bits, 53 reset
+``card_top``           124 pointer and count bits, 11 block RAMs, 26   pass
+                       ring bits, 13 level and toggle bits, 69 reset
                        stages
 ``record_fifo``        20 pointer bits, 2 RAMs, 6 reset stages         pass
 ``frame_fifo``         23 pointer and count bits, 2 RAMs, 13 ring      pass
-                       bits, 4 hold stages
+                       bits, 8 hold stages
 ``host_top``           both frame FIFOs                                pass
 ``clock_monitor``      1 toggle bit                                    pass
 ``link_rx``            none, since ``train_request`` is a port here    pass

@@ -1895,6 +1895,127 @@ Recomputed figures:
   104.45 MHz against 100, and the committed tree 105.98 and 109.11 on
   seeds 1 and 3 (seed 2 not run).
 
+Faults found at the pins
+------------------------
+
+Three faults were found by driving the card at its pins (RGMII, link pairs,
+status pairs, reset_n) against the requirements and the documents, a
+fourth in the latency derivation once the first was mended, and two more
+by working cases through the frame FIFO's mend. Each row gives the case as
+it was run, and each covering test of X1 to X3 and X5 failed on the RTL
+before its mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Three dense lanes and a 64-operation register answer before every
+       results frame, the load of the latency budget. The host interface
+       wrote each frame into the transmit FIFO in turn, an answer at about
+       18 core clocks an operation (15 us for 64, against the 11.95 us of
+       the results frame ahead of it on the wire) and a 64-result datagram
+       in about 740 clocks (9.8 us, against 4.69 us), so the port idled
+       before every frame, a round took about 106 us instead of 66.56 us
+       and a sparse partition's final datagram ended 204 us after its last
+       record.
+     - high
+     - Answers and ARP replies are built in a control buffer of their own
+       (one DP16KD) and copied into the transmit FIFO at a word a clock
+       once whole, and the next operation's bytes are read during the
+       current bus access (8 clocks an operation).
+     - tb/unit/host host_load: 12 idle tx clocks before every frame and
+       16.64 us an answer and results pair (594 to 660 clocks and
+       26.48 us before). make fullrun f_latency_registers: the port idle
+       0.00 us beyond the gap, a round of 64.23 us and the worst sparse
+       partition at 142.0 us (37.35 %, 103.33 us and 219.4 us before,
+       ``runs/fullrun.md``).
+   * - X2
+     - Three register requests answered, RXC stopped, reset_n low for 1 to
+       3 us, RXC stopped 5 to 15 us more. The receive FIFO's write side
+       saw the core's reset only through a flop on the stopped clock, kept
+       its frame count, and the core side replayed every request still in
+       the block RAM (SCRATCH and DEST_PORT took the old values). After a
+       loss of PLL lock alone the FIFO afterwards refused every write until
+       reset_n.
+     - high
+     - Each side's reset presets the other side's hold straight from the
+       reset flop, and an ack hold keeps a side clear until the other side
+       has cleared (``doc/clocks.rst``, Resets). The same change in
+       ``formal/frame_fifo_previous.v`` keeps the retiming proof.
+     - make test-top t_rxc_stop_reset, six rounds of reset_n and PLL
+       unlock with RXC stopped (4 replayed answers a round before).
+       tb/unit/host fifo_stop_write and fifo_stop_read (42 old beats
+       before). make equiv-frame-fifo.
+   * - X3
+     - An epoch with count 2. Partition N of 60 records, N+1 of 192 whose
+       last block is never sent, N+2 of 100 records at its credit. The
+       first header of N+2 was handled like a number behind the expected
+       one: N+1 was dropped with reason 2, but the lane requested training
+       and N+2 was lost and reported with reason 8.
+     - medium
+     - The first header drops the partition in progress with reason 2 and
+       in the same decision takes the new header against the count as it
+       stands, so a first block sent on the lost partition's credit is
+       dropped with reason 6. The reference model judges the credit the
+       same way.
+     - make test-top t_lost_last_block: RECORDS 318 and one training on
+       the lanes of the first case, reason 6 and a second training on the
+       others (RECORDS 218 and reason 8 before). Three tb_lane_ctrl cases.
+       make equiv-lane-ctrl.
+   * - X4
+     - With the port gapless, f_latency_registers measured a sparse
+       partition at 142.0 us against the derived 133.62 us. When the
+       gatherer takes a lane's datagram, the transmit FIFO still holds a
+       register answer and a 64-result datagram (1,016 of its 1,023
+       words), because the host interface writes it at 150 MB/s against
+       the wire's 125 MB/s and it passes only whole frames. The
+       derivation counted 0.50 us for the whole transmit pipeline. The
+       worst partition adds up as 59.30 (merge) + 49.92 (three lanes and
+       three answers) + 16.91 (FIFO) + 4.69 (answer) + 11.31 (own frame).
+     - medium
+     - The derivation gains a row of 16.64 us for the frames ahead in the
+       transmit FIFO: 150.26 us worst (124.48 us without register
+       traffic), within the 200 us bound. The RTL is kept, since taking
+       datagrams later would save at most the store-and-forward lead and
+       could idle the port.
+     - make fullrun f_latency_registers (worst 142.0 us over 40 sparse
+       partitions, derived 150.3 us) and f_latency (98.8 us, derived
+       124.5 us). Neither reaches the derivation's worst column, in which
+       the earlier datagram just missed its turn.
+   * - X5
+     - A frame cut by the read side's reset (a core reset alone, as at a
+       PLL unlock) is dropped by the receive MAC inside the clear, but the
+       clear kept the write side's discard flag regardless of that drop,
+       so the next whole frame was thrown away up to its commit. The
+       first request or ARP frame after the relock was lost without trace.
+       The fault was older than X2, whose longer clear widened it.
+     - medium
+     - A commit or drop inside the clear ends the cut frame there. The
+       transmit FIFO's writer commits only when ready, so nothing changes
+       there.
+     - tb/unit/host fifo_cut_frame (one frame read of two before).
+       make equiv-frame-fifo.
+   * - X6
+     - Each frame FIFO side's clear can rise out of step with its own
+       clock, since it comes from an asynchronous preset, and then works
+       as a synchronous clear. The discard and closing flags are taken
+       from the frame-open and delivering flops in the edge that clears
+       those, so a clear that reaches them on different sides of an edge
+       can lose a cut frame's end (its tail committed as a frame, or the
+       next frame read as the rest of the cut one).
+     - low
+     - Not changed. A fix holds the frame-open and delivering flops
+       while cleared and sets the flags from them when the clear ends, or
+       retimes the clear to its own clock for the sequential logic.
+     - Not covered: a zero-delay simulation cannot show it (README, known
+       issues).
+
 Figures revised by the derivations
 ----------------------------------
 

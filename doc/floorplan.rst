@@ -112,6 +112,11 @@ the placer inside their lane regions (``FLOORPLAN_RAM_UNLISTED=region``)
 cannot work here, because the regions of lanes 0 and 2 had three free
 sites between them for four blocks.
 
+The host's control buffer, one more block, has no other block of its
+memory to sit beside, so ``flow/ram_quadrants.py`` gives it the upper left
+quadrant's last free site, (4, 46), 13 columns left of the transmit FIFO
+and 24 rows below it.
+
 =============  =====================================================
 Setting        Block RAMs
 =============  =====================================================

@@ -464,9 +464,11 @@ arrive, and one that lost any of its 8 bytes, are answered with status 2
 (bad opcode) and not carried out.
 
 The card sends whole frames. It builds control frames (ARP replies and
-register answers) one at a time in the order their requests arrived, and
-when a control frame and a results frame both wait, they alternate. At
-most one control frame therefore passes between two results frames. The
+register answers) one at a time in the order their requests arrived, in a
+control buffer of their own, and a control frame waits to be sent only once
+it is whole there. When a control frame and a results frame both wait, they
+alternate. At most one control frame therefore passes between two results
+frames. The
 gatherer serves the lanes round robin, one datagram per turn.
 
 Every result is 22 bytes and carries the group's minimum and maximum
@@ -668,11 +670,10 @@ or says that the order is free.
 Host port and register bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A register request is carried out while its answer is being sent. The
-card starts the answer frame when the request's header has been parsed,
-and an operation runs only once the answer words before it have been
-handed to the transmit FIFO. The answer's own Ethernet and IPv4 header is
-therefore fixed before any operation of its request has run.
+A register request runs its operations in order, one at a time, and its
+answer is built in the control buffer and leaves only once it is whole. The
+answer's Ethernet and IPv4 addresses, and the card's own, are taken when the
+request's header is parsed, before any operation of its request has run.
 
 ===========================================  =================================================
 Case                                         Outcome
@@ -685,21 +686,22 @@ request behind the first                     operations) is carried out and answ
                                              of the payload is ignored.
 Two request frames back to back              They are served one at a time in arrival order.
                                              The second is parsed only after the first one's
-                                             answer has been handed over in full, so its
+                                             answer is whole in the control buffer, so its
                                              operations see every write of the first. Frames
                                              wait in the receive FIFO (15 frames, 4,095 bytes),
                                              and a frame that finds it full is dropped whole
                                              and not answered.
 Two ARP requests back to back                Each gets its own reply, in arrival order. The
                                              second waits in the receive FIFO until the first
-                                             reply has been handed over.
+                                             reply is whole in the control buffer.
 Register answer or ARP reply ready while a   It waits for the frame on the wire to end. Control
 results frame is being sent                  and results frames then alternate.
-Write to CARD_MAC or CARD_IP                 The answer to the writing request still leaves
-                                             from the old address. Frames whose header is
-                                             parsed after the write are matched against the
-                                             new address, and every frame started after the
-                                             write leaves from it.
+Write to CARD_MAC or CARD_IP                 The answers to the writing request and to
+                                             requests parsed before it leave from the old
+                                             address. Frames whose header is parsed after the
+                                             write are matched against the new address. Their
+                                             answers and ARP replies, and every results frame
+                                             started after the write, leave from it.
 Write to DEST_MAC, DEST_IP or DEST_PORT      A results frame uses the values that stand when
 while results are being sent                 the card starts that frame. Frames started later
                                              use the new ones.
@@ -714,6 +716,9 @@ queued in the lanes                          in full, so at most one results fra
                                              RESULT_ENABLE is set again the waiting datagrams
                                              leave in their lanes' order, with datagram
                                              numbers running on.
+RESULT_ENABLE set while datagrams wait in    A datagram can leave before the answer to the
+the lanes                                    setting request, because an answer is sent only
+                                             once it is whole.
 Datagrams of several lanes ready in the      The gatherer takes them in round-robin order,
 same clock                                   starting after the lane it served last.
 ===========================================  =================================================

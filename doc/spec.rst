@@ -424,10 +424,12 @@ restart bit.
 Two more cases are handled as follows. A CRC-good first block while another
 partition is in progress means that the earlier partition lost its last
 block, which only a sender fault does without any event. The earlier one,
-unless already dropped, is dropped with reason 2, and the new one starts.
-Its credit is checked against the count as it stands before that drop, so a
-first block sent on the lost partition's credit is a protocol error (reason
-6). A one-block partition sent after such a loss waits for good, since its
+unless already dropped, is dropped with reason 2, and the new one starts,
+unless its number is behind the expected one, when the lane requests
+training instead. Its credit is checked against the count as it stands
+before that drop, so a first block sent on the lost partition's credit is a
+protocol error (reason 6). The earlier partition's drop is reported first.
+A one-block partition sent after such a loss waits for good, since its
 final block needs the lost partition's credit, which the card returns only
 when that first header drops the lost partition. A CRC-good block that is
 not a first block, with no partition in progress and not belonging to the
@@ -560,6 +562,27 @@ Operation: byte 0 opcode (1 read, 2 write), byte 1 status in the response
 data (write data in a request, read data in a response, the written data
 echoed for a write). Operations are carried out in order.
 
+Register answers and ARP replies wait in a control buffer of 1,024 16-bit
+words (one DP16KD) and are sent only once they are whole. Each entry
+starts with its kind and operation count, the destination MAC, IPv4
+address and UDP port, and the card's own MAC and IPv4 address as they
+stood when the request was parsed, and an answer's payload follows. An ARP
+reply takes 12 words and an answer of N operations 16 + 4N, so a
+64-operation answer takes 272 words. A request waits in the receive FIFO
+until the buffer has room for its whole entry and fewer than three entries
+wait.
+
+The receive side takes an operation's 8 bytes while the operation before
+is on the register bus and its four answer words are written, so an
+operation starts every 8 core clocks and a 64-operation answer is whole
+590 clocks (7.9 us) after its request's first byte. The transmit side
+copies an answer into the transmit FIFO at a word a clock, in about 300
+clocks (4.0 us) against its 4.69 us on the wire, and a 64-result datagram
+in about 740 clocks (9.9 us) against 11.95 us. Under the load of the
+latency budget every frame is therefore in the transmit FIFO before the
+frame ahead of it has left, and frames follow each other with only the
+inter-frame gap.
+
 Clock domains and resets
 ------------------------
 
@@ -612,7 +635,10 @@ rx             A frame being received is dropped, and so are complete
                in those frames get no response.
 tx             The frame on the wire is cut short (the host sees a bad
                FCS) and the transmit FIFO is emptied. Result datagrams lost
-               this way show as gaps in their lane's datagram numbers. The
+               this way show as gaps in their lane's datagram numbers.
+               Answers still in the control buffer leave afterwards, but
+               an answer already taken from it is lost, although its
+               operations were carried out. The
                host interface waits while the FIFO refuses writes, so
                nothing further is lost.
 PLL unlock     The core and tx domains are reset together, with the
@@ -621,9 +647,15 @@ PLL unlock     The core and tx domains are reset together, with the
 
 No port accepts a transfer while the logic behind it is in reset. The
 record FIFO and the two host FIFOs read empty and refuse writes while
-either side is in reset. When a side leaves reset, its FIFO accepts a
-write in its first clock if the other side is already out of reset, and
+either side is in reset. When a side leaves reset, the record FIFO accepts
+a write in its first clock if the other side is already out of reset, and
 otherwise within 4 of its own clocks after the other side leaves reset. A
+host FIFO stays empty and refuses writes until both sides have cleared
+after the reset, also while the other side's clock is stopped (RXC while
+the PHY is in reset, for instance), so no frame written before a reset
+comes out after it. A side of a host FIFO accepts a write within 3 clocks
+of the other side and 4 of its own after its own reset ends, and within 4
+of its own after the other side leaves reset. A
 block or frame that meets a refusal is dropped whole, so the reading side
 never sees part of one. The register bus, the flash controller and the
 status outputs belong to the core domain and do nothing while it is in
@@ -927,6 +959,15 @@ its turn when the new partition's last record arrives, and then it needs a
 whole round before ours gets one: three other lanes' datagrams, four
 register responses and itself, 3 x 11.95 + 4 x 4.69 + 11.95 = 66.56 us.
 
+The turns are those of the gatherer, which takes a lane's datagram as soon
+as the frame before it has been handed on. The host interface writes the
+transmit FIFO at 150 MB/s against the wire's 125 MB/s, and the FIFO passes
+only whole frames, so under load it stays nearly full. When the gatherer
+takes our datagram, the frames ahead of it in the FIFO still need up to
+16.64 us on the wire (a register response and a 64-result datagram,
+16.69 us without register traffic), and our own frame can start only after
+them.
+
 ===========================================  =========  =========  =========
 Step (us)                                    Sparse     Sparse 64  Sparse
                                              after      after      after
@@ -938,17 +979,17 @@ Start of the lane's turn (later of the two)  66.56      66.56      66.56
 Three other lanes' datagrams                 35.86      35.86      35.86
 Own datagram                                 11.95      0.86       11.95
 Four register responses                      18.75      18.75      18.75
-Transmit pipeline                            0.50       0.50       0.50
-Total                                        133.62     122.53     133.62
+Frames ahead in the transmit FIFO            16.64      16.64      16.64
+MAC and clock crossing                       0.50       0.50       0.50
+Total                                        150.26     139.17     150.26
 ===========================================  =========  =========  =========
 
-The sparse partitions have 4,096 records unless marked 64. Without
-register traffic a round takes 47.81 us, so the merge (59.48 us) decides
-the start of the lane's turn, and the worst case is 59.48 + 35.86 + 11.95
-+ 0.50 = 107.79 us. The transmit pipeline
-(transmit FIFO and MAC) is a target of this budget. Releases up to 2.1,
-with 16-byte results and 90 a datagram, derived 124.8, 124.3 and 132.3 us
-for the three columns.
+The sparse partitions have 4,096 records unless marked 64. Without register
+traffic a round takes 47.81 us, so the merge (59.48 us) decides the start
+of the lane's turn, and the worst case is 59.48 + 35.86 + 11.95 + 16.69 +
+0.50 = 124.48 us. Releases up to 2.1, with 16-byte results and 90 a
+datagram, derived 124.8, 124.3 and 132.3 us for the three columns without
+the frames ahead in the transmit FIFO.
 
 A dense partition's results take as long as the port needs, but they
 cannot delay a sparse partition on another lane by more than one datagram
@@ -982,7 +1023,7 @@ Spare per full partition               positive, derived 314 core clocks
                                        (4.2 us)
 Smallest equal full-rate partition     at most 2,048 records, derived 2,689
                                        with the present overheads (not met)
-Latency of a sparse partition          at most 200 us, derived 133.6 us
+Latency of a sparse partition          at most 200 us, derived 150.3 us
 Host port at full rate                 derived 89.1 MB/s of 125 MB/s at
                                        4,096 records, at most 94.2 MB/s
 Link alignment                         at most 100 us
@@ -991,7 +1032,7 @@ Clock tolerance                        ref_clk, forwarded clocks and RXC
 Line coverage of the RTL               at least 90 % from the top-level
                                        testbench
 LUTs                                   about 54,000 of 83,640 (65 %)
-EBR                                    191 of 208
+EBR                                    192 of 208
 =====================================  ========================================
 
 The block RAM count follows from the units:
@@ -1005,20 +1046,21 @@ Result queue                           3                5
 Record FIFO                            2                2
 One lane                               45               47
 Four lanes                             180              188
-Host receive and transmit FIFOs        3                3
-Card                                   183              191
+Host FIFOs and control buffer          3                4
+Card                                   183              192
 =====================================  ===============  =============
 
 The plan had 6 blocks for the gatherer, MAC and boot, which gave 186 and
 194. As built the gatherer and the boot logic use none, and the host's
 frame FIFOs take 3 (runs/22-release-2.1.md counts 183 DP16KD on the card).
+The control buffer for register answers takes one more.
 
 Each block RAM row has 27 sites at x = 4 to 62 and 25 at x = 64 to 120,
 so the left floorplan quadrants (x 1 to 63) hold 54 EBR and the right ones
 50. Each lane's 47 would fit its own quadrant, with the upper left holding
-50 of 54 with the host's three. The sites in use keep every result queue
+51 of 54 with the host's four. The sites in use keep every result queue
 near the device's middle instead, where the gatherer is placed, and hold
-53 of 54 (upper left), 45 of 54, 50 of 50 and 43 of 50
+54 of 54 (upper left), 45 of 54, 50 of 50 and 43 of 50
 (``doc/floorplan.rst``, Block RAM sites). The
 customer's estimate was about 44,800 LUTs and 150 EBR. The queue tree,
 the wider result queue and the block-committing record FIFO account for

@@ -49,6 +49,8 @@ Module                  Parent          Clock         Contents
                                         core
 ``host_if``             ``host_top``    core          ARP, IPv4/UDP, register requests, frame
                                                       arbitration
+``control_buffer``      ``host_if``     core          register answers and ARP replies until
+                                                      they are whole, one DP16KD
 ``gatherer``            ``host_top``    core          round robin over lanes, datagram payloads
 ``reg_bank``            ``host_top``    core          global registers, counters, flash window
 ``flash_ctrl``          ``host_top``    core          SPI engine on the configuration flash,
@@ -432,14 +434,15 @@ The carry flag holds one wrap, so a counter must take fewer than 63 steps
 between two turns. A counter waits ten clocks for its turn, plus one for
 every read in between. The fastest counters are ECC_CORRECTED and
 ECC_UNCORRECTABLE, with two run-buffer reads a clock. On the card the
-reads of one lane are at least 19 clocks apart, because ``host_if`` waits
-for ``bus_ack`` and then for the next operation's eight bytes.
+reads of one lane are at least 8 clocks apart, because ``host_if`` starts
+an operation only after the bus answer of the one before and takes its
+eight bytes one a clock.
 
 =========================================  ==============  =============
 Register reads                             Clocks between  ECC steps
                                            turns           between turns
 =========================================  ==============  =============
-on the card, at least 19 clocks apart      11              22
+on the card, at least 8 clocks apart       12              24
 at least two clocks apart (unit tests)     20              40
 =========================================  ==============  =============
 

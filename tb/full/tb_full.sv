@@ -23,8 +23,8 @@ module tb_full;
     // Host port at full rate and the latency of a sparse partition as the
     // specification derives them, printed beside the measured figures
     localparam real PORT_DERIVED_MBPS = 89.1;
-    localparam real LATENCY_DERIVED_US = 133.6;
-    localparam real LATENCY_QUIET_US = 107.8;
+    localparam real LATENCY_DERIVED_US = 150.3;
+    localparam real LATENCY_QUIET_US = 124.5;
 
     string run_name;
     string case_folder;
