@@ -67,7 +67,7 @@ def card_units():
              dict([("core_clk", CORE), ("rx_clk", LINK), ("tx_clk", LINK)]
                   + [("lane_sclk[%d]" % lane, LINK) for lane in range(4)]),
              whole_card=True),
-        Unit("card_top", "card_top", "card_top", {}, budget=(44800, 150), spec_ebr=191,
+        Unit("card_top", "card_top", "card_top", {}, budget=(44800, 150), spec_ebr=192,
              lpf="constr/card.lpf", whole_card=True),
     ]
 

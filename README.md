@@ -92,17 +92,35 @@ released. Every result is now 22 bytes with the group's signed minimum and
 maximum (result format 2, `doc/spec.rst`), checked against the reference
 model at the RGMII pins in every top-level test and full-length run. The
 review of the change by case is in `doc/design_review.rst` (rows M1 to M5,
-all in the specification text). It packs to 67,827 LUT positions (81.1 %)
-and 191 of 208 block RAMs. On four seeds at grade 7 every seed meets the
-core clock (76.68 to 77.92 MHz), the receive clock and hold, but every seed
-misses tx_clk (107.41 to 124.12 MHz) on the host's transmit side, which the
-wider lane buses spread out (known issue 29), so it is not closed
-(`runs/23-minmax-grade7.md` and the table "Min/max change" below). Equal
-2,048-record partitions still do not run at full rate on main (known issue
-5): the inner queues primed ahead, which reach 100 % in the full-length
-runs, were built for review on the branch `priming-ahead` and reviewed
-(`doc/design_review.rst`, Inner queues primed ahead), and the review's
-faults keep them out of main.
+all in the specification text).
+
+Three faults found by driving the card at its pins are mended at 193460d
+(`doc/design_review.rst`, Faults found at the pins). Register answers and
+ARP replies are built in a control buffer of their own (one DP16KD) and
+each operation's bytes are read during the bus access before it, so under
+the latency budget's load the port carries frames back to back: in
+`f_latency_registers` (three dense lanes, three 64-read requests always in
+flight) the port is idle 0.00 us beyond the inter-frame gap and the worst
+sparse partition takes 142.0 us, where the RTL before measured 219.4 us.
+The latency derivation now counts the frames that the transmit FIFO holds
+ahead of a lane's turn and gives 150.26 us worst (`doc/spec.rst`,
+Latency). The frame FIFOs clear both sides on either side's reset without
+the other side's clock, so a PHY that stops RXC across a reset no longer
+has its answered requests carried out again (`t_rxc_stop_reset`), and a
+frame cut by a reset no longer takes the next whole frame with it
+(`fifo_cut_frame`). A first block after a partition that lost its last
+block now starts, with its credit judged before the lost partition's
+returns (`t_lost_last_block`). The card packs to 68,468 LUT positions
+(81.9 %) and 192 of 208 block RAMs. In the release run of a clean clone of
+193460d every check but the layout passed or missed as listed, except the
+whole lane alone out of context, whose 75.00 MHz on one seed is below its
+listed bound (known issue 22), and of the four seeds at grade 7 two had converged when this was written: both meet
+tx_clk (148.26 and 137.38 MHz, where every seed of 0cee6f3 missed it) and
+hold, both miss lane 3's link clock (113.91 and 114.08 MHz) on the record
+FIFO's reset path of known issue 22, and the committed seed 2 misses the
+core clock by 0.07 ns (74.60 MHz), so the change is not closed
+(`runs/24-pin-faults-grade7.md` and the table below). Equal 2,048-record
+partitions still do not run at full rate (known issue 5).
 
 Release 2.1 is the image of c371509, seed 2, released from 13a421c, whose
 netlist is the same (MD5 f86f332a..., build ID 75727523). It reads the
@@ -149,27 +167,31 @@ names its commit. A seed's result belongs to one netlist. The build-ID
 register holds a digest of the image's sources (`flow/build_id.sh`), so
 commits that differ only in documents give the same netlist.
 
-### Min/max change at 0cee6f3, speed grade 7 (not released)
+### Min/max change with the mends at 193460d, speed grade 7 (not released)
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Every clock meets at grade 7 on the committed seed and one of three others | no seed meets every clock; every seed misses tx_clk | seeds of 0cee6f3's netlist, `runs/23-minmax-grade7.md` | missed (known issue 29) |
-| Core clock 75 MHz | 77.92 MHz on the committed seed 2; 77.29, 76.68 and 77.27 on seeds 1, 3 and 4 | `runs/23-minmax-grade7.md` | met on every seed |
-| Link clocks 125 MHz | 126.10 to 143.39 MHz on the committed seed; seed 1's lane 3 at 124.63 | `runs/23-minmax-grade7.md` | met on three seeds of four |
-| RGMII clocks 125 MHz | rx 147.51 to 159.87 MHz; tx 122.44 on the committed seed, 107.41 to 124.12 on the others | `runs/23-minmax-grade7.md` | rx met; tx missed (known issue 29) |
-| Hold | 0 violations on every seed | `runs/23-minmax-grade7.md` | met |
-| Router2 converges on every seed | 1,500 to 2,774 iterations, 51 to 99 minutes | `runs/23-minmax-grade7.md` | met |
-| Routed bounds of the crossings | Gray skew at most 0.99 ns on the committed seed | `make cdc-routed` | met |
-| External timing budgets, no negative margin | 13 margins, none negative on seeds 1 and 2 (flash read 9.89 ns setup on seed 2) | `make io-budget` | met |
+| Every clock meets at grade 7 on the committed seed and one of three others | no converged seed meets every clock; seeds 1 and 4 had not converged | `runs/24-pin-faults-grade7.md` | missed (known issue 22) |
+| Core clock 75 MHz | 74.60 MHz on the committed seed 2, 76.34 on seed 3 | `runs/24-pin-faults-grade7.md` | missed by 0.07 ns on seed 2 |
+| Link clocks 125 MHz | lanes 0 to 2 127.65 to 144.26 MHz; lane 3 113.91 and 114.08 | `runs/24-pin-faults-grade7.md` | missed on lane 3 (known issue 22) |
+| RGMII clocks 125 MHz | rx 163.45 and 155.38 MHz; tx 148.26 and 137.38 | `runs/24-pin-faults-grade7.md` | met |
+| Hold | 0 violations on seeds 2 and 3 | `runs/24-pin-faults-grade7.md` | met |
+| Router2 converges on every seed | seeds 2 and 3 after about 3,000 and 2,273 iterations; seeds 1 and 4 not after 2,640 and 3,141 | `runs/24-pin-faults-grade7.md` | missed (known issue 4) |
+| Routed bounds of the crossings | Gray skew at most 1.34 ns on the committed seed | `make cdc-routed SEED=2` | met |
+| External timing budgets, no negative margin | 13 margins, none negative (flash read 15.67 ns setup) | `make io-budget SEED=2` | met |
+| Latency of a sparse partition, 200 us (derived 150.3 us) | 142.0 us under three dense lanes and three 64-read requests in flight (f_latency_registers), port idle 0.00 us beyond the gap; 116.1 us at most in the other runs | `make fullrun` at 193460d, `runs/fullrun.md` | met |
+| Register answers leave no gap on the port | 12 idle tx clocks before every frame, 16.64 us an answer and results pair | tb/unit/host host_load | met |
+| No request answered again after a reset with RXC stopped | six rounds of reset_n and PLL unlock | `t_rxc_stop_reset` | met |
+| A first block after a lost last block starts | RECORDS 318, one training; reason 6 when a credit short | `t_lost_last_block` | met |
 | Every result carries its group's minimum and maximum | checked against the reference model in every top-level test and full-length run | `make test-top`, `make fullrun` | met |
-| Full link rate, 61.07 M records/s a lane | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `make fullrun` at 3cdc643, `runs/fullrun.md` | met |
-| Latency of a sparse partition, 200 us (derived 133.6 us) | worst 128.1 us (with counter polling), 105.9 us in f_rate | `make fullrun` | met |
-| Host port at full rate (derived 89.1 MB/s at 4,096 records, 92.6 MB/s at 2,433) | 92.59 MB/s at 2,433 records (f_port_load), 68.51 MB/s in f_rate (about 48 groups a partition) | `make fullrun` | as derived |
-| Merge of a full partition, 4,300 clocks; flush, 150 | 4,298; 147 (148 in f_latency) | `make fullrun` | met |
-| Smallest full-rate equal partition, at most 2,048 records | 96.73 to 96.75 % on main; 100.00 % on the branch `priming-ahead` | `make fullrun` | missed on main (known issue 5) |
-| Line coverage 90 % | 95.4 % (2,903 of 3,044 lines) | `make coverage` before 3cdc643 | met |
-| CI | `.ci/run` on a clean clone of 0cee6f3 with an empty HOME passes in 1,166 s | `.ci/run` | met |
-| Fit | 67,827 of 83,640 LUT positions (81.1 %), 37,720 FF, 191 of 208 EBR | `runs/23-minmax-grade7.md` | met |
+| Full link rate, 61.07 M records/s a lane | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `make fullrun` at 193460d | met |
+| Host port at full rate (derived 89.1 MB/s at 4,096 records, 92.6 MB/s at 2,433) | 92.59 MB/s at 2,433 records (f_port_load) | `make fullrun` at 193460d | as derived |
+| Merge of a full partition, 4,300 clocks; flush, 150 | 4,298; 147 (148 in f_latency) | `make fullrun` at 193460d | met |
+| Smallest full-rate equal partition, at most 2,048 records | 96.73 to 96.75 % | `make fullrun` at 193460d | missed (known issue 5) |
+| Line coverage 90 % | 95.7 % (2,958 of 3,092 lines) | `make coverage` at 193460d | met |
+| Units alone a third over their clocks | every unit on seeds 1 to 3 but the whole lane (91.20, 99.90 and 75.00 MHz) | `make unit-tables` at 193460d | the whole lane missed (known issue 22) |
+| CI | `make ci` passes in the release run of 193460d; `.ci/run` with an empty HOME last run on 0cee6f3 (1,166 s) | `make ci` | met |
+| Fit | 68,468 of 83,640 LUT positions (81.9 %), 37,971 FF, 192 of 208 EBR | `runs/24-pin-faults-grade7.md` | met |
 
 ### Release 2.1, speed grade 7
 
@@ -285,8 +307,8 @@ its reason.
    top edge between the RGMII receive and transmit cells (x 48 to 92).
    Taking the host interface's own reset out of those enables was tried
    and dropped, because synthesis had already removed it there.
-3. Area. The card packs to 67,827 LUT positions with min/max at 0cee6f3
-   and 66,667 at c371509 (69,102 at
+3. Area. The card packs to 68,468 LUT positions at 193460d, 67,827 with
+   min/max at 0cee6f3 and 66,667 at c371509 (69,102 at
    release 2.0, 70,722 at release 1.0) against the specification's estimate
    of about 54,000 and the customer's 44,800. The study at 6c8dbc3
    (`runs/17-area-study.md`) placed every position and derived eleven
@@ -309,17 +331,22 @@ its reason.
    iterations (52 to 192 minutes); at 6c8dbc3, 1,313 to 2,772 (64 to 113
    minutes). At 79.7 % (c371509) every seed converged
    in 874 to 1,069 iterations (38 to 45 minutes), where at 82.6 % five of
-   six seeds of 8849586 had not converged after about 2.5 hours.
+   six seeds of 8849586 had not converged after about 2.5 hours. At 81.9 %
+   (193460d) seeds 3 and 2 converged after 2,273 and about 3,000
+   iterations (87 and 109 minutes of routing), and seeds 1 and 4 still had
+   192 and 258 overused wires after 2,640 and 3,141
+   (`runs/24-pin-faults-grade7.md`).
 5. Equal partitions of 2,048 records do not run at full rate on main
    (59.08 M records/s, 96.73 to 96.75 % at 3cdc643, `runs/fullrun.md`).
    The specification derives 2,689 records as the smallest equal
    full-rate size with the present overheads. The inner queues primed
    ahead (P9 without level 5 in block RAM) cut a primed merge to n + 30
-   clocks and the fixed overhead from 542 to 367.5 clocks. They are built
-   on the branch `priming-ahead` (232e19f), where `f_minimum_2048` and
-   `f_rate` pass at 100.00 % on all four lanes (merge 2,078 and 4,126
-   clocks) and the new model `formal/merge_priming.m` passes (1,089,332
-   states). They are not merged, because the review by case found a drop
+   clocks and the fixed overhead from 542 to 367.5 clocks. They were built
+   on a branch that is not in this repository, where `f_minimum_2048` and
+   `f_rate` passed at 100.00 % on all four lanes (merge 2,078 and 4,126
+   clocks) and a new Murphi model of the priming passed (1,089,332
+   states); the review rows in `doc/design_review.rst` (Inner queues primed
+   ahead) are what remains of them. They were not merged, because the review by case found a drop
    during the former's flush that corrupts the next merge (Q1), RTL that
    Icarus cannot elaborate (Q2), merges of up to n + 87 for short final
    runs (Q3) and 1,325 LUT positions a lane more with a LUT level added to
@@ -355,8 +382,9 @@ its reason.
     budgeted, because the last run's 64 writes cannot start before its last
     record; the flush as a whole meets 150 (`doc/spec.rst`, Flush).
 12. Found while writing the interface document and not changed: a core
-    reset also resets the PHY, and a transmit reset loses register answers
-    as well as result frames. The flash time-out, the cut request and the
+    reset also resets the PHY, and a transmit reset loses the register
+    answers already taken from the control buffer as well as result
+    frames, although their operations were carried out. The flash time-out, the cut request and the
     counters' read and restart are built (1a8439f, 4aaa757). The flash
     limits (5 ms program, 3 s erase) are assumed, since the flash part is
     not named, and the cut check relies on the receive FIFO delivering a
@@ -368,7 +396,9 @@ its reason.
     c563173 on an idle machine and 15.3 minutes at 54784e7 beside a release
     run (`runs/16-release-link-reset.md`), but
     23.3 minutes at c4370ca and 3ec73bf and 28.4 minutes at 6d045bb beside
-    place-and-route runs, over the 20 aimed at.
+    place-and-route runs, over the 20 aimed at. `.ci/run` took 1,166 s at
+    0cee6f3; 193460d adds two top-level tests of about 35 and 25 s and four
+    host unit tests to it, which brings it near or past the 20 minutes.
 15. The staged reports of lane control were built first and their cases
     worked through afterwards, where a change of the lane pipeline should
     have its cases worked through before it is built
@@ -435,7 +465,15 @@ its reason.
     lane left router2 unconverged (`runs/23-minmax-grade7.md`).
     `flow/unit_tables.py` still places the whole lane and the run buffer
     alone with the analytic placer.
-22. Speed grade 7 is met on three seeds of four at c371509. The meeting
+22. Speed grade 7 is not met at 193460d: of its two converged seeds,
+    both miss lane 3's link clock (113.91 and 114.08 MHz) on the record
+    FIFO's write-side reset into its committed pointer, with the reset
+    copy at (109, 69) beside the pins and the pointer flop 40 columns away
+    at (69, 92), and the committed seed 2 misses the core clock by 0.07 ns
+    on lane 2's engine 5 refill address (`runs/24-pin-faults-grade7.md`).
+    The whole lane alone gave 75.00 MHz on seed 3 of `make unit-tables`,
+    the lowest on record, on the fold's group enable.
+    Speed grade 7 is met on three seeds of four at c371509. The meeting
     seeds keep 0.40 to 0.95 ns of slack on the core clock and 0.013 to
     0.150 ns on their tightest link clock (0.150 ns on the committed seed
     2, 0.013 ns on seed 4); seed 3
@@ -501,14 +539,39 @@ its reason.
     keeps 10.91 ns of setup and 22.35 ns of hold on its committed seed. The
     USRMCLK delay and the flash's figures are assumed, since the database
     does not give the first and the flash part is not named.
-29. The min/max netlist (0cee6f3) misses tx_clk on every seed at grade 7
-    (107.41 to 124.12 MHz, `runs/23-minmax-grade7.md`), although no
-    transmit-side RTL changed. The worst paths are the transmit FIFO's start
-    decision (compare, increment and select into its read frame count) and
-    the transmit MAC's CRC, all routing, with the host's transmit logic
-    spread up to 36 rows from its pins; the host has no region in the loose
-    floorplan, and the 176-bit lane buses to the gatherer pull it towards
-    the lanes. Not yet built: a region for the host's transmit side beside
-    the RGMII transmit pins, and the FIFO's increment taken out of its start
-    decision. The release of the min/max change waits for that and for item
-    5.
+29. The min/max netlist (0cee6f3) missed tx_clk on every seed at grade 7
+    (107.41 to 124.12 MHz, `runs/23-minmax-grade7.md`) on the transmit
+    FIFO's start decision and the MAC's CRC, all routing, since the host
+    has no region in the loose floorplan. The two converged seeds of
+    193460d meet it (148.26 and 137.38 MHz) with the same worst path, so
+    it rests on placement, not on a fix: the region beside the RGMII
+    transmit pins and the increment taken out of the start decision are
+    still not built. The control buffer's block RAM sits at (4, 46), 24
+    rows below the transmit FIFO, on the upper left quadrant's last free
+    site.
+30. The frame FIFOs' clears come from asynchronous presets, so a clear can
+    rise out of step with its side's clock and then act as a synchronous
+    clear. The write side's discard flag and the read side's closing flag
+    are taken from the frame-open and delivering flops in the edge that
+    clears those, so a clear that reaches them on different sides of an
+    edge can lose a cut frame's end (`doc/design_review.rst`, X6). A
+    zero-delay simulation cannot show it, and it is not changed. A frame
+    FIFO's write side now takes writes up to 3 clocks of the other side
+    and 4 of its own after its reset, so the receive FIFO can drop a frame
+    whose preamble starts as its reset ends; `reset_n` resets the PHY as
+    well, so the card does not see that case.
+31. The latency derivation's worst column (the lane's earlier datagram just
+    missing its turn, 150.26 us) is not reached by any run:
+    `f_latency_registers` pushes the earlier datagram before the last
+    record, and its worst, 142.0 us, comes from the merge ending one clock
+    after the lane's turn. Both full-length latency runs measure from the
+    final block's CRC word at `card_core`'s input to the end of TX_EN at
+    the GMII side, which differs from the pins by well under 0.1 us.
+32. Found while mending lane control and not changed: the credits still
+    owed are capped at 2, which a drop, a refund and skipped numbers in one
+    clock could exceed, but only from a sender that breaks the credit rule;
+    and a first header that skips a number after a partition cut short can
+    never have its credit, so that case always ends in training. The
+    completion times of back-to-back tiny partitions in `doc/spec.rst`
+    (Limits) are bounds; how much faster the card completes them was not
+    measured here.

@@ -336,3 +336,51 @@ register answers, and its 98.8 us compares with the 107.8 us derived without the
 result after a link failure comes 195.1 to 215.8 us after the event (212.0 us at the pins), against
 193.8 to 210.1 us before, for the same reason. A full merge still takes 4,298 clocks, so the fold
 and framer added no clock to the merge.
+
+## Figures at 193460d (control buffer, frame FIFO clear, lost last block)
+
+193460d builds register answers in a control buffer and reads each operation's bytes during the
+bus access before it, clears the frame FIFOs across a stopped clock, and starts a first block
+after a partition that lost its last block. It adds `f_latency_registers`: lanes 1 to 3 dense, lane
+0 sending 4,096-record partitions of about 60 groups back to back, and the host keeping three
+64-read requests in flight, so that a 64-operation answer waits before every results frame (the
+load of the specification's latency budget). `make fullrun` in the release run of a clean clone
+of 193460d (`tb/full/run.sh`, one run at a time) passes 10 of 11 runs; f_minimum_2048 fails as
+listed.
+
+| Run | Result | M records/s a lane | Merge max | Flush max | Host port with gap (MB/s) | Worst sparse latency |
+|---|---|---|---|---|---|---|
+| f_rate | pass | 61.06 to 61.08, no credit wait | 4,298 | 147 | 68.51 | 105.9 us |
+| f_unequal | pass | 47.50 | 4,298 | 147 | 70.81 | 117.0 us |
+| f_latency | pass | dense lanes only | | 148 | 125.00 | 98.8 us behind a dense partition |
+| f_latency_registers | pass | 61.06 to 61.09, no credit wait | 4,298 | 147 | 125.00 | 142.0 us over 40 partitions |
+| f_minimum | pass | 61.03 to 61.05 (99.95 %), no credit wait | 2,892 | 146 | 71.31 | 72.3 us |
+| f_minimum_2048 | fail, listed | 59.08 (96.73 to 96.75 %), 337.6 us of credit wait | 2,250 | 147 | 71.55 | 57.1 us |
+| f_port_load | pass | 61.03 to 61.04 (99.94 %), no credit wait | 2,636 | 146 | 92.59 | 72.7 us |
+| f_clock_stop | pass | other lanes 100 % | | | 67.05 | 109.9 us |
+| f_sender_reboot | pass | other lanes 100 % | | | 72.60 | 109.9 us |
+| f_crc_burst | pass | other lanes 100 % | | | 73.00 | 116.1 us |
+| f_clock_stop_pins | pass | | | | | |
+
+`f_latency_registers` reports:
+
+```
+tb: register load of 252 requests of 64 reads, 3 in flight, 252 answered
+tb: port window of 2618.4 us while lane 0's results leave: 158 results frames, 159 register answers
+tb: round 64.23 us mean, 65.86 us longest over 40 turns of lane 1, derived 66.56 us with register answers
+tb: port idle 0.00 us beyond the inter-frame gap (0.00 % of the window), longest 0 ns, over 317 frames
+tb: sparse partition latency worst 142.0 us over 40 partitions, derived 133.6 us (107.8 us without register answers), bound 200.0 us
+```
+
+On f5d619d, before these changes, the same run failed: worst 219.4 us, a
+round of 103.33 us, and the port idle 37.35 % of the window beyond the gap, with lane 0 held back
+by credits (65 % of the format rate). The printed derivation, 133.6 us, left out the frames that the
+transmit FIFO still holds when the gatherer takes a lane's datagram: the host interface fills it at
+150 MB/s against 125 MB/s on the wire, so at that moment a register answer and a 64-result datagram
+(16.64 us) are still ahead. The worst partition adds up as 59.30 us of merge, 49.92 us of three
+lanes and three answers, 16.91 us of the FIFO, 4.69 us of the answer and 11.31 us of its own frame.
+`doc/spec.rst` (Latency) now counts that row and derives 150.26 us (124.48 us without register
+traffic), which f1b69d2's `tb_full` prints. The failure runs poll the counters, and their worst
+latencies fell by 7.4 to 18.2 us from 3cdc643, since an answer no longer holds the transmit side
+while its operations run. Merge, flush, rates and port loads are those of 3cdc643. The first good
+result after a link failure comes 195.1 to 215.8 us after the event (212.0 us at the pins).
