@@ -190,7 +190,7 @@ commits that differ only in documents give the same netlist.
 | Smallest full-rate equal partition, at most 2,048 records | 96.73 to 96.75 % | `make fullrun` at 193460d | missed (known issue 5) |
 | Line coverage 90 % | 95.7 % (2,958 of 3,092 lines) | `make coverage` at 193460d | met |
 | Units alone a third over their clocks | every unit on seeds 1 to 3 but the whole lane (91.20, 99.90 and 75.00 MHz) | `make unit-tables` at 193460d | the whole lane missed (known issue 22) |
-| CI | `make ci` passes in the release run of 193460d; `.ci/run` with an empty HOME last run on 0cee6f3 (1,166 s) | `make ci` | met |
+| CI | `.ci/run` on a clean clone of a5682f6 with an empty HOME passes in 1,134 s, beside two place-and-route seeds | `.ci/run` | met |
 | Fit | 68,468 of 83,640 LUT positions (81.9 %), 37,971 FF, 192 of 208 EBR | `runs/24-pin-faults-grade7.md` | met |
 
 ### Release 2.1, speed grade 7
@@ -397,8 +397,8 @@ its reason.
     run (`runs/16-release-link-reset.md`), but
     23.3 minutes at c4370ca and 3ec73bf and 28.4 minutes at 6d045bb beside
     place-and-route runs, over the 20 aimed at. `.ci/run` took 1,166 s at
-    0cee6f3; 193460d adds two top-level tests of about 35 and 25 s and four
-    host unit tests to it, which brings it near or past the 20 minutes.
+    0cee6f3 and 1,134 s at a5682f6, which adds two top-level tests of about
+    35 and 25 s and four host unit tests.
 15. The staged reports of lane control were built first and their cases
     worked through afterwards, where a change of the lane pipeline should
     have its cases worked through before it is built

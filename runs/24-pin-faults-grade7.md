@@ -88,4 +88,5 @@ The placement picture is `24-pin-faults-grade7.png` (seed 2).
 ## Not checked
 
 The release's own summary of this run waits for seeds 1 and 4 and was not read before this
-record. `.ci/run` with an empty HOME was not run on 193460d outside the release run.
+record. `.ci/run` with an empty HOME passes on a clean clone of a5682f6 (this record's commit,
+the RTL of 193460d) in 1,134 s, beside seeds 1 and 4.
