@@ -103,24 +103,26 @@ the latency budget's load the port carries frames back to back: in
 flight) the port is idle 0.00 us beyond the inter-frame gap and the worst
 sparse partition takes 142.0 us, where the RTL before measured 219.4 us.
 The latency derivation now counts the frames that the transmit FIFO holds
-ahead of a lane's turn and gives 150.26 us worst (`doc/spec.rst`,
-Latency). The frame FIFOs clear both sides on either side's reset without
-the other side's clock, so a PHY that stops RXC across a reset no longer
-has its answered requests carried out again (`t_rxc_stop_reset`), and a
-frame cut by a reset no longer takes the next whole frame with it
-(`fifo_cut_frame`). A first block after a partition that lost its last
-block now starts, with its credit judged before the lost partition's
-returns (`t_lost_last_block`). The card packs to 68,468 LUT positions
-(81.9 %) and 192 of 208 block RAMs. In the release run of a clean clone of
-193460d every check but the layout passed or missed as listed, except the
-whole lane alone out of context, whose 75.00 MHz on one seed is below its
-listed bound (known issue 22), and of the four seeds at grade 7 two had converged when this was written: both meet
-tx_clk (148.26 and 137.38 MHz, where every seed of 0cee6f3 missed it) and
-hold, both miss lane 3's link clock (113.91 and 114.08 MHz) on the record
-FIFO's reset path of known issue 22, and the committed seed 2 misses the
-core clock by 0.07 ns (74.60 MHz), so the change is not closed
-(`runs/24-pin-faults-grade7.md` and the table below). Equal 2,048-record
-partitions still do not run at full rate (known issue 5).
+ahead of a lane's turn and gives 150.26 us worst (`doc/spec.rst`, Latency).
+The frame FIFOs clear both sides on either side's reset without the other
+side's clock, so a PHY that stops RXC across a reset no longer has its
+answered requests carried out again (`t_rxc_stop_reset`), and a frame cut
+by a reset no longer takes the next whole frame with it (`fifo_cut_frame`).
+A first block after a partition that lost its last block now starts, with
+its credit judged before the lost partition's returns
+(`t_lost_last_block`). The card packs to 68,468 LUT positions (81.9 %) and
+192 of 208 block RAMs. In the release run of a clean clone of 193460d every
+check but the layout passed or missed as listed, except the whole lane
+alone out of context, whose 75.00 MHz on one seed is below the 89.29 MHz
+that the list held at 193460d and now takes its place (known issue 22), and
+of the four seeds at grade 7 two converged and two had not after about 170
+minutes of routing: both converged seeds meet tx_clk (148.26 and 137.38
+MHz, where every seed of 0cee6f3 missed it) and hold, both miss lane 3's
+link clock (113.91 and 114.08 MHz) on the record FIFO's reset path of known
+issue 22, and the committed seed 2 misses the core clock by 0.07 ns (74.60
+MHz), so the change is not closed (`runs/24-pin-faults-grade7.md` and the
+table below). Equal 2,048-record partitions still do not run at full rate
+(known issue 5).
 
 Release 2.1 is the image of c371509, seed 2, released from 13a421c, whose
 netlist is the same (MD5 f86f332a..., build ID 75727523). It reads the
@@ -176,7 +178,7 @@ commits that differ only in documents give the same netlist.
 | Link clocks 125 MHz | lanes 0 to 2 127.65 to 144.26 MHz; lane 3 113.91 and 114.08 | `runs/24-pin-faults-grade7.md` | missed on lane 3 (known issue 22) |
 | RGMII clocks 125 MHz | rx 163.45 and 155.38 MHz; tx 148.26 and 137.38 | `runs/24-pin-faults-grade7.md` | met |
 | Hold | 0 violations on seeds 2 and 3 | `runs/24-pin-faults-grade7.md` | met |
-| Router2 converges on every seed | seeds 2 and 3 after about 3,000 and 2,273 iterations; seeds 1 and 4 not after 2,640 and 3,141 | `runs/24-pin-faults-grade7.md` | missed (known issue 4) |
+| Router2 converges on every seed | seeds 2 and 3 after about 3,000 and 2,273 iterations; seeds 1 and 4 not after 4,167 and 5,097 | `runs/24-pin-faults-grade7.md` | missed (known issue 4) |
 | Routed bounds of the crossings | Gray skew at most 1.34 ns on the committed seed | `make cdc-routed SEED=2` | met |
 | External timing budgets, no negative margin | 13 margins, none negative (flash read 15.67 ns setup) | `make io-budget SEED=2` | met |
 | Latency of a sparse partition, 200 us (derived 150.3 us) | 142.0 us under three dense lanes and three 64-read requests in flight (f_latency_registers), port idle 0.00 us beyond the gap; 116.1 us at most in the other runs | `make fullrun` at 193460d, `runs/fullrun.md` | met |
@@ -334,8 +336,8 @@ its reason.
    six seeds of 8849586 had not converged after about 2.5 hours. At 81.9 %
    (193460d) seeds 3 and 2 converged after 2,273 and about 3,000
    iterations (87 and 109 minutes of routing), and seeds 1 and 4 still had
-   192 and 258 overused wires after 2,640 and 3,141
-   (`runs/24-pin-faults-grade7.md`).
+   186 and 70 overused wires after 4,167 and 5,097, about 170 minutes of
+   routing, when the record was landed (`runs/24-pin-faults-grade7.md`).
 5. Equal partitions of 2,048 records do not run at full rate on main
    (59.08 M records/s, 96.73 to 96.75 % at 3cdc643, `runs/fullrun.md`).
    The specification derives 2,689 records as the smallest equal

@@ -42,8 +42,9 @@ analytic placer across the whole device (known issue 22).
 `make pnr-seeds` at grade 7, four seeds side by side beside the other checks. The placer's final
 wirelength is 466,357 to 474,930 against 447,772 to 455,274 at 0cee6f3, and router2 needs more
 iterations: seed 3 converged after 2,273 (87 minutes of routing), seed 2 after about 3,000 (109
-minutes), and seeds 1 and 4 still had 192 and 258 overused wires after 2,640 and 3,141 iterations
-when this record was written.
+minutes), and seeds 1 and 4 still had 186 and 70 overused wires after 4,167 and 5,097 iterations
+(about 170 minutes of routing) when this record was landed, swinging between about 20 and 450
+since iteration 2,000, so they were left unfinished.
 
 | Clock | Target MHz | seed 2 | seed 3 |
 |---|---|---|---|
