@@ -71,10 +71,26 @@ module fold (
     reg        spare_drop;
     reg [3:0]  spare_status;
 
+    // How each beat stands to the one before it in the stream, worked out
+    // as it enters the register or the spare: the group's key and last
+    // value are always those of the last data beat taken, so a beat is in
+    // the open group when the beat before it was a data beat with its key,
+    // and a duplicate when it also had its value. The group registers'
+    // enables then wait on no compare.
+    reg        beat_same_key;
+    reg        beat_same_value;
+    reg        spare_same_key;
+    reg        spare_same_value;
+
     // The end entry goes out while the next partition's first beat comes in,
     // so a partition costs no extra clock.
     wire take      = beat_valid && queued != 2'd2;
     wire beat_free = !beat_valid || take;
+
+    wire in_key_as_beat    = in_data[63:32] == beat_data[63:32];
+    wire in_value_as_beat  = in_data[31:0] == beat_data[31:0];
+    wire in_key_as_group   = in_data[63:32] == group_key;
+    wire in_value_as_group = in_data[31:0] == group_last;
 
     assign in_ready = !spare_valid;
 
@@ -94,20 +110,43 @@ module fold (
             beat_data   <= spare_valid ? spare_data : in_data;
             beat_drop   <= spare_valid ? spare_drop : drop;
             beat_status <= spare_valid ? spare_status : drop_status;
+            // the beat before an input beat is the one in the register, or
+            // with the register empty the last one taken
+            if (spare_valid) begin
+                beat_same_key   <= spare_same_key;
+                beat_same_value <= spare_same_value;
+            end else if (beat_valid) begin
+                beat_same_key   <= !beat_end && in_key_as_beat;
+                beat_same_value <= in_value_as_beat;
+            end else begin
+                beat_same_key   <= open && in_key_as_group;
+                beat_same_value <= in_value_as_group;
+            end
         end
+        // the spare fills only while the register holds a beat
         if (!spare_valid) begin
-            spare_end    <= in_end;
-            spare_data   <= in_data;
-            spare_drop   <= drop;
-            spare_status <= drop_status;
+            spare_end        <= in_end;
+            spare_data       <= in_data;
+            spare_drop       <= drop;
+            spare_status     <= drop_status;
+            spare_same_key   <= !beat_end && in_key_as_beat;
+            spare_same_value <= in_value_as_beat;
         end
     end
 
     wire [31:0] key   = beat_data[63:32];
     wire [31:0] value = beat_data[31:0];
 
-    wire same_key  = open && key == group_key;
-    wire duplicate = same_key && value == group_last;
+    wire same_key  = beat_same_key;
+    wire duplicate = beat_same_key && beat_same_value;
+
+`ifndef SYNTHESIS
+    // the flags must say what the compares with the group would say
+    always @(posedge clk)
+        if (!reset && beat_valid && (same_key !== (open && key == group_key)
+                || (same_key && duplicate !== (value == group_last))))
+            $fatal(1, "fold: beat flags differ from the group compare");
+`endif
 
     // Drop is held for the rest of a partition. We sample it only with a
     // beat, so a flag left over from the last partition does no harm, and

@@ -87,12 +87,19 @@ module record_fifo #(
     reg  [PW-1:0] free_limit;
     reg           wr_space;
 
-    wire [PW-1:0] write_at    = wr_rollback ? committed_ptr : wr_ptr;
-    wire          write_now   = wr_en && !wr_side_reset && wr_space;
-    wire [PW-1:0] wr_ptr_next = write_at + {{(PW-1){1'b0}}, write_now};
-    wire [PW-1:0] free_kept   = free_limit - write_at;
-    wire [PW-1:0] free_taken  = free_limit + ~write_at;
-    wire [PW-1:0] free_next   = write_now ? free_taken : free_kept;
+    // The pointers take the step without the reset, since every register
+    // that the step feeds is reset in the same clock. The reset comes from
+    // a synchronizer of the other clock's reset, which can sit far from
+    // here, and so stays off the pointer adder. The block RAM's write keeps
+    // the reset, and the memory is written as formal/record_fifo_previous.v
+    // writes it.
+    wire [PW-1:0] write_at     = wr_rollback ? committed_ptr : wr_ptr;
+    wire          write_step   = wr_en && wr_space;
+    wire          write_now    = write_step && !wr_side_reset;
+    wire [PW-1:0] wr_ptr_after = write_at + {{(PW-1){1'b0}}, write_step};
+    wire [PW-1:0] free_kept    = free_limit - write_at;
+    wire [PW-1:0] free_taken   = free_limit + ~write_at;
+    wire [PW-1:0] free_after   = write_step ? free_taken : free_kept;
 
     always @(posedge wr_clk) begin
         if (write_now)
@@ -109,9 +116,9 @@ module record_fifo #(
             wr_space       <= 1'b0;
             free_limit     <= DEPTH[PW-1:0];
         end else begin
-            wr_ptr <= wr_ptr_next;
+            wr_ptr <= wr_ptr_after;
             if (wr_commit)
-                committed_ptr <= wr_ptr_next;
+                committed_ptr <= wr_ptr_after;
 
             if (published_ptr != committed_ptr) begin
                 published_ptr  <= published_ptr + 1'b1;
@@ -119,8 +126,8 @@ module record_fifo #(
             end
 
             free_limit <= from_gray(rd_gray_at_wr) ^ DEPTH[PW-1:0];
-            wr_free    <= free_next;
-            wr_space   <= (wr_free[PW-1:1] != {(PW-1){1'b0}}) || (wr_free[0] && !write_now);
+            wr_free    <= free_after;
+            wr_space   <= (wr_free[PW-1:1] != {(PW-1){1'b0}}) || (wr_free[0] && !write_step);
         end
     end
 
