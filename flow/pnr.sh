@@ -30,14 +30,24 @@ nextpnr=$!
 # for hours. A run whose log has ended on it for LEGALISE_LIMIT seconds is
 # stopped and recorded as stalled. Its solve can also hold some block RAMs
 # overlapping without end, so a run that has not reached the legaliser
-# SOLVE_LIMIT seconds after its start is stopped too.
+# SOLVE_LIMIT seconds after its start is stopped too. Router2 has no limit
+# either: a seed that still has overused wires ROUTE_LIMIT seconds after its
+# main loop began is stopped and recorded as unrouted, so that a release
+# gets its verdict.
 limit=${LEGALISE_LIMIT:-2400}
 solve_limit=${SOLVE_LIMIT:-2700}
+route_limit=${ROUTE_LIMIT:-10800}
 started=$(cat "$out/started")
 while kill -0 "$nextpnr" 2> /dev/null; do
     sleep 30
     [ -f "$out/pnr.log" ] || continue
-    if tail -n 1 "$out/pnr.log" | grep -q "Strict legalising" \
+    if [ ! -f "$out/routing" ] && grep -q "Running main router loop" "$out/pnr.log"; then
+        date +%s > "$out/routing"
+    fi
+    if [ -f "$out/routing" ] && [ $(($(date +%s) - $(cat "$out/routing"))) -gt "$route_limit" ]; then
+        echo "router2 not converged after $route_limit s ($(grep "iter=" "$out/pnr.log" | tail -n 1 | sed 's/^Info: *//'))" > "$out/stalled"
+        kill "$nextpnr"
+    elif tail -n 1 "$out/pnr.log" | grep -q "Strict legalising" \
             && [ $(($(date +%s) - $(stat -c %Y "$out/pnr.log"))) -gt "$limit" ]; then
         echo "stalled in strict legalisation for more than $limit s" > "$out/stalled"
         kill "$nextpnr"

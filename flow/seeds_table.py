@@ -71,7 +71,13 @@ def seed_row(folder):
     elif row["routed"]:
         row["state"] = "missed"
     elif os.path.exists(os.path.join(folder, "stalled")):
-        row["state"] = "stalled in strict legalisation"
+        reason = read(os.path.join(folder, "stalled")).strip()
+        if reason.startswith("router2"):
+            row["state"] = "unrouted"
+        elif "solve" in reason:
+            row["state"] = "stalled in the placer's solve"
+        else:
+            row["state"] = "stalled in strict legalisation"
     return row
 
 
