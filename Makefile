@@ -16,7 +16,7 @@ MODELS     := $(wildcard tb/models/*.v)
 all: ci
 
 # CI: lint, model tests, unit and top-level tests, synthesis and pack
-ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo equiv-run-former equiv-link-framer equiv-link-align equiv-record-fifo hold-probe test-model test-units test-top-ci cdc pack mutants flash-image-test release-summary-test
+ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo equiv-run-former equiv-link-framer equiv-link-align equiv-record-fifo equiv-fold-flags hold-probe pnr-limits-test test-model test-units test-top-ci cdc pack mutants flash-image-test release-summary-test
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -87,6 +87,27 @@ equiv-link-align:
 .PHONY: equiv-record-fifo
 equiv-record-fifo:
 	SUBMODULES="rtl/link/reset_sync.v rtl/link/sync_bits.v" formal/module_equiv.sh record_fifo rtl/link/record_fifo.v 1 $(BUILD)/formal/record_fifo_equiv
+
+# Fold's beat flags against the group compares they replace, from reset on
+# any input. FOLD_RTL names another copy of the fold to check, and the
+# proof's time limit counts as a failure.
+FOLD_RTL ?= rtl/lane/fold.v
+.PHONY: equiv-fold-flags
+equiv-fold-flags:
+	mkdir -p $(BUILD)/formal
+	sed 's|^fold.v rtl/lane/fold.v$$|fold.v $(FOLD_RTL)|' formal/fold_flags.sby > $(BUILD)/formal/fold_flags.sby
+	grep -qx 'fold.v $(FOLD_RTL)' $(BUILD)/formal/fold_flags.sby
+	status=0; timeout 300 sby -f -d $(BUILD)/formal/fold_flags $(BUILD)/formal/fold_flags.sby \
+	    > $(BUILD)/formal/fold_flags.log 2>&1 || status=$$?; \
+	grep -E 'summary: +(failed|counterexample|engine)|DONE' $(BUILD)/formal/fold_flags.log; \
+	verdict=$$(cut -d' ' -f1 $(BUILD)/formal/fold_flags/status 2> /dev/null); \
+	if [ "$$status" -ne 0 ] || [ "$$verdict" != PASS ]; then \
+	    echo "FAIL equiv-fold-flags: sby exit $$status, verdict '$$verdict'"; exit 1; fi
+
+# pnr.sh's legaliser, solve and router limits on a stand-in nextpnr
+.PHONY: pnr-limits-test
+pnr-limits-test:
+	tests/pnr_limits/run.sh $(BUILD)/pnr-limits
 
 lint:
 	verilator --lint-only -Wall --timing -Irtl/merge --top-module card_top flow/lint.vlt $(filter-out tb/models/spi_flash.v,$(MODELS)) $(RTL)

@@ -33,13 +33,14 @@ nextpnr=$!
 # SOLVE_LIMIT seconds after its start is stopped too. Router2 has no limit
 # either: a seed that still has overused wires ROUTE_LIMIT seconds after its
 # main loop began is stopped and recorded as unrouted, so that a release
-# gets its verdict.
+# gets its verdict. The log is looked at every POLL seconds.
 limit=${LEGALISE_LIMIT:-2400}
 solve_limit=${SOLVE_LIMIT:-2700}
 route_limit=${ROUTE_LIMIT:-10800}
+poll=${POLL:-30}
 started=$(cat "$out/started")
 while kill -0 "$nextpnr" 2> /dev/null; do
-    sleep 30
+    sleep "$poll"
     [ -f "$out/pnr.log" ] || continue
     if [ ! -f "$out/routing" ] && grep -q "Running main router loop" "$out/pnr.log"; then
         date +%s > "$out/routing"
@@ -47,14 +48,17 @@ while kill -0 "$nextpnr" 2> /dev/null; do
     if [ -f "$out/routing" ] && [ $(($(date +%s) - $(cat "$out/routing"))) -gt "$route_limit" ]; then
         echo "router2 not converged after $route_limit s ($(grep "iter=" "$out/pnr.log" | tail -n 1 | sed 's/^Info: *//'))" > "$out/stalled"
         kill "$nextpnr"
+        break
     elif tail -n 1 "$out/pnr.log" | grep -q "Strict legalising" \
             && [ $(($(date +%s) - $(stat -c %Y "$out/pnr.log"))) -gt "$limit" ]; then
         echo "stalled in strict legalisation for more than $limit s" > "$out/stalled"
         kill "$nextpnr"
+        break
     elif [ "${PLACER:-static}" = static ] && ! grep -q "Strict legalising" "$out/pnr.log" \
             && [ $(($(date +%s) - started)) -gt "$solve_limit" ]; then
         echo "stalled in the placer's solve for more than $solve_limit s ($(grep "overlap" "$out/pnr.log" | tail -n 1))" > "$out/stalled"
         kill "$nextpnr"
+        break
     fi
 done
 wait "$nextpnr" || status=$?
