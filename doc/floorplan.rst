@@ -49,6 +49,12 @@ below); ``FLOORPLAN_PINS=0`` frees them. At grade 7 the placer had left
 that flop beside the lane's logic, 2.6 to 4.6 ns of net from the aligner
 (``runs/17-grade7-baseline.md``). The strip is 43 rows tall, so the flop can
 still land 30 rows from the aligner's flops (``runs/18-grade7-attempts.md``).
+The host's transmit MAC and transmit FIFO (``core.host.transmitter.*`` and
+``core.host.transmit_fifo.*``, logic LUTs only) go in the same way to the
+``host_tx`` rectangle (1, 1, 30, 21), beside the RGMII transmit pins at
+x = 13 to 18 and the transmit FIFO's block RAM at (17, 22). Without it the
+placer spread the transmit side along the top edge on some netlists, and
+tx_clk missed on every seed of 0cee6f3 (``runs/23-minmax-grade7.md``).
 
 A lane's region takes the upper or lower two thirds of its side, and the
 regions of the two lanes on one side overlap by 26 rows. This leaves the
@@ -112,10 +118,15 @@ the placer inside their lane regions (``FLOORPLAN_RAM_UNLISTED=region``)
 cannot work here, because the regions of lanes 0 and 2 had three free
 sites between them for four blocks.
 
-The host's control buffer, one more block, has no other block of its
-memory to sit beside, so ``flow/ram_quadrants.py`` gives it the upper left
-quadrant's last free site, (4, 46), 13 columns left of the transmit FIFO
-and 24 rows below it.
+The host's control buffer, one more block, sits at (55, 22) in the host's
+row, about 13 columns from the median of its logic. Lane 0's run-buffer
+block from that site moved to (4, 46), the upper left quadrant's last free
+site, which is inside lane 0's region. ``flow/ram_quadrants.py`` wrote both
+moves with the two blocks named. With the control buffer at (4, 46) its
+nets crossed lane 0's quadrant. The placer's final wirelength was 466,357
+to 474,930 with it there (193460d, ``runs/24-pin-faults-grade7.md``) and
+454,893 to 460,925 with it moved (7cfa2a8, ``runs/25-grade7-closure.md``),
+in the same netlist but for the record FIFO's step and the fold's flags.
 
 =============  =====================================================
 Setting        Block RAMs

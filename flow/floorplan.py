@@ -8,7 +8,8 @@
 # pins and the host in a band under the RGMII bank. FLOORPLAN=blocks places
 # only the block RAMs, and FLOORPLAN=0 none. The loose plan also keeps each
 # link's capture and aligner in the strip beside its pins, with the copy of
-# the link reset that resets them (FLOORPLAN_PINS=0 frees them).
+# the link reset that resets them, and the host's transmit MAC and FIFO
+# beside the RGMII transmit pins (FLOORPLAN_PINS=0 frees them).
 #
 # Carry chains, distributed RAMs and flip-flops stay out of every region
 # (FLOORPLAN_CLUSTERS=1 and FLOORPLAN_FF=1 put them back). nextpnr's strict
@@ -62,6 +63,11 @@ LINKS = {
 # down to the first block RAM row (y = 22), which holds the frame FIFOs
 HOST = {"host": (14, 1, 112, 22)}
 
+# the transmit MAC and FIFO of the loose plan, beside the RGMII transmit
+# pins (x = 13 to 18) and the transmit FIFO's block RAM at (17, 22)
+HOST_TX = {"host_tx": (1, 1, 30, 21)}
+HOST_TX_PARTS = ("core.host.transmitter.", "core.host.transmit_fifo.")
+
 # the link's own cells inside a lane, and the capture in card_top
 LINK_PARTS = ("framer", "records", "monitor", "aligned_sync", "link_reset_sync")
 
@@ -84,6 +90,8 @@ def aligner_reset_region(name):
 
 
 def region_of(name):
+    if MODE in ("loose", "blocks") and PINS and name.startswith(HOST_TX_PARTS):
+        return "host_tx"
     for lane in range(4):
         if MODE in ("loose", "blocks") and name.startswith(f"core.lanes[{lane}]."):
             return f"lanes[{lane}]"
@@ -116,6 +124,7 @@ if MODE != "0":
         regions.update(HOST)
     elif PINS:
         regions.update(LINKS)
+        regions.update(HOST_TX)
     if RAM == "rows" and MODE in ("loose", "blocks"):
         regions.update(RAM_ROWS)
     for key, (x0, y0, x1, y1) in regions.items():

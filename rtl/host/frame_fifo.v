@@ -254,7 +254,10 @@ module frame_fifo #(
     // the equivalence proof pin it down. In the clock after a start the
     // frame end comes from the ring, and that compare has its own flop
     // (first_end), so the ring read is not followed by a mux.
-    wire [FW-1:0] rd_frames_next = start ? rd_frames + 1'b1 : rd_frames;
+    // Both codes are ready before start is known, so start picks one with a
+    // single LUT level.
+    wire [FW-1:0] rd_frames_up = rd_frames + 1'b1;
+    wire [FW-1:0] rd_frames_code_next = start ? rd_frames_up ^ (rd_frames_up >> 1) : rd_frames ^ (rd_frames >> 1);
 
     // rd_after against the ring's frame end, two bits to a kept LUT, so that
     // the compare stays three LUTs deep behind the ring read
@@ -284,7 +287,7 @@ module frame_fifo #(
             rd_after_next <= rd_pointer + {{(PW-2){1'b0}}, fetch ? 2'd3 : 2'd2};
             at_end <= fetch ? rd_after_next == frame_end : rd_after == frame_end;
             started <= start;
-            rd_frames_code <= rd_frames_next ^ (rd_frames_next >> 1);
+            rd_frames_code <= rd_frames_code_next;
         end
         first_end <= &pair_equal;
     end
@@ -398,7 +401,7 @@ module frame_fifo #(
 
             if (start) begin
                 frame_end <= start_end;
-                rd_frames <= rd_frames_next;
+                rd_frames <= rd_frames_up;
                 in_frame <= 1'b1;
             end
             rd_frames_gray <= rd_frames ^ (rd_frames >> 1);
