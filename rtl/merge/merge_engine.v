@@ -73,6 +73,8 @@ module merge_engine #(
     reg  [3:0]     r_end;
 
     reg            c_valid;
+    // kept, so that the leaf engine's refill copy is not merged back into it
+    (* keep *)
     reg  [NB-1:0]  c_node;
     reg            c_dual;
     reg            c_same;
@@ -648,13 +650,22 @@ module merge_engine #(
             assign left_new = left_taken[6] ? left_taken : left_sum;
             assign right_new = right_taken[6] ? right_taken : right_sum;
 
+            // The refill side reads its own copy of the move stage's node,
+            // because the node register also drives the queue writes and the
+            // tables, and that net was the longest wire of the refill path.
+            (* keep *)
+            reg  [NB-1:0] refill_node;
+
+            always @(posedge clk)
+                refill_node <= r_node;
+
             // the first move frees slot k of its run, which takes record k+16
-            wire [NB:0] first = {c_node, !book_left};
-            wire [NB:0] second = {c_node, !second_left};
-            wire        left_full = is_full({c_node, 1'b0}, leaf_last_run);
-            wire        right_full = is_full({c_node, 1'b1}, leaf_last_run);
-            wire        left_last = is_last({c_node, 1'b0}, leaf_last_run);
-            wire        right_last = is_last({c_node, 1'b1}, leaf_last_run);
+            wire [NB:0] first = {refill_node, !book_left};
+            wire [NB:0] second = {refill_node, !second_left};
+            wire        left_full = is_full({refill_node, 1'b0}, leaf_last_run);
+            wire        right_full = is_full({refill_node, 1'b1}, leaf_last_run);
+            wire        left_last = is_last({refill_node, 1'b0}, leaf_last_run);
+            wire        right_last = is_last({refill_node, 1'b1}, leaf_last_run);
             wire        unused_top = left_taken[7] ^ right_taken[7];
 
             // both sides are worked out before the move picks one
