@@ -318,7 +318,7 @@ def main():
     # the committed list, on a release in which every check passes, names only misses that now pass
     with open(os.path.join(ROOT, "flow/release_misses.txt")) as handle:
         committed = handle.read()
-    for speed, verdicts in ((7, {"pnr-seeds": "FAIL", "fullrun": "FAIL", "unit-tables": "FAIL", "io-budget": "FAIL"}),
+    for speed, verdicts in ((7, {"fullrun": "FAIL", "unit-tables": "FAIL", "io-budget": "FAIL"}),
                             (8, {"fullrun": "FAIL"})):
         fake = Fake(os.path.join(base, f"committed{speed}"), speed).build()
         expect(f"committed list at grade {speed} on a clean release", fake, committed, 1, verdicts,
