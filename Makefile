@@ -16,7 +16,7 @@ MODELS     := $(wildcard tb/models/*.v)
 all: ci
 
 # CI: lint, model tests, unit and top-level tests, synthesis and pack
-ci: pins lpf-check lint equiv-lane-ctrl equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo equiv-run-former equiv-link-framer equiv-link-align equiv-record-fifo equiv-fold-flags hold-probe pnr-limits-test test-model test-units test-top-ci cdc pack mutants flash-image-test release-summary-test
+ci: pins lpf-check lint equiv-lane-ctrl equiv-host-if equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo equiv-run-former equiv-link-framer equiv-link-align equiv-record-fifo equiv-fold-flags hold-probe pnr-limits-test test-model test-units test-top-ci cdc pack mutants flash-image-test release-summary-test
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -33,6 +33,12 @@ lpf-check:
 .PHONY: equiv-lane-ctrl
 equiv-lane-ctrl:
 	formal/lane_ctrl_equiv.sh $(BUILD)/formal/lane_ctrl_equiv
+
+# host interface and control buffer against their form before the header
+# word's group flags, the kind flag and the room's single sum
+.PHONY: equiv-host-if
+equiv-host-if:
+	formal/host_if_equiv.sh $(BUILD)/formal/host_if_equiv
 
 # Merge tree against its form before the held heads of engines 2 and 1. The
 # induction does not close (the two forms write different words into the

@@ -12,13 +12,15 @@ command -v yosys > /dev/null || { echo "lane_ctrl equivalence: FAIL, yosys not f
 # are matched by name as before. The instance's clock_present differs by
 # design and is left unmatched.
 #
-# The new flags held_cause, last_ok, header_first and short_block have no
-# partner in the old module, nor have final_ok and full_block in the new
-# one, while report_free and waiting are matched with the old wires they
-# replace. Each flag is loaded on every clock from matched signals, so a
-# window of three steps pins it down. Note that the induction shows that the
-# two cannot part once they agree for two clocks, not that they agree out of
-# reset.
+# The new flags held_cause, first_room, last_room, header_first,
+# short_block, released_owed and pending_owed have no partner in the old
+# module, nor have first_ok, final_ok and full_block in the new one, while
+# report_free and waiting are matched with the old wires they replace. The
+# credit rooms hold their compares only from an epoch's hello on, so they
+# are compared through the decisions that read them. Each flag is loaded on
+# every clock from matched signals, so a window of three steps pins it down.
+# Note that the induction shows that the two cannot part once they agree for
+# two clocks, not that they agree out of reset.
 #
 # The counters other than DROPS keep their upper bits in a LUT RAM and
 # their low bits and carries in flops, which have no partner in the

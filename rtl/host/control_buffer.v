@@ -37,12 +37,14 @@ module control_buffer (
 
     // Room is a clock old and is only high after a clock of reserve, so a
     // write or commit never races it. The reader only frees space and entries
-    // meanwhile, so a stale room errs on the safe side.
+    // meanwhile, so a stale room errs on the safe side. The entry fits when
+    // the words in use plus those it needs, less one more than the depth,
+    // come out negative, so room reads the sign of one sum and no compare.
     wire [PW-1:0] used = write_pointer - read_pointer;
-    wire [PW:0]   after = {1'b0, used} + {{(PW - 8){1'b0}}, need};
+    wire [PW+1:0] over = {2'b0, used} + {{(PW - 7){1'b0}}, need} - (DEPTH + 1);
 
     always @(posedge clk) begin
-        room <= reserve && !room && after <= DEPTH && waiting < ENTRIES;
+        room <= reserve && !room && over[PW+1] && waiting < ENTRIES;
         if (reset) begin
             room <= 1'b0;
             write_pointer <= {PW{1'b0}};

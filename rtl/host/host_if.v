@@ -423,6 +423,15 @@ module host_if (
     reg [15:0] checksum;
 
     wire tx_free = !tx_valid || tx_ready;
+
+    // The entry's first word reaches the buffer's output in the second
+    // loading clock. A flag set in the first one marks it, so the frame kind
+    // is loaded straight from the block RAM.
+    reg  kind_word;
+
+    always @(posedge clk)
+        kind_word <= !reset && tx_state == T_LOAD && load_step == 4'd0;
+
     wire grant_ctrl = ctrl_ready && (favour_ctrl || !result_valid);
     wire grant_results = result_valid && !grant_ctrl;
 
@@ -435,53 +444,74 @@ module host_if (
                        (tx_state == T_PAYLOAD && kind == KIND_REPLY && tx_free && words_left != 9'd1);
     assign result_ready = tx_state == T_PAYLOAD && kind == KIND_RESULTS && tx_free;
 
-    reg [15:0] header_word;
+    // header and payload words
+    // A header word is picked by a flag for its group of four and frame kind,
+    // and by the index's low bits. The flags are decoded a clock early from
+    // the next index and state, and they are all low outside the header, so
+    // tx_data loads an OR of words and the 21-word multiplexer loses its
+    // select levels. The last group covers index 20 and up.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0] index_next = reset || tx_state == T_IDLE ? 5'd0 :
+                            tx_state == T_HEADER && tx_free ? index + 5'd1 : index;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire       header_next = !reset &&
+                             ((tx_state == T_LOAD && load_step == 4'd12 && kind == KIND_ARP) ||
+                              (tx_state == T_SUM && sum_step == 2'd3) ||
+                              (tx_state == T_HEADER && !(tx_free && index == 5'd20)));
+    wire [2:0] group_next = index_next[4:2];
+    wire       arp = kind == KIND_ARP;
 
-    always @(*)
-        case (index)
-            5'd0: header_word = target_mac[47:32];
-            5'd1: header_word = target_mac[31:16];
-            5'd2: header_word = target_mac[15:0];
-            5'd3: header_word = source_mac[47:32];
-            5'd4: header_word = source_mac[31:16];
-            5'd5: header_word = source_mac[15:0];
-            5'd6: header_word = kind == KIND_ARP ? ETHERTYPE_ARP : ETHERTYPE_IPV4;
-            default:
-                if (kind == KIND_ARP)
-                    case (index)
-                        5'd7: header_word = 16'h0001;
-                        5'd8: header_word = 16'h0800;
-                        5'd9: header_word = 16'h0604;
-                        5'd10: header_word = 16'h0002;
-                        5'd11: header_word = source_mac[47:32];
-                        5'd12: header_word = source_mac[31:16];
-                        5'd13: header_word = source_mac[15:0];
-                        5'd14: header_word = source_ip[31:16];
-                        5'd15: header_word = source_ip[15:0];
-                        5'd16: header_word = target_mac[47:32];
-                        5'd17: header_word = target_mac[31:16];
-                        5'd18: header_word = target_mac[15:0];
-                        5'd19: header_word = target_ip[31:16];
-                        default: header_word = target_ip[15:0];
-                    endcase
-                else
-                    case (index)
-                        5'd7: header_word = 16'h4500;
-                        5'd8: header_word = ip_length;
-                        5'd9: header_word = ip_id;
-                        5'd10: header_word = 16'h4000;
-                        5'd11: header_word = 16'h4011;
-                        5'd12: header_word = checksum;
-                        5'd13: header_word = source_ip[31:16];
-                        5'd14: header_word = source_ip[15:0];
-                        5'd15: header_word = target_ip[31:16];
-                        5'd16: header_word = target_ip[15:0];
-                        5'd17: header_word = source_port;
-                        5'd18: header_word = target_port;
-                        5'd19: header_word = udp_total;
-                        default: header_word = 16'h0000;
-                    endcase
+    reg group_first;
+    reg group_second;
+    reg group_arp_third;
+    reg group_arp_fourth;
+    reg group_arp_fifth;
+    reg group_arp_last;
+    reg group_ip_third;
+    reg group_ip_fourth;
+    reg group_ip_fifth;
+
+    always @(posedge clk) begin
+        group_first      <= header_next && group_next == 3'd0;
+        group_second     <= header_next && group_next == 3'd1;
+        group_arp_third  <= header_next && arp && group_next == 3'd2;
+        group_arp_fourth <= header_next && arp && group_next == 3'd3;
+        group_arp_fifth  <= header_next && arp && group_next == 3'd4;
+        group_arp_last   <= header_next && arp && group_next >= 3'd5;
+        group_ip_third   <= header_next && !arp && group_next == 3'd2;
+        group_ip_fourth  <= header_next && !arp && group_next == 3'd3;
+        group_ip_fifth   <= header_next && !arp && group_next == 3'd4;
+    end
+
+    function [15:0] pick(input enable, input [1:0] word, input [15:0] first, input [15:0] second,
+                         input [15:0] third, input [15:0] fourth);
+        case (word)
+            2'd0: pick = {16{enable}} & first;
+            2'd1: pick = {16{enable}} & second;
+            2'd2: pick = {16{enable}} & third;
+            default: pick = {16{enable}} & fourth;
         endcase
+    endfunction
+
+    // The three parts are kept apart so that synthesis cannot fold them into
+    // one long chain, which would put the buffer's output at its far end.
+    wire [1:0]  word = index[1:0];
+    (* keep *) wire [15:0] header_low =
+        pick(group_first, word, target_mac[47:32], target_mac[31:16], target_mac[15:0], source_mac[47:32]) |
+        pick(group_second, word, source_mac[31:16], source_mac[15:0], arp ? ETHERTYPE_ARP : ETHERTYPE_IPV4,
+             arp ? 16'h0001 : 16'h4500) |
+        pick(group_arp_third, word, 16'h0800, 16'h0604, 16'h0002, source_mac[47:32]) |
+        pick(group_ip_third, word, ip_length, ip_id, 16'h4000, 16'h4011);
+    (* keep *) wire [15:0] header_high =
+        pick(group_arp_fourth, word, source_mac[31:16], source_mac[15:0], source_ip[31:16], source_ip[15:0]) |
+        pick(group_arp_fifth, word, target_mac[47:32], target_mac[31:16], target_mac[15:0], target_ip[31:16]) |
+        {16{group_arp_last}} & target_ip[15:0] |
+        pick(group_ip_fourth, word, checksum, source_ip[31:16], source_ip[15:0], target_ip[31:16]) |
+        pick(group_ip_fifth, word, target_ip[15:0], source_port, target_port, udp_total);
+    (* keep *) wire [15:0] payload_word =
+        {16{tx_state >= T_PAYLOAD && kind == KIND_REPLY}} & ctrl_word |
+        {16{tx_state >= T_PAYLOAD && kind != KIND_REPLY}} & result_data;
+    wire [15:0] tx_word = header_low | header_high | payload_word;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -524,7 +554,7 @@ module host_if (
                     if (tx_free)
                         tx_valid <= 1'b0;
                     load_step <= load_step + 1'b1;
-                    if (load_step == 4'd1) begin
+                    if (kind_word) begin
                         kind <= ctrl_word[15] ? KIND_ARP : KIND_REPLY;
                         entry_count <= ctrl_word[6:0];
                         source_port <= REQUEST_PORT;
@@ -566,7 +596,7 @@ module host_if (
                 T_HEADER:
                     if (tx_free) begin
                         tx_valid <= 1'b1;
-                        tx_data <= header_word;
+                        tx_data <= tx_word;
                         tx_last <= kind == KIND_ARP && index == 5'd20;
                         index <= index + 1'b1;
                         if (index == 5'd20) begin
@@ -583,12 +613,12 @@ module host_if (
                     if (tx_free) begin
                         if (kind == KIND_REPLY) begin
                             tx_valid <= 1'b1;
-                            tx_data <= ctrl_word;
+                            tx_data <= tx_word;
                             tx_last <= words_left == 9'd1;
                             words_left <= words_left - 1'b1;
                         end else begin
                             tx_valid <= result_valid;
-                            tx_data <= result_data;
+                            tx_data <= tx_word;
                             tx_last <= result_last;
                         end
                         if (kind == KIND_REPLY ? words_left == 9'd1 : result_valid && result_last) begin

@@ -3,11 +3,12 @@
 // We read the record FIFO one entry a clock through a registered entry and
 // a spare, and register the entry's decodes and its compares with the lane
 // state beside it, so each flag equals its compare of the present entry and
-// state on every clock. Records of a good partition go on to the run former,
-// while headers and events, taken only with the report slot free, drive the
-// bank table and the expected sequence number. Bank releases reach the
-// credit count a clock later, and a credit is granted once at most one
-// datagram is unsent. The former's start and abort leave through registers.
+// state on every clock that reads it. Records of a good partition go on to
+// the run former, while headers and events, taken only with the report slot
+// free, drive the bank table and the expected sequence number. Bank releases
+// reach the credit count a clock later, and a credit is granted once at most
+// one datagram is unsent. The former's start and abort leave through
+// registers.
 `default_nettype none
 
 module lane_ctrl #(
@@ -266,8 +267,8 @@ module lane_ctrl #(
     reg         index_gap;
     reg         is_ahead;
     reg         is_behind;
-    reg         first_ok;
-    reg         last_ok;
+    reg         first_room;
+    reg         last_room;
     wire [15:0] ahead        = seq - expected;
     wire [12:0] total_after  = part_total + {6'd0, count};
     // Every block before the one checked held 64 records, so the partition
@@ -423,7 +424,7 @@ module lane_ctrl #(
                         report1_numbers = ahead;
                         numbers_skipped = 1'b1;
                     end
-                    if (!first_ok || !last_ok) begin
+                    if (!first_room || !last_room) begin
                         // a partition without its credit ends the epoch
                         report2         = 1'b1;
                         report2_desc    = drop_desc(seq, seq, REASON_CREDIT);
@@ -443,7 +444,7 @@ module lane_ctrl #(
                 end
 
             end else if (is_header && part == PART_ACTIVE && same_part) begin
-                if (!last_ok) begin
+                if (!last_room) begin
                     drop        = 1'b1;
                     drop_reason = REASON_CREDIT;
                     train       = 1'b1;
@@ -529,30 +530,33 @@ module lane_ctrl #(
     // credit held back this way comes a clock later.
     wire       unsent_ok  = unsent_datagrams == 6'd0 ||
                             (unsent_datagrams == 6'd1 && !result_offered && !event_valid && !staged_valid);
-    reg        waiting;
+    reg        released_owed;
+    reg        pending_owed;
+    wire       waiting    = released_owed || pending_owed;
     wire       grant      = waiting && unsent_ok;
 
     // Whether a credit is owed is taken from next values, so the grant waits
-    // only on the unsent count.
-    always @(posedge clk)
-        waiting <= !reset && !new_epoch &&
-                   (merge_reported || drop || refund || (numbers_skipped && ahead_capped != 2'd0) ||
-                    (grant ? pending_next > 2'd1 : pending_next != 2'd0));
+    // only on the unsent count. The releases of this clock's decision load a
+    // flop of their own, apart from the count, which keeps the decision one
+    // LUT from a flop. None of them comes with a new epoch, and skipped
+    // numbers are always at least one, because is_ahead holds its compare.
+    always @(posedge clk) begin
+        released_owed <= !reset && (merge_reported && !new_epoch || drop || refund || numbers_skipped);
+        pending_owed  <= !reset && !new_epoch && (grant ? pending_next > 2'd1 : pending_next != 2'd0);
+    end
 
     wire [7:0] credits_up   = credits + 8'd1;
     wire [7:0] credits_next = new_epoch ? free_next : grant ? credits_up : credits;
     wire [7:0] base_next    = take_hello ? seq[7:0] : base;
 
-    // A margin, the first number past the credits, is summed for every
-    // outcome of the clock, and the hello only picks a result. The grant
-    // enters a room as the adder's carry, so each credit flag is the top bit
-    // of one sum. The final block's margin is one less. An epoch never meets
-    // a hello, and it sets the count outright. The epoch's margin leaves out
-    // a bank freed in the same clock, whose report comes late from the
-    // framer and enters as the carry in the same way.
+    // A margin, the first number past the credits, is summed from flops for
+    // a kept count and for a hello, and one of them goes on to the room
+    // adder. The grant enters a room as the adder's carry, so each credit
+    // flag is the top bit of one sum. The final block's room takes a margin
+    // one less, or for a kept entry the number after the header's, which
+    // comes to the same.
     wire [7:0] kept         = credits + base;
     wire [7:0] hello        = credits + seq[7:0];
-    wire [7:0] epoch_margin = free_banks + base;
 
     // Header checks of the next clock. Each is taken for every pair of a next
     // entry (loaded or kept) and a next state value, and this clock's
@@ -581,10 +585,6 @@ module lane_ctrl #(
         end
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
-
-    wire [7:0] kept_less  = kept - 8'd1;
-    wire [7:0] hello_less = hello - 8'd1;
-    wire [7:0] epoch_less = epoch_margin - 8'd1;
 
     always @(posedge clk) begin
         // partition number
@@ -619,27 +619,25 @@ module lane_ctrl #(
                                       ahead_of(seq != expected, ahead[15]);
             is_behind <= entry_load ? source_ahead[15] : ahead[15];
         end
+    end
 
-        // credit rooms, from a margin of zero out of reset
-        // last_ok holds the final block's room with the entry's last bit
-        // folded in, so the decision reads one flag for the pair.
-        if (reset) begin
-            first_ok <= room_ok(8'd0, entry_load ? source_seq[7:0] : seq[7:0], 1'b0);
-            last_ok  <= entry_load ? !source_last || room_ok(8'hFF, source_seq[7:0], 1'b0) :
-                                     !last || room_ok(8'hFF, seq[7:0], 1'b0);
-        end else if (new_epoch) begin
-            first_ok <= room_ok(epoch_margin, source_seq[7:0], merge_reported);
-            last_ok  <= !source_last || room_ok(epoch_less, source_seq[7:0], merge_reported);
-        end else if (take_hello) begin
-            first_ok <= room_ok(hello, source_seq[7:0], grant);
-            last_ok  <= !source_last || room_ok(hello_less, source_seq[7:0], grant);
-        end else if (entry_load) begin
-            first_ok <= room_ok(kept, source_seq[7:0], grant);
-            last_ok  <= !source_last || room_ok(kept_less, source_seq[7:0], grant);
-        end else begin
-            first_ok <= room_ok(kept, seq[7:0], grant);
-            last_ok  <= !last || room_ok(kept_less, seq[7:0], grant);
-        end
+    // credit rooms of the next clock
+    // The rooms are read only in an active lane after its epoch's hello, and
+    // taking the hello loads them afresh. A reset, an inactive lane and a new
+    // epoch therefore need no margin of their own, and the rooms equal their
+    // compares only from the hello on. An active lane loads a hello only to
+    // take it, so the hello's flags pick its margin rather than the decision,
+    // and the load enable picks a room only in the last LUT.
+    wire       hello_load  = entry_valid && hello_header && !hello_seen;
+    wire [7:0] load_margin = hello_load ? hello : kept;
+    wire [7:0] load_less   = hello_load ? hello - 8'd1 : kept - 8'd1;
+
+    // last_room holds the final block's room with the entry's last bit
+    // folded in, so the decision reads one flag for the pair.
+    always @(posedge clk) begin
+        first_room <= entry_load ? room_ok(load_margin, source_seq[7:0], grant) : room_ok(kept, seq[7:0], grant);
+        last_room  <= entry_load ? !source_last || room_ok(load_less, source_seq[7:0], grant) :
+                                   !last || room_ok(kept, seq_up[7:0], grant);
     end
 
     // lane state, banks and credits
