@@ -125,13 +125,20 @@ module frame_fifo #(
     reg           discard;
     reg  [PW-1:0] rd_pointer_seen;
     reg  [FW-1:0] rd_frames_seen;
-    wire [PW-1:0] data_used = wr_pointer - rd_pointer_seen;
+    reg  [PW-1:0] wr_pointer_up;
     wire [FW-1:0] ring_used = wr_frames - rd_frames_seen;
 
-    // Below DEPTH - 1 means a clear top bit and not all ones below it. Written
-    // out as bits, so synthesis does not put a second carry chain behind the
-    // subtraction.
-    wire data_below = !data_used[PW-1] && !(&data_used[PW-2:0]);
+    // Below DEPTH - 1 means a clear top bit and not all ones below it. The
+    // data count's top bit is the pointers' top bits and the borrow of their
+    // low parts, and its low part is all ones when the write pointer plus one
+    // (wr_pointer_up) meets the read pointer, so one LUT follows the
+    // compare's carry chain. The ring's count is written out as bits, so
+    // synthesis does not put a second carry chain behind the subtraction.
+    wire [DEPTH_LOG2-1:0] wr_low = wr_pointer[DEPTH_LOG2-1:0];
+    wire [DEPTH_LOG2-1:0] rd_low = rd_pointer_seen[DEPTH_LOG2-1:0];
+    wire data_top   = wr_pointer[PW-1] ^ rd_pointer_seen[PW-1] ^ (wr_low < rd_low);
+    wire data_full  = wr_pointer_up[DEPTH_LOG2-1:0] == rd_low;
+    wire data_below = !data_top && !data_full;
     wire ring_below = !ring_used[FW-1] && !(&ring_used[FW-2:0]);
 
     assign wr_ready = !wr_clear && (discard || (data_space && ring_space));
@@ -143,6 +150,7 @@ module frame_fifo #(
     wire          write_open = wr_valid && !discard && data_space && ring_space;
     wire          write = write_open && !wr_clear;
     wire [PW-1:0] wr_next_open = wr_pointer + {{(PW-1){1'b0}}, write_open};
+    wire [PW-1:0] wr_up_next_open = write_open ? wr_pointer + 2'd2 : wr_pointer + 1'b1;
     wire          commit_open = wr_commit && ring_space && !discard && (frame_open || write_open);
     wire          commit = commit_open && !wr_clear;
 
@@ -184,6 +192,7 @@ module frame_fifo #(
             rd_pointer_seen <= {PW{1'b0}};
             rd_frames_seen <= {FW{1'b0}};
             wr_pointer <= {PW{1'b0}};
+            wr_pointer_up <= {{(PW-1){1'b0}}, 1'b1};
             wr_frame_start <= {PW{1'b0}};
             wr_frames <= {FW{1'b0}};
             wr_frames_gray <= {FW{1'b0}};
@@ -203,14 +212,17 @@ module frame_fifo #(
             // A commit that finds the ring full drops the frame instead.
             if (commit_open) begin
                 wr_pointer <= wr_next_open;
+                wr_pointer_up <= wr_up_next_open;
                 wr_frame_start <= wr_next_open;
                 wr_frames <= wr_frames + 1'b1;
                 frame_open <= 1'b0;
             end else if (wr_drop || wr_commit) begin
                 wr_pointer <= wr_frame_start;
+                wr_pointer_up <= wr_frame_start + 1'b1;
                 frame_open <= 1'b0;
             end else begin
                 wr_pointer <= wr_next_open;
+                wr_pointer_up <= wr_up_next_open;
                 if (write_open)
                     frame_open <= 1'b1;
             end
