@@ -125,7 +125,10 @@ module frame_fifo #(
     reg           discard;
     reg  [PW-1:0] rd_pointer_seen;
     reg  [FW-1:0] rd_frames_seen;
+    // only the low part is compared
+    /* verilator lint_off UNUSEDSIGNAL */
     reg  [PW-1:0] wr_pointer_up;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [FW-1:0] ring_used = wr_frames - rd_frames_seen;
 
     // Below DEPTH - 1 means a clear top bit and not all ones below it. The
@@ -150,7 +153,7 @@ module frame_fifo #(
     wire          write_open = wr_valid && !discard && data_space && ring_space;
     wire          write = write_open && !wr_clear;
     wire [PW-1:0] wr_next_open = wr_pointer + {{(PW-1){1'b0}}, write_open};
-    wire [PW-1:0] wr_up_next_open = write_open ? wr_pointer + 2'd2 : wr_pointer + 1'b1;
+    wire [PW-1:0] wr_up_next_open = write_open ? wr_pointer + {{(PW-2){1'b0}}, 2'd2} : wr_pointer + 1'b1;
     wire          commit_open = wr_commit && ring_space && !discard && (frame_open || write_open);
     wire          commit = commit_open && !wr_clear;
 
