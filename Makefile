@@ -1,8 +1,8 @@
 # smithville-dagg build and test targets
 
 BUILD      ?= build
-# the committed seed: 1 for the grade 7 image, which meets every clock on
-# seeds 1 and 4 of 4cc44a6 (release 1.0 at grade 8 was seed 2 of 6c8dbc3)
+# the committed seed, 2 since release 2.1 (release 2.0 was seed 1 of 4cc44a6,
+# release 1.0 at grade 8 seed 2 of 6c8dbc3)
 SEED       ?= 2
 SPEED      ?= 7
 PYTHON     ?= python3

@@ -92,12 +92,14 @@ always fails. Top-level tests keep their own list,
 is a miss with the reason given in that file.
 
 The seed rule of the requirements is the committed seed and at least one
-of the three others. At grade 7 seeds 1 (committed) and 4 of 4cc44a6 meet
-every clock, so the list has no line for the rule and a release in which it
-fails, fails. Seeds 2 and 3 missed by a few picoseconds on link clocks and
-0.7 ns on ``tx_clk``, so the list gives a bound for each of those clocks, the
-lowest figure of any routed seed in ``runs/19-grade7-ram-sites.md``. A seed
-that does not route (stalled or stopped) has no figure and fails.
+of the three others. The list has no line for the rule and no bound for any
+clock of the whole card, so a release in which the rule fails, or in which
+any routed seed misses a clock, fails. A seed that does not route has no
+figure and fails. ``flow/pnr.sh`` stops a seed that stays in strict
+legalisation for 40 minutes, that has not reached the legaliser 45 minutes
+after its start, or whose router2 loop has run 3 hours (``ROUTE_LIMIT``
+seconds) without converging, and records why, so that every release
+reaches its verdict.
 
 A release always fails in these cases:
 

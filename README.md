@@ -32,11 +32,14 @@ The test command, which `.ci/run` calls, is
 
 It checks the pin plan against the Trellis database and the LPF against the
 documents' pin and clock tables, lints the RTL, proves lane control, the
-merge engine's levels 5, 4, 3 and 0, the run former, the gatherer, the
-status sender, the frame FIFO, both MACs, the link framer, the link
-aligner and the record FIFO equal to their forms before their latest timing
-changes (Yosys `equiv_induct`), runs nextpnr's hold check on a probe
-with a planted violation, runs the reference model's tests, the unit
+host interface with its control buffer, the merge engine's levels 5, 4, 3
+and 0, the run former, the gatherer, the status sender, the frame FIFO,
+both MACs, the link framer, the link aligner and the record FIFO equal to
+their forms before their latest timing changes (Yosys `equiv_induct`),
+proves the fold's beat flags equal to the group compares they replace
+(SymbiYosys), runs nextpnr's hold check on a probe with a planted
+violation, tests `flow/pnr.sh`'s placer and router limits on a stand-in
+nextpnr, runs the reference model's tests, the unit
 testbenches and the short top-level tests, synthesizes the whole card, runs
 the crossing check on its netlist, packs it for the LFE5U-85F, runs the
 planted-fault checks, and tests the flash image check and the release
@@ -110,19 +113,33 @@ answered requests carried out again (`t_rxc_stop_reset`), and a frame cut
 by a reset no longer takes the next whole frame with it (`fifo_cut_frame`).
 A first block after a partition that lost its last block now starts, with
 its credit judged before the lost partition's returns
-(`t_lost_last_block`). The card packs to 68,468 LUT positions (81.9 %) and
-192 of 208 block RAMs. In the release run of a clean clone of 193460d every
-check but the layout passed or missed as listed, except the whole lane
-alone out of context, whose 75.00 MHz on one seed is below the 89.29 MHz
-that the list held at 193460d and now takes its place (known issue 22), and
-of the four seeds at grade 7 two converged and two had not after about 170
-minutes of routing: both converged seeds meet tx_clk (148.26 and 137.38
-MHz, where every seed of 0cee6f3 missed it) and hold, both miss lane 3's
-link clock (113.91 and 114.08 MHz) on the record FIFO's reset path of known
-issue 22, and the committed seed 2 misses the core clock by 0.07 ns (74.60
-MHz), so the change is not closed (`runs/24-pin-faults-grade7.md` and the
-table below). Equal 2,048-record partitions still do not run at full rate
-(known issue 5).
+(`t_lost_last_block`).
+
+The layout of those mends at grade 7 had come out slower than the min/max
+netlist's before them, and its causes are mended at e2b3f2a
+(`runs/25-grade7-closure.md`): the record FIFO's step no longer carries
+the cross reset, the fold works out its group flags a stage early, the
+control buffer's block RAM sits beside its logic, the transmit side has a
+region beside its pins, and the core paths that the mends had lengthened
+(lane control's credit flags, the host interface's header words, the run
+former's merge stages, the leaf engine's refill logic) and the two frame
+FIFO flags on the RGMII clocks lose LUT levels, each proved equal at its
+ports. `flow/release_misses.txt` holds no bound for the whole card's
+clocks. The card packs to 68,667 LUT positions (82.1 %) and 192 of 208
+block RAMs. In the release run of a clean clone of e2b3f2a, seeds 1 and 4
+meet every clock, setup and hold and are packed, and the flash file,
+crossing check and external budgets pass on seed 1, but the committed
+seed 2 and seed 3 did not converge in router2 within the run's router
+limit, so the seed rule is not met (known issues 4 and 22). The
+same run's `make ci` failed on lint, which e2b3f2a had broken and ae0ff87
+mends with the same netlist but for the build ID. The checks that read
+the committed seed's result (crossings, flash file, budgets) failed with
+it. Every other check passed or missed as listed, and the whole lane alone
+reached 94.31 MHz at worst (above its listed 89.29). The release verdict
+is FAIL (7 checks pass, 2 miss as listed, 5 fail). Equal
+2,048-record partitions still do not run at full rate (known issue 5). The
+layout is made by the flow from committed files alone, and the tree holds
+no ECO scripts or patches.
 
 Release 2.1 is the image of c371509, seed 2, released from 13a421c, whose
 netlist is the same (MD5 f86f332a..., build ID 75727523). It reads the
@@ -169,31 +186,30 @@ names its commit. A seed's result belongs to one netlist. The build-ID
 register holds a digest of the image's sources (`flow/build_id.sh`), so
 commits that differ only in documents give the same netlist.
 
-### Min/max change with the mends at 193460d, speed grade 7 (not released)
+### Min/max change with the mends at e2b3f2a, speed grade 7 (not released)
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Every clock meets at grade 7 on the committed seed and one of three others | no converged seed meets every clock; seeds 1 and 4 had not converged | `runs/24-pin-faults-grade7.md` | missed (known issue 22) |
-| Core clock 75 MHz | 74.60 MHz on the committed seed 2, 76.34 on seed 3 | `runs/24-pin-faults-grade7.md` | missed by 0.07 ns on seed 2 |
-| Link clocks 125 MHz | lanes 0 to 2 127.65 to 144.26 MHz; lane 3 113.91 and 114.08 | `runs/24-pin-faults-grade7.md` | missed on lane 3 (known issue 22) |
-| RGMII clocks 125 MHz | rx 163.45 and 155.38 MHz; tx 148.26 and 137.38 | `runs/24-pin-faults-grade7.md` | met |
-| Hold | 0 violations on seeds 2 and 3 | `runs/24-pin-faults-grade7.md` | met |
-| Router2 converges on every seed | seeds 2 and 3 after about 3,000 and 2,273 iterations; seeds 1 and 4 not after 4,167 and 5,097 | `runs/24-pin-faults-grade7.md` | missed (known issue 4) |
-| Routed bounds of the crossings | Gray skew at most 1.34 ns on the committed seed | `make cdc-routed SEED=2` | met |
-| External timing budgets, no negative margin | 13 margins, none negative (flash read 15.67 ns setup) | `make io-budget SEED=2` | met |
-| Latency of a sparse partition, 200 us (derived 150.3 us) | 142.0 us under three dense lanes and three 64-read requests in flight (f_latency_registers), port idle 0.00 us beyond the gap; 116.1 us at most in the other runs | `make fullrun` at 193460d, `runs/fullrun.md` | met |
-| Register answers leave no gap on the port | 12 idle tx clocks before every frame, 16.64 us an answer and results pair | tb/unit/host host_load | met |
-| No request answered again after a reset with RXC stopped | six rounds of reset_n and PLL unlock | `t_rxc_stop_reset` | met |
-| A first block after a lost last block starts | RECORDS 318, one training; reason 6 when a credit short | `t_lost_last_block` | met |
-| Every result carries its group's minimum and maximum | checked against the reference model in every top-level test and full-length run | `make test-top`, `make fullrun` | met |
-| Full link rate, 61.07 M records/s a lane | 61.06 to 61.08 M records/s on all four lanes, no credit wait | `make fullrun` at 193460d | met |
-| Host port at full rate (derived 89.1 MB/s at 4,096 records, 92.6 MB/s at 2,433) | 92.59 MB/s at 2,433 records (f_port_load) | `make fullrun` at 193460d | as derived |
-| Merge of a full partition, 4,300 clocks; flush, 150 | 4,298; 147 (148 in f_latency) | `make fullrun` at 193460d | met |
-| Smallest full-rate equal partition, at most 2,048 records | 96.73 to 96.75 % | `make fullrun` at 193460d | missed (known issue 5) |
-| Line coverage 90 % | 95.7 % (2,958 of 3,092 lines) | `make coverage` at 193460d | met |
-| Units alone a third over their clocks | every unit on seeds 1 to 3 but the whole lane (91.20, 99.90 and 75.00 MHz) | `make unit-tables` at 193460d | the whole lane missed (known issue 22) |
-| CI | `.ci/run` on a clean clone of a5682f6 with an empty HOME passes in 1,134 s, beside two place-and-route seeds | `.ci/run` | met |
-| Fit | 68,468 of 83,640 LUT positions (81.9 %), 37,971 FF, 192 of 208 EBR | `runs/24-pin-faults-grade7.md` | met |
+| Every clock meets at grade 7 on the committed seed and one of three others | seeds 1 and 4 meet every clock, setup and hold; the committed seed 2 and seed 3 unrouted at the router limit | release run of e2b3f2a, `runs/25-grade7-closure.md` | missed (known issues 4 and 22) |
+| Core clock 75 MHz | 76.39 and 77.59 MHz on seeds 1 and 4 | same | met on the routed seeds |
+| Link clocks 125 MHz | 125.69 to 147.12 MHz on seed 1, 125.38 to 139.59 on seed 4 | same | met on the routed seeds |
+| RGMII clocks 125 MHz | rx 166.00 and 159.97 MHz, tx 152.28 and 166.06 | same | met |
+| Hold | 0 violations on seeds 1 and 4 | same | met |
+| Router2 converges on every seed | seeds 1 and 4 after 1,244 and 3,759 iterations; seeds 2 and 3 stopped after 2 h 20 min | same | missed (known issue 4) |
+| Routed bounds of the crossings | Gray skew at most 0.72 ns on seed 1 | `make cdc-routed SEED=1` after the run | met on seed 1 |
+| External timing budgets, no negative margin | 13 margins, none negative (flash read 9.41 ns setup, 22.65 ns hold) | `make io-budget SEED=1 SPEED=7` after the run | met on seed 1 |
+| Bitstream and flash file | ecppack on seeds 1 and 4; the flash file from seed 1 | `flow/pnr.sh`, `make flash-image SEED=1` after the run | built for seed 1; boot untested without a board (known issue 18) |
+| Latency of a sparse partition, 200 us (derived 150.3 us) | 142.0 us under three dense lanes and three 64-read requests in flight (f_latency_registers), port idle 0.00 us beyond the gap; 117.0 us at most in the other runs | `make fullrun` in the release run of e2b3f2a, `runs/fullrun.md` | met |
+| Full link rate, 61.07 M records/s a lane | 61.06 to 61.08 M records/s on all four lanes, no credit wait | same | met |
+| Merge of a full partition, 4,300 clocks; flush, 150 | 4,298; 147 | same | met |
+| Smallest full-rate equal partition, at most 2,048 records | 96.73 to 96.75 % | same | missed (known issue 5) |
+| Top-level tests at the pins | 46 of 46 | `make test-top` in the release run of e2b3f2a | met |
+| Protocol models, no violation | both pass (2,425,367 and 2,276,882 states) | `make model`, same run | met |
+| Line coverage 90 % | 95.7 % (2,954 of 3,088 lines) | `make coverage`, same run | met |
+| Four-state run and netlist smoke test | both pass | same run | met |
+| Units alone a third over their clocks | every unit on seeds 1 to 3 but the whole lane (96.98, 94.31 and 100.36 MHz, listed at 89.29) | `make unit-tables`, same run | the whole lane missed (known issue 22) |
+| CI | `make ci` failed in the release run on lint alone (mended in ae0ff87, same netlist but for the build ID); `.ci/run` on a clean clone of ae0ff87 with an empty HOME passes in 1,013 s | `.ci/run` | met at ae0ff87 |
+| Fit | 68,667 of 83,640 LUT positions (82.1 %), 38,171 FF, 192 of 208 EBR | release run of e2b3f2a | met |
 
 ### Release 2.1, speed grade 7
 
@@ -309,8 +325,8 @@ its reason.
    top edge between the RGMII receive and transmit cells (x 48 to 92).
    Taking the host interface's own reset out of those enables was tried
    and dropped, because synthesis had already removed it there.
-3. Area. The card packs to 68,468 LUT positions at 193460d, 67,827 with
-   min/max at 0cee6f3 and 66,667 at c371509 (69,102 at
+3. Area. The card packs to 68,667 LUT positions at e2b3f2a, 68,468 at
+   193460d, 67,827 with min/max at 0cee6f3 and 66,667 at c371509 (69,102 at
    release 2.0, 70,722 at release 1.0) against the specification's estimate
    of about 54,000 and the customer's 44,800. The study at 6c8dbc3
    (`runs/17-area-study.md`) placed every position and derived eleven
@@ -338,6 +354,15 @@ its reason.
    iterations (87 and 109 minutes of routing), and seeds 1 and 4 still had
    186 and 70 overused wires after 4,167 and 5,097, about 170 minutes of
    routing, when the record was landed (`runs/24-pin-faults-grade7.md`).
+   At 82.1 % (e2b3f2a) seeds 1 and 4 converged after 1,244 and 3,759
+   iterations, and seeds 2 and 3 were stopped by `flow/pnr.sh`'s router
+   limit (`ROUTE_LIMIT`, 3 hours by default, 2 hours 20 minutes in that
+   run) after 2,711 and 1,716 iterations, with hundreds of overused wires
+   swinging up and down; at 7e9990f one
+   seed of four converged and at 7cfa2a8 three of four
+   (`runs/25-grade7-closure.md`). The placer's wirelength fell to
+   445,018 to 450,509, below 0cee6f3's, without the router converging on
+   more seeds, so the long tail is the merge trees' congestion of item 20.
 5. Equal partitions of 2,048 records do not run at full rate on main
    (59.08 M records/s, 96.73 to 96.75 % at 3cdc643, `runs/fullrun.md`).
    The specification derives 2,689 records as the smallest equal
@@ -467,32 +492,27 @@ its reason.
     lane left router2 unconverged (`runs/23-minmax-grade7.md`).
     `flow/unit_tables.py` still places the whole lane and the run buffer
     alone with the analytic placer.
-22. Speed grade 7 is not met at 193460d: of its two converged seeds,
-    both miss lane 3's link clock (113.91 and 114.08 MHz) on the record
-    FIFO's write-side reset into its committed pointer, with the reset
-    copy at (109, 69) beside the pins and the pointer flop 40 columns away
-    at (69, 92), and the committed seed 2 misses the core clock by 0.07 ns
-    on lane 2's engine 5 refill address (`runs/24-pin-faults-grade7.md`).
-    The whole lane alone gave 75.00 MHz on seed 3 of `make unit-tables`,
-    the lowest on record, on the fold's group enable.
-    Speed grade 7 is met on three seeds of four at c371509. The meeting
-    seeds keep 0.40 to 0.95 ns of slack on the core clock and 0.013 to
-    0.150 ns on their tightest link clock (0.150 ns on the committed seed
-    2, 0.013 ns on seed 4); seed 3
-    misses the core clock by 0.09 ns on a run former merge stage's read
-    select, a 4.38 ns net (`runs/22-release-2.1.md`). The aligner's paths
-    are no longer the link clocks' worst; the record FIFO's write-side
-    reset into its committed pointer is, with 2.4 to 3.1 ns of net from the
-    reset copy. The core paths left are engine 4's read address into the
-    level-5 queues and the run former's merge stages, mostly routing. The
-    result framer's fragment close was restructured and proven equal, but
-    every lint-clean form gained a level on other framer paths, so it is
-    not built. Lane control's enable was not changed. Any netlist change
-    gives a new placement, so a later change must be placed and routed on
-    four seeds again. The whole lane alone misses 100 MHz out of context
-    (82.05 to 96.17 MHz on six seeds at 3cdc643 with min/max, 89.21 to
-    100.33 at c371509, 91.70 to 98.37 at release 2.0), and with min/max
-    every worst path ends at the fold's group-register load enable.
+22. Speed grade 7 is not closed at e2b3f2a by the seed rule: seeds 1 and 4
+    meet every clock, setup and hold (core 76.39 and 77.59 MHz, links
+    125.38 to 147.12 MHz, tx 152.28 and 166.06 MHz), but the committed seed
+    2 and seed 3 did not converge in router2 (item 4), so the release run's
+    verdict fails (`runs/25-grade7-closure.md`). The causes named at
+    193460d are mended: the record FIFO's cross reset no longer sits in
+    front of the pointer adder (no link clock of e2b3f2a ends on it), the
+    fold's group enable comes from flops, the control buffer's block RAM
+    sits beside its logic, and the core paths that the pin-fault mends
+    lengthened lost one to three LUT levels. The link clocks' worst paths
+    are now the aligners' (`run_len`, `best_len`, `centre`, `timer` into
+    `attempts`), at 7.3 to 8.1 ns inside the link strips, with 0.02 to
+    0.04 ns of slack on lanes 0 and 2 of the meeting seeds and a miss of
+    0.12 ns on lane 0 of seed 2 of 7e9990f. The core clock's worst paths
+    are a run former merge stage's compare chain into the next stage's
+    head enable and the fold's queue count, mostly routing. The whole lane
+    alone gives 96.98, 94.31 and 100.36 MHz out of context at e2b3f2a
+    (104.96, 102.32 and 100.83 at 7cfa2a8, 75.00 at worst at 193460d), so it
+    still misses 100 MHz on two seeds. Any netlist change gives a new
+    placement, so a later change must be placed and routed on four seeds
+    again.
 23. The ECC counters' rule that a corrupted word is counted once rests on
     the former writing every partition upwards from word 0, since the run
     buffer clears the flags of a read above a bank's last write. The rule
@@ -543,14 +563,11 @@ its reason.
     does not give the first and the flash part is not named.
 29. The min/max netlist (0cee6f3) missed tx_clk on every seed at grade 7
     (107.41 to 124.12 MHz, `runs/23-minmax-grade7.md`) on the transmit
-    FIFO's start decision and the MAC's CRC, all routing, since the host
-    has no region in the loose floorplan. The two converged seeds of
-    193460d meet it (148.26 and 137.38 MHz) with the same worst path, so
-    it rests on placement, not on a fix: the region beside the RGMII
-    transmit pins and the increment taken out of the start decision are
-    still not built. The control buffer's block RAM sits at (4, 46), 24
-    rows below the transmit FIFO, on the upper left quadrant's last free
-    site.
+    FIFO's start decision and the MAC's CRC, all routing, because the host
+    had no region in the loose floorplan. The transmit MAC and FIFO now
+    have the host_tx region beside their pins, and the start decision is
+    followed by one LUT level (f235fce). Every routed seed of 7cfa2a8,
+    7e9990f and e2b3f2a meets tx_clk (144.89 to 166.06 MHz).
 30. The frame FIFOs' clears come from asynchronous presets, so a clear can
     rise out of step with its side's clock and then act as a synchronous
     clear. The write side's discard flag and the read side's closing flag

@@ -384,3 +384,10 @@ traffic), which f1b69d2's `tb_full` prints. The failure runs poll the counters, 
 latencies fell by 7.4 to 18.2 us from 3cdc643, since an answer no longer holds the transmit side
 while its operations run. Merge, flush, rates and port loads are those of 3cdc643. The first good
 result after a link failure comes 195.1 to 215.8 us after the event (212.0 us at the pins).
+
+## Figures at e2b3f2a
+
+`make fullrun` in the release run of a clean clone of e2b3f2a (the layout mends of
+`runs/25-grade7-closure.md`, each proved equal at its unit's ports) gives a summary equal line for
+line to that of 193460d but for wall times, paths and the derived latency that the testbench
+prints (150.3 us since f1b69d2). 10 of 11 runs pass and `f_minimum_2048` fails as listed.
