@@ -84,7 +84,7 @@ equiv-frame-fifo:
 equiv-link-framer:
 	SUBMODULES=rtl/link/crc32_word.v formal/module_equiv.sh link_framer rtl/link/link_framer.v 2 $(BUILD)/formal/link_framer_equiv
 
-# link aligner against its form before the word checks were taken from the word's inputs
+# link aligner against its form before the tally and centring terms were worked out a clock ahead
 .PHONY: equiv-link-align
 equiv-link-align:
 	SUBMODULES=rtl/link/sync_bits.v formal/module_equiv.sh link_align rtl/link/link_align.v 3 $(BUILD)/formal/link_align_equiv

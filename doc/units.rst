@@ -495,11 +495,18 @@ previous word, registered in the clock after that word was on ``word``.
 ``aligned`` therefore rises two clocks after the 512th clean training word
 has been on ``word``.
 
-Two parts of ``link_align`` are arranged for timing at grade 7. The eye
+Three parts of ``link_align`` are arranged for timing at grade 7. The eye
 check of the ring's first entry (``best_short``, a run shorter than
 ``MIN_EYE_TAPS``) is a flop loaded from the entry that moves into the
 first one, so the ring's turn a clock ahead reads a register and not the
-comparator. The lock count ``good_words`` and the stability flags
+comparator. Four more flops are loaded the same way from the tap and the
+entry of the next clock: the tally's compare of run against best
+(``run_reaches_best``), its increment (``run_next``), the centre of the run
+(``run_centre``) and the centring step's compare of tap against centre
+(``tap_below``). The writes at the ring's far end and the ``delay_move``
+bits therefore take a flop through one or two LUTs. The tap term omits the
+restart, because the clock after a restart is spent in ``S_IDLE``, where
+none of these flops is read. The lock count ``good_words`` and the stability flags
 ``unstable`` take their reset from a flop of their own near the aligner
 (``reset_copy``), one clock after ``reset``, so their branch of the long
 net from the lane's synchronizer ends at that flop. No output changes. Every reset

@@ -388,10 +388,29 @@ module link_align #(
                 tap <= tap + 7'd1;
         end
 
+    // Tally and centring terms a clock ahead, from the tap and ring entry 0
+    // of the next clock. The tap term leaves out the restart, which holds
+    // the tap, because the clock after a restart is spent in S_IDLE and
+    // reads none of these flops.
+    wire [6:0] tap_entering    = tap_clear ? 7'd0 : tap_step ? tap + 7'd1 : tap;
+    wire [7:0] run_entering    = ring_load[0] ? 8'd0 : ring_turn[0] ? run_len[1] : run_len[0];
+    wire [7:0] best_entering   = ring_load[0] ? 8'd0 : ring_turn[0] ? best_len[1] : best_len[0];
+    wire [6:0] centre_entering = ring_turn[0] ? centre[1] : centre[0];
+
+    reg       run_reaches_best;
+    reg [7:0] run_next;
+    reg [6:0] run_centre;
+    reg       tap_below;
+
+    always @(posedge sclk) begin
+        run_reaches_best <= (run_entering >= best_entering);
+        run_next         <= run_entering + 8'd1;
+        run_centre       <= tap_entering - run_entering[7:1];
+        tap_below        <= (tap_entering < centre_entering);
+    end
+
     // Ring turn, with the tally of the pair leaving entry 0
-    wire [7:0] run_next = run_len[0] + 8'd1;
-    wire       new_best = !unstable[0] && (run_len[0] >= best_len[0]);
-    wire [6:0] run_mid  = tap - run_len[0][7:1];
+    wire new_best = !unstable[0] && run_reaches_best;
 
     integer entry;
 
@@ -429,7 +448,7 @@ module link_align #(
                 centre[slot] <= centre[slot+1];
 
         if (ring_turn[3])
-            centre[7] <= (tally && new_best) ? run_mid : centre[0];
+            centre[7] <= (tally && new_best) ? run_centre : centre[0];
     end
 
     // Tap stability and lock count, on the late reset
@@ -516,11 +535,11 @@ module link_align #(
 
             // Eight words per step, one pair decided per word
             S_CENTRE: begin
-                move_next <= {(tap < centre[0]), move_next[6:1]};
+                move_next <= {tap_below, move_next[6:1]};
                 if (timer[2:0] == 3'd3)
                     delay_move <= 8'h00;
                 if (timer[2:0] == 3'd7) begin
-                    delay_move <= {(tap < centre[0]), move_next};
+                    delay_move <= {tap_below, move_next};
                     if (tap_top) begin
                         passed   <= 8'h00;
                         attempts <= 4'd0;

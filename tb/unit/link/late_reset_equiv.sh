@@ -24,7 +24,7 @@ test -f "$gate" || fail "no $gate"
 python3 - "$root/formal/link_align_previous.v" "$gate" "$out" << 'EOF' || fail "cannot derive the forms"
 import sys
 reference, gate, out = sys.argv[1:]
-late = "if (!(reset_copy || train_rise))"
+late = "wire restart_late = reset_copy || train_rise;"
 views = """    (* keep *) wire [8:0] good_words_read = (state == S_LOCK) ? good_words : 9'd0;
     (* keep *) wire [7:0] unstable_read   = (state == S_SWEEP) ? unstable : 8'd0;
 endmodule"""
@@ -36,11 +36,11 @@ def with_views(text):
 text = open(reference).read()
 if text.count(late) != 1:
     sys.exit(f"{reference} has {text.count(late)} holds on the late reset copy, expected 1")
-open(f"{out}/reference_early.v", "w").write(with_views(text.replace(late, "if (!(reset || train_rise))")))
+open(f"{out}/reference_early.v", "w").write(with_views(text.replace(late, "wire restart_late = reset || train_rise;")))
 open(f"{out}/gate.v", "w").write(with_views(open(gate).read()))
 EOF
 
-printf 'good_words\nunstable\nnew_best\n' > "$out/blacklist.txt"
+printf 'good_words\nunstable\nnew_best\nrestart_late\n' > "$out/blacklist.txt"
 
 cd "$root" || fail "no $root"
 yosys -q -l "$out/equiv.log" -p "
