@@ -65,7 +65,8 @@ equiv-gatherer:
 equiv-status-tx:
 	formal/module_equiv.sh status_tx rtl/lane/status_tx.v 4 $(BUILD)/formal/status_tx_equiv
 
-# run former and its merge stages against their form before the count flags
+# run former and its merge stages against their form before the head enables
+# and held flags were picked by the compare
 .PHONY: equiv-run-former
 equiv-run-former:
 	formal/run_former_equiv.sh $(BUILD)/formal/run_former_equiv

@@ -63,13 +63,20 @@ module merge2_stream #(
             memory_b[write_b[RUN_BITS-1:0]] <= in_data;
     end
 
-    wire none_a = write_a == read_a;
-    wire none_b = write_b == read_b;
+    // The empty flags are loaded on every clock from the pointers' next
+    // values, so that no pointer compare sits in front of the merge decision.
+    reg none_a, none_b;
+
+    wire [RUN_BITS:0] filled_a = push_a ? write_a + 1'b1 : write_a;
+    wire [RUN_BITS:0] filled_b = push_b ? write_b + 1'b1 : write_b;
+    wire [RUN_BITS:0] after_a  = read_a + 1'b1;
+    wire [RUN_BITS:0] after_b  = read_b + 1'b1;
+
     wire fall_b = push_b && none_b && !held_b;
 
     wire        a_valid = held_a;
     wire        b_valid = held_b || fall_b;
-    wire [63:0] b_first = held_b ? head_b : in_data;
+    wire [63:0] b_first;
 
     // merge decision
     reg [RUN_BITS:0] a_taken, b_taken;
@@ -83,15 +90,16 @@ module merge2_stream #(
     // B's head is its register or the entry arriving now, both straight
     // from flip-flops, so we pick it before the compare and need one carry
     // chain. We write the compare as a strict less-than, because a <= makes
-    // synthesis add a 64-bit equality tree of LUTs behind the chain. What
-    // the compare steers is written as terms settled from registers and
-    // ANDed with it, so the chain's result is a gate or two from the head
-    // enables and the output select.
-    wire a_first = !(b_first < head_a);
+    // synthesis add a 64-bit equality tree of LUTs behind the chain. The
+    // done flags ride above the heads in the compared words, so the chain's
+    // result is the output select as it stands (a done A never wins, a done
+    // B always loses). In a contest neither flag is set and pick_a is the
+    // plain compare. What it steers is written as settled terms ANDed with
+    // it, so the chain's result is a gate or two from the head enables.
+    wire pick_a = !({1'b0, b_done, b_first} < {a_done, 1'b0, head_a});
 
-    wire take_a = a_alone || (contest && a_first);
-    wire take_b = b_alone || (contest && !a_first);
-    wire pick_a = (!a_done && b_done) || (!a_done && a_first);
+    wire take_a = a_alone || (contest && pick_a);
+    wire take_b = b_alone || (contest && !pick_a);
 
     // head loads
     wire load_a_always = !none_a && (!held_a || a_alone);
@@ -100,47 +108,80 @@ module merge2_stream #(
     wire load_b_always = fill_b && (!held_b || b_alone);
     wire load_b_won    = fill_b && contest;
 
-    wire advance_a = load_a_always || (load_a_won && a_first);
-    wire advance_b = load_b_always || (load_b_won && !a_first);
+    wire advance_a = load_a_always || (load_a_won && pick_a);
+    wire advance_b = load_b_always || (load_b_won && !pick_a);
+
+    // The read step comes late from the compare, so it only chooses between
+    // two compares made from settled pointers.
+    wire none_a_next = clear || (advance_a ? filled_a == after_a : filled_a == read_a);
+    wire none_b_next = clear || (advance_b ? filled_b == after_b : filled_b == read_b);
+
+    always @(posedge clk) begin
+        none_a <= none_a_next;
+        none_b <= none_b_next;
+    end
 
     // An entry that falls through and wins at once leaves B empty, and
     // every other advance fills the head. A head load with nothing stored
     // can only be the arriving entry, so the data select needs no compare.
     wire consumed_b = fall_b && take_b;
 
-    always @(posedge clk) begin
-        if (advance_a)
-            head_a <= memory_a[read_a[RUN_BITS-1:0]];
-        if (advance_b)
-            head_b <= none_b ? in_data : memory_b[read_b[RUN_BITS-1:0]];
+    // The compare's result loads 128 head flops. Each quarter of the heads
+    // has its own copies of the held and empty flags, loaded from the flags'
+    // next values on every clock, so that its B select and its load enables
+    // are built from flops of its own and are not merged back into one net.
+    wire held_a_next = !clear && (advance_a || (held_a && !take_a));
+    wire held_b_next = !clear && ((advance_b && !consumed_b) || (held_b && !take_b));
 
+    wire [63:0] queue_out_a = memory_a[read_a[RUN_BITS-1:0]];
+    wire [63:0] queue_out_b = memory_b[read_b[RUN_BITS-1:0]];
+
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : parts
+            (* keep *) reg held_a_copy;
+            (* keep *) reg held_b_copy;
+            (* keep *) reg none_a_copy;
+            (* keep *) reg none_b_copy;
+
+            wire load_a = !none_a_copy && (!held_a_copy || take_a);
+            wire load_b = (!none_b_copy || push_b) && (!held_b_copy || take_b);
+
+            always @(posedge clk) begin
+                held_a_copy <= held_a_next;
+                held_b_copy <= held_b_next;
+                none_a_copy <= none_a_next;
+                none_b_copy <= none_b_next;
+
+                if (load_a)
+                    head_a[16 * part +: 16] <= queue_out_a[16 * part +: 16];
+                if (load_b)
+                    head_b[16 * part +: 16] <= none_b_copy ? in_data[16 * part +: 16] : queue_out_b[16 * part +: 16];
+            end
+
+            assign b_first[16 * part +: 16] = held_b_copy ? head_b[16 * part +: 16] : in_data[16 * part +: 16];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
         if (clear) begin
             write_a <= {(RUN_BITS + 1){1'b0}};
             read_a  <= {(RUN_BITS + 1){1'b0}};
             write_b <= {(RUN_BITS + 1){1'b0}};
             read_b  <= {(RUN_BITS + 1){1'b0}};
-            held_a  <= 1'b0;
-            held_b  <= 1'b0;
         end else begin
             if (push_a)
                 write_a <= write_a + 1'b1;
             if (push_b)
                 write_b <= write_b + 1'b1;
             if (advance_a)
-                read_a <= read_a + 1'b1;
+                read_a <= after_a;
             if (advance_b)
-                read_b <= read_b + 1'b1;
-
-            if (advance_a)
-                held_a <= 1'b1;
-            else if (take_a)
-                held_a <= 1'b0;
-
-            if (advance_b && !consumed_b)
-                held_b <= 1'b1;
-            else if (take_b)
-                held_b <= 1'b0;
+                read_b <= after_b;
         end
+
+        held_a <= held_a_next;
+        held_b <= held_b_next;
     end
 
     // Start the next pair on the clock the last entry leaves. Only one queue

@@ -59,6 +59,9 @@ module run_former (
     reg        pending_bank;
     reg [12:0] records;
     reg [4:0]  padding_left;
+    reg        full;
+    reg        zero;
+    reg [12:0] final_position;
 
     // control
     wire flush_end  = (state == FLUSH) && part_done;
@@ -82,16 +85,27 @@ module run_former (
     // lane aborts an oversize partition, and until then we drop its extra
     // records rather than let the addresses wrap.
     wire beat   = in_valid && in_ready;
-    wire accept = beat && !in_empty && records != 13'd4096;
+    wire accept = beat && !in_empty && !full;
     wire ending = beat && in_last;
     wire inject = (state == FLUSH) && padding_left != 5'd0;
+
+    // Flags on the record count, loaded on every clock from the count's
+    // next value to keep its compares off the accept and flush paths. The
+    // zero flag includes the wrap from 8191 so that it tracks the count in
+    // every state.
+    wire emptied = reset || begin_fill;
+
+    always @(posedge clk) begin
+        full           <= !emptied && (accept ? records == 13'd4095 : records == 13'd4096);
+        zero           <= emptied || (accept ? records == 13'h1FFF : records == 13'd0);
+        final_position <= emptied ? 13'h1FFF : (accept ? records : records - 13'd1);
+    end
 
     always @(posedge clk) begin
         if (reset) begin
             state        <= IDLE;
             bank         <= 1'b0;
             pending      <= 1'b0;
-            pending_bank <= 1'b0;
             records      <= 13'd0;
             padding_left <= 5'd0;
         end else if (begin_fill) begin
@@ -104,7 +118,7 @@ module run_former (
         end else if (ending) begin
             state        <= FLUSH;
             records      <= records + {12'd0, accept};
-            padding_left <= (records == 13'd0 && !accept) ? 5'd0 : NETWORK_DELAY[4:0];
+            padding_left <= (zero && !accept) ? 5'd0 : NETWORK_DELAY[4:0];
         end else if (flush_end) begin
             state   <= IDLE;
             pending <= 1'b0;
@@ -115,13 +129,18 @@ module run_former (
                 padding_left <= padding_left - 5'd1;
 
             // a start during the flush waits for it, an abort withdraws it
-            if (state == FLUSH) begin
+            if (state == FLUSH)
                 pending <= want_start;
-                if (start)
-                    pending_bank <= start_bank;
-            end
         end
     end
+
+    // Only a start in a flush that is not ending can be held back, and
+    // naming that case alone keeps begin_fill off this enable.
+    always @(posedge clk)
+        if (reset)
+            pending_bank <= 1'b0;
+        else if (state == FLUSH && !part_done && start)
+            pending_bank <= start_bank;
 
     wire known = (state == FLUSH);
 
@@ -159,7 +178,6 @@ module run_former (
     reg         first_done;
 
     wire sorted_real = sorted_valid && !sorted_position[13] && !sorted_data[64];
-    wire [12:0] final_position = records - 13'd1;
 
     // Each done flag rises in the clock after the stage's last entry
     // arrives. A short final run waits on it, so it must not lag further.
@@ -221,8 +239,8 @@ module run_former (
     wire [63:0] run_data  = merge_data[MERGES];
     reg  [12:0] written;
 
-    wire last_entry = known && written == records - 13'd1;
-    wire empty_end  = ending && records == 13'd0 && !accept;
+    wire last_entry = known && written == final_position;
+    wire empty_end  = ending && zero && !accept;
 
     always @(posedge clk)
         if (clear)

@@ -93,8 +93,9 @@ module merge2_stream #(
     // done flags ride above the heads in the compared words, so the chain's
     // result is the output select as it stands (a done A never wins, a done
     // B always loses). In a contest neither flag is set and pick_a is the
-    // plain compare. What it steers is written as settled terms ANDed with
-    // it, so the chain's result is a gate or two from the head enables.
+    // plain compare. What it steers is written as a choice between settled
+    // terms, so the chain's result is one LUT from the head enables and the
+    // held flags.
     wire pick_a = !({1'b0, b_done, b_first} < {a_done, 1'b0, head_a});
 
     wire take_a = a_alone || (contest && pick_a);
@@ -106,6 +107,9 @@ module merge2_stream #(
     wire fill_b        = !none_b || push_b;
     wire load_b_always = fill_b && (!held_b || b_alone);
     wire load_b_won    = fill_b && contest;
+
+    wire advance_a_if_a = load_a_always || load_a_won;
+    wire advance_b_if_b = load_b_always || load_b_won;
 
     wire advance_a = load_a_always || (load_a_won && pick_a);
     wire advance_b = load_b_always || (load_b_won && !pick_a);
@@ -120,36 +124,51 @@ module merge2_stream #(
         none_b <= none_b_next;
     end
 
-    // An entry that falls through and wins at once leaves B empty, and
-    // every other advance fills the head. A head load with nothing stored
-    // can only be the arriving entry, so the data select needs no compare.
-    wire consumed_b = fall_b && take_b;
+    // held flags for either outcome, since B's held copies sit in front of
+    // the next compare. An entry that falls through and wins at once leaves
+    // B empty, and every other advance fills the head.
+    wire held_a_if_a = !clear && (advance_a_if_a || (held_a && !a_alone && !contest));
+    wire held_a_if_b = !clear && (load_a_always || (held_a && !a_alone));
+    wire held_b_if_a = !clear && ((load_b_always && !(fall_b && b_alone)) || (held_b && !b_alone));
+    wire held_b_if_b = !clear && ((advance_b_if_b && !(fall_b && (b_alone || contest))) ||
+                                  (held_b && !b_alone && !contest));
+
+    wire held_a_next = pick_a ? held_a_if_a : held_a_if_b;
+    wire held_b_next = pick_a ? held_b_if_a : held_b_if_b;
 
     // The compare's result loads 128 head flops. Each quarter of the heads
-    // has its own copies of the held and empty flags, loaded from the flags'
-    // next values on every clock, so that its B select and its load enables
-    // are built from flops of its own and are not merged back into one net.
-    wire held_a_next = !clear && (advance_a || (held_a && !take_a));
-    wire held_b_next = !clear && ((advance_b && !consumed_b) || (held_b && !take_b));
-
+    // has its own load enables, each one LUT that picks between the two
+    // outcomes' advances, and its own copies of B's held and empty flags for
+    // its B select. They are kept apart so that no single net drives every
+    // head. A head load with nothing stored can only be the arriving entry,
+    // so the data select needs no compare.
     wire [63:0] queue_out_a = memory_a[read_a[RUN_BITS-1:0]];
     wire [63:0] queue_out_b = memory_b[read_b[RUN_BITS-1:0]];
 
     genvar part;
     generate
         for (part = 0; part < 4; part = part + 1) begin : parts
-            (* keep *) reg held_a_copy;
             (* keep *) reg held_b_copy;
-            (* keep *) reg none_a_copy;
             (* keep *) reg none_b_copy;
 
-            wire load_a = !none_a_copy && (!held_a_copy || take_a);
-            wire load_b = (!none_b_copy || push_b) && (!held_b_copy || take_b);
+            wire load_a;
+            wire load_b;
+
+            // We place each enable as a LUT4 (Z = C ? B : A) with the chain's
+            // result on C. Written as logic, synthesis shares one select
+            // between the quarters and puts a second LUT behind the chain.
+`ifdef SYNTHESIS
+            (* keep *) LUT4 #(.INIT(16'hCACA)) load_a_lut (
+                .A(load_a_always), .B(advance_a_if_a), .C(pick_a), .D(1'b0), .Z(load_a));
+            (* keep *) LUT4 #(.INIT(16'hCACA)) load_b_lut (
+                .A(advance_b_if_b), .B(load_b_always), .C(pick_a), .D(1'b0), .Z(load_b));
+`else
+            assign load_a = pick_a ? advance_a_if_a : load_a_always;
+            assign load_b = pick_a ? load_b_always : advance_b_if_b;
+`endif
 
             always @(posedge clk) begin
-                held_a_copy <= held_a_next;
                 held_b_copy <= held_b_next;
-                none_a_copy <= none_a_next;
                 none_b_copy <= none_b_next;
 
                 if (load_a)
