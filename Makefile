@@ -16,7 +16,7 @@ MODELS     := $(wildcard tb/models/*.v)
 all: ci
 
 # CI: lint, model tests, unit and top-level tests, synthesis and pack
-ci: pins lpf-check lint equiv-lane-ctrl equiv-host-if equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo equiv-run-former equiv-link-framer equiv-link-align equiv-record-fifo equiv-fold-flags hold-probe pnr-limits-test test-model test-units test-top-ci cdc pack mutants flash-image-test release-summary-test
+ci: pins lpf-check lint equiv-lane-ctrl equiv-host-if equiv-merge-engine equiv-gatherer equiv-status-tx equiv-frame-fifo equiv-run-former equiv-link-framer equiv-link-align equiv-record-fifo equiv-fold equiv-fold-flags hold-probe pnr-limits-test test-model test-units test-top-ci cdc pack mutants flash-image-test release-summary-test
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -95,9 +95,10 @@ equiv-link-align:
 equiv-record-fifo:
 	SUBMODULES="rtl/link/reset_sync.v rtl/link/sync_bits.v" formal/module_equiv.sh record_fifo rtl/link/record_fifo.v 1 $(BUILD)/formal/record_fifo_equiv
 
-# Fold's beat flags against the group compares they replace, from reset on
-# any input. FOLD_RTL names another copy of the fold to check, and the
-# proof's time limit counts as a failure.
+# Fold's beat flags against the group compares they replace and its push
+# flags against the beat registers they copy, from reset on any input.
+# FOLD_RTL names another copy of the fold to check, and the proof's time
+# limit counts as a failure.
 FOLD_RTL ?= rtl/lane/fold.v
 .PHONY: equiv-fold-flags
 equiv-fold-flags:
@@ -110,6 +111,11 @@ equiv-fold-flags:
 	verdict=$$(cut -d' ' -f1 $(BUILD)/formal/fold_flags/status 2> /dev/null); \
 	if [ "$$status" -ne 0 ] || [ "$$verdict" != PASS ]; then \
 	    echo "FAIL equiv-fold-flags: sby exit $$status, verdict '$$verdict'"; exit 1; fi
+
+# fold against its form before the push flags
+.PHONY: equiv-fold
+equiv-fold:
+	formal/module_equiv.sh fold rtl/lane/fold.v 2 $(BUILD)/formal/fold_equiv
 
 # pnr.sh's legaliser, solve and router limits on a stand-in nextpnr
 .PHONY: pnr-limits-test

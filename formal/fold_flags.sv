@@ -1,4 +1,4 @@
-// Beat flags of the fold against the compares with the open group they replace
+// Beat and push flags of the fold against the compares and registers they replace
 `default_nettype none
 
 module fold_flags (
@@ -57,6 +57,13 @@ module fold_flags (
                 flag_same_key: assert (dut.beat_same_key == same_key_before);
                 if (same_key_before)
                     flag_same_value: assert (dut.beat_same_value == same_value_before);
+                flag_closes: assert (dut.beat_closes == (dut.beat_end || !dut.beat_same_key));
+            end
+
+            // push flags against the beat registers they copy, and the queue's two flags
+            if (!reset) begin
+                queue_state: assert (dut.queue_any || !dut.queue_full);
+                flag_live: assert (dut.beat_live == (dut.beat_valid && dut.open && !dut.suppress));
             end
 
             // Invariant for the induction. The spare loads only while it is

@@ -53,9 +53,21 @@ module fold (
     reg [3:0]  closing_status;
 
     // output queue, entries are {end, key, count, sum, minimum, maximum}
-    reg [1:0]   queued;
+    reg         queue_any;
+    reg         queue_full;
     reg [153:0] queue_head;
     reg [153:0] queue_next;
+
+    // The count is kept as two flags so that res_valid and the push come
+    // straight from flops.
+    wire [1:0] queued = {queue_full, queue_any && !queue_full};
+
+    // Copies of the beat's state that the push needs, loaded every clock
+    // from the next state of the registers they follow, so the push is a
+    // function of four flops. beat_live is a valid beat in an open group of
+    // a partition not dropped, and beat_closes a beat that ends the group.
+    reg         beat_live;
+    reg         beat_closes;
 
     // Input register and spare. The merge tree's output queue is placed far
     // from here, so its beat and the drop flag beside it are registered
@@ -84,8 +96,8 @@ module fold (
 
     // The end entry goes out while the next partition's first beat comes in,
     // so a partition costs no extra clock.
-    wire take      = beat_valid && queued != 2'd2;
-    wire beat_free = !beat_valid || take;
+    wire take      = beat_valid && !queue_full;
+    wire beat_free = !beat_valid || !queue_full;
 
     wire in_key_as_beat    = in_data[63:32] == beat_data[63:32];
     wire in_value_as_beat  = in_data[31:0] == beat_data[31:0];
@@ -94,34 +106,40 @@ module fold (
 
     assign in_ready = !spare_valid;
 
+    // next beat
+    wire beat_valid_next = !reset && (!beat_free || spare_valid || in_valid);
+    wire beat_end_next   = !beat_free ? beat_end  : spare_valid ? spare_end  : in_end;
+    wire beat_drop_next  = !beat_free ? beat_drop : spare_valid ? spare_drop : drop;
+
+    // the beat before an input beat is the one in the register, or with the
+    // register empty the last one taken
+    wire beat_same_key_next = !beat_free  ? beat_same_key :
+                              spare_valid ? spare_same_key :
+                              beat_valid  ? !beat_end && in_key_as_beat :
+                                            open && in_key_as_group;
+
     always @(posedge clk) begin
-        if (reset) begin
-            beat_valid  <= 1'b0;
+        if (reset)
             spare_valid <= 1'b0;
-        end else if (beat_free) begin
-            beat_valid  <= spare_valid || in_valid;
+        else if (beat_free)
             spare_valid <= 1'b0;
-        end else if (in_valid && !spare_valid) begin
+        else if (in_valid && !spare_valid)
             spare_valid <= 1'b1;
-        end
+
+        beat_valid    <= beat_valid_next;
+        beat_end      <= beat_end_next;
+        beat_drop     <= beat_drop_next;
+        beat_same_key <= beat_same_key_next;
 
         if (beat_free) begin
-            beat_end    <= spare_valid ? spare_end : in_end;
             beat_data   <= spare_valid ? spare_data : in_data;
-            beat_drop   <= spare_valid ? spare_drop : drop;
             beat_status <= spare_valid ? spare_status : drop_status;
-            // the beat before an input beat is the one in the register, or
-            // with the register empty the last one taken
-            if (spare_valid) begin
-                beat_same_key   <= spare_same_key;
+            if (spare_valid)
                 beat_same_value <= spare_same_value;
-            end else if (beat_valid) begin
-                beat_same_key   <= !beat_end && in_key_as_beat;
+            else if (beat_valid)
                 beat_same_value <= in_value_as_beat;
-            end else begin
-                beat_same_key   <= open && in_key_as_group;
+            else
                 beat_same_value <= in_value_as_group;
-            end
         end
         // the spare fills only while the register holds a beat
         if (!spare_valid) begin
@@ -140,21 +158,27 @@ module fold (
     wire same_key  = beat_same_key;
     wire duplicate = beat_same_key && beat_same_value;
 
+    // Drop is held for the rest of a partition. We sample it only with a
+    // beat, so a flag left over from the last partition does no harm, and
+    // ignore our own latch while the last end entry waits.
+    wire suppress = (dropped && !closing) || beat_drop;
+
 `ifndef SYNTHESIS
     // the flags must say what the compares with the group would say
     always @(posedge clk)
         if (!reset && beat_valid && (same_key !== (open && key == group_key)
                 || (same_key && duplicate !== (value == group_last))))
             $fatal(1, "fold: beat flags differ from the group compare");
+
+    // and the push flags what the registers they copy say
+    always @(posedge clk)
+        if (!reset && (beat_live !== (beat_valid && open && !suppress)
+                || (beat_valid && beat_closes !== (beat_end || !same_key))))
+            $fatal(1, "fold: push flags differ from the beat registers");
 `endif
 
-    // Drop is held for the rest of a partition. We sample it only with a
-    // beat, so a flag left over from the last partition does no harm, and
-    // ignore our own latch while the last end entry waits.
-    wire suppress = (dropped && !closing) || beat_drop;
-
-    wire emit_group = take && open && !suppress && (beat_end || !same_key);
-    wire emit_end   = closing && queued != 2'd2;
+    wire emit_group = !queue_full && beat_live && beat_closes;
+    wire emit_end   = closing && !queue_full;
     wire push       = emit_group || emit_end;
 
     wire [153:0] group_entry = {1'b0, group_key, group_count, group_sum, group_first, group_last};
@@ -163,32 +187,29 @@ module fold (
 
     wire pop = res_valid && res_ready;
 
+    // next group state
+    wire open_next    = !reset && (take ? !beat_end : open);
+    wire closing_next = !reset && (take && beat_end || closing && !emit_end);
+    wire dropped_next = !reset && (beat_valid && beat_drop || dropped && !emit_end);
+
     always @(posedge clk) begin
+        open    <= open_next;
+        closing <= closing_next;
+        dropped <= dropped_next;
+
         if (reset) begin
-            open     <= 1'b0;
             records  <= 13'd0;
             results  <= 13'd0;
-            dropped  <= 1'b0;
-            closing  <= 1'b0;
         end else begin
             if (emit_end) begin
-                closing <= 1'b0;
-                dropped <= 1'b0;
                 records <= 13'd0;
                 results <= 13'd0;
             end
 
-            if (beat_valid && beat_drop)
-                dropped <= 1'b1;
-
-            if (take && beat_end) begin
-                open           <= 1'b0;
-                closing        <= 1'b1;
+            if (take && beat_end)
                 closing_status <= suppress ? beat_status : 4'd0;
-            end else if (take) begin
+            else if (take)
                 records <= (emit_end ? 13'd0 : records) + 13'd1;
-                open    <= 1'b1;
-            end
 
             if (emit_group)
                 results <= results + 13'd1;
@@ -209,17 +230,21 @@ module fold (
         end
     end
 
-    // output queue
+    // push flags
     always @(posedge clk) begin
-        if (reset) begin
-            queued <= 2'd0;
-        end else begin
-            case ({push, pop})
-                2'b10: queued <= queued + 2'd1;
-                2'b01: queued <= queued - 2'd1;
-                default: ;
-            endcase
-        end
+        beat_live   <= beat_valid_next && open_next && !beat_drop_next && !(dropped_next && !closing_next);
+        beat_closes <= beat_end_next || !beat_same_key_next;
+    end
+
+    // output queue
+    wire [1:0] queued_next = reset        ? 2'd0 :
+                             push && !pop ? queued + 2'd1 :
+                             pop && !push ? queued - 2'd1 :
+                                            queued;
+
+    always @(posedge clk) begin
+        queue_any  <= queued_next != 2'd0;
+        queue_full <= queued_next == 2'd2;
 
         // An empty slot loads the entry whether or not it is pushed, which
         // keeps push off the enables of 306 payload bits.
@@ -251,7 +276,7 @@ module fold (
         end
     end
 
-    assign res_valid   = queued != 2'd0;
+    assign res_valid   = queue_any;
     assign res_end     = queue_head[153];
     assign res_key     = queue_head[152:121];
     assign res_count   = {3'd0, queue_head[120:108]};
