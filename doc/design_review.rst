@@ -1311,8 +1311,9 @@ one level. Nothing was simulated, placed or routed for this review.
    * - P7: adders of 8 bits or fewer built in LUTs
      - 1,600 on the card beyond P3 (measured, not packed), partly the
        same counters as P8 and P11.
-     - In ``lane_ctrl`` alone the credit checks (``first_ok``,
-       ``last_ok``), ``held_cause`` and ``is_behind`` reach 10 levels
+     - In ``lane_ctrl`` alone the credit checks (now the flops
+       ``first_room`` and ``last_room``), ``held_cause`` and ``is_behind``
+       reach 10 levels
        (from 7, and 9 for ``is_behind``), and the inputs at 8 or more grow
        from 4 to 111, because the 8-bit credit sums and their margin
        become LUT adders. Lane control's retiming shortened exactly these
