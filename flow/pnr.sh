@@ -12,12 +12,18 @@ speed=$3
 json=${JSON:-build/synth/card_top.json}
 mkdir -p "$out"
 
+# HeAP (nextpnr's default placer, with its annealing refinement) leaves the
+# card at 82 % with about 6 % less wire than the static placer, and its
+# layouts route in far fewer router2 iterations (runs/26-heap-placement.md).
+# PLACER=static brings the static placer back.
+placer=${PLACER:-heap}
+
 status=0
 date +%s > "$out/started"
 export PLACEMENT_CSV="$out/placement.csv"
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --json "$json" --lpf "${LPF:-constr/card.lpf}" \
-    --placer "${PLACER:-static}" --router router2 --router2-alt-weights --tmg-ripup --seed "$seed" \
+    --placer "$placer" --router router2 --router2-alt-weights --tmg-ripup --seed "$seed" \
     --pre-place flow/floorplan.py \
     --pre-route flow/placement_dump.py \
     --post-route flow/placement_dump.py \
@@ -30,7 +36,8 @@ nextpnr=$!
 # for hours. A run whose log has ended on it for LEGALISE_LIMIT seconds is
 # stopped and recorded as stalled. Its solve can also hold some block RAMs
 # overlapping without end, so a run that has not reached the legaliser
-# SOLVE_LIMIT seconds after its start is stopped too. Router2 has no limit
+# SOLVE_LIMIT seconds after its start is stopped too. With HeAP the same
+# limit stops a run whose router has not begun by then. Router2 has no limit
 # either: a seed that still has overused wires ROUTE_LIMIT seconds after its
 # main loop began is stopped and recorded as unrouted, so that a release
 # gets its verdict. The log is looked at every POLL seconds.
@@ -54,9 +61,14 @@ while kill -0 "$nextpnr" 2> /dev/null; do
         echo "stalled in strict legalisation for more than $limit s" > "$out/stalled"
         kill "$nextpnr"
         break
-    elif [ "${PLACER:-static}" = static ] && ! grep -q "Strict legalising" "$out/pnr.log" \
+    elif [ "$placer" = static ] && ! grep -q "Strict legalising" "$out/pnr.log" \
             && [ $(($(date +%s) - started)) -gt "$solve_limit" ]; then
         echo "stalled in the placer's solve for more than $solve_limit s ($(grep "overlap" "$out/pnr.log" | tail -n 1))" > "$out/stalled"
+        kill "$nextpnr"
+        break
+    elif [ "$placer" != static ] && [ ! -f "$out/routing" ] \
+            && [ $(($(date +%s) - started)) -gt "$solve_limit" ]; then
+        echo "stalled in placement for more than $solve_limit s ($(tail -n 1 "$out/pnr.log"))" > "$out/stalled"
         kill "$nextpnr"
         break
     fi

@@ -76,6 +76,8 @@ def seed_row(folder):
             row["state"] = "unrouted"
         elif "solve" in reason:
             row["state"] = "stalled in the placer's solve"
+        elif "placement" in reason:
+            row["state"] = "stalled in placement"
         else:
             row["state"] = "stalled in strict legalisation"
     return row

@@ -24,14 +24,14 @@ rm -rf "$build"
 mkdir -p "$build"
 echo '{}' > "$build/card_top.json"
 
-# run_case CASE FOLDER LEGALISE_LIMIT SOLVE_LIMIT ROUTE_LIMIT
+# run_case CASE FOLDER LEGALISE_LIMIT SOLVE_LIMIT ROUTE_LIMIT [PLACER]
 run_case() {
     folder=$build/$2
     mkdir -p "$folder"
     status=0
     (cd "$root" && PATH="$here/bin:$PATH" FAKE_NEXTPNR_CASE=$1 FAKE_NEXTPNR_MARKS=$folder \
         JSON=$build/card_top.json POLL=1 LEGALISE_LIMIT=$3 SOLVE_LIMIT=$4 ROUTE_LIMIT=$5 \
-        timeout 40 sh "$pnr_sh" "$folder" 1 7) > "$folder.out" 2>&1 || status=$?
+        PLACER=${6:-static} timeout 40 sh "$pnr_sh" "$folder" 1 7) > "$folder.out" 2>&1 || status=$?
     echo "$status" > "$folder.status"
 
     if [ "$status" -eq 124 ]; then
@@ -69,6 +69,8 @@ run_case routed seed1 30 30 30
 run_case legalise seed2 3 30 30
 run_case solve seed3 30 3 30
 run_case route seed4 30 30 3
+run_case heap seed5 30 3 30 heap
+run_case routed seed6 30 30 30 heap
 
 # a seed that routes in time
 status=$(cat "$build/seed1.status")
@@ -80,17 +82,24 @@ status=$(cat "$build/seed1.status")
 stalled legalise seed2 "stalled in strict legalisation for more than 3 s"
 stalled solve seed3 "stalled in the placer's solve for more than 3 s (Info: overlap:"
 stalled route seed4 "router2 not converged after 3 s (iter="
+stalled heap seed5 "stalled in placement for more than 3 s (Info:"
+
+# the same limit leaves a HeAP run alone once its router has begun
+status=$(cat "$build/seed6.status")
+[ "$status" -eq 0 ] || fail "routed with heap: pnr.sh exits $status ($(grep . "$build/seed6.out" | tail -n 1))"
+[ -f "$build/seed6/packed" ] || fail "routed with heap: not packed"
 
 # Seeds table. Its exit status says whether the seeds meet, which here they
 # do not, so only its table is judged.
-python3 "$seeds_table" "$build/seeds.md" "$build/seed1" "$build/seed2" "$build/seed3" "$build/seed4" \
+python3 "$seeds_table" "$build/seeds.md" "$build/seed1" "$build/seed2" "$build/seed3" "$build/seed4" "$build/seed5" \
     > "$build/seeds_table.out" 2>&1
 results=$(awk -F '|' '$2 == " result " { for (i = 4; i < NF; i++) { gsub(/^ +| +$/, "", $i); print $i } }' \
     "$build/seeds.md" 2> /dev/null)
 expected="met
 stalled in strict legalisation
 stalled in the placer's solve
-unrouted"
+unrouted
+stalled in placement"
 if [ "$results" = "$expected" ]; then
     echo "pnr-limits: seeds table results: $(echo "$results" | paste -sd, -)"
 else
