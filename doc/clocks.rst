@@ -308,52 +308,55 @@ two destination clocks before it is read.
 
 The table gives every row of the crossing table with the bound it needs and
 what the routed check measured on the whole card. The figures are from the
-netlist of commit c371509 (release 2.1), placed and routed at speed grade 7
+netlist of commit d2d56d8 (release 3.0), placed and routed at speed grade 7
 with seed 2, the committed seed, with every block RAM on its site
-(``runs/22-release-2.1.md``), and were read with ``flow/cdc_check.py
+(``runs/26-heap-placement.md``), and were read with ``flow/cdc_check.py
 --pnr`` on that seed's report. The check measures the spread of the Gray
-bits. The largest is 1.08 ns, on the transmit FIFO's read count into the
-core, against a bound of 13.3 ns. For the other rows it only confirms that
+bits. The largest is 1.32 ns, on lane 3's record read pointer into the
+link, against a bound of 8 ns. For the other rows it only confirms that
 every routed connection between two clocks ends on a crossing found in the
-netlist, and the reset rows quote the worst cross-clock path that nextpnr
-reported, which is an asynchronous assertion. nextpnr reports one such
-path for each pair of clocks, so a row whose paths are never the worst of
-their pair is not measured. The grade 8 figures of release 1.0 (6c8dbc3,
-seed 2) are given beside them.
+netlist, and the reset and level rows quote the worst cross-clock path
+that nextpnr reported, which for a reset is an asynchronous assertion.
+nextpnr reports one such path for each pair of clocks, so a row whose
+paths are never the worst of their pair is not measured. The grade 8
+figures of release 1.0 (6c8dbc3, seed 2) are given beside them.
 
 ======================  ======================  ======================================  ===============================
-Crossing                Routed bound            Grade 7, c371509 seed 2                 Grade 8, 6c8dbc3 seed 2
+Crossing                Routed bound            Grade 7, d2d56d8 seed 2                 Grade 8, 6c8dbc3 seed 2
 ======================  ======================  ======================================  ===============================
-record write pointer    skew below 13.3 ns      0.32 to 0.72 ns over the four lanes,    0.30 to 0.48 ns, met
+record write pointer    skew below 13.3 ns      0.31 to 0.79 ns over the four lanes,    0.30 to 0.48 ns, met
                                                 lane 1 worst, met
-record read pointer     skew below 8.0 ns       0.37 to 0.85 ns, lane 1 worst, met      0.15 to 0.89 ns, met
+record read pointer     skew below 8.0 ns       0.53 to 1.32 ns, lane 3 worst, met      0.15 to 0.89 ns, met
 record storage          none                    not measured                            not measured
-record FIFO resets      none                    link to core at most 2.79 ns (lane 3)   core to link 5.47 to 8.58 ns,
+record FIFO resets      none                    not measured                            core to link 5.47 to 8.58 ns,
                                                                                         link to core at most 2.38 ns
-frame write count       skew below 13.3 ns      receive FIFO 0.11 ns, met               0.25 ns, met
-                        (rx to core), 8.0 ns    transmit FIFO 0.21 ns, met              0.28 ns, met
+frame write count       skew below 13.3 ns      receive FIFO 0.38 ns, met               0.25 ns, met
+                        (rx to core), 8.0 ns    transmit FIFO 0.30 ns, met              0.28 ns, met
                         (core to tx)
-frame read pointer      skew below 8.0 ns       receive FIFO 0.31 ns (13 bits), met     0.66 ns, met
-                        (core to rx), 13.3 ns   transmit FIFO 1.06 ns (11 bits), met    0.39 ns, met
+frame read pointer      skew below 8.0 ns       receive FIFO 0.79 ns (13 bits), met     0.66 ns, met
+                        (core to rx), 13.3 ns   transmit FIFO 0.50 ns (11 bits), met    0.39 ns, met
                         (tx to core)
-frame read count        skew below 8.0 ns       receive FIFO 0.31 ns, met               0.32 ns, met
-                        (core to rx), 13.3 ns   transmit FIFO 1.08 ns, met              0.28 ns, met
+frame read count        skew below 8.0 ns       receive FIFO 0.37 ns, met               0.32 ns, met
+                        (core to rx), 13.3 ns   transmit FIFO 0.13 ns, met              0.28 ns, met
                         (tx to core)
 frame storage           none                    not measured                            not measured
 frame end ring          none                    not measured                            not measured
-frame FIFO holds        none                    core to tx 1.39 ns, rx to core 1.41 ns  1.13 to 1.83 ns
-link aligned            none                    not measured                            not measured
+frame FIFO holds        none                    core to rx 3.33 ns, core to tx 1.58     1.13 to 1.83 ns
+                                                ns, rx to core 2.18 ns, tx to core
+                                                1.37 ns
+link aligned            none                    link to core 1.89 to 1.95 ns (lanes     not measured
+                                                0 to 2)
 training request        none                    not measured                            not measured
 link clock presence     none                    not measured                            not measured
 PLL lock                none                    not measured                            not measured
-domain resets           none                    core to link 3.06 to 3.69 ns (the       core to link 7.31 ns
+domain resets           none                    core to link 2.76 to 4.31 ns (the       core to link 7.31 ns
                                                 lanes' link reset copies)
 ======================  ======================  ======================================  ===============================
 
 The core-to-link reset paths are shorter than at grade 8 because each lane
 now has its own copy of the core reset's last flop, placed near the lane.
-The check passes on seed 4 of c371509 as well, with Gray skew at most
-0.85 ns.
+The check passes on seeds 1, 3 and 4 of d2d56d8 as well, with Gray skew at
+most 0.99 ns.
 
 nextpnr checks hold after routing on every path within a clock and
 between clocks it finds related, and lists a path only when it violates.

@@ -76,6 +76,22 @@ so without regions as well, so the card's fill (91 % of the LUT positions)
 is near what this legaliser handles. The seeds of each run and their
 outcome are in the run records.
 
+Placer
+------
+
+The card is placed with nextpnr's HeAP placer and its annealing
+refinement, which honours the same regions. At 82 % of the LUT positions
+its layouts of e2b3f2a's netlist had about 6 % less placer wirelength than
+the static placer's and routed in 632 to 1,222 router2 iterations on all
+four seeds, where the static placer's took 1,244 iterations or more, or did
+not converge in over two hours. Release 3.0's four layouts routed in 1,362
+to 2,527 iterations (``runs/26-heap-placement.md``). The static
+placer had been chosen at 85 % and more, while carry chains still had
+regions and the block RAMs no sites. HeAP then gave up on the first cell
+of a chain (``runs/10-pnr-staged.md``), or left router2 about four times
+as many overused wires (``runs/11-pnr-slots.md``). The static placer stays
+available as ``PLACER=static``.
+
 Block RAM sites
 ---------------
 
@@ -140,18 +156,19 @@ Setting        Block RAMs
 Placement
 ---------
 
-``runs/22-release-2.1.png`` shows the placement of seed 2, the committed
-seed, at c371509 in the loose plan with every block RAM on its site, which
-meets every clock at speed grade 7. The colours are lane 0 in red (upper
-left), lane 1 in green (lower left), lane 2 in blue (upper right), lane 3
-in amber (lower right), the host in purple and block RAMs as squares. Each
-lane fills its side, the two lanes of a side meet about half way down, and
-the host settles under the RGMII bank with its frame FIFO block RAMs in the
-first row under their pins. The card uses 66,667 of 83,640 LUT positions
-(79.7 %) and 183 of 208 block RAMs.
+``runs/26-heap-placement.png`` shows the placement of seed 2, the committed
+seed, at d2d56d8 (release 3.0), placed by HeAP in the loose plan with every
+block RAM on its site, which meets every clock at speed grade 7. The
+colours are lane 0 in red (upper left), lane 1 in green (lower left), lane
+2 in blue (upper right), lane 3 in amber (lower right), the host in purple
+and block RAMs as squares. Each lane fills its side, the two lanes of a
+side meet about half way down, and the host settles under the RGMII bank
+with its frame FIFO block RAMs in the first row under their pins. The card
+uses 68,947 of 83,640 LUT positions (82.4 %) and 192 of 208 block RAMs.
 
 Earlier placements are kept with their run records:
-``runs/20-release-2.0.png`` is seed 1 of 4cc44a6, which met every clock at
+``runs/22-release-2.1.png`` is seed 2 of c371509 (release 2.1, static
+placer), ``runs/20-release-2.0.png`` is seed 1 of 4cc44a6, which met every clock at
 speed grade 7 (release 2.0), ``runs/16-release-link-reset.png`` is seed 2
 of 6c8dbc3, which met every clock at speed grade 8 (release 1.0),
 ``runs/18-grade7-attempts.png`` seed 2 of 734bcfd at grade 7 with the

@@ -95,11 +95,12 @@ The seed rule of the requirements is the committed seed and at least one
 of the three others. The list has no line for the rule and no bound for any
 clock of the whole card, so a release in which the rule fails, or in which
 any routed seed misses a clock, fails. A seed that does not route has no
-figure and fails. ``flow/pnr.sh`` stops a seed that stays in strict
-legalisation for 40 minutes, that has not reached the legaliser 45 minutes
-after its start, or whose router2 loop has run 3 hours (``ROUTE_LIMIT``
-seconds) without converging, and records why, so that every release
-reaches its verdict.
+figure and fails. ``flow/pnr.sh`` stops a seed whose router2 loop has
+run 3 hours (``ROUTE_LIMIT`` seconds) without converging, or whose router
+has not begun 45 minutes after its start, and records why, so that every
+release reaches its verdict. With the static placer (``PLACER=static``) it
+stops a seed that stays in strict legalisation for 40 minutes or has not
+reached the legaliser after 45 minutes.
 
 A release always fails in these cases:
 

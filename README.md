@@ -34,10 +34,10 @@ It checks the pin plan against the Trellis database and the LPF against the
 documents' pin and clock tables, lints the RTL, proves lane control, the
 host interface with its control buffer, the merge engine's levels 5, 4, 3
 and 0, the run former, the gatherer, the status sender, the frame FIFO,
-both MACs, the link framer, the link aligner and the record FIFO equal to
-their forms before their latest timing changes (Yosys `equiv_induct`),
-proves the fold's beat flags equal to the group compares they replace
-(SymbiYosys), runs nextpnr's hold check on a probe with a planted
+both MACs, the link framer, the link aligner, the record FIFO and the fold
+equal to their forms before their latest timing changes (Yosys
+`equiv_induct`), proves the fold's beat and push flags equal to the
+compares and registers they replace (SymbiYosys), runs nextpnr's hold check on a probe with a planted
 violation, tests `flow/pnr.sh`'s placer and router limits on a stand-in
 nextpnr, runs the reference model's tests, the unit
 testbenches and the short top-level tests, synthesizes the whole card, runs
@@ -51,7 +51,7 @@ outside CI:
 |---|---|
 | `make model` | the two Murphi models under `formal/` (rumur) |
 | `make fullrun` | full-length Verilator runs of back-to-back full partitions on four lanes |
-| `make pnr` | place and route at speed grade 7 (`SEED=`, `SPEED=8` for grade 8), then ecppack |
+| `make pnr` | place (HeAP, `PLACER=static` for the static placer) and route at speed grade 7 (`SEED=`, `SPEED=8` for grade 8), then ecppack |
 | `make pnr-seeds` | four seeds side by side |
 | `make pnr-ooc-merge` | the merge tree out of context |
 | `make unit-tables` | area and out-of-context timing of every unit |
@@ -90,9 +90,10 @@ Every unit of the main path is built at full size (four lanes,
 4,096-record partitions, 64-bit records, real pins, PLL and I/O cells) and
 runs end to end at the pins under the self-checking testbench.
 
-The min/max change (release 3.0 in progress) is built and tested but not
-released. Every result is now 22 bytes with the group's signed minimum and
-maximum (result format 2, `doc/spec.rst`), checked against the reference
+Release 3.0 is the min/max change, closed at speed grade 7 with the same
+pinout, clocks, rates and latency. Every result is now 22 bytes with the
+group's signed minimum and maximum (result format 2, `doc/spec.rst`),
+checked against the reference
 model at the RGMII pins in every top-level test and full-length run. The
 review of the change by case is in `doc/design_review.rst` (rows M1 to M5,
 all in the specification text).
@@ -115,31 +116,31 @@ A first block after a partition that lost its last block now starts, with
 its credit judged before the lost partition's returns
 (`t_lost_last_block`).
 
-The layout of those mends at grade 7 had come out slower than the min/max
-netlist's before them, and its causes are mended at e2b3f2a
-(`runs/25-grade7-closure.md`): the record FIFO's step no longer carries
-the cross reset, the fold works out its group flags a stage early, the
-control buffer's block RAM sits beside its logic, the transmit side has a
-region beside its pins, and the core paths that the mends had lengthened
-(lane control's credit flags, the host interface's header words, the run
-former's merge stages, the leaf engine's refill logic) and the two frame
-FIFO flags on the RGMII clocks lose LUT levels, each proved equal at its
-ports. `flow/release_misses.txt` holds no bound for the whole card's
-clocks. The card packs to 68,667 LUT positions (82.1 %) and 192 of 208
-block RAMs. In the release run of a clean clone of e2b3f2a, seeds 1 and 4
-meet every clock, setup and hold and are packed, and the flash file,
-crossing check and external budgets pass on seed 1, but the committed
-seed 2 and seed 3 did not converge in router2 within the run's router
-limit, so the seed rule is not met (known issues 4 and 22). The
-same run's `make ci` failed on lint, which e2b3f2a had broken and ae0ff87
-mends with the same netlist but for the build ID. The checks that read
-the committed seed's result (crossings, flash file, budgets) failed with
-it. Every other check passed or missed as listed, and the whole lane alone
-reached 94.31 MHz at worst (above its listed 89.29). The release verdict
-is FAIL (7 checks pass, 2 miss as listed, 5 fail). Equal
-2,048-record partitions still do not run at full rate (known issue 5). The
+Release 3.0 is the image of d2d56d8, seed 2 (netlist MD5 42fe4b7d...,
+build ID 1d18d5fd). `make release SPEED=7` on a clean clone of d2d56d8
+passed in 109 minutes (11 checks pass, 3 miss as listed, 0 fail): all four
+seeds converged in router2 and meet every clock, setup and hold, with the
+core clock at 75.44 to 83.81 MHz and 0.004 ns of slack on the committed
+seed's tightest link clock (`runs/26-heap-placement.md`). The card packs
+to 68,947 LUT positions (82.4 %) and 192 of 208 block RAMs. The first table
+gives its figures.
+
+The layout of the pin-fault mends had first come out slower at grade 7
+than the min/max netlist's before them. Their causes were mended at
+e2b3f2a (`runs/25-grade7-closure.md`): the record FIFO's step no longer
+carries the cross reset, the fold works out its group flags a stage early,
+the control buffer's block RAM sits beside its logic, the transmit side has
+a region beside its pins, and the core paths that the mends had lengthened
+lose LUT levels, each proved equal at its ports. Router2 still did not
+converge on two of four static placements there. nextpnr's HeAP placer
+left e2b3f2a's netlist about 6 % less wire, and its four layouts converged
+in 632 to 1,222 iterations, so `flow/pnr.sh` places with HeAP since
+d2d56d8. The same commit takes LUT levels off the paths that the routed
+reports named: the link aligner's tally and centring terms, the run
+former's head enables and held flags, and the fold's output queue. The
 layout is made by the flow from committed files alone, and the tree holds
-no ECO scripts or patches.
+no ECO scripts or patches. Equal 2,048-record partitions still do not run
+at full rate (known issue 5).
 
 Release 2.1 is the image of c371509, seed 2, released from 13a421c, whose
 netlist is the same (MD5 f86f332a..., build ID 75727523). It reads the
@@ -157,7 +158,7 @@ misses listed for release 2.0's seeds now pass and must leave the list.
 7cadd19 removes them, and the same build judged with its list passes. A
 clean clone of 55fddc0, with that list and the same image sources, then
 ran `make release SPEED=7` in 75 minutes to a PASS verdict (10 checks pass,
-4 miss as listed, 0 fail) with the same netlist and figures. The first
+4 miss as listed, 0 fail) with the same netlist and figures. The second
 table gives release 2.1's figures.
 
 Release 2.0 is the image of 4cc44a6, seed 1, released from 25cfd2d, whose
@@ -168,7 +169,7 @@ every clock, setup and hold, seeds 2 and 3 miss by 0.01 to 0.07 ns on link
 clocks and 0.7 ns on tx_clk, equal partitions of 2,048 records do not run
 at full rate, and the whole lane alone misses 100 MHz out of context. The
 two seeds that meet have 0.017 and 0.004 ns of slack on their tightest
-link clock (known issue 22). The second table gives release 2.0's figures.
+link clock (known issue 22). The third table gives release 2.0's figures.
 
 The external timing budgets at grade 7 (`doc/interface.rst`, `make
 io-budget`), worked out after that run on its committed seed, found that
@@ -178,7 +179,7 @@ release` has failed on any negative budget margin since then.
 
 Release 1.0 is the image of 6c8dbc3, seed 2, closed at speed grade 8 on
 all four seeds in `make release` from a clean clone
-(`runs/16-release-link-reset.md`). Its figures are in the third table.
+(`runs/16-release-link-reset.md`). Its figures are in the fourth table.
 Later commits have not been placed and routed at grade 8.
 
 Each figure names the run record in `runs/` that made it, and each record
@@ -186,30 +187,30 @@ names its commit. A seed's result belongs to one netlist. The build-ID
 register holds a digest of the image's sources (`flow/build_id.sh`), so
 commits that differ only in documents give the same netlist.
 
-### Min/max change with the mends at e2b3f2a, speed grade 7 (not released)
+### Release 3.0, speed grade 7
 
 | Target (from `doc/spec.rst`) | Figure | Source | State |
 |---|---|---|---|
-| Every clock meets at grade 7 on the committed seed and one of three others | seeds 1 and 4 meet every clock, setup and hold; the committed seed 2 and seed 3 unrouted at the router limit | release run of e2b3f2a, `runs/25-grade7-closure.md` | missed (known issues 4 and 22) |
-| Core clock 75 MHz | 76.39 and 77.59 MHz on seeds 1 and 4 | same | met on the routed seeds |
-| Link clocks 125 MHz | 125.69 to 147.12 MHz on seed 1, 125.38 to 139.59 on seed 4 | same | met on the routed seeds |
-| RGMII clocks 125 MHz | rx 166.00 and 159.97 MHz, tx 152.28 and 166.06 | same | met |
-| Hold | 0 violations on seeds 1 and 4 | same | met |
-| Router2 converges on every seed | seeds 1 and 4 after 1,244 and 3,759 iterations; seeds 2 and 3 stopped after 2 h 20 min | same | missed (known issue 4) |
-| Routed bounds of the crossings | Gray skew at most 0.72 ns on seed 1 | `make cdc-routed SEED=1` after the run | met on seed 1 |
-| External timing budgets, no negative margin | 13 margins, none negative (flash read 9.41 ns setup, 22.65 ns hold) | `make io-budget SEED=1 SPEED=7` after the run | met on seed 1 |
-| Bitstream and flash file | ecppack on seeds 1 and 4; the flash file from seed 1 | `flow/pnr.sh`, `make flash-image SEED=1` after the run | built for seed 1; boot untested without a board (known issue 18) |
-| Latency of a sparse partition, 200 us (derived 150.3 us) | 142.0 us under three dense lanes and three 64-read requests in flight (f_latency_registers), port idle 0.00 us beyond the gap; 117.0 us at most in the other runs | `make fullrun` in the release run of e2b3f2a, `runs/fullrun.md` | met |
+| Every clock meets at grade 7 on the committed seed and one of three others | all four seeds meet every clock, setup and hold | release run of d2d56d8, `runs/26-heap-placement.md` | met |
+| Core clock 75 MHz | 83.81 MHz on the committed seed 2, 75.44 to 83.02 on seeds 1, 3 and 4 | same | met |
+| Link clocks 125 MHz | 125.06 to 135.98 MHz on seed 2, 126.45 to 148.77 on the others | same | met |
+| RGMII clocks 125 MHz | rx 168.66 MHz on seed 2 (138.27 to 166.47), tx 161.97 (169.64 to 180.83) | same | met |
+| Hold | 0 violations on every seed | same | met |
+| Router2 converges on every seed | 1,362 to 2,527 iterations (53 to 86 minutes) | same | met |
+| Routed bounds of the crossings | Gray skew at most 1.32 ns on seed 2 (0.99 on the others) | `make cdc-routed` in the same run, `flow/cdc_check.py` on seeds 1, 3 and 4 | met |
+| External timing budgets, no negative margin | 13 margins; every one that does not rest on the RGMII receive clock network's delay is positive (flash read 14.87 ns setup, 20.40 ns hold), and the receive window holds while that delay is 0.211 to 1.877 ns (known issue 27) | `make io-budget`, same run | met, receive window listed |
+| Bitstream and flash file | every seed packed; production and golden images of seed 2, 1,781,611 bytes each | `make flash-image`, same run | built; boot untested without a board (known issue 18) |
+| Latency of a sparse partition, 200 us (derived 150.3 us) | 142.0 us under three dense lanes and three 64-read requests in flight (f_latency_registers), port idle 0.00 us beyond the gap; 117.0 us at most in the other runs | `make fullrun` in the same run, `runs/fullrun.md` | met |
 | Full link rate, 61.07 M records/s a lane | 61.06 to 61.08 M records/s on all four lanes, no credit wait | same | met |
 | Merge of a full partition, 4,300 clocks; flush, 150 | 4,298; 147 | same | met |
 | Smallest full-rate equal partition, at most 2,048 records | 96.73 to 96.75 % | same | missed (known issue 5) |
-| Top-level tests at the pins | 46 of 46 | `make test-top` in the release run of e2b3f2a | met |
+| Top-level tests at the pins | 46 of 46 | `make test-top`, same run | met |
 | Protocol models, no violation | both pass (2,425,367 and 2,276,882 states) | `make model`, same run | met |
-| Line coverage 90 % | 95.7 % (2,954 of 3,088 lines) | `make coverage`, same run | met |
+| Line coverage 90 % | 95.7 % (2,964 of 3,098 lines) | `make coverage`, same run | met |
 | Four-state run and netlist smoke test | both pass | same run | met |
-| Units alone a third over their clocks | every unit on seeds 1 to 3 but the whole lane (96.98, 94.31 and 100.36 MHz, listed at 89.29) | `make unit-tables`, same run | the whole lane missed (known issue 22) |
-| CI | `make ci` failed in the release run on lint alone (mended in ae0ff87, same netlist but for the build ID); `.ci/run` on a clean clone of ae0ff87 with an empty HOME passes in 1,013 s | `.ci/run` | met at ae0ff87 |
-| Fit | 68,667 of 83,640 LUT positions (82.1 %), 38,171 FF, 192 of 208 EBR | release run of e2b3f2a | met |
+| Units alone a third over their clocks | every unit on seeds 1 to 3 but the whole lane (93.71, 95.10 and 94.26 MHz, listed at 89.29) | `make unit-tables`, same run | the whole lane missed (known issue 22) |
+| CI | `make ci` passes in the release run | `.ci/run` | met |
+| Fit | 68,947 of 83,640 LUT positions (82.4 %), 38,151 FF, 192 of 208 EBR | release run of d2d56d8 | met |
 
 ### Release 2.1, speed grade 7
 
@@ -325,8 +326,8 @@ its reason.
    top edge between the RGMII receive and transmit cells (x 48 to 92).
    Taking the host interface's own reset out of those enables was tried
    and dropped, because synthesis had already removed it there.
-3. Area. The card packs to 68,667 LUT positions at e2b3f2a, 68,468 at
-   193460d, 67,827 with min/max at 0cee6f3 and 66,667 at c371509 (69,102 at
+3. Area. The card packs to 68,947 LUT positions at d2d56d8, 68,667 at
+   e2b3f2a, 68,468 at 193460d, 67,827 with min/max at 0cee6f3 and 66,667 at c371509 (69,102 at
    release 2.0, 70,722 at release 1.0) against the specification's estimate
    of about 54,000 and the customer's 44,800. The study at 6c8dbc3
    (`runs/17-area-study.md`) placed every position and derived eleven
@@ -341,28 +342,22 @@ its reason.
    compares the tree with that form instead, by the ordered stream of
    records, end beats and ECC flags (1,952,821 beats equal in the short
    run, 16,478,689 in the long one).
-4. Placement. Above about 87 % of the LUT positions nextpnr's static placer
-   does not leave strict legalisation (`runs/14-pnr-legalisation.md`).
-   `flow/pnr.sh` stops a seed that has stayed there for 40 minutes and marks
-   it stalled. At 84.6 % every seed of the release runs of 158a6cf to
-   6c8dbc3 left it within minutes, and router2 needed 695 to 4,568
-   iterations (52 to 192 minutes); at 6c8dbc3, 1,313 to 2,772 (64 to 113
-   minutes). At 79.7 % (c371509) every seed converged
-   in 874 to 1,069 iterations (38 to 45 minutes), where at 82.6 % five of
-   six seeds of 8849586 had not converged after about 2.5 hours. At 81.9 %
-   (193460d) seeds 3 and 2 converged after 2,273 and about 3,000
-   iterations (87 and 109 minutes of routing), and seeds 1 and 4 still had
-   186 and 70 overused wires after 4,167 and 5,097, about 170 minutes of
-   routing, when the record was landed (`runs/24-pin-faults-grade7.md`).
-   At 82.1 % (e2b3f2a) seeds 1 and 4 converged after 1,244 and 3,759
-   iterations, and seeds 2 and 3 were stopped by `flow/pnr.sh`'s router
-   limit (`ROUTE_LIMIT`, 3 hours by default, 2 hours 20 minutes in that
-   run) after 2,711 and 1,716 iterations, with hundreds of overused wires
-   swinging up and down; at 7e9990f one
-   seed of four converged and at 7cfa2a8 three of four
-   (`runs/25-grade7-closure.md`). The placer's wirelength fell to
-   445,018 to 450,509, below 0cee6f3's, without the router converging on
-   more seeds, so the long tail is the merge trees' congestion of item 20.
+4. Placement and routing near the device's fill. The card is placed with
+   nextpnr's HeAP placer (`flow/pnr.sh`). At 82.4 % of the LUT positions
+   (d2d56d8) router2 converged on every seed after 1,362 to 2,527
+   iterations (53 to 86 minutes), more than on HeAP's layouts of e2b3f2a
+   (632 to 1,222), so a later netlist can still leave a seed unconverged.
+   With the static placer, e2b3f2a (82.1 %) left two of four seeds
+   unconverged after 2 hours 20 minutes, with hundreds of overused wires
+   swinging up and down, although every static seed of c371509 (79.7 %)
+   converged in 874 to 1,069 iterations (`runs/26-heap-placement.md`,
+   `runs/25-grade7-closure.md`). Above about 87 % the static placer does
+   not leave strict legalisation (`runs/14-pnr-legalisation.md`).
+   `flow/pnr.sh` stops a seed whose router has not begun 45 minutes after
+   its start, or whose router2 loop has run 3 hours (`ROUTE_LIMIT`), and
+   with the static placer one that stays in strict legalisation for 40
+   minutes, and marks it stalled or unrouted. The area of item 3 is what
+   sets this margin.
 5. Equal partitions of 2,048 records do not run at full rate on main
    (59.08 M records/s, 96.73 to 96.75 % at 3cdc643, `runs/fullrun.md`).
    The specification derives 2,689 records as the smallest equal
@@ -471,7 +466,10 @@ its reason.
     belong mostly to the merge trees, one lane's run buffer and run former,
     inside the lanes' regions, and the nets with the most are the trees'
     selects and addresses that drive their distributed-RAM queues
-    (`runs/13-pnr-entry-flags.md`). The area restructuring of item 3 is
+    (`runs/13-pnr-entry-flags.md`). On a static layout of e2b3f2a, over
+    half of the 173 wires still overused after 534 iterations lay around
+    the device's centre, where the four lanes' loose regions overlap
+    (`runs/26-heap-placement.md`). The area restructuring of item 3 is
     also the way to a shorter route.
 21. Out of context the static placer's solve holds some block RAMs
     overlapping without end on some netlists: 8 of the whole lane's 44
@@ -492,27 +490,17 @@ its reason.
     lane left router2 unconverged (`runs/23-minmax-grade7.md`).
     `flow/unit_tables.py` still places the whole lane and the run buffer
     alone with the analytic placer.
-22. Speed grade 7 is not closed at e2b3f2a by the seed rule: seeds 1 and 4
-    meet every clock, setup and hold (core 76.39 and 77.59 MHz, links
-    125.38 to 147.12 MHz, tx 152.28 and 166.06 MHz), but the committed seed
-    2 and seed 3 did not converge in router2 (item 4), so the release run's
-    verdict fails (`runs/25-grade7-closure.md`). The causes named at
-    193460d are mended: the record FIFO's cross reset no longer sits in
-    front of the pointer adder (no link clock of e2b3f2a ends on it), the
-    fold's group enable comes from flops, the control buffer's block RAM
-    sits beside its logic, and the core paths that the pin-fault mends
-    lengthened lost one to three LUT levels. The link clocks' worst paths
-    are now the aligners' (`run_len`, `best_len`, `centre`, `timer` into
-    `attempts`), at 7.3 to 8.1 ns inside the link strips, with 0.02 to
-    0.04 ns of slack on lanes 0 and 2 of the meeting seeds and a miss of
-    0.12 ns on lane 0 of seed 2 of 7e9990f. The core clock's worst paths
-    are a run former merge stage's compare chain into the next stage's
-    head enable and the fold's queue count, mostly routing. The whole lane
-    alone gives 96.98, 94.31 and 100.36 MHz out of context at e2b3f2a
-    (104.96, 102.32 and 100.83 at 7cfa2a8, 75.00 at worst at 193460d), so it
-    still misses 100 MHz on two seeds. Any netlist change gives a new
-    placement, so a later change must be placed and routed on four seeds
-    again.
+22. The whole lane alone misses its 100 MHz target out of context at grade
+    7: 93.71, 95.10 and 94.26 MHz at d2d56d8 (`make unit-tables`, listed
+    at 89.29 in `flow/release_misses.txt`), on merge tree and lane control
+    paths that the card meets at 75 MHz. The card's own margins at grade 7
+    are small. Every link clock's worst path of release 3.0 ends on the
+    aligner's `run_centre` flop (7.24 to 8.00 ns, 0.004 ns of slack on lane
+    1 of the committed seed), whose 7-bit subtracter the flow builds as a
+    ripple of six LUTs because it maps adders of 8 bits or fewer to LUTs
+    (`flow/synth.tcl`). Seed 3's core clock has 0.08 ns (75.44 MHz). Any
+    netlist change gives a new placement, so a later change must be placed
+    and routed on four seeds again (`runs/26-heap-placement.md`).
 23. The ECC counters' rule that a corrupted word is counted once rests on
     the former writing every partition upwards from word 0, since the run
     buffer clears the flags of a read above a bank's last write. The rule
@@ -561,14 +549,7 @@ its reason.
     keeps 10.91 ns of setup and 22.35 ns of hold on its committed seed. The
     USRMCLK delay and the flash's figures are assumed, since the database
     does not give the first and the flash part is not named.
-29. The min/max netlist (0cee6f3) missed tx_clk on every seed at grade 7
-    (107.41 to 124.12 MHz, `runs/23-minmax-grade7.md`) on the transmit
-    FIFO's start decision and the MAC's CRC, all routing, because the host
-    had no region in the loose floorplan. The transmit MAC and FIFO now
-    have the host_tx region beside their pins, and the start decision is
-    followed by one LUT level (f235fce). Every routed seed of 7cfa2a8,
-    7e9990f and e2b3f2a meets tx_clk (144.89 to 166.06 MHz).
-30. The frame FIFOs' clears come from asynchronous presets, so a clear can
+29. The frame FIFOs' clears come from asynchronous presets, so a clear can
     rise out of step with its side's clock and then act as a synchronous
     clear. The write side's discard flag and the read side's closing flag
     are taken from the frame-open and delivering flops in the edge that
@@ -579,14 +560,14 @@ its reason.
     and 4 of its own after its reset, so the receive FIFO can drop a frame
     whose preamble starts as its reset ends; `reset_n` resets the PHY as
     well, so the card does not see that case.
-31. The latency derivation's worst column (the lane's earlier datagram just
+30. The latency derivation's worst column (the lane's earlier datagram just
     missing its turn, 150.26 us) is not reached by any run:
     `f_latency_registers` pushes the earlier datagram before the last
     record, and its worst, 142.0 us, comes from the merge ending one clock
     after the lane's turn. Both full-length latency runs measure from the
     final block's CRC word at `card_core`'s input to the end of TX_EN at
     the GMII side, which differs from the pins by well under 0.1 us.
-32. Found while mending lane control and not changed: the credits still
+31. Found while mending lane control and not changed: the credits still
     owed are capped at 2, which a drop, a refund and skipped numbers in one
     clock could exceed, but only from a sender that breaks the credit rule;
     and a first header that skips a number after a partition cut short can

@@ -391,3 +391,10 @@ result after a link failure comes 195.1 to 215.8 us after the event (212.0 us at
 `runs/25-grade7-closure.md`, each proved equal at its unit's ports) gives a summary equal line for
 line to that of 193460d but for wall times, paths and the derived latency that the testbench
 prints (150.3 us since f1b69d2). 10 of 11 runs pass and `f_minimum_2048` fails as listed.
+
+## Figures at d2d56d8
+
+`make fullrun` in the release run of a clean clone of d2d56d8 (the aligner, merge stage and fold
+changes of `runs/26-heap-placement.md`, each proved equal at its unit's ports) prints the same
+lines as at e2b3f2a but for wall times and paths. 10 of 11 runs pass and `f_minimum_2048` fails as
+listed.
